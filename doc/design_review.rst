@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part
+in it. Each finding below was shown with a failing case, and the plan was
+changed before design work. A second reading of the plan found six more
+cases (S1 to S6), which the specification now settles. The last column
+names the bench run (``+test=NAME``), model or flow run that covers the
+fix. Results are those of the run named in the README.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The remap table placed above the 2^22 near slots lies outside the
+       8 GiB share, so a vector fetch reads beyond it and a swap's
+       write-through corrupts a near slot.
+     - high
+     - The top 2^14 sets are unmapped and their near slots hold the
+       table. A request into that range gets an error response.
+     - ``miss`` (fetch addresses in the table range, unmapped requests
+       answered with errors and seen at neither port)
+   * - R2
+     - With 16 entries an entry may live at most 32 cycles, so a 60-cycle
+       near round trip cuts the rate to about 230 per 1000 cycles.
+     - high
+     - The specification states the round trip at which the rate holds
+       (2 x entries - 12 cycles, 20 with 16 entries), the workload runs
+       at it, and the integration notes give the rate beyond it.
+     - ``workload`` (rate at 20 cycles), ``round_trip`` (rate at 60
+       cycles)
+   * - R3
+     - Two misses to one set fetch the vector twice and fill two ways with
+       one tag. After a swap commits to one way the stale way can hit.
+     - high
+     - A miss waits for a fetch already outstanding for its set. A fill
+       overwrites a way that holds its tag.
+     - ``miss`` (back-to-back misses to one set, one fetch seen), RTL
+       assertion on duplicate tags
+   * - R4
+     - Lane FIFOs fed at 1.0 flit per ns and drained at 0.85 overflow
+       under a burst of far read answers during a copy-in.
+     - high
+     - Each lane FIFO is written two flits wide and read one 256-bit
+       entry per core cycle (1.7 flits per ns).
+     - ``far_burst``, RTL overflow assertion on every lane FIFO
+   * - R5
+     - A far segment written every 20 cycles always has an entry in
+       flight, so the swap is never admitted or is cancelled by each
+       write.
+     - medium
+     - Requests to A or B are parked from the hold on. After admission
+       they are served by the buffer, and mesh writes merge with a written
+       flag per line.
+     - ``swap`` (hot far segment completes its swap), swap message model
+   * - R6
+     - A core reset in the middle of a far write leaves the far side
+       taking the flush as data, so the link never comes back.
+     - high
+     - The flush is self-framing and drops a message cut short.
+     - ``reset_core`` (reset in the middle of a far write message), swap
+       message model
+   * - R7
+     - After a core reset the HBM controller answers a request from before
+       the reset, and a reused entry takes the stale data.
+     - high
+     - The near port belongs to the core reset domain at both ends. The
+       HBM controller drops this port's queue while ``core_rst_n`` is low.
+     - ``reset_core`` (near reads outstanding at the reset, an access in
+       the first cycle after it)
+   * - R8
+     - A link reset drops far answers and queued requests, and their
+       tracker entries wait forever.
+     - high
+     - Every link reset runs the flush, the transmit FIFO shows full until
+       the acknowledgement, and outstanding far requests are sent again.
+     - ``reset_link`` (every mesh request answered exactly once)
+   * - R9
+     - After a core reset alone the core copy of a register is back at its
+       default while the APB side keeps its value, and an APB write during
+       the reset hangs the bus.
+     - medium
+     - Core copies are reloaded before ``mesh_req_ready`` rises. An access
+       that needs the core side completes at once with ``apb_pslverr``
+       while the core is in reset.
+     - ``apb``, ``reset_core``
+   * - R10
+     - The transmit flop's clock-to-output exceeds the forwarding gate's
+       by about 40 ps at SS, outside the -42 to +20 ps window.
+     - high
+     - The forwarded clock passes a matched delay after its gate.
+     - sign-off output checks on ``d2d_tx*`` at SS and FF, and the
+       transmit skew table (not run yet)
+   * - R11
+     - Counter read-modify-writes take both SRAM slots at the sustained
+       rate, so ageing or a candidate scan steals slots.
+     - high
+     - Ageing is an epoch field updated in the per-request
+       read-modify-write. Candidates come from values read on the request
+       path.
+     - ``workload`` (rate holds with counters on), ``swap`` (candidate
+       named by counts)
+   * - R12
+     - Accepting a request one cycle early gives some hits seven cycles,
+       which leaves no room for a later timing register.
+     - medium
+     - ``mesh_req_ready`` is high only before a read slot, so every hit
+       takes five cycles.
+     - ``workload`` (``near_hit_latency_cycles``), RTL assertion on far
+       hits at the transmit FIFO
+   * - S1
+     - A swap cancelled after a mesh write merged into the buffer loses
+       that write, because the vector is unchanged and the buffer held the
+       only copy.
+     - high
+     - A cancel writes every mesh-written line back to its original slot,
+       far lines after the flush, and parks requests to both segments
+       until those writes are acknowledged.
+     - ``swap_cancel``, swap message model
+   * - S2
+     - Nothing initializes the remap table after power-up, and software
+       cannot write it through the mesh.
+     - high
+     - An APB command writes identity words for a range of sets through
+       the near port while ``mesh_req_ready`` is low. It is never run by a
+       core reset.
+     - ``apb`` (initialization over a small range)
+   * - S3
+     - A near write response that arrives after its entry was reused is
+       taken as the data of a later read.
+     - high
+     - Every near write is answered once, and its entry and id are held
+       until that answer.
+     - ``round_trip`` (late write answers)
+   * - S4
+     - A request held at E4 owns a tracker entry that admission waits for,
+       so the swap and the request wait for each other. The candidate's set
+       can also be evicted before admission.
+     - high
+     - The candidate's way is pinned at the hold. Admission waits only for
+       entries that were busy at the hold and are not parked.
+     - ``swap``, tag pipeline model
+   * - S5
+     - Lanes leave reset at different flits of a message, so a lane keeps
+       half a FIFO entry and the lanes are paired one flit apart. A
+       one-flit marker on two lanes cannot realign them.
+     - high
+     - The flush is an idle gap that clears each lane's pair phase,
+       followed by a two-flit marker on all four lanes, and the receiver
+       aligns its lane FIFOs on that marker.
+     - ``reset_core``, ``reset_link``
+   * - S6
+     - A write's second beat waits for the next read slot, so near-hit
+       writes run at one every four cycles.
+     - medium
+     - A write's second beat is taken in the cycle after its first.
+     - ``workload`` (all-write phase measured)

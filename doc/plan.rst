@@ -1,0 +1,418 @@
+Boaster-FMC specification
+=========================
+
+Boaster-FMC is the flat-mode memory-tiering controller of the server
+processor. It joins 8 GiB of HBM (near memory) and 56 GiB of DDR5 behind
+the I/O die (far memory) into one flat address space and moves hot 2 KB
+segments into HBM. The processor has eight copies. Each copy is one flat
+hardened block, ``boaster_fmc``, implemented in ASAP7 for 850 MHz at the
+slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros and about 50,000
+placed cells.
+
+Requests arrive from the mesh as 64-byte reads and writes. A four-way
+remap tag cache steers each one to the near port, a 256-bit link to the
+HBM controller, or to the far port, a four-lane die-to-die link towards
+the I/O die. Access counters pick segments to exchange, and a swap engine
+exchanges a near and a far segment through a 4 KB buffer while requests
+to both keep being served. A 512-bit bus from the PCIe complex to the HBM
+controller also crosses the block from west to east through two register
+stages.
+
+The ports, registers and the outcome of colliding requests are given in
+the interface description (Boaster-FMC interface). This document gives
+the function, the pipeline and the implementation plan.
+
+Address map
+-----------
+
+The space is cut into 2 KB segments, eight segments to a set. There are
+2^22 sets. Each set owns one near slot (slot 0) and seven far slots
+(slots 1 to 7). A location vector of eight 3-bit slot numbers says in
+which slot each segment of the set lives. After the remap table is
+initialized every vector is the identity (segment ``s`` in slot ``s``).
+
+.. list-table:: Address fields of a mesh request
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - set
+     - ``addr[35:14]``
+     - set number ``n``
+   * - segment
+     - ``addr[13:11]``
+     - segment within the set
+   * - line
+     - ``addr[10:6]``
+     - 64-byte line within the segment
+   * - index
+     - ``addr[21:14]``
+     - tag cache and counter index
+   * - group tag
+     - ``addr[35:22]``
+     - tag cache tag
+
+The top 2^14 sets (``addr[35:28]`` all ones, the top 256 MiB) are not
+mapped. A mesh request into that range is answered with an error and
+reaches neither port. The near slots of those sets hold the remap table.
+The flat space is therefore 64 GiB less 256 MiB.
+
+.. list-table:: Where a line lives
+   :header-rows: 1
+
+   * - location
+     - line address
+   * - near slot of set ``n``
+     - near line ``n * 32 + line`` (``near_req_addr[33:6] = {1'b0, n, line}``)
+   * - far slot ``k`` (1 to 7) of set ``n``
+     - far line ``(7n + k - 1) * 32 + line`` (30 bits)
+   * - remap word of set ``n``
+     - near byte ``8 GiB - 32 MiB + 8n``, that is near line
+       ``2^27 - 2^19 + (n >> 3)``, word ``n[2:0]`` of the line
+
+Remap word
+----------
+
+The tag cache word and the remap table word have one format.
+
+.. list-table:: Remap word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - check byte
+   * - 55
+     - valid
+   * - 54:41
+     - group tag (``addr[35:22]`` of the set)
+   * - 40:17
+     - vector, slot of segment ``s`` in bits ``17 + 3s + 2 : 17 + 3s``
+   * - 16:0
+     - spare, written as zero
+
+The check byte is a SEC-DED code over the 56 data bits ``d = word[55:0]``.
+Data bit ``j`` is given the ``j``-th integer from 3 upwards that is not a
+power of two (3, 5, 6, 7, 9, 10, ...), its position ``p(j)``. Check bit
+``i`` for ``i`` in 0 to 5 is the XOR of every ``d[j]`` whose ``p(j)`` has
+bit ``i`` set. Check bit 6 is the XOR of all 56 data bits and check bits
+0 to 5. Check bit 7 is written as zero and not read.
+
+On a read the syndrome ``s`` is the recomputed check bits 0 to 5 XOR the
+stored ones, and ``q`` is the XOR of all data bits and check bits 0 to 6.
+
+.. list-table:: Check byte decode
+   :header-rows: 1
+
+   * - ``q``
+     - ``s``
+     - outcome
+   * - 0
+     - 0
+     - no error
+   * - 1
+     - 0, or a power of two
+     - a check bit is wrong; the data is used as read (corrected)
+   * - 1
+     - ``p(j)`` of a data bit
+     - data bit ``j`` is flipped (corrected)
+   * - 1
+     - any other value
+     - uncorrectable
+   * - 0
+     - not 0
+     - uncorrectable (double error)
+
+A fetched word is also uncorrectable if, after correction, its valid bit
+is 0 or its group tag differs from the set's.
+
+Hit pipeline
+------------
+
+The tag SRAMs are single-port, so every cycle is either a read slot or a
+write slot, alternately. A request is accepted on edge E0 only in the
+cycle before a read slot, and then takes exactly five cycles to a port.
+
+.. list-table:: Tag-hit pipeline
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - request in the ingress register, tracker entry allocated
+   * - E1
+     - the four tag SRAMs and four counter SRAMs sample the index
+   * - E2
+     - four words checked and corrected
+   * - E3
+     - four-way compare, way select, slot from the vector, near and far
+       line address
+   * - E4
+     - same-line and swap checks, tracker entry updated
+   * - E5
+     - near request in the near output register, or far request written
+       to the transmit FIFO
+
+A hit therefore reaches a port five cycles after acceptance, against the
+bound of seven. ``mesh_req_ready`` is high for a request's first beat only
+in the cycle before a read slot. For a write it is also high in the next
+cycle for the second beat, so writes and reads both run at one request
+every two cycles.
+
+Entries that wait (for a fill, for an older request to the same line, or
+for a swap) are replayed from E0 through the same pipeline. A replay has
+priority over a new mesh request for the read slot.
+
+Tracker
+-------
+
+The tracker holds ``TRACKER_ENTRIES`` entries (16). Each has the command,
+mesh id, line address, destination, state and a 512-bit line buffer. An
+entry is allocated at E0 and freed when its last mesh response beat is
+taken, or for a write when the write response from its port has arrived
+and the mesh response has been taken.
+
+Requests to one line are carried out in the order of acceptance. At E4 a
+new request that finds an older entry to the same line waits until that
+entry is freed and then replays. A miss to a set that already has a
+vector fetch outstanding waits for that fill and replays after it, so no
+set is fetched twice and no index holds one tag in two ways. A fill
+overwrites a way that already holds its tag, else an invalid way, else a
+way chosen round-robin among the unpinned ones.
+
+A near read lives about 12 cycles plus the near round trip, so with
+``TRACKER_ENTRIES`` entries the rate of one request every two cycles holds
+while the near round trip (from the near request's last beat taken to the
+first response beat) is at most ``2 * TRACKER_ENTRIES - 12`` cycles, 20
+cycles with 16 entries. Near writes hold their entry until the write
+response. Beyond that round trip the rate falls to about
+``TRACKER_ENTRIES / (12 + round trip)`` requests a cycle.
+
+Access counters
+---------------
+
+Four counter SRAMs, indexed like the tag cache, hold one word per way.
+
+.. list-table:: Counter word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - epoch of the last update
+   * - 55:0
+     - eight 7-bit counters, segment ``s`` in bits ``7s + 6 : 7s``
+
+Every tag hit reads the word of its way at E1 and writes it back in the
+write slot after E3. If the word's epoch differs from the current epoch,
+every counter is halved first and the epoch is updated. The accessed
+segment's counter is then incremented, saturating at 127. The current
+epoch advances every ``EPOCH_CYCLES`` core cycles (register). The counter
+SRAMs use only the same read and write slots as the tag SRAMs, so ageing
+and candidate choice take no slot of their own. A write-back to the word
+that the next request reads is forwarded to it.
+
+A request to a far segment ``B`` names a swap candidate when swaps are
+enabled, the engine is idle, the vector was read without an
+uncorrectable error, and the new count of ``B`` is at least the count of
+the near segment ``A`` plus ``SWAP_THRESHOLD`` (register).
+
+Swap protocol
+-------------
+
+A swap exchanges the near segment ``A`` of a set with one far segment
+``B`` of the same set.
+
+1. Hold. When a candidate is named its tag cache way is pinned, and the
+   engine records which tracker entries are valid. New requests to ``A``
+   or ``B`` are parked from E4 on.
+2. Admission. The swap is admitted once every entry recorded at the hold
+   has been freed. The engine uses its own near and far credits and never
+   a tracker entry, so it cannot wait for a request that waits for it.
+3. Copy-in. The engine reads the 32 lines of ``A`` from the near slot
+   and the 32 lines of ``B`` from the far slot into the buffer (rows 0 to
+   63 for ``A``, 64 to 127 for ``B``, two rows a line). From admission on
+   every request to ``A`` or ``B`` is served by the buffer. A read waits
+   for its line to arrive. A mesh write goes into the buffer and sets the
+   line's written flag, and copy-in data for a written line is dropped.
+4. Write-out. ``B`` is written to the near slot and ``A`` to ``B``'s far
+   slot. A line written by the mesh during write-out is written out again.
+5. Commit. Once every write-out line is acknowledged, the new vector is
+   written to the tag cache and through to the remap table (one masked
+   near write). Requests are served by the buffer until the vector write
+   is acknowledged and every request that read the old vector has left
+   E4. Then the pin is released and parked requests replay.
+
+A conflict that cannot be merged cancels the swap. During copy-in these
+are a link reset, an error response, or an uncorrectable vector at the
+commit read. On a cancel every line that the mesh wrote into the buffer is
+written back to its original slot (far lines after the link flush), the
+requests stay redirected to the buffer until those writes are
+acknowledged, and the engine then returns to idle. The counters name the
+candidate again later. A link reset during write-out keeps the buffer and
+replays every write-out line that was not acknowledged.
+
+Far link
+--------
+
+The far link moves one 128-bit flit per transmit clock cycle, 32 bits on
+each of the four lanes (lane ``k`` carries flit bits ``32k + 31 : 32k``),
+with every lane's valid high for the flit. Messages are contiguous and
+padded to an even number of flits.
+
+.. list-table:: Link messages
+   :header-rows: 1
+
+   * - message
+     - flits
+     - direction
+   * - read request
+     - header, pad
+     - to far side
+   * - write request
+     - header, four data flits, pad
+     - to far side
+   * - read response
+     - header, four data flits, pad
+     - from far side
+   * - write response
+     - header, pad
+     - from far side
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode (1 read request, 2 write request, 3 read response, 4 write
+       response)
+   * - 4
+     - error (responses)
+   * - 10:5
+     - tag
+   * - 31:11
+     - zero
+   * - 61:32
+     - far line address (requests), zero in responses
+   * - 127:62
+     - zero
+
+Data flit ``d`` carries line bits ``128d + 127 : 128d``. A pad flit is
+zero. The far side answers every request once, in any order, and never
+refuses a flit.
+
+Each receive lane captures on its lane clock and writes its FIFO two
+flits at a time. An idle cycle (valid low) drops a half pair. The core
+side pops all four lane FIFOs together, one 256-bit entry a core cycle,
+so the lanes are deskewed by their FIFOs.
+
+The link flush realigns both directions after a reset. A flush is at
+least eight idle cycles on all lanes followed by a two-flit marker with
+valid high on every lane and the word ``32'hF1A5_C0DE`` on every lane in
+both flits. The acknowledgement is the same gap and a marker with the
+word ``32'hAC4E_C0DE``. A receiver that sees a marker drops any message
+that it had partly received. While the block waits for the
+acknowledgement it pops each lane FIFO alone, dropping entries, until
+that lane holds the acknowledgement marker at its head, and it pops the
+four markers together. The far side, on a flush, drops its partial
+message and every response that it has not yet sent, then sends the
+acknowledgement.
+
+The block sends a flush after every core reset and every link reset, and
+drops received flits until the acknowledgement. The transmit FIFO shows
+full to the tracker and the swap engine until then. Every far request
+outstanding at the flush is sent again after the acknowledgement.
+
+Transmit lanes
+~~~~~~~~~~~~~~
+
+Each transmit lane is one leaf of the ``d2d_tx_clk`` tree. It clocks the
+lane's 33 output flops and the clock gate that forwards the clock, so the
+data and the forwarded clock share every buffer but the last cells. The
+flop's clock-to-output is about 40 ps longer than the gate's at SS and
+about 20 ps at FF, while the window at the pins with 30 ps setup and
+8 ps hold uncertainty is -42 ps to +20 ps of data lag. The forwarded clock
+therefore passes a matched delay after its gate, sized so that the lag
+sits near the window's centre at both corners.
+
+Resets
+------
+
+Resets assert asynchronously and release synchronously, with one
+synchronizer per clock domain. ``core_rst_n`` resets the core domain,
+``apb_presetn`` the APB domain and ``d2d_rst_n`` the transmit and four
+receive lane domains. Every other flop has a synchronous reset, since
+ASAP7 has no scan flop with an asynchronous reset. An asynchronous FIFO
+is reset while either of its domains is in reset and each side leaves
+reset only when both have. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core
+     - The core domain restarts. The tag cache and counters are
+       initialized (512 cycles), the core copies of the registers are
+       reloaded from the APB side, and the far port runs the link flush.
+       ``mesh_req_ready`` stays low until the first two are done, and far
+       requests wait for the flush acknowledgement. The HBM
+       controller drops this port's queued requests and responses while
+       ``core_rst_n`` is low. Memory contents of a swap cut by the reset
+       are undefined.
+   * - APB
+     - The APB registers return to their defaults and the core copies
+       follow through the handshake. Traffic goes on.
+   * - link
+     - The transmit and receive lanes and both link FIFOs restart. The
+       transmit FIFO shows full until the flush is acknowledged, and every
+       outstanding far request is sent again after it. A swap in copy-in is
+       cancelled. One in write-out keeps its buffer and replays the write
+       out.
+
+The remap table is initialized by an APB command that writes identity
+words for a range of sets through the near port while ``mesh_req_ready``
+is low. Software runs it once after HBM power-up, never after a core
+reset alone, because the table holds the only record of earlier swaps.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``core_clk``
+     - ``core_clk``
+     - 1176 ps
+     - chip PLL
+   * - ``d2d_tx_clk``
+     - ``d2d_tx_clk``
+     - 1000 ps
+     - asynchronous to the core
+   * - ``d2d_tx0_fwd_clk`` to ``d2d_tx3_fwd_clk``
+     - output ports of the same names
+     - 1000 ps
+     - generated from ``d2d_tx_clk``
+   * - ``d2d_rx0_clk`` to ``d2d_rx3_clk``
+     - input ports of the same names
+     - 1000 ps
+     - mesochronous to transmit, timed as asynchronous
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns
+     - asynchronous
+   * - ``scan_clk``
+     - all seven clock input ports, in shift mode
+     - 10 ns
+     - one test clock
+
+The functional mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. The
+shift mode holds both at 1 and drives all seven clock inputs from the
+100 MHz test clock. There are no clock muxes inside the block.
