@@ -1,0 +1,85 @@
+module fmc_swap_lines #(
+  parameter int CREDITS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // pending lines, loaded at a phase change and then set and cleared per line
+  input  logic        load,
+  input  logic [31:0] load_pending,
+  input  logic [31:0] pending_set,
+  input  logic [31:0] pending_clear,
+
+  // a pick moves the line from pending to in flight until its answer
+  input  logic        pick,
+  input  logic [31:0] inflight_clear,
+
+  output logic [31:0] inflight,
+  output logic        pick_valid,
+  output logic [4:0]  pick_line,
+  output logic        quiet
+);
+
+  logic [31:0] pending;
+  logic [31:0] ready_lines;
+  logic [31:0] pick_mask;
+  logic [5:0]  inflight_count;
+  logic        credit;
+
+  assign ready_lines = pending & ~inflight;
+
+  // lowest ready line
+  always_comb begin
+    pick_line = '0;
+    for (int line = 31; line >= 0; line--) begin
+      if (ready_lines[line]) begin
+        pick_line = 5'(line);
+      end
+    end
+  end
+
+  always_comb begin
+    inflight_count = '0;
+    for (int line = 0; line < 32; line++) begin
+      inflight_count = inflight_count + 6'(inflight[line]);
+    end
+  end
+
+  assign pick_valid = (|ready_lines) && credit;
+  assign pick_mask = {31'd0, pick} << pick_line;
+  assign quiet = !(|pending) && !(|inflight);
+
+  // the count is a cycle old and one more line may be picked meanwhile, so
+  // the limit is one below the credits, which keeps the adder tree off the
+  // pick path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= inflight_count < 6'(CREDITS - 1);
+    end
+  end
+
+  // a set in the cycle of a pick wins, so the line goes out once more
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      inflight <= '0;
+    end else begin
+      if (load) begin
+        pending <= load_pending;
+      end else begin
+        pending <= (pending & ~pending_clear & ~pick_mask) | pending_set;
+      end
+      inflight <= (inflight & ~inflight_clear) | pick_mask;
+    end
+  end
+
+  // checks
+  pick_is_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    pick |-> pick_valid);
+
+  credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    inflight_count <= 6'(CREDITS));
+
+endmodule
