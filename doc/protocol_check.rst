@@ -1,0 +1,508 @@
+Protocol model check
+====================
+
+The swap protocol and the link flush are checked in two Murphi models
+with the Rumur model checker. The message model
+(``formal/swap_messages.m``) holds the swap engine, one tracker request
+path, the near memory and the far link with its flush, and treats any
+message that its receiver does not expect in its present state as an
+error. The pipeline model (``formal/tag_pipeline.m``) steps the tag
+pipeline one clock edge at a time, with the tag cache entries, the
+tracker entries, the fill path and the swap state that the pipeline reads
+at E1 and acts on at E4. Both are cut to the smallest size at which
+requests collide: one set, its near segment A and one far segment B, two
+tracker entries and one or two swaps.
+
+Both models check the same four properties:
+
+* Ownership. A request is sent to a slot only if that slot holds the
+  current data of the request's segment and no swap serves the line from
+  its buffer.
+* Data. A read returns the data of the last write accepted before it,
+  and in every quiescent state each line's slot holds the last write.
+* Order. Requests to one line are carried out in the order of
+  acceptance, which the data check observes.
+* Progress. Every run is bounded, so every path must end in a quiescent
+  state (no request in flight, the swap engine idle, the link up).
+  Rumur's deadlock detection (``--deadlock-detection stuck``) reports any
+  other state with no enabled rule, and a liveness property asks that a
+  quiescent state stays reachable from every state.
+
+Data values are two bits. Segment A holds even values and segment B odd
+values, and every mesh write flips bit 1, so a lost write, a stale read
+and a read from the other segment's slot all return a wrong value.
+
+Running the models
+------------------
+
+The models run outside CI. They need the Debian package ``rumur`` and a
+C compiler. Every target builds in ``build/formal/`` and prints one line
+a run, with the state count and the time, and fails on any model error.
+
+.. list-table:: Make targets (``formal/model.mk``)
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``model``
+     - both models at every set of bounds below
+   * - ``model-messages``
+     - the message model
+   * - ``model-pipeline``
+     - the pipeline model
+   * - ``model-fault``
+     - each planted bad rule, which must make its model report an error
+       (also ``model-fault-messages`` and ``model-fault-pipeline``)
+
+``formal/check_model.sh`` makes each run: it copies the model into
+``build/formal/``, applies the run's changes with sed (each must change
+exactly one line), generates the verifier with two threads, compiles it
+with ``cc -O2 -mcx16`` and runs it. A missing tool, a model that does not
+parse, a verifier that stops without its summary or a time-out fails the
+run. A planted fault passes only when the verifier reports a model error.
+
+Message model
+-------------
+
+The model holds these agents:
+
+* two tracker entries, each taking a read or a write to any line of A or
+  B, reading the vector and then deciding at E4 as the specification
+  says: wait for an older entry to the same line, park between hold and
+  admission, go to the buffer while the swap serves the line, or go to
+  the near or far slot that the vector names
+* the swap engine with its own near and far credit (one request each),
+  through hold, admission, copy-in with written flags, the commit read,
+  write-out with lines written again, commit with the vector write to the
+  tag cache and through to the remap table, release, cancel with the
+  write-back of mesh-written lines, and a second candidate after a cancel
+  or a commit
+* the near memory as a queue that keeps the order of one line's requests
+  and answers every request once, a write with its own response
+* the far side, which answers requests in any order, and the flush: a
+  marker after every core reset and link reset, the far side dropping
+  every request it has not carried out and every response it has not sent,
+  then acknowledging, the block dropping every response until the
+  acknowledgement and resending its outstanding far requests after it
+* the core reset, which empties the tracker, the engine and the near
+  port, leaves requests already at the far side without an owner, and
+  refills the tag cache from the remap table once the flush is
+  acknowledged.
+
+Error responses are given only to the swap engine's requests, and an
+uncorrectable vector only at the commit read. After a core reset the data
+check restarts from the memory contents, and it skips lines that had a
+write outstanding or belonged to a swap cut by the reset, which the
+specification leaves undefined.
+
+.. list-table:: Bounds of the message model runs
+   :header-rows: 1
+
+   * - run
+     - mesh requests
+     - swaps
+     - resets (link, core)
+     - error responses
+     - liveness
+   * - ``messages_base``
+     - 2
+     - 1
+     - 1 (either)
+     - 1
+     - yes
+   * - ``messages_flush``
+     - 2
+     - 1
+     - 2 (up to 2 link, 1 core)
+     - 0
+     - no
+   * - ``messages_reschedule``
+     - 2
+     - 2
+     - 1 (either)
+     - 0
+     - no
+   * - ``messages_traffic``
+     - 3
+     - 1
+     - 1 (either)
+     - 0
+     - no
+
+The model leaves out:
+
+* flits, lanes and lane deskew (the link carries whole messages, and a
+  message cut by a reset is the same as one lost before the far side
+  took it)
+* the vector fetch on a miss and the tag cache ways, which are in the
+  pipeline model
+* error responses to mesh requests, uncorrectable fetched words and
+  requests into the unmapped range
+* more than one outstanding near and far request of the swap engine, and
+  any order of copy-in and write-out lines other than lowest line first
+* the two beats of a near read and of a mesh write
+* the APB side, the remap table initialization and the access counters
+  (a candidate is named at any time the engine is idle).
+
+Pipeline model
+--------------
+
+Every rule firing of ``clock edge`` is one rising edge of ``core_clk``.
+Edges alternate between write slots and read slots of the tag SRAMs. A
+request or a replay enters the ingress register at E0, a write-slot
+edge, and the tag cache is read at E1, the next edge, so E2 and E4 are
+write-slot edges as well. The words read at
+E1 travel with the request to E4, where the tracker is updated from them,
+so every write to the tag cache between a request's E1 and its E4 is
+seen at E4 only through the request's old copy. Fills and the commit
+write of the vector use write-slot edges, one write an edge, the commit
+first. A replay takes E0 before a new mesh request.
+
+The model holds one tag cache index with two ways (valid, tag, the
+vector of set 0 as one bit, pin), three sets on that index (set 0 with
+segments A and B of one line each, sets 1 and 2 read only, to bring
+misses, fills and evictions), two tracker entries, one outstanding vector
+fetch per set, and the swap state. The stalls and bypasses are only
+those that the specification gives: replay of entries waiting for a fill,
+for an older entry to the same line or for a swap, parking of requests to
+set 0 between hold and admission, and redirection to the buffer from
+admission until the vector write is acknowledged and every request that
+read the old vector has left E4. The candidate is named by a hit on the
+far segment at E4, pins the way that the hit read and records every
+tracker entry that is valid.
+
+The swap engine is reduced to its effect on the pipeline: each copy-in
+line, write-out line and cancel write-back is one step at any time, and
+a cancel can happen at any time during copy-in. The near and far ports
+carry out a request in one step at any time after E4. Edges on which
+nothing changes but the slot are left out, except the one that brings
+the next accepting edge, because only the order of edges against those
+steps matters.
+
+.. list-table:: Bounds of the pipeline model runs
+   :header-rows: 1
+
+   * - run
+     - mesh requests
+     - swaps
+     - cancels
+     - liveness
+   * - ``pipeline_base``
+     - 4
+     - 2
+     - 1
+     - yes
+   * - ``pipeline_traffic``
+     - 5
+     - 1
+     - 1
+     - no
+
+The model leaves out the check byte and uncorrectable words, the counter
+SRAMs and their write-back and forwarding, the second beat of a mesh
+write, the link and its resets (a copy-in cancel stands for them), more
+than one line per segment and more than two ways.
+
+Results
+-------
+
+The figures are from one run each of ``make model-messages`` and
+``make model-pipeline`` on two threads. The search time includes the
+liveness proof where there is one. A state takes 234 bits in the message
+model and 180 bits in the pipeline model.
+
+.. list-table:: Runs with the rules adopted below
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - search time
+     - result
+   * - ``messages_base``
+     - 1,653,164
+     - 6,079,382
+     - 56 s
+     - no error
+   * - ``messages_flush``
+     - 2,657,302
+     - 10,362,898
+     - 29 s
+     - no error
+   * - ``messages_reschedule``
+     - 2,671,993
+     - 8,917,253
+     - 25 s
+     - no error
+   * - ``messages_traffic``
+     - 6,938,998
+     - 26,981,245
+     - 69 s
+     - no error
+   * - ``pipeline_base``
+     - 2,977,274
+     - 8,388,231
+     - 83 s
+     - no error
+   * - ``pipeline_traffic``
+     - 6,917,050
+     - 20,257,971
+     - 54 s
+     - no error
+
+Generating and compiling each verifier takes about 15 s more, so the
+whole of ``model-messages`` took 227 s and ``model-pipeline`` 154 s.
+
+Flaws found in the specification's rules
+----------------------------------------
+
+Each flaw below breaks a rule of the Boaster-FMC specification (sections
+Swap protocol, Far link and Hit pipeline). Some were found as
+counterexamples of the models, the others while the models were written,
+and for those the planted fault named with the flaw gives the trace. The
+fix was adopted in the models, and the planted fault takes it out again.
+
+Flush acknowledgement taken for a later flush
+  A second reset while the first flush's acknowledgement is on its way
+  pairs that acknowledgement with the second flush. Trace: a far write
+  is outstanding, a link reset sends marker 1, the far side takes it and
+  acknowledges, a second link reset sends marker 2, the far side takes it
+  and acknowledges again, and the block takes acknowledgement 1, leaves
+  the flush and resends the write. Acknowledgement 2 then arrives while
+  the link is up, a message that the block's state does not expect. At
+  the lanes the pairing is worse, because the second reset restarts the
+  receive lane FIFOs while acknowledgement 1 arrives, so one lane can
+  align to acknowledgement 1 and another to acknowledgement 2 (found by
+  reasoning, not modelled). Dropping an acknowledgement while the link is
+  up would mend the message level but not the lanes. Fix: the marker
+  carries a flush number that the acknowledgement echoes, and the block
+  drops an acknowledgement with any other number, on each lane. The
+  number must not repeat among the flushes whose acknowledgements can be
+  in flight together. Found while writing the model. The model then found
+  that a one-bit number is not enough: after three resets in one round
+  trip the acknowledgement of flush 1 was taken for flush 3. Planted
+  fault: ``fault_flush_number``, which now stops earlier, at the state
+  where the block has left the flush with marker 2 still on its way.
+
+Parked request kept by the next hold
+  A request parked at one hold that has not replayed when the next
+  candidate is named is recorded by the new hold and stays parked, so the
+  admission waits for it forever. Trace: a read to A is parked, the swap
+  is admitted and cancelled by a link reset in copy-in, it returns to
+  idle, and a new candidate is named before the read replays. Fix: a
+  parked request replays when the hold that parked it ends, and a request
+  recorded by a hold is never parked. Found by the message model.
+  Planted fault: ``fault_parked_hold``.
+
+Read waiting in the buffer when copy-in is cancelled
+  A read waiting for a copy-in line waits forever once a link reset
+  cancels the swap, because a cancelled swap sends no further copy-in
+  reads and drops the data of those outstanding (the flush drops a far
+  one anyway). Trace: a read to A0 reaches E4 after admission and waits
+  in the buffer, and a link reset cancels the swap before the line's
+  copy-in read is sent. Fix: at a cancel, a read waiting for a
+  line that the mesh has not written replays, and during the cancel only
+  lines written by the mesh are served by the buffer while every other
+  request goes to its line's original slot. Found while writing the
+  model. Planted fault: ``fault_cancel_waiting_read``.
+
+Write merged during commit
+  The specification keeps requests on the buffer until the vector write
+  is acknowledged, but writes out again only lines written during
+  write-out, so a mesh write merged during commit is lost at the release.
+  Trace: a write to A0 accepted during hold reaches E4 after the last
+  write-out acknowledgement, merges into the buffer, and the swap is
+  released once the vector write is acknowledged. Fix: a line written
+  during commit is written out again, and the release waits for it.
+  Found while writing the model. Planted fault: ``fault_commit_rewrite``.
+
+Release with a read still waiting in the buffer
+  The swap can be released, or a cancel can end, while a read that
+  waited for a copy-in line has not taken it. Trace: a read to B1 waits
+  in the buffer, copy-in, write-out and commit complete, and the release
+  comes before the read is served. Fix: the release and the end of a
+  cancel wait until no request waits in the buffer. Found by both models.
+  Planted fault: ``fault_release_waiting_read`` (message model).
+
+Candidate way replaced by a fill
+  A fill for another set of the same index can replace the candidate's
+  way between the naming request's E1 read and its E4, or at E4 itself,
+  so the pin lands on a way that holds another set. A later fill of set 0
+  into the other way and the commit write into the pinned way then give
+  one tag in two ways with two vectors. Trace: a read of set 0 segment B
+  hits way 0 at E1, the fill of set 2 chooses way 0 as its round-robin
+  victim in the edge of the read's E4, and the candidate named at that
+  E4 pins way 0, now holding set 2. Fix: a candidate is named only if no
+  fill wrote its way at the naming request's E2 or E4 edge. Found by the
+  pipeline model. Planted fault: ``fault_pipeline_candidate_way``.
+
+Fill wake-up missed at E4
+  A miss whose E4 falls in the edge where its set's fill is written still
+  sees the fetch outstanding, waits for the fill, and misses the fill's
+  wake-up, so it waits forever and so does every later request to its
+  line. Trace: two reads of set 0 miss, the first fetches, the fill is
+  written in the edge of the second read's E4, and the second read waits
+  for a fill that has already happened. Fix: a miss whose set is filled
+  in the same edge replays at once. Found by the pipeline model. Planted
+  fault: ``fault_pipeline_fill_wakeup``.
+
+Decisions for the specification
+-------------------------------
+
+The models needed these rules, which the specification does not state or
+states differently. Each is in the models as written here.
+
+#. The link flush marker and its acknowledgement carry a flush number.
+   The block takes only the acknowledgement with the number of its last
+   flush and drops any other. The encoding (for example a count in the
+   marker's second flit) is for the Far link section to fix.
+#. The far side carries out or drops every request received before a
+   marker before it sends the acknowledgement, and carries out none of
+   them after it.
+#. A parked request replays when the hold that parked it ends (at
+   admission). A request that is valid at a hold is recorded by it and is
+   never parked by it, including one still parked from an earlier hold.
+#. The commit read of the vector is made at the end of copy-in, before
+   the first write-out line is sent. An uncorrectable vector therefore
+   cancels the swap while both slots still hold their old data. (Found
+   by reasoning: a cancel after write-out has begun cannot restore the
+   slots.)
+#. At a cancel, the swap engine waits for the response of every copy-in
+   read it has outstanding on the near port and drops its data. A far
+   copy-in read that the flush dropped is not sent again. The engine
+   returns to idle only with both credits free.
+#. At a cancel, a read waiting in the buffer for a line that the mesh has
+   not written replays. During the cancel, requests to lines written by
+   the mesh are served by the buffer, and a write to such a line is
+   written back again. Requests to other lines go to the line's original
+   slot.
+#. A mesh write merged into the buffer during write-out or commit is
+   written out again, and the release waits for it.
+#. The release, and the end of a cancel, wait until no request waits in
+   the buffer.
+#. The release waits until every request that was between E1 and E4 at
+   the commit's tag write has passed E4. The models check this by the
+   vector that each such request carries.
+#. An error response to a write-out line, a rewrite, a cancel write-back
+   or the remap table write-through sends that write again. Only copy-in
+   errors cancel.
+#. A link reset during commit or cancel delays the far writes, which are
+   sent again after the acknowledgement, and the swap goes on.
+#. A request waiting for an older request to the same line replays when
+   no older entry to that line is valid. A younger entry to the same line
+   does not hold it.
+#. A candidate is named only if no fill wrote its way at the naming
+   request's E2 or E4 edge.
+#. A miss at E4 whose set is filled in the same edge replays at once.
+#. The commit's tag write takes the write slot before a fill.
+
+Planted faults
+--------------
+
+``make model-fault`` plants each bad rule into a copy of the model in
+``build/formal/`` and passes only when the verifier reports an error.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - run
+     - planted rule
+     - error reported
+   * - ``fault_written_flag``
+     - copy-in data replaces a line the mesh has written
+     - data never lost
+   * - ``fault_flush_number``
+     - the block takes any acknowledgement
+     - no marker on the wire while the link is up
+   * - ``fault_old_vector_release``
+     - release without waiting for requests that read the old vector
+     - request sent to a slot that lost its segment
+   * - ``fault_parked_hold``
+     - a parked request replays only when the state is not hold
+     - deadlock
+   * - ``fault_cancel_waiting_read``
+     - a cancel leaves reads waiting in the buffer
+     - deadlock
+   * - ``fault_commit_rewrite``
+     - a write merged during commit is not written out again
+     - data never lost
+   * - ``fault_release_waiting_read``
+     - release with a read waiting in the buffer
+     - request waits in the buffer only while a swap holds it
+   * - ``fault_pipeline_old_vector``
+     - release without waiting for requests that read the old vector
+     - request sent to a slot that lost its segment
+   * - ``fault_pipeline_candidate_way``
+     - candidate named without the fill check
+     - pinned way holds the swapped set
+   * - ``fault_pipeline_fill_wakeup``
+     - no replay for a miss filled in its own E4 edge
+     - deadlock
+   * - ``fault_pipeline_fill_way``
+     - a fill does not take the way that already holds its tag
+     - no index holds one tag in two ways
+   * - ``fault_pipeline_no_parking``
+     - requests between hold and admission are not parked
+     - read did not return the last write
+
+In the last runs of ``model-fault-messages`` and ``model-fault-pipeline``
+every planted fault was reported with the error in the table, each
+within 2 s of search and 270,000 states. With two threads the state at
+which the error is met changes from run to run.
+
+Bench tests from the counterexamples
+------------------------------------
+
+Each counterexample met while the models were written becomes one
+testbench test:
+
+* ``link_flush_double_reset``: a second link reset while the first
+  flush's acknowledgement is on its way, with a far write outstanding.
+* ``link_flush_triple_reset``: three link resets within one flush round
+  trip, so a one-bit flush number would repeat.
+* ``swap_parked_after_cancel``: a read parked at a hold, the swap
+  cancelled by a link reset in copy-in, and a new candidate named before
+  the read replays.
+* ``swap_cancel_waiting_read``: a read waiting in the buffer for a
+  copy-in line of A, and another for a line of B, when a link reset
+  cancels the swap.
+* ``swap_commit_write``: a mesh write to A that reaches E4 after the last
+  write-out acknowledgement and before the vector write acknowledgement.
+* ``swap_release_waiting_read``: a read waiting for the last copy-in line
+  while write-out and commit finish quickly.
+* ``swap_old_vector_release``: a read to A that passes E1 just before the
+  commit's tag write and reaches E4 after the vector write
+  acknowledgement.
+* ``swap_copy_in_merge``: a mesh write to a line whose copy-in read is
+  outstanding, then a read of that line.
+* ``swap_hold_write``: a write to A accepted between hold and admission,
+  then a read of that line.
+* ``swap_candidate_evicted``: a fill for another set of the same index
+  that replaces the candidate's way in the naming request's E2 edge, and
+  again in its E4 edge.
+* ``fill_same_edge_miss``: a second miss to a set whose E4 falls in the
+  edge where the first miss's fill is written.
+* ``fill_stale_miss``: a miss that read the tag cache before its set's
+  fill and reaches E4 after it, so a second fetch returns for a set that
+  is already cached.
+* ``same_line_younger_request``: a request waiting for an older request
+  to its line while a younger request to the same line is accepted.
+
+Limits
+------
+
+The liveness property is proved only at the base bounds of each model,
+because the proof takes about three times as long as the search. At the
+larger bounds only the deadlock detection runs, so a livelock that never
+reaches a quiescent state would not be reported there. The pipeline
+model can loop (a replayed miss can lose its fill to another set's fill
+again), and the liveness proof shows only that a quiescent state stays
+reachable, not that every request finishes under every schedule.
+
+The bounds are the main limit: two tracker entries, two lines a segment
+in the message model and one in the pipeline model, at most three mesh
+requests in the message model and five in the pipeline model, two resets
+and one error response. The models follow the specification and the
+decisions above, not the RTL. Each rule is atomic, so a step that one
+rule takes at once (for example an E4 decision with its buffer write)
+must be one step in the RTL too.

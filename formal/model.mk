@@ -1,0 +1,76 @@
+# protocol models, run from the repository root
+
+# an include must not change the including makefile's default goal
+model_default_goal := $(.DEFAULT_GOAL)
+
+MODEL_CHECK := sh formal/check_model.sh
+MESSAGES_MODEL := formal/swap_messages.m
+PIPELINE_MODEL := formal/tag_pipeline.m
+
+.PHONY: model model-messages model-pipeline model-fault model-fault-messages model-fault-pipeline
+
+model: model-messages model-pipeline
+
+# one run per set of bounds, and the larger bounds leave out the
+# liveness proof, which takes three times as long as the search
+NO_LIVENESS := 's/^liveness /-- liveness /'
+
+# message model
+model-messages:
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_base pass
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_flush pass $(NO_LIVENESS) \
+	  's/^  MAX_LINK_RESETS: 1;/  MAX_LINK_RESETS: 2;/' \
+	  's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_reschedule pass $(NO_LIVENESS) \
+	  's/^  MAX_SWAPS: 1;/  MAX_SWAPS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_traffic pass $(NO_LIVENESS) \
+	  's/^  MAX_REQUESTS: 2;/  MAX_REQUESTS: 3;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+
+# pipeline model
+model-pipeline:
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_base pass
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_traffic pass $(NO_LIVENESS) \
+	  's/^  MAX_REQUESTS: 4;/  MAX_REQUESTS: 5;/' \
+	  's/^  MAX_SWAPS: 2;/  MAX_SWAPS: 1;/'
+
+# planted bad rules, each run must report a model error
+model-fault: model-fault-messages model-fault-pipeline
+
+model-fault-messages:
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_written_flag fail \
+	  's/^    elsif !swap.buffer\[s\]\[l\].written then$$/    elsif true then/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_flush_number fail \
+	  's/^  if seq = flush_seq then$$/  if true then/' \
+	  's/^  MAX_LINK_RESETS: 1;/  MAX_LINK_RESETS: 2;/' \
+	  's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_old_vector_release fail \
+	  's/^  & !(exists e: entry_t do entries\[e\].state = Decide & entries\[e\].swapped != tag_swapped end)$$/  \& true/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_parked_hold fail \
+	  's/^    entries\[e\].state = Parked & (swap.state != Hold | entries\[e\].recorded)$$/    entries[e].state = Parked \& swap.state != Hold/' \
+	  's/^  MAX_SWAPS: 1;/  MAX_SWAPS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_cancel_waiting_read fail \
+	  's/^      if !swap.buffer\[entries\[e\].seg\]\[entries\[e\].line\].written then$$/      if false then/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_commit_rewrite fail \
+	  's/^  if swap.state != CopyIn then$$/  if swap.state = WriteOut | swap.state = Cancel then/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_release_waiting_read fail \
+	  's/^  & no_buffer_reader()$$/  \& true/'
+
+model-fault-pipeline:
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_old_vector fail \
+	  's/^        & stage\[k\].hit & stage\[k\].swapped != home_swapped$$/        \& false/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_candidate_way fail \
+	  's/^       & !(filling & victim = stage\[k\].way) then$$/       then/' \
+	  's/^       & ways\[stage\[k\].way\].valid & ways\[stage\[k\].way\].tag = 0$$/       \& true/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_fill_wakeup fail \
+	  's/^    if filling & fill_set = s then$$/    if false then/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_fill_way fail \
+	  's/^          if !chosen & ways\[w\].valid & ways\[w\].tag = fill_set then$$/          if false then/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_no_parking fail \
+	  's/^  elsif s = 0 & swap.state = Hold & !entries\[e\].recorded then$$/  elsif false then/'
+
+.DEFAULT_GOAL := $(model_default_goal)
