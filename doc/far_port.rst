@@ -1,0 +1,246 @@
+Far port implementation
+=======================
+
+The far port (``u_far_port``, module ``fmc_far_port``) turns far requests
+from the tracker and the swap engine into link messages, sends them on the
+four transmit lanes, deskews and decodes the four receive lanes, and runs
+the link flush. It spans six clock domains: ``core_clk``, ``d2d_tx_clk``
+and the four receive lane clocks.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_far_tx``
+     - ``fmc_far_tx``
+     - core
+     - arbitration, message encoding, transmit FIFO writes
+   * - ``u_tx_fifo``
+     - ``fmc_async_fifo``
+     - core to transmit
+     - 8 entries of 257 bits (two flits and a flush mark)
+   * - ``u_tx_framer``
+     - ``fmc_tx_framer``
+     - transmit
+     - whole messages out of the FIFO, flush gap, one flit a cycle
+   * - ``u_tx_lane0`` to ``u_tx_lane3``
+     - ``fmc_tx_lane``
+     - transmit
+     - 33 output flops, forwarded clock gate and matched delay
+   * - ``u_rx_lane0`` to ``u_rx_lane3``
+     - ``fmc_rx_lane``
+     - lane to core
+     - capture flops, flit pairing, marker detection, lane FIFO of
+       8 entries of 65 bits
+   * - ``u_far_rx``
+     - ``fmc_far_rx``
+     - core
+     - deskew, message decoding, response register
+   * - ``u_link_flush``
+     - ``fmc_link_flush``
+     - core
+     - flush state machine, ``link_up`` and ``link_flush``
+
+Transmit path
+-------------
+
+Channel 0 (tracker) has priority over channel 1 (swap engine). The choice
+is made only between messages. Once a write's first beat is taken, only
+the second beat of the same channel is taken until the message is written.
+
+Every transmit FIFO entry holds two flits, and a message is one or three
+entries.
+
+.. list-table:: Transmit FIFO entries
+   :header-rows: 1
+
+   * - message
+     - entry 0
+     - entry 1
+     - entry 2
+   * - read request
+     - header, pad
+     -
+     -
+   * - write request
+     - header, line bits 127:0
+     - line bits 383:128
+     - line bits 511:384, pad
+   * - flush
+     - four marker words in each flit, flush mark set
+     -
+     -
+
+The first entry is written on the edge that takes the first beat. This is
+the transmit FIFO write that the far-hit bound counts to. Entry 1 is
+written with the second beat and entry 2 in the following cycle, so a
+first beat is never taken in the cycle after a write's second beat.
+``req_ready`` for a first beat needs ``link_up`` and room for the whole
+message (one or three entries). The room is registered from the previous
+cycle's level and can only understate it.
+
+The framer starts a message only when all its entries are in the FIFO, so
+the flits of a message leave on consecutive cycles even when the second
+beat of a write came late. Before a flush entry it waits for at least
+``FLUSH_GAP`` cycles without a flit. The flit passes a clock-gated register
+in the framer, which samples only entries that the pointers show written,
+and then the lane flops at the pins.
+
+Receive path
+------------
+
+Each lane captures data and valid in flops that take the pins directly.
+Two consecutive valid flits form one 64-bit FIFO word, and an idle cycle
+drops a half pair. A pair is marked as the acknowledgement marker when both
+words are ``FLUSH_ACK_WORD`` and the lane saw at least ``FLUSH_GAP`` idle
+cycles before it since its reset. Every message starts with a header, whose
+lane words are never the acknowledgement word, so line data cannot pose as
+a marker, and a lane that leaves reset inside a message cannot take its
+data for one.
+
+The core side pops the four lane FIFOs together, one 256-bit entry a cycle,
+while the response register can take a beat. A read response (three
+entries) gives two beats and a write response (one entry) gives one. A low
+``rsp_ready`` stalls the pops, and the lane FIFOs absorb the stall only for
+the time given below.
+
+FIFO depths
+-----------
+
+The transmit FIFO has 8 entries. A slot is free again, as the core sees it,
+about 10 ns after it was written: up to three transmit cycles for the write
+pointer to reach the framer, two cycles to send the entry, up to three core
+cycles for the read pointer to return and one cycle for the registered room.
+The link sends one entry every 2 ns, so about five entries are in that loop
+at full rate, and a write needs three free entries before its first beat is
+taken. Eight entries keep back-to-back writes at one flit per transmit
+cycle. Four entries would halve that rate.
+
+Each lane FIFO has 8 entries. At full rate a lane writes one entry every
+2 ns. As the lane sees it, an entry stays occupied for up to 3.5 ns until
+its pointer reaches the core, one core cycle for the pop, the lane-to-lane
+skew while the other lanes catch up, and up to 3 ns until the read pointer
+is back in the lane domain. That is at most five entries for a skew of up to
+1 ns. The core drains 1.7 flits per ns against 1.0 arriving, so the three
+spare entries only absorb ``rsp_ready`` stalls. While answers arrive back
+to back, ``rsp_ready`` must not stay low for more than four consecutive
+cycles. A lane FIFO write while it is full is dropped and fails an
+assertion, because the link cannot be held back.
+
+Flush state machine
+-------------------
+
+.. list-table:: States of ``u_link_flush``
+   :header-rows: 1
+
+   * - state
+     - what happens
+     - leaves for
+   * - ``CUT``
+     - ``link_up`` is low, and every lane entry is dropped. A response beat
+       already offered stays until it is taken.
+     - ``SEND`` once no beat is offered, pulsing ``link_flush``
+   * - ``SEND``
+     - lane entries are dropped. The flush entry is written once every link
+       FIFO is out of reset, no write message is half written and the
+       transmit FIFO has room.
+     - ``ACK_WAIT`` with the flush entry written
+   * - ``ACK_WAIT``
+     - each lane drops entries up to a marked head and holds it. When all
+       four heads are marked they are popped together.
+     - ``UP`` on the four markers, ``CUT`` on a link FIFO reset
+   * - ``UP``
+     - ``link_up`` is high and messages are decoded.
+     - ``CUT`` on a link FIFO reset, a marker or an unknown opcode
+
+The state machine leaves core reset in ``CUT``, so every core reset starts a
+flush. A marker seen while the link is up, on any lane, drops the message
+being decoded and starts a new flush. So does a header whose opcode is
+neither a read nor a write response, since the decoder cannot know its
+length. In both cases ``link_flush`` tells the owners to send every
+outstanding request again.
+
+For the owners, a request is lost when its response has not been completely
+taken by the cycle in which ``link_flush`` is high. No response beat is
+offered from that cycle until ``link_up`` rises, and no first beat is taken
+while ``link_up`` is low. A read whose first response beat was taken before
+``link_flush`` may never get its second beat, and is sent again like any
+other lost request. An owner always offers the second beat of a write whose
+first beat was taken. It is taken and sent when the message was not cut.
+When a link or core reset cut the message, the beat is taken once the link
+FIFOs are out of reset and is dropped.
+
+Resets
+------
+
+``core_rst_n`` (synchronized outside) resets the encoder, the decoder and
+the flush state machine. The link FIFOs and the transmit and lane domains
+take their resets from the raw pins ``core_rst_in_n`` and ``d2d_rst_in_n``
+combined, so a reset of either domain resets every link FIFO.
+
+.. list-table:: Link FIFO resets
+   :header-rows: 1
+
+   * - side
+     - asserted
+     - released
+   * - core side of every link FIFO
+     - at once, by ``u_core_link_reset_sync``
+     - two core cycles after both pins are high, and once the other side's
+       own reset synchronizer has released, seen through ``fmc_sync``
+   * - transmit side
+     - at once, by ``u_tx_reset_sync``
+     - two transmit cycles after both pins are high, and once the core side
+       has released
+   * - lane ``N`` side
+     - at once, by ``u_rx_laneN.u_reset_sync``
+     - two lane cycles after both pins are high, and once the core side has
+       released
+
+The core logic sees the link FIFOs' reset through one more synchronizer
+(``u_fifo_ready_sync``), so for two core cycles after a link reset asserts a
+beat can still be taken. It is lost with the FIFO contents, and the
+``link_flush`` that follows covers it. A core reset also stops the transmit
+lanes at the next transmit edge, so the far side sees a cut message, at
+least ``FLUSH_GAP`` idle cycles and the flush marker.
+
+Matched delay
+-------------
+
+Each forwarded clock leaves through the lane's own ``fmc_clock_gate``
+(enable tied high) and ``fmc_clock_delay``: two ``HB1xp67_ASAP7_75t_L`` hold
+buffers followed by a ``BUFx2_ASAP7_75t_L`` that drives the pin. The lane
+registers hold the complement of the data, so that the flop's inverted
+output drives each data and valid pin directly. The hold buffers set the
+delay, and the BUFx2 gives the clock pin a 34 ps edge at SS, against 48 to
+71 ps on the data pins and 91 ps from a hold buffer driving the pin.
+
+.. list-table:: Lag of data behind the forwarded clock at the pins (estimate)
+   :header-rows: 1
+
+   * - corner
+     - flop to pin
+     - gate and delay to pin
+     - data lag
+     - window
+   * - SS
+     - 72 to 80 ps
+     - 87 ps
+     - -15 to -7 ps
+     - -42 to +20 ps
+   * - FF
+     - 38 to 41 ps
+     - 46 ps
+     - -9 to -6 ps
+     - -42 to +20 ps
+
+The figures are OpenSTA estimates from the kit's LVT Liberty tables
+(``SDFHx1``, ``SDFHx2`` and ``DFFHQNx2`` flops, 20 ps clock slew, 5 fF pin
+load, no wires). One hold buffer fewer puts the SS lag at +4 to +12 ps, near
+the late edge, and one more at -34 to -26 ps, near the early edge. Layout
+must keep these cells, place the gate and the delay cells next to the lane's
+flops on the lane's leaf of the ``d2d_tx_clk`` tree, and put no buffer
+between a lane flop and its pin.

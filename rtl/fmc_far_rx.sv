@@ -1,0 +1,160 @@
+module fmc_far_rx
+  import fmc_pkg::*;
+#(
+  parameter int LEVEL_W = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // lane FIFO read sides, bit 64 marks an acknowledgement pair
+  input  logic [3:0][64:0]        lane_entry,
+  input  logic [3:0][LEVEL_W-1:0] lane_level,
+  output logic [3:0]              lane_pop,
+
+  // flush state
+  input  logic                    running,
+  input  logic                    awaiting_ack,
+  output logic                    ack_seen,
+  output logic                    link_error,
+  output logic                    response_pending,
+
+  // responses
+  output logic                    rsp_valid,
+  input  logic                    rsp_ready,
+  output logic [ID_W-1:0]         rsp_tag,
+  output logic                    rsp_write,
+  output logic                    rsp_error,
+  output logic [255:0]            rsp_data,
+  output logic                    rsp_last
+);
+
+  typedef enum logic [1:0] {
+    HEAD,
+    FIRST,
+    SECOND
+  } state_t;
+
+  state_t          state;
+  logic [127:0]    held;
+  logic [ID_W-1:0] held_tag;
+  logic            held_error;
+  logic [3:0]      lane_filled;
+  logic [3:0]      lane_mark;
+  logic            all_filled;
+  logic            all_marked;
+  logic            any_marked;
+  logic [127:0]    flit0;
+  logic [127:0]    flit1;
+  logic [3:0]      opcode;
+  logic            read_head;
+  logic            write_head;
+  logic            beat;
+  logic            output_free;
+  logic            take;
+  logic            decode;
+
+  // deskew: the four lane heads together make one entry of two flits
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign lane_filled[k] = lane_level[k] != '0;
+    assign lane_mark[k] = lane_entry[k][64];
+    assign flit0[32 * k +: 32] = lane_entry[k][31:0];
+    assign flit1[32 * k +: 32] = lane_entry[k][63:32];
+  end
+
+  assign all_filled = &lane_filled;
+  assign all_marked = all_filled && &lane_mark;
+  assign any_marked = |lane_mark;
+
+  assign opcode = flit0[3:0];
+  assign read_head = state == HEAD && opcode == OP_READ_RSP;
+  assign write_head = state == HEAD && opcode == OP_WRITE_RSP;
+  assign beat = write_head || state != HEAD;
+  assign output_free = !rsp_valid || rsp_ready;
+
+  // Running: whole entries, one a cycle while the response register can take
+  // a beat. The pop and the wide loads follow the pointers alone, not the
+  // entry, to keep the read multiplexer off their enables.
+  assign take = running && all_filled && output_free;
+  assign decode = take && !any_marked;
+
+  // While the flush waits, each lane drops entries up to its marker pair and
+  // the four markers leave together. Outside both states every entry is dropped.
+  always_comb begin
+    if (running) begin
+      lane_pop = {4{take}};
+    end else if (awaiting_ack) begin
+      lane_pop = lane_filled & (~lane_mark | {4{all_marked}});
+    end else begin
+      lane_pop = lane_filled;
+    end
+  end
+
+  assign ack_seen = awaiting_ack && all_marked;
+  assign link_error = take && (any_marked || (state == HEAD && !read_head && !write_head));
+  assign response_pending = rsp_valid;
+
+  // message position
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      state <= HEAD;
+    end else if (decode) begin
+      case (state)
+        HEAD: begin
+          if (read_head) begin
+            state <= FIRST;
+          end
+        end
+        FIRST: begin
+          state <= SECOND;
+        end
+        default: begin
+          state <= HEAD;
+        end
+      endcase
+    end
+  end
+
+  // header fields and the flit that the next beat needs
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held <= flit1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_tag <= '0;
+      held_error <= 1'b0;
+    end else if (take && state == HEAD) begin
+      held_tag <= flit0[10:5];
+      held_error <= flit0[4];
+    end
+  end
+
+  // response register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_tag <= '0;
+      rsp_write <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_last <= 1'b0;
+    end else if (decode && beat) begin
+      rsp_valid <= 1'b1;
+      rsp_tag <= write_head ? flit0[10:5] : held_tag;
+      rsp_write <= write_head;
+      rsp_error <= write_head ? flit0[4] : held_error;
+      rsp_last <= state != FIRST;
+    end else if (rsp_ready) begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  // data beats: line bytes 0 to 31 are flits 1 and 2 of the message
+  always_ff @(posedge clk) begin
+    if (take && state != HEAD) begin
+      rsp_data <= {flit0, held};
+    end
+  end
+
+endmodule

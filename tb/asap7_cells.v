@@ -1,0 +1,35 @@
+module ICGx2_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module HB1xp67_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = A;
+
+endmodule
+
+module BUFx2_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = A;
+
+endmodule
