@@ -42,7 +42,7 @@ and the four receive lane clocks.
    * - ``u_link_flush``
      - ``fmc_link_flush``
      - core
-     - flush state machine, ``link_up`` and ``link_flush``
+     - flush state machine and flush number, ``link_up`` and ``link_flush``
 
 Transmit path
 -------------
@@ -70,7 +70,8 @@ entries.
      - line bits 383:128
      - line bits 511:384, pad
    * - flush
-     - four marker words in each flit, flush mark set
+     - ``FLUSH_WORD`` on every lane, then ``{FLUSH_PREFIX, number}`` on
+       every lane, flush mark set
      -
      -
 
@@ -94,12 +95,14 @@ Receive path
 
 Each lane captures data and valid in flops that take the pins directly.
 Two consecutive valid flits form one 64-bit FIFO word, and an idle cycle
-drops a half pair. A pair is marked as the acknowledgement marker when both
-words are ``FLUSH_ACK_WORD`` and the lane saw at least ``FLUSH_GAP`` idle
-cycles before it since its reset. Every message starts with a header, whose
-lane words are never the acknowledgement word, so line data cannot pose as
-a marker, and a lane that leaves reset inside a message cannot take its
-data for one.
+drops a half pair. A pair is marked as an acknowledgement marker when its
+first word is ``FLUSH_ACK_WORD``, the upper 24 bits of its second word are
+``FLUSH_ACK_PREFIX``, and the lane saw at least ``FLUSH_GAP`` idle cycles
+before it since its reset. The low byte of the second word is the echoed
+flush number, which the core side compares. Every message starts with a
+header, whose lane words are never the acknowledgement word, so line data
+cannot pose as a marker, and a lane that leaves reset inside a message
+cannot take its data for one.
 
 The core side pops the four lane FIFOs together, one 256-bit entry a cycle,
 while the response register can take a beat. A read response (three
@@ -149,19 +152,40 @@ Flush state machine
        transmit FIFO has room.
      - ``ACK_WAIT`` with the flush entry written
    * - ``ACK_WAIT``
-     - each lane drops entries up to a marked head and holds it. When all
-       four heads are marked they are popped together.
+     - each lane drops entries up to a marked head that carries the flush
+       number and holds it. A marked head with another number is dropped.
+       When all four heads hold the right marker they are popped together.
      - ``UP`` on the four markers, ``CUT`` on a link FIFO reset
    * - ``UP``
      - ``link_up`` is high and messages are decoded.
      - ``CUT`` on a link FIFO reset, a marker or an unknown opcode
 
 The state machine leaves core reset in ``CUT``, so every core reset starts a
-flush. A marker seen while the link is up, on any lane, drops the message
-being decoded and starts a new flush. So does a header whose opcode is
-neither a read nor a write response, since the decoder cannot know its
-length. In both cases ``link_flush`` tells the owners to send every
-outstanding request again.
+flush. A marker seen while the link is up, on any lane and with any
+number, drops the message being decoded and starts a new flush. So does a
+header whose opcode is neither a read nor a write response, since the
+decoder cannot know its length. In both cases ``link_flush`` tells the
+owners to send every outstanding request again.
+
+The flush number is an 8-bit register in ``u_link_flush``. It is
+incremented in the cycle in which ``link_flush`` pulses, so the flush entry
+and the comparison in ``ACK_WAIT`` use the number of the flush just started.
+Core reset clears it, and the first flush after a core reset carries 1.
+
+A marker with another number is dropped by its own lane rather than by all
+four together. A second reset can restart the lane FIFOs while the
+acknowledgement of the first flush passes, and a lane that leaves reset
+inside its gap does not mark it. That acknowledgement then reaches some
+lanes only, and dropping four heads together would drop the right marker
+on the others and keep the link down until the next reset.
+
+The number restarts with a core reset. A core reset while the first flush
+after power-up or after an earlier core reset waits for its
+acknowledgement therefore gives the next flush the same number 1, and the
+block can take the old acknowledgement for the new flush. The new
+acknowledgement then arrives while the link is up and starts another
+flush, after which every outstanding request is sent again. A link reset
+does not clear the number.
 
 For the owners, a request is lost when its response has not been completely
 taken by the cycle in which ``link_flush`` is high. No response beat is

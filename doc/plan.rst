@@ -222,36 +222,49 @@ Swap protocol
 -------------
 
 A swap exchanges the near segment ``A`` of a set with one far segment
-``B`` of the same set.
+``B`` of the same set. One swap runs at a time.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
-   engine records which tracker entries are valid. New requests to ``A``
-   or ``B`` are parked from E4 on.
+   engine records which tracker entries are busy. New requests to ``A``
+   or ``B`` are parked at E4.
 2. Admission. The swap is admitted once every entry recorded at the hold
-   has been freed. The engine uses its own near and far credits and never
-   a tracker entry, so it cannot wait for a request that waits for it.
+   has been freed or is parked. A parked entry has sent nothing, so it
+   never blocks admission. The engine uses its own near and far credits
+   and never a tracker entry, so it cannot wait for a request that waits
+   for it. Parked requests replay at admission.
 3. Copy-in. The engine reads the 32 lines of ``A`` from the near slot
    and the 32 lines of ``B`` from the far slot into the buffer (rows 0 to
-   63 for ``A``, 64 to 127 for ``B``, two rows a line). From admission on
-   every request to ``A`` or ``B`` is served by the buffer. A read waits
-   for its line to arrive. A mesh write goes into the buffer and sets the
-   line's written flag, and copy-in data for a written line is dropped.
+   63 for ``A``, 64 to 127 for ``B``, two rows a line). Reads of ``A`` or
+   ``B`` stay parked until copy-in ends. A mesh write goes into the buffer
+   and sets the line's written flag, and copy-in data for a written line
+   is dropped.
 4. Write-out. ``B`` is written to the near slot and ``A`` to ``B``'s far
-   slot. A line written by the mesh during write-out is written out again.
-5. Commit. Once every write-out line is acknowledged, the new vector is
-   written to the tag cache and through to the remap table (one masked
-   near write). Requests are served by the buffer until the vector write
-   is acknowledged and every request that read the old vector has left
-   E4. Then the pin is released and parked requests replay.
+   slot. Reads and writes of ``A`` and ``B`` are served by the buffer. A
+   line written by the mesh during write-out is written out again. Once
+   every line has been sent, requests park again until the release, so a
+   line that the mesh writes without pause cannot hold the swap open.
+5. Commit. Once every write-out line is acknowledged, the new vector
+   (``A`` in ``B``'s old slot, ``B`` in slot 0) is written through to the
+   remap table with one masked near write and then into the tag cache.
+6. Release. Requests to ``A`` and ``B`` park until no request is waiting
+   on the buffer and at least four cycles have passed since the tag cache
+   write, so every request that read the old vector has left E4. The pin
+   is then released and parked requests replay.
 
-A conflict that cannot be merged cancels the swap. During copy-in these
-are a link reset, an error response, or an uncorrectable vector at the
-commit read. On a cancel every line that the mesh wrote into the buffer is
-written back to its original slot (far lines after the link flush), the
-requests stay redirected to the buffer until those writes are
-acknowledged, and the engine then returns to idle. The counters name the
-candidate again later. A link reset during write-out keeps the buffer and
-replays every write-out line that was not acknowledged.
+Only copy-in conflicts cancel a swap: an error answer to a copy-in read,
+or a link flush during copy-in. On a cancel the engine waits for the
+copy-in reads that it still has outstanding and drops their data, writes
+every line that the mesh wrote into the buffer back to its original slot
+(far lines after the flush acknowledgement), keeps requests to ``A`` and
+``B`` parked until those writes are acknowledged, and then returns to
+idle. The counters name the candidate again later. An error answer to a
+write-out line, a write-back or the remap table write sends that write
+again. A link flush during write-out, commit or a cancel keeps the buffer
+and sends every far write that was not acknowledged again after the
+acknowledgement.
+
+The protocol was model-checked before its RTL was written (Boaster-FMC
+protocol check), and the rules above include what the models found.
 
 Far link
 --------
@@ -310,9 +323,17 @@ so the lanes are deskewed by their FIFOs.
 
 The link flush realigns both directions after a reset. A flush is at
 least eight idle cycles on all lanes followed by a two-flit marker with
-valid high on every lane and the word ``32'hF1A5_C0DE`` on every lane in
-both flits. The acknowledgement is the same gap and a marker with the
-word ``32'hAC4E_C0DE``. A receiver that sees a marker drops any message
+valid high on every lane. Its first flit carries the word
+``32'hF1A5_C0DE`` on every lane and its second flit the word
+``{24'hF1A5C0, number}`` on every lane, where ``number`` is an 8-bit
+flush number that the block increments with every flush it sends. The
+acknowledgement is the same gap and a marker with the words
+``32'hAC4E_C0DE`` and ``{24'hAC4EC0, number}``, echoing the number of the
+flush that it answers. The block takes only the acknowledgement of its
+last flush and drops any other, so an acknowledgement of a flush cut short
+by a second reset is never taken for the second flush. The far side
+carries out or drops every request received before a flush marker before
+it sends the acknowledgement, and carries out none of them after it. A receiver that sees a marker drops any message
 that it had partly received. While the block waits for the
 acknowledgement it pops each lane FIFO alone, dropping entries, until
 that lane holds the acknowledgement marker at its head, and it pops the

@@ -103,6 +103,7 @@ module fmc_far_port
 
   // message encoder and transmit FIFO write side
   logic                  send_flush;
+  logic [7:0]            flush_number;
   logic                  message_open;
   logic                  entry_room;
   logic                  tx_fifo_write;
@@ -124,6 +125,7 @@ module fmc_far_port
     .link_up     (link_up),
     .fifo_ready  (fifo_ready),
     .send_flush  (send_flush),
+    .flush_number(flush_number),
     .message_open(message_open),
     .entry_room  (entry_room),
     .fifo_write  (tx_fifo_write),
@@ -305,6 +307,7 @@ module fmc_far_port
     .lane_pop        (rx_pop),
     .running         (running),
     .awaiting_ack    (awaiting_ack),
+    .flush_number    (flush_number),
     .ack_seen        (ack_seen),
     .link_error      (link_error),
     .response_pending(response_pending),
@@ -331,7 +334,8 @@ module fmc_far_port
     .running         (running),
     .awaiting_ack    (awaiting_ack),
     .link_up         (link_up),
-    .link_flush      (link_flush)
+    .link_flush      (link_flush),
+    .flush_number    (flush_number)
   );
 
 endmodule

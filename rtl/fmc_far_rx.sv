@@ -14,6 +14,7 @@ module fmc_far_rx
   // flush state
   input  logic                    running,
   input  logic                    awaiting_ack,
+  input  logic [7:0]              flush_number,
   output logic                    ack_seen,
   output logic                    link_error,
   output logic                    response_pending,
@@ -40,8 +41,9 @@ module fmc_far_rx
   logic            held_error;
   logic [3:0]      lane_filled;
   logic [3:0]      lane_mark;
+  logic [3:0]      lane_ack;
   logic            all_filled;
-  logic            all_marked;
+  logic            all_acked;
   logic            any_marked;
   logic [127:0]    flit0;
   logic [127:0]    flit1;
@@ -57,12 +59,13 @@ module fmc_far_rx
   for (genvar k = 0; k < 4; k++) begin : g_lane
     assign lane_filled[k] = lane_level[k] != '0;
     assign lane_mark[k] = lane_entry[k][64];
+    assign lane_ack[k] = lane_mark[k] && lane_entry[k][39:32] == flush_number;
     assign flit0[32 * k +: 32] = lane_entry[k][31:0];
     assign flit1[32 * k +: 32] = lane_entry[k][63:32];
   end
 
   assign all_filled = &lane_filled;
-  assign all_marked = all_filled && &lane_mark;
+  assign all_acked = all_filled && &lane_ack;
   assign any_marked = |lane_mark;
 
   assign opcode = flit0[3:0];
@@ -77,19 +80,24 @@ module fmc_far_rx
   assign take = running && all_filled && output_free;
   assign decode = take && !any_marked;
 
-  // While the flush waits, each lane drops entries up to its marker pair and
-  // the four markers leave together. Outside both states every entry is dropped.
+  // While the flush waits, each lane drops entries up to the acknowledgement
+  // of the last flush and the four leave together. Outside both states every
+  // entry is dropped.
+  //
+  // A marker with another number is dropped by its own lane. A reset during
+  // a flush can leave an older acknowledgement on some lanes only, and
+  // dropping four heads together would then drop the right one on the others.
   always_comb begin
     if (running) begin
       lane_pop = {4{take}};
     end else if (awaiting_ack) begin
-      lane_pop = lane_filled & (~lane_mark | {4{all_marked}});
+      lane_pop = lane_filled & (~lane_ack | {4{all_acked}});
     end else begin
       lane_pop = lane_filled;
     end
   end
 
-  assign ack_seen = awaiting_ack && all_marked;
+  assign ack_seen = awaiting_ack && all_acked;
   assign link_error = take && (any_marked || (state == HEAD && !read_head && !write_head));
   assign response_pending = rsp_valid;
 

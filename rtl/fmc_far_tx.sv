@@ -20,6 +20,7 @@ module fmc_far_tx
   input  logic                       link_up,
   input  logic                       fifo_ready,
   input  logic                       send_flush,
+  input  logic [7:0]                 flush_number,
   output logic                       message_open,
   output logic                       entry_room,
 
@@ -138,7 +139,7 @@ module fmc_far_tx
   always_comb begin
     if (send_flush) begin
       low_flit = {4{FLUSH_WORD}};
-      high_flit = {4{FLUSH_WORD}};
+      high_flit = {4{FLUSH_PREFIX, flush_number}};
     end else if (state == IDLE) begin
       low_flit = header;
       high_flit = req_write[choice] ? choice_data[127:0] : 128'd0;

@@ -18,7 +18,8 @@ module fmc_link_flush (
   output logic               awaiting_ack,
 
   output logic               link_up,
-  output logic               link_flush
+  output logic               link_flush,
+  output logic [7:0]         flush_number
 );
 
   typedef enum logic [1:0] {
@@ -75,6 +76,15 @@ module fmc_link_flush (
       state <= state_next;
       link_up <= state_next == UP;
       link_flush <= state == CUT && state_next == SEND;
+    end
+  end
+
+  // number of the flush being sent or acknowledged
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_number <= '0;
+    end else if (state == CUT && state_next == SEND) begin
+      flush_number <= flush_number + 1'b1;
     end
   end
 

@@ -31,6 +31,8 @@ package fmc_pkg;
   localparam logic [3:0] OP_WRITE_RSP = 4'd4;
   localparam logic [31:0] FLUSH_WORD = 32'hF1A5_C0DE;
   localparam logic [31:0] FLUSH_ACK_WORD = 32'hAC4E_C0DE;
+  localparam logic [23:0] FLUSH_PREFIX = 24'hF1A5C0;
+  localparam logic [23:0] FLUSH_ACK_PREFIX = 24'hAC4EC0;
   localparam int FLUSH_GAP = 8;
 
   // destinations

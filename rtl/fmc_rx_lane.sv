@@ -32,6 +32,7 @@ module fmc_rx_lane
   logic [31:0]        capture_data;
   logic               capture_valid;
   logic               capture_ack;
+  logic               capture_prefix;
   logic [31:0]        first_data;
   logic               first_marker;
   logic [GAP_W-1:0]   idle_cycles;
@@ -77,7 +78,9 @@ module fmc_rx_lane
   // An acknowledgement pair counts only after a full gap seen since reset. A
   // message never starts with that word, so line data cannot pose as a
   // marker, and a lane that leaves reset inside a message waits for a gap.
+  // The flush number in the second word is compared on the core side.
   assign capture_ack = capture_data == FLUSH_ACK_WORD;
+  assign capture_prefix = capture_data[31:8] == FLUSH_ACK_PREFIX;
   assign gap_done = idle_cycles == GAP_W'(FLUSH_GAP);
 
   always_ff @(posedge lane_clk) begin
@@ -115,7 +118,7 @@ module fmc_rx_lane
     .write_rst_n (lane_fifo_rst_n),
     .test_enable (test_enable),
     .write_enable(pair_valid && !fifo_full),
-    .write_data  ({first_marker && capture_ack, capture_data, first_data}),
+    .write_data  ({first_marker && capture_prefix, capture_data, first_data}),
     .write_level (write_level),
     .read_clk    (core_clk),
     .read_rst_n  (core_fifo_rst_n),
