@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}

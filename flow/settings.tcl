@@ -1,0 +1,73 @@
+set design boaster_fmc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# libraries, slow corner
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_128x64.lef]
+set nldm $platform/lib/NLDM
+set slow_libs [list $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+  foreach group {SIMPLE AO OA} {
+    lappend slow_libs $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  lappend slow_libs $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+}
+lappend slow_libs $nldm/fakeram_256x64.lib $nldm/fakeregfile_128x64.lib
+set dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.53
+# cell area added by timing-driven placement and repair, over the synthesized
+# area with scan flops (1.08 in the first full-size placement)
+set placement_growth 1.08
+set aspect_width 3
+set aspect_height 2
+set core_margin 2.16
+set north_strip 12.0
+set south_strip 16.0
+set macro_halo 1.5
+set macro_channel 20.0
+set count_channel 16.0
+set macro_gap 10.0
+# room under the counter SRAMs for the wires of the westmost receive lane
+set count_lift 8.0
+set swap_channel 16.0
+set feedthrough_column 8.0
+set pin_edge_margin 2.0
+set northwest_band 0.15
+set lane_pin_pitch 0.192
+set feedthrough_band_low 0.12
+set feedthrough_band_high 0.46
+set near_band_low 0.50
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.5}
+set m7_strap {width 0.544 spacing 0.128 pitch 21.6 offset 1.0}
+set via6_cut_pitch 0.078
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set layer_adjustment 0.25
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# placement
+set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
+set lane_density 0.6
