@@ -31,8 +31,9 @@ fix. Results are those of the run named in the README.
        near round trip cuts the rate to about 230 per 1000 cycles.
      - high
      - The specification states the round trip at which the rate holds
-       (2 x entries - 12 cycles, 20 with 16 entries), the workload runs
-       at it, and the integration notes give the rate beyond it.
+       (2 x entries - 12 cycles, 4 with the 8 entries built), the
+       workload runs at it, and the integration notes give the rate
+       beyond it.
      - ``workload`` (rate at 20 cycles), ``round_trip`` (rate at 60
        cycles)
    * - R3

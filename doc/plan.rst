@@ -167,7 +167,7 @@ priority over a new mesh request for the read slot.
 Tracker
 -------
 
-The tracker holds ``TRACKER_ENTRIES`` entries (16). Each has the command,
+The tracker holds ``TRACKER_ENTRIES`` entries (8). Each has the command,
 mesh id, line address, destination, state and a 512-bit line buffer. An
 entry is allocated at E0 and freed when its last mesh response beat is
 taken, or for a write when the write response from its port has arrived
@@ -184,10 +184,39 @@ way chosen round-robin among the unpinned ones.
 A near read lives about 12 cycles plus the near round trip, so with
 ``TRACKER_ENTRIES`` entries the rate of one request every two cycles holds
 while the near round trip (from the near request's last beat taken to the
-first response beat) is at most ``2 * TRACKER_ENTRIES - 12`` cycles, 20
-cycles with 16 entries. Near writes hold their entry until the write
-response. Beyond that round trip the rate falls to about
+first response beat) is at most ``2 * TRACKER_ENTRIES - 12`` cycles, 4
+cycles with the 8 entries built. Near writes hold their entry until the
+write response. Beyond that round trip the rate falls to about
 ``TRACKER_ENTRIES / (12 + round trip)`` requests a cycle.
+
+The number of entries sets the size more than anything else, since each
+entry carries a 512-bit line buffer. The plan named 16, and 8 to 24 were
+acceptable. Trial synthesis and placement of the whole block gave these
+counts (placed cells without taps and macros, at 53% utilization).
+
+.. list-table:: Size against tracker entries
+   :header-rows: 1
+
+   * - entries
+     - synthesized cells
+     - placed cells
+     - near round trip at full rate
+   * - 8
+     - 47,623
+     - 57,511
+     - 4 cycles
+   * - 12
+     - 53,827
+     - 65,186
+     - 12 cycles
+   * - 16
+     - 61,521
+     - 74,348
+     - 20 cycles
+
+Eight entries come nearest the planned 50,000 placed cells and were
+chosen. The HBM controller must then answer within 4 core cycles for the
+full rate, and the integration notes give the rate at longer round trips.
 
 Access counters
 ---------------

@@ -1,7 +1,7 @@
 package fmc_pkg;
 
   // sizes
-  localparam int TRACKER_ENTRIES = 16;
+  localparam int TRACKER_ENTRIES = 8;
   localparam int ENTRY_W = $clog2(TRACKER_ENTRIES);
   localparam int ID_W = 6;
   localparam int MESH_ID_W = 8;
