@@ -1,0 +1,409 @@
+Boaster-FMC verification
+========================
+
+The top-level testbench ``tb_boaster_fmc`` checks ``boaster_fmc`` against
+the specification (Boaster-FMC specification) and the interface
+description (Boaster-FMC interface). It was written from those two
+documents and the constants of ``fmc_pkg``, without reference to the rest
+of the RTL. The design stands once in it, as ``dut``, with every port
+driven or observed by an agent of the bench. The bench is listed in
+``tb/bench.f`` and runs in Verilator 5 (``--binary --timing``) and in the
+four-state simulator.
+
+Bench structure
+---------------
+
+.. list-table:: Parts of the bench
+   :header-rows: 1
+
+   * - part
+     - file
+     - function
+   * - bench top
+     - ``tb/tb_boaster_fmc.sv``
+     - clocks, resets, feed-through check, the twelve test programs
+   * - mesh agent
+     - ``tb/tb_mesh_agent.sv``
+     - issues reads and writes with up to 256 ids outstanding, takes
+       responses with a configurable ready rate
+   * - near memory
+     - ``tb/tb_near_memory.sv``
+     - HBM controller: answers every request once (read two beats, write
+       one beat of noise), fixed round trip plus random jitter, answers out
+       of order across ids, error injection, drops everything while
+       ``core_rst_n`` is low, holds the remap table in its top 32 MiB
+   * - PHY
+     - ``views/d2d_phy.v``
+     - lane-level model: drives ``d2d_tx_clk`` and the four receive lane
+       clocks, each a delayed copy of the transmit clock (0, 170, 340 and
+       85 ps), samples the transmit lanes on their forwarded clocks, and
+       offers one 128-bit flit per cycle in each direction on its far side
+   * - far memory
+     - ``tb/tb_far_memory.sv``
+     - parses link messages, carries out each request when it has arrived
+       whole and answers it once after a random latency and in any order,
+       error injection, lone flits between answers; on a flush drops its
+       unsent answers and acknowledges with the flush number, in order,
+       after an optional delay
+   * - APB master
+     - ``tb/tb_apb_master.sv``
+     - APB3 transfers with a time-out on ``apb_pready``
+   * - control check
+     - ``tb/tb_control_check.sv``
+     - no control output is X or Z once its domain has left reset
+   * - reference model
+     - ``tb/fmc_*.svh`` in ``fmc_tb_pkg``
+     - address map, SEC-DED code of the remap word, sparse physical
+       memories, and the logical memory image with the expected outcome of
+       every mesh request
+
+Both memories start with data that names its logical line under the
+identity vectors: word ``w`` of logical line ``L`` is
+``{L, 2'b01} ^ (32'h9E37_79B9 * (w + 1))``. The remap table reads as
+identity words until a test writes it. A request sent to a wrong slot
+therefore returns data that the reference model rejects, and its report
+names the line whose data came back.
+
+Checks in every run
+-------------------
+
+The reference model takes each mesh request when its last beat is taken.
+A write updates the logical image at that point and a read records the
+image as its expected data, which gives the order rule of the interface
+description (a read returns the data of the last write accepted before
+it). On every response it checks the id, the write flag, the number of
+beats, the error flag and the data, and that write and error responses
+carry zero data. Every mesh request must get exactly one response, and no
+request may be outstanding at the end of a run. A write that got an error
+answer, or that a core reset cut, makes its line unknown until the next
+write.
+
+Each data request seen at a port is mapped back to its logical line
+through the vectors written to the remap table so far. It must belong to
+an outstanding mesh request in the same direction, and to the oldest one
+outstanding to that line. Outside sets under swap, a mesh request that
+was answered without error must have reached a port exactly once (or at
+least once when a link reset fell inside it), and a request into the
+unmapped range or with an uncorrectable remap word must reach none. A
+vector fetch must read a line of the table for mapped sets that some
+outstanding request needs. A write into the table is either a whole line
+of identity words (initialization) or one masked word, which must be a
+clean word of its set with a vector that is a permutation of the eight
+slots. At the end of the swap, reset and far runs the physical memories
+are compared with the image, line by line, under the vectors of the
+table.
+
+.. list-table:: Protocol checks
+   :header-rows: 1
+
+   * - port
+     - checks
+   * - mesh
+     - a held response beat does not change; a write's second beat is
+       taken in the cycle after the first; first beats are taken on cycles
+       of one parity between resets (the cycle before a read slot);
+       ``mesh_req_ready`` and ``mesh_rsp_valid`` low during a core reset;
+       ``mesh_req_ready`` stays low for at least 256 cycles after the core
+       reset
+   * - near
+     - a held request beat does not change; a write has two beats and a
+       read one; a data write has all mask bits set; no address beyond
+       8 GiB; an id below 32 is not reused before its answer;
+       ``near_rsp_ready`` high; ``near_req_valid`` low during a core reset
+   * - far
+     - all four lanes valid together; headers with their zero fields
+       clear; pad flits zero; messages contiguous unless cut by a flush;
+       a flush marker after at least eight idle cycles, whose second flit
+       carries ``24'hF1A5C0`` and the flush number on every lane; a number
+       not repeated by two flushes with no core reset between them; a
+       marker cut short only within 200 cycles of a reset; no request
+       between a flush and the last acknowledgement owed; no tag reused
+       before its answer; far line addresses within the far slots of
+       mapped sets; lanes idle during a link reset; requests that complete
+       between a core reset and the next flush are taken as sent before
+       the reset
+   * - feed-through
+     - ``ft_out`` equals ``ft_in`` of two core cycles before, and is zero
+       during a core reset
+   * - APB
+     - every transfer completes within 400 cycles
+   * - all
+     - control outputs not X or Z after their reset (four-state only)
+
+A run stops at the eighth error, at 100 us of simulated time, and after
+12000 core cycles with requests outstanding and no response.
+
+Runs
+----
+
+Each run starts with all three resets, waits for ``mesh_req_ready`` and
+the acknowledgement of the first link flush, and reads ``ID``. The near
+round trip is 20 cycles (2 x ``TRACKER_ENTRIES`` - 12) unless the table
+says otherwise. Findings R1 to R12 and S1 to S6 are those of the design
+review (Design review).
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+     - findings and cases covered
+   * - ``+test=workload``
+     - 64 warm sets, then 1200 mixed near hits, 500 writes and 500 reads
+       back to back; each phase is measured over its middle 80%; no vector
+       fetch after the warm-up; fails when a phase runs below 500 requests
+       per 1000 cycles, a hit takes more than 7 cycles, two hits take
+       different times, or a response comes more than 4 x (12 + 20) cycles
+       after its request; prints the figures below
+     - R2, R11 (rate with counters active), R12, S6
+   * - ``+test=far``
+     - 900 reads and writes, mostly far, to 384 lines with repeats; far
+       latency 10 to 150 cycles, 3% error answers at both ports, near
+       answers out of order, ``near_req_ready`` 70%, ``mesh_rsp_ready`` 80%,
+       a lone flit and an idle cycle before 5% of the far answers (a half
+       pair that the block drops); at least one error must reach the mesh
+     - far path with lane skew and out-of-order answers
+   * - ``+test=miss``
+     - back-to-back misses to one set (one fetch); a second miss to a set
+       0 to 24 cycles after the first (one fetch each); writes and reads
+       of one line back to back on a cold and on a warm set; 24 misses to
+       different sets (one fetch each); four sets on a fresh index fetched
+       once each over two rounds and a fifth kept after its fill; six sets
+       on one index twice over; requests into the unmapped range alone and
+       between hits
+     - R1, R3
+   * - ``+test=swap``
+     - other sets fill the lower ways of each index first, so the three
+       swapped sets sit in ways 1, 3 and 2; two misses to one set two
+       cycles apart; 12 accesses to the near segment, then segment 3 at a
+       steady rate: copy-in must begin after access 28
+       (12 + ``SWAP_THRESHOLD``) and before access 29; reads and writes to
+       both segments during copy-in, including the last lines; a write or
+       read to both segments every three cycles through write-out, commit
+       and release; each line is read once by copy-in; the committed
+       vector, written only after every write-out line was answered;
+       later requests at the new slots; four other sets on the same index,
+       then the swapped set again; a second set whose naming request is
+       followed at once by a write and read of one line of ``A`` and
+       2 x ``TRACKER_ENTRIES`` requests to both segments must still swap;
+       15 back-to-back accesses to a third set name no candidate and the
+       16th does, followed at once by misses to three cold sets of its
+       index; physical memories compared with the image
+     - R3, R5, R11 (candidate choice and counts of back-to-back
+       accesses), S4
+   * - ``+test=swap_cancel``
+     - after mesh writes merged into the buffer: a far error answer during
+       copy-in, a link reset during copy-in with reads of ``A`` and ``B``
+       waiting, a near error answer during copy-in; each must cancel
+       (``SWAPS_CANCELLED``), keep the identity vector and keep the written
+       data in its original slot; swap enable is cleared once copy-in
+       runs, so that the replayed requests do not name the candidate
+       again; a link reset during write-out must replay it and commit;
+       reads parked in copy-in, a link reset, and 24 accesses that name the
+       candidate again at once, after which the swap must complete;
+       ``STATUS`` swap active during copy-in
+     - S1, R8 (write-out replay)
+   * - ``+test=ecc``
+     - remap words with a single error in a vector bit, check bits 2 and 6,
+       a spare bit and a tag bit (corrected); check bit 7 flipped (ignored);
+       a double error, a clear valid bit, another set's tag, a double error
+       in the check byte (uncorrectable, every waiting request gets an
+       error); ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``; an
+       uncorrectable word is fetched again; a vector fetch answered with an
+       error fails its waiting requests and is fetched again; repaired
+       words are used
+     - remap word decode
+   * - ``+test=apb``
+     - register defaults; writes and reads during traffic; every field bit
+       of the read-write registers written as 0 and 1; four unlisted
+       addresses give ``apb_pslverr`` and change nothing; table
+       initialization of 16 sets with garbage words, with
+       ``mesh_req_ready`` low while its lines are written; an
+       initialization of 2^20 + 8 sets still busy after 400 cycles, ended
+       by a core reset; accesses to core registers during that reset
+       complete within two cycles with ``apb_pslverr`` and change nothing
+     - R9, S2
+   * - ``+test=reset_core``
+     - core reset asserted inside a far write message; a read presented from
+       the first cycle after the reset must be the first request taken;
+       the flush must follow and be acknowledged; vectors are fetched
+       again; ``CTRL``, ``SWAP_THRESHOLD`` and ``EPOCH_CYCLES`` written
+       before the reset read back and act (no swap with swap enable clear,
+       a swap at threshold 8 where 16 would not name one); a second core
+       reset with near reads outstanding; with ``EPOCH_CYCLES`` 200 a far
+       segment overtakes 100 near accesses in fewer than 116 accesses; four
+       core resets of one cycle at different points of far write traffic
+       (the flush must still keep its idle gap); the far side answers every
+       flush with a read answer of noise ahead of the acknowledgement,
+       which the block must drop
+     - R6, R7, R9, R11 (ageing), S5
+   * - ``+test=reset_apb``
+     - swap enable cleared with a threshold of 8, then core registers
+       read: 40 accesses to a far segment swap nothing; APB reset alone
+       during traffic; traffic goes on; ``ID`` read in the first APB cycle
+       after the reset; registers back to their defaults; the core copy of
+       swap enable follows (the segment is then swapped)
+     - APB reset
+   * - ``+test=reset_link``
+     - eight link resets with far requests outstanding: with answers
+       waiting at the far side, with answers on the lanes, with a write
+       message on the lanes, and at random; held from one to 16 cycles and
+       released at eight phases between lane clock edges; a read answer of
+       noise ahead of each acknowledgement; a far read right after each;
+       near traffic goes on; ``STATUS`` link up low during a long reset;
+       then two and three link resets, each after the far side has taken
+       the previous flush and before it acknowledges (acknowledgements
+       delayed by 60 cycles and sent in order); then
+       2 x ``TRACKER_ENTRIES`` far reads at once
+     - R8, S5, flush numbers
+   * - ``+test=round_trip``
+     - 600 near hits at a round trip of 60 cycles (figure below); 600 near
+       hits with ``mesh_rsp_ready`` at 30%, where no request may wait more
+       than 600 cycles (about three times the longest wait seen with the
+       RTL of this revision); then read round trip 8 and write round trip
+       150 with jitter: writes and reads of the same lines, whose write
+       answers carry noise
+     - R2 (rate beyond the stated round trip), S3
+   * - ``+test=far_burst``
+     - a swap in copy-in; the far side holds its answers while
+       2 x ``TRACKER_ENTRIES`` far reads are issued, then sends all of them
+       back to back; every request answered and the swap committed
+     - R4
+
+The protocol check (Protocol model check, section Bench tests from the
+counterexamples) names thirteen cases. They are parts of the runs
+above. The bench cannot time a request to a given pipeline edge, so the
+cases that need one are approached by sweeping or streaming requests
+across the window, and a hit on the exact edge is not confirmed.
+
+.. list-table:: Protocol check cases
+   :header-rows: 1
+
+   * - case
+     - run and part
+   * - ``link_flush_double_reset``
+     - reset_link, two link resets inside one flush round trip with far
+       writes outstanding
+   * - ``link_flush_triple_reset``
+     - reset_link, three link resets inside one flush round trip
+   * - ``swap_parked_after_cancel``
+     - swap_cancel, reads parked in copy-in and the candidate named again
+       after the link reset
+   * - ``swap_cancel_waiting_read``
+     - swap_cancel, reads of ``A`` and ``B`` waiting when a link reset
+       cancels copy-in
+   * - ``swap_commit_write``
+     - swap, writes every six cycles through write-out, commit and release
+   * - ``swap_release_waiting_read``
+     - swap, reads of the last lines of ``A`` and ``B`` during copy-in
+   * - ``swap_old_vector_release``
+     - swap, reads every six cycles through commit and release
+   * - ``swap_copy_in_merge``
+     - swap, a write and then a read of a line of ``B`` during copy-in
+   * - ``swap_hold_write``
+     - swap, a write and a read of one line of ``A`` right behind the
+       naming request of the second set
+   * - ``swap_candidate_evicted``
+     - swap, misses to three cold sets of the index right behind the
+       naming request of the third set
+   * - ``fill_same_edge_miss``
+     - miss, a second miss 0 to 24 cycles after the first
+   * - ``fill_stale_miss``
+     - miss, the same sweep
+   * - ``same_line_younger_request``
+     - miss, writes and reads of one line back to back
+
+Figures
+-------
+
+.. list-table:: Figures printed by the bench
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``near_hit_requests_per_kcycle``
+     - workload
+     - mixed near hits taken per 1000 core cycles (goal at least 500)
+   * - ``near_hit_write_requests_per_kcycle``
+     - workload
+     - the same for writes alone
+   * - ``near_hit_read_requests_per_kcycle``
+     - workload
+     - the same for reads alone
+   * - ``near_hit_latency_cycles``
+     - workload
+     - largest number of cycles from the edge that takes a hit's first beat
+       to the edge that loads ``near_req_valid`` (goal at most 7)
+   * - ``near_hit_requests_per_kcycle_round_trip_60``
+     - round_trip
+     - mixed near hits per 1000 cycles at a 60-cycle near round trip
+   * - ``far_hit_latency_ns``
+     - far
+     - largest time from the first beat of a far hit to its request header
+       at the far side of the PHY, over 40 far hits on an idle link
+
+With the RTL of this revision the workload run printed 500, 500 and 500
+requests per 1000 cycles and a latency of 5 cycles, the round_trip run
+printed 228 (``TRACKER_ENTRIES`` / (12 + 60) gives 222), and the far run
+printed 16.6 ns (reads took from 10.9 ns, writes, whose header leaves
+with the whole message, up to 16.6 ns). The far figure includes the
+transmit FIFO crossing and the PHY model's two flit registers, so it is
+not a measure of the far-hit bound of seven cycles to the transmit FIFO.
+
+Running
+-------
+
+Verilator, from the repository root, as the sign-off command builds it
+(the SRAM and cell models come from the flow platform and the macro
+entries of the sign-off configuration)::
+
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+    -Itb -Irtl --top-module tb_boaster_fmc -o bench \
+    -f rtl/files.f -f tb/bench.f MODELS...
+  obj_dir/bench +test=swap +period_ns=1.1765
+
+The four-state simulator takes the same files::
+
+  poppy sim --threads 1 --timescale 1ns/1ps -Itb -Irtl -f rtl/files.f \
+    -f tb/bench.f MODELS... --top tb_boaster_fmc --seed 1 \
+    +test=reset_core +period_ns=1.1765
+
+Every run prints ``BENCH PASS`` last when its checks pass, and
+``BENCH FAIL`` with the error count otherwise. All twelve runs together
+take about 4.5 s of processor time in Verilator.
+
+Not checked
+-----------
+
+* R10 (transmit bit-to-clock skew) is a timing matter, checked by sign-off
+  timing and the per-lane skew table, not by the bench.
+* The PHY model has one fixed set of lane skews, all below half a period.
+  Skew of a whole cycle or more is not applied.
+* Internal invariants are seen only through their effect at the ports:
+  one tag in two ways of an index, lane FIFO overflow, and the far-hit
+  bound at the transmit FIFO (an RTL assertion) are not observed directly.
+  A far hit that reaches the transmit FIFO in six cycles instead of five
+  is not detected, because only the time to the far side is seen.
+* The flush number restarts with a core reset, so the bench accepts a
+  repeated number across one. Whether an acknowledgement still in flight
+  from before a core reset can then be taken for the new flush is not
+  tested.
+* Memory contents of a swap cut by a core reset are undefined, so no core
+  reset is applied while a swap runs.
+* ``mesh_req_ready`` is checked to stay low for at least 256 cycles after
+  a core reset, a lower bound on the 512-cycle initialization, not the
+  exact count.
+* The near id check assumes that tracker ids have bit 5 clear, as
+  ``ID_SWAP`` in ``fmc_pkg`` marks the swap engine's own ids.
+* The order in which responses leave is not judged, so an unfair response
+  or replay arbiter is caught only when a request waits beyond the bounds
+  of the workload and round_trip runs.
+* Counter saturation at 127, ``EPOCH_CYCLES`` values that make the epoch
+  wrap, an initialization that runs to its end over more than 2^20 sets,
+  table initialization of sets already in the tag cache, and ``STATUS``
+  bit 3 are not checked.
+* The near rate figures are measured with ``near_req_ready`` always high
+  and ``mesh_rsp_ready`` always high.
+* Scan shift and ``test_mode`` are not exercised (a separate scan
+  simulation covers them).

@@ -1,0 +1,35 @@
+class fmc_request;
+
+  bit write;
+  bit [29:0] address;
+  bit [511:0] data;
+  bit [7:0] id;
+
+  // filled in by the mesh agent
+  bit presented;
+  bit accepted;
+  bit done;
+  bit dropped;
+  longint first_beat_cycle;
+  real first_beat_time;
+  longint accept_cycle;
+  longint done_cycle;
+
+  // filled in by the reference model
+  bit [511:0] expected;
+  bit data_known;
+  bit error_expected;
+  bit error_seen;
+  bit no_port;
+  bit reissue_allowed;
+  int port_requests;
+  int latency;
+
+  function new(bit write, bit [29:0] address, bit [511:0] data);
+    this.write = write;
+    this.address = address;
+    this.data = data;
+    latency = -1;
+  endfunction
+
+endclass

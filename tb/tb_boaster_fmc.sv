@@ -1,0 +1,1805 @@
+`timescale 1ns/1ps
+
+module tb_boaster_fmc;
+  import fmc_tb_pkg::*;
+  import fmc_pkg::TRACKER_ENTRIES;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_SWAP_THRESHOLD = 12'h008;
+  localparam bit [11:0] REG_EPOCH_CYCLES = 12'h00C;
+  localparam bit [11:0] REG_INIT_FIRST = 12'h010;
+  localparam bit [11:0] REG_INIT_COUNT = 12'h014;
+  localparam bit [11:0] REG_INIT_START = 12'h018;
+  localparam bit [11:0] REG_STATUS = 12'h01C;
+  localparam bit [11:0] REG_SWAPS_DONE = 12'h020;
+  localparam bit [11:0] REG_SWAPS_CANCELLED = 12'h024;
+  localparam bit [11:0] REG_ECC_CORRECTED = 12'h028;
+  localparam bit [11:0] REG_ECC_UNCORRECTABLE = 12'h02C;
+  localparam bit [31:0] ID_VALUE = 32'hB0A5_F3C1;
+
+  localparam int STATED_ROUND_TRIP = 2 * TRACKER_ENTRIES - 12;
+
+  // sets used by the tests; index is set[7:0], table line is set >> 3
+  localparam bit [21:0] BACKGROUND_SETS = 22'h001000;
+  localparam int BACKGROUND_COUNT = 32;
+  localparam bit [21:0] WORKLOAD_SETS = 22'h002040;
+  localparam int WORKLOAD_COUNT = 64;
+
+  real period_ns = 1.1765;
+  bit background_on = 1'b0;
+  int background_write_percent = 50;
+  string test = "workload";
+  int time_limit_us = 100;
+
+  logic core_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  // the resets fall at time 0, so flops with an asynchronous clear see the edge
+  logic core_rst_n;
+  logic apb_presetn;
+  logic d2d_rst_n;
+
+  initial begin
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    d2d_rst_n = 1'b0;
+  end
+
+  // block ports
+  logic [15:0]  scan_out;
+  logic         mesh_req_valid;
+  logic         mesh_req_ready;
+  logic         mesh_req_write;
+  logic [29:0]  mesh_req_addr;
+  logic [7:0]   mesh_req_id;
+  logic [255:0] mesh_req_data;
+  logic         mesh_req_last;
+  logic         mesh_rsp_valid;
+  logic         mesh_rsp_ready;
+  logic         mesh_rsp_write;
+  logic [7:0]   mesh_rsp_id;
+  logic [255:0] mesh_rsp_data;
+  logic         mesh_rsp_last;
+  logic         mesh_rsp_error;
+  logic         near_req_valid;
+  logic         near_req_ready;
+  logic         near_req_write;
+  logic [27:0]  near_req_addr;
+  logic [5:0]   near_req_id;
+  logic [255:0] near_req_data;
+  logic [31:0]  near_req_mask;
+  logic         near_req_last;
+  logic         near_rsp_valid;
+  logic         near_rsp_ready;
+  logic [5:0]   near_rsp_id;
+  logic [255:0] near_rsp_data;
+  logic         near_rsp_last;
+  logic         near_rsp_error;
+  logic         d2d_tx_clk;
+  logic [31:0]  d2d_tx0_data, d2d_tx1_data, d2d_tx2_data, d2d_tx3_data;
+  logic         d2d_tx0_valid, d2d_tx1_valid, d2d_tx2_valid, d2d_tx3_valid;
+  logic         d2d_tx0_fwd_clk, d2d_tx1_fwd_clk, d2d_tx2_fwd_clk, d2d_tx3_fwd_clk;
+  logic         d2d_rx0_clk, d2d_rx1_clk, d2d_rx2_clk, d2d_rx3_clk;
+  logic [31:0]  d2d_rx0_data, d2d_rx1_data, d2d_rx2_data, d2d_rx3_data;
+  logic         d2d_rx0_valid, d2d_rx1_valid, d2d_rx2_valid, d2d_rx3_valid;
+  logic         ft_in_valid = 1'b0;
+  logic [511:0] ft_in_data = '0;
+  logic         ft_out_valid;
+  logic [511:0] ft_out_data;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  // far side of the PHY
+  logic         link_clk;
+  logic [3:0]   far_in_valid;
+  logic [127:0] far_in_flit;
+  logic         far_out_valid;
+  logic [127:0] far_out_flit;
+
+  boaster_fmc dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+    .d2d_tx_clk      (d2d_tx_clk),
+    .d2d_rx0_clk     (d2d_rx0_clk),
+    .d2d_rx1_clk     (d2d_rx1_clk),
+    .d2d_rx2_clk     (d2d_rx2_clk),
+    .d2d_rx3_clk     (d2d_rx3_clk),
+    .d2d_rst_n       (d2d_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'b0),
+    .scan_out        (scan_out),
+    .mesh_req_valid  (mesh_req_valid),
+    .mesh_req_ready  (mesh_req_ready),
+    .mesh_req_write  (mesh_req_write),
+    .mesh_req_addr   (mesh_req_addr),
+    .mesh_req_id     (mesh_req_id),
+    .mesh_req_data   (mesh_req_data),
+    .mesh_req_last   (mesh_req_last),
+    .mesh_rsp_valid  (mesh_rsp_valid),
+    .mesh_rsp_ready  (mesh_rsp_ready),
+    .mesh_rsp_write  (mesh_rsp_write),
+    .mesh_rsp_id     (mesh_rsp_id),
+    .mesh_rsp_data   (mesh_rsp_data),
+    .mesh_rsp_last   (mesh_rsp_last),
+    .mesh_rsp_error  (mesh_rsp_error),
+    .near_req_valid  (near_req_valid),
+    .near_req_ready  (near_req_ready),
+    .near_req_write  (near_req_write),
+    .near_req_addr   (near_req_addr),
+    .near_req_id     (near_req_id),
+    .near_req_data   (near_req_data),
+    .near_req_mask   (near_req_mask),
+    .near_req_last   (near_req_last),
+    .near_rsp_valid  (near_rsp_valid),
+    .near_rsp_ready  (near_rsp_ready),
+    .near_rsp_id     (near_rsp_id),
+    .near_rsp_data   (near_rsp_data),
+    .near_rsp_last   (near_rsp_last),
+    .near_rsp_error  (near_rsp_error),
+    .d2d_tx0_data    (d2d_tx0_data),
+    .d2d_tx1_data    (d2d_tx1_data),
+    .d2d_tx2_data    (d2d_tx2_data),
+    .d2d_tx3_data    (d2d_tx3_data),
+    .d2d_tx0_valid   (d2d_tx0_valid),
+    .d2d_tx1_valid   (d2d_tx1_valid),
+    .d2d_tx2_valid   (d2d_tx2_valid),
+    .d2d_tx3_valid   (d2d_tx3_valid),
+    .d2d_tx0_fwd_clk (d2d_tx0_fwd_clk),
+    .d2d_tx1_fwd_clk (d2d_tx1_fwd_clk),
+    .d2d_tx2_fwd_clk (d2d_tx2_fwd_clk),
+    .d2d_tx3_fwd_clk (d2d_tx3_fwd_clk),
+    .d2d_rx0_data    (d2d_rx0_data),
+    .d2d_rx1_data    (d2d_rx1_data),
+    .d2d_rx2_data    (d2d_rx2_data),
+    .d2d_rx3_data    (d2d_rx3_data),
+    .d2d_rx0_valid   (d2d_rx0_valid),
+    .d2d_rx1_valid   (d2d_rx1_valid),
+    .d2d_rx2_valid   (d2d_rx2_valid),
+    .d2d_rx3_valid   (d2d_rx3_valid),
+    .ft_in_valid     (ft_in_valid),
+    .ft_in_data      (ft_in_data),
+    .ft_out_valid    (ft_out_valid),
+    .ft_out_data     (ft_out_data),
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+  );
+
+  // lane skews of a few hundred ps, in no order
+  d2d_phy #(
+    .PERIOD_NS     (1.0),
+    .LANE0_SKEW_NS (0.0),
+    .LANE1_SKEW_NS (0.17),
+    .LANE2_SKEW_NS (0.34),
+    .LANE3_SKEW_NS (0.085)
+  ) u_phy (
+    .d2d_tx_clk      (d2d_tx_clk),
+    .d2d_tx0_data    (d2d_tx0_data),
+    .d2d_tx1_data    (d2d_tx1_data),
+    .d2d_tx2_data    (d2d_tx2_data),
+    .d2d_tx3_data    (d2d_tx3_data),
+    .d2d_tx0_valid   (d2d_tx0_valid),
+    .d2d_tx1_valid   (d2d_tx1_valid),
+    .d2d_tx2_valid   (d2d_tx2_valid),
+    .d2d_tx3_valid   (d2d_tx3_valid),
+    .d2d_tx0_fwd_clk (d2d_tx0_fwd_clk),
+    .d2d_tx1_fwd_clk (d2d_tx1_fwd_clk),
+    .d2d_tx2_fwd_clk (d2d_tx2_fwd_clk),
+    .d2d_tx3_fwd_clk (d2d_tx3_fwd_clk),
+    .d2d_rx0_clk     (d2d_rx0_clk),
+    .d2d_rx1_clk     (d2d_rx1_clk),
+    .d2d_rx2_clk     (d2d_rx2_clk),
+    .d2d_rx3_clk     (d2d_rx3_clk),
+    .d2d_rx0_data    (d2d_rx0_data),
+    .d2d_rx1_data    (d2d_rx1_data),
+    .d2d_rx2_data    (d2d_rx2_data),
+    .d2d_rx3_data    (d2d_rx3_data),
+    .d2d_rx0_valid   (d2d_rx0_valid),
+    .d2d_rx1_valid   (d2d_rx1_valid),
+    .d2d_rx2_valid   (d2d_rx2_valid),
+    .d2d_rx3_valid   (d2d_rx3_valid),
+    .link_clk        (link_clk),
+    .far_in_valid    (far_in_valid),
+    .far_in_flit     (far_in_flit),
+    .far_out_valid   (far_out_valid),
+    .far_out_flit    (far_out_flit)
+  );
+
+  tb_mesh_agent u_mesh (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .mesh_req_valid (mesh_req_valid),
+    .mesh_req_ready (mesh_req_ready),
+    .mesh_req_write (mesh_req_write),
+    .mesh_req_addr  (mesh_req_addr),
+    .mesh_req_id    (mesh_req_id),
+    .mesh_req_data  (mesh_req_data),
+    .mesh_req_last  (mesh_req_last),
+    .mesh_rsp_valid (mesh_rsp_valid),
+    .mesh_rsp_ready (mesh_rsp_ready),
+    .mesh_rsp_write (mesh_rsp_write),
+    .mesh_rsp_id    (mesh_rsp_id),
+    .mesh_rsp_data  (mesh_rsp_data),
+    .mesh_rsp_last  (mesh_rsp_last),
+    .mesh_rsp_error (mesh_rsp_error)
+  );
+
+  tb_near_memory u_near (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .near_req_valid (near_req_valid),
+    .near_req_ready (near_req_ready),
+    .near_req_write (near_req_write),
+    .near_req_addr  (near_req_addr),
+    .near_req_id    (near_req_id),
+    .near_req_data  (near_req_data),
+    .near_req_mask  (near_req_mask),
+    .near_req_last  (near_req_last),
+    .near_rsp_valid (near_rsp_valid),
+    .near_rsp_ready (near_rsp_ready),
+    .near_rsp_id    (near_rsp_id),
+    .near_rsp_data  (near_rsp_data),
+    .near_rsp_last  (near_rsp_last),
+    .near_rsp_error (near_rsp_error)
+  );
+
+  tb_far_memory u_far (
+    .link_clk      (link_clk),
+    .far_in_valid  (far_in_valid),
+    .far_in_flit   (far_in_flit),
+    .far_out_valid (far_out_valid),
+    .far_out_flit  (far_out_flit)
+  );
+
+  tb_apb_master u_apb (
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  tb_control_check u_control (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .link_clk       (link_clk),
+    .d2d_rst_n      (d2d_rst_n),
+    .mesh_req_ready (mesh_req_ready),
+    .mesh_rsp_valid (mesh_rsp_valid),
+    .mesh_rsp_last  (mesh_rsp_last),
+    .mesh_rsp_error (mesh_rsp_error),
+    .near_req_valid (near_req_valid),
+    .near_req_last  (near_req_last),
+    .near_rsp_ready (near_rsp_ready),
+    .ft_out_valid   (ft_out_valid),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .d2d_tx_valid   ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid})
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #5.0 apb_pclk = ~apb_pclk;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // feed-through: two core cycles, cleared by the core reset
+  logic [512:0] ft_sent [2];
+  int ft_settle = 0;
+
+  initial foreach (ft_sent[i]) ft_sent[i] = '0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ft_settle = 0;
+      if (u_mesh.reset_cycles > 2 && {ft_out_valid, ft_out_data} !== '0) fail("feed-through not cleared by the core reset");
+    end else if (u_mesh.reset_seen) begin
+      if (ft_settle < 4) ft_settle++;
+      else if ({ft_out_valid, ft_out_data} !== ft_sent[1]) fail("feed-through output is not its input of two cycles before");
+    end
+    ft_sent[1] = ft_sent[0];
+    ft_sent[0] = {ft_in_valid, ft_in_data};
+    ft_in_valid <= $urandom_range(1);
+    for (int w = 0; w < 16; w++) ft_in_data[32*w +: 32] <= $urandom();
+  end
+
+  // no transmit lane carries a flit while the link is in reset
+  int link_reset_cycles = 0;
+
+  always @(posedge link_clk) begin
+    if (!d2d_rst_n) begin
+      link_reset_cycles++;
+      if (link_reset_cycles > 2 && {d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid} !== 4'b0000)
+        fail("a transmit lane is valid during the link reset");
+    end else begin
+      link_reset_cycles = 0;
+    end
+  end
+
+  // progress: a request outstanding with no response for this long is lost
+  longint last_completed = 0;
+  int quiet_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (model != null && core_rst_n) begin
+      if (model.completed != last_completed || model.outstanding_count() == 0) quiet_cycles = 0;
+      else quiet_cycles++;
+      last_completed = model.completed;
+      if (quiet_cycles == 12000) fail($sformatf("no mesh response for 12000 cycles with %0d requests outstanding",
+                                                model.outstanding_count()));
+    end
+  end
+
+  // run-time limit
+  initial begin
+    void'($value$plusargs("time_limit_us=%d", time_limit_us));
+    #(time_limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish in %0d us", time_limit_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // helpers
+
+  function automatic bit [29:0] line_address(bit [21:0] set, int segment, int line);
+    return fmc_address_map::line_address(set, 3'(segment), 5'(line));
+  endfunction
+
+  function automatic bit [27:0] near_slot_line(bit [21:0] set, int line);
+    return fmc_address_map::near_line(set, 5'(line));
+  endfunction
+
+  function automatic bit [29:0] far_slot_line(bit [21:0] set, int slot, int line);
+    return fmc_address_map::far_line(set, 3'(slot), 5'(line));
+  endfunction
+
+  function automatic bit [511:0] random_data();
+    bit [511:0] data;
+    for (int w = 0; w < 16; w++) data[32*w +: 32] = $urandom();
+    return data;
+  endfunction
+
+  function automatic fmc_request read(bit [29:0] address);
+    return u_mesh.issue(1'b0, address);
+  endfunction
+
+  function automatic fmc_request write(bit [29:0] address, bit [511:0] data = random_data());
+    return u_mesh.issue(1'b1, address, data);
+  endfunction
+
+  function automatic bit [23:0] swapped_vector(bit [23:0] vector, int near_segment, int far_segment);
+    bit [2:0] slot;
+    slot = vector[3*near_segment +: 3];
+    vector[3*near_segment +: 3] = vector[3*far_segment +: 3];
+    vector[3*far_segment +: 3] = slot;
+    return vector;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_done(fmc_request request, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!request.done && !request.dropped) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s of line %h not answered in %0d cycles", request.write ? "write" : "read", request.address, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(fmc_request request, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!request.accepted) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request to line %h not accepted in %0d cycles", request.address, limit));
+        return;
+      end
+    end
+  endtask
+
+  // background traffic pauses while the bench waits for every request to finish
+  task automatic drain(int limit = 30000);
+    int waited;
+    bit background;
+    background = background_on;
+    background_on = 1'b0;
+    waited = 0;
+    while (u_mesh.pending() > 0 || model.outstanding_count() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests not answered and %0d not taken after %0d cycles", model.outstanding_count(),
+                       u_mesh.pending(), limit));
+        break;
+      end
+    end
+    background_on = background;
+  endtask
+
+  task automatic register_read(bit [11:0] address, output bit [31:0] value);
+    u_apb.read(address, value);
+  endtask
+
+  task automatic poll(bit [11:0] address, bit [31:0] mask, bit [31:0] value, int limit_cycles, string what);
+    bit [31:0] seen;
+    int waited;
+    waited = 0;
+    forever begin
+      u_apb.read(address, seen);
+      if ((seen & mask) == (value & mask)) return;
+      cycles(20);
+      waited += 20;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: register %h reads %h after %0d cycles", what, address, seen, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // background traffic: near hits to their own sets
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (background_on && u_mesh.queue.size() < 2 && core_rst_n) begin
+        bit [29:0] address;
+        address = line_address(BACKGROUND_SETS + 22'($urandom_range(BACKGROUND_COUNT - 1)), 0, $urandom_range(31));
+        if ($urandom_range(99) < background_write_percent) void'(write(address));
+        else void'(read(address));
+      end
+    end
+  end
+
+  task automatic warm_sets(bit [21:0] first, int count, int segment = 0);
+    for (int s = 0; s < count; s++) void'(read(line_address(first + 22'(s), segment, 31)));
+    drain();
+  endtask
+
+  // resets
+  task automatic core_reset(int hold_cycles);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    u_far.last_number = -1;
+    note("core reset asserted");
+    repeat (hold_cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic wait_core_ready(int limit = 6000);
+    int waited;
+    waited = 0;
+    @(posedge core_clk);
+    while (u_mesh.waiting_for_ready) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("mesh_req_ready did not rise within %0d cycles of the core reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic link_reset(int hold_cycles, real release_ns = 0.05);
+    if (d2d_rst_n) begin
+      d2d_rst_n = 1'b0;
+      model.link_reset();
+      u_far.reset_cycle = u_far.link_cycle;
+      note("link reset asserted");
+    end
+    repeat (hold_cycles) @(posedge link_clk);
+    // released between lane clock edges, so the lanes leave reset in different cycles
+    @(posedge d2d_rx1_clk);
+    #(release_ns);
+    d2d_rst_n = 1'b1;
+    note("link reset released");
+  endtask
+
+  task automatic wait_link_ack(int acks_before, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (u_far.acks_sent <= acks_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no link flush acknowledged within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start();
+    int acks;
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    d2d_rst_n = 1'b0;
+    cycles(16);
+    u_far.monitor_on = 1'b1;
+    acks = u_far.acks_sent;
+    apb_presetn = 1'b1;
+    d2d_rst_n = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_link_ack(acks);
+    u_apb.check(REG_ID, ID_VALUE);
+    note("block ready");
+  endtask
+
+  // hot accesses to one far segment until the swap engine reads the near slot; reads of a segment
+  // under swap stay parked until copy-in ends, so a bench that holds copy-in answers heats with writes
+  task automatic heat(bit [21:0] set, int segment, int spacing, int limit, output int accesses, input bit writes_only = 1'b0);
+    int reads_before;
+    reads_before = u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31));
+    model.swap_sets[set] = 1'b1;
+    accesses = 0;
+    while (u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31)) == reads_before) begin
+      fmc_request request;
+      if (accesses == limit) begin
+        fail($sformatf("no swap started on set %h after %0d accesses to segment %0d", set, limit, segment));
+        return;
+      end
+      if (accesses % 2 == 1 || writes_only) request = write(line_address(set, segment, accesses % 32));
+      else request = read(line_address(set, segment, accesses % 32));
+      accesses++;
+      for (int c = 0; c < spacing; c++) begin
+        @(posedge core_clk);
+        if (u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31)) != reads_before) break;
+      end
+    end
+    note($sformatf("swap copy-in of set %h began after %0d accesses", set, accesses));
+  endtask
+
+  task automatic wait_write_out(bit [21:0] set, int far_slot, int limit = 8000);
+    int near_before, far_before, waited;
+    near_before = u_near.count_writes(near_slot_line(set, 0), near_slot_line(set, 31));
+    far_before = u_far.count_writes(far_slot_line(set, far_slot, 0), far_slot_line(set, far_slot, 31));
+    waited = 0;
+    while (u_near.count_writes(near_slot_line(set, 0), near_slot_line(set, 31)) == near_before &&
+           u_far.count_writes(far_slot_line(set, far_slot, 0), far_slot_line(set, far_slot, 31)) == far_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no swap write-out on set %h within %0d cycles", set, limit));
+        return;
+      end
+    end
+    note($sformatf("swap write-out of set %h began", set));
+  endtask
+
+  // the vector is written only once every write-out line has been answered
+  task automatic wait_table_write(bit [21:0] set, int far_slot, int writes_before, int limit = 10000);
+    int waited;
+    waited = 0;
+    while (model.table_word_writes == writes_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no remap table write for set %h within %0d cycles", set, limit));
+        return;
+      end
+    end
+    if (model.last_table_set != set) fail($sformatf("remap table written for set %h, expected %h", model.last_table_set, set));
+    if (u_near.writes_unanswered(near_slot_line(set, 0), near_slot_line(set, 31)) != 0 ||
+        u_far.writes_unanswered(far_slot_line(set, far_slot, 0), far_slot_line(set, far_slot, 31)) != 0)
+      fail($sformatf("vector of set %h written before its write-out was answered", set));
+  endtask
+
+  task automatic check_vector(bit [21:0] set, bit [23:0] expected);
+    if (model.vector(set) != expected)
+      fail($sformatf("set %h has vector %h in the remap table, expected %h", set, model.vector(set), expected));
+  endtask
+
+  // sustained traffic to warm near segments; returns requests per 1000 cycles
+  int workload_line = 0;
+
+  task automatic near_phase(string name, int count, int write_percent, bit [21:0] first_set, int sets,
+                            output int rate);
+    fmc_request requests[$];
+    longint first, last;
+    int skip;
+    for (int k = 0; k < count; k++) begin
+      bit [29:0] address;
+      address = line_address(first_set + 22'(workload_line % sets), 0, (workload_line / sets) % 32);
+      workload_line++;
+      if ($urandom_range(99) < write_percent) requests.push_back(write(address));
+      else requests.push_back(read(address));
+    end
+    wait_accepted(requests[count - 1]);
+    skip = count / 10;
+    first = requests[skip].first_beat_cycle;
+    last = requests[count - 1 - skip].first_beat_cycle;
+    rate = int'((longint'(count - 1 - 2 * skip) * 1000 + (last - first) / 2) / (last - first));
+    note($sformatf("%s: %0d requests per 1000 cycles", name, rate));
+  endtask
+
+  // the runs
+
+  task automatic run_workload();
+    int mixed, writes, reads;
+    longint fetches;
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    u_near.write_round_trip = STATED_ROUND_TRIP;
+    warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
+    fetches = u_near.table_reads;
+    model.latency_window(1'b1);
+    model.wait_max = 0;
+    near_phase("mixed near hits", 1200, 50, WORKLOAD_SETS, WORKLOAD_COUNT, mixed);
+    near_phase("near hit writes", 500, 100, WORKLOAD_SETS, WORKLOAD_COUNT, writes);
+    near_phase("near hit reads", 500, 0, WORKLOAD_SETS, WORKLOAD_COUNT, reads);
+    drain();
+    model.latency_window(1'b0);
+    if (model.latency_count == 0) fail("no near hit latency was measured");
+    if (u_near.table_reads != fetches)
+      fail($sformatf("%0d vector fetches after the warm-up, where every request should hit", u_near.table_reads - fetches));
+    $display("FIGURE near_hit_requests_per_kcycle %0d", mixed);
+    $display("FIGURE near_hit_write_requests_per_kcycle %0d", writes);
+    $display("FIGURE near_hit_read_requests_per_kcycle %0d", reads);
+    $display("FIGURE near_hit_latency_cycles %0d", model.latency_max);
+    note($sformatf("near round trip %0d cycles, mean hit latency %0.2f cycles over %0d hits", STATED_ROUND_TRIP,
+                   real'(model.latency_sum) / model.latency_count, model.latency_count));
+
+    note($sformatf("longest wait for a response %0d cycles", model.wait_max));
+
+    // the stated rate and hit bound, and one latency for every hit
+    if (mixed < 500 || writes < 500 || reads < 500) fail("near hits run below one request every two cycles");
+    if (model.latency_max > 7) fail($sformatf("a near hit took %0d cycles, over the bound of 7", model.latency_max));
+    if (model.latency_min != model.latency_max)
+      fail($sformatf("near hit latency varies from %0d to %0d cycles", model.latency_min, model.latency_max));
+
+    // an entry lives about 12 cycles plus the round trip; four times that bounds any wait here
+    if (model.wait_max > 4 * (12 + STATED_ROUND_TRIP))
+      fail($sformatf("a near hit waited %0d cycles for its response", model.wait_max));
+    u_apb.check(REG_SWAPS_DONE, 0);
+    u_apb.check(REG_ECC_CORRECTED, 0);
+  endtask
+
+  task automatic run_far();
+    bit [29:0] lines[$];
+    u_apb.write(REG_CTRL, 0);
+    u_far.latency_min = 10;
+    u_far.latency_max = 150;
+    u_far.error_percent = 3;
+    u_far.stray_percent = 5;
+    u_near.error_percent = 3;
+    u_near.jitter = 30;
+    u_near.ready_percent = 70;
+    u_mesh.response_ready_percent = 80;
+    for (int s = 0; s < 16; s++)
+      for (int k = 0; k < 24; k++)
+        lines.push_back(line_address(22'h003100 + 22'(s), (k % 8 == 0) ? 0 : 1 + $urandom_range(6), $urandom_range(31)));
+    for (int k = 0; k < 900; k++) begin
+      bit [29:0] address;
+      address = lines[$urandom_range(lines.size() - 1)];
+      if ($urandom_range(1)) void'(write(address));
+      else void'(read(address));
+      if (k % 100 == 99) cycles($urandom_range(200));
+    end
+    drain();
+    u_far.error_percent = 0;
+    u_near.error_percent = 0;
+    foreach (lines[i]) if (i % 3 == 0) void'(read(lines[i]));
+    drain();
+
+    // far hits one at a time, on an idle link
+    u_mesh.response_ready_percent = 100;
+    model.latency_window(1'b1);
+    for (int k = 0; k < 40; k++) begin
+      fmc_request request;
+      request = (k % 2 == 0) ? read(lines[2 * k + 1]) : write(lines[2 * k + 1]);
+      wait_done(request);
+      cycles($urandom_range(20, 5));
+    end
+    model.latency_window(1'b0);
+    $display("FIGURE far_hit_latency_ns %0.3f", model.far_latency_max);
+    note($sformatf("far hits from first beat to header at the far side: %0.3f to %0.3f ns over %0d", model.far_latency_min,
+                   model.far_latency_max, model.far_latency_count));
+    note($sformatf("%0d far messages received, %0d lone flits sent, %0d mesh errors", u_far.messages, u_far.strays,
+                   model.error_responses));
+    if (model.error_responses == 0) fail("no far error response reached the mesh");
+  endtask
+
+  task automatic run_miss();
+    bit [21:0] one_set, first_set, same_index;
+    fmc_request requests[$];
+    longint near_before, far_before;
+
+    // misses to one set, back to back
+    one_set = 22'h004417;
+    void'(read(line_address(one_set, 0, 0)));
+    void'(read(line_address(one_set, 1, 3)));
+    void'(write(line_address(one_set, 2, 4)));
+    void'(read(line_address(one_set, 5, 7)));
+    void'(write(line_address(one_set, 0, 9)));
+    void'(read(line_address(one_set, 0, 9)));
+    drain();
+    if (model.fetch_count(one_set) != 1) fail($sformatf("set %h fetched %0d times", one_set, model.fetch_count(one_set)));
+
+    // one line, in order, on a cold set
+    one_set = 22'h004521;
+    for (int k = 0; k < 3; k++) begin
+      void'(write(line_address(one_set, 3, 6)));
+      void'(read(line_address(one_set, 3, 6)));
+    end
+    drain();
+    if (model.fetch_count(one_set) != 1) fail($sformatf("set %h fetched %0d times", one_set, model.fetch_count(one_set)));
+
+    // a second miss to a set at every distance from the first, up to past its fill
+    for (int gap = 0; gap <= 24; gap++) begin
+      void'(read(line_address(22'h004800 + 22'(8 * gap), 1, 0)));
+      cycles(gap);
+      void'(read(line_address(22'h004800 + 22'(8 * gap), 2, 1)));
+      cycles(30 - gap);
+    end
+    drain();
+    for (int gap = 0; gap <= 24; gap++)
+      if (model.fetch_count(22'h004800 + 22'(8 * gap)) != 1)
+        fail($sformatf("set %h fetched %0d times with a second miss %0d cycles after the first", 22'h004800 + 22'(8 * gap),
+                       model.fetch_count(22'h004800 + 22'(8 * gap)), gap));
+
+    // a younger request to a line while an older one waits for the line
+    for (int k = 0; k < 3; k++) begin
+      void'(write(line_address(one_set, 3, 6)));
+      void'(read(line_address(one_set, 3, 6)));
+      void'(write(line_address(one_set, 0, 6)));
+    end
+    drain();
+
+    // misses to different sets, each its own table line
+    first_set = 22'h005600;
+    for (int s = 0; s < 24; s++) void'(read(line_address(first_set + 22'(8 * s), s % 8, s)));
+    drain();
+    for (int s = 0; s < 24; s++)
+      if (model.fetch_count(first_set + 22'(8 * s)) != 1)
+        fail($sformatf("set %h fetched %0d times", first_set + 22'(8 * s), model.fetch_count(first_set + 22'(8 * s))));
+
+    // four sets on a fresh index fit its four ways; a fifth is filled once
+    same_index = 22'h0067D4;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) void'(read(line_address(same_index + 22'(s * 256), s, round)));
+      drain();
+    end
+    for (int s = 0; s < 4; s++)
+      if (model.fetch_count(same_index + 22'(s * 256)) != 1)
+        fail($sformatf("set %h fetched %0d times with four ways for four sets", same_index + 22'(s * 256),
+                       model.fetch_count(same_index + 22'(s * 256))));
+    void'(read(line_address(same_index + 22'(4 * 256), 0, 0)));
+    drain();
+    void'(read(line_address(same_index + 22'(4 * 256), 1, 1)));
+    drain();
+    if (model.fetch_count(same_index + 22'(4 * 256)) != 1) fail("a fifth set on one index was not kept after its fill");
+
+    // six sets on one index: replacement, then every set again
+    same_index = 22'h0066C3;
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < 6; s++) begin
+        void'(write(line_address(same_index + 22'(s * 256), s % 8, round)));
+        void'(read(line_address(same_index + 22'(s * 256), (s + 1) % 8, round)));
+        cycles(30);
+      end
+    drain();
+    for (int s = 0; s < 6; s++) void'(read(line_address(same_index + 22'(s * 256), s % 8, 0)));
+    drain();
+
+    // the unmapped range: errors, and nothing at either port
+    near_before = u_near.requests;
+    far_before = u_far.messages;
+    for (int k = 0; k < 6; k++) begin
+      bit [29:0] address;
+      address = {8'hFF, 22'($urandom())};
+      if (k % 2 == 1) void'(write(address));
+      else void'(read(address));
+    end
+    drain();
+    if (u_near.requests != near_before || u_far.messages != far_before)
+      fail("a request into the unmapped range reached a port");
+
+    // unmapped requests between mapped hits
+    for (int k = 0; k < 8; k++) begin
+      void'(read(line_address(first_set + 22'(8 * k), k % 8, 2)));
+      void'(write({8'hFF, 22'($urandom())}));
+    end
+    drain();
+    note($sformatf("%0d vector fetches", u_near.table_reads));
+  endtask
+
+  task automatic run_swap();
+    bit [21:0] swap_set, held_set, packed_set;
+    int accesses, table_writes, near_reads_before, candidate_count;
+    int near_line_reads[32];
+    int far_line_reads[32];
+    bit [31:0] seen;
+    fmc_request request;
+    fmc_request during[$];
+    bit [21:0] checked[$];
+
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_far.latency_min = 10;
+    u_far.latency_max = 30;
+    swap_set = 22'h0072A5;
+    held_set = 22'h0073B6;
+    packed_set = 22'h0074C7;
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+
+    // other sets take the lower ways of each index first, so the three swaps use ways 1, 3 and 2
+    for (int k = 1; k <= 3; k++) begin
+      if (k <= 1) void'(read(line_address(swap_set + 22'(k * 256), 0, 0)));
+      void'(read(line_address(held_set + 22'(k * 256), 0, 0)));
+      if (k <= 2) void'(read(line_address(packed_set + 22'(k * 256), 0, 0)));
+      drain();
+    end
+
+    // two misses to one set, two cycles apart
+    void'(read(line_address(swap_set, 1, 0)));
+    void'(read(line_address(swap_set, 2, 1)));
+    drain();
+    if (model.fetch_count(swap_set) != 1) fail($sformatf("set %h fetched %0d times", swap_set, model.fetch_count(swap_set)));
+
+    // twelve accesses to the near segment, then the far segment 3 until the count reaches 12 + 16
+    for (int l = 0; l < 12; l++) begin
+      void'(read(line_address(swap_set, 0, l)));
+      cycles(20);
+    end
+    drain();
+    near_reads_before = u_near.count_reads(near_slot_line(swap_set, 0), near_slot_line(swap_set, 31));
+    for (int l = 0; l < 32; l++) near_line_reads[l] = u_near.count_reads(near_slot_line(swap_set, l), near_slot_line(swap_set, l));
+    model.swap_sets[swap_set] = 1'b1;
+    candidate_count = 0;
+    for (int k = 1; k <= 40 && candidate_count == 0; k++) begin
+      request = (k % 2 == 0) ? write(line_address(swap_set, 3, k % 32)) : read(line_address(swap_set, 3, k % 32));
+      wait_accepted(request);
+      for (int c = 0; c < (k < 25 ? 40 : 200); c++) begin
+        @(posedge core_clk);
+        if (u_near.count_reads(near_slot_line(swap_set, 0), near_slot_line(swap_set, 31)) != near_reads_before) begin
+          candidate_count = k;
+          break;
+        end
+      end
+    end
+    note($sformatf("swap copy-in began after access %0d to the far segment", candidate_count));
+    if (candidate_count != 28) fail($sformatf("swap named after %0d accesses to the far segment, expected 28", candidate_count));
+
+    // requests to both segments during copy-in; the mesh reads must not reach a port
+    for (int l = 0; l < 32; l++) far_line_reads[l] = u_far.count_reads(far_slot_line(swap_set, 3, l), far_slot_line(swap_set, 3, l));
+    during.push_back(write(line_address(swap_set, 0, 3)));
+    during.push_back(read(line_address(swap_set, 0, 5)));
+    during.push_back(write(line_address(swap_set, 3, 4)));
+    during.push_back(read(line_address(swap_set, 3, 6)));
+    during.push_back(read(line_address(swap_set, 0, 3)));
+    during.push_back(read(line_address(swap_set, 3, 4)));
+    during.push_back(read(line_address(swap_set, 0, 31)));
+    during.push_back(read(line_address(swap_set, 3, 31)));
+    during.push_back(read(line_address(swap_set, 3, 30)));
+    wait_write_out(swap_set, 3);
+    for (int l = 0; l < 32; l++) begin
+      if (u_near.count_reads(near_slot_line(swap_set, l), near_slot_line(swap_set, l)) > near_line_reads[l] + 1)
+        fail($sformatf("near slot line %0d of set %h read more than once during copy-in", l, swap_set));
+      if (u_far.count_reads(far_slot_line(swap_set, 3, l), far_slot_line(swap_set, 3, l)) > far_line_reads[l] + 1)
+        fail($sformatf("far slot line %0d of set %h read more than once during copy-in", l, swap_set));
+    end
+    if (u_near.count_reads(near_slot_line(swap_set, 0), near_slot_line(swap_set, 31)) - near_reads_before < 30)
+      fail("copy-in read fewer than 30 near lines");
+
+    // requests during write-out
+    table_writes = model.table_word_writes;
+    during.push_back(write(line_address(swap_set, 3, 7)));
+    during.push_back(write(line_address(swap_set, 0, 8)));
+    during.push_back(read(line_address(swap_set, 3, 4)));
+    during.push_back(read(line_address(swap_set, 0, 3)));
+    during.push_back(write(line_address(swap_set, 3, 7)));
+
+    // writes and reads to both segments through write-out, commit and release
+    fork
+      begin
+        int k;
+        k = 0;
+        while (model.table_word_writes == table_writes || k < 200) begin
+          if (k % 2 == 0) during.push_back(write(line_address(swap_set, (k / 2) % 2 == 0 ? 0 : 3, 8 + k % 8)));
+          else during.push_back(read(line_address(swap_set, (k / 2) % 2 == 0 ? 0 : 3, 8 + (k - 1) % 8)));
+          cycles(3);
+          k++;
+          if (k > 3000) break;
+        end
+      end
+      wait_table_write(swap_set, 3, table_writes);
+    join
+    check_vector(swap_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
+    poll(REG_SWAPS_DONE, '1, 1, 4000, "first swap");
+    poll(REG_STATUS, 32'h4, 0, 4000, "swap engine idle");
+    foreach (during[i]) wait_done(during[i]);
+
+    // later requests go to the new slots
+    cycles(50);
+    drain();
+    model.swap_sets.delete(swap_set);
+    for (int l = 0; l < 8; l++) begin
+      void'(read(line_address(swap_set, 3, l)));
+      void'(read(line_address(swap_set, 0, l)));
+    end
+    void'(write(line_address(swap_set, 3, 10)));
+    void'(write(line_address(swap_set, 0, 11)));
+    drain();
+
+    // evict the set from the tag cache, then use it again
+    for (int k = 1; k <= 4; k++) begin
+      void'(read(line_address(swap_set + 22'(k * 256), 0, 0)));
+      drain();
+      void'(read(line_address(swap_set, 3, 12 + k)));
+      void'(read(line_address(swap_set, 0, 12 + k)));
+      void'(read(line_address(swap_set, 1, 12 + k)));
+      drain();
+    end
+
+    // the request that names the candidate is followed by a flood to both segments
+    model.swap_sets[held_set] = 1'b1;
+    for (int k = 1; k <= 15; k++) begin
+      void'(read(line_address(held_set, 5, k)));
+      cycles(30);
+    end
+    void'(read(line_address(held_set, 5, 16)));
+    void'(write(line_address(held_set, 0, 5)));
+    void'(read(line_address(held_set, 0, 5)));
+    for (int k = 0; k < 2 * TRACKER_ENTRIES; k++) begin
+      if (k % 3 == 0) void'(write(line_address(held_set, k % 2 == 0 ? 0 : 5, 17 + k % 15)));
+      else void'(read(line_address(held_set, k % 2 == 0 ? 0 : 5, k % 32)));
+    end
+    poll(REG_SWAPS_DONE, '1, 2, 8000, "swap with requests held");
+    drain();
+    background_on = 1'b0;
+    drain();
+    check_vector(held_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 5));
+
+    // back-to-back accesses count once each: 15 name no candidate, the 16th does
+    void'(read(line_address(packed_set, 7, 0)));
+    drain();
+    model.swap_sets[packed_set] = 1'b1;
+    near_reads_before = u_near.count_reads(near_slot_line(packed_set, 0), near_slot_line(packed_set, 31));
+    for (int k = 0; k < 15; k++) begin
+      if (k % 3 == 1) void'(write(line_address(packed_set, 2, k)));
+      else void'(read(line_address(packed_set, 2, k)));
+    end
+    drain();
+    cycles(300);
+    if (u_near.count_reads(near_slot_line(packed_set, 0), near_slot_line(packed_set, 31)) != near_reads_before)
+      fail("a swap was named after 15 accesses, below the threshold of 16");
+    void'(read(line_address(packed_set, 2, 20)));
+    void'(read(line_address(packed_set + 22'(3 * 256), 0, 0)));
+    void'(read(line_address(packed_set + 22'(4 * 256), 0, 0)));
+    void'(read(line_address(packed_set + 22'(5 * 256), 0, 0)));
+    poll(REG_SWAPS_DONE, '1, 3, 4000, "swap named by the 16th back-to-back access");
+    drain();
+    check_vector(packed_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
+    u_apb.check(REG_SWAPS_CANCELLED, 0);
+    checked.push_back(swap_set);
+    checked.push_back(held_set);
+    checked.push_back(packed_set);
+    model.check_memories(checked);
+  endtask
+
+  task automatic run_swap_cancel();
+    bit [21:0] sets[5];
+    int accesses, table_writes, acks, cancelled;
+    fmc_request first, second;
+    bit [21:0] checked[$];
+
+    sets = '{22'h0081D1, 22'h0082E2, 22'h0083F3, 22'h008404, 22'h008515};
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_far.noise_after_flush = 1'b1;
+    u_far.latency_min = 150;
+    u_far.latency_max = 200;
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+
+    // an error answer during copy-in, after mesh writes merged into the buffer; swap enable is
+    // cleared once copy-in runs, so that the parked requests do not name the candidate again
+    heat(sets[0], 2, 20, 80, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    u_apb.check(REG_STATUS, 32'h4, 32'h4);
+    first = write(line_address(sets[0], 2, 2));
+    second = write(line_address(sets[0], 0, 1));
+    wait_done(first);
+    wait_done(second);
+    u_far.arm_error(1'b0, far_slot_line(sets[0], 2, 0), far_slot_line(sets[0], 2, 31));
+    u_far.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, 1, 6000, "swap cancelled by an error answer");
+    if (u_far.arm_fired != 1) fail("the far error answer was never sent");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the cancel");
+    u_apb.check(REG_SWAPS_DONE, 0);
+    check_vector(sets[0], fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(sets[0]);
+    void'(read(line_address(sets[0], 2, 2)));
+    void'(read(line_address(sets[0], 0, 1)));
+    drain();
+
+    // a link reset during copy-in, after a merged write
+    u_apb.write(REG_CTRL, 1);
+    heat(sets[1], 4, 20, 80, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(sets[1], 4, 9));
+    wait_done(first);
+    void'(read(line_address(sets[1], 0, 20)));
+    void'(read(line_address(sets[1], 4, 21)));
+    cycles(4);
+    acks = u_far.acks_sent;
+    link_reset(10);
+    u_far.hold_answers = 1'b0;
+    wait_link_ack(acks);
+    poll(REG_SWAPS_CANCELLED, '1, 2, 6000, "swap cancelled by a link reset");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the cancel");
+    u_apb.check(REG_SWAPS_DONE, 0);
+    check_vector(sets[1], fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(sets[1]);
+    void'(read(line_address(sets[1], 4, 9)));
+    drain();
+
+    // a link reset during write-out replays it
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.write(REG_CTRL, 1);
+    heat(sets[2], 6, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+    table_writes = model.table_word_writes;
+    wait_write_out(sets[2], 6);
+    cycles(20);
+    acks = u_far.acks_sent;
+    link_reset(10);
+    wait_link_ack(acks);
+    wait_table_write(sets[2], 6, table_writes);
+    poll(REG_SWAPS_DONE, '1, 1, 6000, "swap after a link reset in write-out");
+    u_apb.check(REG_SWAPS_CANCELLED, 2);
+    check_vector(sets[2], swapped_vector(fmc_remap_code::identity_vector(), 0, 6));
+    for (int l = 0; l < 32; l++)
+      if (u_far.count_writes(far_slot_line(sets[2], 6, l), far_slot_line(sets[2], 6, l)) == 0)
+        fail($sformatf("write-out line %0d of set %h never reached the far slot", l, sets[2]));
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle");
+    cycles(50);
+    drain();
+    model.swap_sets.delete(sets[2]);
+    void'(read(line_address(sets[2], 6, 0)));
+    void'(read(line_address(sets[2], 0, 0)));
+    drain();
+
+    // a near error answer during copy-in
+    background_on = 1'b0;
+    u_apb.write(REG_CTRL, 1);
+    heat(sets[3], 1, 20, 80, accesses, 1'b1);
+    u_near.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(sets[3], 1, 30));
+    wait_done(first);
+    u_near.arm_error(1'b0, near_slot_line(sets[3], 0), near_slot_line(sets[3], 31));
+    u_near.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, 3, 6000, "swap cancelled by a near error answer");
+    if (u_near.arm_fired != 1) fail("the near error answer was never sent");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the cancel");
+    u_apb.check(REG_SWAPS_DONE, 1);
+    cycles(50);
+    background_on = 1'b0;
+    drain();
+    model.swap_sets.delete(sets[3]);
+    void'(read(line_address(sets[3], 1, 30)));
+    drain();
+    check_vector(sets[3], fmc_remap_code::identity_vector());
+
+    // reads parked in copy-in, a link reset, and the candidate named again before they replay
+    u_far.latency_min = 150;
+    u_far.latency_max = 200;
+    u_apb.write(REG_CTRL, 1);
+    background_on = 1'b1;
+    heat(sets[4], 3, 20, 80, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    void'(read(line_address(sets[4], 0, 12)));
+    void'(read(line_address(sets[4], 3, 13)));
+    cycles(10);
+    acks = u_far.acks_sent;
+    link_reset(6);
+    u_far.hold_answers = 1'b0;
+    for (int k = 0; k < 24; k++) begin
+      if (k % 2 == 1) void'(write(line_address(sets[4], 3, k)));
+      else void'(read(line_address(sets[4], 3, k)));
+    end
+    wait_link_ack(acks);
+    poll(REG_SWAPS_CANCELLED, '1, 4, 6000, "swap cancelled by a link reset with reads parked");
+    poll(REG_SWAPS_DONE, '1, 2, 10000, "swap named again after the cancel");
+    u_apb.write(REG_CTRL, 0);
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle");
+    cycles(50);
+    background_on = 1'b0;
+    drain();
+    model.swap_sets.delete(sets[4]);
+    check_vector(sets[4], swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
+    void'(read(line_address(sets[4], 3, 12)));
+    void'(read(line_address(sets[4], 0, 13)));
+    drain();
+    foreach (sets[i]) checked.push_back(sets[i]);
+    model.check_memories(checked);
+  endtask
+
+  task automatic run_ecc();
+    bit [21:0] sets[10];
+    fmc_request requests[$];
+    sets = '{22'h009101, 22'h009212, 22'h009323, 22'h009434, 22'h009545,
+             22'h009656, 22'h009767, 22'h009878, 22'h009989, 22'h009A9A};
+
+    // single errors: a vector bit, check bits 2 and 6, a spare bit, a tag bit
+    near_memory.set_table_word(sets[0], fmc_remap_code::identity_word(sets[0]) ^ (64'b1 << 23));
+    near_memory.set_table_word(sets[1], fmc_remap_code::identity_word(sets[1]) ^ (64'b1 << 58));
+    near_memory.set_table_word(sets[2], fmc_remap_code::identity_word(sets[2]) ^ (64'b1 << 62));
+    near_memory.set_table_word(sets[3], fmc_remap_code::identity_word(sets[3]) ^ (64'b1 << 3));
+    near_memory.set_table_word(sets[4], fmc_remap_code::identity_word(sets[4]) ^ (64'b1 << 45));
+    // check bit 7 is not read
+    near_memory.set_table_word(sets[5], fmc_remap_code::identity_word(sets[5]) ^ (64'b1 << 63));
+    // uncorrectable: a double error, a clear valid bit, another set's tag
+    near_memory.set_table_word(sets[6], fmc_remap_code::identity_word(sets[6]) ^ (64'b1 << 20) ^ (64'b1 << 30));
+    near_memory.set_table_word(sets[7], fmc_remap_code::word(sets[7], fmc_remap_code::identity_vector(), 1'b0));
+    near_memory.set_table_word(sets[8], fmc_remap_code::identity_word(sets[8] ^ 22'h000100));
+    // a double error in the check byte alone
+    near_memory.set_table_word(sets[9], fmc_remap_code::identity_word(sets[9]) ^ (64'b1 << 57) ^ (64'b1 << 60));
+    for (int s = 6; s < 10; s++) model.uncorrectable_sets[sets[s]] = 1'b1;
+
+    for (int s = 0; s < 10; s++) begin
+      void'(read(line_address(sets[s], 2, 0)));
+      void'(read(line_address(sets[s], 0, 1)));
+      void'(write(line_address(sets[s], 5, 2)));
+      void'(read(line_address(sets[s], 7, 3)));
+    end
+    drain();
+    u_apb.check(REG_ECC_CORRECTED, 5);
+    u_apb.check(REG_ECC_UNCORRECTABLE, 4);
+
+    // an uncorrectable word is not cached: the next request fetches it again
+    void'(read(line_address(sets[6], 1, 4)));
+    drain();
+    if (model.fetch_count(sets[6]) != 2) fail($sformatf("set %h fetched %0d times, expected 2", sets[6], model.fetch_count(sets[6])));
+    u_apb.check(REG_ECC_UNCORRECTABLE, 5);
+
+    // a vector fetch answered with an error: the waiting requests fail, and the set is fetched again later
+    model.uncorrectable_sets[22'h009BAB] = 1'b1;
+    u_near.arm_error(1'b0, fmc_address_map::table_line(22'h009BAB), fmc_address_map::table_line(22'h009BAB));
+    void'(read(line_address(22'h009BAB, 0, 0)));
+    void'(write(line_address(22'h009BAB, 3, 1)));
+    drain();
+    if (u_near.arm_fired != 1) fail("the vector fetch was not answered with an error");
+    model.uncorrectable_sets.delete(22'h009BAB);
+    void'(read(line_address(22'h009BAB, 3, 1)));
+    void'(read(line_address(22'h009BAB, 0, 0)));
+    drain();
+    if (model.fetch_count(22'h009BAB) != 2) fail("a vector answered with an error was kept in the tag cache");
+
+    // repaired words are used
+    for (int s = 6; s < 10; s++) begin
+      near_memory.set_table_word(sets[s], fmc_remap_code::identity_word(sets[s]));
+      model.uncorrectable_sets.delete(sets[s]);
+      void'(read(line_address(sets[s], 3, 5)));
+      void'(write(line_address(sets[s], 4, 6)));
+    end
+    drain();
+    for (int s = 0; s < 6; s++) begin
+      void'(read(line_address(sets[s], 2, 7)));
+      void'(read(line_address(sets[s], 5, 2)));
+    end
+    drain();
+    u_apb.check(REG_ECC_CORRECTED, 5);
+    u_apb.check(REG_ECC_UNCORRECTABLE, 5);
+    u_apb.check(REG_SWAPS_DONE, 0);
+  endtask
+
+  // mesh_req_ready must stay low while the table initialization writes
+  bit init_watch = 1'b0;
+  bit init_seen = 1'b0;
+  int init_lines_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (init_watch && core_rst_n) begin
+      if (near_req_valid && near_req_write && near_req_addr >= fmc_address_map::TABLE_LINE && near_req_mask == '1) begin
+        init_seen = 1'b1;
+        if (near_req_ready && near_req_last) init_lines_taken++;
+      end
+      if (init_seen && init_lines_taken < 2 && mesh_req_ready) fail("mesh_req_ready high during the table initialization");
+    end
+  end
+
+  task automatic run_apb();
+    bit [31:0] patterns[3] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF};
+    int init_lines;
+    bit [31:0] value;
+    bit [21:0] init_first;
+    bit [21:0] checked[$];
+    longint accepted_before;
+
+    // defaults
+    u_apb.check(REG_ID, ID_VALUE);
+    u_apb.check(REG_CTRL, 32'h1, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h10, 32'h7F);
+    u_apb.check(REG_EPOCH_CYCLES, 32'h0001_0000, 32'h00FF_FFFF);
+    u_apb.check(REG_INIT_FIRST, 0, 32'h003F_FFFF);
+    u_apb.check(REG_INIT_COUNT, 32'h0040_0000, 32'h007F_FFFF);
+    u_apb.check(REG_STATUS, 32'hA, 32'hF);
+    u_apb.check(REG_SWAPS_DONE, 0);
+    u_apb.check(REG_SWAPS_CANCELLED, 0);
+    u_apb.check(REG_ECC_CORRECTED, 0);
+    u_apb.check(REG_ECC_UNCORRECTABLE, 0);
+
+    // accesses during traffic
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
+    u_apb.write(REG_EPOCH_CYCLES, 32'h00AB_CDEF);
+    u_apb.write(REG_INIT_FIRST, 32'h0012_3450);
+    u_apb.write(REG_INIT_COUNT, 32'h0000_0100);
+    u_apb.write(REG_CTRL, 32'h0);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
+    u_apb.check(REG_EPOCH_CYCLES, 32'h00AB_CDEF, 32'h00FF_FFFF);
+    u_apb.check(REG_INIT_FIRST, 32'h0012_3450, 32'h003F_FFFF);
+    u_apb.check(REG_INIT_COUNT, 32'h0000_0100, 32'h007F_FFFF);
+    u_apb.check(REG_CTRL, 32'h0, 32'h1);
+    u_apb.write(REG_CTRL, 32'h1);
+    u_apb.check(REG_CTRL, 32'h1, 32'h1);
+
+    // every field bit both ways
+    foreach (patterns[i]) begin
+      u_apb.write(REG_SWAP_THRESHOLD, patterns[i]);
+      u_apb.write(REG_EPOCH_CYCLES, ~patterns[i]);
+      u_apb.write(REG_INIT_FIRST, patterns[i]);
+      u_apb.write(REG_INIT_COUNT, ~patterns[i]);
+      u_apb.check(REG_SWAP_THRESHOLD, patterns[i], 32'h7F);
+      u_apb.check(REG_EPOCH_CYCLES, ~patterns[i], 32'h00FF_FFFF);
+      u_apb.check(REG_INIT_FIRST, patterns[i], 32'h003F_FFFF);
+      u_apb.check(REG_INIT_COUNT, ~patterns[i], 32'h007F_FFFF);
+    end
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
+    u_apb.write(REG_EPOCH_CYCLES, 32'h00AB_CDEF);
+
+    // addresses not listed
+    u_apb.write(12'h030, 32'hFFFF_FFFF, 1'b1);
+    u_apb.write(12'h800, 32'hFFFF_FFFF, 1'b1);
+    u_apb.write(12'hFFC, 32'h0, 1'b1);
+    u_apb.read(12'h034, value, 1'b1);
+    u_apb.read(12'h400, value, 1'b1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
+    u_apb.check(REG_CTRL, 32'h1, 32'h1);
+
+    // table initialization over two lines of sets whose words are garbage
+    init_first = 22'h00A0C8;
+    for (int s = 0; s < 16; s++) near_memory.set_table_word(init_first + 22'(s), 64'h0123_4567_89AB_CDEF * (s + 1));
+    u_apb.write(REG_INIT_FIRST, 32'(init_first));
+    u_apb.write(REG_INIT_COUNT, 16);
+    accepted_before = u_mesh.accepted_total;
+    init_watch = 1'b1;
+    u_apb.write(REG_INIT_START, 1);
+    poll(REG_STATUS, 32'h1, 0, 4000, "table initialization");
+    init_watch = 1'b0;
+    if (!init_seen) fail("the table initialization wrote no whole table line");
+    if (model.table_line_writes != 2) fail($sformatf("table initialization wrote %0d lines, expected 2", model.table_line_writes));
+    for (int s = 0; s < 16; s++)
+      if (near_memory.table_word(init_first + 22'(s)) != fmc_remap_code::identity_word(init_first + 22'(s)))
+        fail($sformatf("remap word of set %h not initialized", init_first + 22'(s)));
+    for (int s = 0; s < 16; s++) begin
+      void'(read(line_address(init_first + 22'(s), s % 8, s)));
+      void'(write(line_address(init_first + 22'(s), 0, s)));
+    end
+    drain();
+
+    // an initialization of 2^20 + 8 sets is still busy after 400 cycles; the core reset below ends it
+    background_on = 1'b0;
+    drain();
+    u_apb.write(REG_INIT_FIRST, 32'h0030_0000);
+    u_apb.write(REG_INIT_COUNT, 32'h0010_0008);
+    init_lines = model.table_line_writes;
+    u_apb.write(REG_INIT_START, 1);
+    cycles(400);
+    u_apb.check(REG_STATUS, 32'h1, 32'h1);
+    if (model.table_line_writes < init_lines + 8) fail("the long table initialization wrote almost nothing");
+
+    // a core register while the core is in reset
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    u_far.last_number = -1;
+    cycles(4);
+    u_apb.read(REG_CTRL, value, 1'b1);
+    if (u_apb.last_wait_cycles > 2) fail($sformatf("CTRL read during core reset took %0d cycles", u_apb.last_wait_cycles));
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h33, 1'b1);
+    if (u_apb.last_wait_cycles > 2) fail($sformatf("write during core reset took %0d cycles", u_apb.last_wait_cycles));
+    u_apb.read(REG_STATUS, value, 1'b1);
+    u_apb.check(REG_ID, ID_VALUE);
+    cycles(4);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    u_apb.check(REG_STATUS, 32'h0, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
+    u_apb.check(REG_EPOCH_CYCLES, 32'h00AB_CDEF, 32'h00FF_FFFF);
+    void'(read(line_address(init_first, 1, 1)));
+    drain();
+    checked.push_back(init_first);
+    model.check_memories(checked);
+  endtask
+
+  task automatic run_reset_core();
+    bit [21:0] hot_set, aged_set;
+    fmc_request first, request;
+    int flushes, acks, accesses, reads_before, last;
+    longint asserted;
+    bit [31:0] value;
+    bit [21:0] checked[$];
+
+    hot_set = 22'h00B1E1;
+    aged_set = 22'h00B2F2;
+    u_far.noise_after_flush = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    u_apb.write(REG_SWAP_THRESHOLD, 8);
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_near.read_round_trip = 40;
+    u_far.latency_min = 40;
+    u_far.latency_max = 80;
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+    warm_sets(22'h00B300, 8);
+
+    // far writes and reads, reset in the middle of a far write message
+    for (int k = 0; k < 40; k++) begin
+      void'(write(line_address(22'h00B300 + 22'(k % 8), 1 + k % 7, k)));
+      void'(read(line_address(22'h00B300 + 22'(k % 8), 1 + (k + 3) % 7, k)));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!(u_far.in_write_message && u_far.flit_index == 1)) begin
+        @(posedge link_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail("no far write message seen to reset in");
+          break;
+        end
+      end
+    end
+    #0.2;
+    flushes = u_far.flushes;
+    acks = u_far.acks_sent;
+    background_on = 1'b0;
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    u_far.last_number = -1;
+    asserted = core_cycle;
+    note("core reset asserted inside a far write message");
+    repeat (30) @(negedge core_clk);
+    u_mesh.queue.delete();
+    first = read(line_address(BACKGROUND_SETS, 0, 7));
+    void'(write(line_address(22'h00B300, 2, 3)));
+    void'(read(line_address(22'h00B300, 2, 3)));
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    wait_link_ack(acks);
+    if (u_far.flushes <= flushes) fail("no link flush after the core reset");
+    if (first.first_beat_cycle != u_mesh.ready_rise_cycle) fail("the request held since the reset was not taken first");
+    drain();
+    if (model.fetch_count(BACKGROUND_SETS) < 2) fail("the tag cache kept a vector across the core reset");
+
+    // registers reloaded
+    u_apb.check(REG_CTRL, 0, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 8, 32'h7F);
+    u_apb.check(REG_EPOCH_CYCLES, 0, 32'h00FF_FFFF);
+    model.swap_sets[hot_set] = 1'b1;
+    reads_before = u_near.count_reads(near_slot_line(hot_set, 0), near_slot_line(hot_set, 31));
+    for (int k = 0; k < 40; k++) begin
+      if (k % 2 == 1) void'(write(line_address(hot_set, 3, k % 32)));
+      else void'(read(line_address(hot_set, 3, k % 32)));
+      cycles(20);
+    end
+    for (int l = 0; l < 30; l++) begin
+      void'(read(line_address(hot_set, 0, l)));
+      cycles(4);
+    end
+    drain();
+    if (u_near.count_reads(near_slot_line(hot_set, 0), near_slot_line(hot_set, 31)) != reads_before + 30)
+      fail("a swap ran although CTRL cleared swap enable before the core reset");
+    u_apb.check(REG_SWAPS_DONE, 0);
+
+    // threshold 8 names the candidate at count 41 against 30; 16 would not
+    u_apb.write(REG_CTRL, 1);
+    reads_before = u_near.count_reads(near_slot_line(hot_set, 0), near_slot_line(hot_set, 31));
+    request = read(line_address(hot_set, 3, 20));
+    wait_accepted(request);
+    begin
+      int waited;
+      waited = 0;
+      while (u_near.count_reads(near_slot_line(hot_set, 0), near_slot_line(hot_set, 31)) == reads_before && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 300) fail("SWAP_THRESHOLD written before the core reset was not reloaded");
+    end
+    poll(REG_SWAPS_DONE, '1, 1, 6000, "swap after the core reset");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle");
+    cycles(50);
+    drain();
+    check_vector(hot_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
+    model.swap_sets.delete(hot_set);
+
+    // a second core reset with near reads outstanding, and ageing after it
+    u_apb.write(REG_SWAP_THRESHOLD, 16);
+    u_apb.write(REG_EPOCH_CYCLES, 200);
+    u_near.read_round_trip = 60;
+    background_on = 1'b1;
+    background_write_percent = 10;
+    cycles(200);
+    background_on = 1'b0;
+    acks = u_far.acks_sent;
+    core_reset(20);
+    u_mesh.queue.delete();
+    first = read(line_address(BACKGROUND_SETS + 1, 0, 9));
+    wait_core_ready();
+    if (first.first_beat_cycle != u_mesh.ready_rise_cycle) fail("the request held since the reset was not taken first");
+    wait_done(first);
+    if (u_far.acks_sent <= acks) fail("no link flush acknowledged after the second core reset");
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    u_apb.check(REG_EPOCH_CYCLES, 200, 32'h00FF_FFFF);
+
+    // 100 near accesses, a pause of several epochs, then the far segment: without ageing it needs 116
+    for (int k = 0; k < 100; k++) begin
+      void'(read(line_address(aged_set, 0, k % 32)));
+      cycles(2);
+    end
+    drain();
+    cycles(800);
+    model.swap_sets[aged_set] = 1'b1;
+    reads_before = u_near.count_reads(near_slot_line(aged_set, 0), near_slot_line(aged_set, 31));
+    last = 0;
+    for (int k = 1; k <= 120 && last == 0; k++) begin
+      request = (k % 2 == 0) ? write(line_address(aged_set, 6, k % 32)) : read(line_address(aged_set, 6, k % 32));
+      while (!request.accepted && last == 0) begin
+        @(posedge core_clk);
+        if (u_near.count_reads(near_slot_line(aged_set, 0), near_slot_line(aged_set, 31)) != reads_before) last = k - 1;
+      end
+      for (int c = 0; c < 4 && last == 0; c++) begin
+        @(posedge core_clk);
+        if (u_near.count_reads(near_slot_line(aged_set, 0), near_slot_line(aged_set, 31)) != reads_before) last = k;
+      end
+    end
+    note($sformatf("aged swap began after %0d accesses to the far segment", last));
+    if (last == 0 || last >= 116) fail("counters did not age: the far segment never overtook the halved near count");
+    if (last > 0 && last < 16) fail($sformatf("swap named after only %0d accesses, below the threshold", last));
+    poll(REG_SWAPS_DONE, '1, 1, 8000, "aged swap");
+    drain();
+
+    // core resets of one cycle while far messages are on the lanes: the flush still keeps its idle gap
+    u_apb.write(REG_CTRL, 0);
+    for (int round = 0; round < 4; round++) begin
+    for (int k = 0; k < 24; k++) begin
+      void'(write(line_address(22'h00B300 + 22'(k % 8), 1 + k % 7, 16 + k % 16)));
+      void'(read(line_address(22'h00B300 + 22'(k % 8), 1 + (k + 2) % 7, k % 16)));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!(u_far.in_message && u_far.messages > 0) && waited < 20000) begin
+        @(posedge link_clk);
+        waited++;
+      end
+    end
+    #(0.37 * round * period_ns);
+    cycles(round);
+    flushes = u_far.flushes;
+    acks = u_far.acks_sent;
+    core_reset(1);
+    u_mesh.queue.delete();
+    first = read(line_address(22'h00B300, 4, 5 + round));
+    wait_core_ready();
+    wait_done(first);
+    if (u_far.flushes <= flushes || u_far.acks_sent <= acks) fail("no link flush after a one-cycle core reset");
+    drain();
+    end
+    checked.push_back(hot_set);
+    checked.push_back(aged_set);
+    model.check_memories(checked);
+  endtask
+
+  task automatic run_reset_apb();
+    bit [21:0] hot_set;
+    bit [31:0] value;
+    longint accepted_before;
+    bit [21:0] checked[$];
+
+    hot_set = 22'h00C1A1;
+    u_apb.write(REG_CTRL, 0);
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h08);
+    u_apb.write(REG_EPOCH_CYCLES, 32'h1234);
+    u_apb.write(REG_INIT_FIRST, 32'h100);
+    u_apb.check(REG_CTRL, 0, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h08, 32'h7F);
+    u_apb.check(REG_STATUS, 32'h0, 32'h4);
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+    model.swap_sets[hot_set] = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      if (k % 2 == 1) void'(write(line_address(hot_set, 3, k % 32)));
+      else void'(read(line_address(hot_set, 3, k % 32)));
+      cycles(10);
+    end
+    drain();
+
+    // APB reset alone, with traffic going on
+    accepted_before = u_mesh.accepted_total;
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b0;
+    note("APB reset asserted");
+    repeat (3) @(posedge apb_pclk);
+    #3.0;
+    apb_presetn = 1'b1;
+    note("APB reset released");
+    u_apb.check(REG_ID, ID_VALUE);
+    if (u_mesh.accepted_total == accepted_before) fail("mesh traffic stopped during the APB reset");
+    u_apb.check(REG_CTRL, 32'h1, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h10, 32'h7F);
+    u_apb.check(REG_EPOCH_CYCLES, 32'h0001_0000, 32'h00FF_FFFF);
+    u_apb.check(REG_INIT_FIRST, 0, 32'h003F_FFFF);
+    u_apb.check(REG_INIT_COUNT, 32'h0040_0000, 32'h007F_FFFF);
+    u_apb.check(REG_SWAPS_DONE, 0);
+
+    // the core copy of CTRL followed: the hot segment is now swapped
+    for (int k = 40; k < 60; k++) begin
+      if (k % 2 == 1) void'(write(line_address(hot_set, 3, k % 32)));
+      else void'(read(line_address(hot_set, 3, k % 32)));
+      cycles(10);
+    end
+    poll(REG_SWAPS_DONE, '1, 1, 6000, "swap after the APB reset");
+    background_on = 1'b0;
+    drain();
+    check_vector(hot_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
+    checked.push_back(hot_set);
+    model.check_memories(checked);
+  endtask
+
+  task automatic run_reset_link();
+    bit [29:0] lines[$];
+    bit [21:0] none[$];
+    fmc_request first;
+    int acks;
+    longint accepted_before;
+    u_apb.write(REG_CTRL, 0);
+    u_far.latency_min = 100;
+    u_far.latency_max = 300;
+    u_far.noise_after_flush = 1'b1;
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+    for (int s = 0; s < 12; s++)
+      for (int k = 0; k < 8; k++) lines.push_back(line_address(22'h00D100 + 22'(s), 1 + (s + k) % 7, k * 3));
+    warm_sets(22'h00D100, 12, 1);
+    for (int round = 0; round < 8; round++) begin
+      int waited;
+      bit [31:0] status;
+      // fewer far requests than entries, so near traffic has entries during the reset
+      for (int k = 0; k < TRACKER_ENTRIES / 2; k++) begin
+        bit [29:0] address;
+        address = lines[$urandom_range(lines.size() - 1)];
+        if ($urandom_range(1)) void'(write(address));
+        else void'(read(address));
+      end
+
+      // requests waiting at the far side, answers on the lanes, a write message on the lanes, or any time
+      waited = 0;
+      case (round % 4)
+        0: while (u_far.answers_waiting() < 4 && waited < 4000) begin
+             @(posedge core_clk);
+             waited++;
+           end
+        1: while (!(u_far.answers_waiting() > 0 && far_out_valid) && waited < 8000) begin
+             @(posedge link_clk);
+             waited++;
+           end
+        2: while (!u_far.in_write_message && waited < 8000) begin
+             @(posedge link_clk);
+             waited++;
+           end
+        default: cycles($urandom_range(200));
+      endcase
+      acks = u_far.acks_sent;
+      accepted_before = u_mesh.accepted_total;
+      if (round == 3) begin
+        d2d_rst_n = 1'b0;
+        model.link_reset();
+        u_far.reset_cycle = u_far.link_cycle;
+        note("link reset asserted");
+        u_apb.check(REG_STATUS, 32'h0, 32'h2);
+        link_reset(20, 0.3);
+      end else begin
+        link_reset(round >= 5 ? 1 : 4 + 3 * round, 0.05 + 0.11 * round);
+      end
+      first = read(lines[round]);
+      wait_link_ack(acks);
+      if (round == 3 && u_mesh.accepted_total == accepted_before) fail("near traffic stopped during the link reset");
+      drain();
+      if (!first.done) fail("the access after the link reset was not served");
+      if (round == 3) u_apb.check(REG_STATUS, 32'h2, 32'h2);
+    end
+
+    // a second and then a third link reset while the last flush's acknowledgement is on its way
+    u_far.ack_delay = 60;
+    for (int resets = 2; resets <= 3; resets++) begin
+      int flushes;
+      for (int k = 0; k < 6; k++) void'(write(lines[k + 8 * resets]));
+      cycles(40);
+      acks = u_far.acks_sent;
+      for (int r = 0; r < resets; r++) begin
+        int waited;
+        flushes = u_far.flushes;
+        link_reset(3, 0.2 * r);
+        waited = 0;
+        while (u_far.flushes == flushes && waited < 2000) begin
+          @(posedge link_clk);
+          waited++;
+        end
+        if (u_far.flushes == flushes) fail("no flush after a link reset");
+        if (u_far.acks_sent != acks) fail("the far side answered a flush before the next reset");
+      end
+      first = read(lines[resets]);
+      wait_link_ack(acks + resets - 1, 6000);
+      drain();
+      if (!first.done) fail("the access after repeated link resets was not served");
+    end
+    u_far.ack_delay = 0;
+
+    // no entry was lost: more far reads than entries, all at once
+    background_on = 1'b0;
+    drain();
+    u_far.latency_min = 20;
+    u_far.latency_max = 60;
+    for (int k = 0; k < 2 * TRACKER_ENTRIES; k++) void'(read(lines[k]));
+    drain();
+    note($sformatf("%0d flushes answered", u_far.acks_sent));
+    model.check_memories(none);
+  endtask
+
+  task automatic run_round_trip();
+    int rate, expected;
+    fmc_request requests[$];
+    u_near.read_round_trip = 60;
+    u_near.write_round_trip = 60;
+    warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
+    near_phase("near hits at a 60-cycle round trip", 600, 50, WORKLOAD_SETS, WORKLOAD_COUNT, rate);
+    drain();
+    expected = 1000 * TRACKER_ENTRIES / (12 + 60);
+    $display("FIGURE near_hit_requests_per_kcycle_round_trip_60 %0d", rate);
+    note($sformatf("TRACKER_ENTRIES / (12 + round trip) gives %0d", expected));
+
+    // late write answers: an entry is not reused before them, and they are never read data
+    u_near.read_round_trip = 8;
+    u_near.write_round_trip = 150;
+    u_near.jitter = 20;
+    for (int k = 0; k < 48; k++) begin
+      bit [29:0] address;
+      address = line_address(WORKLOAD_SETS + 22'(k % 16), 0, 20 + k / 16);
+      void'(write(address));
+      void'(read(address));
+      void'(read(line_address(WORKLOAD_SETS + 22'(16 + k % 16), 0, k % 32)));
+    end
+    drain();
+    // responses taken in 30% of cycles: every request is still answered in good time
+    u_near.jitter = 0;
+    u_mesh.response_ready_percent = 30;
+    model.wait_max = 0;
+    near_phase("near hits with mesh responses held back", 600, 50, WORKLOAD_SETS, WORKLOAD_COUNT, rate);
+    drain();
+    note($sformatf("longest wait for a response %0d cycles, line %h", model.wait_max, model.wait_max_line));
+    // a liveness bound, about three times the longest wait seen with a fair response order
+    if (model.wait_max > 600) fail($sformatf("a request waited %0d cycles with responses held back", model.wait_max));
+    u_mesh.response_ready_percent = 100;
+    u_near.jitter = 20;
+
+    u_near.write_round_trip = 20;
+    for (int k = 0; k < 200; k++) begin
+      bit [29:0] address;
+      address = line_address(WORKLOAD_SETS + 22'($urandom_range(WORKLOAD_COUNT - 1)), 0, $urandom_range(31));
+      if ($urandom_range(1)) void'(write(address));
+      else void'(read(address));
+    end
+    drain();
+  endtask
+
+  task automatic run_far_burst();
+    bit [21:0] swap_set;
+    int accesses, waited;
+    bit [21:0] checked[$];
+    swap_set = 22'h00E1C4;
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_far.latency_min = 5;
+    u_far.latency_max = 5;
+    warm_sets(22'h00E200, 2 * TRACKER_ENTRIES, 2);
+    heat(swap_set, 4, 20, 80, accesses);
+    u_far.hold_answers = 1'b1;
+    for (int k = 0; k < 2 * TRACKER_ENTRIES; k++) void'(read(line_address(22'h00E200 + 22'(k), 2 + k % 5, k)));
+    waited = 0;
+    while (u_far.answers_waiting() < TRACKER_ENTRIES && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(100);
+    note($sformatf("releasing %0d far answers back to back", u_far.answers_waiting()));
+    if (u_far.answers_waiting() < TRACKER_ENTRIES - 2) fail("the far side holds fewer answers than the block has entries");
+    u_far.hold_answers = 1'b0;
+    drain();
+    poll(REG_SWAPS_DONE, '1, 1, 8000, "swap alongside the far burst");
+    drain();
+    checked.push_back(swap_set);
+    model.check_memories(checked);
+  endtask
+
+  initial begin
+    near_memory = new(1'b0);
+    far_memory = new(1'b1);
+    model = new(near_memory, far_memory);
+    void'($value$plusargs("test=%s", test));
+    note($sformatf("test %s, core clock %0.4f ns", test, period_ns));
+    start();
+    case (test)
+      "workload": run_workload();
+      "far": run_far();
+      "miss": run_miss();
+      "swap": run_swap();
+      "swap_cancel": run_swap_cancel();
+      "ecc": run_ecc();
+      "apb": run_apb();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_link": run_reset_link();
+      "round_trip": run_round_trip();
+      "far_burst": run_far_burst();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    background_on = 1'b0;
+    drain();
+    note($sformatf("%0d mesh requests accepted, %0d answered, %0d with errors", model.accepted, model.completed,
+                   model.error_responses));
+    if (error_count == 0 && model.outstanding_count() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
