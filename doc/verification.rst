@@ -89,9 +89,9 @@ vector fetch must read a line of the table for mapped sets that some
 outstanding request needs. A write into the table is either a whole line
 of identity words (initialization) or one masked word, which must be a
 clean word of its set with a vector that is a permutation of the eight
-slots. At the end of the swap, reset and far runs the physical memories
-are compared with the image, line by line, under the vectors of the
-table.
+slots. At the end of every run but workload, miss, ecc and round_trip,
+the physical memories are compared with the image, line by line, under
+the vectors of the table.
 
 .. list-table:: Protocol checks
    :header-rows: 1
@@ -128,19 +128,23 @@ table.
    * - APB
      - every transfer completes within 400 cycles
    * - all
-     - control outputs not X or Z after their reset (four-state only)
+     - control outputs not X or Z after their reset, and no field of a
+       valid mesh response, near request or transmit flit X or Z
+       (four-state only)
 
-A run stops at the eighth error, at 100 us of simulated time, and after
-12000 core cycles with requests outstanding and no response.
+A run stops at the eighth error and at 100 us of simulated time. Twelve
+thousand core cycles without a response while requests are outstanding
+count as an error.
 
 Runs
 ----
 
 Each run starts with all three resets, waits for ``mesh_req_ready`` and
 the acknowledgement of the first link flush, and reads ``ID``. The near
-round trip is 20 cycles (2 x ``TRACKER_ENTRIES`` - 12) unless the table
-says otherwise. Findings R1 to R12 and S1 to S6 are those of the design
-review (Design review).
+round trip is the stated one, 2 x ``TRACKER_ENTRIES`` - 12 cycles (4 with
+the 8 entries of ``fmc_pkg``), unless the table says otherwise. Counts
+that scale with the tracker are given in ``TRACKER_ENTRIES``. Findings R1
+to R12 and S1 to S6 are those of the design review (Design review).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -153,8 +157,9 @@ review (Design review).
        back to back; each phase is measured over its middle 80%; no vector
        fetch after the warm-up; fails when a phase runs below 500 requests
        per 1000 cycles, a hit takes more than 7 cycles, two hits take
-       different times, or a response comes more than 4 x (12 + 20) cycles
-       after its request; prints the figures below
+       different times, or a response comes more than
+       4 x (12 + round trip) cycles after its request; prints the figures
+       below
      - R2, R11 (rate with counters active), R12, S6
    * - ``+test=far``
      - 900 reads and writes, mostly far, to 384 lines with repeats; far
@@ -259,8 +264,8 @@ review (Design review).
    * - ``+test=round_trip``
      - 600 near hits at a round trip of 60 cycles (figure below); 600 near
        hits with ``mesh_rsp_ready`` at 30%, where no request may wait more
-       than 600 cycles (about three times the longest wait seen with the
-       RTL of this revision); then read round trip 8 and write round trip
+       than 600 cycles (about three times the longest wait seen with 16
+       entries, 216 cycles); then read round trip 8 and write round trip
        150 with jitter: writes and reads of the same lines, whose write
        answers carry noise
      - R2 (rate beyond the stated round trip), S3
@@ -343,10 +348,11 @@ Figures
      - largest time from the first beat of a far hit to its request header
        at the far side of the PHY, over 40 far hits on an idle link
 
-With the RTL of this revision the workload run printed 500, 500 and 500
-requests per 1000 cycles and a latency of 5 cycles, the round_trip run
-printed 228 (``TRACKER_ENTRIES`` / (12 + 60) gives 222), and the far run
-printed 16.6 ns (reads took from 10.9 ns, writes, whose header leaves
+With the RTL of this revision (8 entries, round trip 4 cycles) the
+workload run printed 500, 500 and 500 requests per 1000 cycles and a
+latency of 5 cycles, the round_trip run printed 114
+(``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far run printed
+16.6 ns (reads took from 10.9 ns, writes, whose header leaves
 with the whole message, up to 16.6 ns). The far figure includes the
 transmit FIFO crossing and the PHY model's two flit registers, so it is
 not a measure of the far-hit bound of seven cycles to the transmit FIFO.
@@ -354,24 +360,25 @@ not a measure of the far-hit bound of seven cycles to the transmit FIFO.
 Running
 -------
 
-Verilator, from the repository root, as the sign-off command builds it
-(the SRAM and cell models come from the flow platform and the macro
-entries of the sign-off configuration)::
+The sign-off command builds the bench in Verilator from the file lists of
+``design.json`` and runs all twelve runs::
+
+  signoff run signoff/boaster_fmc.toml --only design,bench
+
+By hand, with ``RTL.f`` holding the SRAM models of ``views/``, the cell
+models of ``tb/asap7_cells.v`` and the RTL files of ``design.json`` in
+that order::
 
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
-    -Itb -Irtl --top-module tb_boaster_fmc -o bench \
-    -f rtl/files.f -f tb/bench.f MODELS...
+    -Itb -Irtl --top-module tb_boaster_fmc -o bench -f RTL.f -f tb/bench.f
   obj_dir/bench +test=swap +period_ns=1.1765
 
-The four-state simulator takes the same files::
-
-  poppy sim --threads 1 --timescale 1ns/1ps -Itb -Irtl -f rtl/files.f \
-    -f tb/bench.f MODELS... --top tb_boaster_fmc --seed 1 \
-    +test=reset_core +period_ns=1.1765
+The four-state simulator takes the same files, top and plusargs, one
+thread a run. Its command line is given with the tools (Tools).
 
 Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. All twelve runs together
-take about 4.5 s of processor time in Verilator.
+take about 5 s of processor time in Verilator.
 
 Not checked
 -----------

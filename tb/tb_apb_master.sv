@@ -16,7 +16,6 @@ module tb_apb_master (
 
   int timeout_cycles = 400;
   int last_wait_cycles = 0;
-  bit reset_seen = 1'b0;
   int reset_cycles = 0;
   semaphore bus;
 
@@ -31,7 +30,6 @@ module tb_apb_master (
 
   always @(posedge apb_pclk) begin
     if (!apb_presetn) begin
-      reset_seen = 1'b1;
       reset_cycles++;
       if (reset_cycles > 2 && apb_pready === 1'b1 && apb_psel) fail("apb_pready high during APB reset");
     end else begin

@@ -449,10 +449,6 @@ module tb_boaster_fmc;
     background_on = background;
   endtask
 
-  task automatic register_read(bit [11:0] address, output bit [31:0] value);
-    u_apb.read(address, value);
-  endtask
-
   task automatic poll(bit [11:0] address, bit [31:0] mask, bit [31:0] value, int limit_cycles, string what);
     bit [31:0] seen;
     int waited;
@@ -692,6 +688,7 @@ module tb_boaster_fmc;
 
   task automatic run_far();
     bit [29:0] lines[$];
+    bit [21:0] none[$];
     u_apb.write(REG_CTRL, 0);
     u_far.latency_min = 10;
     u_far.latency_max = 150;
@@ -733,6 +730,7 @@ module tb_boaster_fmc;
     note($sformatf("%0d far messages received, %0d lone flits sent, %0d mesh errors", u_far.messages, u_far.strays,
                    model.error_responses));
     if (model.error_responses == 0) fail("no far error response reached the mesh");
+    model.check_memories(none);
   endtask
 
   task automatic run_miss();
@@ -841,10 +839,9 @@ module tb_boaster_fmc;
 
   task automatic run_swap();
     bit [21:0] swap_set, held_set, packed_set;
-    int accesses, table_writes, near_reads_before, candidate_count;
+    int table_writes, near_reads_before, candidate_count;
     int near_line_reads[32];
     int far_line_reads[32];
-    bit [31:0] seen;
     fmc_request request;
     fmc_request during[$];
     bit [21:0] checked[$];
@@ -1015,7 +1012,7 @@ module tb_boaster_fmc;
 
   task automatic run_swap_cancel();
     bit [21:0] sets[5];
-    int accesses, table_writes, acks, cancelled;
+    int accesses, table_writes, acks;
     fmc_request first, second;
     bit [21:0] checked[$];
 
@@ -1248,7 +1245,6 @@ module tb_boaster_fmc;
     bit [31:0] value;
     bit [21:0] init_first;
     bit [21:0] checked[$];
-    longint accepted_before;
 
     // defaults
     u_apb.check(REG_ID, ID_VALUE);
@@ -1307,7 +1303,6 @@ module tb_boaster_fmc;
     for (int s = 0; s < 16; s++) near_memory.set_table_word(init_first + 22'(s), 64'h0123_4567_89AB_CDEF * (s + 1));
     u_apb.write(REG_INIT_FIRST, 32'(init_first));
     u_apb.write(REG_INIT_COUNT, 16);
-    accepted_before = u_mesh.accepted_total;
     init_watch = 1'b1;
     u_apb.write(REG_INIT_START, 1);
     poll(REG_STATUS, 32'h1, 0, 4000, "table initialization");
@@ -1362,9 +1357,7 @@ module tb_boaster_fmc;
   task automatic run_reset_core();
     bit [21:0] hot_set, aged_set;
     fmc_request first, request;
-    int flushes, acks, accesses, reads_before, last;
-    longint asserted;
-    bit [31:0] value;
+    int flushes, acks, reads_before, last;
     bit [21:0] checked[$];
 
     hot_set = 22'h00B1E1;
@@ -1406,7 +1399,6 @@ module tb_boaster_fmc;
     u_far.stale = 1'b1;
     u_far.reset_cycle = u_far.link_cycle;
     u_far.last_number = -1;
-    asserted = core_cycle;
     note("core reset asserted inside a far write message");
     repeat (30) @(negedge core_clk);
     u_mesh.queue.delete();
@@ -1542,7 +1534,6 @@ module tb_boaster_fmc;
 
   task automatic run_reset_apb();
     bit [21:0] hot_set;
-    bit [31:0] value;
     longint accepted_before;
     bit [21:0] checked[$];
 
@@ -1614,7 +1605,6 @@ module tb_boaster_fmc;
     warm_sets(22'h00D100, 12, 1);
     for (int round = 0; round < 8; round++) begin
       int waited;
-      bit [31:0] status;
       // fewer far requests than entries, so near traffic has entries during the reset
       for (int k = 0; k < TRACKER_ENTRIES / 2; k++) begin
         bit [29:0] address;
@@ -1752,7 +1742,7 @@ module tb_boaster_fmc;
     u_far.latency_min = 5;
     u_far.latency_max = 5;
     warm_sets(22'h00E200, 2 * TRACKER_ENTRIES, 2);
-    heat(swap_set, 4, 20, 80, accesses);
+    heat(swap_set, 4, 20, 80, accesses, 1'b1);
     u_far.hold_answers = 1'b1;
     for (int k = 0; k < 2 * TRACKER_ENTRIES; k++) void'(read(line_address(22'h00E200 + 22'(k), 2 + k % 5, k)));
     waited = 0;

@@ -79,8 +79,6 @@ module tb_far_memory (
   int flushes = 0;
   int acks_sent = 0;
   int cut_messages = 0;
-  longint last_flush_cycle = 0;
-  longint last_ack_cycle = 0;
   longint messages = 0;
   int reads[bit [29:0]];
   int writes[bit [29:0]];
@@ -146,7 +144,6 @@ module tb_far_memory (
     last_number = number;
     flushes++;
     stale = 1'b0;
-    last_flush_cycle = core_cycle;
     if (in_message) cut_messages++;
     in_message = 1'b0;
     broken = 1'b0;
@@ -273,6 +270,7 @@ module tb_far_memory (
         end
       end else begin
         if (far_in_valid !== 4'b1111) fail($sformatf("transmit lanes disagree on valid (%b)", far_in_valid));
+        if ($isunknown(far_in_flit)) fail("transmit lanes carry unknown data in a flit");
         if (marker_pending) begin
           marker_pending = 1'b0;
           if (far_in_flit[31:8] == FLUSH_PREFIX && far_in_flit == {4{far_in_flit[31:0]}}) flush(int'(far_in_flit[7:0]));
@@ -310,7 +308,6 @@ module tb_far_memory (
         ack_second = 1'b0;
         void'(acks_due.pop_front());
         acks_sent++;
-        last_ack_cycle = core_cycle;
         if (acks_due.size() > 0) ack_countdown = FLUSH_GAP + ack_delay + $urandom_range(3);
       end
     end else if (forced_idle > 0) begin

@@ -34,9 +34,7 @@ module tb_mesh_agent (
 
   // what the tests read
   longint accepted_total = 0;
-  longint last_accept_cycle = 0;
   longint ready_rise_cycle = 0;
-  longint release_cycle = 0;
   bit reset_seen = 1'b0;
   int reset_cycles = 0;
   longint cycles_since_release = 0;
@@ -107,7 +105,6 @@ module tb_mesh_agent (
   function automatic void finish_request();
     model.accept(current);
     accepted_total++;
-    last_accept_cycle = core_cycle;
     current = null;
     beat = 0;
   endfunction
@@ -132,7 +129,6 @@ module tb_mesh_agent (
       mesh_req_last <= 1'b0;
     end else if (reset_seen) begin
       if (reset_cycles > 0) begin
-        release_cycle = core_cycle;
         reset_cycles = 0;
         slot_parity = -1;
       end
@@ -198,6 +194,8 @@ module tb_mesh_agent (
           fail("mesh response beat changed before it was taken");
       end
       response_stalled = 1'b0;
+      if (mesh_rsp_valid === 1'b1 && $isunknown({mesh_rsp_write, mesh_rsp_id, mesh_rsp_last, mesh_rsp_error, mesh_rsp_data}))
+        fail($sformatf("mesh response with unknown fields (id %b)", mesh_rsp_id));
       if (mesh_rsp_valid === 1'b1 && mesh_rsp_ready) begin
         int id;
         id = int'(mesh_rsp_id);

@@ -208,6 +208,9 @@ module tb_near_memory (
       end
       stalled = 1'b0;
       if (near_req_valid === 1'b1) begin
+        if ($isunknown({near_req_write, near_req_addr, near_req_id, near_req_mask, near_req_last}))
+          fail($sformatf("near request with unknown fields: write %b last %b id %b address %h mask %h", near_req_write,
+                         near_req_last, near_req_id, near_req_addr, near_req_mask));
         if (!announced && !have_first) begin
           announced = 1'b1;
           if (near_req_addr < fmc_address_map::TABLE_LINE) model.port_request(1'b0, 30'(near_req_addr), near_req_write);
