@@ -639,7 +639,7 @@ module fmc_swap_engine
 
   fmc_clock_gate u_near_data_gate (
     .clk        (clk),
-    .enable     (near_load && (near_job_kind != JOB_READ)),
+    .enable     (near_load),
     .test_enable(test_enable),
     .gated_clk  (near_data_clk)
   );
@@ -647,6 +647,9 @@ module fmc_swap_engine
   always_ff @(posedge near_data_clk) begin
     if (near_job_kind == JOB_ROWS) begin
       near_req_data <= ram_read_data;
+      near_req_mask <= '1;
+    end else if (near_job_kind == JOB_READ) begin
+      near_req_data <= '0;
       near_req_mask <= '1;
     end else begin
       near_req_data <= {4{near_job_word}};

@@ -2,10 +2,13 @@ include = "signoff/boaster_fmc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/boaster_fmc"
+
 [files]
-synth = "build/boaster_fmc/synth/boaster_fmc.v"
-def = "build/boaster_fmc/final/boaster_fmc.def"
-gds = "build/boaster_fmc/final/boaster_fmc.gds"
+synth = "$build/synth/boaster_fmc.v"
+def = "$build/final/boaster_fmc.def"
+gds = "$build/final/boaster_fmc.gds"
 
 [[mode]]
 name = "func"
