@@ -24,3 +24,6 @@ tool-versions:
 	@test "$$($(SIM) --version | cut -d' ' -f1-2)" = "$(SIM_VERSION)" || (echo "simulation is not $(SIM_VERSION)"; exit 1)
 	@test "$$($(EQUIV) --version | cut -d' ' -f1-2)" = "$(EQUIV_VERSION)" || (echo "equivalence is not $(EQUIV_VERSION)"; exit 1)
 	@echo "tool versions match tools/tools.mk"
+
+# four-state runs of the testbench: tools/four_state.sh OUT_DIR [RTL_ROOT]
+FOUR_STATE_RUN = tools/four_state.sh
