@@ -1,13 +1,17 @@
 DESIGN = boaster_fmc
 BUILD = build/$(DESIGN)
+NUM_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/eqcheck.mk
 -include formal/model.mk
 -include tb/bench.mk
+-include flow/backend.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place report picture placed-check check-fault early FORCE
+.PHONY: place-stage-check place-stage-fault equiv equiv-fault ci
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/pdn/pdn.odb
@@ -91,3 +95,78 @@ check-fault: $(BUILD)/place/place.def
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(BUILD)/place/place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early -j 8
+
+# constraints, endpoints, macros and supplies of the placed database
+PLACE_STAGE_INPUTS = DB=$(BUILD)/place/place.odb SDC=$(SDC)
+place-stage-check: $(BUILD)/place/place.odb
+	@mkdir -p $(BUILD)/place_stage
+	$(PLACE_STAGE_INPUTS) REPORTS=$(BUILD)/place_stage $(PNR_RUN) -log $(BUILD)/place_stage/check.log checks/place_stage.tcl > /dev/null \
+	  || (grep -E "^(PASS|FAIL)" $(BUILD)/place_stage/check.log; exit 1)
+	@grep -E "^(PASS|FAIL)" $(BUILD)/place_stage/check.log
+
+# that check must refuse each bad case in tests/cases
+PLACE_STAGE_FAULTS = EXTRA_SDC=tests/cases/sdc_unknown_reset.sdc:"FAIL constraints match" \
+  EXTRA_SDC=tests/cases/sdc_open_output.sdc:"FAIL endpoints constrained" \
+  EDIT=tests/cases/swap_ram_overlap.tcl:"FAIL macros apart" \
+  EDIT=tests/cases/port_buffer_no_vdd.tcl:"FAIL supply pins" \
+  EDIT=tests/cases/vdd_floating_strap.tcl:"FAIL grid VDD"
+place-stage-fault: $(BUILD)/place/place.odb
+	@mkdir -p $(BUILD)/place_stage_fault
+	@for case in $(PLACE_STAGE_FAULTS); do \
+	  setting=$${case%%:*}; expected=$${case#*:}; name=$$(basename $${setting#*=}); \
+	  log=$(BUILD)/place_stage_fault/$${name%.*}.log; \
+	  if env $$setting $(PLACE_STAGE_INPUTS) REPORTS=$(BUILD)/place_stage_fault $(PNR_RUN) -log $$log checks/place_stage.tcl > /dev/null; then \
+	    echo "place-stage-fault: $$name passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^$$expected" $$log || { echo "place-stage-fault: $$name failed, but not on $$expected"; exit 1; }; \
+	  echo "place-stage-fault: $$name refused ($$expected)"; \
+	done
+
+# placed netlist against the RTL; the proof runs in the real folder
+equiv: $(BUILD)/place/place.odb
+	@mkdir -p $(BUILD)/equiv
+	$(EQUIV_RUN) $(DESIGN) $(BUILD)/place/place.odb $(BUILD)/synth/stages $$(realpath $(BUILD)/equiv)
+
+# the proof must find a port buffer swapped for an inverter (exit 1 alone)
+equiv-fault: $(BUILD)/place/place.odb
+	@mkdir -p $(BUILD)/equiv_fault
+	EQUIV_EDIT=tests/cases/ft_out_inverted.tcl $(EQUIV_RUN) $(DESIGN) $(BUILD)/place/place.odb $(BUILD)/synth/stages \
+	  $$(realpath $(BUILD)/equiv_fault) > $(BUILD)/equiv_fault.log 2>&1; status=$$?; tail -1 $(BUILD)/equiv_fault.log; \
+	  test $$status -eq 1 || { echo "equiv-fault: exit $$status, not a difference"; exit 1; }
+
+# every landing: sign-off of the sources, the flow through placement, its
+# checks, equivalence and sign-off's early checks
+FUNCTION_CHECKS = lock,design,bench,mutants
+ci_step = @echo "ci: $(1)"; start=$$(date +%s); \
+	$(2) || { echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+
+ci:
+	$(call ci_step,sources,signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(NUM_THREADS))
+	$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	$(call ci_step,place-stage-check,$(MAKE) --no-print-directory place-stage-check)
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,early,$(MAKE) --no-print-directory early)
+	$(call ci_step,placed-check,$(MAKE) --no-print-directory placed-check)
+	$(call ci_step,check-fault,$(MAKE) --no-print-directory check-fault)
+	$(call ci_step,place-stage-fault,$(MAKE) --no-print-directory place-stage-fault)
+
+# four-state runs of the testbench: no control output unknown after reset
+.PHONY: reset-check reset-check-fault
+reset-check:
+	$(FOUR_STATE_RUN) $(BUILD)/reset_check
+
+# on a copy of the RTL whose mesh_rsp_error keeps no reset, two runs that
+# pass on the design must fail on that output
+RESET_FAULT = $(BUILD)/reset_check_fault
+reset-check-fault:
+	rm -rf $(RESET_FAULT)
+	mkdir -p $(RESET_FAULT)/rtl
+	cp $(RTL) $(RESET_FAULT)/rtl/
+	patch -s -d $(RESET_FAULT) -p1 < tests/cases/mesh_rsp_error_no_reset.patch
+	FOUR_STATE_RUNS="apb reset_link" $(FOUR_STATE_RUN) $(RESET_FAULT)/runs $(RESET_FAULT) > $(RESET_FAULT)/check.log; \
+	  status=$$?; cat $(RESET_FAULT)/check.log; test $$status -ne 0
+	test $$(grep -c "^FAIL" $(RESET_FAULT)/check.log) -eq 2
+	grep -q "mesh_rsp_error is unknown after reset" $(RESET_FAULT)/runs/apb.log
+	grep -q "mesh_rsp_error is unknown after reset" $(RESET_FAULT)/runs/reset_link.log
+	@echo "reset-check-fault: the lost reset of mesh_rsp_error was found"

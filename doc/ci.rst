@@ -1,0 +1,108 @@
+Continuous integration
+======================
+
+CI runs on every landing. ``.ci/run`` installs make, rsync and python3
+from Debian and calls ``make ci NUM_THREADS=8``, which runs the steps below
+in order and stops at the first that fails. The sign-off command checks the
+lock, design.json, every run of the testbench on the RTL and the mutants.
+The flow then runs from synthesis through detailed placement, and a check
+of the placed database fails on a constraint that finds no object, an
+unconstrained endpoint, a macro that is movable, outside the core or on
+another macro, and a supply pin or grid shape that is not connected. The
+placed netlist is proved equal to the RTL, the sign-off command runs its
+early checks on the placed DEF, and the floorplan and scan targets are
+checked. Each sign-off run writes to its own folder, ``function`` and
+``early`` under ``build/boaster_fmc``. The whole run took 15 minutes
+against the aim of 20, and its largest process used 1.7 GB.
+
+.. list-table:: Steps of one ``make ci`` run (NUM_THREADS=8, empty build
+   folder, commit 3027501 with the CI files added)
+   :header-rows: 1
+
+   * - step
+     - target or command
+     - result
+     - time (s)
+   * - sources
+     - ``signoff run --only lock,design,bench,mutants``
+     - SIGNOFF PARTIAL, all four passed; mutants caught 26 of 30 and 15
+       of 20 in control logic
+     - 358
+   * - flow
+     - ``make place``
+     - 57,142 placed cells
+     - 53
+   * - placed database
+     - ``make place-stage-check``
+     - 8 of 8 passed
+     - 3
+   * - equivalence
+     - ``make equiv``
+     - equivalent (exit 0), the proof itself 20 s
+     - 21
+   * - early sign-off
+     - ``make early``
+     - SIGNOFF PARTIAL, lock, placement, sdc, constrained and exceptions
+       passed
+     - 408
+   * - floorplan and scan targets
+     - ``make placed-check``
+     - 31 of 31 passed
+     - 15
+   * - failure cases of that check
+     - ``make check-fault``
+     - both refused
+     - 37
+   * - failure cases of the placed database check
+     - ``make place-stage-fault``
+     - all five refused
+     - 10
+
+Checks of the placed database
+-----------------------------
+
+checks/place_stage.tcl reads the placed database with the constraints
+that synthesis wrote, and reports what reading them printed for an object
+that was not found. The forwarded lane clocks (``d2d_tx0_fwd_clk`` to
+``d2d_tx3_fwd_clk``) are the only unconstrained endpoints that the timer
+lists, because they are output ports that carry a generated clock, and the
+check does not count an output port that is the source of a clock. The
+macro and supply items complement the orientation, keep-out and pin rules
+of checks/placed.tcl.
+
+.. list-table:: Bad inputs in tests/cases that the check must refuse
+   :header-rows: 1
+
+   * - case
+     - fault
+     - item that fails
+   * - sdc_unknown_reset.sdc
+     - a false path from a reset port that the block does not have
+     - constraints match
+   * - sdc_open_output.sdc
+     - ``near_req_valid`` without its output delay
+     - endpoints constrained
+   * - swap_ram_overlap.tcl
+     - a swap SRAM moved halfway onto its neighbour
+     - macros apart
+   * - port_buffer_no_vdd.tcl
+     - an input port buffer with its VDD pin open
+     - supply pins
+   * - vdd_floating_strap.tcl
+     - a piece of VDD on M3 joined to nothing
+     - grid VDD
+
+The equivalence proof must also fail on a bad netlist. ``make
+equiv-fault`` swaps the port buffer of ``ft_out_data[0]`` for an inverter
+(tests/cases/ft_out_inverted.tcl) and passes only on a difference. It
+found one in 112 s (exit 1) and is not part of CI.
+
+Not checked in CI
+-----------------
+
+The check of the placed database reads the functional constraints alone.
+The shift mode is judged only by the early sign-off. Constraints that a
+flow script sets in its own session, such as the false paths to the
+transmit lanes during placement, are not read by the check. Coverage
+joins CI at RTL freeze. The equivalence proof holds ``scan_en`` at 0 and
+leaves out the scan outputs until the chains are stitched.
