@@ -303,8 +303,10 @@ module fmc_swap_engine
   assign near_copy_beat = near_answer_read && (state == COPY_IN);
   assign near_fill = near_copy_beat && !written_a[near_answer_line];
   assign near_line_answer = near_answer_write && line_write_state;
-  assign near_clear_mask = {31'd0, (near_answer_read && near_rsp_last) || near_line_answer} << near_answer_line;
-  assign near_retry_mask = {31'd0, near_line_answer && near_rsp_error} << near_answer_line;
+  // a line bit is shifted into place only when it is set, so an idle channel's
+  // unreset line number never reaches the masks
+  assign near_clear_mask = ((near_answer_read && near_rsp_last) || near_line_answer) ? (32'd1 << near_answer_line) : 32'd0;
+  assign near_retry_mask = (near_line_answer && near_rsp_error) ? (32'd1 << near_answer_line) : 32'd0;
 
   // far answers wait while a near copy-in beat holds the buffer's write port
   assign far_answer_line = far_rsp_tag[4:0];
@@ -312,12 +314,12 @@ module fmc_swap_engine
   assign far_rsp_ready = !near_copy_beat;
   assign far_fill = far_copy_beat && !near_copy_beat && !written_b[far_answer_line];
   assign far_take = far_rsp_valid && far_rsp_ready;
-  assign far_clear_mask = {31'd0, far_take && far_rsp_last} << far_answer_line;
-  assign far_retry_mask = {31'd0, far_take && far_rsp_write && far_rsp_error && line_write_state} << far_answer_line;
+  assign far_clear_mask = (far_take && far_rsp_last) ? (32'd1 << far_answer_line) : 32'd0;
+  assign far_retry_mask = (far_take && far_rsp_write && far_rsp_error && line_write_state) ? (32'd1 << far_answer_line) : 32'd0;
 
   // a flush loses every far request already taken, and the one still in the
   // sender goes out after it unless its first beat went before
-  assign far_keep_mask = {31'd0, far_job_busy && !far_job_sent && !(far_req_valid && far_req_ready)} << far_job_line;
+  assign far_keep_mask = (far_job_busy && !far_job_sent && !(far_req_valid && far_req_ready)) ? (32'd1 << far_job_line) : 32'd0;
   assign far_lost = link_flush ? (far_inflight & ~far_keep_mask) : '0;
   assign far_written = (state == WRITE_OUT) ? written_a : written_b;
 
@@ -395,7 +397,7 @@ module fmc_swap_engine
   end
 
   // mesh writes by segment and by the port that carries the line now
-  assign mesh_line_mask = {31'd0, mesh_write} << buffer_req_line[4:0];
+  assign mesh_line_mask = (mesh_write) ? (32'd1 << buffer_req_line[4:0]) : 32'd0;
   assign mesh_to_near = buffer_req_line[5] == (state == WRITE_OUT);
   assign near_mesh_mask = mesh_to_near ? mesh_line_mask : '0;
   assign far_mesh_mask = mesh_to_near ? '0 : mesh_line_mask;
@@ -890,8 +892,8 @@ module fmc_swap_engine
     end else begin
       written_a <= written_a_next;
       written_b <= written_b_next;
-      valid_a <= valid_a | (buffer_req_last && !buffer_req_line[5] ? mesh_line_mask : '0) | ({31'd0, near_fill && near_rsp_last} << near_answer_line);
-      valid_b <= valid_b | (buffer_req_last && buffer_req_line[5] ? mesh_line_mask : '0) | ({31'd0, far_fill && far_rsp_last} << far_answer_line);
+      valid_a <= valid_a | (buffer_req_last && !buffer_req_line[5] ? mesh_line_mask : '0) | ((near_fill && near_rsp_last) ? (32'd1 << near_answer_line) : 32'd0);
+      valid_b <= valid_b | (buffer_req_last && buffer_req_line[5] ? mesh_line_mask : '0) | ((far_fill && far_rsp_last) ? (32'd1 << far_answer_line) : 32'd0);
     end
   end
 

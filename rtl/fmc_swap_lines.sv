@@ -46,7 +46,7 @@ module fmc_swap_lines #(
   end
 
   assign pick_valid = (|ready_lines) && credit;
-  assign pick_mask = {31'd0, pick} << pick_line;
+  assign pick_mask = (pick) ? (32'd1 << pick_line) : 32'd0;
   assign quiet = !(|pending) && !(|inflight);
 
   // the count is a cycle old and one more line may be picked meanwhile, so
