@@ -216,7 +216,8 @@ to R12 and S1 to S6 are those of the design review (Design review).
        error); ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``; an
        uncorrectable word is fetched again; a vector fetch answered with an
        error fails its waiting requests and is fetched again; repaired
-       words are used
+       words are used; the fetch answered with an error follows a clean
+       fill, so its error cannot come from the last fill
      - remap word decode
    * - ``+test=apb``
      - register defaults; writes and reads during traffic; every field bit
@@ -225,8 +226,11 @@ to R12 and S1 to S6 are those of the design review (Design review).
        initialization of 16 sets with garbage words, with
        ``mesh_req_ready`` low while its lines are written; an
        initialization of 2^20 + 8 sets still busy after 400 cycles, ended
-       by a core reset; accesses to core registers during that reset
-       complete within two cycles with ``apb_pslverr`` and change nothing
+       by a core reset; at threshold 1, a miss whose vector answer is held
+       until that initialization has started must name no candidate (no
+       swap active, no copy-in read, ``SWAPS_DONE`` 0); accesses to core
+       registers during that reset complete within two cycles with
+       ``apb_pslverr`` and change nothing
      - R9, S2
    * - ``+test=reset_core``
      - core reset asserted inside a far write message; a read presented from
@@ -243,12 +247,17 @@ to R12 and S1 to S6 are those of the design review (Design review).
        which the block must drop
      - R6, R7, R9, R11 (ageing), S5
    * - ``+test=reset_apb``
-     - swap enable cleared with a threshold of 8, then core registers
-       read: 40 accesses to a far segment swap nothing; APB reset alone
-       during traffic; traffic goes on; ``ID`` read in the first APB cycle
-       after the reset; registers back to their defaults; the core copy of
-       swap enable follows (the segment is then swapped)
-     - APB reset
+     - threshold 8 written, then swap enable cleared by the last access
+       before the traffic: 40 accesses to a far segment swap nothing
+       (``SWAPS_DONE`` 0, identity vector); APB reset alone during
+       traffic; traffic goes on; ``ID`` read in the first APB cycle after
+       the reset; registers back to their defaults; the core copy of swap
+       enable follows (the segment is then swapped); then, with the APB
+       clock at 3 ns, swap enable cleared again and the threshold written:
+       40 accesses to a second set swap nothing; swap enable set and
+       another register written: the second set is swapped and ``CTRL``
+       reads 1
+     - APB reset, ``CTRL`` reaching the core
    * - ``+test=reset_link``
      - eight link resets with far requests outstanding: with answers
        waiting at the far side, with answers on the lanes, with a write
@@ -270,9 +279,10 @@ to R12 and S1 to S6 are those of the design review (Design review).
        answers carry noise
      - R2 (rate beyond the stated round trip), S3
    * - ``+test=far_burst``
-     - a swap in copy-in; the far side holds its answers while
-       2 x ``TRACKER_ENTRIES`` far reads are issued, then sends all of them
-       back to back; every request answered and the swap committed
+     - ``near_req_ready`` at 70%; a swap in copy-in; the far side holds
+       its answers while 2 x ``TRACKER_ENTRIES`` far reads are issued,
+       then sends all of them back to back; every request answered and
+       the swap committed
      - R4
 
 The protocol check (Protocol model check, section Bench tests from the
@@ -375,10 +385,89 @@ that order::
 
 The four-state simulator takes the same files, top and plusargs, one
 thread a run. Its command line is given with the tools (Tools).
+``make reset-check`` runs all twelve runs in four states, two at a time,
+and fails unless every run ends with ``BENCH PASS``. In these runs the
+control check judges every control output from the first release of its
+domain's reset. ``make reset-check-fault`` applies
+tests/cases/mesh_rsp_error_no_reset.patch to a copy of the RTL, which
+leaves ``mesh_rsp_error`` without a reset, and passes only when the apb
+and reset_link runs both fail on that output.
 
 Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. All twelve runs together
 take about 5 s of processor time in Verilator.
+
+Four-state results
+------------------
+
+``make reset-check`` on the RTL of this revision passes workload, far,
+miss, ecc, apb, reset_link and round_trip. The runs swap, swap_cancel,
+reset_core, reset_apb and far_burst fail. The first error of each is the
+assertion ``credits_kept`` of ``u_swap_engine.u_near_lines`` (line 82 of
+``fmc_swap_lines``), and each then misses its swap or times out. The
+line masks of the swap engine shift a one-bit value by a line number
+taken from the near answer id (``near_rsp_id``) or from the tracker's
+``buffer_req_line``. The near port's answer id register and the entry
+register of the tracker's buffer channel have no reset, so these numbers
+are unknown until the first near answer or the first request served
+through the buffer, and a zero shifted by an unknown amount is unknown in
+four states. The unknown masks reach the pending and in
+flight lines of ``u_near_lines`` and ``u_far_lines``. In two states the
+same runs pass.
+
+Mutants
+-------
+
+The sign-off mutant draw left nine survivors. The runs were sharpened for
+them, and a second draw with the same mutants catches three of them: swap
+enable's request register inverted while it holds (reset_apb, at the 3 ns
+APB clock), a fill's error flag used for a failed vector fetch (ecc) and a
+candidate named while the table initialization runs (apb). In that
+second draw (``signoff run signoff/boaster_fmc.toml --only
+design,bench,mutants``) the runs caught 27 of the 30 mutants over all
+modules and 17 of the 20 in control logic, against 26 and 15 before. The
+six left change nothing that this testbench can see at the ports.
+
+.. list-table:: Mutants left standing
+   :header-rows: 1
+
+   * - mutant
+     - why no port-level run fails
+   * - ``fmc_tracker`` far direct issue never taken
+     - far requests leave through the issue channel one core cycle later.
+       With the mutant written into a copy of the RTL, the far run's
+       figure rose from 16.4 ns to 17.7 ns in the simulator, but the
+       specification gives the far-hit bound at the transmit FIFO, not at
+       the pins.
+   * - ``fmc_tracker`` buffer direct issue while entries are pending
+     - a request served by the swap buffer goes ahead of another one
+       waiting for the buffer. The same-line rule at E4 keeps the two on
+       different lines, so only the order of responses changes, which the
+       interface leaves free. The RTL assertion ``direct_alone`` fires in swap and
+       swap_cancel, but mutant runs leave assertions out.
+   * - ``fmc_round_robin`` replay arbiter, entry 4 not masked
+     - replays after entry 4 restart from entry 0. The order of replays
+       is not specified. A request would starve only if entries 0 to 4
+       replayed without pause, and no port sequence was found that does
+       that.
+   * - ``fmc_tx_framer`` ``gap_done`` stuck at 1
+     - every flush follows a reset of the transmit side, and that reset
+       and the FIFO crossing already leave at least 12 idle cycles before
+       the marker with the mutant (14 without it, in the reset_link run
+       of the simulator). The far
+       memory model fails any marker after fewer than eight idle cycles,
+       but no run reaches that case.
+   * - ``fmc_swap_engine`` ``near_req_id`` loaded when ``near_load`` is low
+     - the job id changes only when a job is picked, at least a cycle
+       before its request is loaded, and holds until the last beat is
+       taken, so the request id is right whenever its valid is high. The
+       far_burst run now stalls ``near_req_ready`` during the swap, which
+       did not change this.
+   * - ``fmc_clock_gate`` test enable stuck at 1 at the forwarded clock
+       gate of lane 0
+     - that gate's enable is tied high, so the forwarded clock runs
+       either way. The mutant changes neither function nor power in
+       functional mode.
 
 Not checked
 -----------

@@ -304,7 +304,8 @@ module tb_boaster_fmc;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  initial forever #5.0 apb_pclk = ~apb_pclk;
+  real apb_half_ns = 5.0;
+  initial forever #(apb_half_ns) apb_pclk = ~apb_pclk;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
@@ -1193,7 +1194,10 @@ module tb_boaster_fmc;
     if (model.fetch_count(sets[6]) != 2) fail($sformatf("set %h fetched %0d times, expected 2", sets[6], model.fetch_count(sets[6])));
     u_apb.check(REG_ECC_UNCORRECTABLE, 5);
 
-    // a vector fetch answered with an error: the waiting requests fail, and the set is fetched again later
+    // a vector fetch answered with an error: the waiting requests fail, and the set is fetched again later;
+    // a clean fill goes first, so the error cannot be left over from an uncorrectable word
+    void'(read(line_address(22'h009CBC, 1, 0)));
+    drain();
     model.uncorrectable_sets[22'h009BAB] = 1'b1;
     u_near.arm_error(1'b0, fmc_address_map::table_line(22'h009BAB), fmc_address_map::table_line(22'h009BAB));
     void'(read(line_address(22'h009BAB, 0, 0)));
@@ -1245,6 +1249,7 @@ module tb_boaster_fmc;
     bit [31:0] value;
     bit [21:0] init_first;
     bit [21:0] checked[$];
+    fmc_request replayed;
 
     // defaults
     u_apb.check(REG_ID, ID_VALUE);
@@ -1324,10 +1329,22 @@ module tb_boaster_fmc;
     u_apb.write(REG_INIT_FIRST, 32'h0030_0000);
     u_apb.write(REG_INIT_COUNT, 32'h0010_0008);
     init_lines = model.table_line_writes;
+
+    // a miss whose vector comes back while the initialization runs would name a candidate at
+    // threshold 1, but the swap engine is busy, so no swap may start
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h01);
+    u_near.hold_answers = 1'b1;
+    replayed = read(line_address(22'h00B3C4, 3, 0));
+    cycles(40);
     u_apb.write(REG_INIT_START, 1);
+    cycles(20);
+    u_near.hold_answers = 1'b0;
+    wait_done(replayed);
     cycles(400);
-    u_apb.check(REG_STATUS, 32'h1, 32'h1);
+    u_apb.check(REG_STATUS, 32'h1, 32'h5);
+    u_apb.check(REG_SWAPS_DONE, 0);
     if (model.table_line_writes < init_lines + 8) fail("the long table initialization wrote almost nothing");
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
 
     // a core register while the core is in reset
     core_rst_n = 1'b0;
@@ -1534,17 +1551,18 @@ module tb_boaster_fmc;
 
   task automatic run_reset_apb();
     bit [21:0] hot_set;
+    bit [21:0] other_set;
     longint accepted_before;
     bit [21:0] checked[$];
 
     hot_set = 22'h00C1A1;
-    u_apb.write(REG_CTRL, 0);
+    other_set = 22'h00C2B2;
+
+    // swap enable cleared by the last APB access before the traffic
     u_apb.write(REG_SWAP_THRESHOLD, 32'h08);
     u_apb.write(REG_EPOCH_CYCLES, 32'h1234);
     u_apb.write(REG_INIT_FIRST, 32'h100);
-    u_apb.check(REG_CTRL, 0, 32'h1);
-    u_apb.check(REG_SWAP_THRESHOLD, 32'h08, 32'h7F);
-    u_apb.check(REG_STATUS, 32'h0, 32'h4);
+    u_apb.write(REG_CTRL, 0);
     background_on = 1'b1;
     warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
     model.swap_sets[hot_set] = 1'b1;
@@ -1554,6 +1572,11 @@ module tb_boaster_fmc;
       cycles(10);
     end
     drain();
+    u_apb.check(REG_SWAPS_DONE, 0);
+    check_vector(hot_set, fmc_remap_code::identity_vector());
+    u_apb.check(REG_CTRL, 0, 32'h1);
+    u_apb.check(REG_SWAP_THRESHOLD, 32'h08, 32'h7F);
+    u_apb.check(REG_STATUS, 32'h0, 32'h4);
 
     // APB reset alone, with traffic going on
     accepted_before = u_mesh.accepted_total;
@@ -1581,10 +1604,40 @@ module tb_boaster_fmc;
       cycles(10);
     end
     poll(REG_SWAPS_DONE, '1, 1, 6000, "swap after the APB reset");
-    background_on = 1'b0;
     drain();
     check_vector(hot_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
+
+    // CTRL written again and then another register: swaps stay off, then come back on. The APB
+    // clock runs at 3 ns here, so that the core takes each request one or more APB edges after it
+    // was raised; the clocks are asynchronous and the handshake must not rely on their ratio.
+    @(posedge apb_pclk);
+    apb_half_ns = 1.5;
+    u_apb.write(REG_CTRL, 0);
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h08);
+    model.swap_sets[other_set] = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      if (k % 2 == 1) void'(write(line_address(other_set, 6, k % 32)));
+      else void'(read(line_address(other_set, 6, k % 32)));
+      cycles(10);
+    end
+    drain();
+    u_apb.check(REG_SWAPS_DONE, 1);
+    check_vector(other_set, fmc_remap_code::identity_vector());
+    u_apb.write(REG_CTRL, 1);
+    u_apb.write(REG_EPOCH_CYCLES, 32'h1234);
+    for (int k = 40; k < 50; k++) begin
+      void'(read(line_address(other_set, 6, k % 32)));
+      cycles(10);
+    end
+    poll(REG_SWAPS_DONE, '1, 2, 6000, "swap once CTRL was written back to 1");
+    u_apb.check(REG_CTRL, 32'h1, 32'h1);
+    @(posedge apb_pclk);
+    apb_half_ns = 5.0;
+    background_on = 1'b0;
+    drain();
+    check_vector(other_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 6));
     checked.push_back(hot_set);
+    checked.push_back(other_set);
     model.check_memories(checked);
   endtask
 
@@ -1739,6 +1792,7 @@ module tb_boaster_fmc;
     bit [21:0] checked[$];
     swap_set = 22'h00E1C4;
     u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_near.ready_percent = 70;
     u_far.latency_min = 5;
     u_far.latency_max = 5;
     warm_sets(22'h00E200, 2 * TRACKER_ENTRIES, 2);
