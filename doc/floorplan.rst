@@ -112,6 +112,15 @@ look into the channel between them, where their logic sits.
      - south-east, on the south strip, west of the feed-through column
      - two facing pairs side by side, backs together, channels 16 um
 
+Stacked SRAMs stand 0.768 um apart, one period of their M4 supply bars.
+Placed edge to edge, the lowest pins of the upper SRAM had no access that
+kept its spacing to the lower one, and the router left violations there.
+The supply bars of the register files start one M4 track in from their
+signal pins, so a via landed on a pin that an M5 track crosses reaches the
+bar. Each west-facing register file is therefore moved up to 47 nm west,
+until the nearest M5 tracks lie 16 nm outside its pin edge and 8 nm beyond
+its pins.
+
 The counter SRAMs stand 8 um above the south strip, which leaves a channel
 for the wires from the westmost receive lane to the core. Rows stop 1.5 um
 short of every macro, which is the keep-out halo. The channels between

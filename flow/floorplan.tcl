@@ -99,10 +99,10 @@ set count_rams [macros_like *u_count_ram*]
 lassign [macro_size [lindex $count_rams 0]] ram_width ram_height
 set count_x [expr {$core_x0 + $feedthrough_column + 3.0}]
 set count_y [expr {$core_y0 + $south_strip + $count_lift}]
-place_pair [lindex $count_rams 0] [lindex $count_rams 1] $count_x [expr {$count_y + $ram_height}] $count_channel
+place_pair [lindex $count_rams 0] [lindex $count_rams 1] $count_x [expr {$count_y + $ram_height + $macro_stack_gap}] $count_channel
 place_pair [lindex $count_rams 2] [lindex $count_rams 3] $count_x $count_y $count_channel
 lappend macro_channels [list [expr {$count_x + $ram_width}] $count_y \
-  [expr {$count_x + $ram_width + $count_channel}] [expr {$count_y + 2 * $ram_height}]]
+  [expr {$count_x + $ram_width + $count_channel}] [expr {$count_y + 2 * $ram_height + $macro_stack_gap}]]
 
 # Tag SRAMs, north centre, two pairs stacked. They move east of the centre
 # only as far as a routing channel beside the counter SRAMs needs.
@@ -111,8 +111,8 @@ set tag_x [expr {($width - 2 * $ram_width - $macro_channel) / 2}]
 set tag_x [expr {max($tag_x, $count_x + 2 * $ram_width + $count_channel + $macro_gap)}]
 set tag_top [expr {$core_y1 - $north_strip}]
 place_pair [lindex $tag_rams 0] [lindex $tag_rams 1] $tag_x [expr {$tag_top - $ram_height}] $macro_channel
-place_pair [lindex $tag_rams 2] [lindex $tag_rams 3] $tag_x [expr {$tag_top - 2 * $ram_height}] $macro_channel
-lappend macro_channels [list [expr {$tag_x + $ram_width}] [expr {$tag_top - 2 * $ram_height}] \
+place_pair [lindex $tag_rams 2] [lindex $tag_rams 3] $tag_x [expr {$tag_top - 2 * $ram_height - $macro_stack_gap}] $macro_channel
+lappend macro_channels [list [expr {$tag_x + $ram_width}] [expr {$tag_top - 2 * $ram_height - $macro_stack_gap}] \
   [expr {$tag_x + $ram_width + $macro_channel}] $tag_top]
 
 # swap SRAMs, south-east, two pairs side by side with their backs together
@@ -127,6 +127,23 @@ if {$swap_x < $tag_east + 2 * $macro_halo} {
 }
 place_pair [lindex $swap_rams 0] [lindex $swap_rams 1] $swap_x $swap_y $swap_channel
 place_pair [lindex $swap_rams 2] [lindex $swap_rams 3] [expr {$swap_x + $swap_pair_width}] $swap_y $swap_channel
+
+# The register files' supply bars on M4 start one track in from their signal
+# pins. Where an M5 track crosses a west-facing pin, the router lands its via
+# there and the via's M4 pad reaches the bar, so each west-facing register
+# file moves west until the nearest M5 tracks lie 16 nm outside its pin edge
+# and 8 nm beyond its pins.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridX] m5_origin m5_next
+set m5_pitch [expr {$m5_next - $m5_origin}]
+foreach inst $swap_rams {
+  if {[$inst getOrient] ne "R0"} continue
+  lassign [$inst getLocation] x y
+  set shift [expr {(($x - $m5_origin) % $m5_pitch - round($regfile_pin_phase * $dbu) + $m5_pitch) % $m5_pitch}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift}] $y
+}
+
 foreach offset [list 0 $swap_pair_width] {
   set x [expr {$swap_x + $offset + $swap_width}]
   lappend macro_channels [list $x $swap_y [expr {$x + $swap_channel}] [expr {$swap_y + $swap_height}]]

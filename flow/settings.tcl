@@ -35,6 +35,11 @@ set macro_halo 1.5
 set macro_channel 20.0
 set count_channel 16.0
 set macro_gap 10.0
+# Stacked SRAMs stand one period of their M4 supply bars apart: edge to edge,
+# the upper one's lowest pins had no way in clear of the lower one.
+set macro_stack_gap 0.768
+# west-facing register files, M5 track to pin edge (Run 05)
+set regfile_pin_phase 0.016
 # room under the counter SRAMs for the wires of the westmost receive lane
 set count_lift 8.0
 set swap_channel 16.0

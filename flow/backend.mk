@@ -1,0 +1,70 @@
+.PHONY: stitch cts route final final-picture check-clocks check-fault-clocks
+
+stitch: $(BUILD)/stitch/stitch.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/$(DESIGN).gds
+final-picture: $(BUILD)/picture/final.png
+
+# This file is read ahead of the Makefile's own stage rules, so it names its
+# inputs itself and hashes them in the same way.
+BACKEND_SDC = $(BUILD)/synth/$(DESIGN).sdc
+BACKEND_COMMON = flow/settings.tcl flow/load.tcl flow/corners.tcl flow/summary.tcl tools/tools.mk
+
+define backend_stage
+$(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(BACKEND_COMMON) FORCE
+	$$(call input_hash,$(2) flow/$(1).tcl $(BACKEND_COMMON))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+	$$(PNR_ENV) RESULTS_DIR=$(BUILD)/$(1) INPUT_DB=$(firstword $(2)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
+endef
+
+# scan chains, clock trees and routing, each from the database of the stage before
+$(eval $(call backend_stage,stitch,$(BUILD)/place/place.odb $(BACKEND_SDC)))
+$(eval $(call backend_stage,cts,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC)))
+$(eval $(call backend_stage,route,$(BUILD)/cts/cts.odb $(BACKEND_SDC)))
+
+$(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
+$(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb
+$(BUILD)/route/route.def: $(BUILD)/route/route.odb
+
+# final DEF and GDS; the SRAMs have no layout and stay empty cells
+FINAL_INPUTS = $(BUILD)/route/route.def flow/gds.py
+PYTHON_EXE ?= python3
+
+$(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
+	$(call input_hash,$(FINAL_INPUTS))
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+	cp $(BUILD)/route/route.def $(BUILD)/final/$(DESIGN).def
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/picture/final-inputs.sha: $(BUILD)/final/$(DESIGN).def flow/final_picture.tcl flow/settings.tcl FORCE
+	$(call input_hash,$(BUILD)/final/$(DESIGN).def flow/final_picture.tcl flow/settings.tcl)
+
+$(BUILD)/picture/final.png: $(BUILD)/picture/final-inputs.sha
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def IMAGE=$(BUILD)/picture/final-full.png openroad -no_splash -exit flow/final_picture.tcl \
+	  > $(BUILD)/picture/final.log 2>&1 || (tail -20 $(BUILD)/picture/final.log; exit 1)
+	convert $(BUILD)/picture/final-full.png -colors 64 PNG8:$@
+
+# Clock measurements of the routed layout, one corner loaded at a time:
+# core tree skew and insertion, receive lane spread, transmit bit-to-clock skew.
+CLOCK_CHECK = DB=$(BUILD)/route/route.odb SDC=$(BACKEND_SDC) PARASITICS=extract REPORTS=$(BUILD)/clocks
+
+check-clocks: $(BUILD)/route/route.odb
+	$(CLOCK_CHECK) CORNER=slow $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-slow.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/clocks-slow.log; \
+	$(CLOCK_CHECK) CORNER=fast $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-fast.log 2>&1; status=$$((status + $$?)); grep -E "^(PASS|FAIL)" $(BUILD)/clocks-fast.log; \
+	exit $$status
+
+# Each measurement must fail on a layout that breaks it. The delay cells of a
+# fault have no wires, so those runs take estimated parasitics.
+check-fault-clocks: $(BUILD)/route/route.odb
+	@for fault in clock_core_late_leaf clock_rx_late_flop clock_tx_late_bit; do \
+	  $(CLOCK_CHECK) PARASITICS=placement REPORTS=$(BUILD)/clocks-fault CORNER=slow EDIT=tests/cases/$$fault.tcl \
+	    $(PNR_RUN) checks/clocks.tcl > $(BUILD)/$$fault.log 2>&1 && { echo "$$fault: not refused"; exit 1; }; \
+	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/$$fault.log || { echo "$$fault: refused for another reason"; tail -5 $(BUILD)/$$fault.log; exit 1; }; \
+	  echo "$$fault: refused"; \
+	done

@@ -1,0 +1,120 @@
+Runs
+====
+
+One row for each run of the layout flow that reached a stage worth
+recording. Setup is at the slow corner and hold at the fast one, in ps, on
+the parasitics that the stage had: placement estimates for placement and
+the clock tree, global routes for runs that stopped there, extraction after
+detailed routing. The transmit lane outputs are not in these figures; the
+clock checks judge them one corner at a time. Area is the cell count
+without taps, fill and SRAMs, and the utilization with taps and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router violations
+     - area
+   * - 01
+     - detailed placement, ideal clocks
+     - +121.1 (core_clk)
+     - 0
+     - +40.2 (slow, ideal)
+     - not routed
+     - not routed
+     - 57,077 cells, 52.8%
+   * - 02
+     - scan chains stitched
+     - not judged (ideal clocks)
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 16 chains, 6 lockup latches
+   * - 03a
+     - clock tree, SRAMs on register leaves, hold margin 15
+     - -173.1 after the tree
+     - -391.5 after the tree
+     - -37.2 after the tree
+     - not routed
+     - not routed
+     - 12,690 hold buffers, repair stopped at its limit
+   * - 03b
+     - clock tree, SRAMs on leaves of their own, hold margin 5
+     - +62.8
+     - 0
+     - +6.5
+     - not routed
+     - not routed
+     - 9,880 hold and repair buffers added
+   * - 05a
+     - detailed route, stopped (not converging)
+     - +56.0 (global routes)
+     - 0
+     - +7.1 (global routes)
+     - none
+     - 181 to 184 after 10 iterations
+     - 57.0%
+   * - 05b
+     - detailed route, register files moved in the route stage
+     - not read (see Run 05)
+     - not read
+     - not read
+     - none
+     - 7
+     - not read
+   * - 05c
+     - detailed route, upper SRAMs also moved in the route stage
+     - not read
+     - not read
+     - not read
+     - none
+     - 12
+     - not read
+   * - 05d
+     - floorplan to detailed route, SRAM offsets in the floorplan
+     - +91.8
+     - 0
+     - -3.0 (2 ends, total -4.0)
+     - none
+     - 0
+     - 68,722 cells, 56.3%
+   * - 05e
+     - detailed route, fill, GDS; 10 ps more hold margin at the SRAMs
+     - +122.6
+     - 0
+     - +5.0
+     - none
+     - 0
+     - 69,156 cells, 11,290 um2, 56.5%
+   * - 06
+     - detailed route, fill, GDS; trees balanced for shift mode
+     - +115.5 (-14.5 on global routes before repair)
+     - 0
+     - +7.3 (-26.6 on global routes before repair)
+     - none
+     - 0
+     - 70,067 cells, 11,345 um2, 56.7%
+   * - 07
+     - detailed route, fill; repair of nets under case analysis, one net
+       routed again
+     - +119.1
+     - 0
+     - +7.0
+     - none
+     - 0 (3 before the one net was routed again)
+     - 70,075 cells, 11,354 um2, 56.7%
+   * - 08
+     - synthesis to GDS on newer RTL (the stage hashes redid synthesis and
+       placement), flow of run 07
+     - +101.8 (+70.7 on global routes before repair)
+     - 0
+     - +4.5 (-12.8 on global routes before repair)
+     - none
+     - 0
+     - 68,748 cells, 11,213 um2, 56.3%
