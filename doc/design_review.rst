@@ -96,8 +96,9 @@ fix. Results are those of the run named in the README.
        by about 40 ps at SS, outside the -42 to +20 ps window.
      - high
      - The forwarded clock passes a matched delay after its gate.
-     - sign-off output checks on ``d2d_tx*`` at SS and FF, and the
-       transmit skew table (not run yet)
+     - sign-off output checks on ``d2d_tx*`` (functional slack passes at
+       SS, TT and FF in run full01) and ``make check-clocks`` (worst margin
+       31.1 ps at SS and 40.4 ps at FF in run 08)
    * - R11
      - Counter read-modify-writes take both SRAM slots at the sustained
        rate, so ageing or a candidate scan steals slots.

@@ -118,3 +118,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0
      - 68,748 cells, 11,213 um2, 56.3%
+   * - full01
+     - whole sign-off on the run 05e layout, stopped after 85 minutes in
+       the timing audit (runs/09-signoff-full01.rst)
+     - func passes at SS, TT and FF
+     - 0 (func)
+     - shift: -159 ps at SS, 266 ends
+     - none
+     - 0 (drc and routing pass)
+     - 47,019 synthesized cells

@@ -31,3 +31,57 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.u_reg_core.acknowledge", "u_far_port.u_rx_lane*.u_fifo.read_gray", "u_far_port.u_rx_lane*.u_fifo.write_gray", "u_far_port.u_tx_fifo.read_gray", "u_far_port.u_tx_fifo.write_gray"]
+reason = "the register handshake's request and acknowledge, and the Gray-coded pointers of the link FIFOs, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["d2d_rst_n"]
+to = ["u_far_port.u_core_link_reset_sync.stage1_n", "u_far_port.u_core_link_reset_sync.stage2_n", "u_far_port.u_rx_lane*.u_reset_sync.stage*_n", "u_far_port.u_tx_reset_sync.stage1_n", "u_far_port.u_tx_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the link reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_regs.u_apb_reset_sync.stage1_n", "u_apb_regs.u_apb_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_far_port.u_core_link_reset_sync.stage2_n", "u_far_port.u_rx_lane*.u_reset_sync.stage*_n", "u_far_port.u_tx_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "a link FIFO side is reset while either domain is in reset, so each side's synchronizer is cleared by the other domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_far_port.u_tx_fifo.g_entry[*].entry_data", "u_far_port.u_rx_lane*.u_fifo.g_entry[*].entry_data"]
+reason = "FIFO words are written two read clocks before the synchronized write pointer shows them, and held until the read pointer passes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_swap_threshold", "u_apb_regs.request_swap_enable", "u_apb_regs.request_counter", "u_apb_regs.request_status", "u_apb_regs.request_init", "u_apb_regs.request_init_first", "u_apb_regs.request_init_count", "u_apb_regs.request_epoch_cycles", "u_apb_regs.request_reload", "u_apb_regs.u_reg_core.read_data"]
+reason = "register data is held by its sender while the handshake's request or acknowledge is up, and is taken only after that signal is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_prdata*", "u_far_port.u_tx_framer.flit*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs are used only in shift mode, where one test clock drives every domain"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_req_last", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "a mesh request's beat count follows from mesh_req_write, so last is only checked by an assertion; no register has a field in write data bits 31:24"
