@@ -466,3 +466,17 @@ Clocking
 The functional mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. The
 shift mode holds both at 1 and drives all seven clock inputs from the
 100 MHz test clock. There are no clock muxes inside the block.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, sized from synthesis
+for 53% utilization of standard cells with taps and macros over the core.
+The pin sides follow the data flow: mesh and APB on the north edge, the
+near port on the upper east edge, the feed-through in at the lower middle
+of the west edge and out at the same height on the east edge, and the far
+port on the south edge with the receive lanes in its west half and the
+transmit lanes in its east half. The tag SRAMs stand in the north centre,
+the counter SRAMs in the west and the swap buffer SRAMs in the south-east.
+The derived outline, pin plan, macro placement and power grid are given in
+the floorplan description (Boaster-FMC floorplan).
