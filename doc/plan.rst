@@ -479,4 +479,4 @@ port on the south edge with the receive lanes in its west half and the
 transmit lanes in its east half. The tag SRAMs stand in the north centre,
 the counter SRAMs in the west and the swap buffer SRAMs in the south-east.
 The derived outline, pin plan, macro placement and power grid are given in
-the floorplan description (Boaster-FMC floorplan).
+the floorplan document (Floorplan).
