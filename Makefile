@@ -4,7 +4,7 @@ NUM_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include formal/model.mk
 -include tb/bench.mk
 -include flow/backend.mk
