@@ -212,7 +212,7 @@ foreach port {apb_pclk d2d_tx_clk d2d_rx0_clk d2d_rx1_clk d2d_rx2_clk d2d_rx3_cl
   set added 0
   while {[mean_arrival $port] < $core_arrival - 10.0} {
     set buffer [odb::dbInst_create $block $delay_master ${port}_delay_$added]
-    set delayed [odb::dbNet_create $block ${port}_delay_$added]
+    set delayed [odb::dbNet_create $block ${port}_delayed_$added]
     $delayed setSigType CLOCK
     foreach iterm [$net getITerms] {
       $iterm disconnect
