@@ -16,6 +16,11 @@ set_case_analysis 1 [get_ports test_mode]
 # shift mode: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset pin inactive while it shifts. A reset would
+# clear the reset synchronizers, which no chain holds, and under test_mode
+# the pins reach the registers' reset logic directly.
+set_case_analysis 1 [get_ports {core_rst_n apb_presetn d2d_rst_n}]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # every other port against the test clock

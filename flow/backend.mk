@@ -1,7 +1,8 @@
-.PHONY: stitch cts route final final-picture check-clocks check-fault-clocks
+.PHONY: stitch cts shift-hold route final final-picture check-clocks check-fault-clocks
 
 stitch: $(BUILD)/stitch/stitch.odb
 cts: $(BUILD)/cts/cts.odb
+shift-hold: $(BUILD)/shift_hold/shift_hold.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(DESIGN).gds
 final-picture: $(BUILD)/picture/final.png
@@ -23,7 +24,10 @@ endef
 # scan chains, clock trees and routing, each from the database of the stage before
 $(eval $(call backend_stage,stitch,$(BUILD)/place/place.odb $(BACKEND_SDC)))
 $(eval $(call backend_stage,cts,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC)))
-$(eval $(call backend_stage,route,$(BUILD)/cts/cts.odb $(BACKEND_SDC)))
+# shift-mode hold, in a session with the shift constraints alone
+export SHIFT_SDC = constraints/shift.sdc
+$(eval $(call backend_stage,shift_hold,$(BUILD)/cts/cts.odb $(SHIFT_SDC) constraints/common.sdc))
+$(eval $(call backend_stage,route,$(BUILD)/shift_hold/shift_hold.odb $(BACKEND_SDC)))
 
 $(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
 $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb
