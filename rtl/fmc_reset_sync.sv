@@ -19,7 +19,23 @@ module fmc_reset_sync (
     end
   end
 
-  // the test bypass lets the pin drive reset directly during scan test
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // The test bypass lets the pin drive reset directly during scan test. It is
+  // built from kit cells, so that test_mode held low blocks the pin at a gate
+  // input. A synthesized mux took a consensus term that the pin passes
+  // whatever test_mode is.
+  logic normal_mode;
+
+  INVx1_ASAP7_75t_L u_bypass_select (
+    .A(test_mode),
+    .Y(normal_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(normal_mode),
+    .B2(stage2_n),
+    .Y (rst_out_n)
+  );
 
 endmodule

@@ -33,3 +33,24 @@ module BUFx2_ASAP7_75t_L (
   assign Y = A;
 
 endmodule
+
+module INVx1_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_L (
+  output Y,
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
