@@ -58,6 +58,13 @@ set_false_path -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch [get_cells -hierarchical *u_fwd_delay*]
 
+# Reset bypass gates, which must stay the gates that test_mode blocks. The
+# synthesis estimate does not carry test_mode's case analysis through an
+# instantiated gate, so the pin's side of the bypass is cut here, for
+# synthesis alone. Layout and sign-off timing see it blocked by the constant.
+set_dont_touch [get_cells -hierarchical {*u_bypass *u_bypass_select}]
+set_disable_timing -from A2 -to Y [get_cells -hierarchical *.u_bypass]
+
 synthesize -stages $out/stages
 report_results > $out/reports/results.txt
 report_cell_usage -flat > $out/reports/cells.txt
