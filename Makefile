@@ -5,6 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/scan_flush.mk
 -include formal/model.mk
 -include tb/bench.mk
 -include flow/backend.mk
@@ -170,3 +171,20 @@ reset-check-fault:
 	grep -q "mesh_rsp_error is unknown after reset" $(RESET_FAULT)/runs/apb.log
 	grep -q "mesh_rsp_error is unknown after reset" $(RESET_FAULT)/runs/reset_link.log
 	@echo "reset-check-fault: the lost reset of mesh_rsp_error was found"
+
+# Whole sign-off from this checkout: the layout to GDS, the project's own
+# checks and the sign-off command. Every part runs, and the target fails
+# unless each check passes and the verdict is SIGNOFF PASS.
+SIGNOFF_JOBS ?= 6
+OWN_CHECKS = reset-check scan-flush check-clocks placed-check
+.PHONY: signoff
+signoff: $(BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check, see $(BUILD)/own-$$check.log"; status=1; fi; \
+	done; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
+	grep -E "^(PASS|FAIL|OPEN|ERROR) " $(BUILD)/signoff.log; tail -1 $(BUILD)/signoff.log; \
+	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
+	exit $$status

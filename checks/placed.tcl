@@ -48,6 +48,21 @@ set percent [expr {100.0 * $used / $core_area}]
 verdict utilization [expr {abs($percent - 100 * $utilization) <= $tolerance}] \
   [format "%.1f%% against %.0f%% +- %.0f" $percent [expr {100 * $utilization}] $tolerance]
 
+# outline that the placed area gives at the target utilization, for the record
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+  }
+}
+set core_needed [expr {$used / $utilization}]
+set core_height [expr {sqrt($core_needed * $aspect_height / $aspect_width)}]
+set core_width [expr {$core_height * $aspect_width / $aspect_height}]
+set die [$block getDieArea]
+puts [format "INFO area: cells with taps %.1f um2, macros %.1f um2; at %.0f%% a %d:%d core of %.1f x %.1f um (%.0f um2); die as built %.3f x %.3f um, %.1f um2" \
+  [expr {$used - $macro_area}] $macro_area [expr {100 * $utilization}] $aspect_width $aspect_height $core_width $core_height $core_needed \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
+
 # outline
 set ratio [expr {$width / $height}]
 verdict outline [expr {abs($ratio - 1.5) < 0.005 && $width > $height}] \

@@ -469,6 +469,122 @@ six left change nothing that this testbench can see at the ports.
        either way. The mutant changes neither function nor power in
        functional mode.
 
+Scan flush
+----------
+
+The scan flush shifts data through all 16 scan chains of the routed
+netlist and compares each chain with its row in the stitch report
+(``chains.txt`` of the stitch stage). The router writes the netlist from
+the routed database without taps, fill and decaps
+(checks/scan_flush_netlist.tcl), and the four-state simulator runs it from
+X with the kit's cell models and without specify blocks, so every cell is
+zero delay. The kit models the RVT cells alone, so each LVT and SLVT cell
+of the netlist is renamed to its RVT twin, which has the same function.
+The project's own cell models (tb/asap7_cells.v) are not used.
+
+The testbench (tb/scan_flush.sv) drives one 100 MHz test clock into all
+seven clock ports, holds ``core_rst_n``, ``apb_presetn`` and ``d2d_rst_n``
+high, and sets ``test_mode`` and ``scan_en`` from time zero. The
+functional inputs are left open, so a path from one of them into a chain
+shows as X at ``scan_out``. Each ``scan_in`` bit carries a pseudo-random
+sequence with a seed of its own (xorshift), for twice the longest chain
+plus 64 cycles. Inputs are driven and outputs sampled in the low phase of
+the clock.
+
+For every chain the testbench finds each delay at which ``scan_out``
+repeats its own ``scan_in`` with one polarity over the rest of the run. A
+chain passes when there is exactly one such delay, it equals the number of
+flops in the report, the polarity is inverted for an odd number of flops
+and true for an even one (each SDFH flop drives QN alone, and a lockup
+latch neither inverts nor adds a cycle), and ``scan_out`` is never X or Z
+after that many cycles. A stuck bit, a missing or extra flop and two
+chains that exchange their ends each fail one of these conditions, and
+where a chain's output follows another chain's input the log names it. A
+chain report that is missing, has fewer or more than 16 chains or holds a
+line that does not parse ends the run with an error.
+
+``make scan-flush`` writes the netlist and the log under
+``build/boaster_fmc/scan_flush`` and passes when the simulator exits 0 and
+the log ends with ``SCAN FLUSH PASS``.
+
+.. list-table:: Scan flush of the routed database of this revision
+   (69,342 cells, 16,602 scan flops, 2140 shift cycles)
+   :header-rows: 1
+
+   * - chains
+     - flops (report)
+     - lockup latches
+     - measured length
+     - polarity
+   * - 0, 2
+     - 1037
+     - 1 each
+     - 1037
+     - inverted
+   * - 1, 3, 4, 15
+     - 1038
+     - 1 each
+     - 1038
+     - true
+   * - 5, 8, 10, 13
+     - 1037
+     - 0
+     - 1037
+     - inverted
+   * - 6, 7, 9, 11, 12, 14
+     - 1038
+     - 0
+     - 1038
+     - true
+
+All 16 chains passed, and each ``scan_out`` was known from exactly the
+chain's length onwards, which is what a chain that starts at X gives. The
+run simulated 21.4 us. Writing the netlist and simulating took 8 s of wall
+time on four threads (4 s of it the simulation) and 0.45 GB of memory.
+
+``make scan-flush-fault`` writes two broken netlists from the same
+database, each with an edit of tests/cases applied in memory, and passes
+only when the flush fails on each with the lines the case expects.
+
+.. list-table:: Fault cases of the scan flush
+   :header-rows: 1
+
+   * - case
+     - edit
+     - result
+   * - ``scan_skip_flop.tcl``
+     - the second flop of chain 9 takes its scan input from the buffered
+       ``scan_in[9]``, past the first flop
+     - chain 9 measured 1037 cycles and inverted against 1038 flops and
+       true, the other 15 chains passed
+   * - ``scan_swap_ends.tcl``
+     - the ``scan_out`` port buffers of chains 3 and 4 exchange inputs
+     - no delay of chains 3 and 4 repeats their own input, and the log
+       names ``scan_in[4]`` at ``scan_out[3]`` and ``scan_in[3]`` at
+       ``scan_out[4]``, each after 1038 cycles
+
+Two more edits were run by hand and are not kept as cases. With the second
+scan input of chain 12 tied high, chain 12 never repeated its input. With
+the second scan input of chain 6 joined to the open input
+``mesh_req_data[0]``, ``scan_out[6]`` was X in 1102 cycles after the chain
+was full. An extra flop was not tried.
+
+The flush does not check the following.
+
+* Shift timing. The cells are zero delay, so setup and hold along the
+  chains and the lockup latches' hold margin are left to sign-off timing
+  in shift mode.
+* The test bypasses. Every chain flop has its reset in the data path and
+  ``scan_en`` alone selects the scan input, so the flush also passed with
+  ``test_mode`` low, and with ``test_mode`` and all three resets low (runs
+  with an edited copy of the testbench). The reset bypasses of
+  ``test_mode`` are not proven by it.
+* Capture. No pattern is captured with ``scan_en`` low, and no test
+  coverage is measured.
+* Flops outside the chains. The flush sees only the flops of the report.
+  In this run the netlist held 16,602 SDFH flops and the report 16,602,
+  which was counted by hand and is not part of the target.
+
 Not checked
 -----------
 
@@ -501,5 +617,5 @@ Not checked
   bit 3 are not checked.
 * The near rate figures are measured with ``near_req_ready`` always high
   and ``mesh_rsp_ready`` always high.
-* Scan shift and ``test_mode`` are not exercised (a separate scan
-  simulation covers them).
+* Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
+  flush) shifts the chains of the routed netlist.
