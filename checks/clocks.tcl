@@ -7,6 +7,10 @@ set corner $::env(CORNER)
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# the lane table is written only once every lane is measured
+set lane_table $reports/lanes_$corner.csv
+file delete $lane_table
+
 # one corner loaded, so that forwarded clocks and their data see the same one
 foreach lib $slow_libs {
   read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
@@ -120,6 +124,15 @@ foreach lane {0 1 2 3} {
   }
   set rows [spread $pins]
   set lane_spread [expr {[lindex $rows end 1] - [lindex $rows 0 1]}]
+  set srams 0
+  foreach pin $pins {
+    if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
+      incr srams
+    }
+  }
+  dict set lanes $lane rx_pins [llength $rows]
+  dict set lanes $lane rx_spread $lane_spread
+  dict set lanes $lane srams $srams
   set table [open $reports/rx_lane${lane}_$corner.txt w]
   puts $table "$clock at $corner: [llength $rows] clock pins, $strangers outside lane $lane"
   puts $table [format "%-10s %9s %9s" measure ps limit]
@@ -144,6 +157,8 @@ foreach lane {0 1 2 3} {
   set clock_late [arrival $clock_port arrival_max_rise]
   set worst_margin 1e9
   set worst_bit ""
+  set earliest_lead 1e9
+  set latest_lag -1e9
   set table [open $reports/tx_lane${lane}_$corner.txt w]
   puts $table [format "d2d_tx%d_fwd_clk at %s: rising edge at the pin %.1f to %.1f ps, window +-%.0f ps" \
     $lane $corner $clock_early $clock_late $transmit_window]
@@ -166,13 +181,45 @@ foreach lane {0 1 2 3} {
       set worst_margin $margin
       set worst_bit $port
     }
+    if {$lead < $earliest_lead} {
+      set earliest_lead $lead
+      set earliest_bit $port
+    }
+    if {$lag > $latest_lag} {
+      set latest_lag $lag
+      set latest_bit $port
+    }
     puts $table [format "%-18s %9.1f %9.1f %9.1f %9.1f %9.1f" $port $early $late $lead $lag $margin]
   }
   puts $table [format "\nworst margin %.1f ps at %s" $worst_margin $worst_bit]
   close $table
   verdict "d2d_tx$lane bit-to-clock skew at $corner" [expr {$worst_margin >= 0}] \
     [format "worst margin %.1f ps at %s" $worst_margin $worst_bit]
+
+  # SRAMs that launch into the lane's pins
+  foreach start [get_fanin -to [get_ports "d2d_tx${lane}_data[*] d2d_tx${lane}_valid d2d_tx${lane}_fwd_clk"] -startpoints_only -only_cells] {
+    if {[string match fake* [get_property $start ref_name]]} {
+      dict incr lanes $lane srams
+    }
+  }
+  foreach {key value} [list tx_earliest $earliest_lead tx_earliest_pin $earliest_bit tx_latest $latest_lag \
+    tx_latest_pin $latest_bit tx_margin $worst_margin tx_worst_pin $worst_bit] {
+    dict set lanes $lane $key $value
+  }
 }
+
+# one row a lane, in ps; margins are negative over the limit
+set table [open $lane_table.part w]
+puts $table "lane,corner,rx_clock_pins,rx_spread_ps,rx_limit_ps,rx_margin_ps,tx_earliest_ps,tx_earliest_pin,tx_latest_ps,tx_latest_pin,tx_window_ps,tx_margin_ps,tx_worst_pin,sram_pins"
+dict for {lane figures} $lanes {
+  dict with figures {
+    puts $table [join [list $lane $corner $rx_pins [format %.1f $rx_spread] [format %.0f $receive_spread_limit] \
+      [format %.1f [expr {$receive_spread_limit - $rx_spread}]] [format %.1f $tx_earliest] $tx_earliest_pin \
+      [format %.1f $tx_latest] $tx_latest_pin [format %.0f $transmit_window] [format %.1f $tx_margin] $tx_worst_pin $srams] ,]
+  }
+}
+close $table
+file rename -force $lane_table.part $lane_table
 
 if {$failures} {
   puts "clocks: $failures measurements over their limits at $corner"

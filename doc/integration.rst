@@ -57,3 +57,99 @@ Feed-through
 ``ft_in_data`` by exactly two core-clock cycles. The bus enters at the lower
 middle of the west edge and leaves at the same height on the east edge, so
 the neighbours' pins line up with it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views into
+``build/boaster_fmc/handoff/`` from the routed database and the final GDS,
+and then reads every view back in fresh sessions. The target fails on an
+error or a warning while a view is read, on a pin or port that one view has
+and another lacks, on a loaded net without parasitics, and on a GDS whose
+top cell or outline differs from the abstract. The constraints' own
+warnings and the fill and tap cells' lack of timing are expected.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``boaster_fmc.gds``
+     - copy of the final GDS, streamed from the routed DEF with the
+       standard cells' layouts; the SRAMs are empty cells
+   * - abstract
+     - ``boaster_fmc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models
+     - ``boaster_fmc_slow.lib``, ``boaster_fmc_fast.lib``
+     - ``write_timing_model`` in functional mode, one corner a session
+   * - netlist
+     - ``boaster_fmc.v``
+     - ``write_verilog`` without fill, decap and tap cells, for timing and
+       simulation
+   * - netlist with physical cells
+     - ``boaster_fmc_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS
+   * - parasitics
+     - ``boaster_fmc_slow.spef``, ``boaster_fmc_fast.spef``
+     - ``extract_parasitics`` with the kit's extraction rules, one corner a
+       session
+   * - constraints
+     - ``boaster_fmc_func.sdc``, ``boaster_fmc_shift.sdc``
+     - the functional and shift-mode constraints, each with the shared
+       part written in
+
+The abstract has the block's signal pins on M4 at the east and west edges
+and on M5 at the north and south edges, with ``VDD`` and ``VSS`` as the M7
+straps. Every layer from M1 to M7 is blocked over the whole outline, so
+top-level wires can cross the block on M8 and M9 only.
+
+Corners
+~~~~~~~
+
+.. list-table:: Corners of the timing views
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - extraction
+   * - slow
+     - SS, 0.63 V, 100 C
+     - typical view
+     - the kit's one set of rules
+   * - fast
+     - FF, 0.77 V, 0 C
+     - typical view
+     - the kit's one set of rules
+
+The flow defines no typical corner, so no typical view is written. The kit
+has one set of extraction rules, so the two SPEF files are two extractions
+of the same wires. Arcs that rest on the SRAMs' typical-only models are
+estimates at both corners.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that has loaded only its own corner,
+so that no arc mixes two corners. The constraints read there are the
+functional ones less the board-side ``set_driving_cell``, so the model's
+inputs take the slew of whatever drives them at the top. The models' setup
+and hold checks include the block's own derates (5%, and 10% on the
+SRAMs), while the clock-to-output arcs are written without them. The
+forwarded clocks ``d2d_tx0_fwd_clk`` to ``d2d_tx3_fwd_clk`` are clock
+outputs with a combinational arc from ``d2d_tx_clk``.
+
+The models leave out the exceptions that name an end point (``-to``),
+among them the multicycle paths onto the transmit pins. The top must time
+each transmit lane against its forwarded clock with its own constraints.
+The lane figures of the routed block are in the document Lane timing.
+
+Constraints
+~~~~~~~~~~~
+
+Both constraint files source the sign-off helper ``/opt/signoff/sdc.tcl``,
+which refers the port budgets to the mean clock arrival at the registers.
+They can only be read where that file is installed.

@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] settings.tcl]
+set out $::env(HANDOFF_DIR)
+set work $::env(WORK_DIR)
+file mkdir $out $work
+
+if {$::env(STEP) eq "layout"} {
+  read_db $::env(INPUT_DB)
+
+  # abstract, every layer in use blocked over the die
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+  # netlists, for timing and simulation without the physical-only cells, and
+  # for LVS with every cell and supply
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/$design.v
+  write_verilog -include_pwr_gnd $out/${design}_pg.v
+
+  # constraints by mode, each in one file, the shared part written in
+  set common_line {source [file join [file dirname [info script]] common.sdc]}
+  set file [open $::env(COMMON_SDC)]
+  set common [read $file]
+  close $file
+  foreach {mode source} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    if {[string first $common_line $text] < 0} {
+      error "$source does not source common.sdc"
+    }
+    set file [open $out/${design}_$mode.sdc w]
+    puts -nonewline $file [string map [list $common_line $common] $text]
+    close $file
+  }
+} elseif {$::env(STEP) eq "timing"} {
+  set corner $::env(CORNER)
+  if {$corner ni {slow fast}} {
+    error "no corner $corner in the flow"
+  }
+
+  # this corner's libraries alone, so that no arc mixes two corners
+  foreach lib $slow_libs {
+    read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
+  }
+  read_db $::env(INPUT_DB)
+
+  # The board-side driving cell is left out, so that the model's inputs take
+  # the slew of whatever drives them at the top.
+  set file [open $out/${design}_func.sdc]
+  set lines {}
+  foreach line [split [read $file] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+      lappend lines $line
+    }
+  }
+  close $file
+  set model_sdc $work/model_$corner.sdc
+  set file [open $model_sdc w]
+  puts $file [join $lines \n]
+  close $file
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  source $platform/setRC.tcl
+
+  # the kit has one set of extraction rules, read at both corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${design}_$corner.spef
+  read_spef $out/${design}_$corner.spef
+
+  write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+} else {
+  error "unknown step $::env(STEP)"
+}
