@@ -15,6 +15,25 @@ read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
 timing_summary $results/timing_before.txt "shift mode after the tree, before its hold repair (placement parasitics)"
 
+# A transmit lane's flops drive its pins through the pin buffers alone, so
+# that data and forwarded clock stay matched. Their nets are closed to the
+# hold repair, which would otherwise buffer the lane outputs for shift mode.
+set block [ord::get_db_block]
+set lane_nets 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^d2d_tx[0-3]_(data\[[0-9]+\]|valid)$} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer_input [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  $port_net setDoNotTouch 1
+  $buffer_input setDoNotTouch 1
+  incr lane_nets 2
+}
+puts "shift_hold: $lane_nets transmit lane nets closed to repair"
+
 # Only the receive capture flops get a margin, as added hold uncertainty at
 # their clock pins, for the step from placement estimates to extracted
 # wires. A margin everywhere put 4,400 buffers on scan paths that were
