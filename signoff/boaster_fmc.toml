@@ -34,6 +34,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*", "u_far_port.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a chain that ends in the register access or link domains drives its scan output, which is read only in shift mode, where one test clock drives every domain; the chains are stitched by location, so the last flops can change from one layout to the next"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.u_reg_core.acknowledge", "u_far_port.u_rx_lane*.u_fifo.read_gray", "u_far_port.u_rx_lane*.u_fifo.write_gray", "u_far_port.u_tx_fifo.read_gray", "u_far_port.u_tx_fifo.write_gray"]
 reason = "the register handshake's request and acknowledge, and the Gray-coded pointers of the link FIFOs, each through two flops"
@@ -68,12 +75,6 @@ scheme = "qualified"
 from = ["u_apb_regs.request_swap_threshold", "u_apb_regs.request_swap_enable", "u_apb_regs.request_counter", "u_apb_regs.request_status", "u_apb_regs.request_init", "u_apb_regs.request_init_first", "u_apb_regs.request_init_count", "u_apb_regs.request_epoch_cycles", "u_apb_regs.request_reload", "u_apb_regs.u_reg_core.read_data"]
 reason = "register data is held by its sender while the handshake's request or acknowledge is up, and is taken only after that signal is synchronized"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.apb_prdata*", "u_far_port.u_tx_framer.flit*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan outputs are used only in shift mode, where one test clock drives every domain"
 
 # structure
 [[allow]]
