@@ -138,7 +138,7 @@ equiv-fault: $(BUILD)/place/place.odb
 
 # every landing: sign-off of the sources, the flow through placement, its
 # checks, equivalence and sign-off's early checks
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 ci_step = @echo "ci: $(1)"; start=$$(date +%s); \
 	$(2) || { echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"

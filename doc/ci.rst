@@ -4,7 +4,8 @@ Continuous integration
 CI runs on every landing. ``.ci/run`` installs make, rsync and python3
 from Debian and calls ``make ci NUM_THREADS=8``, which runs the steps below
 in order and stops at the first that fails. The sign-off command checks the
-lock, design.json, every run of the testbench on the RTL and the mutants.
+lock, design.json, every run of the testbench on the RTL, the mutants and,
+since RTL freeze, line and branch coverage.
 The flow then runs from synthesis through detailed placement, and a check
 of the placed database fails on a constraint that finds no object, an
 unconstrained endpoint, a macro that is movable, outside the core or on
@@ -103,6 +104,8 @@ Not checked in CI
 The check of the placed database reads the functional constraints alone.
 The shift mode is judged only by the early sign-off. Constraints that a
 flow script sets in its own session, such as the false paths to the
-transmit lanes during placement, are not read by the check. Coverage
-joins CI at RTL freeze. The equivalence proof holds ``scan_en`` at 0 and
-leaves out the scan outputs until the chains are stitched.
+transmit lanes during placement, are not read by the check. The
+equivalence proof holds ``scan_en`` at 0 and leaves out the scan outputs
+until the chains are stitched. The scan flush, the clock checks, the
+hand-off views and the whole sign-off need the routed layout and run under
+``make signoff`` outside CI.
