@@ -189,3 +189,17 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	grep -E "^(PASS|FAIL|OPEN|ERROR) " $(BUILD)/signoff.log; tail -1 $(BUILD)/signoff.log; \
 	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
+
+# on a copy of the RTL whose forwarded clocks are inverted, the lane edge
+# assertion must fail a run that passes on the design
+LANE_FAULT = $(BUILD)/lane_edges_fault
+.PHONY: lane-edges-fault
+lane-edges-fault:
+	rm -rf $(LANE_FAULT)
+	mkdir -p $(LANE_FAULT)/rtl
+	cp $(RTL) $(LANE_FAULT)/rtl/
+	patch -s -d $(LANE_FAULT) -p1 < tests/cases/fwd_clock_inverted.patch
+	FOUR_STATE_RUNS="far" $(FOUR_STATE_RUN) $(LANE_FAULT)/runs $(LANE_FAULT) > $(LANE_FAULT)/check.log; \
+	  status=$$?; cat $(LANE_FAULT)/check.log; test $$status -ne 0
+	grep -q "d2d_tx0_fwd_clk rises at .* not at a rising edge of d2d_tx_clk" $(LANE_FAULT)/runs/far.log
+	@echo "lane-edges-fault: the inverted forwarded clock was found"

@@ -102,6 +102,7 @@
       "tb/tb_far_memory.sv",
       "tb/tb_apb_master.sv",
       "tb/tb_control_check.sv",
+      "tb/tb_lane_edges.sv",
       "tb/tb_boaster_fmc.sv"
     ],
     "inc": [

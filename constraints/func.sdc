@@ -90,7 +90,8 @@ foreach lane {0 1 2 3} {
 }
 
 # Data and forwarded clock leave on the same edge of d2d_tx_clk, so setup
-# compares that edge and hold the one before it.
+# compares that edge and hold the one before it. The bench asserts that
+# same edge at every lane bit and forwarded clock (tb_lane_edges).
 set_multicycle_path -setup 0 -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]
 # hold on the edge before, as for the setup multicycle above
 set_multicycle_path -hold -1 -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]

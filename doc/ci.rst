@@ -13,11 +13,12 @@ another macro, and a supply pin or grid shape that is not connected. The
 placed netlist is proved equal to the RTL, the sign-off command runs its
 early checks on the placed DEF, and the floorplan and scan targets are
 checked. Each sign-off run writes to its own folder, ``function`` and
-``early`` under ``build/boaster_fmc``. The whole run took 15 minutes
-against the aim of 20, and its largest process used 1.7 GB.
+``early`` under ``build/boaster_fmc``. The run below took 18 minutes
+against the aim of 20, in a fresh clone with an empty ``HOME``, while a
+sign-off run and a layout run shared the machine.
 
-.. list-table:: Steps of one ``make ci`` run (NUM_THREADS=8, empty build
-   folder, commit 3027501 with the CI files added)
+.. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
+   commit a417be6)
    :header-rows: 1
 
    * - step
@@ -25,39 +26,39 @@ against the aim of 20, and its largest process used 1.7 GB.
      - result
      - time (s)
    * - sources
-     - ``signoff run --only lock,design,bench,mutants``
-     - SIGNOFF PARTIAL, all four passed; mutants caught 26 of 30 and 15
-       of 20 in control logic
-     - 358
+     - ``signoff run --only lock,design,bench,mutants,coverage``
+     - SIGNOFF PARTIAL, design, bench, coverage and mutants passed, lock
+       not applicable outside the project's shared folder; mutants leave
+       the six survivors listed in the verification document
+     - 349
    * - flow
      - ``make place``
-     - 57,142 placed cells
-     - 53
+     - 56,859 placed cells
+     - 97
    * - placed database
      - ``make place-stage-check``
      - 8 of 8 passed
-     - 3
+     - 4
    * - equivalence
      - ``make equiv``
-     - equivalent (exit 0), the proof itself 20 s
-     - 21
+     - equivalent (exit 0)
+     - 32
    * - early sign-off
      - ``make early``
-     - SIGNOFF PARTIAL, lock, placement, sdc, constrained and exceptions
-       passed
-     - 408
+     - SIGNOFF PARTIAL, placement, sdc, constrained and exceptions passed
+     - 525
    * - floorplan and scan targets
      - ``make placed-check``
-     - 31 of 31 passed
-     - 15
+     - all passed
+     - 24
    * - failure cases of that check
      - ``make check-fault``
      - both refused
-     - 37
+     - 46
    * - failure cases of the placed database check
      - ``make place-stage-fault``
      - all five refused
-     - 10
+     - 19
 
 Checks of the placed database
 -----------------------------

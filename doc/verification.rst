@@ -469,6 +469,19 @@ six left change nothing that this testbench can see at the ports.
        either way. The mutant changes neither function nor power in
        functional mode.
 
+Transmit lane edges
+-------------------
+
+The functional constraints compare every transmit lane bit with the
+forwarded clock edge that leaves with it, a multicycle of 0 for setup and
+-1 for hold. That is right only if data and forwarded clock are launched by
+the same rising edge of ``d2d_tx_clk``. ``tb_lane_edges`` asserts it in
+every run: each rising edge of ``d2d_txN_fwd_clk`` and each change of a lane
+bit must fall on a rising edge of ``d2d_tx_clk``, whose times the PHY model
+fixes. ``make lane-edges-fault`` runs the far test on a copy of the RTL with
+the forwarded clocks inverted (tests/cases/fwd_clock_inverted.patch), and
+the assertion fails it at the first edge (1.000 ns).
+
 Scan flush
 ----------
 

@@ -5,4 +5,5 @@ tb/tb_near_memory.sv
 tb/tb_far_memory.sv
 tb/tb_apb_master.sv
 tb/tb_control_check.sv
+tb/tb_lane_edges.sv
 tb/tb_boaster_fmc.sv

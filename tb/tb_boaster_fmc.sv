@@ -278,6 +278,14 @@ module tb_boaster_fmc;
     .apb_pslverr (apb_pslverr)
   );
 
+  tb_lane_edges #(
+    .PERIOD_NS (1.0)
+  ) u_lane_edges (
+    .fwd_clk   ({d2d_tx3_fwd_clk, d2d_tx2_fwd_clk, d2d_tx1_fwd_clk, d2d_tx0_fwd_clk}),
+    .lane_bits ({d2d_tx3_valid, d2d_tx3_data, d2d_tx2_valid, d2d_tx2_data,
+                 d2d_tx1_valid, d2d_tx1_data, d2d_tx0_valid, d2d_tx0_data})
+  );
+
   tb_control_check u_control (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
