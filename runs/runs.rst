@@ -127,3 +127,38 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,019 synthesized cells
+   * - 10
+     - synthesis to GDS with the shift-mode hold stage (runs/10-shift-hold.rst)
+     - +106.2
+     - 0
+     - +0.3
+     - none
+     - 0
+     - 69,342 cells, 56.4%
+   * - 11
+     - synthesis to GDS, reset bypass built from kit gates
+       (runs/11-reset-bypass.rst)
+     - +129.3
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 69,089 cells, 56.5%
+   * - 12
+     - stages from shift hold to GDS, transmit lane nets closed to the
+       shift repair
+     - +130.8 (+5.1 in sign-off, transmit window)
+     - 0
+     - +2.4 (+4.0 in sign-off)
+     - none
+     - 0
+     - 68,952 cells, 11,260 um2, 56.4%
+   * - full02
+     - whole sign-off on the run 10 layout, 2 h 10 min, audit finished
+       (runs/13-signoff-full02.rst)
+     - +7.6 (both modes pass at SS, TT, FF)
+     - 0
+     - +1.2
+     - none
+     - 0 (drc and routing pass)
+     - 47,941 synthesized cells, 11,258 um2
