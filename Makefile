@@ -65,6 +65,13 @@ $(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC)))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 
+# feed points of the grid, for the [power] sources of the sign-off configuration
+.PHONY: feed-points
+feed-points: $(BUILD)/pdn/pdn.odb
+	INPUT_DB=$< FEED_POINTS=$(BUILD)/pdn/feed_points.toml \
+	  $(PNR_RUN) -log $(BUILD)/pdn/feed_points.log flow/feed_points.tcl > /dev/null || (tail -20 $(BUILD)/pdn/feed_points.log; exit 1)
+	@cat $(BUILD)/pdn/feed_points.toml
+
 $(BUILD)/report/inputs.sha: $(BUILD)/place/place.odb $(SDC) flow/report.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(BUILD)/place/place.odb $(SDC) flow/report.tcl $(FLOW_COMMON))
 

@@ -157,6 +157,14 @@ free for the tracker, and its 513 wires cross between the two columns.
 Power grid
 ~~~~~~~~~~
 
+The grid is sized for the static drop limit of 3% per rail at the typical
+corner (0.7 V). Under the sign-off workload the block draws 105 mW, or
+150 mA on each rail. The heaviest loads are the SRAMs. The IR analysis
+takes each at its Liberty power plus the power that the specification
+states, which gives 7.7 mW (11 mA) for each 128x64 register file on its
+8.4 x 33.6 um footprint and 6.4 mW (9.2 mA) for each 256x64 SRAM. Both
+rest on the SRAMs' abstract, typical-only models and are estimates.
+
 .. list-table:: Power grid
    :header-rows: 1
 
@@ -167,15 +175,62 @@ Power grid
      - rails along every row
      - 0.018
    * - M5
-     - vertical straps, also over the SRAMs
+     - vertical straps over the standard cells
      - 0.12, 0.072, 5.4
+   * - M5
+     - vertical straps over each SRAM, the first pair 0.7 um in from its
+       west edge
+     - 0.12, 0.072, 2.16
    * - M6
      - horizontal straps
-     - 0.288, 0.096, 10.8
+     - 0.288, 0.096, 5.4
    * - M7
      - vertical straps, the top of the block's grid and its supply pins
-     - 0.544, 0.128, 21.6
+     - 0.544, 0.128, 10.8
 
-The SRAM supply pins are horizontal M4 bars. The M5 straps cross them and
-are joined to them by vias. The vias between M6 and M7 use a cut pitch of
-0.078 um, because vias at the least pitch break the cut spacing rule.
+The SRAM supply pins are horizontal M4 bars. Each SRAM has M5 straps of its
+own, four pairs on a register file and eight on a 256x64 SRAM, joined to
+every bar and to each M6 strap that crosses the SRAM. They stay at least
+0.64 um clear of the SRAM's pin edge. The standard-cell straps stop 1.5 um
+before the pin edge of an SRAM and run up to its other edges, so that the
+rails of the rows above and below an SRAM keep their vias. The vias between
+M6 and M7 use a cut pitch of 0.078 um, because vias at the least pitch break
+the cut spacing rule.
+
+In the chip the block is fed from the chip's M8 straps, through vias where
+they cross its M7 straps (Integration notes, Power). The feed points
+for sign-off are these crossings. The chip's M8 straps of each net are taken
+21.6 um apart, VDD and VSS alternating every 10.8 um, each over an M6 strap
+of its own net: VSS over every fourth VSS strap from the lowest, VDD over
+every fourth VDD strap from the third. That puts each feed point on an M6 to
+M7 via array, and gives 7 chip straps and 147 points on each net.
+``make feed-points`` (flow/feed_points.tcl) finds the straps in the grid's
+database and writes the points, which the sign-off configuration takes as
+its ``[power]`` sources.
+
+The register files set the grid. With the standard-cell straps alone, one
+VDD strap would cross a register file, and its 11 mA would reach the bars
+through three M5 to M6 vias of two cuts each, from M7 straps about 10 um
+away along M6. Its own straps spread the current over 28 M5 to M6 vias of
+each net (56 to 64 on a 256x64 SRAM). The M6 straps at 5.4 um and the M7
+straps at 10.8 um put every point of the core within 2.7 um of M6 and
+5.4 um of M7. The remaining drop lies mostly across the M5 to M6 vias over
+the register files.
+
+.. list-table:: Static IR drop at the feed points (sign-off ``ir``, run 14)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst point
+   * - VDD
+     - 1.41% (9.8 mV)
+     - ``u_swap_engine.u_swap_buffer.u_swap_ram2.u_ram``
+   * - VSS
+     - 1.14% (8.0 mV)
+     - ``clkbuf_6_4__f_core_clk`` at (201.6, 30.8), beside
+       ``u_swap_ram3``
+
+Both drop figures are estimates, since they rest on the SRAMs' models and
+stated powers. The feed points carry 1.0 mA each on average and at most
+7.1 mA (VDD, over the swap buffer SRAMs).

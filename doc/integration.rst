@@ -58,6 +58,33 @@ Feed-through
 middle of the west edge and leaves at the same height on the east edge, so
 the neighbours' pins line up with it.
 
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7
+straps, 0.544 um wide over the height of the core, 21 on each net: a
+``VSS`` strap every 10.8 um from x = 3.16 um, and a ``VDD`` strap 0.672 um
+east of each.
+
+The chip must feed them from M8 straps at least 0.544 um wide that cross
+the block east to west. The straps of each net must be at most 21.6 um
+apart, with ``VDD`` and ``VSS`` alternating, and each must lie over an M6
+strap of its own net (``VSS`` at y = 2.66 + 5.4k um, ``VDD`` at
+y = 3.044 + 5.4k um in block coordinates). Each must be joined by a via
+array over the whole overlap to every M7 strap of its net that it crosses.
+At 21.6 um that makes 147 feed points on each net. From them the block's
+own static drop is 1.41% on ``VDD`` and 1.14% on ``VSS`` at the typical
+corner (Floorplan, Power grid, run 14). The other three such positions of
+the chip straps within one pitch gave 1.06% to 1.40% in a check with the
+same solver, resistances and powers (run 14). The block draws 150 mA on each net, 1.0 mA
+at an average feed point and up to 7.1 mA at the points over the swap
+buffer SRAMs in the south-east. These figures rest on the SRAMs' stated
+powers and abstract models, and are estimates.
+
+The chip grid's drop down to the feed points adds to the block's own. The
+chip must therefore hold it within the share of its drop limit that is left
+after the block's 1.41%.
+
 Hand-off views
 --------------
 

@@ -32,7 +32,8 @@ floorplan document.
      - rows and taps, cut short a halo before each macro
    * - pdn
      - flow/pdn.tcl
-     - rails and straps up to M7, SRAM supply bars joined from M5
+     - rails and straps up to M7, M5 straps of each SRAM's own over its
+       supply bars
    * - place
      - flow/place.tcl
      - regions for the feed-through columns and the lanes, global and

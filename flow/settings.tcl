@@ -58,9 +58,14 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.5}
-set m7_strap {width 0.544 spacing 0.128 pitch 21.6 offset 1.0}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 set via6_cut_pitch 0.078
+# M5 straps over each SRAM, placed from its west edge. With 2.16 um between
+# pairs they stay at least 0.5 um clear of its pins in either orientation.
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.7}
+# the chip's M8 straps of each net, which feed the M7 straps where they cross
+set chip_strap {pitch 21.6}
 
 # routing
 set min_routing_layer M2
