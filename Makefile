@@ -182,9 +182,11 @@ reset-check-fault:
 
 # Whole sign-off from this checkout: the layout to GDS, the project's own
 # checks and the sign-off command. Every part runs, and the target fails
-# unless each check passes and the verdict is SIGNOFF PASS.
+# unless each check passes and the verdict is SIGNOFF PASS. SIGNOFF_FLAGS
+# takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS = reset-check scan-flush check-clocks placed-check
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = reset-check scan-flush check-clocks placed-check handoff
 .PHONY: signoff
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; \
@@ -192,7 +194,7 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see $(BUILD)/own-$$check.log"; status=1; fi; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	grep -E "^(PASS|FAIL|OPEN|ERROR) " $(BUILD)/signoff.log; tail -1 $(BUILD)/signoff.log; \
 	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
