@@ -162,3 +162,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,941 synthesized cells, 11,258 um2
+   * - 14
+     - synthesis to GDS with the strengthened grid and its feed points
+       (runs/14-power-grid.rst)
+     - +88.0
+     - 0
+     - +3.4
+     - none
+     - 0
+     - 69,642 cells, 11,272 um2, 56.5%
