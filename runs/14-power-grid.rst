@@ -139,9 +139,13 @@ are estimates. Setup came out 43 ps below run 12 and below runs 10 to 12
 and fell on M6, so the grid is not seen in that path, but the grid's share
 of the change was not separated from the spread between runs.
 
-Sign-off's ``grid``, ``macros`` and ``routing`` checks passed on run 14
-(``--only grid,macros,routing,drc``). Not run on run 14: ``drc`` RESULT,
-timing sign-off, LVS and a whole sign-off. The chip grid's own drop to the
+Sign-off's ``grid``, ``macros``, ``routing`` and ``drc`` checks passed on
+run 14 (``--only grid,macros,routing,drc``, 36 minutes, the deck sampling
+74 of 368 windows). Among the rule classes that stock blocks also break,
+which the check does not judge, V6.M7.AUX.2 markers rose from 1,557 to
+6,302 with four times as many M6 to M7 via arrays, and GATE.S.1 showed 44
+markers near (171.8, 53.6), which were not looked into. Timing sign-off,
+LVS and a whole sign-off were not run on this layout in this study. The chip grid's own drop to the
 feed points is not analysed, and the block has no current limits to judge
 (the kit gives none).
 
