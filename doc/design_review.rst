@@ -98,7 +98,7 @@ fix. Results are those of the run named in the README.
      - The forwarded clock passes a matched delay after its gate.
      - sign-off output checks on ``d2d_tx*`` (functional slack passes at
        SS, TT and FF in runs full01 and full02) and ``make check-clocks``
-       (worst margin 30.1 ps at SS and 39.8 ps at FF in run 12, per lane in
+       (worst margin 31.0 ps at SS and 40.5 ps at FF in run 14, per lane in
        the lane timing table)
    * - R11
      - Counter read-modify-writes take both SRAM slots at the sustained
