@@ -97,7 +97,7 @@ fix. Results are those of the run named in the README.
      - high
      - The forwarded clock passes a matched delay after its gate.
      - sign-off output checks on ``d2d_tx*`` (functional slack passes at
-       SS, TT and FF in runs full01 and full02) and ``make check-clocks``
+       SS, TT and FF in runs full01, full02 and full03) and ``make check-clocks``
        (worst margin 31.0 ps at SS and 40.5 ps at FF in run 14, per lane in
        the lane timing table)
    * - R11

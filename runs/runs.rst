@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run of the layout flow that reached a stage worth
-recording. Setup is at the slow corner and hold at the fast one, in ps, on
-the parasitics that the stage had: placement estimates for placement and
+recording. runs/signoff.csv holds the main figures of the last whole
+sign-off, written by ``signoff run --record`` (run full03), against which
+the sign-off's record check holds later runs. Setup is at the slow corner
+and hold at the fast one, in ps, on the parasitics that the stage had: placement estimates for placement and
 the clock tree, global routes for runs that stopped there, extraction after
 detailed routing. The transmit lane outputs are not in these figures; the
 clock checks judge them one corner at a time. Area is the cell count
@@ -171,3 +173,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0
      - 69,642 cells, 11,272 um2, 56.5%
+   * - full03
+     - ``make signoff`` from a clean clone of 8aa42c8 (run 14 layout),
+       SIGNOFF PASS (runs/15-signoff-full03.rst)
+     - +5.0 (both modes pass at SS, TT, FF)
+     - 0
+     - +4.6
+     - none
+     - 0 (drc and routing pass)
+     - 47,271 synthesized cells, 11,272 um2
