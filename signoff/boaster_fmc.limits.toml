@@ -109,3 +109,8 @@ min = 500
 [[goal]]
 figure = "bench_max_near_hit_latency_cycles"
 max = 7
+
+# outline: 3:2 at 53% utilization, 225.18 x 150.12 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 33810
