@@ -5,6 +5,54 @@ These notes are for the chip team that places eight copies of
 ``boaster_fmc`` and connects them to the mesh, the HBM controller, the
 die-to-die PHY and the PCIe complex.
 
+Clocks
+------
+
+Every clock enters at a port and is buffered inside the block. There are no
+clock muxes and no dividers. The chip must keep each source within the
+periods and relations below, since the block's crossings are designed for
+them and no others.
+
+.. list-table:: Clock sources
+   :header-rows: 1
+
+   * - port
+     - source
+     - period
+     - relation to the other domains
+   * - ``core_clk``
+     - chip PLL
+     - 1176.5 ps (850 MHz)
+     - asynchronous to every other clock
+   * - ``d2d_tx_clk``
+     - PHY
+     - 1000 ps
+     - asynchronous to the core and APB clocks
+   * - ``d2d_tx0_fwd_clk`` .. ``d2d_tx3_fwd_clk``
+     - the block, from ``d2d_tx_clk``
+     - 1000 ps
+     - leave on the rising edge of ``d2d_tx_clk`` that launches the lane's
+       data
+   * - ``d2d_rx0_clk`` .. ``d2d_rx3_clk``
+     - PHY, one a lane
+     - 1000 ps
+     - mesochronous to ``d2d_tx_clk``, with any phase
+   * - ``apb_pclk``
+     - chip
+     - 10 ns
+     - asynchronous to every other clock
+
+Each crossing between these domains passes a two-flop synchronizer, a
+Gray-coded FIFO pointer or a held request and acknowledge, and is bounded
+to one link period in the constraints. The receive lanes are timed as
+asynchronous to the transmit clock, so no phase between them is assumed.
+The core tree's insertion delay is part of the port budgets (see
+Feed-through below).
+
+In scan shift, all seven clock inputs must be driven from one 100 MHz test
+clock with their edges aligned at the pins, as for ``scan_clk`` in the
+shift constraints.
+
 Near port
 ---------
 
@@ -42,13 +90,46 @@ sent before it acknowledges.
 Resets
 ------
 
-The three resets may be asserted and released in any order. The mesh and
-near port agents belong to the core reset domain: requests outstanding at a
-core reset are dropped without answers. After power-up, and before any mesh
-traffic, software must initialize the remap table with ``INIT_FIRST``,
-``INIT_COUNT`` and ``INIT_START`` and wait for ``STATUS`` bit 0 to clear.
-It must never do so after a core reset alone, since the table holds the only
-record of earlier swaps.
+The three reset pins are active low. Each asserts asynchronously and is
+released by a two-flop synchronizer in each domain that it resets, so a
+domain leaves reset on the second rising edge of its own clock after the
+pin rises. The pins may be asserted and released in any order and at any
+time, and each domain must see at least two edges of its clock while its
+reset is low. The effect of each reset alone is given in the
+specification (Boaster-FMC specification, Resets).
+
+.. list-table:: Each reset alone, seen from the chip
+   :header-rows: 1
+
+   * - pin
+     - held in reset
+     - after release
+   * - ``core_rst_n``
+     - the core domain. Mesh and near port outputs are idle, and the HBM
+       controller must drop this port's queued requests and answers
+       while the pin is low, since they are not answered.
+     - ``mesh_req_ready`` rises once the tag cache and counters are
+       initialized (512 core cycles) and the register copies are
+       reloaded from the APB side. Far requests wait for the link flush,
+       which every core reset starts.
+   * - ``apb_presetn``
+     - the APB registers, which return to their defaults.
+     - the core copies follow through the register handshake. Mesh and
+       far traffic go on.
+   * - ``d2d_rst_n``
+     - the transmit domain and the four receive lanes with both sides of
+       their FIFOs. The transmit pins are idle.
+     - the link flush runs and every outstanding far request is sent
+       again after its acknowledgement. A swap in copy-in is cancelled.
+
+After power-up, and before any mesh traffic, software must initialize the
+remap table with ``INIT_FIRST``, ``INIT_COUNT`` and ``INIT_START`` and wait
+for ``STATUS`` bit 0 to clear. It must never do so after a core reset
+alone, since the table holds the only record of earlier swaps.
+
+In scan shift the tester holds every reset pin high. Under ``test_mode``
+the pins reach the registers' reset logic directly, past the
+synchronizers.
 
 Feed-through
 ------------
@@ -57,6 +138,72 @@ Feed-through
 ``ft_in_data`` by exactly two core-clock cycles. The bus enters at the lower
 middle of the west edge and leaves at the same height on the east edge, so
 the neighbours' pins line up with it.
+
+The bus is timed as two single-cycle interfaces on ``core_clk``. The
+chip's wires and the neighbours' logic may take the budgets below. Both
+are measured from the mean arrival of ``core_clk`` at the block's
+registers (about 310 ps after the pin at the slow corner), so the chip's
+tree must clock the neighbours' flops at that arrival.
+
+.. list-table:: Feed-through budgets at the core clock's 1176.5 ps
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - outside the block
+     - inside the block
+   * - west
+     - ``ft_in_valid``, ``ft_in_data``
+     - from 0 ps (hold) to 530 ps (setup) from the west neighbour's
+       flop to the pins
+     - 611 ps from the pins to the first stage, after 35 ps of setup
+       uncertainty
+   * - east
+     - ``ft_out_valid``, ``ft_out_data``
+     - up to 530 ps from the pins to the east neighbour's flop
+     - 611 ps from the second stage to the pins
+
+The same rule holds for the other core ports with their own budgets:
+mesh 600 ps, near port 450 ps.
+
+Scan test
+---------
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each
+of about 1,040 flops. Chains pass from one clock tree to another through
+lockup latches, and the chains that end in a link or APB domain end on a
+flop of that domain, never on a synchronizer's first stage. The reset
+synchronizers' flops are not on any chain.
+
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+     - functional
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - clock inputs
+     - one 100 MHz test clock on all seven
+     - the tester's test clock
+     - their own sources
+   * - reset pins
+     - held high
+     - as the pattern needs
+     - their own sources
+
+Shift is signed off at 10 ns with the constraints of the shift mode, in
+which every other input has a 4 ns budget from the test clock. Capture is
+not a signed-off mode. The scan flush (``make scan-flush``) shifts a
+pattern through every chain of the routed netlist and checks that each
+scan output gives it back after the chain's length in cycles.
 
 Power
 -----
