@@ -499,7 +499,6 @@ module tb_boaster_fmc;
     model.core_reset();
     u_far.stale = 1'b1;
     u_far.reset_cycle = u_far.link_cycle;
-    u_far.last_number = -1;
     note("core reset asserted");
     repeat (hold_cycles) @(posedge core_clk);
     @(negedge core_clk);
@@ -534,6 +533,19 @@ module tb_boaster_fmc;
     #(release_ns);
     d2d_rst_n = 1'b1;
     note("link reset released");
+  endtask
+
+  task automatic wait_flushes(int count, string what, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (u_far.flushes < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no flush seen at the far side within %0d cycles of %s", limit, what));
+        return;
+      end
+    end
   endtask
 
   task automatic wait_link_ack(int acks_before, int limit = 4000);
@@ -1359,7 +1371,6 @@ module tb_boaster_fmc;
     model.core_reset();
     u_far.stale = 1'b1;
     u_far.reset_cycle = u_far.link_cycle;
-    u_far.last_number = -1;
     cycles(4);
     u_apb.read(REG_CTRL, value, 1'b1);
     if (u_apb.last_wait_cycles > 2) fail($sformatf("CTRL read during core reset took %0d cycles", u_apb.last_wait_cycles));
@@ -1382,11 +1393,55 @@ module tb_boaster_fmc;
   task automatic run_reset_core();
     bit [21:0] hot_set, aged_set;
     fmc_request first, request;
-    int flushes, acks, reads_before, last;
+    fmc_request far_reads[$];
+    int flushes, acks, reads_before, last, number;
     bit [21:0] checked[$];
 
     hot_set = 22'h00B1E1;
     aged_set = 22'h00B2F2;
+
+    // power-up, then a core reset while the first flush still waits for its acknowledgement;
+    // that acknowledgement comes after the next flush and must not bring the link up
+    u_far.acks_allowed = 0;
+    flushes = u_far.flushes;
+    acks = u_far.acks_sent;
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    d2d_rst_n = 1'b0;
+    model.core_reset();
+    model.link_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    u_far.last_number = -1;
+    note("core, APB and link resets asserted together");
+    cycles(16);
+    apb_presetn = 1'b1;
+    d2d_rst_n = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    wait_flushes(flushes + 1, "the power-up");
+    number = u_far.last_number;
+
+    core_reset(20);
+    wait_flushes(flushes + 2, "the core reset");
+    note($sformatf("flush %0d after the power-up, flush %0d after the core reset", number, u_far.last_number));
+    wait_core_ready();
+    for (int k = 0; k < 4; k++) far_reads.push_back(read(line_address(22'h00B5A0 + 22'(k), 1 + k, 3 * k)));
+    cycles(200);
+
+    // the old acknowledgement alone
+    u_far.acks_allowed = 1;
+    wait_link_ack(acks);
+    cycles(300);
+    u_apb.check(REG_STATUS, 32'h0, 32'h2);
+
+    // then the new one
+    u_far.acks_allowed = -1;
+    wait_link_ack(acks + 1);
+    foreach (far_reads[k]) wait_done(far_reads[k]);
+    drain();
+    if (u_far.flushes != flushes + 2) fail("a flush beyond those of the power-up and the core reset");
+
     u_far.noise_after_flush = 1'b1;
     u_apb.write(REG_CTRL, 0);
     u_apb.write(REG_SWAP_THRESHOLD, 8);
@@ -1423,7 +1478,6 @@ module tb_boaster_fmc;
     model.core_reset();
     u_far.stale = 1'b1;
     u_far.reset_cycle = u_far.link_cycle;
-    u_far.last_number = -1;
     note("core reset asserted inside a far write message");
     repeat (30) @(negedge core_clk);
     u_mesh.queue.delete();

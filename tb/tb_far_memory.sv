@@ -26,6 +26,8 @@ module tb_far_memory (
   bit hold_answers = 1'b0;
   bit noise_after_flush = 1'b0;
   int ack_delay = 0;
+  // acknowledgements that may still be sent, or -1 for no limit
+  int acks_allowed = -1;
   longint reset_cycle = -1000;
   // set at a core reset: requests that complete before the next flush were sent before the reset
   bit stale = 1'b0;
@@ -71,7 +73,8 @@ module tb_far_memory (
   int acks_due[$];
   int ack_countdown = 0;
   bit ack_second = 1'b0;
-  // a core reset restarts the block's flush numbers, so the bench clears the last one then
+  // the block's flush numbers start again only while its core and link resets are both low,
+  // so the bench clears the last one then
   int last_number = -1;
 
   // what the tests read
@@ -140,7 +143,11 @@ module tb_far_memory (
 
   function automatic void flush(int number);
     int open_tag;
-    if (number == last_number) fail($sformatf("flush number %0d sent twice in a row", number));
+    int owed;
+    owed = 0;
+    foreach (acks_due[i]) if (acks_due[i] == number) owed++;
+    if (owed > 0) fail($sformatf("flush number %0d sent again while its acknowledgement is owed", number));
+    else if (number == last_number) fail($sformatf("flush number %0d sent twice in a row", number));
     last_number = number;
     flushes++;
     stale = 1'b0;
@@ -294,8 +301,8 @@ module tb_far_memory (
     if (noise_flits.size() > 0) begin
       far_out_valid <= 1'b1;
       far_out_flit <= noise_flits.pop_front();
-    end else if (acks_due.size() > 0 && ack_countdown > 0) begin
-      ack_countdown--;
+    end else if (acks_due.size() > 0 && (ack_countdown > 0 || (acks_allowed == 0 && !ack_second))) begin
+      if (ack_countdown > 0) ack_countdown--;
       far_out_valid <= 1'b0;
       far_out_flit <= '0;
     end else if (acks_due.size() > 0) begin
@@ -308,6 +315,7 @@ module tb_far_memory (
         ack_second = 1'b0;
         void'(acks_due.pop_front());
         acks_sent++;
+        if (acks_allowed > 0) acks_allowed--;
         if (acks_due.size() > 0) ack_countdown = FLUSH_GAP + ack_delay + $urandom_range(3);
       end
     end else if (forced_idle > 0) begin
