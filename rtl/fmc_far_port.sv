@@ -101,6 +101,16 @@ module fmc_far_port
     .data_out(fifo_ready)
   );
 
+  // link reset pin alone, which with the core reset clears the flush number
+  logic link_pin_rst_n;
+
+  fmc_reset_sync u_link_pin_reset_sync (
+    .clk      (core_clk),
+    .rst_in_n (d2d_rst_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(link_pin_rst_n)
+  );
+
   // message encoder and transmit FIFO write side
   logic                  send_flush;
   logic [7:0]            flush_number;
@@ -324,6 +334,7 @@ module fmc_far_port
   fmc_link_flush u_link_flush (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .link_rst_n      (link_pin_rst_n),
     .fifo_ready      (fifo_ready),
     .message_open    (message_open),
     .entry_room      (entry_room),

@@ -1,6 +1,8 @@
 module fmc_link_flush (
   input  logic               clk,
   input  logic               rst_n,
+  // link reset pin alone, synchronized to clk
+  input  logic               link_rst_n,
 
   // every link FIFO out of reset, seen in the core domain
   input  logic               fifo_ready,
@@ -79,10 +81,14 @@ module fmc_link_flush (
     end
   end
 
-  // number of the flush being sent or acknowledged
+  // The number is cleared only while the link reset is low as well, as at
+  // power-up. A core reset alone keeps it, so the next flush never repeats a
+  // number whose acknowledgement may still be on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_number <= '0;
+      if (!link_rst_n) begin
+        flush_number <= '0;
+      end
     end else if (state == CUT && state_next == SEND) begin
       flush_number <= flush_number + 1'b1;
     end
