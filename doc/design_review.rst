@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by reviewers who had no part
 in it. Each finding below was shown with a failing case, and the plan was
 changed before design work. A second reading of the plan found six more
-cases (S1 to S6), which the specification now settles. The last column
+cases (S1 to S6), which the specification now settles. V1 was found in
+verification of the RTL and settled the same way. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -164,3 +165,15 @@ fix. Results are those of the run named in the README.
      - medium
      - A write's second beat is taken in the cycle after its first.
      - ``workload`` (all-write phase measured)
+   * - V1
+     - A core reset while the first flush after power-up waits for its
+       acknowledgement gives the next flush the same number 1. The old
+       acknowledgement, arriving after the new flush, brings the link up
+       before the new flush is acknowledged. The new acknowledgement then
+       starts another flush, and every outstanding far request is sent
+       again.
+     - medium
+     - The flush number is kept across a core reset or a link reset alone
+       and cleared only while both are low, as at power-up.
+     - ``reset_core`` (core reset during the first flush, old
+       acknowledgement sent after the new flush), Run 16

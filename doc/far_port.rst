@@ -170,7 +170,8 @@ owners to send every outstanding request again.
 The flush number is an 8-bit register in ``u_link_flush``. It is
 incremented in the cycle in which ``link_flush`` pulses, so the flush entry
 and the comparison in ``ACK_WAIT`` use the number of the flush just started.
-Core reset clears it, and the first flush after a core reset carries 1.
+A core reset alone keeps it, so the flush that follows carries the next
+number and an acknowledgement of the flush that the reset cut is dropped.
 
 A marker with another number is dropped by its own lane rather than by all
 four together. A second reset can restart the lane FIFOs while the
@@ -179,13 +180,14 @@ inside its gap does not mark it. That acknowledgement then reaches some
 lanes only, and dropping four heads together would drop the right marker
 on the others and keep the link down until the next reset.
 
-The number restarts with a core reset. A core reset while the first flush
-after power-up or after an earlier core reset waits for its
-acknowledgement therefore gives the next flush the same number 1, and the
-block can take the old acknowledgement for the new flush. The new
-acknowledgement then arrives while the link is up and starts another
-flush, after which every outstanding request is sent again. A link reset
-does not clear the number.
+A number cleared by a link reset alone would repeat after a link reset
+that cuts a flush, because the far side keeps the acknowledgements that it
+owes across a link reset. The number is therefore cleared only while the
+core and link resets are both low, as at power-up, and the first flush
+after that carries 1. Where both are low together at a later time, with an
+acknowledgement still owed, the block can take that acknowledgement for its
+new flush. The new acknowledgement then arrives while the link is up and
+starts another flush, after which every outstanding request is sent again.
 
 For the owners, a request is lost when its response has not been completely
 taken by the cycle in which ``link_flush`` is high. No response beat is
@@ -201,8 +203,11 @@ Resets
 ------
 
 ``core_rst_n`` (synchronized outside) resets the encoder, the decoder and
-the flush state machine. The link FIFOs and the transmit and lane domains
-take their resets from the raw pins ``core_rst_in_n`` and ``d2d_rst_in_n``
+the flush state machine. The flush number is cleared only while
+``core_rst_n`` and the output of ``u_link_pin_reset_sync`` are both low.
+That synchronizer takes ``d2d_rst_in_n`` alone into the core domain and
+serves nothing else. The link FIFOs and the transmit and lane domains take
+their resets from the raw pins ``core_rst_in_n`` and ``d2d_rst_in_n``
 combined, so a reset of either domain resets every link FIFO.
 
 .. list-table:: Link FIFO resets

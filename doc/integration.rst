@@ -42,9 +42,13 @@ sent before it acknowledges.
 Resets
 ------
 
-The three resets may be asserted and released in any order. The mesh and
-near port agents belong to the core reset domain: requests outstanding at a
-core reset are dropped without answers. After power-up, and before any mesh
+The three resets may be asserted and released in any order. At power-up
+``core_rst_n`` and ``d2d_rst_n`` must be low together at least once, which
+clears the link flush number. Later, a reset that holds both low together
+while the far side still owes a flush acknowledgement costs one more flush
+and a resend of the outstanding far requests (Boaster-FMC specification,
+section Resets). The mesh and near port agents belong to the core reset
+domain: requests outstanding at a core reset are dropped without answers. After power-up, and before any mesh
 traffic, software must initialize the remap table with ``INIT_FIRST``,
 ``INIT_COUNT`` and ``INIT_START`` and wait for ``STATUS`` bit 0 to clear.
 It must never do so after a core reset alone, since the table holds the only

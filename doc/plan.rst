@@ -350,25 +350,27 @@ flits at a time. An idle cycle (valid low) drops a half pair. The core
 side pops all four lane FIFOs together, one 256-bit entry a core cycle,
 so the lanes are deskewed by their FIFOs.
 
-The link flush realigns both directions after a reset. A flush is at
-least eight idle cycles on all lanes followed by a two-flit marker with
-valid high on every lane. Its first flit carries the word
-``32'hF1A5_C0DE`` on every lane and its second flit the word
-``{24'hF1A5C0, number}`` on every lane, where ``number`` is an 8-bit
-flush number that the block increments with every flush it sends. The
+The link flush realigns both directions after a reset. A flush is at least
+eight idle cycles on all lanes followed by a two-flit marker with valid
+high on every lane. Its first flit carries the word ``32'hF1A5_C0DE`` on
+every lane and its second flit the word ``{24'hF1A5C0, number}`` on every
+lane, where ``number`` is an 8-bit flush number that the block increments
+with every flush it sends. A reset of the core or the link domain alone
+keeps the number. It is cleared only while ``core_rst_n`` and
+``d2d_rst_n`` are both low, and the first flush after that carries 1. The
 acknowledgement is the same gap and a marker with the words
 ``32'hAC4E_C0DE`` and ``{24'hAC4EC0, number}``, echoing the number of the
 flush that it answers. The block takes only the acknowledgement of its
 last flush and drops any other, so an acknowledgement of a flush cut short
 by a second reset is never taken for the second flush. The far side
 carries out or drops every request received before a flush marker before
-it sends the acknowledgement, and carries out none of them after it. A receiver that sees a marker drops any message
-that it had partly received. While the block waits for the
-acknowledgement it pops each lane FIFO alone, dropping entries, until
-that lane holds the acknowledgement marker at its head, and it pops the
-four markers together. The far side, on a flush, drops its partial
-message and every response that it has not yet sent, then sends the
-acknowledgement.
+it sends the acknowledgement, and carries out none of them after it. A
+receiver that sees a marker drops any message that it had partly received.
+While the block waits for the acknowledgement it pops each lane FIFO
+alone, dropping entries, until that lane holds the acknowledgement marker
+at its head, and it pops the four markers together. The far side, on a
+flush, drops its partial message and every response that it has not yet
+sent, then sends the acknowledgement.
 
 The block sends a flush after every core reset and every link reset, and
 drops received flits until the acknowledgement. The transmit FIFO shows
@@ -407,7 +409,8 @@ behind it is in reset.
    * - core
      - The core domain restarts. The tag cache and counters are
        initialized (512 cycles), the core copies of the registers are
-       reloaded from the APB side, and the far port runs the link flush.
+       reloaded from the APB side, and the far port runs the link flush
+       with the next flush number.
        ``mesh_req_ready`` stays low until the first two are done, and far
        requests wait for the flush acknowledgement. The HBM
        controller drops this port's queued requests and responses while
@@ -422,6 +425,15 @@ behind it is in reset.
        outstanding far request is sent again after it. A swap in copy-in is
        cancelled. One in write-out keeps its buffer and replays the write
        out.
+
+At power-up ``core_rst_n`` and ``d2d_rst_n`` must be low together at
+least once, which clears the flush number. A reset that holds both low
+together at a later time clears it too. An acknowledgement that the far
+side still owes for a flush from before that reset can then carry the
+number of the first flush after it, and the block takes it for that
+flush. The real acknowledgement then arrives while the link is up and
+starts another flush, after which every outstanding far request is sent
+again.
 
 The remap table is initialized by an APB command that writes identity
 words for a range of sets through the near port while ``mesh_req_ready``

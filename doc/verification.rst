@@ -44,7 +44,7 @@ Bench structure
        whole and answers it once after a random latency and in any order,
        error injection, lone flits between answers; on a flush drops its
        unsent answers and acknowledges with the flush number, in order,
-       after an optional delay
+       after an optional delay or once the test releases them
    * - APB master
      - ``tb/tb_apb_master.sv``
      - APB3 transfers with a time-out on ``apb_pready``
@@ -115,7 +115,9 @@ the vectors of the table.
        clear; pad flits zero; messages contiguous unless cut by a flush;
        a flush marker after at least eight idle cycles, whose second flit
        carries ``24'hF1A5C0`` and the flush number on every lane; a number
-       not repeated by two flushes with no core reset between them; a
+       that repeats neither the last flush nor one whose acknowledgement
+       is owed, where only a reset of the core and link together starts
+       the numbers again; a
        marker cut short only within 200 cycles of a reset; no request
        between a flush and the last acknowledgement owed; no tag reused
        before its answer; far line addresses within the far slots of
@@ -144,7 +146,7 @@ the acknowledgement of the first link flush, and reads ``ID``. The near
 round trip is the stated one, 2 x ``TRACKER_ENTRIES`` - 12 cycles (4 with
 the 8 entries of ``fmc_pkg``), unless the table says otherwise. Counts
 that scale with the tracker are given in ``TRACKER_ENTRIES``. Findings R1
-to R12 and S1 to S6 are those of the design review (Design review).
+to R12, S1 to S6 and V1 are those of the design review (Design review).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -233,19 +235,23 @@ to R12 and S1 to S6 are those of the design review (Design review).
        ``apb_pslverr`` and change nothing
      - R9, S2
    * - ``+test=reset_core``
-     - core reset asserted inside a far write message; a read presented from
-       the first cycle after the reset must be the first request taken;
-       the flush must follow and be acknowledged; vectors are fetched
-       again; ``CTRL``, ``SWAP_THRESHOLD`` and ``EPOCH_CYCLES`` written
-       before the reset read back and act (no swap with swap enable clear,
-       a swap at threshold 8 where 16 would not name one); a second core
-       reset with near reads outstanding; with ``EPOCH_CYCLES`` 200 a far
-       segment overtakes 100 near accesses in fewer than 116 accesses; four
-       core resets of one cycle at different points of far write traffic
-       (the flush must still keep its idle gap); the far side answers every
-       flush with a read answer of noise ahead of the acknowledgement,
-       which the block must drop
-     - R6, R7, R9, R11 (ageing), S5
+     - all three resets together, then a core reset while the first flush
+       waits for its acknowledgement, which the far side sends only after
+       the next flush: ``STATUS`` link up must stay low and no far request
+       may leave on it, and four far reads are answered after the new
+       acknowledgement with no third flush; core reset asserted inside a far
+       write message; a read presented from the first cycle after the reset
+       must be the first request taken; the flush must follow and be
+       acknowledged; vectors are fetched again; ``CTRL``, ``SWAP_THRESHOLD``
+       and ``EPOCH_CYCLES`` written before the reset read back and act (no
+       swap with swap enable clear, a swap at threshold 8 where 16 would not
+       name one); a second core reset with near reads outstanding; with
+       ``EPOCH_CYCLES`` 200 a far segment overtakes 100 near accesses in
+       fewer than 116 accesses; four core resets of one cycle at different
+       points of far write traffic (the flush must still keep its idle gap);
+       the far side answers every flush with a read answer of noise ahead of
+       the acknowledgement, which the block must drop
+     - R6, R7, R9, R11 (ageing), S5, V1
    * - ``+test=reset_apb``
      - threshold 8 written, then swap enable cleared by the last access
        before the traffic: 40 accesses to a far segment swap nothing
@@ -610,10 +616,9 @@ Not checked
   bound at the transmit FIFO (an RTL assertion) are not observed directly.
   A far hit that reaches the transmit FIFO in six cycles instead of five
   is not detected, because only the time to the far side is seen.
-* The flush number restarts with a core reset, so the bench accepts a
-  repeated number across one. Whether an acknowledgement still in flight
-  from before a core reset can then be taken for the new flush is not
-  tested.
+* A reset of the core and link domains together while the far side owes
+  an acknowledgement is not applied. The specification lets the block take
+  that acknowledgement for its next flush.
 * Memory contents of a swap cut by a core reset are undefined, so no core
   reset is applied while a swap runs.
 * ``mesh_req_ready`` is checked to stay low for at least 256 cycles after
