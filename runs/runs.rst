@@ -182,3 +182,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,271 synthesized cells, 11,272 um2
+   * - 16
+     - RTL and bench only: reset_core with a core reset during the first
+       flush fails on the frozen RTL and passes with the flush number kept
+       (runs/16-flush-number.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not synthesized
