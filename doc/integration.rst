@@ -98,6 +98,13 @@ time, and each domain must see at least two edges of its clock while its
 reset is low. The effect of each reset alone is given in the
 specification (Boaster-FMC specification, Resets).
 
+At power-up ``core_rst_n`` and ``d2d_rst_n`` must be low together at least
+once, which clears the link flush number. A core reset alone or a link
+reset alone keeps it, so an acknowledgement still on its way from before
+the reset cannot be taken for the next flush. A later reset that holds both
+low together while the far side still owes an acknowledgement costs one
+more flush and a resend of the outstanding far requests.
+
 .. list-table:: Each reset alone, seen from the chip
    :header-rows: 1
 
