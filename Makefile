@@ -10,6 +10,7 @@ include tools/scan_flush.mk
 -include tb/bench.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/phy.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place report picture placed-check check-fault early FORCE
