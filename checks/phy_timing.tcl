@@ -59,7 +59,7 @@ link_design d2d_abutment
 # every joined net has one pin on each instance
 set open_nets {}
 foreach net [get_nets *] {
-  set owners [lsort [lmap pin [get_pins -of_objects $net] {get_full_name [get_property $pin instance]}]]
+  set owners [lsort [lmap pin [get_pins -of_objects $net] {get_full_name [get_cells -of_objects $pin]}]]
   if {$owners ne {u_block u_phy}} {
     lappend open_nets [get_full_name $net]
   }
