@@ -1,4 +1,4 @@
-# inputs: DB (a layout after the clock tree), SDC, CORNER (slow or fast),
+# inputs: DB (a layout after the clock tree), SDC, CORNER (slow, typical or fast),
 # PARASITICS (extract or placement), REPORTS (folder of the tables) and, for a
 # fault case, EDIT (a script run on the layout before the measurement)
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -12,8 +12,12 @@ set lane_table $reports/lanes_$corner.csv
 file delete $lane_table
 
 # one corner loaded, so that forwarded clocks and their data see the same one
+set corner_libraries {slow _SS_ typical _TT_ fast _FF_}
+if {![dict exists $corner_libraries $corner]} {
+  error "no corner $corner, only [dict keys $corner_libraries]"
+}
 foreach lib $slow_libs {
-  read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
+  read_liberty [string map [list _SS_ [dict get $corner_libraries $corner]] $lib]
 }
 read_db $::env(DB)
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
@@ -28,6 +32,42 @@ if {$::env(PARASITICS) eq "extract"} {
   read_spef $reports/$corner.spef
 } else {
   estimate_parasitics -placement
+}
+
+# Receive window. The constraints model the data-valid window as input
+# delays, so setup and hold slack of the lane pins are the margins against it.
+# They are read before the derates go off, as sign-off reads them.
+set receive_window {setup 450.0 hold 400.0}
+foreach lane {0 1 2 3} {
+  set ports [get_ports "d2d_rx${lane}_data[*] d2d_rx${lane}_valid"]
+  if {[llength $ports] != 33} {
+    error "receive lane $lane has [llength $ports] data and valid pins, 33 expected"
+  }
+  foreach {check delay} {setup max hold min} {
+    set worst {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      set paths [find_timing_paths -from $port -path_delay $delay]
+      if {![llength $paths]} {
+        error "no timed $check path from $name"
+      }
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+          error "no $check slack from $name"
+        }
+        set capture [get_full_name [get_property $path endpoint_clock]]
+        if {$capture ne "d2d_rx${lane}_clk"} {
+          error "$name is captured by $capture, not by d2d_rx${lane}_clk"
+        }
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+          set worst [list $slack $name]
+        }
+      }
+    }
+    dict set lanes $lane rx_$check [lindex $worst 0]
+    dict set lanes $lane rx_${check}_pin [lindex $worst 1]
+  }
 }
 
 # The tree is measured as built: derates off, so that early and late
@@ -146,6 +186,11 @@ foreach lane {0 1 2 3} {
   close $table
   verdict "$clock spread at $corner" [expr {$lane_spread <= $receive_spread_limit}] [format "%.1f ps, limit %.0f" $lane_spread $receive_spread_limit]
   verdict "$clock reach at $corner" [expr {$strangers == 0}] "$strangers clock pins outside the lane"
+  foreach check {setup hold} {
+    set margin [dict get $lanes $lane rx_$check]
+    verdict "d2d_rx$lane window $check at $corner" [expr {$margin >= 0}] \
+      [format "margin %.1f ps at %s" $margin [dict get $lanes $lane rx_${check}_pin]]
+  }
 }
 
 # Transmit lanes: each bit against the lane's forwarded clock at the pins,
@@ -210,12 +255,17 @@ foreach lane {0 1 2 3} {
 
 # one row a lane, in ps; margins are negative over the limit
 set table [open $lane_table.part w]
-puts $table "lane,corner,rx_clock_pins,rx_spread_ps,rx_limit_ps,rx_margin_ps,tx_earliest_ps,tx_earliest_pin,tx_latest_ps,tx_latest_pin,tx_window_ps,tx_margin_ps,tx_worst_pin,sram_pins"
+puts $table [join {lane corner rx_clock_pins rx_spread_ps rx_spread_limit_ps rx_spread_margin_ps
+  rx_setup_window_ps rx_setup_margin_ps rx_setup_pin rx_hold_window_ps rx_hold_margin_ps rx_hold_pin
+  tx_earliest_ps tx_earliest_pin tx_latest_ps tx_latest_pin tx_window_ps tx_margin_ps tx_worst_pin sram_pins} ,]
 dict for {lane figures} $lanes {
   dict with figures {
     puts $table [join [list $lane $corner $rx_pins [format %.1f $rx_spread] [format %.0f $receive_spread_limit] \
-      [format %.1f [expr {$receive_spread_limit - $rx_spread}]] [format %.1f $tx_earliest] $tx_earliest_pin \
-      [format %.1f $tx_latest] $tx_latest_pin [format %.0f $transmit_window] [format %.1f $tx_margin] $tx_worst_pin $srams] ,]
+      [format %.1f [expr {$receive_spread_limit - $rx_spread}]] \
+      [format %.0f [dict get $receive_window setup]] [format %.1f $rx_setup] $rx_setup_pin \
+      [format %.0f [dict get $receive_window hold]] [format %.1f $rx_hold] $rx_hold_pin \
+      [format %.1f $tx_earliest] $tx_earliest_pin [format %.1f $tx_latest] $tx_latest_pin \
+      [format %.0f $transmit_window] [format %.1f $tx_margin] $tx_worst_pin $srams] ,]
   }
 }
 close $table

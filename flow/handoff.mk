@@ -85,7 +85,8 @@ handoff-fault: $(HANDOFF_VIEWS)
 .PHONY: lane-table
 lane-table: doc/lane_timing.rst
 
-LANE_CSV = $(BUILD)/clocks/lanes_slow.csv $(BUILD)/clocks/lanes_fast.csv
+LANE_CORNERS = slow typical fast
+LANE_CSV = $(foreach corner,$(LANE_CORNERS),$(BUILD)/clocks/lanes_$(corner).csv)
 LANE_INPUTS = $(BUILD)/route/route.odb $(BACKEND_SDC) checks/clocks.tcl flow/settings.tcl tools/tools.mk
 
 $(BUILD)/clocks/inputs.sha: $(LANE_INPUTS) FORCE
@@ -95,7 +96,29 @@ $(BUILD)/clocks/lanes_%.csv: $(BUILD)/clocks/inputs.sha
 	$(CLOCK_CHECK) CORNER=$* $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-$*.log 2>&1; \
 	  grep -E "^(PASS|FAIL|Error)" $(BUILD)/clocks-$*.log; test -s $@
 
+# the table names the database that it measured, which the hand-off check
+# holds to the database handed over
 doc/lane_timing.rst: $(LANE_CSV) flow/lane_table.tcl
 	commit=$$(git rev-parse --short=12 HEAD) || exit 1; \
 	  git diff --quiet HEAD -- || commit="$$commit with local changes"; \
-	  tclsh flow/lane_table.tcl $@ "the routed layout of commit $$commit (route stage inputs $$(cut -c1-12 $(BUILD)/route/inputs.sha))" $(LANE_CSV)
+	  database=$$(sha256sum $(BUILD)/route/route.odb | cut -c1-12) || exit 1; \
+	  tclsh flow/lane_table.tcl $@ "the routed layout of commit $$commit (database sha256 $$database)" $(LANE_CSV)
+
+# The clock check's typical corner. check-clocks in flow/backend.mk runs the
+# slow and fast ones; this runs ahead of them.
+.PHONY: check-clocks-typical check-fault-lanes
+check-clocks: check-clocks-typical
+check-clocks-typical: $(BUILD)/route/route.odb
+	$(CLOCK_CHECK) CORNER=typical $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-typical.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|Error)" $(BUILD)/clocks-typical.log; exit $$status
+
+# The receive window verdicts must fail on a late data bit and on a late
+# capture clock, and the check must fail where it cannot read a margin.
+check-fault-clocks: check-fault-lanes
+check-fault-lanes: $(BUILD)/route/route.odb
+	@for fault in clock_rx_late_data clock_rx_late_capture clock_rx_open_valid; do \
+	  $(CLOCK_CHECK) PARASITICS=placement REPORTS=$(BUILD)/clocks-fault CORNER=slow EDIT=tests/cases/$$fault.tcl \
+	    $(PNR_RUN) checks/clocks.tcl > $(BUILD)/$$fault.log 2>&1 && { echo "$$fault: not refused"; exit 1; }; \
+	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/$$fault.log || { echo "$$fault: refused for another reason"; tail -5 $(BUILD)/$$fault.log; exit 1; }; \
+	  echo "$$fault: refused"; \
+	done

@@ -14,6 +14,8 @@ if {$target eq "NULL"} {
 $target setDoNotTouch 0
 set iterm [$target findITerm A]
 set net [$iterm getNet]
+# the lane nets are closed to repair since the shift hold stage
+$net setDoNotTouch 0
 $iterm disconnect
 set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 lassign [$target getLocation] x y
