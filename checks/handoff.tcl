@@ -1,10 +1,18 @@
-# inputs: VIEWS (the hand-off folder), PART (timing or layout), REPORTS (a
-# folder) and, for the layout part, DEF (the routed layout of the views)
+# inputs: VIEWS (the hand-off folder), PART (timing, layout, database or
+# phy), REPORTS (a folder) and CORNERS (the corners of the timing views)
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set views $::env(VIEWS)
 set reports $::env(REPORTS)
 file mkdir $reports
 set failures 0
+
+set corners $::env(CORNERS)
+set corner_libraries {slow _SS_ typical _TT_ fast _FF_}
+foreach corner $corners {
+  if {![dict exists $corner_libraries $corner]} {
+    error "no corner $corner, only [dict keys $corner_libraries]"
+  }
+}
 
 proc verdict {name ok detail} {
   global failures
@@ -66,16 +74,35 @@ proc read_constraints {mode file} {
     [expr {[llength $unmatched] ? "[llength $unmatched] faults: [first_few $unmatched]" : "every object named exists"}]
 }
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+# the DEF's design name and instance count
+proc def_header {path} {
+  set file [open $path]
+  set name ""
+  set components -1
+  while {[gets $file line] >= 0} {
+    regexp {^DESIGN (\S+) ;} $line -> name
+    if {[regexp {^COMPONENTS (\d+) ;} $line -> components]} {
+      break
+    }
+  }
+  close $file
+  list $name $components
+}
+
+# the routed database is read alone, every other part on the kit's abstracts
+if {$::env(PART) ne "database"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
 }
 
 if {$::env(PART) eq "timing"} {
-  define_corners slow fast
+  define_corners {*}$corners
   foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    foreach corner $corners {
+      read_liberty -corner $corner [string map [list _SS_ [dict get $corner_libraries $corner]] $lib]
+    }
   }
   if {![read_view netlist "read_verilog $views/$design.v; link_design $design"]} {
     exit 1
@@ -86,7 +113,7 @@ if {$::env(PART) eq "timing"} {
   source $platform/setRC.tcl
 
   # parasitics of every corner on every net with a load
-  foreach corner {slow fast} {
+  foreach corner $corners {
     read_view "$corner parasitics" [list read_spef -corner $corner $views/${design}_$corner.spef]
   }
   set annotation $reports/annotation.txt
@@ -119,8 +146,10 @@ if {$::env(PART) eq "timing"} {
       "[llength $loaded] loaded drivers without full parasitics: [first_few $loaded]" :
       "each loaded driver, [llength $listed] drivers without a load have none"}]
   }
-  puts [format "netlist with parasitics: setup WNS at slow %.1f ps, hold WNS at fast %.1f ps" \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  foreach corner $corners {
+    puts [format "netlist with parasitics at %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
 
   # abstract: a block whose signal pins are the netlist's ports
   set ports {}
@@ -163,7 +192,7 @@ if {$::env(PART) eq "timing"} {
   # Timing models. An input without a check in a model must have no timed
   # path in the netlist either (clocks, inputs under case analysis, unread
   # inputs).
-  foreach corner {slow fast} {
+  foreach corner $corners {
     if {![read_view "$corner model" [list read_liberty -corner $corner $views/${design}_$corner.lib]]} {
       continue
     }
@@ -226,16 +255,10 @@ if {$::env(PART) eq "timing"} {
   read_constraints shift $views/${design}_shift.sdc
 
   # every instance of the routed layout, each supply pin on its supply
-  set file [open $::env(DEF)]
-  set components -1
-  while {[gets $file line] >= 0} {
-    if {[regexp {^COMPONENTS (\d+) ;} $line -> components]} {
-      break
-    }
-  }
-  close $file
+  set def $views/$design.def
+  lassign [def_header $def] def_design components
   set instances [llength [$block getInsts]]
-  verdict "instances" [expr {$instances == $components}] "$instances in the netlist, $components in $::env(DEF)"
+  verdict "instances" [expr {$instances == $components}] "$instances in the netlist, $components in $def"
   set open_pins {}
   set supply_pins 0
   foreach inst [$block getInsts] {
@@ -251,6 +274,114 @@ if {$::env(PART) eq "timing"} {
   }
   verdict "supply pins" [expr {$supply_pins && ![llength $open_pins]}] \
     [expr {[llength $open_pins] ? "[llength $open_pins] of $supply_pins off VDD or VSS: [first_few $open_pins]" : "$supply_pins pins on VDD or VSS"}]
+} elseif {$::env(PART) eq "database"} {
+  if {![read_view "routed database" [list read_db $views/$design.odb]]} {
+    exit 1
+  }
+  set block [ord::get_db_block]
+  set def $views/$design.def
+  lassign [def_header $def] def_design components
+  set instances [llength [$block getInsts]]
+  verdict "database design" [expr {[$block getName] eq $def_design}] "[$block getName] in the database, $def_design in $def"
+  verdict "database instances" [expr {$instances == $components}] "$instances in the database, $components in $def"
+
+  # the lane table, measured on this database at every corner
+  set table $views/lane_timing.rst
+  if {![file readable $table]} {
+    verdict "lane table layout" 0 "no $table"
+  } else {
+    set file [open $table]
+    set text [regsub -all {\s+} [read $file] " "]
+    close $file
+    set handed [string range [lindex [exec sha256sum $views/$design.odb] 0] 0 11]
+    if {![regexp {database sha256 ([0-9a-f]{12})} $text -> named]} {
+      set named "no database"
+    }
+    verdict "lane table layout" [expr {$named eq $handed}] "the table names $named, the database handed over is $handed"
+    set missing {}
+    foreach lane {0 1 2 3} {
+      foreach corner $corners {
+        if {[string first ".. list-table:: Lane $lane at the $corner corner" $text] < 0} {
+          lappend missing "lane $lane at $corner"
+        }
+      }
+    }
+    verdict "lane table corners" [expr {![llength $missing]}] [expr {[llength $missing] ?
+      "[llength $missing] tables missing: [first_few $missing]" : "every lane at [join $corners {, }]"}]
+  }
+} elseif {$::env(PART) eq "phy"} {
+  # the PHY's abstract: one block, whose signal pins every model has too
+  set known {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      lappend known [$master getName]
+    }
+  }
+  if {![read_view "PHY abstract" [list read_lef $views/d2d_phy.lef]]} {
+    exit 1
+  }
+  set masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getName] ni $known} {
+        lappend masters $master
+      }
+    }
+  }
+  if {[llength $masters] != 1 || [[lindex $masters 0] getType] ne "BLOCK"} {
+    verdict "PHY abstract cell" 0 "[llength $masters] new cells in $views/d2d_phy.lef, one block expected"
+    exit 1
+  }
+  set master [lindex $masters 0]
+  set phy [$master getName]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  set pins [lsort $pins]
+  verdict "PHY abstract cell" [expr {[llength $pins] > 0}] "$phy, [llength $pins] signal pins"
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    set before [get_lib_cells -quiet */$phy]
+    if {![read_view "PHY $corner model" [list read_liberty -corner $corner $views/d2d_phy_$corner.lib]]} {
+      continue
+    }
+    set cells {}
+    foreach cell [get_lib_cells -quiet */$phy] {
+      if {$cell ni $before} {
+        lappend cells $cell
+      }
+    }
+    if {[llength $cells] != 1} {
+      verdict "PHY $corner model pins" 0 "[llength $cells] cells $phy in $views/d2d_phy_$corner.lib"
+      continue
+    }
+    set model [lsort [lmap pin [get_lib_pins -of_objects [lindex $cells 0]] {get_name $pin}]]
+    set missing {}
+    foreach pin $pins {
+      if {$pin ni $model} {
+        lappend missing $pin
+      }
+    }
+    set extra {}
+    foreach pin $model {
+      if {$pin ni $pins} {
+        lappend extra $pin
+      }
+    }
+    verdict "PHY $corner model pins" [expr {![llength $missing] && ![llength $extra]}] [expr {[llength $missing] || [llength $extra] ?
+      "[llength $missing] abstract pins not in the model [first_few $missing], [llength $extra] model pins not in the abstract [first_few $extra]" :
+      "[llength $model] pins, those of the abstract"}]
+  }
+
+  # the black box for simulation and netlists
+  set file [open $views/d2d_phy_stub.v]
+  set text [read $file]
+  close $file
+  verdict "PHY stub module" [regexp -line "^\\s*module\\s+$phy\\M" $text] "module $phy in $views/d2d_phy_stub.v"
 } else {
   error "unknown part $::env(PART)"
 }

@@ -88,11 +88,14 @@ after the block's 1.41%.
 Hand-off views
 --------------
 
-``make handoff`` writes the block's views into
-``build/boaster_fmc/handoff/`` from the routed database and the final GDS,
-and then reads every view back in fresh sessions. The target fails on an
-error or a warning while a view is read, on a pin or port that one view has
-and another lacks, on a loaded net without parasitics, and on a GDS whose
+``make handoff`` gathers the block's views into
+``build/boaster_fmc/handoff/``. It writes them from the routed database and
+the final GDS, copies the PHY's views and the lane table beside them, and
+then reads every view back in fresh sessions. The target fails when a PHY
+view is missing, on an error or a warning while a view is read, on a pin or
+port that one view has and another lacks, on a loaded net without
+parasitics, on a routed database whose design or instance count differs from
+the DEF's, on a lane table measured on another database, and on a GDS whose
 top cell or outline differs from the abstract. The constraints' own
 warnings and the fill and tap cells' lack of timing are expected.
 
@@ -100,38 +103,71 @@ warnings and the fill and tap cells' lack of timing are expected.
    :header-rows: 1
 
    * - view
-     - file
+     - files
+     - used for
      - how it is made
+   * - routed database
+     - ``boaster_fmc.odb``, ``boaster_fmc.def``
+     - ECOs on the block, and reading the routed block into the chip's
+       database; the ODB is the router's own format, and the DEF serves
+       other tools
+     - copies of the routed database and of the final DEF written from it
    * - layout
      - ``boaster_fmc.gds``
+     - the chip's GDS merge, DRC and LVS
      - copy of the final GDS, streamed from the routed DEF with the
        standard cells' layouts; the SRAMs are empty cells
    * - abstract
      - ``boaster_fmc.lef``
+     - placing the block and routing over it at the top
      - ``write_abstract_lef -bloat_occupied_layers``
    * - timing models
-     - ``boaster_fmc_slow.lib``, ``boaster_fmc_fast.lib``
+     - ``boaster_fmc_slow.lib``, ``boaster_fmc_typical.lib``,
+       ``boaster_fmc_fast.lib``
+     - top-level timing with the block as one cell
      - ``write_timing_model`` in functional mode, one corner a session
    * - netlist
      - ``boaster_fmc.v``
-     - ``write_verilog`` without fill, decap and tap cells, for timing and
-       simulation
+     - flat timing and simulation of the top
+     - ``write_verilog`` without fill, decap and tap cells
    * - netlist with physical cells
      - ``boaster_fmc_pg.v``
-     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS
+     - LVS
+     - ``write_verilog -include_pwr_gnd`` with every cell
    * - parasitics
-     - ``boaster_fmc_slow.spef``, ``boaster_fmc_fast.spef``
+     - ``boaster_fmc_slow.spef``, ``boaster_fmc_typical.spef``,
+       ``boaster_fmc_fast.spef``
+     - flat timing of the top with the block's netlist
      - ``extract_parasitics`` with the kit's extraction rules, one corner a
        session
    * - constraints
      - ``boaster_fmc_func.sdc``, ``boaster_fmc_shift.sdc``
+     - the block's own timing in each mode, and the budgets of its ports
      - the functional and shift-mode constraints, each with the shared
        part written in
+   * - PHY black box
+     - ``d2d_phy_stub.v``, ``d2d_phy.lef``, ``d2d_phy_slow.lib``,
+       ``d2d_phy_typical.lib``, ``d2d_phy_fast.lib``
+     - simulation and netlists of the top, placing the PHY against the
+       block's south edge, and timing the lanes between the two
+     - copies of the PHY's views in ``views/``
+   * - lane table
+     - ``lane_timing.rst``
+     - the receive and transmit lane margins of the routed block at each
+       corner, against the specification's windows
+     - the document Lane timing, written from the clock check on the same
+       routed database
 
 The abstract has the block's signal pins on M4 at the east and west edges
 and on M5 at the north and south edges, with ``VDD`` and ``VSS`` as the M7
 straps. Every layer from M1 to M7 is blocked over the whole outline, so
 top-level wires can cross the block on M8 and M9 only.
+
+The PHY's abstract must have exactly one block cell, and each of its models
+a library name of its own and a cell of that name with the same signal
+pins. The lane table names the
+first 12 digits of the SHA-256 of the routed database that it was measured
+on, which must be those of ``boaster_fmc.odb``.
 
 Corners
 ~~~~~~~
@@ -147,15 +183,21 @@ Corners
      - SS, 0.63 V, 100 C
      - typical view
      - the kit's one set of rules
+   * - typical
+     - TT, 0.70 V, 25 C
+     - typical view
+     - the kit's one set of rules
    * - fast
      - FF, 0.77 V, 0 C
      - typical view
      - the kit's one set of rules
 
-The flow defines no typical corner, so no typical view is written. The kit
-has one set of extraction rules, so the two SPEF files are two extractions
-of the same wires. Arcs that rest on the SRAMs' typical-only models are
-estimates at both corners.
+These are the corners that sign-off times. The layout flow repairs timing
+with the slow and fast corners loaded, and the typical views are written
+from the same routed database. The kit has one set of extraction rules, so
+the three SPEF files are extractions of the same wires with the same rules.
+Arcs that rest on the SRAMs' typical-only models are estimates at every
+corner.
 
 Timing models
 ~~~~~~~~~~~~~

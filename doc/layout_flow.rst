@@ -101,3 +101,38 @@ after it (Run 10), so the added delay costs nothing there.
 
 Shift mode also holds the three reset pins inactive by case analysis,
 because the tester keeps every reset released while it shifts.
+
+Clock check and hand-off
+------------------------
+
+The flow's stages load the slow and fast corners only. The clock check
+(``make check-clocks``), the lane table (``make lane-table``) and the
+hand-off views (``make handoff``) run on the routed database after the
+route stage, in one session for each corner that sign-off times: slow,
+typical and fast. With one corner loaded, a forwarded clock and its data
+see the same corner, and a timing view gets that corner's clock-to-output
+alone. Their corners are ``LANE_CORNERS`` and ``HANDOFF_CORNERS`` in
+flow/handoff.mk.
+
+The clock check extracts the routed wires at its corner. It reads the
+receive lanes' setup and hold slack with the functional constraints first,
+and then turns the derates off to measure the trees as built. The lane
+table is generated from the check's figures at the three corners, and names
+the routed database that they were measured on. ``make handoff`` depends on
+the table, so a changed routed database reruns the check and rewrites
+``doc/lane_timing.rst`` before the hand-off copies it.
+
+``make handoff`` writes the abstract, the netlists and the constraints by
+mode in one session, and each corner's parasitics and timing model in a
+session of its own. It copies the routed database, the final DEF and GDS,
+the lane table and the PHY's views from ``views/`` (``PHY_VIEWS_DIR``
+names another folder), and fails when a PHY view is missing. Four fresh
+sessions then read the views back: the netlist with its parasitics,
+constraints and models at every corner, the netlist with physical cells
+against the DEF, the routed database against the DEF and the lane table,
+and the PHY's abstract against its models. A short script holds the GDS to
+the final one and to the abstract. ``make handoff-fault`` gives the check
+four broken views (an abstract without a pin, an abstract wider than the
+GDS, a lane table of another database and a PHY abstract without a pin)
+and passes only when each is refused for its own reason. The views are
+listed in the integration notes.

@@ -4,10 +4,13 @@
 # Logs and the check's reports stay beside the folder, not in it.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
-HANDOFF_CORNERS = slow fast
+HANDOFF_CORNERS = slow typical fast
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _pg.v _func.sdc _shift.sdc)
 HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS)
+PHY_VIEWS_DIR = views
+PHY_VIEWS = d2d_phy_stub.v d2d_phy.lef $(foreach corner,$(HANDOFF_CORNERS),d2d_phy_$(corner).lib)
+HANDOFF_COPIES = $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).odb $(DESIGN).def lane_timing.rst $(PHY_VIEWS))
+HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS)
 
 handoff: $(HANDOFF_WORK)/checked
 
@@ -18,9 +21,31 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(BUILD)/
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_INPUTS) FORCE
 	$(call input_hash,$(HANDOFF_INPUTS))
 
+# routed database, layout and lane table as built
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/$(DESIGN).def: $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).odb: $(BUILD)/route/route.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lane_timing.rst: doc/lane_timing.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The PHY's black-box views are written in views/ and handed over beside
+# the block's own. PHY_VIEWS_DIR=FOLDER takes them from elsewhere.
+$(addprefix $(HANDOFF)/,$(PHY_VIEWS)): $(HANDOFF)/%: $(PHY_VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(PHY_VIEWS_DIR)/,$(PHY_VIEWS)):
+	@echo "handoff: the PHY view $@ is missing"; exit 1
 
 # abstract, netlists and constraints by mode
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/inputs.sha
@@ -38,46 +63,49 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/$(DESIGN)_$(corner).spef: 
 
 # every view read back in fresh sessions
 HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_gds.py
-HANDOFF_DEF = $(BUILD)/final/$(DESIGN).def
-HANDOFF_CHECK_ENV = VIEWS=$(HANDOFF) REPORTS=$(HANDOFF_WORK) DEF=$(HANDOFF_DEF)
+HANDOFF_CHECK_ENV = VIEWS=$(HANDOFF) REPORTS=$(HANDOFF_WORK) CORNERS="$(HANDOFF_CORNERS)"
 
-$(HANDOFF_WORK)/check.sha: $(HANDOFF_VIEWS) $(HANDOFF_DEF) $(HANDOFF_CHECKS) FORCE
-	$(call input_hash,$(HANDOFF_VIEWS) $(HANDOFF_DEF) $(HANDOFF_CHECKS))
+$(HANDOFF_WORK)/check.sha: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
+	$(call input_hash,$(HANDOFF_VIEWS) $(HANDOFF_CHECKS))
 
 $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 	rm -f $@
-	$(HANDOFF_CHECK_ENV) PART=timing $(PNR_RUN) -log $(HANDOFF_WORK)/read_timing.log checks/handoff.tcl > /dev/null; \
-	  status=$$?; grep -E "^(PASS|FAIL|Error)" $(HANDOFF_WORK)/read_timing.log; \
-	$(HANDOFF_CHECK_ENV) PART=layout $(PNR_RUN) -log $(HANDOFF_WORK)/read_layout.log checks/handoff.tcl > /dev/null; \
-	  status=$$((status + $$?)); grep -E "^(PASS|FAIL|Error)" $(HANDOFF_WORK)/read_layout.log; \
+	@status=0; \
+	for part in timing layout database phy; do \
+	  $(HANDOFF_CHECK_ENV) PART=$$part $(PNR_RUN) -log $(HANDOFF_WORK)/read_$$part.log checks/handoff.tcl > /dev/null; \
+	  status=$$((status + $$?)); grep -E "^(PASS|FAIL|Error)" $(HANDOFF_WORK)/read_$$part.log; \
+	done; \
 	$(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef; \
 	  status=$$((status + $$?)); \
 	test $$status -eq 0
 	touch $@
 
-# The check must refuse an abstract that has lost a pin, and the GDS check
-# one whose outline differs from the layout's.
+# Each case edits one view with a sed script of tests/cases and must be
+# refused by one part of the check, for the reason that the script expects:
+# an abstract that has lost a pin, an abstract wider than the GDS, a lane
+# table of another database and a PHY abstract that has lost a pin.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+HANDOFF_FAULTS = handoff_lef_lost_pin:$(DESIGN).lef:timing handoff_lef_wider:$(DESIGN).lef:gds \
+  handoff_lane_table_other:lane_timing.rst:database handoff_phy_lost_pin:d2d_phy.lef:phy
 handoff-fault: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_FAULT)
-	@for fault in handoff_lef_lost_pin handoff_lef_wider; do \
-	  mkdir -p $(HANDOFF_FAULT)/$$fault; \
-	  for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_FAULT)/$$fault/$$view; done; \
-	  rm $(HANDOFF_FAULT)/$$fault/$(DESIGN).lef; \
-	  sed -f tests/cases/$$fault.sed $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_FAULT)/$$fault/$(DESIGN).lef; \
+	@for case in $(HANDOFF_FAULTS); do \
+	  fault=$${case%%:*}; rest=$${case#*:}; view=$${rest%%:*}; part=$${rest#*:}; \
+	  folder=$(HANDOFF_FAULT)/$$fault; log=$(HANDOFF_FAULT)/$$fault.log; \
+	  mkdir -p $$folder; \
+	  for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$file $$folder/$$file; done; \
+	  rm $$folder/$$view; \
+	  sed -f tests/cases/$$fault.sed $(HANDOFF)/$$view > $$folder/$$view; \
+	  if [ $$part = gds ]; then \
+	    $(PYTHON_EXE) checks/handoff_gds.py $$folder/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $$folder/$(DESIGN).lef > $$log 2>&1; \
+	  else \
+	    VIEWS=$$folder REPORTS=$(HANDOFF_FAULT) CORNERS="$(HANDOFF_CORNERS)" PART=$$part \
+	      $(PNR_RUN) -log $$log checks/handoff.tcl > /dev/null; \
+	  fi && { echo "$$fault: not refused"; exit 1; }; \
+	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.sed)" $$log \
+	    || { echo "$$fault: refused for another reason"; grep -E "^(FAIL|Error)" $$log | head -5; exit 1; }; \
+	  echo "$$fault: refused"; \
 	done
-	@log=$(HANDOFF_FAULT)/handoff_lef_lost_pin.log; \
-	  VIEWS=$(HANDOFF_FAULT)/handoff_lef_lost_pin REPORTS=$(HANDOFF_FAULT) PART=timing \
-	  $(PNR_RUN) -log $$log checks/handoff.tcl > /dev/null && { echo "handoff_lef_lost_pin: not refused"; exit 1; }; \
-	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/handoff_lef_lost_pin.sed)" $$log \
-	    || { echo "handoff_lef_lost_pin: refused for another reason"; grep -E "^(FAIL|Error)" $$log; exit 1; }; \
-	  echo "handoff_lef_lost_pin: refused"
-	@log=$(HANDOFF_FAULT)/handoff_lef_wider.log; \
-	  $(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds \
-	    $(HANDOFF_FAULT)/handoff_lef_wider/$(DESIGN).lef > $$log 2>&1 && { echo "handoff_lef_wider: not refused"; exit 1; }; \
-	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/handoff_lef_wider.sed)" $$log \
-	    || { echo "handoff_lef_wider: refused for another reason"; tail -5 $$log; exit 1; }; \
-	  echo "handoff_lef_wider: refused"
 
 # Lane table of the clock check, one table for each lane and corner. The
 # check writes its lane rows once every lane is measured, also where a

@@ -40,13 +40,14 @@ if {$::env(STEP) eq "layout"} {
   }
 } elseif {$::env(STEP) eq "timing"} {
   set corner $::env(CORNER)
-  if {$corner ni {slow fast}} {
-    error "no corner $corner in the flow"
+  set corner_libraries {slow _SS_ typical _TT_ fast _FF_}
+  if {![dict exists $corner_libraries $corner]} {
+    error "no corner $corner, only [dict keys $corner_libraries]"
   }
 
   # this corner's libraries alone, so that no arc mixes two corners
   foreach lib $slow_libs {
-    read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
+    read_liberty [string map [list _SS_ [dict get $corner_libraries $corner]] $lib]
   }
   read_db $::env(INPUT_DB)
 
@@ -68,7 +69,7 @@ if {$::env(STEP) eq "layout"} {
   read_sdc $model_sdc
   source $platform/setRC.tcl
 
-  # the kit has one set of extraction rules, read at both corners
+  # the kit has one set of extraction rules, read at every corner
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/${design}_$corner.spef
   read_spef $out/${design}_$corner.spef
