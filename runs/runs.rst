@@ -182,3 +182,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,271 synthesized cells, 11,272 um2
+   * - 21
+     - clock check and hand-off views at SS, TT and FF on the run 14
+       layout, receive window margins (runs/21-lanes-handoff.rst)
+     - +3.2 on the hand-off netlist at slow; receive setup margin +442.9
+     - 0
+     - +3.4 at fast; receive hold margin +211.6 at slow
+     - not routed again
+     - not routed again
+     - run 14 layout, 166,512 instances
