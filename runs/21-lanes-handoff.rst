@@ -167,3 +167,13 @@ placeholder views in the build folder (``PHY_VIEWS_DIR``), and without
 them ``make handoff`` fails as it should (``the PHY view
 views/d2d_phy_stub.v is missing``). The real views are still to be read
 back. ``make signoff`` was not run.
+
+The check takes the window's sides (450 and 400 ps) as its own constants
+to turn the margins into setup and hold times at the pins. It does not read
+them from the constraints' input delays, which sign-off's port budget check
+holds to the specification. Its hold margins read up to 3.1 ps above
+sign-off's, as shown above. The PHY read-back fails on any warning while a
+PHY model is read, such as a pin without a timing group or one library name
+shared by two corners. ``make check-clocks`` rewrites the lane rows, so a
+later ``make handoff`` or ``make lane-table`` regenerates the lane table
+even where only the commit named in it changes.
