@@ -187,9 +187,11 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check scan-flush check-clocks placed-check handoff
+OWN_CHECKS = reset-check scan-flush check-clocks placed-check handoff phy-check
 .PHONY: signoff
-signoff: $(BUILD)/final/$(DESIGN).gds
+# the PHY's views are rebuilt into the build folder, where sign-off compares
+# them with the committed ones
+signoff: $(BUILD)/final/$(DESIGN).gds $(PHY_BUILT)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1; then echo "PASS $$check"; \

@@ -22,8 +22,8 @@ $(PHY_WORK)/views/d2d_phy.lef: $(PHY_WORK)/views/inputs.sha
 $(filter-out %.lef,$(PHY_BUILT)): $(PHY_WORK)/views/d2d_phy.lef
 
 # The committed PHY views against the block's timing models, one corner a
-# session. The typical corner joins once the block has a typical model.
-PHY_CHECK_CORNERS ?= slow fast
+# session.
+PHY_CHECK_CORNERS ?= slow typical fast
 PHY_CHECK_ENV = PHY_STUB=views/d2d_phy_stub.v WORK=$(PHY_WORK)/check
 
 phy-check: $(foreach corner,$(PHY_CHECK_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib views/d2d_phy_$(corner).lib)
