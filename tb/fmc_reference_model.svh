@@ -37,6 +37,15 @@ class fmc_reference_model;
   int far_latency_count;
   real far_header_time;
 
+  // far hits at the transmit pins, from the first beat to the d2d_tx_clk edge that launches the header, in ns
+  real far_pin_time;
+  real pin_read_max;
+  real pin_read_min;
+  int pin_read_count;
+  real pin_write_max;
+  real pin_write_min;
+  int pin_write_count;
+
   bit latency_on;
   int latency_min;
   int latency_max;
@@ -186,6 +195,16 @@ class fmc_reference_model;
       if (far_header_time - found.first_beat_time > far_latency_max) far_latency_max = far_header_time - found.first_beat_time;
       if (far_header_time - found.first_beat_time < far_latency_min) far_latency_min = far_header_time - found.first_beat_time;
       far_latency_count++;
+      if (far_pin_time < 0.0) fail($sformatf("far %s of line %h was not seen at the transmit pins", write ? "write" : "read", line));
+      else if (write) begin
+        if (far_pin_time - found.first_beat_time > pin_write_max) pin_write_max = far_pin_time - found.first_beat_time;
+        if (far_pin_time - found.first_beat_time < pin_write_min) pin_write_min = far_pin_time - found.first_beat_time;
+        pin_write_count++;
+      end else begin
+        if (far_pin_time - found.first_beat_time > pin_read_max) pin_read_max = far_pin_time - found.first_beat_time;
+        if (far_pin_time - found.first_beat_time < pin_read_min) pin_read_min = far_pin_time - found.first_beat_time;
+        pin_read_count++;
+      end
     end
     if (found.port_requests == 1) begin
       found.latency = int'(core_cycle - 1 - found.first_beat_cycle);
@@ -303,6 +322,12 @@ class fmc_reference_model;
       far_latency_max = 0.0;
       far_latency_min = 1.0e9;
       far_latency_count = 0;
+      pin_read_max = 0.0;
+      pin_read_min = 1.0e9;
+      pin_read_count = 0;
+      pin_write_max = 0.0;
+      pin_write_min = 1.0e9;
+      pin_write_count = 0;
       latency_min = 1 << 30;
       latency_max = 0;
       latency_sum = 0;

@@ -3,6 +3,8 @@
 module tb_boaster_fmc;
   import fmc_tb_pkg::*;
   import fmc_pkg::TRACKER_ENTRIES;
+  import fmc_pkg::OP_WRITE_REQ;
+  import fmc_pkg::FLUSH_WORD;
 
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CTRL = 12'h004;
@@ -350,6 +352,39 @@ module tb_boaster_fmc;
     end
   end
 
+  // request headers at the transmit pins, with the d2d_tx_clk edge that launched them
+  real tx_edge_time = 0.0;
+  int tx_flits_left = 0;
+
+  always @(posedge d2d_tx_clk) tx_edge_time = $realtime;
+
+  always @(negedge d2d_tx_clk) begin
+    bit [127:0] flit;
+    flit = {d2d_tx3_data, d2d_tx2_data, d2d_tx1_data, d2d_tx0_data};
+    if ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid} !== 4'b1111) begin
+      tx_flits_left = 0;
+    end else if (tx_flits_left > 0) begin
+      tx_flits_left--;
+    end else if (flit == {4{FLUSH_WORD}}) begin
+      tx_flits_left = 1;
+    end else begin
+      u_far.header_pin_time[flit] = tx_edge_time;
+      tx_flits_left = flit[3:0] == OP_WRITE_REQ ? 5 : 1;
+    end
+  end
+
+  // near reads as they are taken
+  bit near_log_on = 1'b0;
+  bit [5:0] near_log_id[$];
+  bit [27:0] near_log_line[$];
+
+  always @(posedge core_clk) begin
+    if (near_log_on && core_rst_n && near_req_valid === 1'b1 && near_req_ready === 1'b1 && near_req_write === 1'b0) begin
+      near_log_id.push_back(near_req_id);
+      near_log_line.push_back(near_req_addr);
+    end
+  end
+
   // progress: a request outstanding with no response for this long is lost
   longint last_completed = 0;
   int quiet_cycles = 0;
@@ -631,6 +666,54 @@ module tb_boaster_fmc;
       fail($sformatf("set %h has vector %h in the remap table, expected %h", set, model.vector(set), expected));
   endtask
 
+  // misses to distinct lines of one cold set wait for a single fill and then replay together; each
+  // replay is a near read carrying its entry number, in round-robin order after the entry replayed last
+  task automatic replay_round(bit [21:0] set, int count, inout int last);
+    fmc_request requests[$];
+    int order[$];
+    int waiting[$];
+    longint fetches;
+    fetches = u_near.table_reads;
+    u_near.hold_answers = 1'b1;
+    for (int k = 0; k < count; k++) requests.push_back(read(line_address(set, 0, 3 * k)));
+    wait_accepted(requests[count - 1]);
+    cycles(16);
+    if (u_near.table_reads != fetches + 1)
+      fail($sformatf("%0d vector fetches for %0d misses to set %h", u_near.table_reads - fetches, count, set));
+    near_log_id.delete();
+    near_log_line.delete();
+    near_log_on = 1'b1;
+    u_near.hold_answers = 1'b0;
+    drain();
+    near_log_on = 1'b0;
+    foreach (near_log_id[i])
+      if (near_log_line[i] >= near_slot_line(set, 0) && near_log_line[i] <= near_slot_line(set, 31)) order.push_back(near_log_id[i]);
+    note($sformatf("replays of set %h went to entries %p", set, order));
+    if (order.size() != count) begin
+      fail($sformatf("%0d near reads of set %h after its fill, for %0d misses", order.size(), set, count));
+      return;
+    end
+    waiting = order;
+    foreach (order[i]) begin
+      int from, expected;
+      from = i > 0 ? order[i - 1] : last;
+      expected = -1;
+      if (from >= 0) begin
+        foreach (waiting[w]) if (waiting[w] > from && (expected < 0 || waiting[w] < expected)) expected = waiting[w];
+        if (expected < 0) foreach (waiting[w]) if (expected < 0 || waiting[w] < expected) expected = waiting[w];
+      end
+      if (expected >= 0 && order[i] != expected)
+        fail($sformatf("replay %0d of set %h went to entry %0d, where round-robin order after entry %0d gives %0d",
+                       i, set, order[i], from, expected));
+      for (int w = 0; w < waiting.size(); w++)
+        if (waiting[w] == order[i]) begin
+          waiting.delete(w);
+          break;
+        end
+    end
+    last = order[count - 1];
+  endtask
+
   // sustained traffic to warm near segments; returns requests per 1000 cycles
   int workload_line = 0;
 
@@ -698,6 +781,7 @@ module tb_boaster_fmc;
   task automatic run_far();
     bit [29:0] lines[$];
     bit [21:0] none[$];
+    real core_period, link_period, read_floor, read_bound, edge_time;
     u_apb.write(REG_CTRL, 0);
     u_far.latency_min = 10;
     u_far.latency_max = 150;
@@ -736,6 +820,28 @@ module tb_boaster_fmc;
     $display("FIGURE far_hit_latency_ns %0.3f", model.far_latency_max);
     note($sformatf("far hits from first beat to header at the far side: %0.3f to %0.3f ns over %0d", model.far_latency_min,
                    model.far_latency_max, model.far_latency_count));
+
+    // the far read hit at the pins: five core cycles to the transmit FIFO, up to one transmit cycle of
+    // phase, two synchronizer stages, the framer register and the lane flops
+    @(posedge core_clk) edge_time = $realtime;
+    @(posedge core_clk) core_period = $realtime - edge_time;
+    @(posedge d2d_tx_clk) edge_time = $realtime;
+    @(posedge d2d_tx_clk) link_period = $realtime - edge_time;
+    read_floor = 5.0 * core_period + 3.0 * link_period;
+    read_bound = 5.0 * core_period + 4.0 * link_period;
+    $display("FIGURE far_hit_read_pin_ns %0.3f", model.pin_read_max);
+    $display("FIGURE far_hit_write_pin_ns %0.3f", model.pin_write_max);
+    note($sformatf("far read hits from first beat to header at the pins: %0.3f to %0.3f ns over %0d, bound %0.3f to %0.3f ns",
+                   model.pin_read_min, model.pin_read_max, model.pin_read_count, read_floor, read_bound));
+    note($sformatf("far write hits from first beat to header at the pins: %0.3f to %0.3f ns over %0d", model.pin_write_min,
+                   model.pin_write_max, model.pin_write_count));
+    if (model.pin_read_count == 0) fail("no far read hit was timed at the transmit pins");
+    if (model.pin_read_count > 0 && model.pin_read_max > read_bound)
+      fail($sformatf("a far read hit left the transmit pins %0.3f ns after its first beat, later than the bound of %0.3f ns",
+                     model.pin_read_max, read_bound));
+    if (model.pin_read_count > 0 && model.pin_read_min < read_floor)
+      fail($sformatf("a far read hit left the transmit pins %0.3f ns after its first beat, before the earliest %0.3f ns",
+                     model.pin_read_min, read_floor));
     note($sformatf("%0d far messages received, %0d lone flits sent, %0d mesh errors", u_far.messages, u_far.strays,
                    model.error_responses));
     if (model.error_responses == 0) fail("no far error response reached the mesh");
@@ -843,6 +949,16 @@ module tb_boaster_fmc;
       void'(write({8'hFF, 22'($urandom())}));
     end
     drain();
+
+    // replays of every entry, of three, then of every entry again; the short round moves the entry
+    // that the second full round starts from
+    begin
+      int last;
+      last = -1;
+      replay_round(22'h007A00, TRACKER_ENTRIES, last);
+      replay_round(22'h007A08, 3, last);
+      replay_round(22'h007A10, TRACKER_ENTRIES, last);
+    end
     note($sformatf("%0d vector fetches", u_near.table_reads));
   endtask
 
@@ -1744,6 +1860,34 @@ module tb_boaster_fmc;
     u_far.latency_max = 60;
     for (int k = 0; k < 2 * TRACKER_ENTRIES; k++) void'(read(lines[k]));
     drain();
+
+    // flushes with no reset before them, each while far writes stream out: a header with an unknown
+    // opcode, then the acknowledgement of the last flush once more
+    for (int round = 0; round < 2; round++) begin
+      int flushes, waited;
+      flushes = u_far.flushes;
+      acks = u_far.acks_sent;
+      for (int k = 0; k < TRACKER_ENTRIES; k++) void'(write(lines[16 + TRACKER_ENTRIES * round + k]));
+      waited = 0;
+      while ((u_mesh.pending() > 0 || !u_far.in_write_message) && waited < 4000) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      if (waited == 4000) fail("far writes were not on the link when the flush was to start");
+      model.link_reset();
+      if (round == 0) u_far.inject_bad_opcode();
+      else u_far.inject_old_ack();
+      waited = 0;
+      while (u_far.flushes == flushes && waited < 2000) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      if (u_far.flushes == flushes)
+        fail(round == 0 ? "no flush after a header with an unknown opcode" : "no flush after a marker while the link was up");
+      else note($sformatf("flush without a reset, marker after %0d idle cycles", u_far.marker_gap));
+      wait_link_ack(acks);
+      drain();
+    end
     note($sformatf("%0d flushes answered", u_far.acks_sent));
     model.check_memories(none);
   endtask

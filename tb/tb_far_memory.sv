@@ -34,6 +34,10 @@ module tb_far_memory (
   int strays = 0;
   int forced_idle = 0;
 
+  // flits sent between answers to start a flush without a reset, valid in bit 128
+  bit [128:0] inject_flits[$];
+  int injected = 0;
+
   // one error on the next answer to a request in a line range
   bit arm_active = 1'b0;
   bit arm_write = 1'b0;
@@ -74,11 +78,16 @@ module tb_far_memory (
   // a core reset restarts the block's flush numbers, so the bench clears the last one then
   int last_number = -1;
 
+  // launch time of each request header at the transmit pins, by its flit, kept by the bench top
+  real header_pin_time[bit [127:0]];
+
   // what the tests read
   real header_time = 0.0;
+  real header_pin = -1.0;
   int flushes = 0;
   int acks_sent = 0;
   int cut_messages = 0;
+  int marker_gap = 0;
   longint messages = 0;
   int reads[bit [29:0]];
   int writes[bit [29:0]];
@@ -196,6 +205,7 @@ module tb_far_memory (
     if (write) writes[answer.line] = writes.exists(answer.line) ? writes[answer.line] + 1 : 1;
     else reads[answer.line] = reads.exists(answer.line) ? reads[answer.line] + 1 : 1;
     model.far_header_time = header_time;
+    model.far_pin_time = header_pin;
     if (stale) stale_requests++;
     else model.port_request(1'b1, answer.line, write);
     if (!stale && error_percent > 0 && $urandom_range(99) < error_percent) begin
@@ -224,6 +234,7 @@ module tb_far_memory (
       if (acks_due.size() > 0) fail("far request sent after a flush, before its acknowledgement");
       in_message = 1'b1;
       header_time = $realtime;
+      header_pin = header_pin_time.exists(flit) ? header_pin_time[flit] : -1.0;
       expected_flits = opcode == OP_READ_REQ ? 2 : 6;
       flit_index = 0;
       in_write_message = opcode == OP_WRITE_REQ;
@@ -246,6 +257,24 @@ module tb_far_memory (
     tag_open[answer.tag] = 1'b0;
     sending_write = answer.write;
     sending_line = answer.line;
+  endfunction
+
+  // a header whose opcode no message has, with its pad flit
+  function automatic void inject_bad_opcode();
+    bit [127:0] header;
+    header = '0;
+    header[3:0] = 4'hB;
+    inject_flits.push_back({1'b1, header});
+    inject_flits.push_back({1'b1, 128'b0});
+    injected++;
+  endfunction
+
+  // the acknowledgement of the last flush sent once more, after its idle gap
+  function automatic void inject_old_ack();
+    repeat (FLUSH_GAP + 2) inject_flits.push_back('0);
+    inject_flits.push_back({1'b1, {4{FLUSH_ACK_WORD}}});
+    inject_flits.push_back({1'b1, {4{FLUSH_ACK_PREFIX, 8'(last_number)}}});
+    injected++;
   endfunction
 
   function automatic int choose();
@@ -277,6 +306,7 @@ module tb_far_memory (
           else cut_marker();
         end else if (is_marker(far_in_flit, FLUSH_WORD)) begin
           if (idle_run < FLUSH_GAP) fail($sformatf("flush marker after only %0d idle cycles", idle_run));
+          marker_gap = idle_run;
           marker_pending = 1'b1;
         end else begin
           if (broken) begin
@@ -314,6 +344,11 @@ module tb_far_memory (
       forced_idle--;
       far_out_valid <= 1'b0;
       far_out_flit <= '0;
+    end else if (inject_flits.size() > 0 && out_flits.size() == 0) begin
+      bit [128:0] next;
+      next = inject_flits.pop_front();
+      far_out_valid <= next[128];
+      far_out_flit <= next[127:0];
     end else begin
       bit stray;
       stray = 1'b0;
