@@ -836,10 +836,11 @@ module tb_boaster_fmc;
     note($sformatf("far write hits from first beat to header at the pins: %0.3f to %0.3f ns over %0d", model.pin_write_min,
                    model.pin_write_max, model.pin_write_count));
     if (model.pin_read_count == 0) fail("no far read hit was timed at the transmit pins");
-    if (model.pin_read_count > 0 && model.pin_read_max > read_bound)
+    // compared in whole picoseconds, since a transmit edge can fall exactly on E5
+    if (model.pin_read_count > 0 && $rtoi(model.pin_read_max * 1000.0 + 0.5) > $rtoi(read_bound * 1000.0 + 0.5))
       fail($sformatf("a far read hit left the transmit pins %0.3f ns after its first beat, later than the bound of %0.3f ns",
                      model.pin_read_max, read_bound));
-    if (model.pin_read_count > 0 && model.pin_read_min < read_floor)
+    if (model.pin_read_count > 0 && $rtoi(model.pin_read_min * 1000.0 + 0.5) < $rtoi(read_floor * 1000.0 + 0.5))
       fail($sformatf("a far read hit left the transmit pins %0.3f ns after its first beat, before the earliest %0.3f ns",
                      model.pin_read_min, read_floor));
     note($sformatf("%0d far messages received, %0d lone flits sent, %0d mesh errors", u_far.messages, u_far.strays,
@@ -1767,6 +1768,7 @@ module tb_boaster_fmc;
 
   task automatic run_reset_link();
     bit [29:0] lines[$];
+    bit picked[bit [29:0]];
     bit [21:0] none[$];
     fmc_request first;
     int acks;
@@ -1782,11 +1784,16 @@ module tb_boaster_fmc;
     warm_sets(22'h00D100, 12, 1);
     for (int round = 0; round < 8; round++) begin
       int waited;
-      // fewer far requests than entries, so near traffic has entries during the reset
+      // fewer far requests than entries, so near traffic has entries during the reset, each on a line
+      // of its own so that none waits for another
+      picked.delete();
       for (int k = 0; k < TRACKER_ENTRIES / 2; k++) begin
         bit [29:0] address;
-        address = lines[$urandom_range(lines.size() - 1)];
-        if ($urandom_range(1)) void'(write(address));
+        do address = lines[$urandom_range(lines.size() - 1)];
+        while (picked.exists(address));
+        picked[address] = 1'b1;
+        // the round that waits for a write message on the lanes starts with a write
+        if ($urandom_range(1) || (round % 4 == 2 && k == 0)) void'(write(address));
         else void'(read(address));
       end
 
@@ -1807,6 +1814,9 @@ module tb_boaster_fmc;
            end
         default: cycles($urandom_range(200));
       endcase
+      if ((round % 4 == 0 && u_far.answers_waiting() < 4) || (round % 4 == 1 && !(u_far.answers_waiting() > 0 && far_out_valid)) ||
+          (round % 4 == 2 && !u_far.in_write_message))
+        fail($sformatf("link reset round %0d: the far side did not reach the state that the round resets in", round));
       acks = u_far.acks_sent;
       accepted_before = u_mesh.accepted_total;
       if (round == 3) begin
