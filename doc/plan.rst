@@ -164,6 +164,15 @@ Entries that wait (for a fill, for an older request to the same line, or
 for a swap) are replayed from E0 through the same pipeline. A replay has
 priority over a new mesh request for the read slot.
 
+Waiting entries replay in round-robin order of their entry numbers. After
+entry ``e`` has taken a read slot for its replay, the next replay goes to
+the waiting entry with the lowest number above ``e``, or to the
+lowest-numbered waiting entry when there is none above. With ``n`` entries
+waiting, each therefore replays before any other replays twice, within
+``n - 1`` replays of the others. Every data request and vector fetch that
+the tracker sends carries its entry number as ``near_req_id`` or as the far
+tag, so the order can be seen at the ports.
+
 Tracker
 -------
 
@@ -374,6 +383,55 @@ The block sends a flush after every core reset and every link reset, and
 drops received flits until the acknowledgement. The transmit FIFO shows
 full to the tracker and the swap engine until then. Every far request
 outstanding at the flush is sent again after the acknowledgement.
+
+Far hit at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO write at E5 is the last step that the core clock times.
+The request then crosses into ``d2d_tx_clk`` and leaves through the framer
+and the lane flops, so its time to the pins follows from the pipeline and
+the crossing. ``Tc`` is the core period (1.1765 ns) and ``Tt`` the transmit
+period (1.0 ns).
+
+.. list-table:: A far read hit on an idle link
+   :header-rows: 1
+
+   * - step
+     - edge
+     - time after E0
+   * - first beat taken
+     - E0, core
+     - 0
+   * - request and write pointer (Gray code, from a flop) in the transmit
+       FIFO
+     - E5, core
+     - ``5 Tc``
+   * - first synchronizer stage takes the pointer
+     - first ``d2d_tx_clk`` edge after E5
+     - ``5 Tc + p``
+   * - second synchronizer stage, FIFO level seen by the framer
+     - next transmit edge
+     - ``5 Tc + p + Tt``
+   * - framer register takes the header flit
+     - next transmit edge
+     - ``5 Tc + p + 2 Tt``
+   * - lane flops launch the header at the pins
+     - next transmit edge
+     - ``5 Tc + p + 3 Tt``
+
+The two clocks are asynchronous, so the phase ``p`` takes any value with
+``0 < p <= Tt``. A far read hit therefore leaves the pins from
+``5 Tc + 3 Tt`` = 8.88 ns to ``5 Tc + 4 Tt`` = 9.88 ns after its first beat
+was taken. This holds on an idle link, where no earlier message or flush
+waits in the FIFO or the framer. A read that reached the FIFO one core cycle
+late would leave from 10.06 ns on. In silicon a pointer bit that changes
+inside the first stage's setup and hold window can resolve one edge later,
+which adds up to ``Tt`` (10.88 ns). The RTL simulation has no such case, so
+the testbench holds reads to 8.88 to 9.88 ns.
+
+A far write leaves only once all three of its entries are in the FIFO, and
+the specification fixes no time between its two beats, so no bound is
+derived for it here.
 
 Transmit lanes
 ~~~~~~~~~~~~~~

@@ -166,8 +166,11 @@ to R12 and S1 to S6 are those of the design review (Design review).
        latency 10 to 150 cycles, 3% error answers at both ports, near
        answers out of order, ``near_req_ready`` 70%, ``mesh_rsp_ready`` 80%,
        a lone flit and an idle cycle before 5% of the far answers (a half
-       pair that the block drops); at least one error must reach the mesh
-     - far path with lane skew and out-of-order answers
+       pair that the block drops); at least one error must reach the mesh;
+       then 40 far hits one at a time on an idle link, whose reads must
+       leave the transmit pins within the bound of the specification (Far
+       hit at the pins)
+     - far path with lane skew and out-of-order answers, far-hit latency
    * - ``+test=miss``
      - back-to-back misses to one set (one fetch); a second miss to a set
        0 to 24 cycles after the first (one fetch each); writes and reads
@@ -175,8 +178,10 @@ to R12 and S1 to S6 are those of the design review (Design review).
        different sets (one fetch each); four sets on a fresh index fetched
        once each over two rounds and a fifth kept after its fill; six sets
        on one index twice over; requests into the unmapped range alone and
-       between hits
-     - R1, R3
+       between hits; misses to 8, then 3, then 8 lines of a cold set with
+       the fill answer held, whose replays must reach the near port in the
+       round-robin order of their entry numbers (``near_req_id``)
+     - R1, R3, replay order
    * - ``+test=swap``
      - other sets fill the lower ways of each index first, so the three
        swapped sets sit in ways 1, 3 and 2; two misses to one set two
@@ -261,15 +266,19 @@ to R12 and S1 to S6 are those of the design review (Design review).
    * - ``+test=reset_link``
      - eight link resets with far requests outstanding: with answers
        waiting at the far side, with answers on the lanes, with a write
-       message on the lanes, and at random; held from one to 16 cycles and
+       message on the lanes (a round fails when the far side does not
+       reach its state), and at random; held from one to 16 cycles and
        released at eight phases between lane clock edges; a read answer of
        noise ahead of each acknowledgement; a far read right after each;
        near traffic goes on; ``STATUS`` link up low during a long reset;
        then two and three link resets, each after the far side has taken
        the previous flush and before it acknowledges (acknowledgements
        delayed by 60 cycles and sent in order); then
-       2 x ``TRACKER_ENTRIES`` far reads at once
-     - R8, S5, flush numbers
+       2 x ``TRACKER_ENTRIES`` far reads at once; then two flushes that no
+       reset precedes, each while ``TRACKER_ENTRIES`` far writes stream
+       out, started by a header with an unknown opcode and by the last
+       acknowledgement sent again after its gap
+     - R8, S5, flush numbers, flush gap without a reset
    * - ``+test=round_trip``
      - 600 near hits at a round trip of 60 cycles (figure below); 600 near
        hits with ``mesh_rsp_ready`` at 30%, where no request may wait more
@@ -357,6 +366,14 @@ Figures
      - far
      - largest time from the first beat of a far hit to its request header
        at the far side of the PHY, over 40 far hits on an idle link
+   * - ``far_hit_read_pin_ns``
+     - far
+     - largest time from the first beat of a far read hit to the
+       ``d2d_tx_clk`` edge that launches its header at the transmit pins,
+       over the 20 reads of those hits (bound 9.88 ns)
+   * - ``far_hit_write_pin_ns``
+     - far
+     - the same for the 20 writes (no bound)
 
 With the RTL of this revision (8 entries, round trip 4 cycles) the
 workload run printed 500, 500 and 500 requests per 1000 cycles and a
@@ -366,6 +383,13 @@ latency of 5 cycles, the round_trip run printed 114
 with the whole message, up to 16.6 ns). The far figure includes the
 transmit FIFO crossing and the PHY model's two flit registers, so it is
 not a measure of the far-hit bound of seven cycles to the transmit FIFO.
+At the transmit pins the far run of the sign-off bench check of this
+revision measured reads from 8.936 to 9.840 ns against the derived 8.88 to
+9.88 ns, and writes from 13.640 to 14.576 ns. Both simulators round the core half period to whole
+picoseconds (1.176 ns a period), so the bench measures both periods from
+the running clocks and holds reads to 8.880 to 9.880 ns. The four-state
+simulator measured reads up to 9.880 ns, on the bound, where a transmit
+edge fell exactly on E5 and the pointer was taken one edge later.
 
 Running
 -------
@@ -419,55 +443,70 @@ Mutants
 -------
 
 The sign-off mutant draw left nine survivors. The runs were sharpened for
-them, and a second draw with the same mutants catches three of them: swap
-enable's request register inverted while it holds (reset_apb, at the 3 ns
-APB clock), a fill's error flag used for a failed vector fetch (ecc) and a
-candidate named while the table initialization runs (apb). In that
-second draw (``signoff run signoff/boaster_fmc.toml --only
-design,bench,mutants``) the runs caught 27 of the 30 mutants over all
-modules and 17 of the 20 in control logic, against 26 and 15 before. The
-six left change nothing that this testbench can see at the ports.
+them in two steps, and each later draw, with the same mutants, was run
+with ``signoff run signoff/boaster_fmc.toml --only
+design,bench,mutants``.
+
+.. list-table:: Mutants caught by the runs
+   :header-rows: 1
+
+   * - draw
+     - all modules (30)
+     - control logic (20)
+   * - first
+     - 26
+     - 15
+   * - second
+     - 27
+     - 17
+   * - third (this revision)
+     - 29
+     - 18
+
+The second draw caught swap enable's request register inverted while it
+holds (reset_apb, at the 3 ns APB clock), a fill's error flag used for a
+failed vector fetch (ecc) and a candidate named while the table
+initialization runs (apb). The third caught three more, each with a check
+that is new in its run.
+
+.. list-table:: Mutants caught in the third draw
+   :header-rows: 1
+
+   * - mutant
+     - run and check
+   * - ``fmc_tracker`` far direct issue never taken
+     - far. Every far request reaches the transmit FIFO one core cycle
+       later, and the far read hits left the pins 10.064 to 10.992 ns after
+       their first beat, beyond the bound of 9.88 ns (Boaster-FMC
+       specification, section Far hit at the pins).
+   * - ``fmc_round_robin`` replay arbiter, entry 4 not masked
+     - miss. After entry 4 the arbiter skips entry 5, and the third round
+       of fill replays went to entries 3, 4, 6, 7, 0, 1, 2, 5, where
+       round-robin order gives 5 after 4.
+   * - ``fmc_tx_framer`` ``gap_done`` stuck at 1
+     - reset_link. Both flushes that no reset precedes sent their marker
+       right behind the last write flit, with no idle cycle, and the far
+       memory model failed each for a gap below eight cycles.
+
+The three left change nothing that the ports show.
 
 .. list-table:: Mutants left standing
    :header-rows: 1
 
    * - mutant
-     - why no port-level run fails
-   * - ``fmc_tracker`` far direct issue never taken
-     - far requests leave through the issue channel one core cycle later.
-       With the mutant written into a copy of the RTL, the far run's
-       figure rose from 16.4 ns to 17.7 ns in the simulator, but the
-       specification gives the far-hit bound at the transmit FIFO, not at
-       the pins.
+     - why no run fails
    * - ``fmc_tracker`` buffer direct issue while entries are pending
-     - a request served by the swap buffer goes ahead of another one
-       waiting for the buffer. The same-line rule at E4 keeps the two on
-       different lines, so only the order of responses changes, which the
-       interface leaves free. The RTL assertion ``direct_alone`` fires in swap and
-       swap_cancel, but mutant runs leave assertions out.
-   * - ``fmc_round_robin`` replay arbiter, entry 4 not masked
-     - replays after entry 4 restart from entry 0. The order of replays
-       is not specified. A request would starve only if entries 0 to 4
-       replayed without pause, and no port sequence was found that does
-       that.
-   * - ``fmc_tx_framer`` ``gap_done`` stuck at 1
-     - every flush follows a reset of the transmit side, and that reset
-       and the FIFO crossing already leave at least 12 idle cycles before
-       the marker with the mutant (14 without it, in the reset_link run
-       of the simulator). The far
-       memory model fails any marker after fewer than eight idle cycles,
-       but no run reaches that case.
+     - the request that goes first is always on another line than the one
+       it passes, so only the order of responses changes, which the
+       interface leaves free.
    * - ``fmc_swap_engine`` ``near_req_id`` loaded when ``near_load`` is low
-     - the job id changes only when a job is picked, at least a cycle
-       before its request is loaded, and holds until the last beat is
-       taken, so the request id is right whenever its valid is high. The
-       far_burst run now stalls ``near_req_ready`` during the swap, which
-       did not change this.
+     - the job id is set a cycle or more before its request is loaded and
+       holds until the last beat is taken, so ``near_req_id`` is right
+       whenever ``near_req_valid`` is high.
    * - ``fmc_clock_gate`` test enable stuck at 1 at the forwarded clock
        gate of lane 0
-     - that gate's enable is tied high, so the forwarded clock runs
-       either way. The mutant changes neither function nor power in
-       functional mode.
+     - the gate's enable is tied high, so the forwarded clock runs in
+       functional mode either way.
 
 Transmit lane edges
 -------------------
@@ -608,8 +647,15 @@ Not checked
 * Internal invariants are seen only through their effect at the ports:
   one tag in two ways of an index, lane FIFO overflow, and the far-hit
   bound at the transmit FIFO (an RTL assertion) are not observed directly.
-  A far hit that reaches the transmit FIFO in six cycles instead of five
-  is not detected, because only the time to the far side is seen.
+  A far read that reaches the transmit FIFO a cycle late fails the bound
+  at the pins, but far writes are measured at the pins without a bound,
+  so a late far write is not detected. A write's header leaves the pins
+  four core cycles after a read's (13.6 against 8.9 ns at least). Read
+  from the RTL, its first transmit FIFO entry is written at E6 and its
+  second beat two cycles later, so a far write takes six cycles to the
+  FIFO, not the five of the pipeline table in the specification (Hit
+  pipeline), though within the requirement's seven. The bench cannot see
+  this at the ports.
 * The flush number restarts with a core reset, so the bench accepts a
   repeated number across one. Whether an acknowledgement still in flight
   from before a core reset can then be taken for the new flush is not
@@ -622,8 +668,10 @@ Not checked
 * The near id check assumes that tracker ids have bit 5 clear, as
   ``ID_SWAP`` in ``fmc_pkg`` marks the swap engine's own ids.
 * The order in which responses leave is not judged, so an unfair response
-  or replay arbiter is caught only when a request waits beyond the bounds
-  of the workload and round_trip runs.
+  arbiter is caught only when a request waits beyond the bounds of the
+  workload and round_trip runs. The replay order is checked only for
+  entries woken together by one fill (miss run), and the order in which
+  the near and far issue channels pick waiting entries is not checked.
 * Counter saturation at 127, ``EPOCH_CYCLES`` values that make the epoch
   wrap, an initialization that runs to its end over more than 2^20 sets,
   table initialization of sets already in the tag cache, and ``STATUS``

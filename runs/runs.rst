@@ -182,3 +182,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,271 synthesized cells, 11,272 um2
+   * - 18
+     - RTL only, no layout: mutant draw with the new bench checks, 29 of
+       30 and 18 of 20 in control logic caught (runs/18-mutants.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
