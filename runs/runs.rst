@@ -201,3 +201,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed again
      - not routed again
      - run 14 layout, 166,512 instances
+   * - 18
+     - RTL only, no layout: mutant draw with the new bench checks, 29 of
+       30 and 18 of 20 in control logic caught (runs/18-mutants.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
