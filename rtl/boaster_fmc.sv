@@ -661,4 +661,99 @@ module boaster_fmc
     .link_flush       (link_flush)
   );
 
+  // tag-hit bound: a near hit is in the near output register, and a far hit's
+  // header in the transmit FIFO, by E7, one cycle later for each cycle of that
+  // port's back-pressure since E0. A replay counts from its own E0. With 24
+  // cycles of history a hit still waiting 21 cycles after its E4 is not
+  // judged. Names inside the tracker and both ports are read only by functions
+  // that the assertions call, so no logic refers to them.
+  localparam int HIT_HISTORY = 24;
+  localparam int HIT_EVENT_W = 4 * TRACKER_ENTRIES + 2;
+
+  // per port: back-pressure, hits decided, first beats arrived
+  function automatic logic [HIT_EVENT_W-1:0] hit_events();
+    logic [TRACKER_ENTRIES-1:0] near_decided;
+    logic [TRACKER_ENTRIES-1:0] near_arrived;
+    logic [TRACKER_ENTRIES-1:0] far_decided;
+    logic [TRACKER_ENTRIES-1:0] far_arrived;
+    logic                       near_pressure;
+    logic                       far_pressure;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      near_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_near;
+      far_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_far;
+      far_arrived[e] = u_tracker.far_taken & ~u_tracker.far_beat & u_tracker.far_entry[e];
+      if (u_near_port.skid_valid) begin
+        near_arrived[e] = u_near_port.output_load & (u_near_port.skid_id == ID_W'(e))
+                          & ~(u_near_port.skid_write & u_near_port.skid_last);
+      end else begin
+        near_arrived[e] = u_near_port.output_load & u_near_port.in_taken & ~u_near_port.grant_swap
+                          & (u_near_port.in_id == ID_W'(e)) & ~(u_near_port.in_write & u_near_port.in_last);
+      end
+    end
+
+    // the transmit FIFO shows no room while the link is down
+    near_pressure = near_req_valid & ~near_req_ready;
+    far_pressure = ~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
+                   | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write);
+    hit_events = {far_pressure, far_decided, far_arrived, near_pressure, near_decided, near_arrived};
+  endfunction
+
+  // entries whose hit to one port is late: the youngest hit decision at age a
+  // (lookup at age a + 3), no arrival since, and fewer than a - 2 cycles of
+  // back-pressure from the lookup to now
+  function automatic logic [TRACKER_ENTRIES-1:0] late_hits(
+    input int port,
+    input logic [HIT_HISTORY-1:0][HIT_EVENT_W-1:0] history
+  );
+    int base;
+    base = port * (2 * TRACKER_ENTRIES + 1);
+    late_hits = '0;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      logic found;
+      logic arrived;
+      int pressure;
+      found = 1'b0;
+      arrived = 1'b0;
+      pressure = 0;
+      for (int a = 0; a < HIT_HISTORY - 3; a++) begin
+        if (!found && history[a][base + TRACKER_ENTRIES + e]) begin
+          found = 1'b1;
+          for (int i = 0; i <= a + 3; i++) begin
+            pressure += int'(history[i][base + 2 * TRACKER_ENTRIES]);
+          end
+          for (int i = 0; i < a; i++) begin
+            arrived |= history[i][base + e];
+          end
+          late_hits[e] = ~arrived & (pressure <= a - 3);
+        end
+      end
+    end
+  endfunction
+
+  property hit_bound(int port);
+    @(posedge core_clk) disable iff (!core_reset_n)
+    late_hits(port, {
+      $past(hit_events(), 23), $past(hit_events(), 22), $past(hit_events(), 21), $past(hit_events(), 20),
+      $past(hit_events(), 19), $past(hit_events(), 18), $past(hit_events(), 17), $past(hit_events(), 16),
+      $past(hit_events(), 15), $past(hit_events(), 14), $past(hit_events(), 13), $past(hit_events(), 12),
+      $past(hit_events(), 11), $past(hit_events(), 10), $past(hit_events(), 9), $past(hit_events(), 8),
+      $past(hit_events(), 7), $past(hit_events(), 6), $past(hit_events(), 5), $past(hit_events(), 4),
+      $past(hit_events(), 3), $past(hit_events(), 2), $past(hit_events(), 1), hit_events()
+    }) == '0;
+  endproperty
+
+  near_hit_bound: assert property (hit_bound(0))
+    else $error("near tag hit later than seven cycles plus back-pressure");
+
+  far_hit_bound: assert property (hit_bound(1))
+    else $error("far tag hit later than seven cycles plus back-pressure");
+
+  // a far write's data beat enters the transmit FIFO two cycles after its
+  // header, once the line buffer has been read for it, unless the FIFO is reset
+  far_write_second_beat: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    ($past(u_tracker.far_taken & u_tracker.far_write & ~u_tracker.far_beat, 2)
+     & $past(u_far_port.fifo_ready) & u_far_port.fifo_ready)
+    |-> (u_tracker.far_taken & u_tracker.far_beat))
+    else $error("far write data beat not taken two cycles after its header");
+
 endmodule

@@ -195,4 +195,15 @@ module fmc_near_port
   assign tracker_rsp_valid = rsp_valid & (rsp_id[ID_W-1] != ID_SWAP);
   assign swap_rsp_valid = rsp_valid & (rsp_id[ID_W-1] == ID_SWAP);
 
+  // the tracker's write data beat enters the output register as its first beat
+  // leaves, so the port sees the two beats back to back
+  property tracker_write_beats_together;
+    @(posedge clk) disable iff (!rst_n)
+    (near_req_valid & near_req_ready & near_req_write & ~near_req_last & (near_req_id[ID_W-1] != ID_SWAP))
+    |-> (skid_valid ? (skid_last & (skid_id == near_req_id)) : (in_taken & in_last & (in_id == near_req_id)));
+  endproperty
+
+  assert property (tracker_write_beats_together)
+    else $error("tracker write data beat not sent after its first beat");
+
 endmodule

@@ -1034,25 +1034,7 @@ module fmc_tracker
   assert property (single_chain)
     else $error("two entries claim one line or one set");
 
-  // far-hit bound for a hit that finds the far channel free of older
-  // requests. Its first beat is offered by E7, to be taken then unless the far
-  // port holds ready low or a link flush drops it.
-  logic [ENTRIES-1:0] far_first_decided;
-  logic [ENTRIES-1:0] far_first_settled;
-
-  assign far_first_decided = (first_pass & far_direct) ? result_onehot : '0;
-  assign far_first_settled = ((far_req_valid & ~far_beat) ? far_entry : '0) | {ENTRIES{link_flush}};
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_far_bound
-    property far_hit_bound;
-      @(posedge clk) disable iff (!rst_n)
-      $past(far_first_decided[e], 3) |-> (far_first_settled[e] || $past(far_first_settled[e])
-                                          || $past(far_first_settled[e], 2));
-    endproperty
-
-    assert property (far_hit_bound)
-      else $error("far hit of entry %0d not taken by E7", e);
-
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_first_pass
     property first_pass_at_e4;
       @(posedge clk) disable iff (!rst_n)
       (result_onehot[e] & first_pass) |-> $past(allocate[e], 3);

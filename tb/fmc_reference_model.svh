@@ -37,6 +37,13 @@ class fmc_reference_model;
   int far_latency_count;
   real far_header_time;
 
+  // near hits over the whole run, less the cycles of near back-pressure
+  int hit_latency_max;
+  int hit_latency_count;
+  bit near_pressure_cycles[longint];
+  longint fetch_seen[bit [27:0]];
+  longint fetch_answered[bit [27:0]];
+
   bit latency_on;
   int latency_min;
   int latency_max;
@@ -88,6 +95,7 @@ class fmc_reference_model;
     accepted++;
     if (outstanding.exists(int'(request.id))) fail($sformatf("mesh id %0d taken again while its request is outstanding", request.id));
     outstanding[int'(request.id)] = request;
+    request.follows_older = by_line.exists(line);
     by_line[line].push_back(request);
     if (!fmc_address_map::mapped(line) || uncorrectable_sets.exists(line[29:8])) begin
       request.error_expected = 1'b1;
@@ -182,13 +190,14 @@ class fmc_reference_model;
       return;
     end
     found.port_requests++;
+    if (found.port_requests == 1 && !far) near_hit_latency(found);
     if (found.port_requests == 1 && far && latency_on) begin
       if (far_header_time - found.first_beat_time > far_latency_max) far_latency_max = far_header_time - found.first_beat_time;
       if (far_header_time - found.first_beat_time < far_latency_min) far_latency_min = far_header_time - found.first_beat_time;
       far_latency_count++;
     end
-    if (found.port_requests == 1) begin
-      found.latency = int'(core_cycle - 1 - found.first_beat_cycle);
+    if (found.port_requests == 1 && far) found.latency = int'(core_cycle - 1 - found.first_beat_cycle);
+    if (found.port_requests == 1 && found.latency >= 0) begin
       if (latency_on && !far) begin
         if (found.latency > latency_max) latency_max = found.latency;
         if (found.latency < latency_min) latency_min = found.latency;
@@ -196,6 +205,38 @@ class fmc_reference_model;
         latency_count++;
       end
     end
+  endfunction
+
+  // A near hit's latency runs from the edge that took its first beat to the
+  // edge that loads it into the near output register, less every cycle of near
+  // back-pressure in between. Requests behind an older one to their line, and
+  // requests to a set under swap, are left out with latency -1. So is every
+  // request whose vector line was being fetched, or was answered less than 16
+  // cycles before its first beat, because it may have missed.
+  function void near_hit_latency(fmc_request request);
+    bit [27:0] table_line;
+    longint first;
+    int pressure;
+    first = request.first_beat_cycle;
+    if (request.follows_older) return;
+    table_line = fmc_address_map::table_line(request.address[29:8]);
+    if (fetch_seen.exists(table_line)) begin
+      if (!fetch_answered.exists(table_line) || fetch_answered[table_line] < fetch_seen[table_line]) return;
+      if (fetch_answered[table_line] + 16 >= first) return;
+    end
+    pressure = 0;
+    for (longint c = first + 1; c < core_cycle; c++) if (near_pressure_cycles.exists(c)) pressure++;
+    request.latency = int'(core_cycle - 1 - first) - pressure;
+    if (request.latency > hit_latency_max) hit_latency_max = request.latency;
+    hit_latency_count++;
+  endfunction
+
+  function void near_back_pressure(longint cycle);
+    near_pressure_cycles[cycle] = 1'b1;
+  endfunction
+
+  function void vector_answer(bit [27:0] table_line);
+    fetch_answered[table_line] = core_cycle;
   endfunction
 
   // an error answer that a memory model chose for a data request
@@ -230,6 +271,7 @@ class fmc_reference_model;
       return;
     end
     group = 22'(table_line - fmc_address_map::TABLE_LINE);
+    fetch_seen[table_line] = core_cycle;
     if (fetches.exists(table_line)) fetches[table_line]++;
     else fetches[table_line] = 1;
     foreach (outstanding[id]) if (outstanding[id].address[29:11] == group[18:0]) needed = 1'b1;

@@ -22,6 +22,7 @@ class fmc_request;
   bit error_seen;
   bit no_port;
   bit reissue_allowed;
+  bit follows_older;
   int port_requests;
   int latency;
 

@@ -676,7 +676,6 @@ module tb_boaster_fmc;
     $display("FIGURE near_hit_requests_per_kcycle %0d", mixed);
     $display("FIGURE near_hit_write_requests_per_kcycle %0d", writes);
     $display("FIGURE near_hit_read_requests_per_kcycle %0d", reads);
-    $display("FIGURE near_hit_latency_cycles %0d", model.latency_max);
     note($sformatf("near round trip %0d cycles, mean hit latency %0.2f cycles over %0d hits", STATED_ROUND_TRIP,
                    real'(model.latency_sum) / model.latency_count, model.latency_count));
 
@@ -945,6 +944,12 @@ module tb_boaster_fmc;
         end
       end
       wait_table_write(swap_set, 3, table_writes);
+
+      // far read hits to other sets while the engine writes segment 0 out over the transmit channel
+      for (int k = 0; model.table_word_writes == table_writes && k < 400; k++) begin
+        void'(read(line_address(BACKGROUND_SETS + 22'(k % BACKGROUND_COUNT), 1 + k % 7, k % 32)));
+        cycles(6);
+      end
     join
     check_vector(swap_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 3));
     poll(REG_SWAPS_DONE, '1, 1, 4000, "first swap");
@@ -1847,6 +1852,13 @@ module tb_boaster_fmc;
     endcase
     background_on = 1'b0;
     drain();
+
+    // every near hit of the run against the bound, less near back-pressure
+    if (model.hit_latency_count > 0) begin
+      $display("FIGURE near_hit_latency_cycles %0d", model.hit_latency_max);
+      note($sformatf("%0d near hits, the longest %0d cycles", model.hit_latency_count, model.hit_latency_max));
+      if (model.hit_latency_max > 7) fail($sformatf("a near hit took %0d cycles, over the bound of 7", model.hit_latency_max));
+    end
     note($sformatf("%0d mesh requests accepted, %0d answered, %0d with errors", model.accepted, model.completed,
                    model.error_responses));
     if (error_count == 0 && model.outstanding_count() == 0) $display("BENCH PASS");

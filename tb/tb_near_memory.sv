@@ -236,6 +236,7 @@ module tb_near_memory (
             carry_out(1'b0, near_req_addr, near_req_id, '0, '0);
           end
         end else begin
+          model.near_back_pressure(core_cycle);
           stalled = 1'b1;
           stalled_write = near_req_write;
           stalled_addr = near_req_addr;
@@ -252,6 +253,7 @@ module tb_near_memory (
         else if (sending.write || beat == 1) begin
           busy = 1'b0;
           open_ids[sending.id]--;
+          if (!sending.write && !sending.data_region) model.vector_answer(sending.line);
         end else begin
           beat = 1;
           drive_beat();
