@@ -164,6 +164,150 @@ Entries that wait (for a fill, for an older request to the same line, or
 for a swap) are replayed from E0 through the same pipeline. A replay has
 priority over a new mesh request for the read slot.
 
+Hit bound
+~~~~~~~~~
+
+A tag hit is a lookup whose result sends the request to the near port or
+to the far port. It must reach that port by edge E7, seven cycles after
+its E0. E0 is the edge that takes the mesh request's first beat, or for a
+replay the edge on which the replay enters the pipeline. A hit reaches the
+near port when its first beat is loaded into the near output register, and
+the far port when its header entry is written into the transmit FIFO.
+
+The bound is extended by one cycle for every cycle between E0 and arrival
+in which the destination itself holds back-pressure, and by nothing else.
+A cycle in which the swap engine holds the near port or the transmit
+channel counts against the bound, as does a cycle in which an older request
+of the tracker holds it.
+
+.. list-table:: Back-pressure counted out of the hit bound
+   :header-rows: 1
+
+   * - port
+     - a cycle is counted out when
+   * - near
+     - ``near_req_valid`` is high and ``near_req_ready`` low
+   * - far
+     - ``link_up`` is low, a link flush is signalled, the transmit FIFO is
+       in reset, the FIFO has no room for a one-entry message, or the
+       tracker offers a write and the FIFO has no room for three entries
+
+These two waits are admitted because no arbitration can remove them:
+
+* Back-pressure of the destination. A beat can only be loaded into an
+  output register that is empty or being emptied, and a message can only
+  be written into a FIFO that has room for all of it. The request cannot be
+  dropped, so it waits. Each such cycle delays the port's queue by exactly
+  one cycle, because the near port's skid register takes the beat offered
+  in the stalled cycle and the far port's room flags follow the FIFO level
+  one cycle later.
+* An older request to the same line. Requests to one line are carried out
+  in the order of acceptance, and the older request keeps its entry until
+  the mesh has taken its answer, which the block does not control. The
+  newer request finds it at E4 and is replayed once that entry is freed.
+  Every cycle from its first E0 to the replay's E0 is spent on the older
+  request, so the bound runs from the replay's E0.
+
+A lookup that misses, or that finds its segment under swap, is not a tag
+hit to a port. Its request waits for the fill or is served by the swap
+buffer or parked, and the replay that later hits is bound from its own E0.
+
+A near write's second beat is loaded into the near output register in the
+cycle in which its first beat leaves it, so the two beats are consecutive
+at the port unless ``near_req_ready`` holds the first. A far write's data
+beat is taken two cycles after its header, since the line buffer is read
+for it in between, and the last entry of the message is written in the
+cycle after that.
+
+The bound is checked by the assertions ``near_hit_bound`` and
+``far_hit_bound`` of the top module and the second beats by
+``tracker_write_beats_together`` and ``far_write_second_beat``. The
+assertions keep 24 cycles of history, so a hit still waiting 21 cycles
+after its E4 is not judged. The testbench prints ``near_hit_latency_cycles``
+in every run that has near hits. It measures from the edge that takes the
+first beat to the edge that loads the near output register, less the
+cycles of near back-pressure in between, and leaves out misses, requests
+that follow an older one to their line and requests to a set under swap.
+
+Hit bound on the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL misses the bound in four ways (Run 17: tag-hit bound on
+the frozen RTL):
+
+* The swap engine takes the near port between tracker beats. The near
+  port alternates between the tracker and the swap engine, and it stays
+  locked to the swap engine between the two beats of a swap write, whose
+  second beat comes three cycles after the first. A near hit behind one or
+  two swap writes reached the near port as late as E10 in the runs.
+* A swap write message holds the transmit channel. The far port takes a
+  new message only at a message boundary, and the swap engine's data beat
+  came three cycles after its header. Far read hits behind such messages
+  reached the transmit FIFO at E8 and E9.
+* A far write of the tracker holds the far channel for four cycles (a line
+  buffer read, the header, a second read and the data beat) and the
+  transmit channel for one more. A far hit in the read slot after a far
+  write reaches the transmit FIFO at E8, and a run of far writes falls
+  further behind, with no swap running.
+* The line buffer has one read port, which goes to the far channel and the
+  swap-buffer channel before the near channel. A near write can then lose
+  a cycle before either beat, and the hits behind it are late too.
+
+Proposed arbitration change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following change addresses the first two faults. It is not in the RTL,
+and it changes the architecture, so it goes through design review before
+it is built. The last two faults are the tracker's own and need changes of
+their own, which the review has to settle as well.
+
+The swap engine is given the near port or the transmit channel only in
+cycles that no tracker request needs. The tracker raises a near claim
+while its near channel holds a request, an entry waits to issue to the
+near port, or a near hit or vector fetch is decided at E4 in this cycle,
+and a far claim in the same way for the far channel. A request decided at
+E4 enters its channel at E5, so a channel whose claim is low in one cycle
+is still empty in the next.
+
+* The near port grants the swap engine a beat, or the two beats of a write
+  in consecutive cycles, only in a cycle in which the near claim is low.
+  The swap engine offers a write only with both beats ready, and the lock
+  between the beats stays.
+* The far port starts a swap message only in a cycle in which the far
+  claim is low and no lookup reaches E4 in the next cycle. A write message
+  holds the transmit channel for three cycles, and a read hit decided in
+  the next cycle would be offered in the third. The swap engine offers its
+  write message with the data beat already read, so that the message takes
+  three consecutive cycles.
+
+A hit then never waits for the swap engine. The swap engine's near and far
+senders each need a second 256-bit data register, and the tracker two
+claim outputs.
+
+The swap engine then makes progress only in cycles that the tracker leaves
+free. With near writes at the full rate the tracker uses every near port
+cycle, and a swap would never finish while the requests to its two
+segments stay parked. To bound that wait, a swap request that has waited
+32 cycles makes the mesh ingress leave read slots empty, taking neither a
+mesh request nor a replay, until the request is granted. With no new
+results the claims fall once the older tracker requests have left their
+channels, which takes a few cycles plus any back-pressure. A swap makes
+129 port requests (32 near reads, 32 near writes and the remap table
+write, 32 far reads and 32 far writes), so under a tracker that leaves no
+cycle free it costs one or two empty read slots each, about 130 to 260
+slots or 260 to 520 cycles of mesh bandwidth, and its duration stays
+bounded. ``mesh_req_ready`` stays low in an empty slot, which the mesh sees
+as back-pressure before E0, so the hit pipeline of the table above and the
+five cycles to a port are unchanged.
+
+The bound then rests on the tracker alone. A hit decided at E4 finds its
+channel empty unless an older tracker request holds it, and no swap beat
+or message can be in its way. With one request every two cycles the near
+channel holds a read for one cycle and a write for two, so a near hit
+arrives at E5, later only by counted back-pressure, once the line buffer
+port no longer delays near writes. The far channel needs the change for
+the third fault before the same argument holds for far hits.
+
 Tracker
 -------
 
