@@ -156,7 +156,8 @@ cycle before a read slot, and then takes exactly five cycles to a port.
 
 A hit therefore reaches a port five cycles after acceptance, against the
 bound of seven. ``mesh_req_ready`` is high for a request's first beat only
-in the cycle before a read slot. For a write it is also high in the next
+in the cycle before a read slot, and only when the admission rule of the
+hit bound lets the slot open. For a write it is also high in the next
 cycle for the second beat, so writes and reads both run at one request
 every two cycles.
 
@@ -214,10 +215,10 @@ buffer or parked, and the replay that later hits is bound from its own E0.
 
 A near write's second beat is loaded into the near output register in the
 cycle in which its first beat leaves it, so the two beats are consecutive
-at the port unless ``near_req_ready`` holds the first. A far write's data
-beat is taken two cycles after its header, since the line buffer is read
-for it in between, and the last entry of the message is written in the
-cycle after that.
+at the port unless ``near_req_ready`` holds the first. A far write's three
+transmit FIFO entries are written in consecutive cycles, its data beat in
+the cycle after its header (see the proposed change below; the frozen RTL
+takes the data beat two cycles after the header).
 
 The bound is checked by the assertions ``near_hit_bound`` and
 ``far_hit_bound`` of the top module and the second beats by
@@ -256,57 +257,221 @@ the frozen RTL):
 Proposed arbitration change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following change addresses the first two faults. It is not in the RTL,
-and it changes the architecture, so it goes through design review before
-it is built. The last two faults are the tracker's own and need changes of
-their own, which the review has to settle as well.
+The following change removes all four faults. It is not in the RTL, and it
+changes the architecture, so it goes through design review before it is
+built. In this section cycle ``cK`` is the cycle that begins on edge ``EK``
+of the request in question: its lookup is in ``c0``, its result in ``c3``,
+and a request issued at E4 is offered to its port in ``c4``.
 
-The swap engine is given the near port or the transmit channel only in
-cycles that no tracker request needs. The tracker raises a near claim
-while its near channel holds a request, an entry waits to issue to the
-near port, or a near hit or vector fetch is decided at E4 in this cycle,
-and a far claim in the same way for the far channel. A request decided at
-E4 enters its channel at E5, so a channel whose claim is low in one cycle
-is still empty in the next.
+Line buffer read ports
+^^^^^^^^^^^^^^^^^^^^^^
 
-* The near port grants the swap engine a beat, or the two beats of a write
-  in consecutive cycles, only in a cycle in which the near claim is low.
-  The swap engine offers a write only with both beats ready, and the lock
-  between the beats stays.
-* The far port starts a swap message only in a cycle in which the far
-  claim is low and no lookup reaches E4 in the next cycle. A write message
-  holds the transmit channel for three cycles, and a read hit decided in
-  the next cycle would be offered in the third. The swap engine offers its
-  write message with the data beat already read, so that the message takes
-  three consecutive cycles.
+The near channel becomes the only reader of the line buffer's outbound
+read port. The far channel and the swap-buffer channel read through the
+response read port, which the mesh egress uses for read data. The
+response port goes first to the far channel, in a cycle in which the far
+port takes one of its write beats, then to the swap-buffer channel filling
+its data register, then to the egress. The egress moves a read data beat
+only in a cycle that the other two leave free. Write and error answers
+carry no data and move in any cycle.
 
-A hit then never waits for the swap engine. The swap engine's near and far
-senders each need a second 256-bit data register, and the tracker two
-claim outputs.
+A near write therefore never waits for the line buffer, and its beats
+leave in consecutive cycles unless ``near_req_ready`` holds them. The
+egress is delayed but not starved: each accepted request needs the
+response port for at most two cycles (two read data beats, or two write
+beats for the far or swap-buffer channel), and requests are accepted at
+most once every two cycles. A far write sent again after a link flush
+reads its beats again.
+
+Far messages in consecutive cycles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The far channel no longer copies write data into a register of its own. It
+offers a write as soon as it holds it, and each beat is read through the
+response port in the cycle in which the far port takes it.
+
+.. list-table:: A far hit issued at E4, transmit channel free
+   :header-rows: 1
+
+   * - cycle
+     - far read
+     - far write
+   * - ``c4``
+     - header entry written
+     - header entry with beat 0 bits 127:0 written, beat 0 read
+   * - ``c5``
+     -
+     - beat 0 bits 255:128 and beat 1 bits 127:0 written, beat 1 read
+   * - ``c6``
+     -
+     - beat 1 bits 255:128 and the pad flit written
+
+Both kinds reach the transmit FIFO at E5. A read holds the transmit
+channel for one cycle and a write for three, the least that its three
+entries allow. The next message can be taken in the cycle after the last
+entry. The swap engine offers its write messages the same way (see below),
+so ``far_write_second_beat`` checks that a write's data beat is taken in
+the cycle after its header, unless the transmit FIFO is in reset.
+
+The far channel also loads waiting requests while the link is down, so
+that the first of them is taken in the first cycle in which ``link_up``
+is high.
+
+Issue order
+^^^^^^^^^^^
+
+Each issue channel takes its waiting entries oldest first, in the order of
+their E4 decisions, instead of round robin. An 8 x 8 age matrix, updated
+at every decision, gives the order. A replay is ordered by its own
+decision. A request is then never delayed at its port by a younger one.
+
+A request decided at E4 issues directly when its channel can load in that
+cycle and no entry is ready to issue to it. A vector fetch that waits for a
+fill slot, or a write that waits for its second beat, is not ready and does
+not stop a hit from issuing directly.
+
+Swap engine on the ports
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A tracker request is offered to its port at the earliest in the cycle after
+its E4 decision, and an entry waiting to issue at the earliest in the
+cycle after it is chosen. The swap engine is given a port only in a cycle
+``c`` in which no tracker request can be offered to that port while the
+swap engine's use lasts.
+
+.. list-table:: Swap engine grants
+   :header-rows: 1
+
+   * - swap engine use
+     - port cycles
+     - granted in cycle ``c`` only if
+   * - near read
+     - ``c``
+     - the near channel is empty and no entry waits to issue to the near
+       port
+   * - near write
+     - ``c``, ``c+1``
+     - as for a near read, and no lookup reaches E4 in ``c``
+   * - far read message
+     - ``c``
+     - the far channel is empty and no entry waits to issue to the far
+       port
+   * - far write message
+     - ``c`` to ``c+2``
+     - as for a far read, and no lookup reaches E4 in ``c`` or ``c+1``
+
+A lookup that reaches E4 in ``c+1`` had its lookup in ``c-2``, so every
+condition is known in ``c`` from registers. The tracker's request goes
+first at a message boundary as before. The swap engine offers a write only
+with both beats in registers, so its near sender and its far sender each
+gain a second 256-bit data register, which moves into the first when the
+first beat is taken. A swap near write then takes two consecutive cycles,
+the near port's lock between its beats never meets a tracker beat, and a
+swap far write message takes three consecutive cycles. The near port no
+longer alternates between the tracker and the swap engine.
 
 The swap engine then makes progress only in cycles that the tracker leaves
-free. With near writes at the full rate the tracker uses every near port
-cycle, and a swap would never finish while the requests to its two
-segments stay parked. To bound that wait, a swap request that has waited
-32 cycles makes the mesh ingress leave read slots empty, taking neither a
-mesh request nor a replay, until the request is granted. With no new
-results the claims fall once the older tracker requests have left their
-channels, which takes a few cycles plus any back-pressure. A swap makes
-129 port requests (32 near reads, 32 near writes and the remap table
-write, 32 far reads and 32 far writes), so under a tracker that leaves no
-cycle free it costs one or two empty read slots each, about 130 to 260
-slots or 260 to 520 cycles of mesh bandwidth, and its duration stays
-bounded. ``mesh_req_ready`` stays low in an empty slot, which the mesh sees
-as back-pressure before E0, so the hit pipeline of the table above and the
-five cycles to a port are unchanged.
+free. A counter counts the cycles in which a swap request could be taken
+by its port but is refused by these conditions or by a tracker request,
+and it is cleared when a swap request is granted. When it reaches 32, read
+slots are left empty (see the admission rule) until the next grant.
+Without new lookups the conditions clear once the requests already
+accepted have left their channels, at most ten cycles after the counter
+reaches 32 when no back-pressure intervenes, so about five read slots are
+left empty for each request that needs it.
 
-The bound then rests on the tracker alone. A hit decided at E4 finds its
-channel empty unless an older tracker request holds it, and no swap beat
-or message can be in its way. With one request every two cycles the near
-channel holds a read for one cycle and a write for two, so a near hit
-arrives at E5, later only by counted back-pressure, once the line buffer
-port no longer delays near writes. The far channel needs the change for
-the third fault before the same argument holds for far hits.
+Admission
+^^^^^^^^^
+
+The mesh ingress leaves a read slot empty when a request accepted in it
+could miss the bound. The decision is made in the read-slot cycle
+``c-2`` before the slot's E0, from registers only: the slot opens only if
+the work ``W`` still owed at each port is at most 6 and the swap guard is
+not raised. If it stays shut, ``mesh_req_ready`` stays low in ``c-1`` and
+no replay is chosen for the slot, which the mesh sees as back-pressure
+before acceptance.
+
+``W`` counts port cycles, beats at the near port and transmit FIFO
+entries at the far port. It is taken at the start of ``c-2``.
+
+.. list-table:: Work owed at a port
+   :header-rows: 1
+
+   * - held by
+     - near port
+     - far port
+   * - a request in the channel or waiting to issue to the port (every
+       decided request, a vector fetch and a resent far request included)
+     - its beats not yet taken, 1 for a read or fetch, 2 for a write
+     - its entries not yet written, 1 for a read, 3 for a write
+   * - the last entry of a tracker message still to be written
+     -
+     - 1
+   * - the near port's skid register, full
+     - 1
+     -
+   * - a lookup in ``c-4`` or ``c-2``, not yet decided, taken at its
+       worst case at both ports
+     - 1 for a read, 2 for a write
+     - 1 for a read, 3 for a write
+
+Every accepted hit then reaches its port by E7, plus the back-pressure
+counted out of its bound, for these reasons:
+
+* Its port serves tracker work one cycle at a time, oldest first, and the
+  swap engine never holds a cycle in which tracker work is offered.
+* From ``c-2`` to ``c5`` there are eight port cycles. Back-pressure in
+  ``c-2`` and ``c-1`` falls before E0 and is not counted out, and it can
+  take two of them. A beat that back-pressure left in the skid register
+  before ``c-2`` takes a third, which ``W`` counts. The remaining cycles
+  carry the older work of at most 6 units, so it is done by the end of
+  ``c5``.
+* The two lookups not yet decided cannot be offered before ``c0`` and
+  ``c2``. Their work, at most 6 units, starting no earlier than ``c0``,
+  and at most 3 units from ``c2``, also ends by ``c5``.
+* The hit is therefore offered and taken in ``c6`` at the latest and
+  arrives by E7. Every cycle of back-pressure from ``c0`` on holds its
+  port's queue for exactly one cycle and is counted out of the bound.
+
+A limit of 7 fails: with one entry still owed and two far writes not yet
+decided, back-pressure in ``c-2`` and ``c-1`` makes the next far hit's
+header arrive at E8.
+
+The rule takes a write's second beat to come in the cycle after its first.
+A mesh sender that pauses between the two beats delays that write by the
+pause, which the bound does not count out, and delays no other request.
+
+The same-line order, parking, admission and cancel rules of the swap
+protocol are unchanged. The swap engine's requests still have a port of
+their own at the far side and never wait for a tracker entry, and the
+guard only stops new lookups, so no request that a swap waits for is held
+by it.
+
+Cost
+^^^^
+
+* Near-hit rate. At one request every two cycles, near traffic alone never
+  shuts a slot. Writes at the full rate give ``W`` = 6 at the near port
+  (the two beats of the write in the channel and two undecided writes) and
+  6 at the far port (the two undecided writes). The workload keeps 500
+  requests per 1000 cycles for reads, writes and mixed.
+* Far writes. A run of far writes opens about three slots in five, one far
+  write every 3.3 cycles at the transmit FIFO's write side. The link drains
+  a write message in 6 ns (5.1 core cycles), so the sustained far-write rate
+  is set by the link as before and the rule shapes bursts only. Mixed
+  traffic shuts a slot when far work is owed and two writes are still
+  undecided.
+* Near back-pressure shuts slots while the near port's queue is long.
+* Swap. A swap makes 129 port requests (32 near reads, 32 near writes and
+  the remap table write, 32 far reads and 32 far writes). With a tracker
+  that leaves no cycle free, each waits at most 32 cycles plus about ten for
+  the guard, so a swap lasts at most about 5,300 cycles plus its memory
+  round trips and the back-pressure of its ports, and costs about five read
+  slots for each guarded request. With gaps in the mesh traffic its
+  duration is close to that of the frozen RTL.
+* Logic. The age matrix (56 flops), the two swap data registers (512
+  flops), the work counts and the guard counter are added, and the far
+  channel's data register (256 flops) is removed.
 
 Tracker
 -------
