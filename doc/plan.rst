@@ -190,8 +190,10 @@ of the tracker holds it.
      - ``near_req_valid`` is high and ``near_req_ready`` low
    * - far
      - ``link_up`` is low, a link flush is signalled, the transmit FIFO is
-       in reset, the FIFO has no room for a one-entry message, or the
-       tracker offers a write and the FIFO has no room for three entries
+       in reset, the write side's room flags show no room for a one-entry
+       message, or the tracker offers a write and the flags show no room
+       for three entries, or the far channel holds a request that is sent
+       again after a link flush (with the last entry of its message)
 
 These two waits are admitted because no arbitration can remove them:
 
@@ -200,8 +202,11 @@ These two waits are admitted because no arbitration can remove them:
   be written into a FIFO that has room for all of it. The request cannot be
   dropped, so it waits. Each such cycle delays the port's queue by exactly
   one cycle, because the near port's skid register takes the beat offered
-  in the stalled cycle and the far port's room flags follow the FIFO level
-  one cycle later.
+  in the stalled cycle and the far port starts a message exactly when its
+  room flags allow. The flags are registered from the write side's level,
+  which sees the reads through a synchronized pointer, so they can show
+  less room than the FIFO has but never more. The requests that a link
+  flush makes the block send again are part of the flush.
 * An older request to the same line. Requests to one line are carried out
   in the order of acceptance, and the older request keeps its entry until
   the mesh has taken its answer, which the block does not control. The
@@ -261,7 +266,9 @@ The following change removes all four faults. It is not in the RTL, and it
 changes the architecture, so it goes through design review before it is
 built. In this section cycle ``cK`` is the cycle that begins on edge ``EK``
 of the request in question: its lookup is in ``c0``, its result in ``c3``,
-and a request issued at E4 is offered to its port in ``c4``.
+and a request issued at E4 is offered to its port in ``c4``. A beat is
+taken by the near port when it is loaded into the port's output register,
+or into its skid register while ``near_req_ready`` holds the output.
 
 Line buffer read ports
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -288,7 +295,9 @@ Far messages in consecutive cycles
 
 The far channel no longer copies write data into a register of its own. It
 offers a write as soon as it holds it, and each beat is read through the
-response port in the cycle in which the far port takes it.
+response port in the cycle in which the far port takes it. The far port
+keeps the upper half of each beat in its own 128-bit register for the next
+entry, as it does today.
 
 .. list-table:: A far hit issued at E4, transmit channel free
    :header-rows: 1
@@ -298,20 +307,29 @@ response port in the cycle in which the far port takes it.
      - far write
    * - ``c4``
      - header entry written
-     - header entry with beat 0 bits 127:0 written, beat 0 read
+     - beat 0 read, header entry with beat 0 bits 127:0 written, bits
+       255:128 held
    * - ``c5``
      -
-     - beat 0 bits 255:128 and beat 1 bits 127:0 written, beat 1 read
+     - beat 1 read, entry with the held half and beat 1 bits 127:0
+       written, bits 255:128 held
    * - ``c6``
      -
-     - beat 1 bits 255:128 and the pad flit written
+     - entry with the held half and the pad flit written
 
 Both kinds reach the transmit FIFO at E5. A read holds the transmit
 channel for one cycle and a write for three, the least that its three
 entries allow. The next message can be taken in the cycle after the last
-entry. The swap engine offers its write messages the same way (see below),
-so ``far_write_second_beat`` checks that a write's data beat is taken in
-the cycle after its header, unless the transmit FIFO is in reset.
+entry. The swap engine offers its write messages the same way (see below).
+``far_write_second_beat`` checks that a write's data beat is taken in the
+cycle after its header, and the far port checks that every data entry
+follows its header or the entry before it.
+
+A transmit FIFO reset (a link reset) that cuts a write message abandons
+it. The far port takes the rest of its beats and drops them, writing
+nothing, so no data entry reaches the FIFO without its header. The tracker
+sends the request again from its header after the flush, reading both
+beats again, and the swap engine does the same with its own request.
 
 The far channel also loads waiting requests while the link is down, so
 that the first of them is taken in the first cycle in which ``link_up``
@@ -323,12 +341,19 @@ Issue order
 Each issue channel takes its waiting entries oldest first, in the order of
 their E4 decisions, instead of round robin. An 8 x 8 age matrix, updated
 at every decision, gives the order. A replay is ordered by its own
-decision. A request is then never delayed at its port by a younger one.
+decision, and a far request sent again after a flush keeps its age. A
+request is then never delayed at its port by a younger one.
 
 A request decided at E4 issues directly when its channel can load in that
 cycle and no entry is ready to issue to it. A vector fetch that waits for a
-fill slot, or a write that waits for its second beat, is not ready and does
-not stop a hit from issuing directly.
+fill slot is not ready and does not stop a hit from issuing directly.
+
+A write whose second beat has not been taken by E4 is not issued from its
+E4 decision. It waits for the beat and then replays, so it passes the
+admission rule again and is ordered by the replay's decision. No write
+therefore waits in a channel or among the entries waiting to issue for its
+own data. ``mesh_req_ready`` stays high for a second beat that is due,
+whatever the admission rule decides for the slots.
 
 Swap engine on the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -337,7 +362,11 @@ A tracker request is offered to its port at the earliest in the cycle after
 its E4 decision, and an entry waiting to issue at the earliest in the
 cycle after it is chosen. The swap engine is given a port only in a cycle
 ``c`` in which no tracker request can be offered to that port while the
-swap engine's use lasts.
+swap engine's use lasts. The port of a lookup at E4 in ``c`` is judged
+from the tag pipeline's E3 registers: a hit to slot 0 or a miss (whose
+vector fetch goes to the near port) may be near-bound, a hit to another
+slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup in ``c-2``)
+is not yet known in ``c``.
 
 .. list-table:: Swap engine grants
    :header-rows: 1
@@ -351,34 +380,46 @@ swap engine's use lasts.
        port
    * - near write
      - ``c``, ``c+1``
-     - as for a near read, and no lookup reaches E4 in ``c``
+     - as for a near read, and no lookup at E4 in ``c`` may be near-bound
    * - far read message
      - ``c``
      - the far channel is empty and no entry waits to issue to the far
        port
    * - far write message
      - ``c`` to ``c+2``
-     - as for a far read, and no lookup reaches E4 in ``c`` or ``c+1``
+     - as for a far read, no lookup at E4 in ``c`` may be far-bound, and no
+       lookup reaches E4 in ``c+1``
 
-A lookup that reaches E4 in ``c+1`` had its lookup in ``c-2``, so every
-condition is known in ``c`` from registers. The tracker's request goes
-first at a message boundary as before. The swap engine offers a write only
-with both beats in registers, so its near sender and its far sender each
-gain a second 256-bit data register, which moves into the first when the
-first beat is taken. A swap near write then takes two consecutive cycles,
-the near port's lock between its beats never meets a tracker beat, and a
-swap far write message takes three consecutive cycles. The near port no
-longer alternates between the tracker and the swap engine.
+"Waits to issue" covers every entry decided for the port but not yet in
+its channel, a vector fetch waiting for a fill slot and a far request to
+be sent again. The tracker's request goes first at a message boundary as
+before. The swap engine offers a write only with both beats in registers,
+so its near sender and its far sender each gain a second 256-bit data
+register, which moves into the first when the first beat is taken. A swap
+near write then takes two consecutive cycles, the near port's lock between
+its beats never meets a tracker beat, and a swap far write message takes
+three consecutive cycles. The near port no longer alternates between the
+tracker and the swap engine. Under near-hit traffic alone a swap far write
+finds its turn in the cycle of a near-bound result, and under far traffic
+alone the near port is free.
 
 The swap engine then makes progress only in cycles that the tracker leaves
-free. A counter counts the cycles in which a swap request could be taken
-by its port but is refused by these conditions or by a tracker request,
-and it is cleared when a swap request is granted. When it reaches 32, read
-slots are left empty (see the admission rule) until the next grant.
-Without new lookups the conditions clear once the requests already
-accepted have left their channels, at most ten cycles after the counter
-reaches 32 when no back-pressure intervenes, so about five read slots are
-left empty for each request that needs it.
+free. Each port has a count of the cycles in which a waiting swap request
+could be taken by the port but is refused by these conditions or by a
+tracker request. The count clears when a swap request is granted at that
+port, when the port has no swap request waiting (so a cancelled or idle
+engine never holds it), and, for the far port, while ``link_up`` is low.
+
+* A request refused for a third cycle leaves the next read slot empty,
+  once per wait. At one request every two cycles one empty slot gives the
+  gap that the table asks for: a near write finds the near channel empty
+  and no result in the cycle after the missing request's E4 would have
+  been, and a far write finds two cycles without a result.
+* A request refused for 32 cycles leaves every read slot empty until a
+  swap request is granted at that port or the count clears. Without new
+  lookups the conditions clear once the requests already accepted have
+  left their channels, at most ten cycles later when no back-pressure
+  intervenes.
 
 Admission
 ^^^^^^^^^
@@ -386,13 +427,17 @@ Admission
 The mesh ingress leaves a read slot empty when a request accepted in it
 could miss the bound. The decision is made in the read-slot cycle
 ``c-2`` before the slot's E0, from registers only: the slot opens only if
-the work ``W`` still owed at each port is at most 6 and the swap guard is
-not raised. If it stays shut, ``mesh_req_ready`` stays low in ``c-1`` and
-no replay is chosen for the slot, which the mesh sees as back-pressure
-before acceptance.
+the work ``W`` still owed at each port is at most 6 and the swap guard
+leaves it open. If it stays shut, ``mesh_req_ready`` stays low in ``c-1``
+for a first beat and no replay is chosen for the slot, which the mesh sees
+as back-pressure before acceptance.
 
 ``W`` counts port cycles, beats at the near port and transmit FIFO
-entries at the far port. It is taken at the start of ``c-2``.
+entries at the far port. It is taken at the start of ``c-2``. Only work
+whose next step is the port is counted. An entry that waits for an older
+request to its line, for a fill, for a swap or for its second beat will
+replay, and it is counted as an undecided lookup once its replay is in the
+pipeline.
 
 .. list-table:: Work owed at a port
    :header-rows: 1
@@ -400,10 +445,14 @@ entries at the far port. It is taken at the start of ``c-2``.
    * - held by
      - near port
      - far port
-   * - a request in the channel or waiting to issue to the port (every
-       decided request, a vector fetch and a resent far request included)
+   * - a request in the channel or waiting to issue to the port (decided
+       at E4 but not yet in the channel, or a vector fetch waiting for a
+       fill slot)
      - its beats not yet taken, 1 for a read or fetch, 2 for a write
      - its entries not yet written, 1 for a read, 3 for a write
+   * - a far request to be sent again after a link flush
+     -
+     - nothing, because its cycles are counted out of the bound
    * - the last entry of a tracker message still to be written
      -
      - 1
@@ -419,7 +468,9 @@ Every accepted hit then reaches its port by E7, plus the back-pressure
 counted out of its bound, for these reasons:
 
 * Its port serves tracker work one cycle at a time, oldest first, and the
-  swap engine never holds a cycle in which tracker work is offered.
+  swap engine never holds a cycle in which tracker work is offered. No
+  entry becomes ready to issue later than its E4 decision except a vector
+  fetch, which is counted while it waits.
 * From ``c-2`` to ``c5`` there are eight port cycles. Back-pressure in
   ``c-2`` and ``c-1`` falls before E0 and is not counted out, and it can
   take two of them. A beat that back-pressure left in the skid register
@@ -431,21 +482,21 @@ counted out of its bound, for these reasons:
   and at most 3 units from ``c2``, also ends by ``c5``.
 * The hit is therefore offered and taken in ``c6`` at the latest and
   arrives by E7. Every cycle of back-pressure from ``c0`` on holds its
-  port's queue for exactly one cycle and is counted out of the bound.
+  port's queue for exactly one cycle and is counted out of the bound, and
+  so is every cycle in which a request sent again after a flush holds the
+  far channel.
 
 A limit of 7 fails: with one entry still owed and two far writes not yet
 decided, back-pressure in ``c-2`` and ``c-1`` makes the next far hit's
 header arrive at E8.
 
-The rule takes a write's second beat to come in the cycle after its first.
-A mesh sender that pauses between the two beats delays that write by the
-pause, which the bound does not count out, and delays no other request.
-
-The same-line order, parking, admission and cancel rules of the swap
-protocol are unchanged. The swap engine's requests still have a port of
-their own at the far side and never wait for a tracker entry, and the
-guard only stops new lookups, so no request that a swap waits for is held
-by it.
+A mesh sender that pauses between a write's two beats delays only that
+write, which replays after its second beat. The same-line order, parking,
+admission and cancel rules of the swap protocol are unchanged. The swap
+engine's requests still have a port of their own at the far side and never
+wait for a tracker entry, and the guard only stops new lookups and clears
+when the engine has nothing waiting, so no request that a swap waits for
+is held by it.
 
 Cost
 ^^^^
@@ -455,23 +506,33 @@ Cost
   (the two beats of the write in the channel and two undecided writes) and
   6 at the far port (the two undecided writes). The workload keeps 500
   requests per 1000 cycles for reads, writes and mixed.
+* Swap beside full-rate traffic. A swap needs port cycles that the tracker
+  uses, so each swap near write under full-rate near hits, and each swap
+  near request under full-rate near writes, costs one empty read slot. Swap
+  far requests find their turns between near hits. A swap makes 129 port
+  requests (32 near reads, 32 near writes and the remap table write, 32 far
+  reads and 32 far writes), so it costs at most 65 slots of mesh traffic in
+  that case.
 * Far writes. A run of far writes opens about three slots in five, one far
   write every 3.3 cycles at the transmit FIFO's write side. The link drains
   a write message in 6 ns (5.1 core cycles), so the sustained far-write rate
   is set by the link as before and the rule shapes bursts only. Mixed
   traffic shuts a slot when far work is owed and two writes are still
   undecided.
-* Near back-pressure shuts slots while the near port's queue is long.
-* Swap. A swap makes 129 port requests (32 near reads, 32 near writes and
-  the remap table write, 32 far reads and 32 far writes). With a tracker
-  that leaves no cycle free, each waits at most 32 cycles plus about ten for
-  the guard, so a swap lasts at most about 5,300 cycles plus its memory
-  round trips and the back-pressure of its ports, and costs about five read
-  slots for each guarded request. With gaps in the mesh traffic its
-  duration is close to that of the frozen RTL.
+* Back-pressure. Near back-pressure shuts slots while the near port's
+  queue is long. While the link is down, far hits that arrive wait, and
+  once their work passes 6 no slot opens until the link is back and they
+  have been sent. Requests sent again after the flush do not count, so
+  near traffic alone goes on through a link reset.
+* Swap duration. With gaps in the mesh traffic the duration is close to
+  that of the frozen RTL. With a tracker that leaves no cycle free, each
+  swap request waits at most 32 cycles plus about ten, and a swap has at
+  most 129 requests and up to 64 lines written again after mesh writes in
+  write-out, so it lasts at most about 193 x 42, or 8,100 cycles, plus its
+  memory round trips and the back-pressure of its ports.
 * Logic. The age matrix (56 flops), the two swap data registers (512
-  flops), the work counts and the guard counter are added, and the far
-  channel's data register (256 flops) is removed.
+  flops), the work counts, the resend flags and the two guard counts are
+  added, and the far channel's data register (256 flops) is removed.
 
 Tracker
 -------
@@ -730,7 +791,9 @@ behind it is in reset.
        transmit FIFO shows full until the flush is acknowledged, and every
        outstanding far request is sent again after it. A swap in copy-in is
        cancelled. One in write-out keeps its buffer and replays the write
-       out.
+       out. Far hits that arrive meanwhile wait, and once their work passes
+       the admission limit of six transmit entries no read slot opens
+       until the link is up and they have been sent.
 
 The remap table is initialized by an APB command that writes identity
 words for a range of sets through the near port while ``mesh_req_ready``
