@@ -5,7 +5,10 @@ The plan was read against the requirements by reviewers who had no part
 in it. Each finding below was shown with a failing case, and the plan was
 changed before design work. A second reading of the plan found six more
 cases (S1 to S6), which the specification now settles. V1 was found in
-verification of the RTL and settled the same way. The last column
+verification of the RTL and settled the same way. The change for the
+hit bound (Boaster-FMC specification, Proposed arbitration change) went
+through the same review before its RTL was written, and H1 to H12 are its
+findings. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -177,3 +180,99 @@ fix. Results are those of the run named in the README.
        and cleared only while both are low, as at power-up.
      - ``reset_core`` (core reset during the first flush, old
        acknowledgement sent after the new flush), Run 16
+   * - H1
+     - A swap cancelled by an error answer while the starvation guard has
+       shut the read slots makes no further port request, so nothing
+       clears the guard and ``mesh_req_ready`` stays low until a core
+       reset.
+     - high
+     - Each port's refusal count clears when the port has no swap request
+       waiting, and the far port's also while the link is down.
+     - RTL; no run cancels a swap while the guard is up
+   * - H2
+     - A mesh write whose second beat comes late is counted in the work
+       owed but takes the port only later, so a hit admitted behind it,
+       or a swap far write granted meanwhile, pushes a far hit to E8.
+     - high
+     - A write without its second beat at E4 waits for it and replays
+       through admission. ``mesh_req_ready`` stays high for a second beat
+       that is due.
+     - RTL; the bench mesh always sends the second beat in the next cycle
+   * - H3
+     - Counting every decided request in the work owed includes same-line
+       waiters, which can leave only by replay, so every slot shuts for
+       ever.
+     - high
+     - Only work whose next step is the port is counted. A waiting entry
+       counts as an undecided lookup once its replay is in the pipeline.
+     - every run (no run stops accepting requests)
+   * - H4
+     - Requests sent again after a link flush are older than a hit
+       admitted just before the flush and go first, twelve cycles that
+       are not back-pressure.
+     - medium
+     - The cycles in which the far channel holds a resent request count
+       as part of the flush, in the specification and in
+       ``far_hit_bound``. Resent work is left out of the admission count.
+     - ``reset_link``, ``reset_core``, ``far_hit_bound``
+   * - H5
+     - A write message cut by a transmit FIFO reset after its header has
+       no defined restart, and a data entry could lead the stream after
+       the flush.
+     - medium
+     - The cut message is abandoned, its remaining beats are dropped and
+       the request is sent again from its header. The far port asserts
+       that every data entry follows its header or the entry before it.
+     - ``reset_link``, ``reset_core`` (resets inside far write messages)
+   * - H6
+     - "Beats not yet taken" read as the pin handshake gives W = 7 for
+       full-rate writes and admits 160 of 200 slots.
+     - medium
+     - A beat is taken when the near port loads it into its output or
+       skid register.
+     - ``workload`` (500 per 1000 cycles for writes)
+   * - H7
+     - Under full-rate traffic every swap write needs the 32-cycle guard,
+       which costs 15 to 24% of the near-hit rate while a swap runs.
+     - medium
+     - Swap grants use the port of the result at E3, so swap far requests
+       fit between near hits, and a refusal of three cycles shuts exactly
+       one read slot.
+     - ``swap``, ``swap_cancel``, ``far_burst``; full-rate probe in Run 17
+   * - H8
+     - Far work owed during a link reset, or a guard raised for a swap far
+       write when the link goes down, stops near hits for the whole flush.
+     - medium
+     - Resent requests do not count and the far guard clears while the
+       link is down. The stall left when far hits pile up during a flush
+       is stated in the reset table and the cost.
+     - ``reset_link``
+   * - H9
+     - The FIFO's room is not defined on the side that decides, and the
+       stated reason (flags one cycle behind the level) is wrong.
+     - medium
+     - The counted-out cycles are those of the write side's room flags,
+       which can understate the room but never overstate it.
+     - ``far_hit_bound`` (reads the same flags)
+   * - H10
+     - The swap duration bound leaves out lines written again in
+       write-out, and one count for both senders is cleared by grants at
+       the other port.
+     - low
+     - One count per port. The bound is recomputed with up to 64
+       rewrites.
+     - swap durations measured in Run 17
+   * - H11
+     - Reading each beat only in the cycle of its first entry needs a
+       register for the upper half, which the cost leaves out.
+     - low
+     - None needed: the far port's existing 128-bit register holds the
+       upper half. The specification now says so.
+     - ``far_write_second_beat``
+   * - H12
+     - The assertions keep 24 cycles of history, so a hit held by a long
+       near back-pressure or a flush is not judged.
+     - low
+     - Not fixed. The bench figure judges near hits without that limit.
+       Far hits that wait more than 21 cycles after E4 stay unjudged.
+     - listed in Run 17 and the verification plan
