@@ -320,6 +320,18 @@ module boaster_fmc
   logic                        tracker_far_rsp_ready;
   logic                        swap_far_rsp_ready;
 
+  // the swap engine's turn at the near port and the transmit channel
+  logic                        near_swap_read_free;
+  logic                        near_swap_write_free;
+  logic                        far_swap_read_free;
+  logic                        far_swap_write_free;
+  logic                        near_swap_refused;
+  logic                        near_swap_granted;
+  logic                        far_swap_refused;
+  logic                        far_swap_granted;
+  logic                        near_skid_full;
+  logic                        far_tail;
+
   // responses go by the tag's top bit
   assign far_rsp_ready = far_rsp_tag[ID_W-1] ? swap_far_rsp_ready : tracker_far_rsp_ready;
 
@@ -406,35 +418,40 @@ module boaster_fmc
 
   // far port
   fmc_far_port u_far_port (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
-    .core_rst_in_n(core_rst_n),
-    .d2d_rst_in_n (d2d_rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .req_valid    (far_req_valid),
-    .req_ready    (far_req_ready),
-    .req_write    (far_req_write),
-    .req_tag      (far_req_tag),
-    .req_line     (far_req_line),
-    .req_data     (far_req_data),
-    .req_last     (far_req_last),
-    .rsp_valid    (far_rsp_valid),
-    .rsp_ready    (far_rsp_ready),
-    .rsp_tag      (far_rsp_tag),
-    .rsp_write    (far_rsp_write),
-    .rsp_error    (far_rsp_error),
-    .rsp_data     (far_rsp_data),
-    .rsp_last     (far_rsp_last),
-    .link_up      (link_up),
-    .link_flush   (link_flush),
-    .d2d_tx_clk   (d2d_tx_clk),
-    .tx_data      ({d2d_tx3_data, d2d_tx2_data, d2d_tx1_data, d2d_tx0_data}),
-    .tx_valid     ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid}),
-    .tx_fwd_clk   ({d2d_tx3_fwd_clk, d2d_tx2_fwd_clk, d2d_tx1_fwd_clk, d2d_tx0_fwd_clk}),
-    .rx_clk       ({d2d_rx3_clk, d2d_rx2_clk, d2d_rx1_clk, d2d_rx0_clk}),
-    .rx_data      ({d2d_rx3_data, d2d_rx2_data, d2d_rx1_data, d2d_rx0_data}),
-    .rx_valid     ({d2d_rx3_valid, d2d_rx2_valid, d2d_rx1_valid, d2d_rx0_valid})
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .core_rst_in_n  (core_rst_n),
+    .d2d_rst_in_n   (d2d_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .req_valid      (far_req_valid),
+    .req_ready      (far_req_ready),
+    .req_write      (far_req_write),
+    .req_tag        (far_req_tag),
+    .req_line       (far_req_line),
+    .req_data       (far_req_data),
+    .req_last       (far_req_last),
+    .swap_read_free (far_swap_read_free),
+    .swap_write_free(far_swap_write_free),
+    .swap_refused   (far_swap_refused),
+    .swap_granted   (far_swap_granted),
+    .tracker_tail   (far_tail),
+    .rsp_valid      (far_rsp_valid),
+    .rsp_ready      (far_rsp_ready),
+    .rsp_tag        (far_rsp_tag),
+    .rsp_write      (far_rsp_write),
+    .rsp_error      (far_rsp_error),
+    .rsp_data       (far_rsp_data),
+    .rsp_last       (far_rsp_last),
+    .link_up        (link_up),
+    .link_flush     (link_flush),
+    .d2d_tx_clk     (d2d_tx_clk),
+    .tx_data        ({d2d_tx3_data, d2d_tx2_data, d2d_tx1_data, d2d_tx0_data}),
+    .tx_valid       ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid}),
+    .tx_fwd_clk     ({d2d_tx3_fwd_clk, d2d_tx2_fwd_clk, d2d_tx1_fwd_clk, d2d_tx0_fwd_clk}),
+    .rx_clk         ({d2d_rx3_clk, d2d_rx2_clk, d2d_rx1_clk, d2d_rx0_clk}),
+    .rx_data        ({d2d_rx3_data, d2d_rx2_data, d2d_rx1_data, d2d_rx0_data}),
+    .rx_valid       ({d2d_rx3_valid, d2d_rx2_valid, d2d_rx1_valid, d2d_rx0_valid})
   );
 
   // request path: mesh ingress, tracker, mesh egress and near port
@@ -478,6 +495,7 @@ module boaster_fmc
   logic [TRACKER_ENTRIES-1:0][MESH_ID_W-1:0] answer_id;
   logic [2*TRACKER_ENTRIES-1:0]              response_select;
   logic [255:0]                              response_data;
+  logic                                      response_free;
   logic                                      release_valid;
   logic [TRACKER_ENTRIES-1:0]                release_entry;
 
@@ -492,6 +510,7 @@ module boaster_fmc
     .answer_id      (answer_id),
     .response_select(response_select),
     .response_data  (response_data),
+    .response_free  (response_free),
     .release_valid  (release_valid),
     .release_entry  (release_entry),
     .mesh_rsp_valid (mesh_rsp_valid),
@@ -539,6 +558,11 @@ module boaster_fmc
     .swap_req_data    (swap_near_req_data),
     .swap_req_mask    (swap_near_req_mask),
     .swap_req_last    (swap_near_req_last),
+    .swap_read_free   (near_swap_read_free),
+    .swap_write_free  (near_swap_write_free),
+    .swap_refused     (near_swap_refused),
+    .swap_granted     (near_swap_granted),
+    .skid_full        (near_skid_full),
     .tracker_rsp_valid(tracker_near_rsp_valid),
     .swap_rsp_valid   (swap_near_rsp_valid),
     .rsp_id           (near_rsp_register_id),
@@ -562,113 +586,130 @@ module boaster_fmc
   );
 
   fmc_tracker u_tracker (
-    .clk              (core_clk),
-    .rst_n            (core_reset_n),
-    .test_enable      (scan_en),
-    .slot_open        (slot_open),
-    .alloc_entry      (alloc_entry),
-    .request_first    (request_first),
-    .request_second   (request_second),
-    .request_write    (request_write),
-    .request_addr     (request_addr),
-    .request_id       (request_id),
-    .request_entry    (request_entry),
-    .request_data     (request_data),
-    .answer_ready     (answer_ready),
-    .answer_early     (answer_early),
-    .answer_complete  (answer_complete),
-    .answer_write     (answer_write),
-    .answer_error     (answer_error),
-    .answer_id        (answer_id),
-    .response_select  (response_select),
-    .response_data    (response_data),
-    .release_valid    (release_valid),
-    .release_entry    (release_entry),
-    .near_req_valid   (tracker_near_req_valid),
-    .near_req_ready   (tracker_near_req_ready),
-    .near_req_write   (tracker_near_req_write),
-    .near_req_addr    (tracker_near_req_addr),
-    .near_req_id      (tracker_near_req_id),
-    .near_req_data    (tracker_near_req_data),
-    .near_req_last    (tracker_near_req_last),
-    .near_rsp_valid   (tracker_near_rsp_valid),
-    .near_rsp_id      (near_rsp_register_id),
-    .near_rsp_data    (near_rsp_register_data),
-    .near_rsp_last    (near_rsp_register_last),
-    .near_rsp_error   (near_rsp_register_error),
-    .lookup_slot      (lookup_slot),
-    .lookup_valid     (lookup_valid),
-    .lookup_addr      (lookup_addr),
-    .lookup_entry     (lookup_entry),
-    .lookup_write     (lookup_write),
-    .lookup_replay    (lookup_replay),
-    .result_valid     (result_valid),
-    .result_addr      (result_addr),
-    .result_entry     (result_entry),
-    .result_write     (result_write),
-    .result_replay    (result_replay),
-    .result_hit       (result_hit),
-    .result_unmapped  (result_unmapped),
-    .result_way       (result_way),
-    .result_slot      (result_slot),
-    .result_near_line (result_near_line),
-    .result_far_line  (result_far_line),
-    .fill_valid       (fill_valid),
-    .fill_set         (fill_set),
-    .fill_word        (fill_word),
-    .fill_ready       (fill_ready),
-    .fill_done        (fill_done),
-    .fill_done_set    (fill_done_set),
-    .fill_done_error  (fill_done_error),
-    .swap_match_enable(swap_match_enable),
-    .swap_set         (swap_set),
-    .swap_segment_a   (swap_segment_a),
-    .swap_segment_b   (swap_segment_b),
-    .swap_park_reads  (swap_park_reads),
-    .swap_park_writes (swap_park_writes),
-    .swap_wake        (swap_wake),
-    .entry_busy       (entry_busy),
-    .entry_parked     (entry_parked),
-    .buffer_busy      (buffer_busy),
-    .buffer_req_valid (buffer_req_valid),
-    .buffer_req_ready (buffer_req_ready),
-    .buffer_req_write (buffer_req_write),
-    .buffer_req_entry (buffer_req_entry),
-    .buffer_req_line  (buffer_req_line),
-    .buffer_req_data  (buffer_req_data),
-    .buffer_req_last  (buffer_req_last),
-    .buffer_rsp_valid (buffer_rsp_valid),
-    .buffer_rsp_ready (buffer_rsp_ready),
-    .buffer_rsp_entry (buffer_rsp_entry),
-    .buffer_rsp_write (buffer_rsp_write),
-    .buffer_rsp_data  (buffer_rsp_data),
-    .buffer_rsp_last  (buffer_rsp_last),
-    .far_req_valid    (far_req_valid[0]),
-    .far_req_ready    (far_req_ready[0]),
-    .far_req_write    (far_req_write[0]),
-    .far_req_tag      (far_req_tag[0]),
-    .far_req_line     (far_req_line[0]),
-    .far_req_data     (far_req_data[0]),
-    .far_req_last     (far_req_last[0]),
-    .far_rsp_valid    (far_rsp_valid & ~far_rsp_tag[ID_W-1]),
-    .far_rsp_ready    (tracker_far_rsp_ready),
-    .far_rsp_tag      (far_rsp_tag),
-    .far_rsp_write    (far_rsp_write),
-    .far_rsp_error    (far_rsp_error),
-    .far_rsp_data     (far_rsp_data),
-    .far_rsp_last     (far_rsp_last),
-    .link_up          (link_up),
-    .link_flush       (link_flush)
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
+    .slot_open           (slot_open),
+    .alloc_entry         (alloc_entry),
+    .request_first       (request_first),
+    .request_second      (request_second),
+    .request_write       (request_write),
+    .request_addr        (request_addr),
+    .request_id          (request_id),
+    .request_entry       (request_entry),
+    .request_data        (request_data),
+    .answer_ready        (answer_ready),
+    .answer_early        (answer_early),
+    .answer_complete     (answer_complete),
+    .answer_write        (answer_write),
+    .answer_error        (answer_error),
+    .answer_id           (answer_id),
+    .response_select     (response_select),
+    .response_data       (response_data),
+    .response_free       (response_free),
+    .release_valid       (release_valid),
+    .release_entry       (release_entry),
+    .near_req_valid      (tracker_near_req_valid),
+    .near_req_ready      (tracker_near_req_ready),
+    .near_req_write      (tracker_near_req_write),
+    .near_req_addr       (tracker_near_req_addr),
+    .near_req_id         (tracker_near_req_id),
+    .near_req_data       (tracker_near_req_data),
+    .near_req_last       (tracker_near_req_last),
+    .near_rsp_valid      (tracker_near_rsp_valid),
+    .near_rsp_id         (near_rsp_register_id),
+    .near_rsp_data       (near_rsp_register_data),
+    .near_rsp_last       (near_rsp_register_last),
+    .near_rsp_error      (near_rsp_register_error),
+    .near_skid_full      (near_skid_full),
+    .lookup_slot         (lookup_slot),
+    .lookup_valid        (lookup_valid),
+    .lookup_addr         (lookup_addr),
+    .lookup_entry        (lookup_entry),
+    .lookup_write        (lookup_write),
+    .lookup_replay       (lookup_replay),
+    .result_valid        (result_valid),
+    .result_addr         (result_addr),
+    .result_entry        (result_entry),
+    .result_write        (result_write),
+    .result_replay       (result_replay),
+    .result_hit          (result_hit),
+    .result_unmapped     (result_unmapped),
+    .result_way          (result_way),
+    .result_slot         (result_slot),
+    .result_near_line    (result_near_line),
+    .result_far_line     (result_far_line),
+    .fill_valid          (fill_valid),
+    .fill_set            (fill_set),
+    .fill_word           (fill_word),
+    .fill_ready          (fill_ready),
+    .fill_done           (fill_done),
+    .fill_done_set       (fill_done_set),
+    .fill_done_error     (fill_done_error),
+    .swap_match_enable   (swap_match_enable),
+    .swap_set            (swap_set),
+    .swap_segment_a      (swap_segment_a),
+    .swap_segment_b      (swap_segment_b),
+    .swap_park_reads     (swap_park_reads),
+    .swap_park_writes    (swap_park_writes),
+    .swap_wake           (swap_wake),
+    .entry_busy          (entry_busy),
+    .entry_parked        (entry_parked),
+    .buffer_busy         (buffer_busy),
+    .buffer_req_valid    (buffer_req_valid),
+    .buffer_req_ready    (buffer_req_ready),
+    .buffer_req_write    (buffer_req_write),
+    .buffer_req_entry    (buffer_req_entry),
+    .buffer_req_line     (buffer_req_line),
+    .buffer_req_data     (buffer_req_data),
+    .buffer_req_last     (buffer_req_last),
+    .buffer_rsp_valid    (buffer_rsp_valid),
+    .buffer_rsp_ready    (buffer_rsp_ready),
+    .buffer_rsp_entry    (buffer_rsp_entry),
+    .buffer_rsp_write    (buffer_rsp_write),
+    .buffer_rsp_data     (buffer_rsp_data),
+    .buffer_rsp_last     (buffer_rsp_last),
+    .far_req_valid       (far_req_valid[0]),
+    .far_req_ready       (far_req_ready[0]),
+    .far_req_write       (far_req_write[0]),
+    .far_req_tag         (far_req_tag[0]),
+    .far_req_line        (far_req_line[0]),
+    .far_req_data        (far_req_data[0]),
+    .far_req_last        (far_req_last[0]),
+    .far_rsp_valid       (far_rsp_valid & ~far_rsp_tag[ID_W-1]),
+    .far_rsp_ready       (tracker_far_rsp_ready),
+    .far_rsp_tag         (far_rsp_tag),
+    .far_rsp_write       (far_rsp_write),
+    .far_rsp_error       (far_rsp_error),
+    .far_rsp_data        (far_rsp_data),
+    .far_rsp_last        (far_rsp_last),
+    .link_flush          (link_flush),
+    .far_tail            (far_tail),
+    .near_swap_read_free (near_swap_read_free),
+    .near_swap_write_free(near_swap_write_free),
+    .far_swap_read_free  (far_swap_read_free),
+    .far_swap_write_free (far_swap_write_free),
+    .near_swap_waiting   (swap_near_req_valid),
+    .near_swap_refused   (near_swap_refused),
+    .near_swap_granted   (near_swap_granted),
+    .far_swap_waiting    (far_req_valid[1]),
+    .far_swap_refused    (far_swap_refused),
+    .far_swap_granted    (far_swap_granted),
+    .link_up             (link_up)
   );
 
   // tag-hit bound: a near hit is in the near output register, and a far hit's
   // header in the transmit FIFO, by E7, one cycle later for each cycle of that
-  // port's back-pressure since E0. A replay counts from its own E0. With 24
+  // port's back-pressure since E0. At the far port the cycles of a request
+  // sent again after a link flush count as back-pressure. A replay counts from
+  // its own E0. With 24
   // cycles of history a hit still waiting 21 cycles after its E4 is not
   // judged. Names inside the tracker and both ports are read only by functions
   // that the assertions call, so no logic refers to them.
   localparam int HIT_HISTORY = 24;
-  localparam int HIT_EVENT_W = 4 * TRACKER_ENTRIES + 2;
+  localparam int HIT_EVENT_W = 4 * TRACKER_ENTRIES + 4;
+  localparam int RESEND_EVENT = HIT_EVENT_W - 2;
+  localparam int TAIL_EVENT = HIT_EVENT_W - 1;
 
   // per port: back-pressure, hits decided, first beats arrived
   function automatic logic [HIT_EVENT_W-1:0] hit_events();
@@ -695,7 +736,10 @@ module boaster_fmc
     near_pressure = near_req_valid & ~near_req_ready;
     far_pressure = ~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
                    | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write);
-    hit_events = {far_pressure, far_decided, far_arrived, near_pressure, near_decided, near_arrived};
+    // a far request sent again after a flush, and the last entry of a tracker
+    // message, whose cycle belongs to the resent request before it
+    hit_events = {u_far_port.tracker_tail, u_tracker.far_valid & u_tracker.far_resend,
+                  far_pressure, far_decided, far_arrived, near_pressure, near_decided, near_arrived};
   endfunction
 
   // entries whose hit to one port is late: the youngest hit decision at age a
@@ -719,7 +763,15 @@ module boaster_fmc
         if (!found && history[a][base + TRACKER_ENTRIES + e]) begin
           found = 1'b1;
           for (int i = 0; i <= a + 3; i++) begin
-            pressure += int'(history[i][base + 2 * TRACKER_ENTRIES]);
+            logic counted;
+            counted = history[i][base + 2 * TRACKER_ENTRIES];
+            if (port == 1) begin
+              counted |= history[i][RESEND_EVENT];
+              if (i + 1 < HIT_HISTORY) begin
+                counted |= history[i][TAIL_EVENT] & history[i + 1][RESEND_EVENT];
+              end
+            end
+            pressure += int'(counted);
           end
           for (int i = 0; i < a; i++) begin
             arrived |= history[i][base + e];
@@ -748,12 +800,11 @@ module boaster_fmc
   far_hit_bound: assert property (hit_bound(1))
     else $error("far tag hit later than seven cycles plus back-pressure");
 
-  // a far write's data beat enters the transmit FIFO two cycles after its
-  // header, once the line buffer has been read for it, unless the FIFO is reset
+  // a far write's data beat enters the transmit FIFO in the cycle after its
+  // header, unless the FIFO is reset
   far_write_second_beat: assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    ($past(u_tracker.far_taken & u_tracker.far_write & ~u_tracker.far_beat, 2)
-     & $past(u_far_port.fifo_ready) & u_far_port.fifo_ready)
+    ($past(u_tracker.far_taken & u_tracker.far_write & ~u_tracker.far_beat) & u_far_port.fifo_ready)
     |-> (u_tracker.far_taken & u_tracker.far_beat))
-    else $error("far write data beat not taken two cycles after its header");
+    else $error("far write data beat not taken in the cycle after its header");
 
 endmodule

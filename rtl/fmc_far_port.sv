@@ -18,6 +18,13 @@ module fmc_far_port
   input  logic [1:0][255:0]     req_data,
   input  logic [1:0]            req_last,
 
+  // the swap engine's turn on the transmit channel, and what became of it
+  input  logic                  swap_read_free,
+  input  logic                  swap_write_free,
+  output logic                  swap_refused,
+  output logic                  swap_granted,
+  output logic                  tracker_tail,
+
   // responses, beat by beat; a read answer has two beats, a write answer one
   output logic                  rsp_valid,
   input  logic                  rsp_ready,
@@ -123,24 +130,29 @@ module fmc_far_port
   fmc_far_tx #(
     .DEPTH(TX_DEPTH)
   ) u_far_tx (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .req_valid   (req_valid),
-    .req_ready   (req_ready),
-    .req_write   (req_write),
-    .req_tag     (req_tag),
-    .req_line    (req_line),
-    .req_data    (req_data),
-    .req_last    (req_last),
-    .link_up     (link_up),
-    .fifo_ready  (fifo_ready),
-    .send_flush  (send_flush),
-    .flush_number(flush_number),
-    .message_open(message_open),
-    .entry_room  (entry_room),
-    .fifo_write  (tx_fifo_write),
-    .fifo_data   (tx_fifo_data),
-    .fifo_level  (tx_write_level)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_tag        (req_tag),
+    .req_line       (req_line),
+    .req_data       (req_data),
+    .req_last       (req_last),
+    .swap_read_free (swap_read_free),
+    .swap_write_free(swap_write_free),
+    .swap_refused   (swap_refused),
+    .swap_granted   (swap_granted),
+    .tracker_tail   (tracker_tail),
+    .link_up        (link_up),
+    .fifo_ready     (fifo_ready),
+    .send_flush     (send_flush),
+    .flush_number   (flush_number),
+    .message_open   (message_open),
+    .entry_room     (entry_room),
+    .fifo_write     (tx_fifo_write),
+    .fifo_data      (tx_fifo_data),
+    .fifo_level     (tx_write_level)
   );
 
   // transmit FIFO

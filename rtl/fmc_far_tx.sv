@@ -16,6 +16,14 @@ module fmc_far_tx
   input  logic [1:0][255:0]          req_data,
   input  logic [1:0]                 req_last,
 
+  // the swap engine's turn at a message boundary, given by the tracker, and
+  // what became of it
+  input  logic                       swap_read_free,
+  input  logic                       swap_write_free,
+  output logic                       swap_refused,
+  output logic                       swap_granted,
+  output logic                       tracker_tail,
+
   // link state
   input  logic                       link_up,
   input  logic                       fifo_ready,
@@ -42,6 +50,8 @@ module fmc_far_tx
   logic [127:0]   held;
   logic           choice;
   logic           room;
+  logic           swap_free;
+  logic           start_ready;
   logic           room_read;
   logic           room_write;
   logic           take_first;
@@ -53,8 +63,10 @@ module fmc_far_tx
   logic [255:0]   choice_data;
   logic [255:0]   owner_data;
 
-  // channel 0 first, at message boundaries only
+  // Channel 0 first, at message boundaries only. The swap engine starts a
+  // message only when no tracker request can be offered while it lasts.
   assign choice = !req_valid[0];
+  assign swap_free = req_write[1] ? swap_write_free : swap_read_free;
   assign choice_data = req_data[choice];
   assign owner_data = req_data[owner];
 
@@ -76,16 +88,20 @@ module fmc_far_tx
 
   assign room = req_write[choice] ? room_write : room_read;
   assign entry_room = room_read;
+  assign start_ready = link_up && room && (!choice || swap_free);
 
-  assign take_first = state == IDLE && link_up && req_valid[choice] && room;
+  assign take_first = state == IDLE && req_valid[choice] && start_ready;
   assign take_second = (state == SECOND || state == DROP) && fifo_ready && req_valid[owner];
   assign write_tail = state == TAIL;
+  assign tracker_tail = state == TAIL && !owner;
+  assign swap_refused = state == IDLE && link_up && req_valid[1] && (req_write[1] ? room_write : room_read) && !req_ready[1];
+  assign swap_granted = take_first && choice;
   assign message_open = state == SECOND || state == TAIL;
 
   always_comb begin
     req_ready = '0;
     if (state == IDLE) begin
-      req_ready[choice] = link_up && room;
+      req_ready[choice] = start_ready;
     end else if (state == SECOND || state == DROP) begin
       req_ready[owner] = fifo_ready;
     end
@@ -161,6 +177,21 @@ module fmc_far_tx
 
   assert property (@(posedge clk) disable iff (!rst_n)
     take_second |-> req_write[owner] && req_last[owner]);
+
+  // a write message's entries go in consecutive cycles, unless the FIFO resets,
+  // and a data entry always follows its header or the entry before it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (state == SECOND && fifo_ready) |-> take_second);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (take_second && state == SECOND) |-> $past(take_first));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write_tail |-> $past(take_second && state == SECOND));
+
+  // no tracker request is offered while a swap message holds the channel
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((state == SECOND || state == TAIL) && owner && link_up) |-> !req_valid[0]);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     send_flush |-> state != SECOND && state != TAIL && !take_first && fifo_level < LEVEL_W'(DEPTH));

@@ -9,9 +9,11 @@ module fmc_issue_channel
   // drops the request in progress
   input  logic               clear,
 
-  // entries waiting for this channel, ready to go
+  // entries waiting for this channel, ready to go, and for each entry the
+  // entries decided before it
   input  logic [ENTRIES-1:0] pending,
   input  logic [ENTRIES-1:0] entry_write,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0] older,
 
   // a request decided at E4 that bypasses the pending set, which is then empty
   input  logic               direct,
@@ -39,15 +41,12 @@ module fmc_issue_channel
   logic               load;
   logic               pick;
 
-  fmc_round_robin #(
-    .WIDTH(ENTRIES)
-  ) u_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(pending),
-    .advance(pick),
-    .grant  (grant)
-  );
+  // oldest first, so that no request waits for a younger one
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      grant[e] = pending[e] & ((older[e] & pending) == '0);
+    end
+  end
 
   assign last = ~write | beat;
   assign finishing = valid & taken & last;
@@ -101,5 +100,13 @@ module fmc_issue_channel
 
   assert property (direct_alone)
     else $error("direct issue while entries are pending");
+
+  property one_oldest;
+    @(posedge clk) disable iff (!rst_n)
+    (pending != '0) |-> $onehot(grant);
+  endproperty
+
+  assert property (one_oldest)
+    else $error("waiting entries without a single oldest one");
 
 endmodule

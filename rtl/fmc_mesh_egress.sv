@@ -14,9 +14,10 @@ module fmc_mesh_egress
   input  logic [ENTRIES-1:0]                   answer_error,
   input  logic [ENTRIES-1:0][MESH_ID_W-1:0]    answer_id,
 
-  // line buffer read port
+  // line buffer read port, shared with the tracker's far and buffer channels
   output logic [2*ENTRIES-1:0]                 response_select,
   input  logic [255:0]                         response_data,
+  input  logic                                 response_free,
 
   // an entry's last beat leaves the selection on this edge
   output logic                                 release_valid,
@@ -105,7 +106,8 @@ module fmc_mesh_egress
   logic skid_valid;
 
   assign select_last = select_write | select_beat;
-  assign select_move = ~skid_valid & select_valid & (~select_beat | select_complete);
+  assign select_move = ~skid_valid & select_valid & (~select_beat | select_complete)
+                       & (response_free | select_write | select_error);
   assign select_free = ~select_valid | (select_move & select_last);
 
   assign release_valid = select_move & select_last;

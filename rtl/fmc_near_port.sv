@@ -23,6 +23,13 @@ module fmc_near_port
   input  logic [31:0]            swap_req_mask,
   input  logic                   swap_req_last,
 
+  // the swap engine's turn, given by the tracker, and what became of it
+  input  logic                   swap_read_free,
+  input  logic                   swap_write_free,
+  output logic                   swap_refused,
+  output logic                   swap_granted,
+  output logic                   skid_full,
+
   // response register, routed by id[5]
   output logic                   tracker_rsp_valid,
   output logic                   swap_rsp_valid,
@@ -48,41 +55,37 @@ module fmc_near_port
   input  logic                   near_rsp_error
 );
 
-  // arbitration, beat by beat with a write's beats kept together. The
-  // tracker's ready does not depend on its valid, because the tracker reads
-  // write data out of its line buffer only in a cycle that sends the beat.
+  // Arbitration: the swap engine is granted a beat only in a cycle that the
+  // tracker leaves free, and the two beats of its write back to back, so it
+  // never stands between a tracker request and the port. The tracker's ready
+  // does not depend on its valid, because the tracker reads write data out of
+  // its line buffer only in a cycle that sends the beat.
   logic in_ready;
   logic grant_swap;
-  logic prefer_swap;
+  logic swap_free;
   logic locked;
   logic locked_swap;
   logic in_valid;
   logic in_taken;
 
-  always_comb begin
-    if (locked) begin
-      grant_swap = locked_swap;
-    end else if (tracker_req_valid & swap_req_valid) begin
-      grant_swap = prefer_swap;
-    end else begin
-      grant_swap = swap_req_valid;
-    end
-  end
+  assign swap_free = swap_req_write ? swap_write_free : swap_read_free;
+  assign grant_swap = locked ? locked_swap : (swap_req_valid & swap_free);
 
-  assign tracker_req_ready = in_ready & (locked ? ~locked_swap : ~(swap_req_valid & prefer_swap));
+  assign tracker_req_ready = in_ready & ~grant_swap;
   assign swap_req_ready = in_ready & grant_swap;
   assign in_valid = grant_swap ? swap_req_valid : tracker_req_valid;
   assign in_taken = in_valid & in_ready;
+
+  assign swap_refused = swap_req_valid & ~locked & in_ready & ~swap_free;
+  assign swap_granted = swap_req_valid & swap_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
       locked_swap <= 1'b0;
-      prefer_swap <= 1'b0;
     end else if (in_taken) begin
       locked <= ~(grant_swap ? swap_req_last : tracker_req_last);
       locked_swap <= grant_swap;
-      prefer_swap <= ~grant_swap;
     end
   end
 
@@ -112,6 +115,7 @@ module fmc_near_port
   logic                   output_load;
 
   assign in_ready = ~skid_valid;
+  assign skid_full = skid_valid;
   assign output_load = ~near_req_valid | near_req_ready;
 
   always_ff @(posedge clk) begin
@@ -205,5 +209,23 @@ module fmc_near_port
 
   assert property (tracker_write_beats_together)
     else $error("tracker write data beat not sent after its first beat");
+
+  // a tracker beat offered to a port that can take it is taken
+  property tracker_first;
+    @(posedge clk) disable iff (!rst_n)
+    (tracker_req_valid & in_ready) |-> ~grant_swap;
+  endproperty
+
+  assert property (tracker_first)
+    else $error("swap engine beat taken ahead of a tracker beat");
+
+  // the swap engine's write data beat follows its first beat
+  property swap_write_beats_together;
+    @(posedge clk) disable iff (!rst_n)
+    (in_taken & grant_swap & swap_req_write & ~swap_req_last) |=> (swap_req_valid & swap_req_last);
+  endproperty
+
+  assert property (swap_write_beats_together)
+    else $error("swap write data beat not offered after its first beat");
 
 endmodule

@@ -255,7 +255,10 @@ module fmc_swap_engine
   logic                   near_load;
   logic                   near_load_beat;
   logic                   near_data_clk;
-  logic                   near_out_free;
+  logic                   near_second_clk;
+  logic                   near_shift;
+  logic [255:0]           near_second_data;
+  logic [31:0]            near_second_mask;
   logic                   near_issue_wanted;
   logic                   near_issue;
   logic [31:0]            near_word_mask;
@@ -274,7 +277,9 @@ module fmc_swap_engine
   logic                   far_load;
   logic                   far_load_beat;
   logic                   far_data_clk;
-  logic                   far_out_free;
+  logic                   far_second_clk;
+  logic                   far_shift;
+  logic [255:0]           far_second_data;
   logic                   far_issue_wanted;
   logic                   far_issue;
 
@@ -563,8 +568,10 @@ module fmc_swap_engine
   assign near_pick = !near_job_busy && (near_pick_read || near_pick_rows || near_pick_table || near_pick_init);
   assign near_pick_lines = !near_job_busy && (near_pick_read || near_pick_rows);
 
-  assign near_out_free = !near_req_valid || near_req_ready;
-  assign near_issue_wanted = near_job_busy && !near_job_issued && !near_load && near_out_free;
+  // A write is offered only once both its beats are in registers, so that
+  // the near port can take them in consecutive cycles. A job starts only
+  // after the last beat of the one before has been taken.
+  assign near_issue_wanted = near_job_busy && !near_job_issued && !near_load;
   assign near_issue = near_issue_wanted && ((near_job_kind != JOB_ROWS) || read_grant[1]);
 
   always_ff @(posedge clk) begin
@@ -628,26 +635,33 @@ module fmc_swap_engine
       near_req_addr <= '0;
       near_req_id <= '0;
       near_req_last <= 1'b0;
-    end else if (near_load) begin
+    end else if (near_load && ((near_job_kind == JOB_READ) || near_load_beat)) begin
       near_req_valid <= 1'b1;
       near_req_write <= near_job_kind != JOB_READ;
       near_req_addr <= near_job_addr;
       near_req_id <= near_job_id;
-      near_req_last <= (near_job_kind == JOB_READ) || near_load_beat;
-    end else if (near_req_ready) begin
-      near_req_valid <= 1'b0;
+      near_req_last <= near_job_kind == JOB_READ;
+    end else if (near_req_valid && near_req_ready) begin
+      near_req_valid <= !near_req_last;
+      near_req_last <= 1'b1;
     end
   end
 
+  // first beat register, then the second beat moved up when the first is taken
+  assign near_shift = near_req_valid && near_req_ready && !near_req_last;
+
   fmc_clock_gate u_near_data_gate (
     .clk        (clk),
-    .enable     (near_load),
+    .enable     ((near_load && !near_load_beat) || near_shift),
     .test_enable(test_enable),
     .gated_clk  (near_data_clk)
   );
 
   always_ff @(posedge near_data_clk) begin
-    if (near_job_kind == JOB_ROWS) begin
+    if (near_shift) begin
+      near_req_data <= near_second_data;
+      near_req_mask <= near_second_mask;
+    end else if (near_job_kind == JOB_ROWS) begin
       near_req_data <= ram_read_data;
       near_req_mask <= '1;
     end else if (near_job_kind == JOB_READ) begin
@@ -659,13 +673,30 @@ module fmc_swap_engine
     end
   end
 
+  fmc_clock_gate u_near_second_gate (
+    .clk        (clk),
+    .enable     (near_load && near_load_beat),
+    .test_enable(test_enable),
+    .gated_clk  (near_second_clk)
+  );
+
+  always_ff @(posedge near_second_clk) begin
+    if (near_job_kind == JOB_ROWS) begin
+      near_second_data <= ram_read_data;
+      near_second_mask <= '1;
+    end else begin
+      near_second_data <= {4{near_job_word}};
+      near_second_mask <= near_word_mask;
+    end
+  end
+
   // far sender for copy-in reads of b, write-out of a and write-back of b
   assign far_pick_read = (state == COPY_IN) && far_pick_valid && link_up;
   assign far_pick_rows = line_write_state && far_pick_valid && link_up;
   assign far_pick = !far_job_busy && (far_pick_read || far_pick_rows);
 
-  assign far_out_free = !far_req_valid || far_req_ready;
-  assign far_issue_wanted = far_job_busy && !far_job_issued && !far_load && far_out_free;
+  // as at the near port, a write message is offered with both beats in registers
+  assign far_issue_wanted = far_job_busy && !far_job_issued && !far_load;
   assign far_issue = far_issue_wanted && (!far_job_rows || read_grant[2]);
 
   always_ff @(posedge clk) begin
@@ -713,26 +744,44 @@ module fmc_swap_engine
       far_req_tag <= '0;
       far_req_line <= '0;
       far_req_last <= 1'b0;
-    end else if (far_load) begin
+    end else if (far_load && (!far_job_rows || far_load_beat)) begin
       far_req_valid <= 1'b1;
       far_req_write <= far_job_rows;
       far_req_tag <= {ID_SWAP, far_job_line};
       far_req_line <= {far_base, far_job_line};
-      far_req_last <= !far_job_rows || far_load_beat;
-    end else if (far_req_ready) begin
-      far_req_valid <= 1'b0;
+      far_req_last <= !far_job_rows;
+    end else if (far_req_valid && far_req_ready) begin
+      far_req_valid <= !far_req_last;
+      far_req_last <= 1'b1;
     end
   end
 
+  assign far_shift = far_req_valid && far_req_ready && !far_req_last;
+
   fmc_clock_gate u_far_data_gate (
     .clk        (clk),
-    .enable     (far_load && far_job_rows),
+    .enable     ((far_load && far_job_rows && !far_load_beat) || far_shift),
     .test_enable(test_enable),
     .gated_clk  (far_data_clk)
   );
 
   always_ff @(posedge far_data_clk) begin
-    far_req_data <= ram_read_data;
+    if (far_shift) begin
+      far_req_data <= far_second_data;
+    end else begin
+      far_req_data <= ram_read_data;
+    end
+  end
+
+  fmc_clock_gate u_far_second_gate (
+    .clk        (clk),
+    .enable     (far_load && far_job_rows && far_load_beat),
+    .test_enable(test_enable),
+    .gated_clk  (far_second_clk)
+  );
+
+  always_ff @(posedge far_second_clk) begin
+    far_second_data <= ram_read_data;
   end
 
   // state

@@ -25,6 +25,7 @@ module fmc_tracker
   output logic [TRACKER_ENTRIES-1:0][MESH_ID_W-1:0] answer_id,
   input  logic [2*TRACKER_ENTRIES-1:0]              response_select,
   output logic [255:0]                              response_data,
+  output logic                                      response_free,
   input  logic                                      release_valid,
   input  logic [TRACKER_ENTRIES-1:0]                release_entry,
 
@@ -41,6 +42,7 @@ module fmc_tracker
   input  logic [255:0]           near_rsp_data,
   input  logic                   near_rsp_last,
   input  logic                   near_rsp_error,
+  input  logic                   near_skid_full,
 
   // tag pipeline
   input  logic                   lookup_slot,
@@ -111,19 +113,37 @@ module fmc_tracker
   input  logic                   far_rsp_error,
   input  logic [255:0]           far_rsp_data,
   input  logic                   far_rsp_last,
-  input  logic                   link_up,
-  input  logic                   link_flush
+  input  logic                   link_flush,
+  input  logic                   far_tail,
+
+  // the swap engine's turn at the ports: a read or a write may be granted in
+  // this cycle, and what became of its requests
+  output logic                   near_swap_read_free,
+  output logic                   near_swap_write_free,
+  output logic                   far_swap_read_free,
+  output logic                   far_swap_write_free,
+  input  logic                   near_swap_waiting,
+  input  logic                   near_swap_refused,
+  input  logic                   near_swap_granted,
+  input  logic                   far_swap_waiting,
+  input  logic                   far_swap_refused,
+  input  logic                   far_swap_granted,
+  input  logic                   link_up
 );
 
   localparam int ENTRIES = TRACKER_ENTRIES;
   localparam int HALVES = 2 * ENTRIES;
   localparam int SET_LSB = LINE_W - SET_W;
+  localparam int WORK_W = 6;
+  localparam int WORK_LIMIT = 6;
+  localparam int SWAP_WAIT_LIMIT = 32;
 
   typedef enum logic [3:0] {
     PHASE_FREE,
     PHASE_LOOKUP,
     PHASE_WAIT_LINE,
     PHASE_WAIT_FILL,
+    PHASE_WAIT_DATA,
     PHASE_PARKED,
     PHASE_REPLAY,
     PHASE_ISSUE,
@@ -149,6 +169,7 @@ module fmc_tracker
   logic [ENTRIES-1:0]                  error;
   logic [ENTRIES-1:0]                  complete;
   logic [ENTRIES-1:0]                  data_ready;
+  logic [ENTRIES-1:0]                  resend;
   logic [ENTRIES-1:0][ENTRY_W-1:0]     wait_entry;
   logic [ENTRIES-1:0][LINE_W-1:0]      addr;
   logic [ENTRIES-1:0][MESH_ID_W-1:0]   id;
@@ -158,6 +179,7 @@ module fmc_tracker
   logic [ENTRIES-1:0] is_lookup;
   logic [ENTRIES-1:0] is_wait_line;
   logic [ENTRIES-1:0] is_wait_fill;
+  logic [ENTRIES-1:0] is_wait_data;
   logic [ENTRIES-1:0] is_parked;
   logic [ENTRIES-1:0] is_replay;
   logic [ENTRIES-1:0] is_issue;
@@ -173,6 +195,7 @@ module fmc_tracker
       is_lookup[e] = phase[e] == PHASE_LOOKUP;
       is_wait_line[e] = phase[e] == PHASE_WAIT_LINE;
       is_wait_fill[e] = phase[e] == PHASE_WAIT_FILL;
+      is_wait_data[e] = phase[e] == PHASE_WAIT_DATA;
       is_parked[e] = phase[e] == PHASE_PARKED;
       is_replay[e] = phase[e] == PHASE_REPLAY;
       is_issue[e] = phase[e] == PHASE_ISSUE;
@@ -207,7 +230,11 @@ module fmc_tracker
     .first(free_first)
   );
 
-  assign slot_open = lookup_slot & (choosable != '0) & (is_replay == '0);
+  // slot_go is the admission rule, made further down from the work owed at
+  // each port
+  logic slot_go;
+
+  assign slot_open = slot_go & (choosable != '0) & (is_replay == '0);
 
   always_ff @(posedge clk) begin
     if (lookup_slot) begin
@@ -231,7 +258,7 @@ module fmc_tracker
     .clk    (clk),
     .rst_n  (rst_n),
     .request(is_replay),
-    .advance(lookup_slot & (is_replay != '0)),
+    .advance(slot_go & (is_replay != '0)),
     .grant  (replay_grant)
   );
 
@@ -240,7 +267,7 @@ module fmc_tracker
       replay_next <= 1'b0;
       replay_valid <= 1'b0;
     end else begin
-      replay_next <= lookup_slot & (is_replay != '0);
+      replay_next <= slot_go & (is_replay != '0);
       replay_valid <= replay_next;
     end
   end
@@ -333,6 +360,7 @@ module fmc_tracker
   logic                  go_buffer;
   logic                  go_near;
   logic                  go_far;
+  logic                  go_wait_data;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -369,6 +397,10 @@ module fmc_tracker
   assign go_near = served & ~swap_segment & (result_slot == 3'd0);
   assign go_far = served & ~swap_segment & (result_slot != 3'd0);
 
+  // a write whose second beat has not come is not issued from E4, it waits
+  // for the beat and replays, so that it never holds a port with a gap
+  assign go_wait_data = (go_near | go_far | go_buffer) & result_write & ~result_data_ready;
+
   // issue channels
   logic [ENTRIES-1:0] issue_near;
   logic [ENTRIES-1:0] issue_far;
@@ -377,7 +409,6 @@ module fmc_tracker
   logic [ENTRIES-1:0] near_pending;
   logic [ENTRIES-1:0] far_pending;
   logic [ENTRIES-1:0] buffer_pending;
-  logic               far_open;
   logic               far_clear;
   logic               near_direct;
   logic               far_direct;
@@ -416,7 +447,6 @@ module fmc_tracker
   assign issue_far = is_issue & to_far;
   assign issue_buffer = is_issue & to_buffer;
   assign near_entry_write = write & ~fetcher;
-  assign far_open = link_up & ~link_flush;
 
   // a link flush drops the far request in progress, but the second beat of a
   // write whose first beat was taken is still sent, because the far port waits
@@ -431,24 +461,40 @@ module fmc_tracker
       end else begin
         near_pending[e] = issue_near[e] & (~write[e] | data_ready[e]);
       end
-      far_pending[e] = issue_far[e] & far_open & (~write[e] | data_ready[e]);
+      far_pending[e] = issue_far[e] & (~write[e] | data_ready[e]);
       buffer_pending[e] = issue_buffer[e] & (~write[e] | data_ready[e]);
     end
   end
 
-  // direct issue at E4 when nothing waits for the channel
+  // direct issue at E4 when no entry is ready for the channel. A fetch
+  // waiting for a fill slot does not stop a hit, so that a hit never becomes
+  // a waiting entry in front of an idle channel. The far channel loads while
+  // the link is down, so that its request leaves in the first cycle up.
   always_comb begin
     near_direct = 1'b0;
     if (go_fetch) begin
-      near_direct = near_can_load & (issue_near == '0) & fill_slot_free;
+      near_direct = near_can_load & (near_pending == '0) & fill_slot_free;
     end else if (go_near) begin
-      near_direct = near_can_load & (issue_near == '0) & (~result_write | result_data_ready);
+      near_direct = near_can_load & (near_pending == '0) & (~result_write | result_data_ready);
     end
   end
 
-  assign far_direct = go_far & far_can_load & far_open & (issue_far == '0) & (~result_write | result_data_ready);
+  assign far_direct = go_far & far_can_load & (far_pending == '0) & (~result_write | result_data_ready);
   assign buffer_direct = go_buffer & buffer_can_load & (issue_buffer == '0) & (~result_write | result_data_ready);
   assign direct_taken = near_direct | far_direct | buffer_direct;
+
+  // issue order: for each entry, the entries decided before it
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (result_onehot[e]) begin
+        older[e] <= ~result_onehot;
+      end else begin
+        older[e] <= older[e] & ~result_onehot;
+      end
+    end
+  end
 
   fmc_issue_channel #(
     .ENTRIES(ENTRIES)
@@ -458,6 +504,7 @@ module fmc_tracker
     .clear       (1'b0),
     .pending     (near_pending),
     .entry_write (near_entry_write),
+    .older       (older),
     .direct      (near_direct),
     .direct_entry(result_onehot),
     .direct_write(go_near & result_write),
@@ -480,6 +527,7 @@ module fmc_tracker
     .clear       (far_clear),
     .pending     (far_pending),
     .entry_write (write),
+    .older       (older),
     .direct      (far_direct),
     .direct_entry(result_onehot),
     .direct_write(go_far & result_write),
@@ -502,6 +550,7 @@ module fmc_tracker
     .clear       (1'b0),
     .pending     (buffer_pending),
     .entry_write (write),
+    .older       (older),
     .direct      (buffer_direct),
     .direct_entry(result_onehot),
     .direct_write(go_buffer & result_write),
@@ -516,73 +565,64 @@ module fmc_tracker
     .loaded      (buffer_loaded)
   );
 
-  // write data leaves the line buffer one beat per cycle. The far and buffer
-  // channels copy their beat into a register of their own, so that a port
-  // holding ready low never holds the read port. The near channel reads only
-  // in a cycle where the near port takes the beat, which its ready tells in
-  // advance.
-  logic               far_fill;
+  // Write data leaves the line buffer one beat per cycle. The near channel
+  // has the outbound port to itself and reads only in a cycle where the near
+  // port takes the beat, which its ready tells in advance. The far channel
+  // reads through the response port in the cycle in which the far port takes
+  // its beat, the buffer channel copies its beat into a register in a cycle
+  // that the far channel leaves, and the egress has the cycles left over.
+  logic               far_read;
   logic               buffer_fill;
-  logic               far_data_valid;
   logic               buffer_data_valid;
-  logic [255:0]       far_data;
   logic [255:0]       buffer_data;
   logic               near_send;
-  logic [ENTRIES-1:0] outbound_entry;
-  logic               outbound_beat;
   logic [HALVES-1:0]  outbound_select;
   logic [255:0]       outbound_data;
+  logic [HALVES-1:0]  far_select;
+  logic [HALVES-1:0]  buffer_select;
+  logic [HALVES-1:0]  port_select;
 
-  assign far_fill = far_valid & far_write & ~far_data_valid;
-  assign buffer_fill = buffer_valid & buffer_write & ~buffer_data_valid & ~far_fill;
-  assign near_send = near_valid & (~near_write | (near_req_ready & ~far_fill & ~buffer_fill));
+  assign far_read = far_valid & far_write & far_req_ready;
+  assign buffer_fill = buffer_valid & buffer_write & ~buffer_data_valid & ~far_read;
+  assign near_send = near_valid & (~near_write | near_req_ready);
+  assign response_free = ~far_read & ~buffer_fill;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_read_select
+    assign outbound_select[2*e] = near_entry[e] & ~near_beat;
+    assign outbound_select[2*e+1] = near_entry[e] & near_beat;
+    assign far_select[2*e] = far_entry[e] & ~far_beat;
+    assign far_select[2*e+1] = far_entry[e] & far_beat;
+    assign buffer_select[2*e] = buffer_entry[e] & ~buffer_beat;
+    assign buffer_select[2*e+1] = buffer_entry[e] & buffer_beat;
+  end
 
   always_comb begin
-    if (far_fill) begin
-      outbound_entry = far_entry;
-      outbound_beat = far_beat;
+    if (far_read) begin
+      port_select = far_select;
     end else if (buffer_fill) begin
-      outbound_entry = buffer_entry;
-      outbound_beat = buffer_beat;
+      port_select = buffer_select;
     end else begin
-      outbound_entry = near_entry;
-      outbound_beat = near_beat;
+      port_select = response_select;
     end
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_outbound_select
-    assign outbound_select[2*e] = outbound_entry[e] & ~outbound_beat;
-    assign outbound_select[2*e+1] = outbound_entry[e] & outbound_beat;
-  end
-
   assign near_taken = near_send & near_req_ready;
-  assign far_taken = far_valid & (~far_write | far_data_valid) & far_req_ready;
+  assign far_taken = far_valid & far_req_ready;
   assign buffer_taken = buffer_valid & (~buffer_write | buffer_data_valid) & buffer_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      far_data_valid <= 1'b0;
       buffer_data_valid <= 1'b0;
-    end else begin
-      if (far_clear | far_taken) begin
-        far_data_valid <= 1'b0;
-      end else if (far_fill) begin
-        far_data_valid <= 1'b1;
-      end
-      if (buffer_taken) begin
-        buffer_data_valid <= 1'b0;
-      end else if (buffer_fill) begin
-        buffer_data_valid <= 1'b1;
-      end
+    end else if (buffer_taken) begin
+      buffer_data_valid <= 1'b0;
+    end else if (buffer_fill) begin
+      buffer_data_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (far_fill) begin
-      far_data <= outbound_data;
-    end
     if (buffer_fill) begin
-      buffer_data <= outbound_data;
+      buffer_data <= response_data;
     end
   end
 
@@ -609,11 +649,11 @@ module fmc_tracker
   assign near_req_data = outbound_data;
   assign near_req_last = near_last;
 
-  assign far_req_valid = far_valid & (~far_write | far_data_valid);
+  assign far_req_valid = far_valid;
   assign far_req_write = far_write;
   assign far_req_tag = ID_W'(far_index);
   assign far_req_line = far_line;
-  assign far_req_data = far_data;
+  assign far_req_data = response_data;
   assign far_req_last = far_last;
 
   assign buffer_req_valid = buffer_valid & (~buffer_write | buffer_data_valid);
@@ -767,7 +807,7 @@ module fmc_tracker
     .a_data         (request_data),
     .b_enable       (b_enable),
     .b_data         (b_data),
-    .response_select(response_select),
+    .response_select(port_select),
     .response_data  (response_data),
     .outbound_select(outbound_select),
     .outbound_data  (outbound_data)
@@ -828,6 +868,8 @@ module fmc_tracker
       decided_phase = PHASE_WAIT_FILL;
     end else if (go_park) begin
       decided_phase = PHASE_PARKED;
+    end else if (go_wait_data) begin
+      decided_phase = PHASE_WAIT_DATA;
     end else if (direct_taken) begin
       decided_phase = PHASE_OUTSTANDING;
     end else begin
@@ -867,6 +909,7 @@ module fmc_tracker
   logic [ENTRIES-1:0] line_wake;
   logic [ENTRIES-1:0] fill_wake;
   logic [ENTRIES-1:0] park_wake;
+  logic [ENTRIES-1:0] data_wake;
   logic [ENTRIES-1:0] answer_start;
   logic [ENTRIES-1:0] answer_end;
   logic [ENTRIES-1:0] answer_fault;
@@ -879,6 +922,7 @@ module fmc_tracker
       line_wake[e] = is_wait_line[e] & is_free[wait_entry[e]];
       fill_wake[e] = is_wait_fill[e] & complete_valid & (wait_entry[e] == complete_entry);
       park_wake[e] = is_parked[e] & swap_wake;
+      data_wake[e] = is_wait_data[e] & data_ready[e];
       mesh_second[e] = request_second & (request_entry == ENTRY_W'(e));
     end
   end
@@ -906,7 +950,7 @@ module fmc_tracker
         phase[e] <= PHASE_LOOKUP;
       end else if (result_onehot[e]) begin
         phase[e] <= decided_phase;
-      end else if (line_wake[e] | park_wake[e] | (fill_wake[e] & ~complete_error)) begin
+      end else if (line_wake[e] | park_wake[e] | data_wake[e] | (fill_wake[e] & ~complete_error)) begin
         phase[e] <= PHASE_REPLAY;
       end else if (fill_wake[e] | answer_start[e]) begin
         phase[e] <= PHASE_ANSWER;
@@ -937,9 +981,16 @@ module fmc_tracker
         error[e] <= 1'b0;
         complete[e] <= 1'b0;
         data_ready[e] <= 1'b0;
+        resend[e] <= 1'b0;
         dest[e] <= DEST_ERROR;
         write[e] <= 1'b0;
       end else begin
+        if (allocate[e] | result_onehot[e]) begin
+          resend[e] <= 1'b0;
+        end else if (flush_far[e]) begin
+          resend[e] <= 1'b1;
+        end
+
         if (allocate[e]) begin
           fetcher[e] <= 1'b0;
         end else if (result_onehot[e] & go_fetch) begin
@@ -997,6 +1048,118 @@ module fmc_tracker
       end
     end
   end
+
+  // lookups not yet decided: this cycle's and the one two cycles ago
+  logic [1:0] lookup_before;
+  logic [1:0] lookup_write_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_before <= '0;
+    end else begin
+      lookup_before <= {lookup_before[0], lookup_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_write_before <= {lookup_write_before[0], lookup_write};
+  end
+
+  // Work owed at each port, in port cycles, with undecided lookups at their
+  // worst case at both ports. Far requests sent again after a link flush are
+  // left out, because the cycles that carry them are counted out of the hit
+  // bound like the flush itself.
+  logic              far_resend;
+
+  assign far_resend = (far_entry & resend) != '0;
+
+  logic [WORK_W-1:0] near_work;
+  logic [WORK_W-1:0] far_work;
+  logic [1:0]        near_lookup_work [2];
+  logic [1:0]        far_lookup_work [2];
+
+  always_comb begin
+    near_lookup_work[0] = ~lookup_valid ? 2'd0 : (lookup_write ? 2'd2 : 2'd1);
+    near_lookup_work[1] = ~lookup_before[1] ? 2'd0 : (lookup_write_before[1] ? 2'd2 : 2'd1);
+    far_lookup_work[0] = ~lookup_valid ? 2'd0 : (lookup_write ? 2'd3 : 2'd1);
+    far_lookup_work[1] = ~lookup_before[1] ? 2'd0 : (lookup_write_before[1] ? 2'd3 : 2'd1);
+  end
+
+  always_comb begin
+    near_work = WORK_W'(near_skid_full) + WORK_W'(near_lookup_work[0]) + WORK_W'(near_lookup_work[1]);
+    far_work = WORK_W'(far_tail) + WORK_W'(far_lookup_work[0]) + WORK_W'(far_lookup_work[1]);
+    if (near_valid) begin
+      near_work = near_work + ((near_write & ~near_beat) ? WORK_W'(2) : WORK_W'(1));
+    end
+    if (far_valid & ~far_resend) begin
+      far_work = far_work + (~far_write ? WORK_W'(1) : (far_beat ? WORK_W'(2) : WORK_W'(3)));
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (issue_near[e]) begin
+        near_work = near_work + (near_entry_write[e] ? WORK_W'(2) : WORK_W'(1));
+      end
+      if (issue_far[e] & ~resend[e]) begin
+        far_work = far_work + (write[e] ? WORK_W'(3) : WORK_W'(1));
+      end
+    end
+  end
+
+  // Swap engine guard, one count a port of the cycles in which a waiting swap
+  // request is refused. A refusal of three cycles leaves one read slot empty,
+  // which gives the port the gap that a swap write needs under full-rate
+  // traffic. From SWAP_WAIT_LIMIT cycles every read slot stays empty until a
+  // grant. The count clears when the port has no swap request waiting, or the
+  // link is down for the far port.
+  logic [5:0] near_swap_wait;
+  logic [5:0] far_swap_wait;
+  logic       swap_nudge;
+  logic       swap_starved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_swap_wait <= '0;
+      far_swap_wait <= '0;
+    end else begin
+      if (near_swap_granted | ~near_swap_waiting) begin
+        near_swap_wait <= '0;
+      end else if (near_swap_refused & (near_swap_wait != 6'(SWAP_WAIT_LIMIT))) begin
+        near_swap_wait <= near_swap_wait + 6'd1;
+      end
+      if (far_swap_granted | ~far_swap_waiting | ~link_up) begin
+        far_swap_wait <= '0;
+      end else if (far_swap_refused & (far_swap_wait != 6'(SWAP_WAIT_LIMIT))) begin
+        far_swap_wait <= far_swap_wait + 6'd1;
+      end
+    end
+  end
+
+  assign swap_nudge = (near_swap_refused & ((near_swap_wait == 6'd2) | (near_swap_wait == 6'd3)))
+                      | (far_swap_refused & ((far_swap_wait == 6'd2) | (far_swap_wait == 6'd3)));
+  assign swap_starved = (near_swap_wait == 6'(SWAP_WAIT_LIMIT)) | (far_swap_wait == 6'(SWAP_WAIT_LIMIT));
+
+  // admission: a read slot opens only if a request accepted in it reaches its
+  // port by E7 whatever the older work does
+  assign slot_go = lookup_slot & (near_work <= WORK_W'(WORK_LIMIT)) & (far_work <= WORK_W'(WORK_LIMIT)) & ~swap_nudge
+                   & ~swap_starved;
+
+  // Swap engine turns. A tracker request is offered at the earliest in the
+  // cycle after its E4 decision or after it is chosen from the waiting ones.
+  // The port of a result at E4 is judged from the tag pipeline's registers,
+  // a miss counting as near for its vector fetch, and a lookup two cycles
+  // ago reaches E4 in the next cycle.
+  logic near_busy;
+  logic far_busy;
+  logic near_result;
+  logic far_result;
+
+  assign near_busy = near_valid | (issue_near != '0);
+  assign far_busy = far_valid | (issue_far != '0);
+  assign near_result = result_valid & (~result_hit | (result_slot == 3'd0));
+  assign far_result = result_valid & result_hit & (result_slot != 3'd0);
+  assign near_swap_read_free = ~near_busy;
+  assign near_swap_write_free = ~near_busy & ~near_result;
+  assign far_swap_read_free = ~far_busy;
+  assign far_swap_write_free = ~far_busy & ~far_result & ~lookup_before[1];
 
   // status toward the swap engine and the egress
   assign entry_busy = ~is_free;
