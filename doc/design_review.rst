@@ -6,7 +6,7 @@ in it. Each finding below was shown with a failing case, and the plan was
 changed before design work. A second reading of the plan found six more
 cases (S1 to S6), which the specification now settles. V1 was found in
 verification of the RTL and settled the same way. The change for the
-hit bound (Boaster-FMC specification, Proposed arbitration change) went
+hit bound (Boaster-FMC specification, Arbitration and admission) went
 through the same review before its RTL was written, and H1 to H12 are its
 findings. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
@@ -119,8 +119,8 @@ fix. Results are those of the run named in the README.
      - medium
      - ``mesh_req_ready`` is high only before a read slot, so every hit
        takes five cycles.
-     - ``workload`` (``near_hit_latency_cycles``), RTL assertion on far
-       hits at the transmit FIFO
+     - ``workload`` (``near_hit_latency_cycles``), RTL assertions
+       ``near_hit_bound`` and ``far_hit_bound`` on every hit
    * - S1
      - A swap cancelled after a mesh write merged into the buffer loses
        that write, because the vector is unchanged and the buffer held the

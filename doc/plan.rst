@@ -222,8 +222,7 @@ A near write's second beat is loaded into the near output register in the
 cycle in which its first beat leaves it, so the two beats are consecutive
 at the port unless ``near_req_ready`` holds the first. A far write's three
 transmit FIFO entries are written in consecutive cycles, its data beat in
-the cycle after its header (see the proposed change below; the frozen RTL
-takes the data beat two cycles after the header).
+the cycle after its header (see Arbitration and admission below).
 
 The bound is checked by the assertions ``near_hit_bound`` and
 ``far_hit_bound`` of the top module and the second beats by
@@ -259,12 +258,12 @@ the frozen RTL):
   swap-buffer channel before the near channel. A near write can then lose
   a cycle before either beat, and the hits behind it are late too.
 
-Proposed arbitration change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Arbitration and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following change removes all four faults. It is not in the RTL, and it
-changes the architecture, so it goes through design review before it is
-built. In this section cycle ``cK`` is the cycle that begins on edge ``EK``
+The following change removes all four faults. It was reviewed before it
+was built (Design review, H1 to H12), and with it every run keeps every
+hit within the bound (Run 17). In this section cycle ``cK`` is the cycle that begins on edge ``EK``
 of the request in question: its lookup is in ``c0``, its result in ``c3``,
 and a request issued at E4 is offered to its port in ``c4``. A beat is
 taken by the near port when it is loaded into the port's output register,
@@ -512,11 +511,15 @@ Cost
   far requests find their turns between near hits. A swap makes 129 port
   requests (32 near reads, 32 near writes and the remap table write, 32 far
   reads and 32 far writes), so it costs at most 65 slots of mesh traffic in
-  that case.
+  that case. In Run 17's probe, near-hit writes at the full rate ran at 495
+  requests per 1000 cycles beside a swap and reads at 500.
 * Far writes. A run of far writes opens about three slots in five, one far
   write every 3.3 cycles at the transmit FIFO's write side. The link drains
   a write message in 6 ns (5.1 core cycles), so the sustained far-write rate
-  is set by the link as before and the rule shapes bursts only. Mixed
+  is set by the link as before and the rule shapes bursts only. In Run 17's
+  probe, 400 far writes back to back were taken at 181 per 1000 cycles (173
+  on the frozen RTL), a rate that the eight entries and the far round trip
+  set, as they do for far reads (186 on both). Mixed
   traffic shuts a slot when far work is owed and two writes are still
   undecided.
 * Back-pressure. Near back-pressure shuts slots while the near port's
@@ -525,7 +528,10 @@ Cost
   have been sent. Requests sent again after the flush do not count, so
   near traffic alone goes on through a link reset.
 * Swap duration. With gaps in the mesh traffic the duration is close to
-  that of the frozen RTL. With a tracker that leaves no cycle free, each
+  that of the frozen RTL: 590 to 686 cycles from hold to release in the
+  bench runs, against 522 to 656. Beside near-hit writes at the full rate a
+  swap took 1,090 cycles and beside reads 724, where the frozen RTL took
+  about 500 by making hits late (Run 17). With a tracker that leaves no cycle free, each
   swap request waits at most 32 cycles plus about ten, and a swap has at
   most 129 requests and up to 64 lines written again after mesh writes in
   write-out, so it lasts at most about 193 x 42, or 8,100 cycles, plus its
@@ -533,6 +539,7 @@ Cost
 * Logic. The age matrix (56 flops), the two swap data registers (512
   flops), the work counts, the resend flags and the two guard counts are
   added, and the far channel's data register (256 flops) is removed.
+  Synthesis gave 49,325 cells against 47,271 before (Run 17).
 
 Tracker
 -------

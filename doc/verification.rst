@@ -353,9 +353,12 @@ Figures
      - workload
      - the same for reads alone
    * - ``near_hit_latency_cycles``
-     - workload
-     - largest number of cycles from the edge that takes a hit's first beat
-       to the edge that loads ``near_req_valid`` (goal at most 7)
+     - every run with near hits
+     - largest number of cycles from the edge that takes a near hit's first
+       beat to the edge that loads the near output register, less the
+       cycles of near back-pressure between them; misses, requests behind
+       an older one to their line and requests to a set under swap are
+       left out (goal at most 7)
    * - ``near_hit_requests_per_kcycle_round_trip_60``
      - round_trip
      - mixed near hits per 1000 cycles at a 60-cycle near round trip
@@ -365,13 +368,26 @@ Figures
        at the far side of the PHY, over 40 far hits on an idle link
 
 With the RTL of this revision (8 entries, round trip 4 cycles) the
-workload run printed 500, 500 and 500 requests per 1000 cycles and a
-latency of 5 cycles, the round_trip run printed 114
-(``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far run printed
-16.6 ns (reads took from 10.9 ns, writes, whose header leaves
-with the whole message, up to 16.6 ns). The far figure includes the
-transmit FIFO crossing and the PHY model's two flit registers, so it is
-not a measure of the far-hit bound of seven cycles to the transmit FIFO.
+workload run printed 500, 500 and 500 requests per 1000 cycles, every run
+with near hits printed a latency of 5 cycles (Run 17), the round_trip run
+printed 114 (``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far run
+printed 14.2 ns (reads took from 10.9 ns, writes, whose header leaves with
+the whole message, up to 14.2 ns). The far figure includes the transmit
+FIFO crossing and the PHY model's two flit registers, so it is not a
+measure of the far-hit bound of seven cycles to the transmit FIFO.
+
+That bound is judged inside the RTL. The assertions ``near_hit_bound`` and
+``far_hit_bound`` of the top module check every tag hit, first pass and
+replay, against E7 plus the cycles counted out of the bound (Boaster-FMC
+specification, Hit bound): at the near port the cycles with
+``near_req_valid`` high and ``near_req_ready`` low, at the far port the
+cycles with the link down or flushing, the transmit FIFO in reset or
+without room by the write side's flags, and the cycles in which the far
+channel holds a request sent again after a flush. They keep 24 cycles of
+history, so a hit still waiting 21 cycles after its E4 is not judged.
+``far_write_second_beat`` checks that a far write's data beat is taken in
+the cycle after its header, and ``tracker_write_beats_together`` that a
+near write's beats reach the near port together.
 
 Running
 -------
@@ -612,10 +628,14 @@ Not checked
 * The PHY model has one fixed set of lane skews, all below half a period.
   Skew of a whole cycle or more is not applied.
 * Internal invariants are seen only through their effect at the ports:
-  one tag in two ways of an index, lane FIFO overflow, and the far-hit
-  bound at the transmit FIFO (an RTL assertion) are not observed directly.
-  A far hit that reaches the transmit FIFO in six cycles instead of five
-  is not detected, because only the time to the far side is seen.
+  one tag in two ways of an index and lane FIFO overflow are not observed
+  directly, and the far-hit bound at the transmit FIFO only through the RTL
+  assertion ``far_hit_bound``, which leaves unjudged a far hit that waits
+  more than 21 cycles after its E4 (a long flush, for one).
+* The admission rule of the hit bound has corners that no run reaches:
+  back-pressure in the two cycles before E0 with six units owed, and a
+  near port held long enough to queue requests behind an older one.
+  Run 17 lists the hand-written mutants that therefore survive.
 * A reset of the core and link domains together while the far side owes
   an acknowledgement is not applied. The specification lets the block take
   that acknowledgement for its next flush.

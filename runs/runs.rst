@@ -192,6 +192,16 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed
      - not routed
      - not synthesized
+   * - 17
+     - RTL, bench and synthesis only: the tag-hit bound fails in nine of
+       twelve runs on the frozen RTL and holds in all twelve with the
+       arbitration and admission change (runs/17-hit-bound.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - 49,325 synthesized cells
    * - 21
      - clock check and hand-off views at SS, TT and FF on the run 14
        layout, receive window margins (runs/21-lanes-handoff.rst)
