@@ -156,7 +156,8 @@ cycle before a read slot, and then takes exactly five cycles to a port.
 
 A hit therefore reaches a port five cycles after acceptance, against the
 bound of seven. ``mesh_req_ready`` is high for a request's first beat only
-in the cycle before a read slot. For a write it is also high in the next
+in the cycle before a read slot, and only when the admission rule of the
+hit bound lets the slot open. For a write it is also high in the next
 cycle for the second beat, so writes and reads both run at one request
 every two cycles.
 
@@ -172,6 +173,382 @@ waiting, each therefore replays before any other replays twice, within
 ``n - 1`` replays of the others. Every data request and vector fetch that
 the tracker sends carries its entry number as ``near_req_id`` or as the far
 tag, so the order can be seen at the ports.
+
+Hit bound
+~~~~~~~~~
+
+A tag hit is a lookup whose result sends the request to the near port or
+to the far port. It must reach that port by edge E7, seven cycles after
+its E0. E0 is the edge that takes the mesh request's first beat, or for a
+replay the edge on which the replay enters the pipeline. A hit reaches the
+near port when its first beat is loaded into the near output register, and
+the far port when its header entry is written into the transmit FIFO.
+
+The bound is extended by one cycle for every cycle between E0 and arrival
+in which the destination itself holds back-pressure, and by nothing else.
+A cycle in which the swap engine holds the near port or the transmit
+channel counts against the bound, as does a cycle in which an older request
+of the tracker holds it.
+
+.. list-table:: Back-pressure counted out of the hit bound
+   :header-rows: 1
+
+   * - port
+     - a cycle is counted out when
+   * - near
+     - ``near_req_valid`` is high and ``near_req_ready`` low
+   * - far
+     - ``link_up`` is low, a link flush is signalled, the transmit FIFO is
+       in reset, the write side's room flags show no room for a one-entry
+       message, or the tracker offers a write and the flags show no room
+       for three entries, or the far channel holds a request that is sent
+       again after a link flush (with the last entry of its message)
+
+These two waits are admitted because no arbitration can remove them:
+
+* Back-pressure of the destination. A beat can only be loaded into an
+  output register that is empty or being emptied, and a message can only
+  be written into a FIFO that has room for all of it. The request cannot be
+  dropped, so it waits. Each such cycle delays the port's queue by exactly
+  one cycle, because the near port's skid register takes the beat offered
+  in the stalled cycle and the far port starts a message exactly when its
+  room flags allow. The flags are registered from the write side's level,
+  which sees the reads through a synchronized pointer, so they can show
+  less room than the FIFO has but never more. The requests that a link
+  flush makes the block send again are part of the flush.
+* An older request to the same line. Requests to one line are carried out
+  in the order of acceptance, and the older request keeps its entry until
+  the mesh has taken its answer, which the block does not control. The
+  newer request finds it at E4 and is replayed once that entry is freed.
+  Every cycle from its first E0 to the replay's E0 is spent on the older
+  request, so the bound runs from the replay's E0.
+
+A lookup that misses, or that finds its segment under swap, is not a tag
+hit to a port. Its request waits for the fill or is served by the swap
+buffer or parked, and the replay that later hits is bound from its own E0.
+
+A near write's second beat is loaded into the near output register in the
+cycle in which its first beat leaves it, so the two beats are consecutive
+at the port unless ``near_req_ready`` holds the first. A far write's three
+transmit FIFO entries are written in consecutive cycles, its data beat in
+the cycle after its header (see Arbitration and admission below).
+
+The bound is checked by the assertions ``near_hit_bound`` and
+``far_hit_bound`` of the top module and the second beats by
+``tracker_write_beats_together`` and ``far_write_second_beat``. The
+assertions keep 24 cycles of history, so a hit still waiting 21 cycles
+after its E4 is not judged. The testbench prints ``near_hit_latency_cycles``
+in every run that has near hits. It measures from the edge that takes the
+first beat to the edge that loads the near output register, less the
+cycles of near back-pressure in between, and leaves out misses, requests
+that follow an older one to their line and requests to a set under swap.
+
+Hit bound on the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL misses the bound in four ways (Run 17: tag-hit bound on
+the frozen RTL):
+
+* The swap engine takes the near port between tracker beats. The near
+  port alternates between the tracker and the swap engine, and it stays
+  locked to the swap engine between the two beats of a swap write, whose
+  second beat comes three cycles after the first. A near hit behind one or
+  two swap writes reached the near port as late as E10 in the runs.
+* A swap write message holds the transmit channel. The far port takes a
+  new message only at a message boundary, and the swap engine's data beat
+  came three cycles after its header. Far read hits behind such messages
+  reached the transmit FIFO at E8 and E9.
+* A far write of the tracker holds the far channel for four cycles (a line
+  buffer read, the header, a second read and the data beat) and the
+  transmit channel for one more. A far hit in the read slot after a far
+  write reaches the transmit FIFO at E8, and a run of far writes falls
+  further behind, with no swap running.
+* The line buffer has one read port, which goes to the far channel and the
+  swap-buffer channel before the near channel. A near write can then lose
+  a cycle before either beat, and the hits behind it are late too.
+
+Arbitration and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following change removes all four faults. It was reviewed before it
+was built (Design review, H1 to H12), and with it every run keeps every
+hit within the bound (Run 17). In this section cycle ``cK`` is the cycle that begins on edge ``EK``
+of the request in question: its lookup is in ``c0``, its result in ``c3``,
+and a request issued at E4 is offered to its port in ``c4``. A beat is
+taken by the near port when it is loaded into the port's output register,
+or into its skid register while ``near_req_ready`` holds the output.
+
+Line buffer read ports
+^^^^^^^^^^^^^^^^^^^^^^
+
+The near channel becomes the only reader of the line buffer's outbound
+read port. The far channel and the swap-buffer channel read through the
+response read port, which the mesh egress uses for read data. The
+response port goes first to the far channel, in a cycle in which the far
+port takes one of its write beats, then to the swap-buffer channel filling
+its data register, then to the egress. The egress moves a read data beat
+only in a cycle that the other two leave free. Write and error answers
+carry no data and move in any cycle.
+
+A near write therefore never waits for the line buffer, and its beats
+leave in consecutive cycles unless ``near_req_ready`` holds them. The
+egress is delayed but not starved: each accepted request needs the
+response port for at most two cycles (two read data beats, or two write
+beats for the far or swap-buffer channel), and requests are accepted at
+most once every two cycles. A far write sent again after a link flush
+reads its beats again.
+
+Far messages in consecutive cycles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The far channel no longer copies write data into a register of its own. It
+offers a write as soon as it holds it, and each beat is read through the
+response port in the cycle in which the far port takes it. The far port
+keeps the upper half of each beat in its own 128-bit register for the next
+entry, as it does today.
+
+.. list-table:: A far hit issued at E4, transmit channel free
+   :header-rows: 1
+
+   * - cycle
+     - far read
+     - far write
+   * - ``c4``
+     - header entry written
+     - beat 0 read, header entry with beat 0 bits 127:0 written, bits
+       255:128 held
+   * - ``c5``
+     -
+     - beat 1 read, entry with the held half and beat 1 bits 127:0
+       written, bits 255:128 held
+   * - ``c6``
+     -
+     - entry with the held half and the pad flit written
+
+Both kinds reach the transmit FIFO at E5. A read holds the transmit
+channel for one cycle and a write for three, the least that its three
+entries allow. The next message can be taken in the cycle after the last
+entry. The swap engine offers its write messages the same way (see below).
+``far_write_second_beat`` checks that a write's data beat is taken in the
+cycle after its header, and the far port checks that every data entry
+follows its header or the entry before it.
+
+A transmit FIFO reset (a link reset) that cuts a write message abandons
+it. The far port takes the rest of its beats and drops them, writing
+nothing, so no data entry reaches the FIFO without its header. The tracker
+sends the request again from its header after the flush, reading both
+beats again, and the swap engine does the same with its own request.
+
+The far channel also loads waiting requests while the link is down, so
+that the first of them is taken in the first cycle in which ``link_up``
+is high.
+
+Issue order
+^^^^^^^^^^^
+
+Each issue channel takes its waiting entries oldest first, in the order of
+their E4 decisions, instead of round robin. An 8 x 8 age matrix, updated
+at every decision, gives the order. A replay is ordered by its own
+decision, and a far request sent again after a flush keeps its age. A
+request is then never delayed at its port by a younger one.
+
+A request decided at E4 issues directly when its channel can load in that
+cycle and no entry is ready to issue to it. A vector fetch that waits for a
+fill slot is not ready and does not stop a hit from issuing directly.
+
+A write whose second beat has not been taken by E4 is not issued from its
+E4 decision. It waits for the beat and then replays, so it passes the
+admission rule again and is ordered by the replay's decision. No write
+therefore waits in a channel or among the entries waiting to issue for its
+own data. ``mesh_req_ready`` stays high for a second beat that is due,
+whatever the admission rule decides for the slots.
+
+Swap engine on the ports
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A tracker request is offered to its port at the earliest in the cycle after
+its E4 decision, and an entry waiting to issue at the earliest in the
+cycle after it is chosen. The swap engine is given a port only in a cycle
+``c`` in which no tracker request can be offered to that port while the
+swap engine's use lasts. The port of a lookup at E4 in ``c`` is judged
+from the tag pipeline's E3 registers: a hit to slot 0 or a miss (whose
+vector fetch goes to the near port) may be near-bound, a hit to another
+slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup in ``c-2``)
+is not yet known in ``c``.
+
+.. list-table:: Swap engine grants
+   :header-rows: 1
+
+   * - swap engine use
+     - port cycles
+     - granted in cycle ``c`` only if
+   * - near read
+     - ``c``
+     - the near channel is empty and no entry waits to issue to the near
+       port
+   * - near write
+     - ``c``, ``c+1``
+     - as for a near read, and no lookup at E4 in ``c`` may be near-bound
+   * - far read message
+     - ``c``
+     - the far channel is empty and no entry waits to issue to the far
+       port
+   * - far write message
+     - ``c`` to ``c+2``
+     - as for a far read, no lookup at E4 in ``c`` may be far-bound, and no
+       lookup reaches E4 in ``c+1``
+
+"Waits to issue" covers every entry decided for the port but not yet in
+its channel, a vector fetch waiting for a fill slot and a far request to
+be sent again. The tracker's request goes first at a message boundary as
+before. The swap engine offers a write only with both beats in registers,
+so its near sender and its far sender each gain a second 256-bit data
+register, which moves into the first when the first beat is taken. A swap
+near write then takes two consecutive cycles, the near port's lock between
+its beats never meets a tracker beat, and a swap far write message takes
+three consecutive cycles. The near port no longer alternates between the
+tracker and the swap engine. Under near-hit traffic alone a swap far write
+finds its turn in the cycle of a near-bound result, and under far traffic
+alone the near port is free.
+
+The swap engine then makes progress only in cycles that the tracker leaves
+free. Each port has a count of the cycles in which a waiting swap request
+could be taken by the port but is refused by these conditions or by a
+tracker request. The count clears when a swap request is granted at that
+port, when the port has no swap request waiting (so a cancelled or idle
+engine never holds it), and, for the far port, while ``link_up`` is low.
+
+* A request refused for a third cycle leaves the next read slot empty,
+  once per wait. At one request every two cycles one empty slot gives the
+  gap that the table asks for: a near write finds the near channel empty
+  and no result in the cycle after the missing request's E4 would have
+  been, and a far write finds two cycles without a result.
+* A request refused for 32 cycles leaves every read slot empty until a
+  swap request is granted at that port or the count clears. Without new
+  lookups the conditions clear once the requests already accepted have
+  left their channels, at most ten cycles later when no back-pressure
+  intervenes.
+
+Admission
+^^^^^^^^^
+
+The mesh ingress leaves a read slot empty when a request accepted in it
+could miss the bound. The decision is made in the read-slot cycle
+``c-2`` before the slot's E0, from registers only: the slot opens only if
+the work ``W`` still owed at each port is at most 6 and the swap guard
+leaves it open. If it stays shut, ``mesh_req_ready`` stays low in ``c-1``
+for a first beat and no replay is chosen for the slot, which the mesh sees
+as back-pressure before acceptance.
+
+``W`` counts port cycles, beats at the near port and transmit FIFO
+entries at the far port. It is taken at the start of ``c-2``. Only work
+whose next step is the port is counted. An entry that waits for an older
+request to its line, for a fill, for a swap or for its second beat will
+replay, and it is counted as an undecided lookup once its replay is in the
+pipeline.
+
+.. list-table:: Work owed at a port
+   :header-rows: 1
+
+   * - held by
+     - near port
+     - far port
+   * - a request in the channel or waiting to issue to the port (decided
+       at E4 but not yet in the channel, or a vector fetch waiting for a
+       fill slot)
+     - its beats not yet taken, 1 for a read or fetch, 2 for a write
+     - its entries not yet written, 1 for a read, 3 for a write
+   * - a far request to be sent again after a link flush
+     -
+     - nothing, because its cycles are counted out of the bound
+   * - the last entry of a tracker message still to be written
+     -
+     - 1
+   * - the near port's skid register, full
+     - 1
+     -
+   * - a lookup in ``c-4`` or ``c-2``, not yet decided, taken at its
+       worst case at both ports
+     - 1 for a read, 2 for a write
+     - 1 for a read, 3 for a write
+
+Every accepted hit then reaches its port by E7, plus the back-pressure
+counted out of its bound, for these reasons:
+
+* Its port serves tracker work one cycle at a time, oldest first, and the
+  swap engine never holds a cycle in which tracker work is offered. No
+  entry becomes ready to issue later than its E4 decision except a vector
+  fetch, which is counted while it waits.
+* From ``c-2`` to ``c5`` there are eight port cycles. Back-pressure in
+  ``c-2`` and ``c-1`` falls before E0 and is not counted out, and it can
+  take two of them. A beat that back-pressure left in the skid register
+  before ``c-2`` takes a third, which ``W`` counts. The remaining cycles
+  carry the older work of at most 6 units, so it is done by the end of
+  ``c5``.
+* The two lookups not yet decided cannot be offered before ``c0`` and
+  ``c2``. Their work, at most 6 units, starting no earlier than ``c0``,
+  and at most 3 units from ``c2``, also ends by ``c5``.
+* The hit is therefore offered and taken in ``c6`` at the latest and
+  arrives by E7. Every cycle of back-pressure from ``c0`` on holds its
+  port's queue for exactly one cycle and is counted out of the bound, and
+  so is every cycle in which a request sent again after a flush holds the
+  far channel.
+
+A limit of 7 fails: with one entry still owed and two far writes not yet
+decided, back-pressure in ``c-2`` and ``c-1`` makes the next far hit's
+header arrive at E8.
+
+A mesh sender that pauses between a write's two beats delays only that
+write, which replays after its second beat. The same-line order, parking,
+admission and cancel rules of the swap protocol are unchanged. The swap
+engine's requests still have a port of their own at the far side and never
+wait for a tracker entry, and the guard only stops new lookups and clears
+when the engine has nothing waiting, so no request that a swap waits for
+is held by it.
+
+Cost
+^^^^
+
+* Near-hit rate. At one request every two cycles, near traffic alone never
+  shuts a slot. Writes at the full rate give ``W`` = 6 at the near port
+  (the two beats of the write in the channel and two undecided writes) and
+  6 at the far port (the two undecided writes). The workload keeps 500
+  requests per 1000 cycles for reads, writes and mixed.
+* Swap beside full-rate traffic. A swap needs port cycles that the tracker
+  uses, so each swap near write under full-rate near hits, and each swap
+  near request under full-rate near writes, costs one empty read slot. Swap
+  far requests find their turns between near hits. A swap makes 129 port
+  requests (32 near reads, 32 near writes and the remap table write, 32 far
+  reads and 32 far writes), so it costs at most 65 slots of mesh traffic in
+  that case. In Run 17's probe, near-hit writes at the full rate ran at 495
+  requests per 1000 cycles beside a swap and reads at 500.
+* Far writes. A run of far writes opens about three slots in five, one far
+  write every 3.3 cycles at the transmit FIFO's write side. The link drains
+  a write message in 6 ns (5.1 core cycles), so the sustained far-write rate
+  is set by the link as before and the rule shapes bursts only. In Run 17's
+  probe, 400 far writes back to back were taken at 181 per 1000 cycles (173
+  on the frozen RTL), a rate that the eight entries and the far round trip
+  set, as they do for far reads (186 on both). Mixed
+  traffic shuts a slot when far work is owed and two writes are still
+  undecided.
+* Back-pressure. Near back-pressure shuts slots while the near port's
+  queue is long. While the link is down, far hits that arrive wait, and
+  once their work passes 6 no slot opens until the link is back and they
+  have been sent. Requests sent again after the flush do not count, so
+  near traffic alone goes on through a link reset.
+* Swap duration. With gaps in the mesh traffic the duration is close to
+  that of the frozen RTL: 590 to 686 cycles from hold to release in the
+  bench runs, against 522 to 656. Beside near-hit writes at the full rate a
+  swap took 1,090 cycles and beside reads 724, where the frozen RTL took
+  about 500 by making hits late (Run 17). With a tracker that leaves no cycle free, each
+  swap request waits at most 32 cycles plus about ten, and a swap has at
+  most 129 requests and up to 64 lines written again after mesh writes in
+  write-out, so it lasts at most about 193 x 42, or 8,100 cycles, plus its
+  memory round trips and the back-pressure of its ports.
+* Logic. The age matrix (56 flops), the two swap data registers (512
+  flops), the work counts, the resend flags and the two guard counts are
+  added, and the far channel's data register (256 flops) is removed.
+  Synthesis gave 49,325 cells against 47,271 before (Run 17).
 
 Tracker
 -------
@@ -482,7 +859,9 @@ behind it is in reset.
        transmit FIFO shows full until the flush is acknowledged, and every
        outstanding far request is sent again after it. A swap in copy-in is
        cancelled. One in write-out keeps its buffer and replays the write
-       out.
+       out. Far hits that arrive meanwhile wait, and once their work passes
+       the admission limit of six transmit entries no read slot opens
+       until the link is up and they have been sent.
 
 At power-up ``core_rst_n`` and ``d2d_rst_n`` must be low together at
 least once, which clears the flush number. A reset that holds both low
