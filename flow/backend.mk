@@ -1,7 +1,8 @@
-.PHONY: stitch cts shift-hold route final final-picture check-clocks check-fault-clocks
+.PHONY: cts stitch tree-repair shift-hold route final final-picture check-clocks check-fault-clocks
 
-stitch: $(BUILD)/stitch/stitch.odb
 cts: $(BUILD)/cts/cts.odb
+stitch: $(BUILD)/stitch/stitch.odb
+tree-repair: $(BUILD)/tree_repair/tree_repair.odb
 shift-hold: $(BUILD)/shift_hold/shift_hold.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/$(DESIGN).gds
@@ -21,16 +22,18 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null || (tail -30 $(BUILD)/$(1)/$(1).log; exit 1)
 endef
 
-# scan chains, clock trees and routing, each from the database of the stage before
-$(eval $(call backend_stage,stitch,$(BUILD)/place/place.odb $(BACKEND_SDC)))
-$(eval $(call backend_stage,cts,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC)))
+# clock trees, scan chains in the order of the trees, timing repair and
+# routing, each from the database of the stage before
+$(eval $(call backend_stage,cts,$(BUILD)/place/place.odb $(BACKEND_SDC)))
+$(eval $(call backend_stage,stitch,$(BUILD)/cts/cts.odb $(BACKEND_SDC)))
+$(eval $(call backend_stage,tree_repair,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC)))
 # shift-mode hold, in a session with the shift constraints alone
 export SHIFT_SDC = constraints/shift.sdc
-$(eval $(call backend_stage,shift_hold,$(BUILD)/cts/cts.odb $(SHIFT_SDC) constraints/common.sdc))
+$(eval $(call backend_stage,shift_hold,$(BUILD)/tree_repair/tree_repair.odb $(SHIFT_SDC) constraints/common.sdc))
 $(eval $(call backend_stage,route,$(BUILD)/shift_hold/shift_hold.odb $(BACKEND_SDC)))
 
-$(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
 $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb
+$(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
 $(BUILD)/route/route.def: $(BUILD)/route/route.odb
 
 # final DEF and GDS; the SRAMs have no layout and stay empty cells

@@ -229,26 +229,5 @@ foreach port {apb_pclk d2d_tx_clk d2d_rx0_clk d2d_rx1_clk d2d_rx2_clk d2d_rx3_cl
 }
 detailed_placement
 
-# Port budgets follow the tree, so the constraints are read again. The
-# transmit lanes stay out of repair: with two corners loaded their forwarded
-# clocks mix the corners' latencies. They are balanced and judged one corner
-# at a time. scan_en is left free so that shift paths get hold repair.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_false_path -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-
-source [file join [file dirname [info script]] summary.tcl]
-timing_summary $results/timing_tree.txt "after the tree, before repair (placement parasitics)"
-
-set hold_margin 5
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-timing_summary $results/timing.txt "after the tree and repair (placement parasitics)"
-
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+set_dont_use $dont_use
+set_wire_rc -clock -layer $clock_wire_layer
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -10,7 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 # scan settings
 set scan_chains 16
-set scan_band 5.4
 set lockup_cell DLLx1_ASAP7_75t_L
 set reset_sync_pattern {(reset_sync|u_core_reset_seen)\.}
 set sync_first_pattern {_sync\.stage1(\\?\[[0-9]+\\?\])?\$}
@@ -18,13 +20,19 @@ set sync_first_pattern {_sync\.stage1(\\?\[[0-9]+\\?\])?\$}
 set scan_main_clock core_clk
 set scan_tails {0 d2d_rx0_clk 1 d2d_rx1_clk 2 d2d_rx2_clk 3 d2d_rx3_clk 4 d2d_tx_clk 15 apb_pclk}
 
-# clock of every register, traced from each clock port through buffers and
-# clock gates
+# Clock trees as built, traced from each clock port through buffers and clock
+# gates. The net on a register's clock pin is its leaf.
 set clock_of {}
+set leaf_of {}
+set children {}
+set tree_root {}
 foreach port [concat $scan_main_clock [dict values $scan_tails]] {
-  set pending [list [[$block findBTerm $port] getNet]]
+  set root [[$block findBTerm $port] getNet]
+  dict set tree_root $port [$root getName]
+  set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    dict set children [$net getName] {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -35,11 +43,13 @@ foreach port [concat $scan_main_clock [dict values $scan_tails]] {
       } elseif {![regexp {^(BUF|INV|HB)} $cell]} {
         if {$pin eq "CLK"} {
           dict set clock_of [$inst getName] $port
+          dict set leaf_of [$inst getName] [$net getName]
         }
         continue
       }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          dict lappend children [$net getName] [[$out getNet] getName]
           lappend pending [$out getNet]
         }
       }
@@ -59,36 +69,20 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
-proc centre {inst} {
+proc centre_of_box {box} {
   global dbu
-  set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Each clock's flops in a snake over horizontal bands, south to north.
-proc snake {insts} {
-  global scan_band
-  set members {}
-  foreach inst $insts {
-    lassign [centre $inst] x y
-    lappend members [list $inst [expr {int(floor($y / $scan_band))}] $x]
-  }
-  set bands {}
-  foreach member [lsort -integer -index 1 [lsort -real -index 2 $members]] {
-    dict lappend bands [lindex $member 1] [lindex $member 0]
-  }
-  set order {}
-  set count 0
-  foreach band [lsort -integer [dict keys $bands]] {
-    set row [dict get $bands $band]
-    lappend order {*}[expr {[incr count] % 2 ? $row : [lreverse $row]}]
-  }
-  return $order
+proc centre {inst} {
+  centre_of_box [$inst getBBox]
 }
 
 set by_clock {}
+set leaf_flops {}
 foreach inst $flops {
   dict lappend by_clock [dict get $clock_of [$inst getName]] $inst
+  dict lappend leaf_flops [dict get $leaf_of [$inst getName]] $inst
 }
 foreach port [dict keys $by_clock] {
   if {$port ni [concat $scan_main_clock [dict values $scan_tails]]} {
@@ -96,33 +90,181 @@ foreach port [dict keys $by_clock] {
   }
 }
 
-# a synchronizer's first stage never ends a chain
-proc sync_first_stage {inst} {
-  global sync_first_pattern
-  regexp $sync_first_pattern [$inst getName]
+# scan flops below each net of a tree, as their count and summed location
+proc weigh {net} {
+  global children leaf_flops weight
+  set count 0
+  set x 0.0
+  set y 0.0
+  if {[dict exists $leaf_flops $net]} {
+    foreach inst [dict get $leaf_flops $net] {
+      lassign [centre $inst] fx fy
+      incr count
+      set x [expr {$x + $fx}]
+      set y [expr {$y + $fy}]
+    }
+  }
+  foreach child [dict get $children $net] {
+    lassign [weigh $child] child_count child_x child_y
+    incr count $child_count
+    set x [expr {$x + $child_x}]
+    set y [expr {$y + $child_y}]
+  }
+  dict set weight $net [list $count $x $y]
+  list $count $x $y
 }
 
-# Chains of near equal length. The smaller clocks each end a chain, behind a
-# stretch of the core snake, so that every lockup latch is clocked by the
-# core and no lane clock reaches a latch.
+proc distance {x0 y0 x1 y1} {
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# A leaf's flops, each next one the nearest to the one before.
+proc leaf_order {insts} {
+  global position
+  set left {}
+  foreach inst $insts {
+    lappend left [list $inst {*}[centre $inst]]
+  }
+  set order {}
+  while {[llength $left]} {
+    lassign $position px py
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach entry $left {
+      set d [distance $px $py [lindex $entry 1] [lindex $entry 2]]
+      if {$d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    set left [lreplace $left $best $best]
+    lappend order $inst
+    set position [list $x $y]
+  }
+  return $order
+}
+
+# Flops in the order of their tree. Below each net, its own leaf and the
+# subtrees under its buffers and gates are taken nearest first from where the
+# chain stands, so that consecutive flops share a leaf and consecutive leaves
+# a parent wherever the tree allows.
+proc tree_order {net} {
+  global children leaf_flops weight position
+  set items {}
+  if {[dict exists $leaf_flops $net]} {
+    set x 0.0
+    set y 0.0
+    set insts [dict get $leaf_flops $net]
+    foreach inst $insts {
+      lassign [centre $inst] fx fy
+      set x [expr {$x + $fx / [llength $insts]}]
+      set y [expr {$y + $fy / [llength $insts]}]
+    }
+    lappend items [list leaf $net $x $y]
+  }
+  foreach child [dict get $children $net] {
+    lassign [dict get $weight $child] count x y
+    if {$count} {
+      lappend items [list tree $child [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+  set order {}
+  while {[llength $items]} {
+    lassign $position px py
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set d [distance $px $py [lindex $item 2] [lindex $item 3]]
+      if {$d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind name
+    set items [lreplace $items $best $best]
+    if {$kind eq "leaf"} {
+      lappend order {*}[leaf_order [dict get $leaf_flops $name]]
+    } else {
+      lappend order {*}[tree_order $name]
+    }
+  }
+  return $order
+}
+
+# one clock's flops, from a given place
+proc clock_order {port x y} {
+  global tree_root position
+  set position [list $x $y]
+  set root [dict get $tree_root $port]
+  weigh $root
+  tree_order $root
+}
+
+# output port reached from a net through at most two buffers or inverters
+proc reaches_output {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [reaches_output [$out getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A chain never ends on a synchronizer's first stage, nor on a flop that
+# drives an output pin, such as a transmit lane flop, whose pin timing would
+# then carry the wire to the scan output.
+proc bad_chain_end {inst} {
+  global sync_first_pattern
+  expr {[regexp $sync_first_pattern [$inst getName]] || [reaches_output [[$inst findITerm QN] getNet] 2]}
+}
+
+# Chains of near equal length, cut from the core's tree order. The smaller
+# clocks each end a chain, behind a stretch of the core's, so that every
+# lockup latch is clocked by the core and no lane clock reaches a latch.
 set total [llength $flops]
-set core_order [snake [dict get $by_clock $scan_main_clock]]
+set pin_box [[lindex [[$block findBTerm $scan_main_clock] getBPins] 0] getBBox]
+set core_order [clock_order $scan_main_clock {*}[centre_of_box $pin_box]]
+if {[llength $core_order] != [llength [dict get $by_clock $scan_main_clock]]} {
+  error "the tree order holds [llength $core_order] of [llength [dict get $by_clock $scan_main_clock]] core flops"
+}
 set chains {}
 set taken 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {($chain + 1) * $total / $scan_chains - $chain * $total / $scan_chains}]
+  set tail_clock [expr {[dict exists $scan_tails $chain] ? [dict get $scan_tails $chain] : ""}]
+  set head_length $length
+  if {$tail_clock ne ""} {
+    set head_length [expr {$length - [llength [dict get $by_clock $tail_clock]]}]
+    if {$head_length < 1} {
+      error "the flops of $tail_clock fill more than chain $chain"
+    }
+  }
+  set head [lrange $core_order $taken [expr {$taken + $head_length - 1}]]
   set tail {}
-  if {[dict exists $scan_tails $chain]} {
-    set tail [snake [dict get $by_clock [dict get $scan_tails $chain]]]
+  if {$tail_clock ne ""} {
+    set tail [clock_order $tail_clock {*}[centre [lindex $head end]]]
   }
-  set head_length [expr {$length - [llength $tail]}]
-  if {$head_length < 1} {
-    error "the flops of [dict get $scan_tails $chain] fill more than chain $chain"
-  }
-  set members [concat [lrange $core_order $taken [expr {$taken + $head_length - 1}]] $tail]
+  set members [concat $head $tail]
   incr taken $head_length
   set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0 && [sync_first_stage [lindex $members $index]]} {incr index -1} {}
+  for {set index $last} {$index > 0 && [bad_chain_end [lindex $members $index]]} {incr index -1} {}
   if {$index != $last} {
     set members [concat [lrange $members 0 $index-1] [lrange $members $index+1 end] [list [lindex $members $index]]]
   }
@@ -130,6 +272,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {$taken != [llength $core_order]} {
   error "chains hold $taken of [llength $core_order] core flops"
+}
+
+# leaf changes and flop to flop distance along the chains
+set leaf_changes 0
+set span 0.0
+foreach members $chains {
+  set previous ""
+  foreach inst $members {
+    set leaf [dict get $leaf_of [$inst getName]]
+    lassign [centre $inst] x y
+    if {$previous ne ""} {
+      incr leaf_changes [expr {$leaf ne $previous}]
+      set span [expr {$span + [distance $px $py $x $y]}]
+    }
+    set previous $leaf
+    set px $x
+    set py $y
+  }
 }
 
 proc new_net {name} {
@@ -155,6 +315,39 @@ proc output_net {inst} {
     $iterm connect [new_net "[$inst getName]_scan_qn"]
   }
   $iterm getNet
+}
+
+# A flop that drives an output pin hands the chain on through a buffer
+# beside it where the next flop is far, so that the pin's timing sees one
+# small load and not the scan wire (a transmit lane leaving its leaf).
+set scan_hop_limit 10.0
+set hops 0
+proc scan_source {previous next} {
+  global scan_hop_limit block dbu buffer_master hops
+  set net [output_net $previous]
+  lassign [centre $previous] xa ya
+  lassign [centre $next] xb yb
+  if {[distance $xa $ya $xb $yb] <= $scan_hop_limit || ![reaches_output $net 2]} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_hop_$hops]
+  [$buffer findITerm A] connect $net
+  set hop_net [new_net scan_hop_${hops}_y]
+  [$buffer findITerm Y] connect $hop_net
+  $buffer setLocation [expr {round($xa * $dbu)}] [expr {round($ya * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr hops
+  return $hop_net
+}
+
+# The transmit lane flops keep their cells from the tree on, and are opened
+# only while their scan pins are joined.
+set kept {}
+foreach inst $flops {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
 }
 
 set lockup_master [$db findMaster $lockup_cell]
@@ -187,7 +380,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       # Lockup latch between two clock trees: transparent while the launching
       # clock is low, so the shifted bit is held half a cycle past its edge.
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$crossings]
-      [$latch findITerm D] connect [output_net $previous]
+      [$latch findITerm D] connect [scan_source $previous $inst]
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set latch_net [new_net scan_lockup_${chain}_${crossings}_q]
       [$latch findITerm Q] connect $latch_net
@@ -196,7 +389,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr crossings
       incr lockups
     } else {
-      $si connect [output_net $previous]
+      $si connect [scan_source $previous $inst]
     }
     set previous $inst
   }
@@ -223,6 +416,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_table [list $chain [llength $members] $crossings [$first getName] [$previous getName]]
 }
 
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
 set report [open $results/chains.txt w]
 puts $report [format "%5s %6s %7s  %s" chain flops lockups "first and last flop"]
 foreach row $chain_table {
@@ -231,7 +428,8 @@ foreach row $chain_table {
   puts $report [format "%5s %6s %7s  %s" "" "" "" $last]
 }
 close $report
-puts "stitch: $total flops in $scan_chains chains, $lockups lockup latches"
+puts "stitch: $total flops in $scan_chains chains, $lockups lockup latches, $leaf_changes leaf changes, $hops buffers after flops that drive pins"
+puts [format "stitch: %.0f um from flop to flop along the chains" $span]
 
 # The new wires are long, and scan_en must still reach every flop through a
 # buffer tree, so the design is repaired with the case analysis as ports.
