@@ -50,22 +50,50 @@ if {$antennas} {
 detailed_route -output_drc $results/drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
 
 # Nets that the router left with a violation lose their wires and are routed
-# once more around everything else.
-set dirty {}
-set report [open $results/drc.rpt]
-foreach line [split [read $report] \n] {
-  if {![regexp {srcs: (.*)$} $line -> sources]} continue
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-      dict set dirty $name 1
+# once more around everything else. An open at a pin that the router could
+# not reach comes back the same way unless the wires around it go too, so
+# each further pass also frees the nets of every cell within a widening
+# distance of each violation.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set dirty {}
+  set boxes {}
+  set report [open $results/drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set dirty $name 1
+        }
+      }
+    } elseif {[regexp {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
     }
   }
-}
-close $report
-if {[dict size $dirty]} {
+  close $report
+  if {![dict size $dirty]} break
+
+  set reach [expr {round($pass * $dbu)}]
+  if {$reach > 0} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach violation $boxes {
+        lassign [lmap value $violation {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set dirty [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+
   puts "route: routing [dict size $dirty] nets again: [dict keys $dirty]"
   foreach name [dict keys $dirty] {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -85,8 +113,6 @@ global_connect
 check_placement
 
 # cells and their area, fill, taps and SRAMs left out
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
 set used 0.0
