@@ -154,6 +154,16 @@ Other cells may share a region.
 The feed-through thus takes no placement area in the centre, which stays
 free for the tracker, and its 513 wires cross between the two columns.
 
+Scan chains
+~~~~~~~~~~~
+
+The scan chains have no region of their own. They are stitched after the
+clock tree, in the order of its leaves (see the layout flow document,
+section Scan chains), so each chain runs through neighbouring leaf clusters
+rather than along rows, and its ends lie wherever that order puts them. The
+scan pins stay at the north-west end, and each scan input reaches its first
+flop through a buffer placed halfway between them.
+
 Power grid
 ~~~~~~~~~~
 

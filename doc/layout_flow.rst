@@ -38,24 +38,61 @@ floorplan document.
      - flow/place.tcl
      - regions for the feed-through columns and the lanes, global and
        detailed placement, repair on placement estimates
-   * - stitch
-     - flow/stitch.tcl
-     - 16 chains by location, lockup latches between trees, ``scan_en``
-       buffer tree
    * - cts
      - flow/cts.tcl
      - transmit lane leaves, the tree, SRAM leaves, port delay chains for
-       shift mode, constraints read again, setup and hold repair
+       shift mode
+   * - stitch
+     - flow/stitch.tcl
+     - 16 chains in the order of the clock tree's leaves, lockup latches
+       between trees, repair of the new wires
+   * - tree_repair
+     - flow/tree_repair.tcl
+     - constraints read with the tree built, setup and hold repair
    * - shift_hold
      - flow/shift_hold.tcl
      - hold repair under the shift-mode constraints alone
    * - route
      - flow/route.tcl
-     - global route, repair on global routes, detailed route, fill,
-       extraction and the timing summary
+     - global route, repair on global routes, detailed route (nets left
+       with a violation are routed again, then with the nets of the cells
+       within 1 and 2 um of it), fill, extraction and the timing summary
    * - final
      - flow/gds.py
      - the routed DEF streamed to GDS with the standard cells' layouts
+
+Scan chains
+-----------
+
+The chains are stitched once the clock trees are built, so that a shift
+path joins two flops on one leaf (the sinks of one clock buffer) wherever
+it can. Between two leaves the capturing flop can be clocked later than the
+launching one by the skew of the tree, which the short shift path does not
+cover. In run 14, whose chains were stitched by location before the tree,
+two thirds of the shift paths crossed between leaves, and hold repair put
+about 8,500 buffers on them. Stitched by leaf, 749 of 16,592 cross, and the
+routed layout holds 106 hold buffers on shift paths (Run 19).
+
+flow/stitch.tcl traces each clock from its port through the tree's buffers
+and the clock gates, and orders that clock's flops by walking its tree. At
+every net the leaf and the subtrees below it are taken nearest first from
+the end of the chain so far, and within a leaf each next flop is the
+nearest one. Consecutive leaves therefore share a parent wherever the tree
+allows, and the whole order stays compact on the die. The core's order is
+cut into 16 chains of equal length. Each smaller clock (receive lanes 0 to
+3, the transmit clock, register access) ends one chain, behind its stretch
+of the core's order, so every lockup latch is launched by the core and no
+lane clock reaches outside its lane. The latch takes the clock net of the
+flop before it.
+
+A chain never ends on a synchronizer's first stage, nor on a flop that
+drives an output pin, because the wire to the scan output would then load
+that pin's path. Where a flop that drives an output pin hands the chain to
+a flop more than 10 um away, as a transmit lane does when the chain leaves
+its leaf, a buffer beside the flop takes the scan wire, so that the lane's
+bit-to-clock match keeps its margin. ``build/boaster_fmc/stitch/chains.txt``
+lists each chain's length, lockup latches and end flops, and the scan flush
+reads it.
 
 Timing repair and its margins
 -----------------------------
@@ -73,7 +110,7 @@ stage and judged one corner at a time by ``make check-clocks``.
      - where
      - margin (ps)
      - reason
-   * - cts, route
+   * - tree_repair, route
      - every endpoint, functional constraints
      - 5
      - covers the step from placement or global-route estimates to
