@@ -182,3 +182,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,271 synthesized cells, 11,272 um2
+   * - 19
+     - clock tree to GDS, chains stitched after the tree in the order of
+       its leaves (runs/19-scan-order.rst)
+     - +77.5 (+8.7 in sign-off, transmit window)
+     - 0
+     - +8.7 (+8.6 in sign-off, both modes)
+     - none
+     - 0
+     - 61,390 cells, 10,670 um2, 54.6%; 3,374 hold buffers
