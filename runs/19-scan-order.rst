@@ -177,7 +177,12 @@ buffers. The hold ends within 10 ps of failing at FF fell from 320 to 7
 Checks on run 19: ``make scan-flush`` passed all 16 chains,
 ``make scan-flush-fault`` refused both broken netlists,
 ``make check-clocks`` passed at SS and FF, and ``make placed-check``
-passed (the placed design is unchanged). Not run on this layout: the whole
-sign-off and its clocks, electrical, routing, drc, ir, lvs and record
-checks, ``make check-fault-clocks``, ``make handoff`` and the lane table.
+passed (the placed design is unchanged). ``make check-fault-clocks``
+failed: two of its three cases were refused, but ``clock_tx_late_bit``
+stops before the check, because it disconnects a transmit lane net that
+the shift hold stage marks dont_touch (``ODB-0372``). It stops the same
+way on the run 14 database, so the case has not worked since that stage
+closed the lane nets. Not run on this layout: the whole sign-off and its
+clocks, electrical, routing, drc, ir, lvs and record checks,
+``make handoff`` and the lane table.
 runs/signoff.csv still holds the figures of full03.
