@@ -129,19 +129,24 @@ place_pair [lindex $swap_rams 0] [lindex $swap_rams 1] $swap_x $swap_y $swap_cha
 place_pair [lindex $swap_rams 2] [lindex $swap_rams 3] [expr {$swap_x + $swap_pair_width}] $swap_y $swap_channel
 
 # The register files' supply bars on M4 start one track in from their signal
-# pins. Where an M5 track crosses a west-facing pin, the router lands its via
-# there and the via's M4 pad reaches the bar, so each west-facing register
-# file moves west until the nearest M5 tracks lie 16 nm outside its pin edge
-# and 8 nm beyond its pins.
+# pins. Where an M5 track crosses a pin, the router lands its via there and
+# the via's M4 pad reaches the bar. So each west-facing register file moves
+# west, and each east-facing one east, until the nearest M5 tracks lie 16 nm
+# outside its pin edge and 8 nm beyond its pins.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_grid getGridX] m5_origin m5_next
 set m5_pitch [expr {$m5_next - $m5_origin}]
+set pin_phase [expr {round($regfile_pin_phase * $dbu)}]
 foreach inst $swap_rams {
-  if {[$inst getOrient] ne "R0"} continue
   lassign [$inst getLocation] x y
-  set shift [expr {(($x - $m5_origin) % $m5_pitch - round($regfile_pin_phase * $dbu) + $m5_pitch) % $m5_pitch}]
+  if {[$inst getOrient] eq "R0"} {
+    set move [expr {-((($x - $m5_origin) % $m5_pitch - $pin_phase + $m5_pitch) % $m5_pitch)}]
+  } else {
+    set east [[$inst getBBox] xMax]
+    set move [expr {(2 * $m5_pitch - $pin_phase - ($east - $m5_origin) % $m5_pitch) % $m5_pitch}]
+  }
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x - $shift}] $y
+  $inst setLocation [expr {$x + $move}] $y
 }
 
 foreach offset [list 0 $swap_pair_width] {
