@@ -38,5 +38,50 @@ foreach {orient halo} [list R0 [list $macro_halo 0 0 0] MY [list 0 0 $macro_halo
 
 pdngen
 
+# The deck wants each V6 cut exactly as wide as its M7 wire (V6.M7.AUX.2),
+# which no square cut inside a 0.544 um strap is. So every M6 to M7 array
+# becomes bars across the whole strap, the kit's 0.032 by 0.544 um cut class,
+# one row at each cut pitch that fits in the M6 strap.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set strap_width [expr {round([dict get $m7_strap width] * $units)}]
+set strap_height [expr {round([dict get $m6_strap width] * $units)}]
+set bar [expr {round(0.032 * $units)}]
+set enclosure [expr {round(0.011 * $units)}]
+set row_pitch [expr {round($via6_cut_pitch * $units)}]
+set rows [expr {($strap_height - 2 * $enclosure - $bar) / $row_pitch + 1}]
+
+set bar_via [odb::dbVia_create $block via6_7_bars_$rows]
+set half_width [expr {$strap_width / 2}]
+set half_height [expr {$strap_height / 2}]
+odb::dbBox_create $bar_via [$tech findLayer M6] -$half_width -$half_height $half_width $half_height
+odb::dbBox_create $bar_via [$tech findLayer M7] -$half_width -$half_height $half_width $half_height
+set low [expr {-(($rows - 1) * $row_pitch + $bar) / 2}]
+for {set row 0} {$row < $rows} {incr row} {
+  set bottom [expr {$low + $row * $row_pitch}]
+  odb::dbBox_create $bar_via [$tech findLayer V6] -$half_width $bottom $half_width [expr {$bottom + $bar}]
+}
+
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      lassign [$box getViaXY] x y
+      if {[$box getDX] != $strap_width || [$box getDY] != $strap_height} {
+        error "M6 to M7 via at ([expr {double($x) / $units}], [expr {double($y) / $units}]) is not on a full strap crossing"
+      }
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $bar_via $x $y $type
+      incr replaced
+    }
+  }
+}
+puts "pdn: $replaced M6 to M7 arrays made of $rows bars each"
+
 write_db $results/pdn.odb
 write_def $results/pdn.def
