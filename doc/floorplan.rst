@@ -193,9 +193,11 @@ own, four pairs on a register file and eight on a 256x64 SRAM, joined to
 every bar and to each M6 strap that crosses the SRAM. They stay at least
 0.64 um clear of the SRAM's pin edge. The standard-cell straps stop 1.5 um
 before the pin edge of an SRAM and run up to its other edges, so that the
-rails of the rows above and below an SRAM keep their vias. The vias between
-M6 and M7 use a cut pitch of 0.078 um, because vias at the least pitch break
-the cut spacing rule.
+rails of the rows above and below an SRAM keep their vias. Each crossing of
+an M6 and an M7 strap of one net has four V6 bars, 0.032 by 0.544 um, at a
+pitch of 0.078 um. A bar spans the whole M7 strap, because the kit's rules
+want a cut exactly as wide as the wire above it, and bars any closer break
+the cut spacing rule (Run 20).
 
 In the chip the block is fed from the chip's M8 straps, through vias where
 they cross its M7 straps (Integration notes, Power). The feed points
@@ -231,6 +233,8 @@ the register files.
      - ``clkbuf_6_4__f_core_clk`` at (201.6, 30.8), beside
        ``u_swap_ram3``
 
-Both drop figures are estimates, since they rest on the SRAMs' models and
-stated powers. The feed points carry 1.0 mA each on average and at most
-7.1 mA (VDD, over the swap buffer SRAMs).
+With the M6 to M7 bars of run 20 the drop read 1.37% (9.6 mV) on VDD, at
+the same SRAM, and 1.01% (7.1 mV) on VSS. These drop figures are estimates,
+since they rest on the SRAMs' models and stated powers. In run 14 the feed
+points carried 1.0 mA each on average and at most 7.1 mA (VDD, over the
+swap buffer SRAMs).

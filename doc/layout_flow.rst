@@ -33,7 +33,7 @@ floorplan document.
    * - pdn
      - flow/pdn.tcl
      - rails and straps up to M7, M5 straps of each SRAM's own over its
-       supply bars
+       supply bars, M6 to M7 vias as bars across the M7 straps
    * - place
      - flow/place.tcl
      - regions for the feed-through columns and the lanes, global and

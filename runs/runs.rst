@@ -182,3 +182,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 47,271 synthesized cells, 11,272 um2
+   * - 20
+     - stages from the power grid to GDS, M6 to M7 vias as bars across the
+       M7 straps (runs/20-drc-markers.rst)
+     - +81.6
+     - 0
+     - +6.1
+     - none
+     - 0 (drc passes, no V6.M7.AUX.2 marker)
+     - 68,673 cells, 11,246 um2, 56.4%
