@@ -178,6 +178,9 @@ V4 and V2 classes were not traced.
    * - sign-off routing
      - pass
      - pass (``--only routing``, 12 minutes)
+   * - sign-off lvs
+     - pass
+     - pass (``--only lvs``, 3 minutes)
 
 ``signoff run --only grid,ir`` passed on run 20 (15 minutes with
 ``-j 3``)::
@@ -193,6 +196,7 @@ separated. The drop figures rest on the SRAMs' abstract models and stated
 powers and are estimates.
 
 The router's checker, run afresh by ``signoff run --only routing``, found
-nothing on the bars. The stock gcd design was not built, since the stock
-grid script shows that it has no M7 straps. Timing sign-off, LVS and a
-whole sign-off were not run on run 20.
+nothing on the bars, and ``--only lvs`` traced the GDS's metal and vias to
+every pin. The stock gcd design was not built, since the stock grid script
+shows that it has no M7 straps. Timing sign-off and a whole sign-off were
+not run on run 20.
