@@ -118,8 +118,11 @@ kept its spacing to the lower one, and the router left violations there.
 The supply bars of the register files start one M4 track in from their
 signal pins, so a via landed on a pin that an M5 track crosses reaches the
 bar. Each west-facing register file is therefore moved up to 47 nm west,
-until the nearest M5 tracks lie 16 nm outside its pin edge and 8 nm beyond
-its pins.
+and each east-facing one up to 47 nm east, until the nearest M5 tracks lie
+16 nm outside its pin edge and 8 nm beyond its pins. The east-facing ones
+were first left where they stood, and with the RTL of the hit-bound change
+the router left 403 violations at the pins of ``u_swap_ram2``, whose pin
+edge had an M5 track 4 nm inside it (Run 22).
 
 The counter SRAMs stand 8 um above the south strip, which leaves a channel
 for the wires from the westmost receive lane to the core. Rows stop 1.5 um

@@ -57,14 +57,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set rows [expr {round(($height - 2 * $m) / $row_height)}]
   set taps [expr {$rows * (ceil(($width - 2 * $m) / (2.0 * $tap_distance)) + 2)}]
 }
+puts [format "floorplan: %.3f x %.3f um would hold the cells at the target utilization" $width $height]
+if {[info exists frozen_die_height]} {
+  set height $frozen_die_height
+  set width [expr {$height * $ratio}]
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$width - $core_margin}]
 set core_y1 [expr {$height - $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f, macros %.1f, taps about %d" \
   $cell_area $scan_growth $macro_area [expr {int($taps)}]]
-puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, target utilization %.0f%%" \
-  $width $height [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}] [expr {100 * $utilization}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, %.1f%% utilization expected against a target of %.0f%%" \
+  $width $height [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}] \
+  [expr {100 * $core_needed * $utilization / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}] [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site

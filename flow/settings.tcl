@@ -28,6 +28,10 @@ set utilization 0.53
 set placement_growth 1.08
 set aspect_width 3
 set aspect_height 2
+# The outline was frozen with the RTL (225.18 x 150.12 um, the
+# specification's die-area goal). Later RTL is placed in it, and the
+# utilization that results is checked against the target.
+set frozen_die_height 150.12
 set core_margin 2.16
 set north_strip 12.0
 set south_strip 16.0
