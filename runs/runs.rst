@@ -202,15 +202,6 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed
      - not routed
      - 49,325 synthesized cells
-   * - 21
-     - clock check and hand-off views at SS, TT and FF on the run 14
-       layout, receive window margins (runs/21-lanes-handoff.rst)
-     - +3.2 on the hand-off netlist at slow; receive setup margin +442.9
-     - 0
-     - +3.4 at fast; receive hold margin +211.6 at slow
-     - not routed again
-     - not routed again
-     - run 14 layout, 166,512 instances
    * - 18
      - RTL only, no layout: mutant draw with the new bench checks, 29 of
        30 and 18 of 20 in control logic caught (runs/18-mutants.rst)
@@ -238,3 +229,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc passes, no V6.M7.AUX.2 marker)
      - 68,673 cells, 11,246 um2, 56.4%
+   * - 21
+     - clock check and hand-off views at SS, TT and FF on the run 14
+       layout, receive window margins (runs/21-lanes-handoff.rst)
+     - +3.2 on the hand-off netlist at slow; receive setup margin +442.9
+     - 0
+     - +3.4 at fast; receive hold margin +211.6 at slow
+     - not routed again
+     - not routed again
+     - run 14 layout, 166,512 instances
+
