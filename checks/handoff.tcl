@@ -343,10 +343,23 @@ if {$::env(PART) eq "timing"} {
   set pins [lsort $pins]
   verdict "PHY abstract cell" [expr {[llength $pins] > 0}] "$phy, [llength $pins] signal pins"
 
+  # The five clock sources and the link reset output have no timing group by
+  # design, and the reader says so once for the last of them in the file.
   define_corners {*}$corners
   foreach corner $corners {
     set before [get_lib_cells -quiet */$phy]
-    if {![read_view "PHY $corner model" [list read_liberty -corner $corner $views/d2d_phy_$corner.lib]]} {
+    set lib $views/d2d_phy_$corner.lib
+    set allowed {}
+    set file [open $lib]
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      if {[regexp {^\s*pin \(d2d_rst_n\)} $line]} {
+        lappend allowed "\[WARNING STA-9716\] $lib line $number, pin d2d_rst_n of $phy has no timing group, so no path passes it. The same holds in 5 more place(s)."
+      }
+    }
+    close $file
+    if {![read_view "PHY $corner model" [list read_liberty -corner $corner $lib] $allowed]} {
       continue
     }
     set cells {}

@@ -406,13 +406,15 @@ history, so a hit still waiting 21 cycles after its E4 is not judged.
 the cycle after its header, and ``tracker_write_beats_together`` that a
 near write's beats reach the near port together.
 
-At the transmit pins the far run of the sign-off bench check of this
-revision measured reads from 8.936 to 9.840 ns against the derived 8.88 to
-9.88 ns, and writes from 13.640 to 14.576 ns. Both simulators round the core half period to whole
-picoseconds (1.176 ns a period), so the bench measures both periods from
-the running clocks and holds reads to 8.880 to 9.880 ns. The four-state
-simulator measured reads up to 9.880 ns, on the bound, where a transmit
-edge fell exactly on E5 and the pointer was taken one edge later.
+At the transmit pins the far run of the sign-off bench check measured
+reads up to 9.864 ns against the derived 8.88 to 9.88 ns, and writes up
+to 12.208 ns, on the RTL of the hit-bound change (``signoff run --only
+design,bench,coverage,mutants`` on commit aa92a0a). Both simulators round
+the core half period to whole picoseconds (1.176 ns a period), so the bench
+measures both periods from the running clocks and holds reads to 8.880 to
+9.880 ns. Before that change the four-state simulator measured one read
+at 9.880 ns, on the bound, where a transmit edge fell exactly on E5 and the
+pointer was taken one edge later.
 
 Running
 -------
