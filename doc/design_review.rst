@@ -8,7 +8,8 @@ cases (S1 to S6), which the specification now settles. V1 was found in
 verification of the RTL and settled the same way. The change for the
 hit bound (Boaster-FMC specification, Arbitration and admission) went
 through the same review before its RTL was written, and H1 to H12 are its
-findings. The last column
+findings. C1 to C5 were found in the closure work on the signed-off block.
+The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -276,3 +277,56 @@ fix. Results are those of the run named in the README.
      - Not fixed. The bench figure judges near hits without that limit.
        Far hits that wait more than 21 cycles after E4 stay unjudged.
      - listed in Run 17 and the verification plan
+   * - C1
+     - The tag-hit bound held only for first-pass far hits. With the
+       assertion extended to every hit to both ports, hits reached their
+       port as late as E10: behind a swap write on the near port, behind a
+       swap write message on the transmit channel, behind a far write of
+       the tracker, and after a near write had lost a cycle at the line
+       buffer's read port.
+     - high
+     - Arbitration and admission (Boaster-FMC specification), reviewed as
+       H1 to H12 before the RTL: the swap engine takes a port only in
+       cycles no tracker request can use, far writes take three
+       consecutive cycles, the channels issue oldest first, and the
+       ingress leaves a read slot empty when the work owed at a port could
+       carry a hit past E7.
+     - ``near_hit_bound``, ``far_hit_bound``, ``near_hit_latency_cycles``
+       in every run with near hits, Run 17
+   * - C2
+     - Three mutants that change behaviour at the ports survived the
+       sign-off draw: a far hit leaving one core cycle late, a replay
+       arbiter that restarts from entry 0 after entry 4, and a flush
+       marker sent without its idle gap.
+     - medium
+     - Bench checks from the specification: the far-hit time at the pins
+       on an idle link against its derived bound, the round-robin order of
+       replays, and flushes that no transmit reset precedes.
+     - ``far``, ``miss``, ``reset_link``, Run 18
+   * - C3
+     - About 11,600 hold buffers, a sixth of the routed cells, stood on
+       shift paths between neighbouring flops on different clock-tree
+       leaves.
+     - low
+     - Chains are stitched after the clock tree, in the order of its
+       leaves, ahead of hold repair.
+     - ``make scan-flush``, Run 19
+   * - C4
+     - The M6 to M7 via arrays of the grid broke V6.M7.AUX.2 with every
+       cut (6,302 markers in sign-off's windows), and GATE.S.1 markers
+       were not explained.
+     - low
+     - The arrays are replaced by bars as wide as the M7 straps. GATE.S.1
+       comes from the kit's cell layouts at the ends of row stacks, and
+       has no fix in the scripts.
+     - ``drc``, Run 20
+   * - C5
+     - The hit-bound RTL grew the outline that the floorplan derives from
+       the cell area to 226.80 x 151.20 um, over the specification's
+       die-area goal, and the router left violations at the pins of an
+       east-facing register file that an M5 track crossed.
+     - medium
+     - The outline stays at the RTL-freeze size (53.6% placed
+       utilization), and east-facing register files move east off the M5
+       tracks as the west-facing ones move west.
+     - ``make placed-check``, Run 22
