@@ -14,6 +14,8 @@ class fmc_request;
   real first_beat_time;
   longint accept_cycle;
   longint done_cycle;
+  bit late_second;
+  longint second_beat_cycle;
 
   // filled in by the reference model
   bit [511:0] expected;

@@ -22,6 +22,9 @@ module tb_boaster_fmc;
 
   localparam int STATED_ROUND_TRIP = 2 * TRACKER_ENTRIES - 12;
 
+  // longest swap beside a tracker that leaves no cycle free, plus the memory round trips
+  localparam int SWAP_DURATION_LIMIT = 10000;
+
   // sets used by the tests; index is set[7:0], table line is set >> 3
   localparam bit [21:0] BACKGROUND_SETS = 22'h001000;
   localparam int BACKGROUND_COUNT = 32;
@@ -749,11 +752,59 @@ module tb_boaster_fmc;
     note($sformatf("%s: %0d requests per 1000 cycles", name, rate));
   endtask
 
+  // near hits at the full rate beside a swap that starts on a cold set; the swap must end while the
+  // traffic runs, within the duration that the specification derives, and cost at most 65 slots
+  task automatic swap_beside_traffic(bit [21:0] set, int segment, int write_percent, string name);
+    fmc_request requests[$];
+    int accesses, table_writes, skip;
+    longint start_cycle, first, last, span;
+    bit [29:0] address;
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    u_near.write_round_trip = STATED_ROUND_TRIP;
+    void'(read(line_address(set, 0, 0)));
+    drain();
+    table_writes = model.table_word_writes;
+    heat(set, segment, 2, 100, accesses, write_percent == 100);
+    start_cycle = core_cycle;
+    model.latency_window(1'b1);
+    while (model.table_word_writes == table_writes && core_cycle - start_cycle < SWAP_DURATION_LIMIT) begin
+      if (u_mesh.queue.size() < 2) begin
+        address = line_address(WORKLOAD_SETS + 22'(workload_line % WORKLOAD_COUNT), 0, (workload_line / WORKLOAD_COUNT) % 32);
+        workload_line++;
+        if ($urandom_range(99) < write_percent) requests.push_back(write(address));
+        else requests.push_back(read(address));
+      end
+      @(posedge core_clk);
+    end
+    span = core_cycle - start_cycle;
+    if (model.table_word_writes == table_writes)
+      fail($sformatf("%s: swap of set %h not committed within %0d cycles of full-rate traffic", name, set, span));
+    drain();
+    model.latency_window(1'b0);
+    check_vector(set, swapped_vector(fmc_remap_code::identity_vector(), 0, segment));
+
+    // rate over the swap, from the first beats taken in it
+    skip = 4;
+    if (requests.size() < 100) begin
+      fail($sformatf("%s: only %0d requests beside the swap", name, requests.size()));
+      return;
+    end
+    first = requests[skip].first_beat_cycle;
+    last = requests[requests.size() - 1 - skip].first_beat_cycle;
+    note($sformatf("%s: swap committed %0d cycles after copy-in began, %0d requests per 1000 cycles beside it, hits at most %0d cycles",
+                   name, span, int'(longint'(requests.size() - 1 - 2 * skip) * 1000 / (last - first)), model.latency_max));
+    if ((last - first) / 2 - (requests.size() - 1 - 2 * skip) > 65)
+      fail($sformatf("%s: %0d requests in %0d cycles, more than 65 slots below one every two cycles", name,
+                     requests.size() - 1 - 2 * skip, last - first));
+    if (model.latency_max > 7) fail($sformatf("%s: a near hit took %0d cycles, over the bound of 7", name, model.latency_max));
+  endtask
+
   // the runs
 
   task automatic run_workload();
-    int mixed, writes, reads;
+    int mixed, writes, reads, late_total;
     longint fetches;
+    fmc_request late[$];
     u_near.read_round_trip = STATED_ROUND_TRIP;
     u_near.write_round_trip = STATED_ROUND_TRIP;
     warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
@@ -787,6 +838,46 @@ module tb_boaster_fmc;
       fail($sformatf("a near hit waited %0d cycles for its response", model.wait_max));
     u_apb.check(REG_SWAPS_DONE, 0);
     u_apb.check(REG_ECC_CORRECTED, 0);
+
+    // near hits at the full rate while near_req_ready drops for up to 40 cycles, answers out of order
+    u_near.jitter = 12;
+    u_near.stall_percent = 3;
+    u_near.stall_max = 40;
+    model.latency_window(1'b1);
+    near_phase("near hits with near back-pressure", 2400, 50, WORKLOAD_SETS, WORKLOAD_COUNT, mixed);
+    drain();
+    model.latency_window(1'b0);
+    note($sformatf("%0d near hits under back-pressure, the longest %0d cycles less back-pressure", model.latency_count,
+                   model.latency_max));
+    if (model.latency_count < 1000) fail($sformatf("only %0d near hits measured under back-pressure", model.latency_count));
+    if (model.latency_max > 7)
+      fail($sformatf("a near hit under back-pressure took %0d cycles less back-pressure, over the bound of 7",
+                     model.latency_max));
+    u_near.stall_max = 0;
+    u_near.jitter = 0;
+
+    // writes whose second beat comes a cycle late, among full-rate hits; +late_second makes it one to six
+    // cycles, which fails on this RTL (Run 23)
+    late_total = 0;
+    u_mesh.late_second_percent = 30;
+    u_mesh.late_second_max = $test$plusargs("late_second") ? 6 : 1;
+    model.latency_window(1'b1);
+    for (int k = 0; k < 600; k++) begin
+      bit [29:0] address;
+      address = line_address(WORKLOAD_SETS + 22'(workload_line % WORKLOAD_COUNT), 0, (workload_line / WORKLOAD_COUNT) % 32);
+      workload_line++;
+      late.push_back(k % 2 == 0 ? write(address) : read(address));
+    end
+    drain();
+    model.latency_window(1'b0);
+    u_mesh.late_second_percent = 0;
+    foreach (late[i]) if (late[i].late_second) late_total++;
+    note($sformatf("%0d writes with a late second beat, the other hits at most %0d cycles", late_total, model.latency_max));
+    if (late_total < 50) fail($sformatf("only %0d writes had a late second beat", late_total));
+    if (model.latency_max > 7)
+      fail($sformatf("a near hit beside late second beats took %0d cycles, over the bound of 7", model.latency_max));
+    if (u_near.table_reads != fetches)
+      fail($sformatf("%0d vector fetches after the warm-up, where every request should hit", u_near.table_reads - fetches));
   endtask
 
   task automatic run_far();
@@ -975,7 +1066,7 @@ module tb_boaster_fmc;
   endtask
 
   task automatic run_swap();
-    bit [21:0] swap_set, held_set, packed_set;
+    bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set;
     int table_writes, near_reads_before, candidate_count;
     int near_line_reads[32];
     int far_line_reads[32];
@@ -989,6 +1080,8 @@ module tb_boaster_fmc;
     swap_set = 22'h0072A5;
     held_set = 22'h0073B6;
     packed_set = 22'h0074C7;
+    rate_read_set = 22'h0075D8;
+    rate_write_set = 22'h0076E9;
     background_on = 1'b1;
     warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
 
@@ -1147,9 +1240,18 @@ module tb_boaster_fmc;
     drain();
     check_vector(packed_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
     u_apb.check(REG_SWAPS_CANCELLED, 0);
+
+    // swaps beside near-hit reads and near-hit writes at the full rate
+    warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
+    swap_beside_traffic(rate_read_set, 4, 0, "swap beside full-rate reads");
+    swap_beside_traffic(rate_write_set, 6, 100, "swap beside full-rate writes");
+    poll(REG_SWAPS_DONE, '1, 5, 4000, "swaps beside full-rate traffic");
+    u_apb.check(REG_SWAPS_CANCELLED, 0);
     checked.push_back(swap_set);
     checked.push_back(held_set);
     checked.push_back(packed_set);
+    checked.push_back(rate_read_set);
+    checked.push_back(rate_write_set);
     model.check_memories(checked);
   endtask
 
@@ -1387,6 +1489,7 @@ module tb_boaster_fmc;
 
   task automatic run_apb();
     bit [31:0] patterns[3] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF};
+    real apb_halves[9] = '{1.5, 1.7, 2.1, 2.6, 3.3, 4.1, 6.2, 8.3, 12.5};
     int init_lines;
     bit [31:0] value;
     bit [21:0] init_first;
@@ -1444,6 +1547,24 @@ module tb_boaster_fmc;
     u_apb.read(12'h400, value, 1'b1);
     u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
     u_apb.check(REG_CTRL, 32'h1, 32'h1);
+
+    // CTRL must hold its value through accesses to other registers, at APB periods from 3 to 25 ns
+    foreach (apb_halves[i]) begin
+      apb_half_ns = apb_halves[i];
+      cycles(8);
+      u_apb.write(REG_CTRL, 32'h0);
+      u_apb.check(REG_CTRL, 32'h0, 32'h1);
+      u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
+      u_apb.read(REG_SWAPS_DONE, value);
+      u_apb.check(REG_CTRL, 32'h0, 32'h1);
+      u_apb.write(REG_CTRL, 32'h1);
+      u_apb.check(REG_CTRL, 32'h1, 32'h1);
+      u_apb.write(REG_EPOCH_CYCLES, 32'h00AB_CDEF);
+      u_apb.read(REG_STATUS, value);
+      u_apb.check(REG_CTRL, 32'h1, 32'h1);
+    end
+    apb_half_ns = 5.0;
+    cycles(8);
 
     // table initialization over two lines of sets whose words are garbage
     init_first = 22'h00A0C8;

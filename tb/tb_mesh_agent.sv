@@ -24,11 +24,14 @@ module tb_mesh_agent (
   int response_ready_percent = 100;
   int gap_cycles = 0;
   bit hold = 1'b0;
+  int late_second_percent = 0;
+  int late_second_max = 0;
 
   fmc_request queue[$];
   fmc_request current;
   int beat = 0;
   int idle_cycles = 0;
+  int second_wait = 0;
   bit id_busy[256];
   int next_id = 0;
 
@@ -125,6 +128,7 @@ module tb_mesh_agent (
         current = null;
       end
       beat = 0;
+      second_wait = 0;
       mesh_req_valid <= 1'b0;
       mesh_req_last <= 1'b0;
     end else if (reset_seen) begin
@@ -148,15 +152,25 @@ module tb_mesh_agent (
           else if (core_cycle % 2 != slot_parity) fail("a first beat taken in a cycle that is not before a read slot");
           if (current.write) begin
             beat = 1;
-            present(1);
+            if (late_second_max > 0 && $urandom_range(99) < late_second_percent) begin
+              second_wait = $urandom_range(late_second_max, 1);
+              current.late_second = 1'b1;
+              mesh_req_valid <= 1'b0;
+            end else begin
+              present(1);
+            end
           end else begin
             finish_request();
           end
         end else begin
+          current.second_beat_cycle = core_cycle;
           finish_request();
         end
       end else if (mesh_req_valid && beat == 1) begin
-        fail($sformatf("second beat of write id %0d not taken in the cycle after the first", current.id));
+        fail($sformatf("second beat of write id %0d not taken in the cycle it was offered", current.id));
+      end else if (beat == 1 && second_wait > 0) begin
+        second_wait--;
+        if (second_wait == 0) present(1);
       end
       if (current == null) begin
         mesh_req_valid <= 1'b0;

@@ -25,6 +25,9 @@ module tb_near_memory (
   int write_round_trip = 20;
   int jitter = 0;
   int ready_percent = 100;
+  int stall_percent = 0;
+  int stall_max = 0;
+  int stall_left = 0;
   int error_percent = 0;
   bit hold_answers = 1'b0;
 
@@ -279,7 +282,10 @@ module tb_near_memory (
           near_rsp_valid <= 1'b0;
         end
       end
-      near_req_ready <= $urandom_range(99) < ready_percent;
+      // ready low for runs of 1 to stall_max cycles
+      if (stall_left > 0) stall_left--;
+      else if (stall_max > 0 && $urandom_range(99) < stall_percent) stall_left = $urandom_range(stall_max, 1);
+      near_req_ready <= stall_left == 0 && $urandom_range(99) < ready_percent;
     end
   end
 
