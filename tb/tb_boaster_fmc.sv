@@ -1257,11 +1257,13 @@ module tb_boaster_fmc;
 
   task automatic run_swap_cancel();
     bit [21:0] sets[5];
+    bit [21:0] guard_set;
     int accesses, table_writes, acks;
     fmc_request first, second;
     bit [21:0] checked[$];
 
     sets = '{22'h0081D1, 22'h0082E2, 22'h0083F3, 22'h008404, 22'h008515};
+    guard_set = 22'h008626;
     u_apb.write(REG_EPOCH_CYCLES, 0);
     u_far.noise_after_flush = 1'b1;
     u_far.latency_min = 150;
@@ -1396,7 +1398,54 @@ module tb_boaster_fmc;
     void'(read(line_address(sets[4], 3, 12)));
     void'(read(line_address(sets[4], 0, 13)));
     drain();
+
+    // a near error answer in copy-in while full-rate near-hit writes make the swap engine wait for
+    // its turns; the mesh must keep the full rate once the engine is idle
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    u_near.write_round_trip = STATED_ROUND_TRIP;
+    warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
+    void'(read(line_address(guard_set, 0, 0)));
+    drain();
+    u_apb.write(REG_CTRL, 1);
+    u_near.arm_error(1'b0, near_slot_line(guard_set, 16), near_slot_line(guard_set, 31));
+    heat(guard_set, 5, 2, 200, accesses, 1'b1);
+    fork
+      u_apb.write(REG_CTRL, 0);
+    join_none
+    begin
+      longint start_cycle;
+      int window_count;
+      bit [29:0] address;
+      fmc_request writes[$];
+      start_cycle = core_cycle;
+      while (core_cycle - start_cycle < 4000) begin
+        if (u_mesh.queue.size() < 2) begin
+          address = line_address(WORKLOAD_SETS + 22'(workload_line % WORKLOAD_COUNT), 0, (workload_line / WORKLOAD_COUNT) % 32);
+          workload_line++;
+          writes.push_back(write(address));
+        end
+        @(posedge core_clk);
+      end
+      drain();
+      window_count = 0;
+      foreach (writes[i]) if (writes[i].first_beat_cycle >= start_cycle + 3000 && writes[i].first_beat_cycle < start_cycle + 4000) window_count++;
+      note($sformatf("%0d writes taken in the last 1000 cycles after a cancel under full-rate writes", window_count));
+      if (window_count < 490)
+        fail($sformatf("%0d writes taken in the 1000 cycles after a cancel, where the full rate gives 500", window_count));
+    end
+    drain();
+    if (u_near.arm_fired != 2) fail("the near error answer in copy-in under full-rate writes was never sent");
+    poll(REG_SWAPS_CANCELLED, '1, 5, 6000, "swap cancelled under full-rate writes");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the cancel under full-rate writes");
+    check_vector(guard_set, fmc_remap_code::identity_vector());
+    model.swap_sets.delete(guard_set);
+    void'(read(line_address(guard_set, 5, 1)));
+    void'(read(line_address(guard_set, 0, 17)));
+    drain();
     foreach (sets[i]) checked.push_back(sets[i]);
+    checked.push_back(guard_set);
     model.check_memories(checked);
   endtask
 
