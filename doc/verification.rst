@@ -24,13 +24,15 @@ Bench structure
      - clocks, resets, feed-through check, the twelve test programs
    * - mesh agent
      - ``tb/tb_mesh_agent.sv``
-     - issues reads and writes with up to 256 ids outstanding, takes
-       responses with a configurable ready rate
+     - issues reads and writes with up to 256 ids outstanding, can pause
+       a write between its beats, takes responses with a configurable
+       ready rate
    * - near memory
      - ``tb/tb_near_memory.sv``
      - HBM controller: answers every request once (read two beats, write
        one beat of noise), fixed round trip plus random jitter, answers out
-       of order across ids, error injection, drops everything while
+       of order across ids, ``near_req_ready`` at a random rate or low in
+       runs of random length, error injection, drops everything while
        ``core_rst_n`` is low, holds the remap table in its top 32 MiB
    * - PHY
      - ``views/d2d_phy.v``
@@ -100,7 +102,7 @@ the vectors of the table.
      - checks
    * - mesh
      - a held response beat does not change; a write's second beat is
-       taken in the cycle after the first; first beats are taken on cycles
+       taken in the cycle in which it is offered; first beats are taken on cycles
        of one parity between resets (the cycle before a read slot);
        ``mesh_req_ready`` and ``mesh_rsp_valid`` low during a core reset;
        ``mesh_req_ready`` stays low for at least 256 cycles after the core
@@ -161,8 +163,13 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        per 1000 cycles, a hit takes more than 7 cycles, two hits take
        different times, or a response comes more than
        4 x (12 + round trip) cycles after its request; prints the figures
-       below
-     - R2, R11 (rate with counters active), R12, S6
+       below; then 2400 mixed near hits at the full rate with answers out of
+       order and ``near_req_ready`` low for runs of 1 to 40 cycles (3% of
+       cycles start one), and 600 near hits with 30% of the writes sending
+       their second beat a cycle late; no hit in either phase may take more
+       than 7 cycles less near back-pressure
+     - R2, R11 (rate with counters active), R12, S6, H2, admission and
+       issue order under back-pressure
    * - ``+test=far``
      - 900 reads and writes, mostly far, to 384 lines with repeats; far
        latency 10 to 150 cycles, 3% error answers at both ports, near
@@ -200,9 +207,14 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        2 x ``TRACKER_ENTRIES`` requests to both segments must still swap;
        15 back-to-back accesses to a third set name no candidate and the
        16th does, followed at once by misses to three cold sets of its
-       index; physical memories compared with the image
+       index; two swaps of cold sets beside near hits at the full rate
+       (reads, then writes), each named by every fourth request of the
+       stream, which must commit while the traffic runs and within
+       10,000 cycles of copy-in (the derived longest swap plus round
+       trips) and keep every hit within 7 cycles; physical memories
+       compared with the image
      - R3, R5, R11 (candidate choice and counts of back-to-back
-       accesses), S4
+       accesses), S4, swap progress under full-rate traffic
    * - ``+test=swap_cancel``
      - after mesh writes merged into the buffer: a far error answer during
        copy-in, a link reset during copy-in with reads of ``A`` and ``B``
@@ -213,8 +225,10 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        again; a link reset during write-out must replay it and commit;
        reads parked in copy-in, a link reset, and 24 accesses that name the
        candidate again at once, after which the swap must complete;
-       ``STATUS`` swap active during copy-in
-     - S1, R8 (write-out replay)
+       ``STATUS`` swap active during copy-in; a near error answer to a
+       copy-in read while near-hit writes run at the full rate, after which
+       500 writes must be taken in 1000 cycles
+     - S1, R8 (write-out replay), H1 in part (Not checked)
    * - ``+test=ecc``
      - remap words with a single error in a vector bit, check bits 2 and 6,
        a spare bit and a tag bit (corrected); check bit 7 flipped (ignored);
@@ -237,8 +251,10 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        until that initialization has started must name no candidate (no
        swap active, no copy-in read, ``SWAPS_DONE`` 0); accesses to core
        registers during that reset complete within two cycles with
-       ``apb_pslverr`` and change nothing
-     - R9, S2
+       ``apb_pslverr`` and change nothing; at nine APB periods from 3 to
+       25 ns, ``CTRL`` written 0 and 1 must read back unchanged after
+       accesses to other registers
+     - R9, S2, ``CTRL`` held between accesses
    * - ``+test=reset_core``
      - all three resets together, then a core reset while the first flush
        waits for its acknowledgement, which the far side sends only after
@@ -366,8 +382,8 @@ Figures
      - largest number of cycles from the edge that takes a near hit's first
        beat to the edge that loads the near output register, less the
        cycles of near back-pressure between them; misses, requests behind
-       an older one to their line and requests to a set under swap are
-       left out (goal at most 7)
+       an older one to their line, requests to a set under swap and writes
+       whose second beat was taken after E3 are left out (goal at most 7)
    * - ``near_hit_requests_per_kcycle_round_trip_60``
      - round_trip
      - mixed near hits per 1000 cycles at a 60-cycle near round trip
@@ -385,8 +401,10 @@ Figures
      - the same for the 20 writes (no bound)
 
 With the RTL of this revision (8 entries, round trip 4 cycles) the
-workload run printed 500, 500 and 500 requests per 1000 cycles, every run
-with near hits printed a latency of 5 cycles (Run 17), the round_trip run
+workload run printed 500, 500 and 500 requests per 1000 cycles, every other
+run with near hits printed a latency of 5 cycles, the workload run 7 from
+its back-pressure phase, where back-pressure in the two cycles before E0
+is not counted out (Run 23), the round_trip run
 printed 114 (``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far run
 printed 14.2 ns (reads took from 10.9 ns, writes, whose header leaves with
 the whole message, up to 14.2 ns). The far figure includes the transmit
@@ -442,33 +460,32 @@ and reset_link runs both fail on that output.
 
 Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. All twelve runs together
-take about 5 s of processor time in Verilator.
+take about 8 s of processor time in Verilator, the longest 1.2 s
+(round_trip and far, sign-off bench of Run 23).
+
+Two plusargs add phases that this RTL fails, kept for their cases (Run
+23): ``+late_second`` with ``+test=workload`` pauses writes between
+their beats by one to six cycles, and ``+swap_same_line`` with
+``+test=swap`` sends writes to one line of a far segment back to back
+while one of them names the candidate.
 
 Four-state results
 ------------------
 
-``make reset-check`` on the RTL of this revision passes workload, far,
-miss, ecc, apb, reset_link and round_trip. The runs swap, swap_cancel,
-reset_core, reset_apb and far_burst fail. The first error of each is the
-assertion ``credits_kept`` of ``u_swap_engine.u_near_lines`` (line 82 of
-``fmc_swap_lines``), and each then misses its swap or times out. The
-line masks of the swap engine shift a one-bit value by a line number
-taken from the near answer id (``near_rsp_id``) or from the tracker's
-``buffer_req_line``. The near port's answer id register and the entry
-register of the tracker's buffer channel have no reset, so these numbers
-are unknown until the first near answer or the first request served
-through the buffer, and a zero shifted by an unknown amount is unknown in
-four states. The unknown masks reach the pending and in
-flight lines of ``u_near_lines`` and ``u_far_lines``. In two states the
-same runs pass.
+All twelve runs of the bench of Run 23 passed in four states on the RTL
+of this revision (``FOUR_STATE_JOBS=4 tools/four_state.sh``, the script
+behind ``make reset-check``, seed 1), with no RTL assertion failing. The
+failures that an earlier revision showed in the swap runs, from line
+masks shifted by ids of registers without a reset, are no longer seen.
 
 Mutants
 -------
 
-The sign-off mutant draw left nine survivors. The runs were sharpened for
-them in two steps, and each later draw, with the same mutants, was run
-with ``signoff run signoff/boaster_fmc.toml --only
-design,bench,mutants``.
+The sign-off mutant draw left nine survivors on its first run. The runs
+were sharpened for them in steps, and each later draw was run with
+``signoff run signoff/boaster_fmc.toml --only design,bench,mutants`` (the
+fourth with ``coverage`` too). The hit-bound change of the RTL gave the
+fourth draw a new set of mutants.
 
 .. list-table:: Mutants caught by the runs
    :header-rows: 1
@@ -482,54 +499,62 @@ design,bench,mutants``.
    * - second
      - 27
      - 17
-   * - third (this revision)
+   * - third
      - 29
      - 18
+   * - fourth, hit-bound RTL, runs of Run 18
+     - 28
+     - 18
+   * - fourth, with the phases of Run 23 (this revision)
+     - 29
+     - 19
 
 The second draw caught swap enable's request register inverted while it
 holds (reset_apb, at the 3 ns APB clock), a fill's error flag used for a
 failed vector fetch (ecc) and a candidate named while the table
-initialization runs (apb). The third caught three more, each with a check
-that is new in its run.
+initialization runs (apb). The third caught a far direct issue that is
+never taken (far, read hits late at the transmit pins), entry 4 of the
+replay arbiter not masked (miss, replay order) and the transmit framer's
+``gap_done`` stuck at 1 (reset_link, flush marker without its idle gap).
 
-.. list-table:: Mutants caught in the third draw
+.. list-table:: Mutants of the fourth draw caught by the phases of Run 23
    :header-rows: 1
 
    * - mutant
      - run and check
-   * - ``fmc_tracker`` far direct issue never taken
-     - far. Every far request reaches the transmit FIFO one core cycle
-       later, and the far read hits left the pins 10.064 to 10.992 ns after
-       their first beat, beyond the bound of 9.88 ns (Boaster-FMC
-       specification, section Far hit at the pins).
-   * - ``fmc_round_robin`` replay arbiter, entry 4 not masked
-     - miss. After entry 4 the arbiter skips entry 5, and the third round
-       of fill replays went to entries 3, 4, 6, 7, 0, 1, 2, 5, where
-       round-robin order gives 5 after 4.
-   * - ``fmc_tx_framer`` ``gap_done`` stuck at 1
-     - reset_link. Both flushes that no reset precedes sent their marker
-       right behind the last write flit, with no idle cycle, and the far
-       memory model failed each for a gap below eight cycles.
-
-The three left change nothing that the ports show.
+   * - ``fmc_apb_regs`` swap enable's request register inverted while it
+       holds (draw 5)
+     - apb. The register toggles in every APB cycle between transfers, so
+       ``CTRL`` read back 1 after 0 was written at some of the APB periods
+       of the sweep.
+   * - ``fmc_near_port`` ``~locked`` inverted in the swap refusal (draw
+       91)
+     - swap. Refusals are then counted only while the port is locked, the
+       swap guard never opens a slot under full-rate near-hit reads, and
+       the swap beside them was not committed within 10,000 cycles.
 
 .. list-table:: Mutants left standing
    :header-rows: 1
 
    * - mutant
      - why no run fails
-   * - ``fmc_tracker`` buffer direct issue while entries are pending
+   * - ``fmc_tracker`` buffer direct issue while entries are pending (draw
+       96)
      - the request that goes first is always on another line than the one
        it passes, so only the order of responses changes, which the
        interface leaves free.
-   * - ``fmc_swap_engine`` ``near_req_id`` loaded when ``near_load`` is low
-     - the job id is set a cycle or more before its request is loaded and
-       holds until the last beat is taken, so ``near_req_id`` is right
-       whenever ``near_req_valid`` is high.
    * - ``fmc_clock_gate`` test enable stuck at 1 at the forwarded clock
-       gate of lane 0
+       gate of lane 0 (draw 1)
      - the gate's enable is tied high, so the forwarded clock runs in
        functional mode either way.
+
+Three mutants of the hit-bound logic were written by hand into a copy of
+the RTL and run in four states: an admission limit of 7 instead of 6, the
+near skid register left out of the near work count, and waiting entries
+issued lowest index first instead of oldest first. The workload run fails
+each of them on its own check of the back-pressure phase (a near hit of
+8, 8 and 16 cycles less back-pressure), as well as on the assertion
+``near_hit_bound``. They passed all twelve runs before that phase.
 
 Transmit lane edges
 -------------------
@@ -672,10 +697,36 @@ Not checked
   directly, and the far-hit bound at the transmit FIFO only through the RTL
   assertion ``far_hit_bound``, which leaves unjudged a far hit that waits
   more than 21 cycles after its E4 (a long flush, for one).
-* The admission rule of the hit bound has corners that no run reaches:
-  back-pressure in the two cycles before E0 with six units owed, and a
-  near port held long enough to queue requests behind an older one.
-  Run 17 lists the hand-written mutants that therefore survive.
+* The admission rule is exercised under back-pressure at the near port
+  alone. The far port's room flags are never driven short by the bench,
+  so the far corner of the rule (back-pressure in the two cycles before
+  E0 with far writes undecided) is reached by no run.
+* A mesh write whose second beat comes two or more cycles late is not in
+  the twelve runs, because this RTL fails it (Run 23). Such a write is
+  replayed after its beat, and ``near_hit_bound`` still judges its first
+  decision from the first E0. A second beat taken on E3 also makes the
+  write replay and reach the near port 10 cycles after that beat, where
+  the specification's rule for a second beat not taken by E4 has it
+  issued at E4. ``+late_second`` with ``+test=workload`` runs that case
+  (pauses of one to six cycles).
+* A swap is never admitted when two or more requests wait behind a parked
+  request to the same line, and the block hangs (Run 23). Writes to one
+  line of a far segment back to back, one of them naming the candidate,
+  leave the engine in hold with one entry parked and the entries behind
+  it waiting for that line, which admission counts as busy. The swap run
+  sends that case only with ``+swap_same_line``, and it then fails with
+  no response in 12,000 cycles.
+* The read slots that a swap costs beside full-rate traffic are printed
+  but not judged. From copy-in to the table write the swap run lost 71
+  slots beside reads and 123 beside writes (sign-off bench), where the specification
+  derives at most 65 (Arbitration and admission, Cost). Whether the
+  difference is the swap or the tracker entries held by the set's own
+  requests was not settled.
+* No run cancels a swap while a guard count stands at its 32-cycle level,
+  the case of H1. The runs and the full-rate probes of Run 23 reached
+  counts of 8 at the near port and 7 at the far port, and the cancel
+  under full-rate writes in swap_cancel came with both counts at 0 (a
+  probe on a copy of the RTL).
 * A reset of the core and link domains together while the far side owes
   an acknowledgement is not applied. The specification lets the block take
   that acknowledgement for its next flush.

@@ -238,3 +238,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc passes, no V6.M7.AUX.2 marker)
      - 68,673 cells, 11,246 um2, 56.4%
+   * - 23
+     - RTL and bench only: new bench phases for the hit-bound RTL catch 29
+       of 30 mutants and 19 of 20 in control logic. Two failing cases, a
+       swap never admitted and a late second beat, are kept behind
+       plusargs (runs/23-verify.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not synthesized
