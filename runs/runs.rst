@@ -239,3 +239,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed again
      - run 14 layout, 166,512 instances
 
+   * - 23
+     - RTL and bench only: new bench phases for the hit-bound RTL catch 29
+       of 30 mutants and 19 of 20 in control logic. Two failing cases, a
+       swap never admitted and a late second beat, are kept behind
+       plusargs (runs/23-verify.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not synthesized
