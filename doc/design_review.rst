@@ -8,7 +8,7 @@ cases (S1 to S6), which the specification now settles. V1 was found in
 verification of the RTL and settled the same way. The change for the
 hit bound (Boaster-FMC specification, Arbitration and admission) went
 through the same review before its RTL was written, and H1 to H12 are its
-findings. C1 to C5 were found in the closure work on the signed-off block.
+findings. C1 to C6 were found in the closure work on the signed-off block.
 The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
@@ -330,3 +330,12 @@ fix. Results are those of the run named in the README.
        utilization), and east-facing register files move east off the M5
        tracks as the west-facing ones move west.
      - ``make placed-check``, Run 22
+   * - C6
+     - Writes to one line of a far segment back to back, one of them
+       naming the candidate: the first is parked at the hold, the others
+       wait behind it for their line, and admission counts them as busy,
+       so the swap never starts and the block hangs.
+     - high
+     - An entry that waits behind an older request to its line counts as
+       waiting, like a parked one, and does not block admission.
+     - ``swap`` (writes to one line while the candidate is named), Run 22

@@ -643,8 +643,10 @@ A swap exchanges the near segment ``A`` of a set with one far segment
    engine records which tracker entries are busy. New requests to ``A``
    or ``B`` are parked at E4.
 2. Admission. The swap is admitted once every entry recorded at the hold
-   has been freed or is parked. A parked entry has sent nothing, so it
-   never blocks admission. The engine uses its own near and far credits
+   has been freed, is parked, or waits behind an older request to its
+   line. Such an entry has sent nothing, so it never blocks admission. An
+   entry behind a parked request would otherwise wait for the swap that
+   waits for it. The engine uses its own near and far credits
    and never a tracker entry, so it cannot wait for a request that waits
    for it. Parked requests replay at admission.
 3. Copy-in. The engine reads the 32 lines of ``A`` from the near slot

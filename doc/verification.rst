@@ -465,11 +465,12 @@ Every run prints ``BENCH PASS`` last when its checks pass, and
 take about 8 s of processor time in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench of Run 23).
 
-Two plusargs add phases that this RTL fails, kept for their cases (Run
-23): ``+late_second`` with ``+test=workload`` pauses writes between
-their beats by one to six cycles, and ``+swap_same_line`` with
-``+test=swap`` sends writes to one line of a far segment back to back
-while one of them names the candidate.
+The plusarg ``+late_second`` with ``+test=workload`` adds a phase that
+this RTL fails, kept for its case (Run 23): it pauses writes between
+their beats by one to six cycles. The swap run sends writes to one line
+of a far segment back to back while one of them names the candidate. That
+phase hung the block before the admission fix of Run 22 and ran only with
+a plusarg then.
 
 Four-state results
 ------------------
@@ -711,13 +712,6 @@ Not checked
   the specification's rule for a second beat not taken by E4 has it
   issued at E4. ``+late_second`` with ``+test=workload`` runs that case
   (pauses of one to six cycles).
-* A swap is never admitted when two or more requests wait behind a parked
-  request to the same line, and the block hangs (Run 23). Writes to one
-  line of a far segment back to back, one of them naming the candidate,
-  leave the engine in hold with one entry parked and the entries behind
-  it waiting for that line, which admission counts as busy. The swap run
-  sends that case only with ``+swap_same_line``, and it then fails with
-  no response in 12,000 cycles.
 * The read slots that a swap costs beside full-rate traffic are printed
   but not judged. From copy-in to the table write the swap run lost 71
   slots beside reads and 123 beside writes (sign-off bench), where the specification

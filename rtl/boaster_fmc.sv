@@ -273,7 +273,7 @@ module boaster_fmc
   logic                   swap_park_writes;
   logic                   swap_wake;
   logic [TRACKER_ENTRIES-1:0] entry_busy;
-  logic [TRACKER_ENTRIES-1:0] entry_parked;
+  logic [TRACKER_ENTRIES-1:0] entry_waiting;
   logic                   buffer_busy;
   logic                   buffer_req_valid;
   logic                   buffer_req_ready;
@@ -363,7 +363,7 @@ module boaster_fmc
     .swap_park_writes      (swap_park_writes),
     .swap_wake             (swap_wake),
     .entry_busy            (entry_busy),
-    .entry_parked          (entry_parked),
+    .entry_waiting          (entry_waiting),
     .buffer_busy           (buffer_busy),
     .buffer_req_valid      (buffer_req_valid),
     .buffer_req_ready      (buffer_req_ready),
@@ -654,7 +654,7 @@ module boaster_fmc
     .swap_park_writes    (swap_park_writes),
     .swap_wake           (swap_wake),
     .entry_busy          (entry_busy),
-    .entry_parked        (entry_parked),
+    .entry_waiting        (entry_waiting),
     .buffer_busy         (buffer_busy),
     .buffer_req_valid    (buffer_req_valid),
     .buffer_req_ready    (buffer_req_ready),

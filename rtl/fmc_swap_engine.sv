@@ -34,9 +34,9 @@ module fmc_swap_engine
   output logic                   swap_park_writes,
   output logic                   swap_wake,
 
-  // tracker entries: busy ones are recorded at the hold, parked ones never block admission
+  // tracker entries: busy ones are recorded at the hold, waiting ones never block admission
   input  logic [TRACKER_ENTRIES-1:0] entry_busy,
-  input  logic [TRACKER_ENTRIES-1:0] entry_parked,
+  input  logic [TRACKER_ENTRIES-1:0] entry_waiting,
   input  logic                   buffer_busy,
 
   // redirected requests: reads one beat, writes two beats of data
@@ -786,7 +786,7 @@ module fmc_swap_engine
 
   // state
   assign candidate_take = candidate_valid && swap_idle && !init_start;
-  assign admit = (&(~recorded | entry_parked | ~entry_busy)) && lines_quiet;
+  assign admit = (&(~recorded | entry_waiting | ~entry_busy)) && lines_quiet;
   assign lines_quiet = near_quiet && far_quiet && !near_job_busy && !far_job_busy;
   assign buffer_idle = !write_open && !read_active && !response_load && !buffer_rsp_valid;
   assign copy_in_error = (near_answer_read && near_rsp_error) || (far_rsp_valid && !far_rsp_write && far_rsp_error);

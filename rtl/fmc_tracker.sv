@@ -82,7 +82,7 @@ module fmc_tracker
   input  logic                   swap_park_writes,
   input  logic                   swap_wake,
   output logic [TRACKER_ENTRIES-1:0] entry_busy,
-  output logic [TRACKER_ENTRIES-1:0] entry_parked,
+  output logic [TRACKER_ENTRIES-1:0] entry_waiting,
   output logic                   buffer_busy,
   output logic                   buffer_req_valid,
   input  logic                   buffer_req_ready,
@@ -1163,7 +1163,10 @@ module fmc_tracker
 
   // status toward the swap engine and the egress
   assign entry_busy = ~is_free;
-  assign entry_parked = is_parked;
+  // An entry behind an older request to its line has sent nothing, like a
+  // parked one. Counting it busy let a swap wait for it while its
+  // predecessor stayed parked for that swap.
+  assign entry_waiting = is_parked | is_wait_line;
   assign buffer_busy = ((is_issue | is_outstanding) & to_buffer) != '0;
 
   assign answer_ready = is_answer;

@@ -1264,22 +1264,19 @@ module tb_boaster_fmc;
     poll(REG_SWAPS_DONE, '1, 5, 4000, "swaps beside full-rate traffic");
     u_apb.check(REG_SWAPS_CANCELLED, 0);
 
-    // writes to one line of a far segment back to back, one of the middle ones naming the candidate;
-    // this RTL never admits that swap (Run 23), so the phase runs only with +swap_same_line
-    if ($test$plusargs("swap_same_line")) begin
-      void'(read(line_address(chain_set, 0, 0)));
-      drain();
-      model.swap_sets[chain_set] = 1'b1;
-      for (int k = 0; k < 14; k++) begin
-        void'(write(line_address(chain_set, 2, k + 1)));
-        cycles(30);
-      end
-      for (int k = 0; k < 6; k++) void'(write(line_address(chain_set, 2, 0)));
-      poll(REG_SWAPS_DONE, '1, 6, 8000, "swap named among writes to one line");
-      drain();
-      check_vector(chain_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
-      checked.push_back(chain_set);
+    // writes to one line of a far segment back to back, one of the middle ones naming the candidate
+    void'(read(line_address(chain_set, 0, 0)));
+    drain();
+    model.swap_sets[chain_set] = 1'b1;
+    for (int k = 0; k < 14; k++) begin
+      void'(write(line_address(chain_set, 2, k + 1)));
+      cycles(30);
     end
+    for (int k = 0; k < 6; k++) void'(write(line_address(chain_set, 2, 0)));
+    poll(REG_SWAPS_DONE, '1, 6, 8000, "swap named among writes to one line");
+    drain();
+    check_vector(chain_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
+    checked.push_back(chain_set);
     checked.push_back(swap_set);
     checked.push_back(held_set);
     checked.push_back(packed_set);
