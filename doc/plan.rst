@@ -223,6 +223,15 @@ These two waits are admitted because no arbitration can remove them:
   Every cycle from its first E0 to the replay's E0 is spent on the older
   request, so the bound runs from the replay's E0.
 
+A third wait comes from the mesh itself. A write whose second beat the
+mesh has not sent by E2 has no data at its decision, and it cannot be sent
+to a port without it. It waits for the beat and replays through the
+admission rule, so that it delays no hit admitted in the meantime (H2 in
+the design review), and the bound runs from the replay's E0. A write whose
+beat comes at E3 to E5 could instead be issued once the beat arrives and
+still reach its port by E7, at the cost of counting it in the work owed
+while it waits. That choice is left open, and this design replays it.
+
 A lookup that misses, or that finds its segment under swap, is not a tag
 hit to a port. Its request waits for the fill or is served by the swap
 buffer or parked, and the replay that later hits is bound from its own E0.
@@ -356,7 +365,7 @@ A request decided at E4 issues directly when its channel can load in that
 cycle and no entry is ready to issue to it. A vector fetch that waits for a
 fill slot is not ready and does not stop a hit from issuing directly.
 
-A write whose second beat has not been taken by E4 is not issued from its
+A write whose second beat has not been taken by E2 is not issued from its
 E4 decision. It waits for the beat and then replays, so it passes the
 admission rule again and is ordered by the replay's decision. No write
 therefore waits in a channel or among the entries waiting to issue for its

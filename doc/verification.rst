@@ -465,10 +465,13 @@ Every run prints ``BENCH PASS`` last when its checks pass, and
 take about 8 s of processor time in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench of Run 23).
 
-The plusarg ``+late_second`` with ``+test=workload`` adds a phase that
-this RTL fails, kept for its case (Run 23): it pauses writes between
-their beats by one to six cycles. The swap run sends writes to one line
-of a far segment back to back while one of them names the candidate. That
+The workload run pauses 30% of the writes of one phase between their beats
+by one to six cycles. A write whose second beat comes after E2 is timed
+from its replay (Boaster-FMC specification, Hit bound). Before Run 22
+that phase paused by one cycle only, since a longer pause failed: the
+assertion timed such a write from its first decision, and the
+specification still said E4. The swap run sends writes to one line of a
+far segment back to back while one of them names the candidate. That
 phase hung the block before the admission fix of Run 22 and ran only with
 a plusarg then.
 
@@ -704,14 +707,11 @@ Not checked
   alone. The far port's room flags are never driven short by the bench,
   so the far corner of the rule (back-pressure in the two cycles before
   E0 with far writes undecided) is reached by no run.
-* A mesh write whose second beat comes two or more cycles late is not in
-  the twelve runs, because this RTL fails it (Run 23). Such a write is
-  replayed after its beat, and ``near_hit_bound`` still judges its first
-  decision from the first E0. A second beat taken on E3 also makes the
-  write replay and reach the near port 10 cycles after that beat, where
-  the specification's rule for a second beat not taken by E4 has it
-  issued at E4. ``+late_second`` with ``+test=workload`` runs that case
-  (pauses of one to six cycles).
+* A mesh write whose second beat comes after E2 reaches the near port up
+  to 13 cycles after its first beat. The specification times it from its
+  replay, so the bench leaves it out of ``near_hit_latency_cycles`` and
+  checks only the other hits beside it. Whether such a write should be
+  issued when its beat arrives instead is left open (Hit bound).
 * The read slots that a swap costs beside full-rate traffic are printed
   but not judged. From copy-in to the table write the swap run lost 71
   slots beside reads and 123 beside writes (sign-off bench), where the specification

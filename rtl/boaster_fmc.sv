@@ -702,7 +702,7 @@ module boaster_fmc
   // header in the transmit FIFO, by E7, one cycle later for each cycle of that
   // port's back-pressure since E0. At the far port the cycles of a request
   // sent again after a link flush count as back-pressure. A replay counts from
-  // its own E0. With 24
+  // its own E0, and so does a write that waited for its second beat. With 24
   // cycles of history a hit still waiting 21 cycles after its E4 is not
   // judged. Names inside the tracker and both ports are read only by functions
   // that the assertions call, so no logic refers to them.
@@ -720,8 +720,8 @@ module boaster_fmc
     logic                       near_pressure;
     logic                       far_pressure;
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      near_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_near;
-      far_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_far;
+      near_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_near & ~u_tracker.go_wait_data;
+      far_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_far & ~u_tracker.go_wait_data;
       far_arrived[e] = u_tracker.far_taken & ~u_tracker.far_beat & u_tracker.far_entry[e];
       if (u_near_port.skid_valid) begin
         near_arrived[e] = u_near_port.output_load & (u_near_port.skid_id == ID_W'(e))

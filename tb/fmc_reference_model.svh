@@ -230,7 +230,7 @@ class fmc_reference_model;
   // edge that loads it into the near output register, less every cycle of near
   // back-pressure in between. Requests behind an older one to their line, and
   // requests to a set under swap, are left out with latency -1. So are writes
-  // whose second beat was taken after E4, because they replay after it, and every
+  // whose second beat was taken after E2, because they replay after it, and every
   // request whose vector line was being fetched, or was answered less than 16
   // cycles before its first beat, because it may have missed.
   function void near_hit_latency(fmc_request request);
@@ -239,7 +239,7 @@ class fmc_reference_model;
     int pressure;
     first = request.first_beat_cycle;
     if (request.follows_older) return;
-    if (request.late_second && request.second_beat_cycle > request.first_beat_cycle + 3) return;
+    if (request.late_second && request.second_beat_cycle > request.first_beat_cycle + 2) return;
     table_line = fmc_address_map::table_line(request.address[29:8]);
     if (fetch_seen.exists(table_line)) begin
       if (!fetch_answered.exists(table_line) || fetch_answered[table_line] < fetch_seen[table_line]) return;

@@ -866,11 +866,10 @@ module tb_boaster_fmc;
     u_near.stall_max = 0;
     u_near.jitter = 0;
 
-    // writes whose second beat comes a cycle late, among full-rate hits; +late_second makes it one to six
-    // cycles, which fails on this RTL (Run 23)
+    // writes whose second beat comes one to six cycles late, among full-rate hits
     late_total = 0;
     u_mesh.late_second_percent = 30;
-    u_mesh.late_second_max = $test$plusargs("late_second") ? 6 : 1;
+    u_mesh.late_second_max = 6;
     model.latency_window(1'b1);
     for (int k = 0; k < 600; k++) begin
       bit [29:0] address;
