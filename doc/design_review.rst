@@ -8,7 +8,7 @@ cases (S1 to S6), which the specification now settles. V1 was found in
 verification of the RTL and settled the same way. The change for the
 hit bound (Boaster-FMC specification, Arbitration and admission) went
 through the same review before its RTL was written, and H1 to H12 are its
-findings. C1 to C6 were found in the closure work on the signed-off block.
+findings. C1 to C6 were found in the closure work on the signed-off block, and A1 to A3 in the review of the C6 rule.
 The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
@@ -339,3 +339,27 @@ fix. Results are those of the run named in the README.
      - An entry that waits behind an older request to its line counts as
        waiting, like a parked one, and does not block admission.
      - ``swap`` (writes to one line while the candidate is named), Run 22
+   * - A1
+     - The admission fix of C6 relies on a request to ``A`` or ``B`` that
+       finds an older request to its line waiting behind it, but the
+       protocol said without condition that mesh writes go into the
+       buffer, so a younger write could pass a parked read of its line.
+     - medium
+     - The specification states that order per line comes first in every
+       phase of a swap, as the tracker decides it at E4.
+     - ``swap``, ``swap_cancel``; review of the C6 rule
+   * - A2
+     - The C6 admission rule has not been model-checked, while the
+       specification said that its rules include what the models found.
+     - medium
+     - Not model-checked in this revision. The specification says so, and
+       the swap run carries the case.
+     - ``swap`` (writes to one line), listed in the verification plan
+   * - A3
+     - The cancel path did not say when parked requests replay, and with
+       C6 requests can wait behind them.
+     - low
+     - The specification states that the return to idle replays parked
+       requests as the release does. No run cancels a swap with a request
+       waiting behind a parked one.
+     - ``swap_cancel`` (cancel with reads parked)

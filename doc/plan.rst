@@ -646,7 +646,10 @@ Swap protocol
 -------------
 
 A swap exchanges the near segment ``A`` of a set with one far segment
-``B`` of the same set. One swap runs at a time.
+``B`` of the same set. One swap runs at a time. Order per line comes first
+in every phase: a request that finds an older request to its line at E4
+waits behind it, and parking and service from the buffer below apply only
+to the oldest request of each line.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
    engine records which tracker entries are busy. New requests to ``A``
@@ -683,14 +686,17 @@ copy-in reads that it still has outstanding and drops their data, writes
 every line that the mesh wrote into the buffer back to its original slot
 (far lines after the flush acknowledgement), keeps requests to ``A`` and
 ``B`` parked until those writes are acknowledged, and then returns to
-idle. The counters name the candidate again later. An error answer to a
+idle, which replays the parked requests as the release does. The counters name the candidate again later. An error answer to a
 write-out line, a write-back or the remap table write sends that write
 again. A link flush during write-out, commit or a cancel keeps the buffer
 and sends every far write that was not acknowledged again after the
 acknowledgement.
 
 The protocol was model-checked before its RTL was written (Boaster-FMC
-protocol check), and the rules above include what the models found.
+protocol check), and the rules above include what the models found. The
+models hold no request waiting behind a parked one. The admission rule for
+such waits (step 2) was found by the testbench (Run 23) and has not been
+model-checked.
 
 Far link
 --------
