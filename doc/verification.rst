@@ -712,6 +712,10 @@ Not checked
   replay, so the bench leaves it out of ``near_hit_latency_cycles`` and
   checks only the other hits beside it. Whether such a write should be
   issued when its beat arrives instead is left open (Hit bound).
+* The protocol models hold no request waiting behind a parked one, so the
+  admission rule for such waits (Boaster-FMC specification, Swap
+  protocol) is checked by the swap run alone, and no run cancels a swap
+  while a request waits behind a parked one.
 * The read slots that a swap costs beside full-rate traffic are printed
   but not judged. From copy-in to the table write the swap run lost 71
   slots beside reads and 123 beside writes (sign-off bench), where the specification
