@@ -47,7 +47,8 @@ New phases
 
 The near memory model gained runs of ``near_req_ready`` low, and the mesh
 agent can pause a write between its beats. The reference model leaves a
-write whose second beat was taken after E3 out of the latency figure,
+write whose second beat was taken after E3 out of the latency figure (after
+E2 since the change below),
 because the specification has it replay (Boaster-FMC specification,
 Arbitration and admission).
 
@@ -180,3 +181,26 @@ The survivors left are the forwarded clock gate's test enable, which is
 tied high in functional mode, and the buffer direct issue while entries
 are pending, which changes only the order of responses. Neither can be
 seen at the ports, and the verification plan keeps a sentence on each.
+
+After this run
+--------------
+
+Both failing cases were settled on main before the layout of Run 22, and
+both phases now run in the twelve runs.
+
+* The swap that was never admitted (C6 in the design review): an entry
+  that waits behind an older request to its line now counts as waiting,
+  like a parked one, and no longer blocks admission. The swap run's writes
+  to one line then passed, and the plusarg was removed. A review of the
+  rule found no case that breaks it and asked for three statements in the
+  specification (A1 to A3), which were added. The rule has not been
+  model-checked.
+* The late second beat: the specification now names E2, as the tracker
+  decides, and times a write whose second beat comes later from its
+  replay, with the reason in Hit bound. ``near_hit_bound`` and
+  ``far_hit_bound`` no longer take such a write's first decision as a hit,
+  and the reference model leaves out writes whose second beat came after
+  E2. The workload run pauses second beats by one to six cycles, and
+  passed in four states with 86 late writes and every other hit within 5
+  cycles. Whether such writes should be issued once the beat arrives,
+  which would bring those with a beat at E3 to E5 within E7, is left open.
