@@ -238,7 +238,16 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed again
      - not routed again
      - run 14 layout, 166,512 instances
-
+   * - 22
+     - synthesis to GDS of the closure RTL at the frozen outline, chains
+       in the order of the tree, via bars, east-facing register files off
+       the M5 tracks (runs/22-closure-layout.rst)
+     - +62.8
+     - 0
+     - +2.8
+     - none
+     - 0
+     - 64,322 cells, 11,035 um2, 55.7%; 3,924 hold buffers
    * - 23
      - RTL and bench only: new bench phases for the hit-bound RTL catch 29
        of 30 mutants and 19 of 20 in control logic. Two failing cases, a
