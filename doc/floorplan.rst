@@ -19,6 +19,13 @@ taken from their LEF. The core is the sum over 0.53, the die adds a margin
 of 2.16 um (eight rows) on each side, and the height is rounded up to two
 rows.
 
+The outline so derived was frozen with the RTL as the specification's
+die-area goal, and flow/settings.tcl now holds the die at its height of
+150.12 um. The floorplan still reports the outline that the cells would
+need at 53%, and the utilization that the frozen outline gives. The RTL of
+Run 22 would need 226.80 x 151.20 um, and fills the frozen outline to
+53.8% as placed.
+
 .. list-table:: Outline at 8 tracker entries (``make place``)
    :header-rows: 1
 

@@ -22,7 +22,8 @@ floorplan document.
        registers kept under their RTL names
    * - floorplan
      - flow/floorplan.tcl
-     - outline from the synthesized area at 53%, macros and pins by query
+     - outline held at the RTL-freeze size (derived from the synthesized
+       area at 53%), macros and pins by query
    * - scan
      - flow/scan.tcl
      - every ``DFFHQN`` swapped for the ``SDFH`` of the same drive,
