@@ -16,7 +16,7 @@ SCAN_FLUSH_SOURCES = $(SCAN_CELLS) views/fakeram_256x64.v views/fakeregfile_128x
 # given. The kit models the RVT cells alone, so every LVT and SLVT cell is
 # renamed to its RVT twin, which has the same function.
 scan_flush_netlist = mkdir -p $(1) && \
-  DB=$(BUILD)/route/route.odb NETLIST=$(1)/route.v EDIT=$(2) \
+  DB=$(ROUTED_DB) NETLIST=$(1)/route.v EDIT=$(2) \
   $(PNR_RUN) -log $(1)/netlist.log checks/scan_flush_netlist.tcl > /dev/null \
   || { tail -20 $(1)/netlist.log; exit 1; }; \
   sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1)/route.v > $(1)/netlist.v || exit 1
@@ -26,7 +26,7 @@ scan_flush_sim = timeout $(SCAN_FLUSH_TIMEOUT_S) $(SIM) sim -nospecify \
   --threads $(SCAN_FLUSH_THREADS) --build-threads $(SCAN_FLUSH_THREADS) --timescale 1ns/1ps \
   $(SCAN_FLUSH_SOURCES) $(1)/netlist.v --top tb_scan_flush +chains=$(SCAN_CHAINS) > $(1)/flush.log 2>&1
 
-scan-flush: $(BUILD)/route/route.odb $(SCAN_CHAINS) $(SCAN_FLUSH_SOURCES) checks/scan_flush_netlist.tcl
+scan-flush: $(ROUTED_DB) $(SCAN_CHAINS) $(SCAN_FLUSH_SOURCES) checks/scan_flush_netlist.tcl
 	@$(call scan_flush_netlist,$(SCAN_FLUSH),)
 	@start=$$(date +%s); $(call scan_flush_sim,$(SCAN_FLUSH)); status=$$?; \
 	  sed -n '/^scan flush:/p; /^chain /,/^SCAN FLUSH/p' $(SCAN_FLUSH)/flush.log; \
@@ -36,7 +36,7 @@ scan-flush: $(BUILD)/route/route.odb $(SCAN_CHAINS) $(SCAN_FLUSH_SOURCES) checks
 
 # Each case breaks the chains of a copy of the database. The flush must fail
 # and its log must hold every line that the case expects.
-scan-flush-fault: $(BUILD)/route/route.odb $(SCAN_CHAINS) $(SCAN_FLUSH_SOURCES) checks/scan_flush_netlist.tcl
+scan-flush-fault: $(ROUTED_DB) $(SCAN_CHAINS) $(SCAN_FLUSH_SOURCES) checks/scan_flush_netlist.tcl
 	@for fault in $(SCAN_FLUSH_FAULTS); do \
 	  case=tests/cases/$$fault.tcl; folder=$(SCAN_FLUSH)/$$fault; \
 	  test -f $$case || { echo "$$fault: no case file"; exit 1; }; \
