@@ -1,5 +1,7 @@
 DESIGN = boaster_fmc
 BUILD = build/$(DESIGN)
+# the routed database after the ECO stage, which every later step reads
+ROUTED_DB = $(BUILD)/eco/eco.odb
 NUM_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -1,10 +1,11 @@
-.PHONY: cts stitch tree-repair shift-hold route final final-picture check-clocks check-fault-clocks
+.PHONY: cts stitch tree-repair shift-hold route eco final final-picture check-clocks check-fault-clocks
 
 cts: $(BUILD)/cts/cts.odb
 stitch: $(BUILD)/stitch/stitch.odb
 tree-repair: $(BUILD)/tree_repair/tree_repair.odb
 shift-hold: $(BUILD)/shift_hold/shift_hold.odb
 route: $(BUILD)/route/route.odb
+eco: $(ROUTED_DB)
 final: $(BUILD)/final/$(DESIGN).gds
 final-picture: $(BUILD)/picture/final.png
 
@@ -31,20 +32,23 @@ $(eval $(call backend_stage,tree_repair,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC
 export SHIFT_SDC = constraints/shift.sdc
 $(eval $(call backend_stage,shift_hold,$(BUILD)/tree_repair/tree_repair.odb $(SHIFT_SDC) constraints/common.sdc))
 $(eval $(call backend_stage,route,$(BUILD)/shift_hold/shift_hold.odb $(BACKEND_SDC)))
+# nets routed again on the routed database, for faults that the router cannot see
+$(eval $(call backend_stage,eco,$(BUILD)/route/route.odb $(BACKEND_SDC)))
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb
 $(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
 $(BUILD)/route/route.def: $(BUILD)/route/route.odb
+$(BUILD)/eco/eco.def: $(BUILD)/eco/eco.odb
 
 # final DEF and GDS; the SRAMs have no layout and stay empty cells
-FINAL_INPUTS = $(BUILD)/route/route.def flow/gds.py
+FINAL_INPUTS = $(BUILD)/eco/eco.def flow/gds.py
 PYTHON_EXE ?= python3
 
 $(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
 	$(call input_hash,$(FINAL_INPUTS))
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
-	cp $(BUILD)/route/route.def $(BUILD)/final/$(DESIGN).def
+	cp $(BUILD)/eco/eco.def $(BUILD)/final/$(DESIGN).def
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).gds
@@ -59,16 +63,16 @@ $(BUILD)/picture/final.png: $(BUILD)/picture/final-inputs.sha
 
 # Clock measurements of the routed layout, one corner loaded at a time:
 # core tree skew and insertion, receive lane spread, transmit bit-to-clock skew.
-CLOCK_CHECK = DB=$(BUILD)/route/route.odb SDC=$(BACKEND_SDC) PARASITICS=extract REPORTS=$(BUILD)/clocks
+CLOCK_CHECK = DB=$(ROUTED_DB) SDC=$(BACKEND_SDC) PARASITICS=extract REPORTS=$(BUILD)/clocks
 
-check-clocks: $(BUILD)/route/route.odb
+check-clocks: $(ROUTED_DB)
 	$(CLOCK_CHECK) CORNER=slow $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-slow.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/clocks-slow.log; \
 	$(CLOCK_CHECK) CORNER=fast $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-fast.log 2>&1; status=$$((status + $$?)); grep -E "^(PASS|FAIL)" $(BUILD)/clocks-fast.log; \
 	exit $$status
 
 # Each measurement must fail on a layout that breaks it. The delay cells of a
 # fault have no wires, so those runs take estimated parasitics.
-check-fault-clocks: $(BUILD)/route/route.odb
+check-fault-clocks: $(ROUTED_DB)
 	@for fault in clock_core_late_leaf clock_rx_late_flop clock_tx_late_bit; do \
 	  $(CLOCK_CHECK) PARASITICS=placement REPORTS=$(BUILD)/clocks-fault CORNER=slow EDIT=tests/cases/$$fault.tcl \
 	    $(PNR_RUN) checks/clocks.tcl > $(BUILD)/$$fault.log 2>&1 && { echo "$$fault: not refused"; exit 1; }; \

@@ -14,9 +14,9 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS
 
 handoff: $(HANDOFF_WORK)/checked
 
-HANDOFF_INPUTS = $(BUILD)/route/route.odb constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
+HANDOFF_INPUTS = $(ROUTED_DB) constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
   flow/handoff.tcl flow/settings.tcl tools/tools.mk
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(BUILD)/route/route.odb
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(ROUTED_DB)
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_INPUTS) FORCE
 	$(call input_hash,$(HANDOFF_INPUTS))
@@ -30,7 +30,7 @@ $(HANDOFF)/$(DESIGN).def: $(BUILD)/final/$(DESIGN).def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).odb: $(BUILD)/route/route.odb
+$(HANDOFF)/$(DESIGN).odb: $(ROUTED_DB)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -115,7 +115,7 @@ lane-table: doc/lane_timing.rst
 
 LANE_CORNERS = slow typical fast
 LANE_CSV = $(foreach corner,$(LANE_CORNERS),$(BUILD)/clocks/lanes_$(corner).csv)
-LANE_INPUTS = $(BUILD)/route/route.odb $(BACKEND_SDC) checks/clocks.tcl flow/settings.tcl tools/tools.mk
+LANE_INPUTS = $(ROUTED_DB) $(BACKEND_SDC) checks/clocks.tcl flow/settings.tcl tools/tools.mk
 
 $(BUILD)/clocks/inputs.sha: $(LANE_INPUTS) FORCE
 	$(call input_hash,$(LANE_INPUTS))
@@ -129,21 +129,21 @@ $(BUILD)/clocks/lanes_%.csv: $(BUILD)/clocks/inputs.sha
 doc/lane_timing.rst: $(LANE_CSV) flow/lane_table.tcl
 	commit=$$(git rev-parse --short=12 HEAD) || exit 1; \
 	  git diff --quiet HEAD -- || commit="$$commit with local changes"; \
-	  database=$$(sha256sum $(BUILD)/route/route.odb | cut -c1-12) || exit 1; \
+	  database=$$(sha256sum $(ROUTED_DB) | cut -c1-12) || exit 1; \
 	  tclsh flow/lane_table.tcl $@ "the routed layout of commit $$commit (database sha256 $$database)" $(LANE_CSV)
 
 # The clock check's typical corner. check-clocks in flow/backend.mk runs the
 # slow and fast ones; this runs ahead of them.
 .PHONY: check-clocks-typical check-fault-lanes
 check-clocks: check-clocks-typical
-check-clocks-typical: $(BUILD)/route/route.odb
+check-clocks-typical: $(ROUTED_DB)
 	$(CLOCK_CHECK) CORNER=typical $(PNR_RUN) checks/clocks.tcl > $(BUILD)/clocks-typical.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|Error)" $(BUILD)/clocks-typical.log; exit $$status
 
 # The receive window verdicts must fail on a late data bit and on a late
 # capture clock, and the check must fail where it cannot read a margin.
 check-fault-clocks: check-fault-lanes
-check-fault-lanes: $(BUILD)/route/route.odb
+check-fault-lanes: $(ROUTED_DB)
 	@for fault in clock_rx_late_data clock_rx_late_capture clock_rx_open_valid; do \
 	  $(CLOCK_CHECK) PARASITICS=placement REPORTS=$(BUILD)/clocks-fault CORNER=slow EDIT=tests/cases/$$fault.tcl \
 	    $(PNR_RUN) checks/clocks.tcl > $(BUILD)/$$fault.log 2>&1 && { echo "$$fault: not refused"; exit 1; }; \
