@@ -58,9 +58,29 @@ floorplan document.
      - global route, repair on global routes, detailed route (nets left
        with a violation are routed again, then with the nets of the cells
        within 1 and 2 um of it), fill, extraction and the timing summary
+   * - eco
+     - flow/eco.tcl
+     - the nets that it lists lose their wires and are routed again from
+       M2 up, for faults that the router cannot see; extraction and the
+       timing summary
    * - final
      - flow/gds.py
-     - the routed DEF streamed to GDS with the standard cells' layouts
+     - the DEF of the ECO stage streamed to GDS with the standard cells'
+       layouts
+
+ECO
+---
+
+The ECO stage works on the routed database, so that a fault found after
+routing is mended without routing the block again. It lists each net with
+the fault that put it there. The router reaches M1 pins from M1 as well as
+from M2, and can draw M1 across the horizontal M1 finger of an input pin
+where the cell has its V0. The M1 there is then wider than the V0, which
+the kit's rule V0.M1.AUX.3 forbids. The router does not know that rule,
+since the V0 lies inside the cell, and sign-off's DRC found one such
+crossing on the layout of Run 22 (net ``net10234``). Routed again from M2,
+the net reaches its pins by vias alone. Every later step (the clock
+checks, the scan flush, the hand-off) reads the ECO's database.
 
 Scan chains
 -----------

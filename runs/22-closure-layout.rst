@@ -95,6 +95,18 @@ Figures
      - 0
      - 0
 
+The first whole sign-off run of this layout failed in one item of its DRC,
+a V0 narrower than the M1 over it at an ``AO21x1`` input pin::
+
+    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (189.19, 104.89) in boaster_fmc; stock blocks have none
+
+The router had run ``net10234`` through the pin on a vertical M1 wire
+across the pin's horizontal finger, just over the cell's V0. The new ECO
+stage (flow/eco.tcl) routes that net again from M2 up, with no M1 wire,
+and leaves every other net as it was. The flow's timing summary after the
+ECO is unchanged (+62.8 ps setup at SS, +2.8 ps hold at FF). That run was
+stopped after the DRC result, and its other checks had passed up to then.
+
 The sign-off figures of this layout are those of run full04
 (runs/24-signoff-full04.rst). The timing figures of the flow are its own
 view and are not the sign-off's.
