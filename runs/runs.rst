@@ -3,7 +3,7 @@ Runs
 
 One row for each run of the layout flow that reached a stage worth
 recording. runs/signoff.csv holds the main figures of the last whole
-sign-off, written by ``signoff run --record`` (run full03), against which
+sign-off, written by ``signoff run --record`` (run full04), against which
 the sign-off's record check holds later runs. Setup is at the slow corner
 and hold at the fast one, in ps, on the parasitics that the stage had: placement estimates for placement and
 the clock tree, global routes for runs that stopped there, extraction after
@@ -259,3 +259,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed
      - not routed
      - not synthesized
+   * - full04
+     - ``make signoff`` from a clean clone of abcd620 (run 22 layout with
+       its ECO), SIGNOFF PASS (runs/24-signoff-full04.rst)
+     - +8.1 (both modes pass at SS, TT, FF)
+     - 0
+     - +7.7
+     - none
+     - 0 (drc and routing pass)
+     - 49,496 synthesized cells, 11,035 um2
