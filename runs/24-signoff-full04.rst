@@ -1,5 +1,5 @@
 Run full04: make signoff of the closure work from a clean checkout
-=================================================================
+==================================================================
 
 ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran
 in a fresh clone of commit abcd620 with an empty build folder. It rebuilt
