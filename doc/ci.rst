@@ -13,12 +13,12 @@ another macro, and a supply pin or grid shape that is not connected. The
 placed netlist is proved equal to the RTL, the sign-off command runs its
 early checks on the placed DEF, and the floorplan and scan targets are
 checked. Each sign-off run writes to its own folder, ``function`` and
-``early`` under ``build/boaster_fmc``. The run below took 18 minutes
+``early`` under ``build/boaster_fmc``. The run below took 16 minutes
 against the aim of 20, in a fresh clone with an empty ``HOME``, while a
-sign-off run and a layout run shared the machine.
+sign-off run shared the machine.
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
-   commit a417be6)
+   commit 122f5ac)
    :header-rows: 1
 
    * - step
@@ -27,18 +27,18 @@ sign-off run and a layout run shared the machine.
      - time (s)
    * - sources
      - ``signoff run --only lock,design,bench,mutants,coverage``
-     - SIGNOFF PARTIAL, design, bench, coverage and mutants passed, lock
-       not applicable outside the project's shared folder; mutants leave
-       the six survivors listed in the verification document
-     - 349
+     - SIGNOFF PARTIAL, lock, design, bench, coverage and mutants passed;
+       mutants leave the two survivors listed in the verification
+       document
+     - 350
    * - flow
      - ``make place``
-     - 56,859 placed cells
-     - 97
+     - 59,101 placed cells
+     - 69
    * - placed database
      - ``make place-stage-check``
      - 8 of 8 passed
-     - 4
+     - 3
    * - equivalence
      - ``make equiv``
      - equivalent (exit 0)
@@ -46,19 +46,19 @@ sign-off run and a layout run shared the machine.
    * - early sign-off
      - ``make early``
      - SIGNOFF PARTIAL, placement, sdc, constrained and exceptions passed
-     - 525
+     - 418
    * - floorplan and scan targets
      - ``make placed-check``
      - all passed
-     - 24
+     - 21
    * - failure cases of that check
      - ``make check-fault``
      - both refused
-     - 46
+     - 40
    * - failure cases of the placed database check
      - ``make place-stage-fault``
      - all five refused
-     - 19
+     - 15
 
 Checks of the placed database
 -----------------------------
