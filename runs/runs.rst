@@ -268,3 +268,12 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - 49,496 synthesized cells, 11,035 um2
+   * - rel1
+     - ``make signoff`` with ``--release`` from a clean clone of 122f5ac,
+       SIGNOFF PASS, release 1.0 (runs/25-release-1.0.rst)
+     - as full04 (record compared)
+     - 0
+     - as full04
+     - none
+     - 0 (drc and routing pass)
+     - as full04
