@@ -16,8 +16,11 @@ The verdict is the one below, and every own check passed::
     PASS placed-check
     PASS handoff
     PASS phy-check
-    PASS  lock, rebuilt, placement, size, structure, grid, design, macros, coverage, bench, crossings, equiv, parasitics, electrical, slack, corners, lvs, gatesim, routing, rtl, power, drc, mutants, ir, exceptions, clocks, constrained, sdc, goals, record
-    N/A   
+    PASS  lock, rebuilt, placement, size, structure, grid, design, macros,
+          coverage, bench, crossings, equiv, parasitics, electrical, slack,
+          corners, lvs, gatesim, routing, rtl, power, drc, mutants, ir,
+          exceptions, clocks, constrained, sdc, goals, record
+    N/A   frozen, antenna, levels, faults
     SIGNOFF PASS boaster_fmc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The record check compared the run's main figures with those of run
