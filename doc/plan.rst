@@ -179,16 +179,21 @@ Hit bound
 
 A tag hit is a lookup whose result sends the request to the near port or
 to the far port. It must reach that port by edge E7, seven cycles after
-its E0. E0 is the edge that takes the mesh request's first beat, or for a
-replay the edge on which the replay enters the pipeline. A hit reaches the
+its E0. E0 is the edge that takes the mesh request's first beat. Only for
+the two cases named below, a request that follows an older one to its
+line and a lookup that misses or finds its segment under swap, is it the
+edge on which the replay that hits enters the pipeline. A hit reaches the
 near port when its first beat is loaded into the near output register, and
 the far port when its header entry is written into the transmit FIFO.
 
 The bound is extended by one cycle for every cycle between E0 and arrival
-in which the destination itself holds back-pressure, and by nothing else.
-A cycle in which the swap engine holds the near port or the transmit
-channel counts against the bound, as does a cycle in which an older request
-of the tracker holds it.
+in which the destination itself holds back-pressure. For a write it is
+also extended by one cycle for every cycle after E1 in which its second
+beat is owed and the mesh offers none (``mesh_req_valid`` low). Nothing
+else extends it. A cycle in which the block holds ``mesh_req_ready`` low
+while the second beat is owed counts against the bound, as does a cycle in
+which the swap engine holds the near port or the transmit channel, or in
+which an older request of the tracker holds it.
 
 .. list-table:: Back-pressure counted out of the hit bound
    :header-rows: 1
@@ -223,14 +228,17 @@ These two waits are admitted because no arbitration can remove them:
   Every cycle from its first E0 to the replay's E0 is spent on the older
   request, so the bound runs from the replay's E0.
 
-A third wait comes from the mesh itself. A write whose second beat the
-mesh has not sent by E2 has no data at its decision, and it cannot be sent
-to a port without it. It waits for the beat and replays through the
-admission rule, so that it delays no hit admitted in the meantime (H2 in
-the design review), and the bound runs from the replay's E0. A write whose
-beat comes at E3 to E5 could instead be issued once the beat arrives and
-still reach its port by E7, at the cost of counting it in the work owed
-while it waits. That choice is left open, and this design replays it.
+The third wait comes from the mesh itself and is the one counted out for
+writes above. The block keeps ``mesh_req_ready`` high for a second beat
+that is owed, so a write whose second beat is taken at edge E\ *k* was
+held back by the mesh for *k* - 2 counted cycles when *k* is 2 or more,
+and its bound is E(*k* + 5). Such a write is decided at E4 like any other
+and keeps its decision. It waits among the entries to issue to its port,
+counted in the work owed there, becomes ready in the cycle after its
+second beat is written into the line buffer, and arrives by E(*k* + 3)
+(see Arbitration and admission). Its bound still runs from its first
+beat. Only a write served by the swap buffer, which has no bound, waits
+for the beat and replays.
 
 A lookup that misses, or that finds its segment under swap, is not a tag
 hit to a port. Its request waits for the fill or is served by the swap
@@ -249,8 +257,10 @@ assertions keep 24 cycles of history, so a hit still waiting 21 cycles
 after its E4 is not judged. The testbench prints ``near_hit_latency_cycles``
 in every run that has near hits. It measures from the edge that takes the
 first beat to the edge that loads the near output register, less the
-cycles of near back-pressure in between, and leaves out misses, requests
-that follow an older one to their line and requests to a set under swap.
+cycles of near back-pressure in between and, for a write, less the cycles
+after E1 in which its second beat is owed and not offered. It leaves out
+misses, requests that follow an older one to their line and requests to a
+set under swap.
 
 Hit bound on the frozen RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,11 +375,15 @@ A request decided at E4 issues directly when its channel can load in that
 cycle and no entry is ready to issue to it. A vector fetch that waits for a
 fill slot is not ready and does not stop a hit from issuing directly.
 
-A write whose second beat has not been taken by E2 is not issued from its
-E4 decision. It waits for the beat and then replays, so it passes the
-admission rule again and is ordered by the replay's decision. No write
-therefore waits in a channel or among the entries waiting to issue for its
-own data. ``mesh_req_ready`` stays high for a second beat that is due,
+A write whose second beat is not yet in the line buffer at its E4
+decision is not issued directly. It keeps its decision and its age, and
+waits among the entries to issue to its port. It becomes ready in the
+cycle after the beat is written into the line buffer, which is the cycle
+after the ingress register takes it, and is then loaded into the channel
+like any other waiting entry, oldest first. It never enters a channel
+without its data, so it never holds a port with a gap. While it waits it
+holds its port against the swap engine, as every entry waiting to issue
+does. ``mesh_req_ready`` stays high for a second beat that is owed,
 whatever the admission rule decides for the slots.
 
 Swap engine on the ports
@@ -452,9 +466,10 @@ as back-pressure before acceptance.
 ``W`` counts port cycles, beats at the near port and transmit FIFO
 entries at the far port. It is taken at the start of ``c-2``. Only work
 whose next step is the port is counted. An entry that waits for an older
-request to its line, for a fill, for a swap or for its second beat will
-replay, and it is counted as an undecided lookup once its replay is in the
-pipeline.
+request to its line, for a fill or for a swap will replay, and it is
+counted as an undecided lookup once its replay is in the pipeline. A write
+that waits for its second beat keeps its decision and is counted at its
+port.
 
 .. list-table:: Work owed at a port
    :header-rows: 1
@@ -463,8 +478,8 @@ pipeline.
      - near port
      - far port
    * - a request in the channel or waiting to issue to the port (decided
-       at E4 but not yet in the channel, or a vector fetch waiting for a
-       fill slot)
+       at E4 but not yet in the channel, a write waiting for its second
+       beat, or a vector fetch waiting for a fill slot)
      - its beats not yet taken, 1 for a read or fetch, 2 for a write
      - its entries not yet written, 1 for a read, 3 for a write
    * - a far request to be sent again after a link flush
@@ -507,8 +522,46 @@ A limit of 7 fails: with one entry still owed and two far writes not yet
 decided, back-pressure in ``c-2`` and ``c-1`` makes the next far hit's
 header arrive at E8.
 
-A mesh sender that pauses between a write's two beats delays only that
-write, which replays after its second beat. The same-line order, parking,
+Second beats
+^^^^^^^^^^^^
+
+A write whose second beat comes late becomes ready to issue long after
+its decision, and a hit admitted in the meantime could find it in front at
+its port. Two rules keep the read slots free of such hits. Both are
+decided from registers, the ingress register and its flag that a second
+beat is owed, which is set when a write's first beat is taken and cleared
+when its second is.
+
+* A read slot decided in a cycle in which a second beat is owed takes no
+  replay. With a replay waiting the slot stays empty. The slot decided in
+  the write's own ``c0`` still opens to the mesh, which can use it only if
+  the second beat is taken at E1, and the next slot, which follows no first
+  beat, goes to the replay, so replays are delayed by one slot behind a
+  write and never starved.
+* A read slot decided in a cycle after ``c0`` in which the second beat is
+  still owed stays shut. The mesh cannot send another first beat before
+  the second beat anyway.
+
+Let the second beat be taken at E\ *k* with *k* of 4 or more, the cases
+that miss the E4 decision. Every lookup after the write then has its slot
+decided in ``c(k)`` or later, so the write is ready to issue in that
+request's ``c-1`` at the latest. This is earlier than the work of a lookup
+in ``c-4``, which the rule already takes at its worst case, so the argument
+above holds for every request admitted after the write. The write itself
+is older than all of them. The older work is done by its ``c5`` as for any
+hit, so it is loaded in ``c(k+1)``, offered in ``c(k+2)`` and arrives by
+E(*k* + 3), two cycles inside its bound of E(*k* + 5), plus the
+back-pressure counted out. With *k* of 3 the beat is in the line buffer at
+the decision and the write issues as usual.
+
+A replay in the slot right after the write, as the rule without the first
+bullet allows, fails: with the write's beat at E4 and both far writes, the
+write holds the transmit channel in ``c6`` to ``c8``, and the replay, whose
+bound is ``c8`` for its offer, is offered in ``c9``.
+
+A mesh sender that pauses between a write's two beats therefore delays
+that write and the read slots until the beat comes, which costs the mesh
+its own rate and no admitted hit its bound. The same-line order, parking,
 admission and cancel rules of the swap protocol are unchanged. The swap
 engine's requests still have a port of their own at the far side and never
 wait for a tracker entry, and the guard only stops new lookups and clears
