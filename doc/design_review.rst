@@ -9,7 +9,9 @@ verification of the RTL and settled the same way. The change for the
 hit bound (Boaster-FMC specification, Arbitration and admission) went
 through the same review before its RTL was written, and H1 to H12 are its
 findings. C1 to C6 were found in the closure work on the signed-off block, and A1 to A3 in the review of the C6 rule.
-The last column
+For release 1.1 the change for late second beats (Boaster-FMC
+specification, Hit bound and Second beats) was reviewed the same way
+before its RTL, and L1 to L10 are its findings. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -197,7 +199,8 @@ fix. Results are those of the run named in the README.
      - high
      - A write without its second beat at E4 waits for it and replays
        through admission. ``mesh_req_ready`` stays high for a second beat
-       that is due.
+       that is due. Superseded in release 1.1: the write keeps its
+       decision and no slot opens while its beat is owed (L1 to L10).
      - RTL; the bench mesh always sends the second beat in the next cycle
    * - H3
      - Counting every decided request in the work owed includes same-line
@@ -363,3 +366,74 @@ fix. Results are those of the run named in the README.
        requests as the release does. No run cancels a swap with a request
        waiting behind a parked one.
      - ``swap_cancel`` (cancel with reads parked)
+   * - L1
+     - The hit-bound assertions keep 24 cycles of history, so a write whose
+       second beat is 19 or more cycles late could miss its bound unseen.
+     - medium
+     - Each hit is judged by a count of its own at the edge where its bound
+       expires, and each run ends with no hit owed.
+     - every bench run; the fault case of a hit held past its bound
+   * - L2
+     - A cycle that is both mesh hold-back and destination back-pressure
+       could be counted out twice, so two readings of the bound differ by
+       up to the overlap.
+     - medium
+     - The specification counts such a cycle once, in the bound and in
+       ``near_hit_latency_cycles``.
+     - ``workload`` (late second beats under near back-pressure)
+   * - L3
+     - The table initialization was said to hold ``mesh_req_ready`` low,
+       against the rule that it stays high for an owed second beat.
+     - medium
+     - The specification states that an owed second beat is still taken
+       and that the command's near writes take the swap engine's turns,
+       after tracker work already accepted. The RTL already behaved so.
+     - specification only; no run starts the command between a write's
+       beats
+   * - L4
+     - A core reset between a write's beats leaves the mesh's second beat
+       to be taken as a first beat.
+     - medium
+     - None in the block. The interface states that the mesh side is reset
+       with the core domain.
+     - ``reset_core``
+   * - L5
+     - An error answer to a write (unmapped address, uncorrectable remap
+       word) could be sent before the write's second beat was taken.
+     - medium
+     - The answer to a write waits for its second beat; the interface
+       states the order.
+     - ``workload`` and ``ecc`` with late second beats
+   * - L6
+     - The admission argument still said that only a vector fetch becomes
+       ready after its decision.
+     - low
+     - The argument names the write waiting for its second beat.
+     - specification
+   * - L7
+     - The hit pipeline said that ``mesh_req_ready`` is high for the
+       second beat only in the next cycle.
+     - low
+     - It stays high until the beat is taken.
+     - specification
+   * - L8
+     - The slot rule's wording let a waiting replay lose the slot to the
+       mesh, and its delay of one slot holds only for beats taken by E2.
+     - low
+     - Reworded: with a replay waiting the slot stays empty, and replays
+       take the first slot decided once the beat is taken.
+     - specification
+   * - L9
+     - The swap guard's and the swap duration's limits leave out the
+       cycles in which the mesh holds back a second beat.
+     - low
+     - The limits name them.
+     - specification
+   * - L10
+     - The record still cited the replay design (H2, Run 17), and the
+       protocol models hold neither the waiting write nor the slot rules.
+     - low
+     - H2 is superseded by this change (row H2 says so). The models leave
+       the waiting write and the slot rules out, and the specification
+       says so.
+     - specification; Boaster-FMC protocol check

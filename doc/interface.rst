@@ -137,6 +137,9 @@ Ports
      - the request failed (unmapped address, error from a port,
        uncorrectable remap word); same on every beat
 
+The response to a write never starts before the write's second beat has
+been taken.
+
 .. list-table:: Near port (east)
    :header-rows: 1
 
@@ -405,7 +408,8 @@ rises.
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,
 identity vector, correct check byte) as whole near lines of eight words.
-``mesh_req_ready`` is low while it runs.
+``mesh_req_ready`` is low for first beats while it runs, and stays high
+for a write's second beat that is owed.
 
 Requests that meet
 ------------------
@@ -423,7 +427,8 @@ Requests that meet
    * - a miss while a fetch for the same set is outstanding
      - waits for that fill; one fetch per set
    * - a request into the unmapped range
-     - error response, nothing sent to either port
+     - error response, nothing sent to either port; for a write, not
+       before its second beat is taken
    * - a request to a segment under swap
      - served from the swap buffer with the same data outcome as above;
        parked between the hold and admission

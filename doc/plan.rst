@@ -132,7 +132,8 @@ Hit pipeline
 
 The tag SRAMs are single-port, so every cycle is either a read slot or a
 write slot, alternately. A request is accepted on edge E0 only in the
-cycle before a read slot, and then takes exactly five cycles to a port.
+cycle before a read slot, and then takes exactly five cycles to a port
+(a write whose second beat is in the ingress register by E3).
 
 .. list-table:: Tag-hit pipeline
    :header-rows: 1
@@ -158,7 +159,8 @@ A hit therefore reaches a port five cycles after acceptance, against the
 bound of seven. ``mesh_req_ready`` is high for a request's first beat only
 in the cycle before a read slot, and only when the admission rule of the
 hit bound lets the slot open. For a write it is also high in the next
-cycle for the second beat, so writes and reads both run at one request
+cycle and every cycle after it until the second beat is taken, so writes
+with beats back to back and reads both run at one request
 every two cycles.
 
 Entries that wait (for a fill, for an older request to the same line, or
@@ -187,10 +189,10 @@ near port when its first beat is loaded into the near output register, and
 the far port when its header entry is written into the transmit FIFO.
 
 The bound is extended by one cycle for every cycle between E0 and arrival
-in which the destination itself holds back-pressure. For a write it is
-also extended by one cycle for every cycle after E1 in which its second
-beat is owed and the mesh offers none (``mesh_req_valid`` low). Nothing
-else extends it. A cycle in which the block holds ``mesh_req_ready`` low
+in which the destination itself holds back-pressure, or, for a write, that
+comes after E1 while its second beat is owed and the mesh offers none
+(``mesh_req_valid`` low). A cycle that meets both conditions extends it by
+one. Nothing else extends it. A cycle in which the block holds ``mesh_req_ready`` low
 while the second beat is owed counts against the bound, as does a cycle in
 which the swap engine holds the near port or the transmit channel, or in
 which an older request of the tracker holds it.
@@ -257,8 +259,8 @@ assertions keep 24 cycles of history, so a hit still waiting 21 cycles
 after its E4 is not judged. The testbench prints ``near_hit_latency_cycles``
 in every run that has near hits. It measures from the edge that takes the
 first beat to the edge that loads the near output register, less the
-cycles of near back-pressure in between and, for a write, less the cycles
-after E1 in which its second beat is owed and not offered. It leaves out
+cycles in between that are counted out of the bound (near back-pressure,
+or a second beat owed and not offered after E1), each cycle once. It leaves out
 misses, requests that follow an older one to their line and requests to a
 set under swap.
 
@@ -291,7 +293,8 @@ Arbitration and admission
 
 The following change removes all four faults. It was reviewed before it
 was built (Design review, H1 to H12), and with it every run keeps every
-hit within the bound (Run 17). In this section cycle ``cK`` is the cycle that begins on edge ``EK``
+hit within the bound (Run 17). Release 1.1 changed its handling of late
+second beats (Second beats below, reviewed as L1 to L10). In this section cycle ``cK`` is the cycle that begins on edge ``EK``
 of the request in question: its lookup is in ``c0``, its result in ``c3``,
 and a request issued at E4 is offered to its port in ``c4``. A beat is
 taken by the near port when it is loaded into the port's output register,
@@ -450,7 +453,8 @@ engine never holds it), and, for the far port, while ``link_up`` is low.
   swap request is granted at that port or the count clears. Without new
   lookups the conditions clear once the requests already accepted have
   left their channels, at most ten cycles later when no back-pressure
-  intervenes.
+  intervenes and no write waits for a second beat that the mesh holds
+  back.
 
 Admission
 ^^^^^^^^^
@@ -502,7 +506,9 @@ counted out of its bound, for these reasons:
 * Its port serves tracker work one cycle at a time, oldest first, and the
   swap engine never holds a cycle in which tracker work is offered. No
   entry becomes ready to issue later than its E4 decision except a vector
-  fetch, which is counted while it waits.
+  fetch, which is counted while it waits, and a write waiting for its
+  second beat, which is ready by the ``c-1`` of every later lookup (see
+  Second beats below).
 * From ``c-2`` to ``c5`` there are eight port cycles. Back-pressure in
   ``c-2`` and ``c-1`` falls before E0 and is not counted out, and it can
   take two of them. A beat that back-pressure left in the skid register
@@ -533,11 +539,12 @@ beat is owed, which is set when a write's first beat is taken and cleared
 when its second is.
 
 * A read slot decided in a cycle in which a second beat is owed takes no
-  replay. With a replay waiting the slot stays empty. The slot decided in
-  the write's own ``c0`` still opens to the mesh, which can use it only if
-  the second beat is taken at E1, and the next slot, which follows no first
-  beat, goes to the replay, so replays are delayed by one slot behind a
-  write and never starved.
+  replay. With a replay waiting the slot stays empty. With none waiting,
+  the slot decided in the write's own ``c0`` still opens to the mesh,
+  which can use it only if the second beat is taken at E1. Replays wait
+  for the first slot decided once the beat is taken, which is the next
+  slot when it is taken by E2. That slot follows no first beat, so
+  replays are never starved by writes at the full rate.
 * A read slot decided in a cycle after ``c0`` in which the second beat is
   still owed stays shut. The mesh cannot send another first beat before
   the second beat anyway.
@@ -561,7 +568,8 @@ bound is ``c8`` for its offer, is offered in ``c9``.
 
 A mesh sender that pauses between a write's two beats therefore delays
 that write and the read slots until the beat comes, which costs the mesh
-its own rate and no admitted hit its bound. The same-line order, parking,
+its own rate and no admitted hit its bound. The protocol models leave out
+the waiting write and these two slot rules. The same-line order, parking,
 admission and cancel rules of the swap protocol are unchanged. The swap
 engine's requests still have a port of their own at the far side and never
 wait for a tracker entry, and the guard only stops new lookups and clears
@@ -944,7 +952,10 @@ again.
 
 The remap table is initialized by an APB command that writes identity
 words for a range of sets through the near port while ``mesh_req_ready``
-is low. Software runs it once after HBM power-up, never after a core
+is low for first beats. A second beat that is owed when the command
+starts is still taken, and the command's near writes take the swap
+engine's turns at the near port, so tracker work already accepted goes
+first. Software runs it once after HBM power-up, never after a core
 reset alone, because the table holds the only record of earlier swaps.
 
 Clocking
