@@ -459,6 +459,7 @@ module boaster_fmc
   logic [ENTRY_W-1:0]     alloc_entry;
   logic                   request_first;
   logic                   request_second;
+  logic                   second_owed;
   logic                   request_write;
   logic [LINE_W-1:0]      request_addr;
   logic [MESH_ID_W-1:0]   request_id;
@@ -480,6 +481,7 @@ module boaster_fmc
     .alloc_entry   (alloc_entry),
     .request_first (request_first),
     .request_second(request_second),
+    .second_owed   (second_owed),
     .request_write (request_write),
     .request_addr  (request_addr),
     .request_id    (request_id),
@@ -593,6 +595,7 @@ module boaster_fmc
     .alloc_entry         (alloc_entry),
     .request_first       (request_first),
     .request_second      (request_second),
+    .second_owed         (second_owed),
     .request_write       (request_write),
     .request_addr        (request_addr),
     .request_id          (request_id),

@@ -21,6 +21,7 @@ module fmc_mesh_ingress
   // ingress register
   output logic                 request_first,
   output logic                 request_second,
+  output logic                 second_owed,
   output logic                 request_write,
   output logic [LINE_W-1:0]    request_addr,
   output logic [MESH_ID_W-1:0] request_id,
@@ -63,6 +64,8 @@ module fmc_mesh_ingress
       request_second <= second_taken;
     end
   end
+
+  assign second_owed = expect_second;
 
   // the fields load whenever ready is high, so that the wide enables come
   // from a flop, and request_first and request_second tell what they hold

@@ -10,6 +10,7 @@ module fmc_tracker
   output logic [ENTRY_W-1:0]     alloc_entry,
   input  logic                   request_first,
   input  logic                   request_second,
+  input  logic                   second_owed,
   input  logic                   request_write,
   input  logic [LINE_W-1:0]      request_addr,
   input  logic [MESH_ID_W-1:0]   request_id,
@@ -234,6 +235,13 @@ module fmc_tracker
   // each port
   logic slot_go;
 
+  // While a write's second beat is owed no replay takes a slot, so that a
+  // late beat finds no younger hit decided behind it. The slot decided with
+  // the first beat in the ingress still opens to the mesh, which can use it
+  // only if the beat comes at once.
+  logic replay_go;
+
+  assign replay_go = slot_go & (is_replay != '0) & ~second_owed;
   assign slot_open = slot_go & (choosable != '0) & (is_replay == '0);
 
   always_ff @(posedge clk) begin
@@ -258,7 +266,7 @@ module fmc_tracker
     .clk    (clk),
     .rst_n  (rst_n),
     .request(is_replay),
-    .advance(slot_go & (is_replay != '0)),
+    .advance(replay_go),
     .grant  (replay_grant)
   );
 
@@ -267,7 +275,7 @@ module fmc_tracker
       replay_next <= 1'b0;
       replay_valid <= 1'b0;
     end else begin
-      replay_next <= slot_go & (is_replay != '0);
+      replay_next <= replay_go;
       replay_valid <= replay_next;
     end
   end
@@ -397,9 +405,10 @@ module fmc_tracker
   assign go_near = served & ~swap_segment & (result_slot == 3'd0);
   assign go_far = served & ~swap_segment & (result_slot != 3'd0);
 
-  // a write whose second beat has not come is not issued from E4, it waits
-  // for the beat and replays, so that it never holds a port with a gap
-  assign go_wait_data = (go_near | go_far | go_buffer) & result_write & ~result_data_ready;
+  // A near or far write whose second beat has not come keeps its decision
+  // and waits to issue until the beat is in the line buffer. One for the swap
+  // buffer, which has no hit bound, waits for the beat and replays.
+  assign go_wait_data = go_buffer & result_write & ~result_data_ready;
 
   // issue channels
   logic [ENTRIES-1:0] issue_near;
@@ -1140,7 +1149,7 @@ module fmc_tracker
   // admission: a read slot opens only if a request accepted in it reaches its
   // port by E7 whatever the older work does
   assign slot_go = lookup_slot & (near_work <= WORK_W'(WORK_LIMIT)) & (far_work <= WORK_W'(WORK_LIMIT)) & ~swap_nudge
-                   & ~swap_starved;
+                   & ~swap_starved & ~(second_owed & ~request_first);
 
   // Swap engine turns. A tracker request is offered at the earliest in the
   // cycle after its E4 decision or after it is chosen from the waiting ones.
@@ -1169,7 +1178,8 @@ module fmc_tracker
   assign entry_waiting = is_parked | is_wait_line;
   assign buffer_busy = ((is_issue | is_outstanding) & to_buffer) != '0;
 
-  assign answer_ready = is_answer;
+  // an error answer to a write waits for its second beat
+  assign answer_ready = is_answer & (~write | data_ready);
   assign answer_complete = complete;
   assign answer_write = write;
   assign answer_error = error;
