@@ -39,7 +39,7 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-${SYNTH:-gatesyn} ref --top "$top" "${lib_args[@]}" --threads "$threads" --remove-port scan_out \
+${SYNTH:-gatesyn} ref --top "$top" "${lib_args[@]}" --threads "$threads" --ignore-assertions --remove-port scan_out \
   -o "$run/in/ref.v" --findings "$run/in/findings.txt" "${sources[@]}" > "$run/ref.log" 2>&1 \
   || { tail -20 "$run/ref.log"; exit 2; }
 if grep -q '^stop ' "$run/in/findings.txt"; then

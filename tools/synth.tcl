@@ -44,7 +44,7 @@ foreach line [split [read $list] \n] {
   }
 }
 close $list
-read_rtl -top boaster_fmc {*}$sources
+read_rtl -top boaster_fmc -ignore_assertions {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
