@@ -4,6 +4,7 @@
 # X or Z once its domain has left reset.
 #   tools/four_state.sh OUT_DIR [RTL_ROOT]
 # RTL_ROOT holds rtl/files.f and the files it lists (default: the checkout).
+# FOUR_STATE_EXTRA adds source files and plusargs to every run.
 set -u
 
 out=${1:?output folder}
@@ -11,6 +12,7 @@ rtl_root=${2:-.}
 runs=${FOUR_STATE_RUNS:-"workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst"}
 jobs=${FOUR_STATE_JOBS:-2}
 seed=${FOUR_STATE_SEED:-1}
+extra=${FOUR_STATE_EXTRA:-}
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 1
 
 mkdir -p "$out"
@@ -26,10 +28,10 @@ files="$out/files.f"
 } > "$files" || exit 1
 
 # one thread a run, FOUR_STATE_JOBS runs at a time
-export out files seed period
+export out files seed period extra
 printf '%s\n' $runs | xargs -P "$jobs" -I{} sh -c '
   poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -Itb -Irtl \
-    -f "$files" -f tb/bench.f --top tb_boaster_fmc --seed "$seed" \
+    -f "$files" -f tb/bench.f $extra --top tb_boaster_fmc --seed "$seed" \
     +test={} +period_ns="$period" > "$out/{}.log" 2>&1
   echo $? > "$out/{}.rc"'
 
