@@ -698,107 +698,165 @@ module boaster_fmc
     .link_up             (link_up)
   );
 
-  // tag-hit bound: a near hit is in the near output register, and a far hit's
-  // header in the transmit FIFO, by E7, one cycle later for each cycle of that
-  // port's back-pressure since E0. At the far port the cycles of a request
-  // sent again after a link flush count as back-pressure. A replay counts from
-  // its own E0, and so does a write that waited for its second beat. With 24
-  // cycles of history a hit still waiting 21 cycles after its E4 is not
-  // judged. Names inside the tracker and both ports are read only by functions
-  // that the assertions call, so no logic refers to them.
-  localparam int HIT_HISTORY = 24;
-  localparam int HIT_EVENT_W = 4 * TRACKER_ENTRIES + 4;
-  localparam int RESEND_EVENT = HIT_EVENT_W - 2;
-  localparam int TAIL_EVENT = HIT_EVENT_W - 1;
+  // Tag-hit bound, one count per tracker entry and port. The counts live in
+  // the action blocks of the two assertions, so that synthesis never sees them,
+  // and each action reads $sampled values, because a simulator may run it
+  // after the edge's updates. Names inside the tracker and the far port are
+  // read only here.
+  localparam int HIT_BOUND = 7;
 
-  // per port: back-pressure, hits decided, first beats arrived
-  function automatic logic [HIT_EVENT_W-1:0] hit_events();
-    logic [TRACKER_ENTRIES-1:0] near_decided;
-    logic [TRACKER_ENTRIES-1:0] near_arrived;
-    logic [TRACKER_ENTRIES-1:0] far_decided;
-    logic [TRACKER_ENTRIES-1:0] far_arrived;
-    logic                       near_pressure;
-    logic                       far_pressure;
-    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      near_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_near & ~u_tracker.go_wait_data;
-      far_decided[e] = u_tracker.result_onehot[e] & u_tracker.go_far & ~u_tracker.go_wait_data;
-      far_arrived[e] = u_tracker.far_taken & ~u_tracker.far_beat & u_tracker.far_entry[e];
-      if (u_near_port.skid_valid) begin
-        near_arrived[e] = u_near_port.output_load & (u_near_port.skid_id == ID_W'(e))
-                          & ~(u_near_port.skid_write & u_near_port.skid_last);
-      end else begin
-        near_arrived[e] = u_near_port.output_load & u_near_port.in_taken & ~u_near_port.grant_swap
-                          & (u_near_port.in_id == ID_W'(e)) & ~(u_near_port.in_write & u_near_port.in_last);
-      end
+  typedef struct packed {
+    logic                   reset_n;
+    logic                   mesh_valid;
+    logic                   first;
+    logic                   second;
+    logic                   write;
+    logic [ENTRY_W-1:0]     entry;
+    logic                   lookup;
+    logic [ENTRY_W-1:0]     lookup_entry;
+    logic                   result;
+    logic [ENTRY_W-1:0]     result_entry;
+    logic                   go_near;
+    logic                   go_far;
+    logic                   near_valid;
+    logic                   near_ready;
+    logic                   near_write;
+    logic                   near_last;
+    logic [ID_W-1:0]        near_id;
+    logic                   far_valid;
+    logic                   far_ready;
+    logic                   far_write;
+    logic                   far_last;
+    logic [ID_W-1:0]        far_tag;
+    logic                   far_pressure;
+    logic                   far_resend;
+    logic                   far_tail;
+  } hit_inputs_t;
+
+  typedef struct packed {
+    logic [TRACKER_ENTRIES-1:0]      owed;
+    logic [TRACKER_ENTRIES-1:0][3:0] used;
+    logic [TRACKER_ENTRIES-1:0][3:0] lookup_used;
+    logic [TRACKER_ENTRIES-1:0]      beat_owed;
+    logic                            near_free;
+    logic                            resend;
+    logic [TRACKER_ENTRIES-1:0]      late;
+  } hit_state_t;
+
+  // the transmit FIFO shows no room while the link is down
+  let hit_inputs = hit_inputs_t'({
+    core_reset_n, mesh_req_valid, request_first, request_second, request_write, request_entry,
+    lookup_valid, lookup_entry, result_valid, result_entry, u_tracker.go_near, u_tracker.go_far,
+    near_req_valid, near_req_ready, near_req_write, near_req_last, near_req_id,
+    far_req_valid[0], far_req_ready[0], far_req_write[0], far_req_last[0], far_req_tag[0],
+    ~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
+      | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write),
+    far_req_valid[0] & u_tracker.far_resend, far_tail});
+
+  // A cycle counts against a hit unless its port holds back-pressure, or the
+  // mesh holds back the second beat of the hit's own write after c0. A count
+  // starts at the E0 of each lookup and is taken over by a hit decided at E4
+  // that is not owed yet, so a write that replays for its second beat keeps
+  // the count of its first lookup. Any other decision for the entry ends it.
+  function automatic hit_state_t hit_next(input int port, input hit_state_t state, input hit_inputs_t in);
+    logic pressure;
+    hit_next = state;
+    hit_next.late = '0;
+    hit_next.near_free = ~in.near_valid | in.near_ready;
+    hit_next.resend = in.far_resend;
+    if (!in.reset_n) begin
+      hit_next.owed = '0;
+      hit_next.beat_owed = '0;
+      return hit_next;
     end
 
-    // the transmit FIFO shows no room while the link is down
-    near_pressure = near_req_valid & ~near_req_ready;
-    far_pressure = ~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
-                   | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write);
-    // a far request sent again after a flush, and the last entry of a tracker
-    // message, whose cycle belongs to the resent request before it
-    hit_events = {u_far_port.tracker_tail, u_tracker.far_valid & u_tracker.far_resend,
-                  far_pressure, far_decided, far_arrived, near_pressure, near_decided, near_arrived};
-  endfunction
+    // port back-pressure; the last entry of a message belongs to a resent request before it
+    if (port == 0) begin
+      pressure = in.near_valid & ~in.near_ready;
+    end else begin
+      pressure = in.far_pressure | in.far_resend | (in.far_tail & state.resend);
+    end
 
-  // entries whose hit to one port is late: the youngest hit decision at age a
-  // (lookup at age a + 3), no arrival since, and fewer than a - 2 cycles of
-  // back-pressure from the lookup to now
-  function automatic logic [TRACKER_ENTRIES-1:0] late_hits(
-    input int port,
-    input logic [HIT_HISTORY-1:0][HIT_EVENT_W-1:0] history
-  );
-    int base;
-    base = port * (2 * TRACKER_ENTRIES + 1);
-    late_hits = '0;
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      logic found;
-      logic arrived;
-      int pressure;
-      found = 1'b0;
-      arrived = 1'b0;
-      pressure = 0;
-      for (int a = 0; a < HIT_HISTORY - 3; a++) begin
-        if (!found && history[a][base + TRACKER_ENTRIES + e]) begin
-          found = 1'b1;
-          for (int i = 0; i <= a + 3; i++) begin
-            logic counted;
-            counted = history[i][base + 2 * TRACKER_ENTRIES];
-            if (port == 1) begin
-              counted |= history[i][RESEND_EVENT];
-              if (i + 1 < HIT_HISTORY) begin
-                counted |= history[i][TAIL_EVENT] & history[i + 1][RESEND_EVENT];
-              end
-            end
-            pressure += int'(counted);
-          end
-          for (int i = 0; i < a; i++) begin
-            arrived |= history[i][base + e];
-          end
-          late_hits[e] = ~arrived & (pressure <= a - 3);
+      logic       second;
+      logic       step;
+      logic       arrived;
+      logic       hit;
+      logic [3:0] used;
+      second = in.second & (in.entry == ENTRY_W'(e));
+      step = ~pressure & ~(state.beat_owed[e] & ~second & ~in.mesh_valid);
+      hit = in.result & (in.result_entry == ENTRY_W'(e)) & (port == 0 ? in.go_near : in.go_far);
+
+      // near: first beat in the output register since the edge before this cycle
+      // far: header taken into the transmit FIFO at the edge after this cycle
+      if (port == 0) begin
+        arrived = in.near_valid & state.near_free & (in.near_id == ID_W'(e)) & ~(in.near_write & in.near_last);
+      end else begin
+        arrived = in.far_valid & in.far_ready & (in.far_tag == ID_W'(e)) & ~(in.far_write & in.far_last);
+      end
+
+      // second beat
+      if (in.first & (in.entry == ENTRY_W'(e))) begin
+        hit_next.beat_owed[e] = in.write;
+      end else if (second) begin
+        hit_next.beat_owed[e] = 1'b0;
+      end
+
+      // count from the lookup's E0
+      if (in.lookup & (in.lookup_entry == ENTRY_W'(e))) begin
+        hit_next.lookup_used[e] = {3'b000, ~pressure};
+      end else if (state.lookup_used[e] != 4'hF) begin
+        hit_next.lookup_used[e] = state.lookup_used[e] + 4'(step);
+      end
+
+      // owed hit: the near register is seen a cycle after it loads
+      if (state.owed[e]) begin
+        used = state.used[e] + 4'(step);
+        if (port == 0) begin
+          hit_next.late[e] = state.used[e] > 4'(HIT_BOUND);
+        end else begin
+          hit_next.late[e] = used > 4'(HIT_BOUND);
+        end
+        hit_next.owed[e] = ~hit_next.late[e] & ~arrived;
+        hit_next.used[e] = used;
+      end
+
+      // decision at E4
+      if (in.result & (in.result_entry == ENTRY_W'(e))) begin
+        if (!hit) begin
+          hit_next.owed[e] = 1'b0;
+        end else if (!state.owed[e]) begin
+          hit_next.owed[e] = 1'b1;
+          hit_next.used[e] = hit_next.lookup_used[e];
         end
       end
     end
   endfunction
 
-  property hit_bound(int port);
-    @(posedge core_clk) disable iff (!core_reset_n)
-    late_hits(port, {
-      $past(hit_events(), 23), $past(hit_events(), 22), $past(hit_events(), 21), $past(hit_events(), 20),
-      $past(hit_events(), 19), $past(hit_events(), 18), $past(hit_events(), 17), $past(hit_events(), 16),
-      $past(hit_events(), 15), $past(hit_events(), 14), $past(hit_events(), 13), $past(hit_events(), 12),
-      $past(hit_events(), 11), $past(hit_events(), 10), $past(hit_events(), 9), $past(hit_events(), 8),
-      $past(hit_events(), 7), $past(hit_events(), 6), $past(hit_events(), 5), $past(hit_events(), 4),
-      $past(hit_events(), 3), $past(hit_events(), 2), $past(hit_events(), 1), hit_events()
-    }) == '0;
-  endproperty
+  hit_state_t near_hit_state;
+  hit_state_t far_hit_state;
 
-  near_hit_bound: assert property (hit_bound(0))
-    else $error("near tag hit later than seven cycles plus back-pressure");
+  near_hit_bound: assert property (@(posedge core_clk) hit_next(0, near_hit_state, hit_inputs).late == '0)
+      near_hit_state = hit_next(0, near_hit_state, $sampled(hit_inputs));
+    else begin
+      near_hit_state = hit_next(0, near_hit_state, $sampled(hit_inputs));
+      $error("near tag hit of entry %0d not in the near output register by E7 plus the cycles counted out",
+             $clog2(near_hit_state.late));
+    end
 
-  far_hit_bound: assert property (hit_bound(1))
-    else $error("far tag hit later than seven cycles plus back-pressure");
+  far_hit_bound: assert property (@(posedge core_clk) hit_next(1, far_hit_state, hit_inputs).late == '0)
+      far_hit_state = hit_next(1, far_hit_state, $sampled(hit_inputs));
+    else begin
+      far_hit_state = hit_next(1, far_hit_state, $sampled(hit_inputs));
+      $error("far tag hit of entry %0d not in the transmit FIFO by E7 plus the cycles counted out",
+             $clog2(far_hit_state.late));
+    end
+
+  final begin
+    hits_owed_at_end: assert ((near_hit_state.owed | far_hit_state.owed) == '0)
+      else $error("tag hits still owed at the end of the run, entries %b near and %b far", near_hit_state.owed,
+                  far_hit_state.owed);
+  end
 
   // a far write's data beat enters the transmit FIFO in the cycle after its
   // header, unless the FIFO is reset
