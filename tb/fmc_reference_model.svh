@@ -228,18 +228,17 @@ class fmc_reference_model;
 
   // A near hit's latency runs from the edge that took its first beat to the
   // edge that loads it into the near output register, less every cycle of near
-  // back-pressure in between. Requests behind an older one to their line, and
-  // requests to a set under swap, are left out with latency -1. So are writes
-  // whose second beat was taken after E2, because they replay after it, and every
-  // request whose vector line was being fetched, or was answered less than 16
-  // cycles before its first beat, because it may have missed.
+  // back-pressure in between and every cycle after the first in which the mesh
+  // held back the write's second beat. Requests behind an older one to their
+  // line, and requests to a set under swap, are left out with latency -1. So is
+  // every request whose vector line was being fetched, or was answered less
+  // than 16 cycles before its first beat, because it may have missed.
   function void near_hit_latency(fmc_request request);
     bit [27:0] table_line;
     longint first;
     int pressure;
     first = request.first_beat_cycle;
     if (request.follows_older) return;
-    if (request.late_second && request.second_beat_cycle > request.first_beat_cycle + 2) return;
     table_line = fmc_address_map::table_line(request.address[29:8]);
     if (fetch_seen.exists(table_line)) begin
       if (!fetch_answered.exists(table_line) || fetch_answered[table_line] < fetch_seen[table_line]) return;
@@ -247,7 +246,7 @@ class fmc_reference_model;
     end
     pressure = 0;
     for (longint c = first + 1; c < core_cycle; c++) if (near_pressure_cycles.exists(c)) pressure++;
-    request.latency = int'(core_cycle - 1 - first) - pressure;
+    request.latency = int'(core_cycle - 1 - first) - pressure - request.second_held;
     if (request.latency > hit_latency_max) hit_latency_max = request.latency;
     hit_latency_count++;
   endfunction

@@ -16,6 +16,7 @@ class fmc_request;
   longint done_cycle;
   bit late_second;
   longint second_beat_cycle;
+  int second_held;
 
   // filled in by the reference model
   bit [511:0] expected;

@@ -809,6 +809,31 @@ module tb_boaster_fmc;
     if (model.latency_max > 7) fail($sformatf("%s: a near hit took %0d cycles, over the bound of 7", name, model.latency_max));
   endtask
 
+  // requests to the given lines at the full rate, 30% of the writes with their second beat 1 to 20 cycles late
+  task automatic late_beat_phase(string name, bit [29:0] lines[$], int count);
+    int late_before;
+    late_before = u_mesh.late_seconds;
+    u_mesh.late_second_percent = 30;
+    u_mesh.late_second_max = 20;
+    model.latency_window(1'b1);
+    for (int k = 0; k < count; k++) begin
+      bit [29:0] address;
+      address = lines[$urandom_range(lines.size() - 1)];
+      if (k % 2 == 0) void'(write(address));
+      else void'(read(address));
+    end
+    drain();
+    model.latency_window(1'b0);
+    u_mesh.late_second_percent = 0;
+    u_mesh.late_second_max = 0;
+    note($sformatf("%s: %0d writes with a late second beat, near hits at most %0d cycles less held second beats over %0d",
+                   name, u_mesh.late_seconds - late_before, model.latency_max, model.latency_count));
+    if (u_mesh.late_seconds - late_before < count / 10)
+      fail($sformatf("%s: only %0d writes had a late second beat", name, u_mesh.late_seconds - late_before));
+    if (model.latency_max > 7)
+      fail($sformatf("%s: a near hit took %0d cycles less held second beats, over the bound of 7", name, model.latency_max));
+  endtask
+
   // the runs
 
   task automatic run_workload();
@@ -883,13 +908,16 @@ module tb_boaster_fmc;
     foreach (late[i]) begin
       if (late[i].late_second) late_total++;
       if (late[i].latency > 7)
-        note($sformatf("write of line %h: first beat in cycle %0d, second beat in %0d, %0d cycles to the near port",
-                       late[i].address, late[i].first_beat_cycle, late[i].second_beat_cycle, late[i].latency));
+        note($sformatf("write of line %h: first beat in cycle %0d, second beat in %0d (%0d cycles held back), %0d cycles to the near port less held and back-pressure cycles",
+                       late[i].address, late[i].first_beat_cycle, late[i].second_beat_cycle, late[i].second_held,
+                       late[i].latency));
     end
-    note($sformatf("%0d writes with a late second beat, the other hits at most %0d cycles", late_total, model.latency_max));
+    note($sformatf("%0d writes with a late second beat, every hit at most %0d cycles less held second beats", late_total,
+                   model.latency_max));
     if (late_total < 50) fail($sformatf("only %0d writes had a late second beat", late_total));
     if (model.latency_max > 7)
-      fail($sformatf("a near hit beside late second beats took %0d cycles, over the bound of 7", model.latency_max));
+      fail($sformatf("a near hit beside late second beats took %0d cycles less held second beats, over the bound of 7",
+                     model.latency_max));
     if (u_near.table_reads != fetches)
       fail($sformatf("%0d vector fetches after the warm-up, where every request should hit", u_near.table_reads - fetches));
   endtask
@@ -962,6 +990,9 @@ module tb_boaster_fmc;
     note($sformatf("%0d far messages received, %0d lone flits sent, %0d mesh errors", u_far.messages, u_far.strays,
                    model.error_responses));
     if (model.error_responses == 0) fail("no far error response reached the mesh");
+
+    // near and far hits at the full rate with late second beats
+    late_beat_phase("near and far hits with late second beats", lines, 600);
     model.check_memories(none);
   endtask
 
@@ -1080,8 +1111,8 @@ module tb_boaster_fmc;
   endtask
 
   task automatic run_swap();
-    bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set, chain_set;
-    int table_writes, near_reads_before, candidate_count;
+    bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set, chain_set, late_set;
+    int table_writes, near_reads_before, candidate_count, late_before;
     int near_line_reads[32];
     int far_line_reads[32];
     fmc_request request;
@@ -1097,6 +1128,7 @@ module tb_boaster_fmc;
     rate_read_set = 22'h0075D8;
     rate_write_set = 22'h0076E9;
     chain_set = 22'h0077FA;
+    late_set = 22'h007B90;
     background_on = 1'b1;
     warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
 
@@ -1275,6 +1307,19 @@ module tb_boaster_fmc;
     poll(REG_SWAPS_DONE, '1, 6, 8000, "swap named among writes to one line");
     drain();
     check_vector(chain_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
+
+    // a swap beside near-hit writes at the full rate, half of them with their second beat 1 to 20 cycles late
+    late_before = u_mesh.late_seconds;
+    u_mesh.late_second_percent = 50;
+    u_mesh.late_second_max = 20;
+    swap_beside_traffic(late_set, 3, 100, "swap beside late second beats");
+    u_mesh.late_second_percent = 0;
+    u_mesh.late_second_max = 0;
+    note($sformatf("swap beside late second beats: %0d writes with a late second beat", u_mesh.late_seconds - late_before));
+    if (u_mesh.late_seconds - late_before < 20)
+      fail($sformatf("only %0d writes had a late second beat beside the swap", u_mesh.late_seconds - late_before));
+    poll(REG_SWAPS_DONE, '1, 7, 4000, "swap beside late second beats");
+    checked.push_back(late_set);
     checked.push_back(chain_set);
     checked.push_back(swap_set);
     checked.push_back(held_set);

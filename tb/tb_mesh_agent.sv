@@ -26,6 +26,7 @@ module tb_mesh_agent (
   bit hold = 1'b0;
   int late_second_percent = 0;
   int late_second_max = 0;
+  int late_seconds = 0;
 
   fmc_request queue[$];
   fmc_request current;
@@ -137,6 +138,10 @@ module tb_mesh_agent (
         slot_parity = -1;
       end
       cycles_since_release++;
+
+      // cycles after the first one in which the second beat was owed and not offered
+      if (beat == 1 && !mesh_req_valid && core_cycle >= current.first_beat_cycle + 2) current.second_held++;
+
       if (waiting_for_ready && mesh_req_ready === 1'b1) begin
         waiting_for_ready = 1'b0;
         ready_rise_cycle = core_cycle;
@@ -148,6 +153,7 @@ module tb_mesh_agent (
         if (beat == 0) begin
           current.first_beat_cycle = core_cycle;
           current.first_beat_time = $realtime;
+          current.second_held = 0;
           if (slot_parity < 0) slot_parity = core_cycle % 2;
           else if (core_cycle % 2 != slot_parity) fail("a first beat taken in a cycle that is not before a read slot");
           if (current.write) begin
@@ -155,6 +161,7 @@ module tb_mesh_agent (
             if (late_second_max > 0 && $urandom_range(99) < late_second_percent) begin
               second_wait = $urandom_range(late_second_max, 1);
               current.late_second = 1'b1;
+              late_seconds++;
               mesh_req_valid <= 1'b0;
             end else begin
               present(1);
