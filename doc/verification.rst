@@ -166,8 +166,9 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        below; then 2400 mixed near hits at the full rate with answers out of
        order and ``near_req_ready`` low for runs of 1 to 40 cycles (3% of
        cycles start one), and 600 near hits with 30% of the writes sending
-       their second beat a cycle late; no hit in either phase may take more
-       than 7 cycles less near back-pressure
+       their second beat one to six cycles late; no hit in either phase may
+       take more than 7 cycles less near back-pressure and the cycles in
+       which the mesh held back its second beat
      - R2, R11 (rate with counters active), R12, S6, H2, admission and
        issue order under back-pressure
    * - ``+test=far``
@@ -178,8 +179,12 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        pair that the block drops); at least one error must reach the mesh;
        then 40 far hits one at a time on an idle link, whose reads must
        leave the transmit pins within the bound of the specification (Far
-       hit at the pins)
-     - far path with lane skew and out-of-order answers, far-hit latency
+       hit at the pins); then 600 near and far hits to the same lines at
+       the full rate, 30% of the writes with their second beat 1 to 20
+       cycles late, every near hit within 7 cycles less back-pressure and
+       held second beats
+     - far path with lane skew and out-of-order answers, far-hit latency,
+       late second beats at both ports
    * - ``+test=miss``
      - back-to-back misses to one set (one fetch); a second miss to a set
        0 to 24 cycles after the first (one fetch each); writes and reads
@@ -211,10 +216,15 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        (reads, then writes), each named by every fourth request of the
        stream, which must commit while the traffic runs and within
        10,000 cycles of copy-in (the derived longest swap plus round
-       trips) and keep every hit within 7 cycles; physical memories
-       compared with the image
+       trips) and keep every hit within 7 cycles; writes to one line of a
+       far segment back to back, one of them naming the candidate; a
+       swap beside near-hit writes at the full rate, half of them with
+       their second beat 1 to 20 cycles late (at least 20 such writes),
+       under the same conditions, every hit within 7 cycles less held
+       second beats; physical memories compared with the image
      - R3, R5, R11 (candidate choice and counts of back-to-back
-       accesses), S4, swap progress under full-rate traffic
+       accesses), S4, swap progress under full-rate traffic, late second
+       beats beside a swap
    * - ``+test=swap_cancel``
      - after mesh writes merged into the buffer: a far error answer during
        copy-in, a link reset during copy-in with reads of ``A`` and ``B``
@@ -381,9 +391,11 @@ Figures
      - every run with near hits
      - largest number of cycles from the edge that takes a near hit's first
        beat to the edge that loads the near output register, less the
-       cycles of near back-pressure between them; misses, requests behind
-       an older one to their line, requests to a set under swap and writes
-       whose second beat was taken after E3 are left out (goal at most 7)
+       cycles of near back-pressure between them and, for a write, the
+       cycles after the first in which its second beat was owed and
+       ``mesh_req_valid`` was low; misses, requests behind an older one to
+       their line and requests to a set under swap are left out (goal at
+       most 7)
    * - ``near_hit_requests_per_kcycle_round_trip_60``
      - round_trip
      - mixed near hits per 1000 cycles at a 60-cycle near round trip
@@ -400,26 +412,55 @@ Figures
      - far
      - the same for the 20 writes (no bound)
 
-With the RTL of this revision (8 entries, round trip 4 cycles) the
+With the RTL of release 1.0 (8 entries, round trip 4 cycles) the
 workload run printed 500, 500 and 500 requests per 1000 cycles, every other
 run with near hits printed a latency of 5 cycles, the workload run 7 from
 its back-pressure phase, where back-pressure in the two cycles before E0
-is not counted out (Run 23), the round_trip run
-printed 114 (``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far run
-printed 14.2 ns (reads took from 10.9 ns, writes, whose header leaves with
+is not counted out (Run 23), until the late second beats of Run 26, which
+raise the workload, far and swap runs to 12 and fail them. The round_trip
+run printed 114 (``TRACKER_ENTRIES`` / (12 + 60) gives 111), and the far
+run printed 14.2 ns (reads took from 10.9 ns, writes, whose header leaves with
 the whole message, up to 14.2 ns). The far figure includes the transmit
 FIFO crossing and the PHY model's two flit registers, so it is not a
 measure of the far-hit bound of seven cycles to the transmit FIFO.
 
 That bound is judged inside the RTL. The assertions ``near_hit_bound`` and
-``far_hit_bound`` of the top module check every tag hit, first pass and
-replay, against E7 plus the cycles counted out of the bound (Boaster-FMC
-specification, Hit bound): at the near port the cycles with
-``near_req_valid`` high and ``near_req_ready`` low, at the far port the
-cycles with the link down or flushing, the transmit FIFO in reset or
-without room by the write side's flags, and the cycles in which the far
-channel holds a request sent again after a flush. They keep 24 cycles of
-history, so a hit still waiting 21 cycles after its E4 is not judged.
+``far_hit_bound`` of the top module keep a count for every tracker entry
+and port. It starts at the E0 of each lookup, first pass or replay, and
+adds every cycle that is not counted out of the bound (Boaster-FMC
+specification, Hit bound): at the near port a cycle with
+``near_req_valid`` high and ``near_req_ready`` low, at the far port a
+cycle with the link down or flushing, the transmit FIFO in reset or
+without room by the write side's flags, or the far channel holding a
+request sent again after a flush, and at both a cycle after the first in
+which the hit's own write still owes its second beat and
+``mesh_req_valid`` is low. A hit decided at E4 for an entry that owes
+none takes over its lookup's count, so a write that replays for its
+second beat is still timed from its first beat. Any other decision for
+the entry drops the count, because a miss, a request behind an older one
+to its line and a request to a segment under swap are timed from their
+replay.
+
+A far hit fails at the edge on which its count passes 7 without its
+header in the transmit FIFO. A near hit is seen from the port: its first
+beat is in the near output register when ``near_req_valid`` is high with
+its entry number as ``near_req_id`` after a cycle in which the register
+was empty or emptied, so a near hit fails one edge after its count
+passes 7. There is no limit on how long a hit is followed, and
+``hits_owed_at_end``, in a ``final`` block, fails a run that ends with a
+hit still owed, which only back-pressure held to the end can cause. The
+counts are variables written by the assertions' action blocks, from
+``$sampled`` values, so that synthesis and the equivalence reference,
+which read the RTL without assertions (Tools), never see them. The
+assertions read the tracker's E4 decision (``go_near``, ``go_far``), its
+resend flag and the far port's room flags and FIFO state from inside the
+design, and everything else from the ports and the nets between the
+blocks. A probe on a copy of the RTL and bench printed both for every near
+hit of the workload, far, swap, round_trip and miss runs, and the count at
+arrival equalled the bench's figure for each hit that the figure measures,
+but for the late writes that the release 1.0 RTL replays once they have
+failed (Run 26).
+
 ``far_write_second_beat`` checks that a far write's data beat is taken in
 the cycle after its header, and ``tracker_write_beats_together`` that a
 near write's beats reach the near port together.
@@ -460,29 +501,61 @@ tests/cases/mesh_rsp_error_no_reset.patch to a copy of the RTL, which
 leaves ``mesh_rsp_error`` without a reset, and passes only when the apb
 and reset_link runs both fail on that output.
 
+``make hit-bound-fault`` binds a case of tests/cases into the testbench
+of a four-state run and passes only when each bad input fails on its own
+assertion and the same runs without it have no failed assertion.
+
+.. list-table:: Fault cases of the hit bound
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - result on the release 1.0 RTL
+   * - ``hit_bound_hold.sv``
+     - round_trip, after 300 near reads the next near data read is held
+       between the tracker and the near port for three cycles from the
+       cycle in which it is offered, with ``near_req_ready`` high, so it
+       loads at E8
+     - ``near_hit_bound`` fails for entry 3 one edge after E8, and the
+       bench's figure reads 8; held for two cycles (loaded at E7) the run
+       passes with a figure of 7
+   * - ``hit_bound_hold_far.sv``
+     - far, the first far read hit on an idle link held before the far
+       port for three cycles, the run ended once it is answered
+     - ``far_hit_bound`` fails at E8; held for two cycles, no assertion
+       fails
+   * - ``hit_owed_at_end.sv``
+     - round_trip, ``near_req_ready`` held low from the 100th near read
+       and the run ended 2000 cycles later
+     - ``hits_owed_at_end`` fails with entries 1 and 2 owed at the near
+       port; no hit is late, because the back-pressure is counted out
+
 Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. All twelve runs together
 take about 8 s of processor time in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench of Run 23).
 
 The workload run pauses 30% of the writes of one phase between their beats
-by one to six cycles. A write whose second beat comes after E2 is timed
-from its replay (Boaster-FMC specification, Hit bound). Before Run 22
-that phase paused by one cycle only, since a longer pause failed: the
-assertion timed such a write from its first decision, and the
-specification still said E4. The swap run sends writes to one line of a
-far segment back to back while one of them names the candidate. That
-phase hung the block before the admission fix of Run 22 and ran only with
-a plusarg then.
+by one to six cycles, and the far and swap runs end with phases that pause
+them by 1 to 20 cycles. Such a write is timed from its first beat, less
+the cycles in which the mesh held its second beat back (Boaster-FMC
+specification, Hit bound). The release 1.0 RTL replays a write whose
+second beat comes after E2 and fails all three runs on it (Run 26). The
+swap run sends writes to one line of a far segment back to back while one
+of them names the candidate. That phase hung the block before the
+admission fix of Run 22 and ran only with a plusarg then.
 
 Four-state results
 ------------------
 
-All twelve runs of the bench of Run 23 passed in four states on the RTL
-of this revision (``FOUR_STATE_JOBS=4 tools/four_state.sh``, the script
+All twelve runs of the bench of Run 23 passed in four states on the
+release 1.0 RTL (``FOUR_STATE_JOBS=4 tools/four_state.sh``, the script
 behind ``make reset-check``, seed 1), with no RTL assertion failing. The
 failures that an earlier revision showed in the swap runs, from line
 masks shifted by ids of registers without a reset, are no longer seen.
+With the assertions and phases of Run 26 the same command fails the
+workload, far and swap runs on that RTL, each in its phase of late second
+beats alone, and passes the other nine.
 
 Mutants
 -------
@@ -560,7 +633,9 @@ near skid register left out of the near work count, and waiting entries
 issued lowest index first instead of oldest first. The workload run fails
 each of them on its own check of the back-pressure phase (a near hit of
 8, 8 and 16 cycles less back-pressure), as well as on the assertion
-``near_hit_bound``. They passed all twelve runs before that phase.
+``near_hit_bound``. They passed all twelve runs before that phase. The
+counts of Run 26 fail all three in that phase too, at 6.8 us, 6.8 us and
+7.0 us of the workload run.
 
 Transmit lane edges
 -------------------
@@ -701,17 +776,22 @@ Not checked
 * Internal invariants are seen only through their effect at the ports:
   one tag in two ways of an index and lane FIFO overflow are not observed
   directly, and the far-hit bound at the transmit FIFO only through the RTL
-  assertion ``far_hit_bound``, which leaves unjudged a far hit that waits
-  more than 21 cycles after its E4 (a long flush, for one).
+  assertion ``far_hit_bound``.
+* The hit-bound assertions take the tracker's own E4 decision as the
+  definition of a tag hit to a port. A lookup that the tracker wrongly
+  decides as a miss, a same-line wait or a swap is timed from its replay,
+  and only the bench's checks of the ports and data see it. A write whose
+  replay after its second beat is decided for the other port is timed
+  from that replay.
 * The admission rule is exercised under back-pressure at the near port
   alone. The far port's room flags are never driven short by the bench,
   so the far corner of the rule (back-pressure in the two cycles before
   E0 with far writes undecided) is reached by no run.
-* A mesh write whose second beat comes after E2 reaches the near port up
-  to 13 cycles after its first beat. The specification times it from its
-  replay, so the bench leaves it out of ``near_hit_latency_cycles`` and
-  checks only the other hits beside it. Whether such a write should be
-  issued when its beat arrives instead is left open (Hit bound).
+* The release 1.0 RTL replays a mesh write whose second beat comes after
+  E2, and it reaches the near port four or five cycles past its bound
+  (E13 to E17 for a beat on E3 to E7 in Run 26). The far run's phase of
+  late second beats measures few near hits (61 in Run 26), because most
+  of its lines are far or repeated.
 * The protocol models hold no request waiting behind a parked one, so the
   admission rule for such waits (Boaster-FMC specification, Swap
   protocol) is checked by the swap run alone, and no run cancels a swap
