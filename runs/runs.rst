@@ -277,3 +277,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - as full04
+   * - 26
+     - RTL and bench only: hit-bound assertions with a count per tracker
+       entry, second beats 1 to 20 cycles late in the far and swap runs;
+       the release 1.0 RTL fails the workload, far and swap runs on them
+       (runs/26-late-beat.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - synthesized netlist of the 1.0 RTL unchanged
