@@ -5,8 +5,11 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _pg.v _func.sdc _shift.sdc)
-HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_MODES = func shift
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _pg.v)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF_SDCS)
 PHY_VIEWS_DIR = views
 PHY_VIEWS = d2d_phy_stub.v d2d_phy.lef $(foreach corner,$(HANDOFF_CORNERS),d2d_phy_$(corner).lib)
 HANDOFF_COPIES = $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).odb $(DESIGN).def lane_timing.rst $(PHY_VIEWS))
@@ -15,7 +18,7 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS
 handoff: $(HANDOFF_WORK)/checked
 
 HANDOFF_INPUTS = $(ROUTED_DB) constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
-  flow/handoff.tcl flow/settings.tcl tools/tools.mk
+  flow/handoff.tcl flow/handoff_sdc.tcl flow/settings.tcl tools/tools.mk
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(ROUTED_DB)
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_INPUTS) FORCE
@@ -47,19 +50,36 @@ $(addprefix $(HANDOFF)/,$(PHY_VIEWS)): $(HANDOFF)/%: $(PHY_VIEWS_DIR)/%
 $(addprefix $(PHY_VIEWS_DIR)/,$(PHY_VIEWS)):
 	@echo "handoff: the PHY view $@ is missing"; exit 1
 
-# abstract, netlists and constraints by mode
+# abstract and netlists
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/inputs.sha
-	$(HANDOFF_ENV) STEP=layout FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc COMMON_SDC=constraints/common.sdc \
-	  $(PNR_RUN) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null || (tail -30 $(HANDOFF_WORK)/layout.log; exit 1)
+	$(HANDOFF_ENV) STEP=layout $(PNR_RUN) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/layout.log; exit 1)
 
 $(filter-out %.lef,$(HANDOFF_LAYOUT_VIEWS)): $(HANDOFF)/$(DESIGN).lef
 
-# parasitics and timing model, each corner in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_WORK)/inputs.sha
-	$(HANDOFF_ENV) STEP=timing CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/$*.log flow/handoff.tcl > /dev/null \
-	  || (tail -30 $(HANDOFF_WORK)/$*.log; exit 1)
+# parasitics, constraints by mode and timing model, each corner in sessions
+# of its own
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha
+	$(HANDOFF_ENV) STEP=parasitics CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/parasitics_$*.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/parasitics_$*.log; exit 1)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/$(DESIGN)_$(corner).spef: $(HANDOFF)/$(DESIGN)_$(corner).lib))
+# The budgets that count from the mean clock arrival are written in as
+# numbers measured at the corner, and the header names the layout.
+define handoff_sdc
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF_WORK)/inputs.sha
+	commit=$$$$(git rev-parse --short=12 HEAD) || exit 1; \
+	  git diff --quiet HEAD -- || commit="$$$$commit with local changes"; \
+	  database=$$$$(sha256sum $(ROUTED_DB) | cut -c1-12) || exit 1; \
+	  INPUT_DB=$(ROUTED_DB) CORNER=$(2) SPEF=$$< SDC=constraints/$(1).sdc COMMON_SDC=constraints/common.sdc OUT=$$@ \
+	  LAYOUT="the routed layout $(ROUTED_DB) of commit $$$$commit (database sha256 $$$$database)" \
+	  $(PNR_RUN) -log $(HANDOFF_WORK)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func_%.sdc $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/inputs.sha
+	$(HANDOFF_ENV) STEP=model CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/model_$*.log; exit 1)
 
 # every view read back in fresh sessions
 HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_gds.py

@@ -21,24 +21,7 @@ if {$::env(STEP) eq "layout"} {
   }
   write_verilog -remove_cells $physical $out/$design.v
   write_verilog -include_pwr_gnd $out/${design}_pg.v
-
-  # constraints by mode, each in one file, the shared part written in
-  set common_line {source [file join [file dirname [info script]] common.sdc]}
-  set file [open $::env(COMMON_SDC)]
-  set common [read $file]
-  close $file
-  foreach {mode source} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
-    set file [open $source]
-    set text [read $file]
-    close $file
-    if {[string first $common_line $text] < 0} {
-      error "$source does not source common.sdc"
-    }
-    set file [open $out/${design}_$mode.sdc w]
-    puts -nonewline $file [string map [list $common_line $common] $text]
-    close $file
-  }
-} elseif {$::env(STEP) eq "timing"} {
+} elseif {$::env(STEP) in {parasitics model}} {
   set corner $::env(CORNER)
   set corner_libraries {slow _SS_ typical _TT_ fast _FF_}
   if {![dict exists $corner_libraries $corner]} {
@@ -50,10 +33,19 @@ if {$::env(STEP) eq "layout"} {
     read_liberty [string map [list _SS_ [dict get $corner_libraries $corner]] $lib]
   }
   read_db $::env(INPUT_DB)
+  source $platform/setRC.tcl
+}
 
-  # The board-side driving cell is left out, so that the model's inputs take
+if {$::env(STEP) eq "parasitics"} {
+  # the kit has one set of extraction rules, read at every corner
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${design}_$corner.spef
+} elseif {$::env(STEP) eq "model"} {
+  # The model is written from this corner's functional constraints less the
+  # board-side driving cell, so that its inputs, the clocks among them, take
   # the slew of whatever drives them at the top.
-  set file [open $out/${design}_func.sdc]
+  set sdc $out/${design}_func_$corner.sdc
+  set file [open $sdc]
   set lines {}
   foreach line [split [read $file] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -61,20 +53,17 @@ if {$::env(STEP) eq "layout"} {
     }
   }
   close $file
+  if {[string match *set_driving_cell* [join $lines \n]]} {
+    error "$sdc sets a driving cell in a form that the model step does not leave out"
+  }
   set model_sdc $work/model_$corner.sdc
   set file [open $model_sdc w]
   puts $file [join $lines \n]
   close $file
-  set ::clock_tree_built 1
   read_sdc $model_sdc
-  source $platform/setRC.tcl
-
-  # the kit has one set of extraction rules, read at every corner
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/${design}_$corner.spef
   read_spef $out/${design}_$corner.spef
 
   write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-} else {
+} elseif {$::env(STEP) ne "layout"} {
   error "unknown step $::env(STEP)"
 }
