@@ -81,9 +81,23 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func_%.sdc $(HANDOFF)/$(DESIGN)
 	$(HANDOFF_ENV) STEP=model CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
 	  || (tail -30 $(HANDOFF_WORK)/model_$*.log; exit 1)
 
-# every view read back in fresh sessions
-HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_gds.py
+# One mode at one corner in two sessions, on the routed database handed
+# over: the project's constraints, then the hand-off file $(3), which must
+# time it alike. Figures and logs go to $(4).
+handoff_constraints = \
+  DB=$(HANDOFF)/$(DESIGN).odb SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef MODE=$(1) CORNER=$(2) \
+    SDC=constraints/$(1).sdc ROLE=project FIGURES=$(4)/$(1)_$(2)_project.txt \
+    $(PNR_RUN) -log $(4)/$(1)_$(2)_project.log checks/handoff_sdc.tcl > /dev/null \
+  && DB=$(HANDOFF)/$(DESIGN).odb SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef MODE=$(1) CORNER=$(2) \
+    SDC=$(3) ROLE=handoff PROJECT=$(4)/$(1)_$(2)_project.txt FIGURES=$(4)/$(1)_$(2)_handoff.txt \
+    $(PNR_RUN) -log $(4)/$(1)_$(2)_handoff.log checks/handoff_sdc.tcl > /dev/null
+
+# every view read back in fresh sessions, and each hand-off constraints
+# file against the project's
+HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_sdc.tcl checks/handoff_gds.py \
+  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 HANDOFF_CHECK_ENV = VIEWS=$(HANDOFF) REPORTS=$(HANDOFF_WORK) CORNERS="$(HANDOFF_CORNERS)"
+HANDOFF_CONSTRAINTS = $(HANDOFF_WORK)/constraints
 
 $(HANDOFF_WORK)/check.sha: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
 	$(call input_hash,$(HANDOFF_VIEWS) $(HANDOFF_CHECKS))
@@ -94,6 +108,18 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 	for part in timing layout database phy; do \
 	  $(HANDOFF_CHECK_ENV) PART=$$part $(PNR_RUN) -log $(HANDOFF_WORK)/read_$$part.log checks/handoff.tcl > /dev/null; \
 	  status=$$((status + $$?)); grep -E "^(PASS|FAIL|Error)" $(HANDOFF_WORK)/read_$$part.log; \
+	done; \
+	for file in $(HANDOFF)/*.sdc; do \
+	  case " $(HANDOFF_SDCS) " in *" $$file "*) ;; *) echo "FAIL hand-off constraints: $$file is not one that the check reads"; status=1;; esac; \
+	done; \
+	mkdir -p $(HANDOFF_CONSTRAINTS); \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_constraints,$${mode},$${corner},$(HANDOFF)/$(DESIGN)_$${mode}_$${corner}.sdc,$(HANDOFF_CONSTRAINTS)); \
+	    status=$$((status + $$?)); \
+	    grep -hE "^(PASS|FAIL|Error)" $(HANDOFF_CONSTRAINTS)/$${mode}_$${corner}_project.log \
+	      $(HANDOFF_CONSTRAINTS)/$${mode}_$${corner}_handoff.log; \
+	  done; \
 	done; \
 	$(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef; \
 	  status=$$((status + $$?)); \
