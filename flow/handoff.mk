@@ -129,10 +129,14 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 # Each case edits one view with a sed script of tests/cases and must be
 # refused by one part of the check, for the reason that the script expects:
 # an abstract that has lost a pin, an abstract wider than the GDS, a lane
-# table of another database and a PHY abstract that has lost a pin.
+# table of another database, a PHY abstract that has lost a pin, functional
+# constraints that source the sign-off helper and functional constraints
+# whose core budgets leave out the clock arrival.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 HANDOFF_FAULTS = handoff_lef_lost_pin:$(DESIGN).lef:timing handoff_lef_wider:$(DESIGN).lef:gds \
-  handoff_lane_table_other:lane_timing.rst:database handoff_phy_lost_pin:d2d_phy.lef:phy
+  handoff_lane_table_other:lane_timing.rst:database handoff_phy_lost_pin:d2d_phy.lef:phy \
+  handoff_sdc_sources_helper:$(DESIGN)_func_slow.sdc:constraints \
+  handoff_sdc_no_arrival:$(DESIGN)_func_slow.sdc:constraints
 handoff-fault: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_FAULT)
 	@for case in $(HANDOFF_FAULTS); do \
@@ -142,15 +146,20 @@ handoff-fault: $(HANDOFF_VIEWS)
 	  for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$file $$folder/$$file; done; \
 	  rm $$folder/$$view; \
 	  sed -f tests/cases/$$fault.sed $(HANDOFF)/$$view > $$folder/$$view; \
+	  if cmp -s $(HANDOFF)/$$view $$folder/$$view; then echo "$$fault: the case changed nothing"; exit 1; fi; \
 	  if [ $$part = gds ]; then \
 	    $(PYTHON_EXE) checks/handoff_gds.py $$folder/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $$folder/$(DESIGN).lef > $$log 2>&1; \
+	  elif [ $$part = constraints ]; then \
+	    stem=$${view#$(DESIGN)_}; stem=$${stem%.sdc}; mode=$${stem%_*}; corner=$${stem##*_}; \
+	    log=$$folder/$${mode}_$${corner}_handoff.log; \
+	    $(call handoff_constraints,$${mode},$${corner},$$folder/$$view,$$folder); \
 	  else \
 	    VIEWS=$$folder REPORTS=$(HANDOFF_FAULT) CORNERS="$(HANDOFF_CORNERS)" PART=$$part \
 	      $(PNR_RUN) -log $$log checks/handoff.tcl > /dev/null; \
 	  fi && { echo "$$fault: not refused"; exit 1; }; \
 	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.sed)" $$log \
 	    || { echo "$$fault: refused for another reason"; grep -E "^(FAIL|Error)" $$log | head -5; exit 1; }; \
-	  echo "$$fault: refused"; \
+	  echo "$$fault: refused"; grep -E "^FAIL" $$log | head -3; \
 	done
 
 # Lane table of the clock check, one table for each lane and corner. The
