@@ -97,7 +97,8 @@ if {$failed} {
   finish
 }
 verdict "read $sdc" [expr {![llength $unmatched]}] [expr {[llength $unmatched] ?
-  "[llength $unmatched] names match nothing: [first_few $unmatched]" : "every line read, warnings [join $warnings {, }]"}]
+  "[llength $unmatched] names match nothing: [first_few $unmatched]" :
+  "every line read, warnings [expr {[llength $warnings] ? [join $warnings {, }] : "none"}]"}]
 if {$role eq "handoff"} {
   set new_procs {}
   foreach name [lsort [info procs]] {
@@ -275,6 +276,6 @@ if {$role eq "handoff"} {
   }
   verdict "ports in $mode at $corner" [expr {![llength $faults]}] [expr {[llength $faults] ?
     "[llength $faults] figures differ: [first_few $faults]" :
-    "[llength $keys] figures of clocks, inputs and outputs alike"}]
+    "[llength $keys] figures of clocks, inputs and outputs agree"}]
 }
 finish
