@@ -180,17 +180,25 @@ the routed database that they were measured on. ``make handoff`` depends on
 the table, so a changed routed database reruns the check and rewrites
 ``doc/lane_timing.rst`` before the hand-off copies it.
 
-``make handoff`` writes the abstract, the netlists and the constraints by
-mode in one session, and each corner's parasitics and timing model in a
-session of its own. It copies the routed database, the final DEF and GDS,
-the lane table and the PHY's views from ``views/`` (``PHY_VIEWS_DIR``
-names another folder), and fails when a PHY view is missing. Four fresh
+``make handoff`` writes the abstract and the netlists in one session, and
+each corner's parasitics, constraints of each mode and timing model in
+sessions of their own. The constraints are self-contained, with the clock
+arrival of the port budgets measured at that corner and written in as
+numbers (flow/handoff_sdc.tcl). It copies the routed database, the final
+DEF and GDS, the lane table and the PHY's views from ``views/``
+(``PHY_VIEWS_DIR`` names another folder), and fails when a PHY view is
+missing. Four fresh
 sessions then read the views back: the netlist with its parasitics,
 constraints and models at every corner, the netlist with physical cells
 against the DEF, the routed database against the DEF and the lane table,
-and the PHY's abstract against its models. A short script holds the GDS to
-the final one and to the abstract. ``make handoff-fault`` gives the check
-four broken views (an abstract without a pin, an abstract wider than the
-GDS, a lane table of another database and a PHY abstract without a pin)
-and passes only when each is refused for its own reason. The views are
-listed in the integration notes.
+and the PHY's abstract against its models. For each mode and corner, two
+more sessions time the routed database with the project's constraints and
+with the hand-off file, which is read where ``source`` is refused, and
+compare every clock, input and output (checks/handoff_sdc.tcl). A short
+script holds the GDS to the final one and to the abstract.
+``make handoff-fault`` gives the check six broken views (an abstract
+without a pin, an abstract wider than the GDS, a lane table of another
+database, a PHY abstract without a pin, constraints that source the
+sign-off helper and constraints whose core budgets leave out the clock
+arrival) and passes only when each is refused for its own reason. The
+views are listed in the integration notes.
