@@ -5,8 +5,11 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _pg.v _func.sdc _shift.sdc)
-HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_MODES = func shift
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _pg.v)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(HANDOFF_SDCS)
 PHY_VIEWS_DIR = views
 PHY_VIEWS = d2d_phy_stub.v d2d_phy.lef $(foreach corner,$(HANDOFF_CORNERS),d2d_phy_$(corner).lib)
 HANDOFF_COPIES = $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).odb $(DESIGN).def lane_timing.rst $(PHY_VIEWS))
@@ -15,7 +18,7 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS
 handoff: $(HANDOFF_WORK)/checked
 
 HANDOFF_INPUTS = $(ROUTED_DB) constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
-  flow/handoff.tcl flow/settings.tcl tools/tools.mk
+  flow/handoff.tcl flow/handoff_sdc.tcl flow/settings.tcl tools/tools.mk
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(ROUTED_DB)
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_INPUTS) FORCE
@@ -47,23 +50,54 @@ $(addprefix $(HANDOFF)/,$(PHY_VIEWS)): $(HANDOFF)/%: $(PHY_VIEWS_DIR)/%
 $(addprefix $(PHY_VIEWS_DIR)/,$(PHY_VIEWS)):
 	@echo "handoff: the PHY view $@ is missing"; exit 1
 
-# abstract, netlists and constraints by mode
+# abstract and netlists
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/inputs.sha
-	$(HANDOFF_ENV) STEP=layout FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc COMMON_SDC=constraints/common.sdc \
-	  $(PNR_RUN) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null || (tail -30 $(HANDOFF_WORK)/layout.log; exit 1)
+	$(HANDOFF_ENV) STEP=layout $(PNR_RUN) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/layout.log; exit 1)
 
 $(filter-out %.lef,$(HANDOFF_LAYOUT_VIEWS)): $(HANDOFF)/$(DESIGN).lef
 
-# parasitics and timing model, each corner in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_WORK)/inputs.sha
-	$(HANDOFF_ENV) STEP=timing CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/$*.log flow/handoff.tcl > /dev/null \
-	  || (tail -30 $(HANDOFF_WORK)/$*.log; exit 1)
+# parasitics, constraints by mode and timing model, each corner in sessions
+# of its own
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/inputs.sha
+	$(HANDOFF_ENV) STEP=parasitics CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/parasitics_$*.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/parasitics_$*.log; exit 1)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/$(DESIGN)_$(corner).spef: $(HANDOFF)/$(DESIGN)_$(corner).lib))
+# The budgets that count from the mean clock arrival are written in as
+# numbers measured at the corner, and the header names the layout.
+define handoff_sdc
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF_WORK)/inputs.sha
+	commit=$$$$(git rev-parse --short=12 HEAD) || exit 1; \
+	  git diff --quiet HEAD -- || commit="$$$$commit with local changes"; \
+	  database=$$$$(sha256sum $(ROUTED_DB) | cut -c1-12) || exit 1; \
+	  INPUT_DB=$(ROUTED_DB) CORNER=$(2) SPEF=$$< SDC=constraints/$(1).sdc COMMON_SDC=constraints/common.sdc OUT=$$@ \
+	  LAYOUT="the routed layout $(ROUTED_DB) of commit $$$$commit (database sha256 $$$$database)" \
+	  $(PNR_RUN) -log $(HANDOFF_WORK)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# every view read back in fresh sessions
-HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_gds.py
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_func_%.sdc $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/inputs.sha
+	$(HANDOFF_ENV) STEP=model CORNER=$* $(PNR_RUN) -log $(HANDOFF_WORK)/model_$*.log flow/handoff.tcl > /dev/null \
+	  || (tail -30 $(HANDOFF_WORK)/model_$*.log; exit 1)
+
+# One mode at one corner in two sessions, on the routed database handed
+# over: the project's constraints, then the hand-off file $(3), which must
+# time it alike. Figures and logs go to $(4).
+handoff_constraints = \
+  DB=$(HANDOFF)/$(DESIGN).odb SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef MODE=$(1) CORNER=$(2) \
+    SDC=constraints/$(1).sdc ROLE=project FIGURES=$(4)/$(1)_$(2)_project.txt \
+    $(PNR_RUN) -log $(4)/$(1)_$(2)_project.log checks/handoff_sdc.tcl > /dev/null \
+  && DB=$(HANDOFF)/$(DESIGN).odb SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef MODE=$(1) CORNER=$(2) \
+    SDC=$(3) ROLE=handoff PROJECT=$(4)/$(1)_$(2)_project.txt FIGURES=$(4)/$(1)_$(2)_handoff.txt \
+    $(PNR_RUN) -log $(4)/$(1)_$(2)_handoff.log checks/handoff_sdc.tcl > /dev/null
+
+# every view read back in fresh sessions, and each hand-off constraints
+# file against the project's
+HANDOFF_CHECKS = checks/handoff.tcl checks/handoff_sdc.tcl checks/handoff_gds.py \
+  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 HANDOFF_CHECK_ENV = VIEWS=$(HANDOFF) REPORTS=$(HANDOFF_WORK) CORNERS="$(HANDOFF_CORNERS)"
+HANDOFF_CONSTRAINTS = $(HANDOFF_WORK)/constraints
 
 $(HANDOFF_WORK)/check.sha: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) FORCE
 	$(call input_hash,$(HANDOFF_VIEWS) $(HANDOFF_CHECKS))
@@ -75,6 +109,18 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 	  $(HANDOFF_CHECK_ENV) PART=$$part $(PNR_RUN) -log $(HANDOFF_WORK)/read_$$part.log checks/handoff.tcl > /dev/null; \
 	  status=$$((status + $$?)); grep -E "^(PASS|FAIL|Error)" $(HANDOFF_WORK)/read_$$part.log; \
 	done; \
+	for file in $(HANDOFF)/*.sdc; do \
+	  case " $(HANDOFF_SDCS) " in *" $$file "*) ;; *) echo "FAIL hand-off constraints: $$file is not one that the check reads"; status=1;; esac; \
+	done; \
+	mkdir -p $(HANDOFF_CONSTRAINTS); \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_constraints,$${mode},$${corner},$(HANDOFF)/$(DESIGN)_$${mode}_$${corner}.sdc,$(HANDOFF_CONSTRAINTS)); \
+	    status=$$((status + $$?)); \
+	    grep -hE "^(PASS|FAIL|Error)" $(HANDOFF_CONSTRAINTS)/$${mode}_$${corner}_project.log \
+	      $(HANDOFF_CONSTRAINTS)/$${mode}_$${corner}_handoff.log; \
+	  done; \
+	done; \
 	$(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef; \
 	  status=$$((status + $$?)); \
 	test $$status -eq 0
@@ -83,10 +129,14 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 # Each case edits one view with a sed script of tests/cases and must be
 # refused by one part of the check, for the reason that the script expects:
 # an abstract that has lost a pin, an abstract wider than the GDS, a lane
-# table of another database and a PHY abstract that has lost a pin.
+# table of another database, a PHY abstract that has lost a pin, functional
+# constraints that source the sign-off helper and functional constraints
+# whose core budgets leave out the clock arrival.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 HANDOFF_FAULTS = handoff_lef_lost_pin:$(DESIGN).lef:timing handoff_lef_wider:$(DESIGN).lef:gds \
-  handoff_lane_table_other:lane_timing.rst:database handoff_phy_lost_pin:d2d_phy.lef:phy
+  handoff_lane_table_other:lane_timing.rst:database handoff_phy_lost_pin:d2d_phy.lef:phy \
+  handoff_sdc_sources_helper:$(DESIGN)_func_slow.sdc:constraints \
+  handoff_sdc_no_arrival:$(DESIGN)_func_slow.sdc:constraints
 handoff-fault: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_FAULT)
 	@for case in $(HANDOFF_FAULTS); do \
@@ -96,15 +146,20 @@ handoff-fault: $(HANDOFF_VIEWS)
 	  for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF))/$$file $$folder/$$file; done; \
 	  rm $$folder/$$view; \
 	  sed -f tests/cases/$$fault.sed $(HANDOFF)/$$view > $$folder/$$view; \
+	  if cmp -s $(HANDOFF)/$$view $$folder/$$view; then echo "$$fault: the case changed nothing"; exit 1; fi; \
 	  if [ $$part = gds ]; then \
 	    $(PYTHON_EXE) checks/handoff_gds.py $$folder/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $$folder/$(DESIGN).lef > $$log 2>&1; \
+	  elif [ $$part = constraints ]; then \
+	    stem=$${view#$(DESIGN)_}; stem=$${stem%.sdc}; mode=$${stem%_*}; corner=$${stem##*_}; \
+	    log=$$folder/$${mode}_$${corner}_handoff.log; \
+	    $(call handoff_constraints,$${mode},$${corner},$$folder/$$view,$$folder); \
 	  else \
 	    VIEWS=$$folder REPORTS=$(HANDOFF_FAULT) CORNERS="$(HANDOFF_CORNERS)" PART=$$part \
 	      $(PNR_RUN) -log $$log checks/handoff.tcl > /dev/null; \
 	  fi && { echo "$$fault: not refused"; exit 1; }; \
 	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.sed)" $$log \
 	    || { echo "$$fault: refused for another reason"; grep -E "^(FAIL|Error)" $$log | head -5; exit 1; }; \
-	  echo "$$fault: refused"; \
+	  echo "$$fault: refused"; grep -E "^FAIL" $$log | head -3; \
 	done
 
 # Lane table of the clock check, one table for each lane and corner. The
