@@ -193,8 +193,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = reset-check scan-flush check-clocks placed-check handoff phy-check
 .PHONY: signoff
 # the PHY's views are rebuilt into the build folder, where sign-off compares
-# them with the committed ones
-signoff: $(BUILD)/final/$(DESIGN).gds $(PHY_BUILT)
+# them with the committed ones, and release 1.0's DEF is the frozen check's start
+signoff: $(BUILD)/final/$(DESIGN).gds $(PHY_BUILT) $(RELEASE_1_0_DEF)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1; then echo "PASS $$check"; \
