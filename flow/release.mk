@@ -1,4 +1,4 @@
-.PHONY: release-1.0
+.PHONY: release-1.0 compare-release
 
 # Release 1.0's routed layout, the start of sign-off's frozen check. It is
 # built from the committed files of the release commit, in a tree of its own
@@ -27,3 +27,11 @@ $(RELEASE_1_0_DEF): $(BUILD)/release_1.0/commit
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_1_0_TREE) final NUM_THREADS=$(RELEASE_1_0_THREADS) \
 	  > $(BUILD)/release_1.0/build.log 2>&1 || (tail -30 $(BUILD)/release_1.0/build.log; exit 1)
 	cp $(RELEASE_1_0_TREE)/build/$(DESIGN)/final/$(DESIGN).def $@
+
+# Figures of the signed-off layout against release 1.0's, as RST tables for
+# the release record. Release 1.0's report.json is that of its own sign-off.
+RELEASE_1_0_REPORT ?=
+compare-release: $(RELEASE_1_0_DEF)
+	@test -n "$(RELEASE_1_0_REPORT)" || { echo "compare-release: set RELEASE_1_0_REPORT to release 1.0's sign-off report.json"; exit 1; }
+	python3 flow/compare_release.py $(RELEASE_1_0_REPORT) $(BUILD)/signoff/report.json \
+	  --before-def $(RELEASE_1_0_DEF) --after-def $(BUILD)/final/$(DESIGN).def
