@@ -194,3 +194,62 @@ four broken views (an abstract without a pin, an abstract wider than the
 GDS, a lane table of another database and a PHY abstract without a pin)
 and passes only when each is refused for its own reason. The views are
 listed in the integration notes.
+
+Release 1.0 as the frozen start
+-------------------------------
+
+Chip integration has placed the abstract of release 1.0, so a later
+release keeps that release's ports, pin shapes, pin order and outline.
+Sign-off's frozen check holds the final layout to them. Its start is
+release 1.0's routed DEF, which ``make release-1.0`` rebuilds from the
+committed files of the release commit (122f5ac). The rule extracts them
+with ``git archive`` into ``build/release_1.0/``, runs that tree's own
+``make final`` with 8 threads and copies its final DEF (the ECO stage's
+output) to ``build/boaster_fmc/release_1.0/boaster_fmc.def``. The commit is
+fixed, so the DEF is built once, and again only if flow/release.mk names
+another commit. A clone without that commit, such as a shallow one, fails
+the rule with a message. ``make signoff`` depends on the DEF, while CI
+reads none of it.
+
+.. list-table:: Frozen items
+   :header-rows: 1
+
+   * - item
+     - held
+     - reason
+   * - ports, pins, pin_order, outline
+     - yes
+     - the abstract that chip integration has placed, and the die-area
+       goal
+   * - netlist
+     - no
+     - the changed RTL is synthesized again
+   * - logic
+     - no
+     - the function changes, where the item allows only sizing, buffering
+       and cloning
+   * - clock_tree
+     - no
+     - the tree is built again for the new registers
+   * - placement, base_layers
+     - no
+     - the new netlist is placed from the start, so it is not a metal-only
+       change
+
+Sign-off refuses a start that equals the final layout, so on release 1.0's
+own layout the check ends in an error, not a pass. It judges a layout that
+differs from the start. The configuration's fault ``frozen_pin_moved``
+moves ``mesh_req_valid`` one M5 track along the north edge in a copy of
+the final DEF, and the check must then fail on ``pins``.
+
+After sign-off, ``make compare-release RELEASE_1_0_REPORT=FILE`` prints
+the figures that a release record compares with release 1.0, as RST
+tables. FILE is release 1.0's sign-off report.json (that of run rel1, or
+of a sign-off run in ``build/release_1.0``). The first table holds the
+frozen check's changes, and the second holds the cells, hold buffers,
+utilization, die area, worst setup and hold slack of each mode and corner,
+power at the workload and the IR drop of each rail, side by side. Hold
+buffers are counted in each DEF by the name that repair gives them
+(``hold`` and a number). A figure missing from either report fails the
+target. The utilization in the table is sign-off's, after routing. The
+53% target is held at placement by ``make placed-check``.
