@@ -311,6 +311,60 @@ module tb_boaster_fmc;
     .d2d_tx_valid   ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid})
   );
 
+  // corner cases counted inside the block
+  tb_corner_probe u_probe (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .lookup_slot       (dut.u_tracker.lookup_slot),
+    .slot_go           (dut.u_tracker.slot_go),
+    .near_work         (dut.u_tracker.near_work),
+    .far_work          (dut.u_tracker.far_work),
+    .swap_nudge        (dut.u_tracker.swap_nudge),
+    .swap_starved      (dut.u_tracker.swap_starved),
+    .choosable         (dut.u_tracker.choosable),
+    .request_first     (dut.u_tracker.request_first),
+    .request_addr      (dut.u_tracker.request_addr),
+    .replay_valid      (dut.u_tracker.replay_valid),
+    .replay_entry      (dut.u_tracker.replay_entry),
+    .entry_free        (dut.u_tracker.is_free),
+    .entry_lookup      (dut.u_tracker.is_lookup),
+    .entry_wait_line   (dut.u_tracker.is_wait_line),
+    .entry_wait_fill   (dut.u_tracker.is_wait_fill),
+    .entry_wait_data   (dut.u_tracker.is_wait_data),
+    .entry_parked      (dut.u_tracker.is_parked),
+    .entry_replay      (dut.u_tracker.is_replay),
+    .entry_issue       (dut.u_tracker.is_issue),
+    .entry_outstanding (dut.u_tracker.is_outstanding),
+    .entry_answer      (dut.u_tracker.is_answer),
+    .entry_to_buffer   (dut.u_tracker.to_buffer),
+    .entry_addr        (dut.u_tracker.addr),
+    .entry_wait_for    (dut.u_tracker.wait_entry),
+    .near_swap_wait    (dut.u_tracker.near_swap_wait),
+    .far_swap_wait     (dut.u_tracker.far_swap_wait),
+    .near_swap_valid   (dut.swap_near_req_valid),
+    .near_swap_write   (dut.u_near_port.swap_req_write),
+    .near_swap_granted (dut.near_swap_granted),
+    .near_swap_refused (dut.near_swap_refused),
+    .far_swap_valid    (dut.far_req_valid[1]),
+    .far_swap_write    (dut.far_req_write[1]),
+    .far_swap_granted  (dut.far_swap_granted),
+    .far_swap_refused  (dut.far_swap_refused),
+    .swap_cancel       (dut.u_swap_engine.enter_cancel),
+    .near_rsp_valid    (near_rsp_valid),
+    .near_rsp_ready    (near_rsp_ready),
+    .near_rsp_id       (near_rsp_id),
+    .link_up           (dut.link_up),
+    .link_flush        (dut.link_flush),
+    .fifo_ready        (dut.u_far_port.fifo_ready),
+    .room_read         (dut.u_far_port.u_far_tx.room_read),
+    .room_write        (dut.u_far_port.u_far_tx.room_write),
+    .far_offer         (dut.far_req_valid[0]),
+    .far_offer_write   (dut.far_req_write[0]),
+    .far_hit_decided   (dut.u_tracker.result_valid & dut.u_tracker.go_far & ~dut.u_tracker.go_wait_data),
+    .result_entry      (dut.u_tracker.result_entry),
+    .far_header_taken  (dut.u_tracker.far_taken & ~dut.u_tracker.far_beat ? dut.u_tracker.far_entry : '0)
+  );
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -752,10 +806,27 @@ module tb_boaster_fmc;
     note($sformatf("%s: %0d requests per 1000 cycles", name, rate));
   endtask
 
-  // near hits at the full rate beside a swap of a cold set, named by every fourth request of the same
-  // stream; the swap must end while the traffic runs, within the duration that the specification
-  // derives. The slots it costs are printed, not judged (Run 23).
-  task automatic swap_beside_traffic(bit [21:0] set, int segment, int write_percent, string name);
+  // read slots from copy-in to the table write, by what took or shut each; +slot_trace prints every cycle
+  task automatic slot_account_start(bit [21:0] set);
+    u_probe.slot_clear();
+    u_probe.watch_set = set;
+    u_probe.slot_count_on = 1'b1;
+    u_probe.trace_on = $test$plusargs("slot_trace");
+  endtask
+
+  task automatic slot_account_stop(string name);
+    if (!u_probe.slot_count_on) return;
+    u_probe.slot_count_on = 1'b0;
+    u_probe.trace_on = 1'b0;
+    u_probe.slot_report(name);
+  endtask
+
+  // near hits at the full rate beside a swap of a cold set; the swap must end while the traffic runs,
+  // within the duration that the specification derives. The stream turns to writes of the far segment
+  // from its fourth request until copy-in begins, or with every_fourth sends every fourth request
+  // there. The slots it costs are printed, and judged in the swap_cost run.
+  task automatic swap_beside_traffic(bit [21:0] set, int segment, int write_percent, string name,
+                                     bit every_fourth = 1'b0);
     fmc_request requests[$];
     int table_writes, near_reads_before, accesses, taken;
     longint copy_in_cycle, commit_cycle;
@@ -771,12 +842,14 @@ module tb_boaster_fmc;
     copy_in_cycle = 0;
     accesses = 0;
     for (int k = 0; model.table_word_writes == table_writes; k++) begin
-      if (copy_in_cycle == 0 && u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31)) != near_reads_before)
+      if (copy_in_cycle == 0 && u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31)) != near_reads_before) begin
         copy_in_cycle = core_cycle;
+        slot_account_start(set);
+      end
       if (copy_in_cycle != 0 && core_cycle - copy_in_cycle > SWAP_DURATION_LIMIT) break;
       if (copy_in_cycle == 0 && k > 4000) break;
       if (u_mesh.queue.size() < 2) begin
-        if (copy_in_cycle == 0 && accesses < 100 && requests.size() % 4 == 3) begin
+        if (copy_in_cycle == 0 && accesses < 100 && (requests.size() + (every_fourth ? accesses : 0)) % 4 == 3) begin
           void'(write(line_address(set, segment, accesses % 32)));
           accesses++;
         end else begin
@@ -789,6 +862,7 @@ module tb_boaster_fmc;
       @(posedge core_clk);
     end
     commit_cycle = core_cycle;
+    slot_account_stop(name);
     if (copy_in_cycle == 0) begin
       fail($sformatf("%s: no swap started on set %h after %0d accesses", name, set, accesses));
       return;
@@ -2235,6 +2309,165 @@ module tb_boaster_fmc;
     model.check_memories(checked);
   endtask
 
+  // far hits while every clock of the PHY is held for a few periods at a time, so that the transmit
+  // FIFO's room flags show no room while hits wait and as slots are decided (the far corner of the
+  // admission rule); the hit-bound assertions judge each hit, and the probe times every far hit
+  localparam bit [21:0] FAR_ROOM_SETS = 22'h00F300;
+  localparam int FAR_ROOM_SET_COUNT = 16;
+  int far_room_line = 0;
+
+  task automatic far_room_phase(string name, int count, int near_percent, int write_percent, int hold_max, int gap_max);
+    int holds, held_periods;
+    bit stream_done;
+    holds = 0;
+    held_periods = 0;
+    stream_done = 1'b0;
+    fork
+      // far requests on lines of their own, some near hits among them
+      begin
+        for (int k = 0; k < count; k++) begin
+          bit [29:0] address;
+          int segment;
+          while (u_mesh.queue.size() >= 2) @(posedge core_clk);
+          segment = $urandom_range(99) < near_percent ? 0 : 1 + (far_room_line / (32 * FAR_ROOM_SET_COUNT)) % 7;
+          address = line_address(FAR_ROOM_SETS + 22'(far_room_line % FAR_ROOM_SET_COUNT), segment,
+                                 (far_room_line / FAR_ROOM_SET_COUNT) % 32);
+          far_room_line++;
+          if ($urandom_range(99) < write_percent) void'(write(address));
+          else void'(read(address));
+          @(posedge core_clk);
+        end
+        stream_done = 1'b1;
+      end
+
+      // the PHY's clocks held for one to hold_max periods, up to gap_max core cycles apart
+      begin
+        while (!stream_done) begin
+          int periods;
+          cycles($urandom_range(gap_max));
+          periods = $urandom_range(hold_max, 1);
+          u_phy.hold_clocks(periods);
+          holds++;
+          held_periods += periods;
+          #(periods * 1.0 + 1.0);
+        end
+      end
+    join
+    drain();
+    note($sformatf("%s: PHY clocks held %0d times for %0d periods in all", name, holds, held_periods));
+  endtask
+
+  task automatic run_far_room();
+    bit [21:0] none[$];
+    u_apb.write(REG_CTRL, 0);
+    u_far.latency_min = 2;
+    u_far.latency_max = 12;
+    warm_sets(FAR_ROOM_SETS, FAR_ROOM_SET_COUNT, 1);
+    u_probe.far_clear();
+    u_probe.far_count_on = 1'b1;
+    far_room_phase("mixed far hits", 3000, 20, 50, 8, 40);
+    far_room_phase("far hits, mostly writes", 3000, 0, 70, 3, 30);
+    u_probe.far_count_on = 1'b0;
+    u_probe.far_report("far hits with the PHY clocks held");
+    if (u_probe.far_hits_short_both == 0) fail("no far hit was admitted with the room flags short in both cycles before E0");
+    if (u_probe.far_hits_short_both_at_limit == 0)
+      fail("no far hit was admitted with the room flags short before E0 and far work 5 or 6 at the decision");
+    if (u_probe.flags_short_far_waiting == 0) fail("the room flags were never short with a far hit waiting");
+    if (u_probe.far_hits_late != 0) fail($sformatf("%0d far hits reached the transmit FIFO after E7 plus back-pressure",
+                                                   u_probe.far_hits_late));
+    model.check_memories(none);
+  endtask
+
+  // a swap cancelled while requests wait behind parked reads, by a link reset and then by a far error
+  // answer in copy-in; the parked reads replay once the cancel ends and the requests behind them follow
+  task automatic run_cancel_waiter();
+    bit [21:0] sets[2];
+    bit [21:0] checked[$];
+    fmc_request chain[$];
+    int accesses, acks, waiters;
+
+    sets = '{22'h00F4C5, 22'h00F5D6};
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_far.latency_min = 150;
+    u_far.latency_max = 200;
+    background_on = 1'b1;
+    warm_sets(BACKGROUND_SETS, BACKGROUND_COUNT);
+    for (int round = 0; round < 2; round++) begin
+      u_apb.write(REG_CTRL, 1);
+      heat(sets[round], 3, 20, 80, accesses, 1'b1);
+      u_far.hold_answers = 1'b1;
+      u_apb.write(REG_CTRL, 0);
+
+      // reads of A and B park in copy-in; a write and a read of the first line, and a write of the
+      // second, wait behind them for their lines
+      chain.delete();
+      chain.push_back(read(line_address(sets[round], 0, 7)));
+      chain.push_back(write(line_address(sets[round], 0, 7)));
+      chain.push_back(read(line_address(sets[round], 0, 7)));
+      chain.push_back(read(line_address(sets[round], 3, 9)));
+      chain.push_back(write(line_address(sets[round], 3, 9)));
+      wait_accepted(chain[chain.size() - 1]);
+      cycles(20);
+      waiters = u_probe.cancels_with_waiter;
+      if (round == 0) begin
+        acks = u_far.acks_sent;
+        link_reset(6);
+        u_far.hold_answers = 1'b0;
+        wait_link_ack(acks);
+      end else begin
+        u_far.arm_error(1'b0, far_slot_line(sets[round], 3, 0), far_slot_line(sets[round], 3, 31));
+        u_far.hold_answers = 1'b0;
+      end
+      poll(REG_SWAPS_CANCELLED, '1, round + 1, 6000, round == 0 ? "swap cancelled by a link reset with waiters" :
+                                                                 "swap cancelled by a far error answer with waiters");
+      poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the cancel");
+      if (u_probe.cancels_with_waiter == waiters) fail("no request waited behind a parked one when the swap was cancelled");
+      foreach (chain[i]) wait_done(chain[i]);
+      check_vector(sets[round], fmc_remap_code::identity_vector());
+      cycles(50);
+      drain();
+      model.swap_sets.delete(sets[round]);
+      void'(read(line_address(sets[round], 0, 7)));
+      void'(read(line_address(sets[round], 3, 9)));
+      drain();
+      checked.push_back(sets[round]);
+    end
+    background_on = 1'b0;
+    u_apb.check(REG_SWAPS_DONE, 0);
+    note($sformatf("%0d swaps cancelled, %0d of them with a request behind a parked one", u_probe.cancels,
+                   u_probe.cancels_with_waiter));
+    model.check_memories(checked);
+  endtask
+
+  // read slots of a swap beside full-rate near-hit reads and beside writes, every fourth request of the
+  // stream to the swapped set until copy-in, against the cost that the specification derives: one slot
+  // shut by the guard for each swap near write beside reads (32 lines and the table word) and for each
+  // swap near request beside writes (65), once per wait, and at most 65 slots in all
+  task automatic run_swap_cost();
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_far.latency_min = 10;
+    u_far.latency_max = 30;
+    warm_sets(WORKLOAD_SETS, WORKLOAD_COUNT);
+    for (int k = 0; k < 2; k++) begin
+      string name;
+      int guard_limit, shut, lost;
+      name = k == 0 ? "swap beside full-rate reads" : "swap beside full-rate writes";
+      guard_limit = k == 0 ? 33 : 65;
+      swap_beside_traffic(k == 0 ? 22'h00F6E7 : 22'h00F7F8, k == 0 ? 4 : 6, k == 0 ? 0 : 100, name, 1'b1);
+      shut = u_probe.slots_nudged() + u_probe.slots_nudged_again();
+      lost = u_probe.slots_lost();
+      note($sformatf("%s: %0d read slots shut by the swap guard, %0d of them a second time within one wait, %0d lost in all",
+                     name, shut, u_probe.slots_nudged_again(), lost));
+      if (u_probe.slots_nudged_again() != 0)
+        fail($sformatf("%s: the swap guard shut %0d read slots a second time within one wait", name,
+                       u_probe.slots_nudged_again()));
+      if (shut > guard_limit)
+        fail($sformatf("%s: the swap guard shut %0d read slots, where the specification derives at most %0d", name, shut,
+                       guard_limit));
+      if (lost > 65) fail($sformatf("%s: %0d read slots lost, where the specification derives at most 65", name, lost));
+    end
+  endtask
+
   initial begin
     near_memory = new(1'b0);
     far_memory = new(1'b1);
@@ -2255,6 +2488,9 @@ module tb_boaster_fmc;
       "reset_link": run_reset_link();
       "round_trip": run_round_trip();
       "far_burst": run_far_burst();
+      "far_room": run_far_room();
+      "cancel_waiter": run_cancel_waiter();
+      "swap_cost": run_swap_cost();
       default: fail($sformatf("no test named %s", test));
     endcase
     background_on = 1'b0;

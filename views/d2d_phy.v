@@ -44,34 +44,73 @@ module d2d_phy #(
 
   assign link_clk = d2d_tx_clk;
 
+  // The testbench can hold every clock of the PHY for whole periods
+  // (hold_clocks), so that the block's transmit FIFO fills. Each clock skips
+  // the same number of edges and so keeps its phase to the others.
+  integer skip_tx = 0;
+  integer skip_rx0 = 0;
+  integer skip_rx1 = 0;
+  integer skip_rx2 = 0;
+  integer skip_rx3 = 0;
+
+  task hold_clocks(input integer periods);
+    begin
+      skip_tx = skip_tx + 2 * periods;
+      skip_rx0 = skip_rx0 + 2 * periods;
+      skip_rx1 = skip_rx1 + 2 * periods;
+      skip_rx2 = skip_rx2 + 2 * periods;
+      skip_rx3 = skip_rx3 + 2 * periods;
+    end
+  endtask
+
   // the PHY's own clock; each receive lane clock is a delayed copy of it
   initial begin
     d2d_tx_clk = 1'b0;
-    forever #(PERIOD_NS / 2.0) d2d_tx_clk = ~d2d_tx_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      if (skip_tx > 0) skip_tx = skip_tx - 1;
+      else d2d_tx_clk = ~d2d_tx_clk;
+    end
   end
 
   initial begin
     d2d_rx0_clk = 1'b0;
     #(LANE0_SKEW_NS);
-    forever #(PERIOD_NS / 2.0) d2d_rx0_clk = ~d2d_rx0_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      if (skip_rx0 > 0) skip_rx0 = skip_rx0 - 1;
+      else d2d_rx0_clk = ~d2d_rx0_clk;
+    end
   end
 
   initial begin
     d2d_rx1_clk = 1'b0;
     #(LANE1_SKEW_NS);
-    forever #(PERIOD_NS / 2.0) d2d_rx1_clk = ~d2d_rx1_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      if (skip_rx1 > 0) skip_rx1 = skip_rx1 - 1;
+      else d2d_rx1_clk = ~d2d_rx1_clk;
+    end
   end
 
   initial begin
     d2d_rx2_clk = 1'b0;
     #(LANE2_SKEW_NS);
-    forever #(PERIOD_NS / 2.0) d2d_rx2_clk = ~d2d_rx2_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      if (skip_rx2 > 0) skip_rx2 = skip_rx2 - 1;
+      else d2d_rx2_clk = ~d2d_rx2_clk;
+    end
   end
 
   initial begin
     d2d_rx3_clk = 1'b0;
     #(LANE3_SKEW_NS);
-    forever #(PERIOD_NS / 2.0) d2d_rx3_clk = ~d2d_rx3_clk;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      if (skip_rx3 > 0) skip_rx3 = skip_rx3 - 1;
+      else d2d_rx3_clk = ~d2d_rx3_clk;
+    end
   end
 
   // receive data is launched on the falling edge of its lane clock, which needs a skew below half a period
