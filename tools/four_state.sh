@@ -8,7 +8,7 @@ set -u
 
 out=${1:?output folder}
 rtl_root=${2:-.}
-runs=${FOUR_STATE_RUNS:-"workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst"}
+runs=${FOUR_STATE_RUNS:-"workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst far_room cancel_waiter"}
 jobs=${FOUR_STATE_JOBS:-2}
 seed=${FOUR_STATE_SEED:-1}
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 1
