@@ -50,8 +50,11 @@ model-fault-messages:
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_old_vector_release fail \
 	  's/^  & !(exists e: entry_t do entries\[e\].state = Decide & entries\[e\].swapped != tag_swapped end)$$/  \& true/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_parked_hold fail \
-	  's/^    entries\[e\].state = Parked & (swap.state != Hold | entries\[e\].recorded)$$/    entries[e].state = Parked \& swap.state != Hold/' \
+	  's/^         & entries\[e\].state != Parked$$/         \& true/' \
 	  's/^  MAX_SWAPS: 1;/  MAX_SWAPS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_waiter_admission fail \
+	  's/^         & entries\[e\].state != WaitOlder;$$/         \& true;/' \
 	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_cancel_waiting_read fail \
 	  's/^      if !swap.buffer\[entries\[e\].seg\]\[entries\[e\].line\].written then$$/      if false then/'
@@ -71,6 +74,6 @@ model-fault-pipeline:
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_fill_way fail \
 	  's/^          if !chosen & ways\[w\].valid & ways\[w\].tag = fill_set then$$/          if false then/'
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_no_parking fail \
-	  's/^  elsif s = 0 & swap.state = Hold & !entries\[e\].recorded then$$/  elsif false then/'
+	  's/^  elsif s = 0 & swap.state = Hold then$$/  elsif false then/'
 
 .DEFAULT_GOAL := $(model_default_goal)

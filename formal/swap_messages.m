@@ -436,6 +436,17 @@ begin
   marker_seq := flush_seq;
 end;
 
+-- An entry recorded at the hold holds off the admission until it is
+-- freed, unless it is parked or waits behind an older request to its
+-- line. Neither has sent anything, and an entry behind a parked one
+-- would otherwise wait for the swap that waits for it.
+function blocks_admission(e: entry_t): boolean;
+begin
+  return entries[e].state != Free & entries[e].recorded
+         & entries[e].state != Parked
+         & entries[e].state != WaitOlder;
+end;
+
 -- start
 
 startstate
@@ -516,7 +527,7 @@ ruleset e: entry_t do
     if entries[o].state != Free & entries[o].seg = s & entries[o].line = l & !entries[e].senior then
       wait(e, WaitOlder);
 
-    elsif swap.state = Hold & !entries[e].recorded then
+    elsif swap.state = Hold then
       wait(e, Parked);
 
     elsif swap.state = CopyIn | swap.state = WriteOut | swap.state = Commit
@@ -562,10 +573,11 @@ ruleset e: entry_t do
     replay(e);
   end;
 
-  -- an entry still parked when a later candidate is named counts as
-  -- older than that hold, so it must not wait for the hold's admission
+  -- a request parked at one hold and still parked when the next
+  -- candidate is named is recorded by that hold, and replays at its
+  -- admission like the others
   rule "parked request replays"
-    entries[e].state = Parked & (swap.state != Hold | entries[e].recorded)
+    entries[e].state = Parked & swap.state != Hold
   ==>
   begin
     replay(e);
@@ -761,7 +773,7 @@ end;
 
 rule "swap admitted"
   swap.state = Hold
-  & !(exists e: entry_t do entries[e].state != Free & entries[e].recorded end)
+  & !(exists e: entry_t do blocks_admission(e) end)
   & credits_free()
 ==>
 begin
@@ -1016,3 +1028,17 @@ invariant "request waits in the buffer only while a swap holds it"
   -> (swap.state = CopyIn | swap.state = WriteOut | swap.state = Commit | swap.state = Cancel);
 
 liveness "quiescence stays reachable" quiescent();
+
+-- requests behind a parked one, at the admission and at a cancel
+cover "hold with a recorded request behind a parked one"
+  swap.state = Hold
+  & exists e: entry_t do
+      entries[e].state = WaitOlder & !entries[e].senior & entries[e].recorded
+      & entries[other_entry(e)].state = Parked
+    end;
+
+cover "cancel with a request behind a parked one"
+  swap.state = Cancel
+  & exists e: entry_t do
+      entries[e].state = WaitOlder & !entries[e].senior & entries[other_entry(e)].state = Parked
+    end;

@@ -274,7 +274,7 @@ begin
       entries[e].state := WaitFill;
     end;
 
-  elsif s = 0 & swap.state = Hold & !entries[e].recorded then
+  elsif s = 0 & swap.state = Hold then
     entries[e].state := Parked;
 
   elsif s = 0 & redirected(g) then
@@ -317,6 +317,16 @@ begin
     entries[e].port := Near;
     entries[e].state := NearWait;
   end;
+end;
+
+-- An entry recorded at the hold holds off the admission until it is
+-- freed, unless it is parked or waits behind an older request to its
+-- line, which has sent nothing.
+function blocks_admission(e: entry_t): boolean;
+begin
+  return entries[e].state != Free & entries[e].recorded
+         & entries[e].state != Parked
+         & entries[e].state != WaitOlder;
 end;
 
 -- start
@@ -538,7 +548,7 @@ ruleset e: entry_t do
   end;
 
   rule "parked request released"
-    entries[e].state = Parked & (swap.state != Hold | entries[e].recorded)
+    entries[e].state = Parked & swap.state != Hold
   ==>
   begin
     entries[e].state := Replay;
@@ -602,7 +612,7 @@ end;
 
 rule "swap admitted"
   swap.state = Hold
-  & !(exists e: entry_t do entries[e].state != Free & entries[e].recorded end)
+  & !(exists e: entry_t do blocks_admission(e) end)
 ==>
 begin
   swap.state := CopyIn;
@@ -735,3 +745,13 @@ invariant "data never lost"
       & read_mem(port_of(SegB, home_swapped)) = golden[SegB]);
 
 liveness "quiescence stays reachable" quiescent();
+
+-- A request behind a parked one at a cancel. With two entries no recorded
+-- request can wait behind a parked one at the hold, because the request
+-- that names the candidate takes one of them, so the admission case is
+-- left to the message model.
+cover "cancel with a request behind a parked one"
+  swap.state = Cancel
+  & exists e: entry_t do
+      entries[e].state = WaitOlder & !entries[e].senior & entries[other_entry(e)].state = Parked
+    end;
