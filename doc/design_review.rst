@@ -338,7 +338,8 @@ fix. Results are those of the run named in the README.
      - high
      - An entry that waits behind an older request to its line counts as
        waiting, like a parked one, and does not block admission.
-     - ``swap`` (writes to one line while the candidate is named), Run 22
+     - ``swap`` (writes to one line while the candidate is named), Run 22;
+       message model, ``fault_waiter_admission`` (Run 27)
    * - A1
      - The admission fix of C6 relies on a request to ``A`` or ``B`` that
        finds an older request to its line waiting behind it, but the
@@ -352,14 +353,16 @@ fix. Results are those of the run named in the README.
      - The C6 admission rule has not been model-checked, while the
        specification said that its rules include what the models found.
      - medium
-     - Not model-checked in this revision. The specification says so, and
-       the swap run carries the case.
-     - ``swap`` (writes to one line), listed in the verification plan
+     - The rule is in both models since Run 27. The message model reaches
+       the case and passes, and deadlocks without the rule. The pipeline
+       model, with two entries, cannot hold the case.
+     - ``make model`` (message model), ``swap`` (writes to one line)
    * - A3
      - The cancel path did not say when parked requests replay, and with
        C6 requests can wait behind them.
      - low
      - The specification states that the return to idle replays parked
-       requests as the release does. No run cancels a swap with a request
-       waiting behind a parked one.
-     - ``swap_cancel`` (cancel with reads parked)
+       requests as the release does.
+     - ``cancel_waiter`` (cancels by a link reset and by a far error
+       answer, each with requests behind parked reads), both models
+       (cover of a cancel with a request behind a parked one)

@@ -60,6 +60,9 @@ exactly one line), generates the verifier with two threads, compiles it
 with ``cc -O2 -mcx16`` and runs it. A missing tool, a model that does not
 parse, a verifier that stops without its summary or a time-out fails the
 run. A planted fault passes only when the verifier reports a model error.
+Each model also counts, with cover properties, the states that hold a
+request waiting behind a parked one, and a run that reaches none reports
+an error. The counts are in the run's log in ``build/formal/``.
 
 Message model
 -------------
@@ -72,7 +75,9 @@ The model holds these agents:
   admission, go to the buffer while the swap serves the line, or go to
   the near or far slot that the vector names
 * the swap engine with its own near and far credit (one request each),
-  through hold, admission, copy-in with written flags, the commit read,
+  through hold, admission once every entry recorded at the hold is free,
+  parked or waiting behind an older request to its line, copy-in with
+  written flags, the commit read,
   write-out with lines written again, commit with the vector write to the
   tag cache and through to the remap table, release, cancel with the
   write-back of mesh-written lines, and a second candidate after a cancel
@@ -207,9 +212,9 @@ Results
 -------
 
 The figures are from one run each of ``make model-messages`` and
-``make model-pipeline`` on two threads. The search time includes the
-liveness proof where there is one. A state takes 234 bits in the message
-model and 180 bits in the pipeline model.
+``make model-pipeline`` on two threads (Run 27). The search time includes
+the liveness proof where there is one. A state takes 234 bits in the
+message model and 180 bits in the pipeline model.
 
 .. list-table:: Runs with the rules adopted below
    :header-rows: 1
@@ -220,38 +225,65 @@ model and 180 bits in the pipeline model.
      - search time
      - result
    * - ``messages_base``
-     - 1,653,164
-     - 6,079,382
-     - 56 s
+     - 3,772,502
+     - 14,030,358
+     - 143 s
      - no error
    * - ``messages_flush``
-     - 2,657,302
-     - 10,362,898
-     - 29 s
+     - 6,072,946
+     - 23,919,170
+     - 67 s
      - no error
    * - ``messages_reschedule``
-     - 2,671,993
-     - 8,917,253
-     - 25 s
+     - 6,144,361
+     - 20,680,857
+     - 103 s
      - no error
    * - ``messages_traffic``
-     - 6,938,998
-     - 26,981,245
-     - 69 s
+     - 15,315,812
+     - 59,247,183
+     - 167 s
      - no error
    * - ``pipeline_base``
-     - 2,977,274
-     - 8,388,231
-     - 83 s
+     - 4,318,234
+     - 12,234,229
+     - 115 s
      - no error
    * - ``pipeline_traffic``
-     - 6,917,050
-     - 20,257,971
-     - 54 s
+     - 10,265,818
+     - 30,179,785
+     - 86 s
      - no error
 
-Generating and compiling each verifier takes about 15 s more, so the
-whole of ``model-messages`` took 227 s and ``model-pipeline`` 154 s.
+Generating and compiling each verifier takes 10 to 20 s more, so the
+whole of ``model-messages`` took 548 s and ``model-pipeline`` 220 s. The
+C6 rule of Run 27 parks recorded requests too, which multiplied the
+states by about 2.3 in the message runs and 1.5 in the pipeline runs.
+
+.. list-table:: Cover counts of Run 27 (states that hold the case)
+   :header-rows: 1
+
+   * - run
+     - hold with a recorded request behind a parked one
+     - cancel with a request behind a parked one
+   * - ``messages_base``
+     - 160
+     - 23,808
+   * - ``messages_flush``
+     - 416
+     - 43,680
+   * - ``messages_reschedule``
+     - 704
+     - 22,848
+   * - ``messages_traffic``
+     - 960
+     - 116,976
+   * - ``pipeline_base``
+     - not in the model
+     - 4,800
+   * - ``pipeline_traffic``
+     - not in the model
+     - 15,360
 
 Flaws found in the specification's rules
 ----------------------------------------
@@ -290,9 +322,24 @@ Parked request kept by the next hold
   admission waits for it forever. Trace: a read to A is parked, the swap
   is admitted and cancelled by a link reset in copy-in, it returns to
   idle, and a new candidate is named before the read replays. Fix: a
-  parked request replays when the hold that parked it ends, and a request
-  recorded by a hold is never parked. Found by the message model.
-  Planted fault: ``fault_parked_hold``.
+  parked request replays when the hold that parked it ends, and a parked
+  request never holds off the admission. Found by the message model,
+  whose first fix kept recorded requests from being parked. The rule
+  below replaced that fix. Planted fault: ``fault_parked_hold``.
+
+Admission waiting for a request behind a parked one
+  A request recorded at the hold that waits behind an older request to
+  its line, which is itself parked, waits for the swap, and the swap
+  waits for it. Trace: two reads of A1 are accepted, the younger reaches
+  E4 first and waits behind the older, a candidate is named and records
+  both, and the older reaches E4 and is parked. Fix: admission does not
+  wait for a recorded request that is parked or waits behind an older
+  request to its line, since neither has sent anything (C6 in the design
+  review). Found by the testbench (Run 23) and added to both models in
+  Run 27. With two entries the pipeline model cannot reach the case,
+  because the request that names the candidate takes one of them, so
+  only the message model finds it. Planted fault:
+  ``fault_waiter_admission``.
 
 Read waiting in the buffer when copy-in is cancelled
   A read waiting for a copy-in line waits forever once a link reset
@@ -360,8 +407,10 @@ states differently. Each is in the models as written here.
    marker before it sends the acknowledgement, and carries out none of
    them after it.
 #. A parked request replays when the hold that parked it ends (at
-   admission). A request that is valid at a hold is recorded by it and is
-   never parked by it, including one still parked from an earlier hold.
+   admission). A request that reaches E4 between hold and admission is
+   parked, whether the hold recorded it or not. Admission waits for every
+   recorded entry that is neither free, nor parked, nor waiting behind an
+   older request to its line.
 #. The commit read of the vector is made at the end of copy-in, before
    the first write-out line is sent. An uncorrectable vector therefore
    cancels the swap while both slots still hold their old data. (Found
@@ -410,7 +459,7 @@ Planted faults
      - error reported
    * - ``fault_written_flag``
      - copy-in data replaces a line the mesh has written
-     - data never lost
+     - data never lost, or read did not return the last write
    * - ``fault_flush_number``
      - the block takes any acknowledgement
      - no marker on the wire while the link is up
@@ -418,7 +467,11 @@ Planted faults
      - release without waiting for requests that read the old vector
      - request sent to a slot that lost its segment
    * - ``fault_parked_hold``
-     - a parked request replays only when the state is not hold
+     - admission waits for a recorded request that is parked
+     - deadlock
+   * - ``fault_waiter_admission``
+     - admission waits for a recorded request behind an older one to its
+       line
      - deadlock
    * - ``fault_cancel_waiting_read``
      - a cancel leaves reads waiting in the buffer
@@ -446,9 +499,9 @@ Planted faults
      - read did not return the last write
 
 In the last runs of ``model-fault-messages`` and ``model-fault-pipeline``
-every planted fault was reported with the error in the table, each
-within 2 s of search and 270,000 states. With two threads the state at
-which the error is met changes from run to run.
+(Run 27) every planted fault was reported with the error in the table,
+each within 6 s of search and 700,000 states. With two threads the state
+at which the error is met changes from run to run.
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -487,6 +540,9 @@ testbench test:
   is already cached.
 * ``same_line_younger_request``: a request waiting for an older request
   to its line while a younger request to the same line is accepted.
+* ``swap_waiter_admission``: requests recorded at the hold that wait
+  behind a parked request to their line, and a swap cancelled while
+  requests wait behind parked ones.
 
 Limits
 ------
@@ -498,6 +554,11 @@ reaches a quiescent state would not be reported there. The pipeline
 model can loop (a replayed miss can lose its fill to another set's fill
 again), and the liveness proof shows only that a quiescent state stays
 reachable, not that every request finishes under every schedule.
+
+With two entries the pipeline model holds no recorded request behind a
+parked one at the hold, so the admission rule for such requests is checked
+by the message model alone. The pipeline model does reach a cancel with a
+request behind a parked one.
 
 The bounds are the main limit: two tracker entries, two lines a segment
 in the message model and one in the pipeline model, at most three mesh
