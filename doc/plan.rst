@@ -523,14 +523,28 @@ Cost
   (the two beats of the write in the channel and two undecided writes) and
   6 at the far port (the two undecided writes). The workload keeps 500
   requests per 1000 cycles for reads, writes and mixed.
-* Swap beside full-rate traffic. A swap needs port cycles that the tracker
-  uses, so each swap near write under full-rate near hits, and each swap
-  near request under full-rate near writes, costs one empty read slot. Swap
-  far requests find their turns between near hits. A swap makes 129 port
-  requests (32 near reads, 32 near writes and the remap table write, 32 far
-  reads and 32 far writes), so it costs at most 65 slots of mesh traffic in
-  that case. In Run 17's probe, near-hit writes at the full rate ran at 495
-  requests per 1000 cycles beside a swap and reads at 500.
+* Swap beside full-rate traffic. A swap makes 129 port requests (32 near
+  reads, 32 near writes and the remap table write, 32 far reads and 32 far
+  writes), and its far requests find their turns between near hits. Beside
+  full-rate near-hit writes each swap near request needs a gap, and the
+  guard leaves one read slot empty for it, 65 slots in all. Beside
+  full-rate near-hit reads only the 33 near writes need the guard. The
+  tracker's read data then fills the near response port, though, and the
+  two data beats of each of the 32 copy-in reads delay the tracker's
+  answers by two cycles, which costs up to one slot, because eight entries
+  just cover the stated round trip. A swap therefore costs at most 65
+  slots of mesh traffic either way. Requests to ``A`` and ``B`` during
+  copy-in add to that, because a mesh write served by the buffer keeps its
+  entry while copy-in data takes the buffer's write port first. In Run 27,
+  with every fourth request of the stream sent to the swapped set until
+  copy-in, a swap beside reads lost 60 slots from copy-in to the table
+  write, 33 shut by the guard and 27 without a free entry. Beside writes
+  it lost 126, twice the 63 that the guard should have shut, because the
+  RTL of that run shuts a second slot in every wait that reaches it.
+  The swap run sends about ten writes to ``B`` during the hold, and there
+  the swaps lost 72 and 121 slots, of which 27 and 23 went to entries held
+  by those writes. In Run 17's probe, near-hit writes at the full rate ran
+  at 495 requests per 1000 cycles beside a swap and reads at 500.
 * Far writes. A run of far writes opens about three slots in five, one far
   write every 3.3 cycles at the transmit FIFO's write side. The link drains
   a write message in 6 ns (5.1 core cycles), so the sustained far-write rate
