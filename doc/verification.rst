@@ -6,7 +6,10 @@ the specification (Boaster-FMC specification) and the interface
 description (Boaster-FMC interface). It was written from those two
 documents and the constants of ``fmc_pkg``, without reference to the rest
 of the RTL. The design stands once in it, as ``dut``, with every port
-driven or observed by an agent of the bench. The bench is listed in
+driven or observed by an agent of the bench. The corner probe is the one
+part that reads names inside the design. It was added after the RTL, to
+show that three cases are reached that the ports cannot show, and the
+far_room and swap_cost runs judge its counts. The bench is listed in
 ``tb/bench.f`` and runs in Verilator 5 (``--binary --timing``) and in the
 four-state simulator.
 
@@ -21,7 +24,7 @@ Bench structure
      - function
    * - bench top
      - ``tb/tb_boaster_fmc.sv``
-     - clocks, resets, feed-through check, the twelve test programs
+     - clocks, resets, feed-through check, the test programs
    * - mesh agent
      - ``tb/tb_mesh_agent.sv``
      - issues reads and writes with up to 256 ids outstanding, can pause
@@ -39,7 +42,9 @@ Bench structure
      - lane-level model: drives ``d2d_tx_clk`` and the four receive lane
        clocks, each a delayed copy of the transmit clock (0, 170, 340 and
        85 ps), samples the transmit lanes on their forwarded clocks, and
-       offers one 128-bit flit per cycle in each direction on its far side
+       offers one 128-bit flit per cycle in each direction on its far side;
+       the bench can hold all five clocks for whole periods, each keeping
+       its phase
    * - far memory
      - ``tb/tb_far_memory.sv``
      - parses link messages, carries out each request when it has arrived
@@ -58,6 +63,13 @@ Bench structure
      - address map, SEC-DED code of the remap word, sparse physical
        memories, and the logical memory image with the expected outcome of
        every mesh request
+   * - corner probe
+     - ``tb/tb_corner_probe.sv``
+     - counts the read slots around a swap by what took or shut each
+       (``+slot_trace`` prints every cycle), far hits admitted while the
+       transmit FIFO's room flags show no room, with the time of every far
+       hit to the FIFO, and swap cancels with a request behind a parked
+       one
 
 Both memories start with data that names its logical line under the
 identity vectors: word ``w`` of logical line ``L`` is
@@ -315,9 +327,37 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        then sends all of them back to back; every request answered and
        the swap committed
      - R4
+   * - ``+test=far_room``
+     - 3000 requests, a fifth of them near hits and half of the far ones
+       writes, on lines of their own, far latency 2 to 12 link cycles,
+       while every clock of the PHY is held for 1 to 8 periods up to 40
+       core cycles apart; then 3000 far requests, 70% writes, with holds of
+       1 to 3 periods up to 30 cycles apart. The transmit FIFO's room flags
+       must show no room in both cycles before E0 of some far hits, of
+       some with far work 5 or 6 at the decision, and while a far request
+       is offered; every far hit must reach the FIFO by E7 plus far
+       back-pressure, timed by the probe without a limit of history;
+       memories compared
+     - far corner of the admission rule, H9
+   * - ``+test=cancel_waiter``
+     - on two sets, copy-in with the far answers held, a read of ``A`` and
+       one of ``B`` parked, a write and a read of the line of ``A`` and a
+       write of the line of ``B`` behind them; the swap cancelled by a
+       link reset, then on the second set by a far error answer; each
+       cancel must find a request waiting behind a parked one; every
+       request answered, identity vectors, memories compared
+     - C6 and A3 (cancel with requests behind parked ones)
+   * - ``+test=swap_cost``
+     - a swap beside full-rate near-hit reads and one beside writes, every
+       fourth request of the stream to the swapped set until copy-in; from
+       copy-in to the table write no read slot shut twice by the guard
+       within one wait, at most 33 (reads) and 65 (writes) shut by the
+       guard, at most 65 lost in all. Fails on the RTL of this revision
+       (Run 27) and is not in the sign-off list
+     - swap cost (Arbitration and admission, Cost)
 
 The protocol check (Protocol model check, section Bench tests from the
-counterexamples) names thirteen cases. They are parts of the runs
+counterexamples) names fourteen cases. They are parts of the runs
 above. The bench cannot time a request to a given pipeline edge, so the
 cases that need one are approached by sweeping or streaming requests
 across the window, and a hit on the exact edge is not confirmed.
@@ -358,6 +398,9 @@ across the window, and a hit on the exact edge is not confirmed.
      - miss, the same sweep
    * - ``same_line_younger_request``
      - miss, writes and reads of one line back to back
+   * - ``swap_waiter_admission``
+     - swap, writes to one line of a far segment back to back, one of them
+       naming the candidate; cancel_waiter, both cancels
 
 Figures
 -------
@@ -438,7 +481,7 @@ Running
 -------
 
 The sign-off command builds the bench in Verilator from the file lists of
-``design.json`` and runs all twelve runs::
+``design.json`` and runs the fourteen runs listed there::
 
   signoff run signoff/boaster_fmc.toml --only design,bench
 
@@ -452,8 +495,8 @@ that order::
 
 The four-state simulator takes the same files, top and plusargs, one
 thread a run. Its command line is given with the tools (Tools).
-``make reset-check`` runs all twelve runs in four states, two at a time,
-and fails unless every run ends with ``BENCH PASS``. In these runs the
+``make reset-check`` runs the same fourteen runs in four states, two at a
+time, and fails unless every run ends with ``BENCH PASS``. In these runs the
 control check judges every control output from the first release of its
 domain's reset. ``make reset-check-fault`` applies
 tests/cases/mesh_rsp_error_no_reset.patch to a copy of the RTL, which
@@ -461,9 +504,10 @@ leaves ``mesh_rsp_error`` without a reset, and passes only when the apb
 and reset_link runs both fail on that output.
 
 Every run prints ``BENCH PASS`` last when its checks pass, and
-``BENCH FAIL`` with the error count otherwise. All twelve runs together
-take about 8 s of processor time in Verilator, the longest 1.2 s
-(round_trip and far, sign-off bench of Run 23).
+``BENCH FAIL`` with the error count otherwise. The twelve runs of Run 23
+took about 8 s of processor time together in Verilator, the longest 1.2 s
+(round_trip and far, sign-off bench). far_room, the longest of Run 27,
+takes about 1.5 s.
 
 The workload run pauses 30% of the writes of one phase between their beats
 by one to six cycles. A write whose second beat comes after E2 is timed
@@ -483,6 +527,9 @@ of this revision (``FOUR_STATE_JOBS=4 tools/four_state.sh``, the script
 behind ``make reset-check``, seed 1), with no RTL assertion failing. The
 failures that an earlier revision showed in the swap runs, from line
 masks shifted by ids of registers without a reset, are no longer seen.
+With the runs of Run 27 all fourteen passed in four states again
+(``FOUR_STATE_JOBS=2``, seed 1), and swap_cost failed there as in
+Verilator, with 60 slots shut a second time within one wait.
 
 Mutants
 -------
@@ -703,25 +750,28 @@ Not checked
   directly, and the far-hit bound at the transmit FIFO only through the RTL
   assertion ``far_hit_bound``, which leaves unjudged a far hit that waits
   more than 21 cycles after its E4 (a long flush, for one).
-* The admission rule is exercised under back-pressure at the near port
-  alone. The far port's room flags are never driven short by the bench,
-  so the far corner of the rule (back-pressure in the two cycles before
-  E0 with far writes undecided) is reached by no run.
+* The far corner of the admission rule is reached only through the room
+  flags, in far_room, where the same FIFO level that holds a hit before
+  E0 also holds the work after it. The case that a work limit of 7 would
+  fail at the far port (pressure that ends with the FIFO empty, as at a
+  link coming up) is not reached: with the limit changed to 7 in a copy
+  of the RTL, far_room still passed with 57 far hits admitted at far work
+  7 and the flags short in both cycles before E0 (Run 27). The workload
+  run fails that copy at the near port.
 * A mesh write whose second beat comes after E2 reaches the near port up
   to 13 cycles after its first beat. The specification times it from its
   replay, so the bench leaves it out of ``near_hit_latency_cycles`` and
   checks only the other hits beside it. Whether such a write should be
   issued when its beat arrives instead is left open (Hit bound).
-* The protocol models hold no request waiting behind a parked one, so the
-  admission rule for such waits (Boaster-FMC specification, Swap
-  protocol) is checked by the swap run alone, and no run cancels a swap
-  while a request waits behind a parked one.
-* The read slots that a swap costs beside full-rate traffic are printed
-  but not judged. From copy-in to the table write the swap run lost 71
-  slots beside reads and 123 beside writes (sign-off bench), where the specification
-  derives at most 65 (Arbitration and admission, Cost). Whether the
-  difference is the swap or the tracker entries held by the set's own
-  requests was not settled.
+* The pipeline model, with two entries, holds no recorded request behind
+  a parked one at the hold. The admission rule for such requests is
+  checked by the message model, the swap run and cancel_waiter.
+* The read slots that a swap costs are judged only by swap_cost, which
+  fails on the RTL of this revision: beside full-rate near-hit writes the
+  swap guard shuts a second read slot within one wait, 126 slots against
+  the derived 65 (Run 27). The swap run prints its slots and does not
+  judge them, because its stream sends about ten writes to the swapped
+  set during the hold, whose entries wait for the buffer.
 * No run cancels a swap while a guard count stands at its 32-cycle level,
   the case of H1. The runs and the full-rate probes of Run 23 reached
   counts of 8 at the near port and 7 at the far port, and the cancel
