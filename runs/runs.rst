@@ -277,3 +277,15 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - as full04
+   * - 27
+     - RTL and bench only: far hits with the room flags short (far_room),
+       a swap cancelled with requests behind parked ones (cancel_waiter),
+       the C6 rule in both protocol models (``make model`` passes), and
+       the swap's read slots; swap_cost fails on a second guard slot
+       within one wait (runs/27-corners.rst)
+     - not run (no layout)
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not synthesized
