@@ -125,7 +125,8 @@
       "+test=round_trip",
       "+test=far_burst",
       "+test=far_room",
-      "+test=cancel_waiter"
+      "+test=cancel_waiter",
+      "+test=swap_cost"
     ],
     "timescale": "1ns/1ps"
   },

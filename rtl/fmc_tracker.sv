@@ -1121,6 +1121,10 @@ module fmc_tracker
   // link is down for the far port.
   logic [5:0] near_swap_wait;
   logic [5:0] far_swap_wait;
+  logic       near_nudge;
+  logic       far_nudge;
+  logic       near_nudged;
+  logic       far_nudged;
   logic       swap_nudge;
   logic       swap_starved;
 
@@ -1142,8 +1146,30 @@ module fmc_tracker
     end
   end
 
-  assign swap_nudge = (near_swap_refused & ((near_swap_wait == 6'd2) | (near_swap_wait == 6'd3)))
-                      | (far_swap_refused & ((far_swap_wait == 6'd2) | (far_swap_wait == 6'd3)));
+  // The nudge may fall at a count of 2 or 3, whichever comes in a read-slot
+  // cycle. Under full-rate writes refusals come only in read-slot cycles, so
+  // both would, and a flag keeps it to one empty slot a wait.
+  assign near_nudge = near_swap_refused & ((near_swap_wait == 6'd2) | (near_swap_wait == 6'd3)) & ~near_nudged;
+  assign far_nudge = far_swap_refused & ((far_swap_wait == 6'd2) | (far_swap_wait == 6'd3)) & ~far_nudged;
+  assign swap_nudge = near_nudge | far_nudge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_nudged <= 1'b0;
+      far_nudged <= 1'b0;
+    end else begin
+      if (near_swap_granted | ~near_swap_waiting) begin
+        near_nudged <= 1'b0;
+      end else if (near_nudge & lookup_slot) begin
+        near_nudged <= 1'b1;
+      end
+      if (far_swap_granted | ~far_swap_waiting | ~link_up) begin
+        far_nudged <= 1'b0;
+      end else if (far_nudge & lookup_slot) begin
+        far_nudged <= 1'b1;
+      end
+    end
+  end
   assign swap_starved = (near_swap_wait == 6'(SWAP_WAIT_LIMIT)) | (far_swap_wait == 6'(SWAP_WAIT_LIMIT));
 
   // admission: a read slot opens only if a request accepted in it reaches its
