@@ -1,4 +1,4 @@
-.PHONY: cts stitch tree-repair shift-hold route eco final final-picture check-clocks check-fault-clocks
+.PHONY: cts stitch tree-repair shift-hold route eco final final-picture check-clocks check-fault-clocks eco-fault
 
 cts: $(BUILD)/cts/cts.odb
 stitch: $(BUILD)/stitch/stitch.odb
@@ -32,8 +32,14 @@ $(eval $(call backend_stage,tree_repair,$(BUILD)/stitch/stitch.odb $(BACKEND_SDC
 export SHIFT_SDC = constraints/shift.sdc
 $(eval $(call backend_stage,shift_hold,$(BUILD)/tree_repair/tree_repair.odb $(SHIFT_SDC) constraints/common.sdc))
 $(eval $(call backend_stage,route,$(BUILD)/shift_hold/shift_hold.odb $(BACKEND_SDC)))
-# nets routed again on the routed database, for faults that the router cannot see
-$(eval $(call backend_stage,eco,$(BUILD)/route/route.odb $(BACKEND_SDC)))
+# nets routed again on the routed database, for faults that the router cannot
+# see; its query reads the V0 cuts of the kit's cells from their layouts
+export CELL_V0 = $(BUILD)/cell_v0/cell_v0.tcl
+$(eval $(call backend_stage,eco,$(BUILD)/route/route.odb $(BACKEND_SDC) $(CELL_V0)))
+
+$(CELL_V0): flow/cell_v0.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/cell_v0.py $@ > $(@D)/cell_v0.log 2>&1 || (cat $(@D)/cell_v0.log; exit 1)
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/cts.odb
 $(BUILD)/stitch/stitch.def: $(BUILD)/stitch/stitch.odb
@@ -79,3 +85,27 @@ check-fault-clocks: $(ROUTED_DB)
 	  grep -q "$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/$$fault.log || { echo "$$fault: refused for another reason"; tail -5 $(BUILD)/$$fault.log; exit 1; }; \
 	  echo "$$fault: refused"; \
 	done
+
+# The ECO's query must pass the routed database, catch the one M1 crossing
+# that the fault case draws on it when run as a check alone, and the stage
+# must mend that crossing.
+ECO_FAULT = tests/cases/eco_m1_over_v0.tcl
+ECO_FAULT_RUN = $(PNR_ENV) RESULTS_DIR=$(BUILD)/eco_fault INPUT_DB=$(ROUTED_DB)
+
+eco-fault: $(ROUTED_DB) $(CELL_V0)
+	@mkdir -p $(BUILD)/eco_fault
+	@$(ECO_FAULT_RUN) ECO_CHECK=1 $(PNR_RUN) -log $(BUILD)/eco_fault/clean.log flow/eco.tcl > /dev/null \
+	  || { echo "eco-fault: the routed database fails the check"; exit 1; }
+	@$(ECO_FAULT_RUN) ECO_CHECK=1 EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(BUILD)/eco_fault/check.log flow/eco.tcl > /dev/null \
+	  && { echo "eco-fault: the crossing was not caught"; exit 1; }; \
+	net=$$(sed -n 's/^eco fault: M1 wire on \([^ ]*\) .*/\1/p' $(BUILD)/eco_fault/check.log); \
+	test -n "$$net" || { echo "eco-fault: the case drew no wire"; tail -5 $(BUILD)/eco_fault/check.log; exit 1; }; \
+	caught=$$(grep -c "$$(sed -n 's/^# expect: //p' $(ECO_FAULT))" $(BUILD)/eco_fault/v0_crossings.txt); \
+	test "$$caught" = 1 && grep -q "on $$net at" $(BUILD)/eco_fault/v0_crossings.txt \
+	  || { echo "eco-fault: $$caught crossings listed, not the one on $$net"; exit 1; }; \
+	echo "eco-fault: the crossing on $$net was caught"
+	@$(ECO_FAULT_RUN) EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(BUILD)/eco_fault/repair.log flow/eco.tcl > /dev/null \
+	  || { echo "eco-fault: the stage failed on the crossing"; tail -5 $(BUILD)/eco_fault/repair.log; exit 1; }
+	@grep -q "^eco: routing 1 nets again" $(BUILD)/eco_fault/repair.log && grep -q " 0 with no free edge$$" $(BUILD)/eco_fault/repair.log \
+	  || { echo "eco-fault: the crossing was not mended"; exit 1; }
+	@echo "eco-fault: the stage routed that net again and left no crossing"
