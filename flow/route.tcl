@@ -47,7 +47,10 @@ if {$antennas} {
   error "$antennas antenna violations, and the kit has no diode to repair them"
 }
 
-detailed_route -output_drc $results/drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
+# Detailed routing starts at M2, as the global route does. M1 wires into the
+# pins crossed the V0 under horizontal pin fingers (V0.M1.AUX.3), which the
+# router cannot see, because the V0 lies inside the cell.
+detailed_route -output_drc $results/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # Nets that the router left with a violation lose their wires and are routed
 # once more around everything else. An open at a pin that the router could
@@ -98,7 +101,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $results/drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer
+  detailed_route -output_drc $results/drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 }
 
 # fill every gap in the rows, then supplies of the new cells
