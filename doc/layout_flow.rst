@@ -55,14 +55,15 @@ floorplan document.
      - hold repair under the shift-mode constraints alone
    * - route
      - flow/route.tcl
-     - global route, repair on global routes, detailed route (nets left
-       with a violation are routed again, then with the nets of the cells
-       within 1 and 2 um of it), fill, extraction and the timing summary
+     - global route, repair on global routes, detailed route on M2 to M7
+       (nets left with a violation are routed again, then with the nets of
+       the cells within 1 and 2 um of it), fill, extraction and the timing
+       summary
    * - eco
      - flow/eco.tcl
-     - the nets that it lists lose their wires and are routed again from
-       M2 up, for faults that the router cannot see; extraction and the
-       timing summary
+     - a query of the routed database for M1 over the V0 of a pin finger;
+       the nets that it finds lose their wires and are routed again from
+       M2 up; extraction and the timing summary
    * - final
      - flow/gds.py
      - the DEF of the ECO stage streamed to GDS with the standard cells'
@@ -71,16 +72,46 @@ floorplan document.
 ECO
 ---
 
-The ECO stage works on the routed database, so that a fault found after
-routing is mended without routing the block again. It lists each net with
-the fault that put it there. The router reaches M1 pins from M1 as well as
-from M2, and can draw M1 across the horizontal M1 finger of an input pin
-where the cell has its V0. The M1 there is then wider than the V0, which
-the kit's rule V0.M1.AUX.3 forbids. The router does not know that rule,
-since the V0 lies inside the cell, and sign-off's DRC found one such
-crossing on the layout of Run 22 (net ``net10234``). Routed again from M2,
-the net reaches its pins by vias alone. Every later step (the clock
-checks, the scan flush, the hand-off) reads the ECO's database.
+The ECO stage works on the routed database, so that a fault which the
+router cannot see is mended without routing the block again. It mends one
+kind of fault, M1 over the V0 of a pin finger, and writes a layout without
+one out exactly as it was read. Every later step (the clock checks, the
+scan flush, the hand-off) reads the ECO's database.
+
+A pin of the kit's cells is an M1 shape with V0 cuts below it. Where the
+pin has a horizontal finger, the finger is exactly as tall as its cut
+(18 nm), so the cut's top and bottom edges lie on the finger's edges. Rule
+V0.M1.AUX.3 of the ASAP7 PDK Design Rule Manual (section 3.11, V0 design
+rules) wants a V0 exactly as wide as its M1, and the kit's deck flags a
+cut none of whose four edges lies on an edge of the M1 around it. An M1
+wire, or the M1 pad of a V1 via (18 by 22 nm), that the router lays across
+the finger over the cut covers the cut's top and bottom edges, while the
+finger covers the other two. The router knows the pins but not the cuts
+inside the cells, so it cannot avoid this. Since the route stage routes in
+detail from M2 up, it draws no M1 wire, but its via pads still land on
+pins.
+
+flow/cell_v0.py reads every cut of the standard cells from the kit's
+layouts into a table (``build/boaster_fmc/cell_v0/cell_v0.tcl``). The
+stage's query takes each signal net's routed M1, wires and via pads, and
+each cut under the M1 of that net's pins, and counts a cut as a crossing
+when M1 lies just outside all four of its edges. The crossings are listed
+in ``build/boaster_fmc/eco/v0_crossings.txt``. Each net with a crossing
+loses its wires and is routed again with M2 as its lowest layer, so that
+it reaches its pins by vias alone, and the query runs again on the result.
+On the layout of Run 22, routed in detail from M1 up, the query found three
+crossings: the one on ``net10234`` that sign-off's DRC had found, and two
+outside the windows that it had sampled. The kit's deck, run for this rule
+over the whole die, marked the same three cuts (Run eco1).
+
+The stage fails when the table is missing or lacks a cell of the design,
+when the query finds no routed M1 or no cut under it, when the router
+leaves a violation or an unrouted net, and when a crossing is left. With
+``ECO_CHECK=1`` it runs the query alone and fails on any crossing.
+``make eco-fault`` draws an M1 wire across the A1 finger of an ``AO21x1``
+over its cut (tests/cases/eco_m1_over_v0.tcl). It passes only when the
+routed database passes the check, the check alone then lists exactly that
+crossing, and the stage routes that net again with no crossing left.
 
 Scan chains
 -----------
