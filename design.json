@@ -103,7 +103,6 @@
       "tb/tb_apb_master.sv",
       "tb/tb_control_check.sv",
       "tb/tb_lane_edges.sv",
-      "tb/tb_corner_probe.sv",
       "tb/tb_boaster_fmc.sv"
     ],
     "inc": [
@@ -123,10 +122,7 @@
       "+test=reset_apb",
       "+test=reset_link",
       "+test=round_trip",
-      "+test=far_burst",
-      "+test=far_room",
-      "+test=cancel_waiter",
-      "+test=swap_cost"
+      "+test=far_burst"
     ],
     "timescale": "1ns/1ps"
   },

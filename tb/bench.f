@@ -6,5 +6,4 @@ tb/tb_far_memory.sv
 tb/tb_apb_master.sv
 tb/tb_control_check.sv
 tb/tb_lane_edges.sv
-tb/tb_corner_probe.sv
 tb/tb_boaster_fmc.sv

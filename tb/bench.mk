@@ -32,3 +32,14 @@ hit-bound-fault:
 	  grep -m1 "dut\.\(near_hit_bound\|far_hit_bound\|hits_owed_at_end\)" $(HIT_FAULT)/$$run.log; \
 	done
 	@echo "hit-bound-fault: the three bad inputs failed on their assertions and the runs without a late hit passed"
+
+# The corner runs, with the probe that counts cases inside the block bound into
+# the testbench: far hits with the room flags short, a swap cancelled with
+# requests behind parked ones, and the read slots a swap costs. The sign-off
+# bench may not reach inside the block, so these runs are the project's own.
+CORNER_RUNS = far_room cancel_waiter swap_cost
+.PHONY: corner-runs
+corner-runs:
+	FOUR_STATE_RUNS="$(CORNER_RUNS)" FOUR_STATE_JOBS=3 \
+	  FOUR_STATE_EXTRA="+define+CORNER_PROBE tb/tb_corner_probe.sv tb/corner_probe_bind.sv" \
+	  $(FOUR_STATE_RUN) $(BUILD)/corner_runs

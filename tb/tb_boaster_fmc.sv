@@ -311,60 +311,6 @@ module tb_boaster_fmc;
     .d2d_tx_valid   ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid})
   );
 
-  // corner cases counted inside the block
-  tb_corner_probe u_probe (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .lookup_slot       (dut.u_tracker.lookup_slot),
-    .slot_go           (dut.u_tracker.slot_go),
-    .near_work         (dut.u_tracker.near_work),
-    .far_work          (dut.u_tracker.far_work),
-    .swap_nudge        (dut.u_tracker.swap_nudge),
-    .swap_starved      (dut.u_tracker.swap_starved),
-    .choosable         (dut.u_tracker.choosable),
-    .request_first     (dut.u_tracker.request_first),
-    .request_addr      (dut.u_tracker.request_addr),
-    .replay_valid      (dut.u_tracker.replay_valid),
-    .replay_entry      (dut.u_tracker.replay_entry),
-    .entry_free        (dut.u_tracker.is_free),
-    .entry_lookup      (dut.u_tracker.is_lookup),
-    .entry_wait_line   (dut.u_tracker.is_wait_line),
-    .entry_wait_fill   (dut.u_tracker.is_wait_fill),
-    .entry_wait_data   (dut.u_tracker.is_wait_data),
-    .entry_parked      (dut.u_tracker.is_parked),
-    .entry_replay      (dut.u_tracker.is_replay),
-    .entry_issue       (dut.u_tracker.is_issue),
-    .entry_outstanding (dut.u_tracker.is_outstanding),
-    .entry_answer      (dut.u_tracker.is_answer),
-    .entry_to_buffer   (dut.u_tracker.to_buffer),
-    .entry_addr        (dut.u_tracker.addr),
-    .entry_wait_for    (dut.u_tracker.wait_entry),
-    .near_swap_wait    (dut.u_tracker.near_swap_wait),
-    .far_swap_wait     (dut.u_tracker.far_swap_wait),
-    .near_swap_valid   (dut.swap_near_req_valid),
-    .near_swap_write   (dut.u_near_port.swap_req_write),
-    .near_swap_granted (dut.near_swap_granted),
-    .near_swap_refused (dut.near_swap_refused),
-    .far_swap_valid    (dut.far_req_valid[1]),
-    .far_swap_write    (dut.far_req_write[1]),
-    .far_swap_granted  (dut.far_swap_granted),
-    .far_swap_refused  (dut.far_swap_refused),
-    .swap_cancel       (dut.u_swap_engine.enter_cancel),
-    .near_rsp_valid    (near_rsp_valid),
-    .near_rsp_ready    (near_rsp_ready),
-    .near_rsp_id       (near_rsp_id),
-    .link_up           (dut.link_up),
-    .link_flush        (dut.link_flush),
-    .fifo_ready        (dut.u_far_port.fifo_ready),
-    .room_read         (dut.u_far_port.u_far_tx.room_read),
-    .room_write        (dut.u_far_port.u_far_tx.room_write),
-    .far_offer         (dut.far_req_valid[0]),
-    .far_offer_write   (dut.far_req_write[0]),
-    .far_hit_decided   (dut.u_tracker.result_valid & dut.u_tracker.go_far & ~dut.u_tracker.go_wait_data),
-    .result_entry      (dut.u_tracker.result_entry),
-    .far_header_taken  (dut.u_tracker.far_taken & ~dut.u_tracker.far_beat ? dut.u_tracker.far_entry : '0)
-  );
-
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -808,17 +754,23 @@ module tb_boaster_fmc;
 
   // read slots from copy-in to the table write, by what took or shut each; +slot_trace prints every cycle
   task automatic slot_account_start(bit [21:0] set);
+`ifdef CORNER_PROBE
     u_probe.slot_clear();
     u_probe.watch_set = set;
     u_probe.slot_count_on = 1'b1;
     u_probe.trace_on = $test$plusargs("slot_trace");
+`endif
   endtask
 
   task automatic slot_account_stop(string name);
+`ifdef CORNER_PROBE
     if (!u_probe.slot_count_on) return;
     u_probe.slot_count_on = 1'b0;
     u_probe.trace_on = 1'b0;
     u_probe.slot_report(name);
+`else
+    note($sformatf("%s: read slots not counted, the corner probe is bound only in make corner-runs", name));
+`endif
   endtask
 
   // near hits at the full rate beside a swap of a cold set; the swap must end while the traffic runs,
@@ -2402,6 +2354,7 @@ module tb_boaster_fmc;
     note($sformatf("%s: PHY clocks held %0d times for %0d periods in all", name, holds, held_periods));
   endtask
 
+`ifdef CORNER_PROBE
   task automatic run_far_room();
     bit [21:0] none[$];
     u_apb.write(REG_CTRL, 0);
@@ -2512,6 +2465,7 @@ module tb_boaster_fmc;
       if (lost > 65) fail($sformatf("%s: %0d read slots lost, where the specification derives at most 65", name, lost));
     end
   endtask
+`endif
 
   initial begin
     near_memory = new(1'b0);
@@ -2533,9 +2487,11 @@ module tb_boaster_fmc;
       "reset_link": run_reset_link();
       "round_trip": run_round_trip();
       "far_burst": run_far_burst();
+`ifdef CORNER_PROBE
       "far_room": run_far_room();
       "cancel_waiter": run_cancel_waiter();
       "swap_cost": run_swap_cost();
+`endif
       default: fail($sformatf("no test named %s", test));
     endcase
     background_on = 1'b0;
