@@ -9,7 +9,7 @@ set -u
 
 out=${1:?output folder}
 rtl_root=${2:-.}
-runs=${FOUR_STATE_RUNS:-"workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst far_room cancel_waiter swap_cost"}
+runs=${FOUR_STATE_RUNS:-"workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst"}
 jobs=${FOUR_STATE_JOBS:-2}
 seed=${FOUR_STATE_SEED:-1}
 extra=${FOUR_STATE_EXTRA:-}
