@@ -300,3 +300,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed
      - not routed
      - not synthesized
+   * - 29
+     - the RTL of release 1.1 (late second beats, swap guard) through the
+       flow of release 1.0 in a worktree, to GDS; ``--only
+       slack,electrical`` pass (runs/29-late-beat-rtl.rst)
+     - +6.2 (``d2d_tx1_data[1]``, sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - none
+     - 0
+     - 49,478 synthesized cells; 59,632 placed, 53.9%

@@ -1,0 +1,69 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the ports, pin shapes, pin order and outline of release
+1.0 (commit 122f5ac), which sign-off's frozen check holds against release
+1.0's routed layout. Chip integration has nothing to change at the pins.
+It takes the new hand-off views, since the netlist, the layout and their
+timing models have changed.
+
+Behaviour
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.0
+     - release 1.1
+   * - mesh write whose second beat comes after E2
+     - replayed once the beat arrived, and reached its port up to 13
+       cycles after its first beat
+     - keeps its E4 decision and issues once the beat is in the line
+       buffer; it reaches its port by E(*k* + 3) for a beat taken on
+       E\ *k*, inside the bound that now runs from its first beat
+   * - read slots while a write's second beat is owed
+     - open to replays and, after the write's own slot, to the mesh
+     - take no replay, and none opens after the write's ``c0`` until the
+       beat is taken; the mesh cannot send a first beat then anyway
+   * - error answer to a write (unmapped address, uncorrectable remap
+       word)
+     - could be sent before the write's second beat
+     - follows the second beat
+   * - swap beside full-rate near-hit writes
+     - the swap guard could shut two read slots in one wait (126 slots
+       lost by one swap)
+     - one slot a wait, as specified (61 slots lost)
+
+The rate of one request every two cycles on near hits holds for reads,
+writes and mixed traffic, and every tag hit reaches its port within the
+specification's bound of seven cycles plus the cycles counted out
+(Run 29).
+
+Verification
+~~~~~~~~~~~~
+
+* The hit-bound assertions judge every hit by a count of its own at the
+  edge where its bound expires, and each run ends with no hit owed
+  (Run 26). ``make hit-bound-fault`` shows them fail on held hits.
+* Second beats come 1 to 20 cycles late in the far and swap runs.
+* The corner runs reach the far corner of the admission rule, a swap
+  cancelled with requests behind parked ones, and the swap's slot cost
+  (``make corner-runs``, Run 27). The protocol models hold the admission
+  rule for requests behind a parked one.
+
+Views and flow
+~~~~~~~~~~~~~~
+
+* The hand-off constraints stand alone: one file a mode and corner, with
+  every budget written as a number measured on the routed layout. The
+  hand-off check times the layout with them and with the project's
+  constraints and finds the same slack per clock at each corner.
+* Detailed routing starts at M2, and the ECO stage finds any M1 crossing
+  of a V0 under a pin finger by a query of the routed database instead
+  of a listed net (Run 28).
+* ``make release-1.0`` rebuilds release 1.0's routed layout from its
+  commit as the start of the frozen check.
