@@ -11,7 +11,9 @@ through the same review before its RTL was written, and H1 to H12 are its
 findings. C1 to C6 were found in the closure work on the signed-off block, and A1 to A3 in the review of the C6 rule.
 For release 1.1 the change for late second beats (Boaster-FMC
 specification, Hit bound and Second beats) was reviewed the same way
-before its RTL, and L1 to L10 are its findings. The last column
+before its RTL, and L1 to L10 are its findings. R11 to R17 are the
+items that a reading of release 1.0 as a receiving chip team would read
+it left for release 1.1. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -440,3 +442,63 @@ fix. Results are those of the run named in the README.
        the waiting write and the slot rules out, and the specification
        says so.
      - specification; Boaster-FMC protocol check
+   * - R11
+     - A mesh write whose second beat comes after E2 was replayed and timed
+       from its replay, an exemption from the hit bound that the customer
+       did not name; timed from its first beat it reached the near port
+       four or five cycles late.
+     - high
+     - The bound runs from the first beat, with the cycles in which the
+       mesh holds the second beat back counted out. The write keeps its
+       decision and issues once the beat is in, and no read slot opens
+       while a second beat is owed (L1 to L10).
+     - ``workload``, ``far`` and ``swap`` with second beats 1 to 20 cycles
+       late; Runs 26 and 29
+   * - R12
+     - The hit-bound assertions kept 24 cycles of history, so a hit that
+       waited longer, or never arrived, was not judged.
+     - medium
+     - A count per entry judges each hit where its bound expires, and no
+       hit may be owed at the end of a run.
+     - every run; ``make hit-bound-fault`` (Run 26)
+   * - R13
+     - No run reached the far corner of the admission rule, cancelled a
+       swap with a request behind a parked one, or settled the swap's slot
+       cost, and the models lacked the C6 rule. The slot count found the
+       swap guard shutting two read slots in one wait beside full-rate
+       writes.
+     - medium
+     - Corner runs with a probe, C6 in both models, and the guard held to
+       one slot a wait in the RTL.
+     - ``make corner-runs``, ``make model`` (Runs 27 and 29)
+   * - R14
+     - The hand-off constraints sourced the sign-off command's helper by an
+       absolute path, so a chip team could read them only where it is
+       installed.
+     - medium
+     - Self-contained constraints, one a mode and corner, with the budgets
+       written as numbers from the routed layout, checked to time the
+       layout as the project's constraints do.
+     - ``make handoff``, ``make handoff-fault``
+   * - R15
+     - The ECO stage named its net, a name that the next synthesis gives to
+       another net.
+     - medium
+     - Detailed routing starts at M2, and the stage finds any M1 crossing
+       of a V0 under a pin finger by a query of the routed database.
+     - ``make eco-fault`` (Run 28)
+   * - R16
+     - Nothing held a later release to the abstract of release 1.0 that
+       chip integration has placed.
+     - medium
+     - Sign-off's frozen check against release 1.0's routed layout,
+       rebuilt from its commit by ``make release-1.0``, keeps ports, pins,
+       pin order and outline.
+     - ``frozen`` and the fault ``frozen_pin_moved`` (run full05)
+   * - R17
+     - The README left the tracker size as a decision for the lead and
+       named a tag that a clone does not carry.
+     - low
+     - The README states the size as the project's decision, names each
+       release by its commit, and the release notes list what changed.
+     - README, release notes
