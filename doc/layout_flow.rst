@@ -102,7 +102,7 @@ it reaches its pins by vias alone, and the query runs again on the result.
 On the layout of Run 22, routed in detail from M1 up, the query found three
 crossings: the one on ``net10234`` that sign-off's DRC had found, and two
 outside the windows that it had sampled. The kit's deck, run for this rule
-over the whole die, marked the same three cuts (Run eco1).
+over the whole die, marked the same three cuts (Run 28).
 
 The stage fails when the table is missing or lacks a cell of the design,
 when the query finds no routed M1 or no cut under it, when the router

@@ -300,6 +300,17 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not routed
      - not routed
      - not synthesized
+   * - 28
+     - ECO stage with the V0 query on the route stage's database of Run 22
+       (three nets routed again); route stage from the same shift_hold
+       database with detailed routing from M2 (runs/28-eco-v0-crossings.rst)
+     - +62.8 after the ECO; +61.8 routed from M2 (flow); +7.0 routed from
+       M2 (sign-off)
+     - 0
+     - +2.8; +1.5 routed from M2 (flow); +5.4 routed from M2 (sign-off)
+     - none
+     - 0
+     - 64,322 cells, 11,035 um2, 55.7%
    * - 29
      - the RTL of release 1.1 (late second beats, swap guard) through the
        flow of release 1.0 in a worktree, to GDS; ``--only
