@@ -64,6 +64,9 @@ Views and flow
   constraints and finds the same slack per clock at each corner.
 * Detailed routing starts at M2, and the ECO stage finds any M1 crossing
   of a V0 under a pin finger by a query of the routed database instead
-  of a listed net (Run 28).
+  of a listed net (Run 28). The query found two such crossings left in
+  the GDS of release 1.0 (rule V0.M1.AUX.3, on ``net9026`` and
+  ``_016658_``), outside the windows that sign-off's DRC samples. The
+  layout of release 1.1 has none.
 * ``make release-1.0`` rebuilds release 1.0's routed layout from its
   commit as the start of the frozen check.
