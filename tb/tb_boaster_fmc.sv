@@ -359,21 +359,44 @@ module tb_boaster_fmc;
   real tx_edge_time = 0.0;
   int tx_flits_left = 0;
 
-  always @(posedge d2d_tx_clk) tx_edge_time = $realtime;
+  // with tx_log_on, every message at the pins: launch time, transmit FIFO entries, whether the
+  // lanes were idle in the cycle before, far line and tag
+  typedef struct {
+    real time_ns;
+    int entries;
+    bit after_idle;
+    bit [29:0] line;
+    bit [5:0] tag;
+  } tx_message_t;
+
+  bit tx_log_on = 1'b0;
+  tx_message_t tx_log[$];
+  real tx_last_flit_time = -1.0e9;
+  real tx_edge_before = 0.0;
+
+  always @(posedge d2d_tx_clk) begin
+    tx_edge_before = tx_edge_time;
+    tx_edge_time = $realtime;
+  end
 
   always @(negedge d2d_tx_clk) begin
     bit [127:0] flit;
+    bit after_idle;
     flit = {d2d_tx3_data, d2d_tx2_data, d2d_tx1_data, d2d_tx0_data};
+    after_idle = tx_last_flit_time < tx_edge_before;
     if ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid} !== 4'b1111) begin
       tx_flits_left = 0;
     end else if (tx_flits_left > 0) begin
       tx_flits_left--;
     end else if (flit == {4{FLUSH_WORD}}) begin
       tx_flits_left = 1;
+      if (tx_log_on) tx_log.push_back('{tx_edge_time, 1, after_idle, '0, '0});
     end else begin
       u_far.header_pin_time[flit] = tx_edge_time;
       tx_flits_left = flit[3:0] == OP_WRITE_REQ ? 5 : 1;
+      if (tx_log_on) tx_log.push_back('{tx_edge_time, flit[3:0] == OP_WRITE_REQ ? 3 : 1, after_idle, flit[61:32], flit[10:5]});
     end
+    if ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid} === 4'b1111) tx_last_flit_time = tx_edge_time;
   end
 
   // near reads as they are taken
@@ -2277,6 +2300,88 @@ module tb_boaster_fmc;
     drain();
   endtask
 
+  // Far read hits one at a time, 8 to 13 cycles apart, beside a swap from copy-in to the table write.
+  // The swap engine may start a far message only where no tracker request can be offered while it
+  // lasts, so each hit is written into the transmit FIFO at E5 (five core periods after its first
+  // beat). The pins give that write a lower bound: a message that leaves after an idle lane cycle had
+  // its last entry written at most 4 Tt before its header left (Far hit at the pins), and every later
+  // entry was written at least one core period after the one before it. A swap write message that
+  // starts in the two cycles before a hit's offer pushes the hit to E6 or E7, above the bound.
+  localparam bit [21:0] LONE_HIT_SETS = 22'h00E400;
+  localparam int LONE_HIT_SET_COUNT = 8;
+
+  task automatic far_hits_beside_swap(bit [21:0] set, int segment);
+    fmc_request hits[$];
+    bit [29:0] hit_lines[$];
+    real floor[$];
+    real edge_time, link_period, entry_floor, lead, lead_max;
+    int table_writes, accesses, judged, behind_write, late;
+    bit chained;
+    @(posedge d2d_tx_clk) edge_time = $realtime;
+    @(posedge d2d_tx_clk) link_period = $realtime - edge_time;
+    warm_sets(LONE_HIT_SETS, LONE_HIT_SET_COUNT, 1);
+    table_writes = model.table_word_writes;
+    heat(set, segment, 20, 80, accesses, 1'b1);
+    cycles(20);
+    tx_log.delete();
+    tx_log_on = 1'b1;
+    for (int k = 0; model.table_word_writes == table_writes && k < 1000; k++) begin
+      fmc_request request;
+      bit [21:0] hit_set;
+      int hit_segment, hit_line;
+      hit_set = LONE_HIT_SETS + 22'(k % LONE_HIT_SET_COUNT);
+      hit_segment = 1 + (k / LONE_HIT_SET_COUNT) % 7;
+      hit_line = (k / (7 * LONE_HIT_SET_COUNT)) % 32;
+      request = read(line_address(hit_set, hit_segment, hit_line));
+      hits.push_back(request);
+      hit_lines.push_back(far_slot_line(hit_set, hit_segment, hit_line));
+      wait_accepted(request);
+      cycles($urandom_range(13, 8));
+    end
+    drain();
+    tx_log_on = 1'b0;
+    if (model.table_word_writes == table_writes) fail($sformatf("swap of set %h not committed beside lone far hits", set));
+
+    // lower bound of each message's last FIFO write, in log order
+    chained = 1'b0;
+    entry_floor = 0.0;
+    foreach (tx_log[i]) begin
+      if (tx_log[i].after_idle) begin
+        entry_floor = tx_log[i].time_ns - 4.0 * link_period;
+        chained = 1'b1;
+      end else begin
+        entry_floor += tx_log[i].entries * period_ns;
+      end
+      floor.push_back(chained ? entry_floor : -1.0e9);
+    end
+
+    judged = 0;
+    lead_max = 0.0;
+    behind_write = 0;
+    late = 0;
+    foreach (hits[h]) begin
+      foreach (tx_log[i]) begin
+        if (tx_log[i].entries != 1 || tx_log[i].tag[5] || tx_log[i].line != hit_lines[h] || floor[i] < 0.0) continue;
+        judged++;
+        if (i > 0 && !tx_log[i].after_idle && tx_log[i - 1].tag[5] && tx_log[i - 1].entries == 3) behind_write++;
+        lead = floor[i] - hits[h].first_beat_time;
+        if (lead > lead_max) lead_max = lead;
+        // compared in whole picoseconds, since a transmit edge can fall exactly on a core edge
+        if ($rtoi(lead * 1000.0 + 0.5) > $rtoi(5.0 * period_ns * 1000.0 + 0.5)) begin
+          late++;
+          if (late <= 3)
+            fail($sformatf("far read hit of line %h written into the transmit FIFO %0.3f ns or later after its first beat, after E5 (%0.3f ns)",
+                           hits[h].address, lead, 5.0 * period_ns));
+        end
+        break;
+      end
+    end
+    note($sformatf("%0d lone far read hits beside the swap of set %h, %0d judged at the pins, %0d of them right behind a swap write message, %0d after E5, latest bound %0.3f ns",
+                   hits.size(), set, judged, behind_write, late, lead_max));
+    if (behind_write == 0) fail("no lone far read hit left the pins right behind a swap write message");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after the swap beside lone far hits");
+  endtask
+
   task automatic run_far_burst();
     bit [21:0] swap_set;
     int accesses, waited;
@@ -2303,6 +2408,11 @@ module tb_boaster_fmc;
     poll(REG_SWAPS_DONE, '1, 1, 8000, "swap alongside the far burst");
     drain();
     checked.push_back(swap_set);
+
+    u_near.ready_percent = 100;
+    far_hits_beside_swap(22'h00E3D5, 6);
+    poll(REG_SWAPS_DONE, '1, 2, 4000, "swap beside lone far hits");
+    checked.push_back(22'h00E3D5);
     model.check_memories(checked);
   endtask
 
