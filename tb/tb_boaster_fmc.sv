@@ -2300,13 +2300,10 @@ module tb_boaster_fmc;
     drain();
   endtask
 
-  // Far read hits one at a time, 8 to 13 cycles apart, beside a swap from copy-in to the table write.
-  // The swap engine may start a far message only where no tracker request can be offered while it
-  // lasts, so each hit is written into the transmit FIFO at E5 (five core periods after its first
-  // beat). The pins give that write a lower bound: a message that leaves after an idle lane cycle had
-  // its last entry written at most 4 Tt before its header left (Far hit at the pins), and every later
-  // entry was written at least one core period after the one before it. A swap write message that
-  // starts in the two cycles before a hit's offer pushes the hit to E6 or E7, above the bound.
+  // Lone far read hits beside a swap must reach the transmit FIFO at E5, since the swap engine never
+  // takes the far channel where a hit could be offered. The FIFO write is bounded from below at the
+  // pins: a message leaving after an idle lane cycle had its last entry written at most four transmit
+  // periods before its header, and each later entry at least one core period after the one before.
   localparam bit [21:0] LONE_HIT_SETS = 22'h00E400;
   localparam int LONE_HIT_SET_COUNT = 8;
 
