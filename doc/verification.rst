@@ -335,8 +335,15 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
      - ``near_req_ready`` at 70%; a swap in copy-in; the far side holds
        its answers while 2 x ``TRACKER_ENTRIES`` far reads are issued,
        then sends all of them back to back; every request answered and
-       the swap committed
-     - R4
+       the swap committed; then a second swap, with far read hits one at
+       a time, 8 to 13 cycles apart, from its copy-in to its table write.
+       Each hit must be written into the transmit FIFO by E5, judged from
+       the pins: a message that leaves after an idle lane cycle had its
+       last entry written at most four transmit periods before its header
+       left (Far hit at the pins), and each later entry at least one core
+       period after the one before it. At least one hit must leave right
+       behind a swap write message
+     - R4, swap engine's far turns beside far hits
    * - ``+test=far_room``
      - 3000 requests, a fifth of them near hits and half of the far ones
        writes, on lines of their own, far latency 2 to 12 link cycles,
@@ -632,7 +639,14 @@ fourth draw a new set of mutants.
    * - fourth, hit-bound RTL, runs of Run 18
      - 28
      - 18
-   * - fourth, with the phases of Run 23 (this revision)
+   * - fourth, with the phases of Run 23
+     - 29
+     - 19
+   * - fourth, RTL of release 1.1, twelve runs
+     - 29
+     - 18
+   * - fourth, RTL of release 1.1, with the far_burst phase of lone far
+       hits (this revision)
      - 29
      - 19
 
@@ -674,6 +688,25 @@ replay arbiter not masked (miss, replay order) and the transmit framer's
        gate of lane 0 (draw 1)
      - the gate's enable is tied high, so the forwarded clock runs in
        functional mode either way.
+
+The draw on the RTL of release 1.1 left one more survivor in control logic,
+the far port's turn for the swap engine stuck free (``fmc_far_tx``
+``swap_free`` stuck at 1, draw 110). The swap engine can then start a far
+write message in the two cycles before a far hit is offered, which puts
+the hit into the transmit FIFO at E6 or E7. The swap run reaches that
+case, and the assertion in ``fmc_far_tx`` that no tracker request is
+offered while a swap message holds the channel fails there. The draw runs
+a netlist without the design's assertions, though, and a lone hit two
+cycles late is still within the bound of 7 cycles, while the bench timed
+far hits at the pins only on an idle link. The last phase of far_burst
+now bounds the FIFO write of lone far read hits beside a swap from the
+pins (Runs). On a copy of the RTL with ``swap_free`` tied high it finds
+9 of 37 hits written after E5 in four states (seed 1, and 8 and 7 hits at
+seeds 2 and 3), the latest at least 8.113 ns after its first beat against
+5.883 ns. In the sign-off draw (``signoff run signoff/boaster_fmc.toml
+--only mutants``) far_burst now catches draw 110, with 5 of 37 hits after
+E5. On the RTL every hit passes, the latest bound being 5.848 ns in four
+states and 5.872 ns in Verilator.
 
 Three mutants of the hit-bound logic were written by hand into a copy of
 the RTL and run in four states: an admission limit of 7 instead of 6, the
