@@ -600,11 +600,13 @@ Cost
   with every fourth request of the stream sent to the swapped set until
   copy-in, a swap beside reads lost 60 slots from copy-in to the table
   write, 33 shut by the guard and 27 without a free entry. Beside writes
-  it lost 126, twice the 63 that the guard should have shut, because the
-  RTL of that run shuts a second slot in every wait that reaches it.
-  The swap run sends about ten writes to ``B`` during the hold, and there
-  the swaps lost 72 and 121 slots, of which 27 and 23 went to entries held
-  by those writes. In Run 17's probe, near-hit writes at the full rate ran
+  it lost 126, twice the 63 that the guard should have shut, because that
+  RTL shut a second slot in every wait that reached it. With the guard
+  mended, the same swaps lost 61 slots beside reads (33 shut by the
+  guard, 28 without a free entry) and 61 beside writes (60 shut by the
+  guard) (Run 29). The swap run sends about ten writes to ``B`` during
+  the hold, and in Run 27 its swaps lost 72 and 121 slots, of which 27
+  and 23 went to entries held by those writes. In Run 17's probe, near-hit writes at the full rate ran
   at 495 requests per 1000 cycles beside a swap and reads at 500.
 * Far writes. A run of far writes opens about three slots in five, one far
   write every 3.3 cycles at the transmit FIFO's write side. The link drains

@@ -6,10 +6,9 @@ the specification (Boaster-FMC specification) and the interface
 description (Boaster-FMC interface). It was written from those two
 documents and the constants of ``fmc_pkg``, without reference to the rest
 of the RTL. The design stands once in it, as ``dut``, with every port
-driven or observed by an agent of the bench. The corner probe is the one
-part that reads names inside the design. It was added after the RTL, to
-show that three cases are reached that the ports cannot show, and the
-far_room and swap_cost runs judge its counts. The bench is listed in
+driven or observed by an agent of the bench. The corner probe, which
+reads names inside the design, is bound in only for the three corner runs
+(Corner runs). The bench is listed in
 ``tb/bench.f`` and runs in Verilator 5 (``--binary --timing``) and in the
 four-state simulator.
 
@@ -64,12 +63,12 @@ Bench structure
        memories, and the logical memory image with the expected outcome of
        every mesh request
    * - corner probe
-     - ``tb/tb_corner_probe.sv``
-     - counts the read slots around a swap by what took or shut each
-       (``+slot_trace`` prints every cycle), far hits admitted while the
-       transmit FIFO's room flags show no room, with the time of every far
-       hit to the FIFO, and swap cancels with a request behind a parked
-       one
+     - ``tb/tb_corner_probe.sv``, bound by ``tb/corner_probe_bind.sv``
+     - corner runs only: counts the read slots around a swap by what took
+       or shut each (``+slot_trace`` prints every cycle), far hits admitted
+       while the transmit FIFO's room flags show no room, with the time of
+       every far hit to the FIFO, and swap cancels with a request behind a
+       parked one
 
 Both memories start with data that names its logical line under the
 identity vectors: word ``w`` of logical line ``L`` is
@@ -369,8 +368,8 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        fourth request of the stream to the swapped set until copy-in; from
        copy-in to the table write no read slot shut twice by the guard
        within one wait, at most 33 (reads) and 65 (writes) shut by the
-       guard, at most 65 lost in all. Fails on the RTL of this revision
-       (Run 27) and is not in the sign-off list
+       guard, at most 65 lost in all. Failed on the RTL of release 1.0
+       (Run 27), passes since the guard was mended (Run 29)
      - swap cost (Arbitration and admission, Cost)
 
 The protocol check (Protocol model check, section Bench tests from the
@@ -529,7 +528,7 @@ Running
 -------
 
 The sign-off command builds the bench in Verilator from the file lists of
-``design.json`` and runs the fourteen runs listed there::
+``design.json`` and runs all twelve runs::
 
   signoff run signoff/boaster_fmc.toml --only design,bench
 
@@ -543,8 +542,8 @@ that order::
 
 The four-state simulator takes the same files, top and plusargs, one
 thread a run. Its command line is given with the tools (Tools).
-``make reset-check`` runs the same fourteen runs in four states, two at a
-time, and fails unless every run ends with ``BENCH PASS``. In these runs the
+``make reset-check`` runs all twelve runs in four states, two at a time,
+and fails unless every run ends with ``BENCH PASS``. In these runs the
 control check judges every control output from the first release of its
 domain's reset. ``make reset-check-fault`` applies
 tests/cases/mesh_rsp_error_no_reset.patch to a copy of the RTL, which
@@ -608,9 +607,24 @@ With the assertions and phases of Run 26 the same command fails the
 workload, far and swap runs on that RTL, each in its phase of late second
 beats alone, and passes the other nine.
 
-With the runs of Run 27 all fourteen passed in four states again
-(``FOUR_STATE_JOBS=2``, seed 1), and swap_cost failed there as in
-Verilator, with 60 slots shut a second time within one wait.
+The corner runs of Run 27 passed in four states on the release 1.0 RTL
+but for swap_cost, which failed as in Verilator, with 60 slots shut a
+second time within one wait. On the RTL of this revision ``make
+corner-runs`` passes all three.
+
+Corner runs
+-----------
+
+far_room, cancel_waiter and swap_cost reach cases that the ports cannot
+show, and the corner probe counts them from inside the block. The sign-off
+bench may not reach inside the design and has twelve runs at most, so
+these three stay out of its list. ``make corner-runs`` makes them in four
+states with ``CORNER_PROBE`` defined and the probe bound into the bench
+top, and it is one of the own checks of ``make signoff``. The runs that
+the table above gives judge the probe's counts: far_room that the far
+corner was reached and no far hit was late, cancel_waiter that both
+cancels had a request behind a parked one, and swap_cost the read slots of
+each swap.
 
 Mutants
 -------
@@ -862,14 +876,15 @@ Not checked
   definition of a tag hit to a port. A lookup that the tracker wrongly
   decides as a miss, a same-line wait or a swap is timed from its replay,
   and only the bench's checks of the ports and data see it.
-* The far corner of the admission rule is reached only through the room
-  flags, in far_room, where the same FIFO level that holds a hit before
-  E0 also holds the work after it. The case that a work limit of 7 would
-  fail at the far port (pressure that ends with the FIFO empty, as at a
-  link coming up) is not reached: with the limit changed to 7 in a copy
-  of the RTL, far_room still passed with 57 far hits admitted at far work
-  7 and the flags short in both cycles before E0 (Run 27). The workload
-  run fails that copy at the near port.
+* The far corner of the admission rule is reached through the room flags
+  alone, in far_room. A work limit of 7 shows there only by chance: with
+  the limit changed to 7 in a copy of the RTL, far_room passed with 57
+  far hits admitted at far work 7 and the flags short in both cycles
+  before E0 (Run 27), and on the RTL of Run 29 it passed too, also with a
+  third phase of 4000 requests tried (142 such hits). The same phases run
+  at the end of far_burst, in another random state, failed that copy
+  once, one far hit late among 55 admitted at far work 7 (Run 27). The
+  workload run fails it at the near port.
 * The far run's phase of late second beats measures few near hits (61 in
   Run 26), because most of its lines are far or repeated.
 * The pipeline model, with two entries, holds no recorded request behind

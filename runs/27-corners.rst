@@ -285,3 +285,33 @@ What failed or was not checked
   been model-checked, and its hold step speaks of new requests where the
   rule parks every request that reaches E4. Those sections were not
   changed in this run.
+
+After this run
+--------------
+
+The runs were merged as three runs of their own with the probe in the
+bench, and ``signoff run --only design,bench`` refused that::
+
+    fail bench/runs: 14 runs (at most 12)
+    fail bench/inside: 49 places where the bench reaches inside the design: tb/tb_boaster_fmc.sv:318 dut.u_tracker, ...
+
+The probe is now bound only for the corner runs (``make corner-runs``),
+which keep far_room, cancel_waiter and swap_cost out of the sign-off list.
+The guard's second slot was mended in the RTL, and swap_cost passes since
+(Run 29).
+
+Two findings came after the record above, from the same phases placed at
+the end of far_burst on the RTL of Run 26, in a copy of the bench:
+
+* The work limit of 7 was caught there once. One far hit was taken at c7
+  less back-pressure (``far_hit_bound`` at 21,223 ns), among 55 admitted
+  at far work 7 with the flags short in both cycles before E0. With a swap
+  beside the second phase the same copy passed again (51 such hits, none
+  late). far_room on the RTL of Run 29 passed it as well, also with a
+  third phase of 4000 requests (142 such hits). The case is reachable
+  through the room flags but rare.
+* With a swap in copy-in and write-out beside the second phase, the
+  transmit channel's assertion that no tracker request is offered while
+  a swap message holds the channel failed 18 times on ``swap_free`` stuck
+  at 1 (draw 110 of the sign-off's mutants), with no far hit late.
+
