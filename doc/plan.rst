@@ -729,8 +729,9 @@ waits behind it, and parking and service from the buffer below apply only
 to the oldest request of each line.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
-   engine records which tracker entries are busy. New requests to ``A``
-   or ``B`` are parked at E4.
+   engine records which tracker entries are busy. From then on every
+   request to ``A`` or ``B`` that reaches E4 is parked, whether or not it
+   was recorded.
 2. Admission. The swap is admitted once every entry recorded at the hold
    has been freed, is parked, or waits behind an older request to its
    line. Such an entry has sent nothing, so it never blocks admission. An
@@ -771,9 +772,10 @@ acknowledgement.
 
 The protocol was model-checked before its RTL was written (Boaster-FMC
 protocol check), and the rules above include what the models found. The
-models hold no request waiting behind a parked one. The admission rule for
-such waits (step 2) was found by the testbench (Run 23) and has not been
-model-checked.
+admission rule for requests waiting behind a parked one (step 2) was
+found by the testbench (Run 23) and added to both models for release 1.1.
+The message model reaches such a request at the hold and at a cancel, the
+pipeline model only at a cancel, and both pass (Run 27).
 
 Far link
 --------
