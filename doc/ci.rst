@@ -13,12 +13,14 @@ another macro, and a supply pin or grid shape that is not connected. The
 placed netlist is proved equal to the RTL, the sign-off command runs its
 early checks on the placed DEF, and the floorplan and scan targets are
 checked. Each sign-off run writes to its own folder, ``function`` and
-``early`` under ``build/boaster_fmc``. The run below took 16 minutes
-against the aim of 20, in a fresh clone with an empty ``HOME``, while a
-sign-off run shared the machine.
+``early`` under ``build/boaster_fmc``. The run below took 25 minutes
+against the aim of 20, in a fresh clone with an empty ``HOME`` and at a
+lower priority, while the whole sign-off of run full05 shared the machine.
+The lock check found no locked copy beside that clone and was N/A there;
+it passes where the lock is in place (Status in the README).
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
-   commit 122f5ac)
+   commit 504facb)
    :header-rows: 1
 
    * - step
@@ -27,14 +29,14 @@ sign-off run shared the machine.
      - time (s)
    * - sources
      - ``signoff run --only lock,design,bench,mutants,coverage``
-     - SIGNOFF PARTIAL, lock, design, bench, coverage and mutants passed;
-       mutants leave the two survivors listed in the verification
+     - SIGNOFF PARTIAL, design, bench, coverage and mutants passed, lock
+       N/A; mutants leave the two survivors listed in the verification
        document
-     - 350
+     - 1023
    * - flow
      - ``make place``
-     - 59,101 placed cells
-     - 69
+     - 59,343 placed cells
+     - 70
    * - placed database
      - ``make place-stage-check``
      - 8 of 8 passed
@@ -42,23 +44,23 @@ sign-off run shared the machine.
    * - equivalence
      - ``make equiv``
      - equivalent (exit 0)
-     - 32
+     - 25
    * - early sign-off
      - ``make early``
      - SIGNOFF PARTIAL, placement, sdc, constrained and exceptions passed
-     - 418
+     - 318
    * - floorplan and scan targets
      - ``make placed-check``
      - all passed
-     - 21
+     - 14
    * - failure cases of that check
      - ``make check-fault``
      - both refused
-     - 40
+     - 27
    * - failure cases of the placed database check
      - ``make place-stage-fault``
      - all five refused
-     - 15
+     - 9
 
 Checks of the placed database
 -----------------------------
