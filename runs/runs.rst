@@ -3,7 +3,7 @@ Runs
 
 One row for each run of the layout flow that reached a stage worth
 recording. runs/signoff.csv holds the main figures of the last whole
-sign-off, written by ``signoff run --record`` (run full04), against which
+sign-off, written by ``signoff run --record`` (run full05), against which
 the sign-off's record check holds later runs. Setup is at the slow corner
 and hold at the fast one, in ps, on the parasitics that the stage had: placement estimates for placement and
 the clock tree, global routes for runs that stopped there, extraction after
@@ -321,3 +321,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0
      - 49,478 synthesized cells; 59,632 placed, 53.9%
+   * - full05
+     - ``make signoff`` with ``--record`` from a clean clone of 81a5c35,
+       SIGNOFF PASS, release 1.1 (runs/30-signoff-full05.rst)
+     - +8.8 (``d2d_tx0_data[4]``, transmit window at SS)
+     - 0
+     - +3.7 (``mesh_req_data[68]`` at FF)
+     - none
+     - 0 (drc and routing pass)
+     - 49,336 synthesized cells; 63,941 routed, 10,993 um2, 55.6%; 3,340
+       hold buffers
