@@ -55,6 +55,62 @@ Verification
   (``make corner-runs``, Run 27). The protocol models hold the admission
   rule for requests behind a parked one.
 
+Figures
+~~~~~~~
+
+From the sign-off of each release (runs rel1 and full05). Figures through
+the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - synthesized cells
+     - 49,496
+     - 49,336
+   * - placed cells, utilization
+     - 59,101, 53.8%
+     - 59,343, 53.9%
+   * - routed cells, hold buffers
+     - 64,322, 3,924
+     - 63,941, 3,340
+   * - worst setup, functional (SS)
+     - +8.1 ps
+     - +8.8 ps
+   * - worst hold, functional (FF)
+     - +9.0 ps
+     - +3.7 ps
+   * - worst hold, shift (FF)
+     - +7.7 ps
+     - +5.7 ps
+   * - power at the workload
+     - 103.5 mW
+     - 103.8 mW
+   * - IR drop, VDD and VSS
+     - 1.36%, 1.12%
+     - 1.36%, 0.99%
+   * - receive capture spread, transmit margin (SS)
+     - 14.7 ps, 30.3 ps
+     - 19.8 ps, 29.7 ps
+
+Against release 1.0's layout, sign-off's frozen check counted 4,112
+cells added, 4,493 removed and 33,264 resized, and 69,801 nets routed
+again: the netlist was synthesized and placed anew.
+
+What chip integration does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: ports, pin shapes, pin order and outline are those
+of release 1.0. Replace the hand-off views (netlists, Liberty models,
+SPEF, GDS and the constraints, which now come one file a mode and corner
+with no file sourced). The clock arrivals written into the constraints'
+port budgets are those of the new layout (``doc/integration.rst``,
+Constraints), 283 ps on average at SS against 297 ps. The mesh may pause
+between a write's two beats; the write's response follows its second
+beat.
+
 Views and flow
 ~~~~~~~~~~~~~~
 
