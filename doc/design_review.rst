@@ -279,9 +279,9 @@ fix. Results are those of the run named in the README.
      - The assertions keep 24 cycles of history, so a hit held by a long
        near back-pressure or a flush is not judged.
      - low
-     - Not fixed. The bench figure judges near hits without that limit.
-       Far hits that wait more than 21 cycles after E4 stay unjudged.
-     - listed in Run 17 and the verification plan
+     - Not fixed in release 1.0. Fixed in release 1.1 by a count per
+       entry (R12).
+     - listed in Run 17 and the verification plan; Run 26
    * - C1
      - The tag-hit bound held only for first-pass far hits. With the
        assertion extended to every hit to both ports, hits reached their

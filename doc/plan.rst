@@ -255,8 +255,9 @@ the cycle after its header (see Arbitration and admission below).
 The bound is checked by the assertions ``near_hit_bound`` and
 ``far_hit_bound`` of the top module and the second beats by
 ``tracker_write_beats_together`` and ``far_write_second_beat``. The
-assertions keep 24 cycles of history, so a hit still waiting 21 cycles
-after its E4 is not judged. The testbench prints ``near_hit_latency_cycles``
+assertions keep a count for each tracker entry and judge every hit at the
+edge where its bound expires, and ``hits_owed_at_end`` fails a run that
+ends with a hit still owed. The testbench prints ``near_hit_latency_cycles``
 in every run that has near hits. It measures from the edge that takes the
 first beat to the edge that loads the near output register, less the
 cycles in between that are counted out of the bound (near back-pressure,
