@@ -4,7 +4,8 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 keeps the ports, pin shapes, pin order and outline of release
+Release 1.1 is the layout of commit 81a5c35, signed off in run full05
+and with the release bars in run rel11 (commit 94d204b). It keeps the ports, pin shapes, pin order and outline of release
 1.0 (commit 122f5ac), which sign-off's frozen check holds against release
 1.0's routed layout. Chip integration has nothing to change at the pins.
 It takes the new hand-off views, since the netlist, the layout and their
