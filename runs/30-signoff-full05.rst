@@ -6,7 +6,7 @@ in a fresh clone of commit 81a5c35 with an empty build folder. It rebuilt
 the design from synthesis to GDS, release 1.0's routed layout from commit
 122f5ac for the frozen check (``make release-1.0``), and the PHY's views,
 ran the project's own checks and then the whole sign-off. The flow and
-own checks took about 20 minutes and the sign-off 95 minutes, most of it
+own checks took about 20 minutes and the sign-off about 76 minutes, most of it
 in the timing audits of both modes at SS. The verdict is SIGNOFF PASS and
 every own check passed::
 

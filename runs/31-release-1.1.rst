@@ -29,7 +29,7 @@ lock and the record compared::
     N/A   levels       no macro is a hardened block with a gds and no netlist
     SIGNOFF PASS boaster_fmc: 32 passed; not applicable: antenna, levels
 
-The sign-off part took 96 minutes. Its figures equal those of run full05
+The sign-off part took about 82 minutes. Its figures equal those of run full05
 (setup +8.8 ps, hold +3.7 ps, 49,336 synthesized cells, 10,993 um2,
 103.8 mW). The bench of this commit has the phase of lone far hits beside
 a swap, so the draw caught 29 of 30 mutants and 19 of 20 in control

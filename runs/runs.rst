@@ -332,7 +332,7 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - 49,336 synthesized cells; 63,941 routed, 10,993 um2, 55.6%; 3,340
        hold buffers
    * - rel11
-     - ``make signoff`` with ``--release`` in a clean clone of 94d204b on
+     - ``make signoff`` with ``--release`` in a fresh clone of 94d204b on
        the layout of full05, SIGNOFF PASS with the lock and record
        compared, release 1.1 (runs/31-release-1.1.rst)
      - as full05 (record compared)
