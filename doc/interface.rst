@@ -404,6 +404,20 @@ rises.
      - core
      - 0
      - uncorrectable remap words (wraps)
+   * - 0x030
+     - ``REVISION``
+     - RO
+     - APB
+     - 0x0001_0200
+     - bits 3:0 metal revision, bits 15:8 minor release (2),
+       bits 23:16 major release (1); other bits 0
+
+``ID`` and ``REVISION`` are read on the APB side and answer without a
+core handshake, also while the core domain is in reset. ``REVISION``
+reads 0x0001_0200 on the base layers of release 1.2. Its metal revision
+field counts metal-only changes made on those layers (specification,
+Revision). A write to ``ID`` or ``REVISION`` completes without
+``apb_pslverr`` and changes nothing.
 
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,

@@ -977,6 +977,28 @@ engine's turns at the near port, so tracker work already accepted goes
 first. Software runs it once after HBM power-up, never after a core
 reset alone, because the table holds the only record of earlier swaps.
 
+Revision
+--------
+
+Software tells one build of the block from another by the read-only
+``REVISION`` register. It holds the release (major 1, minor 2 for this
+release) and a 4-bit metal revision, which is 0 on the base layers of a
+release and counts the metal-only changes made on them.
+
+The release fields are constants of the RTL. Each metal revision bit is
+driven by a tie cell that stands beside a tie cell of the other level,
+both placed and kept from synthesis to GDS. Only the cell that drives the
+bit is connected, and the other one has its output open. A metal-only
+change that moves the bit's net from one cell to the other flips the bit,
+so the revision register changes in the same metal layers as the fix it
+records. Synthesis must not fold the tie levels into the read logic, and
+repair and the ECO stage must keep the cells, because a folded bit can no
+longer be moved in metal.
+
+A metal revision bit reads the same as a register bit. It is read on the
+APB side, answered without a core handshake, and does not depend on the
+core or link reset.
+
 Clocking
 --------
 
