@@ -496,8 +496,8 @@ fix. Results are those of the run named in the README.
        pin order and outline.
      - ``frozen`` and the fault ``frozen_pin_moved`` (run full05)
    * - R17
-     - The README left the tracker size as a decision for the lead and
-       named a tag that a clone does not carry.
+     - The README left the tracker size as an open decision, not as the
+       project's, and named a tag that a clone does not carry.
      - low
      - The README states the size as the project's decision, names each
        release by its commit, and the release notes list what changed.

@@ -21,15 +21,15 @@ every own check passed::
           parasitics, electrical, slack, corners, equiv, lvs, gatesim,
           mutants, ir, rtl, placement, size, structure, routing, power,
           drc, rebuilt, exceptions, constrained, clocks, sdc, goals, faults
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS boaster_fmc: 30 passed; not applicable: lock, antenna, levels, record
 
-The clean clone lay outside the folder that holds the lock, so the lock
-was not compared in this run; the release run compares it. runs/signoff.csv
-is the record that this run wrote. The frozen check held the layout to
+The lock check's line is left out of the excerpt above. It was N/A,
+because the clean clone lay outside the folder that holds the locked
+limits, so nothing was compared in this run; the release run compares
+it. runs/signoff.csv is the record that this run wrote. The frozen check held the layout to
 release 1.0's ports, pins, pin order and outline (0 changes each), and
 the fault ``frozen_pin_moved`` was caught by it.
 
