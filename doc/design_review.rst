@@ -13,7 +13,9 @@ For release 1.1 the change for late second beats (Boaster-FMC
 specification, Hit bound and Second beats) was reviewed the same way
 before its RTL, and L1 to L10 are its findings. R11 to R17 are the
 items that a reading of release 1.0 as a receiving chip team would read
-it left for release 1.1. The last column
+it left for release 1.1. For release 1.2 the read-only revision register
+(Boaster-FMC specification, Revision) was reviewed the same way before
+its RTL, and M1 to M7 are its findings. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -502,3 +504,73 @@ fix. Results are those of the run named in the README.
      - The README states the size as the project's decision, names each
        release by its commit, and the release notes list what changed.
      - README, release notes
+   * - M1
+     - Keeping the tie cells does not keep the mechanism: a step that knows
+       a tie cell's function can fold its level into the read logic and
+       leave the kept cell driving nothing, placement leaves the open cell
+       anywhere, and tie repair or sharing can give several bits one net,
+       so that one metal move flips none or several bits. No planned check
+       sees it.
+     - high
+     - One wrapper a bit with both cells and the level as a parameter,
+       dont_touch on both in synthesis and layout, no tie repair in the
+       flow, the pair abutted and fixed after global placement. The
+       placed-design check holds each pair abutting, one driver a bit and
+       the bit's fan-out cone reaching its own ``apb_prdata`` bit alone.
+       The rehearsed metal-only change moves bit 0 in the routed layout.
+     - synthesis netlist (each bit a net of its own into the read logic),
+       ``make placed-check``, metal ECO rehearsal (gate-level run reads
+       metal revision 1)
+   * - M2
+     - The code of the metal field was undefined: a binary count moves up
+       to four nets at one change, and a one-bit-a-change reading allows
+       four changes, so software could decode one part two ways.
+     - medium
+     - Binary count, stated in the interface; a change may move up to four
+       bit nets; after the fifteenth a new release is needed.
+     - interface, Registers
+   * - M3
+     - The revision was said to change in the same metal layers as the fix
+       it records, but the cells' pins are on M1, so a fix in upper metal
+       alone must also change M1 and M2 to record itself.
+     - medium
+     - The specification states that every metal revision changes M1 to M2
+       at the pairs. A pair with stacked vias and a cut point on every
+       layer was not built (listed in the README).
+     - specification, Revision
+   * - M4
+     - After a metal-only change the RTL value and the expected value in
+       equivalence, gate-level runs and the bench were undefined, so the
+       first change fails equivalence or the bench.
+     - medium
+     - One RTL parameter selects the driving cell of each pair; the ECO's
+       RTL patch changes only that parameter and the bench takes
+       ``+metal_revision``; the checks take the tie cells at their library
+       function.
+     - bench ``apb`` (expected value from the plusarg), metal ECO
+       rehearsal (equiv on the patched netlist)
+   * - M5
+     - Nothing made a metal-only change move the field, and a change of
+       base layers could still read as release 1.2.
+     - medium
+     - Every metal-only change moves the metal revision; a base-layer
+       change is a new release with the minor field raised. The rehearsal
+       holds base layers by sign-off's frozen check.
+     - metal ECO rehearsal (frozen, bench with ``+metal_revision=1``)
+   * - M6
+     - "Reads the same as a register bit" and a reset value allowed a flop
+       register with an RTL reset constant, which leaves the tie cells
+       driving nothing.
+     - medium
+     - The specification states that ``REVISION`` has no flops and that
+       its fields feed the read data directly.
+     - specification, Revision; ``make placed-check`` (bit cones)
+   * - M7
+     - A write to a read-only register other than ``ID`` and
+       ``REVISION``, and a read of ``INIT_START``, had no stated outcome.
+     - low
+     - The interface states both as the RTL of releases 1.0 and 1.1
+       behaves: a write completes without an error and changes nothing,
+       after the core handshake for the core side; a read of
+       ``INIT_START`` returns 0.
+     - interface, Registers

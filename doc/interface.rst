@@ -413,11 +413,16 @@ rises.
        bits 23:16 major release (1); other bits 0
 
 ``ID`` and ``REVISION`` are read on the APB side and answer without a
-core handshake, also while the core domain is in reset. ``REVISION``
-reads 0x0001_0200 on the base layers of release 1.2. Its metal revision
-field counts metal-only changes made on those layers (specification,
-Revision). A write to ``ID`` or ``REVISION`` completes without
-``apb_pslverr`` and changes nothing.
+core handshake, also while the core domain is in reset. ``REVISION`` has
+no flops, so its value holds at any time, and reads 0x0001_0200 on the
+base layers of release 1.2. Its metal revision field counts the metal-only
+changes made on those layers in binary (1 for the first, 2 for the
+second, up to 15), and a change of the base layers is a new release with
+the metal revision at 0 (specification, Revision).
+
+A write to a read-only register completes without ``apb_pslverr`` and
+changes nothing: at once for ``ID`` and ``REVISION``, after the core
+handshake for the core side's registers. A read of ``INIT_START`` returns 0.
 
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,

@@ -983,21 +983,34 @@ Revision
 Software tells one build of the block from another by the read-only
 ``REVISION`` register. It holds the release (major 1, minor 2 for this
 release) and a 4-bit metal revision, which is 0 on the base layers of a
-release and counts the metal-only changes made on them.
+release and counts, in binary, the metal-only changes made on them. A
+change of the base layers is a new release, with the minor field raised
+and the metal revision back at 0. After the fifteenth metal revision the
+next change needs a new release.
 
-The release fields are constants of the RTL. Each metal revision bit is
-driven by a tie cell that stands beside a tie cell of the other level,
-both placed and kept from synthesis to GDS. Only the cell that drives the
-bit is connected, and the other one has its output open. A metal-only
-change that moves the bit's net from one cell to the other flips the bit,
-so the revision register changes in the same metal layers as the fix it
-records. Synthesis must not fold the tie levels into the read logic, and
-repair and the ECO stage must keep the cells, because a folded bit can no
-longer be moved in metal.
+The release fields are constants of the RTL, and the metal revision is
+one RTL parameter that selects, for each bit, which cell of a tie cell
+pair drives it. The two cells of a pair (tie-high and tie-low) abut, are
+placed and fixed right after global placement, and are kept from
+synthesis to GDS. Only the cell that drives the bit is connected, and the
+other one has its output open. Each bit has a net of its own with that
+one driver, whose loads are read-data logic that reaches the matching bit
+of ``apb_prdata`` and no other. A metal-only change moves a bit's net from
+one cell to the other, which flips exactly that bit. The cells' pins are
+on M1, so every metal revision changes M1 to M2 at the pairs besides the
+layers of the fix that it records.
 
-A metal revision bit reads the same as a register bit. It is read on the
-APB side, answered without a core handshake, and does not depend on the
-core or link reset.
+Synthesis must not fold the tie levels into the read logic, and repair,
+tie-cell repair and the ECO stage must keep the cells and the bit nets,
+because a folded or shared bit can no longer be moved in metal. Every
+metal-only change moves the metal revision. The equivalence checks and the
+gate-level runs take the tie cells at their library function, so the RTL
+parameter of a metal revision, the layout and the bench's expected value
+agree.
+
+``REVISION`` has no flops. Its fields feed the APB read data directly, it
+is read on the APB side, answered without a core handshake, and does not
+depend on the core or link reset.
 
 Clocking
 --------
