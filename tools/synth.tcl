@@ -58,6 +58,10 @@ set_false_path -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch [get_cells -hierarchical *u_fwd_delay*]
 
+# Metal revision tie pairs: kept, and their levels not folded into the read
+# logic, so that a metal-only change can move a bit to the other cell.
+set_dont_touch [get_cells -hierarchical *u_metal_bit_*]
+
 # Reset bypass gates, which must stay the gates that test_mode blocks. The
 # synthesis estimate does not carry test_mode's case analysis through an
 # instantiated gate, so the pin's side of the bypass is cut here, for
