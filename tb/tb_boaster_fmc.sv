@@ -18,7 +18,11 @@ module tb_boaster_fmc;
   localparam bit [11:0] REG_SWAPS_CANCELLED = 12'h024;
   localparam bit [11:0] REG_ECC_CORRECTED = 12'h028;
   localparam bit [11:0] REG_ECC_UNCORRECTABLE = 12'h02C;
+  localparam bit [11:0] REG_REVISION = 12'h030;
   localparam bit [31:0] ID_VALUE = 32'hB0A5_F3C1;
+
+  // release 1.2; a metal-only variant of it passes its own metal revision with +metal_revision=N
+  localparam bit [31:0] RELEASE_REVISION = 32'h0001_0200;
 
   localparam int STATED_ROUND_TRIP = 2 * TRACKER_ENTRIES - 12;
 
@@ -36,6 +40,7 @@ module tb_boaster_fmc;
   int background_write_percent = 50;
   string test = "workload";
   int time_limit_us = 100;
+  int metal_revision = 0;
 
   logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -1659,6 +1664,19 @@ module tb_boaster_fmc;
     end
   end
 
+  // one error for each access that does not read the expected revision, so the run goes on
+  task automatic check_revision(string when, int wait_limit = 0);
+    bit [31:0] value;
+    bit error;
+    bit [31:0] expected;
+    expected = RELEASE_REVISION | 32'(metal_revision[3:0]);
+    u_apb.access(1'b0, REG_REVISION, '0, value, error);
+    if (error || value != expected)
+      fail($sformatf("REVISION %s: read %h with pslverr %0d, expected %h without", when, value, error, expected));
+    else if (wait_limit > 0 && u_apb.last_wait_cycles > wait_limit)
+      fail($sformatf("REVISION %s: read took %0d APB cycles", when, u_apb.last_wait_cycles));
+  endtask
+
   task automatic run_apb();
     bit [31:0] patterns[3] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF};
     real apb_halves[9] = '{1.5, 1.7, 2.1, 2.6, 3.3, 4.1, 6.2, 8.3, 12.5};
@@ -1670,6 +1688,7 @@ module tb_boaster_fmc;
 
     // defaults
     u_apb.check(REG_ID, ID_VALUE);
+    check_revision("after reset");
     u_apb.check(REG_CTRL, 32'h1, 32'h1);
     u_apb.check(REG_SWAP_THRESHOLD, 32'h10, 32'h7F);
     u_apb.check(REG_EPOCH_CYCLES, 32'h0001_0000, 32'h00FF_FFFF);
@@ -1711,11 +1730,26 @@ module tb_boaster_fmc;
     u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
     u_apb.write(REG_EPOCH_CYCLES, 32'h00AB_CDEF);
 
+    // read-only registers ignore writes
+    begin
+      bit [31:0] ignored;
+      bit error;
+      foreach (patterns[i]) begin
+        u_apb.access(1'b1, REG_REVISION, patterns[i], ignored, error);
+        if (error) fail($sformatf("write of %h to REVISION completed with pslverr", patterns[i]));
+      end
+      u_apb.access(1'b1, REG_ID, 32'h0, ignored, error);
+      if (error) fail("write to ID completed with pslverr");
+    end
+    u_apb.check(REG_ID, ID_VALUE);
+    check_revision("after writes to it");
+
     // addresses not listed
-    u_apb.write(12'h030, 32'hFFFF_FFFF, 1'b1);
+    u_apb.write(12'h034, 32'hFFFF_FFFF, 1'b1);
     u_apb.write(12'h800, 32'hFFFF_FFFF, 1'b1);
     u_apb.write(12'hFFC, 32'h0, 1'b1);
     u_apb.read(12'h034, value, 1'b1);
+    u_apb.read(12'h03C, value, 1'b1);
     u_apb.read(12'h400, value, 1'b1);
     u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
     u_apb.check(REG_CTRL, 32'h1, 32'h1);
@@ -1793,6 +1827,7 @@ module tb_boaster_fmc;
     if (u_apb.last_wait_cycles > 2) fail($sformatf("write during core reset took %0d cycles", u_apb.last_wait_cycles));
     u_apb.read(REG_STATUS, value, 1'b1);
     u_apb.check(REG_ID, ID_VALUE);
+    check_revision("during the core reset", 2);
     cycles(4);
     core_rst_n = 1'b1;
     wait_core_ready();
@@ -2579,7 +2614,9 @@ module tb_boaster_fmc;
     far_memory = new(1'b1);
     model = new(near_memory, far_memory);
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("metal_revision=%d", metal_revision));
     note($sformatf("test %s, core clock %0.4f ns", test, period_ns));
+    if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
     start();
     case (test)
       "workload": run_workload();
