@@ -199,6 +199,7 @@ class fmc_reference_model;
       return;
     end
     found.port_requests++;
+    if (found.port_requests == 1) found.port_cycle = core_cycle;
     if (found.port_requests == 1 && !far) near_hit_latency(found);
     if (found.port_requests == 1 && far && latency_on) begin
       if (far_header_time - found.first_beat_time > far_latency_max) far_latency_max = far_header_time - found.first_beat_time;

@@ -7,6 +7,7 @@ class fmc_request;
 
   // filled in by the mesh agent
   bit presented;
+  bit first_taken;
   bit accepted;
   bit done;
   bit dropped;
@@ -27,6 +28,7 @@ class fmc_request;
   bit reissue_allowed;
   bit follows_older;
   int port_requests;
+  longint port_cycle;
   int latency;
 
   function new(bit write, bit [29:0] address, bit [511:0] data);

@@ -505,6 +505,20 @@ module tb_boaster_fmc;
     end
   endtask
 
+  task automatic wait_first_beat(fmc_request request, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!request.first_taken) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("first beat of the %s of line %h not taken in %0d cycles", request.write ? "write" : "read",
+                       request.address, limit));
+        return;
+      end
+    end
+  endtask
+
   // background traffic pauses while the bench waits for every request to finish
   task automatic drain(int limit = 30000);
     int waited;
@@ -1840,6 +1854,58 @@ module tb_boaster_fmc;
     model.check_memories(checked);
   endtask
 
+  // A core reset cuts a write between its beats, with near reads outstanding. The reset comes in a
+  // cycle from the one after the first beat to the one in which the late second beat is offered. The
+  // mesh drops the owed beat with the reset, so nothing of that write may reach a port and its line
+  // keeps its data. The request presented from the first cycle after the reset, a read of the line or
+  // a new write to it, must be the first one taken, as a first beat, and answered.
+  task automatic reset_between_beats(bit [21:0] set, int index, bit far, int late, int after, bit write_first);
+    bit [29:0] address;
+    fmc_request owed, first, check;
+    fmc_request outstanding[$];
+    int cut_before;
+    string what;
+    address = line_address(set, far ? 1 + index % 7 : 0, 5 + index);
+    what = $sformatf("core reset %0d cycles after the first beat of a %s write whose second beat is %0d cycles late",
+                     after, far ? "far" : "near", late);
+    void'(read(line_address(set, far ? 1 + index % 7 : 0, 0)));
+    drain();
+    u_near.read_round_trip = 40;
+    for (int k = 0; k < 4; k++) outstanding.push_back(read(line_address(set, 0, 10 + k)));
+    cut_before = u_mesh.cut_writes;
+    u_mesh.late_second_fixed = late;
+    owed = write(address);
+    wait_first_beat(owed);
+    u_mesh.late_second_fixed = 0;
+    while (core_cycle < owed.first_beat_cycle + after + 1) @(negedge core_clk);
+
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    note($sformatf("%s: first beat in cycle %0d, reset asserted after cycle %0d", what, owed.first_beat_cycle, core_cycle - 1));
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    u_mesh.queue.delete();
+    first = write_first ? write(address) : read(address);
+    check = read(address);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+
+    if (owed.accepted || !owed.dropped || u_mesh.cut_writes != cut_before + 1)
+      fail($sformatf("%s: the write was not cut by the reset", what));
+    foreach (outstanding[k])
+      if (!outstanding[k].dropped) fail($sformatf("%s: read %0d before it was not outstanding at the reset", what, k));
+    if (first.first_beat_cycle != u_mesh.ready_rise_cycle)
+      fail($sformatf("%s: the %s presented since the reset was not taken when mesh_req_ready rose", what,
+                     write_first ? "write" : "read"));
+    wait_done(check);
+    drain();
+    note($sformatf("%s: the %s presented since the reset was taken in cycle %0d, as mesh_req_ready rose", what,
+                   write_first ? "write" : "read", first.first_beat_cycle));
+  endtask
+
   task automatic run_reset_core();
     bit [21:0] hot_set, aged_set;
     fmc_request first, request;
@@ -2056,6 +2122,16 @@ module tb_boaster_fmc;
     if (u_far.flushes <= flushes || u_far.acks_sent <= acks) fail("no link flush after a one-cycle core reset");
     drain();
     end
+
+    // core resets between a write's two beats
+    reset_between_beats(22'h00B4D0, 0, 1'b0, 1, 1, 1'b1);
+    reset_between_beats(22'h00B4D0, 1, 1'b1, 1, 1, 1'b0);
+    reset_between_beats(22'h00B4D0, 2, 1'b0, 3, 1, 1'b0);
+    reset_between_beats(22'h00B4D0, 3, 1'b1, 3, 3, 1'b1);
+    reset_between_beats(22'h00B4D0, 4, 1'b0, 10, 2, 1'b1);
+    reset_between_beats(22'h00B4D0, 5, 1'b1, 10, 6, 1'b0);
+    reset_between_beats(22'h00B4D0, 6, 1'b0, 10, 10, 1'b0);
+    reset_between_beats(22'h00B4D0, 7, 1'b1, 10, 4, 1'b1);
     checked.push_back(hot_set);
     checked.push_back(aged_set);
     model.check_memories(checked);

@@ -26,6 +26,8 @@ module tb_mesh_agent (
   bit hold = 1'b0;
   int late_second_percent = 0;
   int late_second_max = 0;
+  int late_second_fixed = 0;
+  bit hold_second = 1'b0;
   int late_seconds = 0;
 
   fmc_request queue[$];
@@ -33,6 +35,7 @@ module tb_mesh_agent (
   int beat = 0;
   int idle_cycles = 0;
   int second_wait = 0;
+  bit second_on_hold = 1'b0;
   bit id_busy[256];
   int next_id = 0;
 
@@ -44,6 +47,7 @@ module tb_mesh_agent (
   longint cycles_since_release = 0;
   bit waiting_for_ready = 1'b0;
   int minimum_init_cycles = 256;
+  int cut_writes = 0;
 
   // first beats are taken only before a read slot, so on cycles of one parity after each reset
   longint slot_parity = -1;
@@ -121,15 +125,22 @@ module tb_mesh_agent (
       cycles_since_release = 0;
       waiting_for_ready = 1'b1;
       if (reset_cycles > 2 && mesh_req_ready === 1'b1) fail("mesh_req_ready high during core reset");
-      // a request not yet taken is presented again after the reset
+      // a request not yet taken is presented again after the reset; a write whose second beat is
+      // owed is dropped, because the mesh side is reset with the core domain
       if (current != null) begin
         id_busy[current.id] = 1'b0;
-        current.presented = 1'b0;
-        queue.push_front(current);
+        if (beat == 1) begin
+          current.dropped = 1'b1;
+          cut_writes++;
+        end else begin
+          current.presented = 1'b0;
+          queue.push_front(current);
+        end
         current = null;
       end
       beat = 0;
       second_wait = 0;
+      second_on_hold = 1'b0;
       mesh_req_valid <= 1'b0;
       mesh_req_last <= 1'b0;
     end else if (reset_seen) begin
@@ -154,11 +165,22 @@ module tb_mesh_agent (
           current.first_beat_cycle = core_cycle;
           current.first_beat_time = $realtime;
           current.second_held = 0;
+          current.first_taken = 1'b1;
           if (slot_parity < 0) slot_parity = core_cycle % 2;
           else if (core_cycle % 2 != slot_parity) fail("a first beat taken in a cycle that is not before a read slot");
           if (current.write) begin
             beat = 1;
-            if (late_second_max > 0 && $urandom_range(99) < late_second_percent) begin
+            if (hold_second) begin
+              second_on_hold = 1'b1;
+              current.late_second = 1'b1;
+              late_seconds++;
+              mesh_req_valid <= 1'b0;
+            end else if (late_second_fixed > 0) begin
+              second_wait = late_second_fixed;
+              current.late_second = 1'b1;
+              late_seconds++;
+              mesh_req_valid <= 1'b0;
+            end else if (late_second_max > 0 && $urandom_range(99) < late_second_percent) begin
               second_wait = $urandom_range(late_second_max, 1);
               current.late_second = 1'b1;
               late_seconds++;
@@ -178,6 +200,9 @@ module tb_mesh_agent (
       end else if (beat == 1 && second_wait > 0) begin
         second_wait--;
         if (second_wait == 0) present(1);
+      end else if (beat == 1 && second_on_hold && !hold_second) begin
+        second_on_hold = 1'b0;
+        present(1);
       end
       if (current == null) begin
         mesh_req_valid <= 1'b0;
