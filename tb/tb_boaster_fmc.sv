@@ -1678,6 +1678,221 @@ module tb_boaster_fmc;
     end
   end
 
+  // whole table lines written by the initialization, by the cycle in which each beat was taken
+  bit init_log_on = 1'b0;
+  longint init_beat_cycles[$];
+
+  always @(posedge core_clk) begin
+    if (init_log_on && core_rst_n && near_req_valid === 1'b1 && near_req_ready === 1'b1 && near_req_write === 1'b1 &&
+        near_req_addr >= fmc_address_map::TABLE_LINE && near_req_mask === '1)
+      init_beat_cycles.push_back(core_cycle);
+  end
+
+  // One table line is initialized while a write's second beat is owed. INIT_START is written a few
+  // cycles after the first beat, and the beat is offered only once that APB write has completed, so
+  // the command has started by then. A near write was decided before the start and holds the near
+  // port against the command.
+  task automatic init_between_beats(bit [21:0] traffic_set, bit [21:0] init_sets);
+    int delays[3] = '{1, 3, 10};
+    int gaps[2] = '{4, 12};
+    int index;
+    int lines_before;
+    bit [21:0] first;
+    fmc_request owed, behind, other;
+    longint launch, acknowledged, last_init_beat;
+    string outcome;
+    void'(read(line_address(traffic_set, 0, 0)));
+    drain();
+    index = 0;
+    for (int far = 0; far < 2; far++)
+      foreach (gaps[g])
+        foreach (delays[d]) begin
+          bit [29:0] address;
+          first = init_sets + 22'(8 * index);
+          for (int s = 0; s < 8; s++) near_memory.set_table_word(first + 22'(s), 64'hFEED_0000_0000_0000 | 64'(index * 8 + s));
+          u_apb.write(REG_INIT_FIRST, 32'(first));
+          u_apb.write(REG_INIT_COUNT, 8);
+          lines_before = model.table_line_writes;
+          address = line_address(traffic_set, far ? 1 + index % 7 : 0, 1 + index);
+          u_mesh.hold_second = 1'b1;
+          owed = write(address);
+          behind = read(address);
+          other = read(line_address(traffic_set, 0, 31 - index));
+          wait_first_beat(owed);
+          cycles(gaps[g]);
+          init_beat_cycles.delete();
+          init_log_on = 1'b1;
+          launch = core_cycle;
+          u_apb.write(REG_INIT_START, 1);
+          acknowledged = core_cycle;
+          cycles(delays[d]);
+          u_mesh.hold_second = 1'b0;
+          poll(REG_STATUS, 32'h1, 0, 4000, "table initialization between a write's beats");
+          drain();
+          init_log_on = 1'b0;
+
+          outcome = $sformatf("init between beats, %s write, gap %0d, delay %0d: first beat %0d, INIT_START %0d to %0d, second beat %0d",
+                              far ? "far" : "near", gaps[g], delays[d], owed.first_beat_cycle, launch, acknowledged,
+                              owed.second_beat_cycle);
+          if (init_beat_cycles.size() != 2 || model.table_line_writes != lines_before + 1) begin
+            fail($sformatf("%s: %0d table line beats and %0d lines written, expected 2 and 1", outcome, init_beat_cycles.size(),
+                           model.table_line_writes - lines_before));
+            last_init_beat = core_cycle;
+          end else begin
+            last_init_beat = init_beat_cycles[1];
+            outcome = $sformatf("%s, table line at %0d and %0d", outcome, init_beat_cycles[0], init_beat_cycles[1]);
+          end
+          if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+          note($sformatf("%s, next first beats %0d and %0d", outcome, behind.first_beat_cycle, other.first_beat_cycle));
+          for (int s = 0; s < 8; s++)
+            if (near_memory.table_word(first + 22'(s)) != fmc_remap_code::identity_word(first + 22'(s)))
+              fail($sformatf("%s: remap word of set %h not initialized", outcome, first + 22'(s)));
+          if (owed.second_beat_cycle <= acknowledged) fail($sformatf("%s: the second beat came before the command", outcome));
+          if (behind.first_beat_cycle >= acknowledged && behind.first_beat_cycle <= last_init_beat)
+            fail($sformatf("%s: a first beat was taken in cycle %0d while the initialization ran", outcome, behind.first_beat_cycle));
+          if (other.first_beat_cycle >= acknowledged && other.first_beat_cycle <= last_init_beat)
+            fail($sformatf("%s: a first beat was taken in cycle %0d while the initialization ran", outcome, other.first_beat_cycle));
+          if (!far && init_beat_cycles.size() > 0 && init_beat_cycles[0] < owed.port_cycle)
+            fail($sformatf("%s: the initialization took the near port ahead of the write accepted before it", outcome));
+          index++;
+        end
+  endtask
+
+  // start one table line's initialization from an APB clock edge, so that the command reaches the core
+  // the same number of core cycles after launch, give or take one
+  bit init_written;
+  longint init_written_cycle;
+
+  task automatic launch_init(bit [21:0] first, output longint launch);
+    for (int s = 0; s < 8; s++) near_memory.set_table_word(first + 22'(s), 64'hFACE_0000_0000_0000 | 64'(s));
+    u_apb.write(REG_INIT_FIRST, 32'(first));
+    u_apb.write(REG_INIT_COUNT, 8);
+    init_beat_cycles.delete();
+    init_log_on = 1'b1;
+    init_written = 1'b0;
+    @(posedge apb_pclk);
+    launch = core_cycle;
+    fork
+      begin
+        u_apb.write(REG_INIT_START, 1);
+        init_written_cycle = core_cycle;
+        init_written = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic finish_init(bit [21:0] first, string what);
+    while (!init_written) cycles(1);
+    poll(REG_STATUS, 32'h1, 0, 4000, what);
+    drain();
+    init_log_on = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (near_memory.table_word(first + 22'(s)) != fmc_remap_code::identity_word(first + 22'(s)))
+        fail($sformatf("%s: remap word of set %h not initialized", what, first + 22'(s)));
+  endtask
+
+  // Two calibration rounds come first. With the mesh idle the first table line is written a fixed
+  // number of cycles after launch, and beside a stream of reads the last first beat taken before the
+  // command dates its start to a cycle or two. Each round then offers a write whose first beat comes
+  // lead cycles before that start, for second beats late by 1 to 20 cycles, and one round each
+  // with the command before the first beat and after the second. The ports show the start for
+  // certain only where the table line is written between the beats, and at least one round must.
+  task automatic init_at_first_beat(bit [21:0] traffic_set, bit [21:0] init_sets);
+    int delays[9] = '{1, 1, 1, 3, 3, 3, 10, 10, 20};
+    int leads[9] = '{0, 1, 2, 1, 2, 3, 2, 6, 2};
+    int between, ahead, unseen, line_after, start_after, between_estimated, round_trip, rounds;
+    fmc_request owed, behind;
+    fmc_request stream[$];
+    longint launch, first_init_beat, last_init_beat, last_open, running_from;
+    string outcome;
+
+    launch_init(init_sets, launch);
+    finish_init(init_sets, "calibration initialization");
+    if (init_beat_cycles.size() != 2) begin
+      fail($sformatf("calibration initialization: %0d table line beats, expected 2", init_beat_cycles.size()));
+      return;
+    end
+    line_after = int'(init_beat_cycles[0] - launch);
+
+    round_trip = u_near.read_round_trip;
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    launch_init(init_sets + 22'(8), launch);
+    for (int k = 0; k < 24; k++) stream.push_back(read(line_address(traffic_set, 0, k)));
+    finish_init(init_sets + 22'(8), "calibration initialization beside reads");
+    u_near.read_round_trip = round_trip;
+    last_open = launch;
+    foreach (stream[k])
+      if (init_beat_cycles.size() > 0 && stream[k].first_beat_cycle < init_beat_cycles[0] && stream[k].first_beat_cycle > last_open)
+        last_open = stream[k].first_beat_cycle;
+    start_after = int'(last_open - launch) + 1;
+    note($sformatf("init near a first beat: table line %0d cycles after launch with the mesh idle, command from about %0d cycles after launch beside reads",
+                   line_after, start_after));
+
+    between = 0;
+    between_estimated = 0;
+    ahead = 0;
+    unseen = 0;
+    rounds = 2 * $size(delays) + 2;
+    for (int round = 0; round < rounds; round++) begin
+      bit far;
+      int lead, delay;
+      bit [21:0] first;
+      bit [29:0] address;
+      far = round % 2 == 1;
+      if (round < rounds - 2) begin
+        lead = leads[round / 2];
+        delay = delays[round / 2];
+      end else begin
+        lead = far ? -4 : 16;
+        delay = far ? 3 : 1;
+      end
+      first = init_sets + 22'(16 + 8 * round);
+      address = line_address(traffic_set, far ? 1 + round % 7 : 0, 8 + round % 24);
+      launch_init(first, launch);
+      while (core_cycle < launch + start_after - lead - 2) cycles(1);
+      u_mesh.late_second_fixed = delay;
+      owed = write(address);
+      behind = read(address);
+      wait_first_beat(owed);
+      u_mesh.late_second_fixed = 0;
+      finish_init(first, "table initialization near a write's first beat");
+
+      outcome = $sformatf("init near a first beat, %s write, lead %0d, delay %0d: launch %0d, first beat %0d, second beat %0d",
+                          far ? "far" : "near", lead, delay, launch, owed.first_beat_cycle, owed.second_beat_cycle);
+      if (init_beat_cycles.size() != 2) begin
+        fail($sformatf("%s: %0d table line beats, expected 2", outcome, init_beat_cycles.size()));
+        continue;
+      end
+      first_init_beat = init_beat_cycles[0];
+      last_init_beat = init_beat_cycles[1];
+      running_from = first_init_beat < init_written_cycle ? first_init_beat : init_written_cycle;
+      outcome = $sformatf("%s, INIT_START written %0d, table line at %0d and %0d", outcome, init_written_cycle,
+                          first_init_beat, last_init_beat);
+      if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+      if (owed.first_beat_cycle > first_init_beat) begin
+        ahead++;
+        outcome = {outcome, ", command before the first beat"};
+      end else if (first_init_beat < owed.second_beat_cycle) begin
+        between++;
+        outcome = {outcome, ", command between the beats"};
+      end else begin
+        unseen++;
+        if (owed.first_beat_cycle < launch + start_after && owed.second_beat_cycle >= launch + start_after) begin
+          between_estimated++;
+          outcome = {outcome, ", command between the beats by the calibration"};
+        end
+      end
+      note($sformatf("%s, read behind it %0d", outcome, behind.first_beat_cycle));
+      if (owed.first_beat_cycle >= running_from && owed.first_beat_cycle <= last_init_beat)
+        fail($sformatf("%s: its first beat was taken while the initialization ran", outcome));
+      if (behind.first_beat_cycle >= running_from && behind.first_beat_cycle <= last_init_beat)
+        fail($sformatf("%s: the read's first beat was taken while the initialization ran", outcome));
+    end
+    note($sformatf("init near a first beat: table line between the beats in %0d rounds, before the first beat in %0d, after the second in %0d (%0d of them with the command between the beats by the calibration)",
+                   between, ahead, unseen, between_estimated));
+    if (between == 0) fail("init near a first beat: no round wrote the table line between a write's beats");
+  endtask
+
   // one error for each access that does not read the expected revision, so the run goes on
   task automatic check_revision(string when, int wait_limit = 0);
     bit [31:0] value;
@@ -1806,8 +2021,12 @@ module tb_boaster_fmc;
     end
     drain();
 
-    // an initialization of 2^20 + 8 sets is still busy after 400 cycles; the core reset below ends it
+    // the initialization started between a write's two beats
     background_on = 1'b0;
+    init_between_beats(22'h00A1E0, 22'h00A200);
+    init_at_first_beat(22'h00A1E0, 22'h00A260);
+
+    // an initialization of 2^20 + 8 sets is still busy after 400 cycles; the core reset below ends it
     drain();
     u_apb.write(REG_INIT_FIRST, 32'h0030_0000);
     u_apb.write(REG_INIT_COUNT, 32'h0010_0008);
