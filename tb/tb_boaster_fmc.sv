@@ -18,7 +18,11 @@ module tb_boaster_fmc;
   localparam bit [11:0] REG_SWAPS_CANCELLED = 12'h024;
   localparam bit [11:0] REG_ECC_CORRECTED = 12'h028;
   localparam bit [11:0] REG_ECC_UNCORRECTABLE = 12'h02C;
+  localparam bit [11:0] REG_REVISION = 12'h030;
   localparam bit [31:0] ID_VALUE = 32'hB0A5_F3C1;
+
+  // release 1.2; a metal-only variant of it passes its own metal revision with +metal_revision=N
+  localparam bit [31:0] RELEASE_REVISION = 32'h0001_0200;
 
   localparam int STATED_ROUND_TRIP = 2 * TRACKER_ENTRIES - 12;
 
@@ -36,6 +40,7 @@ module tb_boaster_fmc;
   int background_write_percent = 50;
   string test = "workload";
   int time_limit_us = 100;
+  int metal_revision = 0;
 
   logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -495,6 +500,20 @@ module tb_boaster_fmc;
       waited++;
       if (waited > limit) begin
         fail($sformatf("request to line %h not accepted in %0d cycles", request.address, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_first_beat(fmc_request request, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!request.first_taken) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("first beat of the %s of line %h not taken in %0d cycles", request.write ? "write" : "read",
+                       request.address, limit));
         return;
       end
     end
@@ -1659,6 +1678,234 @@ module tb_boaster_fmc;
     end
   end
 
+  // whole table lines written by the initialization, by the cycle in which each beat was taken
+  bit init_log_on = 1'b0;
+  longint init_beat_cycles[$];
+
+  always @(posedge core_clk) begin
+    if (init_log_on && core_rst_n && near_req_valid === 1'b1 && near_req_ready === 1'b1 && near_req_write === 1'b1 &&
+        near_req_addr >= fmc_address_map::TABLE_LINE && near_req_mask === '1)
+      init_beat_cycles.push_back(core_cycle);
+  end
+
+  // One table line is initialized while a write's second beat is owed. INIT_START is written a few
+  // cycles after the first beat, and the beat is offered only once that APB write has completed, so
+  // the command has started by then. A near write was decided before the start and holds the near
+  // port against the command.
+  task automatic init_between_beats(bit [21:0] traffic_set, bit [21:0] init_sets);
+    int delays[3] = '{1, 3, 10};
+    int gaps[2] = '{4, 12};
+    int index;
+    int lines_before;
+    bit [21:0] first;
+    fmc_request owed, behind, other;
+    longint launch, acknowledged, last_init_beat;
+    string outcome;
+    void'(read(line_address(traffic_set, 0, 0)));
+    drain();
+    index = 0;
+    for (int far = 0; far < 2; far++)
+      foreach (gaps[g])
+        foreach (delays[d]) begin
+          bit [29:0] address;
+          first = init_sets + 22'(8 * index);
+          for (int s = 0; s < 8; s++) near_memory.set_table_word(first + 22'(s), 64'hFEED_0000_0000_0000 | 64'(index * 8 + s));
+          u_apb.write(REG_INIT_FIRST, 32'(first));
+          u_apb.write(REG_INIT_COUNT, 8);
+          lines_before = model.table_line_writes;
+          address = line_address(traffic_set, far ? 1 + index % 7 : 0, 1 + index);
+          u_mesh.hold_second = 1'b1;
+          owed = write(address);
+          behind = read(address);
+          other = read(line_address(traffic_set, 0, 31 - index));
+          wait_first_beat(owed);
+          cycles(gaps[g]);
+          init_beat_cycles.delete();
+          init_log_on = 1'b1;
+          launch = core_cycle;
+          u_apb.write(REG_INIT_START, 1);
+          acknowledged = core_cycle;
+          cycles(delays[d]);
+          u_mesh.hold_second = 1'b0;
+          poll(REG_STATUS, 32'h1, 0, 4000, "table initialization between a write's beats");
+          drain();
+          init_log_on = 1'b0;
+
+          outcome = $sformatf("init between beats, %s write, gap %0d, delay %0d: first beat %0d, INIT_START %0d to %0d, second beat %0d",
+                              far ? "far" : "near", gaps[g], delays[d], owed.first_beat_cycle, launch, acknowledged,
+                              owed.second_beat_cycle);
+          if (init_beat_cycles.size() != 2 || model.table_line_writes != lines_before + 1) begin
+            fail($sformatf("%s: %0d table line beats and %0d lines written, expected 2 and 1", outcome, init_beat_cycles.size(),
+                           model.table_line_writes - lines_before));
+            last_init_beat = core_cycle;
+          end else begin
+            last_init_beat = init_beat_cycles[1];
+            outcome = $sformatf("%s, table line at %0d and %0d", outcome, init_beat_cycles[0], init_beat_cycles[1]);
+          end
+          if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+          note($sformatf("%s, next first beats %0d and %0d", outcome, behind.first_beat_cycle, other.first_beat_cycle));
+          for (int s = 0; s < 8; s++)
+            if (near_memory.table_word(first + 22'(s)) != fmc_remap_code::identity_word(first + 22'(s)))
+              fail($sformatf("%s: remap word of set %h not initialized", outcome, first + 22'(s)));
+          if (owed.second_beat_cycle <= acknowledged) fail($sformatf("%s: the second beat came before the command", outcome));
+          if (behind.first_beat_cycle >= acknowledged && behind.first_beat_cycle <= last_init_beat)
+            fail($sformatf("%s: a first beat was taken in cycle %0d while the initialization ran", outcome, behind.first_beat_cycle));
+          if (other.first_beat_cycle >= acknowledged && other.first_beat_cycle <= last_init_beat)
+            fail($sformatf("%s: a first beat was taken in cycle %0d while the initialization ran", outcome, other.first_beat_cycle));
+          if (!far && init_beat_cycles.size() > 0 && init_beat_cycles[0] < owed.port_cycle)
+            fail($sformatf("%s: the initialization took the near port ahead of the write accepted before it", outcome));
+          index++;
+        end
+  endtask
+
+  // start one table line's initialization from an APB clock edge, so that the command reaches the core
+  // the same number of core cycles after launch, give or take one
+  bit init_written;
+  longint init_written_cycle;
+
+  task automatic launch_init(bit [21:0] first, output longint launch);
+    for (int s = 0; s < 8; s++) near_memory.set_table_word(first + 22'(s), 64'hFACE_0000_0000_0000 | 64'(s));
+    u_apb.write(REG_INIT_FIRST, 32'(first));
+    u_apb.write(REG_INIT_COUNT, 8);
+    init_beat_cycles.delete();
+    init_log_on = 1'b1;
+    init_written = 1'b0;
+    @(posedge apb_pclk);
+    launch = core_cycle;
+    fork
+      begin
+        u_apb.write(REG_INIT_START, 1);
+        init_written_cycle = core_cycle;
+        init_written = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic finish_init(bit [21:0] first, string what);
+    while (!init_written) cycles(1);
+    poll(REG_STATUS, 32'h1, 0, 4000, what);
+    drain();
+    init_log_on = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (near_memory.table_word(first + 22'(s)) != fmc_remap_code::identity_word(first + 22'(s)))
+        fail($sformatf("%s: remap word of set %h not initialized", what, first + 22'(s)));
+  endtask
+
+  // Two calibration rounds come first. With the mesh idle the first table line is written a fixed
+  // number of cycles after launch, and beside a stream of reads the last first beat taken before the
+  // command dates its start to a cycle or two. Each round then offers a write whose first beat comes
+  // lead cycles before that start, for second beats late by 1 to 20 cycles, and one round each
+  // with the command before the first beat and after the second. The ports show the start for
+  // certain only where the table line is written between the beats, and at least one round must.
+  task automatic init_at_first_beat(bit [21:0] traffic_set, bit [21:0] init_sets);
+    int delays[9] = '{1, 1, 1, 3, 3, 3, 10, 10, 20};
+    int leads[9] = '{0, 1, 2, 1, 2, 3, 2, 6, 2};
+    int between, ahead, unseen, line_after, start_after, between_estimated, round_trip, rounds;
+    fmc_request owed, behind;
+    fmc_request stream[$];
+    longint launch, first_init_beat, last_init_beat, last_open, running_from;
+    string outcome;
+
+    launch_init(init_sets, launch);
+    finish_init(init_sets, "calibration initialization");
+    if (init_beat_cycles.size() != 2) begin
+      fail($sformatf("calibration initialization: %0d table line beats, expected 2", init_beat_cycles.size()));
+      return;
+    end
+    line_after = int'(init_beat_cycles[0] - launch);
+
+    round_trip = u_near.read_round_trip;
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+    launch_init(init_sets + 22'(8), launch);
+    for (int k = 0; k < 24; k++) stream.push_back(read(line_address(traffic_set, 0, k)));
+    finish_init(init_sets + 22'(8), "calibration initialization beside reads");
+    u_near.read_round_trip = round_trip;
+    last_open = launch;
+    foreach (stream[k])
+      if (init_beat_cycles.size() > 0 && stream[k].first_beat_cycle < init_beat_cycles[0] && stream[k].first_beat_cycle > last_open)
+        last_open = stream[k].first_beat_cycle;
+    start_after = int'(last_open - launch) + 1;
+    note($sformatf("init near a first beat: table line %0d cycles after launch with the mesh idle, command from about %0d cycles after launch beside reads",
+                   line_after, start_after));
+
+    between = 0;
+    between_estimated = 0;
+    ahead = 0;
+    unseen = 0;
+    rounds = 2 * $size(delays) + 2;
+    for (int round = 0; round < rounds; round++) begin
+      bit far;
+      int lead, delay;
+      bit [21:0] first;
+      bit [29:0] address;
+      far = round % 2 == 1;
+      if (round < rounds - 2) begin
+        lead = leads[round / 2];
+        delay = delays[round / 2];
+      end else begin
+        lead = far ? -4 : 16;
+        delay = far ? 3 : 1;
+      end
+      first = init_sets + 22'(16 + 8 * round);
+      address = line_address(traffic_set, far ? 1 + round % 7 : 0, 8 + round % 24);
+      launch_init(first, launch);
+      while (core_cycle < launch + start_after - lead - 2) cycles(1);
+      u_mesh.late_second_fixed = delay;
+      owed = write(address);
+      behind = read(address);
+      wait_first_beat(owed);
+      u_mesh.late_second_fixed = 0;
+      finish_init(first, "table initialization near a write's first beat");
+
+      outcome = $sformatf("init near a first beat, %s write, lead %0d, delay %0d: launch %0d, first beat %0d, second beat %0d",
+                          far ? "far" : "near", lead, delay, launch, owed.first_beat_cycle, owed.second_beat_cycle);
+      if (init_beat_cycles.size() != 2) begin
+        fail($sformatf("%s: %0d table line beats, expected 2", outcome, init_beat_cycles.size()));
+        continue;
+      end
+      first_init_beat = init_beat_cycles[0];
+      last_init_beat = init_beat_cycles[1];
+      running_from = first_init_beat < init_written_cycle ? first_init_beat : init_written_cycle;
+      outcome = $sformatf("%s, INIT_START written %0d, table line at %0d and %0d", outcome, init_written_cycle,
+                          first_init_beat, last_init_beat);
+      if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+      if (owed.first_beat_cycle > first_init_beat) begin
+        ahead++;
+        outcome = {outcome, ", command before the first beat"};
+      end else if (first_init_beat < owed.second_beat_cycle) begin
+        between++;
+        outcome = {outcome, ", command between the beats"};
+      end else begin
+        unseen++;
+        if (owed.first_beat_cycle < launch + start_after && owed.second_beat_cycle >= launch + start_after) begin
+          between_estimated++;
+          outcome = {outcome, ", command between the beats by the calibration"};
+        end
+      end
+      note($sformatf("%s, read behind it %0d", outcome, behind.first_beat_cycle));
+      if (owed.first_beat_cycle >= running_from && owed.first_beat_cycle <= last_init_beat)
+        fail($sformatf("%s: its first beat was taken while the initialization ran", outcome));
+      if (behind.first_beat_cycle >= running_from && behind.first_beat_cycle <= last_init_beat)
+        fail($sformatf("%s: the read's first beat was taken while the initialization ran", outcome));
+    end
+    note($sformatf("init near a first beat: table line between the beats in %0d rounds, before the first beat in %0d, after the second in %0d (%0d of them with the command between the beats by the calibration)",
+                   between, ahead, unseen, between_estimated));
+    if (between == 0) fail("init near a first beat: no round wrote the table line between a write's beats");
+  endtask
+
+  // one error for each access that does not read the expected revision, so the run goes on
+  task automatic check_revision(string when, int wait_limit = 0);
+    bit [31:0] value;
+    bit error;
+    bit [31:0] expected;
+    expected = RELEASE_REVISION | 32'(metal_revision[3:0]);
+    u_apb.access(1'b0, REG_REVISION, '0, value, error);
+    if (error || value != expected)
+      fail($sformatf("REVISION %s: read %h with pslverr %0d, expected %h without", when, value, error, expected));
+    else if (wait_limit > 0 && u_apb.last_wait_cycles > wait_limit)
+      fail($sformatf("REVISION %s: read took %0d APB cycles", when, u_apb.last_wait_cycles));
+  endtask
+
   task automatic run_apb();
     bit [31:0] patterns[3] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF};
     real apb_halves[9] = '{1.5, 1.7, 2.1, 2.6, 3.3, 4.1, 6.2, 8.3, 12.5};
@@ -1670,6 +1917,7 @@ module tb_boaster_fmc;
 
     // defaults
     u_apb.check(REG_ID, ID_VALUE);
+    check_revision("after reset");
     u_apb.check(REG_CTRL, 32'h1, 32'h1);
     u_apb.check(REG_SWAP_THRESHOLD, 32'h10, 32'h7F);
     u_apb.check(REG_EPOCH_CYCLES, 32'h0001_0000, 32'h00FF_FFFF);
@@ -1711,11 +1959,26 @@ module tb_boaster_fmc;
     u_apb.write(REG_SWAP_THRESHOLD, 32'h25);
     u_apb.write(REG_EPOCH_CYCLES, 32'h00AB_CDEF);
 
+    // read-only registers ignore writes
+    begin
+      bit [31:0] ignored;
+      bit error;
+      foreach (patterns[i]) begin
+        u_apb.access(1'b1, REG_REVISION, patterns[i], ignored, error);
+        if (error) fail($sformatf("write of %h to REVISION completed with pslverr", patterns[i]));
+      end
+      u_apb.access(1'b1, REG_ID, 32'h0, ignored, error);
+      if (error) fail("write to ID completed with pslverr");
+    end
+    u_apb.check(REG_ID, ID_VALUE);
+    check_revision("after writes to it");
+
     // addresses not listed
-    u_apb.write(12'h030, 32'hFFFF_FFFF, 1'b1);
+    u_apb.write(12'h034, 32'hFFFF_FFFF, 1'b1);
     u_apb.write(12'h800, 32'hFFFF_FFFF, 1'b1);
     u_apb.write(12'hFFC, 32'h0, 1'b1);
     u_apb.read(12'h034, value, 1'b1);
+    u_apb.read(12'h03C, value, 1'b1);
     u_apb.read(12'h400, value, 1'b1);
     u_apb.check(REG_SWAP_THRESHOLD, 32'h25, 32'h7F);
     u_apb.check(REG_CTRL, 32'h1, 32'h1);
@@ -1758,8 +2021,12 @@ module tb_boaster_fmc;
     end
     drain();
 
-    // an initialization of 2^20 + 8 sets is still busy after 400 cycles; the core reset below ends it
+    // the initialization started between a write's two beats
     background_on = 1'b0;
+    init_between_beats(22'h00A1E0, 22'h00A200);
+    init_at_first_beat(22'h00A1E0, 22'h00A260);
+
+    // an initialization of 2^20 + 8 sets is still busy after 400 cycles; the core reset below ends it
     drain();
     u_apb.write(REG_INIT_FIRST, 32'h0030_0000);
     u_apb.write(REG_INIT_COUNT, 32'h0010_0008);
@@ -1793,6 +2060,7 @@ module tb_boaster_fmc;
     if (u_apb.last_wait_cycles > 2) fail($sformatf("write during core reset took %0d cycles", u_apb.last_wait_cycles));
     u_apb.read(REG_STATUS, value, 1'b1);
     u_apb.check(REG_ID, ID_VALUE);
+    check_revision("during the core reset", 2);
     cycles(4);
     core_rst_n = 1'b1;
     wait_core_ready();
@@ -1803,6 +2071,58 @@ module tb_boaster_fmc;
     drain();
     checked.push_back(init_first);
     model.check_memories(checked);
+  endtask
+
+  // A core reset cuts a write between its beats, with near reads outstanding. The reset comes in a
+  // cycle from the one after the first beat to the one in which the late second beat is offered. The
+  // mesh drops the owed beat with the reset, so nothing of that write may reach a port and its line
+  // keeps its data. The request presented from the first cycle after the reset, a read of the line or
+  // a new write to it, must be the first one taken, as a first beat, and answered.
+  task automatic reset_between_beats(bit [21:0] set, int index, bit far, int late, int after, bit write_first);
+    bit [29:0] address;
+    fmc_request owed, first, check;
+    fmc_request outstanding[$];
+    int cut_before;
+    string what;
+    address = line_address(set, far ? 1 + index % 7 : 0, 5 + index);
+    what = $sformatf("core reset %0d cycles after the first beat of a %s write whose second beat is %0d cycles late",
+                     after, far ? "far" : "near", late);
+    void'(read(line_address(set, far ? 1 + index % 7 : 0, 0)));
+    drain();
+    u_near.read_round_trip = 40;
+    for (int k = 0; k < 4; k++) outstanding.push_back(read(line_address(set, 0, 10 + k)));
+    cut_before = u_mesh.cut_writes;
+    u_mesh.late_second_fixed = late;
+    owed = write(address);
+    wait_first_beat(owed);
+    u_mesh.late_second_fixed = 0;
+    while (core_cycle < owed.first_beat_cycle + after + 1) @(negedge core_clk);
+
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_far.stale = 1'b1;
+    u_far.reset_cycle = u_far.link_cycle;
+    note($sformatf("%s: first beat in cycle %0d, reset asserted after cycle %0d", what, owed.first_beat_cycle, core_cycle - 1));
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    u_mesh.queue.delete();
+    first = write_first ? write(address) : read(address);
+    check = read(address);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    u_near.read_round_trip = STATED_ROUND_TRIP;
+
+    if (owed.accepted || !owed.dropped || u_mesh.cut_writes != cut_before + 1)
+      fail($sformatf("%s: the write was not cut by the reset", what));
+    foreach (outstanding[k])
+      if (!outstanding[k].dropped) fail($sformatf("%s: read %0d before it was not outstanding at the reset", what, k));
+    if (first.first_beat_cycle != u_mesh.ready_rise_cycle)
+      fail($sformatf("%s: the %s presented since the reset was not taken when mesh_req_ready rose", what,
+                     write_first ? "write" : "read"));
+    wait_done(check);
+    drain();
+    note($sformatf("%s: the %s presented since the reset was taken in cycle %0d, as mesh_req_ready rose", what,
+                   write_first ? "write" : "read", first.first_beat_cycle));
   endtask
 
   task automatic run_reset_core();
@@ -2021,6 +2341,16 @@ module tb_boaster_fmc;
     if (u_far.flushes <= flushes || u_far.acks_sent <= acks) fail("no link flush after a one-cycle core reset");
     drain();
     end
+
+    // core resets between a write's two beats
+    reset_between_beats(22'h00B4D0, 0, 1'b0, 1, 1, 1'b1);
+    reset_between_beats(22'h00B4D0, 1, 1'b1, 1, 1, 1'b0);
+    reset_between_beats(22'h00B4D0, 2, 1'b0, 3, 1, 1'b0);
+    reset_between_beats(22'h00B4D0, 3, 1'b1, 3, 3, 1'b1);
+    reset_between_beats(22'h00B4D0, 4, 1'b0, 10, 2, 1'b1);
+    reset_between_beats(22'h00B4D0, 5, 1'b1, 10, 6, 1'b0);
+    reset_between_beats(22'h00B4D0, 6, 1'b0, 10, 10, 1'b0);
+    reset_between_beats(22'h00B4D0, 7, 1'b1, 10, 4, 1'b1);
     checked.push_back(hot_set);
     checked.push_back(aged_set);
     model.check_memories(checked);
@@ -2579,7 +2909,9 @@ module tb_boaster_fmc;
     far_memory = new(1'b1);
     model = new(near_memory, far_memory);
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("metal_revision=%d", metal_revision));
     note($sformatf("test %s, core clock %0.4f ns", test, period_ns));
+    if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
     start();
     case (test)
       "workload": run_workload();
