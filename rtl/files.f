@@ -3,6 +3,7 @@ rtl/fmc_secded.sv
 rtl/fmc_reset_sync.sv
 rtl/fmc_sync.sv
 rtl/fmc_clock_gate.sv
+rtl/fmc_metal_bit.sv
 rtl/fmc_tag_ram.sv
 rtl/fmc_swap_ram.sv
 rtl/fmc_feedthrough.sv

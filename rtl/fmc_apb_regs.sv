@@ -55,8 +55,12 @@ module fmc_apb_regs
   localparam logic [11:0] ADDR_SWAPS_CANCELLED = 12'h024;
   localparam logic [11:0] ADDR_ECC_CORRECTED = 12'h028;
   localparam logic [11:0] ADDR_ECC_UNCORRECTABLE = 12'h02C;
+  localparam logic [11:0] ADDR_REVISION = 12'h030;
 
   localparam logic [31:0] BLOCK_ID = 32'hB0A5_F3C1;
+  localparam logic [7:0]  RELEASE_MAJOR = 8'd1;
+  localparam logic [7:0]  RELEASE_MINOR = 8'd2;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   // register reset values
   localparam logic             SWAP_ENABLE_RESET = 1'b1;
@@ -154,6 +158,25 @@ module fmc_apb_regs
   logic [SET_W-1:0]   setting_init_first;
   logic [SET_W:0]     setting_init_count;
 
+  // metal revision, one tie cell pair a bit
+  logic [3:0] metal_revision;
+
+  fmc_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_bit_0 (
+    .level(metal_revision[0])
+  );
+
+  fmc_metal_bit #(.VALUE(METAL_REVISION[1])) u_metal_bit_1 (
+    .level(metal_revision[1])
+  );
+
+  fmc_metal_bit #(.VALUE(METAL_REVISION[2])) u_metal_bit_2 (
+    .level(metal_revision[2])
+  );
+
+  fmc_metal_bit #(.VALUE(METAL_REVISION[3])) u_metal_bit_3 (
+    .level(metal_revision[3])
+  );
+
   // access decode
   logic access_pending;
   logic start;
@@ -172,7 +195,8 @@ module fmc_apb_regs
     hit_core = 1'b0;
     hit_core_data = 1'b0;
     case (apb_paddr)
-      ADDR_ID: hit_id = 1'b1;
+      ADDR_ID,
+      ADDR_REVISION: hit_id = 1'b1;
       ADDR_CTRL,
       ADDR_SWAP_THRESHOLD,
       ADDR_EPOCH_CYCLES,
@@ -228,6 +252,7 @@ module fmc_apb_regs
     read_value = '0;
     case (apb_paddr)
       ADDR_ID: read_value = BLOCK_ID;
+      ADDR_REVISION: read_value = {8'd0, RELEASE_MAJOR, RELEASE_MINOR, 4'd0, metal_revision};
       ADDR_CTRL: read_value[0] = setting_swap_enable;
       ADDR_SWAP_THRESHOLD: read_value[6:0] = setting_swap_threshold;
       ADDR_EPOCH_CYCLES: read_value[23:0] = setting_epoch_cycles;
@@ -272,7 +297,7 @@ module fmc_apb_regs
   assign capture = finish & ~request_reload & data_read;
   assign confirm_end = confirming & (~core_up | (drain_count == 2'd2));
 
-  // ID and unlisted addresses answer at once
+  // ID, REVISION and unlisted addresses answer at once
   assign complete = (start & ~hit_core) | refuse | (request & ~request_reload & abort)
                   | (finish & ~request_reload & ~data_read) | confirm_end;
   assign complete_error = (start & ~hit_core & ~hit_id) | refuse | (request & ~request_reload & abort)
