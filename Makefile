@@ -65,7 +65,7 @@ $(eval $(call stage,floorplan,$(NETLIST) $(SDC)))
 $(eval $(call stage,scan,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,tapcell,$(BUILD)/scan/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell/tapcell.odb))
-$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC)))
+$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC) flow/metal_bits.tcl))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 
@@ -95,6 +95,22 @@ $(BUILD)/picture/place.png: $(BUILD)/picture/inputs.sha
 # floorplan and scan targets of the placed design
 placed-check: $(BUILD)/place/place.def
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/placed.tcl
+
+# metal revision pairs and bit nets, on the placed and on the final layout
+.PHONY: metal-bits-check metal-bits-final metal-bits-fault
+metal-bits-check: $(BUILD)/place/place.def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
+
+metal-bits-final: $(BUILD)/final/$(DESIGN).def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
+
+# the check must refuse two bits on one net and a pair pulled apart
+metal-bits-fault: $(BUILD)/place/place.def
+	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/metal_bit_shared.tcl openroad -no_splash -exit checks/metal_bits.tcl > $(BUILD)/metal_bit_shared.log 2>&1
+	grep -q "FAIL metal bit 2 net" $(BUILD)/metal_bit_shared.log
+	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/metal_pair_apart.tcl openroad -no_splash -exit checks/metal_bits.tcl > $(BUILD)/metal_pair_apart.log 2>&1
+	grep -q "FAIL metal bit 1 pair" $(BUILD)/metal_pair_apart.log
+	@echo "metal-bits-fault: both bad inputs were refused"
 
 # the check must refuse a settings file with a signal layer above M7 and a
 # placement with a tag SRAM turned upside down
@@ -163,6 +179,8 @@ ci:
 	$(call ci_step,placed-check,$(MAKE) --no-print-directory placed-check)
 	$(call ci_step,check-fault,$(MAKE) --no-print-directory check-fault)
 	$(call ci_step,place-stage-fault,$(MAKE) --no-print-directory place-stage-fault)
+	$(call ci_step,metal-bits-check,$(MAKE) --no-print-directory metal-bits-check)
+	$(call ci_step,metal-bits-fault,$(MAKE) --no-print-directory metal-bits-fault)
 
 # four-state runs of the testbench: no control output unknown after reset
 .PHONY: reset-check reset-check-fault
@@ -190,7 +208,7 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check corner-runs scan-flush check-clocks placed-check handoff phy-check
+OWN_CHECKS = reset-check corner-runs scan-flush check-clocks placed-check metal-bits-final handoff phy-check
 .PHONY: signoff
 # the PHY's views are rebuilt into the build folder, where sign-off compares
 # them with the committed ones, and release 1.0's DEF is the frozen check's start

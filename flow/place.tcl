@@ -181,6 +181,8 @@ repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
+source [file join [file dirname [info script]] metal_bits.tcl]
+detailed_placement
 check_placement
 foreach inst $lane_cells {
   $inst setDoNotTouch 0
