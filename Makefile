@@ -13,6 +13,7 @@ include tools/scan_flush.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/phy.mk
+-include flow/figures.mk
 include flow/release.mk
 
 .DELETE_ON_ERROR:

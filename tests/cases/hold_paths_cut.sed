@@ -1,0 +1,2 @@
+# expect: FAIL hold classes: .* traced paths, not one for each mode and corner
+$d

@@ -1,0 +1,2 @@
+# expect: FAIL power figures: the activity annotates
+s/^set "::so::activity(/&lost./

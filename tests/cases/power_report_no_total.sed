@@ -1,0 +1,2 @@
+# expect: FAIL power figures: no power_mw
+s/"power_mw": /"total_mw": /
