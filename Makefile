@@ -33,7 +33,7 @@ define input_hash
 	if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/spare_check.tcl tools/tools.mk
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 SDC = $(BUILD)/synth/$(DESIGN).sdc
 PNR_ENV = NETLIST=$(NETLIST) SDC=$(SDC)
@@ -65,7 +65,7 @@ $(eval $(call stage,floorplan,$(NETLIST) $(SDC)))
 $(eval $(call stage,scan,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,tapcell,$(BUILD)/scan/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell/tapcell.odb))
-$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC)))
+$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC) flow/spares.tcl))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 

@@ -12,7 +12,7 @@ final-picture: $(BUILD)/picture/final.png
 # This file is read ahead of the Makefile's own stage rules, so it names its
 # inputs itself and hashes them in the same way.
 BACKEND_SDC = $(BUILD)/synth/$(DESIGN).sdc
-BACKEND_COMMON = flow/settings.tcl flow/load.tcl flow/corners.tcl flow/summary.tcl tools/tools.mk
+BACKEND_COMMON = flow/settings.tcl flow/load.tcl flow/corners.tcl flow/summary.tcl flow/spare_check.tcl tools/tools.mk
 
 define backend_stage
 $(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(BACKEND_COMMON) FORCE

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_check.tcl]
 set_thread_count $threads
 
 # slow and fast corners, the SRAMs' typical view in both

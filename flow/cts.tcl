@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check cts]
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -229,5 +230,6 @@ foreach port {apb_pclk d2d_tx_clk d2d_rx0_clk d2d_rx1_clk d2d_rx2_clk d2d_rx3_cl
 }
 detailed_placement
 
+spare_check cts $spare_islands
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check eco]
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
   source $::env(EDIT)
 }
@@ -255,6 +256,7 @@ if {[llength $eco_nets]} {
   }
 }
 
+spare_check eco $spare_islands
 write_db $results/eco.odb
 write_def $results/eco.def
 

@@ -175,6 +175,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# spare islands, placed among the cells before legalization and repair
+source [file join [file dirname [info script]] spares.tcl]
+
 estimate_parasitics -placement
 # scan_en is held by case analysis but still needs a tree to every flop
 repair_design -case_ports
@@ -184,6 +187,13 @@ improve_placement
 check_placement
 foreach inst $lane_cells {
   $inst setDoNotTouch 0
+}
+
+spare_check place $spare_islands
+lassign [spare_farthest] farthest far_cell
+puts [format "place: farthest cell from a spare island %.1f um (%s), limit %.1f" $farthest $far_cell $spare_limit]
+if {$farthest > $spare_limit} {
+  error "place: $far_cell lies beyond the spare islands' reach"
 }
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check route]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -134,6 +135,7 @@ puts $area_report [format "cells: %d, cell area %.1f um2, utilization with taps 
   [expr {100 * $used / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
 close $area_report
 
+spare_check route $spare_islands
 write_db $results/route.odb
 write_def $results/route.def
 

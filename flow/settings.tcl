@@ -85,3 +85,31 @@ set clock_wire_layer M5
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 set lane_density 0.6
+
+# spare cells
+set spare_prefix spare
+# Every standard cell must lie within the limit of an island, along x plus
+# y to the island's outline. The grid and the islands added after global
+# placement aim at the reach, which leaves 0.5 um to legalization and repair.
+set spare_reach 19.5
+set spare_limit 20.0
+# kind, cell and the tie cell that holds its inputs
+set spare_mix {
+  inv_x1 INVx1_ASAP7_75t_R tie_low
+  inv_x3 INVx3_ASAP7_75t_R tie_low
+  buf_x2 BUFx2_ASAP7_75t_R tie_low
+  buf_x4 BUFx4_ASAP7_75t_R tie_low
+  nand2 NAND2x1_ASAP7_75t_R tie_high
+  nor2 NOR2x1_ASAP7_75t_R tie_high
+  aoi21 AOI21x1_ASAP7_75t_R tie_high
+  oai21 OAI21x1_ASAP7_75t_R tie_high
+  aoi22 AOI22x1_ASAP7_75t_R tie_high
+  xor2 XOR2x1_ASAP7_75t_R tie_high
+  mux2 AO22x1_ASAP7_75t_R tie_high
+  flop_0 SDFHx1_ASAP7_75t_L tie_low
+  flop_1 SDFHx1_ASAP7_75t_L tie_low
+  tie_high TIEHIx1_ASAP7_75t_R {}
+  tie_low TIELOx1_ASAP7_75t_R {}
+}
+# tie cells of the metal revision register, kept like the spares
+set metal_revision_pattern u_apb_regs.*u_metal_bit_*

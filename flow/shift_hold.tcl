@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check shift_hold]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
@@ -53,4 +54,5 @@ check_placement
 
 estimate_parasitics -placement
 timing_summary $results/timing.txt "shift mode after its hold repair (placement parasitics)"
+spare_check shift_hold $spare_islands
 write_db $results/shift_hold.odb

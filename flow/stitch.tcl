@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check stitch]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -57,12 +58,12 @@ foreach port [concat $scan_main_clock [dict values $scan_tails]] {
   }
 }
 
-# scan flops, less the reset synchronizers
+# scan flops, less the reset synchronizers and the spare flops
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
-  if {[regexp $reset_sync_pattern $name]} continue
+  if {[regexp $reset_sync_pattern $name] || [string match ${spare_prefix}_* $name]} continue
   if {![dict exists $clock_of $name]} {
     error "scan flop $name is reached by no clock port"
   }
@@ -445,5 +446,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+spare_check stitch $spare_islands
 write_db $results/stitch.odb
 write_def $results/stitch.def

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check tree_repair]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -27,4 +28,5 @@ check_placement
 estimate_parasitics -placement
 timing_summary $results/timing.txt "after the tree, the chains and repair (placement parasitics)"
 
+spare_check tree_repair $spare_islands
 write_db $results/tree_repair.odb
