@@ -96,14 +96,24 @@ $(BUILD)/picture/place.png: $(BUILD)/picture/inputs.sha
 placed-check: $(BUILD)/place/place.def
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/placed.tcl
 
-# the check must refuse a settings file with a signal layer above M7 and a
-# placement with a tag SRAM turned upside down
+# the check must refuse a settings file with a signal layer above M7, a
+# placement with a tag SRAM turned upside down, a spare island without one of
+# its gates and a spare flop on the core clock
+SPARE_FAULTS = spare_island_short spare_flop_clocked
 check-fault: $(BUILD)/place/place.def
 	! DEF=$< SETTINGS=tests/cases/settings_m8_signal.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_layers.log 2>&1
 	grep -q "FAIL routing layers" $(BUILD)/check_fault_layers.log
 	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/tag_ram_r180.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_orient.log 2>&1
 	grep -q "FAIL macro orientation" $(BUILD)/check_fault_orient.log
-	@echo "check-fault: both bad inputs were refused"
+	@for fault in $(SPARE_FAULTS); do \
+	  if DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/$$fault.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_$$fault.log 2>&1; then \
+	    echo "check-fault: $$fault passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/check_fault_$$fault.log \
+	    || { echo "check-fault: $$fault failed for another reason"; grep "^FAIL" $(BUILD)/check_fault_$$fault.log; exit 1; }; \
+	  echo "check-fault: $$fault refused"; \
+	done
+	@echo "check-fault: every bad input was refused"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(BUILD)/place/place.def

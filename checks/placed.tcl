@@ -260,6 +260,7 @@ proc from_scan_enable {net} {
 }
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}_* [$inst getName]]} continue
   if {[string match SDFH* $name]} {
     incr scan
     if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
@@ -273,6 +274,125 @@ verdict "scan flops" [expr {![llength $plain] && $scan > 0}] \
   "$scan scan flops, [llength $plain] other flops[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
 verdict "scan enable" [expr {![llength $loose]}] \
   "[expr {$scan - [llength $loose]}] of $scan enables driven from scan_en through buffers and inverter pairs"
+
+# spare islands: the mix in each, every standard cell within reach of one,
+# inputs on the island's tie cells, outputs open, flops off the chains
+set islands {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}_(\\d+)_(\\w+)\$" [$inst getName] -> island kind]} {
+    dict lappend islands $island [list $kind $inst]
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+  }
+}
+set mix_faults {}
+set input_faults {}
+set output_faults {}
+set flop_faults {}
+set flops 0
+dict for {island members} $islands {
+  set found {}
+  foreach member $members {
+    lassign $member kind inst
+    dict lappend found $kind $inst
+  }
+  foreach {kind cell tie} $spare_mix {
+    if {![dict exists $found $kind] || [llength [dict get $found $kind]] != 1} {
+      lappend mix_faults "island $island has [expr {[dict exists $found $kind] ? [llength [dict get $found $kind]] : 0}] $kind"
+      continue
+    }
+    set inst [dict get $found $kind]
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend mix_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    set sequential [[$inst getMaster] isSequential]
+    incr flops $sequential
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [[$other getInst] getName]
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            set driver "port [$bterm getName]"
+          }
+        }
+        if {$driver ne "${spare_prefix}_${island}_$tie"} {
+          lappend [expr {$sequential ? "flop_faults" : "input_faults"}] "$pin on [expr {$driver eq "" ? "no driver" : $driver}]"
+        }
+      } elseif {$net ne "NULL"} {
+        set others {}
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {$other ne $iterm && ($tie eq "" ? ![string match ${spare_prefix}_${island}_* $name] : 1)} {
+            lappend others $name
+          }
+        }
+        if {[llength $others] || [llength [$net getBTerms]]} {
+          lappend [expr {$sequential ? "flop_faults" : "output_faults"}] "$pin drives [concat $others [lmap bterm [$net getBTerms] {$bterm getName}]]"
+        }
+      }
+    }
+  }
+  if {[llength $members] != [llength $spare_mix] / 3} {
+    lappend mix_faults "island $island has [llength $members] cells"
+  }
+}
+set spare_cells [expr {[llength [concat {*}[dict values $islands]]]}]
+verdict "spare mix" [expr {[dict size $islands] && ![llength $mix_faults]}] \
+  [expr {[llength $mix_faults] ? "[llength $mix_faults] faults, such as [lindex $mix_faults 0]" : \
+    [format "%d islands of %d cells, %d cells (%.1f%% of %d), %.1f um2" [dict size $islands] [expr {[llength $spare_mix] / 3}] \
+      $spare_cells [expr {100.0 * $spare_cells / $cells}] $cells $spare_area]}]
+verdict "spare inputs" [expr {![llength $input_faults]}] \
+  [expr {[llength $input_faults] ? "[llength $input_faults] not on their tie cell, such as [lindex $input_faults 0]" : "every gate input on its island's tie cell"}]
+verdict "spare outputs" [expr {![llength $output_faults]}] \
+  [expr {[llength $output_faults] ? "[llength $output_faults] outputs in use, such as [lindex $output_faults 0]" : "every gate output open"}]
+verdict "spare flops" [expr {$flops && ![llength $flop_faults]}] \
+  [expr {[llength $flop_faults] ? "[llength $flop_faults] faults, such as [lindex $flop_faults 0]" : "$flops flops with clock, data, scan input and enable tied and QN open"}]
+
+# farthest standard cell from an island, along x plus y to its outline
+set boxes {}
+foreach members [dict values $islands] {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach member $members {
+    set box [[lindex $member 1] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend boxes [list $x0 $y0 $x1 $y1]
+}
+set farthest -1
+set far_cell none
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match ${spare_prefix}_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 1e12
+  foreach island $boxes {
+    lassign $island x0 y0 x1 y1
+    set nearest [expr {min($nearest, max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_cell [$inst getName]
+  }
+}
+set farthest [expr {$farthest / $dbu}]
+verdict "spare reach" [expr {[llength $boxes] && $farthest <= $spare_limit}] \
+  [format "farthest cell %.1f um from an island (%s), limit %.1f um" $farthest $far_cell $spare_limit]
 
 puts "placed check: $failures failed"
 if {$failures} {
