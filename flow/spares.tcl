@@ -272,6 +272,7 @@ foreach anchor $anchors {
   incr island
 }
 set spare_islands $island
+global_connect
 puts [format "spares: %d islands, %d cells, %.1f um2" $spare_islands [expr {$spare_islands * [llength $spare_mix] / 3}] $spare_area]
 
 # Tie cells of the metal revision register stay as drawn, so that a metal
