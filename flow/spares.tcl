@@ -244,7 +244,7 @@ foreach anchor $anchors {
     dict set insts $kind $inst
   }
   foreach tie {tie_high tie_low} {
-    set net [odb::dbNet_create $block ${name}_$tie]
+    set net [odb::dbNet_create $block ${name}_${tie}_net]
     foreach iterm [[dict get $insts $tie] getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
@@ -254,7 +254,7 @@ foreach anchor $anchors {
   foreach {kind cell tie} $spare_mix {
     set inst [dict get $insts $kind]
     if {$tie ne ""} {
-      set net [$block findNet ${name}_$tie]
+      set net [$block findNet ${name}_${tie}_net]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
           $iterm connect $net
@@ -266,7 +266,7 @@ foreach anchor $anchors {
     }
   }
   foreach tie {tie_high tie_low} {
-    [$block findNet ${name}_$tie] setDoNotTouch 1
+    [$block findNet ${name}_${tie}_net] setDoNotTouch 1
   }
   puts [format "spares: island %d at %.1f %.1f (%s)" $island $ax $ay $origin]
   incr island
