@@ -34,7 +34,7 @@ define input_hash
 	if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/spare_check.tcl tools/tools.mk
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 SDC = $(BUILD)/synth/$(DESIGN).sdc
 PNR_ENV = NETLIST=$(NETLIST) SDC=$(SDC)
@@ -66,7 +66,7 @@ $(eval $(call stage,floorplan,$(NETLIST) $(SDC)))
 $(eval $(call stage,scan,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,tapcell,$(BUILD)/scan/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell/tapcell.odb))
-$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC) flow/metal_bits.tcl))
+$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC) flow/spares.tcl flow/metal_bits.tcl))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 
@@ -113,14 +113,24 @@ metal-bits-fault: $(BUILD)/place/place.def
 	grep -q "FAIL metal bit 1 pair" $(BUILD)/metal_pair_apart.log
 	@echo "metal-bits-fault: both bad inputs were refused"
 
-# the check must refuse a settings file with a signal layer above M7 and a
-# placement with a tag SRAM turned upside down
+# the check must refuse a settings file with a signal layer above M7, a
+# placement with a tag SRAM turned upside down, a spare island without one of
+# its gates and a spare flop on the core clock
+SPARE_FAULTS = spare_island_short spare_flop_clocked
 check-fault: $(BUILD)/place/place.def
 	! DEF=$< SETTINGS=tests/cases/settings_m8_signal.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_layers.log 2>&1
 	grep -q "FAIL routing layers" $(BUILD)/check_fault_layers.log
 	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/tag_ram_r180.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_orient.log 2>&1
 	grep -q "FAIL macro orientation" $(BUILD)/check_fault_orient.log
-	@echo "check-fault: both bad inputs were refused"
+	@for fault in $(SPARE_FAULTS); do \
+	  if DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/$$fault.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_$$fault.log 2>&1; then \
+	    echo "check-fault: $$fault passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/check_fault_$$fault.log \
+	    || { echo "check-fault: $$fault failed for another reason"; grep "^FAIL" $(BUILD)/check_fault_$$fault.log; exit 1; }; \
+	  echo "check-fault: $$fault refused"; \
+	done
+	@echo "check-fault: every bad input was refused"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(BUILD)/place/place.def
