@@ -393,15 +393,16 @@ fix. Results are those of the run named in the README.
      - The specification states that an owed second beat is still taken
        and that the command's near writes take the swap engine's turns,
        after tracker work already accepted. The RTL already behaved so.
-     - specification only; no run starts the command between a write's
-       beats
+     - ``apb`` (one-line initializations started between and around a
+       write's beats, second beats 1 to 20 cycles late)
    * - L4
      - A core reset between a write's beats leaves the mesh's second beat
        to be taken as a first beat.
      - medium
      - None in the block. The interface states that the mesh side is reset
        with the core domain.
-     - ``reset_core``
+     - ``reset_core`` (eight core resets between a write's beats, near and
+       far)
    * - L5
      - An error answer to a write (unmapped address, uncorrectable remap
        word) could be sent before the write's second beat was taken.

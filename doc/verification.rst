@@ -262,20 +262,26 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        fill, so its error cannot come from the last fill
      - remap word decode
    * - ``+test=apb``
-     - register defaults; writes and reads during traffic; every field bit
-       of the read-write registers written as 0 and 1; four unlisted
+     - register defaults, ``REVISION`` among them (0x0001_0200 with the
+       metal revision of ``+metal_revision=N`` in bits 3:0, 0 by default);
+       writes and reads during traffic; every field bit of the read-write
+       registers written as 0 and 1; writes to ``ID`` and ``REVISION``
+       complete without ``apb_pslverr`` and change nothing; five unlisted
        addresses give ``apb_pslverr`` and change nothing; table
        initialization of 16 sets with garbage words, with
-       ``mesh_req_ready`` low while its lines are written; an
+       ``mesh_req_ready`` low while its lines are written; 32 one-line
+       initializations started around and between a write's beats (Table
+       initialization and core reset between a write's beats); an
        initialization of 2^20 + 8 sets still busy after 400 cycles, ended
        by a core reset; at threshold 1, a miss whose vector answer is held
        until that initialization has started must name no candidate (no
        swap active, no copy-in read, ``SWAPS_DONE`` 0); accesses to core
        registers during that reset complete within two cycles with
-       ``apb_pslverr`` and change nothing; at nine APB periods from 3 to
-       25 ns, ``CTRL`` written 0 and 1 must read back unchanged after
-       accesses to other registers
-     - R9, S2, ``CTRL`` held between accesses
+       ``apb_pslverr`` and change nothing, and ``REVISION`` reads as after
+       reset within two cycles; at nine APB periods from 3 to 25 ns,
+       ``CTRL`` written 0 and 1 must read back unchanged after accesses to
+       other registers
+     - R9, S2, L3, ``CTRL`` held between accesses, ``REVISION``
    * - ``+test=reset_core``
      - all three resets together, then a core reset while the first flush
        waits for its acknowledgement, which the far side sends only after
@@ -292,8 +298,10 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        fewer than 116 accesses; four core resets of one cycle at different
        points of far write traffic (the flush must still keep its idle gap);
        the far side answers every flush with a read answer of noise ahead of
-       the acknowledgement, which the block must drop
-     - R6, R7, R9, R11 (ageing), S5, V1
+       the acknowledgement, which the block must drop; eight core resets
+       that cut a write between its beats (Table initialization and core
+       reset between a write's beats)
+     - R6, R7, R9, R11 (ageing), S5, V1, L4
    * - ``+test=reset_apb``
      - threshold 8 written, then swap enable cleared by the last access
        before the traffic: 40 accesses to a far segment swap nothing
@@ -418,6 +426,161 @@ across the window, and a hit on the exact edge is not confirmed.
      - swap, writes to one line of a far segment back to back, one of them
        naming the candidate; cancel_waiter, both cancels
 
+Revision register
+-----------------
+
+The apb run reads ``REVISION`` after reset, after writes to it, and
+during a core reset, where it must answer within two APB cycles. It
+expects release 1.2 and the metal revision given as
+``+metal_revision=N`` (0 by default), so a metal-only variant runs the
+same bench with its own value, and a value above 15 fails the run at its
+start. The RTL of this revision has no ``REVISION`` yet: every read of
+0x030 returns 0 with ``apb_pslverr`` and every write completes with
+``apb_pslverr``, six errors in Verilator and in four states, with every
+other check of the run passing. While it fails, sign-off's coverage and
+mutant checks cannot run either, because both need every run to pass, and
+the run and those checks stand in signoff/pending until the register is in
+the RTL. With ``+metal_revision=3`` the same run expects 0x0001_0203 at
+each read.
+
+Table initialization and core reset between a write's beats
+-----------------------------------------------------------
+
+Design review items L3 and L4 are covered by one phase of the apb run and
+one of the reset_core run, with the reference model checking every answer
+and the data. The mesh agent can hold a write's second beat until the test
+releases it, or for a fixed number of cycles. At a core reset it drops a
+write whose second beat is owed, because the mesh side is reset with the
+core domain, and presents again only a request whose first beat was not
+taken.
+
+In the apb run each round initializes one table line of eight sets whose
+remap words were garbage, and a read of the write's line follows the
+write. In the first twelve rounds (near and far hits) ``INIT_START`` is
+written 4 or 12 cycles after the write's first beat, and the second beat
+is offered 1, 3 or 10 cycles after that APB write has completed. The
+beat must be taken in the cycle in which it is offered, no first beat may
+be taken from that completion to the last beat of the table line, and a
+near write, decided at E4 before the command started, must reach the near
+port ahead of the line. The next rounds launch ``INIT_START`` from an APB
+clock edge and then offer the write so that its first beat comes 0 to 6
+cycles before the command's start, with the second beat 1, 3, 10 or 20
+cycles late, and one round each with the write offered after the start
+and with both beats well before it. Two calibration rounds date the start:
+with the mesh idle the line was written 27 cycles after launch, and beside
+a stream of reads the last first beat was taken 21 cycles after launch.
+The ports show the start for certain only where the line is written
+between the two beats, and the phase fails unless at least one round does.
+
+.. list-table:: Rounds around the command's start (apb, this revision)
+   :header-rows: 1
+
+   * - outcome at the ports
+     - rounds
+   * - line written between the beats (far writes, second beat 10 and 20
+       cycles late)
+     - 2
+   * - command before the first beat, which waits until the line is
+       written
+     - 2
+   * - line written after the second beat, command between the beats by
+       the calibration
+     - 14
+   * - line written after the second beat, command after it
+     - 2
+
+In the reset_core run, eight core resets each cut a write, with four near
+reads outstanding at a near round trip of 40 cycles. The reset is
+asserted in a cycle from the one after the first beat to the one in which
+the late second beat is offered. The cut write must reach neither port,
+its line must keep its data, the four reads get no answer, and the
+request presented from the first cycle after the reset must be taken as a
+first beat when ``mesh_req_ready`` rises. Its answer and that of a read of
+the line behind it are checked. Where the two counts in the table are
+equal, the reset falls in the cycle in which the second beat is offered.
+
+.. list-table:: Core resets between a write's beats (reset_core)
+   :header-rows: 1
+
+   * - write
+     - second beat late by (cycles)
+     - reset after the first beat (cycles)
+     - first request after the reset
+   * - near
+     - 1
+     - 1
+     - write of the line
+   * - far
+     - 1
+     - 1
+     - read of the line
+   * - near
+     - 3
+     - 1
+     - read
+   * - far
+     - 3
+     - 3
+     - write
+   * - near
+     - 10
+     - 2
+     - write
+   * - far
+     - 10
+     - 6
+     - read
+   * - near
+     - 10
+     - 10
+     - read
+   * - far
+     - 10
+     - 4
+     - write
+
+Both phases pass on the RTL of this revision, in Verilator (``signoff run
+--only design,bench``) and in four states (``make reset-check``, seed 1,
+and the two runs alone at seeds 2 and 3). In every near round of the apb
+phase whose first beat was taken before the command, the write reached the
+near port ahead of the table line. Where the command started while the
+beat was owed, the line followed six cycles after the second beat, also
+where the start fell before the write's E4 decision by the calibration.
+No fault of the RTL was found.
+
+Each check was seen to fail on a bad input, in copies of the bench run in
+four states. With the mesh agent keeping the owed beat over the reset,
+reset_core fails because the beat is refused while the core initializes,
+and with that check of the agent removed too, the mesh ingress assertion
+reports a beat with a wrong last flag and a request is never answered,
+the case of L4. With every late second beat of the rounds around the
+command's start one cycle late, apb fails because no round then writes the
+line between the beats. With the near writes of the first twelve rounds
+sent to cold sets, apb fails the order check, because a miss is not
+decided for the near port at E4 and the line goes first, so the check
+holds for hits alone.
+
+The specification leaves four points open, and the phases take them as
+follows.
+
+* A write cut by a core reset between its beats is never carried out, so
+  its line keeps its old data. A write enters no channel without its data
+  (Boaster-FMC specification, Issue order), and the reset drops what the
+  block holds. The reference model takes a request when its last beat is
+  taken, so the cut write was never accepted and its line stays known,
+  unlike a write whose beats were both taken before a reset.
+* The command has started once the APB write to ``INIT_START`` has
+  completed, since an access to a core register completes when the core
+  side has acknowledged it (Boaster-FMC interface, Registers).
+* Tracker work goes first only where it was decided at E4 before the
+  command started. Before that the command's writes may take the near
+  port as the swap engine's may (Boaster-FMC specification, Swap engine
+  on the ports), so the order
+  is judged only in the first twelve rounds.
+* The end of the command cannot be seen at the ports. No first beat may be
+  taken from the first table line beat or the completion of the APB write,
+  whichever comes first, to the last table line beat.
+
 Figures
 -------
 
@@ -541,7 +704,8 @@ that order::
   obj_dir/bench +test=swap +period_ns=1.1765
 
 The four-state simulator takes the same files, top and plusargs, one
-thread a run. Its command line is given with the tools (Tools).
+thread a run. Its command line is given with the tools (Tools). A
+metal-only variant adds ``+metal_revision=N`` to the apb run.
 ``make reset-check`` runs all twelve runs in four states, two at a time,
 and fails unless every run ends with ``BENCH PASS``. In these runs the
 control check judges every control output from the first release of its
@@ -583,7 +747,9 @@ Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. The twelve runs of Run 23
 took about 8 s of processor time together in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench). far_room, the longest of Run 27,
-takes about 1.5 s.
+takes about 1.5 s. With the phases of design review L3 and L4 the twelve
+runs took 8.2 s of wall time in the sign-off bench check, apb 0.8 s and
+reset_core 1.0 s.
 
 The workload run pauses 30% of the writes of one phase between their beats
 by one to six cycles, and the far and swap runs end with phases that pause
@@ -612,6 +778,11 @@ but for swap_cost, which failed as in Verilator, with 60 slots shut a
 second time within one wait. On the RTL of this revision ``make
 corner-runs`` passes all three.
 
+With the ``REVISION`` check and the phases of design review L3 and L4,
+``make reset-check`` (``FOUR_STATE_JOBS=4``, seed 1) passes eleven runs
+and fails apb on ``REVISION`` alone, and ``make corner-runs``, ``make
+reset-check-fault`` and ``make hit-bound-fault`` pass.
+
 Corner runs
 -----------
 
@@ -633,7 +804,10 @@ The sign-off mutant draw left nine survivors on its first run. The runs
 were sharpened for them in steps, and each later draw was run with
 ``signoff run signoff/boaster_fmc.toml --only design,bench,mutants`` (the
 fourth with ``coverage`` too). The hit-bound change of the RTL gave the
-fourth draw a new set of mutants.
+fourth draw a new set of mutants. While the apb run fails on ``REVISION``
+the draw cannot be made, because the check first runs every run with no
+mutant on and stops when one fails, so no draw has met the phases of L3
+and L4 yet.
 
 .. list-table:: Mutants caught by the runs
    :header-rows: 1
@@ -922,5 +1096,14 @@ Not checked
   bit 3 are not checked.
 * The near rate figures are measured with ``near_req_ready`` always high
   and ``mesh_rsp_ready`` always high.
+* The reference model takes a request when its last beat is taken, so a
+  vector fetch for a write whose second beat is still owed is reported as
+  a fetch that no request needs. Every phase that holds second beats back
+  sends its writes to warm sets.
+* The start and end of the table initialization are not seen at the
+  ports. The apb run dates the start from calibration rounds, a cycle or
+  two either way, and judges the order of a near write and the command
+  only where the write was decided before the APB write to
+  ``INIT_START`` began.
 * Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
   flush) shifts the chains of the routed netlist.
