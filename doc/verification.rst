@@ -565,8 +565,8 @@ follows.
 
 * A write cut by a core reset between its beats is never carried out, so
   its line keeps its old data. A write enters no channel without its data
-  (Boaster-FMC specification, Issue order), and the reset drops what the
-  block holds. The reference model takes a request when its last beat is
+  (Boaster-FMC specification, Arbitration and admission), and the reset
+  drops what the block holds. The reference model takes a request when its last beat is
   taken, so the cut write was never accepted and its line stays known,
   unlike a write whose beats were both taken before a reset.
 * The command has started once the APB write to ``INIT_START`` has

@@ -1794,12 +1794,12 @@ module tb_boaster_fmc;
   // Two calibration rounds come first. With the mesh idle the first table line is written a fixed
   // number of cycles after launch, and beside a stream of reads the last first beat taken before the
   // command dates its start to a cycle or two. Each round then offers a write whose first beat comes
-  // lead cycles before that start, for second beats late by 1 to 20 cycles, and one round each
+  // up to six cycles before that start, for second beats late by 1 to 20 cycles, and one round each
   // with the command before the first beat and after the second. The ports show the start for
   // certain only where the table line is written between the beats, and at least one round must.
   task automatic init_at_first_beat(bit [21:0] traffic_set, bit [21:0] init_sets);
     int delays[9] = '{1, 1, 1, 3, 3, 3, 10, 10, 20};
-    int leads[9] = '{0, 1, 2, 1, 2, 3, 2, 6, 2};
+    int head_starts[9] = '{0, 1, 2, 1, 2, 3, 2, 6, 2};
     int between, ahead, unseen, line_after, start_after, between_estimated, round_trip, rounds;
     fmc_request owed, behind;
     fmc_request stream[$];
@@ -1835,21 +1835,21 @@ module tb_boaster_fmc;
     rounds = 2 * $size(delays) + 2;
     for (int round = 0; round < rounds; round++) begin
       bit far;
-      int lead, delay;
+      int head_start, delay;
       bit [21:0] first;
       bit [29:0] address;
       far = round % 2 == 1;
       if (round < rounds - 2) begin
-        lead = leads[round / 2];
+        head_start = head_starts[round / 2];
         delay = delays[round / 2];
       end else begin
-        lead = far ? -4 : 16;
+        head_start = far ? -4 : 16;
         delay = far ? 3 : 1;
       end
       first = init_sets + 22'(16 + 8 * round);
       address = line_address(traffic_set, far ? 1 + round % 7 : 0, 8 + round % 24);
       launch_init(first, launch);
-      while (core_cycle < launch + start_after - lead - 2) cycles(1);
+      while (core_cycle < launch + start_after - head_start - 2) cycles(1);
       u_mesh.late_second_fixed = delay;
       owed = write(address);
       behind = read(address);
@@ -1857,8 +1857,8 @@ module tb_boaster_fmc;
       u_mesh.late_second_fixed = 0;
       finish_init(first, "table initialization near a write's first beat");
 
-      outcome = $sformatf("init near a first beat, %s write, lead %0d, delay %0d: launch %0d, first beat %0d, second beat %0d",
-                          far ? "far" : "near", lead, delay, launch, owed.first_beat_cycle, owed.second_beat_cycle);
+      outcome = $sformatf("init near a first beat, %s write, head start %0d, delay %0d: launch %0d, first beat %0d, second beat %0d",
+                          far ? "far" : "near", head_start, delay, launch, owed.first_beat_cycle, owed.second_beat_cycle);
       if (init_beat_cycles.size() != 2) begin
         fail($sformatf("%s: %0d table line beats, expected 2", outcome, init_beat_cycles.size()));
         continue;
