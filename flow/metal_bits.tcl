@@ -42,6 +42,7 @@ dict for {pair cells} $pairs {
     set x_open [expr {$x - [[$open getMaster] getWidth]}]
   }
   # the synthesized netlist gives the open cell a net of its own
+  $open setDoNotTouch 0
   foreach iterm [$open getITerms] {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
