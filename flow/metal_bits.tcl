@@ -46,6 +46,7 @@ dict for {pair cells} $pairs {
   foreach iterm [$open getITerms] {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      $net setDoNotTouch 0
       $iterm disconnect
       if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
