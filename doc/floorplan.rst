@@ -174,6 +174,115 @@ rather than along rows, and its ends lie wherever that order puts them. The
 scan pins stay at the north-west end, and each scan input reaches its first
 flop through a buffer placed halfway between them.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed with the design, so that a later metal-only change
+can be built from them without moving a cell. They stand in islands of 15
+cells, spread over the standard-cell area so that every standard cell lies
+within 20 um of an island. The distance is taken along x plus y, from the
+cell's centre to the island's outline, because that is the wire that a
+change adds. Every island holds the same mix.
+
+.. list-table:: Island contents
+   :header-rows: 1
+
+   * - kind (instance ``spare_<island>_<kind>``)
+     - cell
+     - inputs tied to
+   * - ``inv_x1``, ``inv_x3``
+     - ``INVx1``, ``INVx3`` (RVT)
+     - ``tie_low``
+   * - ``buf_x2``, ``buf_x4``
+     - ``BUFx2``, ``BUFx4`` (RVT)
+     - ``tie_low``
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - ``tie_high``
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` (RVT)
+     - ``tie_high``
+   * - ``xor2``
+     - ``XOR2x1`` (RVT)
+     - ``tie_high``
+   * - ``mux2``
+     - ``AO22x1`` (RVT)
+     - ``tie_high``
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1`` (LVT), the scan flop of the design
+     - ``tie_low`` (``CLK``, ``D``, ``SI``, ``SE``)
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     - no inputs
+
+The kit has no 2:1 multiplexer. ``AO22x1`` with the island's ``INVx1`` on
+the select serves as one, with the select on ``B2``, its complement on
+``A2`` and the data on ``A1`` and ``B1``. Every output is left open, the
+flops' ``QN`` included. The single-input cells and the flops hang on the
+tie-low cell and the gates with two or more inputs on the tie-high cell,
+which puts 12 pins on the one and 20 on the other. The drives are the smallest
+outside the flow's dont-use list, which bars the ``*xp*`` cells, so that
+the spares fit the frozen outline. The flops are not in the scan chains and
+their clock pins are tied low, so they never capture.
+
+Islands are placed in this order, and a later one is left out where an
+earlier one already stands near:
+
+.. list-table:: Island placement
+   :header-rows: 1
+
+   * - place
+     - islands
+   * - receive lanes, in the middle of each lane's region and a member of
+       it, because legalization keeps other cells out of a region and its
+       edge is too far from the cells 16 um deep
+     - one per lane
+   * - transmit lanes, on top of the lane's row of flops
+     - one per lane
+   * - feed-through columns, members of the column's region, spread along
+       it
+     - two per column
+   * - channels between facing SRAMs, on the channel's centre line, close
+       enough that a cell at either side is within reach
+     - two per counter or swap pair, three per tag pair
+   * - a staggered grid from edge to edge of the core, rows 18.23 um
+       apart (eight pitches over 145.8 um), points 36.81 um apart along a
+       row (six over 220.86 um), every other row shifted by half of that;
+       a point that falls on a macro moves to the nearest place clear of it
+       and its halo, and one within a row pitch of an island above is left
+       out
+     - the rest of the core
+   * - added after global placement at the centre of the cells that are
+       still more than 19.5 um from an island, until none is
+     - as needed
+
+The grid alone puts every point of the open core within 18.4 um of an
+island. The 19.5 um aimed at after global placement leaves 0.5 um of the
+limit to legalization and repair. With the RTL of release 1.1 the farthest
+cell stood 19.3 um from an island after global placement and 18.8 um after
+legalization and repair.
+
+.. list-table:: Spare islands (``make place`` and ``make placed-check``, run 32)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - islands
+     - 82: 8 at the lanes, 4 in the feed-through columns, 14 in the SRAM
+       channels, 37 on the grid, 19 added
+   * - spare cells
+     - 1,230 (2.0% of 60,573 placed cells), 164 of them flops
+   * - spare area
+     - 161.4 um2, 0.50% of the core
+   * - placement utilization
+     - 54.4%, against 53.9% without spares
+   * - farthest standard cell from an island
+     - 18.8 um (``_069474_``), limit 20 um
+
+The spares take half a point of the utilization, which stays within the
+53% +- 2 that the placed check holds, and the outline stays at release
+1.0's.
+
 Power grid
 ~~~~~~~~~~
 

@@ -37,8 +37,9 @@ floorplan document.
        supply bars, M6 to M7 vias as bars across the M7 straps
    * - place
      - flow/place.tcl
-     - regions for the feed-through columns and the lanes, global and
-       detailed placement, repair on placement estimates
+     - regions for the feed-through columns and the lanes, global
+       placement, spare islands (flow/spares.tcl), detailed placement,
+       repair on placement estimates
    * - cts
      - flow/cts.tcl
      - transmit lane leaves, the tree, SRAM leaves, port delay chains for
@@ -68,6 +69,89 @@ floorplan document.
      - flow/gds.py
      - the DEF of the ECO stage streamed to GDS with the standard cells'
        layouts
+
+Spare cells
+-----------
+
+The spare islands that the floorplan document describes are created in the
+place stage, once global placement has placed the design and before
+repair and detailed placement, so that legalization makes room for them
+among the cells that they serve (flow/spares.tcl). Each new cell joins the
+supply nets at once. The gates, the tie cells and the two tie nets of every
+island are dont_touch, so repair neither resizes, buffers nor removes them.
+The spare flops are left free, because a dont_touch flop stops the tree
+builder. Nothing in the flow removes an unloaded cell, and the tree builder
+does not see the flops, whose clock pins are on a tie net.
+
+The chains are stitched from the flops that the clock trees reach, so the
+stitch stage leaves every instance named ``spare_*`` out by name before it
+looks for a clock. Without that it would stop on the first spare flop,
+which no clock port reaches.
+
+Every stage from placement to the ECO checks the islands when it has read
+its database and again before it writes one (flow/spare_check.tcl): every
+island must hold each kind of the mix once in its own cell, every input
+must be on the island's tie cell that the mix names, every output must be
+open, the gates and tie cells dont_touch and the flops not, and the island
+count must equal the one that the stage started with (the place stage: the
+one it created). The stage stops otherwise. The place stage also measures
+the farthest standard cell from an island on the legalized design and
+stops when it lies beyond 20 um. ``make placed-check`` holds the placed
+design to the same rules, independently of the flow's code, and ``make
+check-fault`` gives it an island without its ``XOR2x1``
+(tests/cases/spare_island_short.tcl) and a spare flop on ``core_clk``
+(tests/cases/spare_flop_clocked.tcl), which it must refuse.
+
+The tie cells of the metal revision register (instances under
+``u_apb_regs`` matching ``*u_metal_bit_*``) and their output nets are made
+dont_touch at the same point, so that repair and the later stages keep
+them as synthesized. The stage logs how many it found. The RTL of this
+revision holds none, so the count is 0.
+
+A metal-only change rewires spares in the routed database. Their tie nets
+are dont_touch, which the change must clear on the nets that it edits.
+
+The spares reach every later check as cells of the netlist. The table
+gives what each check made of the 82 islands (1,230 cells, 164 of them
+flops) in run 32.
+
+.. list-table:: Spares in the later checks (run 32)
+   :header-rows: 1
+
+   * - check
+     - what it does with the spares
+   * - scan flush (``make scan-flush``)
+     - The routed netlist holds 17,118 ``SDFH`` flops, the 164 spares among
+       them. The chain report lists the 16,954 others, and all 16 chains
+       pass at their reported lengths. The spare flops stay at X, since
+       their clocks never rise, and their outputs reach nothing. A spare
+       that joined a chain would change that chain's measured length.
+   * - equivalence in CI (``make equiv``, placed netlist)
+     - EQUIVALENT, with registers free. The netlist has 17,211 stores
+       against the RTL's 17,050, the spare flops among them. Only the 1,278
+       outputs and the 1,184 SRAM pins are compared, and no spare reaches
+       one.
+   * - sign-off ``equiv`` and ``rtl``
+     - Both passed. Each names six cells that only the final netlist
+       holds, the lockup latches, and no spare, because cells that drive
+       nothing are swept before the registers are matched. Of ``rtl``'s
+       53,391 compare points, 188 rest on random cycles (189 on release
+       1.1's layout), none of them a spare.
+   * - sign-off ``structure``, ``crossings``, ``placement``, ``slack``,
+       ``electrical``
+     - passed with no entry for the spares. Their tie nets carry 12 and 20
+       pins, and sign-off notes that neither Liberty nor the constraints
+       limit fanout.
+   * - gate-level runs (sign-off ``gatesim``)
+     - not run on this layout. The spares have constant inputs and open
+       outputs, so they cannot change a port. The spare flops start random
+       or X and keep that value.
+   * - power
+     - leakage alone, since no spare input switches: 5.75 uW at the slow
+       corner for the 1,230 cells, 4.0 uW of it in the flops, against
+       2.22 mW of leakage for the block (report_power on the ECO stage's
+       database at the slow corner, default activity). The workload power
+       of sign-off was not run.
 
 ECO
 ---

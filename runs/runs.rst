@@ -341,3 +341,15 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - as full05
+   * - 32
+     - the RTL of release 1.1 to GDS with 82 spare islands, in a worktree;
+       ``--only placement,structure,crossings,equiv,rtl,slack,electrical``
+       pass (runs/32-spares.rst)
+     - +7.4 (``d2d_tx0_data[22]``, transmit window at SS, sign-off); +54.6
+       (flow)
+     - 0
+     - +7.1 (sign-off, FF); +7.4 (flow)
+     - none (493 edges over the adjusted capacity, all with free tracks)
+     - 0 (83 in the first pass)
+     - 49,348 synthesized cells; 60,573 placed with 1,230 spares, 54.4%;
+       65,483 routed, 11,186 um2, 56.2%; 3,752 hold buffers
