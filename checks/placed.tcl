@@ -372,6 +372,20 @@ foreach members [dict values $islands] {
   }
   lappend boxes [list $x0 $y0 $x1 $y1]
 }
+# Islands are listed in the 20 um squares that they reach within the
+# limit, so that each cell is measured against a few of them. A cell that
+# none of those reaches is measured against all.
+set square [expr {20.0 * $dbu}]
+set reach [expr {$spare_limit * $dbu}]
+set near {}
+foreach island $boxes {
+  lassign $island x0 y0 x1 y1
+  for {set i [expr {int(floor(($x0 - $reach) / $square))}]} {$i <= int(floor(($x1 + $reach) / $square))} {incr i} {
+    for {set j [expr {int(floor(($y0 - $reach) / $square))}]} {$j <= int(floor(($y1 + $reach) / $square))} {incr j} {
+      dict lappend near $i,$j $island
+    }
+  }
+}
 set farthest -1
 set far_cell none
 foreach inst [$block getInsts] {
@@ -380,10 +394,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set key [expr {int(floor($x / $square))}],[expr {int(floor($y / $square))}]
+  set candidates [expr {[dict exists $near $key] ? [dict get $near $key] : $boxes}]
   set nearest 1e12
-  foreach island $boxes {
+  foreach island $candidates {
     lassign $island x0 y0 x1 y1
     set nearest [expr {min($nearest, max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1))}]
+  }
+  if {$nearest > $reach} {
+    foreach island $boxes {
+      lassign $island x0 y0 x1 y1
+      set nearest [expr {min($nearest, max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1))}]
+    }
   }
   if {$nearest > $farthest} {
     set farthest $nearest
