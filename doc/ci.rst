@@ -12,7 +12,8 @@ unconstrained endpoint, a macro that is movable, outside the core or on
 another macro, and a supply pin or grid shape that is not connected. The
 placed netlist is proved equal to the RTL, the sign-off command runs its
 early checks on the placed DEF, and the floorplan and scan targets are
-checked. Each sign-off run writes to its own folder, ``function`` and
+checked, the spare islands among them (layout flow document, section Spare
+cells). Each sign-off run writes to its own folder, ``function`` and
 ``early`` under ``build/boaster_fmc``. The run below took 25 minutes
 against the aim of 20, in a fresh clone with an empty ``HOME`` and at a
 lower priority, while the whole sign-off of run full05 shared the machine.
