@@ -15,7 +15,9 @@ before its RTL, and L1 to L10 are its findings. R11 to R17 are the
 items that a reading of release 1.0 as a receiving chip team would read
 it left for release 1.1. For release 1.2 the read-only revision register
 (Boaster-FMC specification, Revision) was reviewed the same way before
-its RTL, and M1 to M7 are its findings. The last column
+its RTL, and M1 to M7 are its findings. R18 to R23 are the items that a
+reading of releases 1.0 and 1.1 as a receiving chip team would read them
+left for release 1.2. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -575,3 +577,50 @@ fix. Results are those of the run named in the README.
        after the core handshake for the core side; a read of
        ``INIT_START`` returns 0.
      - interface, Registers
+   * - R18
+     - The layout held no spare cells, so a fix found after the base
+       layers are made costs every mask.
+     - medium
+     - 82 spare islands of 15 cells (1,230 cells, 2.0% of the placed
+       cells) placed after global placement, every standard cell within
+       20 um of one, inputs tied, outputs open, flops off the chains with
+       their clocks tied, checked at the end of every layout stage.
+     - ``make placed-check`` and its spare fault cases, metal ECO
+       rehearsal (Run 33)
+   * - R19
+     - Nothing told a metal-only change from its base in silicon.
+     - medium
+     - ``REVISION`` at 0x030 with the release and a 4-bit metal revision
+       from abutting tie cell pairs (M1 to M7 above).
+     - ``apb``, ``make metal-bits-check``, metal ECO rehearsal (Run 33)
+   * - R20
+     - No run started the table initialization or a core reset between a
+       write's two beats (L3 and L4 above).
+     - medium
+     - The runs were added; neither found a fault, so the RTL is
+       unchanged for them.
+     - ``apb``, ``reset_core``
+   * - R21
+     - No metal-only change had been tried on the layout, so nothing showed
+       that the spares and the flow can make one.
+     - medium
+     - A scripted metal-only ECO on release 1.2's routed database (metal
+       revision 1 and a sticky swap-cancel flag in ``STATUS`` built from
+       spare gates and a spare flop), judged by sign-off's frozen, equiv,
+       gatesim, slack, drc and lvs checks.
+     - Run 33
+   * - R22
+     - The hand-off gave power only as a total and no account of the hold
+       buffers, which a chip team needs to budget power and plan a
+       recovery.
+     - low
+     - Power at the workload by group and leakage by threshold flavour at
+       TT and SS, and the hold buffers by class of endpoint with causes,
+       in the integration notes.
+     - ``make handoff-figures``
+   * - R23
+     - A design review row and a run record named a role and a folder
+       outside the repository.
+     - low
+     - Both written in the project's own terms.
+     - design review R17, Run 30
