@@ -143,9 +143,11 @@ flops) in run 32.
        pins, and sign-off notes that neither Liberty nor the constraints
        limit fanout.
    * - gate-level runs (sign-off ``gatesim``)
-     - not run on this layout. The spares have constant inputs and open
-       outputs, so they cannot change a port. The spare flops start random
-       or X and keep that value.
+     - passed, 24 of 24 items: the 12 bench runs on the synthesized and the
+       final netlist, each from three random starts and from all ones. The
+       final netlist that the simulator built holds the 1,230 spares. They
+       have constant inputs and open outputs, so they cannot change a
+       port, and each spare flop keeps its start value.
    * - power
      - leakage alone, since no spare input switches: 5.75 uW at the slow
        corner for the 1,230 cells, 4.0 uW of it in the flops, against

@@ -110,11 +110,20 @@ scan input).
 The spares add no timing end, so the 412 more hold buffers are taken to
 come from the placement around the islands. That was not traced.
 
+A second run, ``signoff run --only gatesim``, passed on the same layout::
+
+    PASS  gatesim      24 of 24 items passed, 742 s
+
+The early sign-off on the placed DEF (``--early``, 4 jobs) passed
+placement, constrained, exceptions and sdc, with lock N/A in the worktree.
+The spares add no unconstrained endpoint, and every cell lies on a row
+(``60573 of 60573 cells that lie on one``). The equivalence
+in CI (``make equiv``), ``make place-stage-check``, ``make check-fault``
+and the scan flush passed (layout flow document, section Spare cells).
+
 Not run
 -------
 
-Sign-off's other checks, among them gatesim, routing, antenna, drc, lvs,
-power, ir, clocks and frozen, did not run on this layout, nor did the
-clock checks, the lane table, the hand-off or the corner runs. The
-equivalence in CI (``make equiv``) and the scan flush passed (layout flow
-document, section Spare cells).
+Sign-off's other checks, among them routing, antenna, drc, lvs, power,
+ir, clocks and frozen, did not run on this layout, nor did the clock
+checks, the lane table, the hand-off or the corner runs.
