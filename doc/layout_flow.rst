@@ -94,7 +94,13 @@ island must hold each kind of the mix once in its own cell, every input
 must be on the island's tie cell that the mix names, every output must be
 open, the gates and tie cells dont_touch and the flops not, and the island
 count must equal the one that the stage started with (the place stage: the
-one it created). The stage stops otherwise. The place stage also measures
+one it created). The stage stops otherwise, and ``make spare-check-fault``
+runs the ECO stage on a routed database with a spare gate resized, a spare
+flop removed and a spare input untied (tests/cases/spare_broken.tcl),
+where it must stop and name each fault. Each of those edits first clears a
+dont_touch, because the database refuses them on a dont_touch cell or net
+(ODB-0368, ODB-0372), the spare flops included, whose pins are on the
+dont_touch tie net. The place stage also measures
 the farthest standard cell from an island on the legalized design and
 stops when it lies beyond 20 um. ``make placed-check`` holds the placed
 design to the same rules, independently of the flow's code, and ``make

@@ -1,4 +1,4 @@
-.PHONY: cts stitch tree-repair shift-hold route eco final final-picture check-clocks check-fault-clocks eco-fault
+.PHONY: cts stitch tree-repair shift-hold route eco final final-picture check-clocks check-fault-clocks eco-fault spare-check-fault
 
 cts: $(BUILD)/cts/cts.odb
 stitch: $(BUILD)/stitch/stitch.odb
@@ -109,3 +109,16 @@ eco-fault: $(ROUTED_DB) $(CELL_V0)
 	@grep -q "^eco: routing 1 nets again" $(BUILD)/eco_fault/repair.log && grep -q " 0 with no free edge$$" $(BUILD)/eco_fault/repair.log \
 	  || { echo "eco-fault: the crossing was not mended"; exit 1; }
 	@echo "eco-fault: the stage routed that net again and left no crossing"
+
+# The stages' spare check must stop the ECO stage on a routed database whose
+# spares the case has resized, removed and untied, and name each fault.
+SPARE_FAULT = tests/cases/spare_broken.tcl
+spare-check-fault: $(ROUTED_DB) $(CELL_V0)
+	@mkdir -p $(BUILD)/spare_fault
+	@$(PNR_ENV) RESULTS_DIR=$(BUILD)/spare_fault INPUT_DB=$(ROUTED_DB) EDIT=$(SPARE_FAULT) \
+	  $(PNR_RUN) -log $(BUILD)/spare_fault/eco.log flow/eco.tcl > /dev/null \
+	  && { echo "spare-check-fault: the stage passed"; exit 1; }; \
+	sed -n 's/^# expect: //p' $(SPARE_FAULT) | while IFS= read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/spare_fault/eco.log || { echo "spare-check-fault: stopped, but without \"$$line\""; exit 1; }; \
+	done
+	@echo "spare-check-fault: the stage stopped on every broken spare"
