@@ -94,7 +94,13 @@ island must hold each kind of the mix once in its own cell, every input
 must be on the island's tie cell that the mix names, every output must be
 open, the gates and tie cells dont_touch and the flops not, and the island
 count must equal the one that the stage started with (the place stage: the
-one it created). The stage stops otherwise. The place stage also measures
+one it created). The stage stops otherwise, and ``make spare-check-fault``
+runs the ECO stage on a routed database with a spare gate resized, a spare
+flop removed and a spare input untied (tests/cases/spare_broken.tcl),
+where it must stop and name each fault. Each of those edits first clears a
+dont_touch, because the database refuses them on a dont_touch cell or net
+(ODB-0368, ODB-0372), the spare flops included, whose pins are on the
+dont_touch tie net. The place stage also measures
 the farthest standard cell from an island on the legalized design and
 stops when it lies beyond 20 um. ``make placed-check`` holds the placed
 design to the same rules, independently of the flow's code, and ``make
@@ -143,9 +149,11 @@ flops) in run 32.
        pins, and sign-off notes that neither Liberty nor the constraints
        limit fanout.
    * - gate-level runs (sign-off ``gatesim``)
-     - not run on this layout. The spares have constant inputs and open
-       outputs, so they cannot change a port. The spare flops start random
-       or X and keep that value.
+     - passed, 24 of 24 items: the 12 bench runs on the synthesized and the
+       final netlist, each from three random starts and from all ones. The
+       final netlist that the simulator built holds the 1,230 spares. They
+       have constant inputs and open outputs, so they cannot change a
+       port, and each spare flop keeps its start value.
    * - power
      - leakage alone, since no spare input switches: 5.75 uW at the slow
        corner for the 1,230 cells, 4.0 uW of it in the flops, against
