@@ -218,3 +218,6 @@ lane-edges-fault:
 	  status=$$?; cat $(LANE_FAULT)/check.log; test $$status -ne 0
 	grep -q "d2d_tx0_fwd_clk rises at .* not at a rising edge of d2d_tx_clk" $(LANE_FAULT)/runs/far.log
 	@echo "lane-edges-fault: the inverted forwarded clock was found"
+
+# the metal-only ECO, read last because it names the flow's variables
+include eco/eco.mk

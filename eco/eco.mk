@@ -1,0 +1,69 @@
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-signoff
+
+# The metal-only ECO of the routed database that this checkout builds
+# (release 1.2). The RTL and testbench changes stay patches, applied to
+# copies under build/, so that the base database is rebuilt from the
+# unchanged files.
+METAL_ECO = $(BUILD)/metal_eco
+METAL_ECO_SOURCE = $(METAL_ECO)/source
+METAL_ECO_BASE = $(ROUTED_DB)
+METAL_ECO_START = $(BUILD)/final/$(DESIGN).def
+METAL_ECO_REVISION = 1
+METAL_ECO_THREADS ?= $(NUM_THREADS)
+
+metal-eco-source: $(METAL_ECO_SOURCE)/design.json
+metal-eco-synth: $(METAL_ECO)/synth/$(DESIGN).v
+metal-eco: $(METAL_ECO)/$(DESIGN).gds
+
+# patched copies of the RTL and testbench, and their design description
+METAL_ECO_SOURCE_INPUTS = $(RTL) $(wildcard tb/*) design.json eco/rtl.patch eco/bench.patch eco/design.py
+
+$(METAL_ECO_SOURCE)/inputs.sha: $(METAL_ECO_SOURCE_INPUTS) FORCE
+	$(call input_hash,$(METAL_ECO_SOURCE_INPUTS))
+
+$(METAL_ECO_SOURCE)/design.json: $(METAL_ECO_SOURCE)/inputs.sha
+	rm -rf $(METAL_ECO_SOURCE)/rtl $(METAL_ECO_SOURCE)/tb
+	cp -r rtl tb $(METAL_ECO_SOURCE)/
+	patch -s -d $(METAL_ECO_SOURCE) -p1 < eco/rtl.patch
+	patch -s -d $(METAL_ECO_SOURCE) -p1 < eco/bench.patch
+	python3 eco/design.py design.json $(METAL_ECO_SOURCE) $(METAL_ECO_REVISION) > $@
+
+# Synthesis of the patched RTL, in the copy's folder with the flow's
+# constraints and script, for sign-off's equivalence check.
+METAL_ECO_SYNTH_INPUTS = $(METAL_ECO_SOURCE)/design.json constraints/func.sdc constraints/common.sdc tools/synth.tcl tools/tools.mk
+
+$(METAL_ECO)/synth/inputs.sha: $(METAL_ECO_SYNTH_INPUTS) FORCE
+	$(call input_hash,$(METAL_ECO_SYNTH_INPUTS))
+
+$(METAL_ECO)/synth/$(DESIGN).v: $(METAL_ECO)/synth/inputs.sha
+	rm -rf $(METAL_ECO_SOURCE)/constraints $(METAL_ECO_SOURCE)/tools
+	cp -r constraints tools $(METAL_ECO_SOURCE)/
+	cd $(METAL_ECO_SOURCE) && $(SYNTH_RUN) $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
+	  || (tail -20 $(@D)/synth.log; exit 1)
+
+# the ECO on the base database: reconnected cells, incremental routing of
+# the changed nets, extraction and timing
+METAL_ECO_INPUTS = $(METAL_ECO_BASE) $(BACKEND_SDC) eco/metal_eco.tcl $(BACKEND_COMMON)
+
+$(METAL_ECO)/inputs.sha: $(METAL_ECO_INPUTS) FORCE
+	$(call input_hash,$(METAL_ECO_INPUTS))
+
+$(METAL_ECO)/metal_eco.odb: $(METAL_ECO)/inputs.sha
+	$(PNR_ENV) RESULTS_DIR=$(METAL_ECO) INPUT_DB=$(METAL_ECO_BASE) THREADS=$(METAL_ECO_THREADS) \
+	  $(PNR_RUN) -log $(METAL_ECO)/metal_eco.log eco/metal_eco.tcl > /dev/null || (tail -30 $(METAL_ECO)/metal_eco.log; exit 1)
+
+$(METAL_ECO)/metal_eco.def: $(METAL_ECO)/metal_eco.odb
+
+# final DEF and GDS, as the flow's final stage writes them
+$(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO)/metal_eco.def flow/gds.py
+	cp $(METAL_ECO)/metal_eco.def $(METAL_ECO)/$(DESIGN).def
+	$(PYTHON_EXE) flow/gds.py $(METAL_ECO)/$(DESIGN).def $@ > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
+
+$(METAL_ECO)/$(DESIGN).def: $(METAL_ECO)/$(DESIGN).gds
+
+# sign-off of the ECO against its base: frozen base layers, the patched RTL's
+# netlist, the patched bench on both netlists, timing, DRC and LVS
+metal-eco-signoff: $(METAL_ECO)/$(DESIGN).gds $(METAL_ECO)/synth/$(DESIGN).v $(METAL_ECO_START)
+	signoff run signoff/$(DESIGN)_eco.toml --only frozen,equiv,gatesim,slack,drc,lvs --out build/so_metal_eco \
+	  -j $(SIGNOFF_JOBS) > $(BUILD)/metal_eco_signoff.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|ERROR) " $(BUILD)/metal_eco_signoff.log; tail -1 $(BUILD)/metal_eco_signoff.log; exit $$status
