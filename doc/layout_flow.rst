@@ -292,3 +292,100 @@ buffers are counted in each DEF by the name that repair gives them
 (``hold`` and a number). A figure missing from either report fails the
 target. The utilization in the table is sign-off's, after routing. The
 53% target is held at placement by ``make placed-check``.
+
+Metal-only ECO
+--------------
+
+A change to a released layout whose base layers are already made is done
+in metal alone. Every cell of the routed database stays in its place with
+its size, and only connections and the wires of the nets that change are
+new. The logic for such a change comes from the spare islands, and the
+metal revision field of ``REVISION`` counts it. The ECO is kept in eco/,
+apart from the flow, so that make still rebuilds the base database from
+unchanged RTL and scripts. Its RTL and testbench changes are patches
+(eco/rtl.patch, eco/bench.patch), which make applies to copies under
+``build/boaster_fmc/metal_eco/source/``.
+
+The ECO in eco/ is a rehearsal on release 1.2. It raises the metal
+revision to 1 and makes ``STATUS`` bit 4 a flag that is set by a cancelled
+swap and cleared by the core reset, which the patched testbench reads in
+its apb and swap_cancel runs.
+
+.. list-table:: Make targets of the ECO
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``metal-eco-source``
+     - the patched copies of rtl/ and tb/, and their design description,
+       written by eco/design.py from design.json with
+       ``+metal_revision=1`` on every testbench run
+   * - ``metal-eco-synth``
+     - synthesis of the patched copy with the flow's script and
+       constraints, the netlist that sign-off's equivalence check holds
+       the ECO to
+   * - ``metal-eco``
+     - eco/metal_eco.tcl on the ECO stage's database
+       (``build/boaster_fmc/eco/eco.odb``), then its DEF streamed to GDS
+       by flow/gds.py
+   * - ``metal-eco-signoff``
+     - ``signoff run signoff/boaster_fmc_eco.toml --only
+       frozen,equiv,gatesim,slack,drc,lvs`` into ``build/so_metal_eco``
+
+eco/metal_eco.tcl finds every cell and net by query. The revision bit's
+net moves from the tie-low cell of ``u_metal_bit_0`` to the tie-high cell
+beside it. The flag takes the spare island nearest to bit 4 of the read
+data register (``u_apb_regs.u_reg_core.read_data[4]``) that holds every
+kind it needs, and each net that it taps is taken where that net's buffer
+tree comes nearest the spare.
+
+.. list-table:: Spare connections for STATUS bit 4
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``SDFH`` flop
+     - ``D`` from the OAI21, ``CLK`` on the nearest leaf of the core
+       tree, ``SE`` and ``SI`` left tied
+     - ``QN``, the flag
+   * - ``OAI21``
+     - the flag, the cancel pulse (``u_swap_engine.swap_cancelled``), the
+       core reset after its bypass
+     - the flop's ``D``, so the flop holds the flag inverted
+   * - ``NOR2``
+     - ``QN`` of ``u_apb_regs.request_status``, the inverted read enable
+     - high while a ``STATUS`` read is taken
+   * - ``AOI21``
+     - the flag, the NOR2, the old ``D`` logic of bit 4
+     - inverted new ``D``
+   * - ``INVx1``
+     - the AOI21
+     - ``read_data[4]/D``
+
+The read enable is the accepted request with the core out of reset. The
+script takes it as the net that the AND gates in front of bit 4's logic
+share, and stops unless the core reset drives it. The flop's scan pins
+stay on the island's tie-low cell, so it stays out of the chains. Spare
+gates, tie cells and their nets are dont_touch, which refuses a new
+connection, so the script lifts the mark for each change and sets it
+again afterwards.
+
+Every net that gains or loses a pin loses its wires: the new nets, the
+island's tie nets, the tapped nets, bit 4's old ``D`` net, the clock leaf
+and the revision bit's net. Global routing runs incrementally for them
+with the route stage's layers, and detailed routing from M2 to M7 routes
+them among the wires of the rest of the design. The stage fails on a
+router violation or a net left unrouted. It compares every signal net's
+wires before and after, and writes the wire length per layer and the nets
+whose wires changed to ``build/boaster_fmc/metal_eco/wires.txt``.
+Extraction, the timing summary and the paths through the new gates follow,
+as in the ECO stage.
+
+signoff/boaster_fmc_eco.toml includes the same limits file as the block's
+configuration, and names the patched copy's design description, the
+patched netlist and the ECO's DEF and GDS. Its frozen check starts from
+the final DEF of the base layout and keeps the base layers, ports, pins,
+pin order and outline. It leaves out the power sources, because the ECO
+does not touch the grid, so its drop is judged by the block's own
+configuration.
