@@ -13,6 +13,7 @@ include tools/scan_flush.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/phy.mk
+-include flow/figures.mk
 include flow/release.mk
 
 .DELETE_ON_ERROR:
@@ -33,7 +34,7 @@ define input_hash
 	if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/spare_check.tcl tools/tools.mk
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 SDC = $(BUILD)/synth/$(DESIGN).sdc
 PNR_ENV = NETLIST=$(NETLIST) SDC=$(SDC)
@@ -65,7 +66,7 @@ $(eval $(call stage,floorplan,$(NETLIST) $(SDC)))
 $(eval $(call stage,scan,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,tapcell,$(BUILD)/scan/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell/tapcell.odb))
-$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC)))
+$(eval $(call stage,place,$(BUILD)/pdn/pdn.odb $(SDC) flow/spares.tcl flow/metal_bits.tcl))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 
@@ -96,14 +97,40 @@ $(BUILD)/picture/place.png: $(BUILD)/picture/inputs.sha
 placed-check: $(BUILD)/place/place.def
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/placed.tcl
 
-# the check must refuse a settings file with a signal layer above M7 and a
-# placement with a tag SRAM turned upside down
+# metal revision pairs and bit nets, on the placed and on the final layout
+.PHONY: metal-bits-check metal-bits-final metal-bits-fault
+metal-bits-check: $(BUILD)/place/place.def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
+
+metal-bits-final: $(BUILD)/final/$(DESIGN).def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
+
+# the check must refuse two bits on one net and a pair pulled apart
+metal-bits-fault: $(BUILD)/place/place.def
+	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/metal_bit_shared.tcl openroad -no_splash -exit checks/metal_bits.tcl > $(BUILD)/metal_bit_shared.log 2>&1
+	grep -q "FAIL metal bit 2 net" $(BUILD)/metal_bit_shared.log
+	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/metal_pair_apart.tcl openroad -no_splash -exit checks/metal_bits.tcl > $(BUILD)/metal_pair_apart.log 2>&1
+	grep -q "FAIL metal bit 1 pair" $(BUILD)/metal_pair_apart.log
+	@echo "metal-bits-fault: both bad inputs were refused"
+
+# the check must refuse a settings file with a signal layer above M7, a
+# placement with a tag SRAM turned upside down, a spare island without one of
+# its gates and a spare flop on the core clock
+SPARE_FAULTS = spare_island_short spare_flop_clocked
 check-fault: $(BUILD)/place/place.def
 	! DEF=$< SETTINGS=tests/cases/settings_m8_signal.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_layers.log 2>&1
 	grep -q "FAIL routing layers" $(BUILD)/check_fault_layers.log
 	! DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/tag_ram_r180.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_orient.log 2>&1
 	grep -q "FAIL macro orientation" $(BUILD)/check_fault_orient.log
-	@echo "check-fault: both bad inputs were refused"
+	@for fault in $(SPARE_FAULTS); do \
+	  if DEF=$< SETTINGS=flow/settings.tcl EDIT=tests/cases/$$fault.tcl openroad -no_splash -exit checks/placed.tcl > $(BUILD)/check_fault_$$fault.log 2>&1; then \
+	    echo "check-fault: $$fault passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl)" $(BUILD)/check_fault_$$fault.log \
+	    || { echo "check-fault: $$fault failed for another reason"; grep "^FAIL" $(BUILD)/check_fault_$$fault.log; exit 1; }; \
+	  echo "check-fault: $$fault refused"; \
+	done
+	@echo "check-fault: every bad input was refused"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(BUILD)/place/place.def
@@ -163,6 +190,8 @@ ci:
 	$(call ci_step,placed-check,$(MAKE) --no-print-directory placed-check)
 	$(call ci_step,check-fault,$(MAKE) --no-print-directory check-fault)
 	$(call ci_step,place-stage-fault,$(MAKE) --no-print-directory place-stage-fault)
+	$(call ci_step,metal-bits-check,$(MAKE) --no-print-directory metal-bits-check)
+	$(call ci_step,metal-bits-fault,$(MAKE) --no-print-directory metal-bits-fault)
 
 # four-state runs of the testbench: no control output unknown after reset
 .PHONY: reset-check reset-check-fault
@@ -190,7 +219,7 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check corner-runs scan-flush check-clocks placed-check handoff phy-check
+OWN_CHECKS = reset-check corner-runs scan-flush check-clocks placed-check metal-bits-final handoff phy-check
 .PHONY: signoff
 # the PHY's views are rebuilt into the build folder, where sign-off compares
 # them with the committed ones, and release 1.0's DEF is the frozen check's start
