@@ -1,4 +1,4 @@
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-signoff
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-bits metal-eco-signoff
 
 # The metal-only ECO of the routed database that this checkout builds
 # (release 1.2). The RTL and testbench changes stay patches, applied to
@@ -60,6 +60,12 @@ $(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO)/metal_eco.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(METAL_ECO)/$(DESIGN).def $@ > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
 
 $(METAL_ECO)/$(DESIGN).def: $(METAL_ECO)/$(DESIGN).gds
+
+# the revision pairs of the ECO's layout, with bit 0 now on its tie-high cell
+metal-eco-bits: $(METAL_ECO)/$(DESIGN).def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl > $(METAL_ECO)/metal_bits.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(METAL_ECO)/metal_bits.log; test $$status -eq 0
+	@grep -q "^PASS metal bit 0 net: level 1" $(METAL_ECO)/metal_bits.log || { echo "metal-eco-bits: bit 0 is not at level 1"; exit 1; }
 
 # sign-off of the ECO against its base: frozen base layers, the patched RTL's
 # netlist, the patched bench on both netlists, timing, DRC and LVS

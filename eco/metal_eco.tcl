@@ -224,16 +224,14 @@ global_route -start_incremental
 
 # Metal revision 1: bit 0's net goes from its tie-low cell to the tie-high
 # cell beside it, whose output was open.
-set bit_low [find_one u_apb_regs.*u_metal_bit_0*u_tie_low*]
-set bit_high [find_one u_apb_regs.*u_metal_bit_0*u_tie_high*]
-set low_pin [expr {[[$bit_low getMaster] findMTerm L] ne "NULL" ? "L" : "Y"}]
-set high_pin [expr {[[$bit_high getMaster] findMTerm H] ne "NULL" ? "H" : "Y"}]
-set bit_net [pin_net $bit_low $low_pin]
-if {$bit_net eq "NULL" || [pin_net $bit_high $high_pin] ne "NULL"} {
+set bit_low [find_one u_apb_regs.u_metal_bit_0.u_tie_low]
+set bit_high [find_one u_apb_regs.u_metal_bit_0.u_tie_high]
+set bit_net [pin_net $bit_low L]
+if {$bit_net eq "NULL" || [pin_net $bit_high H] ne "NULL"} {
   error "metal eco: metal bit 0 is not on its tie-low cell"
 }
-move $bit_low $low_pin NULL
-move $bit_high $high_pin $bit_net
+move $bit_low L NULL
+move $bit_high H $bit_net
 
 # STATUS bit 4 reads the sticky flag of a cancelled swap. The target is the
 # read data register's bit 4, and the spares are those of the island
