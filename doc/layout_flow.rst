@@ -328,6 +328,9 @@ its apb and swap_cancel runs.
      - eco/metal_eco.tcl on the ECO stage's database
        (``build/boaster_fmc/eco/eco.odb``), then its DEF streamed to GDS
        by flow/gds.py
+   * - ``metal-eco-bits``
+     - the project's check of the revision pairs (checks/metal_bits.tcl)
+       on the ECO's DEF, which must find bit 0 at level 1
    * - ``metal-eco-signoff``
      - ``signoff run signoff/boaster_fmc_eco.toml --only
        frozen,equiv,gatesim,slack,drc,lvs`` into ``build/so_metal_eco``
@@ -336,8 +339,10 @@ eco/metal_eco.tcl finds every cell and net by query. The revision bit's
 net moves from the tie-low cell of ``u_metal_bit_0`` to the tie-high cell
 beside it. The flag takes the spare island nearest to bit 4 of the read
 data register (``u_apb_regs.u_reg_core.read_data[4]``) that holds every
-kind it needs, and each net that it taps is taken where that net's buffer
-tree comes nearest the spare.
+kind it needs. Each net that it taps is one of the nets of that signal's
+buffer tree, of the right polarity, and the one whose distance to the spare
+plus its own wire length is least, because a tapped net is routed again
+whole.
 
 .. list-table:: Spare connections for STATUS bit 4
    :header-rows: 1
@@ -374,8 +379,11 @@ again afterwards.
 Every net that gains or loses a pin loses its wires: the new nets, the
 island's tie nets, the tapped nets, bit 4's old ``D`` net, the clock leaf
 and the revision bit's net. Global routing runs incrementally for them
-with the route stage's layers, and detailed routing from M2 to M7 routes
-them among the wires of the rest of the design. The stage fails on a
+from M2 to M5, clock leaves included, to keep the masks above, and detailed
+routing from M2 to M7 routes them among the wires of the rest of the
+design. The detailed router cannot be held to M5, because it then counts
+the M6 and M7 wires already there as violations, and it still puts a few
+micrometres of the changed nets on M6 (Run 33). The stage fails on a
 router violation or a net left unrouted. It compares every signal net's
 wires before and after, and writes the wire length per layer and the nets
 whose wires changed to ``build/boaster_fmc/metal_eco/wires.txt``.

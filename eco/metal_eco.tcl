@@ -89,14 +89,22 @@ proc repeater_tree {root} {
   return $tree
 }
 
-# net behind the buffers in front of a net
+# net behind the buffers and inverter pairs in front of a net
 proc source_net {net} {
+  set source $net
+  set parity 0
   while {1} {
     set inst [driver $net]
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      return $net
+    if {$inst eq "NULL" || ![is_repeater $inst]} {
+      return $source
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
     }
     set net [lindex [input_nets $inst] 0]
+    if {!$parity} {
+      set source $net
+    }
   }
 }
 
@@ -119,15 +127,36 @@ proc distance {inst net} {
   return $best
 }
 
-# the net of the given polarity in a tree that lies nearest an instance
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set length 0
+  set shape [odb::new_dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      incr length [expr {max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  odb::delete_dbShape $shape
+  return $length
+}
+
+# The net of the given polarity in a tree that is cheapest to join from an
+# instance. A tapped net is routed again whole, so its own wire counts
+# beside the distance: a long net routed again takes other tracks and
+# layers than before.
 proc nearest {tree parity inst {filter {}}} {
   set best {}
   dict for {net polarity} $tree {
     if {$polarity != $parity} continue
     if {$filter ne "" && ![{*}$filter $net]} continue
-    set length [distance $inst $net]
-    if {$best eq "" || $length < [lindex $best 1]} {
-      set best [list $net $length]
+    set cost [expr {[distance $inst $net] + [wire_length $net]}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost]
     }
   }
   if {$best eq ""} {
@@ -150,6 +179,7 @@ proc clocks_registers {net} {
 proc wire_figures {} {
   set lengths {}
   set signatures {}
+  set net_lengths {}
   set shape [odb::new_dbShape]
   set shapes [odb::dbWireShapeItr]
   foreach net [$::block getNets] {
@@ -158,6 +188,7 @@ proc wire_figures {} {
     if {$wire eq "NULL"} continue
     set sum 0
     set count 0
+    set layers {}
     $shapes begin $wire
     while {[$shapes next $shape]} {
       incr count
@@ -169,15 +200,17 @@ proc wire_figures {} {
       set layer [[$shape getTechLayer] getName]
       set length [expr {max([$shape getDX], [$shape getDY])}]
       dict incr lengths $layer $length
+      dict incr layers $layer $length
       set sum [expr {($sum * 31 + [$shape xMin] * 3 + [$shape yMin] * 5 + [$shape xMax] * 7 + [$shape yMax]) % 1000000007}]
     }
     dict set signatures [$net getName] "$count $sum"
+    dict set net_lengths [$net getName] $layers
   }
   odb::delete_dbShape $shape
-  return [list $lengths $signatures]
+  return [list $lengths $signatures $net_lengths]
 }
 
-lassign [wire_figures] lengths_before signatures_before
+lassign [wire_figures] lengths_before signatures_before nets_before
 
 # Reconnections, one pin at a time. Every net that gains or loses a pin is
 # routed again. Spare gates, tie cells and their nets are dont_touch, which
@@ -217,9 +250,14 @@ proc new_net {name} {
   return $net
 }
 
-# layers as in the route stage
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+# Global routes of the changed nets, clock leaves too, stay below M6 to keep
+# the upper masks. With the flow's layers a tapped reset leaf and the new
+# read data net went up to M7. The detailed router keeps the flow's top
+# layer, since a lower one counts the M6 and M7 wires already there as
+# violations.
+set eco_top_layer M5
+set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_routing_layer-$eco_top_layer
+set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $layer_adjustment
 global_route -start_incremental
 
 # Metal revision 1: bit 0's net goes from its tie-low cell to the tie-high
@@ -275,7 +313,7 @@ set nor [dict get $spares nor]
 set aoi [dict get $spares aoi]
 set inverter [dict get $spares inverter]
 
-# tap nets, each taken where it lies nearest its spare
+# tap nets, each taken where it is cheapest to join
 set core_reset [repeater_tree [pin_net [find_one u_core_reset_sync.u_bypass] Y]]
 set reset_net [nearest $core_reset 0 $oai]
 
@@ -319,13 +357,14 @@ if {!$from_reset} {
 set enable_n_net [nearest [repeater_tree $enable] 1 $nor]
 
 # The spare flop holds the flag inverted, so that QN gives it. Its clock comes
-# from the nearest leaf of the core tree, and SE and SI stay tied, which
-# keeps it out of the scan chains.
+# from a leaf of the core tree, outside the clock gates, and SE and SI stay
+# tied, which keeps it out of the scan chains.
 set clock_net [nearest [repeater_tree [$block findNet core_clk]] 0 $flop clocks_registers]
 
 foreach {role net spare} [list reset $reset_net $oai cancel $cancel_net $oai status_n $status_n_net $nor \
   enable_n $enable_n_net $nor clock $clock_net $flop] {
-  puts [format "metal eco: %s net %s, %.1f um from [$spare getName]" $role [$net getName] [expr {double([distance $spare $net]) / $dbu}]]
+  puts [format "metal eco: %s net %s, %.1f um from [$spare getName], %.1f um of wire" $role [$net getName] \
+    [expr {double([distance $spare $net]) / $dbu}] [expr {double([wire_length $net]) / $dbu}]]
 }
 
 set seen [new_net eco_swap_cancel_seen]
@@ -388,7 +427,7 @@ foreach name $rerouted {
 }
 
 # wires per layer and the nets whose wires changed
-lassign [wire_figures] lengths_after signatures_after
+lassign [wire_figures] lengths_after signatures_after nets_after
 set changed {}
 dict for {name signature} $signatures_after {
   if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $signature} {
@@ -411,8 +450,22 @@ foreach layer [lsort -unique [concat [dict keys $lengths_before] [dict keys $len
 }
 puts $table ""
 puts $table "nets with changed wires: [llength $changed], of them routed by the ECO: [expr {[llength $changed] - [llength $others]}], others: [llength $others]"
-puts $table "routed by the ECO: [lsort $rerouted]"
 puts $table "others: [lsort $others]"
+puts $table ""
+puts $table "wire of each routed net per layer (um), before and after"
+foreach name [lsort $rerouted] {
+  set row {}
+  foreach lengths [list $nets_before $nets_after] {
+    set text {}
+    if {[dict exists $lengths $name]} {
+      dict for {layer length} [dict get $lengths $name] {
+        lappend text [format "%s %.1f" $layer [expr {double($length) / $dbu}]]
+      }
+    }
+    lappend row [expr {[llength $text] ? [join [lsort $text] {, }] : "none"}]
+  }
+  puts $table "$name: [lindex $row 0]; after: [lindex $row 1]"
+}
 close $table
 set text [open $results/wires.txt]
 puts [read $text]

@@ -341,3 +341,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - as full05
+   * - 33
+     - metal-only ECO on the routed layout of the release 1.2 candidate
+       (f97c3dd): ``STATUS`` bit 4 from five spares, metal revision 1, 14
+       nets routed again; ``--only frozen,equiv,gatesim,slack,drc,lvs``
+       pass (runs/33-metal-eco-rehearsal.rst)
+     - +84.5 (flow), +7.8 (sign-off, SS), both as the base
+     - 0
+     - +8.8 (flow), +5.6 (sign-off, FF, shift)
+     - none
+     - 0 (drc passes)
+     - no cell added, moved or resized; wires on M2 to M6
