@@ -309,7 +309,8 @@ unchanged RTL and scripts. Its RTL and testbench changes are patches
 The ECO in eco/ is a rehearsal on release 1.2. It raises the metal
 revision to 1 and makes ``STATUS`` bit 4 a flag that is set by a cancelled
 swap and cleared by the core reset, which the patched testbench reads in
-its apb and swap_cancel runs.
+its apb and swap_cancel runs. The RTL patch sets ``METAL_REVISION`` to 1,
+as the moved tie cell does in the layout.
 
 .. list-table:: Make targets of the ECO
    :header-rows: 1
@@ -351,8 +352,9 @@ whole.
      - inputs
      - output
    * - ``SDFH`` flop
-     - ``D`` from the OAI21, ``CLK`` on the nearest leaf of the core
-       tree, ``SE`` and ``SI`` left tied
+     - ``D`` from the OAI21, ``CLK`` on a leaf of the core tree outside
+       the clock gates, chosen as the taps are, ``SE`` and ``SI`` left
+       tied
      - ``QN``, the flag
    * - ``OAI21``
      - the flag, the cancel pulse (``u_swap_engine.swap_cancelled``), the
