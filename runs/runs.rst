@@ -364,3 +364,15 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc passes)
      - no cell added, moved or resized; wires on M2 to M6
+   * - rel12rec
+     - ``make signoff`` with ``--record`` from a clean clone of 14f2205
+       with an empty build, SIGNOFF PASS with the lock compared, release
+       1.2 (runs/34-signoff-rel12rec.rst)
+     - +7.8 (``d2d_tx1_data[30]``, transmit window at SS); +80.7 on core
+       paths
+     - 0
+     - +5.4 (shift, FF), +8.4 (functional, FF)
+     - none
+     - 0 (drc and routing pass)
+     - 49,403 synthesized cells; 60,906 placed with 1,230 spares, 54.4%;
+       65,273 routed, 11,144 um2, 56.1%; 3,492 hold buffers
