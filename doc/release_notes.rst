@@ -1,6 +1,127 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the base that a metal-only change can fix. It is release
+1.1's design with spare cells and a metal revision designed in, signed
+off with ``--record`` in run rel12rec (commit 14f2205) and with the
+release bars in run rel12 (commit bd592b8). It keeps the ports, pin
+shapes, pin order and outline of release 1.0, which sign-off's frozen
+check holds against release 1.0's routed layout, so chip integration has
+nothing to change at the pins. ``make release-1.2`` rebuilds its routed
+layout from its commit as the start of the next release's frozen check.
+
+Behaviour
+~~~~~~~~~
+
+The function of release 1.1 is unchanged but for one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2
+   * - APB read of 0x030
+     - ``apb_pslverr`` (no register)
+     - ``REVISION``: 0x0001_0200 on the base layers, bits 3:0 the metal
+       revision, bits 15:8 and 23:16 the release
+   * - APB write to 0x030
+     - ``apb_pslverr``
+     - completes without an error and changes nothing
+
+The bench now starts the table initialization between a write's two
+beats and resets the core between them (design review L3 and L4). Neither
+found a fault, so no other RTL changed.
+
+Metal revision and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of the metal revision is driven by one cell of an abutting
+tie-high and tie-low pair, fixed after placement, and reaches only its own
+bit of ``apb_prdata``. A metal-only change moves the bit's net to the
+other cell of the pair, in M1 and M2, and every metal-only change must move
+the field (binary count, up to 15). ``make metal-bits-check`` and ``make
+metal-bits-final`` hold the pairs and their nets on the placed and the
+final layout.
+
+82 islands of 15 spare cells (1,230 cells, 2.0% of the placed cells)
+stand over the standard-cell area, every standard cell within 20 um of
+one, beside each lane, in the feed-through columns and between the SRAM
+columns. Each island holds inverters and buffers of two drives, NAND2,
+NOR2, AOI21, OAI21, AOI22, XOR2, an AO22 that serves as a 2:1 mux, two
+scan flops and a tie-high and a tie-low cell. Inputs are tied, outputs
+open, and the flops are outside the scan chains with their clocks tied.
+The floorplan document (Spare cells) gives the plan and the placement.
+
+A metal-only change was rehearsed on this release's routed database
+(Run 33): metal revision 1 and a sticky flag of
+a cancelled swap in ``STATUS`` bit 4, built from five spare cells of one
+island (a scan flop, OAI21, NOR2, AOI21 and an inverter) with no cell
+added, moved or resized. Fourteen nets were routed again, on M2 to M6, and
+sign-off's frozen (base layers, ports, pins, pin order, outline), equiv,
+gatesim, slack (both modes at SS, TT and FF), drc and lvs checks passed
+on the result. The rehearsed layout is not a release.
+
+Figures
+~~~~~~~
+
+From the sign-off of each release (runs full05 and rel12rec). Figures
+through the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - synthesized cells
+     - 49,336
+     - 49,403
+   * - placed cells, utilization
+     - 59,343, 53.9%
+     - 60,906 with 1,230 spares, 54.4%
+   * - routed cells, hold buffers
+     - 63,941, 3,340
+     - 65,273, 3,492
+   * - worst setup, functional (SS)
+     - +8.8 ps
+     - +7.8 ps
+   * - worst hold, functional (FF)
+     - +3.7 ps
+     - +8.4 ps
+   * - worst hold, shift (FF)
+     - +5.7 ps
+     - +5.4 ps
+   * - core tree insertion (SS)
+     - 309.1 ps
+     - 330.6 ps
+   * - power at the workload
+     - 103.8 mW
+     - 103.6 mW
+   * - IR drop, VDD and VSS
+     - 1.36%, 0.99%
+     - 1.36%, 1.06%
+   * - receive capture spread, transmit margin (SS)
+     - 19.8 ps, 29.7 ps
+     - 15.0 ps, 28.8 ps
+
+Against release 1.0's layout, sign-off's frozen check counted 4,846
+cells added, 3,899 removed and 31,782 resized, and 69,562 nets routed
+again.
+
+What chip integration does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. Replace the hand-off views, since the netlist now
+holds the spares and the tie pairs and the layout, timing models and SPEF
+have changed. Software can read ``REVISION`` to tell this base, and any
+metal-only change made on it, from earlier releases, which answer 0x030
+with ``apb_pslverr``. A later metal-only fix reuses this release's base
+layers and needs only the metal masks, M1 and up.
+
 Release 1.1
 -----------
 
