@@ -1,13 +1,16 @@
-.PHONY: release-1.0 release-1.1 compare-release
+.PHONY: release-1.0 release-1.1 release-1.2 compare-release
 
 # A release's routed layout, rebuilt from the committed files of its commit
 # in a tree of its own under build/, so that any clone with history gives
-# the same DEF. Release 1.0's is the start of sign-off's frozen check.
+# the same DEF. Release 1.0's is the start of sign-off's frozen check, and
+# release 1.2's the base of its metal-only changes.
 RELEASE_THREADS = 8
 RELEASE_1_0_COMMIT = 122f5ac7ff09ac9707f21ffc4bfa3d7e860fcf6f
 RELEASE_1_1_COMMIT = 81a5c35a47d071d7a7c12ef5d109ed7048c02b5b
 RELEASE_1_0_DEF = $(BUILD)/release_1.0/$(DESIGN).def
 RELEASE_1_1_DEF = $(BUILD)/release_1.1/$(DESIGN).def
+RELEASE_1_2_COMMIT = bd592b84527173242dd94de8091ae3268504d397
+RELEASE_1_2_DEF = $(BUILD)/release_1.2/$(DESIGN).def
 
 # The tree's own make runs without this make's flags and variables, so the
 # release is rebuilt with its own settings and a pinned thread count. It is
@@ -33,6 +36,7 @@ endef
 
 $(eval $(call release_rule,1.0,$(RELEASE_1_0_COMMIT)))
 $(eval $(call release_rule,1.1,$(RELEASE_1_1_COMMIT)))
+$(eval $(call release_rule,1.2,$(RELEASE_1_2_COMMIT)))
 
 # Figures of the signed-off layout against release 1.0's, as RST tables for
 # the release record. Release 1.0's report.json is that of its own sign-off.
