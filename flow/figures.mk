@@ -13,10 +13,10 @@ FIGURES_SPEF_slow = $(FIGURES_SIGNOFF)/parasitics/SS.spef
 FIGURES_SPEF_fast = $(FIGURES_SIGNOFF)/parasitics/FF.spef
 
 # power at corner $(1) with activity $(2) and sign-off report $(3) into
-# folder $(4)
+# folder $(4), from the parasitics $(5) if given
 figures_power = \
   CORNER=$(1) ACTIVITY=$(2) SIGNOFF_REPORT=$(3) FIGURES=$(4)/power_$(1).txt \
-    INPUT_DB=$(ROUTED_DB) SPEF=$(if $(filter typical,$(1)),$(FIGURES_SPEF_typical),$(FIGURES_SPEF_slow)) \
+    INPUT_DB=$(ROUTED_DB) SPEF=$(or $(5),$(if $(filter typical,$(1)),$(FIGURES_SPEF_typical),$(FIGURES_SPEF_slow))) \
     SIGNOFF_CONFIG="signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml" \
     LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def LAYOUT_SHA=$$(sha256sum $(BUILD)/final/$(DESIGN).def | cut -d' ' -f1) \
     $(PNR_RUN) -log $(4)/power_$(1).log flow/power_groups.tcl > /dev/null
@@ -39,7 +39,8 @@ handoff-figures: $(ROUTED_DB) $(BUILD)/final/$(DESIGN).def
 
 # Each case must be refused for its own reason: a missing activity file, an
 # activity whose pin names are not the layout's, a sign-off report without
-# its power figure, one of another layout and a hold path table cut short.
+# its power figure, one of another layout, parasitics that lack loaded nets
+# and a hold path table cut short.
 FIGURES_FAULT = $(BUILD)/figures_fault
 handoff-figures-fault: handoff-figures
 	@rm -rf $(FIGURES_FAULT)
@@ -50,7 +51,8 @@ handoff-figures-fault: handoff-figures
 	  || { echo "power_activity_missing: refused for another reason"; grep "^FAIL\|^Error" $(FIGURES_FAULT)/power_typical.log; exit 1; }; \
 	echo "power_activity_missing: refused"; grep "^FAIL" $(FIGURES_FAULT)/power_typical.log
 	@for case in power_activity_renamed:$(FIGURES_ACTIVITY) power_report_no_total:$(FIGURES_REPORT) \
-	    power_report_other_layout:$(FIGURES_REPORT) hold_paths_cut:$(FIGURES)/hold_paths_shift.tsv; do \
+	    power_report_other_layout:$(FIGURES_REPORT) power_spef_cut:$(FIGURES_SPEF_typical) \
+	    hold_paths_cut:$(FIGURES)/hold_paths_shift.tsv; do \
 	  fault=$${case%%:*}; input=$${case#*:}; folder=$(FIGURES_FAULT)/$$fault; log=$$folder/check.log; \
 	  mkdir -p $$folder; \
 	  sed -f tests/cases/$$fault.sed $$input > $$folder/$$(basename $$input); \
@@ -59,6 +61,8 @@ handoff-figures-fault: handoff-figures
 	    power_activity_*) $(call figures_power,typical,$$folder/$$(basename $$input),$(FIGURES_REPORT),$$folder) \
 	      && { echo "$$fault: not refused"; exit 1; }; log=$$folder/power_typical.log;; \
 	    power_report_*) $(call figures_power,typical,$(FIGURES_ACTIVITY),$$folder/$$(basename $$input),$$folder) \
+	      && { echo "$$fault: not refused"; exit 1; }; log=$$folder/power_typical.log;; \
+	    power_spef_*) $(call figures_power,typical,$(FIGURES_ACTIVITY),$(FIGURES_REPORT),$$folder,$$folder/$$(basename $$input)) \
 	      && { echo "$$fault: not refused"; exit 1; }; log=$$folder/power_typical.log;; \
 	    hold_*) tclsh flow/hold_classes.tcl $$folder/hold_classes.txt $(FIGURES)/hold_paths_func.tsv $$folder/$$(basename $$input) \
 	      > $$log && { echo "$$fault: not refused"; exit 1; };; \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set mode $::env(MODE)
 set paths_file $::env(PATHS)
 
@@ -22,15 +23,14 @@ foreach lib $slow_libs {
 read_db $::env(INPUT_DB)
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "the parasitics' annotation report was not understood"
+if {[catch {loaded_unannotated} annotation]} {
+  fail $annotation
 }
-if {$unannotated > 0.01 * [llength [get_nets *]]} {
-  fail "$unannotated drivers have no parasitics"
+lassign $annotation unannotated loaded
+if {[llength $loaded] > 0.01 * [llength [get_nets *]]} {
+  fail "[llength $loaded] loaded drivers have no parasitics, such as [lrange $loaded 0 2]"
 }
+puts "[llength $loaded] loaded drivers of $unannotated without parasitics"
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 

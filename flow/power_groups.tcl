@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set corner $::env(CORNER)
 set figures $::env(FIGURES)
 
@@ -58,15 +59,14 @@ foreach lib $slow_libs {
 }
 read_db $::env(INPUT_DB)
 read_spef $::env(SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "the parasitics' annotation report was not understood"
+if {[catch {loaded_unannotated} annotation]} {
+  fail $annotation
 }
-if {$unannotated > 0.01 * [llength [get_nets *]]} {
-  fail "$unannotated drivers have no parasitics from $::env(SPEF)"
+lassign $annotation unannotated loaded
+if {[llength $loaded] > 0.01 * [llength [get_nets *]]} {
+  fail "[llength $loaded] loaded drivers have no parasitics from $::env(SPEF), such as [lrange $loaded 0 2]"
 }
+puts "[llength $loaded] loaded drivers of $unannotated without parasitics"
 read_sdc [file join [file dirname [info script]] .. constraints common.sdc]
 
 # Sign-off's activity file sets every pin through two commands that this
@@ -122,13 +122,14 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 }
 
 # groups and threshold flavours
-set groups {clock_tree clock_gates registers combinational hold_buffers srams}
+set groups {clock_tree clock_gates registers combinational hold_buffers spares srams}
 set labels {
   clock_tree "clock buffers, inverters and delay cells"
   clock_gates "clock gates"
   registers "registers and latches"
   combinational "combinational logic"
   hold_buffers "of which hold buffers"
+  spares "spare cells, within the rows above"
   srams "SRAMs (Liberty only, estimate)"
 }
 set sums {}
@@ -157,6 +158,9 @@ dict for {name row} $power {
   set keys [list $group]
   if {[regexp {^hold[0-9]+$} $name]} {
     lappend keys hold_buffers
+  }
+  if {[regexp "^${spare_prefix}_\\d+_" $name]} {
+    lappend keys spares
   }
   foreach key [concat $keys total] {
     dict update sums $key sum {
@@ -196,6 +200,11 @@ foreach key [concat $groups total] {
   set label [expr {$key eq "total" ? "total" : [dict get $labels $key]}]
   puts $out [format "%-40s %7d %9.3f %9.3f %9.3f %9.3f" $label $count \
     [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {($internal + $switching + $leakage) * 1e3}]]
+}
+if {[dict exists $sums spares]} {
+  lassign [dict get $sums spares] count internal switching leakage
+  puts $out [format "spare cells %d: internal %.2f, switching %.2f, leakage %.2f microwatts" $count \
+    [expr {$internal * 1e6}] [expr {$switching * 1e6}] [expr {$leakage * 1e6}]]
 }
 puts $out "clock network cells: [lsort -stride 2 -index 1 -integer -decreasing $clock_masters]"
 dict for {cell row} $srams {
