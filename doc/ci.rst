@@ -14,14 +14,14 @@ placed netlist is proved equal to the RTL, the sign-off command runs its
 early checks on the placed DEF, and the floorplan and scan targets are
 checked, the spare islands among them (layout flow document, section Spare
 cells). Each sign-off run writes to its own folder, ``function`` and
-``early`` under ``build/boaster_fmc``. The run below took 25 minutes
-against the aim of 20, in a fresh clone with an empty ``HOME`` and at a
-lower priority, while the whole sign-off of run full05 shared the machine.
-The lock check found no locked copy beside that clone and was N/A there;
-it passes where the lock is in place (Status in the README).
+``early`` under ``build/boaster_fmc``. The run below took 18 minutes
+against the aim of 20, in a fresh clone with an empty ``HOME``, while the
+whole sign-off of run rel12rec shared the machine. The lock check found
+no locked copy beside that clone and was N/A there; it passes where the
+lock is in place (Status in the README).
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
-   commit 504facb)
+   commit 7d0a4e1)
    :header-rows: 1
 
    * - step
@@ -33,35 +33,43 @@ it passes where the lock is in place (Status in the README).
      - SIGNOFF PARTIAL, design, bench, coverage and mutants passed, lock
        N/A; mutants leave the two survivors listed in the verification
        document
-     - 1023
+     - 347
    * - flow
      - ``make place``
-     - 59,343 placed cells
-     - 70
+     - 60,906 placed cells with the spares
+     - 64
    * - placed database
      - ``make place-stage-check``
      - 8 of 8 passed
-     - 3
+     - 2
    * - equivalence
      - ``make equiv``
      - equivalent (exit 0)
-     - 25
+     - 24
    * - early sign-off
      - ``make early``
      - SIGNOFF PARTIAL, placement, sdc, constrained and exceptions passed
-     - 318
-   * - floorplan and scan targets
+     - 445
+   * - floorplan, scan and spare targets
      - ``make placed-check``
      - all passed
-     - 14
+     - 32
    * - failure cases of that check
      - ``make check-fault``
-     - both refused
-     - 27
+     - all four refused
+     - 126
    * - failure cases of the placed database check
      - ``make place-stage-fault``
      - all five refused
-     - 9
+     - 16
+   * - metal revision pairs
+     - ``make metal-bits-check``
+     - all passed
+     - 4
+   * - failure cases of that check
+     - ``make metal-bits-fault``
+     - both refused
+     - 7
 
 Checks of the placed database
 -----------------------------
