@@ -347,3 +347,12 @@ Open and not run
 - The configuration leaves out the grid's feed points, so its power and
   drop checks are not meant to run. The record check did not run, and
   runs/signoff.csv holds no figures of the ECO.
+
+Repeat on the release's files
+-----------------------------
+
+``make metal-eco metal-eco-bits`` in a checkout of commit d9e5e2c, on a
+build whose final DEF is byte for byte run rel12rec's
+(and that of ``make release-1.2``), wrote the same ECO DEF as this run,
+byte for byte (sha256 ab451007af74), and the revision pairs passed with
+bit 0 at level 1. The ECO's sign-off was not repeated there.
