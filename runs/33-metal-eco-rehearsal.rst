@@ -356,3 +356,16 @@ build whose final DEF is byte for byte run rel12rec's
 (and that of ``make release-1.2``), wrote the same ECO DEF as this run,
 byte for byte (sha256 ab451007af74), and the revision pairs passed with
 bit 0 at level 1. The ECO's sign-off was not repeated there.
+
+Further sign-off checks of the ECO
+----------------------------------
+
+``signoff run signoff/boaster_fmc_eco.toml --only
+structure,crossings,electrical,bench`` on that layout passed all four: the
+bench's twelve runs on the patched RTL with ``+metal_revision=1`` (21
+items), structure (7), crossings (9; the new path from
+``request_status`` into ``read_data[4]`` falls under the listed entry
+for the register handshake's request, as the other request bits do) and
+electrical (13). The clock checks, the scan flush, mutants, coverage,
+power and drop were not run on the ECO.
+
