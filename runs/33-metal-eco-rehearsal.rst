@@ -364,8 +364,9 @@ Further sign-off checks of the ECO
 structure,crossings,electrical,bench`` on that layout passed all four: the
 bench's twelve runs on the patched RTL with ``+metal_revision=1`` (21
 items), structure (7), crossings (9; the new path from
-``request_status`` into ``read_data[4]`` falls under the listed entry
-for the register handshake's request, as the other request bits do) and
+``request_status`` into ``read_data[4]`` is found and falls under the
+qualified entry for the register handshake's held data, as the path into
+the other ``read_data`` bits does) and
 electrical (13). The clock checks, the scan flush, mutants, coverage,
 power and drop were not run on the ECO.
 
