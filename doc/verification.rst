@@ -434,14 +434,13 @@ during a core reset, where it must answer within two APB cycles. It
 expects release 1.2 and the metal revision given as
 ``+metal_revision=N`` (0 by default), so a metal-only variant runs the
 same bench with its own value, and a value above 15 fails the run at its
-start. The RTL of this revision has no ``REVISION`` yet: every read of
-0x030 returns 0 with ``apb_pslverr`` and every write completes with
-``apb_pslverr``, six errors in Verilator and in four states, with every
-other check of the run passing. While it fails, sign-off's coverage and
-mutant checks cannot run either, because both need every run to pass, and
-the run and those checks stand in signoff/pending until the register is in
-the RTL. With ``+metal_revision=3`` the same run expects 0x0001_0203 at
-each read.
+start. Before the register was in the RTL, every read of 0x030 returned
+0 with ``apb_pslverr`` and every write completed with ``apb_pslverr``,
+six errors in Verilator and in four states, with every other check of the
+run passing; with the register in the RTL the run passes (run rel12rec).
+With ``+metal_revision=3`` the same run expects 0x0001_0203 at each read,
+and the metal-only rehearsal runs the bench with ``+metal_revision=1``
+(Run 33).
 
 Table initialization and core reset between a write's beats
 -----------------------------------------------------------
