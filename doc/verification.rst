@@ -438,8 +438,10 @@ start. Before the register was in the RTL, every read of 0x030 returned
 0 with ``apb_pslverr`` and every write completed with ``apb_pslverr``,
 six errors in Verilator and in four states, with every other check of the
 run passing; with the register in the RTL the run passes (run rel12rec).
-With ``+metal_revision=3`` the same run expects 0x0001_0203 at each read,
-and the metal-only rehearsal runs the bench with ``+metal_revision=1``
+With ``+metal_revision=3`` the same run expects 0x0001_0203 at each read
+and fails on the RTL of release 1.2 at all three (four-state, seed 1:
+``REVISION after reset: read 00010200 with pslverr 0, expected
+00010203``), and the metal-only rehearsal runs the bench with ``+metal_revision=1``
 (Run 33).
 
 Table initialization and core reset between a write's beats
