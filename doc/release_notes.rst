@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 is the base that a metal-only change can fix. It is release
 1.1's design with spare cells and a metal revision designed in, signed
 off with ``--record`` in run rel12rec (commit 14f2205) and with the
-release bars in run rel12 (commit bd592b8). It keeps the ports, pin
+release bars in run rel12 (commit bd592b8, SIGNOFF PASS with the lock and
+record compared, ``runs/35-release-1.2.rst``). It keeps the ports, pin
 shapes, pin order and outline of release 1.0, which sign-off's frozen
 check holds against release 1.0's routed layout, so chip integration has
 nothing to change at the pins. ``make release-1.2`` rebuilds its routed

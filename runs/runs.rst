@@ -376,3 +376,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - 0 (drc and routing pass)
      - 49,403 synthesized cells; 60,906 placed with 1,230 spares, 54.4%;
        65,273 routed, 11,144 um2, 56.1%; 3,492 hold buffers
+   * - rel12
+     - ``make signoff`` with ``--release`` from a clean clone of bd592b8
+       with an empty build, SIGNOFF PASS with the lock and record
+       compared, release 1.2 (runs/35-release-1.2.rst)
+     - as rel12rec (same final DEF, record compared)
+     - 0
+     - as rel12rec
+     - none
+     - 0 (drc and routing pass)
+     - as rel12rec
