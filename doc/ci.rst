@@ -18,7 +18,9 @@ cells). Each sign-off run writes to its own folder, ``function`` and
 against the aim of 20, in a fresh clone with an empty ``HOME``, while the
 whole sign-off of run rel12rec shared the machine. The lock check found
 no locked copy beside that clone and was N/A there; it passes where the
-lock is in place (Status in the README).
+lock is in place (Status in the README). A second run, in a fresh clone
+of commit 56d2eef (release 1.2's run records), passed every step in 16
+minutes with the machine otherwise idle.
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
    commit 7d0a4e1)
