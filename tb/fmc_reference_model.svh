@@ -2,6 +2,7 @@ class fmc_reference_model;
 
   fmc_memory near_memory;
   fmc_memory far_memory;
+  fmc_hit_judge judge;
 
   // logical contents and what is no longer known
   bit [511:0] image[bit [29:0]];
@@ -36,6 +37,8 @@ class fmc_reference_model;
   real far_latency_min;
   int far_latency_count;
   real far_header_time;
+  real far_pin_floor;
+  real far_prev_flit_time;
 
   // far hits at the transmit pins, from the first beat to the d2d_tx_clk edge that launches the header, in ns
   real far_pin_time;
@@ -62,6 +65,7 @@ class fmc_reference_model;
   function new(fmc_memory near_memory, fmc_memory far_memory);
     this.near_memory = near_memory;
     this.far_memory = far_memory;
+    judge = new();
   endfunction
 
   function bit [23:0] vector(bit [21:0] set);
@@ -93,6 +97,11 @@ class fmc_reference_model;
         if (list[i] == after) later = 1'b1;
       end
     end
+  endfunction
+
+  // a mesh request whose first beat was taken
+  function void first_beat(fmc_request request);
+    judge.first_beat(request, by_line.exists(request.address), swap_sets.exists(request.address[29:8]));
   endfunction
 
   // a mesh request whose last beat was taken
@@ -166,6 +175,7 @@ class fmc_reference_model;
     end
     completed++;
     if (error) error_responses++;
+    judge.judge(request, vector(request.address[29:8]), swap_sets.exists(request.address[29:8]), core_cycle);
     retire(request);
   endfunction
 
@@ -200,6 +210,18 @@ class fmc_reference_model;
     end
     found.port_requests++;
     if (found.port_requests == 1) found.port_cycle = core_cycle;
+    judge.hit_seen(found, core_cycle);
+    if (found.port_requests == 1 && !far) begin
+      int pressure;
+      pressure = 0;
+      for (longint c = found.first_beat_cycle + 1; c < core_cycle; c++) if (near_pressure_cycles.exists(c)) pressure++;
+      found.near_latency = int'(core_cycle - 1 - found.first_beat_cycle) - pressure - found.second_held;
+    end
+    if (found.port_requests == 1 && far) begin
+      found.far_pin_time = far_pin_time;
+      found.far_entry_floor = far_pin_floor;
+      found.far_prev_flit_time = far_prev_flit_time;
+    end
     if (found.port_requests == 1 && !far) near_hit_latency(found);
     if (found.port_requests == 1 && far && latency_on) begin
       if (far_header_time - found.first_beat_time > far_latency_max) far_latency_max = far_header_time - found.first_beat_time;
@@ -256,8 +278,18 @@ class fmc_reference_model;
     near_pressure_cycles[cycle] = 1'b1;
   endfunction
 
-  function void vector_answer(bit [27:0] table_line);
+  function void vector_answer(bit [27:0] table_line, longint fetched, bit error, bit [511:0] data);
     fetch_answered[table_line] = core_cycle;
+    judge.vector_answer(table_line, fetched, core_cycle, error, data);
+  endfunction
+
+  // a request of the swap engine, known by its id or tag
+  function void swap_request(bit far, bit [29:0] physical);
+    bit [21:0] set;
+    bit [2:0] slot;
+    bit [4:0] line_in_segment;
+    fmc_address_map::locate(far, physical, set, slot, line_in_segment);
+    judge.swap_request(set, core_cycle);
   endfunction
 
   // an error answer that a memory model chose for a data request
@@ -293,6 +325,7 @@ class fmc_reference_model;
     end
     group = 22'(table_line - fmc_address_map::TABLE_LINE);
     fetch_seen[table_line] = core_cycle;
+    judge.vector_fetch(table_line, core_cycle);
     if (fetches.exists(table_line)) fetches[table_line]++;
     else fetches[table_line] = 1;
     foreach (outstanding[id]) if (outstanding[id].address[29:11] == group[18:0]) needed = 1'b1;
@@ -316,6 +349,7 @@ class fmc_reference_model;
           fail($sformatf("table line %h word %0d is %h, not the identity word", table_line, w, data[64*w +: 64]));
         vectors.delete(first + 22'(w));
       end
+      judge.table_line_write(table_line, core_cycle);
       table_line_writes++;
       return;
     end
@@ -334,6 +368,7 @@ class fmc_reference_model;
         if (slots != 8'hFF) fail($sformatf("vector %h written for set %h is not a permutation", written, set));
         if (decoded[16:0] != '0) fail($sformatf("remap word for set %h has spare bits set", set));
         vectors[set] = written;
+        judge.swap_table_word(set, core_cycle);
         last_table_set = set;
         last_table_word = data[64*w +: 64];
         table_word_writes++;
@@ -350,6 +385,7 @@ class fmc_reference_model;
     end
     outstanding.delete();
     by_line.delete();
+    judge.core_reset(core_cycle);
   endfunction
 
   function void link_reset();

@@ -31,11 +31,20 @@ class fmc_request;
   longint port_cycle;
   int latency;
 
+  // filled in by the hit judgement
+  bit follows_first;
+  bit swap_at_first;
+  int near_latency;
+  real far_pin_time;
+  real far_entry_floor;
+  real far_prev_flit_time;
+
   function new(bit write, bit [29:0] address, bit [511:0] data);
     this.write = write;
     this.address = address;
     this.data = data;
     latency = -1;
+    far_pin_time = -1.0;
   endfunction
 
 endclass

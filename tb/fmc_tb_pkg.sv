@@ -26,6 +26,7 @@ package fmc_tb_pkg;
   `include "fmc_address_map.svh"
   `include "fmc_memory.svh"
   `include "fmc_request.svh"
+  `include "fmc_hit_judge.svh"
   `include "fmc_reference_model.svh"
 
   fmc_memory near_memory;

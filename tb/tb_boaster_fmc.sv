@@ -379,9 +379,14 @@ module tb_boaster_fmc;
   real tx_last_flit_time = -1.0e9;
   real tx_edge_before = 0.0;
 
+  // the last five transmit edges, newest first
+  real tx_edges[5] = '{default: -1.0e9};
+
   always @(posedge d2d_tx_clk) begin
     tx_edge_before = tx_edge_time;
     tx_edge_time = $realtime;
+    for (int k = 4; k > 0; k--) tx_edges[k] = tx_edges[k - 1];
+    tx_edges[0] = $realtime;
   end
 
   always @(negedge d2d_tx_clk) begin
@@ -398,11 +403,16 @@ module tb_boaster_fmc;
       if (tx_log_on) tx_log.push_back('{tx_edge_time, 1, after_idle, '0, '0});
     end else begin
       u_far.header_pin_time[flit] = tx_edge_time;
+      u_far.header_pin_floor[flit] = tx_edges[4];
+      u_far.header_prev_flit[flit] = tx_last_flit_time;
       tx_flits_left = flit[3:0] == OP_WRITE_REQ ? 5 : 1;
       if (tx_log_on) tx_log.push_back('{tx_edge_time, flit[3:0] == OP_WRITE_REQ ? 3 : 1, after_idle, flit[61:32], flit[10:5]});
     end
     if ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid} === 4'b1111) tx_last_flit_time = tx_edge_time;
   end
+
+  // a link reset starts or ends: the far bound is not judged across it
+  always @(d2d_rst_n) if (model != null) model.judge.link_event($realtime);
 
   // near reads as they are taken
   bit near_log_on = 1'b0;
@@ -2913,6 +2923,11 @@ module tb_boaster_fmc;
     note($sformatf("test %s, core clock %0.4f ns", test, period_ns));
     if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
     start();
+    begin
+      real edge_time;
+      @(posedge core_clk) edge_time = $realtime;
+      @(posedge core_clk) model.judge.core_period = $realtime - edge_time;
+    end
     case (test)
       "workload": run_workload();
       "far": run_far();
@@ -2942,6 +2957,7 @@ module tb_boaster_fmc;
       note($sformatf("%0d near hits, the longest %0d cycles", model.hit_latency_count, model.hit_latency_max));
       if (model.hit_latency_max > 7) fail($sformatf("a near hit took %0d cycles, over the bound of 7", model.hit_latency_max));
     end
+    note(model.judge.summary());
     note($sformatf("%0d mesh requests accepted, %0d answered, %0d with errors", model.accepted, model.completed,
                    model.error_responses));
     if (error_count == 0 && model.outstanding_count() == 0) $display("BENCH PASS");

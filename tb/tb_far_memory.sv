@@ -83,10 +83,15 @@ module tb_far_memory (
 
   // launch time of each request header at the transmit pins, by its flit, kept by the bench top
   real header_pin_time[bit [127:0]];
+  // with it, the transmit edge four before the launch and the last flit on the lanes before the header
+  real header_pin_floor[bit [127:0]];
+  real header_prev_flit[bit [127:0]];
 
   // what the tests read
   real header_time = 0.0;
   real header_pin = -1.0;
+  real header_floor = -1.0;
+  real header_prev = -1.0;
   int flushes = 0;
   int acks_sent = 0;
   int cut_messages = 0;
@@ -159,6 +164,7 @@ module tb_far_memory (
     else if (number == last_number) fail($sformatf("flush number %0d sent twice in a row", number));
     last_number = number;
     flushes++;
+    model.judge.link_event($realtime);
     stale = 1'b0;
     if (in_message) cut_messages++;
     in_message = 1'b0;
@@ -213,6 +219,9 @@ module tb_far_memory (
     else reads[answer.line] = reads.exists(answer.line) ? reads[answer.line] + 1 : 1;
     model.far_header_time = header_time;
     model.far_pin_time = header_pin;
+    model.far_pin_floor = header_floor;
+    model.far_prev_flit_time = header_prev;
+    if (answer.tag[5] == fmc_pkg::ID_SWAP) model.swap_request(1'b1, answer.line);
     if (stale) stale_requests++;
     else model.port_request(1'b1, answer.line, write);
     if (!stale && error_percent > 0 && $urandom_range(99) < error_percent) begin
@@ -242,6 +251,8 @@ module tb_far_memory (
       in_message = 1'b1;
       header_time = $realtime;
       header_pin = header_pin_time.exists(flit) ? header_pin_time[flit] : -1.0;
+      header_floor = header_pin_floor.exists(flit) ? header_pin_floor[flit] : -1.0;
+      header_prev = header_prev_flit.exists(flit) ? header_prev_flit[flit] : -1.0;
       expected_flits = opcode == OP_READ_REQ ? 2 : 6;
       flit_index = 0;
       in_write_message = opcode == OP_WRITE_REQ;
@@ -345,6 +356,7 @@ module tb_far_memory (
         ack_second = 1'b0;
         void'(acks_due.pop_front());
         acks_sent++;
+        model.judge.link_event($realtime);
         if (acks_allowed > 0) acks_allowed--;
         if (acks_due.size() > 0) ack_countdown = FLUSH_GAP + ack_delay + $urandom_range(3);
       end

@@ -166,6 +166,7 @@ module tb_mesh_agent (
           current.first_beat_time = $realtime;
           current.second_held = 0;
           current.first_taken = 1'b1;
+          model.first_beat(current);
           if (slot_parity < 0) slot_parity = core_cycle % 2;
           else if (core_cycle % 2 != slot_parity) fail("a first beat taken in a cycle that is not before a read slot");
           if (current.write) begin

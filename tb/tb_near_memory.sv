@@ -46,6 +46,7 @@ module tb_near_memory (
     bit [27:0] line;
     bit [511:0] data;
     longint due;
+    longint issued;
   } answer_t;
 
   answer_t waiting[$];
@@ -138,6 +139,7 @@ module tb_near_memory (
     answer.line = line;
     answer.error = 1'b0;
     answer.data_region = line < fmc_address_map::TABLE_LINE;
+    answer.issued = core_cycle;
     answer.due = core_cycle + (write ? write_round_trip : read_round_trip) + (jitter > 0 ? $urandom_range(jitter) : 0);
     requests++;
     if (line[27]) fail($sformatf("near request at line %h, beyond the 8 GiB of near memory", line));
@@ -146,6 +148,7 @@ module tb_near_memory (
     if (write) writes[line] = writes.exists(line) ? writes[line] + 1 : 1;
     else reads[line] = reads.exists(line) ? reads[line] + 1 : 1;
     if (answer.data_region) begin
+      if (id[5] == fmc_pkg::ID_SWAP) model.swap_request(1'b0, 30'(line));
       if (write && mask != '1) fail($sformatf("near write of data line %h with mask %h", line, mask));
       if (error_percent > 0 && $urandom_range(99) < error_percent) begin
         answer.error = 1'b1;
@@ -256,7 +259,7 @@ module tb_near_memory (
         else if (sending.write || beat == 1) begin
           busy = 1'b0;
           open_ids[sending.id]--;
-          if (!sending.write && !sending.data_region) model.vector_answer(sending.line);
+          if (!sending.write && !sending.data_region) model.vector_answer(sending.line, sending.issued, sending.error, sending.data);
         end else begin
           beat = 1;
           drive_beat();
