@@ -60,6 +60,13 @@ built = "$build/phy/views/d2d_phy_stub.v"
 start = "build/boaster_fmc/release_1.0/boaster_fmc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# near tag hits decided at E4 as misses that fetch their vector again; the
+# RTL's hit-bound assertions time the replay and pass, the testbench's own
+# judgement of must-hits fails
+[[fault]]
+patch = "tests/cases/hit_decided_as_miss.patch"
+fails = "bench"
+
 # one pin of the final layout moved a track along its edge
 [[fault]]
 name = "frozen_pin_moved"
