@@ -319,11 +319,13 @@ class fmc_hit_judge;
   endfunction
 
   function string summary();
-    return $sformatf({"hit judgement: %0d near must-hits held to %0d (longest %0d), %0d far must-hits held at the pins, ",
-                      "not hits: miss %0d, behind an older request %0d, error %0d, ",
-                      "undecided: fill racing %0d, swap racing %0d, far link busy %0d, eviction unknown %0d, table init %0d"},
-                     near_held, HIT_BOUND, near_longest, far_held, misses, behind_older, errors, fill_racing, swap_racing,
-                     far_busy, eviction_unknown, init_racing);
+    string held, not_hits, undecided;
+    held = $sformatf("%0d near must-hits held to %0d (longest %0d), %0d far must-hits held at the pins", near_held, HIT_BOUND,
+                     near_longest, far_held);
+    not_hits = $sformatf("miss %0d, behind an older request %0d, error %0d", misses, behind_older, errors);
+    undecided = $sformatf("fill racing %0d, swap racing %0d, far link busy %0d, eviction unknown %0d, table init %0d",
+                          fill_racing, swap_racing, far_busy, eviction_unknown, init_racing);
+    return $sformatf("hit judgement: %s, not hits: %s, undecided: %s", held, not_hits, undecided);
   endfunction
 
 endclass
