@@ -62,6 +62,11 @@ Bench structure
      - address map, SEC-DED code of the remap word, sparse physical
        memories, and the logical memory image with the expected outcome of
        every mesh request
+   * - hit judgement
+     - ``tb/fmc_hit_judge.svh`` in ``fmc_tb_pkg``
+     - tag cache contents as far as the ports show them, the requests that
+       must be tag hits, and their time to the port (Must-hits judged by
+       the testbench)
    * - corner probe
      - ``tb/tb_corner_probe.sv``, bound by ``tb/corner_probe_bind.sv``
      - corner runs only: counts the read slots around a swap by what took
@@ -688,6 +693,254 @@ measures both periods from the running clocks and holds reads to 8.880 to
 at 9.880 ns, on the bound, where a transmit edge fell exactly on E5 and the
 pointer was taken one edge later.
 
+Must-hits judged by the testbench
+---------------------------------
+
+The assertions take the tracker's own E4 decision as the definition of a
+tag hit, so a lookup that the tracker wrongly decides as a miss, a
+same-line wait or a swap wait escapes them. The bench therefore decides
+for itself, from the ports alone, which requests must be tag hits, and
+holds each of them to the bound of 7 cycles. The verdict for a request is
+given when its response is taken.
+
+Tag cache model
+~~~~~~~~~~~~~~~
+
+The bench keeps the tag cache as far as the ports show it, under the
+rules of the specification (Tracker, Remap word, Resets). A core reset
+leaves every way invalid. A vector answer at the near port may fill each
+set of its table line that has a request in flight, unless the answer is
+an error or the set's word in it is uncorrectable. A fill takes the way
+that holds its tag, else an invalid way, so it can evict a tag only once
+its index has seen five tags or more since the core reset. Which way
+round-robin then evicts is not known, and pins are not seen, so every
+other tag of the index counts as possibly evicted.
+
+The ports do not show when a fill is written. They show hits instead. A
+data request of a set at either port was decided as a hit, so the set's
+tag was resident at its last lookup, which lies between the edge after
+its first beat and four cycles before the port saw it (the edge after the
+near output register loaded, or the far side taking the message). Such a
+sighting also dates a fill of that tag. The fill was written by then if
+the tag cannot have been resident before it, which holds for the first
+fill of the tag since the core reset and for a sighting whose first
+lookup came after the fetch was seen.
+
+A request is a must-hit when all of the following hold.
+
+* Its line is mapped and its set's remap word was not uncorrectable.
+* No older request to its line was outstanding at its first beat.
+* Its set is not near a swap: the run did not heat it, no request of the
+  swap engine (near id or far tag with bit 5 set, or the masked table
+  write of the commit) for the set came while the request was
+  outstanding, and the set's last swap was committed at least 400 cycles
+  before the first beat.
+* No table line write of the initialization covered its set while it
+  was outstanding, and a sighting of the set comes after the last one.
+* A sighting of its set ends before its lookup (the edge after its first
+  beat), and no fill of another tag that may evict it can fall between
+  that sighting's first lookup and the request's lookup.
+
+Bound
+~~~~~
+
+Every must-hit is held to the following.
+
+* It reaches a port, and no vector fetch of its table line is seen after
+  its first beat while it is the only request in flight to a set of that
+  line. Such a fetch fails it whatever its time.
+* Near: from the edge that takes its first beat to the edge that loads
+  its first beat into the near output register, less every cycle of near
+  back-pressure in between and, for a write, every cycle after the first
+  in which its second beat was owed and ``mesh_req_valid`` low, at most
+  7 cycles (the formula of ``near_hit_latency_cycles``).
+* Far, on an idle link: the header must be the first flit on the
+  transmit lanes for ten core periods before the first beat, and no link
+  reset, flush marker or acknowledgement may fall from 200 ns before the
+  first beat to the header. The transmit FIFO was then empty with its
+  room flags caught up, and no cycle is counted out. The header left on
+  the fourth transmit edge after the last entry of its message was
+  written (Boaster-FMC specification, Far hit at the pins), so that entry
+  was written no earlier than the transmit edge four before the launch,
+  and a write's header entry two core cycles before its last entry. That
+  lower bound must not pass E7, or E(7 + *h*) for a write whose second
+  beat the mesh held back for *h* counted cycles. The bench measures both
+  periods from the running clocks and compares in whole picoseconds.
+
+A far must-hit on a busy link is held to the fetch rule alone and is
+counted as undecided.
+
+Undecided requests
+~~~~~~~~~~~~~~~~~~
+
+Requests that the ports cannot settle are counted by class, not passed,
+and every run prints the counts with the must-hits and the requests that
+are no hits (misses, requests behind an older one, errors)::
+
+  hit judgement: 5200 near must-hits held to 7 (longest 7), 0 far must-hits held at the pins, not hits: miss 62, behind an older request 0, error 0, undecided: fill racing 2, swap racing 0, far link busy 0, eviction unknown 0, table init 0
+
+.. list-table:: Classes the bench cannot decide
+   :header-rows: 1
+
+   * - class
+     - request
+     - why the ports leave it open
+   * - fill racing
+     - a fill of its tag, or one that may evict it, was answered before
+       its lookup but is not yet shown written before it
+     - the specification gives no time from a vector answer to the tag
+       cache write
+   * - eviction unknown
+     - a fill that may evict its tag was written between the last
+       sighting and its lookup
+     - the round-robin way is not visible
+   * - swap racing
+     - its set is near a swap
+     - the hold and the release are not seen at the ports, and the
+       release waits for requests on the buffer and the table write's
+       round trip
+   * - far link busy
+     - a far must-hit whose header follows other flits or a link event
+     - its wait in the transmit FIFO and the room flags are not seen
+   * - table init
+     - a table line write covered its set while it was outstanding
+     - the specification leaves open what the initialization does to a
+       set in the tag cache
+
+The 400 cycles after a commit are a margin of the bench, not a figure of
+the specification. They cover the tag cache write, the four cycles before
+the release and the longest near write round trip of the runs (150
+cycles). The bench does not see the release itself.
+
+.. list-table:: Hit judgement in the sign-off bench check (Verilator,
+   ``signoff run --only design,bench`` on commit 21a3b9e)
+   :header-rows: 1
+
+   * - run
+     - near must-hits (longest)
+     - far must-hits at the pins
+     - fill racing
+     - swap racing
+     - far link busy
+     - eviction unknown
+   * - workload
+     - 5200 (7)
+     - 0
+     - 2
+     - 0
+     - 0
+     - 0
+   * - far
+     - 206 (5)
+     - 296
+     - 2
+     - 0
+     - 1107
+     - 0
+   * - miss
+     - 3 (5)
+     - 4
+     - 16
+     - 0
+     - 8
+     - 2
+   * - swap
+     - 1542 (5)
+     - 13
+     - 0
+     - 245
+     - 67
+     - 1
+   * - swap_cancel
+     - 2869 (5)
+     - 1
+     - 3
+     - 239
+     - 0
+     - 0
+   * - ecc
+     - 0
+     - 2
+     - 1
+     - 0
+     - 10
+     - 0
+   * - apb
+     - 2249 (5)
+     - 16
+     - 10
+     - 0
+     - 0
+     - 0
+   * - reset_core
+     - 95 (5)
+     - 4
+     - 3
+     - 121
+     - 0
+     - 0
+   * - reset_apb
+     - 590 (5)
+     - 0
+     - 0
+     - 110
+     - 0
+     - 0
+   * - reset_link
+     - 174 (5)
+     - 2
+     - 2
+     - 0
+     - 82
+     - 0
+   * - round_trip
+     - 1495 (5)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - far_burst
+     - 0
+     - 0
+     - 0
+     - 34
+     - 54
+     - 0
+
+No run had a table init request. Every must-hit of the twelve runs was
+within the bound, and all twelve passed, in 8.0 s of simulation together.
+In four states (``tools/four_state.sh``, three runs at a time) the twelve
+runs passed at seeds 1, 2 and 3, and ``make corner-runs`` passed, with
+11 far must-hits held at the pins and 5379 far link busy in far_room
+while the PHY clocks were held. The counts are notes and no figure, so
+the figures of sign-off are unchanged (the same eight values as before).
+
+The judgement was seen to fail on the fault cases of the hit bound. With
+``hit_bound_hold.sv`` the round_trip run fails on the held read (8
+cycles), and with ``hit_bound_hold_far.sv`` the far run fails on the held
+far read, whose header entry was written 8.760 ns or later after its
+first beat against 8.232 ns at E7, each beside its RTL assertion (four
+states, seed 1).
+
+tests/cases/hit_decided_as_miss.patch is a deliberate fault of the RTL
+that the assertions cannot see: a near tag hit on its first pass whose
+line address has bit 2 set is decided at E4 as a miss, fetches its vector
+again and is replayed after the fill. The replay is a hit, timed from its
+own E0, so ``near_hit_bound`` and ``far_hit_bound`` pass. In four
+states at seed 1, ten of the twelve runs fail on the judgement, with
+must-hits loaded 21 to 293 cycles after their first beat and must-hits
+whose vector was fetched, and no hit-bound assertion fails (apb also
+reports ``hits_owed_at_end``, because the bench ends a run at its eighth
+error with a hit in flight). ecc and far_burst have no near must-hit and
+pass. The bench of release 1.2 on the same RTL passed seven runs and
+failed five on side effects alone (vector fetches after the warm-up of
+the workload run, a swap named late, a fetch that no request needs, the
+rate after a cancel and a swap that did not start), with no assertion
+failing. The case stands in the faults of the sign-off configuration
+(``fails = "bench"``), which ``signoff validate`` accepts. The faults
+check itself needs the whole build and was not run.
+
 Running
 -------
 
@@ -1046,11 +1299,21 @@ Not checked
 * Internal invariants are seen only through their effect at the ports:
   one tag in two ways of an index and lane FIFO overflow are not observed
   directly, and the far-hit bound at the transmit FIFO only through the RTL
-  assertion ``far_hit_bound``.
-* The hit-bound assertions take the tracker's own E4 decision as the
-  definition of a tag hit to a port. A lookup that the tracker wrongly
-  decides as a miss, a same-line wait or a swap is timed from its replay,
-  and only the bench's checks of the ports and data see it.
+  assertion ``far_hit_bound`` and, for must-hits on an idle link, from
+  the transmit pins.
+* The bench judges only the requests that it can decide from the ports.
+  A wrong E4 decision for an undecided request (a fill or swap racing it,
+  an unknown eviction, a far hit on a busy link) is still seen only by
+  the assertions, which take the tracker's decision, and by the checks of
+  the ports and data. Replays, requests behind an older one to their line
+  and requests served by the swap buffer are not must-hits either, and
+  their decision is not judged.
+* The tag cache model takes every set of a fetched table line with a
+  request in flight as possibly filled and ignores pins, which both only
+  leave more requests undecided. It takes a table initialization to act
+  on the tag cache no later than the table line write.
+* The release of a swap is taken as no later than 400 cycles after the
+  commit's table write, a margin of the bench.
 * The far corner of the admission rule is reached through the room flags
   alone, in far_room. A work limit of 7 shows there only by chance: with
   the limit changed to 7 in a copy of the RTL, far_room passed with 57
