@@ -927,13 +927,16 @@ tests/cases/hit_decided_as_miss.patch is a deliberate fault of the RTL
 that the assertions cannot see: a near tag hit on its first pass whose
 line address has bit 2 set is decided at E4 as a miss, fetches its vector
 again and is replayed after the fill. The replay is a hit, timed from its
-own E0, so ``near_hit_bound`` and ``far_hit_bound`` pass. In four
-states at seed 1, ten of the twelve runs fail on the judgement, with
-must-hits loaded 21 to 293 cycles after their first beat and must-hits
-whose vector was fetched, and no hit-bound assertion fails (apb also
-reports ``hits_owed_at_end``, because the bench ends a run at its eighth
-error with a hit in flight). ecc and far_burst have no near must-hit and
-pass. The bench of release 1.2 on the same RTL passed seven runs and
+own E0, so ``near_hit_bound`` and ``far_hit_bound`` pass. In the
+sign-off bench check on a patched copy of this revision (``signoff run
+--only design,bench``), ten of the twelve runs fail on the judgement,
+with must-hits loaded into the near output register far beyond the bound
+and must-hits whose vector was fetched, and ``near_hit_bound`` and
+``far_hit_bound`` fail in none. ``hits_owed_at_end`` fails in apb,
+reset_apb, reset_link and round_trip only because the bench ends a run at
+its eighth error with a hit in flight. ecc and far_burst have no near
+must-hit and pass. In four states at seed 1 the same ten runs fail, with
+must-hits loaded 21 to 293 cycles after their first beat. The bench of release 1.2 on the same RTL passed seven runs and
 failed five on side effects alone (vector fetches after the warm-up of
 the workload run, a swap named late, a fetch that no request needs, the
 rate after a cancel and a swap that did not start), with no assertion
