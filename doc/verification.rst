@@ -936,7 +936,13 @@ and must-hits whose vector was fetched, and ``near_hit_bound`` and
 reset_apb, reset_link and round_trip only because the bench ends a run at
 its eighth error with a hit in flight. ecc and far_burst have no near
 must-hit and pass. In four states at seed 1 the same ten runs fail, with
-must-hits loaded 21 to 293 cycles after their first beat. The bench of release 1.2 on the same RTL passed seven runs and
+must-hits loaded 21 to 293 cycles after their first beat. The same fault
+on far hits instead (slot not 0), tried by hand in four states and not
+kept as a case, fails the far, miss and reset_link runs on the judgement,
+with far must-hits whose header entry was written 40 ns or more after
+their first beat on an idle link and far must-hits whose vector was
+fetched. Its far hits then count as near work at admission, so it also
+trips an assertion of the near port in the swap run. The bench of release 1.2 on the same RTL passed seven runs and
 failed five on side effects alone (vector fetches after the warm-up of
 the workload run, a swap named late, a fetch that no request needs, the
 rate after a cancel and a swap that did not start), with no assertion
