@@ -15,6 +15,13 @@ seed=${FOUR_STATE_SEED:-1}
 extra=${FOUR_STATE_EXTRA:-}
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || exit 1
 
+# the plusargs that every run of the design description shares (the expected release)
+shared=$(python3 -c "
+import json
+runs = [set(entry.split()) for entry in json.load(open('design.json'))['bench']['plusargs']]
+print(' '.join(sorted(arg for arg in set.intersection(*runs) if not arg.startswith('+test='))))
+") || exit 1
+
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.rc
 
@@ -28,11 +35,11 @@ files="$out/files.f"
 } > "$files" || exit 1
 
 # one thread a run, FOUR_STATE_JOBS runs at a time
-export out files seed period extra
+export out files seed period extra shared
 printf '%s\n' $runs | xargs -P "$jobs" -I{} sh -c '
   poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -Itb -Irtl \
     -f "$files" -f tb/bench.f $extra --top tb_boaster_fmc --seed "$seed" \
-    +test={} +period_ns="$period" > "$out/{}.log" 2>&1
+    +test={} $shared +period_ns="$period" > "$out/{}.log" 2>&1
   echo $? > "$out/{}.rc"'
 
 # verdict per run, with the first error
