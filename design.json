@@ -112,18 +112,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=far",
-      "+test=miss",
-      "+test=swap",
-      "+test=swap_cancel",
-      "+test=ecc",
-      "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_link",
-      "+test=round_trip",
-      "+test=far_burst"
+      "+test=workload +release_major=1 +release_minor=2",
+      "+test=far +release_major=1 +release_minor=2",
+      "+test=miss +release_major=1 +release_minor=2",
+      "+test=swap +release_major=1 +release_minor=2",
+      "+test=swap_cancel +release_major=1 +release_minor=2",
+      "+test=ecc +release_major=1 +release_minor=2",
+      "+test=apb +release_major=1 +release_minor=2",
+      "+test=reset_core +release_major=1 +release_minor=2",
+      "+test=reset_apb +release_major=1 +release_minor=2",
+      "+test=reset_link +release_major=1 +release_minor=2",
+      "+test=round_trip +release_major=1 +release_minor=2",
+      "+test=far_burst +release_major=1 +release_minor=2"
     ],
     "timescale": "1ns/1ps"
   },

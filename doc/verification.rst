@@ -262,8 +262,9 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        fill, so its error cannot come from the last fill
      - remap word decode
    * - ``+test=apb``
-     - register defaults, ``REVISION`` among them (0x0001_0200 with the
-       metal revision of ``+metal_revision=N`` in bits 3:0, 0 by default);
+     - register defaults, ``REVISION`` among them (the release of
+       ``+release_major`` and ``+release_minor`` with the metal revision of
+       ``+metal_revision=N`` in bits 3:0, 0 by default);
        writes and reads during traffic; every field bit of the read-write
        registers written as 0 and 1; writes to ``ID`` and ``REVISION``
        complete without ``apb_pslverr`` and change nothing; five unlisted
@@ -431,18 +432,27 @@ Revision register
 
 The apb run reads ``REVISION`` after reset, after writes to it, and
 during a core reset, where it must answer within two APB cycles. It
-expects release 1.2 and the metal revision given as
-``+metal_revision=N`` (0 by default), so a metal-only variant runs the
-same bench with its own value, and a value above 15 fails the run at its
-start. Before the register was in the RTL, every read of 0x030 returned
-0 with ``apb_pslverr`` and every write completed with ``apb_pslverr``,
-six errors in Verilator and in four states, with every other check of the
-run passing; with the register in the RTL the run passes (run rel12rec).
-With ``+metal_revision=3`` the same run expects 0x0001_0203 at each read
-and fails on the RTL of release 1.2 at all three (four-state, seed 1:
-``REVISION after reset: read 00010200 with pslverr 0, expected
-00010203``), and the metal-only rehearsal runs the bench with ``+metal_revision=1``
-(Run 33).
+expects the release given by the design description, whose every run
+carries ``+release_major=1 +release_minor=2``, and the metal revision
+given as ``+metal_revision=N`` (0 by default). A later release or a
+metal-only variant then changes the RTL and the design description, not
+the bench. A run without the release plusargs fails at each read of the
+register, and a value that does not fit its field (above 255, or above
+15 for the metal revision) fails the run at its start. Before the
+register was in the RTL, every read of 0x030 returned 0 with
+``apb_pslverr`` and every write completed with ``apb_pslverr``, six
+errors in Verilator and in four states, with every other check of the run
+passing; with the register in the RTL the run passes (run rel12rec).
+
+Each way of expecting a wrong value was seen to fail on the RTL of
+release 1.2, in four states at seed 1. With ``+metal_revision=3`` the run
+expects 0x0001_0203 and fails at all three reads (``REVISION after
+reset: read 00010200 with pslverr 0, expected 00010203``). With
+``+release_minor=3`` ahead of the design description's plusargs it
+expects 0x0001_0300 and fails the same way (``expected 00010300``), and
+with no release plusargs at all it fails with ``no expected release
+given``. The metal-only rehearsal runs the bench with
+``+metal_revision=1`` (Run 33).
 
 Table initialization and core reset between a write's beats
 -----------------------------------------------------------

@@ -21,9 +21,6 @@ module tb_boaster_fmc;
   localparam bit [11:0] REG_REVISION = 12'h030;
   localparam bit [31:0] ID_VALUE = 32'hB0A5_F3C1;
 
-  // release 1.2; a metal-only variant of it passes its own metal revision with +metal_revision=N
-  localparam bit [31:0] RELEASE_REVISION = 32'h0001_0200;
-
   localparam int STATED_ROUND_TRIP = 2 * TRACKER_ENTRIES - 12;
 
   // longest swap beside a tracker that leaves no cycle free, plus the memory round trips
@@ -41,6 +38,10 @@ module tb_boaster_fmc;
   string test = "workload";
   int time_limit_us = 100;
   int metal_revision = 0;
+
+  // expected release, from the design description's plusargs
+  int release_major = -1;
+  int release_minor = -1;
 
   logic core_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -1898,7 +1899,11 @@ module tb_boaster_fmc;
     bit [31:0] value;
     bit error;
     bit [31:0] expected;
-    expected = RELEASE_REVISION | 32'(metal_revision[3:0]);
+    if (release_major < 0 || release_minor < 0) begin
+      fail($sformatf("REVISION %s: no expected release given (+release_major=N +release_minor=N)", when));
+      return;
+    end
+    expected = {8'h00, 8'(release_major), 8'(release_minor), 4'h0, 4'(metal_revision)};
     u_apb.access(1'b0, REG_REVISION, '0, value, error);
     if (error || value != expected)
       fail($sformatf("REVISION %s: read %h with pslverr %0d, expected %h without", when, value, error, expected));
@@ -2910,8 +2915,13 @@ module tb_boaster_fmc;
     model = new(near_memory, far_memory);
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("metal_revision=%d", metal_revision));
-    note($sformatf("test %s, core clock %0.4f ns", test, period_ns));
+    void'($value$plusargs("release_major=%d", release_major));
+    void'($value$plusargs("release_minor=%d", release_minor));
+    note($sformatf("test %s, core clock %0.4f ns, release %0d.%0d metal revision %0d", test, period_ns, release_major,
+                   release_minor, metal_revision));
     if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
+    if (release_major > 255) fail($sformatf("+release_major=%0d does not fit its 8 bits", release_major));
+    if (release_minor > 255) fail($sformatf("+release_minor=%0d does not fit its 8 bits", release_minor));
     start();
     case (test)
       "workload": run_workload();
