@@ -1688,6 +1688,53 @@ module tb_boaster_fmc;
       init_beat_cycles.push_back(core_cycle);
   end
 
+  // INIT_START writes at the APB pins, as counts of the core edges before the APB edge that began the
+  // setup phase and before the one that completed the access. The pins are read at the falling edge,
+  // because the master drives them right after the rising one.
+  longint apb_edge_cycle = 0;
+  longint init_setup_cycle = -1;
+  longint init_done_cycle = -1;
+  bit init_completing = 1'b0;
+
+  always @(negedge apb_pclk) begin
+    init_completing = 1'b0;
+    if (apb_presetn === 1'b1 && apb_psel === 1'b1 && apb_pwrite === 1'b1 && apb_paddr === REG_INIT_START) begin
+      if (apb_penable !== 1'b1) init_setup_cycle = apb_edge_cycle;
+      else if (apb_pready === 1'b1) init_completing = 1'b1;
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (init_completing) init_done_cycle = core_cycle;
+    apb_edge_cycle = core_cycle;
+  end
+
+  // The command cannot start before the setup phase of its APB write, and it has started before that
+  // write completes and before the first table line beat is taken. A round is placed only where its
+  // beats fall outside that window.
+  localparam int BOTH_BEFORE = 0;
+  localparam int BETWEEN = 1;
+  localparam int FIRST_AFTER = 2;
+  localparam int UNDECIDED = 3;
+
+  function automatic int init_place(fmc_request owed, longint first_line_beat);
+    longint started_by;
+    started_by = init_done_cycle < first_line_beat ? init_done_cycle : first_line_beat;
+    if (owed.second_beat_cycle < init_setup_cycle) return BOTH_BEFORE;
+    if (owed.first_beat_cycle < init_setup_cycle && owed.second_beat_cycle >= started_by) return BETWEEN;
+    if (owed.first_beat_cycle >= started_by) return FIRST_AFTER;
+    return UNDECIDED;
+  endfunction
+
+  function automatic string init_place_name(int place);
+    case (place)
+      BOTH_BEFORE: return "both beats before the command";
+      BETWEEN: return "command between the beats";
+      FIRST_AFTER: return "command before the first beat";
+      default: return "not placed by the pins";
+    endcase
+  endfunction
+
   // One table line is initialized while a write's second beat is owed. INIT_START is written a few
   // cycles after the first beat, and the beat is offered only once that APB write has completed, so
   // the command has started by then. A near write was decided before the start and holds the near
@@ -1697,9 +1744,10 @@ module tb_boaster_fmc;
     int gaps[2] = '{4, 12};
     int index;
     int lines_before;
+    int place;
     bit [21:0] first;
     fmc_request owed, behind, other;
-    longint launch, acknowledged, last_init_beat;
+    longint acknowledged, last_init_beat;
     string outcome;
     void'(read(line_address(traffic_set, 0, 0)));
     drain();
@@ -1721,8 +1769,9 @@ module tb_boaster_fmc;
           wait_first_beat(owed);
           cycles(gaps[g]);
           init_beat_cycles.delete();
+          init_setup_cycle = -1;
+          init_done_cycle = -1;
           init_log_on = 1'b1;
-          launch = core_cycle;
           u_apb.write(REG_INIT_START, 1);
           acknowledged = core_cycle;
           cycles(delays[d]);
@@ -1731,8 +1780,8 @@ module tb_boaster_fmc;
           drain();
           init_log_on = 1'b0;
 
-          outcome = $sformatf("init between beats, %s write, gap %0d, delay %0d: first beat %0d, INIT_START %0d to %0d, second beat %0d",
-                              far ? "far" : "near", gaps[g], delays[d], owed.first_beat_cycle, launch, acknowledged,
+          outcome = $sformatf("init between beats, %s write, gap %0d, delay %0d: first beat %0d, INIT_START from %0d to %0d, second beat %0d",
+                              far ? "far" : "near", gaps[g], delays[d], owed.first_beat_cycle, init_setup_cycle, init_done_cycle,
                               owed.second_beat_cycle);
           if (init_beat_cycles.size() != 2 || model.table_line_writes != lines_before + 1) begin
             fail($sformatf("%s: %0d table line beats and %0d lines written, expected 2 and 1", outcome, init_beat_cycles.size(),
@@ -1743,7 +1792,10 @@ module tb_boaster_fmc;
             outcome = $sformatf("%s, table line at %0d and %0d", outcome, init_beat_cycles[0], init_beat_cycles[1]);
           end
           if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
-          note($sformatf("%s, next first beats %0d and %0d", outcome, behind.first_beat_cycle, other.first_beat_cycle));
+          place = init_place(owed, init_beat_cycles.size() > 0 ? init_beat_cycles[0] : core_cycle);
+          note($sformatf("%s, next first beats %0d and %0d: %s", outcome, behind.first_beat_cycle, other.first_beat_cycle,
+                         init_place_name(place)));
+          if (place != BETWEEN) fail($sformatf("%s: the pins do not place the command between the beats", outcome));
           for (int s = 0; s < 8; s++)
             if (near_memory.table_word(first + 22'(s)) != fmc_remap_code::identity_word(first + 22'(s)))
               fail($sformatf("%s: remap word of set %h not initialized", outcome, first + 22'(s)));
@@ -1758,24 +1810,24 @@ module tb_boaster_fmc;
         end
   endtask
 
-  // start one table line's initialization from an APB clock edge, so that the command reaches the core
-  // the same number of core cycles after launch, give or take one
+  // one table line of garbage words, and the registers of its initialization
   bit init_written;
-  longint init_written_cycle;
 
-  task automatic launch_init(bit [21:0] first, output longint launch);
+  task automatic prepare_init(bit [21:0] first);
     for (int s = 0; s < 8; s++) near_memory.set_table_word(first + 22'(s), 64'hFACE_0000_0000_0000 | 64'(s));
     u_apb.write(REG_INIT_FIRST, 32'(first));
     u_apb.write(REG_INIT_COUNT, 8);
     init_beat_cycles.delete();
+    init_setup_cycle = -1;
+    init_done_cycle = -1;
     init_log_on = 1'b1;
+  endtask
+
+  task automatic launch_init();
     init_written = 1'b0;
-    @(posedge apb_pclk);
-    launch = core_cycle;
     fork
       begin
         u_apb.write(REG_INIT_START, 1);
-        init_written_cycle = core_cycle;
         init_written = 1'b1;
       end
     join_none
@@ -1791,106 +1843,106 @@ module tb_boaster_fmc;
         fail($sformatf("%s: remap word of set %h not initialized", what, first + 22'(s)));
   endtask
 
-  // Two calibration rounds come first. With the mesh idle the first table line is written a fixed
-  // number of cycles after launch, and beside a stream of reads the last first beat taken before the
-  // command dates its start to a cycle or two. Each round then offers a write whose first beat comes
-  // up to six cycles before that start, for second beats late by 1 to 20 cycles, and one round each
-  // with the command before the first beat and after the second. The ports show the start for
-  // certain only where the table line is written between the beats, and at least one round must.
+  // Rounds around the command's start. The APB clock runs at 1 ns here, faster than the core, so that
+  // the window of the APB write is about ten core cycles long. The register handshake synchronizes
+  // both ways, so its function does not depend on the ratio of the clocks.
+  typedef struct {
+    bit write_first;
+    int lead;
+    int delay;
+  } init_round_t;
+
   task automatic init_at_first_beat(bit [21:0] traffic_set, bit [21:0] init_sets);
-    int delays[9] = '{1, 1, 1, 3, 3, 3, 10, 10, 20};
-    int head_starts[9] = '{0, 1, 2, 1, 2, 3, 2, 6, 2};
-    int between, ahead, unseen, line_after, start_after, between_estimated, round_trip, rounds;
+    // write first: INIT_START is written lead cycles after the first beat; otherwise the write is
+    // offered lead cycles after INIT_START
+    init_round_t plan[18] = '{
+      '{1'b1, 0, 1}, '{1'b1, 2, 1}, '{1'b0, 4, 1}, '{1'b0, 12, 1},
+      '{1'b1, 0, 3}, '{1'b1, 4, 3}, '{1'b0, 4, 3}, '{1'b0, 12, 3},
+      '{1'b1, 0, 10}, '{1'b1, 2, 10}, '{1'b1, 4, 10}, '{1'b0, 4, 10}, '{1'b0, 12, 10},
+      '{1'b1, 0, 20}, '{1'b1, 2, 20}, '{1'b1, 6, 20}, '{1'b0, 4, 20}, '{1'b0, 12, 20}};
+    int places[4];
+    int round, window, shortest, longest;
     fmc_request owed, behind;
-    fmc_request stream[$];
-    longint launch, first_init_beat, last_init_beat, last_open, running_from;
-    string outcome;
+    longint first_line_beat, last_line_beat, running_from;
+    string what, outcome, unplaced;
 
-    launch_init(init_sets, launch);
-    finish_init(init_sets, "calibration initialization");
-    if (init_beat_cycles.size() != 2) begin
-      fail($sformatf("calibration initialization: %0d table line beats, expected 2", init_beat_cycles.size()));
-      return;
-    end
-    line_after = int'(init_beat_cycles[0] - launch);
-
-    round_trip = u_near.read_round_trip;
-    u_near.read_round_trip = STATED_ROUND_TRIP;
-    launch_init(init_sets + 22'(8), launch);
-    for (int k = 0; k < 24; k++) stream.push_back(read(line_address(traffic_set, 0, k)));
-    finish_init(init_sets + 22'(8), "calibration initialization beside reads");
-    u_near.read_round_trip = round_trip;
-    last_open = launch;
-    foreach (stream[k])
-      if (init_beat_cycles.size() > 0 && stream[k].first_beat_cycle < init_beat_cycles[0] && stream[k].first_beat_cycle > last_open)
-        last_open = stream[k].first_beat_cycle;
-    start_after = int'(last_open - launch) + 1;
-    note($sformatf("init near a first beat: table line %0d cycles after launch with the mesh idle, command from about %0d cycles after launch beside reads",
-                   line_after, start_after));
-
-    between = 0;
-    between_estimated = 0;
-    ahead = 0;
-    unseen = 0;
-    rounds = 2 * $size(delays) + 2;
-    for (int round = 0; round < rounds; round++) begin
-      bit far;
-      int head_start, delay;
-      bit [21:0] first;
-      bit [29:0] address;
-      far = round % 2 == 1;
-      if (round < rounds - 2) begin
-        head_start = head_starts[round / 2];
-        delay = delays[round / 2];
-      end else begin
-        head_start = far ? -4 : 16;
-        delay = far ? 3 : 1;
-      end
-      first = init_sets + 22'(16 + 8 * round);
-      address = line_address(traffic_set, far ? 1 + round % 7 : 0, 8 + round % 24);
-      launch_init(first, launch);
-      while (core_cycle < launch + start_after - head_start - 2) cycles(1);
-      u_mesh.late_second_fixed = delay;
-      owed = write(address);
-      behind = read(address);
-      wait_first_beat(owed);
-      u_mesh.late_second_fixed = 0;
-      finish_init(first, "table initialization near a write's first beat");
-
-      outcome = $sformatf("init near a first beat, %s write, head start %0d, delay %0d: launch %0d, first beat %0d, second beat %0d",
-                          far ? "far" : "near", head_start, delay, launch, owed.first_beat_cycle, owed.second_beat_cycle);
-      if (init_beat_cycles.size() != 2) begin
-        fail($sformatf("%s: %0d table line beats, expected 2", outcome, init_beat_cycles.size()));
-        continue;
-      end
-      first_init_beat = init_beat_cycles[0];
-      last_init_beat = init_beat_cycles[1];
-      running_from = first_init_beat < init_written_cycle ? first_init_beat : init_written_cycle;
-      outcome = $sformatf("%s, INIT_START written %0d, table line at %0d and %0d", outcome, init_written_cycle,
-                          first_init_beat, last_init_beat);
-      if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
-      if (owed.first_beat_cycle > first_init_beat) begin
-        ahead++;
-        outcome = {outcome, ", command before the first beat"};
-      end else if (first_init_beat < owed.second_beat_cycle) begin
-        between++;
-        outcome = {outcome, ", command between the beats"};
-      end else begin
-        unseen++;
-        if (owed.first_beat_cycle < launch + start_after && owed.second_beat_cycle >= launch + start_after) begin
-          between_estimated++;
-          outcome = {outcome, ", command between the beats by the calibration"};
+    @(posedge apb_pclk);
+    apb_half_ns = 0.5;
+    cycles(8);
+    foreach (places[p]) places[p] = 0;
+    unplaced = "";
+    shortest = 1000;
+    longest = 0;
+    round = 0;
+    for (int far = 0; far < 2; far++)
+      foreach (plan[r]) begin
+        bit [21:0] first;
+        bit [29:0] address;
+        int place;
+        first = init_sets + 22'(8 * round);
+        address = line_address(traffic_set, far ? 1 + round % 7 : 0, 8 + round % 24);
+        round++;
+        prepare_init(first);
+        if (plan[r].write_first) begin
+          u_mesh.late_second_fixed = plan[r].delay;
+          owed = write(address);
+          behind = read(address);
+          wait_first_beat(owed);
+          u_mesh.late_second_fixed = 0;
+          cycles(plan[r].lead);
+          launch_init();
+        end else begin
+          launch_init();
+          cycles(plan[r].lead);
+          u_mesh.late_second_fixed = plan[r].delay;
+          owed = write(address);
+          behind = read(address);
+          wait_first_beat(owed);
+          u_mesh.late_second_fixed = 0;
         end
+        finish_init(first, "table initialization near a write's first beat");
+
+        what = $sformatf("%s write, %s %0d, delay %0d", far ? "far" : "near",
+                         plan[r].write_first ? "INIT_START after the first beat by" : "write after INIT_START by",
+                         plan[r].lead, plan[r].delay);
+        outcome = $sformatf("init near a first beat, %s: first beat %0d, second beat %0d, INIT_START from %0d to %0d", what,
+                            owed.first_beat_cycle, owed.second_beat_cycle, init_setup_cycle, init_done_cycle);
+        if (init_beat_cycles.size() != 2) begin
+          fail($sformatf("%s: %0d table line beats, expected 2", outcome, init_beat_cycles.size()));
+          continue;
+        end
+        window = int'(init_done_cycle - init_setup_cycle);
+        if (window < shortest) shortest = window;
+        if (window > longest) longest = window;
+        first_line_beat = init_beat_cycles[0];
+        last_line_beat = init_beat_cycles[1];
+        running_from = first_line_beat < init_done_cycle ? first_line_beat : init_done_cycle;
+        place = init_place(owed, first_line_beat);
+        places[place]++;
+        if (place == UNDECIDED) unplaced = {unplaced, unplaced == "" ? "" : "; ", what};
+        outcome = $sformatf("%s, table line at %0d and %0d", outcome, first_line_beat, last_line_beat);
+        if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+        note($sformatf("%s, read behind it %0d: %s, start in cycles %0d to %0d", outcome, behind.first_beat_cycle,
+                       init_place_name(place), init_setup_cycle, running_from - 1));
+        if (owed.first_beat_cycle >= running_from && owed.first_beat_cycle <= last_line_beat)
+          fail($sformatf("%s: its first beat was taken while the initialization ran", outcome));
+        if (behind.first_beat_cycle >= running_from && behind.first_beat_cycle <= last_line_beat)
+          fail($sformatf("%s: the read's first beat was taken while the initialization ran", outcome));
+        if (!far && owed.first_beat_cycle + 4 < init_setup_cycle && first_line_beat < owed.port_cycle)
+          fail($sformatf("%s: the initialization took the near port ahead of a write decided before it", outcome));
       end
-      note($sformatf("%s, read behind it %0d", outcome, behind.first_beat_cycle));
-      if (owed.first_beat_cycle >= running_from && owed.first_beat_cycle <= last_init_beat)
-        fail($sformatf("%s: its first beat was taken while the initialization ran", outcome));
-      if (behind.first_beat_cycle >= running_from && behind.first_beat_cycle <= last_init_beat)
-        fail($sformatf("%s: the read's first beat was taken while the initialization ran", outcome));
-    end
-    note($sformatf("init near a first beat: table line between the beats in %0d rounds, before the first beat in %0d, after the second in %0d (%0d of them with the command between the beats by the calibration)",
-                   between, ahead, unseen, between_estimated));
-    if (between == 0) fail("init near a first beat: no round wrote the table line between a write's beats");
+    @(posedge apb_pclk);
+    apb_half_ns = 5.0;
+    cycles(8);
+
+    note($sformatf("init near a first beat: INIT_START writes from setup to completion in %0d to %0d core cycles", shortest, longest));
+    note($sformatf("init near a first beat: of %0d rounds, %0d with both beats before the command, %0d with the command between the beats, %0d with the command before the first beat, %0d not placed by the pins",
+                   round, places[BOTH_BEFORE], places[BETWEEN], places[FIRST_AFTER], places[UNDECIDED]));
+    if (places[UNDECIDED] > 0)
+      note($sformatf("init near a first beat: not placed by the pins, each with a beat taken inside the window of its INIT_START write: %s", unplaced));
+    if (places[BETWEEN] == 0) fail("init near a first beat: the pins place no round's command between a write's beats");
+    if (places[BOTH_BEFORE] == 0) fail("init near a first beat: the pins place no round's command after both beats");
+    if (places[FIRST_AFTER] == 0) fail("init near a first beat: the pins place no round's command before the first beat");
   endtask
 
   // one error for each access that does not read the expected revision, so the run goes on
