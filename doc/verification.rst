@@ -269,7 +269,7 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        complete without ``apb_pslverr`` and change nothing; five unlisted
        addresses give ``apb_pslverr`` and change nothing; table
        initialization of 16 sets with garbage words, with
-       ``mesh_req_ready`` low while its lines are written; 32 one-line
+       ``mesh_req_ready`` low while its lines are written; 48 one-line
        initializations started around and between a write's beats (Table
        initialization and core reset between a write's beats); an
        initialization of 2^20 + 8 sets still busy after 400 cycles, ended
@@ -457,38 +457,90 @@ taken.
 
 In the apb run each round initializes one table line of eight sets whose
 remap words were garbage, and a read of the write's line follows the
-write. In the first twelve rounds (near and far hits) ``INIT_START`` is
-written 4 or 12 cycles after the write's first beat, and the second beat
-is offered 1, 3 or 10 cycles after that APB write has completed. The
-beat must be taken in the cycle in which it is offered, no first beat may
-be taken from that completion to the last beat of the table line, and a
-near write, decided at E4 before the command started, must reach the near
-port ahead of the line. The next rounds launch ``INIT_START`` from an APB
-clock edge and then offer the write so that its first beat comes 0 to 6
-cycles before the command's start, with the second beat 1, 3, 10 or 20
-cycles late, and one round each with the write offered after the start
-and with both beats well before it. Two calibration rounds date the start:
-with the mesh idle the line was written 27 cycles after launch, and beside
-a stream of reads the last first beat was taken 21 cycles after launch.
-The ports show the start for certain only where the line is written
-between the two beats, and the phase fails unless at least one round does.
+write. The bench places the command's start against the write's beats
+from the pins alone. The command cannot start before the setup phase of
+its APB write to ``INIT_START``, and it has started before that write
+completes (an access to a core register completes when the core side has
+acknowledged it, Boaster-FMC interface, Registers) and before the first
+beat of its table line is taken at the near port. Between these pin events
+lies the window of the command's start. A round is placed when its first
+beat comes before the window and its second after it (command between the
+beats), when both beats come before it, or when the first beat comes after
+it (command before the first beat). A round with a beat inside the window
+is not placed. The bench prints it under its name and counts it, and no
+check relies on its position.
 
-.. list-table:: Rounds around the command's start (apb, this revision)
+In the first twelve rounds (near and far hits, APB clock at the interface's
+10 ns) ``INIT_START`` is written 4 or 12 cycles after the write's first
+beat, and the second beat is offered 1, 3 or 10 cycles after that APB
+write has completed. The window is 42 to 51 core cycles long there, and
+every one of these rounds must be placed between the beats. The beat must
+be taken in the cycle in which it is offered, no first beat may be taken
+from that completion to the last beat of the table line, and a near write,
+decided at E4 before the command started, must reach the near port ahead
+of the line.
+
+The 36 rounds near a first beat run with the APB clock at 1 ns, which
+shortens the window to 6 to 11 core cycles. This is faster than the
+interface's 100 MHz and faster than the core clock, and it serves only to
+place the start. For each of near and far hits, ``INIT_START`` is written
+0 to 6 cycles after the write's first beat, or the write is offered 4 or
+12 cycles after ``INIT_START``, with the second beat 1, 3, 10 or 20 cycles
+late. No first beat may be taken from the end of the window to the last
+table line beat, and a near write whose first beat comes more than four
+cycles before the window (so that its E4 decision precedes the command)
+must reach the near port ahead of the line. The phase fails unless the
+pins place at least one round in each of the three positions.
+
+.. list-table:: Rounds near a first beat (apb, seeds 1 to 3 in four states and the sign-off bench check; near and far writes alike)
    :header-rows: 1
 
-   * - outcome at the ports
-     - rounds
-   * - line written between the beats (far writes, second beat 10 and 20
-       cycles late)
-     - 2
-   * - command before the first beat, which waits until the line is
-       written
-     - 2
-   * - line written after the second beat, command between the beats by
-       the calibration
-     - 14
-   * - line written after the second beat, command after it
-     - 2
+   * - order
+     - second beat late by (cycles)
+     - position by the pins
+     - start window by the pins (cycles from the first beat)
+   * - ``INIT_START`` 0 cycles after the first beat
+     - 1, 3
+     - not placed, second beat inside the window
+     - 1 to 10 after
+   * - ``INIT_START`` 0 cycles after the first beat
+     - 10, 20
+     - between the beats
+     - 1 to 9 after
+   * - ``INIT_START`` 2 cycles after the first beat
+     - 1
+     - after both beats
+     - 3 to 9 after
+   * - ``INIT_START`` 2 cycles after the first beat
+     - 10, 20
+     - between the beats
+     - 3 to 9 after
+   * - ``INIT_START`` 4 cycles after the first beat
+     - 3
+     - after both beats
+     - 5 to 10 after
+   * - ``INIT_START`` 4 cycles after the first beat
+     - 10
+     - between the beats
+     - 5 to 10 after
+   * - ``INIT_START`` 6 cycles after the first beat
+     - 20
+     - between the beats
+     - 7 to 13 after
+   * - write 4 cycles after ``INIT_START``
+     - 1, 3, 10, 20
+     - not placed, first beat inside the window
+     - 5 before to 7 after
+   * - write 12 cycles after ``INIT_START``
+     - 1, 3, 10, 20
+     - before the first beat
+     - 29 to 40 before
+
+Of the 36 rounds, 12 place the command between the beats, 4 after both
+beats and 8 before the first beat, and 12 are not placed. In the rounds
+placed before the first beat, the first beat was taken 23 or 24 cycles
+after the last table line beat. Every round of the first twelve is
+placed between the beats.
 
 In the reset_core run, eight core resets each cut a write, with four near
 reads outstanding at a near round trip of 40 cycles. The reset is
@@ -542,24 +594,34 @@ equal, the reset falls in the cycle in which the second beat is offered.
 
 Both phases pass on the RTL of this revision, in Verilator (``signoff run
 --only design,bench``) and in four states (``make reset-check``, seed 1,
-and the two runs alone at seeds 2 and 3). In every near round of the apb
-phase whose first beat was taken before the command, the write reached the
-near port ahead of the table line. Where the command started while the
-beat was owed, the line followed six cycles after the second beat, also
-where the start fell before the write's E4 decision by the calibration.
-No fault of the RTL was found.
+and the two runs alone at seeds 2 and 3). With the rounds placed by the
+pins, the apb run passed in four states at seeds 1 to 3
+(``FOUR_STATE_RUNS=apb tools/four_state.sh``) and in the sign-off bench
+check (``signoff run signoff/boaster_fmc.toml --only design,bench``, on
+two cores), with the placements above in all four runs. The sum of
+Verilator's wall times of the twelve runs in that check was 12.3 s, apb
+1.7 s. In every near round whose first beat was taken before the command,
+the write reached the near port ahead of the table line. No fault of the
+RTL was found.
 
 Each check was seen to fail on a bad input, in copies of the bench run in
 four states. With the mesh agent keeping the owed beat over the reset,
 reset_core fails because the beat is refused while the core initializes,
 and with that check of the agent removed too, the mesh ingress assertion
 reports a beat with a wrong last flag and a request is never answered,
-the case of L4. With every late second beat of the rounds around the
-command's start one cycle late, apb fails because no round then writes the
-line between the beats. With the near writes of the first twelve rounds
-sent to cold sets, apb fails the order check, because a miss is not
-decided for the near port at E4 and the line goes first, so the check
-holds for hits alone.
+the case of L4. With the second beats of the rounds near a first beat at
+most 3 cycles late (10 and 20 changed to 3), apb fails with ``the pins
+place no round's command between a write's beats`` (8 rounds after both
+beats, 8 before the first beat, 20 not placed). With the held second beat
+of the first twelve rounds released before ``INIT_START`` is written, each
+round fails with ``the pins do not place the command between the beats``
+and ``the second beat came before the command``. With ``INIT_START``
+written at the first beat for second beats 1 and 3 cycles late and every
+write offered 4 cycles after ``INIT_START``, apb fails because the pins
+place no round after both beats and none before the first beat. With the
+near writes of the first twelve rounds sent to cold sets, apb fails the
+order check, because a miss is not decided for the near port at E4 and
+the line goes first, so the check holds for hits alone.
 
 The specification leaves four points open, and the phases take them as
 follows.
@@ -572,12 +634,13 @@ follows.
   unlike a write whose beats were both taken before a reset.
 * The command has started once the APB write to ``INIT_START`` has
   completed, since an access to a core register completes when the core
-  side has acknowledged it (Boaster-FMC interface, Registers).
+  side has acknowledged it (Boaster-FMC interface, Registers). It cannot
+  start before that write's setup phase.
 * Tracker work goes first only where it was decided at E4 before the
   command started. Before that the command's writes may take the near
   port as the swap engine's may (Boaster-FMC specification, Swap engine
-  on the ports), so the order
-  is judged only in the first twelve rounds.
+  on the ports), so the order is judged only where the pins put the
+  write's E4 before the setup phase of the APB write.
 * The end of the command cannot be seen at the ports. No first beat may be
   taken from the first table line beat or the completion of the APB write,
   whichever comes first, to the last table line beat.
@@ -1102,9 +1165,21 @@ Not checked
   a fetch that no request needs. Every phase that holds second beats back
   sends its writes to warm sets.
 * The start and end of the table initialization are not seen at the
-  ports. The apb run dates the start from calibration rounds, a cycle or
-  two either way, and judges the order of a near write and the command
-  only where the write was decided before the APB write to
-  ``INIT_START`` began.
+  ports. The apb run bounds the start by the APB write to ``INIT_START``
+  and the first table line beat, and 12 of its 36 rounds near a first
+  beat are not placed, because a beat falls inside that window. Those
+  are the rounds with the start closest to the first beat, so a start
+  between beats 1 or 3 cycles apart may be run but is not shown at the
+  pins. The rounds placed between the
+  beats start at least one cycle after the first beat and have their
+  second beat 10 or more cycles late.
+* Those rounds run the APB clock at 1 ns, beyond the interface's 100 MHz.
+  At 0.6 ns, in a copy of the bench, the block took a read's first beat in
+  the cycle in which the APB write to ``INIT_START`` completed (far write,
+  write offered 4 cycles after ``INIT_START`` with its second beat 1 cycle
+  late, and far write with ``INIT_START`` at its first beat and its second
+  beat 3 cycles late), so the apb run failed there. The specification does
+  not state whether the command holds first beats back from the completion
+  of that write. At 1 ns and at 10 ns no first beat was taken after it.
 * Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
   flush) shifts the chains of the routed netlist.
