@@ -7,6 +7,7 @@ class fmc_request;
 
   // filled in by the mesh agent
   bit presented;
+  longint offer_cycle;
   bit first_taken;
   bit accepted;
   bit done;

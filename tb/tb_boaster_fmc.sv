@@ -1861,7 +1861,7 @@ module tb_boaster_fmc;
       '{1'b1, 0, 10}, '{1'b1, 2, 10}, '{1'b1, 4, 10}, '{1'b0, 4, 10}, '{1'b0, 12, 10},
       '{1'b1, 0, 20}, '{1'b1, 2, 20}, '{1'b1, 6, 20}, '{1'b0, 4, 20}, '{1'b0, 12, 20}};
     int places[4];
-    int round, window, shortest, longest;
+    int round, window, shortest, longest, offered_after;
     fmc_request owed, behind;
     longint first_line_beat, last_line_beat, running_from;
     string what, outcome, unplaced;
@@ -1873,6 +1873,7 @@ module tb_boaster_fmc;
     unplaced = "";
     shortest = 1000;
     longest = 0;
+    offered_after = 0;
     round = 0;
     for (int far = 0; far < 2; far++)
       foreach (plan[r]) begin
@@ -1922,6 +1923,13 @@ module tb_boaster_fmc;
         if (place == UNDECIDED) unplaced = {unplaced, unplaced == "" ? "" : "; ", what};
         outcome = $sformatf("%s, table line at %0d and %0d", outcome, first_line_beat, last_line_beat);
         if (!far) outcome = $sformatf("%s, write at the near port %0d", outcome, owed.port_cycle);
+        if (!plan[r].write_first) begin
+          outcome = $sformatf("%s, write offered in %0d", outcome, owed.offer_cycle);
+          if (owed.offer_cycle >= running_from) begin
+            offered_after++;
+            outcome = {outcome, " after the command had started"};
+          end
+        end
         note($sformatf("%s, read behind it %0d: %s, start in cycles %0d to %0d", outcome, behind.first_beat_cycle,
                        init_place_name(place), init_setup_cycle, running_from - 1));
         if (owed.first_beat_cycle >= running_from && owed.first_beat_cycle <= last_line_beat)
@@ -1938,11 +1946,13 @@ module tb_boaster_fmc;
     note($sformatf("init near a first beat: INIT_START writes from setup to completion in %0d to %0d core cycles", shortest, longest));
     note($sformatf("init near a first beat: of %0d rounds, %0d with both beats before the command, %0d with the command between the beats, %0d with the command before the first beat, %0d not placed by the pins",
                    round, places[BOTH_BEFORE], places[BETWEEN], places[FIRST_AFTER], places[UNDECIDED]));
+    note($sformatf("init near a first beat: %0d writes offered after the command had started", offered_after));
     if (places[UNDECIDED] > 0)
       note($sformatf("init near a first beat: not placed by the pins, each with a beat taken inside the window of its INIT_START write: %s", unplaced));
     if (places[BETWEEN] == 0) fail("init near a first beat: the pins place no round's command between a write's beats");
     if (places[BOTH_BEFORE] == 0) fail("init near a first beat: the pins place no round's command after both beats");
     if (places[FIRST_AFTER] == 0) fail("init near a first beat: the pins place no round's command before the first beat");
+    if (offered_after == 0) fail("init near a first beat: no write was offered after the command had started");
   endtask
 
   // one error for each access that does not read the expected revision, so the run goes on

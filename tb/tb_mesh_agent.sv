@@ -215,6 +215,7 @@ module tb_mesh_agent (
             current = queue.pop_front();
             current.id = 8'(id);
             current.presented = 1'b1;
+            current.offer_cycle = core_cycle + 1;
             id_busy[id] = 1'b1;
             beat = 0;
             idle_cycles = 0;
