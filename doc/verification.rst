@@ -490,7 +490,9 @@ late. No first beat may be taken from the end of the window to the last
 table line beat, and a near write whose first beat comes more than four
 cycles before the window (so that its E4 decision precedes the command)
 must reach the near port ahead of the line. The phase fails unless the
-pins place at least one round in each of the three positions.
+pins place at least one round in each of the three positions and at least
+one write is offered after the window, when the command had started for
+certain.
 
 .. list-table:: Rounds near a first beat (apb, seeds 1 to 3 in four states and the sign-off bench check; near and far writes alike)
    :header-rows: 1
@@ -538,8 +540,10 @@ pins place at least one round in each of the three positions.
 
 Of the 36 rounds, 12 place the command between the beats, 4 after both
 beats and 8 before the first beat, and 12 are not placed. In the rounds
-placed before the first beat, the first beat was taken 23 or 24 cycles
-after the last table line beat. Every round of the first twelve is
+placed before the first beat, the write was offered in the first cycle
+after the window, so the command had started 2 to 12 cycles before the
+offer, and the first beat was taken 23 or 24 cycles after the last table
+line beat. Every round of the first twelve is
 placed between the beats.
 
 In the reset_core run, eight core resets each cut a write, with four near
@@ -618,7 +622,8 @@ round fails with ``the pins do not place the command between the beats``
 and ``the second beat came before the command``. With ``INIT_START``
 written at the first beat for second beats 1 and 3 cycles late and every
 write offered 4 cycles after ``INIT_START``, apb fails because the pins
-place no round after both beats and none before the first beat. With the
+place no round after both beats and none before the first beat, and no
+write is offered after the window. With the
 near writes of the first twelve rounds sent to cold sets, apb fails the
 order check, because a miss is not decided for the near port at E4 and
 the line goes first, so the check holds for hits alone.
