@@ -1173,11 +1173,13 @@ Not checked
   ports. The apb run bounds the start by the APB write to ``INIT_START``
   and the first table line beat, and 12 of its 36 rounds near a first
   beat are not placed, because a beat falls inside that window. Those
-  are the rounds with the start closest to the first beat, so a start
-  between beats 1 or 3 cycles apart may be run but is not shown at the
-  pins. The rounds placed between the
-  beats start at least one cycle after the first beat and have their
-  second beat 10 or more cycles late.
+  are the rounds with the start closest to the first beat. A start
+  between beats 1 or 3 cycles apart may be run but cannot be shown at the
+  pins, because the shortest window seen was 6 cycles. The rounds placed
+  between the beats start at least one cycle after the first beat and have
+  their second beat 10 or more cycles late. At the interface's 100 MHz the
+  window is 42 to 51 cycles, so only beats held apart for longer are
+  placed between them there.
 * Those rounds run the APB clock at 1 ns, beyond the interface's 100 MHz.
   At 0.6 ns, in a copy of the bench, the block took a read's first beat in
   the cycle in which the APB write to ``INIT_START`` completed (far write,
