@@ -599,14 +599,15 @@ equal, the reset falls in the cycle in which the second beat is offered.
 Both phases pass on the RTL of this revision, in Verilator (``signoff run
 --only design,bench``) and in four states (``make reset-check``, seed 1,
 and the two runs alone at seeds 2 and 3). With the rounds placed by the
-pins, the apb run passed in four states at seeds 1 to 3
-(``FOUR_STATE_RUNS=apb tools/four_state.sh``) and in the sign-off bench
-check (``signoff run signoff/boaster_fmc.toml --only design,bench``, on
-two cores), with the placements above in all four runs. The sum of
-Verilator's wall times of the twelve runs in that check was 12.3 s, apb
-1.7 s. In every near round whose first beat was taken before the command,
-the write reached the near port ahead of the table line. No fault of the
-RTL was found.
+pins (commit 65eb09e), ``make reset-check`` passed all twelve runs, apb
+and reset_core passed in four states at seeds 1 to 3
+(``FOUR_STATE_RUNS="apb reset_core" tools/four_state.sh``), and the
+sign-off bench check (``signoff run signoff/boaster_fmc.toml --only
+design,bench``, on two cores) passed, with the placements above in all
+four runs of apb. The sum of Verilator's wall times of the twelve runs in
+that check was 10.2 s, apb 1.5 s. In every near round whose first beat
+was taken before the command, the write reached the near port ahead of
+the table line. No fault of the RTL was found.
 
 Each check was seen to fail on a bad input, in copies of the bench run in
 four states. With the mesh agent keeping the owed beat over the reset,
