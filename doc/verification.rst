@@ -1199,5 +1199,10 @@ Not checked
   beat 3 cycles late), so the apb run failed there. The specification does
   not state whether the command holds first beats back from the completion
   of that write. At 1 ns and at 10 ns no first beat was taken after it.
+  The placement of the rounds at 1 ns rests on that completion bounding
+  the start, which the interface gives only through the register
+  handshake. It held in every round run, but it is not derived for an APB
+  clock faster than the core clock, and the case at 0.6 ns shows that it
+  does not hold at every such clock.
 * Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
   flush) shifts the chains of the routed netlist.
