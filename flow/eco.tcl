@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+# on a metal ECO's database, the spares that it connected
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  spare_used_read $::env(SPARES_USED)
+}
 set spare_islands [spare_check eco]
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
   source $::env(EDIT)

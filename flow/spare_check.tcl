@@ -1,10 +1,42 @@
+# spares that a metal ECO connected: instance {master x y orientation status}
+set spare_used {}
+
+# The metal ECO's list, one spare a line: instance, master, location in
+# database units, orientation and placement status as the ECO found them.
+proc spare_used_read {path} {
+  global spare_used spare_prefix
+  set spare_used {}
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {![regexp "^(${spare_prefix}_\\d+_\\w+) (\\S+) (-?\\d+) (-?\\d+) (R0|R90|R180|R270|MX|MY|MXR90|MYR90) (PLACED|FIXED|LOCKED|FIRM)\$" \
+      $line -> name master x y orient status]} {
+      close $file
+      error "spare list $path, line $number is no spare entry: $line"
+    }
+    if {[dict exists $spare_used $name]} {
+      close $file
+      error "spare list $path, line $number names $name again"
+    }
+    dict set spare_used $name [list $master $x $y $orient $status]
+  }
+  close $file
+  if {![dict size $spare_used]} {
+    error "spare list $path names no spare"
+  }
+  puts "spare list $path: [dict size $spare_used] spares used by a metal ECO"
+}
+
 # Spare islands as the database holds them, checked against the mix: every
 # kind present once in its own cell, every input on the island's tie cell
 # named in the mix, every output open, gates and tie cells dont_touch and the
-# flops free for the tree builder. Returns the island count, and stops the
+# flops free for the tree builder. A spare that a metal ECO connected stands
+# in that ECO's list (spare_used_read) and is held instead to what the list
+# recorded, with every input driven. Returns the island count, and stops the
 # stage when an island is broken or the count differs from the one given.
 proc spare_check {stage {expected -1}} {
-  global spare_prefix spare_mix
+  global spare_prefix spare_mix spare_used
   set block [ord::get_db_block]
   set islands {}
   foreach inst [$block getInsts] {
@@ -27,6 +59,10 @@ proc spare_check {stage {expected -1}} {
       set flop [[$inst getMaster] isSequential]
       if {[$inst isDoNotTouch] == $flop} {
         lappend faults "[$inst getName] has dont_touch [$inst isDoNotTouch]"
+      }
+      if {[dict exists $spare_used [$inst getName]]} {
+        lappend faults {*}[spare_used_faults $inst $island $tie]
+        continue
       }
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -63,6 +99,12 @@ proc spare_check {stage {expected -1}} {
     }
   }
 
+  dict for {name entry} $spare_used {
+    if {![regexp "^${spare_prefix}_(\\d+)_(\\w+)\$" $name -> island kind] || ![dict exists $islands $island $kind]} {
+      lappend faults "listed spare $name is not in the database"
+    }
+  }
+
   set count [dict size $islands]
   if {$expected >= 0 && $count != $expected} {
     lappend faults "$count islands, $expected expected"
@@ -74,8 +116,65 @@ proc spare_check {stage {expected -1}} {
     puts "$stage: spare faults: [join [lrange $faults 0 9] {; }]"
     error "$stage: [llength $faults] spare faults, such as [lindex $faults 0]"
   }
-  puts "$stage: $count spare islands of [expr {[llength $spare_mix] / 3}] cells, all tied and open"
+  if {[dict size $spare_used]} {
+    puts "$stage: $count spare islands of [expr {[llength $spare_mix] / 3}] cells, [dict size $spare_used] spares used as listed, the others tied and open"
+  } else {
+    puts "$stage: $count spare islands of [expr {[llength $spare_mix] / 3}] cells, all tied and open"
+  }
   return $count
+}
+
+# A listed spare keeps the master, location, orientation and placement
+# status that the list recorded, and every signal input is driven. One that
+# is still tied and open throughout is listed by mistake, as from the list of
+# another layout.
+proc spare_used_faults {inst island tie} {
+  global spare_used spare_prefix
+  set name [$inst getName]
+  lassign [dict get $spare_used $name] master x y orient status
+  set faults {}
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend faults "$name is [[$inst getMaster] getName], where the metal ECO found $master"
+  }
+  lassign [$inst getLocation] at_x at_y
+  if {$at_x != $x || $at_y != $y || [$inst getOrient] ne $orient} {
+    lappend faults "$name stands at $at_x $at_y [$inst getOrient], where the metal ECO found it at $x $y $orient"
+  }
+  if {[$inst getPlacementStatus] ne $status} {
+    lappend faults "$name is [$inst getPlacementStatus], where the metal ECO found it $status"
+  }
+  set spare 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] eq "INPUT"} {
+            set driver [$port getName]
+          }
+        }
+      }
+      if {$driver eq ""} {
+        lappend faults "$name/$pin is listed as used and has no driver"
+      } elseif {$driver ne "${spare_prefix}_${island}_$tie"} {
+        set spare 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set spare 0
+    }
+  }
+  if {$spare} {
+    lappend faults "$name is listed as used but is tied and open"
+  }
+  return $faults
 }
 
 # farthest standard cell from every island, along x plus y to the island's
