@@ -1,4 +1,4 @@
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-bits metal-eco-signoff
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-stage metal-eco-bits metal-eco-signoff
 
 # The metal-only ECO of the routed database that this checkout builds
 # (release 1.2). The RTL and testbench changes stay patches, applied to
@@ -10,9 +10,12 @@ METAL_ECO_BASE = $(ROUTED_DB)
 METAL_ECO_START = $(BUILD)/final/$(DESIGN).def
 METAL_ECO_REVISION = 1
 METAL_ECO_THREADS ?= $(NUM_THREADS)
+METAL_ECO_STAGE = $(METAL_ECO)/eco
+METAL_ECO_USED = $(METAL_ECO)/spares_used.txt
 
 metal-eco-source: $(METAL_ECO_SOURCE)/design.json
 metal-eco-synth: $(METAL_ECO)/synth/$(DESIGN).v
+metal-eco-stage: $(METAL_ECO_STAGE)/eco.odb
 metal-eco: $(METAL_ECO)/$(DESIGN).gds
 
 # patched copies of the RTL and testbench, and their design description
@@ -53,10 +56,25 @@ $(METAL_ECO)/metal_eco.odb: $(METAL_ECO)/inputs.sha
 	  $(PNR_RUN) -log $(METAL_ECO)/metal_eco.log eco/metal_eco.tcl > /dev/null || (tail -30 $(METAL_ECO)/metal_eco.log; exit 1)
 
 $(METAL_ECO)/metal_eco.def: $(METAL_ECO)/metal_eco.odb
+$(METAL_ECO_USED): $(METAL_ECO)/metal_eco.odb
+
+# The flow's ECO stage on the ECO's database, as on the base one: the V0
+# query and its repair, extraction and timing. The spare check there takes
+# the spares that eco/metal_eco.tcl listed as connected.
+METAL_ECO_STAGE_INPUTS = $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED) $(BACKEND_SDC) $(CELL_V0) flow/eco.tcl $(BACKEND_COMMON)
+
+$(METAL_ECO_STAGE)/inputs.sha: $(METAL_ECO_STAGE_INPUTS) FORCE
+	$(call input_hash,$(METAL_ECO_STAGE_INPUTS))
+
+$(METAL_ECO_STAGE)/eco.odb: $(METAL_ECO_STAGE)/inputs.sha
+	$(PNR_ENV) RESULTS_DIR=$(METAL_ECO_STAGE) INPUT_DB=$(METAL_ECO)/metal_eco.odb SPARES_USED=$(METAL_ECO_USED) \
+	  $(PNR_RUN) -log $(METAL_ECO_STAGE)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(METAL_ECO_STAGE)/eco.log; exit 1)
+
+$(METAL_ECO_STAGE)/eco.def: $(METAL_ECO_STAGE)/eco.odb
 
 # final DEF and GDS, as the flow's final stage writes them
-$(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO)/metal_eco.def flow/gds.py
-	cp $(METAL_ECO)/metal_eco.def $(METAL_ECO)/$(DESIGN).def
+$(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO_STAGE)/eco.def flow/gds.py
+	cp $(METAL_ECO_STAGE)/eco.def $(METAL_ECO)/$(DESIGN).def
 	$(PYTHON_EXE) flow/gds.py $(METAL_ECO)/$(DESIGN).def $@ > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
 
 $(METAL_ECO)/$(DESIGN).def: $(METAL_ECO)/$(DESIGN).gds

@@ -6,6 +6,7 @@ if {[info exists ::env(THREADS)]} {
 }
 set results $::env(RESULTS_DIR)
 read_db $::env(INPUT_DB)
+set spare_islands [spare_check metal_eco]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -307,6 +308,15 @@ puts [format "metal eco: spare island %s, %.1f um from [$read_data getName]" $is
 dict for {role inst} $spares {
   puts "metal eco: $role [$inst getName] [[$inst getMaster] getName]"
 }
+# The spares used, as found, for the layout stages' spare check, which
+# refuses a connected spare that this list does not hold.
+set used_list $results/spares_used.txt
+set listing [open $used_list w]
+foreach inst [dict values $spares] {
+  puts $listing "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient] [$inst getPlacementStatus]"
+}
+close $listing
+
 set flop [dict get $spares flop]
 set oai [dict get $spares oai]
 set nor [dict get $spares nor]
@@ -471,6 +481,8 @@ set text [open $results/wires.txt]
 puts [read $text]
 close $text
 
+spare_used_read $used_list
+spare_check metal_eco $spare_islands
 write_db $results/metal_eco.odb
 write_def $results/metal_eco.def
 
