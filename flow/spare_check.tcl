@@ -164,7 +164,8 @@ proc spare_used_faults {inst island tie} {
       }
       if {$driver eq ""} {
         lappend faults "$name/$pin is listed as used and has no driver"
-      } elseif {$driver ne "${spare_prefix}_${island}_$tie"} {
+      }
+      if {$driver ne "${spare_prefix}_${island}_$tie"} {
         set spare 0
       }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
