@@ -1,4 +1,4 @@
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-stage metal-eco-bits metal-eco-signoff
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-bits metal-eco-signoff
 
 # The metal-only ECO of the routed database that this checkout builds
 # (release 1.2). The RTL and testbench changes stay patches, applied to
@@ -71,6 +71,38 @@ $(METAL_ECO_STAGE)/eco.odb: $(METAL_ECO_STAGE)/inputs.sha
 	  $(PNR_RUN) -log $(METAL_ECO_STAGE)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(METAL_ECO_STAGE)/eco.log; exit 1)
 
 $(METAL_ECO_STAGE)/eco.def: $(METAL_ECO_STAGE)/eco.odb
+
+# The ECO stage's spare check on the ECO's database must refuse it without
+# the list, and refuse a list and a layout that the cases have broken, each
+# for every fault that the case expects.
+METAL_ECO_FAULT = $(BUILD)/metal_eco_spare_fault
+METAL_ECO_FAULT_RUN = $(PNR_ENV) INPUT_DB=$(METAL_ECO)/metal_eco.odb
+METAL_ECO_NO_LIST = spare_50_inv_x1/A is not on spare_50_tie_low
+
+metal-eco-spare-fault: $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED) $(CELL_V0)
+	@mkdir -p $(METAL_ECO_FAULT)/no_list
+	@$(METAL_ECO_FAULT_RUN) RESULTS_DIR=$(METAL_ECO_FAULT)/no_list SPARES_USED= \
+	  $(PNR_RUN) -log $(METAL_ECO_FAULT)/no_list.log flow/eco.tcl > /dev/null \
+	  && { echo "metal-eco-spare-fault: the stage took the used spares without a list"; exit 1; }; \
+	grep -qF -- "$(METAL_ECO_NO_LIST)" $(METAL_ECO_FAULT)/no_list.log \
+	  || { echo "metal-eco-spare-fault: stopped without a list, but not on \"$(METAL_ECO_NO_LIST)\""; exit 1; }; \
+	echo "metal-eco-spare-fault: no list refused"
+	@for fault in spare_used_list.sed spare_used_unparsed.sed spare_used_broken.tcl; do \
+	  name=$${fault%.*}; list=$(METAL_ECO_USED); edit=; mkdir -p $(METAL_ECO_FAULT)/$$name; \
+	  case $$fault in \
+	    *.sed) list=$(METAL_ECO_FAULT)/$$name.txt; sed -f tests/cases/$$fault $(METAL_ECO_USED) > $$list;; \
+	    *.tcl) edit=tests/cases/$$fault;; \
+	  esac; \
+	  $(METAL_ECO_FAULT_RUN) RESULTS_DIR=$(METAL_ECO_FAULT)/$$name SPARES_USED=$$list EDIT=$$edit \
+	    $(PNR_RUN) -log $(METAL_ECO_FAULT)/$$name.log flow/eco.tcl > /dev/null \
+	    && { echo "metal-eco-spare-fault: $$name passed the stage"; exit 1; }; \
+	  sed -n 's/^# expect: //p' tests/cases/$$fault > $(METAL_ECO_FAULT)/$$name.expect; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(METAL_ECO_FAULT)/$$name.log \
+	      || { echo "metal-eco-spare-fault: $$name stopped, but without \"$$line\""; exit 1; }; \
+	  done < $(METAL_ECO_FAULT)/$$name.expect || exit 1; \
+	  echo "metal-eco-spare-fault: $$name refused for each of its $$(wc -l < $(METAL_ECO_FAULT)/$$name.expect) faults"; \
+	done
 
 # final DEF and GDS, as the flow's final stage writes them
 $(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO_STAGE)/eco.def flow/gds.py
