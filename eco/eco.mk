@@ -1,4 +1,4 @@
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-bits metal-eco-signoff
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault metal-eco-bits metal-eco-signoff
 
 # The metal-only ECO of the routed database that this checkout builds
 # (release 1.2). The RTL and testbench changes stay patches, applied to
@@ -103,6 +103,11 @@ metal-eco-spare-fault: $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED) $(CELL_V0)
 	  done < $(METAL_ECO_FAULT)/$$name.expect || exit 1; \
 	  echo "metal-eco-spare-fault: $$name refused for each of its $$(wc -l < $(METAL_ECO_FAULT)/$$name.expect) faults"; \
 	done
+
+# the ECO stage's V0 case on the ECO's database, as on the base one
+metal-eco-v0-fault: $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED)
+	@$(MAKE) --no-print-directory eco-fault ECO_FAULT_DB=$(METAL_ECO)/metal_eco.odb ECO_FAULT_SPARES=$(METAL_ECO_USED) \
+	  ECO_FAULT_DIR=$(METAL_ECO_FAULT)/v0
 
 # final DEF and GDS, as the flow's final stage writes them
 $(METAL_ECO)/$(DESIGN).gds: $(METAL_ECO_STAGE)/eco.def flow/gds.py

@@ -88,25 +88,29 @@ check-fault-clocks: $(ROUTED_DB)
 
 # The ECO's query must pass the routed database, catch the one M1 crossing
 # that the fault case draws on it when run as a check alone, and the stage
-# must mend that crossing.
+# must mend that crossing. ECO_FAULT_DB and ECO_FAULT_SPARES take another
+# routed database and the spares that a metal ECO used on it.
 ECO_FAULT = tests/cases/eco_m1_over_v0.tcl
-ECO_FAULT_RUN = $(PNR_ENV) RESULTS_DIR=$(BUILD)/eco_fault INPUT_DB=$(ROUTED_DB)
+ECO_FAULT_DB ?= $(ROUTED_DB)
+ECO_FAULT_DIR ?= $(BUILD)/eco_fault
+ECO_FAULT_SPARES ?=
+ECO_FAULT_RUN = $(PNR_ENV) RESULTS_DIR=$(ECO_FAULT_DIR) INPUT_DB=$(ECO_FAULT_DB) SPARES_USED=$(ECO_FAULT_SPARES)
 
-eco-fault: $(ROUTED_DB) $(CELL_V0)
-	@mkdir -p $(BUILD)/eco_fault
-	@$(ECO_FAULT_RUN) ECO_CHECK=1 $(PNR_RUN) -log $(BUILD)/eco_fault/clean.log flow/eco.tcl > /dev/null \
+eco-fault: $(ECO_FAULT_DB) $(CELL_V0)
+	@mkdir -p $(ECO_FAULT_DIR)
+	@$(ECO_FAULT_RUN) ECO_CHECK=1 $(PNR_RUN) -log $(ECO_FAULT_DIR)/clean.log flow/eco.tcl > /dev/null \
 	  || { echo "eco-fault: the routed database fails the check"; exit 1; }
-	@$(ECO_FAULT_RUN) ECO_CHECK=1 EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(BUILD)/eco_fault/check.log flow/eco.tcl > /dev/null \
+	@$(ECO_FAULT_RUN) ECO_CHECK=1 EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(ECO_FAULT_DIR)/check.log flow/eco.tcl > /dev/null \
 	  && { echo "eco-fault: the crossing was not caught"; exit 1; }; \
-	net=$$(sed -n 's/^eco fault: M1 wire on \([^ ]*\) .*/\1/p' $(BUILD)/eco_fault/check.log); \
-	test -n "$$net" || { echo "eco-fault: the case drew no wire"; tail -5 $(BUILD)/eco_fault/check.log; exit 1; }; \
-	caught=$$(grep -c "$$(sed -n 's/^# expect: //p' $(ECO_FAULT))" $(BUILD)/eco_fault/v0_crossings.txt); \
-	test "$$caught" = 1 && grep -q "on $$net at" $(BUILD)/eco_fault/v0_crossings.txt \
+	net=$$(sed -n 's/^eco fault: M1 wire on \([^ ]*\) .*/\1/p' $(ECO_FAULT_DIR)/check.log); \
+	test -n "$$net" || { echo "eco-fault: the case drew no wire"; tail -5 $(ECO_FAULT_DIR)/check.log; exit 1; }; \
+	caught=$$(grep -c "$$(sed -n 's/^# expect: //p' $(ECO_FAULT))" $(ECO_FAULT_DIR)/v0_crossings.txt); \
+	test "$$caught" = 1 && grep -q "on $$net at" $(ECO_FAULT_DIR)/v0_crossings.txt \
 	  || { echo "eco-fault: $$caught crossings listed, not the one on $$net"; exit 1; }; \
 	echo "eco-fault: the crossing on $$net was caught"
-	@$(ECO_FAULT_RUN) EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(BUILD)/eco_fault/repair.log flow/eco.tcl > /dev/null \
-	  || { echo "eco-fault: the stage failed on the crossing"; tail -5 $(BUILD)/eco_fault/repair.log; exit 1; }
-	@grep -q "^eco: routing 1 nets again" $(BUILD)/eco_fault/repair.log && grep -q " 0 with no free edge$$" $(BUILD)/eco_fault/repair.log \
+	@$(ECO_FAULT_RUN) EDIT=$(ECO_FAULT) $(PNR_RUN) -log $(ECO_FAULT_DIR)/repair.log flow/eco.tcl > /dev/null \
+	  || { echo "eco-fault: the stage failed on the crossing"; tail -5 $(ECO_FAULT_DIR)/repair.log; exit 1; }
+	@grep -q "^eco: routing 1 nets again" $(ECO_FAULT_DIR)/repair.log && grep -q " 0 with no free edge$$" $(ECO_FAULT_DIR)/repair.log \
 	  || { echo "eco-fault: the crossing was not mended"; exit 1; }
 	@echo "eco-fault: the stage routed that net again and left no crossing"
 
