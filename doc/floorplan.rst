@@ -283,6 +283,13 @@ The spares take half a point of the utilization, which stays within the
 53% +- 2 that the placed check holds, and the outline stays at release
 1.0's.
 
+A metal-only change connects some of the spares and lists the ones that it
+connected. The layout stages' spare check accepts a listed spare connected
+when it keeps the master, location, orientation, placement status and
+dont_touch that it had before the change and every input is driven. Every
+other spare must still be tied and open, so a spare connected without
+being listed stops the stage (layout flow document, section Spare cells).
+
 Power grid
 ~~~~~~~~~~
 

@@ -115,7 +115,38 @@ them as synthesized. The stage logs how many it found. The RTL of this
 revision holds none, so the count is 0.
 
 A metal-only change rewires spares in the routed database. Their tie nets
-are dont_touch, which the change must clear on the nets that it edits.
+are dont_touch, which the change must clear on the nets that it edits. The
+change lists every spare that it connects, one a line, with the master,
+location in database units, orientation and placement status that the
+spare had before the change (``build/boaster_fmc/metal_eco/spares_used.txt``
+for the ECO in eco/). The ECO stage reads such a list from ``SPARES_USED``,
+and its spare check then holds each listed spare to the following rules,
+in place of the tie and open-output rules:
+
+- its master, location, orientation and placement status are those of the
+  list, and its master is still the one of the mix,
+- it keeps the dont_touch of its kind (gates and tie cells marked, flops
+  not),
+- every signal input is driven, by a cell or an input port,
+- at least one input is off the island's tie cell or the output is loaded,
+  since a spare that is still tied and open was listed by mistake, as from
+  another layout's list.
+
+Every spare that the list does not hold must still be tied and open, so a
+connected spare that the change did not list stops the stage, and so does
+a list entry that names no spare of the database or that cannot be read.
+Without a list the check is the one above, and every stage of the base
+flow runs without one. ``make metal-eco-spare-fault`` runs the ECO stage on
+the metal ECO's database without the list, with a list that the case
+tests/cases/spare_used_list.sed has broken (a used spare left out, one
+recorded elsewhere, of another status or master, a spare never used and
+one that does not exist), with an entry cut short
+(tests/cases/spare_used_unparsed.sed), and with the real list on a layout
+that tests/cases/spare_used_broken.tcl has broken (an unlisted spare flop
+on the ECO's clock leaf, an unlisted spare buffer driving the register
+that the ECO feeds, and of the listed spares an input left open, a
+dont_touch cleared and a gate resized). The stage must stop every time and
+name each fault that the case expects.
 
 The spares reach every later check as cells of the netlist. The table
 gives what each check made of the 82 islands (1,230 cells, 164 of them
@@ -165,9 +196,10 @@ ECO
 ---
 
 The ECO stage works on the routed database, so that a fault which the
-router cannot see is mended without routing the block again. It mends one
-kind of fault, M1 over the V0 of a pin finger, and writes a layout without
-one out exactly as it was read. Every later step (the clock checks, the
+router cannot see is mended without routing the block again. It runs in
+the same way on the database of a metal-only ECO (section Metal-only
+ECO). It mends one kind of fault, M1 over the V0 of a pin finger, and
+writes a layout without one out exactly as it was read. Every later step (the clock checks, the
 scan flush, the hand-off) reads the ECO's database.
 
 A pin of the kit's cells is an M1 shape with V0 cuts below it. Where the
@@ -417,10 +449,19 @@ as the moved tie cell does in the layout.
      - synthesis of the patched copy with the flow's script and
        constraints, the netlist that sign-off's equivalence check holds
        the ECO to
-   * - ``metal-eco``
+   * - ``metal-eco-stage``
      - eco/metal_eco.tcl on the ECO stage's database
-       (``build/boaster_fmc/eco/eco.odb``), then its DEF streamed to GDS
-       by flow/gds.py
+       (``build/boaster_fmc/eco/eco.odb``), then the ECO stage
+       (flow/eco.tcl) on its result with the list of the spares that it
+       connected, into ``build/boaster_fmc/metal_eco/eco/``
+   * - ``metal-eco``
+     - the DEF of that ECO stage streamed to GDS by flow/gds.py
+   * - ``metal-eco-spare-fault``
+     - the ECO stage's spare check on the ECO's database without the list
+       and with broken lists and layouts, each of which it must refuse
+   * - ``metal-eco-v0-fault``
+     - ``make eco-fault`` on the ECO's database with its list, where the
+       stage must catch and mend the drawn V0 crossing
    * - ``metal-eco-bits``
      - the project's check of the revision pairs (checks/metal_bits.tcl)
        on the ECO's DEF, which must find bit 0 at level 1
@@ -483,6 +524,16 @@ wires before and after, and writes the wire length per layer and the nets
 whose wires changed to ``build/boaster_fmc/metal_eco/wires.txt``.
 Extraction, the timing summary and the paths through the new gates follow,
 as in the ECO stage.
+
+The script checks the spare islands when it has read the base database
+and again, with its own list, before it writes the ECO's. The flow's ECO
+stage then runs on the result as it does on the base layout (``make
+metal-eco-stage``). Its V0 query looks at every net, the rerouted ones
+included, and a net with a crossing is routed again from M2 up. A layout
+without one is written out unchanged, and the ECO's final DEF and GDS come
+from that stage. On the rehearsal's layout the query found no crossing
+among the 63,410 pin V0 cuts that routed M1 touches, so the stage wrote
+that layout out byte for byte (Run 36).
 
 signoff/boaster_fmc_eco.toml includes the same limits file as the block's
 configuration, and names the patched copy's design description, the
