@@ -364,7 +364,17 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc passes)
      - no cell added, moved or resized; wires on M2 to M6
-   * - rel12rec
+   * - 36
+     - the flow's ECO stage on the metal ECO's database of Run 33, with
+       the list of the spares it connected; base flow rebuilt from the
+       floorplan, final DEF byte for byte rel12rec's
+       (runs/36-eco-stage-metal.rst)
+     - +84.5 (flow), as Run 33
+     - 0
+     - +8.8 (flow), as Run 33
+     - none
+     - no routing needed (0 V0 crossings)
+     - as Run 33, DEF unchanged by the stage
      - ``make signoff`` with ``--record`` from a clean clone of 14f2205
        with an empty build, SIGNOFF PASS with the lock compared, release
        1.2 (runs/34-signoff-rel12rec.rst)
