@@ -49,6 +49,13 @@ bind tb_boaster_fmc tb_corner_probe u_probe (
   .room_write        (dut.u_far_port.u_far_tx.room_write),
   .far_offer         (dut.far_req_valid[0]),
   .far_offer_write   (dut.far_req_write[0]),
+  .far_entry         (dut.u_tracker.far_entry),
+  .issue_far         (dut.u_tracker.issue_far),
+  .far_tail          (dut.far_tail),
+  .message_open      (dut.u_far_port.message_open),
+  .lookup_valid      (dut.lookup_valid),
+  .lookup_entry      (dut.lookup_entry),
+  .second_owed       (dut.second_owed),
   .far_hit_decided   (dut.u_tracker.result_valid & dut.u_tracker.go_far & ~dut.u_tracker.go_wait_data),
   .result_entry      (dut.u_tracker.result_entry),
   .far_header_taken  (dut.u_tracker.far_taken & ~dut.u_tracker.far_beat ? dut.u_tracker.far_entry : '0)

@@ -2750,6 +2750,60 @@ module tb_boaster_fmc;
   localparam int FAR_ROOM_SET_COUNT = 16;
   int far_room_line = 0;
 
+  function automatic bit [29:0] far_room_address(bit near);
+    int segment;
+    segment = near ? 0 : 1 + (far_room_line / (32 * FAR_ROOM_SET_COUNT)) % 7;
+    far_room_address = line_address(FAR_ROOM_SETS + 22'(far_room_line % FAR_ROOM_SET_COUNT), segment,
+                                     (far_room_line / FAR_ROOM_SET_COUNT) % 32);
+    far_room_line++;
+  endfunction
+
+  // Far work one over the limit. With the PHY held, two far writes leave six entries in the transmit
+  // FIFO, so the far write behind them waits for room for three. Four far reads and a far read hit
+  // follow at the full rate, and the hit's slot is decided with far work 7 (the write and two reads
+  // owed, two reads undecided) and the flags short in c-2 and c-1. Reads make up the rest of the work,
+  // because a second write offered while the first one's last entries are written finds the flags
+  // short, and those cycles are counted out of the bound although the port moves.
+  // The write's data entry finds room in the cycle after its header only when the read pointer is seen
+  // to move in two cycles running, which depends on the PHY's phase against the core clock. One try is
+  // made at each seventeenth of the PHY period, counted from its rising edges at 0.5 ns past each ns,
+  // which the holds keep.
+  localparam int FAR_LIMIT_PHASES = 17;
+  localparam int FAR_LIMIT_HOLD = 48;
+  localparam int FAR_LIMIT_REACHED = 4;
+
+  function automatic int far_phase();
+    real offset;
+    offset = $realtime - 0.5;
+    offset = offset - $floor(offset);
+    return $rtoi(offset * FAR_LIMIT_PHASES);
+  endfunction
+
+  task automatic far_limit_try(int phase);
+    fmc_request requests[$];
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (far_phase() != phase && waited < 200);
+    if (waited >= 200) fail($sformatf("no core edge at phase %0d of the PHY clock in 200 cycles", phase));
+
+    // FIFO filled while the PHY is held
+    u_phy.hold_clocks(FAR_LIMIT_HOLD);
+    requests.push_back(write(far_room_address(1'b0)));
+    requests.push_back(write(far_room_address(1'b0)));
+    wait_accepted(requests[1]);
+    cycles(12);
+
+    // the write, the reads and the hit in consecutive read slots
+    requests.push_back(write(far_room_address(1'b0)));
+    repeat (5) requests.push_back(read(far_room_address(1'b0)));
+    foreach (requests[i]) wait_done(requests[i]);
+    drain();
+    cycles(40);
+  endtask
+
   task automatic far_room_phase(string name, int count, int near_percent, int write_percent, int hold_max, int gap_max);
     int holds, held_periods;
     bit stream_done;
@@ -2761,12 +2815,8 @@ module tb_boaster_fmc;
       begin
         for (int k = 0; k < count; k++) begin
           bit [29:0] address;
-          int segment;
           while (u_mesh.queue.size() >= 2) @(posedge core_clk);
-          segment = $urandom_range(99) < near_percent ? 0 : 1 + (far_room_line / (32 * FAR_ROOM_SET_COUNT)) % 7;
-          address = line_address(FAR_ROOM_SETS + 22'(far_room_line % FAR_ROOM_SET_COUNT), segment,
-                                 (far_room_line / FAR_ROOM_SET_COUNT) % 32);
-          far_room_line++;
+          address = far_room_address($urandom_range(99) < near_percent);
           if ($urandom_range(99) < write_percent) void'(write(address));
           else void'(read(address));
           @(posedge core_clk);
@@ -2792,6 +2842,22 @@ module tb_boaster_fmc;
   endtask
 
 `ifdef CORNER_PROBE
+  task automatic far_limit_tries();
+    int reached;
+    reached = 0;
+    for (int phase = 0; phase < FAR_LIMIT_PHASES; phase++) begin
+      int earlier;
+      earlier = u_probe.over_limit_late;
+      far_limit_try(phase);
+      if (u_probe.over_limit_late > earlier) reached++;
+    end
+    note($sformatf("far work one over the limit: %0d of %0d tries with a far hit that a limit of 7 lets in late",
+                   reached, FAR_LIMIT_PHASES));
+    if (reached < FAR_LIMIT_REACHED)
+      fail($sformatf("only %0d tries reached far work one over the limit with a far hit that would be late, %0d needed",
+                     reached, FAR_LIMIT_REACHED));
+  endtask
+
   task automatic run_far_room();
     bit [21:0] none[$];
     u_apb.write(REG_CTRL, 0);
@@ -2800,6 +2866,7 @@ module tb_boaster_fmc;
     warm_sets(FAR_ROOM_SETS, FAR_ROOM_SET_COUNT, 1);
     u_probe.far_clear();
     u_probe.far_count_on = 1'b1;
+    far_limit_tries();
     far_room_phase("mixed far hits", 3000, 20, 50, 8, 40);
     far_room_phase("far hits, mostly writes", 3000, 0, 70, 3, 30);
     u_probe.far_count_on = 1'b0;

@@ -61,6 +61,13 @@ module tb_corner_probe
   input logic                                  room_write,
   input logic                                  far_offer,
   input logic                                  far_offer_write,
+  input logic [TRACKER_ENTRIES-1:0]            far_entry,
+  input logic [TRACKER_ENTRIES-1:0]            issue_far,
+  input logic                                  far_tail,
+  input logic                                  message_open,
+  input logic                                  lookup_valid,
+  input logic [ENTRY_W-1:0]                    lookup_entry,
+  input logic                                  second_owed,
   input logic                                  far_hit_decided,
   input logic [ENTRY_W-1:0]                    result_entry,
   input logic [TRACKER_ENTRIES-1:0]            far_header_taken
@@ -254,6 +261,8 @@ module tb_corner_probe
   int       far_hits_beyond_history = 0;
   int       far_hits_late = 0;
   int       far_hit_worst = 0;
+  int       over_limit = 0;
+  int       over_limit_late = 0;
 
   function automatic void far_clear();
     far_hits_timed = 0;
@@ -264,6 +273,8 @@ module tb_corner_probe
     far_hits_short_before = 0;
     far_hits_short_both = 0;
     far_hits_short_both_at_limit = 0;
+    over_limit = 0;
+    over_limit_late = 0;
     foreach (far_work_seen[w]) far_work_seen[w] = 0;
     flags_short_cycles = 0;
     flags_short_far_waiting = 0;
@@ -341,6 +352,73 @@ module tb_corner_probe
     end
   end
 
+  // Read slots decided one unit over the work limit at the far port, with the room flags short in
+  // c-2 and c-1 and nothing else shutting the slot. Each is followed, counting as far_hit_bound does,
+  // to the cycle in which a far read hit accepted in it would have had its header taken: the first
+  // cycle from c4 with the work owed at c-2 written, no message open and no back-pressure. A limit of
+  // 7 admits such a hit, and the ones found late here are the ones that fail the bound.
+  localparam int WORK_LIMIT = 6;
+  localparam int HIT_BOUND = 7;
+
+  typedef struct {
+    longint                     decided;
+    bit [TRACKER_ENTRIES-1:0]   older;
+    int                         used;
+  } limit_case_t;
+
+  limit_case_t                limit_cases [$];
+  bit                         lookup_before [2];
+  bit [ENTRY_W-1:0]           lookup_entry_before [2];
+
+  function automatic bit [TRACKER_ENTRIES-1:0] onehot(bit valid, bit [ENTRY_W-1:0] entry);
+    onehot = '0;
+    if (valid) onehot[entry] = 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit flags_short;
+    flags_short = link_up && !link_flush && fifo_ready && (!room_read || (far_offer && far_offer_write && !room_write));
+    if (!core_rst_n) begin
+      limit_cases.delete();
+    end else begin
+      for (int k = limit_cases.size() - 1; k >= 0; k--) begin
+        longint age;
+        bit pressed, taken;
+        age = cycle - limit_cases[k].decided;
+        if (age == 1) begin
+          if (!flags_short) limit_cases.delete(k);
+          continue;
+        end
+        limit_cases[k].older &= entry_lookup | issue_far | (far_offer ? far_entry : '0);
+        pressed = !link_up || link_flush || !fifo_ready || !room_read
+                  || (far_offer && far_offer_write && (far_entry & limit_cases[k].older) != '0 && !room_write);
+        limit_cases[k].used += int'(!pressed);
+        taken = age >= 6 && !pressed && limit_cases[k].older == '0 && !message_open && !far_tail;
+        if (taken) begin
+          if (far_count_on) begin
+            over_limit++;
+            if (limit_cases[k].used > HIT_BOUND) over_limit_late++;
+          end
+          limit_cases.delete(k);
+        end
+      end
+
+      if (lookup_slot && flags_short && int'(far_work) == WORK_LIMIT + 1 && int'(near_work) <= WORK_LIMIT && !swap_nudge
+          && !swap_starved && !(second_owed && !request_first) && choosable != '0 && entry_replay == '0) begin
+        limit_case_t found;
+        found.decided = cycle;
+        found.older = (far_offer ? far_entry : '0) | issue_far | onehot(lookup_valid, lookup_entry)
+                      | onehot(lookup_before[1], lookup_entry_before[1]);
+        found.used = 0;
+        limit_cases.push_back(found);
+      end
+    end
+    lookup_before[1] = lookup_before[0];
+    lookup_entry_before[1] = lookup_entry_before[0];
+    lookup_before[0] = lookup_valid && core_rst_n;
+    lookup_entry_before[0] = lookup_entry;
+  end
+
   function automatic void far_report(string name);
     $display("%0.3f ns %s: %0d far hits, %0d with the room flags short in c-2 or c-1, %0d in both, %0d of those with far work 5 or 6 at c-2",
              $realtime, name, far_hits, far_hits_short_before, far_hits_short_both, far_hits_short_both_at_limit);
@@ -354,6 +432,8 @@ module tb_corner_probe
              flags_short_far_waiting);
     $display("    %0d far hits timed, %0d taken more than 24 cycles after their lookup, %0d late; at most c%0d less back-pressure",
              far_hits_timed, far_hits_beyond_history, far_hits_late, far_hit_worst);
+    $display("    %0d read slots decided at far work %0d with the flags short in c-2 and c-1, %0d of them with a far hit late at a limit of %0d",
+             over_limit, WORK_LIMIT + 1, over_limit_late, WORK_LIMIT + 1);
   endfunction
 
   // swap cancels with a request waiting behind a parked one
