@@ -38,8 +38,38 @@ hit-bound-fault:
 # requests behind parked ones, and the read slots a swap costs. The sign-off
 # bench may not reach inside the block, so these runs are the project's own.
 CORNER_RUNS = far_room cancel_waiter swap_cost
+CORNER_EXTRA = +define+CORNER_PROBE tb/tb_corner_probe.sv tb/corner_probe_bind.sv
 .PHONY: corner-runs
 corner-runs:
-	FOUR_STATE_RUNS="$(CORNER_RUNS)" FOUR_STATE_JOBS=3 \
-	  FOUR_STATE_EXTRA="+define+CORNER_PROBE tb/tb_corner_probe.sv tb/corner_probe_bind.sv" \
+	FOUR_STATE_RUNS="$(CORNER_RUNS)" FOUR_STATE_JOBS=3 FOUR_STATE_EXTRA="$(CORNER_EXTRA)" \
 	  $(FOUR_STATE_RUN) $(BUILD)/corner_runs
+
+# Fault case of the admission rule at the far port. A copy of the RTL with a work
+# limit of 7 must fail far_room at three seeds, each on far_hit_bound and the late
+# far hits alone, and the RTL must pass far_room at the same seeds. far_room needs
+# the probe, which the sign-off bench may not bind, so this case is not among the
+# faults of the sign-off configuration.
+ROOM_FAULT = $(BUILD)/far_room_fault
+ROOM_SEEDS = 1 2 3
+room_fault_run = FOUR_STATE_RUNS=far_room FOUR_STATE_JOBS=1 FOUR_STATE_SEED=$(2) FOUR_STATE_EXTRA="$(CORNER_EXTRA)" \
+  $(FOUR_STATE_RUN) $(ROOM_FAULT)/$(1)_$(2) $(3) > $(ROOM_FAULT)/$(1)_$(2).out 2>&1
+
+.PHONY: far-room-fault
+far-room-fault:
+	rm -rf $(ROOM_FAULT)
+	mkdir -p $(ROOM_FAULT)/rtl
+	cp $(RTL) $(ROOM_FAULT)/rtl/
+	patch -s -d $(ROOM_FAULT) -p1 < tests/cases/admission_limit_7.patch
+	grep -q "WORK_LIMIT = 7;" $(ROOM_FAULT)/rtl/fmc_tracker.sv
+	$(foreach seed,$(ROOM_SEEDS),$(call room_fault_run,limit7,$(seed),$(ROOM_FAULT)) &) wait
+	$(foreach seed,$(ROOM_SEEDS),$(call room_fault_run,design,$(seed),.) &) wait
+	@for seed in $(ROOM_SEEDS); do \
+	  log=$(ROOM_FAULT)/limit7_$$seed/far_room.log; \
+	  grep -q "^PASS  far_room" $(ROOM_FAULT)/design_$$seed.out || { echo "far-room-fault: far_room failed on the RTL at seed $$seed"; exit 1; }; \
+	  test "$$(cat $(ROOM_FAULT)/limit7_$$seed/far_room.rc)" != 0 || { echo "far-room-fault: the limit of 7 passed at seed $$seed"; exit 1; }; \
+	  grep -q "dut\.far_hit_bound" $$log || { echo "far-room-fault: far_hit_bound did not fail at seed $$seed"; exit 1; }; \
+	  if grep "ERROR" $$log | grep -v "far tag hit of entry\|far hits reached the transmit FIFO after E7"; then \
+	    echo "far-room-fault: the limit of 7 failed more than the far-hit bound at seed $$seed"; exit 1; fi; \
+	  echo "seed $$seed: limit of 7 $$(grep -c "dut\.far_hit_bound" $$log) far_hit_bound failures, RTL $$(grep -m1 -o "[0-9]* of [0-9]* tries" $(ROOM_FAULT)/design_$$seed/far_room.log) reaching the case"; \
+	done
+	@echo "far-room-fault: the work limit of 7 failed far_hit_bound at every seed and the RTL passed"
