@@ -352,17 +352,26 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        behind a swap write message
      - R4, swap engine's far turns beside far hits
    * - ``+test=far_room``
-     - 3000 requests, a fifth of them near hits and half of the far ones
-       writes, on lines of their own, far latency 2 to 12 link cycles,
-       while every clock of the PHY is held for 1 to 8 periods up to 40
-       core cycles apart; then 3000 far requests, 70% writes, with holds of
-       1 to 3 periods up to 30 cycles apart. The transmit FIFO's room flags
-       must show no room in both cycles before E0 of some far hits, of
-       some with far work 5 or 6 at the decision, and while a far request
-       is offered; every far hit must reach the FIFO by E7 plus far
-       back-pressure, timed by the probe without a limit of history;
+     - 17 directed tries, one at each seventeenth of the PHY clock period
+       against the core clock. With the PHY held, two far writes leave six
+       entries in the transmit FIFO, and a far write, four far reads and a
+       far read hit follow in consecutive read slots, so that the hit's
+       slot is decided at far work 7 with the room flags short in c-2 and
+       c-1. The probe follows every slot decided at far work 7 with the
+       flags short to the cycle in which a far read hit would have been
+       taken, and at least 4 tries must find such a hit after E7 plus far
+       back-pressure. Then 3000 requests, a fifth of them near hits and
+       half of the far ones writes, on lines of their own, far latency 2
+       to 12 link cycles, while every clock of the PHY is held for 1 to 8
+       periods up to 40 core cycles apart, and 3000 far requests, 70%
+       writes, with holds of 1 to 3 periods up to 30 cycles apart. The
+       room flags must show no room in both cycles before E0 of some far
+       hits, of some with far work 5 or 6 at the decision, and while a far
+       request is offered; every far hit must reach the FIFO by E7 plus
+       far back-pressure, timed by the probe without a limit of history;
        memories compared
-     - far corner of the admission rule, H9
+     - far corner of the admission rule, H9; a work limit of 7 (``make
+       far-room-fault``)
    * - ``+test=cancel_waiter``
      - on two sets, copy-in with the far answers held, a read of ``A`` and
        one of ``B`` parked, a write and a read of the line of ``A`` and a
@@ -748,9 +757,10 @@ Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. The twelve runs of Run 23
 took about 8 s of processor time together in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench). far_room, the longest of Run 27,
-takes about 1.5 s. With the phases of design review L3 and L4 the twelve
-runs took 8.2 s of wall time in the sign-off bench check, apb 0.8 s and
-reset_core 1.0 s.
+took about 1.5 s then, and with its directed tries it took 1.3 s in
+Verilator 5.046 on the RTL of release 1.2. With the phases of design
+review L3 and L4 the twelve runs took 8.2 s of wall time in the sign-off
+bench check, apb 0.8 s and reset_core 1.0 s.
 
 The workload run pauses 30% of the writes of one phase between their beats
 by one to six cycles, and the far and swap runs end with phases that pause
@@ -794,9 +804,24 @@ these three stay out of its list. ``make corner-runs`` makes them in four
 states with ``CORNER_PROBE`` defined and the probe bound into the bench
 top, and it is one of the own checks of ``make signoff``. The runs that
 the table above gives judge the probe's counts: far_room that the far
-corner was reached and no far hit was late, cancel_waiter that both
-cancels had a request behind a parked one, and swap_cost the read slots of
-each swap.
+corner was reached one unit over the work limit in enough tries and no far
+hit was late, cancel_waiter that both cancels had a request behind a
+parked one, and swap_cost the read slots of each swap.
+
+Whether a try of far_room reaches a late hit at a limit of 7 depends on
+the phase of the PHY clock at which it starts, and the tries start at
+fixed phases after the block has drained, so the count does not depend on
+the seed. On the RTL of release 1.2, 5 of the 17 tries found such a hit
+at seeds 1, 2 and 3 in the four-state simulator, with the late hits at the
+same times at every seed, and in one run in Verilator. ``make
+far-room-fault`` applies ``tests/cases/admission_limit_7.patch``, which
+raises the work limit from 6 to 7, to a copy of the RTL and runs far_room
+at seeds 1, 2 and 3. Each run must fail on ``far_hit_bound`` and the late
+far hits alone, and the RTL must pass at the same seeds. It passed, with 5
+failures of ``far_hit_bound`` at each seed, all in the directed tries.
+With the tries taken out of a copy of the bench the target failed, because
+the limit of 7 passed at seed 1. far_room needs the probe, so the case is
+not among the faults of the sign-off configuration.
 
 Mutants
 -------
@@ -1052,14 +1077,31 @@ Not checked
   decides as a miss, a same-line wait or a swap is timed from its replay,
   and only the bench's checks of the ports and data see it.
 * The far corner of the admission rule is reached through the room flags
-  alone, in far_room. A work limit of 7 shows there only by chance: with
-  the limit changed to 7 in a copy of the RTL, far_room passed with 57
-  far hits admitted at far work 7 and the flags short in both cycles
-  before E0 (Run 27), and on the RTL of Run 29 it passed too, also with a
-  third phase of 4000 requests tried (142 such hits). The same phases run
-  at the end of far_burst, in another random state, failed that copy
-  once, one far hit late among 55 admitted at far work 7 (Run 27). The
-  workload run fails it at the near port.
+  alone, in far_room. The specification's case for a limit of 7 (one far
+  entry owed and two far writes not yet decided) does not fail
+  ``far_hit_bound`` that way. Once the flags are short, the FIFO gains
+  room for one entry about every two core cycles, so a far write behind
+  another is offered while the flags show no room for three, during the
+  first write's data and pad entries. Those cycles are counted out of the
+  bound although the port moves. Built in a copy of the bench at all 17
+  phases, with the FIFO full, that case admitted 17 far hits at far work 7
+  with the flags short in c-2 and c-1 in the copy with a limit of 7, and
+  none was late. far_room's tries therefore owe one far write and four far
+  reads, and only the tries in which the write's data entry finds room in
+  the cycle after its header reach a late hit (5 of 17). The case through
+  a link that comes up with an empty FIFO is not applied. The workload run
+  fails a limit of 7 at the near port.
+* The back-pressure counted out of the far hit bound (Boaster-FMC
+  specification, Hit bound) includes cycles in which the room flags are
+  short while a message's data or pad entry is written, which do not
+  delay the port. ``far_hit_bound`` follows that definition and is
+  lenient there. A variant of the probe in a copy of the bench, counting
+  out only cycles in which the link was down or flushing, the FIFO in
+  reset, or a tracker request was offered at a message boundary and not
+  taken, timed the far hits of far_room on the RTL of release 1.2 at c6
+  at most (seeds 1 and 2). On the copy with a limit of 7 it found 30 far
+  hits late at seed 1, 17 of them in the tries, where ``far_hit_bound``
+  failed 5 times.
 * The far run's phase of late second beats measures few near hits (61 in
   Run 26), because most of its lines are far or repeated.
 * The pipeline model, with two entries, holds no recorded request behind
