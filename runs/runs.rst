@@ -364,17 +364,7 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc passes)
      - no cell added, moved or resized; wires on M2 to M6
-   * - 36
-     - the flow's ECO stage on the metal ECO's database of Run 33, with
-       the list of the spares it connected; base flow rebuilt from the
-       floorplan, final DEF byte for byte rel12rec's
-       (runs/36-eco-stage-metal.rst)
-     - +84.5 (flow), as Run 33
-     - 0
-     - +8.8 (flow), as Run 33
-     - none
-     - no routing needed (0 V0 crossings)
-     - as Run 33, DEF unchanged by the stage
+   * - rel12rec
      - ``make signoff`` with ``--record`` from a clean clone of 14f2205
        with an empty build, SIGNOFF PASS with the lock compared, release
        1.2 (runs/34-signoff-rel12rec.rst)
@@ -396,3 +386,24 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0 (drc and routing pass)
      - as rel12rec
+   * - 36
+     - the flow's ECO stage on the metal ECO's database of Run 33, with
+       the list of the spares it connected; base flow rebuilt from the
+       floorplan, final DEF byte for byte rel12rec's
+       (runs/36-eco-stage-metal.rst)
+     - +84.5 (flow), as Run 33
+     - 0
+     - +8.8 (flow), as Run 33
+     - none
+     - no routing needed (0 V0 crossings)
+     - as Run 33, DEF unchanged by the stage
+   * - 37
+     - far_room with 17 directed tries at far work one over the limit;
+       ``make far-room-fault`` fails a limit of 7 at seeds 1 to 3 and the
+       RTL passes (runs/37-far-room-limit.rst)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - bench and probe only
