@@ -267,14 +267,15 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        fill, so its error cannot come from the last fill
      - remap word decode
    * - ``+test=apb``
-     - register defaults, ``REVISION`` among them (0x0001_0200 with the
-       metal revision of ``+metal_revision=N`` in bits 3:0, 0 by default);
+     - register defaults, ``REVISION`` among them (the release of
+       ``+release_major`` and ``+release_minor`` with the metal revision of
+       ``+metal_revision=N`` in bits 3:0, 0 by default);
        writes and reads during traffic; every field bit of the read-write
        registers written as 0 and 1; writes to ``ID`` and ``REVISION``
        complete without ``apb_pslverr`` and change nothing; five unlisted
        addresses give ``apb_pslverr`` and change nothing; table
        initialization of 16 sets with garbage words, with
-       ``mesh_req_ready`` low while its lines are written; 32 one-line
+       ``mesh_req_ready`` low while its lines are written; 48 one-line
        initializations started around and between a write's beats (Table
        initialization and core reset between a write's beats); an
        initialization of 2^20 + 8 sets still busy after 400 cycles, ended
@@ -357,17 +358,26 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        behind a swap write message
      - R4, swap engine's far turns beside far hits
    * - ``+test=far_room``
-     - 3000 requests, a fifth of them near hits and half of the far ones
-       writes, on lines of their own, far latency 2 to 12 link cycles,
-       while every clock of the PHY is held for 1 to 8 periods up to 40
-       core cycles apart; then 3000 far requests, 70% writes, with holds of
-       1 to 3 periods up to 30 cycles apart. The transmit FIFO's room flags
-       must show no room in both cycles before E0 of some far hits, of
-       some with far work 5 or 6 at the decision, and while a far request
-       is offered; every far hit must reach the FIFO by E7 plus far
-       back-pressure, timed by the probe without a limit of history;
+     - 17 directed tries, one at each seventeenth of the PHY clock period
+       against the core clock. With the PHY held, two far writes leave six
+       entries in the transmit FIFO, and a far write, four far reads and a
+       far read hit follow in consecutive read slots, so that the hit's
+       slot is decided at far work 7 with the room flags short in c-2 and
+       c-1. The probe follows every slot decided at far work 7 with the
+       flags short to the cycle in which a far read hit would have been
+       taken, and at least 4 tries must find such a hit after E7 plus far
+       back-pressure. Then 3000 requests, a fifth of them near hits and
+       half of the far ones writes, on lines of their own, far latency 2
+       to 12 link cycles, while every clock of the PHY is held for 1 to 8
+       periods up to 40 core cycles apart, and 3000 far requests, 70%
+       writes, with holds of 1 to 3 periods up to 30 cycles apart. The
+       room flags must show no room in both cycles before E0 of some far
+       hits, of some with far work 5 or 6 at the decision, and while a far
+       request is offered; every far hit must reach the FIFO by E7 plus
+       far back-pressure, timed by the probe without a limit of history;
        memories compared
-     - far corner of the admission rule, H9
+     - far corner of the admission rule, H9; a work limit of 7 (``make
+       far-room-fault``)
    * - ``+test=cancel_waiter``
      - on two sets, copy-in with the far answers held, a read of ``A`` and
        one of ``B`` parked, a write and a read of the line of ``A`` and a
@@ -436,18 +446,27 @@ Revision register
 
 The apb run reads ``REVISION`` after reset, after writes to it, and
 during a core reset, where it must answer within two APB cycles. It
-expects release 1.2 and the metal revision given as
-``+metal_revision=N`` (0 by default), so a metal-only variant runs the
-same bench with its own value, and a value above 15 fails the run at its
-start. Before the register was in the RTL, every read of 0x030 returned
-0 with ``apb_pslverr`` and every write completed with ``apb_pslverr``,
-six errors in Verilator and in four states, with every other check of the
-run passing; with the register in the RTL the run passes (run rel12rec).
-With ``+metal_revision=3`` the same run expects 0x0001_0203 at each read
-and fails on the RTL of release 1.2 at all three (four-state, seed 1:
-``REVISION after reset: read 00010200 with pslverr 0, expected
-00010203``), and the metal-only rehearsal runs the bench with ``+metal_revision=1``
-(Run 33).
+expects the release given by the design description, whose every run
+carries ``+release_major=1 +release_minor=2``, and the metal revision
+given as ``+metal_revision=N`` (0 by default). A later release or a
+metal-only variant then changes the RTL and the design description, not
+the bench. A run without the release plusargs fails at each read of the
+register, and a value that does not fit its field (above 255, or above
+15 for the metal revision) fails the run at its start. Before the
+register was in the RTL, every read of 0x030 returned 0 with
+``apb_pslverr`` and every write completed with ``apb_pslverr``, six
+errors in Verilator and in four states, with every other check of the run
+passing; with the register in the RTL the run passes (run rel12rec).
+
+Each way of expecting a wrong value was seen to fail on the RTL of
+release 1.2, in four states at seed 1. With ``+metal_revision=3`` the run
+expects 0x0001_0203 and fails at all three reads (``REVISION after
+reset: read 00010200 with pslverr 0, expected 00010203``). With
+``+release_minor=3`` ahead of the design description's plusargs it
+expects 0x0001_0300 and fails the same way (``expected 00010300``), and
+with no release plusargs at all it fails with ``no expected release
+given``. The metal-only rehearsal runs the bench with
+``+metal_revision=1`` (Run 33).
 
 Table initialization and core reset between a write's beats
 -----------------------------------------------------------
@@ -462,38 +481,94 @@ taken.
 
 In the apb run each round initializes one table line of eight sets whose
 remap words were garbage, and a read of the write's line follows the
-write. In the first twelve rounds (near and far hits) ``INIT_START`` is
-written 4 or 12 cycles after the write's first beat, and the second beat
-is offered 1, 3 or 10 cycles after that APB write has completed. The
-beat must be taken in the cycle in which it is offered, no first beat may
-be taken from that completion to the last beat of the table line, and a
-near write, decided at E4 before the command started, must reach the near
-port ahead of the line. The next rounds launch ``INIT_START`` from an APB
-clock edge and then offer the write so that its first beat comes 0 to 6
-cycles before the command's start, with the second beat 1, 3, 10 or 20
-cycles late, and one round each with the write offered after the start
-and with both beats well before it. Two calibration rounds date the start:
-with the mesh idle the line was written 27 cycles after launch, and beside
-a stream of reads the last first beat was taken 21 cycles after launch.
-The ports show the start for certain only where the line is written
-between the two beats, and the phase fails unless at least one round does.
+write. The bench places the command's start against the write's beats
+from the pins alone. The command cannot start before the setup phase of
+its APB write to ``INIT_START``, and it has started before that write
+completes (an access to a core register completes when the core side has
+acknowledged it, Boaster-FMC interface, Registers) and before the first
+beat of its table line is taken at the near port. Between these pin events
+lies the window of the command's start. A round is placed when its first
+beat comes before the window and its second after it (command between the
+beats), when both beats come before it, or when the first beat comes after
+it (command before the first beat). A round with a beat inside the window
+is not placed. The bench prints it under its name and counts it, and no
+check relies on its position.
 
-.. list-table:: Rounds around the command's start (apb, this revision)
+In the first twelve rounds (near and far hits, APB clock at the interface's
+10 ns) ``INIT_START`` is written 4 or 12 cycles after the write's first
+beat, and the second beat is offered 1, 3 or 10 cycles after that APB
+write has completed. The window is 42 to 51 core cycles long there, and
+every one of these rounds must be placed between the beats. The beat must
+be taken in the cycle in which it is offered, no first beat may be taken
+from that completion to the last beat of the table line, and a near write,
+decided at E4 before the command started, must reach the near port ahead
+of the line.
+
+The 36 rounds near a first beat run with the APB clock at 1 ns, which
+shortens the window to 6 to 11 core cycles. This is faster than the
+interface's 100 MHz and faster than the core clock, and it serves only to
+place the start. For each of near and far hits, ``INIT_START`` is written
+0 to 6 cycles after the write's first beat, or the write is offered 4 or
+12 cycles after ``INIT_START``, with the second beat 1, 3, 10 or 20 cycles
+late. No first beat may be taken from the end of the window to the last
+table line beat, and a near write whose first beat comes more than four
+cycles before the window (so that its E4 decision precedes the command)
+must reach the near port ahead of the line. The phase fails unless the
+pins place at least one round in each of the three positions and at least
+one write is offered after the window, when the command had started for
+certain.
+
+.. list-table:: Rounds near a first beat (apb, seeds 1 to 3 in four states and the sign-off bench check; near and far writes alike)
    :header-rows: 1
 
-   * - outcome at the ports
-     - rounds
-   * - line written between the beats (far writes, second beat 10 and 20
-       cycles late)
-     - 2
-   * - command before the first beat, which waits until the line is
-       written
-     - 2
-   * - line written after the second beat, command between the beats by
-       the calibration
-     - 14
-   * - line written after the second beat, command after it
-     - 2
+   * - order
+     - second beat late by (cycles)
+     - position by the pins
+     - start window by the pins (cycles from the first beat)
+   * - ``INIT_START`` 0 cycles after the first beat
+     - 1, 3
+     - not placed, second beat inside the window
+     - 1 to 10 after
+   * - ``INIT_START`` 0 cycles after the first beat
+     - 10, 20
+     - between the beats
+     - 1 to 9 after
+   * - ``INIT_START`` 2 cycles after the first beat
+     - 1
+     - after both beats
+     - 3 to 9 after
+   * - ``INIT_START`` 2 cycles after the first beat
+     - 10, 20
+     - between the beats
+     - 3 to 9 after
+   * - ``INIT_START`` 4 cycles after the first beat
+     - 3
+     - after both beats
+     - 5 to 10 after
+   * - ``INIT_START`` 4 cycles after the first beat
+     - 10
+     - between the beats
+     - 5 to 10 after
+   * - ``INIT_START`` 6 cycles after the first beat
+     - 20
+     - between the beats
+     - 7 to 13 after
+   * - write 4 cycles after ``INIT_START``
+     - 1, 3, 10, 20
+     - not placed, first beat inside the window
+     - 5 before to 7 after
+   * - write 12 cycles after ``INIT_START``
+     - 1, 3, 10, 20
+     - before the first beat
+     - 29 to 40 before
+
+Of the 36 rounds, 12 place the command between the beats, 4 after both
+beats and 8 before the first beat, and 12 are not placed. In the rounds
+placed before the first beat, the write was offered in the first cycle
+after the window, so the command had started 2 to 12 cycles before the
+offer, and the first beat was taken 23 or 24 cycles after the last table
+line beat. Every round of the first twelve is
+placed between the beats.
 
 In the reset_core run, eight core resets each cut a write, with four near
 reads outstanding at a near round trip of 40 cycles. The reset is
@@ -547,24 +622,36 @@ equal, the reset falls in the cycle in which the second beat is offered.
 
 Both phases pass on the RTL of this revision, in Verilator (``signoff run
 --only design,bench``) and in four states (``make reset-check``, seed 1,
-and the two runs alone at seeds 2 and 3). In every near round of the apb
-phase whose first beat was taken before the command, the write reached the
-near port ahead of the table line. Where the command started while the
-beat was owed, the line followed six cycles after the second beat, also
-where the start fell before the write's E4 decision by the calibration.
-No fault of the RTL was found.
+and the two runs alone at seeds 2 and 3). With the rounds placed by the
+pins (commit 65eb09e), ``make reset-check`` passed all twelve runs, apb
+and reset_core passed in four states at seeds 1 to 3
+(``FOUR_STATE_RUNS="apb reset_core" tools/four_state.sh``), and the
+sign-off bench check (``signoff run signoff/boaster_fmc.toml --only
+design,bench``, on two cores) passed, with the placements above in all
+four runs of apb. The sum of Verilator's wall times of the twelve runs in
+that check was 10.2 s, apb 1.5 s. In every near round whose first beat
+was taken before the command, the write reached the near port ahead of
+the table line. No fault of the RTL was found.
 
 Each check was seen to fail on a bad input, in copies of the bench run in
 four states. With the mesh agent keeping the owed beat over the reset,
 reset_core fails because the beat is refused while the core initializes,
 and with that check of the agent removed too, the mesh ingress assertion
 reports a beat with a wrong last flag and a request is never answered,
-the case of L4. With every late second beat of the rounds around the
-command's start one cycle late, apb fails because no round then writes the
-line between the beats. With the near writes of the first twelve rounds
-sent to cold sets, apb fails the order check, because a miss is not
-decided for the near port at E4 and the line goes first, so the check
-holds for hits alone.
+the case of L4. With the second beats of the rounds near a first beat at
+most 3 cycles late (10 and 20 changed to 3), apb fails with ``the pins
+place no round's command between a write's beats`` (8 rounds after both
+beats, 8 before the first beat, 20 not placed). With the held second beat
+of the first twelve rounds released before ``INIT_START`` is written, each
+round fails with ``the pins do not place the command between the beats``
+and ``the second beat came before the command``. With ``INIT_START``
+written at the first beat for second beats 1 and 3 cycles late and every
+write offered 4 cycles after ``INIT_START``, apb fails because the pins
+place no round after both beats and none before the first beat, and no
+write is offered after the window. With the
+near writes of the first twelve rounds sent to cold sets, apb fails the
+order check, because a miss is not decided for the near port at E4 and
+the line goes first, so the check holds for hits alone.
 
 The specification leaves four points open, and the phases take them as
 follows.
@@ -577,12 +664,13 @@ follows.
   unlike a write whose beats were both taken before a reset.
 * The command has started once the APB write to ``INIT_START`` has
   completed, since an access to a core register completes when the core
-  side has acknowledged it (Boaster-FMC interface, Registers).
+  side has acknowledged it (Boaster-FMC interface, Registers). It cannot
+  start before that write's setup phase.
 * Tracker work goes first only where it was decided at E4 before the
   command started. Before that the command's writes may take the near
   port as the swap engine's may (Boaster-FMC specification, Swap engine
-  on the ports), so the order
-  is judged only in the first twelve rounds.
+  on the ports), so the order is judged only where the pins put the
+  write's E4 before the setup phase of the APB write.
 * The end of the command cannot be seen at the ports. No first beat may be
   taken from the first table line beat or the completion of the APB write,
   whichever comes first, to the last table line beat.
@@ -1010,9 +1098,10 @@ Every run prints ``BENCH PASS`` last when its checks pass, and
 ``BENCH FAIL`` with the error count otherwise. The twelve runs of Run 23
 took about 8 s of processor time together in Verilator, the longest 1.2 s
 (round_trip and far, sign-off bench). far_room, the longest of Run 27,
-takes about 1.5 s. With the phases of design review L3 and L4 the twelve
-runs took 8.2 s of wall time in the sign-off bench check, apb 0.8 s and
-reset_core 1.0 s.
+took about 1.5 s then, and with its directed tries it took 1.3 s in
+Verilator 5.046 on the RTL of release 1.2. With the phases of design
+review L3 and L4 the twelve runs took 8.2 s of wall time in the sign-off
+bench check, apb 0.8 s and reset_core 1.0 s.
 
 The workload run pauses 30% of the writes of one phase between their beats
 by one to six cycles, and the far and swap runs end with phases that pause
@@ -1056,9 +1145,24 @@ these three stay out of its list. ``make corner-runs`` makes them in four
 states with ``CORNER_PROBE`` defined and the probe bound into the bench
 top, and it is one of the own checks of ``make signoff``. The runs that
 the table above gives judge the probe's counts: far_room that the far
-corner was reached and no far hit was late, cancel_waiter that both
-cancels had a request behind a parked one, and swap_cost the read slots of
-each swap.
+corner was reached one unit over the work limit in enough tries and no far
+hit was late, cancel_waiter that both cancels had a request behind a
+parked one, and swap_cost the read slots of each swap.
+
+Whether a try of far_room reaches a late hit at a limit of 7 depends on
+the phase of the PHY clock at which it starts, and the tries start at
+fixed phases after the block has drained, so the count does not depend on
+the seed. On the RTL of release 1.2, 5 of the 17 tries found such a hit
+at seeds 1, 2 and 3 in the four-state simulator, with the late hits at the
+same times at every seed, and in one run in Verilator. ``make
+far-room-fault`` applies ``tests/cases/admission_limit_7.patch``, which
+raises the work limit from 6 to 7, to a copy of the RTL and runs far_room
+at seeds 1, 2 and 3. Each run must fail on ``far_hit_bound`` and the late
+far hits alone, and the RTL must pass at the same seeds. It passed, with 5
+failures of ``far_hit_bound`` at each seed, all in the directed tries.
+With the tries taken out of a copy of the bench the target failed, because
+the limit of 7 passed at seed 1. far_room needs the probe, so the case is
+not among the faults of the sign-off configuration.
 
 Mutants
 -------
@@ -1324,14 +1428,31 @@ Not checked
 * The release of a swap is taken as no later than 400 cycles after the
   commit's table write, a margin of the bench.
 * The far corner of the admission rule is reached through the room flags
-  alone, in far_room. A work limit of 7 shows there only by chance: with
-  the limit changed to 7 in a copy of the RTL, far_room passed with 57
-  far hits admitted at far work 7 and the flags short in both cycles
-  before E0 (Run 27), and on the RTL of Run 29 it passed too, also with a
-  third phase of 4000 requests tried (142 such hits). The same phases run
-  at the end of far_burst, in another random state, failed that copy
-  once, one far hit late among 55 admitted at far work 7 (Run 27). The
-  workload run fails it at the near port.
+  alone, in far_room. The specification's case for a limit of 7 (one far
+  entry owed and two far writes not yet decided) does not fail
+  ``far_hit_bound`` that way. Once the flags are short, the FIFO gains
+  room for one entry about every two core cycles, so a far write behind
+  another is offered while the flags show no room for three, during the
+  first write's data and pad entries. Those cycles are counted out of the
+  bound although the port moves. Built in a copy of the bench at all 17
+  phases, with the FIFO full, that case admitted 17 far hits at far work 7
+  with the flags short in c-2 and c-1 in the copy with a limit of 7, and
+  none was late. far_room's tries therefore owe one far write and four far
+  reads, and only the tries in which the write's data entry finds room in
+  the cycle after its header reach a late hit (5 of 17). The case through
+  a link that comes up with an empty FIFO is not applied. The workload run
+  fails a limit of 7 at the near port.
+* The back-pressure counted out of the far hit bound (Boaster-FMC
+  specification, Hit bound) includes cycles in which the room flags are
+  short while a message's data or pad entry is written, which do not
+  delay the port. ``far_hit_bound`` follows that definition and is
+  lenient there. A variant of the probe in a copy of the bench, counting
+  out only cycles in which the link was down or flushing, the FIFO in
+  reset, or a tracker request was offered at a message boundary and not
+  taken, timed the far hits of far_room on the RTL of release 1.2 at c6
+  at most (seeds 1 and 2). On the copy with a limit of 7 it found 30 far
+  hits late at seed 1, 17 of them in the tries, where ``far_hit_bound``
+  failed 5 times.
 * The far run's phase of late second beats measures few near hits (61 in
   Run 26), because most of its lines are far or repeated.
 * The pipeline model, with two entries, holds no recorded request behind
@@ -1374,9 +1495,28 @@ Not checked
   a fetch that no request needs. Every phase that holds second beats back
   sends its writes to warm sets.
 * The start and end of the table initialization are not seen at the
-  ports. The apb run dates the start from calibration rounds, a cycle or
-  two either way, and judges the order of a near write and the command
-  only where the write was decided before the APB write to
-  ``INIT_START`` began.
+  ports. The apb run bounds the start by the APB write to ``INIT_START``
+  and the first table line beat, and 12 of its 36 rounds near a first
+  beat are not placed, because a beat falls inside that window. Those
+  are the rounds with the start closest to the first beat. A start
+  between beats 1 or 3 cycles apart may be run but cannot be shown at the
+  pins, because the shortest window seen was 6 cycles. The rounds placed
+  between the beats start at least one cycle after the first beat and have
+  their second beat 10 or more cycles late. At the interface's 100 MHz the
+  window is 42 to 51 cycles, so only beats held apart for longer are
+  placed between them there.
+* Those rounds run the APB clock at 1 ns, beyond the interface's 100 MHz.
+  At 0.6 ns, in a copy of the bench, the block took a read's first beat in
+  the cycle in which the APB write to ``INIT_START`` completed (far write,
+  write offered 4 cycles after ``INIT_START`` with its second beat 1 cycle
+  late, and far write with ``INIT_START`` at its first beat and its second
+  beat 3 cycles late), so the apb run failed there. The specification does
+  not state whether the command holds first beats back from the completion
+  of that write. At 1 ns and at 10 ns no first beat was taken after it.
+  The placement of the rounds at 1 ns rests on that completion bounding
+  the start, which the interface gives only through the register
+  handshake. It held in every round run, but it is not derived for an APB
+  clock faster than the core clock, and the case at 0.6 ns shows that it
+  does not hold at every such clock.
 * Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
   flush) shifts the chains of the routed netlist.
