@@ -901,7 +901,7 @@ the release and the longest near write round trip of the runs (150
 cycles). The bench does not see the release itself.
 
 .. list-table:: Hit judgement in the sign-off bench check (Verilator,
-   ``signoff run --only design,bench`` on commit 21a3b9e)
+   ``signoff run --only design,bench`` on commit 1e8ce3c)
    :header-rows: 1
 
    * - run
@@ -954,8 +954,8 @@ cycles). The bench does not see the release itself.
      - 10
      - 0
    * - apb
-     - 2249 (5)
-     - 16
+     - 2234 (5)
+     - 24
      - 10
      - 0
      - 0
@@ -997,11 +997,11 @@ cycles). The bench does not see the release itself.
      - 0
 
 No run had a table init request. Every must-hit of the twelve runs was
-within the bound, and all twelve passed, in 8.0 s of simulation together.
+within the bound, and all twelve passed, in 8.8 s of simulation together.
 In four states (``tools/four_state.sh``, three runs at a time) the twelve
-runs passed at seeds 1, 2 and 3, and ``make corner-runs`` passed, with
-11 far must-hits held at the pins and 5379 far link busy in far_room
-while the PHY clocks were held. The counts are notes and no figure, so
+runs passed at seeds 1, 2 and 3, ``make reset-check`` passed, and
+``make corner-runs`` passed, with 25 far must-hits held at the pins and
+5502 far link busy in far_room while the PHY clocks were held. The counts are notes and no figure, so
 the figures of sign-off are unchanged (the same eight values as before).
 
 The judgement was seen to fail on the fault cases of the hit bound. With
