@@ -3081,6 +3081,12 @@ module tb_boaster_fmc;
       note($sformatf("%0d near hits, the longest %0d cycles", model.hit_latency_count, model.hit_latency_max));
       if (model.hit_latency_max > 7) fail($sformatf("a near hit took %0d cycles, over the bound of 7", model.hit_latency_max));
     end
+`ifdef CORNER_PROBE
+    u_probe.strict_report();
+    if (u_probe.strict_late() != 0)
+      fail($sformatf("%0d tag hits over the bound of 7 by the strict count", u_probe.strict_late()));
+    if (u_probe.hits_owed() != 0) fail($sformatf("%0d tag hits still owed by the strict count", u_probe.hits_owed()));
+`endif
     note($sformatf("%0d mesh requests accepted, %0d answered, %0d with errors", model.accepted, model.completed,
                    model.error_responses));
     if (error_count == 0 && model.outstanding_count() == 0) $display("BENCH PASS");

@@ -70,7 +70,30 @@ module tb_corner_probe
   input logic                                  second_owed,
   input logic                                  far_hit_decided,
   input logic [ENTRY_W-1:0]                    result_entry,
-  input logic [TRACKER_ENTRIES-1:0]            far_header_taken
+  input logic [TRACKER_ENTRIES-1:0]            far_header_taken,
+
+  // hit bound, strict count
+  input logic                                  core_reset_n,
+  input logic                                  mesh_valid,
+  input logic                                  request_second,
+  input logic                                  request_write,
+  input logic [ENTRY_W-1:0]                    request_entry,
+  input logic                                  result_valid,
+  input logic                                  go_near,
+  input logic                                  go_far,
+  input logic                                  near_valid,
+  input logic                                  near_ready,
+  input logic                                  near_write,
+  input logic                                  near_last,
+  input logic [ID_W-1:0]                       near_id,
+  input logic                                  near_offer,
+  input logic                                  near_skid_full,
+  input logic                                  far_ready,
+  input logic                                  far_last,
+  input logic [ID_W-1:0]                       far_tag,
+  input logic                                  far_resend,
+  input logic                                  fifo_write,
+  input logic                                  send_flush
 );
 
   longint cycle = 0;
@@ -434,6 +457,132 @@ module tb_corner_probe
              far_hits_timed, far_hits_beyond_history, far_hits_late, far_hit_worst);
     $display("    %0d read slots decided at far work %0d with the flags short in c-2 and c-1, %0d of them with a far hit late at a limit of %0d",
              over_limit, WORK_LIMIT + 1, over_limit_late, WORK_LIMIT + 1);
+  endfunction
+
+  // Every tag hit timed three ways, as near_hit_bound and far_hit_bound time
+  // it: from the E0 of its lookup, or of the first lookup of a write that
+  // replays for its second beat, less the cycles in which the mesh holds that
+  // beat back after c0, and less the port's cycles counted out.
+  //   specification: the back-pressure table of the hit bound
+  //   strict: at the far port only cycles in which no message entry is written
+  //     into the transmit FIFO, and those in which a resent request holds the
+  //     far channel; at the near port the table's rule, under which the output
+  //     register loads nothing
+  //   queued: as strict, and only while a tracker request is offered to the
+  //     port or, at the near port, the skid register is full
+  // Only the strict count is judged against the bound.
+  localparam int COUNTS = 3;
+  localparam int COUNT_STRICT = 1;
+
+  string count_names[COUNTS] = '{"specification", "strict", "queued"};
+
+  int     count_lookup [2][COUNTS][TRACKER_ENTRIES];
+  int     count_used [2][COUNTS][TRACKER_ENTRIES];
+  bit     count_owed [2][TRACKER_ENTRIES];
+  bit     count_beat_owed [TRACKER_ENTRIES];
+  bit     count_near_free = 1'b1;
+  bit     count_resend = 1'b0;
+  int     count_hits [2];
+  int     count_worst [2][COUNTS];
+  int     count_late [2][COUNTS];
+  int     count_lenient [2];
+  longint strict_decided [2][TRACKER_ENTRIES];
+
+  always @(posedge core_clk) begin
+    bit out [2][COUNTS];
+    bit far_conditions, message_entry;
+
+    // cycles counted out, per port and count
+    out[0][0] = near_valid && !near_ready;
+    out[0][1] = out[0][0];
+    out[0][2] = out[0][0] && (near_offer || near_skid_full);
+    far_conditions = !link_up || link_flush || !fifo_ready || !room_read || (far_offer && far_offer_write && !room_write);
+    message_entry = fifo_write && !send_flush;
+    out[1][0] = far_conditions || (far_offer && far_resend) || (far_tail && count_resend);
+    out[1][1] = (far_conditions && !message_entry) || (far_offer && far_resend) || (far_tail && count_resend);
+    out[1][2] = (far_conditions && !message_entry && far_offer) || (far_offer && far_resend) || (far_tail && count_resend);
+
+    if (!core_reset_n) begin
+      foreach (count_owed[p, e]) count_owed[p][e] = 1'b0;
+      foreach (count_beat_owed[e]) count_beat_owed[e] = 1'b0;
+    end else begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        bit second, beat_owed;
+        second = request_second && request_entry == ENTRY_W'(e);
+        beat_owed = count_beat_owed[e];
+        if (request_first && request_entry == ENTRY_W'(e)) count_beat_owed[e] = request_write;
+        else if (second) count_beat_owed[e] = 1'b0;
+
+        for (int p = 0; p < 2; p++) begin
+          bit arrived, hit, was_owed;
+          if (p == 0) arrived = near_valid && count_near_free && near_id == ID_W'(e) && !(near_write && near_last);
+          else arrived = far_offer && far_ready && far_tag == ID_W'(e) && !(far_offer_write && far_last);
+          hit = result_valid && result_entry == ENTRY_W'(e) && (p == 0 ? go_near : go_far);
+          was_owed = count_owed[p][e];
+
+          for (int k = 0; k < COUNTS; k++) begin
+            int step;
+            step = int'(!out[p][k] && !(beat_owed && !second && !mesh_valid));
+            if (lookup_valid && lookup_entry == ENTRY_W'(e)) count_lookup[p][k][e] = int'(!out[p][k]);
+            else count_lookup[p][k][e] += step;
+            if (was_owed) begin
+              // the near register is seen a cycle after it loads
+              if (arrived) begin
+                int used;
+                used = p == 0 ? count_used[p][k][e] : count_used[p][k][e] + step;
+                if (used > count_worst[p][k]) count_worst[p][k] = used;
+                if (used > HIT_BOUND) begin
+                  count_late[p][k]++;
+                  if (k != 0)
+                    $display("%0.3f ns %s tag hit of entry %0d, decided in cycle %0d and arrived in cycle %0d, %s count %0d, over the bound of %0d",
+                             $realtime, p == 0 ? "near" : "far", e, strict_decided[p][e], cycle, count_names[k], used, HIT_BOUND);
+                end
+              end
+              count_used[p][k][e] += step;
+            end
+          end
+
+          if (was_owed && arrived) begin
+            count_owed[p][e] = 1'b0;
+            count_hits[p]++;
+            count_lenient[p] += int'(count_used[p][COUNT_STRICT][e] != count_used[p][0][e]);
+          end
+          if (result_valid && result_entry == ENTRY_W'(e)) begin
+            if (!hit) begin
+              count_owed[p][e] = 1'b0;
+            end else if (!was_owed || arrived) begin
+              count_owed[p][e] = 1'b1;
+              strict_decided[p][e] = cycle;
+              for (int k = 0; k < COUNTS; k++) count_used[p][k][e] = count_lookup[p][k][e];
+            end
+          end
+        end
+      end
+    end
+    count_near_free = !near_valid || near_ready;
+    count_resend = far_offer && far_resend;
+  end
+
+  function automatic int strict_worst(int port);
+    return count_worst[port][COUNT_STRICT];
+  endfunction
+
+  function automatic int strict_late();
+    return count_late[0][COUNT_STRICT] + count_late[1][COUNT_STRICT];
+  endfunction
+
+  function automatic int hits_owed();
+    int owed;
+    owed = 0;
+    foreach (count_owed[p, e]) owed += int'(count_owed[p][e]);
+    return owed;
+  endfunction
+
+  function automatic void strict_report();
+    for (int p = 0; p < 2; p++)
+      $display("FIGURE strict_%0s_hit_count %0d hits, largest %0d (specification %0d, queued %0d), %0d over %0d (specification %0d, queued %0d), %0d counted higher than by the specification",
+               p == 0 ? "near" : "far", count_hits[p], count_worst[p][1], count_worst[p][0], count_worst[p][2],
+               count_late[p][1], HIT_BOUND, count_late[p][0], count_late[p][2], count_lenient[p]);
   endfunction
 
   // swap cancels with a request waiting behind a parked one
