@@ -68,8 +68,36 @@ far-room-fault:
 	  grep -q "^PASS  far_room" $(ROOM_FAULT)/design_$$seed.out || { echo "far-room-fault: far_room failed on the RTL at seed $$seed"; exit 1; }; \
 	  test "$$(cat $(ROOM_FAULT)/limit7_$$seed/far_room.rc)" != 0 || { echo "far-room-fault: the limit of 7 passed at seed $$seed"; exit 1; }; \
 	  grep -q "dut\.far_hit_bound" $$log || { echo "far-room-fault: far_hit_bound did not fail at seed $$seed"; exit 1; }; \
-	  if grep "ERROR" $$log | grep -v "far tag hit of entry\|far hits reached the transmit FIFO after E7"; then \
+	  grep -q "tag hits over the bound of 7 by the strict count" $$log || { echo "far-room-fault: the strict count did not fail at seed $$seed"; exit 1; }; \
+	  if grep "ERROR" $$log | grep -v "far tag hit of entry\|far hits reached the transmit FIFO after E7\|by the strict count"; then \
 	    echo "far-room-fault: the limit of 7 failed more than the far-hit bound at seed $$seed"; exit 1; fi; \
-	  echo "seed $$seed: limit of 7 $$(grep -c "dut\.far_hit_bound" $$log) far_hit_bound failures, RTL $$(grep -m1 -o "[0-9]* of [0-9]* tries" $(ROOM_FAULT)/design_$$seed/far_room.log) reaching the case"; \
+	  echo "seed $$seed: limit of 7 $$(grep -c "dut\.far_hit_bound" $$log) far_hit_bound failures, $$(grep -c "strict count [0-9]*, over" $$log) over 7 by the strict count, RTL $$(grep -m1 -o "[0-9]* of [0-9]* tries" $(ROOM_FAULT)/design_$$seed/far_room.log) reaching the case"; \
 	done
 	@echo "far-room-fault: the work limit of 7 failed far_hit_bound at every seed and the RTL passed"
+
+# The strict count of the tag-hit bound in every run that the probe build has,
+# at three seeds. A far cycle is counted out only when no message entry is
+# written into the transmit FIFO, so a hit over 7 here is late at its port.
+STRICT_COUNT = $(BUILD)/strict_count
+STRICT_RUNS = workload far miss swap swap_cancel ecc apb reset_core reset_apb reset_link round_trip far_burst $(CORNER_RUNS)
+STRICT_SEEDS = 1 2 3
+
+.PHONY: strict-count
+strict-count:
+	rm -rf $(STRICT_COUNT)
+	mkdir -p $(STRICT_COUNT)
+	@failed=0; \
+	for seed in $(STRICT_SEEDS); do \
+	  FOUR_STATE_RUNS="$(STRICT_RUNS)" FOUR_STATE_JOBS=3 FOUR_STATE_SEED=$$seed FOUR_STATE_EXTRA="$(CORNER_EXTRA)" \
+	    $(FOUR_STATE_RUN) $(STRICT_COUNT)/seed$$seed > $(STRICT_COUNT)/seed$$seed.out 2>&1 || failed=1; \
+	  grep "^FAIL" $(STRICT_COUNT)/seed$$seed.out; \
+	done; \
+	for seed in $(STRICT_SEEDS); do \
+	  for run in $(STRICT_RUNS); do \
+	    log=$(STRICT_COUNT)/seed$$seed/$$run.log; \
+	    test "$$(grep -c "^FIGURE strict_\(near\|far\)_hit_count" $$log)" = 2 || { echo "strict-count: no strict count in $$log"; failed=1; }; \
+	    printf '%s %-13s %s\n' $$seed $$run "$$(grep "^FIGURE strict_" $$log | cut -d' ' -f2-6 | paste -sd' ')"; \
+	  done; \
+	done; \
+	test $$failed = 0 || { echo "strict-count: a run failed"; exit 1; }; \
+	echo "strict-count: every hit within 7 by the strict count"
