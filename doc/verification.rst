@@ -8,7 +8,8 @@ documents and the constants of ``fmc_pkg``, without reference to the rest
 of the RTL. The design stands once in it, as ``dut``, with every port
 driven or observed by an agent of the bench. The corner probe, which
 reads names inside the design, is bound in only for the three corner runs
-(Corner runs). The bench is listed in
+(Corner runs) and for the strict count of the hit bound (Strict count of
+the hit bound). The bench is listed in
 ``tb/bench.f`` and runs in Verilator 5 (``--binary --timing``) and in the
 four-state simulator.
 
@@ -64,11 +65,12 @@ Bench structure
        every mesh request
    * - corner probe
      - ``tb/tb_corner_probe.sv``, bound by ``tb/corner_probe_bind.sv``
-     - corner runs only: counts the read slots around a swap by what took
-       or shut each (``+slot_trace`` prints every cycle), far hits admitted
-       while the transmit FIFO's room flags show no room, with the time of
-       every far hit to the FIFO, and swap cancels with a request behind a
-       parked one
+     - corner runs and ``make strict-count`` only: counts the read slots
+       around a swap by what took or shut each (``+slot_trace`` prints
+       every cycle), far hits admitted while the transmit FIFO's room flags
+       show no room, with the time of every far hit to the FIFO, swap
+       cancels with a request behind a parked one, and the strict count of
+       every tag hit
 
 Both memories start with data that names its logical line under the
 identity vectors: word ``w`` of logical line ``L`` is
@@ -902,6 +904,153 @@ With the tries taken out of a copy of the bench the target failed, because
 the limit of 7 passed at seed 1. far_room needs the probe, so the case is
 not among the faults of the sign-off configuration.
 
+Strict count of the hit bound
+-----------------------------
+
+The back-pressure table of the hit bound (Boaster-FMC specification, Hit
+bound) counts a far cycle out whenever one of its conditions holds, also
+in a cycle in which the far port writes an entry, and ``far_hit_bound``
+follows the table. The corner probe keeps a strict count of every tag hit
+beside it, in which a cycle is counted out only when the port takes
+nothing in it. The count starts at the E0 of the hit's lookup, or of the
+first lookup of a write that replays for its second beat, as in the
+assertions. At arrival it is the number of the arrival edge (the edge
+that loads the first beat into the near output register, or that writes
+the header into the transmit FIFO) less the cycles from E0 on that are
+counted out.
+
+.. list-table:: Cycles counted out of the strict count
+   :header-rows: 1
+
+   * - port
+     - a cycle is counted out when
+   * - near
+     - ``near_req_valid`` is high and ``near_req_ready`` low, as in the
+       specification, because the near output register loads nothing in
+       such a cycle
+   * - far
+     - no message entry of the tracker or the swap engine is written into
+       the transmit FIFO and one of the specification's conditions holds
+       (``link_up`` low, a link flush signalled, the FIFO in reset, no room
+       for a one-entry message, or a tracker write offered without room for
+       three entries), or the far channel holds a request that is sent
+       again after a link flush (with the last entry of its message)
+   * - either, for a write
+     - it comes after E1 while the write's second beat is owed and
+       ``mesh_req_valid`` is low
+
+The flush entry is not a message entry. A hit whose strict count exceeds
+7 at arrival, or that is still owed at the end of a run, fails the run.
+The probe prints the largest counts of every run as
+``strict_near_hit_count`` and ``strict_far_hit_count``, with two more
+counts that are not judged: the specification's, and a queued count that
+also requires a tracker request offered to the port (or a full near skid
+register) for a cycle to be counted out.
+
+``make strict-count`` binds the probe into all fifteen runs, the twelve of
+the sign-off bench and the three corner runs, and runs them in four states
+at seeds 1, 2 and 3, three at a time. On the RTL of release 1.2 every run
+passed, and the largest strict counts were these (one figure where the
+seeds agree, else seeds 1, 2 and 3):
+
+.. list-table:: Largest strict count per run (make strict-count)
+   :header-rows: 1
+
+   * - run
+     - near hits
+     - largest near count
+     - far hits
+     - largest far count
+   * - workload
+     - 5264
+     - 7
+     - 0
+     -
+   * - far
+     - 206, 203, 204
+     - 6, 5, 5
+     - 1462, 1465, 1464
+     - 7
+   * - miss
+     - 35
+     - 5
+     - 127
+     - 6
+   * - swap
+     - 1756, 1767, 1760
+     - 5
+     - 291, 291, 288
+     - 7
+   * - swap_cancel
+     - 2983, 3006, 2995
+     - 5
+     - 151, 157, 146
+     - 7
+   * - ecc
+     - 7
+     - 5
+     - 40
+     - 6
+   * - apb
+     - 2303, 2308, 2300
+     - 5
+     - 64
+     - 5
+   * - reset_core
+     - 214, 213, 218
+     - 6
+     - 117, 116, 117
+     - 6
+   * - reset_apb
+     - 624, 600, 614
+     - 5
+     - 82
+     - 6
+   * - reset_link
+     - 226, 220, 211
+     - 5
+     - 98
+     - 7
+   * - round_trip
+     - 1608
+     - 5
+     - 0
+     -
+   * - far_burst
+     - 0
+     -
+     - 109, 109, 110
+     - 7
+   * - far_room
+     - 595, 617, 608
+     - 5
+     - 5557, 5535, 5544
+     - 7
+   * - cancel_waiter
+     - 398, 393, 397
+     - 5
+     - 38
+     - 7
+   * - swap_cost
+     - 923, 924, 928
+     - 5
+     - 34
+     - 5
+
+No hit exceeded 7, and the specification's and the queued counts had the
+same largest values in every run and seed. The lenient cycles are common
+only in far_room, where 1044, 1147 and 1098 far hits had a higher strict
+count than the specification's, against at most 23 in any other run.
+far, far_burst, far_room, swap, swap_cancel, reset_link, cancel_waiter and
+workload also passed at seeds 4 to 10, each with a largest count of 7 (far
+hits, or near hits in workload), and far_room and far passed once in Verilator 5.046 with the probe
+bound, at a largest far count of 7.
+
+``make far-room-fault`` also requires the strict count to fail on the copy
+with a work limit of 7. It found 25, 24 and 25 far hits over 7 there at
+seeds 1, 2 and 3, each at a count of 8 and 17 of them in the directed
+tries, where ``far_hit_bound`` failed 5 times at each seed.
+
 Mutants
 -------
 
@@ -1174,7 +1323,14 @@ Not checked
   specification, Hit bound) includes cycles in which the room flags are
   short while a message's data or pad entry is written, which do not
   delay the port. ``far_hit_bound`` follows that definition and is
-  lenient there. A variant of the probe in a copy of the bench, counting
+  lenient there, and the sign-off bench judges far hits by it alone. The
+  strict count (Strict count of the hit bound) leaves those cycles in, but
+  only in the probe build. It kept every hit of the fifteen runs within 7
+  at seeds 1, 2 and 3, while 1044 to 1147 far hits of far_room counted
+  higher by it than by the specification. It still counts out a cycle with
+  the flags short in which nothing is offered to the far port and no
+  queue is delayed. The queued count leaves those in too and gave the same
+  largest counts. A variant of the probe in a copy of the bench, counting
   out only cycles in which the link was down or flushing, the FIFO in
   reset, or a tracker request was offered at a message boundary and not
   taken, timed the far hits of far_room on the RTL of release 1.2 at c6
