@@ -459,18 +459,10 @@ module tb_corner_probe
              over_limit, WORK_LIMIT + 1, over_limit_late, WORK_LIMIT + 1);
   endfunction
 
-  // Every tag hit timed three ways, as near_hit_bound and far_hit_bound time
-  // it: from the E0 of its lookup, or of the first lookup of a write that
-  // replays for its second beat, less the cycles in which the mesh holds that
-  // beat back after c0, and less the port's cycles counted out.
-  //   specification: the back-pressure table of the hit bound
-  //   strict: at the far port only cycles in which no message entry is written
-  //     into the transmit FIFO, and those in which a resent request holds the
-  //     far channel; at the near port the table's rule, under which the output
-  //     register loads nothing
-  //   queued: as strict, and only while a tracker request is offered to the
-  //     port or, at the near port, the skid register is full
-  // Only the strict count is judged against the bound.
+  // Every tag hit counted three ways, each like the hit-bound assertions but
+  // for the cycles counted out at its port. The strict count, the only one
+  // judged, counts a far cycle out only when no message entry is written.
+  // The queued count also needs a tracker request waiting at the port.
   localparam int COUNTS = 3;
   localparam int COUNT_STRICT = 1;
 
@@ -492,7 +484,7 @@ module tb_corner_probe
     bit out [2][COUNTS];
     bit far_conditions, message_entry;
 
-    // cycles counted out, per port and count
+    // cycles counted out: specification, strict, queued
     out[0][0] = near_valid && !near_ready;
     out[0][1] = out[0][0];
     out[0][2] = out[0][0] && (near_offer || near_skid_full);
@@ -533,7 +525,7 @@ module tb_corner_probe
                 if (used > count_worst[p][k]) count_worst[p][k] = used;
                 if (used > HIT_BOUND) begin
                   count_late[p][k]++;
-                  if (k != 0)
+                  if (k == COUNT_STRICT)
                     $display("%0.3f ns %s tag hit of entry %0d, decided in cycle %0d and arrived in cycle %0d, %s count %0d, over the bound of %0d",
                              $realtime, p == 0 ? "near" : "far", e, strict_decided[p][e], cycle, count_names[k], used, HIT_BOUND);
                 end
@@ -562,10 +554,6 @@ module tb_corner_probe
     count_near_free = !near_valid || near_ready;
     count_resend = far_offer && far_resend;
   end
-
-  function automatic int strict_worst(int port);
-    return count_worst[port][COUNT_STRICT];
-  endfunction
 
   function automatic int strict_late();
     return count_late[0][COUNT_STRICT] + count_late[1][COUNT_STRICT];
