@@ -219,7 +219,7 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check corner-runs far-room-fault scan-flush check-clocks placed-check metal-bits-final handoff phy-check
+OWN_CHECKS = reset-check corner-runs strict-count far-room-fault scan-flush check-clocks placed-check metal-bits-final handoff phy-check
 .PHONY: signoff
 # the PHY's views are rebuilt into the build folder, where sign-off compares
 # them with the committed ones, and release 1.0's DEF is the frozen check's start
