@@ -205,10 +205,11 @@ which an older request of the tracker holds it.
    * - near
      - ``near_req_valid`` is high and ``near_req_ready`` low
    * - far
-     - ``link_up`` is low, a link flush is signalled, the transmit FIFO is
+     - no entry of a message is written into the transmit FIFO, and
+       ``link_up`` is low, a link flush is signalled, the transmit FIFO is
        in reset, the write side's room flags show no room for a one-entry
        message, or the tracker offers a write and the flags show no room
-       for three entries, or the far channel holds a request that is sent
+       for three entries; or the far channel holds a request that is sent
        again after a link flush (with the last entry of its message)
 
 These two waits are admitted because no arbitration can remove them:
@@ -218,8 +219,11 @@ These two waits are admitted because no arbitration can remove them:
   be written into a FIFO that has room for all of it. The request cannot be
   dropped, so it waits. Each such cycle delays the port's queue by exactly
   one cycle, because the near port's skid register takes the beat offered
-  in the stalled cycle and the far port starts a message exactly when its
-  room flags allow. The flags are registered from the write side's level,
+  in the stalled cycle, and the far port writes no entry in such a cycle
+  and starts a message exactly when its room flags allow. A cycle in which
+  the flags are short while the far port writes the data or pad entry of a
+  message already started is not counted out, because the port moves in
+  it. The flags are registered from the write side's level,
   which sees the reads through a synchronized pointer, so they can show
   less room than the FIFO has but never more. The requests that a link
   flush makes the block send again are part of the flush.
@@ -257,7 +261,11 @@ The bound is checked by the assertions ``near_hit_bound`` and
 ``tracker_write_beats_together`` and ``far_write_second_beat``. The
 assertions keep a count for each tracker entry and judge every hit at the
 edge where its bound expires, and ``hits_owed_at_end`` fails a run that
-ends with a hit still owed. The testbench prints ``near_hit_latency_cycles``
+ends with a hit still owed. In release 1.2 ``far_hit_bound`` also counts
+out the cycles in which the far port writes an entry while the flags are
+short, so it is looser than this bound at the far port, and the corner
+probe's strict count holds every hit to the table above (Boaster-FMC
+verification, Strict count of the hit bound). The testbench prints ``near_hit_latency_cycles``
 in every run that has near hits. It measures from the edge that takes the
 first beat to the edge that loads the near output register, less the
 cycles in between that are counted out of the bound (near back-pressure,

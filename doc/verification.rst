@@ -1170,9 +1170,10 @@ Strict count of the hit bound
 -----------------------------
 
 The back-pressure table of the hit bound (Boaster-FMC specification, Hit
-bound) counts a far cycle out whenever one of its conditions holds, also
+bound) counted a far cycle out whenever one of its conditions held, also
 in a cycle in which the far port writes an entry, and ``far_hit_bound``
-follows the table. The corner probe keeps a strict count of every tag hit
+of release 1.2 follows that older table. The specification now counts such
+a cycle in, as the strict count below does. The corner probe keeps a strict count of every tag hit
 beside it, in which a cycle is counted out only when the port takes
 nothing in it. The count starts at the E0 of the hit's lookup, or of the
 first lookup of a write that replays for its second beat, as in the
@@ -1591,11 +1592,12 @@ Not checked
   the cycle after its header reach a late hit (5 of 17). The case through
   a link that comes up with an empty FIFO is not applied. The workload run
   fails a limit of 7 at the near port.
-* The back-pressure counted out of the far hit bound (Boaster-FMC
-  specification, Hit bound) includes cycles in which the room flags are
-  short while a message's data or pad entry is written, which do not
-  delay the port. ``far_hit_bound`` follows that definition and is
-  lenient there, and the sign-off bench judges far hits by it alone. The
+* ``far_hit_bound`` of release 1.2 counts out of the far hit bound the
+  cycles in which the room flags are short while a message's data or pad
+  entry is written, which do not delay the port and which the
+  specification now counts in. The assertion is lenient there, and the
+  sign-off bench judges far hits by it and, on an idle link, by the
+  must-hit judgement alone. The
   strict count (Strict count of the hit bound) leaves those cycles in, but
   only in the probe build. It kept every hit of the fifteen runs within 7
   at seeds 1, 2 and 3, while 1044 to 1147 far hits of far_room counted
