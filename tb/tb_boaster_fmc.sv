@@ -334,17 +334,39 @@ module tb_boaster_fmc;
 
   initial foreach (ft_sent[i]) ft_sent[i] = '0;
 
+  // The core domain leaves reset on the second edge after the pin rises, so the
+  // output stays clear up to the fourth edge, or the third when the pin rose on an edge.
+  real ft_release_time = -1.0;
+  real ft_edge_time = -1.0;
+  bit ft_release_on_edge = 1'b0;
+  int ft_edges_after_release = 0;
+
+  always @(posedge core_rst_n) begin
+    ft_release_time = $realtime;
+    ft_release_on_edge = ft_edge_time == $realtime;
+    if (ft_release_on_edge) ft_edges_after_release = 0;
+  end
+
   always @(posedge core_clk) begin
+    ft_edge_time = $realtime;
     if (!core_rst_n) begin
       ft_settle = 0;
+      ft_edges_after_release = 0;
       if (u_mesh.reset_cycles > 2 && {ft_out_valid, ft_out_data} !== '0) fail("feed-through not cleared by the core reset");
     end else if (u_mesh.reset_seen) begin
+      if ($realtime == ft_release_time) ft_release_on_edge = 1'b1;
+      else if (ft_edges_after_release < 8) ft_edges_after_release++;
+      if (ft_edges_after_release >= 2 && ft_edges_after_release <= (ft_release_on_edge ? 3 : 4)
+          && {ft_out_valid, ft_out_data} !== '0)
+        fail($sformatf("feed-through output not clear %0d edges after the core reset pin rose", ft_edges_after_release));
       if (ft_settle < 4) ft_settle++;
       else if ({ft_out_valid, ft_out_data} !== ft_sent[1]) fail("feed-through output is not its input of two cycles before");
     end
     ft_sent[1] = ft_sent[0];
     ft_sent[0] = {ft_in_valid, ft_in_data};
-    ft_in_valid <= $urandom_range(1);
+
+    // valid held high through the reset and the edges after it, so a register that kept it shows
+    ft_in_valid <= $urandom_range(1) | !core_rst_n | (ft_edges_after_release < 4);
     for (int w = 0; w < 16; w++) ft_in_data[32*w +: 32] <= $urandom();
   end
 
