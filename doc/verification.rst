@@ -146,7 +146,9 @@ the vectors of the table.
        the reset
    * - feed-through
      - ``ft_out`` equals ``ft_in`` of two core cycles before, and is zero
-       during a core reset
+       during a core reset and up to the fourth core edge after the pin
+       rises (the third when the pin rises on an edge); ``ft_in_valid`` is
+       held high over that time
    * - APB
      - every transfer completes within 400 cycles
    * - all
@@ -1422,6 +1424,63 @@ each of them on its own check of the back-pressure phase (a near hit of
 ``near_hit_bound``. They passed all twelve runs before that phase. The
 counts of Run 26 fail all three in that phase too, at 6.8 us, 6.8 us and
 7.0 us of the workload run.
+
+The draws at seeds 2 and 3 (``--seed 2`` and ``--seed 3``) left five
+survivors among the resets and synchronizers. Two are caught by the
+feed-through check after a core reset. The core domain leaves reset on the
+second core edge after ``core_rst_n`` rises (Integration notes, Resets),
+and the feed-through registers are cleared by the core reset (Boaster-FMC
+interface, Ports), so the output must stay zero up to the fourth
+edge. The other three change nothing at the ports.
+
+.. list-table:: Survivors of the draws at seeds 2 and 3
+   :header-rows: 1
+
+   * - mutant
+     - run and check, or why no run fails
+   * - ``fmc_feedthrough`` west valid register without its reset (seed 2,
+       draw 25)
+     - every run, at the first core reset. The register takes
+       ``ft_in_valid`` during the reset, so ``ft_out_valid`` was high at the
+       third edge after the pin rose on an edge (26.46 ns), and at the
+       fourth after each release between edges in reset_core.
+   * - ``u_core_reset_sync`` bypass selected in functional mode
+       (``test_mode`` stuck at 1 at pin A1, seed 3, draw 30)
+     - every run, at the first core reset. The core domain leaves reset
+       when the pin rises, so the feed-through output carried an input
+       taken after the release at the third edge (26.46 ns).
+   * - ``fmc_far_port`` core side of the transmit FIFO reset by
+       ``tx_side_up`` alone (``core_link_rst_n`` stuck at 1, seed 2, draw
+       23)
+     - ``tx_side_up`` comes from a synchronizer that ``core_link_rst_n``
+       clears at the next core edge and releases at least two edges
+       after it, so the FIFO's core side enters reset one core edge late
+       and leaves it at the same edge. In that cycle it can write one
+       more entry. The entry is never sent, because the transmit side is
+       already in reset and both pointers are cleared before either side
+       leaves it, and the framer loads only entries that the read level
+       shows written. In a link reset alone the level of that cycle
+       reaches the room flags and can stop one request from being taken
+       in the last cycle before ``link_up`` falls. That request is sent
+       after the flush either way, and the specification (Boaster-FMC
+       specification, Resets) says only that outstanding far requests
+       are sent again. The order of requests to different lines is free,
+       and the point at which read slots close while the link is down
+       may move by that request, which the specification does not fix.
+   * - ``fmc_tracker`` write flag of an entry without its reset (seed 2,
+       draw 99)
+     - the flag is loaded on the edge that allocates its entry, and every
+       read of it is masked by the entry's phase, which the reset clears,
+       or by a beat of the request that allocated it (a second beat needs
+       its first after the reset). A value kept across a reset is
+       therefore overwritten before any read.
+   * - ``u_rx_lane3.u_core_up_sync`` second stage without its reset (seed
+       3, draw 91)
+     - its output is used only ANDed with the lane reset, which stays low
+       for the two lane edges after the pin rises. Both edges clear the
+       first stage, so the second stage is zero when the lane reset
+       releases, as without the mutant. This holds in functional mode,
+       where ``test_mode`` is low.
 
 Transmit lane edges
 -------------------
