@@ -1431,7 +1431,13 @@ feed-through check after a core reset. The core domain leaves reset on the
 second core edge after ``core_rst_n`` rises (Integration notes, Resets),
 and the feed-through registers are cleared by the core reset (Boaster-FMC
 interface, Ports), so the output must stay zero up to the fourth
-edge. The other three change nothing at the ports.
+edge. The other three change nothing at the ports. With the check the
+draw at seed 2 catches 26 of 30 and 17 of 20 (25 and 17 before), and the
+draw at seed 3 catches 27 of 30 and 18 of 20 (26 and 18 before), in
+``signoff run signoff/boaster_fmc.toml --only mutants --seed N -j 3``.
+The check names the ecc run for draws 25 and 30. Run by hand on the
+mutated bench of each draw, all twelve runs fail on both at the first
+core reset, and pass with no mutant on.
 
 .. list-table:: Survivors of the draws at seeds 2 and 3
    :header-rows: 1
