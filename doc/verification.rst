@@ -1437,7 +1437,10 @@ draw at seed 3 catches 27 of 30 and 18 of 20 (26 and 18 before), in
 ``signoff run signoff/boaster_fmc.toml --only mutants --seed N -j 3``.
 The check names the ecc run for draws 25 and 30. Run by hand on the
 mutated bench of each draw, all twelve runs fail on both at the first
-core reset, and pass with no mutant on.
+core reset, and pass with no mutant on. With the check the twelve runs
+pass in ``signoff run signoff/boaster_fmc.toml --only design,bench``
+(8.8 s of simulation) and in four states at seed 1
+(``FOUR_STATE_JOBS=3 tools/four_state.sh``).
 
 .. list-table:: Survivors of the draws at seeds 2 and 3
    :header-rows: 1
