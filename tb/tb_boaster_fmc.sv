@@ -1408,6 +1408,55 @@ module tb_boaster_fmc;
     model.check_memories(checked);
   endtask
 
+  // answers that hold up the commit: a far write-out line answered last, then an error answer
+  // to the remap table write, after which the tag cache must still agree with the data
+  task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set);
+    int accesses, table_writes, fired;
+    bit [31:0] done, cancelled, done_after, cancelled_after;
+
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.write(REG_CTRL, 1);
+    heat(late_set, 5, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+    u_far.late_line = far_slot_line(late_set, 5, 1);
+    u_far.late_cycles = 800;
+    table_writes = model.table_word_writes;
+    wait_table_write(late_set, 5, table_writes);
+    u_far.late_line = '1;
+    u_far.late_cycles = 0;
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after a late far answer");
+    check_vector(late_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 5));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(late_set);
+    void'(read(line_address(late_set, 5, 1)));
+    void'(read(line_address(late_set, 0, 1)));
+    drain();
+
+    fired = u_near.arm_fired;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
+    u_apb.write(REG_CTRL, 1);
+    heat(table_set, 2, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+    u_near.arm_error(1'b1, fmc_address_map::table_line(table_set), fmc_address_map::table_line(table_set));
+    poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after an error answer to the table write");
+    if (u_near.arm_fired != fired + 1) fail("the error answer to the table write was never sent");
+    u_apb.read(REG_SWAPS_DONE, done_after);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
+    note($sformatf("after the table write error: %0d swaps done, %0d cancelled, vector %h", done_after - done,
+                   cancelled_after - cancelled, model.vector(table_set)));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(table_set);
+    for (int l = 0; l < 32; l += 5) begin
+      void'(read(line_address(table_set, 0, l)));
+      void'(read(line_address(table_set, 2, l)));
+    end
+    drain();
+  endtask
+
   task automatic run_swap_cancel();
     bit [21:0] sets[5];
     bit [21:0] guard_set;
@@ -1597,8 +1646,11 @@ module tb_boaster_fmc;
     void'(read(line_address(guard_set, 5, 1)));
     void'(read(line_address(guard_set, 0, 17)));
     drain();
+    swap_commit_answers(22'h008737, 22'h008848);
     foreach (sets[i]) checked.push_back(sets[i]);
     checked.push_back(guard_set);
+    checked.push_back(22'h008737);
+    checked.push_back(22'h008848);
     model.check_memories(checked);
   endtask
 

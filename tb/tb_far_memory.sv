@@ -40,6 +40,10 @@ module tb_far_memory (
   bit [128:0] inject_flits[$];
   int injected = 0;
 
+  // writes to one line answered late
+  bit [29:0] late_line = '1;
+  int late_cycles = 0;
+
   // one error on the next answer to a request in a line range
   bit arm_active = 1'b0;
   bit arm_write = 1'b0;
@@ -205,6 +209,7 @@ module tb_far_memory (
     answer.line = flits[0][61:32];
     answer.error = 1'b0;
     answer.due = link_cycle + $urandom_range(latency_max, latency_min);
+    if (write && answer.line == late_line) answer.due += late_cycles;
     in_message = 1'b0;
     in_write_message = 1'b0;
     messages++;

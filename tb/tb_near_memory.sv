@@ -147,16 +147,25 @@ module tb_near_memory (
     open_ids[id]++;
     if (write) writes[line] = writes.exists(line) ? writes[line] + 1 : 1;
     else reads[line] = reads.exists(line) ? reads[line] + 1 : 1;
+    // an armed write fails here, so that its data never lands
+    if (write && arm_active && arm_write && line >= arm_first && line <= arm_last) begin
+      arm_active = 1'b0;
+      arm_fired++;
+      answer.error = 1'b1;
+      note($sformatf("near write of line %h answered with an error", line));
+    end
     if (answer.data_region) begin
       if (id[5] == fmc_pkg::ID_SWAP) model.swap_request(1'b0, 30'(line));
       if (write && mask != '1) fail($sformatf("near write of data line %h with mask %h", line, mask));
-      if (error_percent > 0 && $urandom_range(99) < error_percent) begin
+      if (answer.error) model.port_error(1'b0, 30'(line), write);
+      else if (error_percent > 0 && $urandom_range(99) < error_percent) begin
         answer.error = 1'b1;
         model.port_error(1'b0, 30'(line), write);
       end
     end else begin
-      if (write) model.table_write(line, data, mask);
-      else begin
+      if (write) begin
+        if (!answer.error) model.table_write(line, data, mask);
+      end else begin
         table_reads++;
         model.vector_fetch(line);
       end
@@ -271,7 +280,7 @@ module tb_near_memory (
         if (pick >= 0) begin
           sending = waiting[pick];
           waiting.delete(pick);
-          if (arm_active && sending.write == arm_write && sending.line >= arm_first && sending.line <= arm_last) begin
+          if (arm_active && !arm_write && !sending.write && sending.line >= arm_first && sending.line <= arm_last) begin
             arm_active = 1'b0;
             arm_fired++;
             sending.error = 1'b1;
