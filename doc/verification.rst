@@ -255,7 +255,11 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        candidate again at once, after which the swap must complete;
        ``STATUS`` swap active during copy-in; a near error answer to a
        copy-in read while near-hit writes run at the full rate, after which
-       500 writes must be taken in 1000 cycles
+       500 writes must be taken in 1000 cycles; the far answer to write-out
+       line 1 held 800 link cycles, with no remap table write before it;
+       an error answer to the remap table write, after which reads of
+       ``A`` and ``B`` must return their own data and the memories must
+       agree with the table
      - S1, R8 (write-out replay), H1 in part (Not checked)
    * - ``+test=ecc``
      - remap words with a single error in a vector bit, check bits 2 and 6,
@@ -1423,6 +1427,81 @@ each of them on its own check of the back-pressure phase (a near hit of
 counts of Run 26 fail all three in that phase too, at 6.8 us, 6.8 us and
 7.0 us of the workload run.
 
+Other draws
+~~~~~~~~~~~
+
+The mutant check was also run at two other seeds (``signoff run
+signoff/boaster_fmc.toml --only mutants --seed 2``, and ``--seed 3``). On
+the testbench before the two swap_cancel checks below, seed 2 caught 25 of
+30 over all modules and 17 of 20 in control logic, one short of the bar,
+and seed 3 caught 26 and 18.
+
+.. list-table:: Survivors of seeds 2 and 3 in the swap engine and the far
+   transmit arbiter
+   :header-rows: 1
+
+   * - mutant
+     - run and check, or why no run fails
+   * - ``fmc_swap_lines`` in-flight flag of far line 1 stuck at 0 (seed 2,
+       draw 18)
+     - swap_cancel. The far lines then count as quiet while the write-out
+       write of line 1 is unanswered, and the remap table is written before
+       that answer. The far answer to line 1 is now held 800 link cycles,
+       and the check at the table write fails ("vector of set 008737
+       written before its write-out was answered").
+   * - ``near_rsp_error`` stuck at 0 where the table write's answer starts
+       the tag cache write (seed 2, draw 95)
+     - swap_cancel. After an error answer to the table write the tag cache
+       takes the new vector while the table and the data keep the old one,
+       so the reads of ``A`` that follow return the data of ``B``.
+   * - bit 8 of the mesh-write term of ``valid_a`` inverted (seed 2, draw
+       6)
+     - no port can see it (below).
+   * - ``!near_copy_beat`` stuck at 1 in ``far_fill`` (seed 3, draw 3)
+     - no port can see it (below).
+   * - ``choice`` stuck at 0 in the far port's ``swap_granted`` (seed 3,
+       draw 15)
+     - seen only after a far guard count of 32, which no run reaches
+       (below).
+
+Draw 6 of seed 2 and draw 3 of seed 3 can only set a line's valid flag
+early. The flags (``valid_a`` and ``valid_b``) are read by
+``copy_in_done`` alone, which also needs ``lines_quiet`` and no mesh write
+between its two beats. In copy-in a line of ``A`` leaves the near pending
+set only when it is picked or when the first beat of a mesh write to it is
+taken, and it leaves the in-flight set only with the last beat of its read
+answer. That edge also sets the line's valid flag, unless the line was
+written, and then the last beat of the mesh write sets it, which
+``!write_open`` waits for. An error answer or a link flush cancels the
+swap instead. So in every copy-in cycle that meets the other terms of
+``copy_in_done`` the valid flags of the RTL are all set already, and a
+flag set early changes nothing. The far side and ``B`` follow the same
+rules. Draw 3 of seed 3 also writes a far copy-in beat into the buffer in
+a cycle in which a near beat holds that far answer back. The far answer
+register loads only when it is free, so the beat is held and the same row
+is written with the same data again when it is taken, and no buffer row of
+``B`` is read during copy-in. Both conditions were written as assertions
+into a copy of the RTL (every copy-in cycle with the lines quiet, no mesh
+write open, no error and no flush has all valid flags set, and a far beat
+held back by a near beat is offered again unchanged with the written flags
+of ``B`` unchanged) and the twelve runs passed in four states. The first
+condition was met 17 times (swap 7, swap_cancel 4, reset_core, reset_apb
+and far_burst 2 each) and the second 394 times.
+
+Draw 15 of seed 3 takes away the far grant's clear of the far guard count.
+The count then clears one cycle later, when the swap engine's request
+falls after a read message, or two cycles later after a write message,
+whose second beat keeps the request up. The port refuses only at a message
+boundary, so nothing is counted in between. The count acts only at 32,
+where it shuts every read slot, so the mutant shuts at most one more read
+slot after such a grant. The specification (Swap engine on the ports)
+reopens the slots at the grant, so this is a real difference, but no run
+brings a far guard count to 32, and the grant's cycle is seen at the ports
+only after the transmit FIFO's crossing. The same copy of the RTL printed
+every cycle with a guard count at 32. In the twelve runs only the near
+count got there (22 cycles, all in apb), never the far count. It stays a
+survivor.
+
 Transmit lane edges
 -------------------
 
@@ -1622,6 +1701,13 @@ Not checked
   run prints its slots and does not judge them, because its stream sends
   about ten writes to the swapped set during the hold, whose entries wait
   for the buffer.
+* An error answer to the remap table write makes the RTL cancel the swap
+  (swap_cancel notes 0 swaps done and 1 cancelled after it), where the
+  specification (Swap protocol) sends that write again. The check in
+  swap_cancel judges only that the tag cache, the table and the data agree
+  afterwards, which both outcomes keep, and not the counters or the vector.
+  The near memory model fails an armed write before its data lands, as
+  the interface's "the request failed" reads.
 * No run cancels a swap while a guard count stands at its 32-cycle level,
   the case of H1. The runs and the full-rate probes of Run 23 reached
   counts of 8 at the near port and 7 at the far port, and the cancel
