@@ -1434,7 +1434,9 @@ The mutant check was also run at two other seeds (``signoff run
 signoff/boaster_fmc.toml --only mutants --seed 2``, and ``--seed 3``). On
 the testbench before the two swap_cancel checks below, seed 2 caught 25 of
 30 over all modules and 17 of 20 in control logic, one short of the bar,
-and seed 3 caught 26 and 18.
+and seed 3 caught 26 and 18. With them (this revision, ``-j 3``) seed 2
+catches 26 of 30 and 18 of 20, and seed 3 still 26 and 18, because both
+of its survivors below are left standing.
 
 .. list-table:: Survivors of seeds 2 and 3 in the swap engine and the far
    transmit arbiter
