@@ -101,3 +101,11 @@ strict-count:
 	done; \
 	test $$failed = 0 || { echo "strict-count: a run failed"; exit 1; }; \
 	echo "strict-count: every hit within 7 by the strict count"
+
+# An error answer to the remap table write must send that write again and
+# let the swap commit. The RTL of release 1.2 cancels the swap instead, so
+# this run fails until that is mended; signoff/pending lists it.
+.PHONY: table-write-resend
+table-write-resend:
+	FOUR_STATE_RUNS=swap_cancel FOUR_STATE_JOBS=1 FOUR_STATE_EXTRA="+table_write_resend" \
+	  $(FOUR_STATE_RUN) $(BUILD)/table_write_resend

@@ -1447,6 +1447,14 @@ module tb_boaster_fmc;
     u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
     note($sformatf("after the table write error: %0d swaps done, %0d cancelled, vector %h", done_after - done,
                    cancelled_after - cancelled, model.vector(table_set)));
+
+    // the specification sends a failed table write again and commits; release 1.2 cancels
+    if ($test$plusargs("table_write_resend")) begin
+      if (done_after - done != 1 || cancelled_after - cancelled != 0)
+        fail($sformatf("error answer to the table write: %0d swaps done and %0d cancelled, where the write is sent again and the swap commits",
+                       done_after - done, cancelled_after - cancelled));
+      check_vector(table_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
+    end
     cycles(50);
     drain();
     model.swap_sets.delete(table_set);
