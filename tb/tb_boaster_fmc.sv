@@ -735,15 +735,24 @@ module tb_boaster_fmc;
   endtask
 
   // misses to distinct lines of one cold set wait for a single fill and then replay together; each
-  // replay is a near read carrying its entry number, in round-robin order after the entry replayed last
-  task automatic replay_round(bit [21:0] set, int count, inout int last);
+  // replay is a near read carrying its entry number, in round-robin order after the entry replayed last.
+  // With hit_after set, two near hits to hit_set follow that miss and stay unanswered until the fill,
+  // so the entries that wait are not all next to each other.
+  task automatic replay_round(bit [21:0] set, int count, inout int last, input bit [21:0] hit_set = '0,
+                              input int hit_after = -1);
     fmc_request requests[$];
     int order[$];
     int waiting[$];
     longint fetches;
     fetches = u_near.table_reads;
     u_near.hold_answers = 1'b1;
-    for (int k = 0; k < count; k++) requests.push_back(read(line_address(set, 0, 3 * k)));
+    for (int k = 0; k < count; k++) begin
+      requests.push_back(read(line_address(set, 0, 3 * k)));
+      if (k == hit_after) begin
+        void'(read(line_address(hit_set, 0, 1)));
+        void'(read(line_address(hit_set, 0, 2)));
+      end
+    end
     wait_accepted(requests[count - 1]);
     cycles(16);
     if (u_near.table_reads != fetches + 1)
@@ -1185,8 +1194,93 @@ module tb_boaster_fmc;
       replay_round(22'h007A00, TRACKER_ENTRIES, last);
       replay_round(22'h007A08, 3, last);
       replay_round(22'h007A10, TRACKER_ENTRIES, last);
+      replay_round(22'h007A18, 3, last, 22'h007A00, 1);
     end
     note($sformatf("%0d vector fetches", u_near.table_reads));
+  endtask
+
+  // requests to a set after its swap committed use the vector that the commit wrote into the tag cache,
+  // so they fetch nothing and its check byte raises no event
+  task automatic hits_after_commit(bit [21:0] set, int segment);
+    bit [31:0] corrected, uncorrectable;
+    int fetches;
+    u_apb.read(REG_ECC_CORRECTED, corrected);
+    u_apb.read(REG_ECC_UNCORRECTABLE, uncorrectable);
+    fetches = model.fetch_count(set);
+    for (int l = 0; l < 4; l++) begin
+      void'(read(line_address(set, segment, 16 + l)));
+      void'(read(line_address(set, 0, 16 + l)));
+    end
+    drain();
+    if (model.fetch_count(set) != fetches)
+      fail($sformatf("set %h fetched %0d times after its swap committed", set, model.fetch_count(set) - fetches));
+    u_apb.check(REG_ECC_CORRECTED, corrected);
+    u_apb.check(REG_ECC_UNCORRECTABLE, uncorrectable);
+  endtask
+
+  // Writes go to the swap buffer during copy-in, each with its second beat 8 cycles late. Before each
+  // write one more read of the near segment parks until copy-in ends, and far answers are held so
+  // that copy-in lasts, so the writes find the tracker fuller each time.
+  task automatic late_beats_into_buffer(bit [21:0] set, int segment);
+    fmc_request reads[$];
+    fmc_request writes[$];
+    bit [31:0] swaps;
+    int accesses;
+    u_apb.read(REG_SWAPS_DONE, swaps);
+    void'(read(line_address(set, 0, 0)));
+    drain();
+    heat(set, segment, 30, 40, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    u_mesh.late_second_fixed = 8;
+    for (int k = 0; k < TRACKER_ENTRIES - 1; k++) begin
+      reads.push_back(read(line_address(set, 0, 10 + k)));
+      writes.push_back(write(line_address(set, segment, 20 + k)));
+      wait_done(writes[k], 400);
+    end
+    u_mesh.late_second_fixed = 0;
+    u_far.hold_answers = 1'b0;
+    foreach (reads[i]) wait_done(reads[i]);
+    note($sformatf("late writes into the buffer of set %h: each taken beside 1 to %0d parked reads", set,
+                   reads.size()));
+    poll(REG_SWAPS_DONE, '1, swaps + 1, 8000, "swap beside late writes into the buffer");
+    drain();
+    check_vector(set, swapped_vector(fmc_remap_code::identity_vector(), 0, segment));
+  endtask
+
+  // With an epoch of one cycle every hit finds its counter word from an older epoch and halves it
+  // first, so a far segment's count stays at 1 and a threshold of 2 names no candidate. The hits are
+  // taken exactly 128 cycles apart, where the epoch of the word differs from the current one in its
+  // top bit alone.
+  task automatic epoch_every_cycle(bit [21:0] set, int segment);
+    bit [31:0] swaps;
+    int near_reads_before;
+    longint issue_cycle, previous;
+    u_apb.write(REG_EPOCH_CYCLES, 1);
+    u_apb.write(REG_SWAP_THRESHOLD, 2);
+    void'(read(line_address(set, 0, 0)));
+    drain();
+    u_apb.read(REG_SWAPS_DONE, swaps);
+    near_reads_before = u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31));
+    issue_cycle = core_cycle;
+    previous = -1;
+    for (int k = 0; k < 4; k++) begin
+      fmc_request request;
+      while (core_cycle < issue_cycle + 128 * k) @(posedge core_clk);
+      request = read(line_address(set, segment, k));
+      wait_accepted(request, 100);
+      if (previous >= 0 && request.first_beat_cycle - previous != 128)
+        fail($sformatf("far hit taken %0d cycles after the one before, where the test needs 128",
+                       request.first_beat_cycle - previous));
+      previous = request.first_beat_cycle;
+    end
+    drain();
+    cycles(300);
+    if (u_near.count_reads(near_slot_line(set, 0), near_slot_line(set, 31)) != near_reads_before)
+      fail($sformatf("set %h swapped with an epoch of one cycle and a threshold of 2", set));
+    u_apb.check(REG_SWAPS_DONE, swaps);
+    note($sformatf("epoch of one cycle: 4 far hits to set %h, 128 cycles apart, named no candidate", set));
+    u_apb.write(REG_EPOCH_CYCLES, 0);
+    u_apb.write(REG_SWAP_THRESHOLD, 32'h10);
   endtask
 
   task automatic run_swap();
@@ -1386,6 +1480,7 @@ module tb_boaster_fmc;
     poll(REG_SWAPS_DONE, '1, 6, 8000, "swap named among writes to one line");
     drain();
     check_vector(chain_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
+    hits_after_commit(chain_set, 2);
 
     // a swap beside near-hit writes at the full rate, half of them with their second beat 1 to 20 cycles late
     late_before = u_mesh.late_seconds;
@@ -1406,6 +1501,9 @@ module tb_boaster_fmc;
     checked.push_back(rate_read_set);
     checked.push_back(rate_write_set);
     model.check_memories(checked);
+
+    late_beats_into_buffer(22'h007C31, 4);
+    epoch_every_cycle(22'h007DA3, 1);
   endtask
 
   task automatic run_swap_cancel();
