@@ -212,7 +212,11 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        on one index twice over; requests into the unmapped range alone and
        between hits; misses to 8, then 3, then 8 lines of a cold set with
        the fill answer held, whose replays must reach the near port in the
-       round-robin order of their entry numbers (``near_req_id``)
+       round-robin order of their entry numbers (``near_req_id``); then 3
+       misses with two held near hits after the second, so the entries that
+       wait are not contiguous and the first replay must take the one
+       waiting entry above the last replayed one (entries 4, 0 and 1 after
+       entry 2)
      - R1, R3, replay order
    * - ``+test=swap``
      - other sets fill the lower ways of each index first, so the three
@@ -239,10 +243,19 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        swap beside near-hit writes at the full rate, half of them with
        their second beat 1 to 20 cycles late (at least 20 such writes),
        under the same conditions, every hit within 7 cycles less held
-       second beats; physical memories compared with the image
+       second beats; physical memories compared with the image; hits to
+       the set swapped with segment 2 after its commit, with no vector
+       fetch and no change of ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``;
+       during the copy-in of a further swap, with far answers held, seven
+       rounds of one read of ``A`` (parked) and one write to ``B`` with its
+       second beat 8 cycles late, each write answered within 400 cycles,
+       and the swap then committed; with ``EPOCH_CYCLES`` at 1 and
+       ``SWAP_THRESHOLD`` at 2, four far hits to one segment exactly 128
+       cycles apart name no candidate
      - R3, R5, R11 (candidate choice and counts of back-to-back
        accesses), S4, swap progress under full-rate traffic, late second
-       beats beside a swap
+       beats beside a swap, check byte of a committed vector, counter
+       ageing over the whole epoch field
    * - ``+test=swap_cancel``
      - after mesh writes merged into the buffer: a far error answer during
        copy-in, a link reset during copy-in with reads of ``A`` and ``B``
@@ -1423,6 +1436,62 @@ each of them on its own check of the back-pressure phase (a near hit of
 counts of Run 26 fail all three in that phase too, at 6.8 us, 6.8 us and
 7.0 us of the workload run.
 
+Two further draws
+~~~~~~~~~~~~~~~~~
+
+Sign-off was also run with the seeds 2 and 3 on the testbench of release
+1.2 (``signoff run signoff/boaster_fmc.toml --only mutants --seed N``).
+Seed 2 caught 25 of 30 and 17 of 20, and seed 3 caught 26 of 30 and 18
+of 20. Four of their survivors lie in the tag pipe, the counters and the
+tracker, and each is now caught by a phase added to the miss or swap
+run.
+
+.. list-table:: Survivors of seeds 2 and 3 in the tag pipe, counters and tracker
+   :header-rows: 1
+
+   * - mutant
+     - why no run failed
+     - run and check that fails it now
+   * - ``fmc_secded`` bit 7 of the vector held at 1 in the check byte of
+       a tag cache write (seed 2, draw 10)
+     - the check byte is wrong only for a vector whose segment 2 sits in
+       a slot with bit 1 clear. Two sets are swapped with segment 2, but no
+       run looked them up again after their commit.
+     - swap. The stored word then reads as uncorrectable, so each lookup
+       misses and fetches the vector again. The hits after the commit
+       found 1364 fetches of the set and ``ECC_UNCORRECTABLE`` at 0x2AC0.
+   * - ``fmc_counters`` bit 3 of the next epoch held at 1 (seed 2, draw
+       100, control)
+     - the epoch still changes at every step, but takes only the 128
+       values with bit 3 set. A counter word written 128 epochs earlier is
+       therefore not halved, and no run read a word that old.
+     - swap. With an epoch of one cycle the second of the hits 128 cycles
+       apart counts 2 and names a candidate, so the swap starts, and the
+       near and far reads of its copy-in match no request.
+   * - ``fmc_round_robin`` bit 4 of ``request & above`` held at 0 where
+       the arbiter decides whether any waiting entry lies above the last
+       grant (seed 3, draw 28)
+     - the replay then wraps to the lowest waiting entry when entry 4 is
+       the only one above the last replay. In rounds of entries woken
+       together by one fill, the waiting entries are contiguous, and that
+       case never arises.
+     - miss. The round around two held near hits woke entries 0, 1 and 4
+       after a last replay of entry 2 and must replay entry 4 first.
+   * - ``fmc_tracker`` ``data_ready[3]`` held at 0 in the wake of a write
+       waiting for its second beat (seed 3, draw 101, control)
+     - a write for the swap buffer that waits for its second beat never
+       replays from entry 3. The runs sent late second beats to the swap
+       buffer only with few entries busy.
+     - swap. During copy-in the third write with a late beat, behind three
+       parked reads, is not answered within 400 cycles.
+
+The phase of the epoch test reads the specification (Access counters)
+as an epoch that advances by one in the 8-bit field of the counter word,
+so a word 128 epochs old differs from the current epoch and is halved.
+A word 256 epochs old, which matches again, is not tested. Each new phase
+was run on the bench of its draw built from this testbench, with the
+mutant selected by ``+signoff_mutant=N`` and with none.
+
 Transmit lane edges
 -------------------
 
@@ -1642,8 +1711,8 @@ Not checked
   workload and round_trip runs. The replay order is checked only for
   entries woken together by one fill (miss run), and the order in which
   the near and far issue channels pick waiting entries is not checked.
-* Counter saturation at 127, ``EPOCH_CYCLES`` values that make the epoch
-  wrap, an initialization that runs to its end over more than 2^20 sets,
+* Counter saturation at 127, a counter word that is 256 epochs old (whose
+  epoch field matches again), an initialization that runs to its end over more than 2^20 sets,
   table initialization of sets already in the tag cache, and ``STATUS``
   bit 3 are not checked.
 * The near rate figures are measured with ``near_req_ready`` always high
