@@ -1227,7 +1227,9 @@ register) for a cycle to be counted out.
 the sign-off bench and the three corner runs, and runs them in four states
 at seeds 1, 2 and 3, three at a time. On the RTL of release 1.2 every run
 passed, and the largest strict counts were these (one figure where the
-seeds agree, else seeds 1, 2 and 3):
+seeds agree, else seeds 1, 2 and 3). The miss and swap rows come from the
+same runs of the probe build with the later phases of those two runs
+(Two further draws), which also passed at all three seeds:
 
 .. list-table:: Largest strict count per run (make strict-count)
    :header-rows: 1
@@ -1248,14 +1250,14 @@ seeds agree, else seeds 1, 2 and 3):
      - 1462, 1465, 1464
      - 7
    * - miss
-     - 35
+     - 40
      - 5
      - 127
      - 6
    * - swap
-     - 1756, 1767, 1760
+     - 1789, 1774, 1751
      - 5
-     - 291, 291, 288
+     - 315, 315, 313
      - 7
    * - swap_cancel
      - 2983, 3006, 2995
@@ -1316,7 +1318,7 @@ seeds agree, else seeds 1, 2 and 3):
 No hit exceeded 7, and the specification's and the queued counts had the
 same largest values in every run and seed. The lenient cycles are common
 only in far_room, where 1044, 1147 and 1098 far hits had a higher strict
-count than the specification's, against at most 23 in any other run.
+count than the specification's, against at most 24 in any other run.
 far, far_burst, far_room, swap, swap_cancel, reset_link, cancel_waiter and
 workload also passed at seeds 4 to 10, each with a largest count of 7 (far
 hits, or near hits in workload), and far_room and far passed once in Verilator 5.046 with the probe
@@ -1444,7 +1446,9 @@ Sign-off was also run with the seeds 2 and 3 on the testbench of release
 Seed 2 caught 25 of 30 and 17 of 20, and seed 3 caught 26 of 30 and 18
 of 20. Four of their survivors lie in the tag pipe, the counters and the
 tracker, and each is now caught by a phase added to the miss or swap
-run.
+run. With those phases the same command gave 26 of 30 and 18 of 20 at
+seed 2, and 27 of 30 and 19 of 20 at seed 3. The other survivors of both
+draws lie outside these three units and are not covered here.
 
 .. list-table:: Survivors of seeds 2 and 3 in the tag pipe, counters and tracker
    :header-rows: 1

@@ -736,7 +736,7 @@ module tb_boaster_fmc;
 
   // misses to distinct lines of one cold set wait for a single fill and then replay together; each
   // replay is a near read carrying its entry number, in round-robin order after the entry replayed last.
-  // With hit_after set, two near hits to hit_set follow that miss and stay unanswered until the fill,
+  // With hit_after set, two near hits to hit_set follow that miss and are held unanswered with the fill,
   // so the entries that wait are not all next to each other.
   task automatic replay_round(bit [21:0] set, int count, inout int last, input bit [21:0] hit_set = '0,
                               input int hit_after = -1);
