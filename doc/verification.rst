@@ -214,7 +214,11 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        on one index twice over; requests into the unmapped range alone and
        between hits; misses to 8, then 3, then 8 lines of a cold set with
        the fill answer held, whose replays must reach the near port in the
-       round-robin order of their entry numbers (``near_req_id``)
+       round-robin order of their entry numbers (``near_req_id``); then 3
+       misses with two held near hits after the second, so the entries that
+       wait are not contiguous and the first replay must take the one
+       waiting entry above the last replayed one (entries 4, 0 and 1 after
+       entry 2)
      - R1, R3, replay order
    * - ``+test=swap``
      - other sets fill the lower ways of each index first, so the three
@@ -241,10 +245,19 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        swap beside near-hit writes at the full rate, half of them with
        their second beat 1 to 20 cycles late (at least 20 such writes),
        under the same conditions, every hit within 7 cycles less held
-       second beats; physical memories compared with the image
+       second beats; physical memories compared with the image; hits to
+       the set swapped with segment 2 after its commit, with no vector
+       fetch and no change of ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``;
+       during the copy-in of a further swap, with far answers held, seven
+       rounds of one read of ``A`` (parked) and one write to ``B`` with its
+       second beat 8 cycles late, each write answered within 400 cycles,
+       and the swap then committed; with ``EPOCH_CYCLES`` at 1 and
+       ``SWAP_THRESHOLD`` at 2, four far hits to one segment exactly 128
+       cycles apart name no candidate
      - R3, R5, R11 (candidate choice and counts of back-to-back
        accesses), S4, swap progress under full-rate traffic, late second
-       beats beside a swap
+       beats beside a swap, check byte of a committed vector, counter
+       ageing over the whole epoch field
    * - ``+test=swap_cancel``
      - after mesh writes merged into the buffer: a far error answer during
        copy-in, a link reset during copy-in with reads of ``A`` and ``B``
@@ -257,7 +270,11 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        candidate again at once, after which the swap must complete;
        ``STATUS`` swap active during copy-in; a near error answer to a
        copy-in read while near-hit writes run at the full rate, after which
-       500 writes must be taken in 1000 cycles
+       500 writes must be taken in 1000 cycles; the far answer to write-out
+       line 1 held 800 link cycles, with no remap table write before it;
+       an error answer to the remap table write, after which reads of
+       ``A`` and ``B`` must return their own data and the memories must
+       agree with the table
      - S1, R8 (write-out replay), H1 in part (Not checked)
    * - ``+test=ecc``
      - remap words with a single error in a vector bit, check bits 2 and 6,
@@ -1216,7 +1233,9 @@ register) for a cycle to be counted out.
 the sign-off bench and the three corner runs, and runs them in four states
 at seeds 1, 2 and 3, three at a time. On the RTL of release 1.2 every run
 passed, and the largest strict counts were these (one figure where the
-seeds agree, else seeds 1, 2 and 3):
+seeds agree, else seeds 1, 2 and 3). The miss and swap rows come from the
+same runs of the probe build with the later phases of those two runs
+(Two further draws), which also passed at all three seeds:
 
 .. list-table:: Largest strict count per run (make strict-count)
    :header-rows: 1
@@ -1237,14 +1256,14 @@ seeds agree, else seeds 1, 2 and 3):
      - 1462, 1465, 1464
      - 7
    * - miss
-     - 35
+     - 40
      - 5
      - 127
      - 6
    * - swap
-     - 1756, 1767, 1760
+     - 1789, 1774, 1751
      - 5
-     - 291, 291, 288
+     - 315, 315, 313
      - 7
    * - swap_cancel
      - 2983, 3006, 2995
@@ -1305,7 +1324,7 @@ seeds agree, else seeds 1, 2 and 3):
 No hit exceeded 7, and the specification's and the queued counts had the
 same largest values in every run and seed. The lenient cycles are common
 only in far_room, where 1044, 1147 and 1098 far hits had a higher strict
-count than the specification's, against at most 23 in any other run.
+count than the specification's, against at most 24 in any other run.
 far, far_burst, far_room, swap, swap_cancel, reset_link, cancel_waiter and
 workload also passed at seeds 4 to 10, each with a largest count of 7 (far
 hits, or near hits in workload), and far_room and far passed once in Verilator 5.046 with the probe
@@ -1425,24 +1444,156 @@ each of them on its own check of the back-pressure phase (a near hit of
 counts of Run 26 fail all three in that phase too, at 6.8 us, 6.8 us and
 7.0 us of the workload run.
 
+Other draws
+~~~~~~~~~~~
+
+The mutant check was also run at two other seeds (``signoff run
+signoff/boaster_fmc.toml --only mutants --seed 2``, and ``--seed 3``). On
+the testbench before the two swap_cancel checks below, seed 2 caught 25 of
+30 over all modules and 17 of 20 in control logic, one short of the bar,
+and seed 3 caught 26 and 18. With them (this revision, ``-j 3``) seed 2
+catches 26 of 30 and 18 of 20, and seed 3 still 26 and 18, because both
+of its survivors below are left standing.
+
+.. list-table:: Survivors of seeds 2 and 3 in the swap engine and the far
+   transmit arbiter
+   :header-rows: 1
+
+   * - mutant
+     - run and check, or why no run fails
+   * - ``fmc_swap_lines`` in-flight flag of far line 1 stuck at 0 (seed 2,
+       draw 18)
+     - swap_cancel. The far lines then count as quiet while the write-out
+       write of line 1 is unanswered, and the remap table is written before
+       that answer. The far answer to line 1 is now held 800 link cycles,
+       and the check at the table write fails ("vector of set 008737
+       written before its write-out was answered").
+   * - ``near_rsp_error`` stuck at 0 where the table write's answer starts
+       the tag cache write (seed 2, draw 95)
+     - swap_cancel. After an error answer to the table write the tag cache
+       takes the new vector while the table and the data keep the old one,
+       so the reads of ``A`` that follow return the data of ``B``.
+   * - bit 8 of the mesh-write term of ``valid_a`` inverted (seed 2, draw
+       6)
+     - no port can see it (below).
+   * - ``!near_copy_beat`` stuck at 1 in ``far_fill`` (seed 3, draw 3)
+     - no port can see it (below).
+   * - ``choice`` stuck at 0 in the far port's ``swap_granted`` (seed 3,
+       draw 15)
+     - seen only after a far guard count of 32, which no run reaches
+       (below).
+
+Draw 6 of seed 2 and draw 3 of seed 3 can only set a line's valid flag
+early. The flags (``valid_a`` and ``valid_b``) are read by
+``copy_in_done`` alone, which also needs ``lines_quiet`` and no mesh write
+between its two beats. In copy-in a line of ``A`` leaves the near pending
+set only when it is picked or when the first beat of a mesh write to it is
+taken, and it leaves the in-flight set only with the last beat of its read
+answer. That edge also sets the line's valid flag, unless the line was
+written, and then the last beat of the mesh write sets it, which
+``!write_open`` waits for. An error answer or a link flush cancels the
+swap instead. So in every copy-in cycle that meets the other terms of
+``copy_in_done`` the valid flags of the RTL are all set already, and a
+flag set early changes nothing. The far side and ``B`` follow the same
+rules. Draw 3 of seed 3 also writes a far copy-in beat into the buffer in
+a cycle in which a near beat holds that far answer back. The far answer
+register loads only when it is free, so the beat is held and the same row
+is written with the same data again when it is taken, and no buffer row of
+``B`` is read during copy-in. Both conditions were written as assertions
+into a copy of the RTL (every copy-in cycle with the lines quiet, no mesh
+write open, no error and no flush has all valid flags set, and a far beat
+held back by a near beat is offered again unchanged with the written flags
+of ``B`` unchanged) and the twelve runs passed in four states. The first
+condition was met 17 times (swap 7, swap_cancel 4, reset_core, reset_apb
+and far_burst 2 each) and the second 394 times.
+
+Draw 15 of seed 3 takes away the far grant's clear of the far guard count.
+The count then clears one cycle later, when the swap engine's request
+falls after a read message, or two cycles later after a write message,
+whose second beat keeps the request up. The port refuses only at a message
+boundary, so nothing is counted in between. The count acts only at 32,
+where it shuts every read slot, so the mutant shuts at most one more read
+slot after such a grant. The specification (Swap engine on the ports)
+reopens the slots at the grant, so this is a real difference, but no run
+brings a far guard count to 32, and the grant's cycle is seen at the ports
+only after the transmit FIFO's crossing. The same copy of the RTL printed
+every cycle with a guard count at 32. In the twelve runs only the near
+count got there (22 cycles, all in apb), never the far count. It stays a
+survivor.
+
+Sign-off was also run with the seeds 2 and 3 on the testbench of release
+1.2 (``signoff run signoff/boaster_fmc.toml --only mutants --seed N``).
+Seed 2 caught 25 of 30 and 17 of 20, and seed 3 caught 26 of 30 and 18
+of 20. Four of their survivors lie in the tag pipe, the counters and the
+tracker, and each is now caught by a phase added to the miss or swap
+run. With those phases the same command gave 26 of 30 and 18 of 20 at
+seed 2, and 27 of 30 and 19 of 20 at seed 3. The other survivors of both
+draws lie outside these three units and are not covered here.
+
+.. list-table:: Survivors of seeds 2 and 3 in the tag pipe, counters and tracker
+   :header-rows: 1
+
+   * - mutant
+     - why no run failed
+     - run and check that fails it now
+   * - ``fmc_secded`` bit 7 of the vector held at 1 in the check byte of
+       a tag cache write (seed 2, draw 10)
+     - the check byte is wrong only for a vector whose segment 2 sits in
+       a slot with bit 1 clear. Two sets are swapped with segment 2, but no
+       run looked them up again after their commit.
+     - swap. The stored word then reads as uncorrectable, so each lookup
+       misses and fetches the vector again. The hits after the commit
+       found 1364 fetches of the set and ``ECC_UNCORRECTABLE`` at 0x2AC0.
+   * - ``fmc_counters`` bit 3 of the next epoch held at 1 (seed 2, draw
+       100, control)
+     - the epoch still changes at every step, but takes only the 128
+       values with bit 3 set. A counter word written 128 epochs earlier is
+       therefore not halved, and no run read a word that old.
+     - swap. With an epoch of one cycle the second of the hits 128 cycles
+       apart counts 2 and names a candidate, so the swap starts, and the
+       near and far reads of its copy-in match no request.
+   * - ``fmc_round_robin`` bit 4 of ``request & above`` held at 0 where
+       the arbiter decides whether any waiting entry lies above the last
+       grant (seed 3, draw 28)
+     - the replay then wraps to the lowest waiting entry when entry 4 is
+       the only one above the last replay. In rounds of entries woken
+       together by one fill, the waiting entries are contiguous, and that
+       case never arises.
+     - miss. The round around two held near hits woke entries 0, 1 and 4
+       after a last replay of entry 2 and must replay entry 4 first.
+   * - ``fmc_tracker`` ``data_ready[3]`` held at 0 in the wake of a write
+       waiting for its second beat (seed 3, draw 101, control)
+     - a write for the swap buffer that waits for its second beat never
+       replays from entry 3. The runs sent late second beats to the swap
+       buffer only with few entries busy.
+     - swap. During copy-in the third write with a late beat, behind three
+       parked reads, is not answered within 400 cycles.
+
+The phase of the epoch test reads the specification (Access counters)
+as an epoch that advances by one in the 8-bit field of the counter word,
+so a word 128 epochs old differs from the current epoch and is halved.
+A word 256 epochs old, which matches again, is not tested. Each new phase
+was run on the bench of its draw built from this testbench, with the
+mutant selected by ``+signoff_mutant=N`` and with none.
+
 The draws at seeds 2 and 3 (``--seed 2`` and ``--seed 3``) left five
 survivors among the resets and synchronizers. Two are caught by the
 feed-through check after a core reset. The core domain leaves reset on the
 second core edge after ``core_rst_n`` rises (Integration notes, Resets),
 and the feed-through registers are cleared by the core reset (Boaster-FMC
-interface, Ports), so the output must stay zero up to the fourth
-edge. The other three change nothing at the ports. With the check the
-draw at seed 2 catches 26 of 30 and 17 of 20 (25 and 17 before), and the
-draw at seed 3 catches 27 of 30 and 18 of 20 (26 and 18 before), in
-``signoff run signoff/boaster_fmc.toml --only mutants --seed N -j 3``.
-The check names the ecc run for draws 25 and 30. Run by hand on the
-mutated bench of each draw, all twelve runs fail on both at the first
-core reset, and pass with no mutant on. With the check the twelve runs
-pass in ``signoff run signoff/boaster_fmc.toml --only design,bench``
-(8.8 s of simulation) and in four states at seed 1
-(``FOUR_STATE_JOBS=3 tools/four_state.sh``).
+interface, Ports), so the output must stay zero up to the fourth edge. The
+other three change nothing at the ports. On the testbench without the
+phases above, the check raised seed 2 to 26 of 30 and 17 of 20 (25 and 17
+before), and seed 3 to 27 of 30 and 18 of 20 (26 and 18 before), in
+``signoff run signoff/boaster_fmc.toml --only mutants --seed N -j 3``. The
+check names the ecc run for draws 25 and 30. Run by hand on the mutated
+bench of each draw, all twelve runs fail on both at the first core reset,
+and pass with no mutant on. With the check the twelve runs pass in
+``signoff run signoff/boaster_fmc.toml --only design,bench`` (8.8 s of
+simulation) and in four states at seed 1 (``FOUR_STATE_JOBS=3
+tools/four_state.sh``).
 
-.. list-table:: Survivors of the draws at seeds 2 and 3
+.. list-table:: Survivors of seeds 2 and 3 among the resets and synchronizers
    :header-rows: 1
 
    * - mutant
@@ -1690,6 +1841,13 @@ Not checked
   run prints its slots and does not judge them, because its stream sends
   about ten writes to the swapped set during the hold, whose entries wait
   for the buffer.
+* An error answer to the remap table write makes the RTL cancel the swap
+  (swap_cancel notes 0 swaps done and 1 cancelled after it), where the
+  specification (Swap protocol) sends that write again. The check in
+  swap_cancel judges only that the tag cache, the table and the data agree
+  afterwards, which both outcomes keep, and not the counters or the vector.
+  The near memory model fails an armed write before its data lands, as
+  the interface's "the request failed" reads.
 * No run cancels a swap while a guard count stands at its 32-cycle level,
   the case of H1. The runs and the full-rate probes of Run 23 reached
   counts of 8 at the near port and 7 at the far port, and the cancel
@@ -1710,8 +1868,8 @@ Not checked
   workload and round_trip runs. The replay order is checked only for
   entries woken together by one fill (miss run), and the order in which
   the near and far issue channels pick waiting entries is not checked.
-* Counter saturation at 127, ``EPOCH_CYCLES`` values that make the epoch
-  wrap, an initialization that runs to its end over more than 2^20 sets,
+* Counter saturation at 127, a counter word that is 256 epochs old (whose
+  epoch field matches again), an initialization that runs to its end over more than 2^20 sets,
   table initialization of sets already in the tag cache, and ``STATUS``
   bit 3 are not checked.
 * The near rate figures are measured with ``near_req_ready`` always high
