@@ -1587,12 +1587,13 @@ phases above, the check raised seed 2 to 26 of 30 and 17 of 20 (25 and 17
 before), and seed 3 to 27 of 30 and 18 of 20 (26 and 18 before), in
 ``signoff run signoff/boaster_fmc.toml --only mutants --seed N -j 3``.
 With those phases as well (this revision) seed 2 catches 28 of 30 and 19
-of 20. The check names the ecc run for draws 25 and 30. Run by hand on the
-mutated bench of each draw, all twelve runs fail on both at the first core
-reset, and pass with no mutant on. With the check the twelve runs pass in
-``signoff run signoff/boaster_fmc.toml --only design,bench`` (9.3 s of
-simulation on this revision) and in four states at seed 1
-(``FOUR_STATE_JOBS=3 tools/four_state.sh``).
+of 20, and seed 3 catches 27 of 30 and 19 of 20. The check names the ecc
+run for draws 25 and 30. Run by hand on the mutated bench of each draw,
+all twelve runs fail on both at the first core reset, and pass with no
+mutant on. With the check the twelve runs pass in ``signoff run
+signoff/boaster_fmc.toml --only design,bench`` (9.3 s of simulation on
+this revision) and in four states at seed 1 (``FOUR_STATE_JOBS=3
+tools/four_state.sh``).
 
 .. list-table:: Survivors of seeds 2 and 3 among the resets and synchronizers
    :header-rows: 1
