@@ -1593,7 +1593,8 @@ all twelve runs fail on both at the first core reset, and pass with no
 mutant on. With the check the twelve runs pass in ``signoff run
 signoff/boaster_fmc.toml --only design,bench`` (9.3 s of simulation on
 this revision) and in four states at seed 1 (``FOUR_STATE_JOBS=3
-tools/four_state.sh``).
+tools/four_state.sh``) on the testbench without the phases above. The
+four-state runs were not repeated on this revision.
 
 .. list-table:: Survivors of seeds 2 and 3 among the resets and synchronizers
    :header-rows: 1
