@@ -17,7 +17,9 @@ it left for release 1.1. For release 1.2 the read-only revision register
 (Boaster-FMC specification, Revision) was reviewed the same way before
 its RTL, and M1 to M7 are its findings. R18 to R23 are the items that a
 reading of releases 1.0 and 1.1 as a receiving chip team would read them
-left for release 1.2. The last column
+left for release 1.2. R24 to R32 are the weaknesses of release 1.2's
+testbench, checks and flow that were taken up before the testbench is
+held fixed, and what they found. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -624,3 +626,102 @@ fix. Results are those of the run named in the README.
      - low
      - Both written in the project's own terms.
      - design review R17, Run 30
+   * - R24
+     - The ``REVISION`` check expected release 1.2 from a constant in the
+       testbench, so every later release would have had to edit the
+       testbench.
+     - low
+     - The expected release comes from ``+release_major`` and
+       ``+release_minor``, which every run of the design description
+       passes, beside ``+metal_revision``; a wrong or missing expected
+       release fails the run.
+     - ``apb`` (four states, wrong and missing release seen to fail)
+   * - R25
+     - A first-pass near tag hit decided at E4 as a miss fetches its
+       vector again and reaches the near port 21 to 293 cycles after its
+       first beat, yet ``near_hit_bound`` and ``far_hit_bound`` time it
+       from its replay and pass, because they take the tracker's own
+       decision as the definition of a hit.
+     - medium
+     - The testbench judges must-hits from a ports-only model of the tag
+       cache and holds each to 7 cycles, near from the ports and far
+       from the transmit pins on an idle link; a must-hit that fetches its
+       vector fails. Requests that the ports cannot settle are counted by
+       class in every run, not passed.
+     - all twelve runs; ``tests/cases/hit_decided_as_miss.patch`` as a
+       sign-off fault of the bench (Run 38)
+   * - R26
+     - A tracker work limit of 7 at the far port passed far_room in two
+       tries of three (Run 27). The specification's case for that limit
+       cannot be built through the room flags.
+     - medium
+     - far_room starts with 17 directed tries, one per seventeenth of the
+       PHY period, that admit a far hit at far work 7 with the flags short
+       in c-2 and c-1, and fails unless at least 4 of them reach it.
+     - far_room (``make corner-runs``), ``make far-room-fault`` (Run 37)
+   * - R27
+     - Of the twenty table initializations around a write's first beat,
+       eighteen were placed against the beats by calibration rounds, not
+       by the ports.
+     - low
+     - Each round is placed from the APB write to ``INIT_START`` (setup
+       phase to completion) and the first table line beat; a round with a
+       beat inside that window is named and counted, not placed. The
+       rounds near a first beat run the APB clock at 1 ns to narrow the
+       window, which rests on the completion bounding the start.
+     - ``apb``
+   * - R28
+     - The layout stages' spare check refused a database whose spares a
+       metal ECO had connected, so the ECO stage could not run on a metal
+       ECO's layout.
+     - low
+     - The metal ECO writes the list of the spares it connected, and the
+       spare check holds those to their recorded master, place and status
+       while every other spare must still be tied and open.
+     - ``make metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault``
+       (Run 36)
+   * - R29
+     - Sign-off's DRC deck runs on 74 of the die's 368 windows a run, so
+       most of the die had never been checked against the full deck.
+     - medium
+     - Nine further draws of the deck on release 1.2's GDS, each on
+       other windows.
+     - Run 39
+   * - R30
+     - Far write A takes its header in the cycle in which the room flags
+       first show room for three entries, and write B is offered behind
+       it while the read pointer is not seen to move. The cycles of A's
+       data and pad entries were counted out of the far hit bound,
+       although the far port writes an entry in each, so the
+       specification's count and ``far_hit_bound`` were looser than the
+       seven-cycle bound.
+     - medium
+     - The specification counts a far cycle out only when no message
+       entry is written into the transmit FIFO; the admission rule with a
+       limit of 6 holds under that count, so the RTL is unchanged. The
+       corner probe's strict count holds every hit of the fifteen probe
+       runs to it, and ``make signoff`` runs it. ``far_hit_bound`` of
+       release 1.2 keeps the older count (open).
+     - ``make strict-count far-room-fault`` (Run 38)
+   * - R31
+     - The runs were sharpened on the default mutant draw alone. The draws
+       at seeds 2 and 3 caught 25 of 30 (one short of the bar) and 17 of
+       20, and 26 of 30 and 18 of 20.
+     - low
+     - Each of their 14 survivors got a better test (swap_cancel, swap,
+       miss, and a feed-through check over every core reset) or an
+       argument that the ports cannot see it; both draws now catch 28 of
+       30 and 19 of 20. The test for draw 95 of seed 2 found R32.
+     - ``signoff run --only mutants --seed 2`` and ``--seed 3`` (Run 38)
+   * - R32
+     - An error answer to the remap table write of a committing swap: the
+       RTL of release 1.2 cancels the swap (``SWAPS_CANCELLED`` counts
+       one, the table keeps the old vector and the lines go back), where
+       the specification (Swap protocol) sends the write again and
+       commits. Found by a better test for a surviving mutant.
+     - low
+     - Open. The failing case stays in (``make table-write-resend``,
+       signoff/pending). The fix is a metal-only change of release 1.2
+       (resend the table write, take the table-write term out of the
+       cancel), not yet built.
+     - ``make table-write-resend`` (Run 38)

@@ -1,6 +1,22 @@
 Release notes
 =============
 
+After release 1.2
+-----------------
+
+No new release. Release 1.2's RTL, constraints and layout stand as they
+are, and its testbench was made whole before it is held fixed (Run 38).
+It judges tag hits from a ports-only model of the tag cache, takes the
+expected release from the design description, and places every table
+initialization's start against a write's beats from the pins. None of
+these found a fault of the design. The specification's count of far
+back-pressure out of the tag-hit bound now leaves in the cycles in which
+the far port writes an entry (Boaster-FMC specification, Hit bound); the
+admission rule of the RTL keeps every hit within it, and the RTL
+assertion ``far_hit_bound`` still uses the older count. The flow's ECO
+stage now runs on a metal ECO's database (Run 36), which a later
+metal-only change of this release uses.
+
 Release 1.2
 -----------
 

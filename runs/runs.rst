@@ -407,3 +407,24 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - not a layout run
      - not a layout run
      - bench and probe only
+   * - 38
+     - the testbench of release 1.2 made whole (own must-hit judgement,
+       release from the design description, far_room tries, pin-placed
+       table initializations, better tests for the survivors of two more
+       mutant draws); sign-off design, bench, gatesim, mutants, coverage
+       and power pass (runs/38-bench-release-1.2.rst)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - testbench only
+   * - 39
+     - sign-off's DRC deck on release 1.2's GDS, default draw and seeds
+       101 to 112 (runs/39-drc-draws.rst)
+     - as rel12rec
+     - 0
+     - as rel12rec
+     - as rel12rec
+     - 0 in 13 draws, 283 of 368 windows
+     - as rel12rec
