@@ -8,8 +8,12 @@ No new release. Release 1.2's RTL, constraints and layout stand as they
 are, and its testbench was made whole before it is held fixed (Run 38).
 It judges tag hits from a ports-only model of the tag cache, takes the
 expected release from the design description, and places every table
-initialization's start against a write's beats from the pins. None of
-these found a fault of the design. The specification's count of far
+initialization's start against a write's beats from the pins. One
+better test found a fault of the design: an error answer to a swap's
+remap table write cancels the swap, where the specification sends the
+write again and commits. The data, the table and the tag cache stay in
+agreement, and the swap is named again later. Its fix, a metal-only
+change of this release, is not built. The specification's count of far
 back-pressure out of the tag-hit bound now leaves in the cycles in which
 the far port writes an entry (Boaster-FMC specification, Hit bound); the
 admission rule of the RTL keeps every hit within it, and the RTL
