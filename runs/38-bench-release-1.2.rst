@@ -139,9 +139,37 @@ swap_cancel expecting the specification's outcome and fails::
     ERROR error answer to the table write: 0 swaps done and 1 cancelled, where the write is sent again and the swap commits
     ERROR set 008848 has vector fac688 in the remap table, expected fac60a
 
-It stands in signoff/pending. The fix is a metal-only change of release
-1.2 (the table write sent again on an error answer, and the table-write
-term taken out of the cancel) and was not built.
+It stands in signoff/pending.
+
+The fix in RTL takes the table-write term out of the cancel and sets the
+table write pending again on an error answer::
+
+    -  assign enter_cancel = ((state == COPY_IN) && (copy_in_error || link_flush)) || (table_answer && near_rsp_error);
+    +  assign enter_cancel = (state == COPY_IN) && (copy_in_error || link_flush);
+    -      if (enter_commit) begin
+    +      if (enter_commit || (table_answer && near_rsp_error)) begin
+
+On a scratch copy of the RTL with this change, swap_cancel with
+``+table_write_resend`` passed (``1 swaps done, 0 cancelled, vector
+fac60a``); the other runs, the mutants and the protocol models were not
+run on it. A reading of release 1.2's routed netlist finds it buildable
+from spares without a base-layer change. Synthesis merged the term
+``table_answer && near_rsp_error`` into the AO332 that drives
+``enter_cancel`` (``_054464_``), whose C1 pin can be tied to the tie-low
+cell of island 35 (about 10 um away), which takes the term out of every
+load of ``enter_cancel`` at once. The D logic of ``table_pending`` is one
+OA331 (``_081108_``); a NAND2 and an inverter of island 40 rebuild the
+term into its redundant A3 pin, and the OAI21 of island 40, used as a
+NAND with one input on its tie-low cell, brings it into the B2 pin,
+leaving the synchronous reset and the scan mux as they are. A 128-case
+truth table of the changed D logic matches the changed RTL. The setup
+slack at SS through those pins is 454 ps or more before the change; the
+changed paths, the fast corner, the reroute, DRC, LVS, equivalence and
+the gate-level runs were not checked. With a permanent error answer the
+swap then stays in commit with requests to its segments parked, as the
+specification's rule implies. The fix was not built, so there is no
+release 1.2.1: the metal-only change, the metal revision at 1 and its
+full sign-off with ``--record`` and then ``--release`` remain to be done.
 
 Own checks that use the testbench
 ---------------------------------
