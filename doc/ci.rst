@@ -20,7 +20,9 @@ whole sign-off of run rel12rec shared the machine. The lock check found
 no locked copy beside that clone and was N/A there; it passes where the
 lock is in place (Status in the README). A second run, in a fresh clone
 of commit 56d2eef (release 1.2's run records), passed every step in 16
-minutes with the machine otherwise idle.
+minutes with the machine otherwise idle, and a third, in a fresh clone of
+commit e4e4e02 (the testbench of Run 38), in 15 minutes, the sources step
+taking 336 s.
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
    commit 7d0a4e1)
