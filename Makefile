@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include tools/scan_flush.mk
 -include formal/model.mk
--include tb/bench.mk
+include checks/bench.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/phy.mk
