@@ -33,4 +33,17 @@ package fmc_tb_pkg;
   fmc_memory far_memory;
   fmc_reference_model model;
 
+  // A module bound into the bench from outside may add runs of its own and
+  // be told of each swap beside traffic and of each run's end. The bench
+  // calls it only through this class, so it names nothing inside the design.
+  virtual class fmc_bench_addition;
+    pure virtual function bit has_run(string name);
+    pure virtual task run(string name);
+    pure virtual task swap_window_open(bit [21:0] set);
+    pure virtual task swap_window_close(string name);
+    pure virtual task run_end();
+  endclass
+
+  fmc_bench_addition bench_addition;
+
 endpackage

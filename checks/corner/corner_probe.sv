@@ -3,7 +3,7 @@
 // Reads names inside the design, through the connections of the bench top,
 // to count cases that the ports cannot show. It only counts and prints; the
 // runs that need a case judge its counts.
-module tb_corner_probe
+module corner_probe
   import fmc_pkg::*;
 (
   input logic                                  core_clk,

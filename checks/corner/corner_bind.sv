@@ -1,7 +1,7 @@
-// The corner probe reads the tracker, the swap engine and the far port from
-// inside the block, which the sign-off bench may not do. It is bound into the
-// bench only for the corner runs of make corner-runs, with CORNER_PROBE defined.
-bind tb_boaster_fmc tb_corner_probe u_probe (
+// The probe reads the tracker, the swap engine and the far port by their
+// names inside the block, which the sign-off bench may not do, so these names
+// follow the RTL and not the testbench.
+bind tb_boaster_fmc corner_probe u_probe (
   .core_clk          (core_clk),
   .core_rst_n        (core_rst_n),
   .lookup_slot       (dut.u_tracker.lookup_slot),
@@ -80,4 +80,8 @@ bind tb_boaster_fmc tb_corner_probe u_probe (
   .far_resend        (dut.u_tracker.far_resend),
   .fifo_write        (dut.u_far_port.tx_fifo_write),
   .send_flush        (dut.u_far_port.send_flush)
+);
+
+bind tb_boaster_fmc corner_runs u_corner_runs (
+  .core_clk (core_clk)
 );
