@@ -30,15 +30,23 @@ files="$out/files.f"
 {
   echo views/fakeram_256x64.v
   echo views/fakeregfile_128x64.v
-  echo tb/asap7_cells.v
+  echo views/asap7_cells.v
   sed "s|^|$rtl_root/|" "$rtl_root/rtl/files.f"
 } > "$files" || exit 1
 
+# the bench's include folders and files, as the design description lists them
+bench="$out/bench.f"
+python3 -c "
+import json
+bench = json.load(open('design.json'))['bench']
+print('\\n'.join(['-I' + folder for folder in bench['inc']] + bench['files']))
+" > "$bench" || exit 1
+
 # one thread a run, FOUR_STATE_JOBS runs at a time
-export out files seed period extra shared
+export out files bench seed period extra shared
 printf '%s\n' $runs | xargs -P "$jobs" -I{} sh -c '
-  poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -Itb -Irtl \
-    -f "$files" -f tb/bench.f $extra --top tb_boaster_fmc --seed "$seed" \
+  poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -Irtl \
+    -f "$files" -f "$bench" $extra --top tb_boaster_fmc --seed "$seed" \
     +test={} $shared +period_ns="$period" > "$out/{}.log" 2>&1
   echo $? > "$out/{}.rc"'
 

@@ -10,7 +10,7 @@ SCAN_FLUSH_FAULTS = scan_skip_flop scan_swap_ends
 SCAN_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS = $(addprefix $(SCAN_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-SCAN_FLUSH_SOURCES = $(SCAN_CELLS) views/fakeram_256x64.v views/fakeregfile_128x64.v tb/scan_flush.sv
+SCAN_FLUSH_SOURCES = $(SCAN_CELLS) views/fakeram_256x64.v views/fakeregfile_128x64.v checks/scan_flush.sv
 
 # Netlist of the routed database into folder $(1), with the edit $(2) if
 # given. The kit models the RVT cells alone, so every LVT and SLVT cell is
