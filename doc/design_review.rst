@@ -725,3 +725,23 @@ fix. Results are those of the run named in the README.
        (resend the table write, take the table-write term out of the
        cancel), not yet built.
      - ``make table-write-resend`` (Run 38)
+   * - R35
+     - The corner probe and the three corner runs stood in the testbench,
+       bound to names inside the RTL (the tracker's slot and work signals,
+       the swap engine's cancel, the far port's room flags) and compiled
+       into the bench top under ``CORNER_PROBE``. A change for power or
+       area that renames one of those names forces an edit of the
+       testbench that is to be held fixed. tb/ also held the cell models,
+       the scan flush bench, a second list of the bench files and make
+       targets that the sign-off bench does not use.
+     - low
+     - The probe, the corner runs and their make targets moved to
+       checks/corner and are bound into the bench top. The bench reaches
+       them through one hook, ``fmc_bench_addition`` in ``fmc_tb_pkg``,
+       which names nothing inside the design. The cell models moved to
+       views/, the scan flush bench to checks/, the other own-check
+       targets to checks/bench.mk, and the four-state runs take the bench
+       files from ``design.json``. tb/ holds only the sign-off bench.
+     - ``signoff run --only design,bench`` and ``--only coverage``;
+       ``make corner-runs strict-count far-room-fault hit-bound-fault
+       reset-check``

@@ -7,11 +7,12 @@ description (Boaster-FMC interface). It was written from those two
 documents and the constants of ``fmc_pkg``, without reference to the rest
 of the RTL. The design stands once in it, as ``dut``, with every port
 driven or observed by an agent of the bench. The corner probe, which
-reads names inside the design, is bound in only for the three corner runs
-(Corner runs) and for the strict count of the hit bound (Strict count of
-the hit bound). The bench is listed in
-``tb/bench.f`` and runs in Verilator 5 (``--binary --timing``) and in the
-four-state simulator.
+reads names inside the design, is kept apart from the bench in
+checks/corner and is bound in only for the three corner runs (Corner
+runs) and for the strict count of the hit bound (Strict count of the hit
+bound). The bench is listed in the bench entry of ``design.json`` and
+runs in Verilator 5 (``--binary --timing``) and in the four-state
+simulator.
 
 Bench structure
 ---------------
@@ -68,14 +69,6 @@ Bench structure
      - tag cache contents as far as the ports show them, the requests that
        must be tag hits, and their time to the port (Must-hits judged by
        the testbench)
-   * - corner probe
-     - ``tb/tb_corner_probe.sv``, bound by ``tb/corner_probe_bind.sv``
-     - corner runs and ``make strict-count`` only: counts the read slots
-       around a swap by what took or shut each (``+slot_trace`` prints
-       every cycle), far hits admitted while the transmit FIFO's room flags
-       show no room, with the time of every far hit to the FIFO, swap
-       cancels with a request behind a parked one, and the strict count of
-       every tag hit
 
 Both memories start with data that names its logical line under the
 identity vectors: word ``w`` of logical line ``L`` is
@@ -1067,12 +1060,12 @@ The sign-off command builds the bench in Verilator from the file lists of
 
   signoff run signoff/boaster_fmc.toml --only design,bench
 
-By hand, with ``RTL.f`` holding the SRAM models of ``views/``, the cell
-models of ``tb/asap7_cells.v`` and the RTL files of ``design.json`` in
-that order::
+By hand, with ``RTL.f`` holding the SRAM and cell models of ``views/``
+and the RTL files of ``design.json`` in that order, and ``bench.f`` the
+bench files of ``design.json``::
 
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
-    -Itb -Irtl --top-module tb_boaster_fmc -o bench -f RTL.f -f tb/bench.f
+    -Itb -Irtl --top-module tb_boaster_fmc -o bench -f RTL.f -f bench.f
   obj_dir/bench +test=swap +period_ns=1.1765
 
 The four-state simulator takes the same files, top and plusargs, one
@@ -1163,12 +1156,45 @@ far_room, cancel_waiter and swap_cost reach cases that the ports cannot
 show, and the corner probe counts them from inside the block. The sign-off
 bench may not reach inside the design and has twelve runs at most, so
 these three stay out of its list. ``make corner-runs`` makes them in four
-states with ``CORNER_PROBE`` defined and the probe bound into the bench
-top, and it is one of the own checks of ``make signoff``. The runs that
+states with the probe and the runs bound into the bench top, and it is
+one of the own checks of ``make signoff``. The runs that
 the table above gives judge the probe's counts: far_room that the far
 corner was reached one unit over the work limit in enough tries and no far
 hit was late, cancel_waiter that both cancels had a request behind a
 parked one, and swap_cost the read slots of each swap.
+
+The probe and the corner runs live in checks/corner, outside tb/. The
+probe reads the tracker, the swap engine and the far port by their names
+inside the RTL, and a change of the design for power or area may rename
+them. Keeping those names out of tb/ lets the testbench stay fixed across
+such a change, while checks/corner is brought up to date with the RTL.
+``corner_bind.sv`` binds the probe (``corner_probe.sv``) and the runs
+(``corner_runs.sv``) into ``tb_boaster_fmc``, and the runs call the bench
+top's tasks and agents by name. The bench reaches them through one hook,
+the class ``fmc_bench_addition`` of ``fmc_tb_pkg``. A bound module may set
+an object of that class, which takes the runs that the bench does not
+know, is told when a swap beside traffic starts its copy-in and when its
+table word is written, and judges the end of every run. The hook stays in
+the bench because the choice of run and the verdict at the end of a run
+are made in the bench top, which a bound module cannot extend. It names
+nothing inside the design and no release. The make targets of the probe
+are in checks/corner/corner.mk.
+
+.. list-table:: What the corner probe counts
+   :header-rows: 1
+
+   * - count
+     - judged by
+   * - read slots from a swap's copy-in to its table write, by what took
+       or shut each (``+slot_trace`` prints every cycle)
+     - swap_cost
+   * - far hits admitted while the transmit FIFO's room flags show no
+       room, and the time of every far hit to the FIFO
+     - far_room, ``make far-room-fault``
+   * - swap cancels with a request waiting behind a parked one
+     - cancel_waiter
+   * - the strict count of every tag hit
+     - every run of the probe build, ``make strict-count``
 
 Whether a try of far_room reaches a late hit at a limit of 7 depends on
 the phase of the PHY clock at which it starts, and the tries start at
@@ -1657,9 +1683,9 @@ the routed database without taps, fill and decaps
 X with the kit's cell models and without specify blocks, so every cell is
 zero delay. The kit models the RVT cells alone, so each LVT and SLVT cell
 of the netlist is renamed to its RVT twin, which has the same function.
-The project's own cell models (tb/asap7_cells.v) are not used.
+The project's own cell models (views/asap7_cells.v) are not used.
 
-The testbench (tb/scan_flush.sv) drives one 100 MHz test clock into all
+The testbench (checks/scan_flush.sv) drives one 100 MHz test clock into all
 seven clock ports, holds ``core_rst_n``, ``apb_presetn`` and ``d2d_rst_n``
 high, and sets ``test_mode`` and ``scan_en`` from time zero. The
 functional inputs are left open, so a path from one of them into a chain
