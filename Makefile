@@ -10,7 +10,6 @@ include tools/equivalence.mk
 include tools/scan_flush.mk
 -include formal/model.mk
 include checks/bench.mk
-include checks/corner/corner.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/phy.mk

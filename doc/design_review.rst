@@ -735,13 +735,13 @@ fix. Results are those of the run named in the README.
        the scan flush bench, a second list of the bench files and make
        targets that the sign-off bench does not use.
      - low
-     - The probe, the corner runs and their make targets moved to
-       checks/corner and are bound into the bench top. The bench reaches
-       them through one hook, ``fmc_bench_addition`` in ``fmc_tb_pkg``,
-       which names nothing inside the design. The cell models moved to
-       views/, the scan flush bench to checks/, the other own-check
-       targets to checks/bench.mk, and the four-state runs take the bench
-       files from ``design.json``. tb/ holds only the sign-off bench.
+     - The probe and the corner runs moved to checks/corner and are
+       bound into the bench top. The bench reaches them through one hook,
+       ``fmc_bench_addition`` in ``fmc_tb_pkg``, which names nothing
+       inside the design. The cell models moved to views/, the scan flush
+       bench to checks/, the make targets of the own checks to
+       checks/bench.mk, and the four-state runs take the bench files from
+       ``design.json``. tb/ holds only the sign-off bench.
      - ``signoff run --only design,bench`` and ``--only coverage``;
        ``make corner-runs strict-count far-room-fault hit-bound-fault
        reset-check``

@@ -1178,7 +1178,7 @@ table word is written, and judges the end of every run. The hook stays in
 the bench because the choice of run and the verdict at the end of a run
 are made in the bench top, which a bound module cannot extend. It names
 nothing inside the design and no release. The make targets of the probe
-are in checks/corner/corner.mk.
+are in checks/bench.mk with the other own checks that run the bench.
 
 .. list-table:: What the corner probe counts
    :header-rows: 1
