@@ -37,8 +37,10 @@ hit-bound-fault:
 # the testbench: far hits with the room flags short, a swap cancelled with
 # requests behind parked ones, and the read slots a swap costs. The sign-off
 # bench may not reach inside the block, so these runs are the project's own.
+# The probe and the runs live in checks/corner and are bound into the bench top.
+CORNER = checks/corner
 CORNER_RUNS = far_room cancel_waiter swap_cost
-CORNER_EXTRA = +define+CORNER_PROBE tb/tb_corner_probe.sv tb/corner_probe_bind.sv
+CORNER_EXTRA = $(CORNER)/corner_probe.sv $(CORNER)/corner_runs.sv $(CORNER)/corner_bind.sv
 .PHONY: corner-runs
 corner-runs:
 	FOUR_STATE_RUNS="$(CORNER_RUNS)" FOUR_STATE_JOBS=3 FOUR_STATE_EXTRA="$(CORNER_EXTRA)" \
