@@ -2,7 +2,7 @@
 .PHONY: scan-flush scan-flush-fault
 
 SCAN_FLUSH = $(BUILD)/scan_flush
-SCAN_CHAINS = $(BUILD)/stitch/chains.txt
+SCAN_CHAINS ?= $(BUILD)/stitch/chains.txt
 SCAN_FLUSH_THREADS = 4
 SCAN_FLUSH_TIMEOUT_S = 1200
 SCAN_FLUSH_FAULTS = scan_skip_flop scan_swap_ends
