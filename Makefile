@@ -1,7 +1,17 @@
 DESIGN = boaster_fmc
 BUILD = build/$(DESIGN)
-# the routed database after the ECO stage, which every later step reads
-ROUTED_DB = $(BUILD)/eco/eco.odb
+# The routed layout that sign-off, the hand-off and the own checks read is
+# release 1.2.1, the metal-only ECO of release 1.2 (eco/eco.mk). Its cells,
+# placement and scan chains are those of release 1.2, rebuilt from that
+# release's commit. The flow's stages below build a layout of this
+# checkout's RTL, which no sign-off reads.
+RELEASE_1_2_TREE = build/release_1.2/$(BUILD)
+METAL_ECO = $(BUILD)/release_1.2.1
+ROUTED_DB = $(METAL_ECO)/eco/eco.odb
+FINAL_DEF = $(METAL_ECO)/$(DESIGN).def
+FINAL_GDS = $(METAL_ECO)/$(DESIGN).gds
+PLACED_DEF = $(RELEASE_1_2_TREE)/place/place.def
+SCAN_CHAINS = $(RELEASE_1_2_TREE)/stitch/chains.txt
 NUM_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -17,7 +27,7 @@ include tools/scan_flush.mk
 include flow/release.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place report picture placed-check check-fault early FORCE
+.PHONY: synth floorplan place report picture placed-check placed-check-final check-fault early FORCE
 .PHONY: place-stage-check place-stage-fault equiv equiv-fault ci
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -93,8 +103,12 @@ $(BUILD)/picture/place.png: $(BUILD)/picture/inputs.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/place.def IMAGE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture/picture.log; exit 1)
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design, and of the placement
+# that the signed layout keeps
 placed-check: $(BUILD)/place/place.def
+	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/placed.tcl
+
+placed-check-final: $(PLACED_DEF)
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/placed.tcl
 
 # metal revision pairs and bit nets, on the placed and on the final layout
@@ -102,7 +116,7 @@ placed-check: $(BUILD)/place/place.def
 metal-bits-check: $(BUILD)/place/place.def
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
 
-metal-bits-final: $(BUILD)/final/$(DESIGN).def
+metal-bits-final: $(FINAL_DEF)
 	DEF=$< SETTINGS=flow/settings.tcl openroad -no_splash -exit checks/metal_bits.tcl
 
 # the check must refuse two bits on one net and a pair pulled apart
@@ -219,17 +233,20 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check corner-runs strict-count far-room-fault scan-flush check-clocks placed-check metal-bits-final handoff phy-check
+OWN_CHECKS = reset-check corner-runs strict-count far-room-fault table-write-resend scan-flush check-clocks placed-check-final \
+  metal-bits-final handoff phy-check
 .PHONY: signoff
-# the PHY's views are rebuilt into the build folder, where sign-off compares
-# them with the committed ones, and release 1.0's DEF is the frozen check's start
-signoff: $(BUILD)/final/$(DESIGN).gds $(PHY_BUILT) $(RELEASE_1_0_DEF)
-	@status=0; \
+# The PHY's views are rebuilt into the build folder, where sign-off compares
+# them with the committed ones, and release 1.2's DEF is the frozen check's
+# start. The own checks run beside the sign-off command, one at a time.
+signoff: $(FINAL_GDS) $(NETLIST) $(PHY_BUILT) $(RELEASE_1_2_DEF)
+	@signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & \
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own-$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see $(BUILD)/own-$$check.log"; status=1; fi; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	wait; \
 	grep -E "^(PASS|FAIL|OPEN|ERROR) " $(BUILD)/signoff.log; tail -1 $(BUILD)/signoff.log; \
 	tail -1 $(BUILD)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status

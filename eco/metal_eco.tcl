@@ -17,19 +17,20 @@ set_false_path -to [get_ports {d2d_tx*_data[*] d2d_tx*_valid}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The database keeps the escapes of bus indices in names, and patterns are
-# matched without them.
-proc find_one {pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend found $inst
-    }
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal eco: no instance $name"
   }
-  if {[llength $found] != 1} {
-    error "metal eco: [llength $found] instances match $pattern"
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal eco: no net $name"
   }
-  return [lindex $found 0]
+  return $net
 }
 
 proc pin_net {inst pin} {
@@ -40,92 +41,21 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# The connections are those of release 1.2's netlist. A base that differs
+# stops the ECO before anything is changed.
+proc expect {inst_name master pins} {
+  set inst [find_inst $inst_name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "metal eco: $inst_name is [[$inst getMaster] getName], not $master"
+  }
+  foreach {pin net_name} $pins {
+    set net [pin_net $inst $pin]
+    set found [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    if {$found ne $net_name} {
+      error "metal eco: $inst_name/$pin is on $found, not $net_name"
     }
   }
-  return NULL
-}
-
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-# Every net behind a net through buffers and inverters, with its polarity
-# (0 the same, 1 inverted).
-proc repeater_tree {root} {
-  set tree [dict create $root 0]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![is_repeater $inst]} continue
-      foreach out [$inst getITerms] {
-        set next [$out getNet]
-        if {![$out isOutputSignal] || $next eq "NULL" || [dict exists $tree $next]} continue
-        set parity [dict get $tree $net]
-        if {[string match INV* [[$inst getMaster] getName]]} {
-          set parity [expr {1 - $parity}]
-        }
-        dict set tree $next $parity
-        lappend queue $next
-      }
-    }
-  }
-  return $tree
-}
-
-# net behind the buffers and inverter pairs in front of a net
-proc source_net {net} {
-  set source $net
-  set parity 0
-  while {1} {
-    set inst [driver $net]
-    if {$inst eq "NULL" || ![is_repeater $inst]} {
-      return $source
-    }
-    if {[string match INV* [[$inst getMaster] getName]]} {
-      set parity [expr {1 - $parity}]
-    }
-    set net [lindex [input_nets $inst] 0]
-    if {!$parity} {
-      set source $net
-    }
-  }
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Manhattan distance from an instance to the nearest instance on a net
-proc distance {inst net} {
-  lassign [centre $inst] x y
-  set best {}
-  foreach iterm [$net getITerms] {
-    lassign [centre [$iterm getInst]] px py
-    set length [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $length < $best} {
-      set best $length
-    }
-  }
-  return $best
+  return $inst
 }
 
 proc wire_length {net} {
@@ -146,78 +76,102 @@ proc wire_length {net} {
   return $length
 }
 
-# The net of the given polarity in a tree that is cheapest to join from an
-# instance. A tapped net is routed again whole, so its own wire counts
-# beside the distance: a long net routed again takes other tracks and
-# layers than before.
-proc nearest {tree parity inst {filter {}}} {
-  set best {}
-  dict for {net polarity} $tree {
-    if {$polarity != $parity} continue
-    if {$filter ne "" && ![{*}$filter $net]} continue
-    set cost [expr {[distance $inst $net] + [wire_length $net]}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $net $cost]
-    }
-  }
-  if {$best eq ""} {
-    error "metal eco: no net of polarity $parity near [$inst getName]"
-  }
-  return [lindex $best 0]
-}
-
-proc clocks_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Wire length per layer and a signature of each signal net's wire, so that
-# the nets that the router changed can be listed.
-proc wire_figures {} {
-  set lengths {}
-  set signatures {}
-  set net_lengths {}
+# Every shape of every signal net's wire, as layer and box for a segment and
+# via name and centre for a via, with the mask layers that each one draws.
+proc wire_shapes {} {
+  set nets {}
   set shape [odb::new_dbShape]
   set shapes [odb::dbWireShapeItr]
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set sum 0
-    set count 0
-    set layers {}
+    if {$wire eq "NULL"} {
+      dict set nets [$net getName] {}
+      continue
+    }
+    set keys {}
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      incr count
       if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
         lassign [$shape getViaXY] x y
-        set sum [expr {($sum * 31 + $x * 7 + $y) % 1000000007}]
-        continue
+        lappend keys [list via [$via getName] $x $y]
+      } else {
+        lappend keys [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      set layer [[$shape getTechLayer] getName]
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      dict incr lengths $layer $length
-      dict incr layers $layer $length
-      set sum [expr {($sum * 31 + [$shape xMin] * 3 + [$shape yMin] * 5 + [$shape xMax] * 7 + [$shape yMax]) % 1000000007}]
     }
-    dict set signatures [$net getName] "$count $sum"
-    dict set net_lengths [$net getName] $layers
+    dict set nets [$net getName] [lsort $keys]
   }
   odb::delete_dbShape $shape
-  return [list $lengths $signatures $net_lengths]
+  return $nets
 }
 
-lassign [wire_figures] lengths_before signatures_before nets_before
+# wire length of a shape list, vias left out
+proc wire_length_keys {keys} {
+  set length 0
+  foreach key $keys {
+    if {[lindex $key 0] eq "via"} continue
+    lassign $key layer x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
 
-# Reconnections, one pin at a time. Every net that gains or loses a pin is
-# routed again. Spare gates, tie cells and their nets are dont_touch, which
-# refuses a new connection, so the mark is lifted for the change and put back
-# afterwards.
-set touched {}
+# True when the added segments of a layer cover a removed one exactly, as
+# where the router splits a segment at the point that a branch joins.
+proc split_into {key added} {
+  lassign $key layer x0 y0 x1 y1
+  if {$layer eq "via"} {
+    return 0
+  }
+  set across [expr {$x1 - $x0 < $y1 - $y0}]
+  set pieces {}
+  foreach piece $added {
+    lassign $piece other a0 b0 a1 b1
+    if {$other ne $layer} continue
+    if {$across && $a0 == $x0 && $a1 == $x1 && $b0 >= $y0 && $b1 <= $y1} {
+      lappend pieces [list $b0 $b1]
+    } elseif {!$across && $b0 == $y0 && $b1 == $y1 && $a0 >= $x0 && $a1 <= $x1} {
+      lappend pieces [list $a0 $a1]
+    }
+  }
+  return [expr {$across ? [covers $pieces $y0 $y1] : [covers $pieces $x0 $x1]}]
+}
+
+proc covers {intervals low high} {
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval from to
+    if {$from > $low} break
+    if {$to > $low} {
+      set low $to
+    }
+  }
+  return [expr {$low >= $high}]
+}
+
+# layers that a via draws: bottom metal, cut, top metal
+proc via_layers {name} {
+  set via [[ord::get_db_tech] findVia $name]
+  if {$via eq "NULL"} {
+    set via [$::block findVia $name]
+  }
+  set layers {}
+  foreach box [$via getBoxes] {
+    lappend layers [[$box getTechLayer] getName]
+  }
+  return [lsort -unique $layers]
+}
+
+set shapes_before [wire_shapes]
+
+# Reconnections, one pin at a time. Spare gates, tie cells and their nets are
+# dont_touch, which refuses a new connection, so the mark is lifted for the
+# change and put back afterwards.
+set lost {}
+set gained {}
 set marked {}
 proc release {object} {
   if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -233,12 +187,12 @@ proc move {inst pin net} {
   release $old
   release $net
   if {$old ne "NULL"} {
-    dict set ::touched [$old getName] 1
+    dict set ::lost [$old getName] 1
     $iterm disconnect
   }
   if {$net ne "NULL"} {
     $iterm connect $net
-    dict set ::touched [$net getName] 1
+    dict set ::gained [$net getName] 1
   }
   puts "metal eco: [$inst getName]/$pin from [expr {$old eq "NULL" ? "open" : [$old getName]}] to [expr {$net eq "NULL" ? "open" : [$net getName]}]"
 }
@@ -251,174 +205,100 @@ proc new_net {name} {
   return $net
 }
 
-# Global routes of the changed nets, clock leaves too, stay below M6 to keep
-# the upper masks. With the flow's layers a tapped reset leaf and the new
-# read data net went up to M7. The detailed router keeps the flow's top
-# layer, since a lower one counts the M6 and M7 wires already there as
-# violations.
+# Global routes of the changed nets stay below M6 to keep the upper masks.
+# The detailed router keeps the flow's top layer, since a lower one counts
+# the M6 and M7 wires already there as violations.
 set eco_top_layer M5
 set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_routing_layer-$eco_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $layer_adjustment
 global_route -start_incremental
 
-# Metal revision 1: bit 0's net goes from its tie-low cell to the tie-high
-# cell beside it, whose output was open.
-set bit_low [find_one u_apb_regs.u_metal_bit_0.u_tie_low]
-set bit_high [find_one u_apb_regs.u_metal_bit_0.u_tie_high]
-set bit_net [pin_net $bit_low L]
-if {$bit_net eq "NULL" || [pin_net $bit_high H] ne "NULL"} {
-  error "metal eco: metal bit 0 is not on its tie-low cell"
-}
+# metal revision 1: bit 0's net goes from its tie-low cell to the tie-high
+# cell beside it, whose output was open
+set bit_net u_apb_regs.u_metal_bit_0.level
+set bit_low [expect u_apb_regs.u_metal_bit_0.u_tie_low TIELOx1_ASAP7_75t_L [list L $bit_net]]
+set bit_high [expect u_apb_regs.u_metal_bit_0.u_tie_high TIEHIx1_ASAP7_75t_L {H open}]
 move $bit_low L NULL
-move $bit_high H $bit_net
+move $bit_high H [find_net $bit_net]
 
-# STATUS bit 4 reads the sticky flag of a cancelled swap. The target is the
-# read data register's bit 4, and the spares are those of the island
-# nearest to it.
-set read_data [find_one {u_apb_regs.u_reg_core.read_data\[4\]*}]
-set spare_kinds {flop SDFH* oai OAI21x* nor NOR2x* aoi AOI21x* inverter INVx1_*}
-set islands {}
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
-  dict lappend islands $island $inst
-}
-set best {}
-dict for {island insts} $islands {
-  set picked {}
-  foreach {role prefix} $spare_kinds {
-    foreach inst $insts {
-      if {[string match $prefix [[$inst getMaster] getName]] && ![dict exists $picked $role]} {
-        dict set picked $role $inst
-      }
-    }
-  }
-  if {[dict size $picked] != [llength $spare_kinds] / 2} continue
-  lassign [centre $read_data] x y
-  lassign [centre [dict get $picked flop]] sx sy
-  set length [expr {abs($sx - $x) + abs($sy - $y)}]
-  if {$best eq "" || $length < [lindex $best 1]} {
-    set best [list $island $length $picked]
-  }
-}
-if {$best eq ""} {
-  error "metal eco: no spare island has every one of [dict values $spare_kinds]"
-}
-lassign $best island length spares
-puts [format "metal eco: spare island %s, %.1f um from [$read_data getName]" $island [expr {double($length) / $dbu}]]
-dict for {role inst} $spares {
-  puts "metal eco: $role [$inst getName] [[$inst getMaster] getName]"
-}
-# The spares used, as found, for the layout stages' spare check, which
-# refuses a connected spare that this list does not hold.
+# The failed remap table write is sent again. Synthesis merged the table
+# answer's error term into the AO332 that decides the cancel (C1 and C2,
+# table_answer and near_rsp_error), so C1 goes to a tie-low cell and no load
+# of the cancel sees the term.
+set table_answer _021766_
+set rsp_error net5647
+set cancel [expect _054464_ AO332x1_ASAP7_75t_R [list C1 $table_answer C2 $rsp_error Y _021768_]]
+
+# table_pending's D logic is one OA331. A2 and A3 carry the same term, so A3
+# is free for the error answer, and B2's term is the commit decode with the
+# error answer added. Spares of island 40, the nearest to the OA331, rebuild
+# both terms; island 35 gives the cancel's tie-low.
+set commit_state _021261_
+set pending [expect _081108_ OA331x1_ASAP7_75t_R {A2 _021260_ A3 _021260_ B2 _021262_ Y _048760_}]
+expect _053959_ INVx1_ASAP7_75t_R [list A $commit_state Y _021262_]
+set tie_35 [expect spare_35_tie_low TIELOx1_ASAP7_75t_R {L spare_35_tie_low_net}]
+set tie_40 [expect spare_40_tie_low TIELOx1_ASAP7_75t_R {L spare_40_tie_low_net}]
+set nand [expect spare_40_nand2 NAND2x1_ASAP7_75t_R {A spare_40_tie_high_net B spare_40_tie_high_net Y open}]
+set inverter [expect spare_40_inv_x1 INVx1_ASAP7_75t_R {A spare_40_tie_low_net Y open}]
+set oai [expect spare_40_oai21 OAI21x1_ASAP7_75t_R {A1 spare_40_tie_high_net A2 spare_40_tie_high_net B spare_40_tie_high_net Y open}]
+
+# the spares used, as found, for the layout stages' spare check
 set used_list $results/spares_used.txt
 set listing [open $used_list w]
-foreach inst [dict values $spares] {
+foreach inst [list $tie_35 $nand $inverter $oai] {
   puts $listing "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient] [$inst getPlacementStatus]"
 }
 close $listing
 
-set flop [dict get $spares flop]
-set oai [dict get $spares oai]
-set nor [dict get $spares nor]
-set aoi [dict get $spares aoi]
-set inverter [dict get $spares inverter]
+set retry_n [new_net eco_table_retry_n]
+set retry [new_net eco_table_retry]
+set commit_or_retry [new_net eco_table_commit_or_retry]
 
-# tap nets, each taken where it is cheapest to join
-set core_reset [repeater_tree [pin_net [find_one u_core_reset_sync.u_bypass] Y]]
-set reset_net [nearest $core_reset 0 $oai]
+# cancel: C1 low
+move $cancel C1 [find_net spare_35_tie_low_net]
 
-set cancel_flop [find_one u_swap_engine.swap_cancelled*]
-set cancel_net [nearest [repeater_tree [pin_net $cancel_flop QN]] 1 $oai]
+# retry_n = !(table_answer & near_rsp_error)
+move $nand A [find_net $table_answer]
+move $nand B [find_net $rsp_error]
+move $nand Y $retry_n
 
-set status_flop [find_one u_apb_regs.request_status*]
-set status_n_net [nearest [repeater_tree [pin_net $status_flop QN]] 0 $nor]
+# A3: the error answer
+move $inverter A $retry_n
+move $inverter Y $retry
+move $pending A3 $retry
 
-# The accepted request with the core out of reset enables every read data
-# bit: it is the net shared by the AND gates in front of bit 4's logic, and
-# the reset must be one of its inputs.
-set old_d [pin_net $read_data D]
-set shared {}
-foreach net [input_nets [driver $old_d]] {
-  set gate [driver $net]
-  if {$gate eq "NULL" || ![string match AND* [[$gate getMaster] getName]]} continue
-  foreach input [input_nets $gate] {
-    dict incr shared [[source_net $input] getName]
-  }
-}
-set enable {}
-dict for {name count} $shared {
-  if {$count > 1} {
-    lappend enable [$block findNet $name]
-  }
-}
-if {[llength $enable] != 1} {
-  error "metal eco: [llength $enable] nets enable read data bit 4"
-}
-set enable [lindex $enable 0]
-set from_reset 0
-foreach net [input_nets [driver $enable]] {
-  if {[dict exists $core_reset $net] && [dict get $core_reset $net] == 0} {
-    set from_reset 1
-  }
-}
-if {!$from_reset} {
-  error "metal eco: the enable [$enable getName] does not come from the core reset"
-}
-set enable_n_net [nearest [repeater_tree $enable] 1 $nor]
-
-# The spare flop holds the flag inverted, so that QN gives it. Its clock comes
-# from a leaf of the core tree, outside the clock gates, and SE and SI stay
-# tied, which keeps it out of the scan chains.
-set clock_net [nearest [repeater_tree [$block findNet core_clk]] 0 $flop clocks_registers]
-
-foreach {role net spare} [list reset $reset_net $oai cancel $cancel_net $oai status_n $status_n_net $nor \
-  enable_n $enable_n_net $nor clock $clock_net $flop] {
-  puts [format "metal eco: %s net %s, %.1f um from [$spare getName], %.1f um of wire" $role [$net getName] \
-    [expr {double([distance $spare $net]) / $dbu}] [expr {double([wire_length $net]) / $dbu}]]
-}
-
-set seen [new_net eco_swap_cancel_seen]
-set next [new_net eco_swap_cancel_next]
-set status_read [new_net eco_status_read]
-set bit_n [new_net eco_read_data_4_n]
-set bit [new_net eco_read_data_4]
-
-# flag: D = !((QN | cancel) & reset)
-move $flop CLK $clock_net
-move $flop D $next
-move $flop QN $seen
-move $oai A1 $seen
-move $oai A2 $cancel_net
-move $oai B $reset_net
-move $oai Y $next
-
-# bit 4 = old | (flag & request_status & enable)
-move $nor A $status_n_net
-move $nor B $enable_n_net
-move $nor Y $status_read
-move $aoi A1 $seen
-move $aoi A2 $status_read
-move $aoi B $old_d
-move $aoi Y $bit_n
-move $inverter A $bit_n
-move $inverter Y $bit
-move $read_data D $bit
+# B2: !commit_state | error answer, an OAI21 with A2 low
+move $oai A1 [find_net $commit_state]
+move $oai A2 [find_net spare_40_tie_low_net]
+move $oai B $retry_n
+move $oai Y $commit_or_retry
+move $pending B2 $commit_or_retry
 foreach object $marked {
   $object setDoNotTouch 1
 }
 
-# wires of every touched net, then the global routes of those nets
+# A net that only gained pins keeps its wire and gets a branch to each new
+# pin. A net that lost a pin is routed again whole: its wire ran to that pin,
+# and the router cannot cut a branch off a routed net.
 set rerouted {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
+set branched {}
+foreach name [lsort [dict keys [dict merge $lost $gained]]] {
+  set net [find_net $name]
   if {[$net getSigType] in {POWER GROUND}} continue
-  lappend rerouted $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[dict exists $lost $name]} {
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    lappend branched $name
+  } else {
+    lappend rerouted $name
   }
 }
-puts "metal eco: [llength $rerouted] nets to route: [lsort $rerouted]"
+puts "metal eco: nets routed again whole: $rerouted"
+puts "metal eco: nets that keep their wire and gain a branch: $branched"
 
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
 
@@ -430,56 +310,90 @@ close $report
 if {$violations} {
   error "metal eco: $violations router violations, see $results/drc.rpt"
 }
-foreach name $rerouted {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+foreach name [concat $rerouted $branched] {
+  if {[[find_net $name] getWire] eq "NULL" && [llength [[find_net $name] getITerms]] > 1} {
     error "metal eco: net $name was not routed"
   }
 }
 
-# wires per layer and the nets whose wires changed
-lassign [wire_figures] lengths_after signatures_after nets_after
-set changed {}
-dict for {name signature} $signatures_after {
-  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $signature} {
-    lappend changed $name
+# Shapes added and removed, by net and by mask layer. A branched net must
+# keep every shape it had, and no other net may change.
+set shapes_after [wire_shapes]
+set faults {}
+set masks {}
+set net_rows {}
+set net_details {}
+foreach name [lsort -unique [concat [dict keys $shapes_before] [dict keys $shapes_after]]] {
+  set before [expr {[dict exists $shapes_before $name] ? [dict get $shapes_before $name] : {}}]
+  set after [expr {[dict exists $shapes_after $name] ? [dict get $shapes_after $name] : {}}]
+  if {$before eq $after} continue
+  set removed {}
+  set added {}
+  set old_keys {}
+  foreach key $before {
+    dict incr old_keys $key
   }
-}
-dict for {name signature} $signatures_before {
-  if {![dict exists $signatures_after $name]} {
-    lappend changed $name
+  foreach key $after {
+    if {[dict exists $old_keys $key] && [dict get $old_keys $key] > 0} {
+      dict incr old_keys $key -1
+    } else {
+      lappend added $key
+    }
   }
-}
-set others [lmap name $changed {expr {$name in $rerouted ? [continue] : $name}}]
-set table [open $results/wires.txt w]
-puts $table [format "%-6s %14s %14s %10s" layer "before (um)" "after (um)" "change"]
-foreach layer [lsort -unique [concat [dict keys $lengths_before] [dict keys $lengths_after]]] {
-  set before [expr {[dict exists $lengths_before $layer] ? [dict get $lengths_before $layer] : 0}]
-  set after [expr {[dict exists $lengths_after $layer] ? [dict get $lengths_after $layer] : 0}]
-  puts $table [format "%-6s %14.3f %14.3f %10.3f" $layer [expr {double($before) / $dbu}] \
-    [expr {double($after) / $dbu}] [expr {double($after - $before) / $dbu}]]
-}
-puts $table ""
-puts $table "nets with changed wires: [llength $changed], of them routed by the ECO: [expr {[llength $changed] - [llength $others]}], others: [llength $others]"
-puts $table "others: [lsort $others]"
-puts $table ""
-puts $table "wire of each routed net per layer (um), before and after"
-foreach name [lsort $rerouted] {
-  set row {}
-  foreach lengths [list $nets_before $nets_after] {
-    set text {}
-    if {[dict exists $lengths $name]} {
-      dict for {layer length} [dict get $lengths $name] {
-        lappend text [format "%s %.1f" $layer [expr {double($length) / $dbu}]]
+  dict for {key count} $old_keys {
+    for {set i 0} {$i < $count} {incr i} {
+      lappend removed $key
+    }
+  }
+  if {$name ni $rerouted && $name ni $branched} {
+    lappend faults "net $name changed, though the ECO did not touch it"
+  }
+  if {$name in $branched} {
+    foreach key $removed {
+      if {![split_into $key $added]} {
+        lappend faults "net $name lost its shape $key, though it only gained pins"
       }
     }
-    lappend row [expr {[llength $text] ? [join [lsort $text] {, }] : "none"}]
   }
-  puts $table "$name: [lindex $row 0]; after: [lindex $row 1]"
+  foreach {change keys} [list added $added removed $removed] {
+    foreach key $keys {
+      set layers [expr {[lindex $key 0] eq "via" ? [via_layers [lindex $key 1]] : [list [lindex $key 0]]}]
+      foreach layer $layers {
+        dict incr masks "$layer $change"
+      }
+    }
+  }
+  lappend net_details "$name removed: [lsort $removed]" "$name added: [lsort $added]"
+  lappend net_rows [format "%-32s %-9s %6d shapes before, %6d removed, %6d added, %8.3f um before, %8.3f um after" $name \
+    [expr {$name in $rerouted ? "rerouted" : ($name in $branched ? "branched" : "untouched")}] \
+    [llength $before] [llength $removed] [llength $added] \
+    [expr {double([wire_length_keys $before]) / $dbu}] [expr {double([wire_length_keys $after]) / $dbu}]]
+}
+
+set table [open $results/wires.txt w]
+puts $table "nets whose wires changed"
+foreach row $net_rows {
+  puts $table $row
+}
+puts $table ""
+puts $table [format "%-6s %8s %8s" layer added removed]
+foreach layer [lsort -unique [lmap entry [dict keys $masks] {lindex $entry 0}]] {
+  puts $table [format "%-6s %8d %8d" $layer \
+    [expr {[dict exists $masks "$layer added"] ? [dict get $masks "$layer added"] : 0}] \
+    [expr {[dict exists $masks "$layer removed"] ? [dict get $masks "$layer removed"] : 0}]]
+}
+puts $table ""
+puts $table "shapes of each changed net"
+foreach row $net_details {
+  puts $table $row
 }
 close $table
 set text [open $results/wires.txt]
 puts [read $text]
 close $text
+if {[llength $faults]} {
+  error "metal eco: [llength $faults] wire faults, such as [lindex $faults 0]"
+}
 
 spare_used_read $used_list
 spare_check metal_eco $spare_islands
@@ -494,10 +408,10 @@ foreach corner {slow fast} {
 }
 timing_summary $results/timing.txt "after the metal ECO (extracted)"
 
-# the paths through the new gates, into the log
-foreach net {eco_read_data_4 eco_swap_cancel_next} {
+# the paths through the changed pins, into the log
+foreach pin {_054464_/C1 _081108_/A3 _081108_/B2} {
   foreach {delay corner} {max slow min fast} {
-    puts "metal eco: $delay path through $net at $corner"
-    report_checks -through [get_nets $net] -path_delay $delay -corner $corner -format full_clock_expanded
+    puts "metal eco: $delay path through $pin at $corner"
+    report_checks -through [get_pins $pin] -path_delay $delay -corner $corner -format full_clock_expanded
   }
 }

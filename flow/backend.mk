@@ -5,7 +5,7 @@ stitch: $(BUILD)/stitch/stitch.odb
 tree-repair: $(BUILD)/tree_repair/tree_repair.odb
 shift-hold: $(BUILD)/shift_hold/shift_hold.odb
 route: $(BUILD)/route/route.odb
-eco: $(ROUTED_DB)
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/$(DESIGN).gds
 final-picture: $(BUILD)/picture/final.png
 
@@ -91,7 +91,7 @@ check-fault-clocks: $(ROUTED_DB)
 # must mend that crossing. ECO_FAULT_DB and ECO_FAULT_SPARES take another
 # routed database and the spares that a metal ECO used on it.
 ECO_FAULT = tests/cases/eco_m1_over_v0.tcl
-ECO_FAULT_DB ?= $(ROUTED_DB)
+ECO_FAULT_DB ?= $(BUILD)/eco/eco.odb
 ECO_FAULT_DIR ?= $(BUILD)/eco_fault
 ECO_FAULT_SPARES ?=
 ECO_FAULT_RUN = $(PNR_ENV) RESULTS_DIR=$(ECO_FAULT_DIR) INPUT_DB=$(ECO_FAULT_DB) SPARES_USED=$(ECO_FAULT_SPARES)
@@ -117,9 +117,9 @@ eco-fault: $(ECO_FAULT_DB) $(CELL_V0)
 # The stages' spare check must stop the ECO stage on a routed database whose
 # spares the case has resized, removed and untied, and name each fault.
 SPARE_FAULT = tests/cases/spare_broken.tcl
-spare-check-fault: $(ROUTED_DB) $(CELL_V0)
+spare-check-fault: $(BUILD)/eco/eco.odb $(CELL_V0)
 	@mkdir -p $(BUILD)/spare_fault
-	@$(PNR_ENV) RESULTS_DIR=$(BUILD)/spare_fault INPUT_DB=$(ROUTED_DB) EDIT=$(SPARE_FAULT) \
+	@$(PNR_ENV) RESULTS_DIR=$(BUILD)/spare_fault INPUT_DB=$(BUILD)/eco/eco.odb EDIT=$(SPARE_FAULT) \
 	  $(PNR_RUN) -log $(BUILD)/spare_fault/eco.log flow/eco.tcl > /dev/null \
 	  && { echo "spare-check-fault: the stage passed"; exit 1; }; \
 	sed -n 's/^# expect: //p' $(SPARE_FAULT) | while IFS= read -r line; do \

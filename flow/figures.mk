@@ -18,10 +18,10 @@ figures_power = \
   CORNER=$(1) ACTIVITY=$(2) SIGNOFF_REPORT=$(3) FIGURES=$(4)/power_$(1).txt \
     INPUT_DB=$(ROUTED_DB) SPEF=$(or $(5),$(if $(filter typical,$(1)),$(FIGURES_SPEF_typical),$(FIGURES_SPEF_slow))) \
     SIGNOFF_CONFIG="signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml" \
-    LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def LAYOUT_SHA=$$(sha256sum $(BUILD)/final/$(DESIGN).def | cut -d' ' -f1) \
+    LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SHA=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1) \
     $(PNR_RUN) -log $(4)/power_$(1).log flow/power_groups.tcl > /dev/null
 
-handoff-figures: $(ROUTED_DB) $(BUILD)/final/$(DESIGN).def
+handoff-figures: $(ROUTED_DB) $(FINAL_DEF)
 	@mkdir -p $(FIGURES)
 	@$(call figures_power,typical,$(FIGURES_ACTIVITY),$(FIGURES_REPORT),$(FIGURES)) \
 	  || { grep "^FAIL\|^Error" $(FIGURES)/power_typical.log; exit 1; }

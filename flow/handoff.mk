@@ -25,11 +25,11 @@ $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_INPUTS) FORCE
 	$(call input_hash,$(HANDOFF_INPUTS))
 
 # routed database, layout and lane table as built
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).def: $(BUILD)/final/$(DESIGN).def
+$(HANDOFF)/$(DESIGN).def: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -121,7 +121,7 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_WORK)/check.sha
 	      $(HANDOFF_CONSTRAINTS)/$${mode}_$${corner}_handoff.log; \
 	  done; \
 	done; \
-	$(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef; \
+	$(PYTHON_EXE) checks/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(FINAL_GDS) $(HANDOFF)/$(DESIGN).lef; \
 	  status=$$((status + $$?)); \
 	test $$status -eq 0
 	touch $@
@@ -148,7 +148,7 @@ handoff-fault: $(HANDOFF_VIEWS)
 	  sed -f tests/cases/$$fault.sed $(HANDOFF)/$$view > $$folder/$$view; \
 	  if cmp -s $(HANDOFF)/$$view $$folder/$$view; then echo "$$fault: the case changed nothing"; exit 1; fi; \
 	  if [ $$part = gds ]; then \
-	    $(PYTHON_EXE) checks/handoff_gds.py $$folder/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds $$folder/$(DESIGN).lef > $$log 2>&1; \
+	    $(PYTHON_EXE) checks/handoff_gds.py $$folder/$(DESIGN).gds $(FINAL_GDS) $$folder/$(DESIGN).lef > $$log 2>&1; \
 	  elif [ $$part = constraints ]; then \
 	    stem=$${view#$(DESIGN)_}; stem=$${stem%.sdc}; mode=$${stem%_*}; corner=$${stem##*_}; \
 	    log=$$folder/$${mode}_$${corner}_handoff.log; \

@@ -44,4 +44,4 @@ RELEASE_1_0_REPORT ?=
 compare-release: $(RELEASE_1_0_DEF)
 	@test -n "$(RELEASE_1_0_REPORT)" || { echo "compare-release: set RELEASE_1_0_REPORT to release 1.0's sign-off report.json"; exit 1; }
 	python3 flow/compare_release.py $(RELEASE_1_0_REPORT) $(BUILD)/signoff/report.json \
-	  --before-def $(RELEASE_1_0_DEF) --after-def $(BUILD)/final/$(DESIGN).def
+	  --before-def $(RELEASE_1_0_DEF) --after-def $(FINAL_DEF)
