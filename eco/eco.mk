@@ -1,4 +1,4 @@
-.PHONY: release-1.2.1 metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault metal-eco-masks
+.PHONY: release-1.2.1 metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault metal-eco-wire-fault metal-eco-masks
 
 # Release 1.2.1 is a metal-only ECO of release 1.2's routed database, which
 # make release-1.2 rebuilds from that release's commit. Every stage of the
@@ -98,3 +98,19 @@ metal-eco-spare-fault: $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED) $(CELL_V0)
 metal-eco-v0-fault: $(METAL_ECO)/metal_eco.odb $(METAL_ECO_USED)
 	@$(MAKE) --no-print-directory eco-fault ECO_FAULT_DB=$(METAL_ECO)/metal_eco.odb ECO_FAULT_SPARES=$(METAL_ECO_USED) \
 	  ECO_FAULT_DIR=$(METAL_ECO_FAULT)/v0 SDC=$(RELEASE_1_2_SDC)
+
+# The ECO's wire check must stop it when a net that it did not touch is
+# routed again, and when a net that only gained a pin loses its wire.
+METAL_ECO_WIRE_FAULTS = metal_eco_untouched_rerouted metal_eco_branch_rerouted
+
+metal-eco-wire-fault: $(RELEASE_1_2_DEF)
+	@for fault in $(METAL_ECO_WIRE_FAULTS); do \
+	  folder=$(BUILD)/metal_eco_wire_fault/$$fault; mkdir -p $$folder; \
+	  $(METAL_ECO_ENV) RESULTS_DIR=$$folder INPUT_DB=$(RELEASE_1_2_DB) THREADS=$(METAL_ECO_THREADS) EDIT=tests/cases/$$fault.tcl \
+	    $(PNR_RUN) -log $$folder/metal_eco.log eco/metal_eco.tcl > /dev/null \
+	    && { echo "metal-eco-wire-fault: $$fault passed the ECO"; exit 1; }; \
+	  expected=$$(sed -n 's/^# expect: //p' tests/cases/$$fault.tcl); \
+	  grep -qF -- "$$expected" $$folder/metal_eco.log \
+	    || { echo "metal-eco-wire-fault: $$fault stopped, but without \"$$expected\""; tail -3 $$folder/metal_eco.log; exit 1; }; \
+	  echo "metal-eco-wire-fault: $$fault refused ($$expected)"; \
+	done

@@ -297,6 +297,10 @@ foreach name [lsort [dict keys [dict merge $lost $gained]]] {
     lappend rerouted $name
   }
 }
+# a fault case's edit, after the ECO's own
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+  source $::env(EDIT)
+}
 puts "metal eco: nets routed again whole: $rerouted"
 puts "metal eco: nets that keep their wire and gain a branch: $branched"
 
