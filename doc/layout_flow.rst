@@ -118,7 +118,7 @@ A metal-only change rewires spares in the routed database. Their tie nets
 are dont_touch, which the change must clear on the nets that it edits. The
 change lists every spare that it connects, one a line, with the master,
 location in database units, orientation and placement status that the
-spare had before the change (``build/boaster_fmc/metal_eco/spares_used.txt``
+spare had before the change (``build/boaster_fmc/release_1.2.1/spares_used.txt``
 for the ECO in eco/). The ECO stage reads such a list from ``SPARES_USED``,
 and its spare check then holds each listed spare to the following rules,
 in place of the tie and open-output rules:
@@ -143,8 +143,8 @@ recorded elsewhere, of another status or master, a spare never used and
 one that does not exist), with an entry cut short
 (tests/cases/spare_used_unparsed.sed), and with the real list on a layout
 that tests/cases/spare_used_broken.tcl has broken (an unlisted spare flop
-on the ECO's clock leaf, an unlisted spare buffer driving the register
-that the ECO feeds, and of the listed spares an input left open, a
+clocked from a net that the ECO taps, an unlisted spare buffer driving the
+gate that the ECO feeds, and of the listed spares an input left open, a
 dont_touch cleared and a gate resized). The stage must stop every time and
 name each fault that the case expects.
 
@@ -424,121 +424,136 @@ A change to a released layout whose base layers are already made is done
 in metal alone. Every cell of the routed database stays in its place with
 its size, and only connections and the wires of the nets that change are
 new. The logic for such a change comes from the spare islands, and the
-metal revision field of ``REVISION`` counts it. The ECO is kept in eco/,
-apart from the flow, so that make still rebuilds the base database from
-unchanged RTL and scripts. Its RTL and testbench changes are patches
-(eco/rtl.patch, eco/bench.patch), which make applies to copies under
-``build/boaster_fmc/metal_eco/source/``.
+metal revision field of ``REVISION`` counts it.
 
-The ECO in eco/ is a rehearsal on release 1.2. It raises the metal
-revision to 1 and makes ``STATUS`` bit 4 a flag that is set by a cancelled
-swap and cleared by the core reset, which the patched testbench reads in
-its apb and swap_cancel runs. The RTL patch sets ``METAL_REVISION`` to 1,
-as the moved tie cell does in the layout.
+Release 1.2.1 is such a change of release 1.2. ``make release-1.2``
+rebuilds release 1.2 from its commit (bd592b8) in ``build/release_1.2/``,
+so its RTL and scripts stay as they were, and eco/metal_eco.tcl works on
+that tree's routed database with its synthesis constraints. Its placement
+and scan chains are those of release 1.2, which ``make placed-check-final``
+and ``make scan-flush`` read from the same tree. rtl/ holds release 1.2.1's
+RTL, so sign-off's equivalence check proves the ECO's netlist equal to it.
 
-.. list-table:: Make targets of the ECO
+.. list-table:: Make targets of release 1.2.1
    :header-rows: 1
 
    * - target
      - does
-   * - ``metal-eco-source``
-     - the patched copies of rtl/ and tb/, and their design description,
-       written by eco/design.py from design.json with
-       ``+metal_revision=1`` on every testbench run
-   * - ``metal-eco-synth``
-     - synthesis of the patched copy with the flow's script and
-       constraints, the netlist that sign-off's equivalence check holds
-       the ECO to
-   * - ``metal-eco-stage``
-     - eco/metal_eco.tcl on the ECO stage's database
-       (``build/boaster_fmc/eco/eco.odb``), then the ECO stage
-       (flow/eco.tcl) on its result with the list of the spares that it
-       connected, into ``build/boaster_fmc/metal_eco/eco/``
-   * - ``metal-eco``
-     - the DEF of that ECO stage streamed to GDS by flow/gds.py
+   * - ``release-1.2.1``
+     - eco/metal_eco.tcl on release 1.2's routed database, the flow's ECO
+       stage (flow/eco.tcl) on the result with the list of the spares it
+       connected, and the final DEF and GDS
+       (``build/boaster_fmc/release_1.2.1/``)
+   * - ``metal-eco-masks``
+     - the layers whose drawn shapes differ between the GDS of release
+       1.2 and 1.2.1 (flow/mask_diff.py), the masks to be made again
    * - ``metal-eco-spare-fault``
      - the ECO stage's spare check on the ECO's database without the list
        and with broken lists and layouts, each of which it must refuse
+   * - ``metal-eco-wire-fault``
+     - the ECO's wire check with an untouched net and a branched net routed
+       again, each of which it must refuse
    * - ``metal-eco-v0-fault``
      - ``make eco-fault`` on the ECO's database with its list, where the
        stage must catch and mend the drawn V0 crossing
-   * - ``metal-eco-bits``
-     - the project's check of the revision pairs (checks/metal_bits.tcl)
-       on the ECO's DEF, which must find bit 0 at level 1
-   * - ``metal-eco-signoff``
-     - ``signoff run signoff/boaster_fmc_eco.toml --only
-       frozen,equiv,gatesim,slack,drc,lvs`` into ``build/so_metal_eco``
 
-eco/metal_eco.tcl finds every cell and net by query. The revision bit's
-net moves from the tie-low cell of ``u_metal_bit_0`` to the tie-high cell
-beside it. The flag takes the spare island nearest to bit 4 of the read
-data register (``u_apb_regs.u_reg_core.read_data[4]``) that holds every
-kind it needs. Each net that it taps is one of the nets of that signal's
-buffer tree, of the right polarity, and the one whose distance to the spare
-plus its own wire length is least, because a tapped net is routed again
-whole.
+The change
+~~~~~~~~~~
 
-.. list-table:: Spare connections for STATUS bit 4
+An error answer to a committing swap's remap table write now sends the
+write again, and the swap commits. In release 1.2 the answer cancelled the
+swap. Synthesis merged the term ``table_answer && near_rsp_error`` into
+the AO332 that decides the cancel (``_054464_``, pins C1 and C2), and the
+D logic of ``u_swap_engine.table_pending`` is one OA331 (``_081108_``),
+whose pins A2 and A3 carry the same term. Five spares of island 40, the
+nearest to that OA331, rebuild the term, and the tie-low cell of island 35
+takes it out of the cancel.
+
+.. list-table:: Connections of release 1.2.1
    :header-rows: 1
 
-   * - spare
+   * - cell
      - inputs
      - output
-   * - ``SDFH`` flop
-     - ``D`` from the OAI21, ``CLK`` on a leaf of the core tree outside
-       the clock gates, chosen as the taps are, ``SE`` and ``SI`` left
-       tied
-     - ``QN``, the flag
-   * - ``OAI21``
-     - the flag, the cancel pulse (``u_swap_engine.swap_cancelled``), the
-       core reset after its bypass
-     - the flop's ``D``, so the flop holds the flag inverted
-   * - ``NOR2``
-     - ``QN`` of ``u_apb_regs.request_status``, the inverted read enable
-     - high while a ``STATUS`` read is taken
-   * - ``AOI21``
-     - the flag, the NOR2, the old ``D`` logic of bit 4
-     - inverted new ``D``
-   * - ``INVx1``
-     - the AOI21
-     - ``read_data[4]/D``
+   * - ``_054464_`` (AO332, cancel)
+     - C1 from ``table_answer`` to ``spare_35_tie_low``
+     - unchanged
+   * - ``spare_40_inv_x3``
+     - QN of ``u_near_port.rsp_error`` (``_016637_``)
+     - ``eco_near_rsp_error``
+   * - ``spare_40_nand2``
+     - ``table_answer`` (``_021766_``), ``eco_near_rsp_error``
+     - ``eco_table_retry_n``
+   * - ``spare_40_inv_x1``
+     - ``eco_table_retry_n``
+     - ``eco_table_retry``, to ``_081108_`` A3
+   * - ``spare_40_oai21``
+     - A1 the commit decode (``_021261_``), A2 the island's tie-low, B
+       ``eco_table_retry_n``
+     - ``eco_table_commit_or_retry``, to ``_081108_`` B2
+   * - ``u_metal_bit_0``
+     - the bit's net from its tie-low cell to the tie-high cell beside it
+     - ``REVISION`` metal revision 1
 
-The read enable is the accepted request with the core out of reset. The
-script takes it as the net that the AND gates in front of bit 4's logic
-share, and stops unless the core reset drives it. The flop's scan pins
-stay on the island's tie-low cell, so it stays out of the chains. Spare
-gates, tie cells and their nets are dont_touch, which refuses a new
-connection, so the script lifts the mark for each change and sets it
-again afterwards.
+The OAI21 with A2 low is a NAND of the commit decode and the inverted
+error answer, so B2 gets the commit term with the error answer added,
+and A3 the error answer alone. The error flag is taken from its register's
+QN through a spare inverter rather than from its buffered copy
+``net5647``, which runs near island 40 only on its M7 trunk, so that the
+new branch stays on M2 and M3. The script names each cell and net of
+release 1.2's netlist and stops before any change when one of them is not
+as expected. Spare gates, tie cells and their nets are dont_touch, which
+refuses a new connection, so the script lifts the mark for each change and
+sets it again afterwards.
 
-Every net that gains or loses a pin loses its wires: the new nets, the
-island's tie nets, the tapped nets, bit 4's old ``D`` net, the clock leaf
-and the revision bit's net. Global routing runs incrementally for them
-from M2 to M5, clock leaves included, to keep the masks above, and detailed
-routing from M2 to M7 routes them among the wires of the rest of the
-design. The detailed router cannot be held to M5, because it then counts
-the M6 and M7 wires already there as violations, and it still puts a few
-micrometres of the changed nets on M6 (Run 33). The stage fails on a
-router violation or a net left unrouted. It compares every signal net's
-wires before and after, and writes the wire length per layer and the nets
-whose wires changed to ``build/boaster_fmc/metal_eco/wires.txt``.
-Extraction, the timing summary and the paths through the new gates follow,
-as in the ECO stage.
+Routing the change
+~~~~~~~~~~~~~~~~~~
+
+Only the changed connections are routed. A net that only gains pins
+keeps its wire, and the router adds a branch to each new pin
+(``_016637_``, ``_021261_`` and ``spare_35_tie_low_net``). A net that
+loses a pin is routed again whole, because its wire runs to that pin and
+the router cannot cut a branch off a routed net: ``table_answer``
+(``_021766_``, 14.4 um), the two old terms of the OA331 (``_021260_``,
+2.9 um, and ``_021262_``, which keeps no load and loses its wire), the
+tie nets of island 40 and the revision bit's net. These are short local
+nets, and none is a clock or reset net. The new nets are routed from
+their pins.
+
+Global routing runs incrementally for those nets on M2 to M5. The
+detailed router keeps the flow's range of M2 to M7, because with a lower
+top layer it routes again every net that has wire above it. The nets that
+are routed whole are held to M2 to M5 by the router's rule for single nets
+(a hook in tools/), and a branch follows the layers of the net it joins.
+Without that rule and with the error flag taken from ``net5647``, the
+change reached M6 and V6 (11 masks). The stage fails on a router
+violation or a net left unrouted.
+
+The script compares every signal net's wires before and after. A net that
+it did not touch must keep every shape, and a branched net must keep every
+shape or have it split exactly where a branch joins. Either fault stops
+the stage, and ``make metal-eco-wire-fault`` shows both: the wire of the
+cancel decision's net and that of a branched net taken off before routing.
+The nets whose wires changed and the shapes per layer go to
+``build/boaster_fmc/release_1.2.1/wires.txt``. Extraction, the timing
+summary and the paths through the changed pins follow, as in the ECO
+stage.
 
 The script checks the spare islands when it has read the base database
 and again, with its own list, before it writes the ECO's. The flow's ECO
-stage then runs on the result as it does on the base layout (``make
-metal-eco-stage``). Its V0 query looks at every net, the rerouted ones
-included, and a net with a crossing is routed again from M2 up. A layout
-without one is written out unchanged, and the ECO's final DEF and GDS come
-from that stage. On the rehearsal's layout the query found no crossing
-among the 63,410 pin V0 cuts that routed M1 touches, so the stage wrote
-that layout out byte for byte (Run 36).
+stage then runs on the result as on the base layout. Its V0 query found
+no crossing, so the stage wrote that layout out unchanged, and the final
+DEF and GDS come from it.
 
-signoff/boaster_fmc_eco.toml includes the same limits file as the block's
-configuration, and names the patched copy's design description, the
-patched netlist and the ECO's DEF and GDS. Its frozen check starts from
-the final DEF of the base layout and keeps the base layers, ports, pins,
-pin order and outline. It leaves out the power sources, because the ECO
-does not touch the grid, so its drop is judged by the block's own
-configuration.
+Frozen check
+~~~~~~~~~~~~
+
+Sign-off's frozen check starts from release 1.2's final DEF and keeps the
+base layers, placement, clock tree, ports, pins, pin order and outline.
+It leaves out the netlist and logic, which the change alters, and the
+routing layers, which it lists. Its figures count one cell added and one
+removed. These are the tie cells of the revision bit: the check counts a
+cell without a connection as absent, and the change connects
+``u_apb_regs.u_metal_bit_0.u_tie_high`` and leaves
+``u_apb_regs.u_metal_bit_0.u_tie_low`` with none. With only that move
+undone in a copy of the final DEF, the check counted none (Run 40).
