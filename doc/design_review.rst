@@ -684,8 +684,9 @@ fix. Results are those of the run named in the README.
      - Sign-off's DRC deck runs on 74 of the die's 368 windows a run, so
        most of the die had never been checked against the full deck.
      - medium
-     - Nine further draws of the deck on release 1.2's GDS, each on
-       other windows.
+     - Twelve further draws of the deck (seeds 101 to 112) on release
+       1.2's GDS, each on other windows; with the default draw they
+       covered 283 of the 368 windows and found no violation.
      - Run 39
    * - R30
      - Far write A takes its header in the cycle in which the room flags
