@@ -11,6 +11,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # place and route: a flow/ script with OpenROAD commands
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads 8
+# per-net layer range for the metal ECO's rerouted nets
+NET_LAYERS_HOOK = tools/net_layers.tcl
 
 # simulation and equivalence
 SIM = poppy
