@@ -15,7 +15,7 @@ $(RELEASE_1_2_DB) $(RELEASE_1_2_SDC) $(RELEASE_1_2_GDS) $(RELEASE_1_2_PLACED) $(
 METAL_ECO_THREADS ?= $(NUM_THREADS)
 METAL_ECO_STAGE = $(METAL_ECO)/eco
 METAL_ECO_USED = $(METAL_ECO)/spares_used.txt
-METAL_ECO_ENV = NETLIST= SDC=$(RELEASE_1_2_SDC)
+METAL_ECO_ENV = NETLIST= SDC=$(RELEASE_1_2_SDC) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK)
 
 release-1.2.1: $(METAL_ECO)/$(DESIGN).gds
 metal-eco: $(METAL_ECO)/metal_eco.odb
@@ -23,7 +23,7 @@ metal-eco-stage: $(METAL_ECO_STAGE)/eco.odb
 
 # The base is named by its final DEF, which stands for the whole tree: the
 # release rule rebuilds them together from a fixed commit.
-METAL_ECO_INPUTS = $(RELEASE_1_2_DEF) eco/metal_eco.tcl $(BACKEND_COMMON)
+METAL_ECO_INPUTS = $(RELEASE_1_2_DEF) eco/metal_eco.tcl $(NET_LAYERS_HOOK) $(BACKEND_COMMON)
 
 $(METAL_ECO)/inputs.sha: $(METAL_ECO_INPUTS) FORCE
 	$(call input_hash,$(METAL_ECO_INPUTS))

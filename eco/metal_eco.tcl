@@ -206,8 +206,8 @@ proc new_net {name} {
 }
 
 # Global routes of the changed nets stay below M6 to keep the upper masks.
-# The detailed router keeps the flow's top layer, since a lower one counts
-# the M6 and M7 wires already there as violations.
+# The detailed router keeps the flow's top layer, since with a lower one it
+# routes again every net that has wire above it.
 set eco_top_layer M5
 set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_routing_layer-$eco_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $layer_adjustment
@@ -226,8 +226,14 @@ move $bit_high H [find_net $bit_net]
 # table_answer and near_rsp_error), so C1 goes to a tie-low cell and no load
 # of the cancel sees the term.
 set table_answer _021766_
-set rsp_error net5647
-set cancel [expect _054464_ AO332x1_ASAP7_75t_R [list C1 $table_answer C2 $rsp_error Y _021768_]]
+set cancel [expect _054464_ AO332x1_ASAP7_75t_R [list C1 $table_answer C2 net5647 Y _021768_]]
+
+# The error flag's own net (the register's QN) runs on M2 and M3 near island
+# 40, where its buffered copy net5647 would be joined only from its M7
+# trunk. A spare inverter makes the flag again from QN.
+set rsp_error_n _016637_
+expect u_near_port.rsp_error\$_DFFE_PP_ SDFHx1_ASAP7_75t_L [list QN $rsp_error_n]
+expect rebuffer5647 INVx3_ASAP7_75t_R [list A $rsp_error_n Y net5647]
 
 # table_pending's D logic is one OA331. A2 and A3 carry the same term, so A3
 # is free for the error answer, and B2's term is the commit decode with the
@@ -240,16 +246,18 @@ set tie_35 [expect spare_35_tie_low TIELOx1_ASAP7_75t_R {L spare_35_tie_low_net}
 set tie_40 [expect spare_40_tie_low TIELOx1_ASAP7_75t_R {L spare_40_tie_low_net}]
 set nand [expect spare_40_nand2 NAND2x1_ASAP7_75t_R {A spare_40_tie_high_net B spare_40_tie_high_net Y open}]
 set inverter [expect spare_40_inv_x1 INVx1_ASAP7_75t_R {A spare_40_tie_low_net Y open}]
+set flag [expect spare_40_inv_x3 INVx3_ASAP7_75t_R {A spare_40_tie_low_net Y open}]
 set oai [expect spare_40_oai21 OAI21x1_ASAP7_75t_R {A1 spare_40_tie_high_net A2 spare_40_tie_high_net B spare_40_tie_high_net Y open}]
 
 # the spares used, as found, for the layout stages' spare check
 set used_list $results/spares_used.txt
 set listing [open $used_list w]
-foreach inst [list $tie_35 $nand $inverter $oai] {
+foreach inst [list $tie_35 $flag $nand $inverter $oai] {
   puts $listing "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient] [$inst getPlacementStatus]"
 }
 close $listing
 
+set rsp_error [new_net eco_near_rsp_error]
 set retry_n [new_net eco_table_retry_n]
 set retry [new_net eco_table_retry]
 set commit_or_retry [new_net eco_table_commit_or_retry]
@@ -258,8 +266,10 @@ set commit_or_retry [new_net eco_table_commit_or_retry]
 move $cancel C1 [find_net spare_35_tie_low_net]
 
 # retry_n = !(table_answer & near_rsp_error)
+move $flag A [find_net $rsp_error_n]
+move $flag Y $rsp_error
 move $nand A [find_net $table_answer]
-move $nand B [find_net $rsp_error]
+move $nand B $rsp_error
 move $nand Y $retry_n
 
 # A3: the error answer
@@ -300,6 +310,13 @@ foreach name [lsort [dict keys [dict merge $lost $gained]]] {
 # a fault case's edit, after the ECO's own
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
   source $::env(EDIT)
+}
+# Nets routed again whole keep to the layers of their global routes where
+# the router takes a rule for each net (a hook of the tools). Without it the
+# detailed router may join them on M6 and M7.
+if {[info exists ::env(NET_LAYERS_HOOK)] && $::env(NET_LAYERS_HOOK) ne ""} {
+  source $::env(NET_LAYERS_HOOK)
+  net_layers $rerouted $min_routing_layer $eco_top_layer
 }
 puts "metal eco: nets routed again whole: $rerouted"
 puts "metal eco: nets that keep their wire and gain a branch: $branched"
@@ -413,7 +430,7 @@ foreach corner {slow fast} {
 timing_summary $results/timing.txt "after the metal ECO (extracted)"
 
 # the paths through the changed pins, into the log
-foreach pin {_054464_/C1 _081108_/A3 _081108_/B2} {
+foreach pin {spare_40_nand2/B _081108_/A3 _081108_/B2} {
   foreach {delay corner} {max slow min fast} {
     puts "metal eco: $delay path through $pin at $corner"
     report_checks -through [get_pins $pin] -path_delay $delay -corner $corner -format full_clock_expanded
