@@ -18,6 +18,8 @@ NO_LIVENESS := 's/^liveness /-- liveness /'
 # message model
 model-messages:
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_base pass
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_table pass $(NO_LIVENESS) \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 2;/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_flush pass $(NO_LIVENESS) \
 	  's/^  MAX_LINK_RESETS: 1;/  MAX_LINK_RESETS: 2;/' \
 	  's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
@@ -62,6 +64,16 @@ model-fault-messages:
 	  's/^  if swap.state != CopyIn then$$/  if swap.state = WriteOut | swap.state = Cancel then/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_release_waiting_read fail \
 	  's/^  & no_buffer_reader()$$/  \& true/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_cancel fail \
+	  's/^        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/        enter_cancel();/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_cancel_landed fail \
+	  's/^        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/        enter_cancel();/' \
+	  's/^  assert swap.state = CopyIn "swap cancelled after copy-in";$$/  -- a cancel in any phase/' \
+	  's/^  MAX_REQUESTS: 2;/  MAX_REQUESTS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_tag_before_table fail \
+	  's/^  near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/  tag_swapped := !tag_swapped; near_send(SWAP_ID, NearVector, 0, 0, tag_swapped);/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_taken fail \
+	  's/^      if err then$$/      if false then/'
 
 model-fault-pipeline:
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_old_vector fail \

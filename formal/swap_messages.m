@@ -91,6 +91,7 @@ type
     near_seg: seg_t;
     buffer: array [seg_t] of array [line_t] of buffer_line;
     vector: vector_state_t;
+    table_errors: 0..MAX_ERRORS;
   end;
 
 var
@@ -273,6 +274,7 @@ begin
   swap.state := Idle;
   undefine swap.near_seg;
   undefine swap.vector;
+  undefine swap.table_errors;
   clear_buffer();
 end;
 
@@ -336,6 +338,7 @@ end;
 
 procedure enter_cancel();
 begin
+  assert swap.state = CopyIn "swap cancelled after copy-in";
   swap.state := Cancel;
   for s: seg_t do
     for l: line_t do
@@ -405,8 +408,11 @@ begin
   case NearVector:
     if swap.state = Commit & swap.vector = VectorSent then
       if err then
-        near_send(SWAP_ID, NearVector, 0, 0, tag_swapped);
+        swap.table_errors := swap.table_errors + 1;
+        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);
       else
+        -- the tag cache takes the new vector only once the table holds it
+        tag_swapped := !tag_swapped;
         swap.vector := VectorDone;
       end;
     else
@@ -593,13 +599,17 @@ end;
 
 -- near memory carries out a request and answers it
 
+function near_in_order(i: slot_t): boolean;
+begin
+  return !(exists j: slot_t do
+             j < i & near_queue[j].op != NearVector & near_queue[i].op != NearVector
+             & near_queue[j].line = near_queue[i].line
+           end);
+end;
+
 ruleset i: slot_t do
   rule "near memory answers"
-    i < near_count
-    & !(exists j: slot_t do
-          j < i & near_queue[j].op != NearVector & near_queue[i].op != NearVector
-          & near_queue[j].line = near_queue[i].line
-        end)
+    i < near_count & near_in_order(i)
   ==>
   var
     id: id_t;
@@ -631,9 +641,13 @@ ruleset i: slot_t do
       reply(id, d);
     end;
   end;
+end;
 
+-- a write answered with an error may have been carried out or not
+ruleset i: slot_t; done: boolean do
   rule "near memory answers the swap engine with an error"
     i < near_count & near_queue[i].id = SWAP_ID & errors < MAX_ERRORS
+    & (!done | (near_queue[i].op != NearRead & near_in_order(i)))
   ==>
   var
     op: near_op_t;
@@ -643,6 +657,13 @@ ruleset i: slot_t do
     op := near_queue[i].op;
     l := 0;
     if op != NearVector then l := near_queue[i].line; end;
+    if done then
+      if op = NearWrite then
+        near_mem[l] := near_queue[i].data;
+      else
+        table_swapped := near_queue[i].vector;
+      end;
+    end;
     near_pop(i);
     near_response_to_swap(op, l, 0, true);
   end;
@@ -685,10 +706,12 @@ ruleset id: id_t do
       end;
     end;
   end;
+end;
 
+ruleset id: id_t; done: boolean do
   rule "far side answers the swap engine with an error"
     id = SWAP_ID & far[id].state = FarAtFar & !far[id].orphan & !link_waiting
-    & errors < MAX_ERRORS
+    & errors < MAX_ERRORS & (!done | far[id].write)
   ==>
   var
     write: boolean;
@@ -697,6 +720,7 @@ ruleset id: id_t do
     errors := errors + 1;
     write := far[id].write;
     l := far[id].line;
+    if done then far_mem[l] := far[id].data; end;
     far_clear(id);
     far_response_to_swap(write, l, 0, true);
   end;
@@ -778,6 +802,7 @@ rule "swap admitted"
 ==>
 begin
   swap.state := CopyIn;
+  swap.table_errors := 0;
   for s: seg_t do
     for l: line_t do
       swap.buffer[s][l].asked := false;
@@ -830,6 +855,9 @@ begin
   swap.state := WriteOut;
   for s: seg_t do
     for l: line_t do
+      -- write-out overwrites the slots that the lines came from, so from
+      -- here on every line counts as written
+      swap.buffer[s][l].written := true;
       swap.buffer[s][l].out := OutPending;
       swap.buffer[s][l].again := false;
     end;
@@ -889,9 +917,8 @@ rule "write-out acknowledged, commit"
 ==>
 begin
   swap.state := Commit;
-  tag_swapped := !tag_swapped;
   swap.vector := VectorSent;
-  near_send(SWAP_ID, NearVector, 0, 0, tag_swapped);
+  near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);
 end;
 
 -- requests that read the old vector must leave E4 before the release
@@ -1027,7 +1054,21 @@ invariant "request waits in the buffer only while a swap holds it"
   (exists e: entry_t do entries[e].state = BufWait end)
   -> (swap.state = CopyIn | swap.state = WriteOut | swap.state = Commit | swap.state = Cancel);
 
+invariant "tag cache keeps the old vector until the table write is answered without error"
+  (swap.state = Hold | swap.state = CopyIn | swap.state = WriteOut | swap.state = Cancel
+   | (swap.state = Commit & swap.vector = VectorSent))
+  -> near_seg_of(tag_swapped) = swap.near_seg;
+
+invariant "committed vector is in the remap table"
+  (swap.state = Commit & swap.vector = VectorDone)
+  -> (table_swapped = tag_swapped & near_seg_of(tag_swapped) != swap.near_seg);
+
 liveness "quiescence stays reachable" quiescent();
+
+-- a table write answered with an error, at the base bounds, or with two
+-- in a row, at the bounds of messages_table
+cover "table write answered without error after MAX_ERRORS error answers"
+  swap.state = Commit & swap.vector = VectorDone & swap.table_errors = MAX_ERRORS;
 
 -- requests behind a parked one, at the admission and at a cancel
 cover "hold with a recorded request behind a parked one"
