@@ -87,5 +87,7 @@ model-fault-pipeline:
 	  's/^          if !chosen & ways\[w\].valid & ways\[w\].tag = fill_set then$$/          if false then/'
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_no_parking fail \
 	  's/^  elsif s = 0 & swap.state = Hold then$$/  elsif false then/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_tag_before_table fail \
+	  's/^  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone;$$/  return swap.state = Commit \& !swap.tag_written;/'
 
 .DEFAULT_GOAL := $(model_default_goal)

@@ -7,6 +7,7 @@ const
   MAX_REQUESTS: 4;
   MAX_SWAPS: 2;
   MAX_CANCELS: 1;
+  MAX_TABLE_ERRORS: 1;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -70,7 +71,7 @@ type
   end;
 
   swap_state_t: enum {Idle, Hold, CopyIn, WriteOut, Commit, Cancel};
-  through_t: enum {ThroughNone, ThroughSent, ThroughDone};
+  through_t: enum {ThroughSent, ThroughDone};
 
   buffer_rec: record
     present: boolean;
@@ -84,6 +85,7 @@ type
     way: way_t;
     tag_written: boolean;
     through: through_t;
+    table_errors: 0..MAX_TABLE_ERRORS;
     buffer: array [seg_t] of buffer_rec;
   end;
 
@@ -222,6 +224,7 @@ begin
   undefine swap.way;
   undefine swap.tag_written;
   undefine swap.through;
+  undefine swap.table_errors;
   clear_buffer();
 end;
 
@@ -362,6 +365,7 @@ begin
   undefine swap.way;
   undefine swap.tag_written;
   undefine swap.through;
+  undefine swap.table_errors;
   clear_buffer();
   want := false;
   requests := 0;
@@ -371,6 +375,12 @@ end;
 
 -- clock
 
+-- the commit's tag write waits for the table write's answer without error
+function commit_tag_write_due(): boolean;
+begin
+  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone;
+end;
+
 -- edges on which nothing changes but the slot are left out, except the
 -- one that brings the next accepting edge
 function pipeline_busy(): boolean;
@@ -378,7 +388,7 @@ begin
   return (exists k: stage_t do stage[k].valid end)
          | (exists e: entry_t do entries[e].state = Replay end)
          | (exists s: set_t do fetch[s].state = FetchBack end)
-         | (swap.state = Commit & !swap.tag_written);
+         | commit_tag_write_due();
 end;
 
 function can_accept(): boolean;
@@ -429,7 +439,7 @@ ruleset m: choice_t do
           fill_set := s;
         end;
       end;
-      if swap.state = Commit & !swap.tag_written then filling := false; end;
+      if commit_tag_write_due() then filling := false; end;
       for x: entry_t do
         wake[x] := filling & entries[x].state = WaitFill & entries[x].set = fill_set;
       end;
@@ -467,10 +477,9 @@ ruleset m: choice_t do
       clear_stage(3);
 
       -- tag write: the commit first, else one fill
-      if swap.state = Commit & !swap.tag_written then
+      if commit_tag_write_due() then
         ways[swap.way].swapped := !ways[swap.way].swapped;
         swap.tag_written := true;
-        swap.through := ThroughSent;
       elsif filling then
         ways[victim].valid := true;
         ways[victim].tag := fill_set;
@@ -678,7 +687,8 @@ rule "write-out done"
 begin
   swap.state := Commit;
   swap.tag_written := false;
-  swap.through := ThroughNone;
+  swap.through := ThroughSent;
+  swap.table_errors := 0;
   home_swapped := !home_swapped;
 end;
 
@@ -686,13 +696,24 @@ rule "remap table write-through acknowledged"
   swap.state = Commit & swap.through = ThroughSent
 ==>
 begin
-  table_swapped := ways[swap.way].swapped;
+  table_swapped := home_swapped;
   swap.through := ThroughDone;
+end;
+
+-- the write is sent again, whether or not the failed one was carried out
+ruleset done: boolean do
+  rule "remap table write-through answered with an error"
+    swap.state = Commit & swap.through = ThroughSent & swap.table_errors < MAX_TABLE_ERRORS
+  ==>
+  begin
+    swap.table_errors := swap.table_errors + 1;
+    if done then table_swapped := home_swapped; end;
+  end;
 end;
 
 -- requests that read the old vector must leave E4 before the release
 rule "swap released"
-  swap.state = Commit & swap.through = ThroughDone
+  swap.state = Commit & swap.tag_written
   & !swap.buffer[SegA].dirty & !swap.buffer[SegB].dirty & no_buffer_reader()
   & !(exists k: stage_t do
         k >= 1 & stage[k].valid & entries[stage[k].entry].set = 0
@@ -739,12 +760,23 @@ invariant "cached vector of set 0 is current outside a swap"
   swap.state = Idle
   -> forall w: way_t do (ways[w].valid & ways[w].tag = 0) -> ways[w].swapped = home_swapped end;
 
+invariant "cached vector of set 0 stays old until the table write is answered without error"
+  (swap.state = Commit & swap.through = ThroughSent)
+  -> forall w: way_t do (ways[w].valid & ways[w].tag = 0) -> ways[w].swapped != home_swapped end;
+
+invariant "cached vector of set 0 is new only once the table holds it"
+  (swap.state = Commit & swap.tag_written)
+  -> (table_swapped = home_swapped & ways[swap.way].swapped = home_swapped);
+
 invariant "data never lost"
   quiescent()
   -> (read_mem(port_of(SegA, home_swapped)) = golden[SegA]
       & read_mem(port_of(SegB, home_swapped)) = golden[SegB]);
 
 liveness "quiescence stays reachable" quiescent();
+
+cover "tag write after an error answer to the table write"
+  swap.state = Commit & swap.tag_written & swap.table_errors = MAX_TABLE_ERRORS;
 
 -- A request behind a parked one at a cancel. With two entries no recorded
 -- request can wait behind a parked one at the hold, because the request
