@@ -78,8 +78,9 @@ The model holds these agents:
   through hold, admission once every entry recorded at the hold is free,
   parked or waiting behind an older request to its line, copy-in with
   written flags, the commit read,
-  write-out with lines written again, commit with the vector write to the
-  tag cache and through to the remap table, release, cancel with the
+  write-out with lines written again, commit with the remap table write,
+  sent again after an error answer, and the tag cache write once the
+  table write is answered without error, release, cancel with the
   write-back of mesh-written lines, and a second candidate after a cancel
   or a commit
 * the near memory as a queue that keeps the order of one line's requests
@@ -95,10 +96,12 @@ The model holds these agents:
   acknowledged.
 
 Error responses are given only to the swap engine's requests, and an
-uncorrectable vector only at the commit read. After a core reset the data
-check restarts from the memory contents, and it skips lines that had a
-write outstanding or belonged to a swap cut by the reset, which the
-specification leaves undefined.
+uncorrectable vector only at the commit read. A write answered with an
+error may have been carried out or not, so a remap table write can leave
+the new vector in the table although its answer failed. After a core
+reset the data check restarts from the memory contents, and it skips
+lines that had a write outstanding or belonged to a swap cut by the
+reset, which the specification leaves undefined.
 
 .. list-table:: Bounds of the message model runs
    :header-rows: 1
@@ -115,6 +118,12 @@ specification leaves undefined.
      - 1 (either)
      - 1
      - yes
+   * - ``messages_table``
+     - 2
+     - 1
+     - 1 (either)
+     - 2
+     - no
    * - ``messages_flush``
      - 2
      - 1
@@ -166,23 +175,26 @@ first. A replay takes E0 before a new mesh request.
 The model holds one tag cache index with two ways (valid, tag, the
 vector of set 0 as one bit, pin), three sets on that index (set 0 with
 segments A and B of one line each, sets 1 and 2 read only, to bring
-misses, fills and evictions), two tracker entries, one outstanding vector
-fetch per set, and the swap state. The stalls and bypasses are only
-those that the specification gives: replay of entries waiting for a fill,
-for an older entry to the same line or for a swap, parking of requests to
-set 0 between hold and admission, and redirection to the buffer from
-admission until the vector write is acknowledged and every request that
-read the old vector has left E4. The candidate is named by a hit on the
-far segment at E4, pins the way that the hit read and records every
-tracker entry that is valid.
+misses, fills and evictions), two tracker entries, one outstanding
+vector fetch per set, and the swap state. The stalls and bypasses are
+only those that the specification gives: replay of entries waiting for a
+fill, for an older entry to the same line or for a swap, parking of
+requests to set 0 between hold and admission, and redirection to the
+buffer from admission until the tag cache holds the new vector and every
+request that read the old vector has left E4. The candidate is named by
+a hit on the far segment at E4, pins the way that the hit read and
+records every tracker entry that is valid.
 
 The swap engine is reduced to its effect on the pipeline: each copy-in
 line, write-out line and cancel write-back is one step at any time, and
-a cancel can happen at any time during copy-in. The near and far ports
-carry out a request in one step at any time after E4. Edges on which
-nothing changes but the slot are left out, except the one that brings
-the next accepting edge, because only the order of edges against those
-steps matters.
+a cancel can happen at any time during copy-in. The commit sends the
+remap table write, whose answer comes in one step at any time. It can be
+an error once, carried out or not, and the write is then sent again. The
+commit's tag write takes the first write slot after the answer without
+error. The near and far ports carry out a request in one step at any
+time after E4. Edges on which nothing changes but the slot are left out,
+except the one that brings the next accepting edge, because only the
+order of edges against those steps matters.
 
 .. list-table:: Bounds of the pipeline model runs
    :header-rows: 1
@@ -191,14 +203,17 @@ steps matters.
      - mesh requests
      - swaps
      - cancels
+     - table write error answers
      - liveness
    * - ``pipeline_base``
      - 4
      - 2
      - 1
+     - 1
      - yes
    * - ``pipeline_traffic``
      - 5
+     - 1
      - 1
      - 1
      - no
@@ -211,10 +226,11 @@ than one line per segment and more than two ways.
 Results
 -------
 
-The figures are from one run each of ``make model-messages`` and
-``make model-pipeline`` on two threads (Run 27). The search time includes
-the liveness proof where there is one. A state takes 234 bits in the
-message model and 180 bits in the pipeline model.
+The figures are from one run of ``make model model-fault`` on two threads
+at commit cd5e0f8, the first with the remap table write ahead of the tag
+cache and its error answers. The search time includes the liveness proof
+where there is one. A state takes 234 to 236 bits in the message model
+and 182 bits in the pipeline model.
 
 .. list-table:: Runs with the rules adopted below
    :header-rows: 1
@@ -225,65 +241,87 @@ message model and 180 bits in the pipeline model.
      - search time
      - result
    * - ``messages_base``
-     - 3,772,502
-     - 14,030,358
-     - 143 s
+     - 4,589,727
+     - 17,927,436
+     - 187 s
+     - no error
+   * - ``messages_table``
+     - 7,210,107
+     - 30,525,518
+     - 88 s
      - no error
    * - ``messages_flush``
-     - 6,072,946
-     - 23,919,170
-     - 67 s
+     - 5,886,078
+     - 23,234,595
+     - 61 s
      - no error
    * - ``messages_reschedule``
-     - 6,144,361
-     - 20,680,857
-     - 103 s
+     - 5,906,641
+     - 20,010,595
+     - 61 s
      - no error
    * - ``messages_traffic``
-     - 15,315,812
-     - 59,247,183
-     - 167 s
+     - 14,369,586
+     - 55,651,006
+     - 153 s
      - no error
    * - ``pipeline_base``
-     - 4,318,234
-     - 12,234,229
-     - 115 s
+     - 5,344,878
+     - 15,478,681
+     - 125 s
      - no error
    * - ``pipeline_traffic``
-     - 10,265,818
-     - 30,179,785
-     - 86 s
+     - 13,295,206
+     - 40,280,201
+     - 114 s
      - no error
 
-Generating and compiling each verifier takes 10 to 20 s more, so the
-whole of ``model-messages`` took 548 s and ``model-pipeline`` 220 s. The
-C6 rule of Run 27 parks recorded requests too, which multiplied the
-states by about 2.3 in the message runs and 1.5 in the pipeline runs.
+Generating and compiling each verifier takes 10 to 20 s more, and the
+whole run of both targets took 18 min. Against Run 27, before the table
+write's changes, ``messages_base`` has 22% more states and the pipeline
+runs 24% and 30% more, while the message runs without error answers have
+3% to 6% fewer, from the commit order and from every line counting as
+written from write-out on.
 
-.. list-table:: Cover counts of Run 27 (states that hold the case)
+The message model's cover counts commits whose table write had exactly
+the run's bound of error answers before it was answered without error,
+so in the runs without error answers it counts plain commits.
+
+.. list-table:: Cover counts at commit cd5e0f8 (states that hold the case)
    :header-rows: 1
 
    * - run
      - hold with a recorded request behind a parked one
      - cancel with a request behind a parked one
+     - table write answered without error after the bound's error answers
    * - ``messages_base``
      - 160
      - 23,808
+     - 38,227 (one error answer)
+   * - ``messages_table``
+     - 160
+     - 25,728
+     - 38,227 (two error answers)
    * - ``messages_flush``
      - 416
      - 43,680
+     - 101,333 (none)
    * - ``messages_reschedule``
      - 704
      - 22,848
+     - 150,510 (none)
    * - ``messages_traffic``
      - 960
      - 116,976
+     - 352,328 (none)
    * - ``pipeline_base``
      - not in the model
      - 4,800
+     - 286,632 (one error answer)
    * - ``pipeline_traffic``
      - not in the model
      - 15,360
+     - 822,080 (one error answer)
 
 Flaws found in the specification's rules
 ----------------------------------------
@@ -444,6 +482,11 @@ states differently. Each is in the models as written here.
    request's E2 or E4 edge.
 #. A miss at E4 whose set is filled in the same edge replays at once.
 #. The commit's tag write takes the write slot before a fill.
+#. The tag cache takes the new vector only once the remap table write is
+   answered without error, and holds the old one until then. A write
+   answered with an error may have been carried out, so a cancel after
+   it could leave the new vector in the table with the lines back in
+   their old slots.
 
 Planted faults
 --------------
@@ -482,6 +525,22 @@ Planted faults
    * - ``fault_release_waiting_read``
      - release with a read waiting in the buffer
      - request waits in the buffer only while a swap holds it
+   * - ``fault_table_error_cancel``
+     - an error answer to the remap table write cancels the swap, as the
+       RTL of release 1.2 does
+     - swap cancelled after copy-in
+   * - ``fault_table_error_cancel_landed``
+     - the same cancel without the check of the cancel's phase, and no
+       mesh requests. Every line counts as written from write-out on, so
+       the cancel writes every line back, as the RTL does
+     - tag cache matches the remap table outside a swap
+   * - ``fault_tag_before_table``
+     - the tag cache takes the new vector when the table write is sent
+     - tag cache keeps the old vector until the table write is answered
+       without error
+   * - ``fault_table_error_taken``
+     - an error answer to the table write is taken as success
+     - committed vector is in the remap table
    * - ``fault_pipeline_old_vector``
      - release without waiting for requests that read the old vector
      - request sent to a slot that lost its segment
@@ -497,11 +556,15 @@ Planted faults
    * - ``fault_pipeline_no_parking``
      - requests between hold and admission are not parked
      - read did not return the last write
+   * - ``fault_pipeline_tag_before_table``
+     - the commit's tag write does not wait for the table write's answer
+     - cached vector of set 0 stays old until the table write is answered
+       without error
 
-In the last runs of ``model-fault-messages`` and ``model-fault-pipeline``
-(Run 27) every planted fault was reported with the error in the table,
-each within 6 s of search and 700,000 states. With two threads the state
-at which the error is met changes from run to run.
+In the run at commit cd5e0f8 every planted fault was reported with the
+error in the table, each within 3 s of search and 340,000 states. With
+two threads the state at which the error is met changes from run to
+run.
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -543,6 +606,8 @@ testbench test:
 * ``swap_waiter_admission``: requests recorded at the hold that wait
   behind a parked request to their line, and a swap cancelled while
   requests wait behind parked ones.
+* ``swap_table_write_error``: an error answer to the remap table write of
+  a committing swap, and two in a row to the same write.
 
 Limits
 ------
@@ -563,7 +628,14 @@ request behind a parked one.
 The bounds are the main limit: two tracker entries, two lines a segment
 in the message model and one in the pipeline model, at most three mesh
 requests in the message model and five in the pipeline model, two resets
-and one error response. The models follow the specification and the
+and one error response (two in ``messages_table``). The models follow the specification and the
 decisions above, not the RTL. Each rule is atomic, so a step that one
 rule takes at once (for example an E4 decision with its buffer write)
 must be one step in the RTL too.
+
+The models were written before the specification parked requests to
+``A`` and ``B`` from the end of write-out's first pass to the release.
+They serve those requests from the buffer through write-out and commit
+instead, and write a line merged during commit out again. The parking
+after write-out's first pass and the replay of those requests at the
+release are therefore not checked by the models.
