@@ -725,3 +725,22 @@ fix. Results are those of the run named in the README.
        (resend the table write, take the table-write term out of the
        cancel), not yet built.
      - ``make table-write-resend`` (Run 38)
+   * - R36
+     - The protocol models did not hold the remap table write as the
+       specification now orders it. The message model wrote the tag cache
+       before the table and gave the write one error answer that was never
+       carried out, the pipeline model gave it none, and no planted fault
+       cancelled the swap on that answer as release 1.2 does (R32). Such a
+       cancel after a failed write that the HBM controller carried out
+       leaves the new vector in the table and the lines in their old
+       slots, so the next fetch of the set's vector sends requests to the
+       wrong slots.
+     - medium
+     - Both models send the table write first, answer it with errors that
+       may have been carried out, send it again and write the tag cache
+       only after the answer without error. The message model checks that
+       only copy-in cancels, that the tag cache keeps the old vector until
+       that answer and that the committed vector is in the table, with two
+       error answers in the new run messages_table. Five new planted
+       faults, the cancel of release 1.2 among them, are caught.
+     - ``make model model-fault`` (commit cd5e0f8)

@@ -417,7 +417,7 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
      - swap cost (Arbitration and admission, Cost)
 
 The protocol check (Protocol model check, section Bench tests from the
-counterexamples) names fourteen cases. They are parts of the runs
+counterexamples) names fifteen cases. They are parts of the runs
 above. The bench cannot time a request to a given pipeline edge, so the
 cases that need one are approached by sweeping or streaming requests
 across the window, and a hit on the exact edge is not confirmed.
@@ -461,6 +461,53 @@ across the window, and a hit on the exact edge is not confirmed.
    * - ``swap_waiter_admission``
      - swap, writes to one line of a far segment back to back, one of them
        naming the candidate; cancel_waiter, both cancels
+   * - ``swap_table_write_error``
+     - swap_cancel, an error answer to the remap table write of a
+       committing swap
+
+Both protocol models hold the remap table write of a committing swap and
+its error answer. The write is sent before the tag cache write, an error
+answer sends it again whether or not the failed write was carried out,
+and the tag cache takes the new vector only with the answer without
+error. The message model checks that only copy-in cancels a swap, that
+the tag cache keeps the old vector until that answer and that the
+committed vector is in the table. The pipeline model checks that the
+commit's tag write waits for the answer. In ``make model model-fault`` at
+commit cd5e0f8 every run passed and every planted fault was caught, the
+cancel of release 1.2 among them (``fault_table_error_cancel``). With
+that cancel and a failed write that was carried out, the table keeps the
+new vector and the tag cache the old one
+(``fault_table_error_cancel_landed``). The bench's near memory never
+carries out a write that it fails, so only the models reach that case.
+
+.. list-table:: Model runs with error answers to the table write (commit cd5e0f8)
+   :header-rows: 1
+
+   * - run
+     - error answers
+     - states
+     - search time
+     - commits after the error answers (states)
+   * - ``messages_base``
+     - 1
+     - 4,589,727
+     - 187 s
+     - 38,227
+   * - ``messages_table``
+     - 2
+     - 7,210,107
+     - 88 s
+     - 38,227
+   * - ``pipeline_base``
+     - 1
+     - 5,344,878
+     - 125 s
+     - 286,632
+   * - ``pipeline_traffic``
+     - 1
+     - 13,295,206
+     - 114 s
+     - 822,080
 
 Revision register
 -----------------
