@@ -796,7 +796,7 @@ module fmc_swap_engine
 
   assign enter_hold = (state == IDLE) && candidate_take;
   assign enter_copy_in = (state == HOLD) && admit;
-  assign enter_cancel = ((state == COPY_IN) && (copy_in_error || link_flush)) || (table_answer && near_rsp_error);
+  assign enter_cancel = (state == COPY_IN) && (copy_in_error || link_flush);
   assign enter_write_out = (state == COPY_IN) && !copy_in_error && !link_flush && copy_in_done;
   assign enter_commit = (state == WRITE_OUT) && closing && settled && lines_quiet && buffer_idle && !buffer_busy;
   assign enter_release = (state == COMMIT) && vector_pending && vector_write_done;
@@ -965,8 +965,8 @@ module fmc_swap_engine
     end
   end
 
-  // the table word goes before the tag cache, so that a failed table write
-  // cancels the swap while the tag cache still holds the old vector
+  // the table word goes before the tag cache, and an error answer sends it
+  // again, so the tag cache takes the new vector only once the table holds it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_pending <= 1'b0;
@@ -974,7 +974,7 @@ module fmc_swap_engine
       vector_pending <= 1'b0;
       release_count <= '0;
     end else begin
-      if (enter_commit) begin
+      if (enter_commit || (table_answer && near_rsp_error)) begin
         table_pending <= 1'b1;
       end else if (near_pick_table && !near_job_busy) begin
         table_pending <= 1'b0;
