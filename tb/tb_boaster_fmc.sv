@@ -1528,11 +1528,65 @@ module tb_boaster_fmc;
     epoch_every_cycle(22'h007DA3, 1);
   endtask
 
-  // answers that hold up the commit: a far write-out line answered last, then an error answer
-  // to the remap table write, after which the tag cache must still agree with the data
-  task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set);
-    int accesses, table_writes, fired;
+  // error answers in a row to one swap's remap table write: each sends the write again, the
+  // swap commits and the tag cache must still agree with the data
+  task automatic table_write_errors(bit [21:0] set, int segment, int errors);
+    int accesses, table_writes, fired, sent_before, sent, waited;
+    bit [27:0] line;
     bit [31:0] done, cancelled, done_after, cancelled_after;
+
+    line = fmc_address_map::table_line(set);
+    fired = u_near.arm_fired;
+    sent_before = u_near.count_writes(line, line);
+    table_writes = model.table_word_writes;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
+    u_apb.write(REG_CTRL, 1);
+    heat(set, segment, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+
+    // armed again once each error is taken, ahead of the answer that asks for the next try
+    for (int e = 0; e < errors; e++) begin
+      u_near.arm_error(1'b1, line, line);
+      waited = 0;
+      while (u_near.arm_fired == fired + e && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_near.arm_fired != fired + e + 1) begin
+        fail($sformatf("error answer %0d of %0d to the table write of set %h was never sent", e + 1, errors, set));
+        u_near.arm_active = 1'b0;
+        break;
+      end
+    end
+    poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after error answers to the table write");
+    u_apb.read(REG_SWAPS_DONE, done_after);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
+    sent = u_near.count_writes(line, line) - sent_before;
+    note($sformatf("after %0d error answers to the table write: sent %0d times, %0d swaps done, %0d cancelled, vector %h",
+                   errors, sent, done_after - done, cancelled_after - cancelled, model.vector(set)));
+    if (done_after - done != 1 || cancelled_after - cancelled != 0)
+      fail($sformatf("%0d error answers to the table write: %0d swaps done and %0d cancelled, where the write is sent again and the swap commits",
+                     errors, done_after - done, cancelled_after - cancelled));
+    if (sent != errors + 1)
+      fail($sformatf("%0d error answers to the table write of set %h: the write was sent %0d times, expected %0d", errors, set, sent, errors + 1));
+    if (model.table_word_writes - table_writes != 1)
+      fail($sformatf("%0d table words written for one swap of set %h", model.table_word_writes - table_writes, set));
+    check_vector(set, swapped_vector(fmc_remap_code::identity_vector(), 0, segment));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(set);
+    for (int l = 0; l < 32; l += 5) begin
+      void'(read(line_address(set, 0, l)));
+      void'(read(line_address(set, segment, l)));
+    end
+    drain();
+  endtask
+
+  // answers that hold up the commit: a far write-out line answered last, then one and two error
+  // answers to the remap table write
+  task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set, bit [21:0] retry_set);
+    int accesses, table_writes;
 
     u_far.latency_min = 10;
     u_far.latency_max = 40;
@@ -1554,35 +1608,8 @@ module tb_boaster_fmc;
     void'(read(line_address(late_set, 0, 1)));
     drain();
 
-    fired = u_near.arm_fired;
-    u_apb.read(REG_SWAPS_DONE, done);
-    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
-    u_apb.write(REG_CTRL, 1);
-    heat(table_set, 2, 20, 80, accesses);
-    u_apb.write(REG_CTRL, 0);
-    u_near.arm_error(1'b1, fmc_address_map::table_line(table_set), fmc_address_map::table_line(table_set));
-    poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after an error answer to the table write");
-    if (u_near.arm_fired != fired + 1) fail("the error answer to the table write was never sent");
-    u_apb.read(REG_SWAPS_DONE, done_after);
-    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
-    note($sformatf("after the table write error: %0d swaps done, %0d cancelled, vector %h", done_after - done,
-                   cancelled_after - cancelled, model.vector(table_set)));
-
-    // the specification sends a failed table write again and commits; release 1.2 cancels
-    if ($test$plusargs("table_write_resend")) begin
-      if (done_after - done != 1 || cancelled_after - cancelled != 0)
-        fail($sformatf("error answer to the table write: %0d swaps done and %0d cancelled, where the write is sent again and the swap commits",
-                       done_after - done, cancelled_after - cancelled));
-      check_vector(table_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
-    end
-    cycles(50);
-    drain();
-    model.swap_sets.delete(table_set);
-    for (int l = 0; l < 32; l += 5) begin
-      void'(read(line_address(table_set, 0, l)));
-      void'(read(line_address(table_set, 2, l)));
-    end
-    drain();
+    table_write_errors(table_set, 2, 1);
+    table_write_errors(retry_set, 4, 2);
   endtask
 
   task automatic run_swap_cancel();
@@ -1774,11 +1801,12 @@ module tb_boaster_fmc;
     void'(read(line_address(guard_set, 5, 1)));
     void'(read(line_address(guard_set, 0, 17)));
     drain();
-    swap_commit_answers(22'h008737, 22'h008848);
+    swap_commit_answers(22'h008737, 22'h008848, 22'h008959);
     foreach (sets[i]) checked.push_back(sets[i]);
     checked.push_back(guard_set);
     checked.push_back(22'h008737);
     checked.push_back(22'h008848);
+    checked.push_back(22'h008959);
     model.check_memories(checked);
   endtask
 
