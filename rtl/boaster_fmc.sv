@@ -746,14 +746,17 @@ module boaster_fmc
     logic [TRACKER_ENTRIES-1:0]      late;
   } hit_state_t;
 
-  // the transmit FIFO shows no room while the link is down
+  // The transmit FIFO shows no room while the link is down. A cycle in which
+  // a message entry is written is not counted out, because the port moves in
+  // it, even while the room flags are short.
   let hit_inputs = hit_inputs_t'({
     core_reset_n, mesh_req_valid, request_first, request_second, request_write, request_entry,
     lookup_valid, lookup_entry, result_valid, result_entry, u_tracker.go_near, u_tracker.go_far,
     near_req_valid, near_req_ready, near_req_write, near_req_last, near_req_id,
     far_req_valid[0], far_req_ready[0], far_req_write[0], far_req_last[0], far_req_tag[0],
-    ~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
-      | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write),
+    (~link_up | link_flush | ~u_far_port.fifo_ready | ~u_far_port.u_far_tx.room_read
+      | (far_req_valid[0] & far_req_write[0] & ~u_far_port.u_far_tx.room_write))
+      & ~(u_far_port.tx_fifo_write & ~u_far_port.send_flush),
     far_req_valid[0] & u_tracker.far_resend, far_tail});
 
   // A cycle counts against a hit unless its port holds back-pressure, or the
