@@ -1583,6 +1583,115 @@ module tb_boaster_fmc;
     drain();
   endtask
 
+  // error answers to line writes of the swap engine, each of which is sent again: a write-out line
+  // at each port, where the swap commits, and a write-back at each port after a cancel in copy-in
+  task automatic line_write_errors(bit [21:0] out_set, bit [21:0] near_back_set, bit [21:0] far_back_set);
+    int accesses, near_fired, far_fired, near_sent, far_sent;
+    bit [27:0] near_line;
+    bit [29:0] far_line;
+    bit [31:0] done, cancelled, done_after, cancelled_after;
+    fmc_request first, second;
+
+    // write-out: b's line 31 to the near slot and a's line 31 to b's far slot
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
+    u_apb.write(REG_CTRL, 1);
+    heat(out_set, 6, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+    near_line = near_slot_line(out_set, 31);
+    far_line = far_slot_line(out_set, 6, 31);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    near_sent = u_near.count_writes(near_line, near_line);
+    far_sent = u_far.count_writes(far_line, far_line);
+    u_near.arm_error(1'b1, near_line, near_line);
+    u_far.arm_error(1'b1, far_line, far_line);
+    poll(REG_SWAPS_DONE, '1, done + 1, 8000, "swap after error answers to write-out lines");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after error answers to write-out lines");
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("an error answer to a write-out line was never sent");
+    if (cancelled_after != cancelled) fail("a swap was cancelled by an error answer to a write-out line");
+    if (u_near.count_writes(near_line, near_line) - near_sent != 2 || u_far.count_writes(far_line, far_line) - far_sent != 2)
+      fail($sformatf("write-out line 31 of set %h answered with an error and sent %0d times near and %0d far, expected twice each",
+                     out_set, u_near.count_writes(near_line, near_line) - near_sent, u_far.count_writes(far_line, far_line) - far_sent));
+    check_vector(out_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 6));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(out_set);
+    void'(read(line_address(out_set, 0, 31)));
+    void'(read(line_address(out_set, 6, 31)));
+    drain();
+
+    // write-back near: a far error answer in copy-in cancels, and a's written line 31 goes back
+    u_far.latency_min = 150;
+    u_far.latency_max = 200;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.write(REG_CTRL, 1);
+    heat(near_back_set, 2, 20, 80, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(near_back_set, 2, 30));
+    second = write(line_address(near_back_set, 0, 31));
+    wait_done(first);
+    wait_done(second);
+    near_line = near_slot_line(near_back_set, 31);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    near_sent = u_near.count_writes(near_line, near_line);
+    u_near.arm_error(1'b1, near_line, near_line);
+    u_far.arm_error(1'b0, far_slot_line(near_back_set, 2, 0), far_slot_line(near_back_set, 2, 31));
+    u_far.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, cancelled + 1, 6000, "swap cancelled before a near write-back answered with an error");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after a near write-back answered with an error");
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("the far copy-in error or the error answer to the near write-back was never sent");
+    if (u_near.count_writes(near_line, near_line) - near_sent != 2)
+      fail($sformatf("near write-back of set %h answered with an error and sent %0d times, expected twice", near_back_set,
+                     u_near.count_writes(near_line, near_line) - near_sent));
+    check_vector(near_back_set, fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(near_back_set);
+    void'(read(line_address(near_back_set, 0, 31)));
+    void'(read(line_address(near_back_set, 2, 30)));
+    drain();
+
+    // write-back far: a near error answer in copy-in cancels, and b's written line 30 goes back
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.write(REG_CTRL, 1);
+    heat(far_back_set, 1, 20, 80, accesses, 1'b1);
+    u_near.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(far_back_set, 1, 30));
+    wait_done(first);
+    far_line = far_slot_line(far_back_set, 1, 30);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    far_sent = u_far.count_writes(far_line, far_line);
+    u_near.arm_error(1'b0, near_slot_line(far_back_set, 0), near_slot_line(far_back_set, 31));
+    u_far.arm_error(1'b1, far_line, far_line);
+    u_near.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, cancelled + 2, 6000, "swap cancelled before a far write-back answered with an error");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after a far write-back answered with an error");
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("the near copy-in error or the error answer to the far write-back was never sent");
+    if (u_far.count_writes(far_line, far_line) - far_sent != 2)
+      fail($sformatf("far write-back of set %h answered with an error and sent %0d times, expected twice", far_back_set,
+                     u_far.count_writes(far_line, far_line) - far_sent));
+    u_apb.read(REG_SWAPS_DONE, done_after);
+    if (done_after != done) fail("a swap was done where both write-back cases cancel");
+    check_vector(far_back_set, fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(far_back_set);
+    void'(read(line_address(far_back_set, 1, 30)));
+    drain();
+  endtask
+
   // answers that hold up the commit: a far write-out line answered last, then one and two error
   // answers to the remap table write
   task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set, bit [21:0] retry_set);
@@ -1802,11 +1911,15 @@ module tb_boaster_fmc;
     void'(read(line_address(guard_set, 0, 17)));
     drain();
     swap_commit_answers(22'h008737, 22'h008848, 22'h008959);
+    line_write_errors(22'h008A6A, 22'h008B7B, 22'h008C8C);
     foreach (sets[i]) checked.push_back(sets[i]);
     checked.push_back(guard_set);
     checked.push_back(22'h008737);
     checked.push_back(22'h008848);
     checked.push_back(22'h008959);
+    checked.push_back(22'h008A6A);
+    checked.push_back(22'h008B7B);
+    checked.push_back(22'h008C8C);
     model.check_memories(checked);
   endtask
 
