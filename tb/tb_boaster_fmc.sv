@@ -1531,7 +1531,7 @@ module tb_boaster_fmc;
   // error answers in a row to one swap's remap table write: each sends the write again, the
   // swap commits and the tag cache must still agree with the data
   task automatic table_write_errors(bit [21:0] set, int segment, int errors);
-    int accesses, table_writes, fired, sent_before, sent, waited;
+    int accesses, table_writes, fired, sent_before, sent, waited, round_trip;
     bit [27:0] line;
     bit [31:0] done, cancelled, done_after, cancelled_after;
 
@@ -1545,7 +1545,10 @@ module tb_boaster_fmc;
     heat(set, segment, 20, 80, accesses);
     u_apb.write(REG_CTRL, 0);
 
-    // armed again once each error is taken, ahead of the answer that asks for the next try
+    // Armed again once each error is taken, ahead of the answer that asks for the next try. The
+    // tries after the first are answered 200 cycles late, so that a release before the table holds
+    // the word is seen from the ports.
+    round_trip = u_near.write_round_trip;
     for (int e = 0; e < errors; e++) begin
       u_near.arm_error(1'b1, line, line);
       waited = 0;
@@ -1553,6 +1556,7 @@ module tb_boaster_fmc;
         @(posedge core_clk);
         waited++;
       end
+      u_near.write_round_trip = 200;
       if (u_near.arm_fired != fired + e + 1) begin
         fail($sformatf("error answer %0d of %0d to the table write of set %h was never sent", e + 1, errors, set));
         u_near.arm_active = 1'b0;
@@ -1560,6 +1564,9 @@ module tb_boaster_fmc;
       end
     end
     poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after error answers to the table write");
+    if (u_near.writes_unanswered(line, line) != 0)
+      fail($sformatf("swap of set %h released before its table write was answered", set));
+    u_near.write_round_trip = round_trip;
     u_apb.read(REG_SWAPS_DONE, done_after);
     u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
     sent = u_near.count_writes(line, line) - sent_before;
