@@ -19,7 +19,8 @@ its RTL, and M1 to M7 are its findings. R18 to R23 are the items that a
 reading of releases 1.0 and 1.1 as a receiving chip team would read them
 left for release 1.2. R24 to R32 are the weaknesses of release 1.2's
 testbench, checks and flow that were taken up before the testbench is
-held fixed, and what they found. The last column
+held fixed, and what they found. R33 and R34 are the changes of release
+1.2.1 for R32 and R30. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -701,7 +702,8 @@ fix. Results are those of the run named in the README.
        limit of 6 holds under that count, so the RTL is unchanged. The
        corner probe's strict count holds every hit of the fifteen probe
        runs to it, and ``make signoff`` runs it. ``far_hit_bound`` of
-       release 1.2 keeps the older count (open).
+       release 1.2 keeps the older count, and release 1.2.1 takes the
+       specification's (R34).
      - ``make strict-count far-room-fault`` (Run 38)
    * - R31
      - The runs were sharpened on the default mutant draw alone. The draws
@@ -720,8 +722,38 @@ fix. Results are those of the run named in the README.
        the specification (Swap protocol) sends the write again and
        commits. Found by a better test for a surviving mutant.
      - low
-     - Open. The failing case stays in (``make table-write-resend``,
-       signoff/pending). The fix is a metal-only change of release 1.2
-       (resend the table write, take the table-write term out of the
-       cancel), not yet built.
+     - Fixed in the RTL of release 1.2.1, a metal-only change of release
+       1.2 (R33).
      - ``make table-write-resend`` (Run 38)
+   * - R33
+     - The remap table write of a committing swap answered with an error
+       once, or twice in a row (R32). Release 1.2 cancels the swap (0 done,
+       1 cancelled, vector fac688 where fac60a is due). No run judged the
+       resend of a write-out line or a write-back either.
+     - low
+     - The table-write term is taken out of the cancel, and an error
+       answer sets the table write pending again, so the swap stays in
+       commit until the table takes the word. The resends of write-out
+       lines and write-backs are unchanged. swap_cancel checks at the
+       ports in every run that one and two errors to one table write send
+       it twice and three times, with 1 swap done, 0 cancelled, the new
+       vector and no release before the table write is answered. It also
+       checks that an error answer to a write-out line and to a
+       write-back at either port sends that line twice. The swap engine of
+       release 1.2 fails the table write cases, and a copy with either
+       retry mask held at 0 fails the line cases.
+     - ``swap_cancel``, ``make table-write-resend``
+   * - R34
+     - ``far_hit_bound`` counted out of the far hit bound a cycle in which
+       a message's data or pad entry is written while the room flags are
+       short (R30). With the work limit of 7 it failed 5 times at each of
+       seeds 1, 2 and 3, where the strict count found 29, 19 and 25 far
+       hits over 7.
+     - low
+     - The assertion counts a far cycle out only when no message entry is
+       written into the transmit FIFO, as the specification does. It is
+       not in the netlist, so no gate changes. With the limit of 7 it now
+       fails on the same 29, 19 and 25 hits as the strict count, and the
+       twelve four-state runs and the corner runs pass.
+     - ``make reset-check corner-runs strict-count far-room-fault
+       hit-bound-fault``

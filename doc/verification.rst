@@ -272,10 +272,12 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        copy-in read while near-hit writes run at the full rate, after which
        500 writes must be taken in 1000 cycles; the far answer to write-out
        line 1 held 800 link cycles, with no remap table write before it;
-       an error answer to the remap table write, after which reads of
-       ``A`` and ``B`` must return their own data and the memories must
+       one and then two error answers to a remap table write, and error
+       answers to write-out lines and write-backs at both ports, each of
+       which must be sent again (Resent writes of a swap); after each, reads
+       of ``A`` and ``B`` must return their own data and the memories must
        agree with the table
-     - S1, R8 (write-out replay), H1 in part (Not checked)
+     - S1, R8 (write-out replay), R33, H1 in part (Not checked)
    * - ``+test=ecc``
      - remap words with a single error in a vector bit, check bits 2 and 6,
        a spare bit and a tag bit (corrected); check bit 7 flipped (ignored);
@@ -462,16 +464,61 @@ across the window, and a hit on the exact edge is not confirmed.
      - swap, writes to one line of a far segment back to back, one of them
        naming the candidate; cancel_waiter, both cancels
 
+Resent writes of a swap
+-----------------------
+
+The last phases of swap_cancel answer writes of the swap engine with an
+error and judge the resend at the ports (Boaster-FMC specification, Swap
+protocol). The near memory model fails an armed write before its data
+lands. The far model fails it in its answer, after the data has landed,
+so a missing far resend is seen only in the count of writes. Each case
+counts the writes of its line at the port, reads ``SWAPS_DONE`` and
+``SWAPS_CANCELLED``, checks the vector in the remap table and reads lines
+of both segments afterwards. In the table write cases the model answers
+every try after the first 200 cycles late, and the swap engine must not
+be idle (``STATUS``) while the table write is still unanswered.
+
+.. list-table:: Error answers to the swap engine's writes in swap_cancel
+   :header-rows: 1
+
+   * - write answered with an error
+     - outcome checked
+   * - the remap table write, once
+     - the table line written twice, one table word taken, 1 swap done and
+       0 cancelled, the new vector
+   * - the remap table write, twice in a row (the model is armed again as
+       soon as the first error is taken)
+     - the table line written three times, one table word taken, 1 swap
+       done and 0 cancelled, the new vector
+   * - write-out line 31, near and far at once
+     - each line written twice, the swap done and none cancelled
+   * - near write-back of a written line of ``A``, after a far error
+       answer in copy-in
+     - the line written twice, the swap cancelled, the identity vector
+   * - far write-back of a written line of ``B``, after a near error
+       answer in copy-in
+     - the line written twice, the swap cancelled, the identity vector
+
+The checks run in every swap_cancel run, with no plusarg, so sign-off's
+bench, gatesim and mutants judge them, and ``make table-write-resend``
+makes the same run in four states. With the swap engine of release 1.2,
+which cancels the swap on a failed table write, the run fails both table
+write cases (written once, 0 done, 1 cancelled, vector fac688 where
+fac60a is due, and the second error never sent). With the near or the far
+retry mask of the swap engine held at 0 in a copy of the RTL, the run
+fails the line cases of that port (written once), and the near copy also
+on the data read back. The RTL passes.
+
 Revision register
 -----------------
 
 The apb run reads ``REVISION`` after reset, after writes to it, and
 during a core reset, where it must answer within two APB cycles. It
 expects the release given by the design description, whose every run
-carries ``+release_major=1 +release_minor=2``, and the metal revision
-given as ``+metal_revision=N`` (0 by default). A later release or a
-metal-only variant then changes the RTL and the design description, not
-the bench. A run without the release plusargs fails at each read of the
+carries ``+release_major=1 +release_minor=2 +metal_revision=1`` for
+release 1.2.1 (the metal revision is 0 when the plusarg is not given). A
+later release or a metal-only variant then changes the RTL and the
+design description, not the bench. A run without the release plusargs fails at each read of the
 register, and a value that does not fit its field (above 255, or above
 15 for the metal revision) fails the run at its start. Before the
 register was in the RTL, every read of 0x030 returned 0 with
@@ -487,7 +534,9 @@ reset: read 00010200 with pslverr 0, expected 00010203``). With
 expects 0x0001_0300 and fails the same way (``expected 00010300``), and
 with no release plusargs at all it fails with ``no expected release
 given``. The metal-only rehearsal runs the bench with
-``+metal_revision=1`` (Run 33).
+``+metal_revision=1`` (Run 33). On the RTL of metal revision 1,
+``+metal_revision=0`` ahead of the design description's plusargs fails
+the same way (``read 00010201 with pslverr 0, expected 00010200``).
 
 Table initialization and core reset between a write's beats
 -----------------------------------------------------------
@@ -757,9 +806,10 @@ and port. It starts at the E0 of each lookup, first pass or replay, and
 adds every cycle that is not counted out of the bound (Boaster-FMC
 specification, Hit bound): at the near port a cycle with
 ``near_req_valid`` high and ``near_req_ready`` low, at the far port a
-cycle with the link down or flushing, the transmit FIFO in reset or
-without room by the write side's flags, or the far channel holding a
-request sent again after a flush, and at both a cycle after the first in
+cycle in which no message entry is written into the transmit FIFO while
+the link is down or flushing or the transmit FIFO is in reset or without
+room by the write side's flags, or a cycle in which the far channel holds
+a request sent again after a flush, and at both a cycle after the first in
 which the hit's own write still owes its second beat and
 ``mesh_req_valid`` is low. A hit decided at E4 for an entry that owes
 none takes over its lookup's count, so a write that replays for its
@@ -1192,7 +1242,8 @@ The back-pressure table of the hit bound (Boaster-FMC specification, Hit
 bound) counted a far cycle out whenever one of its conditions held, also
 in a cycle in which the far port writes an entry, and ``far_hit_bound``
 of release 1.2 follows that older table. The specification now counts such
-a cycle in, as the strict count below does. The corner probe keeps a strict count of every tag hit
+a cycle in, as the strict count below and ``far_hit_bound`` of release
+1.2.1 do. The corner probe keeps a strict count of every tag hit
 beside it, in which a cycle is counted out only when the port takes
 nothing in it. The count starts at the E0 of the hit's lookup, or of the
 first lookup of a write that replays for its second beat, as in the
@@ -1333,7 +1384,12 @@ bound, at a largest far count of 7.
 ``make far-room-fault`` also requires the strict count to fail on the copy
 with a work limit of 7. It found 25, 24 and 25 far hits over 7 there at
 seeds 1, 2 and 3, each at a count of 8 and 17 of them in the directed
-tries, where ``far_hit_bound`` failed 5 times at each seed.
+tries, where ``far_hit_bound`` failed 5 times at each seed. On the RTL and
+testbench of release 1.2.1 the strict count finds 29, 19 and 25 there, and
+``far_hit_bound`` fails on exactly as many hits at each seed. There every
+run of ``make strict-count`` passed again at all three seeds, with no
+count above 7. swap_cancel, which now has five more swaps, had 3003 to
+3018 near and 262 to 269 far hits, with largest counts of 5 and 7.
 
 Mutants
 -------
@@ -1458,7 +1514,11 @@ the tests below, both draws catch 28 of 30 and 19 of 20 (Run 38, ``-j
 survivors left are draws 6, 23 and 99 of seed 2 and draws 3, 15 and 91
 of seed 3. Draw 15 of seed 3 changes the far guard count, which no run
 brings to 32, and draw 23 of seed 2 changes only what the specification
-leaves open; the other four change nothing at the ports.
+leaves open; the other four change nothing at the ports. On the RTL and
+testbench of release 1.2.1 (``-j 4``) the default draw again catches 29 of
+30 and 19 of 20 (draws 1 and 96 survive), and seeds 2 and 3 catch 28 of 30
+and 19 of 20 each, with the same six survivors. No draw of the three
+places a mutant in the changed table write logic.
 
 .. list-table:: Survivors of seeds 2 and 3 in the swap engine and the far
    transmit arbiter
@@ -1477,7 +1537,10 @@ leaves open; the other four change nothing at the ports.
        the tag cache write (seed 2, draw 95)
      - swap_cancel. After an error answer to the table write the tag cache
        takes the new vector while the table and the data keep the old one,
-       so the reads of ``A`` that follow return the data of ``B``.
+       so the reads of ``A`` that follow return the data of ``B``. On the
+       RTL of release 1.2.1 the engine sends the write again but releases
+       the swap before its answer, and the run fails on that (``swap of
+       set 008848 released before its table write was answered``).
    * - bit 8 of the mesh-write term of ``valid_a`` inverted (seed 2, draw
        6)
      - no port can see it (below).
@@ -1807,7 +1870,7 @@ Not checked
   entry is written, which do not delay the port and which the
   specification now counts in. The assertion is lenient there, and the
   sign-off bench judges far hits by it and, on an idle link, by the
-  must-hit judgement alone. The
+  must-hit judgement alone. Release 1.2.1 counts those cycles in. The
   strict count (Strict count of the hit bound) leaves those cycles in, but
   only in the probe build. It kept every hit of the fifteen runs within 7
   at seeds 1, 2 and 3, while 1044 to 1147 far hits of far_room counted
@@ -1832,13 +1895,9 @@ Not checked
   run prints its slots and does not judge them, because its stream sends
   about ten writes to the swapped set during the hold, whose entries wait
   for the buffer.
-* An error answer to the remap table write makes the RTL cancel the swap
-  (swap_cancel notes 0 swaps done and 1 cancelled after it), where the
-  specification (Swap protocol) sends that write again. The check in
-  swap_cancel judges only that the tag cache, the table and the data agree
-  afterwards, which both outcomes keep, and not the counters or the vector.
-  The near memory model fails an armed write before its data lands, as
-  the interface's "the request failed" reads.
+* The swap protocol sets no limit on the resends of a write. No run
+  answers one write with errors more than twice, and a port that fails
+  every try is not applied.
 * No run cancels a swap while a guard count stands at its 32-cycle level,
   the case of H1. The runs and the full-rate probes of Run 23 reached
   counts of 8 at the near port and 7 at the far port, and the cancel
