@@ -1507,11 +1507,181 @@ module tb_boaster_fmc;
     epoch_every_cycle(22'h007DA3, 1);
   endtask
 
-  // answers that hold up the commit: a far write-out line answered last, then an error answer
-  // to the remap table write, after which the tag cache must still agree with the data
-  task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set);
-    int accesses, table_writes, fired;
+  // error answers in a row to one swap's remap table write: each sends the write again, the
+  // swap commits and the tag cache must still agree with the data
+  task automatic table_write_errors(bit [21:0] set, int segment, int errors);
+    int accesses, table_writes, fired, sent_before, sent, waited, round_trip;
+    bit [27:0] line;
     bit [31:0] done, cancelled, done_after, cancelled_after;
+
+    line = fmc_address_map::table_line(set);
+    fired = u_near.arm_fired;
+    sent_before = u_near.count_writes(line, line);
+    table_writes = model.table_word_writes;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
+    u_apb.write(REG_CTRL, 1);
+    heat(set, segment, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+
+    // Armed again once each error is taken, ahead of the answer that asks for the next try. The
+    // tries after the first are answered 200 cycles late, so that a release before the table holds
+    // the word is seen from the ports.
+    round_trip = u_near.write_round_trip;
+    for (int e = 0; e < errors; e++) begin
+      u_near.arm_error(1'b1, line, line);
+      waited = 0;
+      while (u_near.arm_fired == fired + e && waited < 8000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      u_near.write_round_trip = 200;
+      if (u_near.arm_fired != fired + e + 1) begin
+        fail($sformatf("error answer %0d of %0d to the table write of set %h was never sent", e + 1, errors, set));
+        u_near.arm_active = 1'b0;
+        break;
+      end
+    end
+    poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after error answers to the table write");
+    if (u_near.writes_unanswered(line, line) != 0)
+      fail($sformatf("swap of set %h released before its table write was answered", set));
+    u_near.write_round_trip = round_trip;
+    u_apb.read(REG_SWAPS_DONE, done_after);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
+    sent = u_near.count_writes(line, line) - sent_before;
+    note($sformatf("after %0d error answers to the table write: sent %0d times, %0d swaps done, %0d cancelled, vector %h",
+                   errors, sent, done_after - done, cancelled_after - cancelled, model.vector(set)));
+    if (done_after - done != 1 || cancelled_after - cancelled != 0)
+      fail($sformatf("%0d error answers to the table write: %0d swaps done and %0d cancelled, where the write is sent again and the swap commits",
+                     errors, done_after - done, cancelled_after - cancelled));
+    if (sent != errors + 1)
+      fail($sformatf("%0d error answers to the table write of set %h: the write was sent %0d times, expected %0d", errors, set, sent, errors + 1));
+    if (model.table_word_writes - table_writes != 1)
+      fail($sformatf("%0d table words written for one swap of set %h", model.table_word_writes - table_writes, set));
+    check_vector(set, swapped_vector(fmc_remap_code::identity_vector(), 0, segment));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(set);
+    for (int l = 0; l < 32; l += 5) begin
+      void'(read(line_address(set, 0, l)));
+      void'(read(line_address(set, segment, l)));
+    end
+    drain();
+  endtask
+
+  // error answers to line writes of the swap engine, each of which is sent again: a write-out line
+  // at each port, where the swap commits, and a write-back at each port after a cancel in copy-in
+  task automatic line_write_errors(bit [21:0] out_set, bit [21:0] near_back_set, bit [21:0] far_back_set);
+    int accesses, near_fired, far_fired, near_sent, far_sent;
+    bit [27:0] near_line;
+    bit [29:0] far_line;
+    bit [31:0] done, cancelled, done_after, cancelled_after;
+    fmc_request first, second;
+
+    // write-out: b's line 31 to the near slot and a's line 31 to b's far slot
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
+    u_apb.write(REG_CTRL, 1);
+    heat(out_set, 6, 20, 80, accesses);
+    u_apb.write(REG_CTRL, 0);
+    near_line = near_slot_line(out_set, 31);
+    far_line = far_slot_line(out_set, 6, 31);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    near_sent = u_near.count_writes(near_line, near_line);
+    far_sent = u_far.count_writes(far_line, far_line);
+    u_near.arm_error(1'b1, near_line, near_line);
+    u_far.arm_error(1'b1, far_line, far_line);
+    poll(REG_SWAPS_DONE, '1, done + 1, 8000, "swap after error answers to write-out lines");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after error answers to write-out lines");
+    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("an error answer to a write-out line was never sent");
+    if (cancelled_after != cancelled) fail("a swap was cancelled by an error answer to a write-out line");
+    if (u_near.count_writes(near_line, near_line) - near_sent != 2 || u_far.count_writes(far_line, far_line) - far_sent != 2)
+      fail($sformatf("write-out line 31 of set %h answered with an error and sent %0d times near and %0d far, expected twice each",
+                     out_set, u_near.count_writes(near_line, near_line) - near_sent, u_far.count_writes(far_line, far_line) - far_sent));
+    check_vector(out_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 6));
+    cycles(50);
+    drain();
+    model.swap_sets.delete(out_set);
+    void'(read(line_address(out_set, 0, 31)));
+    void'(read(line_address(out_set, 6, 31)));
+    drain();
+
+    // write-back near: a far error answer in copy-in cancels, and a's written line 31 goes back
+    u_far.latency_min = 150;
+    u_far.latency_max = 200;
+    u_apb.read(REG_SWAPS_DONE, done);
+    u_apb.write(REG_CTRL, 1);
+    heat(near_back_set, 2, 20, 80, accesses, 1'b1);
+    u_far.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(near_back_set, 2, 30));
+    second = write(line_address(near_back_set, 0, 31));
+    wait_done(first);
+    wait_done(second);
+    near_line = near_slot_line(near_back_set, 31);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    near_sent = u_near.count_writes(near_line, near_line);
+    u_near.arm_error(1'b1, near_line, near_line);
+    u_far.arm_error(1'b0, far_slot_line(near_back_set, 2, 0), far_slot_line(near_back_set, 2, 31));
+    u_far.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, cancelled + 1, 6000, "swap cancelled before a near write-back answered with an error");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after a near write-back answered with an error");
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("the far copy-in error or the error answer to the near write-back was never sent");
+    if (u_near.count_writes(near_line, near_line) - near_sent != 2)
+      fail($sformatf("near write-back of set %h answered with an error and sent %0d times, expected twice", near_back_set,
+                     u_near.count_writes(near_line, near_line) - near_sent));
+    check_vector(near_back_set, fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(near_back_set);
+    void'(read(line_address(near_back_set, 0, 31)));
+    void'(read(line_address(near_back_set, 2, 30)));
+    drain();
+
+    // write-back far: a near error answer in copy-in cancels, and b's written line 30 goes back
+    u_far.latency_min = 10;
+    u_far.latency_max = 40;
+    u_apb.write(REG_CTRL, 1);
+    heat(far_back_set, 1, 20, 80, accesses, 1'b1);
+    u_near.hold_answers = 1'b1;
+    u_apb.write(REG_CTRL, 0);
+    first = write(line_address(far_back_set, 1, 30));
+    wait_done(first);
+    far_line = far_slot_line(far_back_set, 1, 30);
+    near_fired = u_near.arm_fired;
+    far_fired = u_far.arm_fired;
+    far_sent = u_far.count_writes(far_line, far_line);
+    u_near.arm_error(1'b0, near_slot_line(far_back_set, 0), near_slot_line(far_back_set, 31));
+    u_far.arm_error(1'b1, far_line, far_line);
+    u_near.hold_answers = 1'b0;
+    poll(REG_SWAPS_CANCELLED, '1, cancelled + 2, 6000, "swap cancelled before a far write-back answered with an error");
+    poll(REG_STATUS, 32'h4, 0, 6000, "swap engine idle after a far write-back answered with an error");
+    if (u_near.arm_fired != near_fired + 1 || u_far.arm_fired != far_fired + 1)
+      fail("the near copy-in error or the error answer to the far write-back was never sent");
+    if (u_far.count_writes(far_line, far_line) - far_sent != 2)
+      fail($sformatf("far write-back of set %h answered with an error and sent %0d times, expected twice", far_back_set,
+                     u_far.count_writes(far_line, far_line) - far_sent));
+    u_apb.read(REG_SWAPS_DONE, done_after);
+    if (done_after != done) fail("a swap was done where both write-back cases cancel");
+    check_vector(far_back_set, fmc_remap_code::identity_vector());
+    cycles(50);
+    drain();
+    model.swap_sets.delete(far_back_set);
+    void'(read(line_address(far_back_set, 1, 30)));
+    drain();
+  endtask
+
+  // answers that hold up the commit: a far write-out line answered last, then one and two error
+  // answers to the remap table write
+  task automatic swap_commit_answers(bit [21:0] late_set, bit [21:0] table_set, bit [21:0] retry_set);
+    int accesses, table_writes;
 
     u_far.latency_min = 10;
     u_far.latency_max = 40;
@@ -1533,35 +1703,8 @@ module tb_boaster_fmc;
     void'(read(line_address(late_set, 0, 1)));
     drain();
 
-    fired = u_near.arm_fired;
-    u_apb.read(REG_SWAPS_DONE, done);
-    u_apb.read(REG_SWAPS_CANCELLED, cancelled);
-    u_apb.write(REG_CTRL, 1);
-    heat(table_set, 2, 20, 80, accesses);
-    u_apb.write(REG_CTRL, 0);
-    u_near.arm_error(1'b1, fmc_address_map::table_line(table_set), fmc_address_map::table_line(table_set));
-    poll(REG_STATUS, 32'h4, 0, 8000, "swap engine idle after an error answer to the table write");
-    if (u_near.arm_fired != fired + 1) fail("the error answer to the table write was never sent");
-    u_apb.read(REG_SWAPS_DONE, done_after);
-    u_apb.read(REG_SWAPS_CANCELLED, cancelled_after);
-    note($sformatf("after the table write error: %0d swaps done, %0d cancelled, vector %h", done_after - done,
-                   cancelled_after - cancelled, model.vector(table_set)));
-
-    // the specification sends a failed table write again and commits; release 1.2 cancels
-    if ($test$plusargs("table_write_resend")) begin
-      if (done_after - done != 1 || cancelled_after - cancelled != 0)
-        fail($sformatf("error answer to the table write: %0d swaps done and %0d cancelled, where the write is sent again and the swap commits",
-                       done_after - done, cancelled_after - cancelled));
-      check_vector(table_set, swapped_vector(fmc_remap_code::identity_vector(), 0, 2));
-    end
-    cycles(50);
-    drain();
-    model.swap_sets.delete(table_set);
-    for (int l = 0; l < 32; l += 5) begin
-      void'(read(line_address(table_set, 0, l)));
-      void'(read(line_address(table_set, 2, l)));
-    end
-    drain();
+    table_write_errors(table_set, 2, 1);
+    table_write_errors(retry_set, 4, 2);
   endtask
 
   task automatic run_swap_cancel();
@@ -1753,11 +1896,16 @@ module tb_boaster_fmc;
     void'(read(line_address(guard_set, 5, 1)));
     void'(read(line_address(guard_set, 0, 17)));
     drain();
-    swap_commit_answers(22'h008737, 22'h008848);
+    swap_commit_answers(22'h008737, 22'h008848, 22'h008959);
+    line_write_errors(22'h008A6A, 22'h008B7B, 22'h008C8C);
     foreach (sets[i]) checked.push_back(sets[i]);
     checked.push_back(guard_set);
     checked.push_back(22'h008737);
     checked.push_back(22'h008848);
+    checked.push_back(22'h008959);
+    checked.push_back(22'h008A6A);
+    checked.push_back(22'h008B7B);
+    checked.push_back(22'h008C8C);
     model.check_memories(checked);
   endtask
 
