@@ -573,7 +573,9 @@ reset: read 00010200 with pslverr 0, expected 00010203``). With
 ``+release_minor=3`` ahead of the design description's plusargs it
 expects 0x0001_0300 and fails the same way (``expected 00010300``), and
 with no release plusargs at all it fails with ``no expected release
-given``. The metal-only rehearsal runs the bench with
+given``. The metal revision has no default either: the apb run without
+``+metal_revision`` fails the same way at all three reads (four states,
+seed 1, at the commit that made it so). The metal-only rehearsal runs the bench with
 ``+metal_revision=1`` (Run 33). On the RTL of metal revision 1,
 ``+metal_revision=0`` ahead of the design description's plusargs fails
 the same way (``read 00010201 with pslverr 0, expected 00010200``).

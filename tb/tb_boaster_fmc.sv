@@ -37,7 +37,7 @@ module tb_boaster_fmc;
   int background_write_percent = 50;
   string test = "workload";
   int time_limit_us = 100;
-  int metal_revision = 0;
+  int metal_revision = -1;
 
   // expected release, from the design description's plusargs
   int release_major = -1;
@@ -2278,8 +2278,8 @@ module tb_boaster_fmc;
     bit [31:0] value;
     bit error;
     bit [31:0] expected;
-    if (release_major < 0 || release_minor < 0) begin
-      fail($sformatf("REVISION %s: no expected release given (+release_major=N +release_minor=N)", when));
+    if (release_major < 0 || release_minor < 0 || metal_revision < 0) begin
+      fail($sformatf("REVISION %s: no expected release given (+release_major=N +release_minor=N +metal_revision=N)", when));
       return;
     end
     expected = {8'h00, 8'(release_major), 8'(release_minor), 4'h0, 4'(metal_revision)};
@@ -3137,7 +3137,7 @@ module tb_boaster_fmc;
     void'($value$plusargs("release_minor=%d", release_minor));
     note($sformatf("test %s, core clock %0.4f ns, release %0d.%0d metal revision %0d", test, period_ns, release_major,
                    release_minor, metal_revision));
-    if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
+    if (metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
     if (release_major > 255) fail($sformatf("+release_major=%0d does not fit its 8 bits", release_major));
     if (release_minor > 255) fail($sformatf("+release_minor=%0d does not fit its 8 bits", release_minor));
     start();
