@@ -457,8 +457,8 @@ across the window, and a hit on the exact edge is not confirmed.
      - swap, writes to one line of a far segment back to back, one of them
        naming the candidate; cancel_waiter, both cancels
    * - ``swap_table_write_error``
-     - swap_cancel, an error answer to the remap table write of a
-       committing swap
+     - swap_cancel, one error answer and two in a row to the remap table
+       write of a committing swap, each sent again and the swap committed
 
 Both protocol models hold the remap table write of a committing swap and
 its error answer. The write is sent before the tag cache write, an error
