@@ -19,7 +19,9 @@ its RTL, and M1 to M7 are its findings. R18 to R23 are the items that a
 reading of releases 1.0 and 1.1 as a receiving chip team would read them
 left for release 1.2. R24 to R32 are the weaknesses of release 1.2's
 testbench, checks and flow that were taken up before the testbench is
-held fixed, and what they found. R33 and R34 are the changes of release
+held fixed, and what they found. R33 to R40 are the items of release
+1.2.1, the metal-only change that fixes R32, and of the testbench in the
+form that is held fixed after it. R33 and R34 are the changes of release
 1.2.1 for R32 and R30. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
@@ -721,10 +723,16 @@ fix. Results are those of the run named in the README.
        RTL of release 1.2 cancels the swap (``SWAPS_CANCELLED`` counts
        one, the table keeps the old vector and the lines go back), where
        the specification (Swap protocol) sends the write again and
-       commits. Found by a better test for a surviving mutant.
-     - low
+       commits. Found by a better test for a surviving mutant. If the HBM
+       controller can carry out a write that it answers with an error, the
+       cancel leaves the new vector in the table and the old one in the tag
+       cache, and the next fetch of the set's vector sends requests to the
+       wrong slots (found by the protocol models, R36). The interface's
+       ``near_rsp_error`` does not say whether a failed write may have been
+       carried out.
+     - medium
      - Fixed in the RTL of release 1.2.1, a metal-only change of release
-       1.2 (R33).
+       1.2 (R33, R37).
      - ``make table-write-resend`` (Run 38)
    * - R33
      - The remap table write of a committing swap answered with an error
