@@ -1,4 +1,4 @@
-.PHONY: release-1.2.1 metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault metal-eco-wire-fault metal-eco-masks
+.PHONY: release-1.2.1 metal-eco metal-eco-stage metal-eco-spare-fault metal-eco-v0-fault metal-eco-wire-fault metal-eco-masks metal-eco-picture
 
 # Release 1.2.1 is a metal-only ECO of release 1.2's routed database, which
 # make release-1.2 rebuilds from that release's commit. Every stage of the
@@ -61,6 +61,15 @@ $(METAL_ECO)/$(DESIGN).def: $(METAL_ECO)/$(DESIGN).gds
 # masks that the ECO makes again.
 metal-eco-masks: $(METAL_ECO)/$(DESIGN).gds $(RELEASE_1_2_GDS)
 	$(PYTHON_EXE) flow/mask_diff.py $(RELEASE_1_2_GDS) $(METAL_ECO)/$(DESIGN).gds | tee $(METAL_ECO)/masks.txt
+
+# the nets that the ECO routed, over the cells around islands 35 and 40
+METAL_ECO_PICTURE_AREA = 62 72 82 106
+
+metal-eco-picture: $(METAL_ECO)/$(DESIGN).def flow/eco_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< AREA="$(METAL_ECO_PICTURE_AREA)" IMAGE=$(METAL_ECO)/picture-full.png \
+	  NETS="$$(awk '/^nets whose/ {list = 1; next} list && NF == 0 {exit} list {print $$1}' $(METAL_ECO)/wires.txt)" \
+	  openroad -no_splash -gui flow/eco_picture.tcl > $(METAL_ECO)/picture.log 2>&1 || (tail -20 $(METAL_ECO)/picture.log; exit 1)
+	convert $(METAL_ECO)/picture-full.png -resize 700x -colors 64 PNG8:$(METAL_ECO)/picture.png
 
 # The ECO stage's spare check on the ECO's database must refuse it without
 # the list, and refuse a list and a layout that the cases have broken, each
