@@ -428,3 +428,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - as rel12rec
      - 0 in 13 draws, 283 of 368 windows
      - as rel12rec
+   * - 40
+     - release 1.2.1: metal-only ECO of release 1.2 from five spares of
+       islands 35 and 40, metal revision 1; 13 nets changed, masks M2 to
+       M5 and V1 to V4; frozen, slack, routing, lvs and drc (default and
+       seeds 101 to 103) pass on it (runs/40-metal-eco-1.2.1.rst)
+     - +84.5 (core_clk, ECO stage)
+     - 0
+     - +8.8 (fast)
+     - incremental, none
+     - 0
+     - as release 1.2; 4 spares and a tie cell connected
