@@ -438,4 +438,4 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - +8.8 (fast)
      - incremental, none
      - 0
-     - as release 1.2; 4 spares and a tie cell connected
+     - as release 1.2; 5 spares and the revision bit's tie-high cell connected
