@@ -805,3 +805,49 @@ fix. Results are those of the run named in the README.
        error answers in the new run messages_table. Five new planted
        faults, the cancel of release 1.2 among them, are caught.
      - ``make model model-fault`` (commit cd5e0f8)
+   * - R37
+     - The fix of R33 had to reach a layout whose base layers are made.
+       The rehearsal of a metal-only change (Run 33) routed the nets it
+       tapped again whole, moved a 35 um reset leaf and a 39 um clock leaf
+       onto new tracks and M6, named neither cell that the frozen check
+       counted as added and removed, and was not a release.
+     - high
+     - eco/metal_eco.tcl on release 1.2's routed database (``make
+       release-1.2``) builds the fix from five spares of islands 35 and
+       40 and moves the metal revision to 1. Nets that only gain pins keep
+       their wires and get a branch, the short local nets that lose a pin
+       are routed again whole, and the script stops if any other net's
+       wire changes (``make metal-eco-wire-fault``). The changed shapes lie
+       on M2 to M5 and V1 to V4, eight masks. The frozen check's added and
+       removed cells are the revision bit's tie-high and tie-low cells.
+     - ``make release-1.2.1 metal-eco-masks metal-eco-wire-fault`` (Run
+       40); frozen and equiv in runs rel121rec and rel121
+   * - R38
+     - A metal-only change can break timing that only a base-layer change
+       could mend.
+     - medium
+     - The changed paths have at least +687 ps setup at SS and +76.5 ps
+       hold at FF, and sign-off's slack passes in both modes at SS, TT
+       and FF on the ECO's layout, so no spare buffer or new route was
+       needed.
+     - Run 40; slack and clocks in runs rel121rec and rel121
+   * - R39
+     - Release 1.2.1 needs the full sign-off of a release, not the six
+       checks of the rehearsal: the lock, every check and own check, the
+       record and the release bars, from clean clones.
+     - high
+     - ``make signoff`` signs off release 1.2.1's layout against the
+       release 1.2.1 RTL with the frozen check started from release 1.2,
+       once with ``--record`` and once with ``--release``, each from a
+       clean clone with an empty build folder; the two runs' final DEF
+       files are compared.
+     - runs rel121rec and rel121
+   * - R40
+     - The documents described release 1.2.1 as planned and not built,
+       and R29 spoke of nine further DRC draws where Run 39 has twelve
+       seeds beyond the default.
+     - low
+     - The README, the release notes, the layout flow document and the
+       runs table give release 1.2.1 as built and signed off; R29 names
+       the twelve seeds.
+     - README, release notes
