@@ -18,6 +18,6 @@ boaster_fmc,multicycles,-1
 boaster_fmc,period_ns,1.1765
 boaster_fmc,power_mw,103.575
 boaster_fmc,setup_slack_ns,0.007836
-boaster_fmc,synth_cells,49403
+boaster_fmc,synth_cells,49598
 boaster_fmc,timed_endpoints,72276
-boaster_fmc,wire_length_um,829542
+boaster_fmc,wire_length_um,829592
