@@ -1,25 +1,77 @@
 Release notes
 =============
 
-After release 1.2
------------------
+Release 1.2.1
+-------------
 
-No new release. Release 1.2's RTL, constraints and layout stand as they
-are, and its testbench was made whole before it is held fixed (Run 38).
-It judges tag hits from a ports-only model of the tag cache, takes the
-expected release from the design description, and places every table
-initialization's start against a write's beats from the pins. One
-better test found a fault of the design: an error answer to a swap's
-remap table write cancels the swap, where the specification sends the
-write again and commits. The data, the table and the tag cache stay in
-agreement, and the swap is named again later. Its fix, a metal-only
-change of this release, is not built. The specification's count of far
-back-pressure out of the tag-hit bound now leaves in the cycles in which
-the far port writes an entry (Boaster-FMC specification, Hit bound); the
-admission rule of the RTL keeps every hit within it, and the RTL
-assertion ``far_hit_bound`` still uses the older count. The flow's ECO
-stage now runs on a metal ECO's database (Run 36), which a later
-metal-only change of this release uses.
+Release 1.2.1 is a metal-only change of release 1.2 that fixes one fault
+of its swap engine (design review R32, R33). Every cell of release 1.2
+stays in its place with its size, and the change uses five of the spare
+cells and the tie cell pair of metal revision bit 0. It keeps release
+1.0's ports, pin shapes, pin order and outline, and release 1.2's base
+layers, placement and clock tree, which sign-off's frozen check holds
+against release 1.2's routed layout. ``make release-1.2.1`` rebuilds it
+from ``make release-1.2``'s tree. SIGNOFF_RESULTS
+
+Behaviour
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.2
+     - release 1.2.1
+   * - error answer to a committing swap's remap table write
+     - the swap is cancelled (``SWAPS_CANCELLED`` counts it, the table
+       and tag cache keep the old vector, the lines go back)
+     - the write is sent again until it is answered without error, and
+       the swap commits (``SWAPS_DONE`` counts it); requests to the two
+       segments stay parked meanwhile
+   * - APB read of ``REVISION`` (0x030)
+     - 0x0001_0200
+     - 0x0001_0201 (metal revision 1)
+
+Error answers to write-out lines and write-backs are sent again, as
+before. A near port that answers every try with an error holds the swap
+in commit, and the requests to its segments parked, for as long as it
+does so; the specification sets no limit.
+
+Masks
+~~~~~
+
+The change draws only on M2 to M5 and V1 to V4: eight masks. M1, M6 and
+above and every base layer are the same as release 1.2's, layer by layer
+in the GDS (``make metal-eco-masks``, Run 40). Thirteen nets changed their
+wires: four new, three that gained a branch and six short local nets that
+lost a pin and were routed again whole (layout flow document, Metal-only
+ECO).
+
+Verification
+~~~~~~~~~~~~
+
+The testbench of release 1.2.1 is the one that the next job holds fixed.
+It names no release: the expected ``REVISION`` comes from the design
+description's plusargs, which carry ``+metal_revision=1``. swap_cancel
+now checks in every run that one and two error answers in a row to a
+table write send it twice and three times and commit the swap, and that
+an error answer to a write-out line or a write-back at either port sends
+the line again. The RTL assertion ``far_hit_bound`` now counts far
+back-pressure as the specification does. The corner probe and its runs,
+which read names inside the RTL, moved out of tb/ into checks/corner.
+Both protocol models hold the table write's error answer, with release
+1.2's cancel among their planted faults.
+
+FIGURES_TABLE
+
+What chip integration does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins, and no new placement. Replace the hand-off views,
+since the netlist, the routing of thirteen nets, the timing models and
+the SPEF have changed, and make the eight metal and via masks M2 to M5
+and V1 to V4 again on release 1.2's base. Software reads metal revision
+1 in ``REVISION``.
 
 Release 1.2
 -----------
