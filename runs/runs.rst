@@ -439,3 +439,13 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - incremental, none
      - 0
      - as release 1.2; 5 spares and the revision bit's tie-high cell connected
+   * - rel121rec
+     - release 1.2.1 signed off: ``make signoff --record`` from a clean
+       clone of a832b84, SIGNOFF PASS and every own check
+       (runs/41-signoff-rel121rec.rst)
+     - +7.8 (func SS)
+     - 0
+     - +5.4 (shift FF)
+     - none
+     - 0
+     - 65,273 cells, 56.1%
