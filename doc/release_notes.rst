@@ -11,7 +11,10 @@ cells and the tie cell pair of metal revision bit 0. It keeps release
 1.0's ports, pin shapes, pin order and outline, and release 1.2's base
 layers, placement and clock tree, which sign-off's frozen check holds
 against release 1.2's routed layout. ``make release-1.2.1`` rebuilds it
-from ``make release-1.2``'s tree. SIGNOFF_RESULTS
+from ``make release-1.2``'s tree.
+It was signed off with ``--record`` in run rel121rec (a clean clone of
+commit a832b84, SIGNOFF PASS with the lock compared and every own check
+passed, ``runs/41-signoff-rel121rec.rst``).
 
 Behaviour
 ~~~~~~~~~
@@ -62,7 +65,47 @@ which read names inside the RTL, moved out of tb/ into checks/corner.
 Both protocol models hold the table write's error answer, with release
 1.2's cancel among their planted faults.
 
-FIGURES_TABLE
+Figures
+~~~~~~~
+
+From the sign-off of each release (runs rel12rec and rel121rec). Figures
+through the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.2.1
+   * - routed cells, utilization
+     - 65,273, 56.1%
+     - 65,273, 56.1% (5 spares connected)
+   * - worst setup, functional (SS)
+     - +7.8 ps
+     - +7.8 ps
+   * - worst hold, functional (FF)
+     - +8.4 ps
+     - +8.4 ps
+   * - worst hold, shift (FF)
+     - +5.4 ps
+     - +5.4 ps
+   * - core tree skew and insertion (SS)
+     - 41.3 ps, 330.6 ps
+     - 41.3 ps, 330.6 ps
+   * - power at the workload
+     - 103.6 mW
+     - 103.6 mW
+   * - IR drop, VDD and VSS
+     - 1.36%, 1.06%
+     - 1.36%, 1.06%
+   * - wire length
+     - 829,542 um
+     - 829,592 um
+
+Against release 1.2's layout, sign-off's frozen check counted 1 cell
+added and 1 removed (the revision bit's tie-high and tie-low cells, whose
+connections the change moved), none resized or moved, and 13 nets routed
+again.
 
 What chip integration does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
