@@ -575,8 +575,8 @@ expects 0x0001_0300 and fails the same way (``expected 00010300``), and
 with no release plusargs at all it fails with ``no expected release
 given``. The metal revision has no default either: the apb run without
 ``+metal_revision`` fails the same way at all three reads (four states,
-seed 1, at the commit that made it so). The metal-only rehearsal runs the bench with
-``+metal_revision=1`` (Run 33). On the RTL of metal revision 1,
+seed 1, commit a832b84). Release 1.2.1's design description passes
+``+metal_revision=1`` to every run. On the RTL of metal revision 1,
 ``+metal_revision=0`` ahead of the design description's plusargs fails
 the same way (``read 00010201 with pslverr 0, expected 00010200``).
 
