@@ -110,6 +110,24 @@ and +8.8 ps hold at FF. Through the changed pins, the error flag into
 paths into ``_081108_`` A3 and B2 at least +687.1 ps setup and +76.5 ps
 hold, and the cancel's C1 now sits on a tie cell.
 
+The worst path through each net that the ECO routed, read by hand with
+the flow's extraction of each layout (the ECO's and release 1.2's), one
+script loading both corners (ps)::
+
+    net                         setup at SS, 1.2 -> 1.2.1     hold at FF, 1.2 -> 1.2.1
+    _016637_ (branched)         393.2 -> 365.8 (swap_wake)    18.9 -> 26.9 (port_line[136] SI)
+    _021261_ (branched)         111.1 -> 106.6                68.5 -> 76.5
+    _021260_ (rerouted)         484.0 -> 488.3                50.2 -> 50.1
+    _021766_ (rerouted)         277.8 -> 687.1                99.9 -> 100.8
+    eco_near_rsp_error          852.3                          76.6
+    eco_table_retry_n           687.1                          76.6
+    eco_table_retry             687.1                          79.0
+    eco_table_commit_or_retry   690.1                          76.5
+
+The branch and the inverter's load cost the error flag's QN 27.4 ps of
+setup, with 365.8 ps left. ``_021766_`` gained setup because its path
+into the far lines' pending bits went with the cancel term.
+
 Sign-off on the ECO before the record
 --------------------------------------
 
