@@ -14,7 +14,9 @@ against release 1.2's routed layout. ``make release-1.2.1`` rebuilds it
 from ``make release-1.2``'s tree.
 It was signed off with ``--record`` in run rel121rec (a clean clone of
 commit a832b84, SIGNOFF PASS with the lock compared and every own check
-passed, ``runs/41-signoff-rel121rec.rst``).
+passed, ``runs/41-signoff-rel121rec.rst``) and with the release bars in
+run rel121 (commit f80f007, SIGNOFF PASS with the lock and record
+compared, the same final DEF byte for byte, ``runs/42-release-1.2.1.rst``).
 
 Behaviour
 ~~~~~~~~~

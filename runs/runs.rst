@@ -449,3 +449,14 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0
      - 65,273 cells, 56.1%
+   * - rel121
+     - release 1.2.1's release bars: ``make signoff --release`` from a
+       clean clone of f80f007, SIGNOFF PASS with lock and record compared,
+       every own check; final DEF byte for byte rel121rec's
+       (runs/42-release-1.2.1.rst)
+     - +7.8 (func SS)
+     - 0
+     - +5.4 (shift FF)
+     - none
+     - 0
+     - 65,273 cells, 56.1%
