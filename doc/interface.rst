@@ -90,7 +90,9 @@ Ports
    * - ``mesh_req_id``
      - in
      - 8
-     - request id, returned in the response
+     - request id, returned unchanged in the response and used for
+       nothing else; the mesh keeps the ids of its outstanding requests
+       distinct
    * - ``mesh_req_data``
      - in
      - 256
@@ -138,7 +140,8 @@ Ports
        uncorrectable remap word); same on every beat
 
 The response to a write never starts before the write's second beat has
-been taken.
+been taken. No other response comes between the two beats of a read
+response.
 
 .. list-table:: Near port (east)
    :header-rows: 1
@@ -166,7 +169,9 @@ been taken.
    * - ``near_req_id``
      - out
      - 6
-     - request id
+     - request id: 0 to 7 a tracker entry (mesh request or vector fetch),
+       32 plus the line (0 to 31) a swap engine line request, 32 plus the
+       low five bits of the table line a remap table write
    * - ``near_req_data``
      - out
      - 256
@@ -178,7 +183,8 @@ been taken.
    * - ``near_req_last``
      - out
      - 1
-     - last beat (a read has one beat, a write two)
+     - last beat (a read has one beat, a write two, both with the write's
+       id and address)
    * - ``near_rsp_valid``
      - in
      - 1
@@ -372,7 +378,8 @@ rises.
      - WO
      - core
      - 0
-     - writing 1 to bit 0 starts the table initialization
+     - writing 1 to bit 0 starts the table initialization; a write while
+       ``STATUS`` bit 0 is set is ignored
    * - 0x01C
      - ``STATUS``
      - RO
@@ -408,15 +415,16 @@ rises.
      - ``REVISION``
      - RO
      - APB
-     - 0x0001_0200
+     - 0x0001_0201
      - bits 3:0 metal revision, bits 15:8 minor release (2),
        bits 23:16 major release (1); other bits 0
 
 ``ID`` and ``REVISION`` are read on the APB side and answer without a
 core handshake, also while the core domain is in reset. ``REVISION`` has
-no flops, so its value holds at any time, and reads 0x0001_0200 on the
-base layers of release 1.2. Its metal revision field counts the metal-only
-changes made on those layers in binary (1 for the first, 2 for the
+no flops, so its value holds at any time. The base layers of release 1.2
+read 0x0001_0200, and release 1.2.1, their first metal revision, reads
+0x0001_0201. The metal revision field counts the metal-only changes made
+on a release's base layers in binary (1 for the first, 2 for the
 second, up to 15), and a change of the base layers is a new release with
 the metal revision at 0 (specification, Revision).
 
@@ -426,7 +434,9 @@ handshake for the core side's registers. A read of ``INIT_START`` returns 0.
 
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,
-identity vector, correct check byte) as whole near lines of eight words.
+identity vector, correct check byte), eight words to a near line. A near
+line that the range covers only in part is written with byte enables for
+the range's words alone. A count of 0 writes nothing.
 ``mesh_req_ready`` is low for first beats while it runs, and stays high
 for a write's second beat that is owed.
 

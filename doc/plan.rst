@@ -133,7 +133,7 @@ Hit pipeline
 The tag SRAMs are single-port, so every cycle is either a read slot or a
 write slot, alternately. A request is accepted on edge E0 only in the
 cycle before a read slot, and then takes exactly five cycles to a port
-(a write whose second beat is in the ingress register by E3).
+(a write whose second beat is in the ingress register by E2).
 
 .. list-table:: Tag-hit pipeline
    :header-rows: 1
@@ -229,7 +229,8 @@ These two waits are admitted because no arbitration can remove them:
   flush makes the block send again are part of the flush.
 * An older request to the same line. Requests to one line are carried out
   in the order of acceptance, and the older request keeps its entry until
-  the mesh has taken its answer, which the block does not control. The
+  its answer's last beat enters the mesh response register, which the
+  block does not control. The
   newer request finds it at E4 and is replayed once that entry is freed.
   Every cycle from its first E0 to the replay's E0 is spent on the older
   request, so the bound runs from the replay's E0.
@@ -261,11 +262,10 @@ The bound is checked by the assertions ``near_hit_bound`` and
 ``tracker_write_beats_together`` and ``far_write_second_beat``. The
 assertions keep a count for each tracker entry and judge every hit at the
 edge where its bound expires, and ``hits_owed_at_end`` fails a run that
-ends with a hit still owed. In release 1.2 ``far_hit_bound`` also counts
-out the cycles in which the far port writes an entry while the flags are
-short, so it is looser than this bound at the far port, and the corner
-probe's strict count holds every hit to the table above (Boaster-FMC
-verification, Strict count of the hit bound). The testbench prints ``near_hit_latency_cycles``
+ends with a hit still owed. ``far_hit_bound`` counts a far cycle out only
+when no message entry is written into the transmit FIFO, as the table above
+does, and the corner probe's strict count holds every hit to the table too
+(Boaster-FMC verification, Strict count of the hit bound). The testbench prints ``near_hit_latency_cycles``
 in every run that has near hits. It measures from the edge that takes the
 first beat to the edge that loads the near output register, less the
 cycles in between that are counted out of the bound (near back-pressure,
@@ -558,8 +558,8 @@ when its second is.
   still owed stays shut. The mesh cannot send another first beat before
   the second beat anyway.
 
-Let the second beat be taken at E\ *k* with *k* of 4 or more, the cases
-that miss the E4 decision. Every lookup after the write then has its slot
+Let the second beat be taken at E\ *k* with *k* of 3 or more, the cases
+whose beat is not in the line buffer at the E4 decision. Every lookup after the write then has its slot
 decided in ``c(k)`` or later, so the write is ready to issue in that
 request's ``c-1`` at the latest. This is earlier than the work of a lookup
 in ``c-4``, which the rule already takes at its worst case, so the argument
@@ -567,8 +567,11 @@ above holds for every request admitted after the write. The write itself
 is older than all of them. The older work is done by its ``c5`` as for any
 hit, so it is loaded in ``c(k+1)``, offered in ``c(k+2)`` and arrives by
 E(*k* + 3), two cycles inside its bound of E(*k* + 5), plus the
-back-pressure counted out. With *k* of 3 the beat is in the line buffer at
-the decision and the write issues as usual.
+back-pressure counted out. A near write arrives one cycle later for each
+older vector fetch that becomes ready to issue to the near port before it,
+still within E(*k* + 5). A vector fetch that waited for a fill slot goes
+first, oldest first. With *k* of 6 and one such fetch, for example, the
+write arrives at E10.
 
 A replay in the slot right after the write, as the rule without the first
 bullet allows, fails: with the write's beat at E4 and both far writes, the
@@ -650,9 +653,11 @@ Tracker
 
 The tracker holds ``TRACKER_ENTRIES`` entries (8). Each has the command,
 mesh id, line address, destination, state and a 512-bit line buffer. An
-entry is allocated at E0 and freed when its last mesh response beat is
-taken, or for a write when the write response from its port has arrived
-and the mesh response has been taken.
+entry is allocated at E0 and freed when its last response beat enters the
+mesh response register (the output register, or the skid register behind
+it). A write's answer enters that register once its port has answered and
+its second beat is in. Up to two answers can wait there after their
+entries are freed, so ten mesh requests can be open.
 
 Requests to one line are carried out in the order of acceptance. At E4 a
 new request that finds an older entry to the same line waits until that
@@ -738,9 +743,10 @@ waits behind it, and parking and service from the buffer below apply only
 to the oldest request of each line.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
-   engine records which tracker entries are busy. From then on every
-   request to ``A`` or ``B`` that reaches E4 is parked, whether or not it
-   was recorded.
+   engine records which tracker entries are busy. The request whose hit
+   names the candidate goes to its port, and its entry counts as busy at
+   the hold. Every later request to ``A`` or ``B`` that reaches E4 is
+   parked, whether or not it was recorded.
 2. Admission. The swap is admitted once every entry recorded at the hold
    has been freed, is parked, or waits behind an older request to its
    line. Such an entry has sent nothing, so it never blocks admission. An
@@ -824,7 +830,8 @@ padded to an even number of flits.
    * - 4
      - error (responses)
    * - 10:5
-     - tag
+     - tag: 0 to 7 a tracker entry, 32 plus the line (0 to 31) a swap
+       engine line request; a response carries its request's tag
    * - 31:11
      - zero
    * - 61:32
@@ -958,7 +965,11 @@ behind it is in reset.
        are undefined.
    * - APB
      - The APB registers return to their defaults and the core copies
-       follow through the handshake. Traffic goes on.
+       follow through the handshake. Traffic goes on. ``STATUS`` and the
+       four event counters are core state, so an APB reset keeps them and
+       a core reset clears the counters. A table initialization that has
+       started runs to its end with the first set and count that it
+       started with.
    * - link
      - The transmit and receive lanes and both link FIFOs restart. The
        transmit FIFO shows full until the flush is acknowledged, and every
