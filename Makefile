@@ -1,17 +1,11 @@
 DESIGN = boaster_fmc
 BUILD = build/$(DESIGN)
-# The routed layout that sign-off, the hand-off and the own checks read is
-# release 1.2.1, the metal-only ECO of release 1.2 (eco/eco.mk). Its cells,
-# placement and scan chains are those of release 1.2, rebuilt from that
-# release's commit. The flow's stages below build a layout of this
-# checkout's RTL, which no sign-off reads.
-RELEASE_1_2_TREE = build/release_1.2/$(BUILD)
-METAL_ECO = $(BUILD)/release_1.2.1
-ROUTED_DB = $(METAL_ECO)/eco/eco.odb
-FINAL_DEF = $(METAL_ECO)/$(DESIGN).def
-FINAL_GDS = $(METAL_ECO)/$(DESIGN).gds
-PLACED_DEF = $(RELEASE_1_2_TREE)/place/place.def
-SCAN_CHAINS = $(RELEASE_1_2_TREE)/stitch/chains.txt
+# the routed database after the ECO stage, which every later step reads
+ROUTED_DB = $(BUILD)/eco/eco.odb
+FINAL_DEF = $(BUILD)/final/$(DESIGN).def
+FINAL_GDS = $(BUILD)/final/$(DESIGN).gds
+PLACED_DEF = $(BUILD)/place/place.def
+SCAN_CHAINS = $(BUILD)/stitch/chains.txt
 NUM_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -264,6 +258,3 @@ lane-edges-fault:
 	  status=$$?; cat $(LANE_FAULT)/check.log; test $$status -ne 0
 	grep -q "d2d_tx0_fwd_clk rises at .* not at a rising edge of d2d_tx_clk" $(LANE_FAULT)/runs/far.log
 	@echo "lane-edges-fault: the inverted forwarded clock was found"
-
-# the metal-only ECO, read last because it names the flow's variables
-include eco/eco.mk

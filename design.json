@@ -112,18 +112,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=far +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=miss +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=swap +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=swap_cancel +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=ecc +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=apb +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=reset_core +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=reset_apb +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=reset_link +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=round_trip +release_major=1 +release_minor=2 +metal_revision=1",
-      "+test=far_burst +release_major=1 +release_minor=2 +metal_revision=1"
+      "+test=workload +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=far +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=miss +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=swap +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=swap_cancel +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=ecc +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=apb +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=reset_core +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=reset_apb +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=reset_link +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=round_trip +release_major=1 +release_minor=3 +metal_revision=0",
+      "+test=far_burst +release_major=1 +release_minor=3 +metal_revision=0"
     ],
     "timescale": "1ns/1ps"
   },

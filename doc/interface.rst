@@ -415,15 +415,15 @@ rises.
      - ``REVISION``
      - RO
      - APB
-     - 0x0001_0201
-     - bits 3:0 metal revision, bits 15:8 minor release (2),
+     - 0x0001_0300
+     - bits 3:0 metal revision, bits 15:8 minor release (3),
        bits 23:16 major release (1); other bits 0
 
 ``ID`` and ``REVISION`` are read on the APB side and answer without a
 core handshake, also while the core domain is in reset. ``REVISION`` has
 no flops, so its value holds at any time. The base layers of release 1.2
-read 0x0001_0200, and release 1.2.1, their first metal revision, reads
-0x0001_0201. The metal revision field counts the metal-only changes made
+read 0x0001_0200, release 1.2.1, their first metal revision, reads
+0x0001_0201, and release 1.3 reads 0x0001_0300. The metal revision field counts the metal-only changes made
 on a release's base layers in binary (1 for the first, 2 for the
 second, up to 15), and a change of the base layers is a new release with
 the metal revision at 0 (specification, Revision).

@@ -1000,7 +1000,7 @@ Revision
 --------
 
 Software tells one build of the block from another by the read-only
-``REVISION`` register. It holds the release (major 1, minor 2 for this
+``REVISION`` register. It holds the release (major 1, minor 3 for this
 release) and a 4-bit metal revision, which is 0 on the base layers of a
 release and counts, in binary, the metal-only changes made on them. A
 change of the base layers is a new release, with the minor field raised

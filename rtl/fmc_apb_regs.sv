@@ -59,8 +59,8 @@ module fmc_apb_regs
 
   localparam logic [31:0] BLOCK_ID = 32'hB0A5_F3C1;
   localparam logic [7:0]  RELEASE_MAJOR = 8'd1;
-  localparam logic [7:0]  RELEASE_MINOR = 8'd2;
-  localparam logic [3:0]  METAL_REVISION = 4'd1;
+  localparam logic [7:0]  RELEASE_MINOR = 8'd3;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   // register reset values
   localparam logic             SWAP_ENABLE_RESET = 1'b1;

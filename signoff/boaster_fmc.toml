@@ -7,8 +7,8 @@ build = "build/boaster_fmc"
 
 [files]
 synth = "$build/synth/boaster_fmc.v"
-def = "$build/release_1.2.1/boaster_fmc.def"
-gds = "$build/release_1.2.1/boaster_fmc.gds"
+def = "$build/final/boaster_fmc.def"
+gds = "$build/final/boaster_fmc.gds"
 
 [[mode]]
 name = "func"
@@ -45,16 +45,18 @@ built = "$build/phy/views/d2d_phy.lef"
 committed = "views/d2d_phy_stub.v"
 built = "$build/phy/views/d2d_phy_stub.v"
 
-# Release 1.2.1 changes metal and via layers only: every cell of release 1.2
-# stays in its place with its size, spares and tie cells included, and the
-# abstract that chip integration placed stays as it was. Left out, with
-# their reasons:
-#   netlist  the ECO connects spare gates and a tie cell, so connections change
-#   logic    the fix alters the function, where logic allows only sizing, buffering and cloning
-#   layers   the changed nets are routed on M2 to M7, which the ECO's stage lists
+# Release 1.3 changes the RTL, so it is synthesized, placed and routed
+# afresh inside the abstract that chip integration placed, which releases
+# 1.2 and 1.2.1 share. Left out, with their reasons:
+#   netlist      the changed RTL is synthesized again, so cells and connections change
+#   logic        the RTL change alters the function, where logic allows only sizing, buffering and cloning
+#   clock_tree   the tree is built again for the new register set, so its cells and sinks change
+#   placement    the new netlist is placed from the start, so release 1.2's cells move or go
+#   base_layers  a new netlist is not a metal-only change
+#   layers       every signal net is routed again, so no routing layer keeps its wires
 [frozen]
 start = "$build/release_1.2/boaster_fmc.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # near tag hits decided at E4 as misses that fetch their vector again; the
 # RTL's hit-bound assertions time the replay and pass, the testbench's own
@@ -66,7 +68,7 @@ fails = "bench"
 # one pin of the final layout moved a track along its edge
 [[fault]]
 name = "frozen_pin_moved"
-build = "awk -f tests/cases/frozen_pin_moved.awk build/boaster_fmc/release_1.2.1/boaster_fmc.def > build/frozen_pin_moved.def && mv build/frozen_pin_moved.def build/boaster_fmc/release_1.2.1/boaster_fmc.def"
+build = "awk -f tests/cases/frozen_pin_moved.awk build/boaster_fmc/final/boaster_fmc.def > build/frozen_pin_moved.def && mv build/frozen_pin_moved.def build/boaster_fmc/final/boaster_fmc.def"
 fails = "frozen:pins"
 
 # clock-domain crossings
