@@ -63,18 +63,26 @@ module fmc_near_port
   logic in_ready;
   logic grant_swap;
   logic swap_free;
+  logic swap_start;
   logic locked;
   logic locked_swap;
   logic in_valid;
   logic in_taken;
+  logic output_load;
 
   assign swap_free = swap_req_write ? swap_write_free : swap_read_free;
   assign grant_swap = locked ? locked_swap : (swap_req_valid & swap_free);
 
+  // A swap request starts only when its first beat goes straight into the
+  // output register. From the skid register it would hold the port one cycle
+  // past the cycles that the tracker left free. The data select stays on
+  // grant_swap, so near_req_ready reaches only the handshake.
+  assign swap_start = locked | output_load;
+
   assign tracker_req_ready = in_ready & ~grant_swap;
-  assign swap_req_ready = in_ready & grant_swap;
+  assign swap_req_ready = in_ready & grant_swap & swap_start;
   assign in_valid = grant_swap ? swap_req_valid : tracker_req_valid;
-  assign in_taken = in_valid & in_ready;
+  assign in_taken = in_valid & in_ready & (~grant_swap | swap_start);
 
   assign swap_refused = swap_req_valid & ~locked & in_ready & ~swap_free;
   assign swap_granted = swap_req_valid & swap_req_ready;
@@ -112,7 +120,6 @@ module fmc_near_port
   logic [255:0]           skid_data;
   logic [31:0]            skid_mask;
   logic                   skid_last;
-  logic                   output_load;
 
   assign in_ready = ~skid_valid;
   assign skid_full = skid_valid;
@@ -227,5 +234,23 @@ module fmc_near_port
 
   assert property (swap_write_beats_together)
     else $error("swap write data beat not offered after its first beat");
+
+  // and the port takes it in that cycle, so the grant covers both beats
+  property swap_write_beats_taken;
+    @(posedge clk) disable iff (!rst_n)
+    (in_taken & grant_swap & swap_req_write & ~swap_req_last) |=> swap_req_ready;
+  endproperty
+
+  assert property (swap_write_beats_taken)
+    else $error("swap write data beat not taken in the cycle after its first beat");
+
+  // a swap read leaves the port free for the tracker in the next cycle
+  property swap_read_passes;
+    @(posedge clk) disable iff (!rst_n)
+    (in_taken & grant_swap & ~locked & swap_req_last) |=> in_ready;
+  endproperty
+
+  assert property (swap_read_passes)
+    else $error("swap read held the port into the next cycle");
 
 endmodule
