@@ -18,6 +18,12 @@ module fmc_counters
   input  logic               init_write,
   input  logic [INDEX_W-1:0] init_index,
 
+  // tag word write that gives a way to another set, in its write slot
+  input  logic               clear_valid,
+  input  logic [INDEX_W-1:0] clear_index,
+  input  logic [1:0]         clear_way,
+  output logic               clear_pending,
+
   // the compare, between E2 and E3
   input  logic               stage2_valid,
   input  logic [WAYS-1:0]    select_way,
@@ -57,6 +63,54 @@ module fmc_counters
     end
   end
 
+  // New set's counter word. The tag write slot can carry a write-back to
+  // another word, so the clear waits in a register for a write slot without
+  // one, and lookups that read the word meanwhile take it as cleared. A
+  // write-back to the word itself ends the wait, because its lookup read it
+  // cleared. A hit that read the word before the tag write belongs to the old
+  // set and writes nothing back.
+  logic [INDEX_W-1:0] clear_index_q;
+  logic [1:0]         clear_way_q;
+  logic               stale_stage2;
+  logic               stale_result;
+  logic               update_stale;
+  logic               update_write;
+  logic               update_same;
+  logic               clear_write;
+  logic               clear_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_stage2 <= 1'b0;
+      stale_result <= 1'b0;
+    end else begin
+      stale_stage2 <= clear_valid && stage1_valid && (stage1_index == clear_index);
+      stale_result <= stale_stage2;
+    end
+  end
+
+  assign update_stale = stale_result && (update_way == clear_way_q);
+  assign update_write = update_valid && !update_stale;
+  assign update_same = (update_index == clear_index_q) && (update_way == clear_way_q);
+  assign clear_write = clear_pending && !lookup_slot && !init_write && !update_write;
+  assign clear_done = clear_write || (clear_pending && update_write && update_same);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clear_pending <= 1'b0;
+    else if (clear_valid)
+      clear_pending <= 1'b1;
+    else if (clear_done)
+      clear_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_valid) begin
+      clear_index_q <= clear_index;
+      clear_way_q <= clear_way;
+    end
+  end
+
   // counter SRAMs
   logic [WAYS-1:0]    update_this_way;
   logic [WAYS-1:0]    ram_enable;
@@ -68,15 +122,32 @@ module fmc_counters
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      update_this_way[w] = update_valid && (update_way == 2'(w));
-      ram_write[w] = init_write | update_this_way[w];
+      update_this_way[w] = update_write && (update_way == 2'(w));
+      ram_write[w] = init_write | update_this_way[w] | (clear_write && (clear_way_q == 2'(w)));
       ram_enable[w] = read_enable | ram_write[w];
     end
   end
 
-  // the write slot carries either the walk or a write-back, never both
-  assign ram_address = lookup_slot ? read_index : (init_write ? init_index : update_index);
-  assign ram_write_word = init_write ? '0 : updated_word;
+  // the write slot carries the walk, a clear or a write-back, never two
+  always_comb begin
+    if (lookup_slot)
+      ram_address = read_index;
+    else if (init_write)
+      ram_address = init_index;
+    else if (clear_write)
+      ram_address = clear_index_q;
+    else
+      ram_address = update_index;
+  end
+
+  always_comb begin
+    if (init_write)
+      ram_write_word = '0;
+    else if (clear_write)
+      ram_write_word = {epoch, 56'd0};
+    else
+      ram_write_word = updated_word;
+  end
 
   fmc_tag_ram u_count_ram0 (
     .clk       (clk),
@@ -116,8 +187,10 @@ module fmc_counters
 
   // The previous lookup writes its word back one edge after this read, so a
   // write-back to the same word is forwarded into these registers.
-  logic        words_clk;
-  logic [63:0] word_q [WAYS];
+  logic            words_clk;
+  logic [63:0]     word_q [WAYS];
+  logic [WAYS-1:0] forward;
+  logic [WAYS-1:0] word_cleared;
 
   fmc_clock_gate u_words_gate (
     .clk        (clk),
@@ -126,12 +199,19 @@ module fmc_counters
     .gated_clk  (words_clk)
   );
 
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      forward[w] = update_this_way[w] && (update_index == stage1_index);
+    end
+  end
+
   always_ff @(posedge words_clk) begin
     for (int w = 0; w < WAYS; w++) begin
-      if (update_this_way[w] && (update_index == stage1_index))
+      if (forward[w])
         word_q[w] <= updated_word;
       else
         word_q[w] <= read_word[w];
+      word_cleared[w] <= !forward[w] && clear_pending && (clear_way_q == 2'(w)) && (clear_index_q == stage1_index);
     end
   end
 
@@ -141,17 +221,21 @@ module fmc_counters
   logic [WAYS-1:0]       way_aged;
   logic [55:0]           selected_counts;
   logic                  selected_aged;
+  logic                  selected_cleared;
   logic [55:0]           counts_q;
   logic                  aged_q;
+  logic                  cleared_q;
   logic [7:0]            epoch_q;
 
   always_comb begin
     selected_counts = '0;
     selected_aged = 1'b0;
+    selected_cleared = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       way_aged[w] = word_q[w][63:56] != epoch;
       selected_counts = selected_counts | ({56{select_way[w]}} & word_q[w][55:0]);
       selected_aged = selected_aged | (select_way[w] & way_aged[w]);
+      selected_cleared = selected_cleared | (select_way[w] & word_cleared[w]);
     end
   end
 
@@ -165,6 +249,7 @@ module fmc_counters
   always_ff @(posedge select_clk) begin
     counts_q <= selected_counts;
     aged_q <= selected_aged;
+    cleared_q <= selected_cleared;
     epoch_q <= epoch;
   end
 
@@ -177,7 +262,9 @@ module fmc_counters
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      if (aged_q)
+      if (cleared_q)
+        aged_count[s] = '0;
+      else if (aged_q)
         aged_count[s] = {1'b0, counts_q[7*s+1 +: 6]};
       else
         aged_count[s] = counts_q[7*s +: 7];
@@ -212,5 +299,11 @@ module fmc_counters
   // write-backs use write slots only
   assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !lookup_slot && !init_write);
   assert property (@(posedge clk) disable iff (!rst_n) read_enable |-> lookup_slot);
+
+  // one clear at a time, given out in a write slot after the walk
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid |-> !clear_pending && !lookup_slot && !init_write);
+
+  // a stale hit is judged while its clear still waits
+  assert property (@(posedge clk) disable iff (!rst_n) stale_result |-> clear_pending && !lookup_slot);
 
 endmodule

@@ -104,9 +104,12 @@ module fmc_tag_pipe
   logic       word_write;
   logic       write_is_vector_q;
   logic       fill_error_q;
+  logic       count_clear_pending;
 
   assign lookup_read = lookup_slot & lookup_valid;
-  assign slot_free = ~lookup_slot & init_done & (word_stage == '0);
+
+  // a word write waits until the counter word of the one before is cleared
+  assign slot_free = ~lookup_slot & init_done & (word_stage == '0) & ~count_clear_pending;
   assign vector_accept = slot_free & vector_write_valid;
   assign fill_ready = slot_free & ~vector_write_valid;
   assign fill_accept = fill_valid & fill_ready;
@@ -499,6 +502,10 @@ module fmc_tag_pipe
     .stage1_index       (stage1_addr[15:8]),
     .init_write         (init_write),
     .init_index         (init_index),
+    .clear_valid        (word_write && (match == '0)),
+    .clear_index        (write_set_q[INDEX_W-1:0]),
+    .clear_way          (write_way),
+    .clear_pending      (count_clear_pending),
     .stage2_valid       (stage2_valid),
     .select_way         (way_hit),
     .update_valid       (result_valid & result_hit),
