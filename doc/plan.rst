@@ -404,12 +404,15 @@ Swap engine on the ports
 A tracker request is offered to its port at the earliest in the cycle after
 its E4 decision, and an entry waiting to issue at the earliest in the
 cycle after it is chosen. The swap engine is given a port only in a cycle
-``c`` in which no tracker request can be offered to that port while the
-swap engine's use lasts. The port of a lookup at E4 in ``c`` is judged
-from the tag pipeline's E3 registers: a hit to slot 0 or a miss (whose
-vector fetch goes to the near port) may be near-bound, a hit to another
-slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup in ``c-2``)
-is not yet known in ``c``.
+``c`` in which no tracker request can be offered to that port during the
+port cycles of the table below, and only when its use ends with them. At
+the near port its first beat must be loaded straight into the output
+register, not into the skid register, and at the far port the transmit
+FIFO must have room for the whole message. The port of a lookup at E4 in
+``c`` is judged from the tag pipeline's E3 registers: a hit to slot 0 or a
+miss (whose vector fetch goes to the near port) may be near-bound, a hit
+to another slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup
+in ``c-2``) is not yet known in ``c``.
 
 .. list-table:: Swap engine grants
    :header-rows: 1
@@ -722,6 +725,13 @@ epoch advances every ``EPOCH_CYCLES`` core cycles (register). The counter
 SRAMs use only the same read and write slots as the tag SRAMs, so ageing
 and candidate choice take no slot of their own. A write-back to the word
 that the next request reads is forwarded to it.
+
+A fill or vector update that gives a way to another set clears the way's
+counter word to all counts 0 and the current epoch, and a hit to the old
+set that read the word before the tag write writes nothing back. The clear
+takes the first later write slot that carries no write-back to another
+word, and until then the next tag word write waits and a lookup that reads
+the word takes it as cleared.
 
 A request to a far segment ``B`` names a swap candidate when swaps are
 enabled, the engine is idle, the vector was read without an
