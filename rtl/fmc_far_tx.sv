@@ -193,6 +193,10 @@ module fmc_far_tx
   assert property (@(posedge clk) disable iff (!rst_n)
     ((state == SECOND || state == TAIL) && owner && link_up) |-> !req_valid[0]);
 
+  // a swap message cut by a FIFO reset drops its data beat before the link is up again
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (state == DROP && owner) |-> !link_up);
+
   assert property (@(posedge clk) disable iff (!rst_n)
     send_flush |-> state != SECOND && state != TAIL && !take_first && fifo_level < LEVEL_W'(DEPTH));
 
