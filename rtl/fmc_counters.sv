@@ -63,12 +63,12 @@ module fmc_counters
     end
   end
 
-  // New set's counter word. The tag write slot can carry a write-back to
-  // another word, so the clear waits in a register for a write slot without
-  // one, and lookups that read the word meanwhile take it as cleared. A
-  // write-back to the word itself ends the wait, because its lookup read it
-  // cleared. A hit that read the word before the tag write belongs to the old
-  // set and writes nothing back.
+  // counter word of a way given to another set
+  // The tag write slot can carry a write-back to another word, so the clear
+  // waits for a write slot without one, and lookups that read the word
+  // meanwhile take it as cleared. A write-back to the word itself ends the
+  // wait, because its lookup read the word as cleared. A hit that read the
+  // word before the tag write belongs to the old set and writes nothing back.
   logic [INDEX_W-1:0] clear_index_q;
   logic [1:0]         clear_way_q;
   logic               stale_stage2;
