@@ -1,4 +1,7 @@
-module fmc_reset_sync (
+module fmc_reset_sync #(
+  // assert through the flops as well, so that every flop behind takes it on one edge
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -8,14 +11,21 @@ module fmc_reset_sync (
   logic stage1_n;
   logic stage2_n;
 
-  // asynchronous flops, kept out of the scan chains
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
+  // kept out of the scan chains
+  if (SYNC_ASSERT) begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage1_n <= rst_in_n;
       stage2_n <= stage1_n;
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1_n <= 1'b0;
+        stage2_n <= 1'b0;
+      end else begin
+        stage1_n <= 1'b1;
+        stage2_n <= stage1_n;
+      end
     end
   end
 
