@@ -55,7 +55,10 @@ module fmc_far_port
   localparam int LANE_DEPTH = 8;
   localparam int LANE_LEVEL_W = $clog2(LANE_DEPTH) + 1;
 
-  // link FIFO resets from either pin; each side leaves reset once both have
+  // Link FIFO resets from either pin. The core side of every link FIFO takes
+  // its reset from a synchronizer that asserts through its flops as well, so
+  // that its pointers, its synchronizers and the logic that reads them all
+  // take it on one edge. Each side leaves reset once both have.
   logic link_rst_in_n;
   logic core_link_rst_n;
   logic tx_link_rst_n;
@@ -68,7 +71,9 @@ module fmc_far_port
 
   assign link_rst_in_n = core_rst_in_n && d2d_rst_in_n;
 
-  fmc_reset_sync u_core_link_reset_sync (
+  fmc_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_link_reset_sync (
     .clk      (core_clk),
     .rst_in_n (link_rst_in_n),
     .test_mode(test_mode),
@@ -99,14 +104,9 @@ module fmc_far_port
   assign tx_fifo_core_rst_n = core_link_rst_n && tx_side_up;
   assign tx_fifo_rst_n = tx_link_rst_n && core_side_up;
 
-  // These resets assert asynchronously, so the core logic samples them
-  // through a synchronizer of its own.
-  fmc_sync u_fifo_ready_sync (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .data_in (tx_fifo_core_rst_n && &rx_fifo_core_rst_n),
-    .data_out(fifo_ready)
-  );
+  // Every term is a core flop, so the decoder and the encoder stop on the edge
+  // on which the first core side of a link FIFO takes its reset.
+  assign fifo_ready = tx_fifo_core_rst_n && &rx_fifo_core_rst_n;
 
   // link reset pin alone, which with the core reset clears the flush number
   logic link_pin_rst_n;

@@ -88,13 +88,13 @@ module fmc_far_tx
 
   assign room = req_write[choice] ? room_write : room_read;
   assign entry_room = room_read;
-  assign start_ready = link_up && room && (!choice || swap_free);
+  assign start_ready = link_up && fifo_ready && room && (!choice || swap_free);
 
   assign take_first = state == IDLE && req_valid[choice] && start_ready;
   assign take_second = (state == SECOND || state == DROP) && fifo_ready && req_valid[owner];
   assign write_tail = state == TAIL;
   assign tracker_tail = state == TAIL && !owner;
-  assign swap_refused = state == IDLE && link_up && req_valid[1] && (req_write[1] ? room_write : room_read) && !req_ready[1];
+  assign swap_refused = state == IDLE && link_up && fifo_ready && req_valid[1] && (req_write[1] ? room_write : room_read) && !req_ready[1];
   assign swap_granted = take_first && choice;
   assign message_open = state == SECOND || state == TAIL;
 

@@ -34,8 +34,9 @@ module fmc_link_flush (
   state_t state;
   state_t state_next;
 
-  assign running = state == UP;
-  assign awaiting_ack = state == ACK_WAIT;
+  // the decoder stops on the edge on which a lane FIFO takes its reset
+  assign running = state == UP && fifo_ready;
+  assign awaiting_ack = state == ACK_WAIT && fifo_ready;
   assign send_flush = state == SEND && fifo_ready && !message_open && entry_room;
 
   // A flush starts only once a response beat already offered has been taken,

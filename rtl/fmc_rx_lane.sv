@@ -42,7 +42,11 @@ module fmc_rx_lane
   logic               fifo_full;
   logic [LEVEL_W-1:0] write_level;
 
-  // lane reset, and each FIFO side held until both are out of reset
+  // The lane synchronizer tells the core side when the lane domain has seen
+  // the pins. The lane side itself takes its reset from the core side's
+  // synchronizer, seen through two lane flops, so that it never resets its
+  // write pointer before the core side has stopped reading. In scan test the
+  // pin reaches it past the synchronizers.
   fmc_reset_sync u_reset_sync (
     .clk      (lane_clk),
     .rst_in_n (link_rst_in_n),
@@ -52,7 +56,7 @@ module fmc_rx_lane
 
   fmc_sync u_core_up_sync (
     .clk     (lane_clk),
-    .rst_n   (lane_rst_n),
+    .rst_n   (1'b1),
     .data_in (core_link_rst_n),
     .data_out(core_side_up)
   );
@@ -64,7 +68,7 @@ module fmc_rx_lane
     .data_out(lane_side_up)
   );
 
-  assign lane_fifo_rst_n = lane_rst_n && core_side_up;
+  assign lane_fifo_rst_n = core_side_up && (lane_rst_n || !test_mode);
   assign core_fifo_rst_n = core_link_rst_n && lane_side_up;
 
   // Capture flops take the pins directly and have no reset, because a reset
