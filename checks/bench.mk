@@ -111,3 +111,34 @@ strict-count:
 table-write-resend:
 	FOUR_STATE_RUNS=swap_cancel FOUR_STATE_JOBS=1 \
 	  $(FOUR_STATE_RUN) $(BUILD)/table_write_resend
+
+# Link resets with one lane FIFO's read pointer taking the reset one core edge
+# before its synchronizer and the other lanes, forced by checks/link_skew, which
+# the sign-off bench may not bind. The design must pass at three seeds. A copy of
+# the RTL with release 1.2.1's link FIFO resets must fail at each seed, with the
+# decoder taking an entry from a partly reset lane FIFO and a mesh read answered
+# with wrong data.
+LINK_SKEW = $(BUILD)/link_reset_skew
+LINK_SKEW_SEEDS = 1 2 3
+LINK_SKEW_EXTRA = checks/link_skew/link_skew_runs.sv checks/link_skew/link_skew_bind.sv
+link_skew_run = FOUR_STATE_RUNS=link_reset_skew FOUR_STATE_JOBS=1 FOUR_STATE_SEED=$(2) FOUR_STATE_EXTRA="$(LINK_SKEW_EXTRA)" \
+  $(FOUR_STATE_RUN) $(LINK_SKEW)/$(1)_$(2) $(3) > $(LINK_SKEW)/$(1)_$(2).out 2>&1
+
+.PHONY: link-reset-skew
+link-reset-skew:
+	rm -rf $(LINK_SKEW)
+	mkdir -p $(LINK_SKEW)/rtl
+	cp $(RTL) $(LINK_SKEW)/rtl/
+	patch -s -d $(LINK_SKEW) -p1 < tests/cases/link_reset_async.patch
+	grep -q "u_fifo_ready_sync" $(LINK_SKEW)/rtl/fmc_far_port.sv
+	$(foreach seed,$(LINK_SKEW_SEEDS),$(call link_skew_run,design,$(seed),.) & $(call link_skew_run,async,$(seed),$(LINK_SKEW)) &) wait
+	@for seed in $(LINK_SKEW_SEEDS); do \
+	  log=$(LINK_SKEW)/async_$$seed/link_reset_skew.log; \
+	  grep -q "^PASS  link_reset_skew" $(LINK_SKEW)/design_$$seed.out || { echo "link-reset-skew: the design failed at seed $$seed"; exit 1; }; \
+	  grep -q "link resets with a lane's read pointer reset first" $$log || { echo "link-reset-skew: the fault case did not reach its end at seed $$seed"; exit 1; }; \
+	  ! grep -q "^PASS" $(LINK_SKEW)/async_$$seed.out || { echo "link-reset-skew: the fault case passed at seed $$seed"; exit 1; }; \
+	  grep -q "ERROR the decoder took an entry from a partly reset lane FIFO" $$log || { echo "link-reset-skew: no stale entry taken at seed $$seed"; exit 1; }; \
+	  grep -q "ERROR mesh read id .*: read .*, expected" $$log || { echo "link-reset-skew: no mesh read with wrong data at seed $$seed"; exit 1; }; \
+	  echo "seed $$seed: design $$(grep -o "[0-9]* showed a level over a stale entry, and the decoder took [0-9]*" $(LINK_SKEW)/design_$$seed/link_reset_skew.log); fault case $$(grep -o "[0-9]* showed a level over a stale entry, and the decoder took [0-9]*" $$log), $$(grep -c "ERROR mesh read id" $$log) mesh reads with wrong data"; \
+	done
+	@echo "link-reset-skew: the fault case answered mesh reads with wrong data at every seed and the design passed"
