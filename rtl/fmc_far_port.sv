@@ -56,9 +56,9 @@ module fmc_far_port
   localparam int LANE_LEVEL_W = $clog2(LANE_DEPTH) + 1;
 
   // Link FIFO resets from either pin. The core side of every link FIFO takes
-  // its reset from a synchronizer that asserts through its flops as well, so
-  // that its pointers, its synchronizers and the logic that reads them all
-  // take it on one edge. Each side leaves reset once both have.
+  // its reset from a synchronizer whose output falls on a clock edge, so that
+  // its pointers, its synchronizers and the logic that reads them all take it
+  // on one edge. Each side leaves reset once both have.
   logic link_rst_in_n;
   logic core_link_rst_n;
   logic tx_link_rst_n;

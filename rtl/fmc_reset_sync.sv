@@ -1,5 +1,5 @@
 module fmc_reset_sync #(
-  // assert through the flops as well, so that every flop behind takes it on one edge
+  // clear only the first flop from the pin, so that the output falls on a clock edge
   parameter bit SYNC_ASSERT = 1'b0
 ) (
   input  logic clk,
@@ -12,18 +12,26 @@ module fmc_reset_sync #(
   logic stage2_n;
 
   // kept out of the scan chains
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+    end
+  end
+
+  // The second flop takes the pin's fall from the first one at the next edge,
+  // so every flop behind it takes the reset on the edge after that. The pin
+  // still clears the first flop at once, so a pulse between two edges is kept.
   if (SYNC_ASSERT) begin : g_sync_assert
     always_ff @(posedge clk) begin
-      stage1_n <= rst_in_n;
       stage2_n <= stage1_n;
     end
   end else begin : g_async_assert
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
-        stage1_n <= 1'b0;
         stage2_n <= 1'b0;
       end else begin
-        stage1_n <= 1'b1;
         stage2_n <= stage1_n;
       end
     end
