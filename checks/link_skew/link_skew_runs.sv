@@ -91,43 +91,49 @@ module link_skew_runs (
     endcase
   endtask
 
-  // A lane's core side one edge before the other lanes, through its own
-  // synchronizer of the lane reset. Where that synchronizer does not decide
-  // the edge, as where the pin resets every core side at once, this changes
-  // nothing.
-  task automatic lane_first(int lane);
-    case (lane)
-      0: begin force `LINK_SKEW_LANE(0).u_lane_up_sync.stage2 = 1'b0; release `LINK_SKEW_LANE(0).u_lane_up_sync.stage2; end
-      1: begin force `LINK_SKEW_LANE(1).u_lane_up_sync.stage2 = 1'b0; release `LINK_SKEW_LANE(1).u_lane_up_sync.stage2; end
-      2: begin force `LINK_SKEW_LANE(2).u_lane_up_sync.stage2 = 1'b0; release `LINK_SKEW_LANE(2).u_lane_up_sync.stage2; end
-      default: begin force `LINK_SKEW_LANE(3).u_lane_up_sync.stage2 = 1'b0; release `LINK_SKEW_LANE(3).u_lane_up_sync.stage2; end
-    endcase
-  endtask
+  // Flops that sample a reset falling with the pins can resolve high once more
+  // when the pin falls close to a core edge. Each one that fell on the first
+  // edge is put back, and it falls on the next. A flop that the pin clears
+  // directly is left as it is.
+  `define LINK_SKEW_LATE(flop) begin \
+    if (was_high[index] && flop == 1'b0) begin \
+      force flop = 1'b1; \
+      release flop; \
+      late_flops++; \
+    end \
+    index++; \
+  end
 
-  // Every core flop that samples a reset falling with the pins resolves high
-  // once more, as it may when the pin falls close to a core edge: the link
-  // reset synchronizer's first stage and the synchronizers of the transmit and
-  // lane resets. Where the pin clears these flops directly this changes nothing.
-  task automatic core_syncs_late();
-    force tb_boaster_fmc.dut.u_far_port.u_core_link_reset_sync.stage1_n = 1'b1;
-    force tb_boaster_fmc.dut.u_far_port.u_tx_up_sync.stage1 = 1'b1;
-    force `LINK_SKEW_LANE(0).u_lane_up_sync.stage1 = 1'b1;
-    force `LINK_SKEW_LANE(1).u_lane_up_sync.stage1 = 1'b1;
-    force `LINK_SKEW_LANE(2).u_lane_up_sync.stage1 = 1'b1;
-    force `LINK_SKEW_LANE(3).u_lane_up_sync.stage1 = 1'b1;
-    release tb_boaster_fmc.dut.u_far_port.u_core_link_reset_sync.stage1_n;
-    release tb_boaster_fmc.dut.u_far_port.u_tx_up_sync.stage1;
-    release `LINK_SKEW_LANE(0).u_lane_up_sync.stage1;
-    release `LINK_SKEW_LANE(1).u_lane_up_sync.stage1;
-    release `LINK_SKEW_LANE(2).u_lane_up_sync.stage1;
-    release `LINK_SKEW_LANE(3).u_lane_up_sync.stage1;
+  bit was_high[6];
+  int late_flops = 0;
+
+  function automatic void sample_samplers();
+    was_high[0] = tb_boaster_fmc.dut.u_far_port.u_core_link_reset_sync.stage2_n;
+    was_high[1] = tb_boaster_fmc.dut.u_far_port.u_tx_up_sync.stage1;
+    was_high[2] = `LINK_SKEW_LANE(0).u_lane_up_sync.stage1;
+    was_high[3] = `LINK_SKEW_LANE(1).u_lane_up_sync.stage1;
+    was_high[4] = `LINK_SKEW_LANE(2).u_lane_up_sync.stage1;
+    was_high[5] = `LINK_SKEW_LANE(3).u_lane_up_sync.stage1;
+  endfunction
+
+  // mode 1: the link reset synchronizer alone; mode 2: every core sampler
+  task automatic samplers_late(int mode);
+    int index;
+    index = 0;
+    `LINK_SKEW_LATE(tb_boaster_fmc.dut.u_far_port.u_core_link_reset_sync.stage2_n)
+    if (mode == 2) begin
+      `LINK_SKEW_LATE(tb_boaster_fmc.dut.u_far_port.u_tx_up_sync.stage1)
+      `LINK_SKEW_LATE(`LINK_SKEW_LANE(0).u_lane_up_sync.stage1)
+      `LINK_SKEW_LATE(`LINK_SKEW_LANE(1).u_lane_up_sync.stage1)
+      `LINK_SKEW_LATE(`LINK_SKEW_LANE(2).u_lane_up_sync.stage1)
+      `LINK_SKEW_LATE(`LINK_SKEW_LANE(3).u_lane_up_sync.stage1)
+    end
   endtask
 
   int skews = 0;
   int stale_views = 0;
   int stale_takes = 0;
-  int lane_first_rounds = 0;
-  int core_late_rounds = 0;
+  int late_rounds = 0;
   int impossible_takes = 0;
 
   // A lane FIFO never holds more than its depth, so a larger level seen by
@@ -159,15 +165,11 @@ module link_skew_runs (
       for (int j = 0; j < 4; j++) edge_view[j] = lane_view(j);
       waited++;
       if (edge_view[lane].reset_low || waited >= 50) break;
-      if (mode == 1 && waited == 1) begin
+      if (mode != 0 && waited == 1) begin
+        sample_samplers();
         #0.001;
-        lane_first(lane);
-        lane_first_rounds++;
-      end
-      if (mode == 2 && waited == 1) begin
-        #0.001;
-        core_syncs_late();
-        core_late_rounds++;
+        samplers_late(mode);
+        late_rounds++;
       end
     end
     if (!edge_view[lane].reset_low) begin
@@ -244,10 +246,10 @@ module link_skew_runs (
       drain();
     end
 
-    note($sformatf({"%0d link resets with a lane's read pointer reset first (%0d of them by its own synchronizer, ",
-                    "%0d with the core synchronizers a cycle late): %0d showed a level over a stale entry, ",
+    note($sformatf({"%0d link resets with a lane's read pointer reset first (%0d of them with core synchronizers ",
+                    "resolving late, %0d such flops): %0d showed a level over a stale entry, ",
                     "and the decoder took %0d such entries"},
-                   skews, lane_first_rounds, core_late_rounds, stale_views, stale_takes));
+                   skews, late_rounds, late_flops, stale_views, stale_takes));
     if (skews != SKEW_ROUNDS) fail($sformatf("the skew was forced at %0d of %0d link resets", skews, SKEW_ROUNDS));
     if (stale_views < SKEW_ROUNDS / 4)
       fail($sformatf("only %0d of %0d link resets showed a level over a stale entry, so the skew was not tested",
@@ -284,6 +286,7 @@ module link_skew_runs (
     bench_addition = addition;
   end
 
+  `undef LINK_SKEW_LATE
   `undef LINK_SKEW_SYNC_STEP
   `undef LINK_SKEW_POINTER_STEP
   `undef LINK_SKEW_VIEW
