@@ -217,7 +217,12 @@ combined, so a reset of either domain resets every link FIFO.
      - asserted
      - released
    * - core side of every link FIFO
-     - at once, by ``u_core_link_reset_sync``
+     - on the second core edge after the pin falls (the third where the
+       synchronizer's second flop resolves late). The pin clears only the
+       first flop of ``u_core_link_reset_sync``, and the second takes the
+       fall at the next edge. Each core side also follows the other side's
+       synchronizer, seen through ``u_tx_up_sync`` or
+       ``u_rx_laneN.u_lane_up_sync``, which falls no earlier.
      - two core cycles after both pins are high, and once the other side's
        own reset synchronizer has released, seen through ``fmc_sync``
    * - transmit side
@@ -225,16 +230,47 @@ combined, so a reset of either domain resets every link FIFO.
      - two transmit cycles after both pins are high, and once the core side
        has released
    * - lane ``N`` side
-     - at once, by ``u_rx_laneN.u_reset_sync``
-     - two lane cycles after both pins are high, and once the core side has
-       released
+     - two or three lane cycles after the core side's synchronizer, seen
+       through ``u_rx_laneN.u_core_up_sync``
+     - two lane cycles after the core side's synchronizer has released
 
-The core logic sees the link FIFOs' reset through one more synchronizer
-(``u_fifo_ready_sync``), so for two core cycles after a link reset asserts a
-beat can still be taken. It is lost with the FIFO contents, and the
-``link_flush`` that follows covers it. A core reset also stops the transmit
+The core side's reset is a core flop output on a timed path, so the
+pointers, the Gray pointer and the write pointer synchronizer of every
+core side take it on one edge. ``fifo_ready`` is the AND of those resets,
+and the decoder, the encoder and the flush state machine read it in the
+same cycle, so no response entry is taken and no request beat is accepted
+on or after the edge on which the first core side takes its reset. An
+asynchronously asserted reset would reach each of those flops on whichever
+edge followed its own arrival. A lane whose read pointer took it one edge
+before its synchronizer would then show, for a cycle, a non-zero level
+over a stale entry while the decoder still ran.
+
+A lane side resets its write pointer only after its core side has stopped
+reading, because a write pointer reset seen through the core's
+synchronizer would otherwise show the core a level that wraps below zero.
+The transmit side resets at once, so that the transmit pins are idle from
+the first transmit edge after the pin falls. The framer and the lanes are
+reset with the FIFO's transmit side. Where the reset reaches those flops
+one edge apart, a stale flit can reach the framer register but not the
+pins, because the lane flops are in reset by the next edge, and a message
+cut there is dropped by the far side at the flush marker. A write pointer
+that the core side resets reaches the framer two transmit edges later,
+after the transmit side is in reset.
+
+For one core cycle after a link reset asserts (two where the
+synchronizer's second flop resolves late), a request beat can still be
+taken. It is written into a transmit FIFO whose transmit side may
+already be in reset, so it is lost with the FIFO contents, and the
+``link_flush`` that follows covers it. A response entry taken in those
+cycles is read from a lane FIFO that no side has reset yet, so it holds
+the data that the far side sent. A core reset also stops the transmit
 lanes at the next transmit edge, so the far side sees a cut message, at
 least ``FLUSH_GAP`` idle cycles and the flush marker.
+
+In scan test (``test_mode`` high) the pins reach the reset logic of every
+side past the synchronizers: the core and transmit sides through the
+synchronizers' bypass, and each lane side through the lane synchronizer's
+bypass, beside ``u_core_up_sync``.
 
 Matched delay
 -------------

@@ -938,8 +938,12 @@ synchronizer per clock domain. ``core_rst_n`` resets the core domain,
 receive lane domains. Every other flop has a synchronous reset, since
 ASAP7 has no scan flop with an asynchronous reset. An asynchronous FIFO
 is reset while either of its domains is in reset and each side leaves
-reset only when both have. No port accepts a transfer while the logic
-behind it is in reset.
+reset only when both have. The core sides of the link FIFOs assert their
+reset synchronously. The pin clears only the first flop of their
+synchronizer and the second takes the fall at the next edge, so that their
+pointers, their synchronizers and the logic that reads them take it on one
+core edge. Each lane side is reset only after its core side. No
+port accepts a transfer while the logic behind it is in reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

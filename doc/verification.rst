@@ -1466,6 +1466,70 @@ run of ``make strict-count`` passed again at all three seeds, with no
 count above 7. swap_cancel, which now has five more swaps, had 3003 to
 3018 near and 262 to 269 far hits, with largest counts of 5 and 7.
 
+Link reset skew
+---------------
+
+Simulation resets every flop on one edge, so it cannot show a reset that
+reaches the flops of one domain on different edges. The run
+link_reset_skew forces such a spread. It is bound into ``tb_boaster_fmc``
+from checks/link_skew through the same hook as the corner runs, because it
+names flops inside the lane FIFOs, which the sign-off bench may not do.
+
+Each of its 48 link resets falls while far answers stream in on all four
+lanes, at a random flit of them (eight requests on lines of their own, a
+quarter of them writes). In each, the read pointer of one lane FIFO (lane
+``round mod 4``) takes the reset one core edge before its write pointer
+synchronizer and the other lanes. Just after the edge on which that read
+pointer is first reset, the synchronizer and every other lane that was
+reset on that edge get the values that they would have taken without the
+reset, and the next edge resets them. In a third of the resets the
+synchronizer flop of the core that samples the pin's fall resolves a cycle
+late, and in another third so do the core's synchronizers of the transmit
+and lane resets. A flop that the pin clears directly is left as it is.
+
+The reference model checks every mesh read's data and the far memory at
+the end. The run also fails when the decoder takes an entry in the cycle
+in which the forced lane shows a level over a stale entry, when it takes
+an entry of a lane whose level is over the FIFO's depth, when the spread
+was forced at fewer than all 48 resets, and when fewer than 12 of them
+showed a level over a stale entry, since the spread then tested nothing.
+
+``make link-reset-skew`` runs it on the RTL and on a copy with
+``tests/cases/link_reset_async.patch``, which restores release 1.2.1's
+link FIFO resets (core sides asserted at once from the pins, decoder and
+encoder stopped two core cycles later through ``u_fifo_ready_sync``), at
+seeds 1, 2 and 3. The RTL must pass at each seed. The copy must fail at
+each seed with an entry taken from a partly reset lane FIFO and a mesh
+read answered with wrong data.
+
+.. list-table:: make link-reset-skew
+   :header-rows: 1
+
+   * - seed
+     - RTL: resets with a level over a stale entry, entries taken
+     - release 1.2.1 resets: the same, and mesh reads with wrong data
+   * - 1
+     - 42, 0
+     - 46, 16, 5
+   * - 2
+     - 42, 0
+     - 46, 15, 3
+   * - 3
+     - 44, 0
+     - 45, 10, 3
+
+On the copy the decoder also took entries of lanes at a level of 13 to 15,
+and at seed 2 a stale answer failed the swap engine's assertion
+``far_answer_expected``. A copy of the RTL whose lane sides take the lane
+reset at once, as before, instead of after the core side, failed at seeds
+1 and 2 only because 8 and 4 resets showed a level over a stale entry: its
+write pointers reset first and empty the lane. No entry was taken there,
+since the core side takes its reset, and the decoder stops, no later than
+the edge on which a reset write pointer can first reach the core. The order
+of the lane side after the core side is therefore kept for the margin that
+it gives against late resolution, and no run shows a wrong answer without
+it.
+
 Mutants
 -------
 
@@ -2031,3 +2095,11 @@ Not checked
   does not hold at every such clock.
 * Scan shift and ``test_mode`` are not exercised. The scan flush (Scan
   flush) shifts the chains of the routed netlist.
+* The transmit side of the link FIFO still asserts its reset at once. A
+  spread of that reset over the transmit FIFO, the framer and the lane
+  flops is reasoned through in the far port document (Far port
+  implementation, Resets) and forced by no run.
+* The second flop of ``u_core_link_reset_sync`` takes the pin's fall from
+  the first one, with the rest of a core cycle to resolve before the flops
+  that it resets. Metastability is not simulated. link_reset_skew applies
+  it only as a flop that resolves one cycle late.
