@@ -233,7 +233,7 @@ reset-check-fault:
 # takes --record, which renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = reset-check corner-runs strict-count far-room-fault table-write-resend scan-flush check-clocks placed-check-final \
+OWN_CHECKS = reset-check corner-runs strict-count far-room-fault table-write-resend link-reset-skew scan-flush check-clocks placed-check-final \
   metal-bits-final handoff phy-check
 .PHONY: signoff
 # The PHY's views are rebuilt into the build folder, where sign-off compares
