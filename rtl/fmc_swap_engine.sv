@@ -313,11 +313,13 @@ module fmc_swap_engine
   assign near_clear_mask = ((near_answer_read && near_rsp_last) || near_line_answer) ? (32'd1 << near_answer_line) : 32'd0;
   assign near_retry_mask = (near_line_answer && near_rsp_error) ? (32'd1 << near_answer_line) : 32'd0;
 
-  // far answers wait while a near copy-in beat holds the buffer's write port
+  // Far answers are never refused, because the lane FIFOs cannot wait. Copy-in
+  // reads of b go out only once every line of a is in, so no far copy-in beat
+  // meets a near one at the buffer's write port.
   assign far_answer_line = far_rsp_tag[4:0];
   assign far_copy_beat = far_rsp_valid && !far_rsp_write && (state == COPY_IN);
-  assign far_rsp_ready = !near_copy_beat;
-  assign far_fill = far_copy_beat && !near_copy_beat && !written_b[far_answer_line];
+  assign far_rsp_ready = 1'b1;
+  assign far_fill = far_copy_beat && !written_b[far_answer_line];
   assign far_take = far_rsp_valid && far_rsp_ready;
   assign far_clear_mask = (far_take && far_rsp_last) ? (32'd1 << far_answer_line) : 32'd0;
   assign far_retry_mask = (far_take && far_rsp_write && far_rsp_error && line_write_state) ? (32'd1 << far_answer_line) : 32'd0;
@@ -691,7 +693,7 @@ module fmc_swap_engine
   end
 
   // far sender for copy-in reads of b, write-out of a and write-back of b
-  assign far_pick_read = (state == COPY_IN) && far_pick_valid && link_up;
+  assign far_pick_read = (state == COPY_IN) && far_pick_valid && link_up && near_quiet && !near_job_busy;
   assign far_pick_rows = line_write_state && far_pick_valid && link_up;
   assign far_pick = !far_job_busy && (far_pick_read || far_pick_rows);
 
@@ -1021,6 +1023,9 @@ module fmc_swap_engine
 
   far_answer_expected: assert property (@(posedge clk) disable iff (!rst_n)
     (far_rsp_valid && far_rsp_ready) |-> ((far_rsp_tag[ID_W-1] == ID_SWAP) && far_inflight[far_rsp_tag[4:0]]));
+
+  copy_in_beats_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(near_copy_beat && far_copy_beat));
 
   one_buffer_read: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(read_grant));
