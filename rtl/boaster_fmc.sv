@@ -317,6 +317,7 @@ module boaster_fmc
   logic                        far_rsp_error;
   logic [255:0]                far_rsp_data;
   logic                        far_rsp_last;
+  logic                        far_receiving;
   logic                        tracker_far_rsp_ready;
   logic                        swap_far_rsp_ready;
 
@@ -443,6 +444,7 @@ module boaster_fmc
     .rsp_error      (far_rsp_error),
     .rsp_data       (far_rsp_data),
     .rsp_last       (far_rsp_last),
+    .rsp_receiving  (far_receiving),
     .link_up        (link_up),
     .link_flush     (link_flush),
     .d2d_tx_clk     (d2d_tx_clk),
@@ -688,6 +690,7 @@ module boaster_fmc
     .far_rsp_last        (far_rsp_last),
     .link_flush          (link_flush),
     .far_tail            (far_tail),
+    .far_receiving       (far_receiving),
     .near_swap_read_free (near_swap_read_free),
     .near_swap_write_free(near_swap_write_free),
     .far_swap_read_free  (far_swap_read_free),

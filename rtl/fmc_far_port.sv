@@ -33,6 +33,7 @@ module fmc_far_port
   output logic                  rsp_error,
   output logic [255:0]          rsp_data,
   output logic                  rsp_last,
+  output logic                  rsp_receiving,
 
   // link state: up once the flush is acknowledged; flush pulses when outstanding requests are lost
   output logic                  link_up,
@@ -333,6 +334,7 @@ module fmc_far_port
     .ack_seen        (ack_seen),
     .link_error      (link_error),
     .response_pending(response_pending),
+    .receiving       (rsp_receiving),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_tag         (rsp_tag),

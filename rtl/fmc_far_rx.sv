@@ -18,6 +18,7 @@ module fmc_far_rx
   output logic                    ack_seen,
   output logic                    link_error,
   output logic                    response_pending,
+  output logic                    receiving,
 
   // responses
   output logic                    rsp_valid,
@@ -101,6 +102,9 @@ module fmc_far_rx
   assign link_error = take && (any_marked || (state == HEAD && !read_head && !write_head));
   assign response_pending = rsp_valid;
 
+  // idle: no beat offered and some lane FIFO empty, so every lane is drained
+  assign receiving = rsp_valid || (running && all_filled);
+
   // message position
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
@@ -174,8 +178,7 @@ module fmc_far_rx
 
   rsp_stall_bounded: assert property (@(posedge clk)
     !rst_n || !(rsp_valid && !rsp_ready) || stall_cycles < STALL_LIMIT)
-      stall_cycles = (!$sampled(rst_n) || (!$sampled(rsp_valid) && !($sampled(running) && $sampled(all_filled))))
-                     ? 0 : stall_cycles + ($sampled(rsp_valid) && !$sampled(rsp_ready));
+      stall_cycles = (!$sampled(rst_n) || !$sampled(receiving)) ? 0 : stall_cycles + ($sampled(rsp_valid) && !$sampled(rsp_ready));
     else begin
       stall_cycles = stall_cycles + 1;
       $error("far response beat held for more than %0d cycles since the receive path was idle", STALL_LIMIT);

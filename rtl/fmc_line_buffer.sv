@@ -7,7 +7,8 @@ module fmc_line_buffer
   input  logic               clk,
   input  logic               test_enable,
 
-  // port a takes mesh write beats and port b read answers, one of them for the life of an entry
+  // port a takes mesh write beats and far and swap buffer answers, port b near
+  // answers, one of them for the life of an entry
   input  logic [ENTRIES-1:0] take_a,
   input  logic [HALVES-1:0]  a_enable,
   input  logic [255:0]       a_data,

@@ -116,6 +116,7 @@ module fmc_tracker
   input  logic                   far_rsp_last,
   input  logic                   link_flush,
   input  logic                   far_tail,
+  input  logic                   far_receiving,
 
   // the swap engine's turn at the ports: a read or a write may be granted in
   // this cycle, and what became of its requests
@@ -686,7 +687,6 @@ module fmc_tracker
   logic [ENTRIES-1:0] near_read_beat;
   logic [ENTRIES-1:0] near_write_ack;
   logic               near_rsp_beat;
-  logic               near_data_write;
   logic [2:0]         fetch_word_index;
 
   always_comb begin
@@ -702,7 +702,6 @@ module fmc_tracker
   assign near_fetch_beat = near_hit & fetcher;
   assign near_read_beat = near_hit & ~fetcher & ~write;
   assign near_write_ack = near_hit & ~fetcher & write;
-  assign near_data_write = near_read_beat != '0;
   assign answer_early = (near_rsp_beat ? '0 : near_read_beat) | (near_rsp_last ? near_write_ack : '0);
 
   always_ff @(posedge clk) begin
@@ -717,13 +716,16 @@ module fmc_tracker
   logic [ENTRIES-1:0] far_rsp_entry;
   logic [ENTRIES-1:0] far_hit;
   logic [ENTRIES-1:0] far_read_beat;
+  logic               mesh_beat;
   logic               far_rsp_taken;
   logic               far_rsp_beat;
   logic               far_data_write;
 
-  // port b goes to near answers first, then far, then the swap buffer
-  assign far_rsp_ready = ~near_data_write | far_rsp_write;
-  assign far_data_write = far_rsp_valid & ~far_rsp_write & ~near_data_write;
+  // port a goes to mesh write beats first, then far answers, then the swap
+  // buffer, and port b to near answers alone
+  assign mesh_beat = (request_first & request_write) | request_second;
+  assign far_rsp_ready = ~mesh_beat | far_rsp_write;
+  assign far_data_write = far_rsp_valid & ~far_rsp_write & ~mesh_beat;
   assign far_rsp_taken = far_rsp_valid & far_rsp_ready;
 
   always_comb begin
@@ -752,7 +754,7 @@ module fmc_tracker
   logic               buffer_rsp_taken;
   logic               buffer_rsp_beat;
 
-  assign buffer_rsp_ready = (~near_data_write & ~far_data_write) | buffer_rsp_write;
+  assign buffer_rsp_ready = (~mesh_beat & ~far_data_write) | buffer_rsp_write;
   assign buffer_rsp_taken = buffer_rsp_valid & buffer_rsp_ready;
 
   always_comb begin
@@ -779,30 +781,29 @@ module fmc_tracker
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_line_enable
     logic mesh_first;
-    logic mesh_beat;
+    logic entry_beat;
 
-    assign mesh_beat = request_entry == ENTRY_W'(e);
-    assign mesh_first = request_first & request_write & mesh_beat;
-    assign a_enable[2*e] = mesh_first;
-    assign a_enable[2*e+1] = request_second & mesh_beat;
-    assign b_enable[2*e] = (near_read_beat[e] & ~near_rsp_beat) | (far_read_beat[e] & ~far_rsp_beat)
-                           | (buffer_read_beat[e] & ~buffer_rsp_beat);
-    assign b_enable[2*e+1] = (near_read_beat[e] & near_rsp_beat) | (far_read_beat[e] & far_rsp_beat)
+    assign entry_beat = request_entry == ENTRY_W'(e);
+    assign mesh_first = request_first & request_write & entry_beat;
+    assign a_enable[2*e] = mesh_first | (far_read_beat[e] & ~far_rsp_beat) | (buffer_read_beat[e] & ~buffer_rsp_beat);
+    assign a_enable[2*e+1] = (request_second & entry_beat) | (far_read_beat[e] & far_rsp_beat)
                              | (buffer_read_beat[e] & buffer_rsp_beat);
+    assign b_enable[2*e] = near_read_beat[e] & ~near_rsp_beat;
+    assign b_enable[2*e+1] = near_read_beat[e] & near_rsp_beat;
 
-    // a write entry only ever takes port a
-    assign take_a[e] = write[e] | mesh_first;
+    // only a near read takes port b
+    assign take_a[e] = write[e] | mesh_first | ~to_near[e];
   end
 
-  logic [255:0] b_data;
+  logic [255:0] a_data;
 
   always_comb begin
-    if (near_data_write) begin
-      b_data = near_rsp_data;
+    if (mesh_beat) begin
+      a_data = request_data;
     end else if (far_data_write) begin
-      b_data = far_rsp_data;
+      a_data = far_rsp_data;
     end else begin
-      b_data = buffer_rsp_data;
+      a_data = buffer_rsp_data;
     end
   end
 
@@ -813,9 +814,9 @@ module fmc_tracker
     .test_enable    (test_enable),
     .take_a         (take_a),
     .a_enable       (a_enable),
-    .a_data         (request_data),
+    .a_data         (a_data),
     .b_enable       (b_enable),
-    .b_data         (b_data),
+    .b_data         (near_rsp_data),
     .response_select(port_select),
     .response_data  (response_data),
     .outbound_select(outbound_select),
@@ -1172,10 +1173,29 @@ module fmc_tracker
   end
   assign swap_starved = (near_swap_wait == 6'(SWAP_WAIT_LIMIT)) | (far_swap_wait == 6'(SWAP_WAIT_LIMIT));
 
+  // An answer refused at port a for a mesh write beat shuts the read slots
+  // until the far receive path is idle and no swap buffer answer waits. Only
+  // the beats of a write already let in can then meet a far answer, three
+  // cycles at most, which the lane FIFOs absorb.
+  logic buffer_waiting;
+  logic answer_refused;
+  logic answer_hold;
+
+  assign buffer_waiting = buffer_rsp_valid & ~buffer_rsp_write;
+  assign answer_refused = mesh_beat & ((far_rsp_valid & ~far_rsp_write) | buffer_waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_hold <= 1'b0;
+    end else begin
+      answer_hold <= answer_refused | (answer_hold & (far_receiving | buffer_waiting));
+    end
+  end
+
   // admission: a read slot opens only if a request accepted in it reaches its
   // port by E7 whatever the older work does
   assign slot_go = lookup_slot & (near_work <= WORK_W'(WORK_LIMIT)) & (far_work <= WORK_W'(WORK_LIMIT)) & ~swap_nudge
-                   & ~swap_starved & ~(second_owed & ~request_first);
+                   & ~swap_starved & ~(second_owed & ~request_first) & ~answer_refused & ~answer_hold;
 
   // Swap engine turns. A tracker request is offered at the earliest in the
   // cycle after its E4 decision or after it is chosen from the waiting ones.
