@@ -128,10 +128,17 @@ its pointer reaches the core, one core cycle for the pop, the lane-to-lane
 skew while the other lanes catch up, and up to 3 ns until the read pointer
 is back in the lane domain. That is at most five entries for a skew of up to
 1 ns. The core drains 1.7 flits per ns against 1.0 arriving, so the three
-spare entries only absorb ``rsp_ready`` stalls. While answers arrive back
-to back, ``rsp_ready`` must not stay low for more than four consecutive
-cycles. A lane FIFO write while it is full is dropped and fails an
-assertion, because the link cannot be held back.
+spare entries only absorb ``rsp_ready`` stalls. Four stall cycles (4.7 ns)
+let in at most three entries. The owners may therefore hold ``rsp_ready``
+low against an offered beat for at most four cycles in all between two
+idle cycles of the receive path, in which no beat is offered and some lane
+FIFO is empty. In an idle cycle the core has caught up with the lanes, so
+the stalls before it leave no backlog after it. The swap engine never
+holds ``rsp_ready`` low, and the tracker holds it for at most three cycles
+between idle cycles (Boaster-FMC specification, Line buffer read ports).
+The assertion ``rsp_stall_bounded`` checks the four cycles. A lane FIFO
+write while it is full is dropped and fails an assertion, because the link
+cannot be held back.
 
 Flush state machine
 -------------------

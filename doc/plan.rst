@@ -325,9 +325,22 @@ A near write therefore never waits for the line buffer, and its beats
 leave in consecutive cycles unless ``near_req_ready`` holds them. The
 egress is delayed but not starved: each accepted request needs the
 response port for at most two cycles (two read data beats, or two write
-beats for the far or swap-buffer channel), and requests are accepted at
-most once every two cycles. A far write sent again after a link flush
-reads its beats again.
+beats for the far or swap-buffer channel), requests are accepted at most
+once every two cycles, and no read answer waits more than a few cycles
+for a write port of the line buffer (below). A far write sent again after
+a link flush reads its beats again.
+
+The line buffer has two write ports. Port b takes near answers alone, so a
+near answer is never refused. Port a takes mesh write beats first, then far
+answers, then swap buffer answers. An answer refused at port a for a mesh
+write beat shuts the read slots until the far receive path is idle and no
+swap buffer answer waits. Only the beats of writes already accepted can
+then take port a: the refused beat, and at most the two beats of a write
+let in by the slot decided just before. A far answer is therefore refused
+for at most three cycles between two idle cycles of the receive path,
+which the lane FIFOs absorb (Far port implementation, FIFO depths). A swap buffer
+answer also waits for far answer beats, but never for more than two in a
+row, since the header of every far message leaves port a free for a cycle.
 
 Far messages in consecutive cycles
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -472,9 +485,10 @@ The mesh ingress leaves a read slot empty when a request accepted in it
 could miss the bound. The decision is made in the read-slot cycle
 ``c-2`` before the slot's E0, from registers only: the slot opens only if
 the work ``W`` still owed at each port is at most 6 and the swap guard
-leaves it open. If it stays shut, ``mesh_req_ready`` stays low in ``c-1``
-for a first beat and no replay is chosen for the slot, which the mesh sees
-as back-pressure before acceptance.
+leaves it open, and no answer refused at the line buffer's port a holds
+it shut (Line buffer read ports). If it stays shut, ``mesh_req_ready``
+stays low in ``c-1`` for a first beat and no replay is chosen for the
+slot, which the mesh sees as back-pressure before acceptance.
 
 ``W`` counts port cycles, beats at the near port and transmit FIFO
 entries at the far port. It is taken at the start of ``c-2``. Only work
@@ -750,10 +764,11 @@ to the oldest request of each line.
    for it. Parked requests replay at admission.
 3. Copy-in. The engine reads the 32 lines of ``A`` from the near slot
    and the 32 lines of ``B`` from the far slot into the buffer (rows 0 to
-   63 for ``A``, 64 to 127 for ``B``, two rows a line). Reads of ``A`` or
-   ``B`` stay parked until copy-in ends. A mesh write goes into the buffer
-   and sets the line's written flag, and copy-in data for a written line
-   is dropped.
+   63 for ``A``, 64 to 127 for ``B``, two rows a line). The reads of ``B``
+   go out once every line of ``A`` is in, so a far answer never waits for
+   the buffer's write port. Reads of ``A`` or ``B`` stay parked until
+   copy-in ends. A mesh write goes into the buffer and sets the line's
+   written flag, and copy-in data for a written line is dropped.
 4. Write-out. ``B`` is written to the near slot and ``A`` to ``B``'s far
    slot. Reads and writes of ``A`` and ``B`` are served by the buffer. A
    line written by the mesh during write-out is written out again. Once
