@@ -102,7 +102,8 @@ module fmc_far_rx
   assign link_error = take && (any_marked || (state == HEAD && !read_head && !write_head));
   assign response_pending = rsp_valid;
 
-  // idle: no beat offered and some lane FIFO empty, so every lane is drained
+  // idle: no beat offered and some lane FIFO empty, so the core has caught up
+  // with the lanes
   assign receiving = rsp_valid || (running && all_filled);
 
   // message position
@@ -170,15 +171,15 @@ module fmc_far_rx
   end
 
   // The lane FIFOs absorb STALL_LIMIT cycles of a held beat in all between
-  // two idle cycles, in which no beat is offered and some lane FIFO is empty.
-  // The count lives only in the check.
+  // two idle cycles. The count lives only in the check.
   localparam int STALL_LIMIT = 4;
 
   int unsigned stall_cycles;
 
   rsp_stall_bounded: assert property (@(posedge clk)
     !rst_n || !(rsp_valid && !rsp_ready) || stall_cycles < STALL_LIMIT)
-      stall_cycles = (!$sampled(rst_n) || !$sampled(receiving)) ? 0 : stall_cycles + ($sampled(rsp_valid) && !$sampled(rsp_ready));
+      stall_cycles = (!$sampled(rst_n) || !$sampled(receiving))
+                     ? 0 : stall_cycles + ($sampled(rsp_valid) && !$sampled(rsp_ready));
     else begin
       stall_cycles = stall_cycles + 1;
       $error("far response beat held for more than %0d cycles since the receive path was idle", STALL_LIMIT);
