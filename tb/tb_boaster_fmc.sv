@@ -3135,6 +3135,7 @@ module tb_boaster_fmc;
     void'($value$plusargs("metal_revision=%d", metal_revision));
     void'($value$plusargs("release_major=%d", release_major));
     void'($value$plusargs("release_minor=%d", release_minor));
+    void'($value$plusargs("error_limit=%d", error_limit));
     note($sformatf("test %s, core clock %0.4f ns, release %0d.%0d metal revision %0d", test, period_ns, release_major,
                    release_minor, metal_revision));
     if (metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
