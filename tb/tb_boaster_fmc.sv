@@ -2735,6 +2735,7 @@ module tb_boaster_fmc;
     reset_between_beats(22'h00B4D0, 5, 1'b1, 10, 6, 1'b0);
     reset_between_beats(22'h00B4D0, 6, 1'b0, 10, 10, 1'b0);
     reset_between_beats(22'h00B4D0, 7, 1'b1, 10, 4, 1'b1);
+    swaps_cut_by_core_reset();
     checked.push_back(hot_set);
     checked.push_back(aged_set);
     model.check_memories(checked);
@@ -3126,6 +3127,8 @@ module tb_boaster_fmc;
     checked.push_back(22'h00E3D5);
     model.check_memories(checked);
   endtask
+
+  `include "tb_reset_swap.svh"
 
   initial begin
     near_memory = new(1'b0);
