@@ -24,7 +24,7 @@ Bench structure
      - file
      - function
    * - bench top
-     - ``tb/tb_boaster_fmc.sv``
+     - ``tb/tb_boaster_fmc.sv``, ``tb/tb_reset_swap.svh``
      - clocks, resets, feed-through check, the test programs
    * - mesh agent
      - ``tb/tb_mesh_agent.sv``
@@ -149,7 +149,8 @@ the vectors of the table.
        valid mesh response, near request or transmit flit X or Z
        (four-state only)
 
-A run stops at the eighth error and at 100 us of simulated time. Twelve
+A run stops at the eighth error (``+error_limit=N`` sets another count)
+and at 100 us of simulated time. Twelve
 thousand core cycles without a response while requests are outstanding
 count as an error.
 
@@ -322,8 +323,11 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        the far side answers every flush with a read answer of noise ahead of
        the acknowledgement, which the block must drop; eight core resets
        that cut a write between its beats (Table initialization and core
-       reset between a write's beats)
-     - R6, R7, R9, R11 (ageing), S5, V1, L4
+       reset between a write's beats); twelve swaps cut by a core reset in
+       copy-in, in write-out and around the remap table write, after which
+       every line of both segments must read its data (Swaps cut by a core
+       reset)
+     - R6, R7, R9, R11 (ageing), S5, V1, L4, swaps cut by a core reset
    * - ``+test=reset_apb``
      - threshold 8 written, then swap enable cleared by the last access
        before the traffic: 40 accesses to a far segment swap nothing
@@ -786,6 +790,98 @@ follows.
 * The end of the command cannot be seen at the ports. No first beat may be
   taken from the first table line beat or the completion of the APB write,
   whichever comes first, to the last table line beat.
+
+Swaps cut by a core reset
+-------------------------
+
+A core reset alone is normal operation, and HBM and far memory keep their
+contents across it, so a swap that the reset cuts must leave every line of
+``A`` and ``B`` readable with its own data, through the old vector or the
+new one. The last phase of the reset_core run cuts twelve swaps, each of
+a set of its own on its own tag cache index, with ``SWAP_THRESHOLD`` at 8
+and ageing stopped. All 64 lines of ``A`` (segment 0) and ``B`` (far
+segment 1 to 7) are written first, and ``B`` is then read one request at
+a time until the swap engine reads the near slot. Beside write-out the
+mesh sends only reads to both segments.
+
+The bench recognizes the write-out writes at the ports by their lines.
+With only reads from the mesh, every near write to the near slot of the
+set and every far write to ``B``'s far slot is one. A near write counts
+when its last beat is taken and a far write when its message has reached
+the far side whole. ``core_rst_n`` falls between edges right after the
+chosen point and stays low for 10 core cycles.
+
+.. list-table:: Points at which the reset falls
+   :header-rows: 1
+
+   * - swaps
+     - reset
+   * - 8
+     - after write-out write ``n``, with ``n`` = 1 + 5k + a random 0 to 4
+       for k = 0 to 7, so 1 to 40 are spread over each seed
+   * - 1
+     - in copy-in with the far answers held, after a mesh write to a line
+       of ``A`` and one of ``B`` were answered
+   * - 1
+     - with the first beat of the remap table write offered and not yet
+       taken
+   * - 1
+     - right after the last beat of the remap table write was taken
+   * - 1
+     - two cycles after the answer to the remap table write
+
+Once ``mesh_req_ready`` is high and ``STATUS`` shows the link up, every
+line of ``A`` and ``B`` is read and checked against the reference model,
+which still holds the data written before the swap (and the two writes
+of copy-in). After ``STATUS`` shows the swap engine idle, the remap table
+must hold the old vector or the swapped one, and the slots that it names
+must hold those lines' data. A lost line is an error, which names the
+line whose data the slot holds. Whether the swap finishes after the reset
+is not judged, and ``SWAPS_DONE`` is printed.
+
+The phase fails on the RTL of release 1.2.1 (commit fea0930) in four
+states at seeds 1 and 2, so reset_core fails there, and it stays in as a
+miss until the swap protocol is mended. The counts below are from seed 1
+with ``+error_limit=100000``, so that the run goes through all twelve
+swaps (``FOUR_STATE_RUNS=reset_core FOUR_STATE_EXTRA=+error_limit=100000
+tools/four_state.sh``). In Verilator, built by hand as in Running, the
+run took 1.1 s of wall time to its eighth error and 2.6 s through all
+twelve swaps.
+
+.. list-table:: Lines lost on the RTL of release 1.2.1 (reset_core, four states, seed 1)
+   :header-rows: 1
+
+   * - reset
+     - lines of 64 lost
+     - vector after the reset
+   * - after write-out write 5, 10, 12, 16
+     - 5, 10, 12, 16
+     - old
+   * - after write-out write 24, 29, 33, 38
+     - 24, 29, 33, 38
+     - old
+   * - in copy-in after two answered writes
+     - 2 (both written lines)
+     - old
+   * - table write offered
+     - 64
+     - old
+   * - table write taken
+     - 0
+     - new
+   * - two cycles after its answer
+     - 0
+     - new
+
+The first error of seed 1 is ``mesh read id 204 line 00c0a000: read
+5e11fb5e..dfc9e9de, expected 7c6660ac..65c324ce``, and the first swap
+reports ``0.0 has 1.0, 0.1 has 1.1, 0.2 has 1.2, 1.0 has 0.0, 1.1 has
+0.1``. A reset after write-out write ``n`` loses ``n`` lines, or one
+more where a far write message already on the lanes lands after the
+reset (once in the Verilator run), because the near slot and ``B``'s far
+slot already hold the other segment's lines while the table still names
+the old vector. The Resets table of the specification had left this case
+as undefined memory contents.
 
 Figures
 -------
@@ -1983,8 +2079,10 @@ Not checked
 * A reset of the core and link domains together while the far side owes
   an acknowledgement is not applied. The specification lets the block take
   that acknowledgement for its next flush.
-* Memory contents of a swap cut by a core reset are undefined, so no core
-  reset is applied while a swap runs.
+* No core reset falls in a swap's hold or admission, or in write-out
+  with mesh writes to ``A`` or ``B`` outstanding. The swaps cut by a core
+  reset in reset_core see only reads beside write-out, and the bench does
+  not check that a write-out write carries a swap engine id.
 * ``mesh_req_ready`` is checked to stay low for at least 256 cycles after
   a core reset, a lower bound on the 512-cycle initialization, not the
   exact count.
