@@ -24,6 +24,7 @@ module tb_far_memory (
   int latency_max = 20;
   int error_percent = 0;
   bit hold_answers = 1'b0;
+  bit hold_read_answers = 1'b0;
   bit noise_after_flush = 1'b0;
   int ack_delay = 0;
   // acknowledgements that may still be sent, or -1 for no limit
@@ -304,7 +305,8 @@ module tb_far_memory (
     int best;
     best = -1;
     foreach (waiting[i])
-      if (waiting[i].due <= link_cycle && (best < 0 || waiting[i].due < waiting[best].due)) best = i;
+      if (waiting[i].due <= link_cycle && !(hold_read_answers && !waiting[i].write) &&
+          (best < 0 || waiting[i].due < waiting[best].due)) best = i;
     return best;
   endfunction
 

@@ -95,7 +95,9 @@
     reached = 1'b1;
     case (cut)
       CUT_COPY_IN: begin
-        u_far.hold_answers = 1'b1;
+        // Only far read answers are held, so that a far write which the block may send before it
+        // answers the mesh write is still answered.
+        u_far.hold_read_answers = 1'b1;
         written.push_back(write(line_address(set, 0, 5)));
         written.push_back(write(line_address(set, segment, 6)));
         foreach (written[i]) wait_done(written[i], 2000);
@@ -148,7 +150,7 @@
 
     acks = u_far.acks_sent;
     core_reset(10);
-    u_far.hold_answers = 1'b0;
+    u_far.hold_read_answers = 1'b0;
     u_far.latency_min = latency_min;
     u_far.latency_max = latency_max;
     wait_core_ready();
