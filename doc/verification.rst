@@ -820,8 +820,8 @@ chosen point and stays low for 10 core cycles.
      - after write-out write ``n``, with ``n`` = 1 + 5k + a random 0 to 4
        for k = 0 to 7, so 1 to 40 are spread over each seed
    * - 1
-     - in copy-in with the far answers held, after a mesh write to a line
-       of ``A`` and one of ``B`` were answered
+     - in copy-in with the far read answers held, after a mesh write to a
+       line of ``A`` and one of ``B`` were answered
    * - 1
      - with the first beat of the remap table write offered and not yet
        taken
