@@ -2735,6 +2735,7 @@ module tb_boaster_fmc;
     reset_between_beats(22'h00B4D0, 5, 1'b1, 10, 6, 1'b0);
     reset_between_beats(22'h00B4D0, 6, 1'b0, 10, 10, 1'b0);
     reset_between_beats(22'h00B4D0, 7, 1'b1, 10, 4, 1'b1);
+    swaps_cut_by_core_reset();
     checked.push_back(hot_set);
     checked.push_back(aged_set);
     model.check_memories(checked);
@@ -3127,6 +3128,8 @@ module tb_boaster_fmc;
     model.check_memories(checked);
   endtask
 
+  `include "tb_reset_swap.svh"
+
   initial begin
     near_memory = new(1'b0);
     far_memory = new(1'b1);
@@ -3135,6 +3138,7 @@ module tb_boaster_fmc;
     void'($value$plusargs("metal_revision=%d", metal_revision));
     void'($value$plusargs("release_major=%d", release_major));
     void'($value$plusargs("release_minor=%d", release_minor));
+    void'($value$plusargs("error_limit=%d", error_limit));
     note($sformatf("test %s, core clock %0.4f ns, release %0d.%0d metal revision %0d", test, period_ns, release_major,
                    release_minor, metal_revision));
     if (metal_revision > 15) fail($sformatf("+metal_revision=%0d does not fit its 4 bits", metal_revision));
