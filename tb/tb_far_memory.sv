@@ -32,6 +32,8 @@ module tb_far_memory (
   // set at a core reset: requests that complete before the next flush were sent before the reset
   bit stale = 1'b0;
   int stale_requests = 0;
+  // with no reset and no bad flit sent, the block has no cause to flush
+  bit flush_fails = 1'b0;
   int stray_percent = 0;
   int strays = 0;
   int forced_idle = 0;
@@ -101,6 +103,7 @@ module tb_far_memory (
   int cut_messages = 0;
   int marker_gap = 0;
   longint messages = 0;
+  longint answers_started = 0;
   int reads[bit [29:0]];
   int writes[bit [29:0]];
   bit in_write_message = 1'b0;
@@ -168,6 +171,7 @@ module tb_far_memory (
     else if (number == last_number) fail($sformatf("flush number %0d sent twice in a row", number));
     last_number = number;
     flushes++;
+    if (flush_fails) fail($sformatf("link flush %0d with no reset and no bad flit from the far side before it", number));
     model.judge.link_event($realtime);
     stale = 1'b0;
     if (in_message) cut_messages++;
@@ -278,6 +282,7 @@ module tb_far_memory (
       for (int d = 0; d < 4; d++) out_flits.push_back(answer.error ? noise() : answer.data[128*d +: 128]);
     out_flits.push_back('0);
     tag_open[answer.tag] = 1'b0;
+    answers_started++;
     sending_write = answer.write;
     sending_line = answer.line;
   endfunction

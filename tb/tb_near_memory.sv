@@ -75,6 +75,7 @@ module tb_near_memory (
   int writes[bit [27:0]];
   longint requests = 0;
   longint table_reads = 0;
+  longint answers_started = 0;
   int open_ids[64];
   bit reset_seen = 1'b0;
   int reset_cycles = 0;
@@ -115,6 +116,14 @@ module tb_near_memory (
     total = 0;
     foreach (waiting[i]) if (waiting[i].write && waiting[i].line >= first && waiting[i].line <= last) total++;
     if (busy && sending.write && sending.line >= first && sending.line <= last) total++;
+    return total;
+  endfunction
+
+  // answers not yet started, all of them or those of the swap engine
+  function automatic int answers_waiting(bit swap_only = 1'b0);
+    int total;
+    total = 0;
+    foreach (waiting[i]) if (!swap_only || waiting[i].id[5] == fmc_pkg::ID_SWAP) total++;
     return total;
   endfunction
 
@@ -289,6 +298,7 @@ module tb_near_memory (
           end
           busy = 1'b1;
           beat = 0;
+          answers_started++;
           drive_beat();
         end else begin
           near_rsp_valid <= 1'b0;
