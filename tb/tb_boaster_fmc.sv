@@ -2968,6 +2968,8 @@ module tb_boaster_fmc;
     model.check_memories(none);
   endtask
 
+  `include "tb_far_answer_wait.svh"
+
   task automatic run_round_trip();
     int rate, expected;
     fmc_request requests[$];
@@ -3012,6 +3014,8 @@ module tb_boaster_fmc;
       else void'(read(address));
     end
     drain();
+
+    far_read_among_near_reads(22'h00E6A0, 1000);
   endtask
 
   // Lone far read hits beside a swap must reach the transmit FIFO at E5, since the swap engine never
@@ -3124,6 +3128,9 @@ module tb_boaster_fmc;
     far_hits_beside_swap(22'h00E3D5, 6);
     poll(REG_SWAPS_DONE, '1, 2, 4000, "swap beside lone far hits");
     checked.push_back(22'h00E3D5);
+
+    far_answers_beside_near_burst(22'h00E5E6, 3, 22'h00E200, '{4, 10, 16});
+    checked.push_back(22'h00E5E6);
     model.check_memories(checked);
   endtask
 
