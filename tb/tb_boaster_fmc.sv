@@ -1284,6 +1284,8 @@ module tb_boaster_fmc;
     u_apb.write(REG_SWAP_THRESHOLD, 32'h10);
   endtask
 
+  `include "tb_fill_counts.svh"
+
   task automatic run_swap();
     bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set, chain_set, late_set;
     int table_writes, near_reads_before, candidate_count, late_before;
@@ -1505,6 +1507,7 @@ module tb_boaster_fmc;
 
     late_beats_into_buffer(22'h007C31, 4);
     epoch_every_cycle(22'h007DA3, 1);
+    counts_after_refill(22'h0081D3, 5);
   endtask
 
   // error answers in a row to one swap's remap table write: each sends the write again, the
