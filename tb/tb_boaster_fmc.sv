@@ -1285,6 +1285,7 @@ module tb_boaster_fmc;
   endtask
 
   `include "tb_fill_counts.svh"
+  `include "tb_swap_write_grant.svh"
 
   task automatic run_swap();
     bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set, chain_set, late_set;
@@ -1508,6 +1509,7 @@ module tb_boaster_fmc;
     late_beats_into_buffer(22'h007C31, 4);
     epoch_every_cycle(22'h007DA3, 1);
     counts_after_refill(22'h0081D3, 5);
+    swap_writes_under_back_pressure(22'h0090F0, 10, 6, 22'h007A82, 75);
   endtask
 
   // error answers in a row to one swap's remap table write: each sends the write again, the
