@@ -37,7 +37,8 @@ Bench structure
        one beat of noise), fixed round trip plus random jitter, answers out
        of order across ids, ``near_req_ready`` at a random rate or low in
        runs of random length, error injection, drops everything while
-       ``core_rst_n`` is low, holds the remap table in its top 32 MiB
+       ``core_rst_n`` is low, holds the remap table in its top 32 MiB; can
+       hold its answers until the test releases them back to back
    * - PHY
      - ``views/d2d_phy.v``
      - lane-level model: drives ``d2d_tx_clk`` and the four receive lane
@@ -52,7 +53,8 @@ Bench structure
        whole and answers it once after a random latency and in any order,
        error injection, lone flits between answers; on a flush drops its
        unsent answers and acknowledges with the flush number, in order,
-       after an optional delay or once the test releases them
+       after an optional delay or once the test releases them; fails any
+       flush in a phase that sends no reset and no bad flit
    * - APB master
      - ``tb/tb_apb_master.sv``
      - APB3 transfers with a time-out on ``apb_pready``
@@ -246,11 +248,18 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        second beat 8 cycles late, each write answered within 400 cycles,
        and the swap then committed; with ``EPOCH_CYCLES`` at 1 and
        ``SWAP_THRESHOLD`` at 2, four far hits to one segment exactly 128
-       cycles apart name no candidate
+       cycles apart name no candidate; at threshold 127, four sets of one
+       index read 20 times each in segment 5, then at threshold 10 a fifth
+       set of that index, filled over one of their ways, must name its
+       swap on its tenth access and not before; ten swaps written out
+       beside near hits to two cached sets at the full rate, 75% writes,
+       with ``near_req_ready`` low in 40% of cycles and a near round trip
+       of 1 to 4, every hit within 7 cycles less back-pressure
      - R3, R5, R11 (candidate choice and counts of back-to-back
        accesses), S4, swap progress under full-rate traffic, late second
        beats beside a swap, check byte of a committed vector, counter
-       ageing over the whole epoch field
+       ageing over the whole epoch field, counts of a refilled way, swap
+       write grant under near back-pressure (Faults of release 1.2.1)
    * - ``+test=swap_cancel``
      - after mesh writes merged into the buffer: a far error answer during
        copy-in, a link reset during copy-in with reads of ``A`` and ``B``
@@ -358,8 +367,13 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        than 600 cycles (about three times the longest wait seen with 16
        entries, 216 cycles); then read round trip 8 and write round trip
        150 with jitter: writes and reads of the same lines, whose write
-       answers carry noise
-     - R2 (rate beyond the stated round trip), S3
+       answers carry noise; then 1000 near-hit reads of four sets at the
+       full rate and the stated round trip with one far read of a cached
+       set among them, which must be answered within its time alone plus
+       2 + 3 x 4 + 2 x ``TRACKER_ENTRIES`` cycles, every near read within
+       4 x (12 + round trip) and no link flush
+     - R2 (rate beyond the stated round trip), S3, far answers beside
+       near read data (Faults of release 1.2.1)
    * - ``+test=far_burst``
      - ``near_req_ready`` at 70%; a swap in copy-in; the far side holds
        its answers while 2 x ``TRACKER_ENTRIES`` far reads are issued,
@@ -371,8 +385,15 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        last entry written at most four transmit periods before its header
        left (Far hit at the pins), and each later entry at least one core
        period after the one before it. At least one hit must leave right
-       behind a swap write message
-     - R4, swap engine's far turns beside far hits
+       behind a swap write message. Then a third swap whose copy-in
+       answers both memories hold, with ``TRACKER_ENTRIES`` far reads of
+       the tracker, in three rounds: the far answers are released back to
+       back and, 4, 10 and 16 cycles after the first leaves the far side,
+       at least seven held copy-in answers of the near side back to back;
+       no link flush, every request answered with its data and the swap
+       committed
+     - R4, swap engine's far turns beside far hits, far answers beside a
+       burst of near copy-in answers (Faults of release 1.2.1)
    * - ``+test=far_room``
      - 17 directed tries, one at each seventeenth of the PHY clock period
        against the core clock. With the PHY held, two far writes leave six
@@ -548,6 +569,100 @@ fac60a is due, and the second error never sent). With the near or the far
 retry mask of the swap engine held at 0 in a copy of the RTL, the run
 fails the line cases of that port (written once), and the near copy also
 on the data read back. The RTL passes.
+
+Faults of release 1.2.1
+-----------------------
+
+Three faults of release 1.2.1, the first in two cases, are reproduced at
+the ports by phases of the far_burst, round_trip and swap runs. The
+sign-off bench is limited to twelve runs, so each phase joins the run
+whose theme it shares, and those three runs fail on that RTL until it is
+mended. Each phase fails through the bench's own checks, so a run without
+RTL assertions fails too.
+
+.. list-table:: Phases for the faults of release 1.2.1
+   :header-rows: 1
+
+   * - fault
+     - run and phase
+     - check that fails on release 1.2.1
+   * - a far answer waits while a swap's copy-in answers stream from the
+       HBM controller
+     - far_burst, third swap: seven copy-in answers released back to back
+       4 cycles after the first far answer leaves the far side
+     - wrong read data for the tracker's far reads, and a link flush that
+       no reset or bad flit preceded
+   * - a far answer of the tracker waits while near read data is written
+       in every cycle
+     - round_trip, a far read among 1000 near-hit reads at the full rate
+     - the far read's time to its answer against its bound
+   * - a swap near write granted while its first beat can only enter the
+       near port's skid register
+     - swap, ten swaps written out beside near hits with
+       ``near_req_ready`` low in 40% of cycles
+     - a near hit over 7 cycles less back-pressure (hit judgement and the
+       phase's own figure)
+   * - a set filled into a way keeps the access counts of the set that it
+       replaced
+     - swap, a fifth set filled over a way whose segment 5 counts 20
+     - the access that names the swap, which must be the tenth
+
+The far read of round_trip is bounded by its own time on an idle block
+plus the waits that the documents admit: two cycles because its hit may
+reach the transmit FIFO at E7 instead of E5, four cycles for each of the
+three lane entries of its answer, the longest that the far response
+register may hold a beat while answers arrive back to back (Far port
+implementation, FIFO depths), and two cycles for each tracker entry,
+whose read data beats the egress may send first (Boaster-FMC
+specification, Line buffer read ports). With a far latency of 20 link
+cycles that is 42 + 30 = 72 cycles.
+
+.. list-table:: Results on release 1.2.1 (commit 5ef073d)
+   :header-rows: 1
+
+   * - run
+     - four states, seeds 1 and 2
+     - Verilator 5.046, assertions off
+   * - far_burst
+     - seven mesh reads with wrong data (``mesh read id 136 line 00e20141:
+       read f233c8cd..9dbf7cbc, expected the initial data of line
+       00e20141``), then a read not answered in 2000 cycles; the lane FIFO
+       assertion of ``fmc_rx_lane`` fires
+     - one read with wrong data, then ``link flush 2 with no reset and no
+       bad flit from the far side before it``
+   * - round_trip
+     - ``far read of line 00e6a1a1 among near-hit reads answered 1938
+       cycles after its first beat, over the bound of 72``
+     - the same
+   * - swap (counts)
+     - ``set 0085d3 filled over a way with counts: swap named after 1
+       accesses to segment 5, expected 10``
+     - the same
+   * - swap (grant)
+     - 5 and 2 near hits 8 cycles after their first beat less
+       back-pressure; the assertion ``swap engine beat taken ahead of a
+       tracker beat`` fires 20 and 18 times
+     - one near hit at 8
+
+In four states far_burst failed at seeds 1 to 8 with wrong read data,
+followed at seeds 4, 5, 7 and 8 by the flush. round_trip failed at seeds
+1 to 8 with the same wait. The swap phase for the grant
+failed at seeds 1 to 16. With three swaps instead of ten it failed at 11 of
+those 16 seeds, and with half the hits writes at 3 of the first 8, so the
+run writes out ten swaps with 75% writes. With assertions on, Verilator
+stops far_burst and swap at the first failed RTL assertion, before the
+bench's lines.
+
+Each phase passed on release 1.2.1 in a copy of the bench whose stimulus
+cannot reach the fault (four states, seed 1): near answers 200 cycles after
+the first far answer in all three rounds, 50 near reads around the far
+read (answered in 42 cycles, its time alone), three sets on the index so
+that the fifth set fills an empty way (swap named on the tenth access),
+and ``near_req_ready`` always high (longest hit 5 cycles). With
+assertions off the twelve runs took 6.6 s of Verilator time together,
+swap the longest at 1.5 s and 57 us of simulated time. far_burst stopped
+at its eighth error after 0.1 s, so its time on a mended RTL is not yet
+measured.
 
 Revision register
 -----------------
@@ -1247,6 +1362,16 @@ With the ``REVISION`` check and the phases of design review L3 and L4,
 ``make reset-check`` (``FOUR_STATE_JOBS=4``, seed 1) passes eleven runs
 and fails apb on ``REVISION`` alone, and ``make corner-runs``, ``make
 reset-check-fault`` and ``make hit-bound-fault`` pass.
+
+With the phases for the faults of release 1.2.1, the four-state runs
+(``tools/four_state.sh``, the script behind ``make reset-check``, seeds 1
+and 2) fail far_burst, round_trip and swap on the RTL of release 1.2.1,
+each on its new phase alone (Faults of release 1.2.1), and pass the other
+nine. ``make corner-runs`` passes. ``make hit-bound-fault`` fails, because
+its run without a case and its run with a hold of two cycles are
+round_trip runs, which now fail on the far read. The three bad inputs
+still fail on their own assertions. ``make strict-count`` and the other
+fault targets were not run.
 
 Corner runs
 -----------
@@ -1970,6 +2095,11 @@ Not checked
   run prints its slots and does not judge them, because its stream sends
   about ten writes to the swapped set during the hold, whose entries wait
   for the buffer.
+* The far response register's limit of four cycles without taking a beat
+  (Far port implementation, FIFO depths) is seen only through its effects
+  at the ports: wrong data, a flush and a far answer's time. The case in
+  which the far read held among near reads is the one that names a swap,
+  so that every request to both segments stays parked, is not applied.
 * The swap protocol sets no limit on the resends of a write. No run
   answers one write with errors more than twice, and a port that fails
   every try is not applied.
