@@ -46,7 +46,11 @@
       // far answers back to back, then the copy-in answers back to back behind the first of them
       far_started = u_far.answers_started;
       u_far.hold_answers = 1'b0;
-      while (u_far.answers_started == far_started) @(posedge core_clk);
+      waited = 0;
+      while (u_far.answers_started == far_started && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
       cycles(delays[r]);
       near_started = u_near.answers_started;
       u_near.hold_answers = 1'b0;
