@@ -645,7 +645,9 @@ cycles that is 42 + 30 = 72 cycles.
      - one near hit at 8
 
 In four states far_burst failed at seeds 1 to 8 with wrong read data,
-followed at seeds 4, 5, 7 and 8 by the flush. round_trip failed at seeds
+followed at seeds 4, 5, 7 and 8 by the flush. It fails in its first
+round, and with a delay of 10 or 16 cycles as the only round it failed
+the same way (seed 1). round_trip failed at seeds
 1 to 8 with the same wait. The swap phase for the grant
 failed at seeds 1 to 16. With three swaps instead of ten it failed at 11 of
 those 16 seeds, and with half the hits writes at 3 of the first 8, so the
