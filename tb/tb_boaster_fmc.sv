@@ -1284,6 +1284,9 @@ module tb_boaster_fmc;
     u_apb.write(REG_SWAP_THRESHOLD, 32'h10);
   endtask
 
+  `include "tb_fill_counts.svh"
+  `include "tb_swap_write_grant.svh"
+
   task automatic run_swap();
     bit [21:0] swap_set, held_set, packed_set, rate_read_set, rate_write_set, chain_set, late_set;
     int table_writes, near_reads_before, candidate_count, late_before;
@@ -1505,6 +1508,8 @@ module tb_boaster_fmc;
 
     late_beats_into_buffer(22'h007C31, 4);
     epoch_every_cycle(22'h007DA3, 1);
+    counts_after_refill(22'h0081D3, 5);
+    swap_writes_under_back_pressure(22'h0090F0, 10, 6, 22'h007A82, 75);
   endtask
 
   // error answers in a row to one swap's remap table write: each sends the write again, the
@@ -2969,6 +2974,8 @@ module tb_boaster_fmc;
     model.check_memories(none);
   endtask
 
+  `include "tb_far_answer_wait.svh"
+
   task automatic run_round_trip();
     int rate, expected;
     fmc_request requests[$];
@@ -3013,6 +3020,8 @@ module tb_boaster_fmc;
       else void'(read(address));
     end
     drain();
+
+    far_read_among_near_reads(22'h00E6A0, 1000);
   endtask
 
   // Lone far read hits beside a swap must reach the transmit FIFO at E5, since the swap engine never
@@ -3125,6 +3134,9 @@ module tb_boaster_fmc;
     far_hits_beside_swap(22'h00E3D5, 6);
     poll(REG_SWAPS_DONE, '1, 2, 4000, "swap beside lone far hits");
     checked.push_back(22'h00E3D5);
+
+    far_answers_beside_near_burst(22'h00E5E6, 3, 22'h00E200, '{4, 10, 16});
+    checked.push_back(22'h00E5E6);
     model.check_memories(checked);
   endtask
 
