@@ -462,5 +462,11 @@ Requests that meet
    * - core reset with requests outstanding
      - they are dropped without a response; the mesh side is reset with
        the core domain
+   * - core reset during a swap
+     - every line of both segments keeps the data of the last write
+       answered before the reset, or holds that of a write outstanding at
+       the reset, whole or in its lower half only; requests to any
+       segment of the set of a swap past its hold are parked until the
+       swap ends (specification, Swap protocol)
    * - APB access to a core register during core reset
      - completes at once with ``apb_pslverr``

@@ -768,7 +768,8 @@ to the oldest request of each line.
    is then released and parked requests replay.
 
 Only copy-in conflicts cancel a swap: an error answer to a copy-in read,
-or a link flush during copy-in. On a cancel the engine waits for the
+a link flush during copy-in, or a core reset during copy-in (below). On a
+cancel the engine waits for the
 copy-in reads that it still has outstanding and drops their data, writes
 every line that the mesh wrote into the buffer back to its original slot
 (far lines after the flush acknowledgement), keeps requests to ``A`` and
@@ -785,6 +786,83 @@ admission rule for requests waiting behind a parked one (step 2) was
 found by the testbench (Run 23) and added to both models for release 1.1.
 The message model reaches such a request at the hold and at a cancel, the
 pipeline model only at a cancel, and both pass (Run 27).
+
+Core reset during a swap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write-out overwrites both old slots before the remap table names the new
+ones, so from write-out until the table write is acknowledged the buffer
+and the engine hold the only complete copy of the two segments. A core
+reset alone therefore never ends a swap that is past copy-in. The swap
+buffer is an SRAM and keeps its contents, and HBM and far memory keep
+theirs. The engine keeps its record of the swap, which is cleared only
+while ``core_rst_n`` and ``d2d_rst_n`` are both low, as the flush number
+is. The record holds the phase, the set, the two segments, ``B``'s slot,
+the pinned way, the new vector, the written, whole, pending and sent flag
+of each line, and the state of the remap table write and of the tag cache
+write. A line is whole once the last beat of a copy-in answer or of a mesh
+write has been written into the buffer. The core reset clears the rest of
+the engine (credits, senders and the buffer channel), and every request
+that the engine had outstanding is lost, since the HBM controller drops
+this port's requests and answers while ``core_rst_n`` is low and the link
+flush drops the far ones.
+
+.. list-table:: A core reset alone during a swap
+   :header-rows: 1
+
+   * - phase at the reset
+     - after the reset
+   * - hold
+     - The swap is dropped and the engine is idle. Nothing had been
+       written.
+   * - copy-in
+     - The swap is cancelled. No copy-in read is sent again. Every line
+       that the mesh wrote and that is whole in the buffer is written back
+       to its original slot, and the engine then returns to idle.
+   * - write-out
+     - The swap goes on. Every write-out line not yet acknowledged is sent
+       again, near lines at once and far lines after the flush
+       acknowledgement. Commit and release follow.
+   * - commit
+     - The swap goes on. The remap table write is sent again unless it was
+       answered without error, and the tag cache write follows it.
+   * - release
+     - The swap goes on. The tag cache no longer holds the set, so the
+       first miss to it after the release fetches the new vector.
+   * - cancel
+     - The cancel goes on. Every line that the mesh wrote and that is
+       whole in the buffer is written back again, and the engine then
+       returns to idle.
+
+The core reset also initializes the tag cache, so the set's vector is gone
+from it. From the end of the reset until the swap ends, every request to
+any segment of the swap's set is parked at E4, a miss as well as a hit,
+and the pinned way stays pinned. No vector fetch of the set is sent in
+that time, so no fill can bring the old vector into the tag cache after
+the commit's tag write. That write waits for the initialization walk to
+end and takes the pinned way, which no fill of another set can take, so
+no index holds one tag in two ways. The parked requests replay when the
+swap ends, as at the release.
+
+The remap table write is sent only once every write-out line has been
+acknowledged since the last core reset, so the table never names a slot
+whose write-out a reset cut. A mesh write to the buffer that the reset cuts
+between its two beats was not answered and is dropped like any request
+outstanding at the reset. Its line is written out or back with the rest,
+so if the line was whole before, the dropped write's first beat can
+appear in the line's lower half. If the line was not whole, it is not
+written back and keeps its old data.
+
+Two cases are not kept. A reset that holds ``core_rst_n`` and
+``d2d_rst_n`` low together clears the record, as at power-up, so a swap
+that it cuts after copy-in leaves the data of both segments undefined. A
+swap that cannot end, for example because a port answers every try of a
+write with an error, is kept through every core reset alone and parks
+every request to its set until a reset of both.
+
+The message model's core reset still empties the swap engine and skips the
+data of a swap that the reset cuts, so the models do not check the rules
+of this section.
 
 Far link
 --------
@@ -954,8 +1032,10 @@ behind it is in reset.
        ``mesh_req_ready`` stays low until the first two are done, and far
        requests wait for the flush acknowledgement. The HBM
        controller drops this port's queued requests and responses while
-       ``core_rst_n`` is low. Memory contents of a swap cut by the reset
-       are undefined.
+       ``core_rst_n`` is low. A swap in hold is dropped, one in copy-in
+       is cancelled, and one in a later phase goes on, so every line of
+       its two segments keeps its data (Swap protocol, Core reset during
+       a swap).
    * - APB
      - The APB registers return to their defaults and the core copies
        follow through the handshake. Traffic goes on.
@@ -969,8 +1049,9 @@ behind it is in reset.
        until the link is up and they have been sent.
 
 At power-up ``core_rst_n`` and ``d2d_rst_n`` must be low together at
-least once, which clears the flush number. A reset that holds both low
-together at a later time clears it too. An acknowledgement that the far
+least once, which clears the flush number and the swap engine's record
+of a swap. A reset that holds both low together at a later time clears
+them too. An acknowledgement that the far
 side still owes for a flush from before that reset can then carry the
 number of the first flush after it, and the block takes it for that
 flush. The real acknowledgement then arrives while the link is up and
