@@ -271,6 +271,7 @@ module boaster_fmc
   logic [2:0]             swap_segment_b;
   logic                   swap_park_reads;
   logic                   swap_park_writes;
+  logic                   swap_park_set;
   logic                   swap_wake;
   logic [TRACKER_ENTRIES-1:0] entry_busy;
   logic [TRACKER_ENTRIES-1:0] entry_waiting;
@@ -331,6 +332,7 @@ module boaster_fmc
   logic                        far_swap_granted;
   logic                        near_skid_full;
   logic                        far_tail;
+  logic                        link_pin_reset_n;
 
   // responses go by the tag's top bit
   assign far_rsp_ready = far_rsp_tag[ID_W-1] ? swap_far_rsp_ready : tracker_far_rsp_ready;
@@ -338,6 +340,7 @@ module boaster_fmc
   fmc_swap_engine u_swap_engine (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .link_rst_n            (link_pin_reset_n),
     .test_enable           (scan_en),
     .candidate_valid       (candidate_valid),
     .candidate_set         (candidate_set),
@@ -361,6 +364,7 @@ module boaster_fmc
     .swap_segment_b        (swap_segment_b),
     .swap_park_reads       (swap_park_reads),
     .swap_park_writes      (swap_park_writes),
+    .swap_park_set         (swap_park_set),
     .swap_wake             (swap_wake),
     .entry_busy            (entry_busy),
     .entry_waiting          (entry_waiting),
@@ -445,6 +449,7 @@ module boaster_fmc
     .rsp_last       (far_rsp_last),
     .link_up        (link_up),
     .link_flush     (link_flush),
+    .link_pin_rst_n (link_pin_reset_n),
     .d2d_tx_clk     (d2d_tx_clk),
     .tx_data        ({d2d_tx3_data, d2d_tx2_data, d2d_tx1_data, d2d_tx0_data}),
     .tx_valid       ({d2d_tx3_valid, d2d_tx2_valid, d2d_tx1_valid, d2d_tx0_valid}),
@@ -655,6 +660,7 @@ module boaster_fmc
     .swap_segment_b      (swap_segment_b),
     .swap_park_reads     (swap_park_reads),
     .swap_park_writes    (swap_park_writes),
+    .swap_park_set       (swap_park_set),
     .swap_wake           (swap_wake),
     .entry_busy          (entry_busy),
     .entry_waiting        (entry_waiting),

@@ -38,6 +38,9 @@ module fmc_far_port
   output logic                  link_up,
   output logic                  link_flush,
 
+  // link reset pin alone in the core domain, which with the core reset clears what a core reset keeps
+  output logic                  link_pin_rst_n,
+
   // transmit lanes
   input  logic                  d2d_tx_clk,
   output logic [3:0][31:0]      tx_data,
@@ -109,8 +112,6 @@ module fmc_far_port
   );
 
   // link reset pin alone, which with the core reset clears the flush number
-  logic link_pin_rst_n;
-
   fmc_reset_sync u_link_pin_reset_sync (
     .clk      (core_clk),
     .rst_in_n (d2d_rst_in_n),

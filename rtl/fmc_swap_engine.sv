@@ -3,6 +3,8 @@ module fmc_swap_engine
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  // link reset pin, synchronized to clk; with rst_n it clears the swap's record
+  input  logic                   link_rst_n,
   input  logic                   test_enable,
 
   // candidate from the counters
@@ -32,6 +34,7 @@ module fmc_swap_engine
   output logic [2:0]             swap_segment_b,
   output logic                   swap_park_reads,
   output logic                   swap_park_writes,
+  output logic                   swap_park_set,
   output logic                   swap_wake,
 
   // tracker entries: busy ones are recorded at the hold, waiting ones never block admission
@@ -147,6 +150,8 @@ module fmc_swap_engine
   logic [23:0]            vector_new;
   logic                   park_reads_next;
   logic                   park_writes_next;
+  logic                   park_set_next;
+  logic                   restarted;
 
   // events
   logic                   candidate_take;
@@ -159,6 +164,7 @@ module fmc_swap_engine
   logic                   table_answer;
   logic                   init_response;
   logic                   enter_hold;
+  logic                   enter_drop;
   logic                   enter_copy_in;
   logic                   enter_cancel;
   logic                   enter_write_out;
@@ -222,6 +228,7 @@ module fmc_swap_engine
   logic [31:0]            far_written;
 
   // line bookkeeping, near side and far side
+  logic                   cut_load;
   logic                   near_load_lines;
   logic [31:0]            near_load_value;
   logic [31:0]            near_inflight;
@@ -497,23 +504,29 @@ module fmc_swap_engine
     .write_data  (ram_write_data)
   );
 
-  // line bookkeeping, reads in copy-in and writes in write-out and cancel
-  assign near_load_lines = enter_copy_in || enter_write_out || enter_cancel;
+  // Line bookkeeping, reads in copy-in and writes in write-out and cancel.
+  // After a core reset in copy-in or cancel only the lines that the mesh
+  // wrote and that are whole in the buffer go back, since a write cut
+  // between its beats leaves a line that is neither old nor new.
+  assign cut_load = restarted && ((state == COPY_IN) || (state == CANCEL));
+  assign near_load_lines = enter_copy_in || enter_write_out || enter_cancel || cut_load;
   assign far_load_lines = near_load_lines;
-  assign near_load_value = enter_cancel ? written_a_next : '1;
-  assign far_load_value = enter_cancel ? written_b_next : '1;
+  assign near_load_value = cut_load ? (written_a & valid_a) : enter_cancel ? written_a_next : '1;
+  assign far_load_value = cut_load ? (written_b & valid_b) : enter_cancel ? written_b_next : '1;
 
   fmc_swap_lines #(
     .CREDITS(NEAR_CREDITS)
   ) u_near_lines (
     .clk           (clk),
     .rst_n         (rst_n),
+    .clear_n       (link_rst_n),
     .load          (near_load_lines),
     .load_pending  (near_load_value),
     .pending_set   (line_write_state ? (near_mesh_mask | near_retry_mask) : '0),
     .pending_clear ((state == COPY_IN) ? near_mesh_mask : '0),
     .pick          (near_pick_lines),
     .inflight_clear(near_clear_mask),
+    .restart       (restarted),
     .inflight      (near_inflight),
     .pick_valid    (near_pick_valid),
     .pick_line     (near_pick_line),
@@ -525,12 +538,14 @@ module fmc_swap_engine
   ) u_far_lines (
     .clk           (clk),
     .rst_n         (rst_n),
+    .clear_n       (link_rst_n),
     .load          (far_load_lines),
     .load_pending  (far_load_value),
     .pending_set   (line_write_state ? (far_mesh_mask | far_retry_mask | (far_lost & far_written)) : '0),
     .pending_clear ((state == COPY_IN) ? far_mesh_mask : '0),
     .pick          (far_pick),
     .inflight_clear(far_clear_mask | far_lost),
+    .restart       (restarted),
     .inflight      (far_inflight),
     .pick_valid    (far_pick_valid),
     .pick_line     (far_pick_line),
@@ -795,9 +810,10 @@ module fmc_swap_engine
   assign settled = settle_count == 3'(SETTLE_CYCLES);
 
   assign enter_hold = (state == IDLE) && candidate_take;
-  assign enter_copy_in = (state == HOLD) && admit;
-  assign enter_cancel = (state == COPY_IN) && (copy_in_error || link_flush);
-  assign enter_write_out = (state == COPY_IN) && !copy_in_error && !link_flush && copy_in_done;
+  assign enter_drop = (state == HOLD) && restarted;
+  assign enter_copy_in = (state == HOLD) && !restarted && admit;
+  assign enter_cancel = (state == COPY_IN) && (copy_in_error || link_flush || restarted);
+  assign enter_write_out = (state == COPY_IN) && !copy_in_error && !link_flush && !restarted && copy_in_done;
   assign enter_commit = (state == WRITE_OUT) && closing && settled && lines_quiet && buffer_idle && !buffer_busy;
   assign enter_release = (state == COMMIT) && vector_pending && vector_write_done;
   assign leave_release = (state == RELEASE) && (release_count == 2'(RELEASE_CYCLES - 1)) && !buffer_busy;
@@ -816,16 +832,19 @@ module fmc_swap_engine
       state_next = COMMIT;
     end else if (enter_release) begin
       state_next = RELEASE;
-    end else if (leave_release || leave_cancel) begin
+    end else if (enter_drop || leave_release || leave_cancel) begin
       state_next = IDLE;
     end else begin
       state_next = state;
     end
   end
 
-  // requests to a and b park again after the first pass of write-out, so
-  // that a hot line cannot keep the write-out open
-  assign closing_next = (state == WRITE_OUT) && !enter_commit && (closing || (write_out_jobs >= 7'(FIRST_PASS_JOBS)));
+  // Requests to a and b park again after the first pass of write-out, so
+  // that a hot line cannot keep the write-out open. After a core reset every
+  // request to the set parks until the swap ends, because the tag cache has
+  // lost the set and a fill could bring back its old vector.
+  assign closing_next = (state == WRITE_OUT) && !enter_commit && (closing || restarted || (write_out_jobs >= 7'(FIRST_PASS_JOBS)));
+  assign park_set_next = (state_next != IDLE) && (swap_park_set || restarted);
 
   always_comb begin
     park_reads_next = 1'b0;
@@ -845,27 +864,48 @@ module fmc_swap_engine
       default: begin
       end
     endcase
+    if (park_set_next) begin
+      park_reads_next = 1'b1;
+      park_writes_next = 1'b1;
+    end
   end
 
+  // high in the first cycle after every core reset
+  always_ff @(posedge clk) begin
+    restarted <= !rst_n;
+  end
+
+  // The swap's record is cleared only while the link reset is low as well, as
+  // at power-up, and a core reset alone holds it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      swap_match_enable <= 1'b0;
-      swap_park_reads <= 1'b0;
-      swap_park_writes <= 1'b0;
-      swap_wake <= 1'b0;
-      swap_done <= 1'b0;
-      swap_cancelled <= 1'b0;
-      closing <= 1'b0;
+      if (!link_rst_n) begin
+        state <= IDLE;
+        swap_match_enable <= 1'b0;
+        swap_park_reads <= 1'b0;
+        swap_park_writes <= 1'b0;
+        swap_park_set <= 1'b0;
+        closing <= 1'b0;
+      end
     end else begin
       state <= state_next;
       swap_match_enable <= state_next != IDLE;
       swap_park_reads <= park_reads_next;
       swap_park_writes <= park_writes_next;
+      swap_park_set <= park_set_next;
+      closing <= closing_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_wake <= 1'b0;
+      swap_done <= 1'b0;
+      swap_cancelled <= 1'b0;
+    end else begin
       swap_wake <= (swap_match_enable != (state_next != IDLE)) || (swap_park_reads != park_reads_next) || (swap_park_writes != park_writes_next);
       swap_done <= leave_release;
       swap_cancelled <= leave_cancel;
-      closing <= closing_next;
     end
   end
 
@@ -877,12 +917,14 @@ module fmc_swap_engine
   // candidate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swap_set <= '0;
-      pin_way <= '0;
-      swap_segment_a <= '0;
-      swap_segment_b <= '0;
-      far_slot <= '0;
-      vector_write_vector <= '0;
+      if (!link_rst_n) begin
+        swap_set <= '0;
+        pin_way <= '0;
+        swap_segment_a <= '0;
+        swap_segment_b <= '0;
+        far_slot <= '0;
+        vector_write_vector <= '0;
+      end
     end else if (candidate_take) begin
       swap_set <= candidate_set;
       pin_way <= candidate_way;
@@ -926,10 +968,12 @@ module fmc_swap_engine
   // written and valid flags per line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_a <= '0;
-      written_b <= '0;
-      valid_a <= '0;
-      valid_b <= '0;
+      if (!link_rst_n) begin
+        written_a <= '0;
+        written_b <= '0;
+        valid_a <= '0;
+        valid_b <= '0;
+      end
     end else if (enter_copy_in) begin
       written_a <= '0;
       written_b <= '0;
@@ -965,23 +1009,26 @@ module fmc_swap_engine
     end
   end
 
-  // the table word goes before the tag cache, and an error answer sends it
-  // again, so the tag cache takes the new vector only once the table holds it
+  // The table word goes before the tag cache, and an error answer sends it
+  // again, so the tag cache takes the new vector only once the table holds it.
+  // A core reset loses the answer of a table write in flight, which is then
+  // sent again, and a tag cache write still owed waits for the walk to end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_pending <= 1'b0;
-      table_inflight <= 1'b0;
-      vector_pending <= 1'b0;
-      release_count <= '0;
+      if (!link_rst_n) begin
+        table_pending <= 1'b0;
+        table_inflight <= 1'b0;
+        vector_pending <= 1'b0;
+      end
     end else begin
-      if (enter_commit || (table_answer && near_rsp_error)) begin
+      if (enter_commit || (table_answer && near_rsp_error) || (restarted && table_inflight)) begin
         table_pending <= 1'b1;
       end else if (near_pick_table && !near_job_busy) begin
         table_pending <= 1'b0;
       end
       if (near_pick_table && !near_job_busy) begin
         table_inflight <= 1'b1;
-      end else if (table_answer) begin
+      end else if (table_answer || restarted) begin
         table_inflight <= 1'b0;
       end
       if (table_answer && !near_rsp_error) begin
@@ -989,11 +1036,16 @@ module fmc_swap_engine
       end else if (vector_write_done) begin
         vector_pending <= 1'b0;
       end
-      if (state != RELEASE) begin
-        release_count <= '0;
-      end else if (release_count != 2'(RELEASE_CYCLES - 1)) begin
-        release_count <= release_count + 2'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= '0;
+    end else if (state != RELEASE) begin
+      release_count <= '0;
+    end else if (release_count != 2'(RELEASE_CYCLES - 1)) begin
+      release_count <= release_count + 2'd1;
     end
   end
 
@@ -1039,5 +1091,52 @@ module fmc_swap_engine
 
   wake_on_unpark: assert property (@(posedge clk) disable iff (!rst_n)
     ($fell(swap_park_reads) || $fell(swap_park_writes) || $fell(swap_match_enable)) |-> swap_wake);
+
+  restart_past_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    restarted |-> ((state_next != HOLD) && (state_next != COPY_IN)));
+
+  kept_swap_parks_set: assert property (@(posedge clk) disable iff (!rst_n)
+    swap_park_set |-> (swap_match_enable && swap_park_reads && swap_park_writes));
+
+  // Every write-out line is acknowledged after its last mesh write before the
+  // table write goes, whatever core resets came in between. The flags live in
+  // the action blocks, so that synthesis never sees them, and no reset clears
+  // them, because HBM and far memory keep what was acknowledged.
+  typedef struct packed {
+    logic        reset_n;
+    logic        start;
+    logic [31:0] near_acked;
+    logic [31:0] far_acked;
+    logic [31:0] near_written;
+    logic [31:0] far_written;
+  } write_out_inputs_t;
+
+  let write_out_inputs = write_out_inputs_t'({
+    rst_n, enter_write_out,
+    (near_line_answer && !near_rsp_error && (state == WRITE_OUT)) ? ((32'd1 << near_answer_line) & ~u_near_lines.pending) : 32'd0,
+    (far_take && far_rsp_write && !far_rsp_error && (state == WRITE_OUT)) ? ((32'd1 << far_answer_line) & ~u_far_lines.pending) : 32'd0,
+    (state == WRITE_OUT) ? near_mesh_mask : 32'd0,
+    (state == WRITE_OUT) ? far_mesh_mask : 32'd0});
+
+  function automatic logic [63:0] write_out_next(input logic [63:0] acked, input write_out_inputs_t in);
+    if (!in.reset_n) begin
+      return acked;
+    end
+    if (in.start) begin
+      return '0;
+    end
+    return (acked | {in.far_acked, in.near_acked}) & ~{in.far_written, in.near_written};
+  endfunction
+
+  logic [63:0] write_out_acked;
+
+  write_out_acknowledged: assert property (@(posedge clk)
+    !rst_n || !(near_pick_table && !near_job_busy) || (&write_out_acked))
+      write_out_acked = write_out_next(write_out_acked, $sampled(write_out_inputs));
+    else begin
+      write_out_acked = write_out_next(write_out_acked, $sampled(write_out_inputs));
+      $error("remap table write sent with write-out lines not acknowledged, near %h far %h",
+             ~write_out_acked[31:0], ~write_out_acked[63:32]);
+    end
 
 endmodule

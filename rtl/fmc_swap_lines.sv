@@ -3,6 +3,8 @@ module fmc_swap_lines #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // the line flags are cleared only while this is low as well
+  input  logic        clear_n,
 
   // pending lines, loaded at a phase change and then set and cleared per line
   input  logic        load,
@@ -13,6 +15,9 @@ module fmc_swap_lines #(
   // a pick moves the line from pending to in flight until its answer
   input  logic        pick,
   input  logic [31:0] inflight_clear,
+
+  // after a core reset no answer comes, so lines in flight are pending again
+  input  logic        restart,
 
   output logic [31:0] inflight,
   output logic        pick_valid,
@@ -60,10 +65,20 @@ module fmc_swap_lines #(
     end
   end
 
-  // a set in the cycle of a pick wins, so the line goes out once more
+  // A set in the cycle of a pick wins, so the line goes out once more. A core
+  // reset alone keeps the flags, because a swap in write-out goes on after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      if (!clear_n) begin
+        pending <= '0;
+        inflight <= '0;
+      end
+    end else if (restart) begin
+      if (load) begin
+        pending <= load_pending;
+      end else begin
+        pending <= pending | inflight;
+      end
       inflight <= '0;
     end else begin
       if (load) begin
@@ -78,6 +93,9 @@ module fmc_swap_lines #(
   // checks
   pick_is_ready: assert property (@(posedge clk) disable iff (!rst_n)
     pick |-> pick_valid);
+
+  no_pick_at_restart: assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> !pick);
 
   credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
     inflight_count <= 6'(CREDITS));

@@ -536,6 +536,10 @@ module fmc_tag_pipe
   assert property (@(posedge clk) disable iff (!rst_n)
     word_write |-> (match & ~(4'b0001 << write_way)) == '0);
 
+  // a vector update finds its set in no way but the one it names
+  assert property (@(posedge clk) disable iff (!rst_n)
+    word_stage[1] && write_is_vector_q |-> (match & ~(4'b0001 << write_way_q)) == '0);
+
   // a fill never takes the pinned way from another set
   assert property (@(posedge clk) disable iff (!rst_n)
     word_write && !write_is_vector_q |-> !pinned[write_way] || match[write_way]);

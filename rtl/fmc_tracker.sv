@@ -81,6 +81,7 @@ module fmc_tracker
   input  logic [2:0]             swap_segment_b,
   input  logic                   swap_park_reads,
   input  logic                   swap_park_writes,
+  input  logic                   swap_park_set,
   input  logic                   swap_wake,
   output logic [TRACKER_ENTRIES-1:0] entry_busy,
   output logic [TRACKER_ENTRIES-1:0] entry_waiting,
@@ -353,7 +354,9 @@ module fmc_tracker
   logic [SET_W-1:0]      result_set;
   logic [2:0]            result_segment;
   logic                  swap_segment;
+  logic                  swap_held;
   logic                  park;
+  logic                  parks;
   logic                  result_data_ready;
   logic                  mapped;
   logic                  miss;
@@ -386,21 +389,25 @@ module fmc_tracker
 
   assign result_set = result_addr[LINE_W-1:SET_LSB];
   assign result_segment = result_addr[7:5];
+  // after a core reset a kept swap parks its whole set, misses too, so that
+  // no fetch can bring the old vector back into the tag cache
   assign swap_segment = swap_match_enable & (result_set == swap_set)
-                        & ((result_segment == swap_segment_a) | (result_segment == swap_segment_b));
+                        & ((result_segment == swap_segment_a) | (result_segment == swap_segment_b) | swap_park_set);
+  assign swap_held = swap_segment & swap_park_set;
   assign park = result_write ? swap_park_writes : swap_park_reads;
 
   // same line first, so that order per line holds whatever else happens
   assign go_wait_line = result_valid & has_predecessor;
   assign mapped = result_valid & ~has_predecessor & ~result_unmapped;
   assign go_error = result_valid & ~has_predecessor & result_unmapped;
-  assign miss = mapped & ~result_hit;
+  assign miss = mapped & ~result_hit & ~swap_held;
   assign go_wait_fill = miss & has_fetch_owner & ~fetch_owner_done;
   assign go_fill_over = miss & has_fetch_owner & fetch_owner_done;
   assign go_fetch = miss & ~has_fetch_owner;
   assign served = mapped & result_hit;
-  assign go_park = served & swap_segment & park & ~swap_wake;
-  assign go_park_wake = served & swap_segment & park & swap_wake;
+  assign parks = (served & swap_segment & park) | (mapped & swap_held);
+  assign go_park = parks & ~swap_wake;
+  assign go_park_wake = parks & swap_wake;
   assign go_buffer = served & swap_segment & ~park;
   assign go_near = served & ~swap_segment & (result_slot == 3'd0);
   assign go_far = served & ~swap_segment & (result_slot != 3'd0);
