@@ -228,7 +228,7 @@ module fmc_swap_engine
   logic [31:0]            far_written;
 
   // line bookkeeping, near side and far side
-  logic                   cut_load;
+  logic                   cancel_load;
   logic                   near_load_lines;
   logic [31:0]            near_load_value;
   logic [31:0]            near_inflight;
@@ -508,11 +508,11 @@ module fmc_swap_engine
   // After a core reset in copy-in or cancel only the lines that the mesh
   // wrote and that are whole in the buffer go back, since a write cut
   // between its beats leaves a line that is neither old nor new.
-  assign cut_load = restarted && ((state == COPY_IN) || (state == CANCEL));
-  assign near_load_lines = enter_copy_in || enter_write_out || enter_cancel || cut_load;
+  assign cancel_load = enter_cancel || (restarted && (state == CANCEL));
+  assign near_load_lines = enter_copy_in || enter_write_out || cancel_load;
   assign far_load_lines = near_load_lines;
-  assign near_load_value = cut_load ? (written_a & valid_a) : enter_cancel ? written_a_next : '1;
-  assign far_load_value = cut_load ? (written_b & valid_b) : enter_cancel ? written_b_next : '1;
+  assign near_load_value = cancel_load ? (written_a_next & (valid_a | ~{32{restarted}})) : '1;
+  assign far_load_value = cancel_load ? (written_b_next & (valid_b | ~{32{restarted}})) : '1;
 
   fmc_swap_lines #(
     .CREDITS(NEAR_CREDITS)

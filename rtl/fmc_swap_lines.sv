@@ -67,26 +67,24 @@ module fmc_swap_lines #(
 
   // A set in the cycle of a pick wins, so the line goes out once more. A core
   // reset alone keeps the flags, because a swap in write-out goes on after it.
+  // No line is picked, set or cleared in the cycle of the restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (!clear_n) begin
         pending <= '0;
         inflight <= '0;
       end
-    end else if (restart) begin
-      if (load) begin
-        pending <= load_pending;
-      end else begin
-        pending <= pending | inflight;
-      end
-      inflight <= '0;
     end else begin
       if (load) begin
         pending <= load_pending;
       end else begin
-        pending <= (pending & ~pending_clear & ~pick_mask) | pending_set;
+        pending <= (pending & ~pending_clear & ~pick_mask) | pending_set | (restart ? inflight : '0);
       end
-      inflight <= (inflight & ~inflight_clear) | pick_mask;
+      if (restart) begin
+        inflight <= '0;
+      end else begin
+        inflight <= (inflight & ~inflight_clear) | pick_mask;
+      end
     end
   end
 
@@ -94,8 +92,8 @@ module fmc_swap_lines #(
   pick_is_ready: assert property (@(posedge clk) disable iff (!rst_n)
     pick |-> pick_valid);
 
-  no_pick_at_restart: assert property (@(posedge clk) disable iff (!rst_n)
-    restart |-> !pick);
+  quiet_at_restart: assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> (!pick && (pending_set == '0) && (pending_clear == '0)));
 
   credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
     inflight_count <= 6'(CREDITS));
