@@ -424,6 +424,12 @@ A write to a read-only register completes without ``apb_pslverr`` and
 changes nothing: at once for ``ID`` and ``REVISION``, after the core
 handshake for the core side's registers. A read of ``INIT_START`` returns 0.
 
+A core reset alone clears the counters but keeps a swap that it cut after
+its hold. ``STATUS`` bit 2 then reads 1 from the end of the reset until the
+swap ends. A swap cut in copy-in is cancelled and counts in
+``SWAPS_CANCELLED``, and one cut later commits and counts in
+``SWAPS_DONE`` (specification, Swap protocol).
+
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,
 identity vector, correct check byte) as whole near lines of eight words.
