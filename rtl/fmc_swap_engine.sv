@@ -152,6 +152,9 @@ module fmc_swap_engine
   logic                   park_writes_next;
   logic                   park_set_next;
   logic                   restarted;
+  logic                   restarted_masks;
+  logic                   record_clk;
+  logic                   record_clear;
 
   // events
   logic                   candidate_take;
@@ -507,18 +510,21 @@ module fmc_swap_engine
   // Line bookkeeping, reads in copy-in and writes in write-out and cancel.
   // After a core reset in copy-in or cancel only the lines that the mesh
   // wrote and that are whole in the buffer go back, since a write cut
-  // between its beats leaves a line that is neither old nor new.
+  // between its beats leaves a line that is neither old nor new. The masks
+  // take a copy of the restart flag of their own, which keeps its load off
+  // the state decode.
   assign cancel_load = enter_cancel || (restarted && (state == CANCEL));
   assign near_load_lines = enter_copy_in || enter_write_out || cancel_load;
   assign far_load_lines = near_load_lines;
-  assign near_load_value = cancel_load ? (written_a_next & (valid_a | ~{32{restarted}})) : '1;
-  assign far_load_value = cancel_load ? (written_b_next & (valid_b | ~{32{restarted}})) : '1;
+  assign near_load_value = cancel_load ? (written_a_next & (valid_a | ~{32{restarted_masks}})) : '1;
+  assign far_load_value = cancel_load ? (written_b_next & (valid_b | ~{32{restarted_masks}})) : '1;
 
   fmc_swap_lines #(
     .CREDITS(NEAR_CREDITS)
   ) u_near_lines (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .clear_n       (link_rst_n),
     .load          (near_load_lines),
     .load_pending  (near_load_value),
@@ -526,7 +532,6 @@ module fmc_swap_engine
     .pending_clear ((state == COPY_IN) ? near_mesh_mask : '0),
     .pick          (near_pick_lines),
     .inflight_clear(near_clear_mask),
-    .restart       (restarted),
     .inflight      (near_inflight),
     .pick_valid    (near_pick_valid),
     .pick_line     (near_pick_line),
@@ -538,6 +543,7 @@ module fmc_swap_engine
   ) u_far_lines (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .clear_n       (link_rst_n),
     .load          (far_load_lines),
     .load_pending  (far_load_value),
@@ -545,7 +551,6 @@ module fmc_swap_engine
     .pending_clear ((state == COPY_IN) ? far_mesh_mask : '0),
     .pick          (far_pick),
     .inflight_clear(far_clear_mask | far_lost),
-    .restart       (restarted),
     .inflight      (far_inflight),
     .pick_valid    (far_pick_valid),
     .pick_line     (far_pick_line),
@@ -873,20 +878,30 @@ module fmc_swap_engine
   // high in the first cycle after every core reset
   always_ff @(posedge clk) begin
     restarted <= !rst_n;
+    restarted_masks <= !rst_n;
   end
 
   // The swap's record is cleared only while the link reset is low as well, as
-  // at power-up, and a core reset alone holds it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!link_rst_n) begin
-        state <= IDLE;
-        swap_match_enable <= 1'b0;
-        swap_park_reads <= 1'b0;
-        swap_park_writes <= 1'b0;
-        swap_park_set <= 1'b0;
-        closing <= 1'b0;
-      end
+  // at power-up. Its clock stops while the core reset alone is low, which
+  // holds it without a mux on every flop. An edge that the gate passes as the
+  // reset falls is an ordinary step, as if the reset had come a cycle later.
+  assign record_clear = !rst_n && !link_rst_n;
+
+  fmc_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (rst_n || !link_rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (record_clear) begin
+      state <= IDLE;
+      swap_match_enable <= 1'b0;
+      swap_park_reads <= 1'b0;
+      swap_park_writes <= 1'b0;
+      swap_park_set <= 1'b0;
+      closing <= 1'b0;
     end else begin
       state <= state_next;
       swap_match_enable <= state_next != IDLE;
@@ -915,16 +930,14 @@ module fmc_swap_engine
   assign swap_idle = (state == IDLE) && !init_busy;
 
   // candidate
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!link_rst_n) begin
-        swap_set <= '0;
-        pin_way <= '0;
-        swap_segment_a <= '0;
-        swap_segment_b <= '0;
-        far_slot <= '0;
-        vector_write_vector <= '0;
-      end
+  always_ff @(posedge record_clk) begin
+    if (record_clear) begin
+      swap_set <= '0;
+      pin_way <= '0;
+      swap_segment_a <= '0;
+      swap_segment_b <= '0;
+      far_slot <= '0;
+      vector_write_vector <= '0;
     end else if (candidate_take) begin
       swap_set <= candidate_set;
       pin_way <= candidate_way;
@@ -966,14 +979,12 @@ module fmc_swap_engine
   end
 
   // written and valid flags per line
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!link_rst_n) begin
-        written_a <= '0;
-        written_b <= '0;
-        valid_a <= '0;
-        valid_b <= '0;
-      end
+  always_ff @(posedge record_clk) begin
+    if (record_clear) begin
+      written_a <= '0;
+      written_b <= '0;
+      valid_a <= '0;
+      valid_b <= '0;
     end else if (enter_copy_in) begin
       written_a <= '0;
       written_b <= '0;
@@ -1013,13 +1024,11 @@ module fmc_swap_engine
   // again, so the tag cache takes the new vector only once the table holds it.
   // A core reset loses the answer of a table write in flight, which is then
   // sent again, and a tag cache write still owed waits for the walk to end.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!link_rst_n) begin
-        table_pending <= 1'b0;
-        table_inflight <= 1'b0;
-        vector_pending <= 1'b0;
-      end
+  always_ff @(posedge record_clk) begin
+    if (record_clear) begin
+      table_pending <= 1'b0;
+      table_inflight <= 1'b0;
+      vector_pending <= 1'b0;
     end else begin
       if (enter_commit || (table_answer && near_rsp_error) || (restarted && table_inflight)) begin
         table_pending <= 1'b1;

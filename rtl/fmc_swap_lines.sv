@@ -3,6 +3,7 @@ module fmc_swap_lines #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   // the line flags are cleared only while this is low as well
   input  logic        clear_n,
 
@@ -16,9 +17,6 @@ module fmc_swap_lines #(
   input  logic        pick,
   input  logic [31:0] inflight_clear,
 
-  // after a core reset no answer comes, so lines in flight are pending again
-  input  logic        restart,
-
   output logic [31:0] inflight,
   output logic        pick_valid,
   output logic [4:0]  pick_line,
@@ -30,6 +28,8 @@ module fmc_swap_lines #(
   logic [31:0] pick_mask;
   logic [5:0]  inflight_count;
   logic        credit;
+  logic        restart;
+  logic        flags_clk;
 
   assign ready_lines = pending & ~inflight;
 
@@ -65,15 +65,27 @@ module fmc_swap_lines #(
     end
   end
 
-  // A set in the cycle of a pick wins, so the line goes out once more. A core
-  // reset alone keeps the flags, because a swap in write-out goes on after it.
-  // No line is picked, set or cleared in the cycle of the restart.
+  // high in the first cycle after every core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      if (!clear_n) begin
-        pending <= '0;
-        inflight <= '0;
-      end
+    restart <= !rst_n;
+  end
+
+  // A core reset alone keeps the flags, because a swap in write-out goes on
+  // after it. Their clock stops while it is low.
+  fmc_clock_gate u_flags_gate (
+    .clk        (clk),
+    .enable     (rst_n || !clear_n),
+    .test_enable(test_enable),
+    .gated_clk  (flags_clk)
+  );
+
+  // A set in the cycle of a pick wins, so the line goes out once more. No
+  // answer comes after a core reset, so lines in flight are pending again,
+  // and no line is picked, set or cleared in the cycle of the restart.
+  always_ff @(posedge flags_clk) begin
+    if (!rst_n && !clear_n) begin
+      pending <= '0;
+      inflight <= '0;
     end else begin
       if (load) begin
         pending <= load_pending;
