@@ -1110,9 +1110,9 @@ module fmc_swap_engine
   // Every write-out line is acknowledged after its last mesh write before the
   // table write goes, whatever core resets came in between. The flags live in
   // the action blocks, so that synthesis never sees them, and no reset clears
-  // them, because HBM and far memory keep what was acknowledged.
+  // them, because HBM and far memory keep what was acknowledged. They take
+  // the record's clock, so that they see exactly the edges that it sees.
   typedef struct packed {
-    logic        reset_n;
     logic        start;
     logic [31:0] near_acked;
     logic [31:0] far_acked;
@@ -1121,16 +1121,13 @@ module fmc_swap_engine
   } write_out_inputs_t;
 
   let write_out_inputs = write_out_inputs_t'({
-    rst_n, enter_write_out,
+    enter_write_out,
     (near_line_answer && !near_rsp_error && (state == WRITE_OUT)) ? ((32'd1 << near_answer_line) & ~u_near_lines.pending) : 32'd0,
     (far_take && far_rsp_write && !far_rsp_error && (state == WRITE_OUT)) ? ((32'd1 << far_answer_line) & ~u_far_lines.pending) : 32'd0,
     (state == WRITE_OUT) ? near_mesh_mask : 32'd0,
     (state == WRITE_OUT) ? far_mesh_mask : 32'd0});
 
   function automatic logic [63:0] write_out_next(input logic [63:0] acked, input write_out_inputs_t in);
-    if (!in.reset_n) begin
-      return acked;
-    end
     if (in.start) begin
       return '0;
     end
@@ -1139,7 +1136,7 @@ module fmc_swap_engine
 
   logic [63:0] write_out_acked;
 
-  write_out_acknowledged: assert property (@(posedge clk)
+  write_out_acknowledged: assert property (@(posedge record_clk)
     !rst_n || !(near_pick_table && !near_job_busy) || (&write_out_acked))
       write_out_acked = write_out_next(write_out_acked, $sampled(write_out_inputs));
     else begin
