@@ -432,6 +432,12 @@ A write to a read-only register completes without ``apb_pslverr`` and
 changes nothing: at once for ``ID`` and ``REVISION``, after the core
 handshake for the core side's registers. A read of ``INIT_START`` returns 0.
 
+A core reset alone clears the counters but keeps a swap that it cut after
+its hold. ``STATUS`` bit 2 then reads 1 from the end of the reset until the
+swap ends. A swap cut in copy-in is cancelled and counts in
+``SWAPS_CANCELLED``, and one cut later commits and counts in
+``SWAPS_DONE`` (specification, Swap protocol).
+
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,
 identity vector, correct check byte), eight words to a near line. A near
@@ -472,5 +478,11 @@ Requests that meet
    * - core reset with requests outstanding
      - they are dropped without a response; the mesh side is reset with
        the core domain
+   * - core reset during a swap
+     - every line of both segments keeps the data of the last write
+       answered before the reset, or holds that of a write outstanding at
+       the reset, whole or in its lower half only; requests to any
+       segment of the set of a swap past its hold are parked until the
+       swap ends (specification, Swap protocol)
    * - APB access to a core register during core reset
      - completes at once with ``apb_pslverr``

@@ -3,6 +3,9 @@ module fmc_swap_lines #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  // the line flags are cleared only while this is low as well
+  input  logic        clear_n,
 
   // pending lines, loaded at a phase change and then set and cleared per line
   input  logic        load,
@@ -25,6 +28,8 @@ module fmc_swap_lines #(
   logic [31:0] pick_mask;
   logic [5:0]  inflight_count;
   logic        credit;
+  logic        restart;
+  logic        flags_clk;
 
   assign ready_lines = pending & ~inflight;
 
@@ -60,24 +65,47 @@ module fmc_swap_lines #(
     end
   end
 
-  // a set in the cycle of a pick wins, so the line goes out once more
+  // high in the first cycle after every core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    restart <= !rst_n;
+  end
+
+  // A core reset alone keeps the flags, because a swap in write-out goes on
+  // after it. Their clock stops while it is low.
+  fmc_clock_gate u_flags_gate (
+    .clk        (clk),
+    .enable     (rst_n || !clear_n),
+    .test_enable(test_enable),
+    .gated_clk  (flags_clk)
+  );
+
+  // A set in the cycle of a pick wins, so the line goes out once more. No
+  // answer comes after a core reset, so lines in flight are pending again,
+  // and no line is picked, set or cleared in the cycle of the restart.
+  always_ff @(posedge flags_clk) begin
+    if (!rst_n && !clear_n) begin
       pending <= '0;
       inflight <= '0;
     end else begin
       if (load) begin
         pending <= load_pending;
       end else begin
-        pending <= (pending & ~pending_clear & ~pick_mask) | pending_set;
+        pending <= (pending & ~pending_clear & ~pick_mask) | pending_set | (restart ? inflight : '0);
       end
-      inflight <= (inflight & ~inflight_clear) | pick_mask;
+      if (restart) begin
+        inflight <= '0;
+      end else begin
+        inflight <= (inflight & ~inflight_clear) | pick_mask;
+      end
     end
   end
 
   // checks
   pick_is_ready: assert property (@(posedge clk) disable iff (!rst_n)
     pick |-> pick_valid);
+
+  quiet_at_restart: assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> (!pick && (pending_set == '0) && (pending_clear == '0)));
 
   credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
     inflight_count <= 6'(CREDITS));
