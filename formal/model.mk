@@ -50,7 +50,7 @@ model-fault-messages:
 	  's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
 	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_old_vector_release fail \
-	  's/^  & !(exists e: entry_t do entries\[e\].state = Decide & entries\[e\].swapped != tag_swapped end)$$/  \& true/'
+	  's/^  & !old_vector_reader()$$/  \& true/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_parked_hold fail \
 	  's/^         & entries\[e\].state != Parked$$/         \& true/' \
 	  's/^  MAX_SWAPS: 1;/  MAX_SWAPS: 2;/' \
@@ -65,15 +65,19 @@ model-fault-messages:
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_release_waiting_read fail \
 	  's/^  & no_buffer_reader()$$/  \& true/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_cancel fail \
-	  's/^        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/        enter_cancel();/'
+	  's/^        near_send(SWAP_ID, NearVector, 0, 0, committed_vector());$$/        enter_cancel();/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_cancel_landed fail \
-	  's/^        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/        enter_cancel();/' \
+	  's/^        near_send(SWAP_ID, NearVector, 0, 0, committed_vector());$$/        enter_cancel();/' \
 	  's/^  assert swap.state = CopyIn "swap cancelled after copy-in";$$/  -- a cancel in any phase/' \
 	  's/^  MAX_REQUESTS: 2;/  MAX_REQUESTS: 0;/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_tag_before_table fail \
-	  's/^  near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);$$/  tag_swapped := !tag_swapped; near_send(SWAP_ID, NearVector, 0, 0, tag_swapped);/'
+	  's/^  near_send(SWAP_ID, NearVector, 0, 0, committed_vector());$$/  tag_swapped := committed_vector(); near_send(SWAP_ID, NearVector, 0, 0, tag_swapped);/'
 	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_table_error_taken fail \
 	  's/^      if err then$$/      if false then/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_reset_clears_swap fail \
+	  's/^  if swap.state = Hold then$$/  if swap.state != Idle then/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) fault_reset_near_not_resent fail \
+	  's/^        swap.buffer\[near_port_seg()\]\[l\].out := OutPending;$$/        swap.buffer[near_port_seg()][l].out := OutDone;/'
 
 model-fault-pipeline:
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_old_vector fail \

@@ -75,7 +75,9 @@ type
   -- swap engine
   swap_state_t: enum {Idle, Hold, CopyIn, WriteOut, Commit, Cancel};
   out_state_t: enum {OutPending, OutSent, OutDone};
-  vector_state_t: enum {VectorSent, VectorDone};
+  -- the table write is pending after a core reset cut it, and the tag
+  -- cache write waits for the initialization walk
+  vector_state_t: enum {VectorPending, VectorSent, VectorTable, VectorDone};
 
   buffer_line: record
     asked: boolean;
@@ -102,6 +104,7 @@ var
   far_mem: array [line_t] of value_t;
   table_swapped: boolean;
   tag_swapped: boolean;
+  tag_held: boolean;
 
   near_queue: array [slot_t] of near_req_rec;
   near_count: count_t;
@@ -116,7 +119,7 @@ var
   swap: swap_rec;
 
   core_ready: boolean;
-  swap_cut: boolean;
+  swap_park: boolean;
   unsure: array [seg_t] of array [line_t] of boolean;
 
   requests: 0..MAX_REQUESTS;
@@ -146,6 +149,12 @@ end;
 function mem_value(s: seg_t; l: line_t; swapped: boolean): value_t;
 begin
   if port_of(s, swapped) = Near then return near_mem[l]; else return far_mem[l]; end;
+end;
+
+-- vector after the swap: the segment that was far is in slot 0
+function committed_vector(): boolean;
+begin
+  return swap.near_seg = SegA;
 end;
 
 function flip(v: value_t): value_t;
@@ -245,11 +254,16 @@ begin
   free_entry(e);
 end;
 
--- a replay reads the vector again on its way to E4
+-- a replay reads the vector again on its way to E4, and misses while
+-- the tag cache does not hold the set
 procedure replay(e: entry_t);
 begin
   entries[e].state := Decide;
-  entries[e].swapped := tag_swapped;
+  if tag_held then
+    entries[e].swapped := tag_swapped;
+  else
+    undefine entries[e].swapped;
+  end;
 end;
 
 procedure wait(e: entry_t; st: entry_state_t);
@@ -272,10 +286,30 @@ end;
 procedure go_idle();
 begin
   swap.state := Idle;
+  swap_park := false;
   undefine swap.near_seg;
   undefine swap.vector;
   undefine swap.table_errors;
   clear_buffer();
+
+  -- the first miss to the set after the swap fetches the table's vector
+  if core_ready & !tag_held then
+    tag_held := true;
+    tag_swapped := table_swapped;
+  end;
+end;
+
+procedure send_table_write();
+begin
+  swap.vector := VectorSent;
+  near_send(SWAP_ID, NearVector, 0, 0, committed_vector());
+end;
+
+procedure tag_write();
+begin
+  tag_held := true;
+  tag_swapped := committed_vector();
+  swap.vector := VectorDone;
 end;
 
 -- segment whose lines leave through each port: write-out sends B near
@@ -409,11 +443,12 @@ begin
     if swap.state = Commit & swap.vector = VectorSent then
       if err then
         swap.table_errors := swap.table_errors + 1;
-        near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);
-      else
+        near_send(SWAP_ID, NearVector, 0, 0, committed_vector());
+      elsif core_ready then
         -- the tag cache takes the new vector only once the table holds it
-        tag_swapped := !tag_swapped;
-        swap.vector := VectorDone;
+        tag_write();
+      else
+        swap.vector := VectorTable;
       end;
     else
       error "vector write response that the swap engine does not expect";
@@ -471,6 +506,7 @@ begin
   end;
   table_swapped := false;
   tag_swapped := false;
+  tag_held := true;
   near_count := 0;
   for id: id_t do
     far_clear(id);
@@ -479,9 +515,8 @@ begin
   flush_seq := 0;
   marker_wire := false;
   acks.count := 0;
-  go_idle();
   core_ready := true;
-  swap_cut := false;
+  go_idle();
   requests := 0;
   swaps_named := 0;
   link_resets := 0;
@@ -533,8 +568,13 @@ ruleset e: entry_t do
     if entries[o].state != Free & entries[o].seg = s & entries[o].line = l & !entries[e].senior then
       wait(e, WaitOlder);
 
-    elsif swap.state = Hold then
+    elsif swap.state = Hold | swap_park then
       wait(e, Parked);
+
+    -- the lookup missed while a core reset had emptied the tag cache, and
+    -- the set is cached again now
+    elsif isundefined(entries[e].swapped) then
+      replay(e);
 
     elsif swap.state = CopyIn | swap.state = WriteOut | swap.state = Commit
           | (swap.state = Cancel & swap.buffer[s][l].written) then
@@ -583,7 +623,7 @@ ruleset e: entry_t do
   -- candidate is named is recorded by that hold, and replays at its
   -- admission like the others
   rule "parked request replays"
-    entries[e].state = Parked & swap.state != Hold
+    entries[e].state = Parked & swap.state != Hold & !swap_park
   ==>
   begin
     replay(e);
@@ -917,15 +957,30 @@ rule "write-out acknowledged, commit"
 ==>
 begin
   swap.state := Commit;
-  swap.vector := VectorSent;
-  near_send(SWAP_ID, NearVector, 0, 0, !tag_swapped);
+  send_table_write();
+end;
+
+rule "remap table write sent again after a core reset"
+  swap.state = Commit & swap.vector = VectorPending & !near_busy(SWAP_ID)
+==>
+begin
+  send_table_write();
+end;
+
+function old_vector_reader(): boolean;
+begin
+  return tag_held
+         & exists e: entry_t do
+             entries[e].state = Decide & !isundefined(entries[e].swapped)
+             & entries[e].swapped != tag_swapped
+           end;
 end;
 
 -- requests that read the old vector must leave E4 before the release
 rule "swap released"
   swap.state = Commit & swap.vector = VectorDone & all_out_done() & credits_free()
   & no_buffer_reader()
-  & !(exists e: entry_t do entries[e].state = Decide & entries[e].swapped != tag_swapped end)
+  & !old_vector_reader()
 ==>
 begin
   go_idle();
@@ -959,17 +1014,23 @@ begin
   core_resets := core_resets + 1;
   resets := resets + 1;
 
-  -- a swap cut by the reset leaves its segments undefined, and so does
-  -- a write that had no response
-  swap_cut := swap.state != Idle & swap.state != Hold;
-  for s: seg_t do
-    for l: line_t do
-      unsure[s][l] := false;
+  -- mesh requests are dropped without an answer, so a write that never
+  -- reached memory is taken back, and a far write that the far side may
+  -- still carry out leaves its line with either value
+  if core_ready then
+    for s: seg_t do
+      for l: line_t do
+        unsure[s][l] := false;
+      end;
     end;
   end;
   for e: entry_t do
     if entries[e].state != Free & entries[e].cmd = Write then
-      unsure[entries[e].seg][entries[e].line] := true;
+      if entries[e].state = FarWait then
+        unsure[entries[e].seg][entries[e].line] := true;
+      else
+        golden[entries[e].seg][entries[e].line] := flip(golden[entries[e].seg][entries[e].line]);
+      end;
     end;
     free_entry(e);
   end;
@@ -989,13 +1050,51 @@ begin
     end;
   end;
 
-  go_idle();
+  -- the tag cache is initialized
   core_ready := false;
+  tag_held := false;
   undefine tag_swapped;
+
+  -- the engine's record survives, a swap in hold is dropped and one in
+  -- copy-in is cancelled
+  if swap.state = Hold then
+    go_idle();
+  elsif swap.state = CopyIn then
+    enter_cancel();
+  end;
+
+  -- every write that the engine had sent is lost with its answer
+  if swap.state != Idle then
+    swap_park := true;
+    for l: line_t do
+      if swap.buffer[near_port_seg()][l].out = OutSent then
+        swap.buffer[near_port_seg()][l].out := OutPending;
+        swap.buffer[near_port_seg()][l].again := false;
+      end;
+      if swap.buffer[far_port_seg()][l].out = OutSent then
+        swap.buffer[far_port_seg()][l].out := OutPending;
+        swap.buffer[far_port_seg()][l].again := false;
+      end;
+    end;
+    if swap.state = Commit & swap.vector = VectorSent then
+      swap.vector := VectorPending;
+    end;
+  end;
+
   start_flush();
 end;
 
--- the tag cache is refilled from the remap table once the flush is done
+-- where a line's data is while the engine holds a swap
+function line_value(s: seg_t; l: line_t): value_t;
+begin
+  if swap.state = WriteOut | swap.state = Commit
+     | (swap.state = Cancel & swap.buffer[s][l].written) then
+    return swap.buffer[s][l].data;
+  end;
+  return mem_value(s, l, table_swapped);
+end;
+
+-- the initialization walk ends, taken here with the flush
 rule "core ready after reset"
   !core_ready & !link_waiting
 ==>
@@ -1003,21 +1102,31 @@ var
   v: value_t;
 begin
   for id: id_t do
-    assert far[id].state = FarNone "far request outlived the flush";
+    assert far[id].state = FarNone | !far[id].orphan "far request outlived the flush";
   end;
-  tag_swapped := table_swapped;
+
+  -- every line holds the last write answered before the reset, or a
+  -- write outstanding at it
   for s: seg_t do
     for l: line_t do
-      v := mem_value(s, l, table_swapped);
-      if !swap_cut & !unsure[s][l] then
+      v := line_value(s, l);
+      if unsure[s][l] then
+        assert v % 2 = golden[s][l] % 2 "line holds the other segment's data after a core reset";
+      else
         assert v = golden[s][l] "line lost across a core reset";
       end;
       golden[s][l] := v;
       undefine unsure[s][l];
     end;
   end;
-  swap_cut := false;
+
   core_ready := true;
+  if swap.state = Idle then
+    tag_held := true;
+    tag_swapped := table_swapped;
+  elsif swap.state = Commit & swap.vector = VectorTable then
+    tag_write();
+  end;
 end;
 
 -- every path ends here, so a state with nothing to do that is not
@@ -1038,12 +1147,12 @@ end;
 -- checks
 
 invariant "tag cache matches the remap table outside a swap"
-  (core_ready & swap.state = Idle & near_count = 0) -> tag_swapped = table_swapped;
+  (core_ready & swap.state = Idle & near_count = 0) -> (tag_held & tag_swapped = table_swapped);
 
 invariant "data never lost"
   quiescent()
   -> forall s: seg_t do forall l: line_t do
-       mem_value(s, l, tag_swapped) = golden[s][l]
+       mem_value(s, l, table_swapped) = golden[s][l]
      end end;
 
 -- requests are sent to the far side only after the newest marker
@@ -1055,13 +1164,22 @@ invariant "request waits in the buffer only while a swap holds it"
   -> (swap.state = CopyIn | swap.state = WriteOut | swap.state = Commit | swap.state = Cancel);
 
 invariant "tag cache keeps the old vector until the table write is answered without error"
-  (swap.state = Hold | swap.state = CopyIn | swap.state = WriteOut | swap.state = Cancel
-   | (swap.state = Commit & swap.vector = VectorSent))
+  (tag_held
+   & (swap.state = Hold | swap.state = CopyIn | swap.state = WriteOut | swap.state = Cancel
+      | (swap.state = Commit & (swap.vector = VectorPending | swap.vector = VectorSent))))
   -> near_seg_of(tag_swapped) = swap.near_seg;
 
 invariant "committed vector is in the remap table"
-  (swap.state = Commit & swap.vector = VectorDone)
-  -> (table_swapped = tag_swapped & near_seg_of(tag_swapped) != swap.near_seg);
+  (swap.state = Commit & (swap.vector = VectorTable | swap.vector = VectorDone))
+  -> (table_swapped = committed_vector() & (tag_held -> tag_swapped = table_swapped));
+
+-- no request to the set leaves E4 between a core reset and the swap's end
+invariant "swap's set parked after a core reset"
+  swap_park
+  -> forall e: entry_t do
+       entries[e].state = Free | entries[e].state = Decide
+       | entries[e].state = WaitOlder | entries[e].state = Parked
+     end;
 
 liveness "quiescence stays reachable" quiescent();
 
@@ -1083,3 +1201,19 @@ cover "cancel with a request behind a parked one"
   & exists e: entry_t do
       entries[e].state = WaitOlder & !entries[e].senior & entries[other_entry(e)].state = Parked
     end;
+
+-- a swap that a core reset cut, in each phase that it survives
+cover "write-out sent again after a core reset"
+  swap_park & swap.state = WriteOut & core_ready;
+
+cover "remap table write sent again after a core reset"
+  swap_park & swap.state = Commit & swap.vector = VectorPending;
+
+cover "release after a core reset"
+  swap_park & swap.state = Commit & swap.vector = VectorDone;
+
+cover "copy-in cancelled by a core reset"
+  swap_park & swap.state = Cancel & core_ready;
+
+cover "request parked after a core reset"
+  swap_park & exists e: entry_t do entries[e].state = Parked end;
