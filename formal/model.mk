@@ -30,11 +30,26 @@ model-messages:
 	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_traffic pass $(NO_LIVENESS) \
 	  's/^  MAX_REQUESTS: 2;/  MAX_REQUESTS: 3;/' \
 	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
+	$(MODEL_CHECK) $(MESSAGES_MODEL) messages_core pass $(NO_LIVENESS) \
+	  's/^  MAX_CORE_RESETS: 1;/  MAX_CORE_RESETS: 2;/' \
+	  's/^  MAX_RESETS: 1;/  MAX_RESETS: 2;/' \
+	  's/^  MAX_ERRORS: 1;/  MAX_ERRORS: 0;/'
 
-# pipeline model
+# pipeline model, where a core reset doubles the states, so the base run
+# leaves out the liveness proof, which is made with the core reset at
+# three requests and without it at four, and the run at five requests
+# leaves the reset out
+NO_CORE_RESET := 's/^  MAX_CORE_RESETS: 1;/  MAX_CORE_RESETS: 0;/' \
+  's/^cover "request parked after a core reset"/-- &/' \
+  's/^cover "fill beside the emptied pinned way"/-- &/' \
+  's/^cover "commit.s tag write after a core reset"/-- &/'
+
 model-pipeline:
-	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_base pass
-	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_traffic pass $(NO_LIVENESS) \
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_base pass $(NO_LIVENESS)
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_reset_liveness pass \
+	  's/^  MAX_REQUESTS: 4;/  MAX_REQUESTS: 3;/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_liveness pass $(NO_CORE_RESET)
+	$(MODEL_CHECK) $(PIPELINE_MODEL) pipeline_traffic pass $(NO_LIVENESS) $(NO_CORE_RESET) \
 	  's/^  MAX_REQUESTS: 4;/  MAX_REQUESTS: 5;/' \
 	  's/^  MAX_SWAPS: 2;/  MAX_SWAPS: 1;/'
 
@@ -92,6 +107,12 @@ model-fault-pipeline:
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_no_parking fail \
 	  's/^  elsif s = 0 & swap.state = Hold then$$/  elsif false then/'
 	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_tag_before_table fail \
-	  's/^  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone;$$/  return swap.state = Commit \& !swap.tag_written;/'
+	  's/^  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone & !walking;$$/  return swap.state = Commit \& !swap.tag_written \& !walking;/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_reset_clears_swap fail \
+	  's/^  if swap.state = Hold then$$/  if swap.state != Idle then/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_reset_no_park fail \
+	  's/^  elsif s = 0 & reset_park then$$/  elsif false then/'
+	$(MODEL_CHECK) $(PIPELINE_MODEL) fault_pipeline_reset_pinned_fill fail \
+	  's/^          if !chosen & !ways\[w\].valid & !ways\[w\].pin then$$/          if !chosen \& !ways[w].valid then/'
 
 .DEFAULT_GOAL := $(model_default_goal)

@@ -8,6 +8,7 @@ const
   MAX_SWAPS: 2;
   MAX_CANCELS: 1;
   MAX_TABLE_ERRORS: 1;
+  MAX_CORE_RESETS: 1;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -105,9 +106,12 @@ var
 
   swap: swap_rec;
   want: boolean;
+  walking: boolean;
+  reset_park: boolean;
   requests: 0..MAX_REQUESTS;
   swaps: 0..MAX_SWAPS;
   cancels: 0..MAX_CANCELS;
+  core_resets: 0..MAX_CORE_RESETS;
 
 -- locations
 
@@ -221,6 +225,7 @@ begin
   end;
   ways[swap.way].pin := false;
   swap.state := Idle;
+  reset_park := false;
   undefine swap.way;
   undefine swap.tag_written;
   undefine swap.through;
@@ -231,7 +236,6 @@ end;
 procedure enter_cancel();
 begin
   swap.state := Cancel;
-  cancels := cancels + 1;
   for s: seg_t do
     swap.buffer[s].dirty := swap.buffer[s].written;
   end;
@@ -263,6 +267,11 @@ begin
 
   if same_line(e, o) & !entries[e].senior then
     entries[e].state := WaitOlder;
+
+  -- after a core reset the swap's set parks on a miss too, so no fetch
+  -- can bring the old vector back into the tag cache
+  elsif s = 0 & reset_park then
+    entries[e].state := Parked;
 
   elsif !stage[k].hit then
     -- a miss whose fill is written at this very edge would miss the
@@ -368,9 +377,12 @@ begin
   undefine swap.table_errors;
   clear_buffer();
   want := false;
+  walking := false;
+  reset_park := false;
   requests := 0;
   swaps := 0;
   cancels := 0;
+  core_resets := 0;
 end;
 
 -- clock
@@ -378,7 +390,7 @@ end;
 -- the commit's tag write waits for the table write's answer without error
 function commit_tag_write_due(): boolean;
 begin
-  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone;
+  return swap.state = Commit & !swap.tag_written & swap.through = ThroughDone & !walking;
 end;
 
 -- edges on which nothing changes but the slot are left out, except the
@@ -393,7 +405,7 @@ end;
 
 function can_accept(): boolean;
 begin
-  return !read_edge & requests < MAX_REQUESTS
+  return !read_edge & !walking & requests < MAX_REQUESTS
          & !(exists e: entry_t do entries[e].state = Replay end)
          & (exists e: entry_t do entries[e].state = Free end);
 end;
@@ -455,7 +467,7 @@ ruleset m: choice_t do
           end;
         end;
         for w: way_t do
-          if !chosen & !ways[w].valid then
+          if !chosen & !ways[w].valid & !ways[w].pin then
             chosen := true;
             victim := w;
           end;
@@ -478,7 +490,9 @@ ruleset m: choice_t do
 
       -- tag write: the commit first, else one fill
       if commit_tag_write_due() then
-        ways[swap.way].swapped := !ways[swap.way].swapped;
+        ways[swap.way].valid := true;
+        ways[swap.way].tag := 0;
+        ways[swap.way].swapped := home_swapped;
         swap.tag_written := true;
       elsif filling then
         ways[victim].valid := true;
@@ -557,7 +571,7 @@ ruleset e: entry_t do
   end;
 
   rule "parked request released"
-    entries[e].state = Parked & swap.state != Hold
+    entries[e].state = Parked & swap.state != Hold & !reset_park
   ==>
   begin
     entries[e].state := Replay;
@@ -678,6 +692,7 @@ rule "copy-in cancelled"
   swap.state = CopyIn & cancels < MAX_CANCELS
 ==>
 begin
+  cancels := cancels + 1;
   enter_cancel();
 end;
 
@@ -731,11 +746,67 @@ begin
   go_idle();
 end;
 
+-- core reset
+
+rule "core reset"
+  core_resets < MAX_CORE_RESETS
+==>
+begin
+  core_resets := core_resets + 1;
+
+  -- mesh requests are dropped without an answer, and a write not yet
+  -- carried out is taken back
+  for e: entry_t do
+    if entries[e].state != Free & entries[e].set = 0 & entries[e].cmd = Write
+       & entries[e].state != Reply then
+      golden[entries[e].seg] := flip(golden[entries[e].seg]);
+    end;
+    free_entry(e);
+  end;
+  for k: stage_t do
+    clear_stage(k);
+  end;
+
+  -- the HBM controller drops the vector fetches and their answers
+  for t: set_t do
+    fetch[t].state := FetchNone;
+    undefine fetch[t].swapped;
+    undefine fetch[t].behind;
+  end;
+
+  -- the tag cache is initialized, and the counters name no candidate
+  for w: way_t do
+    ways[w].valid := false;
+    undefine ways[w].tag;
+    undefine ways[w].swapped;
+  end;
+  round_robin := 0;
+  read_edge := false;
+  want := false;
+  walking := true;
+
+  -- the engine's record survives, a swap in hold is dropped and one in
+  -- copy-in is cancelled
+  if swap.state = Hold then
+    go_idle();
+  elsif swap.state = CopyIn then
+    enter_cancel();
+  end;
+  reset_park := swap.state != Idle;
+end;
+
+rule "tag cache initialized"
+  walking
+==>
+begin
+  walking := false;
+end;
+
 -- every path ends here, so a state with nothing to do that is not
 -- quiescent is reported as a deadlock
 function quiescent(): boolean;
 begin
-  return swap.state = Idle & !pipeline_busy()
+  return swap.state = Idle & !walking & !pipeline_busy()
          & (forall e: entry_t do entries[e].state = Free end)
          & (forall s: set_t do fetch[s].state = FetchNone end);
 end;
@@ -753,8 +824,12 @@ invariant "no index holds one tag in two ways"
     (v != w & ways[v].valid & ways[w].valid) -> ways[v].tag != ways[w].tag
   end end;
 
+-- a core reset empties the pinned way until the commit's tag write
 invariant "pinned way holds the swapped set"
-  swap.state != Idle -> (ways[swap.way].valid & ways[swap.way].tag = 0 & ways[swap.way].pin);
+  swap.state != Idle
+  -> (ways[swap.way].pin
+      & (ways[swap.way].valid -> ways[swap.way].tag = 0)
+      & (ways[swap.way].valid | reset_park));
 
 invariant "cached vector of set 0 is current outside a swap"
   swap.state = Idle
@@ -766,7 +841,8 @@ invariant "cached vector of set 0 stays old until the table write is answered wi
 
 invariant "cached vector of set 0 is new only once the table holds it"
   (swap.state = Commit & swap.tag_written)
-  -> (table_swapped = home_swapped & ways[swap.way].swapped = home_swapped);
+  -> (table_swapped = home_swapped
+      & (ways[swap.way].valid -> ways[swap.way].swapped = home_swapped));
 
 invariant "data never lost"
   quiescent()
@@ -787,3 +863,9 @@ cover "cancel with a request behind a parked one"
   & exists e: entry_t do
       entries[e].state = WaitOlder & !entries[e].senior & entries[other_entry(e)].state = Parked
     end;
+
+-- a swap that a core reset cut, one line each so that runs without a
+-- core reset can leave them out
+cover "request parked after a core reset" reset_park & exists e: entry_t do entries[e].state = Parked end;
+cover "fill beside the emptied pinned way" reset_park & !ways[swap.way].valid & exists w: way_t do ways[w].valid end;
+cover "commit's tag write after a core reset" reset_park & swap.state = Commit & swap.tag_written & ways[swap.way].valid;
