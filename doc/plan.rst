@@ -876,9 +876,11 @@ swap that cannot end, for example because a port answers every try of a
 write with an error, is kept through every core reset alone and parks
 every request to its set until a reset of both.
 
-The message model's core reset still empties the swap engine and skips the
-data of a swap that the reset cuts, so the models do not check the rules
-of this section.
+Both protocol models let a core reset fall at any step of a swap and
+check the rules of this section. After the reset every line of both
+segments must hold the last write answered before it, or a later one, and
+no request to the set may leave E4 before the swap ends (Protocol model
+check).
 
 Far link
 --------
