@@ -1,8 +1,8 @@
 Protocol model check
 ====================
 
-The swap protocol and the link flush are checked in two Murphi models
-with the Rumur model checker. The message model
+The swap protocol, a core reset during a swap and the link flush are
+checked in two Murphi models with the Rumur model checker. The message model
 (``formal/swap_messages.m``) holds the swap engine, one tracker request
 path, the near memory and the far link with its flush, and treats any
 message that its receiver does not expect in its present state as an
@@ -20,6 +20,9 @@ Both models check the same four properties:
   its buffer.
 * Data. A read returns the data of the last write accepted before it,
   and in every quiescent state each line's slot holds the last write.
+  After a core reset at any step, every line of A and B holds the last
+  write answered before the reset, or a later write, where the remap
+  table's vector (old or new) or the swap engine places it.
 * Order. Requests to one line are carried out in the order of
   acceptance, which the data check observes.
 * Progress. Every run is bounded, so every path must end in a quiescent
@@ -30,7 +33,14 @@ Both models check the same four properties:
 
 Data values are two bits. Segment A holds even values and segment B odd
 values, and every mesh write flips bit 1, so a lost write, a stale read
-and a read from the other segment's slot all return a wrong value.
+and a read from the other segment's slot all return a wrong value. A
+mesh request outstanding at a core reset is dropped without an answer
+and does not count as an answered write. If it is a write that cannot
+have reached memory, the expected value is set back to the one before
+it. A far write that the far side can still carry out, or may have
+carried out before a link flush held it, leaves its line with either
+value of its segment, so for that line the check asks only for data of
+its own segment.
 
 Running the models
 ------------------
@@ -61,8 +71,10 @@ with ``cc -O2 -mcx16`` and runs it. A missing tool, a model that does not
 parse, a verifier that stops without its summary or a time-out fails the
 run. A planted fault passes only when the verifier reports a model error.
 Each model also counts, with cover properties, the states that hold a
-request waiting behind a parked one, and a run that reaches none reports
-an error. The counts are in the run's log in ``build/formal/``.
+request waiting behind a parked one and those of a swap that a core reset
+cut, in each phase that the swap survives. A run that reaches none of a
+case reports an error. The pipeline runs without a core reset leave the
+reset covers out. The counts are in the run's log in ``build/formal/``.
 
 Message model
 -------------
@@ -90,18 +102,30 @@ The model holds these agents:
   every request it has not carried out and every response it has not sent,
   then acknowledging, the block dropping every response until the
   acknowledgement and resending its outstanding far requests after it
-* the core reset, which empties the tracker, the engine and the near
-  port, leaves requests already at the far side without an owner, and
-  refills the tag cache from the remap table once the flush is
-  acknowledged.
+* the core reset, which frees every tracker entry without an answer,
+  empties the near port, leaves requests already at the far side without
+  an owner and empties the tag cache. The engine keeps its record. A swap
+  in hold is dropped and one in copy-in is cancelled. In write-out,
+  commit and cancel every line write that was sent and not acknowledged
+  is pending again, near lines sent at once and far lines after the
+  flush acknowledgement, and a remap table write not answered without
+  error is sent again. Until the swap ends every request to A or B is
+  parked at E4. The commit's tag cache write waits for the
+  initialization walk, and a swap that ends with the set not cached
+  leaves it to the first later lookup, which reads the remap table.
 
 Error responses are given only to the swap engine's requests, and an
 uncorrectable vector only at the commit read. A write answered with an
 error may have been carried out or not, so a remap table write can leave
-the new vector in the table although its answer failed. After a core
-reset the data check restarts from the memory contents, and it skips
-lines that had a write outstanding or belonged to a swap cut by the
-reset, which the specification leaves undefined.
+the new vector in the table although its answer failed.
+
+The model ends the initialization walk with the flush acknowledgement,
+and at that step it checks every line of A and B where the swap keeps
+it: in the buffer from write-out to the release and, during a cancel,
+for a line that the mesh wrote, else in the slot that the remap table
+names. The line must hold the last write answered before the reset, as
+the data values above say. The check then goes on from the values found,
+through the rest of the swap, to the quiescent state.
 
 .. list-table:: Bounds of the message model runs
    :header-rows: 1
@@ -142,6 +166,12 @@ reset, which the specification leaves undefined.
      - 1 (either)
      - 0
      - no
+   * - ``messages_core``
+     - 2
+     - 1
+     - 2 (up to 1 link, 2 core)
+     - 0
+     - no
 
 The model leaves out:
 
@@ -156,7 +186,17 @@ The model leaves out:
   any order of copy-in and write-out lines other than lowest line first
 * the two beats of a near read and of a mesh write
 * the APB side, the remap table initialization and the access counters
-  (a candidate is named at any time the engine is idle).
+  (a candidate is named at any time the engine is idle)
+* a near request that the HBM controller carried out but whose answer the
+  core reset dropped (every queued near request is dropped unexecuted,
+  and an error answer to a write that was carried out stands for the
+  engine's side of it)
+* the end of the initialization walk before the flush acknowledgement,
+  and a reset of both domains together, which clears the engine's
+  record and is not kept
+* a mesh write cut between its beats, and a write merged into the
+  buffer whose answer a reset drops (the merge and the answer are one
+  step).
 
 Pipeline model
 --------------
@@ -196,6 +236,18 @@ time after E4. Edges on which nothing changes but the slot are left out,
 except the one that brings the next accepting edge, because only the
 order of edges against those steps matters.
 
+A core reset can fall between any two steps. It frees every tracker
+entry and empties every stage without an answer, drops the vector
+fetches and their answers, and invalidates both ways, while the pin of
+a swap past its hold stays. A write not yet carried out is taken back
+from the expected value. Mesh requests and the commit's tag write wait
+for the initialization walk, which ends in one step at any later time.
+A swap in hold is dropped, one in copy-in is cancelled and the others go
+on. Until the swap ends every request to set 0 parks at E4, a miss as
+well as a hit, so no vector of set 0 is fetched. A fill chooses an
+invalid way only if it is not pinned, and the commit's tag write then
+makes the pinned way valid with the new vector.
+
 .. list-table:: Bounds of the pipeline model runs
    :header-rows: 1
 
@@ -204,33 +256,64 @@ order of edges against those steps matters.
      - swaps
      - cancels
      - table write error answers
+     - core resets
      - liveness
    * - ``pipeline_base``
      - 4
      - 2
      - 1
      - 1
+     - 1
+     - no
+   * - ``pipeline_reset_liveness``
+     - 3
+     - 2
+     - 1
+     - 1
+     - 1
+     - yes
+   * - ``pipeline_liveness``
+     - 4
+     - 2
+     - 1
+     - 1
+     - 0
      - yes
    * - ``pipeline_traffic``
      - 5
      - 1
      - 1
      - 1
+     - 0
      - no
+
+A core reset more than doubles the pipeline model's states, and the
+liveness proof takes about twice as long as the search. In trial runs of
+the model as committed in 4e286a2, the base bounds with the reset and the
+liveness proof took 273 s, and the five-request bounds with the reset
+took 248 s (29,350,398 states), both too close to the five-minute limit.
+The liveness proof with the core reset is therefore made at three
+requests, and the liveness proof at four requests and the run at five
+leave the reset out.
 
 The model leaves out the check byte and uncorrectable words, the counter
 SRAMs and their write-back and forwarding, the second beat of a mesh
-write, the link and its resets (a copy-in cancel stands for them), more
-than one line per segment and more than two ways.
+write, the link and its reset (a copy-in cancel stands for it), more
+than one line per segment and more than two ways. As for every write of
+the swap, a write that a core reset makes the engine send again is one
+step with its acknowledgement, so the lost request itself is not in the
+model.
 
 Results
 -------
 
 The figures are from one run of ``make model model-fault`` on two threads
-at commit cd5e0f8, the first with the remap table write ahead of the tag
-cache and its error answers. The search time includes the liveness proof
-where there is one. A state takes 234 to 236 bits in the message model
-and 182 bits in the pipeline model.
+at commit 4e286a2, the first with the core reset of release 1.3 in both
+models, on a machine shared with other jobs. The search time includes the
+liveness proof where there is one. A state takes 237 to 239 bits in the
+message model and 187 or 188 bits in the pipeline model. No run found a
+counterexample to the rules of the specification's section Core reset
+during a swap.
 
 .. list-table:: Runs with the rules adopted below
    :header-rows: 1
@@ -241,53 +324,73 @@ and 182 bits in the pipeline model.
      - search time
      - result
    * - ``messages_base``
-     - 4,589,727
-     - 17,927,436
-     - 187 s
+     - 4,816,413
+     - 18,627,072
+     - 165 s
      - no error
    * - ``messages_table``
-     - 7,210,107
-     - 30,525,518
-     - 88 s
+     - 7,584,957
+     - 31,809,924
+     - 69 s
      - no error
    * - ``messages_flush``
-     - 5,886,078
-     - 23,234,595
-     - 61 s
+     - 6,237,731
+     - 24,368,831
+     - 55 s
      - no error
    * - ``messages_reschedule``
-     - 5,906,641
-     - 20,010,595
-     - 61 s
+     - 4,353,409
+     - 14,988,003
+     - 35 s
      - no error
    * - ``messages_traffic``
-     - 14,369,586
-     - 55,651,006
-     - 153 s
+     - 15,072,753
+     - 57,585,204
+     - 131 s
+     - no error
+   * - ``messages_core``
+     - 3,966,264
+     - 15,187,324
+     - 37 s
      - no error
    * - ``pipeline_base``
+     - 12,488,486
+     - 40,768,057
+     - 96 s
+     - no error
+   * - ``pipeline_reset_liveness``
+     - 1,368,438
+     - 4,234,757
+     - 25 s
+     - no error
+   * - ``pipeline_liveness``
      - 5,344,878
      - 15,478,681
-     - 125 s
+     - 117 s
      - no error
    * - ``pipeline_traffic``
      - 13,295,206
      - 40,280,201
-     - 114 s
+     - 107 s
      - no error
 
 Generating and compiling each verifier takes 10 to 20 s more, and the
-whole run of both targets took 18 min. Against Run 27, before the table
-write's changes, ``messages_base`` has 22% more states and the pipeline
-runs 24% and 30% more, while the message runs without error answers have
-3% to 6% fewer, from the commit order and from every line counting as
-written from write-out on.
+whole run of both targets took 1,115 s. Against commit cd5e0f8, before
+the core reset kept the swap, the message runs have about 5% more
+states, except ``messages_reschedule``, which has 26% fewer. There a
+second candidate could follow at once a reset that had emptied the
+engine, and now waits for the kept swap to end, but the count was not
+analysed further. ``pipeline_liveness`` and ``pipeline_traffic`` hold no
+core reset and give the state counts of the former ``pipeline_base`` and
+``pipeline_traffic`` exactly. The core reset more than doubles the
+pipeline model, from 5,344,878 to 12,488,486 states at the base bounds.
 
-The message model's cover counts commits whose table write had exactly
-the run's bound of error answers before it was answered without error,
-so in the runs without error answers it counts plain commits.
+The message model's cover of the table write counts commits whose table
+write had exactly the run's bound of error answers before it was answered
+without error, so in the runs without error answers it counts plain
+commits.
 
-.. list-table:: Cover counts at commit cd5e0f8 (states that hold the case)
+.. list-table:: Cover counts at commit 4e286a2 (states that hold the case)
    :header-rows: 1
 
    * - run
@@ -296,25 +399,37 @@ so in the runs without error answers it counts plain commits.
      - table write answered without error after the bound's error answers
    * - ``messages_base``
      - 160
-     - 23,808
-     - 38,227 (one error answer)
+     - 25,152
+     - 41,894 (one error answer)
    * - ``messages_table``
      - 160
-     - 25,728
-     - 38,227 (two error answers)
+     - 27,200
+     - 41,894 (two error answers)
    * - ``messages_flush``
      - 416
-     - 43,680
-     - 101,333 (none)
+     - 46,880
+     - 115,897 (none)
    * - ``messages_reschedule``
-     - 704
-     - 22,848
-     - 150,510 (none)
+     - 448
+     - 24,448
+     - 98,402 (none)
    * - ``messages_traffic``
      - 960
-     - 116,976
-     - 352,328 (none)
+     - 129,456
+     - 393,678 (none)
+   * - ``messages_core``
+     - 288
+     - 26,848
+     - 87,674 (none)
    * - ``pipeline_base``
+     - not in the model
+     - 13,376
+     - 671,788 (one error answer)
+   * - ``pipeline_reset_liveness``
+     - not in the model
+     - 1,024
+     - 60,916 (one error answer)
+   * - ``pipeline_liveness``
      - not in the model
      - 4,800
      - 286,632 (one error answer)
@@ -322,6 +437,68 @@ so in the runs without error answers it counts plain commits.
      - not in the model
      - 15,360
      - 822,080 (one error answer)
+
+.. list-table:: Message model cover counts of a swap cut by a core reset at commit 4e286a2
+   :header-rows: 1
+
+   * - run
+     - write-out sent again
+     - table write sent again
+     - release
+     - copy-in cancelled
+     - request parked
+   * - ``messages_base``
+     - 111,954
+     - 6,967
+     - 11,640
+     - 58,363
+     - 104,160
+   * - ``messages_table``
+     - 184,575
+     - 16,355
+     - 23,936
+     - 78,790
+     - 165,760
+   * - ``messages_flush``
+     - 180,098
+     - 6,242
+     - 14,564
+     - 122,636
+     - 179,264
+   * - ``messages_reschedule``
+     - 80,686
+     - 3,292
+     - 7,334
+     - 56,062
+     - 82,240
+   * - ``messages_traffic``
+     - 321,520
+     - 15,954
+     - 41,350
+     - 299,576
+     - 419,952
+   * - ``messages_core``
+     - 220,835
+     - 8,182
+     - 18,527
+     - 154,071
+     - 221,824
+
+.. list-table:: Pipeline model cover counts of a swap cut by a core reset at commit 4e286a2
+   :header-rows: 1
+
+   * - run
+     - request parked
+     - fill beside the emptied pinned way
+     - commit's tag write after the reset
+   * - ``pipeline_base``
+     - 200,128
+     - 335,456
+     - 76,512
+   * - ``pipeline_reset_liveness``
+     - 18,288
+     - 30,056
+     - 8,016
 
 Flaws found in the specification's rules
 ----------------------------------------
@@ -431,6 +608,23 @@ Fill wake-up missed at E4
   in the same edge replays at once. Found by the pipeline model. Planted
   fault: ``fault_pipeline_fill_wakeup``.
 
+Swap emptied by a core reset alone
+  Up to release 1.2.1 a core reset alone emptied the swap engine, and
+  the data of a swap that it cut after copy-in was left undefined. The
+  models then skipped those lines. Held to the data property, the rule
+  loses answered writes. Trace: a candidate is named, a write to A0 is
+  accepted, the swap is admitted, the write is merged into the buffer
+  during copy-in and answered, a core reset empties the engine, and once
+  the flush is acknowledged A0's slot holds the value from before the
+  write. The pipeline model's trace cuts write-out instead, after one
+  line has been written out, and loses the line of the other segment
+  that the slot held, because write-out overwrites both old slots before
+  the remap table names the new ones. Fix: the engine keeps its record
+  through a core reset alone (Boaster-FMC specification, Core reset
+  during a swap). The specification took the fix before the models held
+  it, and the planted faults ``fault_reset_clears_swap`` and
+  ``fault_pipeline_reset_clears_swap`` keep the old rule.
+
 Decisions for the specification
 -------------------------------
 
@@ -487,6 +681,33 @@ states differently. Each is in the models as written here.
    answered with an error may have been carried out, so a cancel after
    it could leave the new vector in the table with the lines back in
    their old slots.
+#. A core reset alone counts no write of the swap engine as acknowledged
+   unless its answer came before the reset. Every line write that was
+   sent and not acknowledged is sent again, in write-out and commit as
+   in a cancel, near lines at once and far lines after the flush
+   acknowledgement. A write already acknowledged is not sent again. The
+   cancel row of the specification's table ("written back again") also
+   allows sending every mesh-written line again, which writes the same
+   data, because no mesh write reaches the buffer after the reset.
+#. A remap table write sent again after a core reset in commit does not
+   wait for lines that a mesh write merged during commit made pending
+   again. The release waits for them, as without a reset.
+#. After a core reset every request to the swap's set parks at E4 until
+   the swap ends, in a cancel too, where without a reset a request to a
+   line written by the mesh is served by the buffer. The parked requests
+   replay when the engine returns to idle. A hold named before they
+   replay parks them again, and they do not hold off its admission.
+#. A fill chooses the way that holds its set, else an invalid way that is
+   not pinned, else one of the unpinned ways round robin. A pinned way
+   that a core reset left invalid is therefore taken only by the
+   commit's tag write, which makes it valid with the new vector.
+#. A core reset after the commit's tag write does not write the tag
+   cache again. The set stays uncached until the first miss after the
+   release, which fetches the new vector from the remap table.
+#. The engine's far request that a core reset leaves at the far side
+   keeps the engine's far credit busy until the far side drops it at the
+   flush marker or carries it out. Far requests wait for the flush
+   acknowledgement in any case, so this changes no order at the link.
 
 Planted faults
 --------------
@@ -502,7 +723,8 @@ Planted faults
      - error reported
    * - ``fault_written_flag``
      - copy-in data replaces a line the mesh has written
-     - data never lost, or read did not return the last write
+     - data never lost, read did not return the last write, or line lost
+       across a core reset
    * - ``fault_flush_number``
      - the block takes any acknowledgement
      - no marker on the wire while the link is up
@@ -560,9 +782,28 @@ Planted faults
      - the commit's tag write does not wait for the table write's answer
      - cached vector of set 0 stays old until the table write is answered
        without error
+   * - ``fault_reset_clears_swap``
+     - a core reset alone empties the swap engine, the rule up to release
+       1.2.1
+     - line lost across a core reset
+   * - ``fault_reset_near_not_resent``
+     - a near write of the swap engine sent before a core reset counts as
+       acknowledged
+     - line lost across a core reset
+   * - ``fault_pipeline_reset_clears_swap``
+     - a core reset alone empties the swap engine
+     - data never lost
+   * - ``fault_pipeline_reset_no_park``
+     - after a core reset a miss to the swap's set is not parked and
+       fetches its vector
+     - cached vector of set 0 stays old until the table write is answered
+       without error
+   * - ``fault_pipeline_reset_pinned_fill``
+     - a fill may take the pinned way that a core reset left invalid
+     - pinned way holds the swapped set
 
-In the run at commit cd5e0f8 every planted fault was reported with the
-error in the table, each within 3 s of search and 340,000 states. With
+In the run at commit 4e286a2 every planted fault was reported with an
+error in the table, each within 5 s of search and 880,000 states. With
 two threads the state at which the error is met changes from run to
 run.
 
@@ -608,6 +849,22 @@ testbench test:
   requests wait behind parked ones.
 * ``swap_table_write_error``: an error answer to the remap table write of
   a committing swap, and two in a row to the same write.
+* ``swap_core_reset_data``: a core reset during copy-in after a mesh
+  write to A was merged into the buffer and answered, and one during
+  write-out with near and far write-out lines acknowledged and one of
+  each outstanding. After each, every line of A and B is read and holds
+  its last answered write.
+* ``swap_core_reset_cancel``: a copy-in read answered with an error,
+  the cancel's write-back of a mesh-written line of A sent, and a core
+  reset before its answer. The line must hold the mesh write.
+* ``swap_core_reset_miss``: a core reset during write-out, then reads of
+  A, B and another segment of the set, which miss the emptied tag cache.
+  No vector fetch of the set is sent before the swap ends, including
+  when the remap table write is answered with an error, and the first
+  fetch after it returns the new vector.
+* ``swap_core_reset_pinned_way``: a core reset during a swap, then
+  misses to four other sets of the swapped set's index. No fill takes
+  the pinned way, and the commit's tag write does.
 
 Limits
 ------
@@ -632,6 +889,16 @@ and one error response (two in ``messages_table``). The models follow the specif
 decisions above, not the RTL. Each rule is atomic, so a step that one
 rule takes at once (for example an E4 decision with its buffer write)
 must be one step in the RTL too.
+
+The core reset is checked with one reset a run, and with two in
+``messages_core``. The pipeline model proves liveness with the reset
+only at three requests, and its runs at five requests and its liveness
+proof at four hold no core reset. A reset that holds the core and the
+link reset low together clears the engine's record, and the
+specification keeps no data through it, so the models leave it out. The
+message model ends the initialization walk with the flush
+acknowledgement, so it does not order the commit's tag write between
+the two.
 
 The models were written before the specification parked requests to
 ``A`` and ``B`` from the end of write-out's first pass to the release.
