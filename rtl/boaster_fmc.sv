@@ -97,14 +97,30 @@ module boaster_fmc
   // chains are stitched in layout
   assign scan_out = '0;
 
-  // core reset
+  // The core reset asserts on a core edge, so that every core flop takes it
+  // on the same edge and the swap engine's record, which a core reset alone
+  // keeps, is never left half updated.
   logic core_reset_n;
 
-  fmc_reset_sync u_core_reset_sync (
+  fmc_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_reset_sync (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_reset_n)
+  );
+
+  // apb reset in the core domain, only for the swap record's clear
+  logic apb_core_reset_n;
+
+  fmc_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_apb_core_reset_sync (
+    .clk      (core_clk),
+    .rst_in_n (apb_presetn),
+    .test_mode(test_mode),
+    .rst_out_n(apb_core_reset_n)
   );
 
   // feed-through
@@ -342,6 +358,7 @@ module boaster_fmc
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .link_rst_n            (link_pin_reset_n),
+    .apb_rst_n             (apb_core_reset_n),
     .test_enable           (scan_en),
     .candidate_valid       (candidate_valid),
     .candidate_set         (candidate_set),

@@ -39,7 +39,7 @@ module fmc_far_port
   output logic                  link_up,
   output logic                  link_flush,
 
-  // link reset pin alone in the core domain, which with the core reset clears what a core reset keeps
+  // link reset pin alone in the core domain, asserted on a core edge
   output logic                  link_pin_rst_n,
 
   // transmit lanes
@@ -113,7 +113,10 @@ module fmc_far_port
   assign fifo_ready = tx_fifo_core_rst_n && &rx_fifo_core_rst_n;
 
   // link reset pin alone, which with the core reset clears the flush number
-  fmc_reset_sync u_link_pin_reset_sync (
+  // and, with the apb reset as well, the swap engine's record
+  fmc_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_link_pin_reset_sync (
     .clk      (core_clk),
     .rst_in_n (d2d_rst_in_n),
     .test_mode(test_mode),

@@ -3,8 +3,9 @@ module fmc_swap_engine
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  // link reset pin, synchronized to clk; with rst_n it clears the swap's record
+  // link and apb resets in this domain; with rst_n they clear the swap's record
   input  logic                   link_rst_n,
+  input  logic                   apb_rst_n,
   input  logic                   test_enable,
 
   // candidate from the counters
@@ -527,7 +528,7 @@ module fmc_swap_engine
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .clear_n       (link_rst_n),
+    .clear         (record_clear),
     .load          (near_load_lines),
     .load_pending  (near_load_value),
     .pending_set   (line_write_state ? (near_mesh_mask | near_retry_mask) : '0),
@@ -546,7 +547,7 @@ module fmc_swap_engine
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .clear_n       (link_rst_n),
+    .clear         (record_clear),
     .load          (far_load_lines),
     .load_pending  (far_load_value),
     .pending_set   (line_write_state ? (far_mesh_mask | far_retry_mask | (far_lost & far_written)) : '0),
@@ -883,15 +884,19 @@ module fmc_swap_engine
     restarted_masks <= !rst_n;
   end
 
-  // The swap's record is cleared only while the link reset is low as well, as
-  // at power-up. Its clock stops while the core reset alone is low, which
-  // holds it without a mux on every flop. An edge that the gate passes as the
-  // reset falls is an ordinary step, as if the reset had come a cycle later.
-  assign record_clear = !rst_n && !link_rst_n;
+  // The swap's record is cleared only after an edge at which the core, link
+  // and apb resets were all low, as at power-up, so that a core reset during
+  // a link retraining keeps the swap. The three resets assert on core edges
+  // and the clear is taken from this one flop, so no record flop is cleared
+  // an edge apart from another. The record's clock stops while the core
+  // reset is low and no clear is due, which holds it without a mux on every flop.
+  always_ff @(posedge clk) begin
+    record_clear <= !rst_n && !link_rst_n && !apb_rst_n;
+  end
 
   fmc_clock_gate u_record_gate (
     .clk        (clk),
-    .enable     (rst_n || !link_rst_n),
+    .enable     (rst_n || record_clear),
     .test_enable(test_enable),
     .gated_clk  (record_clk)
   );
@@ -1142,7 +1147,7 @@ module fmc_swap_engine
   logic [63:0] write_out_acked;
 
   write_out_acknowledged: assert property (@(posedge record_clk)
-    !rst_n || !(near_pick_table && !near_job_busy) || (&write_out_acked))
+    (rst_n !== 1'b1) || !(near_pick_table && !near_job_busy) || (&write_out_acked))
       write_out_acked = write_out_next(write_out_acked, $sampled(write_out_inputs));
     else begin
       write_out_acked = write_out_next(write_out_acked, $sampled(write_out_inputs));

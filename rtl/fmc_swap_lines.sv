@@ -4,8 +4,8 @@ module fmc_swap_lines #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  // the line flags are cleared only while this is low as well
-  input  logic        clear_n,
+  // the only clear of the line flags
+  input  logic        clear,
 
   // pending lines, loaded at a phase change and then set and cleared per line
   input  logic        load,
@@ -71,10 +71,10 @@ module fmc_swap_lines #(
   end
 
   // A core reset alone keeps the flags, because a swap in write-out goes on
-  // after it. Their clock stops while it is low.
+  // after it. Their clock stops while it is low and no clear is due.
   fmc_clock_gate u_flags_gate (
     .clk        (clk),
-    .enable     (rst_n || !clear_n),
+    .enable     (rst_n || clear),
     .test_enable(test_enable),
     .gated_clk  (flags_clk)
   );
@@ -83,7 +83,7 @@ module fmc_swap_lines #(
   // answer comes after a core reset, so lines in flight are pending again,
   // and no line is picked, set or cleared in the cycle of the restart.
   always_ff @(posedge flags_clk) begin
-    if (!rst_n && !clear_n) begin
+    if (clear) begin
       pending <= '0;
       inflight <= '0;
     end else begin
@@ -106,6 +106,10 @@ module fmc_swap_lines #(
 
   quiet_at_restart: assert property (@(posedge clk) disable iff (!rst_n)
     restart |-> (!pick && (pending_set == '0) && (pending_clear == '0)));
+
+  // a line is never sent again while an earlier send of it is unanswered
+  one_send_per_line: assert property (@(posedge clk) disable iff (!rst_n)
+    pick |-> !inflight[pick_line]);
 
   credits_kept: assert property (@(posedge clk) disable iff (!rst_n)
     inflight_count <= 6'(CREDITS));
