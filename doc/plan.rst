@@ -247,9 +247,11 @@ second beat is written into the line buffer, and arrives by E(*k* + 3)
 beat. Only a write served by the swap buffer, which has no bound, waits
 for the beat and replays.
 
-A lookup that misses, or that finds its segment under swap, is not a tag
-hit to a port. Its request waits for the fill or is served by the swap
-buffer or parked, and the replay that later hits is bound from its own E0.
+A lookup that misses, that finds its segment under swap, or that finds its
+set parked whole after a core reset (Swap protocol, Core reset during a
+swap) is not a tag hit to a port, even where its tag matches. Its request
+waits for the fill or is served by the swap buffer or parked, and the
+replay that later hits is bound from its own E0.
 
 A near write's second beat is loaded into the near output register in the
 cycle in which its first beat leaves it, so the two beats are consecutive
@@ -681,8 +683,8 @@ new request that finds an older entry to the same line waits until that
 entry is freed and then replays. A miss to a set that already has a
 vector fetch outstanding waits for that fill and replays after it, so no
 set is fetched twice and no index holds one tag in two ways. A fill
-overwrites a way that already holds its tag, else an invalid way, else a
-way chosen round-robin among the unpinned ones.
+overwrites a way that already holds its tag, else an invalid way that is
+not pinned, else a way chosen round-robin among the unpinned ones.
 
 A near read lives about 12 cycles plus the near round trip, so with
 ``TRACKER_ENTRIES`` entries the rate of one request every two cycles holds
@@ -826,17 +828,51 @@ ones, so from write-out until the table write is acknowledged the buffer
 and the engine hold the only complete copy of the two segments. A core
 reset alone therefore never ends a swap that is past copy-in. The swap
 buffer is an SRAM and keeps its contents, and HBM and far memory keep
-theirs. The engine keeps its record of the swap, which is cleared only
-while ``core_rst_n`` and ``d2d_rst_n`` are both low, as the flush number
-is. The record holds the phase, the set, the two segments, ``B``'s slot,
-the pinned way, the new vector, the written, whole, pending and sent flag
-of each line, and the state of the remap table write and of the tag cache
-write. A line is whole once the last beat of a copy-in answer or of a mesh
-write has been written into the buffer. The core reset clears the rest of
-the engine (credits, senders and the buffer channel), and every request
-that the engine had outstanding is lost, since the HBM controller drops
-this port's requests and answers while ``core_rst_n`` is low and the link
-flush drops the far ones.
+theirs. The engine keeps its record of the swap through a core reset,
+also when the link reset is low with it. The record is cleared only
+after a core edge at which the core, link and APB resets were all low
+(Resets), from one register that all its flops share. It holds the phase,
+the set, the two segments, ``B``'s slot, the pinned way, the new vector,
+the line flags below, and the state of the remap table write and of the
+tag cache write. The record takes every update up to the edge on which
+the core domain enters reset and none on that edge or while the reset is
+held. The core reset clears the rest of the engine (credits, senders and
+the buffer channel), and every request that the engine had outstanding
+is lost, since the HBM controller drops this port's requests and answers
+while ``core_rst_n`` is low and the link flush drops the far ones.
+
+.. list-table:: Line flags of the record, one of each per line of ``A`` and of ``B``
+   :header-rows: 1
+
+   * - flag
+     - set
+     - cleared
+   * - written
+     - when a beat of a mesh write to the line is taken into the buffer,
+       and for every line at the start of write-out
+     - at admission
+   * - whole
+     - when the last beat of a copy-in answer or of a mesh write to the
+       line is written into the buffer
+     - at admission
+   * - pending (the line is to be read in copy-in, or written out or
+       back)
+     - for every line at the start of copy-in and of write-out, for the
+       written lines at a cancel (after a core reset only those that are
+       whole), and again by a mesh write in write-out or a cancel, an
+       error answer, a link flush (far lines) or a core reset (lines in
+       flight)
+     - when the line is sent, and in copy-in when the mesh writes it
+   * - in flight
+     - when the line is sent
+     - by its answer, a link flush (far lines) or a core reset
+
+A line is sent only while it is pending and not in flight, so it is never
+sent again while an earlier send of it is unanswered. A mesh write taken
+while its line is in flight sends the line once more after that answer. A
+write-out or write-back line is acknowledged once it is neither pending
+nor in flight. An acknowledgement taken before a core reset counts, and a
+line in flight at the reset is sent again.
 
 .. list-table:: A core reset alone during a swap
    :header-rows: 1
@@ -876,20 +912,22 @@ no index holds one tag in two ways. The parked requests replay when the
 swap ends, as at the release.
 
 The remap table write is sent only once every write-out line has been
-acknowledged since the last core reset, so the table never names a slot
-whose write-out a reset cut. A mesh write to the buffer that the reset cuts
-between its two beats was not answered and is dropped like any request
-outstanding at the reset. Its line is written out or back with the rest,
-so if the line was whole before, the dropped write's first beat can
-appear in the line's lower half. If the line was not whole, it is not
-written back and keeps its old data.
+acknowledged, so the table never names a slot whose write-out a reset
+cut. A mesh write to the buffer that the reset cuts between its two beats
+was not answered and is dropped like any request outstanding at the
+reset. Its line is written out or back with the rest, so if the line was
+whole before, the dropped write's first beat can appear in the line's
+lower half. If the line was not whole, it is not written back and keeps
+its old data.
 
-Two cases are not kept. A reset that holds ``core_rst_n`` and
-``d2d_rst_n`` low together clears the record, as at power-up, so a swap
-that it cuts after copy-in leaves the data of both segments undefined. A
-swap that cannot end, for example because a port answers every try of a
-write with an error, is kept through every core reset alone and parks
-every request to its set until a reset of both.
+Two cases are not kept. A reset that holds the core, link and APB resets
+low together clears the record, as at power-up, so a swap that it cuts
+from admission on leaves the data of both segments undefined, mesh writes
+answered during the swap included. A swap that cannot end, for example
+because a port answers every try of a write with an error, is kept
+through every core reset alone. Its set then stays blocked, and every
+request to any segment of it stays parked until the three resets are low
+together.
 
 The message model's core reset still empties the swap engine and skips the
 data of a swap that the reset cuts, so the models do not check the rules
@@ -1042,18 +1080,32 @@ sits near the window's centre at both corners.
 Resets
 ------
 
-Resets assert asynchronously and release synchronously, with one
-synchronizer per clock domain. ``core_rst_n`` resets the core domain,
+Every reset is released synchronously, through a synchronizer in each
+clock domain that it resets. ``core_rst_n`` resets the core domain,
 ``apb_presetn`` the APB domain and ``d2d_rst_n`` the transmit and four
-receive lane domains. Every other flop has a synchronous reset, since
-ASAP7 has no scan flop with an asynchronous reset. An asynchronous FIFO
-is reset while either of its domains is in reset and each side leaves
-reset only when both have. The core sides of the link FIFOs assert their
-reset synchronously. The pin clears only the first flop of their
-synchronizer and the second takes the fall at the next edge, so that their
-pointers, their synchronizers and the logic that reads them take it on one
-core edge. Each lane side is reset only after its core side. No
-port accepts a transfer while the logic behind it is in reset.
+receive lane domains. The synchronizers of the APB, transmit and lane
+domains assert their output as soon as the pin falls. Every other flop has
+a synchronous reset, since ASAP7 has no scan flop with an asynchronous
+reset.
+
+The core domain's reset asserts synchronously as well. The pin clears
+only the first flop of the core synchronizer and the second takes the fall
+at the next edge, so the core domain enters reset on the second rising
+edge of ``core_clk`` after ``core_rst_n`` falls (the third where the
+second flop resolves late), and every core flop takes it on that one edge.
+A pulse between two edges is still kept by the first flop. A transfer that
+a core port takes before that edge belongs to a request that the reset
+drops, like any request outstanding at the reset. The link and APB pins
+reach the core domain through synchronizers of the same form, which serve
+only the flush number and the swap engine's record.
+
+An asynchronous FIFO is reset while either of its domains is in reset and
+each side leaves reset only when both have. The core sides of the link
+FIFOs assert their reset synchronously in the same way, from a synchronizer
+of their own, so that their pointers, their synchronizers and the logic
+that reads them take it on one core edge. Each lane side is reset only
+after its core side. No port accepts a transfer while the logic behind it
+is in reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -1088,15 +1140,17 @@ port accepts a transfer while the logic behind it is in reset.
        the admission limit of six transmit entries no read slot opens
        until the link is up and they have been sent.
 
-At power-up ``core_rst_n`` and ``d2d_rst_n`` must be low together at
-least once, which clears the flush number and the swap engine's record
-of a swap. A reset that holds both low together at a later time clears
-them too. An acknowledgement that the far
-side still owes for a flush from before that reset can then carry the
-number of the first flush after it, and the block takes it for that
-flush. The real acknowledgement then arrives while the link is up and
-starts another flush, after which every outstanding far request is sent
-again.
+At power-up ``core_rst_n``, ``d2d_rst_n`` and ``apb_presetn`` must be low
+together at least once, so that the core domain sees all three resets low
+at one core edge. That clears the swap engine's record of a swap, which
+nothing else clears, so a core reset alone or together with a link reset
+keeps the swap. The flush number keeps its own rule and is cleared while
+the core and link resets are both low, also after power-up. An
+acknowledgement that the far side still owes for a flush from before such
+a reset can then carry the number of the first flush after it, and the
+block takes it for that flush. The real acknowledgement then arrives while
+the link is up and starts another flush, after which every outstanding far
+request is sent again.
 
 The remap table is initialized by an APB command that writes identity
 words for a range of sets through the near port while ``mesh_req_ready``
