@@ -215,8 +215,10 @@ of data, a write with one beat whose data is not used. Beats of one
 response are contiguous, and responses to different ids may come in any
 order. Requests with the same line address are carried out in the order
 in which their last beats were taken. While ``core_rst_n`` is low the HBM
-controller drops every request and response of this port. The block
-keeps ``near_rsp_ready`` high whenever it is out of reset.
+controller drops every request and response of this port, and a request
+taken before ``core_rst_n`` falls is carried out, if at all, before
+``core_rst_n`` rises. The block keeps ``near_rsp_ready`` high whenever it
+is out of reset.
 
 .. list-table:: Far port (south)
    :header-rows: 1
@@ -379,14 +381,15 @@ rises.
      - core
      - 0
      - writing 1 to bit 0 starts the table initialization; a write while
-       ``STATUS`` bit 0 is set is ignored
+       ``STATUS`` bit 0 is set is ignored, and software must not write it
+       while ``STATUS`` bit 2 is set
    * - 0x01C
      - ``STATUS``
      - RO
      - core
      - 0
-     - bit 0 initialization busy, bit 1 link up, bit 2 swap active,
-       bit 3 core ready
+     - bit 0 initialization busy, bit 1 link up, bit 2 swap active (set
+       while the swap engine's record holds a swap), bit 3 core ready
    * - 0x020
      - ``SWAPS_DONE``
      - RO
@@ -432,11 +435,14 @@ A write to a read-only register completes without ``apb_pslverr`` and
 changes nothing: at once for ``ID`` and ``REVISION``, after the core
 handshake for the core side's registers. A read of ``INIT_START`` returns 0.
 
+``SWAPS_DONE`` counts a swap in the cycle in which its release ends and
+``SWAPS_CANCELLED`` one in which its cancel ends, so each swap is counted
+once, when it ends, and a swap dropped in its hold is counted in neither.
 A core reset alone clears the counters but keeps a swap that it cut after
-its hold. ``STATUS`` bit 2 then reads 1 from the end of the reset until the
-swap ends. A swap cut in copy-in is cancelled and counts in
-``SWAPS_CANCELLED``, and one cut later commits and counts in
-``SWAPS_DONE`` (specification, Swap protocol).
+its hold, so ``STATUS`` bit 2 reads 1 from the end of the reset until the
+swap ends. A swap cut in copy-in is then counted in ``SWAPS_CANCELLED``
+and one cut later in ``SWAPS_DONE``, when it ends after the reset
+(specification, Swap protocol).
 
 The table initialization writes, for every set from ``INIT_FIRST`` for
 ``INIT_COUNT`` sets, the identity word (valid, the set's group tag,
@@ -477,12 +483,18 @@ Requests that meet
        exactly one response
    * - core reset with requests outstanding
      - they are dropped without a response; the mesh side is reset with
-       the core domain
+       the core domain, on the second ``core_clk`` edge after
+       ``core_rst_n`` falls (specification, Resets), and a beat taken at
+       a port before that edge belongs to a dropped request
    * - core reset during a swap
      - every line of both segments keeps the data of the last write
        answered before the reset, or holds that of a write outstanding at
        the reset, whole or in its lower half only; requests to any
        segment of the set of a swap past its hold are parked until the
        swap ends (specification, Swap protocol)
+   * - core, link and APB resets low together during a swap
+     - the swap is forgotten, as at power-up; for a swap cut from
+       admission on, every line of both segments is undefined, those of
+       mesh writes answered during the swap included
    * - APB access to a core register during core reset
      - completes at once with ``apb_pslverr``
