@@ -212,8 +212,9 @@ Resets
 ``core_rst_n`` (synchronized outside) resets the encoder, the decoder and
 the flush state machine. The flush number is cleared only while
 ``core_rst_n`` and the output of ``u_link_pin_reset_sync`` are both low.
-That synchronizer takes ``d2d_rst_in_n`` alone into the core domain and
-serves nothing else. The link FIFOs and the transmit and lane domains take
+That synchronizer takes ``d2d_rst_in_n`` alone into the core domain,
+asserts on a core edge like the core reset, and serves only the flush
+number and the swap engine's record. The link FIFOs and the transmit and lane domains take
 their resets from the raw pins ``core_rst_in_n`` and ``d2d_rst_in_n``
 combined, so a reset of either domain resets every link FIFO.
 
