@@ -484,8 +484,9 @@ Requests that meet
    * - core reset with requests outstanding
      - they are dropped without a response; the mesh side is reset with
        the core domain, on the second ``core_clk`` edge after
-       ``core_rst_n`` falls (specification, Resets), and a beat taken at
-       a port before that edge belongs to a dropped request
+       ``core_rst_n`` falls (specification, Resets); a request taken after
+       the fall is dropped too, and a response beat given after it answers
+       nothing
    * - core reset during a swap
      - every line of both segments keeps the data of the last write
        answered before the reset, or holds that of a write outstanding at

@@ -1093,9 +1093,11 @@ only the first flop of the core synchronizer and the second takes the fall
 at the next edge, so the core domain enters reset on the second rising
 edge of ``core_clk`` after ``core_rst_n`` falls (the third where the
 second flop resolves late), and every core flop takes it on that one edge.
-A pulse between two edges is still kept by the first flop. A transfer that
-a core port takes before that edge belongs to a request that the reset
-drops, like any request outstanding at the reset. The link and APB pins
+A pulse between two edges is still kept by the first flop. The core ports
+can still take transfers until that edge. Every request outstanding when
+``core_rst_n`` falls or taken after it is dropped, like any request
+outstanding at the reset, and a response beat given after the fall
+answers nothing. The link and APB pins
 reach the core domain through synchronizers of the same form, which serve
 only the flush number and the swap engine's record.
 
