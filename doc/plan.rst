@@ -1097,9 +1097,9 @@ A pulse between two edges is still kept by the first flop. The core ports
 can still take transfers until that edge. Every request outstanding when
 ``core_rst_n`` falls or taken after it is dropped, like any request
 outstanding at the reset, and a response beat given after the fall
-answers nothing. The link and APB pins
-reach the core domain through synchronizers of the same form, which serve
-only the flush number and the swap engine's record.
+answers nothing. The link and APB pins reach the core domain through
+synchronizers of the same form, which serve only the flush number and the
+swap engine's record.
 
 An asynchronous FIFO is reset while either of its domains is in reset and
 each side leaves reset only when both have. The core sides of the link
