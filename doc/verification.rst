@@ -327,7 +327,7 @@ to R12, S1 to S6 and V1 are those of the design review (Design review).
        swap with swap enable clear, a swap at threshold 8 where 16 would not
        name one); a second core reset with near reads outstanding; with
        ``EPOCH_CYCLES`` 200 a far segment overtakes 100 near accesses in
-       fewer than 116 accesses; four core resets of one cycle at different
+       fewer than 116 accesses; four core resets of two cycles (the shortest allowed) at different
        points of far write traffic (the flush must still keep its idle gap);
        the far side answers every flush with a read answer of noise ahead of
        the acknowledgement, which the block must drop; eight core resets

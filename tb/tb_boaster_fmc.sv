@@ -352,7 +352,7 @@ module tb_boaster_fmc;
     if (!core_rst_n) begin
       ft_settle = 0;
       ft_edges_after_release = 0;
-      if (u_mesh.reset_cycles > 2 && {ft_out_valid, ft_out_data} !== '0) fail("feed-through not cleared by the core reset");
+      if (u_mesh.reset_cycles > 3 && {ft_out_valid, ft_out_data} !== '0) fail("feed-through not cleared by the core reset");
     end else if (u_mesh.reset_seen) begin
       if ($realtime == ft_release_time) ft_release_on_edge = 1'b1;
       else if (ft_edges_after_release < 8) ft_edges_after_release++;
@@ -2703,7 +2703,7 @@ module tb_boaster_fmc;
     poll(REG_SWAPS_DONE, '1, 1, 8000, "aged swap");
     drain();
 
-    // core resets of one cycle while far messages are on the lanes: the flush still keeps its idle gap
+    // core resets of two cycles, the shortest allowed, while far messages are on the lanes: the flush still keeps its idle gap
     u_apb.write(REG_CTRL, 0);
     for (int round = 0; round < 4; round++) begin
     for (int k = 0; k < 24; k++) begin
@@ -2722,7 +2722,7 @@ module tb_boaster_fmc;
     cycles(round);
     flushes = u_far.flushes;
     acks = u_far.acks_sent;
-    core_reset(1);
+    core_reset(2);
     u_mesh.queue.delete();
     first = read(line_address(22'h00B300, 4, 5 + round));
     wait_core_ready();

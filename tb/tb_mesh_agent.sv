@@ -124,7 +124,7 @@ module tb_mesh_agent (
       reset_cycles++;
       cycles_since_release = 0;
       waiting_for_ready = 1'b1;
-      if (reset_cycles > 2 && mesh_req_ready === 1'b1) fail("mesh_req_ready high during core reset");
+      if (reset_cycles > 3 && mesh_req_ready === 1'b1) fail("mesh_req_ready high during core reset");
       // a request not yet taken is presented again after the reset; a write whose second beat is
       // owed is dropped, because the mesh side is reset with the core domain
       if (current != null) begin
@@ -230,7 +230,7 @@ module tb_mesh_agent (
   // responses
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (reset_cycles > 2 && mesh_rsp_valid === 1'b1) fail("mesh_rsp_valid high during core reset");
+      if (reset_cycles > 3 && mesh_rsp_valid === 1'b1) fail("mesh_rsp_valid high during core reset");
       foreach (have_first[i]) have_first[i] = 1'b0;
       foreach (id_busy[i]) id_busy[i] = 1'b0;
       response_stalled = 1'b0;

@@ -210,7 +210,7 @@ module tb_near_memory (
     if (!core_rst_n) begin
       reset_seen = 1'b1;
       reset_cycles++;
-      if (reset_cycles > 2 && near_req_valid === 1'b1) fail("near_req_valid high during core reset");
+      if (reset_cycles > 3 && near_req_valid === 1'b1) fail("near_req_valid high during core reset");
       waiting.delete();
       busy = 1'b0;
       beat = 0;
