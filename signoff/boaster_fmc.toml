@@ -87,16 +87,16 @@ reason = "the register handshake's request and acknowledge, and the Gray-coded p
 [[crossing]]
 scheme = "reset"
 from = ["d2d_rst_n"]
-to = ["u_far_port.u_core_link_reset_sync.stage1_n", "u_far_port.u_link_pin_reset_sync.stage1_n", "u_far_port.u_link_pin_reset_sync.stage2_n", "u_far_port.u_rx_lane*.u_reset_sync.stage*_n", "u_far_port.u_tx_reset_sync.stage1_n", "u_far_port.u_tx_reset_sync.stage2_n"]
+to = ["u_far_port.u_core_link_reset_sync.stage1_n", "u_far_port.u_link_pin_reset_sync.stage1_n", "u_far_port.u_rx_lane*.u_reset_sync.stage*_n", "u_far_port.u_tx_reset_sync.stage1_n", "u_far_port.u_tx_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "the link reset pin, released through a synchronizer in each domain; the core side of the link FIFOs takes it through both flops of its synchronizer, so only the first flop is cleared by the pin"
+reason = "the link reset pin, released through a synchronizer in each domain; in the core domain (the link FIFOs' core side and the swap record's clear) it asserts through both flops of its synchronizer, so only the first flop is cleared by the pin"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
-to = ["u_apb_regs.u_apb_reset_sync.stage1_n", "u_apb_regs.u_apb_reset_sync.stage2_n"]
+to = ["u_apb_regs.u_apb_reset_sync.stage1_n", "u_apb_regs.u_apb_reset_sync.stage2_n", "u_apb_core_reset_sync.stage1_n"]
 modes = ["func"]
-reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer; its copy in the core domain, which only the swap record's clear reads, asserts through both flops, so only the first flop is cleared by the pin"
 
 [[crossing]]
 scheme = "reset"
