@@ -165,7 +165,29 @@ foreach inst $lane_cells {
   $inst setDoNotTouch 1
 }
 
+# Timing-driven global placement can take a port buffer out again (it left
+# near_rsp_data[204] driving logic directly), and sign-off wants a buffer
+# between every port and the logic, so they are held until it is done.
+set port_buffer_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer && ![$inst isDoNotTouch]} {
+      lappend port_buffer_cells $inst
+    }
+  }
+}
+foreach inst $port_buffer_cells {
+  $inst setDoNotTouch 1
+}
+
 global_placement -timing_driven -virtual_cts -density $place_density
+
+foreach inst $port_buffer_cells {
+  $inst setDoNotTouch 0
+}
 
 # The channel limits have steered global placement. Taps in the channels lie
 # under them, which the legality check refuses, so they go now.
