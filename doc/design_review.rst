@@ -22,7 +22,11 @@ testbench, checks and flow that were taken up before the testbench is
 held fixed, and what they found. R33 to R40 are the items of release
 1.2.1, the metal-only change that fixes R32, and of the testbench in the
 form that is held fixed after it. R33 and R34 are the changes of release
-1.2.1 for R32 and R30. The last column
+1.2.1 for R32 and R30. R41 to R45 are the five faults of release 1.2.1
+that release 1.3 mends. The change of the swap protocol for R44 was
+reviewed from its specification while its first RTL was written, and K1
+to K8 and U1 to U7 are the findings, which the RTL then took up; the mends of R41 to R43 and R45 were reviewed as built, and Q1
+to Q13 are theirs. The last column
 names the bench run (``+test=NAME``), model or flow run that covers the
 fix. Results are those of the run named in the README.
 
@@ -851,3 +855,144 @@ fix. Results are those of the run named in the README.
        runs table give release 1.2.1 as built and signed off; R29 names
        the twelve seeds.
      - README, release notes
+   * - R41
+     - Far answers waited behind near answers. The far response register
+       serves the tracker and the swap engine, and both gave a shared
+       write port (the line buffer's answer port, the swap buffer's write
+       port) to near answer beats first, with no bound. Near answers at
+       full rate held a far answer for thousands of cycles, and a burst
+       of seven near copy-in answers held one for 14 cycles, so a lane
+       FIFO was written while full and the decoder mixed two messages.
+     - high
+     - The swap engine reads ``B``'s copy-in lines once every line of
+       ``A`` is in, so its near and far answers never meet at the buffer.
+       In the tracker, port b of the line buffer takes near answers
+       alone, port a takes mesh write beats, then far answers, then
+       swap-buffer answers, and a refused answer shuts the read slots
+       until the far receive path is idle. A far answer is held at most
+       three cycles between idle cycles, and the Far port implementation
+       bounds it at four (``rsp_stall_bounded``).
+     - ``far_burst``, ``round_trip``
+   * - R42
+     - A swap write granted while near back-pressure held the output
+       register put its first beat into the skid register, so its second
+       beat was taken after a tracker hit was offered, and the hit reached
+       the near port a cycle past its bound.
+     - medium
+     - The near port starts a swap request only when its first beat is
+       loaded into the output register in that cycle, so both beats of a
+       swap write are taken in consecutive cycles. The far port's
+       three-entry message already checked room for all its entries.
+     - ``swap``
+   * - R43
+     - A fill that gave a tag cache way to another set left the old set's
+       counter word, so the new set's first access named a swap on counts
+       it never made.
+     - medium
+     - A fill that gives a way to another set clears the way's counter
+       word (counts 0, current epoch), and a hit that read the word before
+       the tag write writes nothing back.
+     - ``swap``
+   * - R44
+     - A core reset during a swap's write-out lost lines of both segments:
+       the table still named the old slots, which held the other segment's
+       lines, and the only copy in the swap buffer and the engine's state
+       was dropped.
+     - high
+     - A core reset alone keeps the swap: the engine's record is cleared
+       only while the core, link and APB resets are low together, a swap
+       in hold is dropped, one in copy-in is cancelled with the mesh's
+       writes put back, and a later one goes on with every unacknowledged
+       write sent again. The swap's whole set is parked until it ends
+       (Swap protocol, Core reset during a swap). Both protocol models
+       hold the rule.
+     - ``reset_core``; ``make model model-fault``
+   * - R45
+     - A link reset could hand the decoder a beat from a partly reset
+       receive FIFO: the read pointers and synchronizers of the lanes took
+       the asynchronous reset on different core edges while the decoder
+       still ran, and a read completed with 32 stale bits and no error.
+     - high
+     - The core side of every link FIFO takes the link reset through both
+       flops of its synchronizer, so all its flops take it on one core
+       edge, and the decoder and the encoder stop on that edge. Each lane
+       side resets only after its core side.
+     - ``make link-reset-skew``
+   * - K1
+     - R44's record could be half updated: the core reset asserted
+       asynchronously, so record flops took it on different edges, and
+       a phase change or an acknowledgement could be split from the
+       fields that go with it.
+     - high
+     - The core reset asserts through both flops of its synchronizer, so
+       the whole core domain enters reset on one timed edge (Resets), and
+       the record's clock stops on that edge.
+     - ``reset_core``
+   * - K2
+     - A clear of the record formed from two asynchronous resets could
+       clear some record flops and not others where the two pins meet.
+     - medium
+     - The clear is one flop fed by the three resets taken synchronously
+       into the core domain.
+     - ``reset_core``, ``reset_link``
+   * - K3
+     - A core reset during a link retraining held both resets low and
+       cleared the record, losing a swap in write-out.
+     - medium
+     - The record is cleared only while the APB reset is low as well;
+       power-up and the end of scan test hold all three low together
+       (Integration notes, Resets and Scan test).
+     - not in the bench; a copy of reset_core with the link held in reset
+       around each core reset, not committed, lost no line
+   * - K4 to K8
+     - A reset of all three in copy-in also loses an answered mesh write;
+       a swap that cannot end now also blocks its set across core resets;
+       set-wide parked hits counted against the hit bound; the record after
+       scan test; the models did not hold the change.
+     - low to medium
+     - Documents say "from admission on", give the outcome of a reset of
+       all three, and state that a swap that cannot end holds its set
+       until one (no resend limit is added). Set-wide parked lookups are
+       not tag hits, and the hit-bound assertions exclude them. Both
+       models hold the core reset in every phase.
+     - ``reset_core``; ``make model model-fault``
+   * - U1 to U7
+     - Rules of R44 open to two readings: acknowledgements across a reset,
+       a second send of a line while the first is unanswered, an invalid
+       pinned way, the swap counters, ``STATUS`` bit 2, the table
+       initialization during a swap, the HBM controller's order across a
+       core reset.
+     - low
+     - Each is written in the specification or the interface; a line is
+       never sent again while an earlier send is unanswered
+       (``one_send_per_line``).
+     - ``swap``, ``reset_core``
+   * - Q1
+     - A hit that read its way's tag word before a fill gave the way to
+       another set could still name a swap candidate, pinning a way that
+       held the other set.
+     - high
+     - Such a hit names no candidate (Access counters).
+     - ``swap``, ``miss`` (assertions); no directed case
+   * - Q2
+     - R43's counter clear could wait without bound for a free write slot
+       under hits at full rate, and the next tag write waited behind it.
+     - medium
+     - The read slot decided after the tag write stays empty, so the
+       clear is written within six cycles.
+     - ``workload``, ``swap`` (assertion)
+   * - Q3 to Q13
+     - R41 to R45's rules open to two readings or out of date: the far
+       port's idle condition, the slot shut in the cycle of a refusal,
+       answers without data at the write ports, the near grant's reading
+       and its path from ``near_req_ready``, the swap guard under near
+       back-pressure, a clear meeting a write-back, the swap duration
+       figures, the encoder's owed entries at a link reset, a lane clock
+       that stops during a reset, the table initialization during a swap,
+       and how many vector fetches can delay a late write.
+     - low
+     - Written in the specification and the Far port implementation,
+       except the last two: software starts the initialization only with
+       ``STATUS`` bit 2 clear, and the number of fetches waiting for a
+       fill slot is left unbounded in the text (open in the README).
+     - documents
