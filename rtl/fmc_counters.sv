@@ -286,7 +286,15 @@ module fmc_counters
   end
 
   // candidate, one cycle after E3
-  assign candidate = update_valid & update_far & swap_enable & swap_idle
+  // A hit whose way is given to another set after its lookup read the tag
+  // word names nothing, whether the tag write fell in the slot after the read
+  // or falls in the slot of the write-back. The pin would otherwise hold the
+  // new set's way for the old set.
+  logic update_given_away;
+
+  assign update_given_away = update_stale
+                           | (clear_valid && (clear_index == update_index) && (clear_way == update_way));
+  assign candidate = update_valid & ~update_given_away & update_far & swap_enable & swap_idle
                    & ({1'b0, count_far_next} >= {1'b0, count_near} + {1'b0, swap_threshold});
 
   always_ff @(posedge clk) begin

@@ -547,4 +547,10 @@ module fmc_tag_pipe
   assert property (@(posedge clk) disable iff (!rst_n)
     word_write && !write_is_vector_q |-> !pinned[write_way] || match[write_way]);
 
+  // the swap's vector goes into the way that was pinned for it, which still
+  // holds the set unless its word was lost to a check byte error or a reset
+  assert property (@(posedge clk) disable iff (!rst_n)
+    word_write && write_is_vector_q && way_valid_q[write_way_q] |-> match[write_way_q])
+    else $error("swap vector for set %h, but its pinned way %0d holds another set", write_set_q, write_way_q);
+
 endmodule
