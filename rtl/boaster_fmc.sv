@@ -205,6 +205,7 @@ module boaster_fmc
   logic                   vector_write_done;
   logic                   swap_idle;
   logic                   candidate_valid;
+  logic                   count_clear_started;
   logic [SET_W-1:0]       candidate_set;
   logic [1:0]             candidate_way;
   logic [2:0]             candidate_near_segment;
@@ -259,6 +260,7 @@ module boaster_fmc
     .candidate_far_segment (candidate_far_segment),
     .candidate_far_slot    (candidate_far_slot),
     .candidate_vector      (candidate_vector),
+    .clear_started         (count_clear_started),
     .init_done             (init_done),
     .ecc_corrected         (ecc_corrected),
     .ecc_uncorrectable     (ecc_uncorrectable)
@@ -691,6 +693,7 @@ module boaster_fmc
     .link_flush          (link_flush),
     .far_tail            (far_tail),
     .far_receiving       (far_receiving),
+    .count_clear_started (count_clear_started),
     .near_swap_read_free (near_swap_read_free),
     .near_swap_write_free(near_swap_write_free),
     .far_swap_read_free  (far_swap_read_free),

@@ -23,6 +23,7 @@ module fmc_counters
   input  logic [INDEX_W-1:0] clear_index,
   input  logic [1:0]         clear_way,
   output logic               clear_pending,
+  output logic               clear_started,
 
   // the compare, between E2 and E3
   input  logic               stage2_valid,
@@ -69,6 +70,8 @@ module fmc_counters
   // meanwhile take it as cleared. A write-back to the word itself ends the
   // wait, because its lookup read the word as cleared. A hit that read the
   // word before the tag write belongs to the old set and writes nothing back.
+  // The read slot decided right after the tag write stays empty, so the
+  // third write slot after it carries no write-back and the clear is bounded.
   logic [INDEX_W-1:0] clear_index_q;
   logic [1:0]         clear_way_q;
   logic               stale_stage2;
@@ -102,6 +105,13 @@ module fmc_counters
       clear_pending <= 1'b1;
     else if (clear_done)
       clear_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clear_started <= 1'b0;
+    else
+      clear_started <= clear_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -313,5 +323,9 @@ module fmc_counters
 
   // a stale hit is judged while its clear still waits
   assert property (@(posedge clk) disable iff (!rst_n) stale_result |-> clear_pending && !lookup_slot);
+
+  // the clear is written by the third write slot after its tag write
+  assert property (@(posedge clk) disable iff (!rst_n) clear_valid |-> ##[2:6] clear_done)
+    else $error("counter word clear still pending six cycles after its tag write");
 
 endmodule

@@ -61,6 +61,9 @@ module fmc_tag_pipe
   output logic [2:0]             candidate_far_slot,
   output logic [23:0]            candidate_vector,
 
+  // a counter word clear given out in the last write slot
+  output logic                   clear_started,
+
   // status
   output logic                   init_done,
   output logic                   ecc_corrected,
@@ -506,6 +509,7 @@ module fmc_tag_pipe
     .clear_index        (write_set_q[INDEX_W-1:0]),
     .clear_way          (write_way),
     .clear_pending      (count_clear_pending),
+    .clear_started      (clear_started),
     .stage2_valid       (stage2_valid),
     .select_way         (way_hit),
     .update_valid       (result_valid & result_hit),

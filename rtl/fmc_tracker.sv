@@ -117,6 +117,7 @@ module fmc_tracker
   input  logic                   link_flush,
   input  logic                   far_tail,
   input  logic                   far_receiving,
+  input  logic                   count_clear_started,
 
   // the swap engine's turn at the ports: a read or a write may be granted in
   // this cycle, and what became of its requests
@@ -1194,8 +1195,11 @@ module fmc_tracker
 
   // admission: a read slot opens only if a request accepted in it reaches its
   // port by E7 whatever the older work does
+  // The slot decided right after a counter word clear is given out stays
+  // empty, which leaves the clear a write slot within six cycles.
   assign slot_go = lookup_slot & (near_work <= WORK_W'(WORK_LIMIT)) & (far_work <= WORK_W'(WORK_LIMIT)) & ~swap_nudge
-                   & ~swap_starved & ~(second_owed & ~request_first) & ~answer_refused & ~answer_hold;
+                   & ~swap_starved & ~(second_owed & ~request_first) & ~answer_refused & ~answer_hold
+                   & ~count_clear_started;
 
   // Swap engine turns. A tracker request is offered at the earliest in the
   // cycle after its E4 decision or after it is chosen from the waiting ones.
