@@ -487,9 +487,10 @@ Admission
 The mesh ingress leaves a read slot empty when a request accepted in it
 could miss the bound. The decision is made in the read-slot cycle
 ``c-2`` before the slot's E0, from registers only: the slot opens only if
-the work ``W`` still owed at each port is at most 6 and the swap guard
-leaves it open, and no answer refused at the line buffer's port a holds
-it shut (Line buffer read ports). If it stays shut, ``mesh_req_ready``
+the work ``W`` still owed at each port is at most 6, the swap guard
+leaves it open, no answer refused at the line buffer's port a holds it
+shut (Line buffer read ports), and no counter word clear was given out in
+the cycle before (Access counters). If it stays shut, ``mesh_req_ready``
 stays low in ``c-1`` for a first beat and no replay is chosen for the
 slot, which the mesh sees as back-pressure before acceptance.
 
@@ -746,16 +747,31 @@ and candidate choice take no slot of their own. A write-back to the word
 that the next request reads is forwarded to it.
 
 A fill or vector update that gives a way to another set clears the way's
-counter word to all counts 0 and the current epoch, and a hit to the old
-set that read the word before the tag write writes nothing back. The clear
-takes the first later write slot that carries no write-back to another
-word, and until then the next tag word write waits and a lookup that reads
-the word takes it as cleared.
+counter word to all counts 0 and the current epoch. A hit whose lookup read
+the tag word before that tag write belongs to the old set. If the tag
+write falls in the write slot after the hit's lookup, the hit writes
+nothing back. If it falls in the slot of the hit's write-back, the
+write-back is made and the clear overwrites it. In either case the hit
+names no swap candidate, since the pin would hold the way for a set that
+it no longer holds.
+
+The clear takes the first later write slot that carries no write-back to
+another word. The four counter SRAMs share one address, so a write-back
+blocks the slot also when it goes to another way's SRAM. The read slot
+decided in the cycle after the tag write stays empty (Admission), so the
+third write slot after the tag write carries no write-back, and the clear
+is written at most six cycles after its tag write. Each way given to
+another set thus costs one read slot. Until the clear is written the next
+tag word write waits, and a lookup that reads the word takes it as cleared.
+A hit that read the word as cleared performs the clear with its own
+write-back, and a lookup that reads the word in that cycle takes the
+written-back word by forwarding.
 
 A request to a far segment ``B`` names a swap candidate when swaps are
-enabled, the engine is idle, the vector was read without an
-uncorrectable error, and the new count of ``B`` is at least the count of
-the near segment ``A`` plus ``SWAP_THRESHOLD`` (register).
+enabled, the engine is idle, the vector was read without an uncorrectable
+error, its way has not been given to another set since its lookup (above),
+and the new count of ``B`` is at least the count of the near segment ``A``
+plus ``SWAP_THRESHOLD`` (register).
 
 Swap protocol
 -------------
@@ -767,7 +783,9 @@ waits behind it, and parking and service from the buffer below apply only
 to the oldest request of each line.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
-   engine records which tracker entries are busy. The request whose hit
+   engine records which tracker entries are busy. A hit whose way was
+   given to another set after its lookup read the tag word names no
+   candidate (Access counters). The request whose hit
    names the candidate goes to its port, and its entry counts as busy at
    the hold. Every later request to ``A`` or ``B`` that reaches E4 is
    parked, whether or not it was recorded.
