@@ -133,9 +133,13 @@ let in at most three entries. The owners may therefore hold ``rsp_ready``
 low against an offered beat for at most four cycles in all between two
 idle cycles of the receive path, in which no beat is offered and some lane
 FIFO is empty. In an idle cycle the core has caught up with the lanes, so
-the stalls before it leave no backlog after it. The swap engine never
-holds ``rsp_ready`` low, and the tracker holds it for at most three cycles
-between idle cycles (Boaster-FMC specification, Line buffer read ports).
+the stalls before it leave no backlog after it. A cycle with no beat
+offered while every lane FIFO holds an entry is not idle. The far port
+drives ``rsp_receiving`` (``far_receiving`` at the tracker) high in every
+cycle that is not idle, and low while the link is not running unless a
+beat is offered. The swap engine never holds ``rsp_ready`` low, and the
+tracker holds it for at most three cycles between idle cycles
+(Boaster-FMC specification, Line buffer read ports).
 The assertion ``rsp_stall_bounded`` checks the four cycles. A lane FIFO
 write while it is full is dropped and fails an assertion, because the link
 cannot be held back.

@@ -331,16 +331,26 @@ for a write port of the line buffer (below). A far write sent again after
 a link flush reads its beats again.
 
 The line buffer has two write ports. Port b takes near answers alone, so a
-near answer is never refused. Port a takes mesh write beats first, then far
-answers, then swap buffer answers. An answer refused at port a for a mesh
-write beat shuts the read slots until the far receive path is idle and no
-swap buffer answer waits. Only the beats of writes already accepted can
-then take port a: the refused beat, and at most the two beats of a write
-let in by the slot decided just before. A far answer is therefore refused
-for at most three cycles between two idle cycles of the receive path,
-which the lane FIFOs absorb (Far port implementation, FIFO depths). A swap buffer
-answer also waits for far answer beats, but never for more than two in a
-row, since the header of every far message leaves port a free for a cycle.
+near answer is never refused. Port a takes mesh write beats first, then the
+data beats of far answers, then those of swap buffer answers. Write
+answers carry no data, with or without an error, take no write port and
+are never refused. A far read answer brings its two data beats also when
+it reports an error.
+
+An answer beat refused at port a for a mesh write beat shuts the read slot
+decided in the same cycle and every later one, up to and including the next
+cycle in which the far receive path is idle and no swap buffer answer
+waits. The far port reports the receive path busy on ``far_receiving``,
+which is low only in an idle cycle as Far port implementation, FIFO depths
+defines it. A cycle in which no far beat is offered but every lane FIFO
+holds an entry does not lift the shut. Only the beats of writes already
+accepted can then take port a: the refused beat, and at most the two beats
+of a write let in by the slot decided just before. A far answer is
+therefore refused for at most three cycles between two idle cycles of the
+receive path, which the lane FIFOs absorb (Far port implementation, FIFO
+depths). A swap buffer answer also waits for far answer beats, but never
+for more than two in a row, since the header of every far message leaves
+port a free for a cycle.
 
 Far messages in consecutive cycles
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
