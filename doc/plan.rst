@@ -431,7 +431,12 @@ cycle after it is chosen. The swap engine is given a port only in a cycle
 port cycles of the table below, and only when its use ends with them. At
 the near port its first beat must be loaded straight into the output
 register, not into the skid register, and at the far port the transmit
-FIFO must have room for the whole message. The port of a lookup at E4 in
+FIFO must have room for the whole message. The near port loads the output
+register in ``c`` when it is empty or when ``near_req_ready`` is high in
+``c``, so the grant takes ``near_req_ready`` from the pin. That path runs
+through the grant to the swap engine's request and data register enables
+and must fit the cycle less the near port's input delay of 450 ps and the
+setup uncertainty, about 690 ps at SS. The port of a lookup at E4 in
 ``c`` is judged from the tag pipeline's E3 registers: a hit to slot 0 or a
 miss (whose vector fetch goes to the near port) may be near-bound, a hit
 to another slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup
@@ -475,9 +480,15 @@ alone the near port is free.
 The swap engine then makes progress only in cycles that the tracker leaves
 free. Each port has a count of the cycles in which a waiting swap request
 could be taken by the port but is refused by these conditions or by a
-tracker request. The count clears when a swap request is granted at that
-port, when the port has no swap request waiting (so a cancelled or idle
-engine never holds it), and, for the far port, while ``link_up`` is low.
+tracker request. At the near port the request could be taken while the skid
+register is empty, and at the far port while ``link_up`` is high, no
+message is being written and the transmit FIFO has room for the request's
+message. A cycle in which near back-pressure alone holds a swap request
+back does not count, whether the skid register is full or the conditions
+hold and only ``near_req_ready`` keeps the first beat out of the output
+register. The count clears when a swap request is granted at that port,
+when the port has no swap request waiting (so a cancelled or idle engine
+never holds it), and, for the far port, while ``link_up`` is low.
 
 * A request refused for a third cycle leaves the next read slot empty,
   once per wait. At one request every two cycles one empty slot gives the
