@@ -682,6 +682,14 @@ Cost
   most 129 requests and up to 64 lines written again after mesh writes in
   write-out, so it lasts at most about 193 x 42, or 8,100 cycles, plus its
   memory round trips and the back-pressure of its ports.
+* Swap figures of this release. The swap figures of Runs 17, 27 and 29
+  were measured on releases 1.1 and 1.2, whose copy-in read ``A`` and
+  ``B`` together. In the testbench's swap run (``+test=swap``, seeds 1 to
+  3) on the present RTL, a swap commits 777 to 795 cycles after its
+  copy-in begins beside full-rate reads, with 70 or 71 slots lost, 1,060
+  to 1,064 cycles beside full-rate writes, with 72 or 73 lost, and 942 to
+  1,173 cycles beside writes with late second beats. No hit takes more
+  than 5 cycles.
 * Logic. The age matrix (56 flops), the two swap data registers (512
   flops), the work counts, the resend flags and the two guard counts are
   added, and the far channel's data register (256 flops) is removed.
