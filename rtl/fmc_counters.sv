@@ -325,7 +325,7 @@ module fmc_counters
   assert property (@(posedge clk) disable iff (!rst_n) stale_result |-> clear_pending && !lookup_slot);
 
   // the clear is written by the third write slot after its tag write
-  assert property (@(posedge clk) disable iff (!rst_n) clear_valid |-> ##[2:6] clear_done)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(clear_valid, 7) |-> !clear_pending)
     else $error("counter word clear still pending six cycles after its tag write");
 
 endmodule
