@@ -333,16 +333,26 @@ for a write port of the line buffer (below). A far write sent again after
 a link flush reads its beats again.
 
 The line buffer has two write ports. Port b takes near answers alone, so a
-near answer is never refused. Port a takes mesh write beats first, then far
-answers, then swap buffer answers. An answer refused at port a for a mesh
-write beat shuts the read slots until the far receive path is idle and no
-swap buffer answer waits. Only the beats of writes already accepted can
-then take port a: the refused beat, and at most the two beats of a write
-let in by the slot decided just before. A far answer is therefore refused
-for at most three cycles between two idle cycles of the receive path,
-which the lane FIFOs absorb (Far port implementation, FIFO depths). A swap buffer
-answer also waits for far answer beats, but never for more than two in a
-row, since the header of every far message leaves port a free for a cycle.
+near answer is never refused. Port a takes mesh write beats first, then the
+data beats of far answers, then those of swap buffer answers. Write
+answers carry no data, with or without an error, take no write port and
+are never refused. A far read answer brings its two data beats also when
+it reports an error.
+
+An answer beat refused at port a for a mesh write beat shuts the read slot
+decided in the same cycle and every later one, up to and including the next
+cycle in which the far receive path is idle and no swap buffer answer
+waits. The far port reports the receive path busy on ``far_receiving``,
+which is low only in an idle cycle as Far port implementation, FIFO depths
+defines it. A cycle in which no far beat is offered but every lane FIFO
+holds an entry does not lift the shut. Only the beats of writes already
+accepted can then take port a: the refused beat, and at most the two beats
+of a write let in by the slot decided just before. A far answer is
+therefore refused for at most three cycles between two idle cycles of the
+receive path, which the lane FIFOs absorb (Far port implementation, FIFO
+depths). A swap buffer answer also waits for far answer beats, but never
+for more than two in a row, since the header of every far message leaves
+port a free for a cycle.
 
 Far messages in consecutive cycles
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -423,7 +433,12 @@ cycle after it is chosen. The swap engine is given a port only in a cycle
 port cycles of the table below, and only when its use ends with them. At
 the near port its first beat must be loaded straight into the output
 register, not into the skid register, and at the far port the transmit
-FIFO must have room for the whole message. The port of a lookup at E4 in
+FIFO must have room for the whole message. The near port loads the output
+register in ``c`` when it is empty or when ``near_req_ready`` is high in
+``c``, so the grant takes ``near_req_ready`` from the pin. That path runs
+through the grant to the swap engine's request and data register enables
+and must fit the cycle less the near port's input delay of 450 ps and the
+setup uncertainty, about 690 ps at SS. The port of a lookup at E4 in
 ``c`` is judged from the tag pipeline's E3 registers: a hit to slot 0 or a
 miss (whose vector fetch goes to the near port) may be near-bound, a hit
 to another slot far-bound. The port of a lookup at E4 in ``c+1`` (lookup
@@ -467,9 +482,15 @@ alone the near port is free.
 The swap engine then makes progress only in cycles that the tracker leaves
 free. Each port has a count of the cycles in which a waiting swap request
 could be taken by the port but is refused by these conditions or by a
-tracker request. The count clears when a swap request is granted at that
-port, when the port has no swap request waiting (so a cancelled or idle
-engine never holds it), and, for the far port, while ``link_up`` is low.
+tracker request. At the near port the request could be taken while the skid
+register is empty, and at the far port while ``link_up`` is high, no
+message is being written and the transmit FIFO has room for the request's
+message. A cycle in which near back-pressure alone holds a swap request
+back does not count, whether the skid register is full or the conditions
+hold and only ``near_req_ready`` keeps the first beat out of the output
+register. The count clears when a swap request is granted at that port,
+when the port has no swap request waiting (so a cancelled or idle engine
+never holds it), and, for the far port, while ``link_up`` is low.
 
 * A request refused for a third cycle leaves the next read slot empty,
   once per wait. At one request every two cycles one empty slot gives the
@@ -489,9 +510,10 @@ Admission
 The mesh ingress leaves a read slot empty when a request accepted in it
 could miss the bound. The decision is made in the read-slot cycle
 ``c-2`` before the slot's E0, from registers only: the slot opens only if
-the work ``W`` still owed at each port is at most 6 and the swap guard
-leaves it open, and no answer refused at the line buffer's port a holds
-it shut (Line buffer read ports). If it stays shut, ``mesh_req_ready``
+the work ``W`` still owed at each port is at most 6, the swap guard
+leaves it open, no answer refused at the line buffer's port a holds it
+shut (Line buffer read ports), and no counter word clear was given out in
+the cycle before (Access counters). If it stays shut, ``mesh_req_ready``
 stays low in ``c-1`` for a first beat and no replay is chosen for the
 slot, which the mesh sees as back-pressure before acceptance.
 
@@ -662,6 +684,14 @@ Cost
   most 129 requests and up to 64 lines written again after mesh writes in
   write-out, so it lasts at most about 193 x 42, or 8,100 cycles, plus its
   memory round trips and the back-pressure of its ports.
+* Swap figures of this release. The swap figures of Runs 17, 27 and 29
+  were measured on releases 1.1 and 1.2, whose copy-in read ``A`` and
+  ``B`` together. In the testbench's swap run (``+test=swap``, seeds 1 to
+  3) on the present RTL, a swap commits 777 to 795 cycles after its
+  copy-in begins beside full-rate reads, with 70 or 71 slots lost, 1,060
+  to 1,064 cycles beside full-rate writes, with 72 or 73 lost, and 942 to
+  1,173 cycles beside writes with late second beats. No hit takes more
+  than 5 cycles.
 * Logic. The age matrix (56 flops), the two swap data registers (512
   flops), the work counts, the resend flags and the two guard counts are
   added, and the far channel's data register (256 flops) is removed.
@@ -748,16 +778,31 @@ and candidate choice take no slot of their own. A write-back to the word
 that the next request reads is forwarded to it.
 
 A fill or vector update that gives a way to another set clears the way's
-counter word to all counts 0 and the current epoch, and a hit to the old
-set that read the word before the tag write writes nothing back. The clear
-takes the first later write slot that carries no write-back to another
-word, and until then the next tag word write waits and a lookup that reads
-the word takes it as cleared.
+counter word to all counts 0 and the current epoch. A hit whose lookup read
+the tag word before that tag write belongs to the old set. If the tag
+write falls in the write slot after the hit's lookup, the hit writes
+nothing back. If it falls in the slot of the hit's write-back, the
+write-back is made and the clear overwrites it. In either case the hit
+names no swap candidate, since the pin would hold the way for a set that
+it no longer holds.
+
+The clear takes the first later write slot that carries no write-back to
+another word. The four counter SRAMs share one address, so a write-back
+blocks the slot also when it goes to another way's SRAM. The read slot
+decided in the cycle after the tag write stays empty (Admission), so the
+third write slot after the tag write carries no write-back, and the clear
+is written at most six cycles after its tag write. Each way given to
+another set thus costs one read slot. Until the clear is written the next
+tag word write waits, and a lookup that reads the word takes it as cleared.
+A hit that read the word as cleared performs the clear with its own
+write-back, and a lookup that reads the word in that cycle takes the
+written-back word by forwarding.
 
 A request to a far segment ``B`` names a swap candidate when swaps are
-enabled, the engine is idle, the vector was read without an
-uncorrectable error, and the new count of ``B`` is at least the count of
-the near segment ``A`` plus ``SWAP_THRESHOLD`` (register).
+enabled, the engine is idle, the vector was read without an uncorrectable
+error, its way has not been given to another set since its lookup (above),
+and the new count of ``B`` is at least the count of the near segment ``A``
+plus ``SWAP_THRESHOLD`` (register).
 
 Swap protocol
 -------------
@@ -769,7 +814,9 @@ waits behind it, and parking and service from the buffer below apply only
 to the oldest request of each line.
 
 1. Hold. When a candidate is named its tag cache way is pinned, and the
-   engine records which tracker entries are busy. The request whose hit
+   engine records which tracker entries are busy. A hit whose way was
+   given to another set after its lookup read the tag word names no
+   candidate (Access counters). The request whose hit
    names the candidate goes to its port, and its entry counts as busy at
    the hold. Every later request to ``A`` or ``B`` that reaches E4 is
    parked, whether or not it was recorded.

@@ -61,6 +61,9 @@ module fmc_tag_pipe
   output logic [2:0]             candidate_far_slot,
   output logic [23:0]            candidate_vector,
 
+  // a counter word clear given out in the last write slot
+  output logic                   clear_started,
+
   // status
   output logic                   init_done,
   output logic                   ecc_corrected,
@@ -506,6 +509,7 @@ module fmc_tag_pipe
     .clear_index        (write_set_q[INDEX_W-1:0]),
     .clear_way          (write_way),
     .clear_pending      (count_clear_pending),
+    .clear_started      (clear_started),
     .stage2_valid       (stage2_valid),
     .select_way         (way_hit),
     .update_valid       (result_valid & result_hit),
@@ -550,5 +554,11 @@ module fmc_tag_pipe
   // a fill never takes the pinned way from another set
   assert property (@(posedge clk) disable iff (!rst_n)
     word_write && !write_is_vector_q |-> !pinned[write_way] || match[write_way]);
+
+  // the swap's vector goes into the way that was pinned for it, which still
+  // holds the set unless its word was lost to a check byte error or a reset
+  assert property (@(posedge clk) disable iff (!rst_n)
+    word_write && write_is_vector_q && way_valid_q[write_way_q] |-> match[write_way_q])
+    else $error("swap vector for set %h, but its pinned way %0d holds another set", write_set_q, write_way_q);
 
 endmodule
