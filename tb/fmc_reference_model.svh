@@ -99,8 +99,10 @@ class fmc_reference_model;
     end
   endfunction
 
-  // a mesh request whose first beat was taken
+  // a mesh request whose first beat was taken; an older request to its line found now is the one
+  // that its E4 finds, even if it retires before a late second beat
   function void first_beat(fmc_request request);
+    request.follows_older = by_line.exists(request.address);
     judge.first_beat(request, by_line.exists(request.address), swap_sets.exists(request.address[29:8]));
   endfunction
 
@@ -113,7 +115,7 @@ class fmc_reference_model;
     accepted++;
     if (outstanding.exists(int'(request.id))) fail($sformatf("mesh id %0d taken again while its request is outstanding", request.id));
     outstanding[int'(request.id)] = request;
-    request.follows_older = by_line.exists(line);
+    request.follows_older |= by_line.exists(line);
     by_line[line].push_back(request);
     if (!fmc_address_map::mapped(line) || uncorrectable_sets.exists(line[29:8])) begin
       request.error_expected = 1'b1;
