@@ -192,8 +192,8 @@ The model leaves out:
   and an error answer to a write that was carried out stands for the
   engine's side of it)
 * the end of the initialization walk before the flush acknowledgement,
-  and a reset of both domains together, which clears the engine's
-  record and is not kept
+  and a reset that holds the core, link and APB resets low together,
+  which clears the engine's record and is not kept
 * a mesh write cut between its beats, and a write merged into the
   buffer whose answer a reset drops (the merge and the answer are one
   step).
@@ -893,8 +893,8 @@ must be one step in the RTL too.
 The core reset is checked with one reset a run, and with two in
 ``messages_core``. The pipeline model proves liveness with the reset
 only at three requests, and its runs at five requests and its liveness
-proof at four hold no core reset. A reset that holds the core and the
-link reset low together clears the engine's record, and the
+proof at four hold no core reset. A reset that holds the core, link and APB
+resets low together clears the engine's record, and the
 specification keeps no data through it, so the models leave it out. The
 message model ends the initialization walk with the flush
 acknowledgement, so it does not order the commit's tag write between
