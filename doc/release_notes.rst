@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 mends five faults of the release 1.2.1 RTL, each found with
+legal input (design review R41 to R45, Run 43). The mends change cells
+throughout the block, more than the spares of release 1.2 can carry, so
+release 1.3 is a new layout from synthesis to GDS of the current RTL.
+It keeps release 1.0's ports, pin shapes, pin order and outline, which
+sign-off's frozen check holds against release 1.2's routed layout (that
+layout keeps them from release 1.0); the cells, the clock tree and every
+mask are new. ``REVISION`` reads 0x0001_0300. Its sign-off of record is run rel13rec (a clean clone of commit e358fdf,
+``runs/45-signoff-rel13rec.rst``).
+
+The metal-only change of release 1.2.1 (eco/) is not part of release
+1.3's build or of CI; its targets run at commit fea0930.
+
+Behaviour
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.2.1
+     - release 1.3
+   * - far answers arriving while near answers stream (swap copy-in, or
+       near-hit reads at full rate)
+     - the far answer waits in the far response register for as long as
+       near answers arrive; a lane FIFO can be written while full, which
+       drops an entry and can return wrong read data, and a far read
+       among full-rate near reads waited over 1,900 cycles
+     - the far response register is never held more than four cycles
+       between idle cycles (assertion ``rsp_stall_bounded``); the swap
+       engine reads ``B`` after every line of ``A`` is in, and the
+       tracker gives near answers a line buffer port of their own
+   * - a swap write offered while the near port is back-pressured
+     - can be granted with its second beat left behind a tracker hit,
+       which then misses the hit bound (8 cycles against 7)
+     - granted only in a cycle in which its first beat enters the near
+       output register, so its two beats go in back to back
+   * - a way refilled for another set
+     - keeps the old set's access count, so a swap can be named on the
+       first access
+     - its counter word is cleared within six cycles of the fill; a hit
+       that read the old word writes nothing back and names no candidate
+   * - a core reset during a swap
+     - cancels the swap after its hold, and the lines written out or
+       copied in so far are lost (up to all 64)
+     - the swap is kept through a core reset alone and goes on after it
+       (Swap protocol, Core reset during a swap); its record is cleared
+       only while the core, link and APB resets are low together. The
+       core reset asserts through its synchronizer, on a core clock edge
+   * - a link reset seen by the link FIFOs' core sides
+     - each read pointer took the reset on its own, so one lane could
+       leave reset an edge before the others and deliver a stale entry
+     - the core sides take the link reset through both flops of one
+       synchronizer, and the decoder and encoder stop on that edge
+   * - APB read of ``REVISION`` (0x030)
+     - 0x0001_0201
+     - 0x0001_0300 (minor 3, metal revision 0)
+
+Copy-in takes longer than in release 1.2.1: in the sign-off bench's swap
+run a swap took 803 cycles from copy-in to commit beside full-rate reads
+and 1,060 beside full-rate writes (665 and 878 before). A core reset now
+needs the core clock running and lasts at least two core clock edges
+(Integration notes, Resets).
+
+Verification
+~~~~~~~~~~~~
+
+Each fault has a test that fails on the release 1.2.1 RTL and passes on
+release 1.3's (Run 43): ``far_burst`` and a far read in ``round_trip``
+(R41), writes under back-pressure in ``swap`` (R42), counts after refill
+in ``swap`` (R43), twelve swaps cut by core resets in ``reset_core``
+(R44), all in the sign-off testbench, and ``make link-reset-skew`` (R45),
+an own check outside it, because it forces a signal inside the block.
+The testbench of release 1.2.1 is therefore changed by these tests.
+
+Figures
+~~~~~~~
+
+From run rel13rec; figures through the SRAMs are estimates. See
+``runs/45-signoff-rel13rec.rst``.
+
+What chip integration does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins: ports, pin shapes, pin order and outline are those
+of release 1.0. The layout is new, so replace every hand-off view and
+every mask. Hold the core reset for at least two core clock edges with
+the clock running. Software reads 0x0001_0300 in ``REVISION``.
+
+
 Release 1.2.1
 -------------
 
@@ -55,7 +148,7 @@ ECO).
 Verification
 ~~~~~~~~~~~~
 
-The testbench of release 1.2.1 is the one that the next job holds fixed.
+The testbench of release 1.2.1 was the one that the next job held fixed.
 It names no release: the expected ``REVISION`` comes from the design
 description's plusargs, which carry ``+metal_revision=1``. swap_cancel
 now checks in every run that one and two error answers in a row to a
