@@ -33,12 +33,14 @@ of the core with taps and SRAMs, 885,275 um of wire on M2 to M7, and
 1,144 hold buffers from repair on the global routes beside 402 from the
 shift-mode hold stage.
 
-One change to the flow came from this layout: the first build of the
-release 1.3 RTL broke an electrical limit at the port buffer of
-``near_rsp_data[204]``, which timing-driven global placement had moved
-away from its pin. The placement script now holds the port buffers
-dont_touch through timing-driven global placement, and the limit passed
-in sign-off's electrical check on the next build.
+One change to the flow came from this layout: sign-off's electrical
+check failed on the first build of the release 1.3 RTL, because
+``near_rsp_data[204]`` met logic with no port buffer. A stepped copy of
+the placement stage showed the port buffering inserting the buffer and
+timing-driven global placement taking it out again. The placement
+script now holds the port buffers dont_touch during global placement
+only, and on the next build the buffer stayed and the electrical check
+passed 13 of 13.
 
 Own checks on this layout (run rel13rec): floorplan and scan targets
 pass with 54.2% placed utilization, 3.7% SLVT cells, 81 spare islands
