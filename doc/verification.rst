@@ -676,8 +676,8 @@ Revision register
 The apb run reads ``REVISION`` after reset, after writes to it, and
 during a core reset, where it must answer within two APB cycles. It
 expects the release given by the design description, whose every run
-carries ``+release_major=1 +release_minor=2 +metal_revision=1`` for
-release 1.2.1 (the metal revision is 0 when the plusarg is not given). A
+carries ``+release_major=1 +release_minor=3 +metal_revision=0`` for
+release 1.3. A
 later release or a metal-only variant then changes the RTL and the
 design description, not the bench. A run without the release plusargs fails at each read of the
 register, and a value that does not fit its field (above 255, or above
@@ -696,8 +696,9 @@ expects 0x0001_0300 and fails the same way (``expected 00010300``), and
 with no release plusargs at all it fails with ``no expected release
 given``. The metal revision has no default either: the apb run without
 ``+metal_revision`` fails the same way at all three reads (four states,
-seed 1, commit a832b84). Release 1.2.1's design description passes
-``+metal_revision=1`` to every run. On the RTL of metal revision 1,
+seed 1, commit a832b84). Release 1.2.1's design description passed
+``+metal_revision=1`` to every run, and release 1.3's passes
+``+release_minor=3 +metal_revision=0``. On the RTL of metal revision 1,
 ``+metal_revision=0`` ahead of the design description's plusargs fails
 the same way (``read 00010201 with pslverr 0, expected 00010200``).
 
