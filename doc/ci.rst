@@ -23,11 +23,14 @@ of commit 56d2eef (release 1.2's run records), passed every step in 16
 minutes with the machine otherwise idle, and a third, in a fresh clone of
 commit e4e4e02 (the testbench of Run 38), in 15 minutes, the sources step
 taking 336 s. A fourth, in a fresh clone of commit 91cc781 (release
-1.2.1's RTL, the testbench that is held fixed and the ECO), passed every
+1.2.1's RTL, its testbench and the ECO), passed every
 step in 18 minutes while the sign-off of run rel121rec shared the
-machine, the sources step taking 411 s. CI places and checks this
-checkout's RTL through its own flow; release 1.2.1's layout, the ECO of
-release 1.2, is built and judged by ``make signoff`` only.
+machine, the sources step taking 411 s. A fifth, in a fresh clone of
+commit 59906b1 (release 1.3's RTL and testbench), passed every step in 17
+minutes while the sign-off of run rel13rec shared the machine, the
+sources step taking 468 s. CI places and checks this checkout's RTL
+through its own flow to detailed placement; the routed layout of release
+1.3 is built and judged by ``make signoff`` only.
 
 .. list-table:: Steps of one ``.ci/run`` (NUM_THREADS=8, fresh clone of
    commit 7d0a4e1)
