@@ -11,8 +11,10 @@ release 1.3 is a new layout from synthesis to GDS of the current RTL.
 It keeps release 1.0's ports, pin shapes, pin order and outline, which
 sign-off's frozen check holds against release 1.2's routed layout (that
 layout keeps them from release 1.0); the cells, the clock tree and every
-mask are new. ``REVISION`` reads 0x0001_0300. Its sign-off of record is run rel13rec (a clean clone of commit e358fdf,
-``runs/45-signoff-rel13rec.rst``).
+mask are new. ``REVISION`` reads 0x0001_0300. It was signed off with ``--record`` in run rel13rec (a clean clone of
+commit e358fdf, SIGNOFF PASS with the lock compared and every own check
+passed, ``runs/45-signoff-rel13rec.rst``); the release bars have not been
+run for it.
 
 The metal-only change of release 1.2.1 (eco/) is not part of release
 1.3's build or of CI; its targets run at commit fea0930.
@@ -82,8 +84,39 @@ The testbench of release 1.2.1 is therefore changed by these tests.
 Figures
 ~~~~~~~
 
-From run rel13rec; figures through the SRAMs are estimates. See
-``runs/45-signoff-rel13rec.rst``.
+From the sign-off of each release (runs rel121rec and rel13rec). Figures
+through the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1
+     - release 1.3
+   * - routed cells, utilization
+     - 65,273, 56.1%
+     - 65,564, 56.3%
+   * - worst setup, functional (SS)
+     - +7.8 ps
+     - +7.6 ps
+   * - worst hold, functional (FF)
+     - +8.4 ps
+     - +7.1 ps
+   * - worst hold, shift (FF)
+     - +5.4 ps
+     - +7.0 ps
+   * - core tree skew and insertion (SS)
+     - 41.3 ps, 330.6 ps
+     - 46.2 ps, 331.9 ps
+   * - power at the workload
+     - 103.6 mW
+     - 104.3 mW
+   * - IR drop, VDD and VSS
+     - 1.36%, 1.06%
+     - 1.36%, 1.20%
+   * - wire length
+     - 829,592 um
+     - 885,276 um
 
 What chip integration does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Runs
 
 One row for each run of the layout flow that reached a stage worth
 recording. runs/signoff.csv holds the main figures of the last whole
-sign-off, written by ``signoff run --record`` (run full05), against which
+sign-off, written by ``signoff run --record`` (run rel13rec), against which
 the sign-off's record check holds later runs. Setup is at the slow corner
 and hold at the fast one, in ps, on the parasitics that the stage had: placement estimates for placement and
 the clock tree, global routes for runs that stopped there, extraction after
@@ -460,3 +460,33 @@ without taps, fill and SRAMs, and the utilization with taps and SRAMs.
      - none
      - 0
      - 65,273 cells, 56.1%
+   * - 43
+     - simulation only: the five faults of release 1.2.1, a test for each
+       that fails on its RTL and passes on release 1.3's
+       (runs/43-faults-1.2.1.rst)
+     - not a layout run
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 44
+     - release 1.3's layout from synthesis to GDS, ECO stage; port
+       buffers held through timing-driven global placement
+       (runs/44-layout-1.3.rst)
+     - +75.6 (core_clk, ECO stage)
+     - 0
+     - +1.7 (fast)
+     - none
+     - 0
+     - 65,564 cells, 56.3%
+   * - rel13rec
+     - release 1.3 signed off: ``make signoff --record`` from a clean
+       clone of e358fdf, SIGNOFF PASS and every own check
+       (runs/45-signoff-rel13rec.rst)
+     - +7.6 (func SS)
+     - 0
+     - +7.0 (shift FF)
+     - none
+     - 0
+     - 65,564 cells, 56.3%
