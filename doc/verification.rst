@@ -1881,7 +1881,10 @@ leaves open; the other four change nothing at the ports. On the RTL and
 testbench of release 1.2.1 (``-j 4``) the default draw again catches 29 of
 30 and 19 of 20 (draws 1 and 96 survive), and seeds 2 and 3 catch 28 of 30
 and 19 of 20 each, with the same six survivors. No draw of the three
-places a mutant in the changed table write logic.
+places a mutant in the changed table write logic. On release 1.3's RTL and
+testbench the default draw catches 29 of 30 and 19 of 20 (run rel13rec),
+leaving the same two mutations, the second now drawn as 97; the draws at
+seeds 2 and 3 were not run on it.
 
 .. list-table:: Survivors of seeds 2 and 3 in the swap engine and the far
    transmit arbiter
