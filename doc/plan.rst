@@ -607,8 +607,8 @@ in ``c-4``, which the rule already takes at its worst case, so the argument
 above holds for every request admitted after the write. The write itself
 is older than all of them. The older work is done by its ``c5`` as for any
 hit, so it is loaded in ``c(k+1)``, offered in ``c(k+2)`` and arrives by
-E(*k* + 3), two cycles inside its bound of E(*k* + 5), plus the
-back-pressure counted out. A near write arrives one cycle later for each
+the later of E7 and E(*k* + 3), inside its bound of E(*k* + 5), plus
+the back-pressure counted out. A near write arrives one cycle later for each
 older vector fetch that becomes ready to issue to the near port before it,
 still within E(*k* + 5). A vector fetch that waited for a fill slot goes
 first, oldest first. With *k* of 6 and one such fetch, for example, the
