@@ -242,8 +242,8 @@ held back by the mesh for *k* - 2 counted cycles when *k* is 2 or more,
 and its bound is E(*k* + 5). Such a write is decided at E4 like any other
 and keeps its decision. It waits among the entries to issue to its port,
 counted in the work owed there, becomes ready in the cycle after its
-second beat is written into the line buffer, and arrives by E(*k* + 3)
-(see Arbitration and admission). Its bound still runs from its first
+second beat is written into the line buffer, and arrives by the later
+of E7 and E(*k* + 3) (see Arbitration and admission). Its bound still runs from its first
 beat. Only a write served by the swap buffer, which has no bound, waits
 for the beat and replays.
 
@@ -606,7 +606,7 @@ request's ``c-1`` at the latest. This is earlier than the work of a lookup
 in ``c-4``, which the rule already takes at its worst case, so the argument
 above holds for every request admitted after the write. The write itself
 is older than all of them. The older work is done by its ``c5`` as for any
-hit, so it is loaded in ``c(k+1)``, offered in ``c(k+2)`` and arrives by
+hit, so it is offered by the later of ``c6`` and ``c(k+2)`` and arrives by
 the later of E7 and E(*k* + 3), inside its bound of E(*k* + 5), plus
 the back-pressure counted out. A near write arrives one cycle later for each
 older vector fetch that becomes ready to issue to the near port before it,
